@@ -392,3 +392,32 @@ Findings during design
        spreads the crossing nets over every column. The plan's four
        columns become four rows. The design still does not route.
      - Place-and-route record of 2026-12-21, attempts 2 to 4
+   * - D20
+     - Voting every state bit of a copy every clock takes 1,648 bits from
+       each copy to both others. With the copies in separate regions the
+       router found no room for those nets in any of four layouts.
+     - high
+     - The held state (configuration, trigger settings, lane alignment) is
+       voted one 32-bit slice a clock through a one-hot pointer, and the
+       excursion history is not voted, so 618 bits a copy cross. An upset
+       in held state is outvoted at every consumer until its slice's turn.
+     - Control unit bench, an upset in every state bit of every copy with
+       the state compared after 40 ctrl_clk cycles. Netlist fault campaign,
+       scope ``control``.
+   * - D21
+     - An upset in a held slice whose turn coincides with a register write
+       survives that pass, because the write takes precedence. The unit
+       bench found 3 of 5,022 upsets still present after 24 ctrl_clk cycles.
+     - low
+     - None needed. The correction comes on the next pass, so an upset in
+       held state is gone within 26 clocks, and the specification states
+       that bound.
+     - Control unit bench (the comparison waits 40 cycles)
+   * - D22
+     - An upset in one copy's slice pointer selects two slices. That copy
+       writes the voted slice into both, so one slice of its own held
+       state is wrong until that slice's next turn, 13 clocks later.
+     - low
+     - None needed. Only the upset copy is wrong, its outputs are outvoted,
+       and the pointer itself is dynamic state, voted every clock.
+     - Control unit bench (the pointer bits are among the upset bits)

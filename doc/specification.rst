@@ -1139,9 +1139,44 @@ Copies A, B and C each hold the configuration registers, the control state
 machine, the trigger sequencer for both edge types, the excursion average
 and persistence count, the pulse counter and timestamp, the freeze state
 and the interlock latch. A copy's flops, apart from its synchronizers, form
-two state vectors, 738 bits on ctrl_clk and 910 bits on dp_clk. Every state
-bit takes its next value from the majority of the three copies' current
-values, so a single upset in any copy is gone one clock later. Each copy has
+two state vectors, 751 bits on ctrl_clk and 923 bits on dp_clk, and each
+vector has three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ctrl_clk bits
+     - dp_clk bits
+     - Voted
+   * - Dynamic: sequencer, counters, trigger sequencer, excursion check, slice pointer
+     - 350
+     - 204
+     - every clock, all bits
+   * - Held: configuration registers, trigger settings, lane alignment
+     - 401
+     - 396
+     - one 32-bit slice a clock
+   * - Excursion history: 16 clock frequencies and the leaving value
+     - none
+     - 323
+     - not voted
+
+A dynamic bit takes its next value from the majority of the three copies'
+current values, so a single upset there is gone one clock later. The held
+part changes only on register writes, settings transfers and training
+results. A one-hot pointer in the dynamic part selects one of its 13 slices
+in each clock, each copy sends that slice to the other two, and the slice
+takes the majority of the three. A write in the slice's own clock takes
+precedence and leaves the correction to the next pass, so an upset in held
+state is gone within 26 clocks (520 ns on ctrl_clk, 325 ns on dp_clk). The
+next-state logic reads the copy's own held bits, which keeps the slice
+multiplexer and its voter out of the timed paths, and the output voters at
+every consumer mask the copy meanwhile. A history entry is not voted
+because it leaves the running sum once, within 16 clocks, and the sum is
+dynamic state. A copy thus sends 382 bits on ctrl_clk and 236 bits on
+dp_clk to the other two, 618 in all, where voting every bit took 1,648 and
+the router could not find room for those nets. Each copy has
 its own voters, its own reset synchronizers (the dp_clk part's taken from
 ``adc_hold``) and its own synchronizers on every input, in ctrl_clk and in
 its dp_clk trigger part. The edge detector behind each synchronizer is part

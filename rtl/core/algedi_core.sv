@@ -101,8 +101,10 @@ module algedi_core
   logic [31:0]     copy_rsp_data [3];
   logic [7:0]      copy_rsp_status [3];
   logic [3:0]      copy_led [3];
-  logic [ctrl_pkg::CTRL_STATE_BITS-1:0] ctrl_state [3];
-  logic [ctrl_pkg::TRIG_STATE_BITS-1:0] trig_state [3];
+  logic [ctrl_pkg::CTRL_VOTED_BITS-1:0] ctrl_state [3];
+  logic [ctrl_pkg::TRIG_VOTED_BITS-1:0] trig_state [3];
+  logic [ctrl_pkg::SCRUB_BITS-1:0]      ctrl_scrub [3];
+  logic [ctrl_pkg::SCRUB_BITS-1:0]      trig_scrub [3];
 
   // datapath signals
   sample_word_t    smp_word;
@@ -180,6 +182,12 @@ module algedi_core
       .trig_state       (trig_state[copy]),
       .trig_state_next  (trig_state[NEXT]),
       .trig_state_last  (trig_state[LAST]),
+      .ctrl_scrub       (ctrl_scrub[copy]),
+      .ctrl_scrub_next  (ctrl_scrub[NEXT]),
+      .ctrl_scrub_last  (ctrl_scrub[LAST]),
+      .trig_scrub       (trig_scrub[copy]),
+      .trig_scrub_next  (trig_scrub[NEXT]),
+      .trig_scrub_last  (trig_scrub[LAST]),
       .a_clock_toggle   (a_clock_toggle),
       .b_clock_toggle   (b_clock_toggle),
       .pll_locked       (pll_locked),

@@ -17,12 +17,18 @@ module ctrl_copy
   input  logic                       por,
 
   // voted state feedback
-  output logic [CTRL_STATE_BITS-1:0] ctrl_state,
-  input  logic [CTRL_STATE_BITS-1:0] ctrl_state_next,
-  input  logic [CTRL_STATE_BITS-1:0] ctrl_state_last,
-  output logic [TRIG_STATE_BITS-1:0] trig_state,
-  input  logic [TRIG_STATE_BITS-1:0] trig_state_next,
-  input  logic [TRIG_STATE_BITS-1:0] trig_state_last,
+  output logic [CTRL_VOTED_BITS-1:0] ctrl_state,
+  input  logic [CTRL_VOTED_BITS-1:0] ctrl_state_next,
+  input  logic [CTRL_VOTED_BITS-1:0] ctrl_state_last,
+  output logic [SCRUB_BITS-1:0]      ctrl_scrub,
+  input  logic [SCRUB_BITS-1:0]      ctrl_scrub_next,
+  input  logic [SCRUB_BITS-1:0]      ctrl_scrub_last,
+  output logic [TRIG_VOTED_BITS-1:0] trig_state,
+  input  logic [TRIG_VOTED_BITS-1:0] trig_state_next,
+  input  logic [TRIG_VOTED_BITS-1:0] trig_state_last,
+  output logic [SCRUB_BITS-1:0]      trig_scrub,
+  input  logic [SCRUB_BITS-1:0]      trig_scrub_next,
+  input  logic [SCRUB_BITS-1:0]      trig_scrub_last,
 
   // clocks, pins and datapath
   input  logic                       a_clock_toggle,
@@ -117,12 +123,71 @@ module ctrl_copy
   ctrl_reg_t ctrl_d;
   trig_reg_t trig_d;
 
-  assign ctrl_state = ctrl_q;
-  assign trig_state = trig_q;
-  assign ctrl_voted = ctrl_reg_t'((ctrl_state & ctrl_state_next) | (ctrl_state & ctrl_state_last)
-                                | (ctrl_state_next & ctrl_state_last));
-  assign trig_voted = trig_reg_t'((trig_state & trig_state_next) | (trig_state & trig_state_last)
-                                | (trig_state_next & trig_state_last));
+  localparam int CTRL_PADDED_BITS = CTRL_SLICES * SCRUB_BITS;
+  localparam int TRIG_PADDED_BITS = TRIG_SLICES * SCRUB_BITS;
+
+  logic [CTRL_STATE_BITS-1:0]  ctrl_bits;
+  logic [TRIG_STATE_BITS-1:0]  trig_bits;
+  logic [CTRL_PADDED_BITS-1:0] ctrl_held;
+  logic [TRIG_PADDED_BITS-1:0] trig_held;
+  // the padding above the held bits is never read back
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CTRL_PADDED_BITS-1:0] ctrl_held_fixed;
+  logic [TRIG_PADDED_BITS-1:0] trig_held_fixed;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [CTRL_VOTED_BITS-1:0]  ctrl_state_voted;
+  logic [TRIG_VOTED_BITS-1:0]  trig_state_voted;
+  logic [SCRUB_BITS-1:0]       ctrl_slice_voted, trig_slice_voted;
+  logic [CTRL_SLICES-1:0]      ctrl_pointer;
+  logic [TRIG_SLICES-1:0]      trig_pointer;
+
+  assign ctrl_bits = ctrl_q;
+  assign trig_bits = trig_q;
+  assign ctrl_held = CTRL_PADDED_BITS'(ctrl_bits[CTRL_STATE_BITS-1 -: CTRL_HELD_BITS]);
+  assign trig_held = TRIG_PADDED_BITS'(trig_bits[TRIG_STATE_BITS-1 -: TRIG_HELD_BITS]);
+  assign ctrl_pointer = ctrl_q.scrub;
+  assign trig_pointer = trig_q.scrub;
+  assign ctrl_state = ctrl_bits[CTRL_VOTED_BITS-1:0];
+  assign trig_state = trig_bits[TRIG_VOTED_BITS-1:0];
+
+  // send the held slice that this copy's one-hot pointer selects
+  always_comb begin
+    ctrl_scrub = '0;
+    for (int slice = 0; slice < CTRL_SLICES; slice++)
+      if (ctrl_pointer[slice]) ctrl_scrub |= ctrl_held[slice*SCRUB_BITS +: SCRUB_BITS];
+    trig_scrub = '0;
+    for (int slice = 0; slice < TRIG_SLICES; slice++)
+      if (trig_pointer[slice]) trig_scrub |= trig_held[slice*SCRUB_BITS +: SCRUB_BITS];
+  end
+
+  assign ctrl_state_voted = (ctrl_state & ctrl_state_next) | (ctrl_state & ctrl_state_last)
+                            | (ctrl_state_next & ctrl_state_last);
+  assign trig_state_voted = (trig_state & trig_state_next) | (trig_state & trig_state_last)
+                            | (trig_state_next & trig_state_last);
+  assign ctrl_slice_voted = (ctrl_scrub & ctrl_scrub_next) | (ctrl_scrub & ctrl_scrub_last)
+                            | (ctrl_scrub_next & ctrl_scrub_last);
+  assign trig_slice_voted = (trig_scrub & trig_scrub_next) | (trig_scrub & trig_scrub_last)
+                            | (trig_scrub_next & trig_scrub_last);
+
+  // Correct only the selected slice of the held state in each cycle. The held
+  // state changes only on register writes, settings transfers and training
+  // results, so an upset there is gone within one pass of the pointer, and the
+  // output voters mask it meanwhile. The next-state logic reads this copy's own
+  // held bits, which keeps the slice multiplexer and the voter out of its paths.
+  // The history needs no vote because every entry leaves the running sum once,
+  // and the sum itself is voted.
+  always_comb begin
+    ctrl_held_fixed = ctrl_held;
+    for (int slice = 0; slice < CTRL_SLICES; slice++)
+      if (ctrl_pointer[slice]) ctrl_held_fixed[slice*SCRUB_BITS +: SCRUB_BITS] = ctrl_slice_voted;
+    trig_held_fixed = trig_held;
+    for (int slice = 0; slice < TRIG_SLICES; slice++)
+      if (trig_pointer[slice]) trig_held_fixed[slice*SCRUB_BITS +: SCRUB_BITS] = trig_slice_voted;
+  end
+
+  assign ctrl_voted = ctrl_reg_t'({ctrl_bits[CTRL_STATE_BITS-1 -: CTRL_HELD_BITS], ctrl_state_voted});
+  assign trig_voted = trig_reg_t'({trig_bits[TRIG_STATE_BITS-1 -: TRIG_FREE_BITS + TRIG_HELD_BITS],
+                                   trig_state_voted});
 
   // synchronize inputs into ctrl_clk
   logic       a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen;
@@ -191,6 +256,7 @@ module ctrl_copy
 
   always_comb begin
     ctrl_d = ctrl_voted;
+    ctrl_d.scrub = {ctrl_voted.scrub[CTRL_SLICES-2:0], ctrl_voted.scrub[CTRL_SLICES-1]};
     ctrl_d.timestamp = ctrl_voted.timestamp + 64'd1;
     if (ctrl_voted.step != 24'hFF_FFFF) ctrl_d.step = ctrl_voted.step + 24'd1;
 
@@ -470,6 +536,9 @@ module ctrl_copy
       ctrl_d.bus_dirty = 1'b0;
     end
     if ((write_ok && trig_setting) || ctrl_voted.mode == MODE_RESTART) ctrl_d.bus_dirty = 1'b1;
+
+    // scrub the configuration unless a write changes it in this cycle
+    if (!write_ok && !release_command) ctrl_d.cfg = config_t'(ctrl_held_fixed[CTRL_HELD_BITS-1:0]);
   end
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
@@ -479,7 +548,7 @@ module ctrl_copy
 
   // dp_clk next state
   logic                              bus_load, enable, lead_now, trail_now, cut_now, armed_now, outside, fire;
-  logic                              result_new, reload_now;
+  logic                              result_new, reload_now, train_started;
   logic [CLK_FREQ_BITS-1:0]          newest;
   // an average of clock frequencies fits their own width
   /* verilator lint_off UNUSEDSIGNAL */
@@ -490,6 +559,7 @@ module ctrl_copy
 
   always_comb begin
     trig_d = trig_voted;
+    trig_d.scrub = {trig_voted.scrub[TRIG_SLICES-2:0], trig_voted.scrub[TRIG_SLICES-1]};
     trig_d.train_start = 1'b0;
     trig_d.reapply = 1'b0;
     trig_d.trigger.lead = 1'b0;
@@ -505,7 +575,8 @@ module ctrl_copy
     end
 
     // start training and keep its result
-    if (train_toggle_seen != train_toggle_last) begin
+    train_started = train_toggle_seen != train_toggle_last;
+    if (train_started) begin
       trig_d.train_start = 1'b1;
       trig_d.align.trained = 1'b0;
     end
@@ -638,6 +709,10 @@ module ctrl_copy
     end else begin
       trig_d.trip = 1'b0;
     end
+
+    // scrub the settings and alignment unless they are written in this cycle
+    if (!bus_load && !result_new && !train_started)
+      {trig_d.settings, trig_d.align} = trig_held_fixed[TRIG_HELD_BITS-1:0];
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin

@@ -37,8 +37,10 @@ module ctrl_ooc_top
   output logic [3:0]     led
 );
 
-  logic [CTRL_STATE_BITS-1:0] ctrl_state [3];
-  logic [TRIG_STATE_BITS-1:0] trig_state [3];
+  logic [CTRL_VOTED_BITS-1:0] ctrl_state [3];
+  logic [TRIG_VOTED_BITS-1:0] trig_state [3];
+  logic [SCRUB_BITS-1:0]      ctrl_scrub [3];
+  logic [SCRUB_BITS-1:0]      trig_scrub [3];
   logic [2:0]                 copy_rsp_valid, copy_train_start, copy_reapply, copy_pulse_info_valid;
   logic [2:0]                 copy_seal_req, copy_adc_hold, copy_clock_stop, copy_div_reset, copy_permit;
   logic [31:0]                copy_rsp_data [3];
@@ -66,6 +68,12 @@ module ctrl_ooc_top
       .trig_state       (trig_state[copy]),
       .trig_state_next  (trig_state[NEXT]),
       .trig_state_last  (trig_state[LAST]),
+      .ctrl_scrub       (ctrl_scrub[copy]),
+      .ctrl_scrub_next  (ctrl_scrub[NEXT]),
+      .ctrl_scrub_last  (ctrl_scrub[LAST]),
+      .trig_scrub       (trig_scrub[copy]),
+      .trig_scrub_next  (trig_scrub[NEXT]),
+      .trig_scrub_last  (trig_scrub[LAST]),
       .a_clock_toggle   (a_clock_toggle),
       .b_clock_toggle   (b_clock_toggle),
       .pll_locked       (pll_locked),

@@ -10,6 +10,9 @@ package ctrl_pkg;
   localparam int RELOAD_COUNT_BITS = 13;
   localparam int RELOAD_WINDOW_BITS = 10;
 
+  // held state is voted one slice a cycle
+  localparam int SCRUB_BITS = 32;
+
   // trigger settings held in dp_clk
   typedef struct packed {
     logic               enable;
@@ -50,6 +53,10 @@ package ctrl_pkg;
     logic               release_toggle;
     net_settings_t      net;
   } config_t;
+
+  // slices of the held state in each clock domain
+  localparam int CTRL_SLICES = ($bits(config_t) + SCRUB_BITS - 1) / SCRUB_BITS;
+  localparam int TRIG_SLICES = ($bits(trig_settings_t) + $bits(align_t) + SCRUB_BITS - 1) / SCRUB_BITS;
 
   // control sequencer modes
   localparam logic [2:0] MODE_HOLD = 3'd0;
@@ -105,16 +112,27 @@ package ctrl_pkg;
 
     // register request in its answer cycle
     logic          req_pending;
+
+    // slice of the configuration voted in this cycle
+    logic [CTRL_SLICES-1:0] scrub;
   } ctrl_reg_t;
 
   // dp_clk state of one copy, every flop except synchronizers
   typedef struct packed {
+    // held, voted one slice a cycle
     trig_settings_t                        settings;
+    align_t                                align;
+
+    // moving-average history, not voted because it is shifted out within 16 clocks
+    logic [15:0][CLK_FREQ_BITS-1:0]        history;
+    logic [CLK_FREQ_BITS-1:0]              leaving;
+
+    // voted every cycle
     logic                                  bus_ack;
     logic                                  loaded;
+    logic [TRIG_SLICES-1:0]                scrub;
 
-    // lane alignment and training
-    align_t                                align;
+    // lane training
     logic                                  result_done;
     logic                                  train_done;
     logic                                  train_start;
@@ -137,8 +155,6 @@ package ctrl_pkg;
     // excursion check
     logic [15:0]                           window_count;
     logic                                  window_active;
-    logic [15:0][CLK_FREQ_BITS-1:0]        history;
-    logic [CLK_FREQ_BITS-1:0]              leaving;
     logic signed [CLK_FREQ_BITS+3:0]       sum;
     logic                                  sum_valid;
     logic                                  sum_armed;
@@ -155,9 +171,14 @@ package ctrl_pkg;
     logic [2:0]                            trip_hold;
   } trig_reg_t;
 
-  // width of each copy's voted state, one vector per clock domain
+  // widths of each copy's state, one vector per clock domain
   localparam int CTRL_STATE_BITS = $bits(ctrl_reg_t);
   localparam int TRIG_STATE_BITS = $bits(trig_reg_t);
+  localparam int CTRL_HELD_BITS = $bits(config_t);
+  localparam int TRIG_HELD_BITS = $bits(trig_settings_t) + $bits(align_t);
+  localparam int TRIG_FREE_BITS = 17 * CLK_FREQ_BITS;
+  localparam int CTRL_VOTED_BITS = CTRL_STATE_BITS - CTRL_HELD_BITS;
+  localparam int TRIG_VOTED_BITS = TRIG_STATE_BITS - TRIG_HELD_BITS - TRIG_FREE_BITS;
 
   // register response codes
   localparam logic [1:0] RSP_OK = 2'd0;
@@ -273,6 +294,7 @@ package ctrl_pkg;
     value.watch_b = 7'd64;
     value.adc_hold = 1'b1;
     value.bus_dirty = 1'b1;
+    value.scrub = CTRL_SLICES'(1);
     return value;
   endfunction
 
@@ -281,6 +303,7 @@ package ctrl_pkg;
     trig_reg_t value;
     value = '0;
     value.settings = trig_settings(config_default(24'd0), 1'b0);
+    value.scrub = TRIG_SLICES'(1);
     return value;
   endfunction
 

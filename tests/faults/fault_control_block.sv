@@ -37,8 +37,10 @@ module fault_control_block
   output logic [3:0]     led
 );
 
-  logic [CTRL_STATE_BITS-1:0] ctrl_state [3];
-  logic [TRIG_STATE_BITS-1:0] trig_state [3];
+  logic [CTRL_VOTED_BITS-1:0] ctrl_state [3];
+  logic [TRIG_VOTED_BITS-1:0] trig_state [3];
+  logic [SCRUB_BITS-1:0]      ctrl_scrub [3];
+  logic [SCRUB_BITS-1:0]      trig_scrub [3];
   trigger_t                   copy_trigger [3];
   dp_settings_t               copy_dp_settings [3];
   align_t                     copy_align [3];
@@ -74,6 +76,12 @@ module fault_control_block
       .trig_state       (trig_state[copy]),
       .trig_state_next  (trig_state[NEXT]),
       .trig_state_last  (trig_state[LAST]),
+      .ctrl_scrub       (ctrl_scrub[copy]),
+      .ctrl_scrub_next  (ctrl_scrub[NEXT]),
+      .ctrl_scrub_last  (ctrl_scrub[LAST]),
+      .trig_scrub       (trig_scrub[copy]),
+      .trig_scrub_next  (trig_scrub[NEXT]),
+      .trig_scrub_last  (trig_scrub[LAST]),
       .a_clock_toggle   (a_clock_toggle),
       .b_clock_toggle   (b_clock_toggle),
       .pll_locked       (pll_locked),

@@ -24,24 +24,40 @@ class Packages:
     def __init__(self, files):
         text = "\n".join(re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(f).read_text(), flags=re.S) for f in files)
         self.constants = {}
-        for name, expr in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+        self.types = {}
+
+        # constants may use $bits of a struct, so both are read until nothing new resolves
+        for _ in range(4):
+            for name, expr in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
+                try:
+                    self.constants[name] = self.evaluate(expr)
+                except Exception:
+                    pass
+            self.read_types(text)
+
+    def read_types(self, text):
+        for dims, name in re.findall(r"typedef\s+logic\s*(?:signed\s*)?((?:\[[^\]]+\]\s*)*)(\w+)\s*;", text):
             try:
-                self.constants[name] = self.evaluate(expr)
+                self.types[name] = ("logic", self.dimensions(dims), None)
             except Exception:
                 pass
-        self.types = {}
-        for dims, name in re.findall(r"typedef\s+logic\s*(?:signed\s*)?((?:\[[^\]]+\]\s*)*)(\w+)\s*;", text):
-            self.types[name] = ("logic", self.dimensions(dims), None)
         for base, dims, name in re.findall(r"typedef\s+(\w+)\s*((?:\[[^\]]+\]\s*)+)(\w+)\s*;", text):
             if base != "logic":
-                self.types[name] = (base, self.dimensions(dims), None)
+                try:
+                    self.types[name] = (base, self.dimensions(dims), None)
+                except Exception:
+                    pass
         for body, name in re.findall(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*(\w+)\s*;", text, flags=re.S):
             fields = []
-            for base, dims, field in re.findall(r"(\w+)\s+(?:signed\s+)?((?:\[[^\]]+\]\s*)*)(\w+)\s*;", body):
-                fields.append((field, base, self.dimensions(dims)))
+            try:
+                for base, dims, field in re.findall(r"(\w+)\s+(?:signed\s+)?((?:\[[^\]]+\]\s*)*)(\w+)\s*;", body):
+                    fields.append((field, base, self.dimensions(dims)))
+            except Exception:
+                continue
             self.types[name] = ("struct", [], fields)
 
     def evaluate(self, expr):
+        expr = re.sub(r"\$bits\((\w+)\)", lambda m: str(self.width(m.group(1))), expr)
         expr = re.sub(r"\b([A-Z_][A-Z0-9_]*)\b", lambda m: str(self.constants[m.group(1)]), expr)
         return int(eval(expr.replace("$clog2", "clog2"), {"clog2": lambda v: (int(v) - 1).bit_length()}))
 

@@ -103,10 +103,10 @@ class Control(Scope):
         if broken == "state_voter":
             # copy 0 keeps its own state instead of the majority
             text = copy.read_text()
-            text = replace_once(text, "assign ctrl_voted = ctrl_reg_t'(",
-                                "assign ctrl_voted = COPY == 0 ? ctrl_reg_t'(ctrl_state) : ctrl_reg_t'(", "state voter")
-            text = replace_once(text, "assign trig_voted = trig_reg_t'(",
-                                "assign trig_voted = COPY == 0 ? trig_reg_t'(trig_state) : trig_reg_t'(", "state voter")
+            for part in ("ctrl_state", "trig_state", "ctrl_slice", "trig_slice"):
+                source = part.replace("_slice", "_scrub")
+                text = replace_once(text, f"assign {part}_voted = ", f"assign {part}_voted = COPY == 0 ? {source} : ",
+                                    "state voter")
             copy = out / "ctrl_copy.sv"
             copy.write_text(text)
         if broken == "output_voter":

@@ -1042,7 +1042,7 @@ module ctrl_tb;
         @(negedge ctrl_clk);
         flip_ctrl(copy, index);
         flips++;
-        wait_ctrl(8);
+        wait_ctrl(40);
         if (!states_match()) begin
           state_mismatches++;
           if (state_mismatches <= 5) $display("[%0t] state differs after ctrl_clk bit %0d of copy %0d", $time, index, copy);
@@ -1052,7 +1052,7 @@ module ctrl_tb;
         @(negedge dp_clk);
         flip_trig(copy, index);
         flips++;
-        wait_ctrl(8);
+        wait_ctrl(40);
         if (!states_match()) begin
           state_mismatches++;
           if (state_mismatches <= 5) $display("[%0t] state differs after dp_clk bit %0d of copy %0d", $time, index, copy);
