@@ -71,6 +71,7 @@ accuracy:
 	$(PYTHON) scripts/accuracy_run.py
 
 -include tests/tb/tb.mk
+-include tests/xcheck/xcheck.mk
 
 SCOPE ?= control
 
@@ -81,12 +82,12 @@ faults:
 mutation:
 	$(PYTHON) tests/mutation/run_mutants.py
 
-ci: lint checks unit accuracy tb-smoke
+ci: lint checks unit accuracy tb-smoke xcheck xcheck-plant
 	$(MAKE) synth SEG_LOG2=12
 	$(MAKE) pack
 	$(MAKE) mutation
 
-release: ci tb-full accuracy release-timing
+release: ci tb-full tb-directed tb-coverage accuracy release-timing
 
 clean:
 	rm -rf $(BUILD)/*

@@ -123,6 +123,7 @@ module record_manager
   fit_result_t      held_fit;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  seg_desc_t [1:0]  offered;
   logic [1:0]       desc_steady;
   logic [1:0]       desc_take;
   logic             fit_steady;
@@ -182,8 +183,12 @@ module record_manager
     .voted    (pending_frozen)
   );
 
-  assign unit_frozen[0] = frozen_at(frozen, desc[0].pulse, freeze_pulse);
-  assign unit_frozen[1] = frozen_at(frozen, desc[1].pulse, freeze_pulse);
+  // Read the offered descriptors through a packed copy, because Icarus cannot
+  // select a member of an unpacked array element.
+  assign offered = {desc[1], desc[0]};
+
+  assign unit_frozen[0] = frozen_at(frozen, offered[0].pulse, freeze_pulse);
+  assign unit_frozen[1] = frozen_at(frozen, offered[1].pulse, freeze_pulse);
 
   sram_tmr #(.WIDTH(1)) desc_frozen_copies (
     .sram_clk (sram_clk),
@@ -222,7 +227,7 @@ module record_manager
     end else begin
       for (int unit = 0; unit < 2; unit++) begin
         desc_steady[unit] <= desc_valid[unit] && !desc_ready[unit] && table_quiet;
-        desc_take[unit] <= !ahead_of(newest_known, desc[unit].pulse, newest_pulse);
+        desc_take[unit] <= !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
       end
       fit_steady <= fit_valid && !fit_ready && table_quiet;
       fit_take <= !ahead_of(newest_known, fit.pulse, newest_pulse);
@@ -272,9 +277,14 @@ module record_manager
       open_valid <= '0;
       open_pulse <= '0;
       open_flags <= '0;
-      got_desc <= '{2'b00, 2'b00};
-      drained <= '{2'b00, 2'b00};
-      got_fit <= '{2'b00, 2'b00};
+      // Clear the unpacked tables element by element, because Icarus cannot
+      // evaluate an array pattern in a nonblocking assignment.
+      got_desc[0] <= '0;
+      got_desc[1] <= '0;
+      drained[0] <= '0;
+      drained[1] <= '0;
+      got_fit[0] <= '0;
+      got_fit[1] <= '0;
       write_state <= WRITE_IDLE;
       write_count <= '0;
       write_index <= 1'b0;
