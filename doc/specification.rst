@@ -1354,7 +1354,9 @@ Crossings
    * - ctrl_clk
      - eth_tx_clk, eth_rx_clk
      - network settings
-     - each copy synchronized on its own, voted
+     - voted from the three copies, then synchronized (``settings_sync``)
+       and registered. The vote is a monotone function of flops that
+       change together on a register write, so it cannot glitch.
    * - eth_rx_clk
      - eth_tx_clk
      - parsed frame descriptor, receive buffer

@@ -132,14 +132,14 @@ module ctrl_copy
   logic [TRIG_PADDED_BITS-1:0] trig_held;
   // the padding above the held bits is never read back
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [CTRL_PADDED_BITS-1:0] ctrl_held_fixed;
-  logic [TRIG_PADDED_BITS-1:0] trig_held_fixed;
+  logic [CTRL_PADDED_BITS-1:0] ctrl_held_next;
+  logic [TRIG_PADDED_BITS-1:0] trig_held_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [CTRL_VOTED_BITS-1:0]  ctrl_state_voted;
   logic [TRIG_VOTED_BITS-1:0]  trig_state_voted;
   logic [SCRUB_BITS-1:0]       ctrl_slice_voted, trig_slice_voted;
-  logic [CTRL_SLICES-1:0]      ctrl_pointer;
-  logic [TRIG_SLICES-1:0]      trig_pointer;
+  logic [CTRL_SLICES-1:0]      ctrl_pointer, ctrl_fix;
+  logic [TRIG_SLICES-1:0]      trig_pointer, trig_fix;
 
   assign ctrl_bits = ctrl_q;
   assign trig_bits = trig_q;
@@ -176,15 +176,6 @@ module ctrl_copy
   // held bits, which keeps the slice multiplexer and the voter out of its paths.
   // The history needs no vote because every entry leaves the running sum once,
   // and the sum itself is voted.
-  always_comb begin
-    ctrl_held_fixed = ctrl_held;
-    for (int slice = 0; slice < CTRL_SLICES; slice++)
-      if (ctrl_pointer[slice]) ctrl_held_fixed[slice*SCRUB_BITS +: SCRUB_BITS] = ctrl_slice_voted;
-    trig_held_fixed = trig_held;
-    for (int slice = 0; slice < TRIG_SLICES; slice++)
-      if (trig_pointer[slice]) trig_held_fixed[slice*SCRUB_BITS +: SCRUB_BITS] = trig_slice_voted;
-  end
-
   assign ctrl_voted = ctrl_reg_t'({ctrl_bits[CTRL_STATE_BITS-1 -: CTRL_HELD_BITS], ctrl_state_voted});
   assign trig_voted = trig_reg_t'({trig_bits[TRIG_STATE_BITS-1 -: TRIG_FREE_BITS + TRIG_HELD_BITS],
                                    trig_state_voted});
@@ -537,8 +528,12 @@ module ctrl_copy
     end
     if ((write_ok && trig_setting) || ctrl_voted.mode == MODE_RESTART) ctrl_d.bus_dirty = 1'b1;
 
-    // scrub the configuration unless a write changes it in this cycle
-    if (!write_ok && !release_command) ctrl_d.cfg = config_t'(ctrl_held_fixed[CTRL_HELD_BITS-1:0]);
+    // scrub one configuration slice unless a write changes the configuration in this cycle
+    ctrl_fix = write_ok ? '0 : ctrl_pointer;
+    ctrl_held_next = CTRL_PADDED_BITS'(ctrl_d.cfg);
+    for (int slice = 0; slice < CTRL_SLICES; slice++)
+      if (ctrl_fix[slice]) ctrl_held_next[slice*SCRUB_BITS +: SCRUB_BITS] = ctrl_slice_voted;
+    ctrl_d.cfg = config_t'(ctrl_held_next[CTRL_HELD_BITS-1:0]);
   end
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
@@ -710,9 +705,12 @@ module ctrl_copy
       trig_d.trip = 1'b0;
     end
 
-    // scrub the settings and alignment unless they are written in this cycle
-    if (!bus_load && !result_new && !train_started)
-      {trig_d.settings, trig_d.align} = trig_held_fixed[TRIG_HELD_BITS-1:0];
+    // scrub one slice of the settings and alignment unless they are written in this cycle
+    trig_fix = (bus_load || result_new || train_started) ? '0 : trig_pointer;
+    trig_held_next = TRIG_PADDED_BITS'({trig_d.settings, trig_d.align});
+    for (int slice = 0; slice < TRIG_SLICES; slice++)
+      if (trig_fix[slice]) trig_held_next[slice*SCRUB_BITS +: SCRUB_BITS] = trig_slice_voted;
+    {trig_d.settings, trig_d.align} = trig_held_next[TRIG_HELD_BITS-1:0];
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin

@@ -1,4 +1,4 @@
-// Per-copy synchronizers and vote for quasi-static settings
+// Vote and synchronizer for quasi-static settings
 
 module eth_settings_sync #(
   parameter int WIDTH = 8
@@ -11,16 +11,19 @@ module eth_settings_sync #(
   output logic [WIDTH-1:0] voted
 );
 
-  logic [WIDTH-1:0] seen_a, seen_b, seen_c;
+  logic [WIDTH-1:0] majority, seen;
 
-  sync_bits #(.WIDTH(WIDTH)) copy_a_sync (.clk(clk), .rst(rst), .d(copy_a), .q(seen_a));
-  sync_bits #(.WIDTH(WIDTH)) copy_b_sync (.clk(clk), .rst(rst), .d(copy_b), .q(seen_b));
-  sync_bits #(.WIDTH(WIDTH)) copy_c_sync (.clk(clk), .rst(rst), .d(copy_c), .q(seen_c));
+  // Vote the copies before the synchronizer, which then needs one stage pair
+  // instead of three. An upset in it lasts three cycles at most, like any
+  // datapath flop, and a copy's upset never reaches it.
+  assign majority = (copy_a & copy_b) | (copy_a & copy_c) | (copy_b & copy_c);
 
-  // register the vote so that every consumer sees one value per cycle
+  sync_bits #(.WIDTH(WIDTH)) settings_sync (.clk(clk), .rst(rst), .d(majority), .q(seen));
+
+  // register the synchronized value so that every consumer sees one value per cycle
   always_ff @(posedge clk or posedge rst) begin
     if (rst) voted <= '0;
-    else voted <= (seen_a & seen_b) | (seen_a & seen_c) | (seen_b & seen_c);
+    else voted <= seen;
   end
 
 endmodule
