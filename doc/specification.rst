@@ -1138,7 +1138,8 @@ Triplicated control
 Copies A, B and C each hold the configuration registers, the control state
 machine, the trigger sequencer for both edge types, the excursion average
 and persistence count, the pulse counter and timestamp, the freeze state
-and the interlock latch. A copy's flops, apart from its synchronizers, form
+and the interlock latch. A copy's flops, apart from its synchronizers and
+its request register, which takes the router's held request every clock, form
 two state vectors, 751 bits on ctrl_clk and 923 bits on dp_clk, and each
 vector has three parts.
 
@@ -1188,13 +1189,14 @@ dp_clk cross from each copy's ctrl_clk part into its trigger part with a
 handshake and are voted state there.
 
 Each copy is a separate module kept by synthesis and placed in its own
-nextpnr region. The regions are three bands across the full width of the
-die, x 4 to 122 and y 24 to 34, 39 to 49 and 54 to 64, so each pair is
-four rows apart. Every state bit of a copy goes to both other copies, and
-full-width bands spread those nets over every column. In narrow strips the
-nets between the outer copies crossed the middle one, and in a triangle
-all three pairs met at its centre, and both congested the router. Each
-band holds 9,520 LUT sites, half of them used by its copy. The RTL
+nextpnr region. The regions are three bands of six rows across the full
+width of the die, x 4 to 122 and y 36 to 41, 47 to 52 and 60 to 65, so
+each pair is at least four rows apart. A band holds 5,712 LUT sites, and a
+copy uses about 4,500 of them, so it must spread over nearly every column,
+and the nets between the copies cross each gap along its whole length.
+Eleven-row bands let the placer pack a copy at full density into half the
+band, and in narrow strips or a triangle the crossing nets met in one
+area, and in each case the router could not clear it. The RTL
 must be read with ``read_slang --keep-hierarchy`` (or
 ``--best-effort-hierarchy``). Plain ``read_slang`` flattens the hierarchy
 and loses the ``keep_hierarchy`` attribute, and synthesis then merges the
@@ -1204,6 +1206,44 @@ Protected state is every flop of the three copies, the triplicated port B
 FIFO pointers, the triplicated SRAM address and write-control registers,
 and every RAM word. All other logic is datapath, which clears its state
 between pulses, so an upset there spoils at most one record.
+
+Floorplan
+---------
+
+The design is placed by nextpnr's static placer. Before placement,
+``flow/regions.py`` confines the control copies and the block RAMs and
+multipliers of the largest units to these sites. Block RAM sites lie in
+rows 22, 46, 70 and 82 and multiplier sites in rows 10, 34 and 58, 52 to a
+row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Sites
+   * - Control copies A, B and C
+     - every cell of the copy
+     - x 4 to 122, y 36 to 41, 47 to 52 and 60 to 65
+   * - Segment unit 0
+     - 64 DP16KD
+     - row 70, and row 82 up to x 42
+   * - Segment unit 1
+     - 64 DP16KD
+     - row 46, and row 22 up to x 42
+   * - Hilbert bank
+     - 96 MULT18X18D
+     - row 10, and row 34 up to x 112
+   * - Settling fit
+     - 12 MULT18X18D
+     - row 58
+
+Left free, the placer spread each segment unit's block RAMs and the Hilbert
+multipliers over every row of the die, so their address and data nets
+crossed it. The rows above cut the placer's wirelength by 12 % on the same
+netlist and seed. The multipliers and the segment RAMs stay out of the
+copies' bands, which are tight enough to hold a copy at about 80 % of their
+LUT sites.
 
 Clocks
 ------

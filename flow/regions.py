@@ -1,15 +1,16 @@
-# Control copy regions
+# Control copy regions and the block RAM and multiplier rows of the large units
 import collections
 import re
 
-# x0, y0, x1, y1 in tiles, inclusive. Every state bit of a copy runs to both
-# other copies. In a triangle those nets all met at its centre, and in
-# narrow strips the nets between the outer copies crossed the middle one;
-# full-width bands spread the crossing nets over every column.
+# x0, y0, x1, y1 in tiles, inclusive. Each band is six rows of the full
+# width, so a copy fills about 80 % of its band's LUT sites and must spread
+# over every column. The nets between the copies then cross each gap along
+# its whole length. Wider bands let the placer pack a copy at full density
+# into half the width, and the router could not clear that area.
 REGIONS = {
-    0: (4, 24, 122, 34),
-    1: (4, 39, 122, 49),
-    2: (4, 54, 122, 64),
+    0: (4, 36, 122, 41),
+    1: (4, 47, 122, 52),
+    2: (4, 60, 122, 65),
 }
 MIN_GAP = 4
 
@@ -109,3 +110,32 @@ for copy, (x0, y0, x1, y1) in sorted(REGIONS.items()):
           f"{placed[copy]} LUT cells constrained")
 if not owner:
     raise RuntimeError("regions: no cell of a control copy found")
+
+# Keep each segment buffer's 64 block RAMs and the Hilbert bank's 96
+# multipliers in adjacent rows. Left free, the placer spread each over the
+# whole die, and their address and data nets crossed it. Rows are the device
+# rows of DP16KD (22, 46, 70, 82) and MULT18X18D (10, 34, 58) sites.
+UNIT_SITES = {
+    "segment_0_ram": (r"\.g_segment\[0\]\.", "DP16KD", [(70, 0, 127), (82, 0, 42)]),
+    "segment_1_ram": (r"\.g_segment\[1\]\.", "DP16KD", [(46, 0, 127), (22, 0, 42)]),
+    "hilbert_mult": (r"\.hilbert\.", "MULT18X18D", [(10, 0, 127), (34, 0, 112)]),
+    "fit_mult": (r"\.fit\.", "MULT18X18D", [(58, 0, 127)]),
+}
+
+for unit, (pattern, kind, rows) in UNIT_SITES.items():
+    # an empty rectangle, filled with the chosen sites
+    ctx.createRectangularRegion(unit, 1, 0, 0, 0)
+    sites = 0
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) != kind:
+            continue
+        loc = ctx.getBelLocation(bel)
+        if any(loc.y == y and x0 <= loc.x <= x1 for y, x0, x1 in rows):
+            ctx.addBelToRegion(unit, bel)
+            sites += 1
+    cells = [item.first for item in list(ctx.cells) if item.second.type == kind and re.search(pattern, item.first)]
+    if not cells or len(cells) > sites:
+        raise RuntimeError(f"floorplan: {unit} has {len(cells)} cells for {sites} sites")
+    for name in cells:
+        ctx.constrainCellToRegion(name, unit)
+    print(f"floorplan: {unit}: {len(cells)} cells on {sites} sites")

@@ -233,6 +233,16 @@ module ctrl_copy
     else train_toggle_last <= train_toggle_seen;
   end
 
+  // Take the router's held request into flops of this copy every cycle, so the
+  // nets from the router end at one flop a bit and the decode stays inside
+  // the copy. An upset here changes one answer, which the router outvotes.
+  reg_req_t request;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) request <= '0;
+    else request <= req;
+  end
+
   // ctrl_clk next state
   logic              present_a, present_b, clocks_lost;
   logic              write_ok, known, writable, read_only, check_ok, trig_setting, bus_busy, enable_now;
@@ -261,7 +271,7 @@ module ctrl_copy
     else if (present_b) ctrl_d.watch_b = ctrl_voted.watch_b + 7'd1;
 
     // decode the request, which the router holds until the next one
-    reg_addr = req.addr;
+    reg_addr = request.addr;
     status_word = {17'b0, ctrl_voted.mode, ctrl_voted.cfg.run, fiducial_seen, ctrl_voted.train_failed,
                    ctrl_voted.loss_seal_req, ctrl_voted.adc_hold, pll_locked_seen, present_b, present_a,
                    trained_seen, ctrl_voted.frozen, ctrl_voted.tripped, ctrl_voted.permit};
@@ -308,19 +318,19 @@ module ctrl_copy
     endcase
     writable = known && !read_only;
     trig_setting = (reg_addr >= REG_MAG_ON && reg_addr <= REG_PULSE_END)
-                   || (reg_addr == REG_CONTROL && req.data[CONTROL_RUN] != ctrl_voted.cfg.run);
+                   || (reg_addr == REG_CONTROL && request.data[CONTROL_RUN] != ctrl_voted.cfg.run);
 
     // refuse a trigger setting while the dp_clk part may be sampling the registers
     bus_busy = !ctrl_voted.adc_hold && (ctrl_voted.bus_phase || bus_ack_seen != ctrl_voted.bus_request);
-    check_ok = request_check(req.write, req.addr, req.data) == req.check;
+    check_ok = request_check(request.write, request.addr, request.data) == request.check;
     if (!check_ok) status = RSP_CHECK_FAILED;
     else if (!known) status = RSP_BAD_ADDRESS;
-    else if (req.write && (!writable || (trig_setting && bus_busy))) status = RSP_REFUSED;
+    else if (request.write && (!writable || (trig_setting && bus_busy))) status = RSP_REFUSED;
     else status = RSP_OK;
-    write_ok = ctrl_voted.req_pending && req.write && status == RSP_OK;
+    write_ok = ctrl_voted.req_pending && request.write && status == RSP_OK;
     ctrl_d.req_pending = req_valid;
     rsp_valid = ctrl_voted.req_pending;
-    rsp_data = (req.write || status != RSP_OK) ? req.data : read_value;
+    rsp_data = (request.write || status != RSP_OK) ? request.data : read_value;
     rsp_status = {6'b0, status};
 
     // apply a write
@@ -331,36 +341,36 @@ module ctrl_copy
     if (write_ok) begin
       case (reg_addr)
         REG_CONTROL: begin
-          ctrl_d.cfg.run = req.data[CONTROL_RUN];
-          train_command = req.data[CONTROL_TRAIN];
-          release_command = req.data[CONTROL_RELEASE];
-          reset_command = req.data[CONTROL_INTERLOCK_RESET];
-          freeze_command = req.data[CONTROL_FREEZE];
+          ctrl_d.cfg.run = request.data[CONTROL_RUN];
+          train_command = request.data[CONTROL_TRAIN];
+          release_command = request.data[CONTROL_RELEASE];
+          reset_command = request.data[CONTROL_INTERLOCK_RESET];
+          freeze_command = request.data[CONTROL_FREEZE];
         end
-        REG_MAG_ON:        ctrl_d.cfg.mag_on = req.data[15:0];
-        REG_MAG_OFF:       ctrl_d.cfg.mag_off = req.data[15:0];
-        REG_MAG_GATE:      ctrl_d.cfg.mag_gate = req.data[15:0];
-        REG_PRETRIGGER:    ctrl_d.cfg.pretrigger = req.data[11:0];
-        REG_EXC_FREQ_LOW:  ctrl_d.cfg.freq_low = saturate_freq(req.data);
-        REG_EXC_FREQ_HIGH: ctrl_d.cfg.freq_high = saturate_freq(req.data);
-        REG_EXC_MAG_LOW:   ctrl_d.cfg.mag_low = req.data[15:0];
-        REG_EXC_MAG_HIGH:  ctrl_d.cfg.mag_high = req.data[15:0];
-        REG_EXC_AVERAGE:   ctrl_d.cfg.average_log2 = req.data > 32'd4 ? 3'd4 : req.data[2:0];
-        REG_EXC_PERSIST:   ctrl_d.cfg.persist = req.data > 32'(PERSIST_MAX) ? 6'(PERSIST_MAX) : req.data[5:0];
-        REG_EXC_HOLDOFF:   ctrl_d.cfg.holdoff = req.data[15:0];
-        REG_PULSE_END:     ctrl_d.cfg.pulse_end = req.data[15:0];
-        REG_FIT_BAND:      ctrl_d.cfg.fit_band = req.data[15:0];
-        REG_FIT_SMOOTH:    ctrl_d.cfg.fit_smooth_log2 = req.data[3:0];
-        REG_CLOCK_WAIT:    ctrl_d.cfg.clock_wait = req.data[23:0];
-        REG_LOCAL_MAC_HI:  ctrl_d.cfg.net.local_mac[47:32] = req.data[15:0];
-        REG_LOCAL_MAC_LO:  ctrl_d.cfg.net.local_mac[31:0] = req.data;
-        REG_LOCAL_IP:      ctrl_d.cfg.net.local_ip = req.data;
-        REG_DEST_MAC_HI:   ctrl_d.cfg.net.dest_mac[47:32] = req.data[15:0];
-        REG_DEST_MAC_LO:   ctrl_d.cfg.net.dest_mac[31:0] = req.data;
-        REG_DEST_IP:       ctrl_d.cfg.net.dest_ip = req.data;
-        REG_DEST_PORT:     ctrl_d.cfg.net.dest_port = req.data[15:0];
+        REG_MAG_ON:        ctrl_d.cfg.mag_on = request.data[15:0];
+        REG_MAG_OFF:       ctrl_d.cfg.mag_off = request.data[15:0];
+        REG_MAG_GATE:      ctrl_d.cfg.mag_gate = request.data[15:0];
+        REG_PRETRIGGER:    ctrl_d.cfg.pretrigger = request.data[11:0];
+        REG_EXC_FREQ_LOW:  ctrl_d.cfg.freq_low = saturate_freq(request.data);
+        REG_EXC_FREQ_HIGH: ctrl_d.cfg.freq_high = saturate_freq(request.data);
+        REG_EXC_MAG_LOW:   ctrl_d.cfg.mag_low = request.data[15:0];
+        REG_EXC_MAG_HIGH:  ctrl_d.cfg.mag_high = request.data[15:0];
+        REG_EXC_AVERAGE:   ctrl_d.cfg.average_log2 = request.data > 32'd4 ? 3'd4 : request.data[2:0];
+        REG_EXC_PERSIST:   ctrl_d.cfg.persist = request.data > 32'(PERSIST_MAX) ? 6'(PERSIST_MAX) : request.data[5:0];
+        REG_EXC_HOLDOFF:   ctrl_d.cfg.holdoff = request.data[15:0];
+        REG_PULSE_END:     ctrl_d.cfg.pulse_end = request.data[15:0];
+        REG_FIT_BAND:      ctrl_d.cfg.fit_band = request.data[15:0];
+        REG_FIT_SMOOTH:    ctrl_d.cfg.fit_smooth_log2 = request.data[3:0];
+        REG_CLOCK_WAIT:    ctrl_d.cfg.clock_wait = request.data[23:0];
+        REG_LOCAL_MAC_HI:  ctrl_d.cfg.net.local_mac[47:32] = request.data[15:0];
+        REG_LOCAL_MAC_LO:  ctrl_d.cfg.net.local_mac[31:0] = request.data;
+        REG_LOCAL_IP:      ctrl_d.cfg.net.local_ip = request.data;
+        REG_DEST_MAC_HI:   ctrl_d.cfg.net.dest_mac[47:32] = request.data[15:0];
+        REG_DEST_MAC_LO:   ctrl_d.cfg.net.dest_mac[31:0] = request.data;
+        REG_DEST_IP:       ctrl_d.cfg.net.dest_ip = request.data;
+        REG_DEST_PORT:     ctrl_d.cfg.net.dest_port = request.data[15:0];
         REG_DUMP_SLOT: begin
-          ctrl_d.cfg.dump_slot = req.data[4:0];
+          ctrl_d.cfg.dump_slot = request.data[4:0];
           ctrl_d.cfg.dump_toggle = !ctrl_voted.cfg.dump_toggle;
         end
         default: ;

@@ -1,6 +1,6 @@
 # Triplicated control
 
-The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (923 bits). The dynamic part of each (350 and 204 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
+The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers and the request register that takes `req` every cycle, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (923 bits). The dynamic part of each (350 and 204 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
 
 | Module | Function |
 |---|---|
