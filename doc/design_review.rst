@@ -421,3 +421,15 @@ Findings during design
      - None needed. Only the upset copy is wrong, its outputs are outvoted,
        and the pointer itself is dynamic state, voted every clock.
      - Control unit bench (the pointer bits are among the upset bits)
+   * - D23
+     - Left free, the placer spread each segment unit's 64 block RAMs over
+       all four block RAM rows and most of the width, and the Hilbert
+       multipliers over all three multiplier rows, so their shared address
+       and data nets crossed the die. In eleven-row bands the placer packed
+       each copy at full density into half its band. Either way the router
+       kept thousands of wires overused.
+     - high
+     - The floorplan in the specification keeps those block RAMs and
+       multipliers to chosen rows and holds each copy in a six-row band at
+       about 80 % of its LUT sites.
+     - Place-and-route record of 2026-12-21, floorplan attempts
