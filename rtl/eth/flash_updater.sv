@@ -130,7 +130,7 @@ module flash_updater
 
       // answer reads and writes
       if (take_request) begin
-        rsp_data <= held.write ? held.data : 32'd0;
+        rsp_data <= held.data;
         rsp_status <= 8'd0;
         if (!check_ok) begin
           rsp_status <= 8'd1;

@@ -24,6 +24,36 @@ REG_CLOCK_WAIT = 0x0012
 REG_STATUS = 0x0003
 REG_TRAIN_STATUS = 0x0023
 REG_DEST_PORT = 0x001A
+REG_ID = 0x0000
+REG_VERSION = 0x0001
+REG_PRETRIGGER = 0x0007
+REG_MAG_ON = 0x0004
+REG_EXC_FREQ_LOW = 0x0008
+REG_EXC_FREQ_HIGH = 0x0009
+REG_EXC_AVERAGE = 0x000C
+REG_EXC_PERSIST = 0x000D
+REG_LOCAL_MAC_HI = 0x0014
+REG_LOCAL_MAC_LO = 0x0015
+REG_LOCAL_IP = 0x0016
+REG_DEST_MAC_HI = 0x0017
+REG_DEST_MAC_LO = 0x0018
+REG_DEST_IP = 0x0019
+REG_DUMP_SLOT = 0x001B
+REG_PULSE_COUNT = 0x0020
+REG_TRIPS = 0x0021
+REG_CLOCK_LOSSES = 0x0022
+REG_COUNTER_BASE = 0x0030
+COUNTERS = 17
+COUNTER_RECORDS = 11
+COUNTER_PACKETS_SENT = 12
+REG_FLASH_ADDR = 0x0100
+REG_FLASH_DATA = 0x0101
+REG_FLASH_COMMAND = 0x0102
+REG_FLASH_STATUS = 0x0103
+
+# SRAM scrub counts, which depend on the SRAM's contents at power-up
+COUNTERS_POWER_UP = (9, 10)
+
 CONTROL_RUN = 1 << 0
 CONTROL_RELEASE_FREEZE = 1 << 2
 CONTROL_INTERLOCK_RESET = 1 << 3
@@ -60,12 +90,15 @@ class Case:
     checks: list = field(default_factory=list)
     expect: object = None
     timeout_us: int = 8000
+    records_to: tuple = None
+    plants: list = field(default_factory=list)
     note: str = ""
 
 
-def request(kind, addr=0, data=0, op=1, at=-1, seq=None, check=-1, expect_status=0, expect_data=None):
+def request(kind, addr=0, data=0, op=1, at=-1, seq=None, check=-1, expect_status=0, expect_data=None, expect_mask=None):
+    """expect_data may be a function of the expected payloads and the scenario."""
     return dict(kind=kind, addr=addr, data=data, op=op, at=at, seq=seq, check=check,
-                expect_status=expect_status, expect_data=expect_data)
+                expect_status=expect_status, expect_data=expect_data, expect_mask=expect_mask)
 
 
 def register_rules():
@@ -100,6 +133,9 @@ def event_sample(offset=0):
 
 
 CLOCK_STOP_NS = 100_000
+
+# after the last sample, once the expected records have left
+AT_END = -3
 
 # clock presence before training, 100 us of ctrl_clk instead of the 1 ms default
 CLOCK_WAIT_CYCLES = 5_000
@@ -152,6 +188,268 @@ def retrain_expect(expected, scenario):
     return kept, {}
 
 
+# ---------------------------------------------------------------- register and flash sequences
+
+class Steps:
+    """Register requests issued one after another from one sample index."""
+
+    def __init__(self, at):
+        self.at = at
+        self.items = []
+
+    def write(self, addr, data, status=0, check=-1):
+        self.items.append(request("reg", addr, data, at=self.at, check=check, expect_status=status,
+                                  expect_data=data if status else None))
+
+    def read(self, addr, expect=None, status=0, mask=None, data=0, check=-1, kind="reg"):
+        # an error answer carries the request's data
+        if status and expect is None:
+            expect = data
+        self.items.append(request(kind, addr, data, op=0, at=self.at, check=check, expect_status=status,
+                                  expect_data=expect, expect_mask=mask))
+
+    def pause(self, us):
+        self.items.append(request("pause", data=int(us * 1000), at=self.at))
+
+
+FLASH_BUSY = 1 << 0
+FLASH_READ_ID, FLASH_READ_WORD, FLASH_PROGRAM, FLASH_ERASE, FLASH_POLL, FLASH_CLEAR = range(1, 7)
+FLASH_JEDEC_ID = 0xEF4018
+FLASH_SECTOR = 65536
+
+
+def flash_status(buffered=0, refused=False, busy=False, flash_byte=0):
+    return buffered << 16 | flash_byte << 8 | int(refused) << 1 | int(busy)
+
+
+class FlashImage:
+    """Contents the flash model must hold: an earlier image, 0xFF after a sector
+    erase, and programmed bytes ANDed in, wrapping inside their page."""
+
+    def __init__(self):
+        self.written = {}
+
+    def byte(self, address):
+        return self.written.get(address, ((address >> 16) ^ (address >> 8) ^ address ^ 0xA5) & 0xFF)
+
+    def word(self, address):
+        return int.from_bytes(bytes(self.byte(address + index) for index in range(4)), "big")
+
+    def erase(self, address):
+        first = address // FLASH_SECTOR * FLASH_SECTOR
+        for offset in range(FLASH_SECTOR):
+            self.written[first + offset] = 0xFF
+
+    def program(self, address, data):
+        for index, value in enumerate(data):
+            target = (address & ~0xFF) | ((address + index) & 0xFF)
+            self.written[target] = self.byte(target) & value
+
+
+def flash_update(at):
+    """Erase, program and read back pages of the update area, refusals aimed at
+    the golden image, command and buffer limits, requests while a page programs."""
+    image = FlashImage()
+    steps = Steps(at)
+
+    def command(code, status=0):
+        steps.write(REG_FLASH_COMMAND, code, status)
+
+    def read_word(address):
+        steps.write(REG_FLASH_ADDR, address)
+        command(FLASH_READ_WORD)
+        steps.pause(10)
+        steps.read(REG_FLASH_DATA, image.word(address))
+
+    def fill(words):
+        for word in words:
+            steps.write(REG_FLASH_DATA, word)
+        return b"".join(struct.pack(">I", word) for word in words)
+
+    def pattern(count, seed):
+        return [(seed + index * 0x9E3779B9) & 0xFFFFFFFF for index in range(count)]
+
+    # read the registers after reset, then unmapped addresses and a bad check
+    steps.read(REG_FLASH_STATUS, flash_status())
+    steps.read(REG_FLASH_ADDR, 0)
+    steps.read(REG_FLASH_DATA, 0)
+    steps.read(REG_FLASH_COMMAND, 0)
+    steps.write(REG_FLASH_STATUS, 0x1, status=2)
+    steps.read(0x0104, status=2, data=0x5A5A0104)
+    steps.write(0x01FF, 0x12345678, status=2)
+    steps.write(REG_FLASH_ADDR, 0x400000, status=1, check=0x1234)
+    steps.read(REG_FLASH_ADDR, 0)
+    steps.read(REG_FLASH_STATUS, status=1, data=0x00000103, check=0x1234)
+
+    # read the ID and the status byte
+    command(FLASH_READ_ID)
+    steps.pause(10)
+    steps.read(REG_FLASH_DATA, FLASH_JEDEC_ID)
+    steps.read(REG_FLASH_COMMAND, FLASH_READ_ID)
+    command(FLASH_POLL)
+    steps.pause(10)
+    steps.read(REG_FLASH_STATUS, flash_status())
+
+    # erase the first update sector
+    steps.write(REG_FLASH_ADDR, 0x400000)
+    command(FLASH_ERASE)
+    steps.read(REG_FLASH_STATUS, FLASH_BUSY, mask=FLASH_BUSY)
+    steps.pause(50)
+    steps.read(REG_FLASH_STATUS, flash_status())
+    image.erase(0x400000)
+    for address in (0x400000, 0x40FFFC, 0x410000):
+        read_word(address)
+
+    # program 16 bytes, refuse requests while it runs, read them back
+    steps.write(REG_FLASH_ADDR, 0x400100)
+    data = fill(pattern(4, 0x11223344))
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=16))
+    command(FLASH_PROGRAM)
+    image.program(0x400100, data)
+    steps.read(REG_FLASH_STATUS, FLASH_BUSY, mask=FLASH_BUSY)
+    command(FLASH_READ_WORD, status=3)
+    steps.read(REG_FLASH_COMMAND, FLASH_READ_WORD)
+    steps.write(REG_FLASH_ADDR, 0x400200, status=3)
+    steps.write(REG_FLASH_DATA, 0x12345678, status=3)
+    steps.pause(60)
+    steps.read(REG_FLASH_STATUS, flash_status(refused=True))
+    steps.read(REG_FLASH_ADDR, 0x400100)
+    for offset in range(0, 16, 4):
+        read_word(0x400100 + offset)
+    steps.read(REG_FLASH_STATUS, flash_status())
+
+    # refuse a program or erase aimed at the golden image
+    steps.write(REG_FLASH_ADDR, 0x3FFF00)
+    fill([0xDEADBEEF])
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=4))
+    command(FLASH_PROGRAM, status=3)
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=4, refused=True))
+    command(FLASH_ERASE, status=3)
+    for address in (0x000000, 0x3FFFFC):
+        steps.write(REG_FLASH_ADDR, address)
+        command(FLASH_ERASE, status=3)
+    for address in (0x3FFF00, 0x000000, 0x3FFFFC):
+        read_word(address)
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=4))
+    command(FLASH_CLEAR)
+    steps.read(REG_FLASH_STATUS, flash_status())
+
+    # refuse an empty program, unknown codes and a wide address
+    steps.write(REG_FLASH_ADDR, 0x400300)
+    command(FLASH_PROGRAM, status=3)
+    for code in (0, 7, 0x15, 0xF):
+        command(code, status=3)
+    steps.read(REG_FLASH_COMMAND, 0xF)
+    steps.read(REG_FLASH_STATUS, flash_status(refused=True))
+    steps.write(REG_FLASH_ADDR, 0x01400000, status=2)
+    steps.read(REG_FLASH_ADDR, 0x400300)
+
+    # program the last bytes of a page, after refusing one word too many
+    steps.write(REG_FLASH_ADDR, 0x4001F8)
+    fill(pattern(3, 0x0BADF00D))
+    command(FLASH_PROGRAM, status=3)
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=12, refused=True))
+    command(FLASH_CLEAR)
+    data = fill(pattern(2, 0x600DCAFE))
+    command(FLASH_PROGRAM)
+    image.program(0x4001F8, data)
+    steps.pause(50)
+    steps.read(REG_FLASH_STATUS, flash_status())
+    for address in (0x4001F8, 0x4001FC, 0x400200, 0x400100):
+        read_word(address)
+
+    # program a full page with back-to-back requests on every path meanwhile
+    steps.write(REG_FLASH_ADDR, 0x400400)
+    data = fill(pattern(64, 0x01234567))
+    steps.write(REG_FLASH_DATA, 0x76543210, status=3)
+    steps.read(REG_FLASH_STATUS, flash_status(buffered=256))
+    command(FLASH_PROGRAM)
+    image.program(0x400400, data)
+    fit_band = lambda expected, scenario: scenario["settings"]["fit_band"]
+    for index in range(4):
+        steps.read(REG_FLASH_STATUS, FLASH_BUSY, mask=FLASH_BUSY, kind="nowait")
+        steps.read(REG_FIT_BAND, fit_band, kind="nowait")
+        steps.read(REG_COUNTER_BASE + index, 0, kind="nowait")
+    steps.pause(250)
+    steps.read(REG_FLASH_STATUS, flash_status())
+    for address in (0x400400, 0x40047C, 0x4004FC):
+        read_word(address)
+    return steps.items
+
+
+HOST_DEST_PORT = 50001
+
+
+def register_map():
+    """Identification, read-only and unmapped addresses, counters, field widths
+    and limits, and the network settings pointed at the host."""
+    steps = Steps(-1)
+
+    # identification and read-only registers
+    steps.read(REG_ID, 0x414C4744)
+    steps.read(REG_VERSION, 0x00010000)
+    steps.read(REG_DUMP_SLOT, 0)
+    for addr in (REG_ID, REG_VERSION, REG_STATUS, REG_TRAIN_STATUS, REG_PULSE_COUNT, REG_TRIPS, REG_CLOCK_LOSSES):
+        steps.write(addr, 0x00000007, status=3)
+    for addr in (REG_PULSE_COUNT, REG_TRIPS, REG_CLOCK_LOSSES):
+        steps.read(addr, 0)
+
+    # network settings after reset
+    for addr, value in ((REG_LOCAL_MAC_HI, 0x0200), (REG_LOCAL_MAC_LO, 0xA1DE0001), (REG_LOCAL_IP, 0xC0A8010A),
+                        (REG_DEST_MAC_HI, 0xFFFF), (REG_DEST_MAC_LO, 0xFFFFFFFF), (REG_DEST_IP, 0xFFFFFFFF),
+                        (REG_DEST_PORT, 41001)):
+        steps.read(addr, value)
+
+    # unmapped addresses on every path
+    for addr in (0x0013, 0x001C, 0x001F, 0x0024, 0x002F, 0x0041, 0x00FF, 0x0200, 0x8000, 0xFFFF):
+        steps.read(addr, status=2, data=0xC0DE0000 | addr)
+        steps.write(addr, 0x5EED0000 | addr, status=2)
+
+    # counters after reset, refused writes, a bad check
+    for index in range(COUNTERS):
+        steps.read(REG_COUNTER_BASE + index, None if index in COUNTERS_POWER_UP else 0)
+    steps.write(REG_COUNTER_BASE, 1, status=3)
+    steps.write(REG_COUNTER_BASE + COUNTERS - 1, 1, status=3)
+    steps.read(REG_COUNTER_BASE, status=1, data=0x00000030, check=0x1234)
+
+    # field widths and limits, which the scenario's settings replace afterwards
+    for addr, value, kept in ((REG_MAG_ON, 0x12345678, 0x5678), (REG_PRETRIGGER, 0x00012345, 0x345),
+                              (REG_EXC_FREQ_LOW, 0x80000000, 0xFFF80000), (REG_EXC_FREQ_LOW, 0x000FFFFF, 0x0007FFFF),
+                              (REG_EXC_FREQ_HIGH, 0x7FFFFFFF, 0x0007FFFF), (REG_EXC_FREQ_HIGH, 0xFFFFFFFF, 0xFFFFFFFF),
+                              (REG_EXC_AVERAGE, 1, 1), (REG_EXC_AVERAGE, 2, 2), (REG_EXC_AVERAGE, 3, 3),
+                              (REG_EXC_AVERAGE, 7, 4), (REG_EXC_PERSIST, 60, 48), (REG_EXC_PERSIST, 20, 20)):
+        steps.write(addr, value)
+        steps.read(addr, kept)
+
+    # rewrite the own addresses and send the records to the host
+    for addr, value, kept in ((REG_LOCAL_MAC_HI, 0xFFFF0200, 0x0200), (REG_LOCAL_MAC_LO, 0xA1DE0001, 0xA1DE0001),
+                              (REG_LOCAL_IP, 0xC0A8010A, 0xC0A8010A), (REG_DEST_MAC_HI, 0xABCD0200, 0x0200),
+                              (REG_DEST_MAC_LO, 0x00000002, 0x00000002), (REG_DEST_IP, 0xC0A80101, 0xC0A80101),
+                              (REG_DEST_PORT, 0x00050000 | HOST_DEST_PORT, HOST_DEST_PORT)):
+        steps.write(addr, value)
+        steps.read(addr, kept)
+    return steps.items
+
+
+def register_totals():
+    """Pulse, trip and loss counts, status and the counters after the run."""
+    steps = Steps(AT_END)
+    records = lambda expected, scenario: sum(1 for payload in expected if packet_key(payload)[0] == "header")
+    pulses = lambda expected, scenario: len({packet_key(payload)[1] for payload in expected})
+    packets = lambda expected, scenario: len(expected)
+    steps.read(REG_PULSE_COUNT, pulses)
+    steps.read(REG_TRIPS, 0)
+    steps.read(REG_CLOCK_LOSSES, 0)
+    steps.read(REG_STATUS, 0x00006879)
+    steps.read(REG_TRAIN_STATUS, 0x00000101)
+    for index in range(COUNTERS):
+        expect = {COUNTER_RECORDS: records, COUNTER_PACKETS_SENT: packets}.get(index, 0)
+        if index in COUNTERS_POWER_UP:
+            expect = None
+        steps.read(REG_COUNTER_BASE + index, expect)
+    return steps.items
+
+
 CASES = [
     # CI
     Case("smoke_pulses", "smoke", skew_seed=1, phase_ps=1300, ppm=30.0, osc_ppm=-20.0, eth_ppm=50.0,
@@ -198,6 +496,15 @@ CASES = [
          requests=[request("reg", 0x001B, 0, at=pulse_start(1, 500_000), seq=500),
                    request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_RELEASE_FREEZE, at=pulse_start(1, 900_000), seq=501)],
          expect=freeze_expect, note="post-mortem freeze, a live pulse while frozen, dump of the frozen slot, release"),
+
+    # register bus and flash updater
+    Case("flash_update", "smoke", suite=("directed",), keep_pulses=1, skew_seed=19, requests=flash_update(0),
+         checks=["permit_kept"], plants=[("+flash_plant=1", p) for p in
+                                         ("inside the golden image", "while a program or erase", "SCK period", "SPI mode 0")],
+         note="flash erase, program and read-back in the update area, golden-image refusals, limits, requests during a page program"),
+    Case("register_map", "smoke", suite=("directed",), keep_pulses=1, skew_seed=20, before=register_map(),
+         requests=register_totals(), records_to=(HOST_MAC, HOST_IP, HOST_DEST_PORT), checks=["permit_kept"],
+         note="ID, read-only and unmapped addresses, counters, field limits, records sent to the host's address"),
 
     # release
     Case("full_r1", "r1_holdoff", seg_log2=12, suite=("full",), skew_seed=18, phase_ps=1900, ppm=25.0,
@@ -537,9 +844,14 @@ def read_lines(path):
         return [line.split() for line in handle if line.strip()]
 
 
-def check_responses(run_dir, requests, report):
-    """Check every register response against its request and the bus rules."""
+def check_responses(run_dir, requests, report, caught=None):
+    """Check every register response against its request and the bus rules.
+
+    caught, if given, collects (seq, "status") and (seq, "data") for every
+    expectation that the response did not meet.
+    """
     failures = 0
+    caught = set() if caught is None else caught
     sent = read_lines(os.path.join(run_dir, "requests_sent.txt"))
     responses = {}
     for fields in read_lines(os.path.join(run_dir, "responses.txt")):
@@ -591,8 +903,14 @@ def check_responses(run_dir, requests, report):
             problems.append("addr 0x%04x" % addr)
         if status != item["expect_status"]:
             problems.append("status %d, expected %d" % (status, item["expect_status"]))
-        if item["expect_data"] is not None and data != item["expect_data"]:
-            problems.append("data %d, expected %d" % (data, item["expect_data"]))
+            caught.add((seq, "status"))
+        mask = 0xFFFFFFFF if item.get("expect_mask") is None else item["expect_mask"]
+        if item["expect_data"] is not None and data & mask != item["expect_data"]:
+            if mask == 0xFFFFFFFF:
+                problems.append("data 0x%08x, expected 0x%08x" % (data, item["expect_data"]))
+            else:
+                problems.append("data 0x%08x, expected 0x%08x under mask 0x%08x" % (data, item["expect_data"], mask))
+            caught.add((seq, "data"))
         elif item["op"] == 1 and status == 0 and data != item["data"]:
             problems.append("data %d, expected the written %d" % (data, item["data"]))
         if problems:
@@ -601,7 +919,7 @@ def check_responses(run_dir, requests, report):
         if status == 0:
             executed_seq = seq
             stored[seq] = payload
-        if item["op"] == 0 and item["kind"] == "reg":
+        if item["op"] == 0 and item["kind"] == "reg" and item["expect_data"] is None:
             report("  read 0x%04x = 0x%08x (status %d)" % (item["addr"], data, status))
     return failures
 
@@ -741,6 +1059,15 @@ def run_case(case, args, binary, log):
         if item["seq"] is None:
             item["seq"] = seq
             seq += 1
+        if callable(item.get("expect_data")):
+            item["expect_data"] = item["expect_data"](expected, scenario)
+    planted = plant_checks(requests) if args.plant_checks else set()
+    destination = case.records_to
+    if args.plant_checks and destination:
+        destination = destination[:2] + (destination[2] + 1,)
+        planted.add((None, "destination"))
+    if planted:
+        report("  planted %d wrong expectations" % len(planted))
     with open(os.path.join(run_dir, "tb_requests.txt"), "w") as handle:
         for item in requests:
             handle.write("%d %s %d %d %d %d %d\n" % (item["at"], item["kind"], item["seq"], item["op"], item["addr"],
@@ -764,6 +1091,8 @@ def run_case(case, args, binary, log):
         plusargs.append("+marks=" + ",".join(str(value) for value in marks))
     if args.coverage:
         plusargs.append("+verilator+coverage+file+" + os.path.join(run_dir, "coverage.dat"))
+    if args.plant_model:
+        plusargs += sorted({plusarg for plusarg, _ in case.plants})
     plusargs = args.plusarg + plusargs
     with open(os.path.join(run_dir, "command.txt"), "w") as handle:
         handle.write(" ".join([binary] + plusargs) + "\n")
@@ -792,13 +1121,65 @@ def run_case(case, args, binary, log):
     for line in tb_errors[:10]:
         report("  " + line)
     failures += len(tb_errors)
-    failures += check_responses(run_dir, requests, report)
+    caught = set()
+    failures += check_responses(run_dir, requests, report, caught)
     failures += check_interlock(case, run_dir, summary, scenario, report)
     records_path = os.path.join(run_dir, "records.txt")
     actual = read_payloads(records_path) if os.path.exists(records_path) else []
     report("  records: %d expected packets, %d received" % (len(expected), len(actual)))
     failures += compare_records(expected, actual, loose, mask, report)
+    if destination:
+        wrong = check_destination(run_dir, destination, report)
+        failures += wrong
+        if wrong:
+            caught.add((None, "destination"))
+
+    # a planted run passes only if every planted fault was caught
+    if args.plant_checks:
+        missed = sorted(planted - caught, key=str)
+        report("  planted expectations caught: %d of %d" % (len(planted) - len(missed), len(planted)))
+        for seq, name in missed[:20]:
+            report("  planted %s of seq %s was not caught" % (name, seq))
+        return case.name, bool(planted) and not missed, messages, elapsed
+    if args.plant_model:
+        with open(os.path.join(run_dir, "sim.log")) as handle:
+            errors = [line for line in handle if "TB ERROR" in line]
+        missed = [text for _, text in case.plants if not any(text in line for line in errors)]
+        report("  planted model faults caught: %d of %d" % (len(case.plants) - len(missed), len(case.plants)))
+        for text in missed:
+            report("  no error '%s' in sim.log" % text)
+        return case.name, bool(case.plants) and not missed, messages, elapsed
     return case.name, failures == 0, messages, elapsed
+
+
+def plant_checks(requests):
+    """Make every response expectation wrong and return what was changed."""
+    planted = set()
+    for item in requests:
+        if item["kind"] not in ("reg", "nowait"):
+            continue
+        if item["expect_data"] is not None:
+            mask = 0xFFFFFFFF if item.get("expect_mask") is None else item["expect_mask"]
+            item["expect_data"] ^= mask & -mask
+            planted.add((item["seq"], "data"))
+        if item["expect_status"] != 0:
+            item["expect_status"] ^= 1
+            planted.add((item["seq"], "status"))
+    return planted
+
+
+def check_destination(run_dir, destination, report):
+    """Every record frame must go to the MAC, IP address and port written to DEST_MAC, DEST_IP and DEST_PORT."""
+    mac, ip, port = destination
+    frames = [fields for fields in read_lines(os.path.join(run_dir, "frames.txt")) if fields[1:2] == ["record"]]
+    wrong = [fields for fields in frames if fields[2:5] != [mac, ip, str(port)]]
+    report("  record destination: %d of %d frames to %s %s port %d" % (len(frames) - len(wrong), len(frames), mac, ip, port))
+    if not frames:
+        report("  no record frame to check the destination")
+        return 1
+    for fields in wrong[:3]:
+        report("  record frame at %s ps sent to %s %s port %s" % (fields[0], fields[2], fields[3], fields[4]))
+    return len(wrong)
 
 
 def plant_mismatch(expected):
@@ -829,7 +1210,9 @@ def coverage_report(names, suffix, rtl_dir, log):
     annotate = os.path.join(BUILD_DIR, "coverage_annotated")
     shutil.rmtree(annotate, ignore_errors=True)
     subprocess.run(["verilator_coverage", "--write", merged] + files, check=True, capture_output=True)
-    subprocess.run(["verilator_coverage", "--annotate", annotate, "--annotate-min", "1", merged], check=True, capture_output=True)
+    # annotate every file, since a fully covered file is left out otherwise
+    subprocess.run(["verilator_coverage", "--annotate", annotate, "--annotate-all", "--annotate-min", "1", merged],
+                   check=True, capture_output=True)
 
     # count covered lines of the design only
     covered = total = 0
@@ -864,6 +1247,7 @@ def coverage_report(names, suffix, rtl_dir, log):
 # ---------------------------------------------------------------- main
 
 def main():
+    global BUILD_DIR
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--suite", action="append", default=[], choices=("smoke", "full", "directed", "all"),
                         help="run every case of a suite (repeatable)")
@@ -876,6 +1260,11 @@ def main():
     parser.add_argument("--scenario-script", default=os.path.join(ROOT, "scripts", "make_scenario.py"))
     parser.add_argument("--coverage", action="store_true", help="build with line coverage and report rtl/ lines")
     parser.add_argument("--plant", action="store_true", help="plant a mismatch in the expected records")
+    parser.add_argument("--plant-checks", action="store_true",
+                        help="make every response and destination expectation wrong; passes only if all are caught")
+    parser.add_argument("--plant-model", action="store_true",
+                        help="run with the case's model plants; passes only if the model reports each one")
+    parser.add_argument("--build-dir", default=BUILD_DIR, help="models, runs and coverage go here")
     parser.add_argument("--jobs", type=int, default=2, help="simulations at once")
     parser.add_argument("--build-jobs", type=int, default=4)
     parser.add_argument("--wall-timeout", type=int, default=3600, help="seconds per simulation")
@@ -887,6 +1276,8 @@ def main():
 
     def log(text):
         print(text, flush=True)
+
+    BUILD_DIR = os.path.abspath(args.build_dir)
 
     if args.list:
         for case in CASES:

@@ -5,7 +5,7 @@ TB_JOBS ?= 2
 TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS)
 TB_EYE_DIR := build/tb/eye
 
-.PHONY: tb-smoke tb-directed tb-full tb-release tb-coverage tb-models tb-plant
+.PHONY: tb-smoke tb-directed tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks
 
 # CI: short segments, stalls, errors, a clock loss and drifting clocks
 tb-smoke: tb-models
@@ -35,6 +35,11 @@ tb-models:
 # the record comparison must fail on a planted mismatch
 tb-plant:
 	! $(TB_RUN) --case traffic --plant --suffix _planted
+
+# every register and flash expectation, and each flash model check, must catch its planted fault
+tb-plant-checks:
+	$(TB_RUN) --case flash_update --case register_map --plant-checks --suffix _planted_checks
+	$(TB_RUN) --case flash_update --plant-model --suffix _planted_model
 
 # lint the testbench with the design, waivers in tb_lint.vlt
 .PHONY: tb-lint

@@ -413,7 +413,7 @@ module tb_phy (
       #(10_000_000);
     end
     for (int index = 0; index < tb_pkg::request_at.size(); index++) begin
-      if (tb_pkg::request_at[index] >= 0 || tb_pkg::request_at[index] == -2) begin
+      if (tb_pkg::request_at[index] != -1) begin
         if (!tb_pkg::requests_done) tb_pkg::note("PHY: configuration requests done");
         tb_pkg::requests_done = 1'b1;
       end
@@ -421,6 +421,11 @@ module tb_phy (
       // -2 waits for training after a clock return
       if (tb_pkg::request_at[index] == -2) begin
         wait (tb_pkg::retrains > 0);
+        #(longint'(20_000_000));
+      end else if (tb_pkg::request_at[index] == -3) begin
+        // -3 waits for the last sample and the expected records, at most 2 ms
+        wait (tb_pkg::play_done);
+        for (int step = 0; step < 20_000 && tb_pkg::record_packets < tb_pkg::expect_packets; step++) #(100_000);
         #(longint'(20_000_000));
       end else if (tb_pkg::request_at[index] >= 0) begin
         wait (tb_pkg::play_index >= tb_pkg::request_at[index]);

@@ -18,6 +18,7 @@ package tb_pkg;
 
   // counts kept by the PHY model
   int     record_packets = 0;
+  int     expect_packets = -1;
   int     response_packets = 0;
   longint last_frame_ps = 0;
 

@@ -141,6 +141,7 @@ module tb_top #(
     if ($value$plusargs("timeout_us=%d", number)) timeout_ps = number * 1_000_000;
     if ($value$plusargs("quiet_us=%d", number)) quiet_ps = number * 1_000_000;
     void'($value$plusargs("expect_packets=%d", expect_packets));
+    tb_pkg::expect_packets = expect_packets;
     tb_pkg::log_file = $fopen(tb_pkg::path("tb_log.txt"), "w");
     interlock_file = $fopen(tb_pkg::path("interlock.txt"), "w");
 

@@ -67,16 +67,35 @@ Three causes were found and fixed:
   count wrapped at 128. The count is now 8 bits (commit bca7214), and
   the full-length case then passed.
 
+## Register bus and flash cases
+
+Two directed cases were added, `flash_update` and `register_map`, which
+use the register bus as a host would (`tests/tb/README.md`). With them,
+`python3 tests/tb/run_tb.py --coverage --jobs 2 --suite smoke --suite
+directed` on the RTL of commit dfca2d7 ran 18 cases. 17 passed and
+`flash_update` failed: the flash updater answered a read with a bad check
+or a bad address with data 0, where the register bus packet table gives
+the request's data. The updater now echoes the request's data in every
+answer that is not a good read, and `flash_update` and `register_map`
+pass on it (run below). Every deliberately wrong expectation of the two
+cases was reported (`--plant-checks`, 96 of 96 and 128 of 128), and all
+four checks of the flash model fired with `--plant-model`.
+
+Line coverage of that run, now counting every file in `rtl/` including
+those fully covered, is 94.8 % (3,851 of 4,064 lines). Counted the old
+way it is 93.8 %. The flash updater went from 92 to 245 of 250 lines, the
+register router from 34 to 53 of 53. The CORDIC lane stays at 20 of 42,
+because Verilator does not count the case lines of its constant functions
+as run. The coverage run was not repeated after the flash updater fix and
+the later control changes.
+
 ## Not run or not met
 
-- Line coverage, from `python3 tests/tb/run_tb.py --jobs 4 --coverage
-  --suite smoke --suite directed` on the landing RTL (all 16 cases passed
-  again), is 88.1 % of `rtl/` lines (3,045 of 3,456), below the 90 %
-  target. The least covered files are the flash updater (92 of 250 lines,
-  because no case writes the flash registers), the CORDIC lane (20 of 42)
-  and the register router (34 of 53).
-- No run on the synthesized netlist, and no four-state run of the top in
-  Icarus, which cannot elaborate `record_manager.sv`.
+- Line coverage on the first landing RTL was 88.1 % of `rtl/` lines
+  (3,045 of 3,456), below the 90 % target, because no case wrote the
+  flash registers.
+- No run on the synthesized netlist. The four-state run in Icarus now
+  exists (`make xcheck`, `tests/xcheck/README.md`).
 - A synchronous SRAM cannot stall the controller, so the stall cases stall
   the register path instead (back-to-back requests and a pause in
   reception).

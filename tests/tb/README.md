@@ -13,7 +13,7 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 | `make tb-models` | Eye of the DELAYF and IDDRX2F models at three skews |
 | `make tb-plant` | Passes only if the comparison fails on a planted mismatch |
 
-You can run single cases with `python3 tests/tb/run_tb.py --case NAME`, list them with `--list`, and judge an earlier run again with `--judge-only`. The model is built once per source hash into `build/tb/obj_*`. Each run leaves its files in `build/tb/runs/NAME`: `sim.log`, `tb_log.txt`, `records.txt` (one hex payload a line, UDP source port 41001), `responses.txt`, `requests_sent.txt`, `frames.txt`, `interlock.txt` (time in ps and pin level), `flash.txt` and `summary.txt`.
+You can run single cases with `python3 tests/tb/run_tb.py --case NAME`, list them with `--list`, and judge an earlier run again with `--judge-only`. `--build-dir` puts the models and runs in another folder. Line coverage counts every line of every file in the design, fully covered files included. The model is built once per source hash into `build/tb/obj_*`. Each run leaves its files in `build/tb/runs/NAME`: `sim.log`, `tb_log.txt`, `records.txt` (one hex payload a line, UDP source port 41001), `responses.txt`, `requests_sent.txt`, `frames.txt`, `interlock.txt` (time in ps and pin level), `flash.txt` and `summary.txt`.
 
 ## Checks
 
@@ -34,3 +34,11 @@ The ADC model compares the analyzer's capture output (`core.smp_word`) with the 
 | RGMII receive data, centred between RXC edges | 2 ns |
 
 A synchronous SRAM gives no way to stall the controller, so the stall cases stall the register path instead: back-to-back requests during record readout and a pause in reception. The PHY reset of 2^20 transmit clocks is ended after 50 us by setting the reset counter, and the clock wait is written to 5,000 cycles, so that a run does not spend 9 ms before its first pulse. Use `--phy-reset-ns -1` to keep the design's reset.
+
+## Register bus and flash cases
+
+The directed cases `flash_update` and `register_map` use the register bus as a host would, sending each request after the answer to the previous one, while one pulse of the smoke scenario is analyzed. `flash_update` erases the first sector of the update area, programs 16 bytes, the last 8 bytes of a page and a full page, and reads the words back. It expects refusals of a program or erase aimed at the golden image, of unknown command codes, an empty buffer, a program past the end of its page, a 257th buffered byte, and of every command, address or data write while a program runs. During the full-page program it sends twelve back-to-back requests to the updater, the control copies and the counters. `register_map` reads the identification, the network settings and the counters after reset, writes every read-only and several unmapped addresses, checks field widths and limits, and points DEST_MAC, DEST_IP and DEST_PORT at the host, whose address every record frame must then carry. After the last record it reads PULSE_COUNT, TRIPS, CLOCK_LOSSES, STATUS, TRAIN_STATUS and the counters.
+
+Expected values follow the register map and the flash commands of the interface specification. The flash model holds an earlier image in every byte that has not been written (the three address bytes XORed with 0xA5), reads 0xFF after a sector erase and ANDs programmed bytes in. It reports a program or erase below 0x400000, any command but a status read while it is busy, an SCK period more than 1 % away from 80 ns, and SCK high at either edge of CS#. Counters 9 and 10 are read but not compared, because the SRAM scrubber also counts words that were never written, so their values depend on the SRAM contents at power-up.
+
+`make tb-plant-checks` shows that these checks fail on bad input. With `--plant-checks` every response expectation and the record destination are made wrong, and a case passes only if each one is reported. With `--plant-model`, `flash_update` runs with `+flash_plant=1`, which moves every limit of the flash model, and passes only if the model reports all four checks. You can judge an earlier run with `--plant-checks --judge-only`.
