@@ -5,14 +5,25 @@ set -e
 netlist=$1
 out=$2
 seed=$3
+timing_driven=${TIMING_DRIVEN_ROUTE:-1}
 mkdir -p "$out"
 
-# place and route
-echo "pnr: seed $seed into $out"
+# place
+echo "pnr: placing seed $seed into $out"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf constraints/algedi.lpf \
-  --placer static --router router2 --router2-heatmap "$out/heat" --seed "$seed" \
-  --pre-place flow/regions.py \
+  --placer static --seed "$seed" --pre-place flow/regions.py --no-route \
+  --write "$out/placed.json" --log "$out/place.log" > "$out/place.stdout" 2>&1 || {
+  tail -30 "$out/place.log"; exit 1; }
+python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png"
+
+# route the placed netlist; router2 has no pass limit, so a run that does not
+# converge is stopped and fails
+python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" "$timing_driven"
+echo "pnr: routing"
+timeout "${ROUTE_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$out/route_input.json" --lpf constraints/algedi.lpf --no-pack --no-place \
+  --router2-heatmap "$out/heat" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/algedi.config" \
   --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || status=$?
@@ -21,7 +32,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
 python3 scripts/timing_summary.py "$out" || true
 python3 scripts/check_crossings.py "$out/report.json" > "$out/crossings.md" || crossing_status=$?
 cat "$out/crossings.md"
-python3 scripts/placement_png.py "$out/routed.json" "$out/placement.png" || true
 
 if [ -n "$status" ]; then
   echo "pnr: nextpnr exited with $status"

@@ -4,18 +4,26 @@ import json
 import sys
 
 # nextpnr reads its settings back from the netlist, where they override the
-# command line, so the router and its timing weight are set in the file
-placed, routed_input, timing_driven = sys.argv[1], sys.argv[2], sys.argv[3]
+# command line, so the router and its weights are set in the file
+ROUTER = {
+    "router": "router2",
+    # Raise the present-congestion weight by 1.3 a pass instead of 2. The
+    # default weight grew so fast that the overused wires rose again after
+    # about ten passes on this design.
+    "router2/currCongWeightMult": "1.3",
+}
+
+placed, route_input, timing_driven = sys.argv[1], sys.argv[2], sys.argv[3]
 with open(placed) as handle:
     design = json.load(handle)
 found = False
 for module in design["modules"].values():
     if "settings" in module:
-        module["settings"]["router"] = "router2"
+        module["settings"].update(ROUTER)
         module["settings"]["timing_driven"] = "0" * 31 + ("1" if timing_driven == "1" else "0")
         found = True
 if not found:
     raise SystemExit(f"route_settings: no settings in {placed}")
-with open(routed_input, "w") as handle:
+with open(route_input, "w") as handle:
     json.dump(design, handle)
-print(f"route_settings: router2, timing-driven routing {'on' if timing_driven == '1' else 'off'}")
+print(f"route_settings: {ROUTER}, timing-driven routing {'on' if timing_driven == '1' else 'off'}")

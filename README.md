@@ -21,9 +21,10 @@ The CI test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, full-size synthesis with the ALIGNWD check, packing for the device, planted faults |
+| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device, planted faults |
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
-| `make pnr SEED=1` | Place and route of one seed with `--placer static` and router2, timing summary, crossing check, placement picture and bitstream |
+| `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, routing of the placed netlist with router2, timing summary, crossing check, placement picture and bitstream |
+| `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |
 | `make release-timing` | Seeds 1 to 4 side by side |
 | `make ooc` | Out-of-context timing of every unit core at a third above its clock |
 | `make tb-directed`, `make tb-full`, `make tb-coverage` | Review-finding cases, full-length segments, line coverage |
@@ -38,9 +39,10 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them. The RTL of the
-landing is that of commit bca7214. The full-device place and route used
-the netlist of commit e0f68a8, whose later changes are the double-error
-fixes, the PHY reset parameter and the header's packet count.
+landing is that of this commit. The top-level bench figures were measured
+on commit bca7214, the control fault campaign on commits 525e7b0 and
+dfca2d7, and the place-and-route attempts on the netlists their record
+names.
 
 ### Met
 
@@ -48,23 +50,24 @@ fixes, the PHY reset parameter and the header's packet count.
 |---|---|---|
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss; three more seeds, no miss | `runs/accuracy-2026-12-21.md` |
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
-| Flop upsets in protected state on the synthesized netlists | 5,241 upsets in the three control copies, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
+| Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 on commit dfca2d7, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Top-level bench against the model | 17 of 17 cases pass: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them | `runs/tb-2026-12-21.md` |
 | Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |
 | Pin plan | every port has its pin and I/O standard, checked against the device database | `scripts/check_lpf.py` |
 | Interlock latency | 1.067 to 1.094 us in the six bench cases that trip (limit 2 us); budget 1,489.4 ns at the longest average and persistence | `runs/tb-2026-12-21.md`, `doc/specification.rst` |
+| Four-state top-level run | 31 control outputs known after their domain resets in a 40 us Icarus run from unknown flops; a flop planted without its reset is caught | `tests/xcheck/README.md` |
 | CI | `bash .ci/run` on a clean clone of commit fcb1271, with an empty HOME and a bare PATH, passed in 1,215 s | `.ci/run` |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Full-device place and route | Not met. Four attempts, none routed. Best placer estimates: dp_clk 70.6 MHz (target 80), sram_clk 69.0 (100), eth_tx_clk 116.8 (125), RGMII receive 117.5 (125), ctrl_clk 48.3 (50). The cause found is routing congestion from the voting nets between the three control copies, 1,648 state bits a copy to both other copies, and from high-fanout enables inside the copies. | `runs/pnr-2026-12-21.md` |
+| Full-device place and route | Not met. No attempt has routed. Router2's overused wires stayed above 25,000 in the four first attempts; slice voting of the held control state, six-row copy bands and fixed rows for the segment RAMs and the Hilbert multipliers brought the lowest count to 6,260, after which it rose again. The remaining overuse is where the copies meet the Ethernet readout and the register router. Best placer estimates of that placement: dp_clk 66.1 MHz (target 80), sram_clk 48.9 (100), eth_tx_clk 118.4 (125), RGMII receive 123.1 (125), ctrl_clk 40.1 (50). Two seeds of the latest netlist stop router2 at its start on an arc it cannot route, for a reason not yet found | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md` |
 | Hold, routed crossing delays, four seeds, bitstream | Not reached, because routing did not finish | `runs/pnr-2026-12-21.md` |
-| LUT estimate | 59,752 LUTs against the table's 45,900 (an estimate, neither padded nor cut); the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/ooc-2026-12-21.md` |
+| LUT estimate | 58,973 LUTs after packing on commit a7579f1 against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-floorplan-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
-| Release bench runs | Line coverage is 88.1 % of `rtl/` lines over the smoke and directed cases on this RTL (3,045 of 3,456), below the 90 % target; the flash updater (92 of 250 lines) is lowest, because no case writes the flash registers. Not yet run: the smoke test on the synthesized netlist, and the four-state top-level run in Icarus, which cannot elaborate `record_manager.sv` | `runs/tb-2026-12-21.md` |
+| Release bench runs | Not yet run: the smoke test on the synthesized netlist, and the full release suite on this RTL. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,851 of 4,064, every file counted) on commit dfca2d7, above the 90 % target, where 17 of 18 cases passed; the failing `flash_update` case found the flash updater's error answers carrying data 0, now fixed, after which `flash_update` and `register_map` pass. Coverage was not measured again after the fix | `runs/tb-2026-12-21.md` |
 | Datapath fault campaign | Not built: flipping sampled datapath flops and checking that at most one record changes and the interlock never does, with full ring dumps. The fit trace buffers and the Ethernet record FIFO are not yet in the RAM-word campaign, and the campaign's judges do not yet count the double-error fixes. | `runs/fault-campaign-2026-12-21.md` |
 | Double-bit errors | Fixed on the three paths that the campaign found. A capture word dropped for an uncorrectable FIFO codeword reaches its segment as zero samples; only counter 16 shows it. | `doc/interface.rst` |
 | Open review rows | D7 (a late second pulse report rewrites a header), D8 (an upset in a drain-busy flag stops one unit's drains until an sram_clk reset), D9 (an upset in a descriptor's pulse number can spoil more than one record), D10 (an sram_clk reset alone garbles FIFO entries in flight) | `doc/design_review.rst` |
