@@ -40,8 +40,8 @@ goes to `build/`.
 
 Figures below come from the run records named with them. The RTL of the
 landing is that of this commit. The top-level bench figures were measured
-on commit bca7214, the control fault campaign on commits 525e7b0 and
-dfca2d7, and the place-and-route attempts on the netlists their record
+on commit bca7214, the control fault campaign on commits 525e7b0,
+dfca2d7 and a7579f1, and the place-and-route attempts on the netlists their record
 names.
 
 ### Met
@@ -50,7 +50,7 @@ names.
 |---|---|---|
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss; three more seeds, no miss | `runs/accuracy-2026-12-21.md` |
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
-| Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 on commit dfca2d7, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
+| Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 each on commits dfca2d7 and a7579f1, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Top-level bench against the model | 17 of 17 cases pass: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them | `runs/tb-2026-12-21.md` |
 | Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |

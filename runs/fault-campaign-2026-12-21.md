@@ -75,6 +75,7 @@ still working on them.
 | control, repeat on later sources | 78acb7e plus edits, e0644af6b2eeb2e8 | 5,097 | random 500 of 5,427 | 500 | 66 | 0 | 18 min |
 | control, slice voting of the held state | 525e7b0, 88539b7cfe03fc27 | 5,118 | 5,118 flops | 5,503 | 66 | 0 | 68 min |
 | control, slice pointer gated | dfca2d7, 138cd66848c5e8f8 | 5,118 | random 1,000 of 5,503 | 1,000 | 66 | 0 | 24 min |
+| control, request register in each copy | a7579f1, 994d6bf779c66992 | 5,313 | random 1,000 | 1,000 | 66 | 0 | 27 min |
 | sram_tmr | 2542af2, db800a6e93a8607d | 2,685 | 225 flops, 4 times each | 900 | 96 | 0 | 23 min |
 | sram_tmr, repeat on later sources | 0f691f5 plus edits, 5307460d91b9cdbe | 2,717 | 225 flops, 2 times each | 450 | 138 | 0 | 20 min |
 | capture_fifo | 78acb7e, 92609abcb1f9922b | 1,102 | 18 flops, 6 times each | 108 | 30 | 0 | 8 min |
@@ -132,8 +133,9 @@ upset (median within the first 100 ns check). Before that full run, the
 same scope on a copy whose copy 0 keeps its own state in all four voters
 (`--broken state_voter`, 60 random upsets) failed as it must: 8 runs left
 the flops unequal. The later change that gates the slice pointer on a write
-was run on a random 1,000 upsets, all masked. The request register that
-commit a7579f1 adds to each copy has not been through the campaign.
+was run on a random 1,000 upsets, all masked, and so was commit a7579f1,
+which adds a request register to each copy (5,313 flops), again all
+masked.
 
 ## SRAM address and write-control registers
 
