@@ -54,7 +54,9 @@ find the cause.
 | N2 | as above, no timing weight in the router | | | 23,122 | 7,877 (pass 8) | rose to 10,213 by pass 13 |
 | N2 | as above, present-congestion weight x 1.3 a pass | | | 32,382 | 6,260 (pass 15) | rose to 10,472 by pass 26 |
 | N4 | 6-row bands, seeds 1 and 2 | as above, the committed floorplan | 581,660, 578,644 | | | router2 stopped at its start: "Failed to route arc" on `core.sram.headers` nets near rows 4 to 9 |
-| N4 | seed 4 | as above | 574,547 | 33,340 | 8,242 (pass 15) | flat at 8,272 by pass 17 |
+| N4 | seed 4 | as above | 574,547 | 33,340 | 8,242 (pass 15) | rose to 12,361 by pass 26 |
+| N5 | seed 2 | as above | 576,612 | 34,129 | 8,579 (pass 13) | stopped at pass 14 |
+| N4 | seed 4, `flow/pnr.sh` itself with `ROUTE_TIMEOUT=600` | as above | | | 7,587 (pass 12) | stopped by the time limit; the flow exited with 124 |
 
 The placer's timing estimates of the best placement (N2, 6-row bands,
 Hilbert rows 10 and 34) were dp_clk 66.1 MHz, sram_clk 48.9, eth_tx_clk
@@ -85,8 +87,8 @@ these causes, in order of weight.
   copy), the network settings and the voting nets.
 
 Two guesses did not hold. Moving the domain resets off the global
-networks (N3) gave no lower count in the same layout, and the heap placer
-with a lower density target gave more wire and more overuse.
+networks (N3, N5) gave no lower count in the same layouts, and the heap
+placer with a lower density target gave more wire and more overuse.
 
 ## Not resolved
 
@@ -98,8 +100,8 @@ with a lower density target gave more wire and more overuse.
   (for example `scrub_read_grant...[1]` from X56/Y4 to X53/Y4). A third
   seed did not. The cause was not found.
 - The static placer's annealing refinement did not finish its first pass
-  in 30 minutes for some seeds with 11-row bands and the floorplan, and
-  for N4 seed 3. Those runs were stopped.
+  in 30 minutes for some seeds with 11-row bands and the floorplan, for
+  N4 seed 3 and for N5 seed 1. Those runs were stopped.
 
 ## Picture
 
