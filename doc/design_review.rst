@@ -390,7 +390,8 @@ Findings during design
      - high
      - The regions are three full-width bands four rows apart, which
        spreads the crossing nets over every column. The plan's four
-       columns become four rows. The design still does not route.
+       columns become four rows. The bands are now six rows high (D23),
+       and the design still does not route.
      - Place-and-route record of 2026-12-21, attempts 2 to 4
    * - D20
      - Voting every state bit of a copy every clock takes 1,648 bits from
