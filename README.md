@@ -52,12 +52,12 @@ names.
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
 | Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 each on commits dfca2d7 and a7579f1, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
-| Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix it and `register_map` pass (commit 01ffc56). The directed suite was not run again on the later control changes; the smoke cases run in CI | `runs/tb-2026-12-21.md` |
+| Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix all 16 directed cases pass on the RTL of commit 01ffc56, which is the RTL of this landing, and both smoke cases pass in CI. The full-length case was not run again on it | `runs/tb-2026-12-21.md` |
 | Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |
 | Pin plan | every port has its pin and I/O standard, checked against the device database | `scripts/check_lpf.py` |
 | Interlock latency | 1.067 to 1.094 us in the six bench cases that trip (limit 2 us); budget 1,489.4 ns at the longest average and persistence | `runs/tb-2026-12-21.md`, `doc/specification.rst` |
 | Four-state top-level run | 31 control outputs known after their domain resets in a 40 us Icarus run from unknown flops; a flop planted without its reset is caught | `tests/xcheck/README.md` |
-| CI | `bash .ci/run` on a clean clone of commit fcb1271, with an empty HOME and a bare PATH, passed in 1,215 s | `.ci/run` |
+| CI | `bash .ci/run` on a clean clone of commit 23ac5ef, with an empty HOME and a bare PATH, passed in 1,697 s while the directed suite ran beside it on six cores (1,215 s on an idle machine for commit fcb1271, before the four-state run was added) | `.ci/run` |
 
 ### Open
 

@@ -77,7 +77,9 @@ directed` on the RTL of commit dfca2d7 ran 18 cases. 17 passed and
 or a bad address with data 0, where the register bus packet table gives
 the request's data. The updater now echoes the request's data in every
 answer that is not a good read, and `flash_update` and `register_map`
-pass on it (run below). Every deliberately wrong expectation of the two
+pass on it. `python3 tests/tb/run_tb.py --suite directed --jobs 6` on the
+RTL of commit 01ffc56, which includes the later control changes, then
+passed all 16 directed cases. Every deliberately wrong expectation of the two
 cases was reported (`--plant-checks`, 96 of 96 and 128 of 128), and all
 four checks of the flash model fired with `--plant-model`.
 
