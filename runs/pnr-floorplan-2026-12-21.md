@@ -13,8 +13,9 @@ an arc it could not route at all. So there is still no routed timing,
 hold, crossing check or bitstream.
 
 The count of overused wires after each router pass is the figure compared
-below. The earlier attempts stayed above 25,000; the floorplan that
-`flow/regions.py` now sets brought the floor to 6,260.
+below. The earlier attempts stayed above 25,000. The floorplan that
+`flow/regions.py` now sets brought the lowest count to 6,260 on N2 and to
+between 7,587 and 8,579 on the later netlists.
 
 ## Netlists
 
