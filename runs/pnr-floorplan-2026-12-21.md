@@ -58,6 +58,7 @@ find the cause.
 | N4 | seed 4 | as above | 574,547 | 33,340 | 8,242 (pass 15) | rose to 12,361 by pass 26 |
 | N5 | seed 2 | as above | 576,612 | 34,129 | 8,579 (pass 13) | stopped at pass 14 |
 | N4 | seed 4, `flow/pnr.sh` itself with `ROUTE_TIMEOUT=600` | as above | | | 7,587 (pass 12) | stopped by the time limit; the flow exited with 124 |
+| N4 | 7-row bands ending at x 104, clear of the Ethernet side | as above | 612,291 | 35,799 | 10,990 (pass 11) | stopped |
 
 The placer's timing estimates of the best placement (N2, 6-row bands,
 Hilbert rows 10 and 34) were dp_clk 66.1 MHz, sram_clk 48.9, eth_tx_clk
