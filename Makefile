@@ -29,9 +29,11 @@ lint: $(BUILD)/rtl_files.f
 # synthesis, full size unless SEG_LOG2 is given
 synth: $(BUILD)/rtl_files.f
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth-$(SEG_LOG2) --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth/algedi.json -- \
+	$(STAGE) synth-$(SEG_LOG2) --inputs $(RTL) flow/synth.tcl flow/global_loads.py --outputs $(BUILD)/synth/algedi.json -- \
 	  env TOP=algedi_top FILELIST=$(BUILD)/rtl_files.f OUT=$(BUILD)/synth SEG_LOG2=$(SEG_LOG2) \
-	  sh -c 'yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -40 $(BUILD)/synth/yosys.log; exit 1; }'
+	  sh -c 'yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -40 $(BUILD)/synth/yosys.log; exit 1; }; \
+	    $(PYTHON) flow/global_loads.py $(BUILD)/synth/algedi.json > $(BUILD)/synth/global_loads.log'
+	@tail -1 $(BUILD)/synth/global_loads.log
 	$(PYTHON) scripts/check_alignwd.py $(BUILD)/synth/algedi.json
 
 # packing for the device, the CI stand-in for place and route

@@ -1446,6 +1446,13 @@ because their valid flags flush them within their latency. The control
 copies keep their own reset synchronizers on fabric, inside their
 regions.
 
+A few LUTs read a domain reset as data, for example to hold a grant low
+during the reset. A LUT input on a primary clock network left other
+inputs of its tile without any route, and nextpnr stopped at its first
+router pass on some placements. After synthesis, ``flow/global_loads.py``
+therefore connects every load of a DCCA other than a clock, LSR or CE pin
+to the DCCA's input net, which is the same signal on fabric.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 14 34 40
