@@ -1427,9 +1427,11 @@ Crossings
 
 Every synchronizer's first flop has ``sync`` in its instance path. The
 crossing check (``scripts/check_crossings.py``) reads the routed nextpnr
-report and requires every path between two clocks to end on a
-synchronizer or on data held stable by a handshake or FIFO, with a routed
-delay within the shorter of the two clock periods.
+report and the placed netlist. Every path between two clocks must end on
+a synchronizer's first flop, fed by one register of the other clock, or
+on a register that an entry of the check's allow list names with the
+handshake that holds its data. Every routed delay must stay within the
+shorter of the two clock periods.
 
 Resets
 ------

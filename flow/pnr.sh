@@ -30,7 +30,7 @@ timeout "${ROUTE_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA554 --speed 
 
 # reports are read even when timing failed
 python3 scripts/timing_summary.py "$out" || true
-python3 scripts/check_crossings.py "$out/report.json" > "$out/crossings.md" || crossing_status=$?
+python3 scripts/check_crossings.py "$out/report.json" --netlist "$netlist" > "$out/crossings.md" || crossing_status=$?
 cat "$out/crossings.md"
 
 if [ -n "$status" ]; then
