@@ -1373,7 +1373,9 @@ Crossings
    * - ctrl_clk
      - sram_clk
      - SRAM and fit settings, freeze, dump and release
-     - each copy synchronized on its own, freeze bit one cycle later, voted
+     - each copy synchronized on its own, freeze bit one cycle later, voted.
+       The fit takes its voted settings only after three equal reads, so
+       their routed delays must stay within one sram_clk period.
    * - ctrl_clk
      - sram_clk
      - pulse report
@@ -1385,7 +1387,8 @@ Crossings
    * - sram_clk
      - ctrl_clk
      - seal acknowledge of both segment units and the fit
-     - level, own synchronizer per copy
+     - ANDed and registered in sram_clk, then a level through each copy's
+       own synchronizer
    * - sram_clk
      - eth_tx_clk
      - record stream

@@ -230,7 +230,12 @@ module algedi_core
   sync_bits #(.WIDTH(3)) loss_seal_sync (.clk(sram_clk), .rst(sram_rst), .d(loss_seal_req), .q(loss_seal_req_sync));
 
   assign loss_seal_req_sram = vote_bit(loss_seal_req_sync[0], loss_seal_req_sync[1], loss_seal_req_sync[2]);
-  assign loss_seal_ack_all = seal_ack_seg0 & seal_ack_seg1 & seal_ack_fit;
+
+  // register the acknowledges' AND, so that each copy's synchronizer takes one flop
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) loss_seal_ack_all <= 1'b0;
+    else loss_seal_ack_all <= seal_ack_seg0 & seal_ack_seg1 & seal_ack_fit;
+  end
 
   // capture and lane alignment
   adc_capture capture (

@@ -10,9 +10,12 @@ module settling_fit (
 
   input  logic sram_clk,
   input  logic sram_rst,
+  // the dump and freeze fields belong to the record manager
+  /* verilator lint_off UNUSEDSIGNAL */
   input  algedi_pkg::sram_settings_t settings_a,
   input  algedi_pkg::sram_settings_t settings_b,
   input  algedi_pkg::sram_settings_t settings_c,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic loss_seal_req,
   output logic loss_seal_ack,
 
@@ -61,7 +64,7 @@ module settling_fit (
   end
 
   // window writers, one per edge type
-  logic [1:0]  hold_dp, accept, busy_dp, closed_dp, closed_raw, start;
+  logic [1:0]  hold_dp, accept, busy_raw, closed_raw, busy_dp, closed_dp, start;
   logic [1:0]  write_en;
   logic [9:0]  write_addr [2];
   logic [28:0] write_data [2];
@@ -79,22 +82,33 @@ module settling_fit (
 
   for (genvar b = 0; b < 2; b++) begin : g_window
     logic [35:0] write_code;
-    logic [1:0]  closed_delay;
+    logic        closed_delay, busy_flag, closed_flag;
 
     fit_window #(.TRAILING(b == 1)) writer (
       .clk(dp_clk), .rst(window_rst),
       .word_valid(detect_q.valid), .word_freq(detect_q.freq), .word_gate(detect_q.gate),
       .start(start[b]), .stop(trigger.trail), .hold(hold_dp[b]), .accept(accept[b]),
       .write_en(write_en[b]), .write_addr(write_addr[b]), .write_data(write_data[b]),
-      .busy(busy_dp[b]), .closed(closed_raw[b]), .count_gray(count_gray[b])
+      .busy(busy_raw[b]), .closed(closed_raw[b]), .count_gray(count_gray[b])
     );
 
-    // report a closed window two clocks after its last count change
+    // Register both flags before state_sync, because the writer's state
+    // decode can glitch on the change from FILL to CLOSED. The closed flag
+    // still rises two clocks after the last count change.
     always_ff @(posedge dp_clk or posedge window_rst) begin
-      if (window_rst) closed_delay <= '0;
-      else closed_delay <= {closed_delay[0], closed_raw[b]};
+      if (window_rst) begin
+        closed_delay <= 1'b0;
+        busy_flag <= 1'b0;
+        closed_flag <= 1'b0;
+      end else begin
+        closed_delay <= closed_raw[b];
+        busy_flag <= busy_raw[b];
+        closed_flag <= closed_delay && closed_raw[b];
+      end
     end
-    assign closed_dp[b] = closed_delay[1] && closed_raw[b];
+
+    assign busy_dp[b] = busy_flag;
+    assign closed_dp[b] = closed_flag;
 
     secded_enc #(.DATA_BITS(29)) encoder (.data(write_data[b]), .code(write_code));
 
@@ -122,12 +136,43 @@ module settling_fit (
 
   // sram_clk side
 
-  // the dump fields of the settings belong to the record manager
-  /* verilator lint_off UNUSEDSIGNAL */
-  sram_settings_t settings;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // fit settings, each copy through its own synchronizer, then voted
+  localparam int FIT_SETTING_BITS = 20;
 
-  vote3 #(.WIDTH($bits(sram_settings_t))) settings_vote (.a(settings_a), .b(settings_b), .c(settings_c), .y(settings));
+  logic [FIT_SETTING_BITS-1:0] fit_copy [3], fit_copy_seen [3];
+  logic [FIT_SETTING_BITS-1:0] fit_voted, fit_last, fit_settings;
+  logic                        fit_matched;
+
+  assign fit_copy[0] = {settings_a.fit_band, settings_a.fit_smooth_log2};
+  assign fit_copy[1] = {settings_b.fit_band, settings_b.fit_smooth_log2};
+  assign fit_copy[2] = {settings_c.fit_band, settings_c.fit_smooth_log2};
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_fit_settings
+    sync_bits #(.WIDTH(FIT_SETTING_BITS)) fit_settings_sync (
+      .clk(sram_clk), .rst(sram_rst), .d(fit_copy[copy]), .q(fit_copy_seen[copy])
+    );
+  end
+
+  vote3 #(.WIDTH(FIT_SETTING_BITS)) fit_settings_vote (
+    .a(fit_copy_seen[0]), .b(fit_copy_seen[1]), .c(fit_copy_seen[2]), .y(fit_voted)
+  );
+
+  // Take the voted settings only after three equal reads. A register write
+  // changes a copy's settings on one ctrl_clk edge, and with every routed
+  // delay under an sram_clk period the new bits reach the vote within two
+  // cycles of each other, so a mix of old and new bits never reads the same
+  // three times. The engine samples the settings whenever it takes an edge.
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      fit_last <= '0;
+      fit_matched <= 1'b0;
+      fit_settings <= '0;
+    end else begin
+      fit_last <= fit_voted;
+      fit_matched <= (fit_voted == fit_last);
+      if (fit_matched && fit_voted == fit_last) fit_settings <= fit_voted;
+    end
+  end
 
   // writer state seen from sram_clk
   logic [1:0]  busy_seen, closed_seen;
@@ -234,7 +279,7 @@ module settling_fit (
     .event_pulse(event_q[31:0]), .event_pop(event_pop),
     .owned(owned & ~releasing), .owned_count(owned_count), .owned_loss(owned_loss),
     .closed_seen(closed_seen), .busy_seen(busy_seen), .grab(grab), .release_buffer(release_buffer),
-    .band(settings.fit_band), .smooth_log2(settings.fit_smooth_log2),
+    .band(fit_settings[19:4]), .smooth_log2(fit_settings[3:0]),
     .read_en(engine_read), .read_buffer(engine_buffer), .read_addr(engine_addr), .read_code(port_rdata),
     .result_valid(result_valid), .result_ready(result_ready), .result(result),
     .skipped_count(engine_skipped), .uncorrectable_count(engine_bad)
