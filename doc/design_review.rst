@@ -390,7 +390,7 @@ Findings during design
      - high
      - The regions are three full-width bands four rows apart, which
        spreads the crossing nets over every column. The plan's four
-       columns become four rows. The bands are now six rows high (D23),
+       columns become four rows. The bands are now eight rows high (D23),
        and the design still does not route.
      - Place-and-route record of 2026-12-21, attempts 2 to 4
    * - D20
@@ -431,6 +431,8 @@ Findings during design
        kept thousands of wires overused.
      - high
      - The floorplan in the specification keeps those block RAMs and
-       multipliers to chosen rows and holds each copy in a six-row band at
-       about 80 % of its LUT sites.
+       multipliers to chosen rows and holds each copy in an eight-row band
+       at about 58 % of its LUT sites. Six- and seven-row bands, with other
+       logic placed in them as well, left the copy rows near 90 % full and
+       more wires overused.
      - Place-and-route record of 2026-12-21, floorplan attempts

@@ -1189,14 +1189,15 @@ dp_clk cross from each copy's ctrl_clk part into its trigger part with a
 handshake and are voted state there.
 
 Each copy is a separate module kept by synthesis and placed in its own
-nextpnr region. The regions are three bands of six rows across the full
-width of the die, x 4 to 122 and y 36 to 41, 47 to 52 and 60 to 65, so
-each pair is at least four rows apart. A band holds 5,712 LUT sites, and a
-copy uses about 4,500 of them, so it must spread over nearly every column,
-and the nets between the copies cross each gap along its whole length.
-Eleven-row bands let the placer pack a copy at full density into half the
-band, and in narrow strips or a triangle the crossing nets met in one
-area, and in each case the router could not clear it. The RTL
+nextpnr region. The regions are three bands of eight rows across the full
+width of the die, x 4 to 122 and y 35 to 42, 47 to 54 and 59 to 66, so
+each pair is at least four rows apart. A band holds 7,616 LUT sites, and a
+copy uses about 4,400 of them, so it spreads over most columns, and the
+nets between the copies cross each gap along much of its length. Other
+logic may be placed in a band too. Narrower bands left the copy rows
+nearly full, eleven-row bands let the placer pack a copy at full density
+into half the band, and in narrow strips or a triangle the crossing nets
+met in one area. The router could not clear any of these layouts. The RTL
 must be read with ``read_slang --keep-hierarchy`` (or
 ``--best-effort-hierarchy``). Plain ``read_slang`` flattens the hierarchy
 and loses the ``keep_hierarchy`` attribute, and synthesis then merges the
@@ -1224,7 +1225,7 @@ row.
      - Sites
    * - Control copies A, B and C
      - every cell of the copy
-     - x 4 to 122, y 36 to 41, 47 to 52 and 60 to 65
+     - x 4 to 122, y 35 to 42, 47 to 54 and 59 to 66
    * - Segment unit 0
      - 64 DP16KD
      - row 70, and row 82 up to x 42

@@ -2,15 +2,16 @@
 import collections
 import re
 
-# x0, y0, x1, y1 in tiles, inclusive. Each band is six rows of the full
-# width, so a copy fills about 80 % of its band's LUT sites and must spread
-# over every column. The nets between the copies then cross each gap along
-# its whole length. Wider bands let the placer pack a copy at full density
-# into half the width, and the router could not clear that area.
+# x0, y0, x1, y1 in tiles, inclusive. Each band is eight rows of the full
+# width, four rows from the next, and a copy fills about 58 % of its LUT
+# sites. The placer still packs each copy towards the facing edges of the
+# bands, so the copy and whatever other logic lands in the band stay near
+# 90 % on those rows. Six- and seven-row bands left the router more
+# overused wires on the same netlist and seeds.
 REGIONS = {
-    0: (4, 36, 122, 41),
-    1: (4, 47, 122, 52),
-    2: (4, 60, 122, 65),
+    0: (4, 35, 122, 42),
+    1: (4, 47, 122, 54),
+    2: (4, 59, 122, 66),
 }
 MIN_GAP = 4
 

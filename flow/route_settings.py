@@ -11,6 +11,11 @@ ROUTER = {
     # default weight grew so fast that the overused wires rose again after
     # about ten passes on this design.
     "router2/currCongWeightMult": "1.3",
+    # Let each net leave its bounding box by eight tiles instead of three.
+    # The remaining overuse sits in one area about thirty tiles wide, over
+    # the copy bands, and nets that cross it had no way round.
+    "router2/bbMargin/x": format(8, "032b"),
+    "router2/bbMargin/y": format(8, "032b"),
 }
 
 placed, route_input, timing_driven = sys.argv[1], sys.argv[2], sys.argv[3]
