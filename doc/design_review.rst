@@ -436,3 +436,30 @@ Findings during design
        logic placed in them as well, left the copy rows near 90 % full and
        more wires overused.
      - Place-and-route record of 2026-12-21, floorplan attempts
+   * - D24
+     - A few LUTs read a domain reset as data. With the resets on primary
+       clock networks, a LUT input on a global net left other inputs of its
+       tile without a route, and router2 stopped at its first pass on three
+       placements.
+     - high
+     - After synthesis, every DCCA load other than a clock, LSR or CE pin
+       is connected to the DCCA's input net on fabric.
+     - Place-and-route record of 2026-12-21, band density and router reach
+   * - D25
+     - The fit engine sampled the ctrl_clk vote of its band and smoothing
+       settings in sram_clk without a synchronizer.
+     - high
+     - Each copy's fit settings pass their own synchronizer before the
+       vote, and the fit takes the vote after three equal reads.
+     - Crossing check's netlist trace (no endpoint rejected on commit
+       44c9429), fit unit suite
+   * - D26
+     - The fit writers' busy and closed flags were decoded from state flops
+       and could glitch into their synchronizer, and the AND of the three
+       seal acknowledges fed each copy's synchronizer from logic.
+     - medium
+     - Both flags and the AND are registered in their own clock domain
+       first. The closed flag still rises two dp_clk cycles after the last
+       count change.
+     - Crossing check's netlist trace, fit unit suite, smoke and directed
+       top-level cases

@@ -39,10 +39,10 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them. The RTL of the
-landing is that of this commit. The top-level bench figures were measured
-on commit bca7214, the control fault campaign on commits 525e7b0,
-dfca2d7 and a7579f1, and the place-and-route attempts on the netlists their record
-names.
+landing is that of commit 44c9429. The top-level bench figures were
+measured on commit bca7214 and the directed cases again on 44c9429, the
+control fault campaign on commits 525e7b0, dfca2d7 and a7579f1, and the
+place-and-route attempts on the netlists their record names.
 
 ### Met
 
@@ -52,20 +52,20 @@ names.
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
 | Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 each on commits dfca2d7 and a7579f1, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
-| Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix all 16 directed cases pass on the RTL of commit 01ffc56, which is the RTL of this landing, and both smoke cases pass in CI. The full-length case was not run again on it | `runs/tb-2026-12-21.md` |
+| Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix all 16 directed cases passed on the RTL of commit 01ffc56, and again on commit 44c9429, which is the RTL of this landing, and both smoke cases pass in CI. The full-length case was not run again on it | `runs/tb-2026-12-21.md` |
 | Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |
 | Pin plan | every port has its pin and I/O standard, checked against the device database | `scripts/check_lpf.py` |
 | Interlock latency | 1.067 to 1.094 us in the six bench cases that trip (limit 2 us); budget 1,489.4 ns at the longest average and persistence | `runs/tb-2026-12-21.md`, `doc/specification.rst` |
 | Four-state top-level run | 31 control outputs known after their domain resets in a 40 us Icarus run from unknown flops; a flop planted without its reset is caught | `tests/xcheck/README.md` |
-| CI | `bash .ci/run` on a clean clone of commit 23ac5ef, with an empty HOME and a bare PATH, passed in 1,697 s while the directed suite ran beside it on six cores (1,215 s on an idle machine for commit fcb1271, before the four-state run was added) | `.ci/run` |
+| CI | `bash .ci/run` on a clean clone of commit 4007e55, with an empty HOME and a PATH of the system folders only, passed in 1,453 s while five place-and-route runs and the directed suite shared the machine (1,215 s on an idle machine for commit fcb1271, before the four-state run was added) | `.ci/run` |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Full-device place and route | Not met. No attempt has routed. Router2's overused wires stayed above 25,000 in the four first attempts; slice voting of the held control state, six-row copy bands and fixed rows for the segment RAMs and the Hilbert multipliers brought the lowest count to 6,260, after which it rose again. The remaining overuse is where the copies meet the Ethernet readout and the register router. Best placer estimates of that placement: dp_clk 66.1 MHz (target 80), sram_clk 48.9 (100), eth_tx_clk 118.4 (125), RGMII receive 123.1 (125), ctrl_clk 40.1 (50). Two seeds of the latest netlist stop router2 at its start on an arc it cannot route, for a reason not yet found | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md` |
+| Full-device place and route | Not met. No attempt has routed. The lowest count of overused wires is now 2,533, on eight-row copy bands with a router bounding-box margin of eight (netlist of commit 0d5828b, seed 2), after which it rose again; the committed flow's own runs on the netlist of commit 44c9429 reached 4,534 to 9,054 on three seeds and rose again too. One netlist ranged from 917 to 22,755 over three seeds, with the lowest counts on the placements with the least wire. The remaining overuse lies over the copy bands, where the copies meet the network settings and the register bus. Placer estimates of the eight-row placements: dp_clk 49.1 and 54.0 MHz (target 80), sram_clk 55.1 and 56.4 (100), eth_tx_clk 87.5 and 104.5 (125), RGMII receive 128.8 and 112.8 (125), ctrl_clk 59.0 and 50.5 (50). The arcs that stopped router2 at its start were LUT inputs beside a reset on a global network; those loads are now on fabric | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md`, `runs/pnr-density-2026-12-21.md` |
 | Hold, routed crossing delays, four seeds, bitstream | Not reached, because routing did not finish | `runs/pnr-2026-12-21.md` |
-| LUT estimate | 58,973 LUTs after packing on commit a7579f1 against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-floorplan-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
+| LUT estimate | 58,957 LUTs after packing on commit 44c9429 (58,973 on a7579f1) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-density-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
 | Release bench runs | Not yet run: the smoke test on the synthesized netlist, and the full release suite on this RTL. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,851 of 4,064, every file counted) on commit dfca2d7, above the 90 % target, where 17 of 18 cases passed; the failing `flash_update` case found the flash updater's error answers carrying data 0, now fixed, after which `flash_update` and `register_map` pass. Coverage was not measured again after the fix | `runs/tb-2026-12-21.md` |
 | Datapath fault campaign | Not built: flipping sampled datapath flops and checking that at most one record changes and the interlock never does, with full ring dumps. The fit trace buffers and the Ethernet record FIFO are not yet in the RAM-word campaign, and the campaign's judges do not yet count the double-error fixes. | `runs/fault-campaign-2026-12-21.md` |
@@ -75,7 +75,7 @@ names.
 | SRAM controller out of context | 132.2 MHz on seed 2 after the double-error fix, below its 133.3 MHz target (134.4 on seed 1) | `runs/ooc-2026-12-21.md` |
 | Assumed figures | The I/O timing budgets of the ADC, SRAM and RGMII use assumed part and board figures, marked in the specification. The permit voter and pad delay is assumed at 20 ns. The flash multiboot fallback to the golden image is an assumption about ECP5 multiboot, untested. | `doc/specification.rst` |
 | Model checking | The ownership model is checked in four parts, never combined, and rumur's liveness check is replaced by a quiet-state deadlock check. The counterexample cases in `tests/cases/protocol/` are descriptions, not yet bench cases. | `runs/model-checking.md` |
-| Crossing check | `scripts/check_crossings.py` accepts a crossing only where its endpoint's name shows a synchronizer, handshake or FIFO. An out-of-context run of the control copies shows that it rejects their held dp_clk settings, which are loaded under a handshake; its list of endpoints is not yet extended, and it has not run on a routed full design. | `scripts/check_crossings.py` |
+| Crossing check | `scripts/check_crossings.py` traces every endpoint through the placed netlist and accepts a synchronizer's first flop fed by one register, or a register that an allow entry names with the handshake holding its data. Out of context on five units it found the fit settings crossing into sram_clk without a synchronizer and a decoded flag entering a synchronizer, and on the full netlist an AND of acknowledges entering the copies' synchronizers. All three are fixed, and its trace of the full netlist of commit 44c9429 rejects no endpoint. It has not run on routed delays of the full design, and nextpnr does not time the data of the LUT-RAM FIFOs or dual-clock block RAM reads, so their age bound is unchecked | `scripts/check_crossings.py` |
 | Record manager counts | A readout cut, or a queued record dropped, by a new pulse's claim on its header entry is not counted | `doc/interface.rst` |
 | Planted faults in CI | Three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
 | Ringing-frequency term of the fit | Not started | |

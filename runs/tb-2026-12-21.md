@@ -91,6 +91,12 @@ because Verilator does not count the case lines of its constant functions
 as run. The coverage run was not repeated after the flash updater fix and
 the later control changes.
 
+After the fit settings synchronizer and the registered flags of commit
+44c9429, `python3 tests/tb/run_tb.py --suite directed --jobs 3` on that
+RTL passed all 16 directed cases again (the longest, `r2_stop_mid_pulse`,
+in 693 s, with five place-and-route runs on the machine). The full-length
+case and the coverage run were not repeated on it.
+
 ## Not run or not met
 
 - Line coverage on the first landing RTL was 88.1 % of `rtl/` lines

@@ -157,7 +157,7 @@ The testbench gates both port clocks with the voted `clock_stop`, as ECLKSYNCB d
 
 ## Out of context
 
-`flow/ooc_ctrl.sh` synthesizes `ctrl_ooc_top` and places and routes it with `flow/regions.py`, dp_clk at 107 MHz and ctrl_clk at 67 MHz (a third above 80 and 50 MHz), seed 1 only. `flow/regions.py` confines each copy to a strip 13 columns wide and 87 rows high (8,320 LUT sites), four columns apart. Every state bit of a copy runs to both other copies, so the strips are tall to give those nets rows to cross the gaps in.
+`flow/ooc_ctrl.sh` synthesizes `ctrl_ooc_top` and places and routes it with `flow/regions.py`, dp_clk at 107 MHz and ctrl_clk at 67 MHz (a third above 80 and 50 MHz), seed 1 only. The runs below were made when `flow/regions.py` confined each copy to a strip 13 columns wide and 87 rows high (8,320 LUT sites), four columns apart, and every state bit of a copy ran to both other copies. It now holds each copy in a full-width band of eight rows, as the specification's Floorplan section gives, and the out-of-context run has not been repeated with the bands.
 
 | Figure | Each copy |
 |---|---|
