@@ -63,7 +63,7 @@ place-and-route attempts on the netlists their record names.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Full-device place and route | Not met. No attempt has routed. The lowest count of overused wires is now 2,533, on eight-row copy bands with a router bounding-box margin of eight (netlist of commit 0d5828b, seed 2), after which it rose again; the committed flow's own runs on the netlist of commit 44c9429 reached 4,534 to 9,054 on three seeds and rose again too. One netlist ranged from 917 to 22,755 over three seeds, with the lowest counts on the placements with the least wire. The remaining overuse lies over the copy bands, where the copies meet the network settings and the register bus. Placer estimates of the eight-row placements: dp_clk 49.1 and 54.0 MHz (target 80), sram_clk 55.1 and 56.4 (100), eth_tx_clk 87.5 and 104.5 (125), RGMII receive 128.8 and 112.8 (125), ctrl_clk 59.0 and 50.5 (50). The arcs that stopped router2 at its start were LUT inputs beside a reset on a global network; those loads are now on fabric | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md`, `runs/pnr-density-2026-12-21.md` |
+| Full-device place and route | Not met. No attempt has routed. The lowest count of overused wires is now 2,533, on eight-row copy bands with a router bounding-box margin of eight (netlist of commit 0d5828b, seed 2), after which it rose again; the committed flow's own runs on the netlist of commit 44c9429 reached 4,061 to 9,054 on seven seeds and rose again too. One netlist ranged from 917 to 22,755 over three seeds, with the lowest counts on the placements with the least wire. The remaining overuse lies over the copy bands, where the copies meet the network settings and the register bus. Placer estimates of the eight-row placements: dp_clk 49.1 and 54.0 MHz (target 80), sram_clk 55.1 and 56.4 (100), eth_tx_clk 87.5 and 104.5 (125), RGMII receive 128.8 and 112.8 (125), ctrl_clk 59.0 and 50.5 (50). The arcs that stopped router2 at its start were LUT inputs beside a reset on a global network; those loads are now on fabric | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md`, `runs/pnr-density-2026-12-21.md` |
 | Hold, routed crossing delays, four seeds, bitstream | Not reached, because routing did not finish | `runs/pnr-2026-12-21.md` |
 | LUT estimate | 58,957 LUTs after packing on commit 44c9429 (58,973 on a7579f1) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-density-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |

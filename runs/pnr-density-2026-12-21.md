@@ -108,7 +108,7 @@ The committed router settings use a margin of eight.
 
 `make pnr` ran with seeds 1 and 2 on commit 4007e55 (the netlist of commit
 44c9429, eight-row bands, margin eight) and `ROUTE_TIMEOUT=4800`, and
-`flow/pnr.sh` ran alone with seeds 5 to 7. On that netlist the packer
+`flow/pnr.sh` ran alone with seeds 3 to 9 (`ROUTE_TIMEOUT` 3600 and 2700). On that netlist the packer
 reports 58,957 TRELLIS_COMB (70 %), 41,627 TRELLIS_FF, 141 DP16KD, 108
 MULT18X18D and 13 DCCA.
 
@@ -116,9 +116,18 @@ MULT18X18D and 13 DCCA.
 |---|---|---|---|---|
 | 1 | 605,416 | 35,670 | 9,054 (15) | rose to 9,539 by pass 18, stopped |
 | 2 | 577,057 | 33,076 | 5,453 (16) | rose to 7,967 by pass 27, stopped |
+| 3 | 613,755 | 34,370 | 4,061 (23) | rose to 6,704 by pass 33, stopped |
+| 4 | 601,833 | 34,714 | 5,338 (19) | rose to 6,605 by pass 25, stopped |
 | 5 | 705,566 | | | stopped in placement refinement, too much wire |
 | 6 | 606,696 | 34,238 | 4,534 (20) | rose to 5,306 by pass 27, stopped |
 | 7 | 661,652 | | | stopped in placement refinement, too much wire |
+| 8 | 578,432 | 34,122 | 4,542 (19) | rose to 6,477 by pass 27, stopped |
+| 9 | 612,535 | 34,372 | 5,214 (17) | rose to 5,611 by pass 20, stopped |
+
+Seeds 3 and 4 give the same placements as the eight-row runs of the
+band-density table on this netlist, so they show the margin alone: eight
+tiles instead of three lowered their lowest counts from 5,369 to 4,061 and
+from 6,249 to 5,338.
 
 Both `make pnr` stages failed with the stopped router (exit 143), so the
 crossing check found no report and no bitstream was packed, as the flow
