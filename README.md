@@ -67,7 +67,7 @@ place-and-route attempts on the netlists their record names.
 | Hold, routed crossing delays, four seeds, bitstream | Not reached, because routing did not finish | `runs/pnr-2026-12-21.md` |
 | LUT estimate | 58,957 LUTs after packing on commit 44c9429 (58,973 on a7579f1) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-density-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
-| Release bench runs | Not yet run: the smoke test on the synthesized netlist, and the full release suite on this RTL. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,851 of 4,064, every file counted) on commit dfca2d7, above the 90 % target, where 17 of 18 cases passed; the failing `flash_update` case found the flash updater's error answers carrying data 0, now fixed, after which `flash_update` and `register_map` pass. Coverage was not measured again after the fix | `runs/tb-2026-12-21.md` |
+| Release bench runs | Not yet run: the smoke test on the synthesized netlist, and the full-length case and the four seeds of the release suite on this RTL. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,872 of 4,085, every file counted) on commit 44c9429, the RTL of this landing, above the 90 % target, with all 18 cases passing | `runs/tb-2026-12-21.md` |
 | Datapath fault campaign | Not built: flipping sampled datapath flops and checking that at most one record changes and the interlock never does, with full ring dumps. The fit trace buffers and the Ethernet record FIFO are not yet in the RAM-word campaign, and the campaign's judges do not yet count the double-error fixes. | `runs/fault-campaign-2026-12-21.md` |
 | Double-bit errors | Fixed on the three paths that the campaign found. A capture word dropped for an uncorrectable FIFO codeword reaches its segment as zero samples; only counter 16 shows it. | `doc/interface.rst` |
 | Open review rows | D7 (a late second pulse report rewrites a header), D8 (an upset in a drain-busy flag stops one unit's drains until an sram_clk reset), D9 (an upset in a descriptor's pulse number can spoil more than one record), D10 (an sram_clk reset alone garbles FIFO entries in flight) | `doc/design_review.rst` |

@@ -94,8 +94,11 @@ the later control changes.
 After the fit settings synchronizer and the registered flags of commit
 44c9429, `python3 tests/tb/run_tb.py --suite directed --jobs 3` on that
 RTL passed all 16 directed cases again (the longest, `r2_stop_mid_pulse`,
-in 693 s, with five place-and-route runs on the machine). The full-length
-case and the coverage run were not repeated on it.
+in 693 s, with five place-and-route runs on the machine). The coverage
+run, `python3 tests/tb/run_tb.py --coverage --jobs 6 --suite smoke --suite
+directed`, then passed all 18 cases on the same RTL, with 94.8 % of `rtl/`
+lines covered (3,872 of 4,085). The full-length case was not repeated on
+it.
 
 ## Not run or not met
 
