@@ -463,3 +463,17 @@ Findings during design
        count change.
      - Crossing check's netlist trace, fit unit suite, smoke and directed
        top-level cases
+   * - D27
+     - Each copy sent its 176 network settings bits to a voter and
+       synchronizer on the Ethernet side. Those nets, the synchronizers
+       and the copies' configuration logic met in one area about thirty
+       tiles wide over the copy bands, where the router left most of its
+       overused wires.
+     - high
+     - Each copy sends one byte and its index every eight ctrl_clk cycles
+       (13 wires), and the Ethernet side votes the words and keeps the
+       bytes. An upset on the Ethernet side now lasts until its byte comes
+       again, at most 5.12 us instead of three cycles, so it can spoil at
+       most two packets of one record.
+     - Ethernet and control unit benches, smoke and directed top-level
+       cases

@@ -739,6 +739,15 @@ Requests that meet
        the stored response is found uncorrectable, the request is executed
        again. An older request that arrives after a newer one is executed
        again.
+   * - A network setting written while a record or an answer is being
+       sent
+     - The Ethernet side takes LOCAL_MAC to DEST_PORT from the copies one
+       byte at a time and has each byte again within 5.2 us of its write.
+       A frame built meanwhile can carry the old value of a byte next to
+       the new value of another, for example half of a changed MAC
+       address. Write the destination settings before you start the run,
+       or wait 6 us after the last write before you rely on the new
+       address.
    * - A register write against a status update
      - STATUS, PULSE_COUNT, TRIPS, CLOCK_LOSSES, TRAIN_STATUS, ID, VERSION
        and the counters are never written by a request. A write returns

@@ -1398,9 +1398,10 @@ Crossings
    * - ctrl_clk
      - eth_tx_clk, eth_rx_clk
      - network settings
-     - voted from the three copies, then synchronized (``settings_sync``)
-       and registered. The vote is a monotone function of flops that
-       change together on a register write, so it cannot glitch.
+     - one byte and its index from each copy every eight ctrl_clk cycles,
+       voted, then synchronized (``settings_sync``) and taken after three
+       equal reads. The three words are flops that change together, so
+       their vote cannot glitch.
    * - eth_rx_clk
      - eth_tx_clk
      - parsed frame descriptor, receive buffer
@@ -1498,13 +1499,17 @@ to the DCCA's input net, which is the same signal on fabric.
        be garbled (see the hazards below).
    * - eth_tx_clk
      - configuration, PLL unlock
-     - The MAC, the responder and the stored response clear.
+     - The MAC, the responder and the stored response clear. The network
+       settings read zero until each byte has come again from the copies,
+       within 5.2 us.
      - The record FIFO's sram_clk side is held in reset with it and takes
        no record words. A register request in flight gets no answer.
    * - eth_rx_clk
      - configuration
-     - The receiver clears.
-     - No frame is passed on. A frame being received is lost.
+     - The receiver clears, and the local address reads zero for up to
+       5.2 us.
+     - No frame is passed on. A frame being received is lost, and so is a
+       frame that arrives before the local address is known again.
 
 Clock loss and recovery
 -----------------------

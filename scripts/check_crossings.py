@@ -49,14 +49,16 @@ ALLOWED = [
     {
         "from": "ctrl_clk", "to": "eth_tx_clk",
         "endpoint": r"tx_settings\.settings_sync\.sync_stage\[\d+\]", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
-        "reason": "The network settings are voted from the three copies before settings_sync, and a vote of "
-                  "flops that one register write changes together cannot glitch.",
+        "reason": "The copies' network settings words are voted before settings_sync. The three words are "
+                  "flops that change together, so their vote cannot glitch, and a byte is taken after three "
+                  "equal reads.",
     },
     {
         "from": "ctrl_clk", "to": "eth_rx_clk",
         "endpoint": r"rx_settings\.settings_sync\.sync_stage\[\d+\]", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
-        "reason": "The local address settings are voted from the three copies before settings_sync, and a vote "
-                  "of flops that one register write changes together cannot glitch.",
+        "reason": "The copies' network settings words are voted before settings_sync for the local address. "
+                  "The three words are flops that change together, so their vote cannot glitch, and a byte is "
+                  "taken after three equal reads.",
     },
     {
         "from": "ctrl_clk", "to": "sram_clk",

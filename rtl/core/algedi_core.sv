@@ -86,7 +86,7 @@ module algedi_core
   trigger_t        trigger [3];
   dp_settings_t    dp_settings [3];
   sram_settings_t  sram_settings [3];
-  net_settings_t   net_settings [3];
+  net_word_t       net_word [3];
   align_t          align [3];
   pulse_info_t     pulse_info [3];
   logic [2:0]      pulse_info_valid;
@@ -207,7 +207,7 @@ module algedi_core
       .train_start      (train_start[copy]),
       .reapply          (reapply[copy]),
       .sram_settings    (sram_settings[copy]),
-      .net_settings     (net_settings[copy]),
+      .net_word         (net_word[copy]),
       .pulse_info_valid (pulse_info_valid[copy]),
       .pulse_info       (pulse_info[copy]),
       .loss_seal_req    (loss_seal_req[copy]),
@@ -468,9 +468,9 @@ module algedi_core
     .rec_data         (rec_data),
     .rec_last         (rec_last),
     .rec_bytes        (rec_bytes),
-    .net_a            (net_settings[0]),
-    .net_b            (net_settings[1]),
-    .net_c            (net_settings[2]),
+    .net_a            (net_word[0]),
+    .net_b            (net_word[1]),
+    .net_c            (net_word[2]),
     .req_valid        (reg_req_valid),
     .req              (reg_req),
     .rsp_valid        (reg_rsp_valid),

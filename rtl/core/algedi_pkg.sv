@@ -80,6 +80,15 @@ package algedi_pkg;
     logic [15:0] dest_port;
   } net_settings_t;
 
+  // The copies send their network settings one byte at a time, first byte
+  // from the top of net_settings_t. Indices from NET_BYTES up carry no byte.
+  localparam int NET_BYTES = $bits(net_settings_t) / 8;
+
+  typedef struct packed {
+    logic [4:0] index;
+    logic [7:0] data;
+  } net_word_t;
+
   // lane alignment applied by the capture, as held by one control copy
   typedef struct packed {
     logic [23:0][6:0] taps;

@@ -59,7 +59,7 @@ module ctrl_copy
 
   // ctrl_clk outputs
   output sram_settings_t             sram_settings,
-  output net_settings_t              net_settings,
+  output net_word_t                  net_word,
   output logic                       pulse_info_valid,
   output pulse_info_t                pulse_info,
   output logic                       loss_seal_req,
@@ -733,7 +733,23 @@ module ctrl_copy
   assign align = trig_q.align;
   assign train_start = trig_q.train_start;
   assign reapply = trig_q.reapply;
-  assign net_settings = ctrl_q.cfg.net;
+
+  // Send the network settings one byte every eight cycles, indexed by the
+  // timestamp, instead of 176 wires to the Ethernet side. The word is
+  // registered so that it changes once per byte and never glitches.
+  logic [4:0]                net_index;
+  logic [NET_BYTES-1:0][7:0] net_bytes;
+
+  assign net_index = ctrl_q.timestamp[7:3];
+  assign net_bytes = ctrl_q.cfg.net;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) net_word <= '0;
+    else begin
+      net_word.index <= net_index;
+      net_word.data <= (net_index < 5'(NET_BYTES)) ? net_bytes[5'(NET_BYTES - 1) - net_index] : 8'd0;
+    end
+  end
 
   always_comb begin
     dp_settings.mag_on = trig_q.settings.mag_on;

@@ -26,7 +26,7 @@ module ctrl_ooc_top
   output logic           train_start,
   output logic           reapply,
   output sram_settings_t sram_settings,
-  output net_settings_t  net_settings,
+  output net_word_t      net_word,
   output logic           pulse_info_valid,
   output pulse_info_t    pulse_info,
   output logic           loss_seal_req,
@@ -49,7 +49,7 @@ module ctrl_ooc_top
   dp_settings_t               copy_dp_settings [3];
   align_t                     copy_align [3];
   sram_settings_t             copy_sram_settings [3];
-  net_settings_t              copy_net_settings [3];
+  net_word_t                  copy_net_word [3];
   pulse_info_t                copy_pulse_info [3];
   logic [3:0]                 copy_led [3];
 
@@ -93,7 +93,7 @@ module ctrl_ooc_top
       .train_start      (copy_train_start[copy]),
       .reapply          (copy_reapply[copy]),
       .sram_settings    (copy_sram_settings[copy]),
-      .net_settings     (copy_net_settings[copy]),
+      .net_word         (copy_net_word[copy]),
       .pulse_info_valid (copy_pulse_info_valid[copy]),
       .pulse_info       (copy_pulse_info[copy]),
       .loss_seal_req    (copy_seal_req[copy]),
@@ -126,8 +126,8 @@ module ctrl_ooc_top
   vote3 #(.WIDTH($bits(align_t))) align_vote (.a(copy_align[0]), .b(copy_align[1]), .c(copy_align[2]), .y(align));
   vote3 #(.WIDTH($bits(sram_settings_t))) sram_settings_vote (.a(copy_sram_settings[0]), .b(copy_sram_settings[1]),
                                                               .c(copy_sram_settings[2]), .y(sram_settings));
-  vote3 #(.WIDTH($bits(net_settings_t))) net_settings_vote (.a(copy_net_settings[0]), .b(copy_net_settings[1]),
-                                                            .c(copy_net_settings[2]), .y(net_settings));
+  vote3 #(.WIDTH($bits(net_word_t))) net_word_vote (.a(copy_net_word[0]), .b(copy_net_word[1]),
+                                                    .c(copy_net_word[2]), .y(net_word));
   vote3 #(.WIDTH($bits(pulse_info_t))) pulse_info_vote (.a(copy_pulse_info[0]), .b(copy_pulse_info[1]),
                                                         .c(copy_pulse_info[2]), .y(pulse_info));
   vote3 #(.WIDTH(4)) led_vote (.a(copy_led[0]), .b(copy_led[1]), .c(copy_led[2]), .y(led));

@@ -40,9 +40,9 @@ module eth_readout
   input  logic [15:0]   rec_bytes,
 
   // settings from the three control copies, ctrl_clk
-  input  net_settings_t net_a,
-  input  net_settings_t net_b,
-  input  net_settings_t net_c,
+  input  net_word_t     net_a,
+  input  net_word_t     net_b,
+  input  net_word_t     net_c,
 
   // register bus, ctrl_clk
   output logic          req_valid,
@@ -62,22 +62,23 @@ module eth_readout
   net_settings_t net_tx;
   logic [79:0]   local_rx;
 
-  eth_settings_sync #(.WIDTH($bits(net_settings_t))) tx_settings (
-    .clk    (eth_tx_clk),
-    .rst    (eth_tx_rst),
-    .copy_a (net_a),
-    .copy_b (net_b),
-    .copy_c (net_c),
-    .voted  (net_tx)
+  eth_settings_sync #(.BYTES(NET_BYTES)) tx_settings (
+    .clk      (eth_tx_clk),
+    .rst      (eth_tx_rst),
+    .copy_a   (net_a),
+    .copy_b   (net_b),
+    .copy_c   (net_c),
+    .settings (net_tx)
   );
 
-  eth_settings_sync #(.WIDTH(80)) rx_settings (
-    .clk    (eth_rx_clk),
-    .rst    (eth_rx_rst),
-    .copy_a ({net_a.local_mac, net_a.local_ip}),
-    .copy_b ({net_b.local_mac, net_b.local_ip}),
-    .copy_c ({net_c.local_mac, net_c.local_ip}),
-    .voted  (local_rx)
+  // the local address takes the first ten bytes
+  eth_settings_sync #(.BYTES(10)) rx_settings (
+    .clk      (eth_rx_clk),
+    .rst      (eth_rx_rst),
+    .copy_a   (net_a),
+    .copy_b   (net_b),
+    .copy_c   (net_c),
+    .settings (local_rx)
   );
 
   // receiver

@@ -26,7 +26,7 @@ module fault_control_block
   output logic           train_start,
   output logic           reapply,
   output sram_settings_t sram_settings,
-  output net_settings_t  net_settings,
+  output net_word_t      net_word,
   output logic           pulse_info_valid,
   output pulse_info_t    pulse_info,
   output logic           loss_seal_req,
@@ -45,7 +45,7 @@ module fault_control_block
   dp_settings_t               copy_dp_settings [3];
   align_t                     copy_align [3];
   sram_settings_t             copy_sram_settings [3];
-  net_settings_t              copy_net_settings [3];
+  net_word_t                  copy_net_word [3];
   pulse_info_t                copy_pulse_info [3];
   logic [2:0]                 copy_pulse_info_valid;
   logic [2:0]                 copy_train_start;
@@ -101,7 +101,7 @@ module fault_control_block
       .train_start      (copy_train_start[copy]),
       .reapply          (copy_reapply[copy]),
       .sram_settings    (copy_sram_settings[copy]),
-      .net_settings     (copy_net_settings[copy]),
+      .net_word         (copy_net_word[copy]),
       .pulse_info_valid (copy_pulse_info_valid[copy]),
       .pulse_info       (copy_pulse_info[copy]),
       .loss_seal_req    (copy_loss_seal_req[copy]),
@@ -145,7 +145,7 @@ module fault_control_block
   assign reapply = vote_bit(copy_reapply[0], copy_reapply[1], copy_reapply[2]);
   vote3 #(.WIDTH($bits(sram_settings_t))) sram_settings_vote (.a(copy_sram_settings[0]), .b(copy_sram_settings[1]),
                                                               .c(copy_sram_settings[2]), .y(sram_settings));
-  vote3 #(.WIDTH($bits(net_settings_t))) net_settings_vote (.a(copy_net_settings[0]), .b(copy_net_settings[1]),
-                                                            .c(copy_net_settings[2]), .y(net_settings));
+  vote3 #(.WIDTH($bits(net_word_t))) net_word_vote (.a(copy_net_word[0]), .b(copy_net_word[1]),
+                                                    .c(copy_net_word[2]), .y(net_word));
 
 endmodule

@@ -56,7 +56,7 @@ module fault_control_tb;
     logic           train_start;
     logic           reapply;
     sram_settings_t sram_settings;
-    net_settings_t  net_settings;
+    net_word_t      net_word;
     logic           pulse_info_valid;
     pulse_info_t    pulse_info;
     logic           loss_seal_req;
@@ -75,7 +75,7 @@ module fault_control_tb;
     .req_valid, .req, .rsp_valid(clean.rsp_valid), .rsp_data(clean.rsp_data), .rsp_status(clean.rsp_status),
     .trigger(clean.trigger), .dp_settings(clean.dp_settings), .align(clean.align),
     .train_start(clean.train_start), .reapply(clean.reapply), .sram_settings(clean.sram_settings),
-    .net_settings(clean.net_settings), .pulse_info_valid(clean.pulse_info_valid), .pulse_info(clean.pulse_info),
+    .net_word(clean.net_word), .pulse_info_valid(clean.pulse_info_valid), .pulse_info(clean.pulse_info),
     .loss_seal_req(clean.loss_seal_req), .adc_hold(clean.adc_hold), .clock_stop(clean.clock_stop),
     .clock_div_reset(clean.clock_div_reset), .permit(clean.permit), .led(clean.led)
   );
@@ -86,7 +86,7 @@ module fault_control_tb;
     .req_valid, .req, .rsp_valid(upset.rsp_valid), .rsp_data(upset.rsp_data), .rsp_status(upset.rsp_status),
     .trigger(upset.trigger), .dp_settings(upset.dp_settings), .align(upset.align),
     .train_start(upset.train_start), .reapply(upset.reapply), .sram_settings(upset.sram_settings),
-    .net_settings(upset.net_settings), .pulse_info_valid(upset.pulse_info_valid), .pulse_info(upset.pulse_info),
+    .net_word(upset.net_word), .pulse_info_valid(upset.pulse_info_valid), .pulse_info(upset.pulse_info),
     .loss_seal_req(upset.loss_seal_req), .adc_hold(upset.adc_hold), .clock_stop(upset.clock_stop),
     .clock_div_reset(upset.clock_div_reset), .permit(upset.permit), .led(upset.led)
   );
@@ -116,7 +116,7 @@ module fault_control_tb;
     if (a.train_start != b.train_start) names = {names, " train_start"};
     if (a.reapply != b.reapply) names = {names, " reapply"};
     if (a.sram_settings != b.sram_settings) names = {names, " sram_settings"};
-    if (a.net_settings != b.net_settings) names = {names, " net_settings"};
+    if (a.net_word != b.net_word) names = {names, " net_word"};
     if (a.pulse_info_valid != b.pulse_info_valid) names = {names, " pulse_info_valid"};
     if (a.pulse_info != b.pulse_info) names = {names, " pulse_info"};
     if (a.loss_seal_req != b.loss_seal_req) names = {names, " loss_seal_req"};

@@ -36,7 +36,7 @@ module ctrl_harness
   output logic                      train_start,
   output logic                      reapply,
   output sram_settings_t            sram_settings,
-  output net_settings_t             net_settings,
+  output net_word_t                 net_word,
   output logic                      pulse_info_valid,
   output pulse_info_t               pulse_info,
   output logic                      loss_seal_req,
@@ -62,7 +62,7 @@ module ctrl_harness
   dp_settings_t               copy_dp_settings [3];
   align_t                     copy_align [3];
   sram_settings_t             copy_sram_settings [3];
-  net_settings_t              copy_net_settings [3];
+  net_word_t                  copy_net_word [3];
   pulse_info_t                copy_pulse_info [3];
   logic [3:0]                 copy_led [3];
   logic                       ctrl_rst;
@@ -110,7 +110,7 @@ module ctrl_harness
       .train_start      (copy_train_start[copy]),
       .reapply          (copy_reapply[copy]),
       .sram_settings    (copy_sram_settings[copy]),
-      .net_settings     (copy_net_settings[copy]),
+      .net_word         (copy_net_word[copy]),
       .pulse_info_valid (copy_pulse_info_valid[copy]),
       .pulse_info       (copy_pulse_info[copy]),
       .loss_seal_req    (copy_seal_req[copy]),
@@ -167,15 +167,15 @@ module ctrl_harness
   assign sram_settings = (copy_sram_settings[0] & copy_sram_settings[1])
                        | (copy_sram_settings[0] & copy_sram_settings[2])
                        | (copy_sram_settings[1] & copy_sram_settings[2]);
-  assign net_settings = (copy_net_settings[0] & copy_net_settings[1]) | (copy_net_settings[0] & copy_net_settings[2])
-                      | (copy_net_settings[1] & copy_net_settings[2]);
+  assign net_word = (copy_net_word[0] & copy_net_word[1]) | (copy_net_word[0] & copy_net_word[2])
+                  | (copy_net_word[1] & copy_net_word[2]);
   assign pulse_info = (copy_pulse_info[0] & copy_pulse_info[1]) | (copy_pulse_info[0] & copy_pulse_info[2])
                     | (copy_pulse_info[1] & copy_pulse_info[2]);
   assign led = (copy_led[0] & copy_led[1]) | (copy_led[0] & copy_led[2]) | (copy_led[1] & copy_led[2]);
 
   // every voted output in one vector for the lockstep comparison
   assign observe = 2048'({rsp_valid, rsp_data, rsp_status, flash_req_valid, flash_req, trigger, dp_settings, align,
-                          train_start, reapply, sram_settings, net_settings, pulse_info_valid, pulse_info,
+                          train_start, reapply, sram_settings, net_word, pulse_info_valid, pulse_info,
                           loss_seal_req, adc_hold, clock_stop, clock_div_reset, permit, led, trip});
 
 endmodule

@@ -97,7 +97,7 @@ module ctrl_tb;
   align_t         align, f_align;
   logic           train_start, f_train_start, reapply, f_reapply;
   sram_settings_t sram_settings, f_sram_settings;
-  net_settings_t  net_settings, f_net_settings;
+  net_word_t      net_word, f_net_word;
   logic           pulse_info_valid, f_pulse_info_valid;
   pulse_info_t    pulse_info, f_pulse_info;
   logic           loss_seal_req, f_loss_seal_req, adc_hold, f_adc_hold;
@@ -113,7 +113,7 @@ module ctrl_tb;
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid, .rsp_data, .rsp_status, .flash_req_valid, .flash_req, .flash_rsp_valid,
     .flash_rsp_data, .flash_rsp_status, .counters_gray, .trigger, .dp_settings, .align, .train_start, .reapply,
-    .sram_settings, .net_settings, .pulse_info_valid, .pulse_info, .loss_seal_req, .adc_hold, .clock_stop,
+    .sram_settings, .net_word, .pulse_info_valid, .pulse_info, .loss_seal_req, .adc_hold, .clock_stop,
     .clock_div_reset, .permit, .led, .trip, .observe
   );
 
@@ -124,7 +124,7 @@ module ctrl_tb;
     .flash_req_valid(f_flash_req_valid), .flash_req(f_flash_req), .flash_rsp_valid, .flash_rsp_data,
     .flash_rsp_status, .counters_gray, .trigger(f_trigger), .dp_settings(f_dp_settings), .align(f_align),
     .train_start(f_train_start), .reapply(f_reapply), .sram_settings(f_sram_settings),
-    .net_settings(f_net_settings), .pulse_info_valid(f_pulse_info_valid), .pulse_info(f_pulse_info),
+    .net_word(f_net_word), .pulse_info_valid(f_pulse_info_valid), .pulse_info(f_pulse_info),
     .loss_seal_req(f_loss_seal_req), .adc_hold(f_adc_hold), .clock_stop(f_clock_stop),
     .clock_div_reset(f_clock_div_reset), .permit(f_permit), .led(f_led), .trip(f_trip), .observe(f_observe)
   );
@@ -511,9 +511,10 @@ module ctrl_tb;
 
   // register access, checks and routing
   task automatic register_test();
-    logic [31:0] value;
-    logic [7:0]  status;
-    int          latency;
+    logic [31:0]   value;
+    logic [7:0]    status;
+    int            latency;
+    net_settings_t sent;
     $display("[%0t] registers", $time);
     reg_access(1'b0, REG_ID, 32'h0, 1'b0, value, status, latency);
     check("reg_id", status == 0 && value == ID_VALUE, $sformatf("ID %h status %0d", value, status));
@@ -551,8 +552,20 @@ module ctrl_tb;
     check("flash_route", status == 0 && value == {16'hF1A5, REG_FLASH_STATUS},
           $sformatf("flash answered %h", value));
     reg_access(1'b0, REG_LOCAL_IP, 32'h0, 1'b0, value, status, latency);
-    check("reg_default", value == 32'hC0A8010A && net_settings.dest_port == 16'd41001,
-          $sformatf("local IP %h", value));
+    collect_net(sent);
+    check("reg_default", value == 32'hC0A8010A && sent.local_ip == 32'hC0A8010A && sent.dest_port == 16'd41001,
+          $sformatf("local IP %h, sent local IP %h and port %0d", value, sent.local_ip, sent.dest_port));
+  endtask
+
+  // assemble the network settings from one pass of the voted byte stream
+  task automatic collect_net(output net_settings_t settings);
+    logic [NET_BYTES-1:0][7:0] bytes;
+    bytes = '0;
+    repeat (260) begin
+      @(posedge ctrl_clk);
+      if (net_word.index < 5'(NET_BYTES)) bytes[5'(NET_BYTES - 1) - net_word.index] = net_word.data;
+    end
+    settings = bytes;
   endtask
 
   // trigger and excursion cases from the trigger model

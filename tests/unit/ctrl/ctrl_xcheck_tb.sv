@@ -35,7 +35,7 @@ module ctrl_xcheck_tb;
   dp_settings_t              dp_settings;
   align_t                    align;
   sram_settings_t            sram_settings;
-  net_settings_t             net_settings;
+  net_word_t                 net_word;
   pulse_info_t               pulse_info;
   logic [3:0]                led;
   logic [2047:0]             observe;
@@ -68,7 +68,7 @@ module ctrl_xcheck_tb;
     .rsp_status(rsp_status), .flash_req_valid(flash_req_valid), .flash_req(flash_req), .flash_rsp_valid(1'b0),
     .flash_rsp_data(32'd0), .flash_rsp_status(8'd0), .counters_gray(counters_gray), .trigger(trigger),
     .dp_settings(dp_settings), .align(align), .train_start(train_start), .reapply(reapply),
-    .sram_settings(sram_settings), .net_settings(net_settings), .pulse_info_valid(pulse_info_valid),
+    .sram_settings(sram_settings), .net_word(net_word), .pulse_info_valid(pulse_info_valid),
     .pulse_info(pulse_info), .loss_seal_req(loss_seal_req), .adc_hold(adc_hold), .clock_stop(clock_stop),
     .clock_div_reset(clock_div_reset), .permit(permit), .led(led), .trip(trip), .observe(observe)
   );

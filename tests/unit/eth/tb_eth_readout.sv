@@ -35,7 +35,7 @@ module tb_eth_readout;
   logic        rec_valid = 0, rec_ready, rec_last = 0;
   logic [31:0] rec_data = '0;
   logic [15:0] rec_bytes = '0;
-  net_settings_t net_a, net_b, net_c;
+  net_word_t   net_a, net_b, net_c;
   logic        req_valid;
   reg_req_t    req;
   logic        rsp_valid = 0;
@@ -50,11 +50,33 @@ module tb_eth_readout;
   ) dut (.*);
 
   // settings: copy C disagrees in the destination IP, the vote hides it
+  net_settings_t settings_a, settings_b, settings_c;
+  logic [7:0]    net_count = '0;
+
   initial begin
-    net_a = '{local_mac: LOCAL_MAC, local_ip: LOCAL_IP, dest_mac: DEST_MAC, dest_ip: DEST_IP, dest_port: DEST_PORT};
-    net_b = net_a;
-    net_c = net_a;
-    net_c.dest_ip = 32'h0A00_0001;
+    settings_a = '{local_mac: LOCAL_MAC, local_ip: LOCAL_IP, dest_mac: DEST_MAC, dest_ip: DEST_IP, dest_port: DEST_PORT};
+    settings_b = settings_a;
+    settings_c = settings_a;
+    settings_c.dest_ip = 32'h0A00_0001;
+  end
+
+  // send each copy's settings a byte every eight ctrl_clk cycles, as the copies do
+  function automatic net_word_t net_word_of(net_settings_t settings, logic [4:0] index);
+    logic [NET_BYTES-1:0][7:0] bytes;
+    bytes = settings;
+    return '{index: index, data: index < 5'(NET_BYTES) ? bytes[5'(NET_BYTES - 1) - index] : 8'd0};
+  endfunction
+
+  always @(posedge ctrl_clk or posedge ctrl_rst) begin
+    if (ctrl_rst) begin
+      net_count <= '0;
+      {net_a, net_b, net_c} <= '0;
+    end else begin
+      net_count <= net_count + 8'd1;
+      net_a <= net_word_of(settings_a, net_count[7:3]);
+      net_b <= net_word_of(settings_b, net_count[7:3]);
+      net_c <= net_word_of(settings_c, net_count[7:3]);
+    end
   end
 
   // checks and the planted wrong expectation

@@ -1,6 +1,6 @@
 # Triplicated control
 
-The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers and the request register that takes `req` every cycle, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (923 bits). The dynamic part of each (350 and 204 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
+The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers, the request register that takes `req` every cycle and the network settings word, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (923 bits). The dynamic part of each (350 and 204 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
 
 | Module | Function |
 |---|---|
@@ -36,6 +36,8 @@ Every copy checks the CRC-16/CCITT-FALSE over op, address and data and answers s
 | DUMP_SLOT | 5 bits, a write toggles `dump_toggle` | 0 |
 
 The excursion window opens fully after reset, so the instrument runs and triggers without ever tripping until you set the window.
+
+The network settings leave each copy as `net_word`, one byte with its index every eight ctrl_clk cycles, taken from the copy's own timestamp bits 7 to 3. Bytes 0 to 21 are the settings from the top of `net_settings_t` (LOCAL_MAC first, DEST_PORT last), and indices 22 to 31 carry no byte, so every byte is sent again within 256 cycles. The word is registered, so it changes once per byte. On the Ethernet side `eth_settings_sync` votes the three words, synchronizes the vote and takes a byte after three equal reads. The transmit side keeps all 22 bytes and the receive side the first ten. An upset in the word or on the Ethernet side lasts until that byte is sent again, at most 5.12 us.
 
 | STATUS bits | Meaning |
 |---|---|
