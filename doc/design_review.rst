@@ -477,3 +477,26 @@ Findings during design
        most two packets of one record.
      - Ethernet and control unit benches, smoke and directed top-level
        cases
+   * - D28
+     - The static placer adds no filler cells above 70 % LUT use, and the
+       design uses 71 %. Each copy's configuration and trigger logic packed
+       at 95 % or more into some twenty columns of its band, where router2
+       kept between 1,470 and 3,950 wires overused.
+     - high
+     - Two rows of each band are left to other logic between x 40 and 100,
+       and the router's present-congestion weight grows by 1.08 a pass.
+       The seed 2 placement then routed.
+     - Place-and-route record of 2026-12-22
+   * - D29
+     - The routing step reads the placed netlist back, and nextpnr then
+       keeps none of the clock targets it derived in packing. The router and
+       the timing report saw every clock at 12 MHz, so the summary would
+       have reported every clock as met.
+     - high
+     - The timing summary judges each clock's routed frequency against the
+       target of the specification's clock table and fails on a clock
+       without a target or missing from the report. The crossing check
+       takes its bounds from the same table. The router still does not
+       work towards the targets.
+     - Timing summary cases in the model suite, place-and-route record of
+       2026-12-22

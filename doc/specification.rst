@@ -1191,10 +1191,15 @@ handshake and are voted state there.
 Each copy is a separate module kept by synthesis and placed in its own
 nextpnr region. The regions are three bands of eight rows across the full
 width of the die, x 4 to 122 and y 35 to 42, 47 to 54 and 59 to 66, so
-each pair is at least four rows apart. A band holds 7,616 LUT sites, and a
-copy uses about 4,400 of them, so it spreads over most columns, and the
-nets between the copies cross each gap along much of its length. Other
-logic may be placed in a band too. Narrower bands left the copy rows
+each pair is at least four rows apart. Between x 40 and 100 the third and
+sixth rows of each band are left to other logic, so a region holds 6,640
+LUT sites, and a copy uses about 4,700 of them. It spreads over most
+columns, and the nets between the copies cross each gap along much of its
+length. Other logic may be placed in a band too. The static placer adds no
+filler cells when more than 70 % of the LUTs are used, so without the
+left-out rows each copy's configuration and trigger logic packed at 95 %
+or more into some twenty columns, which the router could not clear.
+Narrower bands left the copy rows
 nearly full, eleven-row bands let the placer pack a copy at full density
 into half the band, and in narrow strips or a triangle the crossing nets
 met in one area. The router could not clear any of these layouts. The RTL
@@ -1225,7 +1230,8 @@ row.
      - Sites
    * - Control copies A, B and C
      - every cell of the copy
-     - x 4 to 122, y 35 to 42, 47 to 54 and 59 to 66
+     - x 4 to 122, y 35 to 42, 47 to 54 and 59 to 66, without rows 37, 40,
+       49, 52, 61 and 64 between x 40 and 100
    * - Segment unit 0
      - 64 DP16KD
      - row 70, and row 82 up to x 42
@@ -1243,8 +1249,17 @@ Left free, the placer spread each segment unit's block RAMs and the Hilbert
 multipliers over every row of the die, so their address and data nets
 crossed it. The rows above cut the placer's wirelength by 12 % on the same
 netlist and seed. The multipliers and the segment RAMs stay out of the
-copies' bands, which are tight enough to hold a copy at about 80 % of their
-LUT sites.
+copies' bands.
+
+The placed netlist is routed by router2 in a second nextpnr run, with the
+router's settings written into the netlist (``flow/route_settings.py``).
+The present-congestion weight grows by 1.08 a pass instead of 2, and a net
+may leave its bounding box by eight tiles. Faster growth made the count of
+overused wires fall to a floor and rise again. nextpnr does not keep the
+clock targets it derived while packing when it reads the placed netlist
+back, so the router sees every clock at its 12 MHz default. The timing
+summary and the crossing check therefore judge the routed delays against
+the targets of the clock table below.
 
 Clocks
 ------
@@ -1347,7 +1362,15 @@ Crossings
    * - dp_clk
      - DELAYF
      - LOADN, MOVE, DIRECTION
-     - asynchronous control inputs of the primitive, held for two clocks
+     - asynchronous control inputs of the primitive, held for two clocks.
+       nextpnr times the port B ones on adc_b_clk, the clock of their I/O
+       logic.
+   * - ctrl_clk
+     - IDDRX2F and CLKDIVF
+     - gearbox and divider reset
+     - the vote of the copies' ``clock_div_reset``, raised and lowered
+       only while ``clock_stop`` holds the edge clocks (see Clock loss and
+       recovery)
    * - dp_clk
      - sram_clk
      - segment write count, half claims

@@ -17,8 +17,12 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   tail -30 "$out/place.log"; exit 1; }
 python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png"
 
-# route the placed netlist; router2 has no pass limit, so a run that does not
-# converge is stopped and fails
+# Route the placed netlist. nextpnr does not keep the clock targets that it
+# derived in packing when it reads the placed netlist back, so the router
+# sees every clock at its 12 MHz default and does not work towards the
+# targets; scripts/timing_summary.py judges the routed frequencies against
+# them. Router2 has no pass limit, so a run that does not converge is
+# stopped and fails.
 python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" "$timing_driven"
 echo "pnr: routing"
 timeout "${ROUTE_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \

@@ -3,17 +3,22 @@ import collections
 import re
 
 # x0, y0, x1, y1 in tiles, inclusive. Each band is eight rows of the full
-# width, four rows from the next, and a copy fills about 58 % of its LUT
-# sites. The placer still packs each copy towards the facing edges of the
-# bands, so the copy and whatever other logic lands in the band stay near
-# 90 % on those rows. Six- and seven-row bands left the router more
-# overused wires on the same netlist and seeds.
+# width, four rows from the next. Six- and seven-row bands left the router
+# more overused wires on the same netlist and seeds.
 REGIONS = {
     0: (4, 35, 122, 42),
     1: (4, 47, 122, 54),
     2: (4, 59, 122, 66),
 }
 MIN_GAP = 4
+
+# The static placer adds no filler cells above 70 % LUT use, so each copy's
+# configuration and trigger logic packed at 95 % or more into some twenty
+# columns, and the router could not finish there. Two rows of each band are
+# left to other logic in the middle columns, so that logic spreads over more
+# tiles.
+HOLE_COLUMNS = (40, 100)
+HOLE_ROWS = (2, 5)
 
 COPY_NAME = re.compile(r"(?:^|\.)g_copy\[(\d)\]\.control\.")
 
@@ -29,18 +34,34 @@ def check_gaps():
                 raise ValueError(f"regions {first} and {second} are closer than {MIN_GAP} tiles")
 
 
-def capacity():
-    """Return the LUT and flop sites of each region."""
+def region_of(loc):
+    """Return the copy whose region holds a tile, or None."""
+    for copy, (x0, y0, x1, y1) in REGIONS.items():
+        if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+            hole = HOLE_COLUMNS[0] <= loc.x <= HOLE_COLUMNS[1] and loc.y - y0 in HOLE_ROWS
+            return None if hole else copy
+    return None
+
+
+def build_regions():
+    """Create the copy regions from their logic sites and return the LUT and flop sites of each."""
     luts = collections.Counter()
     flops = collections.Counter()
+    for copy in REGIONS:
+        # an empty rectangle, filled with the sites of the band
+        ctx.createRectangularRegion(f"ctrl_copy_{copy}", 1, 0, 0, 0)
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
-        if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
             continue
-        loc = ctx.getBelLocation(bel)
-        for copy, (x0, y0, x1, y1) in REGIONS.items():
-            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-                (luts if kind == "TRELLIS_COMB" else flops)[copy] += 1
+        copy = region_of(ctx.getBelLocation(bel))
+        if copy is None:
+            continue
+        ctx.addBelToRegion(f"ctrl_copy_{copy}", bel)
+        if kind == "TRELLIS_COMB":
+            luts[copy] += 1
+        elif kind == "TRELLIS_FF":
+            flops[copy] += 1
     return luts, flops
 
 
@@ -97,10 +118,8 @@ def assign_cells():
 
 
 check_gaps()
-luts, flops = capacity()
+luts, flops = build_regions()
 owner = assign_cells()
-for copy, (x0, y0, x1, y1) in REGIONS.items():
-    ctx.createRectangularRegion(f"ctrl_copy_{copy}", x0, y0, x1, y1)
 placed = collections.Counter()
 for name, copy in owner.items():
     ctx.constrainCellToRegion(name, f"ctrl_copy_{copy}")

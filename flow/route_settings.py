@@ -7,10 +7,11 @@ import sys
 # command line, so the router and its weights are set in the file
 ROUTER = {
     "router": "router2",
-    # Raise the present-congestion weight by 1.3 a pass instead of 2. The
-    # default weight grew so fast that the overused wires rose again after
-    # about ten passes on this design.
-    "router2/currCongWeightMult": "1.3",
+    # Raise the present-congestion weight by 1.08 a pass instead of 2. With
+    # faster growth the overused wires fell to a floor and rose again on
+    # this design: 2 turned after about ten passes, 1.3 after thirty, and
+    # 1.15 after forty on the same placement.
+    "router2/currCongWeightMult": "1.08",
     # Let each net leave its bounding box by eight tiles instead of three.
     # The remaining overuse sits in one area about thirty tiles wide, over
     # the copy bands, and nets that cross it had no way round.

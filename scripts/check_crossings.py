@@ -6,6 +6,8 @@ import json
 import re
 import sys
 
+from clock_targets import target_of
+
 # Crossings accepted besides a synchronizer's first flop. An entry names the
 # launching and capturing clocks and the capturing registers, by a pattern for
 # their name (endpoint) or for the source file that writes them
@@ -59,6 +61,24 @@ ALLOWED = [
         "reason": "The copies' network settings words are voted before settings_sync for the local address. "
                   "The three words are flops that change together, so their vote cannot glitch, and a byte is "
                   "taken after three equal reads.",
+    },
+    {
+        "from": "dp_clk", "to": "adc_b_clk",
+        "endpoint": r"adc_b_data\[\d+\]\$tr_io\$IOL", "source_file": r"rtl/capture/capture_delay\.sv",
+        "reason": "LOADN, MOVE and DIRECTION of the port B DELAYFs are asynchronous control inputs that "
+                  "delay_control holds for at least two dp_clk cycles; nextpnr times them on the pin's clock.",
+    },
+    {
+        "from": "ctrl_clk", "to": "dp_clk",
+        "endpoint": r"adc_a_data\[\d+\]\$tr_io\$IOL", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
+        "reason": "The vote of the copies' clock_div_reset resets the port A gearboxes only while clock_stop "
+                  "holds the edge clock, as the restart sequence of the specification gives.",
+    },
+    {
+        "from": "ctrl_clk", "to": "adc_b_clk",
+        "endpoint": r"adc_b_data\[\d+\]\$tr_io\$IOL", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
+        "reason": "The vote of the copies' clock_div_reset resets the port B gearboxes only while clock_stop "
+                  "holds the edge clock, as the restart sequence of the specification gives.",
     },
     {
         "from": "ctrl_clk", "to": "sram_clk",
@@ -197,6 +217,7 @@ PIN_CELLS = {"TRELLIS_IO", "IB", "IBPU", "IBPD", "BB", "BBPU", "BBPD", "$_TBUF_"
              "GSR"}
 UNTIMED_CELLS = {"VHI", "VLO", "EHXPLLL", "OSCG", "CLKDIVF"}
 INPUT_REGISTERS = {"IDDRX1F", "IDDRX2F"}
+IO_CONTROLS = {"LOADN", "MOVE", "DIRECTION", "LSR"}
 GLOBAL_NAME = re.compile(r"^\$glbnet\$|\$TRELLIS_IO_IN$")
 COMBINATIONAL = {"LUT4", "LUT2", "CCU2C", "PFUMX", "L6MUX21", "INV", "DCCA", "ECLKSYNCB"}
 
@@ -259,8 +280,12 @@ class Netlist:
         self.memo = {}
         self.clock_names = {}
         self.pins_launch = pins_launch
+        self.aliases = []
         top_map = {}
         self.expand(tops[0], "", top_map)
+        for primary, alias in self.aliases:
+            if primary in self.driver and alias not in self.driver:
+                self.driver[alias] = self.driver[primary]
         self.top_inputs = {top_map[bit] for port in modules[tops[0]].get("ports", {}).values()
                            if port.get("direction") in ("input", "inout")
                            for bit in port.get("bits", []) if bit in top_map}
@@ -294,7 +319,12 @@ class Netlist:
                 for port, bits in cell["connections"].items():
                     for child_bit, bit in zip(child["ports"][port]["bits"], bits):
                         number = global_bit(bit)
-                        if number is not None and not isinstance(child_bit, str):
+                        if number is None or isinstance(child_bit, str):
+                            continue
+                        # two output ports of the child can carry one bit, which the parent sees as two nets
+                        if child_bit in child_map and child_map[child_bit] != number:
+                            self.aliases.append((child_map[child_bit], number))
+                        else:
                             child_map[child_bit] = number
                 self.expand(cell["type"], prefix + name + ".", child_map)
                 continue
@@ -440,6 +470,10 @@ class Netlist:
         return result
 
     def source(self, bit):
+        if bit not in self.driver:
+            # a top-level input, launched by its pin
+            name = min(self.names.get(bit, [f"input bit {bit}"]), key=len)
+            return Register(name, [name], [])
         return self.register(self.driver[bit][0], bit)
 
 
@@ -511,7 +545,35 @@ def find_crossings(report, netlist, progress):
         # Resolve the launching clocks and registers, and check every endpoint
         # against the report. An endpoint within one clock that the netlist
         # cannot show, such as a packed I/O register, is only counted.
-        if netlist:
+        # a path into an output pin is left to the I/O constraints
+        if all(clock_of(capture) is None for capture in captures):
+            pins += 1
+            continue
+
+        # The packer moves each DELAYF and gearbox into the I/O logic of its
+        # pin, which nextpnr times on that pin's clock. Such an endpoint is
+        # named by the pin, and its register by the report's driver where a
+        # flop drives it.
+        io_control = cell.endswith("$IOL") and port in IO_CONTROLS and not shared
+        if netlist and crossing and io_control:
+            endpoint = Register(cell, [cell], ["I/O logic"])
+            driver_cell = netlist.cell_of(net["driver"])
+            if net["port"] == "Q":
+                launching = {net["event"]: [netlist.register(driver_cell)]}
+            else:
+                # a LUT between the registers and the pin's I/O logic
+                _, _, connections, directions, _ = netlist.cells[driver_cell]
+                outputs = [bit for name, direction in directions.items() if direction == "output"
+                           for bit in connections.get(name, []) if bit is not None]
+                launching = collections.defaultdict(list)
+                for bit in outputs:
+                    for event, bits in netlist.launches(bit).items():
+                        launching[event] += [netlist.source(source) for source in sorted(bits)]
+                if set(launching) != {net["event"]}:
+                    raise CheckError(f"the netlist and the report disagree at {cell}.{port}: the report has "
+                                     f"{net['event']}, the netlist gives {sorted(launching) or 'none'}")
+            traced += 1
+        elif netlist:
             try:
                 netlist_cell = netlist.cell_of(cell)
                 launches = netlist.endpoint_launches(netlist_cell, port)
@@ -590,7 +652,7 @@ def main():
     parser.add_argument("--netlist", help="synthesized yosys JSON that was placed; it names the registers and "
                                           "resolves endpoints launched from more than one clock")
     parser.add_argument("--allow", help="JSON list of allow entries used instead of the committed ones")
-    parser.add_argument("--periods", nargs="*", default=[], help="clock=ns pairs; clocks not named use their constraint")
+    parser.add_argument("--periods", nargs="*", default=[], help="clock=ns pairs; other clocks use their target or constraint")
     parser.add_argument("--list", action="store_true", help="list every crossing endpoint, not only the rejected ones")
     args = parser.parse_args()
 
@@ -612,7 +674,9 @@ def main():
                 raise CheckError(f"allow entry {allowed} needs from, to, endpoint or endpoint_file, and a reason")
         progress(f"crossings: reading {args.report}")
         report = load_report(args.report)
-        periods = {clock: 1000.0 / figures["constraint"] for clock, figures in report["fmax"].items()}
+        # the specification's targets, because the routing step does not see them
+        periods = {clock: 1000.0 / (target_of(clock) or figures["constraint"])
+                   for clock, figures in report["fmax"].items()}
         for pair in args.periods:
             clock, _, value = pair.partition("=")
             periods[clock] = float(value)

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from clock_targets import TARGETS_MHZ, source_net
+
 UNITS = ["g_copy[0]", "g_copy[1]", "g_copy[2]", "capture", "hilbert", "cordic", "detection",
          "fit", "g_segment[0]", "g_segment[1]", "sram", "ethernet", "flash", "router", "shell"]
 
@@ -27,14 +29,27 @@ def summarize(folder):
         if section not in report:
             raise SystemExit(f"timing: section {section} missing from {report_path}")
 
-    lines = [f"## {folder}", "", "| Clock | Target MHz | Achieved MHz | Result |", "|---|---|---|---|"]
+    # The routing step does not see the clock targets, so each clock is
+    # judged against the specification's target, not the report's constraint.
+    lines = [f"## {folder}", "", "| Clock | Report constraint MHz | Target MHz | Achieved MHz | Result |",
+             "|---|---|---|---|---|"]
     failed = False
+    seen = set()
     for clock, figures in sorted(report["fmax"].items()):
         achieved = figures["achieved"]
-        target = figures["constraint"]
-        ok = achieved >= target
+        name = source_net(clock)
+        if name not in TARGETS_MHZ:
+            lines.append(f"| {clock} | {figures['constraint']:.1f} | none | {achieved:.1f} | FAILED, no target |")
+            failed = True
+            continue
+        seen.add(name)
+        ok = achieved >= TARGETS_MHZ[name]
         failed |= not ok
-        lines.append(f"| {clock} | {target:.1f} | {achieved:.1f} | {'met' if ok else 'FAILED'} |")
+        lines.append(f"| {clock} | {figures['constraint']:.1f} | {TARGETS_MHZ[name]:.1f} | {achieved:.1f} | "
+                     f"{'met' if ok else 'FAILED'} |")
+    for name in sorted(set(TARGETS_MHZ) - seen):
+        lines.append(f"| {name} | | {TARGETS_MHZ[name]:.1f} | | FAILED, not in the report |")
+        failed = True
 
     # nextpnr prints a hold count only when there are violations, so the
     # final frequency lines must be present to read silence as zero

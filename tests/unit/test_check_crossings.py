@@ -87,3 +87,16 @@ def test_committed_allow_list_is_well_formed():
         for key in ("endpoint", "endpoint_file", "source", "source_file"):
             if key in entry:
                 assert entry[key] not in ("", ".*", ".+"), entry
+
+
+def test_io_logic_endpoint_needs_an_entry():
+    result = run_check(CASES / "io_logic_report.json", "--netlist", CASES / "clean_netlist.json",
+                       "--allow", CASES / "allow.json")
+    assert result.returncode == 1, result.stdout
+    assert "lane$tr_io$IOL" in result.stdout and "rejected" in result.stdout
+
+
+def test_io_logic_endpoint_with_its_entry_passes():
+    result = run_check(CASES / "io_logic_report.json", "--netlist", CASES / "clean_netlist.json",
+                       "--allow", CASES / "io_logic_allow.json")
+    assert result.returncode == 0, result.stdout
