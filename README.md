@@ -39,10 +39,11 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them. The RTL of the
-landing is that of commit 44c9429. The top-level bench figures were
-measured on commit bca7214 and the directed cases again on 44c9429, the
-control fault campaign on commits 525e7b0, dfca2d7 and a7579f1, and the
-place-and-route attempts on the netlists their record names.
+landing is that of commit 202b8d8, and the flow files those of commit
+0679f6d. The place-and-route figures of seed 2, the directed, smoke and
+full-length bench cases and the four-state run were measured on them. The
+control fault campaign ran on commits 525e7b0, dfca2d7 and a7579f1, and the
+earlier place-and-route attempts on the netlists their records name.
 
 ### Met
 
@@ -52,30 +53,33 @@ place-and-route attempts on the netlists their record names.
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
 | Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 each on commits dfca2d7 and a7579f1, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
 | Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
+| Full-device place and route | `make pnr SEED=2` routed in 117 router2 passes, with no hold violation reported, and the bitstream packed. The crossing check on the routed delays found 2,809 crossing endpoints on 17 clock pairs, all synchronized or allowed and within their bounds | `runs/pnr-route-2026-12-22.md` |
+| Top-level bench on the landing RTL | On commit 202b8d8 the 2 smoke cases, the 16 directed cases and the full-length case (four records of 32,768-sample segments, 516 of 516 packets equal) pass | `runs/pnr-route-2026-12-22.md` |
 | Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix all 16 directed cases passed on the RTL of commit 01ffc56, and again on commit 44c9429, which is the RTL of this landing, and both smoke cases pass in CI. The full-length case was not run again on it | `runs/tb-2026-12-21.md` |
 | Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |
 | Pin plan | every port has its pin and I/O standard, checked against the device database | `scripts/check_lpf.py` |
 | Interlock latency | 1.067 to 1.094 us in the six bench cases that trip (limit 2 us); budget 1,489.4 ns at the longest average and persistence | `runs/tb-2026-12-21.md`, `doc/specification.rst` |
 | Four-state top-level run | 31 control outputs known after their domain resets in a 40 us Icarus run from unknown flops; a flop planted without its reset is caught | `tests/xcheck/README.md` |
-| CI | `bash .ci/run` on a clean clone of commit 4007e55, with an empty HOME and a PATH of the system folders only, passed in 1,453 s while five place-and-route runs and the directed suite shared the machine (1,215 s on an idle machine for commit fcb1271, before the four-state run was added) | `.ci/run` |
+| CI | `bash .ci/run` on a clean clone of commit 0679f6d, with an empty HOME and a PATH of the system folders only, passed in 1,113 s, with two place-and-route runs sharing the machine for its first minutes (1,372 s for commit 202b8d8 beside several runs) | `.ci/run` |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Full-device place and route | Not met. No attempt has routed. The lowest count of overused wires is now 2,533, on eight-row copy bands with a router bounding-box margin of eight (netlist of commit 0d5828b, seed 2), after which it rose again; the committed flow's own runs on the netlist of commit 44c9429 reached 4,061 to 9,054 on seven seeds and rose again too. One netlist ranged from 917 to 22,755 over three seeds, with the lowest counts on the placements with the least wire. The remaining overuse lies over the copy bands, where the copies meet the network settings and the register bus. Placer estimates of the eight-row placements: dp_clk 49.1 and 54.0 MHz (target 80), sram_clk 55.1 and 56.4 (100), eth_tx_clk 87.5 and 104.5 (125), RGMII receive 128.8 and 112.8 (125), ctrl_clk 59.0 and 50.5 (50). The arcs that stopped router2 at its start were LUT inputs beside a reset on a global network; those loads are now on fabric | `runs/pnr-2026-12-21.md`, `runs/pnr-floorplan-2026-12-21.md`, `runs/pnr-density-2026-12-21.md` |
-| Hold, routed crossing delays, four seeds, bitstream | Not reached, because routing did not finish | `runs/pnr-2026-12-21.md` |
-| LUT estimate | 58,957 LUTs after packing on commit 44c9429 (58,973 on a7579f1) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-density-2026-12-21.md`, `runs/ooc-2026-12-21.md` |
+| Clock targets | Not met on the routed seed 2: dp_clk 68.1 MHz (target 80), sram_clk 67.1 (100), RGMII receive 104.3 (125). adc_b_clk 119.9, eth_tx_clk 128.9 and ctrl_clk 53.7 meet theirs. The worst paths are the held-state vote between copies (dp_clk), the segment drain into the SRAM queue across the die (sram_clk) and the Ethernet receiver spread over 25 rows, with routing 86 to 96 % of each delay. The routing step reads the placed netlist back, and nextpnr then keeps no clock target, so the router does not work towards them; restoring them in a pre-route script gave runs that did not converge | `runs/pnr-route-2026-12-22.md` |
+| Release seeds | Seeds 1 and 4 of the committed flow did not route (lowest 1,243 and 1,782 overused wires, then rising), seed 3 stalls in placement refinement, and router2's outcome differed between repeats of one placement. Only seed 2 has routed | `runs/pnr-route-2026-12-22.md` |
+| LUT estimate | 59,430 LUTs after packing on commit 202b8d8 (58,957 on 44c9429) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-route-2026-12-22.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
-| Release bench runs | Not yet run: the smoke test on the synthesized netlist, and the full-length case and the four seeds of the release suite on this RTL. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,872 of 4,085, every file counted) on commit 44c9429, the RTL of this landing, above the 90 % target, with all 18 cases passing | `runs/tb-2026-12-21.md` |
+| Release bench runs | Not yet run: the smoke test on the synthesized netlist. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,872 of 4,085, every file counted) on commit 44c9429, above the 90 % target; it was not measured again on commit 202b8d8, whose byte stream of the network settings it has not counted | `runs/tb-2026-12-21.md` |
 | Datapath fault campaign | Not built: flipping sampled datapath flops and checking that at most one record changes and the interlock never does, with full ring dumps. The fit trace buffers and the Ethernet record FIFO are not yet in the RAM-word campaign, and the campaign's judges do not yet count the double-error fixes. | `runs/fault-campaign-2026-12-21.md` |
+| Fault campaign on this RTL | The control fault campaign was not run again on commit 202b8d8. The copies' network settings words and the Ethernet side's settings bytes are in no campaign; by design an upset in the bytes lasts until that byte comes again, at most 5.12 us (review row D27) | `doc/design_review.rst` |
 | Double-bit errors | Fixed on the three paths that the campaign found. A capture word dropped for an uncorrectable FIFO codeword reaches its segment as zero samples; only counter 16 shows it. | `doc/interface.rst` |
 | Open review rows | D7 (a late second pulse report rewrites a header), D8 (an upset in a drain-busy flag stops one unit's drains until an sram_clk reset), D9 (an upset in a descriptor's pulse number can spoil more than one record), D10 (an sram_clk reset alone garbles FIFO entries in flight) | `doc/design_review.rst` |
 | Fit time | 0.57 ms measured for a 1,024-block window and about 0.81 ms worst case, against the plan's 0.3 ms. Both edges of a pulse still fit well inside the 20 ms period. A full fit event queue (16 entries) gives an edge no result. | `doc/specification.rst` |
 | SRAM controller out of context | 132.2 MHz on seed 2 after the double-error fix, below its 133.3 MHz target (134.4 on seed 1) | `runs/ooc-2026-12-21.md` |
 | Assumed figures | The I/O timing budgets of the ADC, SRAM and RGMII use assumed part and board figures, marked in the specification. The permit voter and pad delay is assumed at 20 ns. The flash multiboot fallback to the golden image is an assumption about ECP5 multiboot, untested. | `doc/specification.rst` |
 | Model checking | The ownership model is checked in four parts, never combined, and rumur's liveness check is replaced by a quiet-state deadlock check. The counterexample cases in `tests/cases/protocol/` are descriptions, not yet bench cases. | `runs/model-checking.md` |
-| Crossing check | `scripts/check_crossings.py` traces every endpoint through the placed netlist and accepts a synchronizer's first flop fed by one register, or a register that an allow entry names with the handshake holding its data. Out of context on five units it found the fit settings crossing into sram_clk without a synchronizer and a decoded flag entering a synchronizer, and on the full netlist an AND of acknowledges entering the copies' synchronizers. All three are fixed, and its trace of the full netlist of commit 44c9429 rejects no endpoint. It has not run on routed delays of the full design, and nextpnr does not time the data of the LUT-RAM FIFOs or dual-clock block RAM reads, so their age bound is unchecked | `scripts/check_crossings.py` |
+| Crossing check | `scripts/check_crossings.py` traces every endpoint through the placed netlist and accepts a synchronizer's first flop fed by one register, or a register that an allow entry names with the handshake holding its data. On the routed seed 2 it rejects nothing, but its bound (one period of the faster clock) was kept there by 0.8 ns on the copies' settings load into dp_clk, and an earlier route of the same placement outside the flow exceeded it by 0.6 ns. nextpnr does not time the data of the LUT-RAM FIFOs or dual-clock block RAM reads, so their age bound is unchecked | `runs/pnr-route-2026-12-22.md` |
 | Record manager counts | A readout cut, or a queued record dropped, by a new pulse's claim on its header entry is not counted | `doc/interface.rst` |
 | Planted faults in CI | Three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
 | Ringing-frequency term of the fit | Not started | |
