@@ -62,6 +62,10 @@ Three ways of spreading that logic were placed with two seeds each:
 | as above | 4 | 556,945 | 1,916 (27) |
 | both, bands moved down and rows left out | 1 | 576,946 | 1,122 (30) |
 
+Leaving out three rows of each band (rows 2, 4 and 6) between x 40 and 100
+was worse on seeds 1, 2 and 4: placer wirelength 612,071, 602,816 and
+589,236, and lowest counts of 12,907, 3,840 and 9,167 before they rose.
+
 The committed floorplan leaves rows 3 and 6 of each band to other logic
 between x 40 and 100, which gives each copy 6,640 LUT sites for its 4,688
 LUT cells (review row D28). Seeds 3 of this floorplan and 2 and 3 of the
@@ -171,8 +175,12 @@ The release needs every clock met on the committed seed and on one of
 three others. Seeds 1 and 4 of the committed flow ran beside seed 2 and did
 not route: their lowest counts were 1,243 (pass 36) and 1,782 (pass 32),
 after which they rose to 2,016 and 3,989 and were stopped. Seed 3 was not
-run, because its placement stalls in refinement. So only one placement of
-four has routed. The router works without the clock targets, and dp_clk,
+run, because its placement stalls in refinement. A growth of 1.05 on
+the three placements of the flow routed seed 2 again (145 passes) and left
+seeds 1 and 4 at 1,705 and 1,698 before they rose, so the placement and not
+the weight separates them. Their remaining overuse lies over the first two
+bands between x 55 and 95, in the copies' own nets. So only one placement
+of four has routed. The router works without the clock targets, and dp_clk,
 sram_clk and RGMII receive miss theirs by 15, 33 and 17 %. No run was made
 with `--parallel-refine`.
 
