@@ -500,3 +500,47 @@ Findings during design
        work towards the targets.
      - Timing summary cases in the model suite, place-and-route record of
        2026-12-22
+   * - D30
+     - On the routed seed 2, 561 sram_clk endpoints failed on one path from a
+       segment unit's drain side through the record manager to the command
+       queue, across the die (14.90 ns against 10 ns).
+     - high
+     - Each drain stream passes two register slices and each descriptor
+       stream one. An upset in a slice's valid or last flag can end a drain
+       early, and its remaining words then start the unit's next drain, so
+       two records can be spoiled. The line buffer of the drain side had
+       that exposure already. Open: no campaign flips these flags yet.
+     - Stream slice bench in the common unit suite, smoke and directed
+       top-level cases
+   * - D31
+     - The held-state slice of each copy's trigger part went from one band
+       through the other copies' voters into their slice write within one
+       dp_clk cycle. It was the worst dp_clk path of the routed seed 2
+       (14.69 ns against 12.5 ns).
+     - medium
+     - Each copy sends its slice from a flop and corrects the slice of the
+       previous clock's pointer one clock later, unless the held state was
+       written in either clock. An upset in held trigger state is gone
+       within 27 clocks instead of 26.
+     - Control unit bench, smoke and directed top-level cases
+   * - D32
+     - The capture's slip and pairing multiplexers, the port B FIFO decoder
+       and the DELAYF arrival compare each took the copies' vote or the
+       training engine's state in the same dp_clk cycle, with the engine
+       and the read pointers near port A and the FIFO storage near port B.
+       Forty-six dp_clk endpoints of the routed seed 2 failed there.
+     - medium
+     - The voted offsets and pairing are registered every clock, the FIFO
+       entry under the read pointer is registered before decoding, and
+       the arrival of each lane is registered against the next clock's
+       position. Port A is delayed one clock more to meet port B, which
+       adds eight samples of latency.
+     - Capture unit bench, smoke and directed top-level cases
+   * - D33
+     - The RGMII receiver's frame-start enable, which loads about 120 flops,
+       took the preamble and start-of-frame compares of the input byte in
+       the same cycle. Forty endpoints of the routed seed 2 failed at
+       125 MHz.
+     - medium
+     - Both compares are registered with the input byte.
+     - Ethernet unit bench, smoke and directed top-level cases

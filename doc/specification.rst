@@ -45,15 +45,17 @@ lane 0 earliest, with a valid flag. Sample ``n`` of the stream is lane ``n
 mod 8`` of word ``n div 8``. The valid flag rises 15 clocks after the voted
 alignment is trained and no training, tap reload or port B reset is in
 progress, so the pipeline never passes a word assembled from mixed
-settings. The capture adds 60 to 62 samples of latency (about 97 ns).
+settings. The capture adds 68 to 70 samples of latency (about 109 ns).
 
 Port B FIFO
 ~~~~~~~~~~~
 
 Port B's bits cross from adc_b_clk into dp_clk through an 8-entry FIFO in
 LUT RAM. An entry holds the four bit times of one adc_b_clk cycle, each bit
-time as an 18-bit codeword of the twelve lane bits, and the codewords are
-checked when they are read. Word slip and pairing of port B are applied in
+time as an 18-bit codeword of the twelve lane bits. The entry under the
+read pointer is registered, and its codewords are checked in the next
+clock, because the read pointer copies are placed near the training engine
+and the storage near the port B pins. Word slip and pairing of port B are applied in
 dp_clk after the FIFO. The write pointer is kept in three copies voted in
 adc_b_clk, and a Gray copy of it crosses into dp_clk. The read pointer is
 kept in three copies voted in dp_clk. An entry is 22 to 35 ns old when it
@@ -112,7 +114,8 @@ therefore used only for pairing.
 
 The results (24 tap counts, 24 word offsets, the pairing and the fill) are
 voted state in the trigger part of each control copy. The capture votes the
-word offsets and the pairing every clock and keeps no local copy. The
+word offsets and the pairing into a register every clock, so an upset in
+that register lasts one clock and spoils at most one word. The
 copies take the result when the capture's done flag rises, not while it is
 high. The capture holds done high until the next start and its result
 registers are not protected, so an upset there would otherwise be copied
@@ -501,9 +504,9 @@ The budget below takes the longest average (L = 16), the persistence clamp
    * - ADC conversion and output (assumed)
      -
      - 100 ns
-   * - Capture, at most 62 samples
+   * - Capture, at most 70 samples
      -
-     - 96.9 ns
+     - 109.4 ns
    * - Hilbert filter
      - 10 at 80 MHz
      - 125 ns
@@ -527,10 +530,10 @@ The budget below takes the longest average (L = 16), the persistence clamp
      - 20 ns
    * - Total
      -
-     - 1,489.4 ns
+     - 1,501.9 ns
 
-The margin is 510.6 ns. With the default settings (L = 16, N = 28) the
-persistence stage is 30 cycles and the total 1,239.4 ns. A magnitude
+The margin is 498.1 ns. With the default settings (L = 16, N = 28) the
+persistence stage is 30 cycles and the total 1,251.9 ns. A magnitude
 excursion needs no average and is 187.5 ns faster. The control unit
 testbench measures 50 dp_clk cycles from the first excursion word to the
 trip level and 695 ns from the same word to the permit flop at N = 48. It
@@ -805,6 +808,17 @@ record and scrubs both memories. A 72-bit word holds four sample
 codewords, lanes 0 to 3 or 4 to 7 of one clock, exactly as the segment
 buffer delivered them, so codes pass into the SRAM unchanged and are
 checked at every hop.
+
+The segment units' block RAM rows lie far from the SRAM pins. Each drain
+stream therefore reaches the record manager through two register slices
+and each descriptor stream through one. A slice passes one word a clock,
+keeps the order and drives its valid, data and ready from flops, so a
+record is the same with or without the slices, and no path runs from a
+segment unit to the command queue within one clock. An upset in a slice's
+valid or last flag can drop or add a word, or end a drain early. The words
+left over from a drain ended early are then taken as the start of the next
+drain of that unit, so two records can be spoiled. The line buffer of the
+segment unit's drain side has the same exposure (review row D30).
 
 Memory layout
 ~~~~~~~~~~~~~
@@ -1170,7 +1184,11 @@ results. A one-hot pointer in the dynamic part selects one of its 13 slices
 in each clock, each copy sends that slice to the other two, and the slice
 takes the majority of the three. A write in the slice's own clock takes
 precedence and leaves the correction to the next pass, so an upset in held
-state is gone within 26 clocks (520 ns on ctrl_clk, 325 ns on dp_clk). The
+state is gone within 26 clocks on ctrl_clk (520 ns). On dp_clk each copy
+sends its slice from a flop, because the nets between the bands took most
+of the clock, and corrects the slice of the previous clock's pointer one
+clock later. A write in either of those two clocks leaves the correction to
+the next pass, so an upset there is gone within 27 clocks (337.5 ns). The
 next-state logic reads the copy's own held bits, which keeps the slice
 multiplexer and its voter out of the timed paths, and the output voters at
 every consumer mask the copy meanwhile. A history entry is not voted
@@ -1259,7 +1277,9 @@ overused wires fall to a floor and rise again. nextpnr does not keep the
 clock targets it derived while packing when it reads the placed netlist
 back, so the router sees every clock at its 12 MHz default. The timing
 summary and the crossing check therefore judge the routed delays against
-the targets of the clock table below.
+the targets of the clock table below. The summary also counts, for each
+clock and unit, the endpoints whose arrival from their own clock exceeds
+the period.
 
 Clocks
 ------

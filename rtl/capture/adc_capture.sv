@@ -48,7 +48,7 @@ module adc_capture
 );
 
   // port A clocks of delay that match the port B FIFO path
-  localparam int A_DELAY = 3;
+  localparam int A_DELAY = 4;
   localparam int FIFO_SPACING = 1;
   localparam int VALID_HOLDOFF = 15;
 
@@ -153,10 +153,14 @@ module adc_capture
     b_bad_previous <= b_bad;
   end
 
-  // Offsets and pairing come straight from the voted settings, with no local
-  // copy, except while the engine is trying its own.
-  assign offsets = train_busy ? train_result.result.word_offset : align_voted.word_offset;
-  assign pairing = train_busy ? train_result.result.pairing : align_voted.pairing;
+  // Take offsets and pairing from the voted settings, except while the engine
+  // is trying its own. They are registered here and rewritten every clock, so
+  // an upset in the register lasts one clock, and the vote and the engine's
+  // state stay out of the slip paths.
+  always_ff @(posedge dp_clk) begin
+    offsets <= train_busy ? train_result.result.word_offset : align_voted.word_offset;
+    pairing <= train_busy ? train_result.result.pairing : align_voted.pairing;
+  end
 
   // word slip per lane from the last two words
   capture_slip port_a_slip (

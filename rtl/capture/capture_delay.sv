@@ -34,18 +34,32 @@ module capture_delay #(
   logic [2:0]  count;
   logic        walk;
 
-  // lanes whose target is the present position stop here
-  for (genvar lane = 0; lane < 24; lane++) begin : g_arrived
-    assign arrived[lane] = targets[lane] == position;
+  // Register the lanes whose target is the present position, compared with
+  // the position of the next clock. The targets come from the voted settings
+  // in the copies, which keeps the vote out of the path to MOVE.
+  logic [6:0] position_next;
+
+  always_comb begin
+    position_next = position;
+    if (state == LOADING && count == 3'(LOAD_CYCLES - 1)) position_next = '0;
+    if (state == MOVE_LOW && count == 3'(MOVE_CYCLES - 1)) position_next = position + 1'b1;
+  end
+
+  always_ff @(posedge dp_clk) begin
+    for (int lane = 0; lane < 24; lane++) arrived[lane] <= targets[lane] == position_next;
   end
 
   assign busy = state != IDLE;
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) position <= '0;
+    else position <= position_next;
+  end
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       state <= IDLE;
       moving <= '0;
-      position <= '0;
       count <= '0;
       walk <= 1'b0;
       load_n <= '1;
@@ -82,7 +96,6 @@ module capture_delay #(
           count <= count + 1'b1;
           if (count == 3'(LOAD_CYCLES - 1)) begin
             load_n <= '1;
-            position <= '0;
             if (walk) state <= CHECK;
             else state <= IDLE;
           end
@@ -112,7 +125,6 @@ module capture_delay #(
         MOVE_LOW: begin
           count <= count + 1'b1;
           if (count == 3'(MOVE_CYCLES - 1)) begin
-            position <= position + 1'b1;
             if (walk) state <= CHECK;
             else state <= IDLE;
           end

@@ -101,8 +101,10 @@ module capture_fifo
     end
   end
 
-  // decode the entry under the read pointer
-  assign read_entry = storage[read_voted];
+  // Register the entry under the read pointer before decoding. The read
+  // pointer copies sit near the training engine, across the die from the
+  // storage, and this keeps the decoder out of that path.
+  always_ff @(posedge dp_clk) read_entry <= storage[read_voted];
 
   for (genvar q = 0; q < 4; q++) begin : g_decode
     secded_dec #(.DATA_BITS(ADC_BITS)) decoder (

@@ -334,6 +334,10 @@ module algedi_core
   );
 
   // segment buffers, leading and trailing
+  logic [1:0]        seg_desc_valid, seg_desc_ready;
+  seg_desc_t         seg_desc [2];
+  logic [1:0]        seg_drain_valid, seg_drain_ready, seg_drain_last;
+  logic [71:0]       seg_drain_data [2];
   logic [1:0]        desc_valid, desc_ready;
   seg_desc_t         desc [2];
   logic [1:0]        drain_valid, drain_ready, drain_last;
@@ -356,17 +360,60 @@ module algedi_core
       .sram_rst           (sram_rst),
       .loss_seal_req      (loss_seal_req_sram),
       .loss_seal_ack      (seal_ack_seg[unit]),
-      .desc_valid         (desc_valid[unit]),
-      .desc_ready         (desc_ready[unit]),
-      .desc               (desc[unit]),
-      .drain_valid        (drain_valid[unit]),
-      .drain_ready        (drain_ready[unit]),
-      .drain_data         (drain_data[unit]),
-      .drain_last         (drain_last[unit]),
+      .desc_valid         (seg_desc_valid[unit]),
+      .desc_ready         (seg_desc_ready[unit]),
+      .desc               (seg_desc[unit]),
+      .drain_valid        (seg_drain_valid[unit]),
+      .drain_ready        (seg_drain_ready[unit]),
+      .drain_data         (seg_drain_data[unit]),
+      .drain_last         (seg_drain_last[unit]),
       .corrected_gray     (counters_gray[ctrl_pkg::CNT_SEG0_CORRECTED + 3 * unit]),
       .uncorrectable_gray (counters_gray[ctrl_pkg::CNT_SEG0_UNCORRECTABLE + 3 * unit]),
       .lost_gray          (counters_gray[ctrl_pkg::CNT_SEG0_LOST + 3 * unit])
     );
+
+    // The segment block RAM rows lie far from the SRAM pins, so each drain
+    // stream crosses the die through two register slices and each descriptor
+    // stream through one; the slices keep the order of words and pass every
+    // word, so a record is the same with or without them.
+    logic        mid_valid, mid_ready;
+    logic [72:0] mid_word;
+    seg_desc_t   desc_word;
+
+    stream_slice #(.WIDTH(73)) drain_out_slice (
+      .clk       (sram_clk),
+      .rst       (sram_rst),
+      .in_valid  (seg_drain_valid[unit]),
+      .in_ready  (seg_drain_ready[unit]),
+      .in_data   ({seg_drain_last[unit], seg_drain_data[unit]}),
+      .out_valid (mid_valid),
+      .out_ready (mid_ready),
+      .out_data  (mid_word)
+    );
+
+    stream_slice #(.WIDTH(73)) drain_in_slice (
+      .clk       (sram_clk),
+      .rst       (sram_rst),
+      .in_valid  (mid_valid),
+      .in_ready  (mid_ready),
+      .in_data   (mid_word),
+      .out_valid (drain_valid[unit]),
+      .out_ready (drain_ready[unit]),
+      .out_data  ({drain_last[unit], drain_data[unit]})
+    );
+
+    stream_slice #(.WIDTH($bits(seg_desc_t))) desc_slice (
+      .clk       (sram_clk),
+      .rst       (sram_rst),
+      .in_valid  (seg_desc_valid[unit]),
+      .in_ready  (seg_desc_ready[unit]),
+      .in_data   (seg_desc[unit]),
+      .out_valid (desc_valid[unit]),
+      .out_ready (desc_ready[unit]),
+      .out_data  (desc_word)
+    );
+
+    assign desc[unit] = desc_word;
   end
 
   assign seal_ack_seg0 = seal_ack_seg[0];

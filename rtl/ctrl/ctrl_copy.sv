@@ -140,6 +140,8 @@ module ctrl_copy
   logic [SCRUB_BITS-1:0]       ctrl_slice_voted, trig_slice_voted;
   logic [CTRL_SLICES-1:0]      ctrl_pointer, ctrl_fix;
   logic [TRIG_SLICES-1:0]      trig_pointer, trig_fix;
+  logic [SCRUB_BITS-1:0]       trig_scrub_now;
+  logic                        trig_written, trig_written_last;
 
   assign ctrl_bits = ctrl_q;
   assign trig_bits = trig_q;
@@ -155,9 +157,23 @@ module ctrl_copy
     ctrl_scrub = '0;
     for (int slice = 0; slice < CTRL_SLICES; slice++)
       if (ctrl_pointer[slice]) ctrl_scrub |= ctrl_held[slice*SCRUB_BITS +: SCRUB_BITS];
-    trig_scrub = '0;
+    trig_scrub_now = '0;
     for (int slice = 0; slice < TRIG_SLICES; slice++)
-      if (trig_pointer[slice]) trig_scrub |= trig_held[slice*SCRUB_BITS +: SCRUB_BITS];
+      if (trig_pointer[slice]) trig_scrub_now |= trig_held[slice*SCRUB_BITS +: SCRUB_BITS];
+  end
+
+  // The trigger slice leaves this copy from a flop, so the path from one
+  // copy's band to the next holds only the voter and the slice write. Each
+  // copy then corrects the slice of the previous cycle's pointer, unless the
+  // held state was written in that cycle or in this one.
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      trig_scrub <= '0;
+      trig_written_last <= 1'b1;
+    end else begin
+      trig_scrub <= trig_scrub_now;
+      trig_written_last <= trig_written;
+    end
   end
 
   assign ctrl_state_voted = (ctrl_state & ctrl_state_next) | (ctrl_state & ctrl_state_last)
@@ -715,8 +731,11 @@ module ctrl_copy
       trig_d.trip = 1'b0;
     end
 
-    // scrub one slice of the settings and alignment unless they are written in this cycle
-    trig_fix = (bus_load || result_new || train_started) ? '0 : trig_pointer;
+    // scrub the slice sent in the last cycle unless the settings or alignment are written
+    // in this cycle or were in the last
+    trig_written = bus_load || result_new || train_started;
+    trig_fix = (trig_written || trig_written_last) ? '0
+               : {trig_pointer[0], trig_pointer[TRIG_SLICES-1:1]};
     trig_held_next = TRIG_PADDED_BITS'({trig_d.settings, trig_d.align});
     for (int slice = 0; slice < TRIG_SLICES; slice++)
       if (trig_fix[slice]) trig_held_next[slice*SCRUB_BITS +: SCRUB_BITS] = trig_slice_voted;

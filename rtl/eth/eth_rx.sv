@@ -37,6 +37,7 @@ module eth_rx
   state_t      state;
   logic [7:0]  in_data;
   logic        in_dv, in_er;
+  logic        in_preamble, in_sfd;
   logic [10:0] count;
   logic [31:0] crc;
   logic        bad;
@@ -54,16 +55,21 @@ module eth_rx
   logic        frame_end, eval_1, eval_2;
   logic        head_open;
 
-  // register the inputs
+  // Register the inputs, with the preamble and start-of-frame compares, which
+  // would otherwise sit in front of the wide frame-start enable.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       in_data <= '0;
       in_dv <= 1'b0;
       in_er <= 1'b0;
+      in_preamble <= 1'b0;
+      in_sfd <= 1'b0;
     end else begin
       in_data <= rx_data;
       in_dv <= rx_dv;
       in_er <= rx_er;
+      in_preamble <= rx_data == 8'h55;
+      in_sfd <= rx_data == 8'hD5;
     end
   end
 
@@ -90,12 +96,12 @@ module eth_rx
       frame_end <= 1'b0;
       case (state)
         S_IDLE:
-          if (in_dv && in_data == 8'h55 && !frame_end && !eval_1 && !eval_2) state <= S_PREAMBLE;
+          if (in_dv && in_preamble && !frame_end && !eval_1 && !eval_2) state <= S_PREAMBLE;
           else if (in_dv) state <= S_DISCARD;
         S_PREAMBLE:
           if (!in_dv) state <= S_IDLE;
-          else if (in_data == 8'hD5) state <= S_FRAME;
-          else if (in_data != 8'h55) state <= S_DISCARD;
+          else if (in_sfd) state <= S_FRAME;
+          else if (!in_preamble) state <= S_DISCARD;
         S_FRAME:
           if (!in_dv) begin
             state <= S_IDLE;
@@ -116,7 +122,7 @@ module eth_rx
       frame_mac <= '0;
       frame_ip <= '0;
       frame_buffered <= 1'b0;
-    end else if (state == S_PREAMBLE && in_dv && in_data == 8'hD5) begin
+    end else if (state == S_PREAMBLE && in_dv && in_sfd) begin
       count <= '0;
       crc <= '1;
       bad <= 1'b0;
