@@ -87,6 +87,41 @@ def summarize(folder):
         start = steps[0]["from"]["cell"]
         lines.append(f"| {path['from']} | {path['to']} | {delay:.2f} | {start[:60]} | {unit_of(start)} |")
 
+    # Endpoints whose arrival from a launch of their own clock exceeds its
+    # period, by the unit that holds the endpoint. The report's arrival at an
+    # endpoint leaves out the setup time, at most 0.3 ns here.
+    if "detailed_net_timings" not in report:
+        lines.append("")
+        lines.append("The report has no detailed net timing, so failing endpoints were not counted.")
+        failed = True
+    else:
+        arrivals = {}
+        for net in report["detailed_net_timings"]:
+            for endpoint in net["endpoints"]:
+                if endpoint["event"] != net["event"]:
+                    continue
+                target = TARGETS_MHZ.get(source_net(endpoint["event"].split()[-1]))
+                if target is None:
+                    continue
+                key = (endpoint["event"], endpoint["cell"], endpoint["port"])
+                arrivals[key] = max(arrivals.get(key, 0.0), endpoint["delay"][1] - 1000.0 / target)
+        counts = {}
+        for (event, cell, _port), excess in arrivals.items():
+            if excess > 0.0:
+                clock = source_net(event.split()[-1])
+                counts.setdefault(clock, {}).setdefault(unit_of(cell), [0, 0.0])
+                entry = counts[clock][unit_of(cell)]
+                entry[0] += 1
+                entry[1] = max(entry[1], excess)
+        lines.append("")
+        lines.append("| Clock | Unit of endpoint | Failing endpoints | Worst excess ns |")
+        lines.append("|---|---|---|---|")
+        for clock in sorted(counts):
+            for unit, (number, worst) in sorted(counts[clock].items(), key=lambda item: -item[1][0]):
+                lines.append(f"| {clock} | {unit} | {number} | {worst:.2f} |")
+        if not counts:
+            lines.append("| every clock | | 0 | |")
+
     lines.append("")
     lines.append("| Resource | Used | Available |")
     lines.append("|---|---|---|")

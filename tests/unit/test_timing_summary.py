@@ -33,3 +33,21 @@ def test_missing_clock_fails(tmp_path):
     result = run_summary("missing_clock", tmp_path)
     assert result.returncode == 1, result.stdout
     assert "| dp_clk | | 80.0 | | FAILED, not in the report |" in result.stdout
+
+
+def test_failing_endpoints_are_counted_by_unit(tmp_path):
+    result = run_summary("below_target", tmp_path)
+    assert "| sram_clk | sram | 1 | 4.90 |" in result.stdout
+    assert "| sram_clk | fit | 1 | 0.40 |" in result.stdout
+    assert "dp_clk |" not in result.stdout.split("Failing endpoints")[1].split("Resource")[0]
+
+
+def test_met_report_counts_no_failing_endpoint(tmp_path):
+    result = run_summary("met", tmp_path)
+    assert "| every clock | | 0 | |" in result.stdout
+
+
+def test_report_without_detailed_timing_fails(tmp_path):
+    result = run_summary("no_detail", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "no detailed net timing" in result.stdout
