@@ -46,7 +46,7 @@ pack: synth
 # place and route of one seed
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/algedi.json $(LPF) flow/pnr.sh flow/regions.py flow/route_settings.py --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- \
+	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/algedi.json $(LPF) flow/pnr.sh flow/regions.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- \
 	  sh flow/pnr.sh $(BUILD)/synth/algedi.json $(BUILD)/pnr/seed$(SEED) $(SEED)
 
 # committed seed plus three others, side by side

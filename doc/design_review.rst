@@ -544,3 +544,28 @@ Findings during design
      - medium
      - Both compares are registered with the input byte.
      - Ethernet unit bench, smoke and directed top-level cases
+   * - D34
+     - Router2 did not converge on the netlist with the fixes of rows D30 to
+       D33. Its overused wires fell to between 2,967 and 11,735 on fourteen
+       placements and three floorplan variants and then rose again, and it
+       still routed without the clock targets.
+     - high
+     - The routing step uses router1, timing-driven, with the clock targets
+       set again by a pre-route script. Router1 routed the first placement
+       it was given, and three clocks that had missed met their targets.
+     - Place-and-route record of the timing work of 2026-12-22
+   * - D35
+     - On the router1 route, the worst sram_clk paths started at the sram_clk
+       reset flop, which ready and grant logic read as data across the die,
+       and the worst dp_clk paths ran from one segment unit's first stage to
+       the other's, because synthesis merged the two units' identical
+       registers into one set.
+     - medium
+     - Each stream slice, FIFO side, command queue, record manager and
+       header store refuses transfers from a local flag that is cleared in
+       reset and kept apart by a keep attribute. The first stage of each
+       segment unit is kept apart too. Words are refused for one more clock
+       after a reset.
+     - Stream slice bench (planted ungated ready caught), common, SRAM,
+       segment, fit and Ethernet unit suites, smoke top-level cases. The
+       routed effect was not measured before this landing.

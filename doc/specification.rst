@@ -812,7 +812,8 @@ checked at every hop.
 The segment units' block RAM rows lie far from the SRAM pins. Each drain
 stream therefore reaches the record manager through two register slices
 and each descriptor stream through one. A slice passes one word a clock,
-keeps the order and drives its valid, data and ready from flops, so a
+keeps the order and drives its valid, data and ready from flops (ready is
+low in reset and in the first clock after it), so a
 record is the same with or without the slices, and no path runs from a
 segment unit to the command queue within one clock. An upset in a slice's
 valid or last flag can drop or add a word, or end a drain early. The words
@@ -1269,17 +1270,17 @@ crossed it. The rows above cut the placer's wirelength by 12 % on the same
 netlist and seed. The multipliers and the segment RAMs stay out of the
 copies' bands.
 
-The placed netlist is routed by router2 in a second nextpnr run, with the
-router's settings written into the netlist (``flow/route_settings.py``).
-The present-congestion weight grows by 1.08 a pass instead of 2, and a net
-may leave its bounding box by eight tiles. Faster growth made the count of
-overused wires fall to a floor and rise again. nextpnr does not keep the
-clock targets it derived while packing when it reads the placed netlist
-back, so the router sees every clock at its 12 MHz default. The timing
-summary and the crossing check therefore judge the routed delays against
-the targets of the clock table below. The summary also counts, for each
-clock and unit, the endpoints whose arrival from their own clock exceeds
-the period.
+The placed netlist is routed by router1 in a second nextpnr run, with the
+router named in the netlist (``flow/route_settings.py``). nextpnr does not
+keep the clock targets it derived while packing when it reads the placed
+netlist back, so ``flow/route_clocks.py`` sets each clock's target of the
+table below again before routing, and the router is timing-driven towards
+them. Router2 cleared the seed 2 placement of an earlier netlist only
+without targets, and on later netlists its count of overused wires fell to
+a floor of thousands and rose again. A clock below its target does not stop
+the run. The timing summary and the crossing check judge the routed delays
+against the targets, and the summary also counts, for each clock and unit,
+the endpoints whose arrival from their own clock exceeds the period.
 
 Clocks
 ------

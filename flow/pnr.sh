@@ -17,17 +17,16 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   tail -30 "$out/place.log"; exit 1; }
 python3 scripts/placement_png.py "$out/placed.json" "$out/placement.png"
 
-# Route the placed netlist. nextpnr does not keep the clock targets that it
-# derived in packing when it reads the placed netlist back, so the router
-# sees every clock at its 12 MHz default and does not work towards the
-# targets; scripts/timing_summary.py judges the routed frequencies against
-# them. Router2 has no pass limit, so a run that does not converge is
-# stopped and fails.
+# Route the placed netlist with router1. nextpnr does not keep the clock
+# targets it derived in packing when it reads the placed netlist back, so
+# flow/route_clocks.py sets them again, and the router works towards them.
+# A clock below its target does not stop the run: the timing summary judges
+# every clock against the specification's target.
 python3 flow/route_settings.py "$out/placed.json" "$out/route_input.json" "$timing_driven"
 echo "pnr: routing"
 timeout "${ROUTE_TIMEOUT:-10800}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/route_input.json" --lpf constraints/algedi.lpf --no-pack --no-place \
-  --router2-heatmap "$out/heat" \
+  --pre-route flow/route_clocks.py --timing-allow-fail \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/algedi.config" \
   --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || status=$?

@@ -4,19 +4,12 @@ import json
 import sys
 
 # nextpnr reads its settings back from the netlist, where they override the
-# command line, so the router and its weights are set in the file
+# command line, so the router is set in the file. Router2 left between 2,967
+# and 11,735 wires overused at its lowest on fourteen placements of this
+# netlist and its neighbours and then diverged; router1, timing-driven with
+# the clock targets restored, routed the first placement it was given.
 ROUTER = {
-    "router": "router2",
-    # Raise the present-congestion weight by 1.08 a pass instead of 2. With
-    # faster growth the overused wires fell to a floor and rose again on
-    # this design: 2 turned after about ten passes, 1.3 after thirty, and
-    # 1.15 after forty on the same placement.
-    "router2/currCongWeightMult": "1.08",
-    # Let each net leave its bounding box by eight tiles instead of three.
-    # The remaining overuse sits in one area about thirty tiles wide, over
-    # the copy bands, and nets that cross it had no way round.
-    "router2/bbMargin/x": format(8, "032b"),
-    "router2/bbMargin/y": format(8, "032b"),
+    "router": "router1",
 }
 
 placed, route_input, timing_driven = sys.argv[1], sys.argv[2], sys.argv[3]

@@ -31,8 +31,25 @@ module async_fifo #(
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_ptr_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_seen));
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen));
 
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic wr_running, rd_running;
+
+  (* keep *)
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) wr_running <= 1'b0;
+    else wr_running <= 1'b1;
+  end
+
+  (* keep *)
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) rd_running <= 1'b0;
+    else rd_running <= 1'b1;
+  end
+
   // full when the pointers differ only in the two top bits of the Gray code
-  assign wr_ready = !wr_rst && (wr_gray != {~rd_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen[DEPTH_LOG2-2:0]});
+  assign wr_ready = wr_running && (wr_gray != {~rd_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen[DEPTH_LOG2-2:0]});
 
   always_ff @(posedge wr_clk) begin
     if (wr_valid && wr_ready) storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
@@ -48,7 +65,7 @@ module async_fifo #(
     end
   end
 
-  assign rd_valid = !rd_rst && (rd_gray != wr_gray_seen);
+  assign rd_valid = rd_running && (rd_gray != wr_gray_seen);
   assign rd_data = storage[rd_bin[DEPTH_LOG2-1:0]];
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin

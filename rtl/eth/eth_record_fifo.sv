@@ -170,8 +170,19 @@ module eth_record_fifo
   sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (.clk(tx_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen));
   sync_bits #(.WIDTH(PACKETS_LOG2)) packet_count_sync (.clk(tx_clk), .rst(rd_rst), .d(wr_packets_gray), .q(wr_packets_seen));
 
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic rd_running;
+
+  (* keep *)
+  always_ff @(posedge tx_clk or posedge rd_rst) begin
+    if (rd_rst) rd_running <= 1'b0;
+    else rd_running <= 1'b1;
+  end
+
   assign in_flight = 4'(ram_valid) + 4'(pending[0]) + 4'(pending[1]) + 4'(pending[2]);
-  assign read_en = !rd_rst && rd_gray != wr_gray_seen && queue_count + in_flight < 4'(QUEUE);
+  assign read_en = rd_running && rd_gray != wr_gray_seen && queue_count + in_flight < 4'(QUEUE);
 
   always_ff @(posedge tx_clk or posedge rd_rst) begin
     if (rd_rst) begin

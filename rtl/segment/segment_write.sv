@@ -83,6 +83,10 @@ module segment_write
   logic [12:0]       pre;
   code_t [LANES-1:0] code;
 
+  // Keep each unit's stage 0 apart. Both units vote the same triggers and take
+  // the same samples, and synthesis would otherwise merge their registers into
+  // one set near one unit's block RAM rows.
+  (* keep *)
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       armed <= 1'b0;
@@ -102,6 +106,7 @@ module segment_write
   end
 
   // settings are reloaded every clock, in reset too
+  (* keep *)
   always_ff @(posedge dp_clk) begin
     pre <= 13'(pre_voted) > 13'(PRE_MAX) ? 13'(PRE_MAX) : 13'(pre_voted);
   end

@@ -77,11 +77,22 @@ module header_store #(
     write_data_q <= write_data;
   end
 
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic running;
+
+  (* keep *)
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
   // ports: the record manager and the readout come first, the scrubber waits
-  assign scrub_read_grant = !sram_rst && scrub_state == SCRUB_IDLE && scrub_due && !read_valid;
+  assign scrub_read_grant = running && scrub_state == SCRUB_IDLE && scrub_due && !read_valid;
   assign scrub_write_hit = write_q && write_addr_q == scrub_address;
   assign scrub_stale_now = scrub_stale || scrub_write_hit;
-  assign scrub_write_grant = !sram_rst && scrub_state == SCRUB_WRITE && !scrub_stale_now && !write_q;
+  assign scrub_write_grant = running && scrub_state == SCRUB_WRITE && !scrub_stale_now && !write_q;
 
   assign port_write = write_q || scrub_write_grant;
   assign port_write_addr = write_q ? write_addr_q : scrub_address;

@@ -143,6 +143,17 @@ module record_manager
   logic             complete_any;
   logic             complete_index;
 
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic running;
+
+  (* keep *)
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
   // drain engines, one per unit
   logic [1:0]       drain_busy;
   logic [1:0]       drain_track;
@@ -237,7 +248,7 @@ module record_manager
   always_comb begin
     accept_desc = 1'b0;
     accept_unit = 1'b0;
-    if (!sram_rst && write_state == WRITE_IDLE && !pending_valid && !complete_any) begin
+    if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any) begin
       if (desc_valid[0] && desc_steady[0] && desc_take[0] && !drain_busy[0]) begin
         accept_desc = 1'b1;
         accept_unit = 1'b0;
@@ -257,7 +268,7 @@ module record_manager
   assign desc_entry = open_entry[desc_index];
   assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
 
-  assign accept_fit = !sram_rst && write_state == WRITE_IDLE && !pending_valid && !complete_any
+  assign accept_fit = running && write_state == WRITE_IDLE && !pending_valid && !complete_any
                    && !accept_desc && fit_valid && fit_steady && fit_take;
   assign fit_edge = fit.edge_type;
   assign fit_index = held_fit.pulse[0];
@@ -472,7 +483,7 @@ module record_manager
     assign queue_req[unit] = drain_busy[unit] && drain_write[unit] && drain_valid[unit];
     assign queue_addr[unit] = {target[unit][4:0], 1'(unit), drain_offset[unit][12:0]};
     assign queue_data[unit] = drain_data[unit];
-    assign drain_ready[unit] = !sram_rst && drain_busy[unit] && (drain_write[unit] ? queue_grant[unit] : 1'b1);
+    assign drain_ready[unit] = running && drain_busy[unit] && (drain_write[unit] ? queue_grant[unit] : 1'b1);
     assign drain_take[unit] = drain_valid[unit] && drain_ready[unit];
   end
 

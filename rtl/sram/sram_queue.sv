@@ -102,6 +102,17 @@ module sram_queue #(
   // so it never depends on the part forwarding its own write data
   assign write_recent = last_write != '0;
 
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic running;
+
+  (* keep *)
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) running <= 1'b0;
+    else running <= 1'b1;
+  end
+
   // arbitrate: drain, scrub write-back, scrub read, readout
   assign drain_any = drain_req != '0;
   assign drain_pick = (drain_req == 2'b11) ? drain_turn : drain_req[1];
@@ -115,7 +126,7 @@ module sram_queue #(
     scrub_write_grant = 1'b0;
     scrub_read_grant = 1'b0;
     read_grant = 1'b0;
-    if (!sram_rst) begin
+    if (running) begin
       if (drain_any) drain_grant[drain_pick] = !read_last;
       else if (scrub_write_req) scrub_write_grant = !read_last;
       else if (scrub_read_req && !write_recent) scrub_read_grant = 1'b1;
@@ -123,7 +134,7 @@ module sram_queue #(
     end
   end
 
-  assign issue_write = !sram_rst && !read_last && (drain_any || scrub_write_req);
+  assign issue_write = running && !read_last && (drain_any || scrub_write_req);
   assign issue = issue_write || scrub_read_grant || read_grant;
 
   // select address and data from the requests alone, not from the grants;

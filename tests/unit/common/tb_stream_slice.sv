@@ -171,9 +171,9 @@ module stream_slice_check #(
         fail($sformatf("during reset out_valid %b in_ready %b", out_valid, in_ready));
     end
 
-    // release between edges
+    // release between edges; words are refused until the first edge after it
     #2 rst = 1'b0;
-    #1 if (out_valid !== 1'b0 || in_ready !== 1'b1)
+    #1 if (out_valid !== 1'b0 || in_ready !== 1'b0)
       fail($sformatf("after reset out_valid %b in_ready %b", out_valid, in_ready));
     seen_in_ready = in_ready;
     seen_out_valid = out_valid;

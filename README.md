@@ -39,11 +39,13 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them. The RTL of the
-landing is that of commit 202b8d8, and the flow files those of commit
-0679f6d. The place-and-route figures of seed 2, the directed, smoke and
-full-length bench cases and the four-state run were measured on them. The
-control fault campaign ran on commits 525e7b0, dfca2d7 and a7579f1, and the
-earlier place-and-route attempts on the netlists their records name.
+landing is that of commit after 82e5877 that adds review row D35's reset
+flags; it passed lint, synthesis, the common, SRAM, segment, fit and
+Ethernet unit suites and the two smoke cases, and its route had not
+finished at landing. The router1 route with clock targets was measured on
+commit 82e5877's netlist, the directed cases and the control fault
+campaign on commit 82e5877's RTL, and the earlier router2 route of seed 2
+on commit 202b8d8.
 
 ### Met
 
@@ -66,8 +68,9 @@ earlier place-and-route attempts on the netlists their records name.
 
 | Item | State and cause | Record |
 |---|---|---|
-| Clock targets | Not met on the routed seed 2: dp_clk 68.1 MHz (target 80), sram_clk 67.1 (100), RGMII receive 104.3 (125). adc_b_clk 119.9, eth_tx_clk 128.9 and ctrl_clk 53.7 meet theirs. The worst paths are the held-state vote between copies (dp_clk), the segment drain into the SRAM queue across the die (sram_clk) and the Ethernet receiver spread over 25 rows, with routing 86 to 96 % of each delay. The routing step reads the placed netlist back, and nextpnr then keeps no clock target, so the router does not work towards them; restoring them in a pre-route script gave runs that did not converge | `runs/pnr-route-2026-12-22.md` |
-| Release seeds | Seeds 1 and 4 of the committed flow did not route (lowest 1,243 and 1,782 overused wires, then rising), seed 3 stalls in placement refinement, and router2's outcome differed between repeats of one placement. Only seed 2 has routed | `runs/pnr-route-2026-12-22.md` |
+| Clock targets | On the router1 route of seed 1 of commit 82e5877 (clock targets restored in the router): adc_b_clk 138.5, eth_tx_clk 154.3, RGMII receive 164.9 and ctrl_clk 60.7 MHz meet their targets; dp_clk 67.5 (target 80) and sram_clk 74.0 (100) do not, with 20 and 107 failing endpoints. The causes found were merged first-stage registers of the two segment units and the sram_clk reset read as data; their fixes (review row D35) are in this landing but not yet routed | `runs/pnr-timing-2026-12-22.md` |
+| Release seeds | Router2 did not converge on any of 17 placements of the newer netlists (lowest 2,967 to 11,735 overused wires, then rising); the flow now routes with router1, which routed the one placement it was given. Seeds of the landing netlist were not routed before landing | `runs/pnr-timing-2026-12-22.md` |
+| Out of context after the timing fixes | The control copy misses ctrl_clk at a third above by 0.6 MHz (66.1 against 66.7 MHz, seed 1); capture and Ethernet readout met every clock; other units not rerun | `runs/pnr-timing-2026-12-22.md` |
 | LUT estimate | 59,430 LUTs after packing on commit 202b8d8 (58,957 on 44c9429) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-route-2026-12-22.md`, `runs/ooc-2026-12-21.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
 | Release bench runs | Not yet run: the smoke test on the synthesized netlist. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,872 of 4,085, every file counted) on commit 44c9429, above the 90 % target; it was not measured again on commit 202b8d8, whose byte stream of the network settings it has not counted | `runs/tb-2026-12-21.md` |
