@@ -39,7 +39,7 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them. The RTL of the
-landing is that of commit after 82e5877 that adds review row D35's reset
+landing is that of commit b9ffdb4, which adds review row D35's reset
 flags; it passed lint, synthesis, the common, SRAM, segment, fit and
 Ethernet unit suites and the two smoke cases, and its route had not
 finished at landing. The router1 route with clock targets was measured on
