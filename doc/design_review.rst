@@ -260,20 +260,34 @@ Findings during design
        report that reopens a closed pulse rewrites its slot's header in the
        same way.
      - high
-     - Fixed for the upset. The copies set the report's ``PULSE_FROZEN``
-       flag on every pulse that starts while the ring is frozen, and the
-       flag can add a freeze at intake but never remove one, so a pulse
-       number made to look older still takes a live entry. Open for the
-       late second report.
-     - not built yet
+     - Fixed. The copies set the report's ``PULSE_FROZEN`` flag on every
+       pulse that starts while the ring is frozen, and the flag can add a
+       freeze at intake but never remove one, so a pulse number made to
+       look older still takes a live entry. A report counts as a second
+       report only if its number and timestamp equal those of the last
+       pulse opened at its index. It adds its flags, and if the record has
+       already been queued, header word 0 is rewritten and the record is
+       queued and sent whole again. A report with that number and another
+       timestamp is dropped. Only a new pulse claims an entry, so a late
+       report never rewrites a header with defaults.
+     - SRAM unit bench, case ``late`` (second record with the flag, dump of
+       the slot, a report with a changed timestamp dropped), which fails on
+       the RTL before the fix
    * - D8
      - One upset that sets a drain-busy flag of the record manager, which
        is not triplicated, stops it taking descriptors of that unit. The
        unit's halves are never handed back, and every later segment of that
        edge type is lost until an sram_clk reset.
      - high
-     - open
-     - not built yet
+     - Fixed. A drain word offered while its unit has neither a drain nor a
+       descriptor waiting is flushed with the rest of its drain without a
+       write, and a busy or flush flag that sees no word for 255 cycles is
+       cleared. An upset setting the flag delays the next descriptor by at
+       most 2.55 us, and one clearing it spoils only its drain's record.
+       The flush flag is a single flop, so an upset setting it while a
+       descriptor waits spoils that record.
+     - SRAM unit bench, case ``busy`` (flag set between pulses, cleared in a
+       drain), which fails on the RTL before the fix
    * - D9
      - The pulse number of a descriptor is held in datapath flops of the
        segment write side before its SECDED crossing. One upset there gives
@@ -285,16 +299,30 @@ Findings during design
        descriptor, so more than one record can be spoiled. The pulse number
        of a fit event is exposed in the same way.
      - medium
-     - open. A drain still cannot write a frozen slot, because it needs a
-       matching open pulse that is not frozen.
-     - not built yet
+     - Fixed. The number is registered twice at the voted trigger and the
+       parity of the second copy travels with it through the entry, the
+       drain side and the descriptor, and the fit carries the parity from
+       the decoded event to its result. The record manager takes an item
+       that fails its parity at once and matches it to no pulse, so only
+       its own record is spoiled. A drain still cannot write a frozen slot.
+       Open: the run count and index of a held run of lost edges are not
+       protected, and an upset there can add or remove descriptors of the
+       run.
+     - Segment unit bench (stage 0 number upset shows as a parity error),
+       SRAM unit bench, case ``number`` (descriptor numbered one ahead, fit
+       numbered two ahead), both failing on the RTL before the fix
    * - D10
      - An sram_clk reset alone, which a PLL unlock gives, resets the read
        side of the trigger entry and fit event FIFOs while their write side
        keeps its pointer, so the entries in flight are garbled.
      - medium
-     - open, the records of the pulses in progress are spoiled
-     - not built yet
+     - Fixed. The segment write sides, the fit window writers and the dp_clk
+       side of both FIFOs follow the sram_clk reset through a reset
+       synchronizer in dp_clk, so both sides restart empty. Records open or
+       queued at the reset are lost, and every pulse after it gives a whole
+       record.
+     - Segment unit bench, sram_clk reset alone in a drain with an entry
+       already read, which fails on the RTL before the fix
    * - D11
      - The tap reload at every leading trigger sets each DELAYF to zero and
        walks it back to its voted count, which holds the valid flag low for
@@ -306,7 +334,9 @@ Findings during design
        after a trailing trigger or a cut pulse, once the trailing segment
        and the trailing fit window have ended. A leading trigger cancels a
        pending reload. A leading edge inside a reload is still triggered
-       and reported with ``PULSE_RELOAD`` (pulse flag 4).
+       and reported with ``PULSE_RELOAD`` (pulse flag 4), which the record
+       carries as record flag bit 5, and every segment that holds a word
+       written without the valid flag carries segment flag bit 2.
      - Control unit bench, tap reload cases (none at a leading trigger, one
        8,192 cycles after the trailing trigger, cancelled by a new pulse, a
        lead inside a reload flagged). Top-level case ``smoke_pulses``, whose
@@ -317,10 +347,10 @@ Findings during design
        header as the old record.
      - high
      - The claim drops a queued record of its entry and cuts a readout in
-       progress. Neither is counted.
+       progress. Status counter 17 counts the cuts and counter 18 the drops.
      - Ownership model (counterexample C2 of the run record). SRAM unit
        bench, case with a claim of an entry whose record waits in the
-       readout queue.
+       readout queue, and case ``claims`` (both counters checked).
    * - D13
      - With the ring frozen and two live pulses in flight, a release taken
        before the second pulse's report restarts the live entries at 32,
@@ -509,9 +539,11 @@ Findings during design
        stream one. An upset in a slice's valid or last flag can end a drain
        early, and its remaining words then start the unit's next drain, so
        two records can be spoiled. The line buffer of the drain side had
-       that exposure already. Open: no campaign flips these flags yet.
-     - Stream slice bench in the common unit suite, smoke and directed
-       top-level cases
+       that exposure already. The record manager now flushes the words left
+       over from a drain ended early, so such an upset spoils one record.
+     - Stream slice bench in the common unit suite, SRAM unit bench, case
+       ``slice`` (last flag 20 words early), smoke and directed top-level
+       cases
    * - D31
      - The held-state slice of each copy's trigger part went from one band
        through the other copies' voters into their slice write within one
@@ -569,3 +601,23 @@ Findings during design
      - Stream slice bench (planted ungated ready caught), common, SRAM,
        segment, fit and Ethernet unit suites, smoke top-level cases. The
        routed effect was not measured before this landing.
+   * - D36
+     - On the router1 routes of seeds 2 and 3 of the D35 netlist, every
+       failing sram_clk endpoint lay in the drain slices at the SRAM end, the
+       fit engine and the scrub pace. The record manager's drain ready, which
+       depends on the voted drain target and the command queue's grant,
+       enabled the 146 data flops of a slice, the fit result's ready ran from
+       the record manager at the left edge of the die into the fit engine's
+       state enables 80 columns away, the fit's error counts read the event
+       decoder's flags from the event queue 70 columns away, the overshoot
+       scan compared the 42-bit amplitude within its state, and the scrub's
+       owed count took the late read grant into its carry chain.
+     - medium
+     - The last stage of each drain stream and the fit result pass through a
+       two-entry FIFO whose entries load on the input handshake alone. The
+       decoder flags are counted from their registered copies, which hold
+       the same values when the head is popped. The amplitude sign and zero
+       and the window compare are registered, several states before they are
+       read. The owed count is lowered a clock after the grant, when the
+       scrub has already left its idle state.
+     - FIFO bench, common, SRAM, segment and fit unit suites, smoke cases

@@ -183,43 +183,103 @@ pin of its list.
    * - 71:64
      - D21 E21 C22 D22 A23 B23 A24 A25
 
-.. list-table:: Banks
+The Pin and bank plan document gives every port bit with its pin, site,
+bank and I/O standard, and the VCCIO of every bank. It is generated from
+the LPF. The LPF check (``scripts/check_lpf.py``) compares every port with
+the pin database of the device, its bank with the plan and its I/O
+standard with the bank's VCCIO.
+
+ADC control
+-----------
+
+The analyzer only writes the ADC's test mode register 0x0D over the
+three-wire SPI port and never reads it back. A frame holds ``adc_spi_csn``
+low for 103 ctrl_clk cycles and sends 24 bits MSB first: a 0 (write), the
+15-bit address 0x000D and the mode byte (0x00 normal, 0x01 ramp, 0x02
+PRBS-7). ``adc_spi_sclk`` runs at ctrl_clk / 4 (12.5 MHz) and idles low,
+SDIO changes while SCLK is low, and the ADC takes it on the rising edge.
+The analyzer drives SDIO while CSN is low. ``adc_reset_n`` is low for the
+first 64 ctrl_clk cycles after a ctrl_clk reset, and no frame starts
+within 255 cycles of the reset. Training sends PRBS-7, then the ramp and
+then normal mode, and normal mode also after a failed step.
+
+SRAM bus
+--------
+
+The two SRAMs are pipelined synchronous parts with no bus turnaround (a
+write takes its data two clocks after its command). They share the
+address, ``sram_ce_n`` and ``sram_we_n``, and each gets its own forwarded
+clock. ``sram_adv_ld``, ``sram_oe_n`` and ``sram_cke_n`` are held low, so
+every command loads its own address and no burst is used. A command is a
+read when ``sram_ce_n`` is low and ``sram_we_n`` high, a write when both
+are low, and a deselect when ``sram_ce_n`` is high. Edges are counted from
+the sram_clk edge ``c`` that puts a command on the pins.
+
+.. list-table::
    :header-rows: 1
 
-   * - Bank
-     - VCCIO
-     - Pins used
-   * - 0 and 1, top
-     - 3.3 V
-     - 72 of 72
-   * - 2, right
-     - 2.5 V
-     - 15 of 32
-   * - 3, right
-     - 2.5 V
-     - 26 of 48
-   * - 4, bottom
-     - 3.3 V
-     - 7 of 14
-   * - 6, left
-     - 2.5 V
-     - 30 of 48
-   * - 7, left
-     - 3.3 V
-     - 27 of 32
-   * - 8, configuration
-     - 3.3 V
-     - 3 of 13
+   * - Event
+     - Edge
+   * - Command on the pins
+     - c
+   * - SRAM samples the command
+     - c + 1, at the forwarded clock
+   * - Write data and DQ output enable on the pins
+     - c + 2
+   * - SRAM samples write data
+     - c + 3
+   * - SRAM drives read data
+     - after c + 2, released after c + 3
+   * - Analyzer samples the DQ inputs
+     - c + 3
+   * - Earliest write command after a read
+     - c + 2
+   * - Its write data and DQ output enable on the pins
+     - c + 4
 
-The LPF check (``scripts/check_lpf.py``) compares every port with the pin
-database of the device, its bank with the table above and its I/O standard
-with the bank's VCCIO.
+A write is never issued in the cycle after a read, and a read is issued
+only when neither of the two commands before it was a write. The analyzer
+drives DQ only in cycles that carry write data. In an sram_clk reset
+the command pins show a deselect from the next edge, and a write already
+on the pins still gets its data. Word ``16,384 s + w`` is word ``w`` of
+slot ``s``, as the Analyzer specification gives under Memory layout.
+
+Ethernet frames
+---------------
+
+The analyzer sends and takes Ethernet II frames of 64 to 1,518 bytes with
+the FCS, each after a preamble of seven 0x55 bytes and the start byte
+0xD5. Frames shorter than 64 bytes are padded with zeros.
+
+A received frame is taken only when its FCS is correct, its length is 64
+to 1,518 bytes and its destination is LOCAL_MAC or the broadcast address.
+Of those, the analyzer answers:
+
+* an ARP request (hardware type 1, protocol 0x0800, lengths 6 and 4,
+  operation 1) for LOCAL_IP, with an ARP reply from LOCAL_MAC and
+  LOCAL_IP to the requester's addresses,
+* an ICMP echo request in an IPv4 packet to LOCAL_IP of 28 to 1,500 bytes,
+  with an echo reply that carries the request's identifier, sequence
+  number and data,
+* a register request (see Register bus packets) in a UDP datagram to port
+  41000 with a UDP length of 22 and an IP length of 42.
+
+An IPv4 packet is taken only with version 4, a header of five words, a
+correct header checksum, no fragmentation (MF and the fragment offset are
+zero) and the frame long enough for its IP length. The UDP checksum is not
+checked. Every other frame is dropped without an answer.
+
+Every IPv4 packet sent has a header of five words, DSCP and ECN 0,
+identification 0, the don't-fragment flag, a TTL of 64 and its header
+checksum. UDP datagrams are sent with a checksum of 0. Answers leave from
+UDP port 41000, or as ARP and ICMP replies, to the MAC address, IP address
+and port of the request. Record packets leave from UDP port 41001.
 
 Register map
 ------------
 
 Registers are 32 bits wide and addressed by word. The control copies hold
-every register below 0x0030, the status counters sit at 0x0030 to 0x0040,
+every register below 0x0030, the status counters sit at 0x0030 to 0x0042,
 and the flash updater holds 0x0100 to 0x0103. A read or write of any other
 address returns status 2. Unused bits read as zero and are ignored on a
 write. A write of a value wider than its field keeps the low bits, except
@@ -387,7 +447,7 @@ where a limit is given.
      - 0
      - bit 0 trained, bit 1 training in progress, bit 2 last training failed,
        bits 15:8 trainings completed
-   * - 0x0030 to 0x0040
+   * - 0x0030 to 0x0042
      - COUNTERS
      - R
      - 0
@@ -477,14 +537,22 @@ status 3.
      - SRAM and header store words found uncorrectable by a scrubber, on
        every pass
    * - 11
-     - records completed by the record manager
+     - records completed by the record manager, and records queued again
+       after a late pulse report
    * - 12, 13
      - record packets sent, record packets dropped
    * - 14, 15
      - record FIFO words corrected, uncorrectable
    * - 16
      - port B FIFO codewords found uncorrectable, whose sample words
-       leave the capture without their valid flag
+       leave the capture without their valid flag and flag their segment
+       as blanked
+   * - 17
+     - record readouts cut by a new pulse's claim on their header entry,
+       counted when the claim arrives
+   * - 18
+     - queued records dropped by a new pulse's claim on their header
+       entry, counted when the readout skips them
 
 Packets counted at 12 and 13 are record packets only. ARP, ICMP and
 register answers are not counted.
@@ -671,8 +739,15 @@ Header packet, 72 bytes of payload:
        its parts arrived
    * - 4
      - dump from the SRAM, requested through DUMP_SLOT
+   * - 5
+     - the leading edge came within 1,023 dp_clk cycles after a tap reload
+       was issued, so the leading segment and the leading fit can miss
+       samples
 
-Segment flags: bit 0 lost, bit 1 short. A lost segment has length, trigger
+Segment flags: bit 0 lost, bit 1 short, bit 2 blanked. A blanked segment
+holds at least one word that left the capture without its valid flag,
+during a tap reload or for an uncorrectable port B FIFO codeword, and was
+written as zero samples. A lost segment has length, trigger
 offset and valid pre-trigger clocks of 0 and keeps its trigger lane. A
 short segment ends at the last word written before an ADC clock stopped.
 
@@ -799,8 +874,8 @@ Requests that meet
        progress stops. If no packet of the record has started, nothing is
        sent. Otherwise the packet being sent is completed and no further
        packets follow. The header already copied for the readout is not
-       changed by the claim. Neither the cut nor the dropped record is
-       counted.
+       changed by the claim. Counter 17 counts the cut readouts and
+       counter 18 the dropped records.
    * - Record manager write against a header store scrub
      - A write to the word under scrub, from the scrub read to the
        write-back, drops the write-back.
@@ -838,16 +913,35 @@ Requests that meet
        after each trailing edge, unless a new pulse starts first, and after
        each training. A reload holds the samples invalid for about 8 us. A
        leading edge during a reload still triggers, and its segment and
-       leading fit can miss samples. The record does not flag this case.
+       leading fit can miss samples. Its record carries flag bit 5, and
+       every segment that holds words of the reload, also one of another
+       pulse whose pretrigger span reaches into it, carries segment flag
+       bit 2.
    * - A late pulse report against a closed pulse
-     - A second report of a pulse that has already been sent opens it again
-       and gives a second record with the report's flags and default fields.
+     - A second report of a pulse whose record has already been queued adds
+       its flags to the stored header, and the record is queued again and
+       sent whole a second time, with the new flags. A dump of the slot
+       shows them too. This holds while the pulse is the last one opened
+       with the same low bit of its number. A later report, or one whose
+       timestamp differs from the first report's, is dropped.
    * - A flash update against a reset
      - A ctrl_clk reset stops the updater at once and raises ``flash_csn``.
        A program or erase that was cut leaves the update region incomplete.
        The page buffer and FLASH_ADDR are cleared. The golden region is
        never written, and a failed update image falls back to it at the
        next configuration.
+   * - An answer and a record packet waiting together
+     - The transmitter sends one frame at a time. When it is free and both
+       wait, the answer (register, ARP or ICMP) goes first and the record
+       packet follows. An answer never interrupts a frame already started.
+   * - A freeze and a release in the same ctrl_clk cycle
+     - The release is applied first. A ring that was frozen is released
+       and stays released. A ring that was not frozen is frozen. Either
+       way a dump that has not started is cancelled.
+   * - A training command outside the run and failed states
+     - CONTROL bit 1 starts a training only in the run state (6) and the
+       training failed state (5). In every other state it has no effect,
+       and the rest of the write is applied.
    * - A register request against a reset
      - A request in flight when the ctrl_clk or eth_tx_clk domain is reset
        gets no answer, and you repeat it. No port accepts a request while

@@ -409,8 +409,8 @@ pulse to be issued. A leading trigger counted on that edge is already
 included and is reported without ``PULSE_FROZEN``. Every pulse reported
 with ``PULSE_FROZEN`` therefore has a number at or above ``freeze_pulse``,
 and every other pulse a number below it. The release clears the level and
-leaves ``freeze_pulse``. The record manager does not copy ``PULSE_RELOAD``
-into the record flags.
+leaves ``freeze_pulse``. The record manager copies ``PULSE_RELOAD`` into
+record flag bit 5.
 
 Tap reload
 ~~~~~~~~~~
@@ -768,6 +768,25 @@ record gives the valid pre-trigger length ``min(pre, clocks written -
 33)``, which is short for an edge soon after arming. Halves start as zero
 codewords after configuration.
 
+A word that leaves the capture without its valid flag, during a tap reload
+or for an uncorrectable port B FIFO codeword, is written as zero samples.
+The unit counts the words written since the last such word, and flags a
+segment that holds one in its pretrigger span or its capture as blanked
+(segment flag bit 2). Words written before the ring entered the half are
+not counted, because the valid pre-trigger length already excludes them.
+Each half's flag crosses to sram_clk through the claim's synchronizer,
+because it settles no later than the claim falls.
+
+The pulse number of a trigger is taken from the voted trigger into two
+registers. The parity of the second travels with the number through the
+trigger entry, the drain side and the descriptor, so an upset in any
+register on the way shows as a parity error. The later numbers of a held
+run are formed by an adder, and their parity is formed again from the
+number, the stored parity and the sum, so an error in the stored number
+still shows. The fit carries the parity of each fit event's number from
+the decoded event to its result in the same way. The run count of a held
+run is not protected.
+
 An edge is a lost segment when it arrives while the unit is still in the
 post-trigger capture of the previous edge of its type, while the other half
 is still sealed, draining or granted, or while the queue of trigger entries
@@ -810,16 +829,21 @@ buffer delivered them, so codes pass into the SRAM unchanged and are
 checked at every hop.
 
 The segment units' block RAM rows lie far from the SRAM pins. Each drain
-stream therefore reaches the record manager through two register slices
-and each descriptor stream through one. A slice passes one word a clock,
-keeps the order and drives its valid, data and ready from flops (ready is
-low in reset and in the first clock after it), so a
-record is the same with or without the slices, and no path runs from a
-segment unit to the command queue within one clock. An upset in a slice's
-valid or last flag can drop or add a word, or end a drain early. The words
-left over from a drain ended early are then taken as the start of the next
-drain of that unit, so two records can be spoiled. The line buffer of the
-segment unit's drain side has the same exposure (review row D30).
+stream therefore reaches the record manager through a register slice and
+then a two-entry FIFO, and each descriptor stream through one slice. The
+fit result reaches the record manager through a two-entry FIFO too. A
+slice or FIFO passes one word a clock, keeps the order and drives its
+valid and ready from flops (ready is low in reset and in the first clock
+after it), so a record is the same with or without them, and no path runs
+from a segment unit or the fit engine to the command queue within one
+clock. The FIFO loads its two entries on the input handshake alone, so the
+record manager's ready, which depends on the command queue's grant, reaches
+only its pointer and fill flops and not the enables of 73 data flops. An
+upset in a slice's or FIFO's valid, fill, pointer or last flag can drop or
+add a word, or end a drain early. The words
+left over from a drain ended early are flushed by the record manager (see
+Records), so such an upset spoils only the record of that drain. The line
+buffer of the segment unit's drain side has the same exposure.
 
 Memory layout
 ~~~~~~~~~~~~~
@@ -889,18 +913,38 @@ A descriptor or fit result whose pulse number is 1 to 15 past the newest
 report waits in its queue until that report arrives, and so does every item
 before the first report after a reset. Every other item is taken. One that
 matches an open pulse is written to its entry, and one that matches no open
-pulse belongs to a closed pulse and is dropped with its drain data.
+pulse belongs to a closed pulse and is dropped with its drain data. An item
+whose pulse number fails its parity is taken at once and matches no pulse,
+so an upset number spoils only its own record and never holds back the
+items behind it.
+
+Each unit's drain has a busy flag in a single register. A drain word is
+offered only after its descriptor, so a word offered while the unit has
+neither a drain in progress nor a descriptor waiting is left over from a
+drain that an upset ended early. It is flushed with the rest of that drain,
+up to its last word, without an SRAM write. A busy or flush flag that has
+seen no drain word for 255 cycles is cleared, because a drain word follows
+its descriptor within a few cycles. An upset in the busy flag or in a
+slice's valid or last flag therefore spoils at most the record of its
+drain.
 
 A record is sent when its pulse has its report, both descriptors with their
 drains complete and both fits. A report marked without a trailing edge,
 either the first report or a second report of the same pulse, completes the
-record without the trailing parts. A second report of an open pulse adds its
-flags. A report that arrives while the pulse two numbers earlier is still
+record without the trailing parts. A report whose number and timestamp
+equal those of the last pulse opened at its index is a second report and
+adds its flags. If that pulse's record has already been queued, the flags
+are written into header word 0 and the record is queued again, so it is
+sent whole a second time. A report with the same number and another
+timestamp carries an upset and is dropped. A report that arrives while the
+pulse two numbers earlier is still
 open closes that pulse with what it has, sets record flag bit 3 if its
 trailing parts are missing, and leaves the missing parts at their defaults.
 Records complete in pulse order: a complete pulse waits while the pulse just
 before it is open. A claim cuts a readout of its entry in progress and drops
-a record of its entry that is still queued. Neither is counted.
+a record of its entry that is still queued. Status counter 17 counts the
+cut readouts when the claim arrives, and counter 18 the dropped records
+when the readout skips them.
 
 The readout first copies the header entry into its packet buffer, then
 reads the whole record once to count uncorrectable codewords for the
@@ -920,7 +964,7 @@ records:
    * - Figure
      - Value
    * - Records per pulse, at most (one, plus one for a late report that
-       reopens a closed pulse)
+       sends a closed pulse again)
      - 2
    * - Pulse period at 50 pulses a second
      - 20 ms
@@ -1078,6 +1122,17 @@ length is 0 or above 1,472 bytes, or when the FIFO runs empty in the middle
 of it. Answers without a link are discarded. The transmitter sends one
 frame at a time and takes an answer ahead of the next record packet.
 
+The network settings (LOCAL_MAC to DEST_PORT) are configuration, so the
+Ethernet side keeps them in three stores, one for each control copy. Each
+copy sends one byte and its index every eight ctrl_clk cycles, and every
+byte comes again within 256 cycles (5.12 us). Each copy's word passes its
+own synchronizer, and its store takes the byte after three equal reads.
+The transmitter's stores hold all 22 bytes and the receiver's the first
+ten (LOCAL_MAC and LOCAL_IP), 768 bits in all. The frame builders latch
+the bitwise vote of the three stores once per frame. The vote has no
+output register, because that register would be a single copy again. An
+upset in one store is outvoted until its byte comes again and rewrites it.
+
 The register bus is a UDP request and response with a sequence number. The
 receiver parses each frame into a buffer of 2,048 bytes, each byte a SECDED
 codeword, and passes a descriptor to the responder on eth_tx_clk. The
@@ -1227,9 +1282,10 @@ must be read with ``read_slang --keep-hierarchy`` (or
 and loses the ``keep_hierarchy`` attribute, and synthesis then merges the
 three copies' voters into one.
 
-Protected state is every flop of the three copies, the triplicated port B
-FIFO pointers, the triplicated SRAM address and write-control registers,
-and every RAM word. All other logic is datapath, which clears its state
+Protected state is every flop of the three copies, the Ethernet side's
+three stores of the network settings, the triplicated port B FIFO
+pointers, the triplicated SRAM address and write-control registers, and
+every RAM word. All other logic is datapath, which clears its state
 between pulses, so an upset there spoils at most one record.
 
 Floorplan
@@ -1269,6 +1325,17 @@ multipliers over every row of the die, so their address and data nets
 crossed it. The rows above cut the placer's wirelength by 12 % on the same
 netlist and seed. The multipliers and the segment RAMs stay out of the
 copies' bands.
+
+Tile coordinates run from x 0 at the left edge to x 126 at the right edge
+and from y 0 at the top to y 95 at the bottom. The pins, listed in the Pin
+and bank plan document, surround the bands: the SRAM data along the top
+edge (x 4 to 121), the oscillator and the SRAM address, control and clock
+pins on the left edge in rows 11 to 44, ADC port A and its control on the
+left edge and port B on the right edge in rows 47 to 92, RGMII on the right
+edge in rows 14 to 44, and the machine interface and the configuration
+flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F) sit
+in the I/O logic of their pins. The rest of each interface is placed
+freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
@@ -1330,6 +1397,49 @@ Clocks
 One EHXPLLL on the oscillator runs its VCO at 500 MHz. Control runs from
 the oscillator pin directly, so it keeps running when the PLL or the ADC
 clock is lost.
+
+The PLL takes the oscillator pin (``ULC_GPLL0T_IN``) with CLKI_DIV 1 and
+feeds back from CLKOP with CLKFB_DIV 2, so its VCO runs at 50 x 2 x 5 = 500
+MHz and a CPHASE step is one VCO period (2 ns). An output's phase is
+CPHASE - (divider - 1) + FPHASE / 8 VCO periods.
+
+.. list-table:: PLL outputs
+   :header-rows: 1
+
+   * - Output
+     - Clock
+     - Divider
+     - CPHASE, FPHASE
+     - Phase
+   * - CLKOP
+     - sram_clk, and the PLL feedback
+     - 5
+     - 4, 0
+     - 0
+   * - CLKOS
+     - eth_tx_clk
+     - 4
+     - 3, 0
+     - 0
+   * - CLKOS2
+     - eth_tx_clk at 90 degrees
+     - 4
+     - 4, 0
+     - 2 ns late
+
+Every clock of the fabric reaches its loads through a DCCA on a primary
+clock network, and so does each domain reset (see Resets). The port DCOs
+drive the edge clock network of their bank through ECLKSYNCB, and the
+CLKDIVF outputs drive dp_clk and adc_b_clk on primary networks. The pins of
+the clock inputs are listed in the Pin and bank plan document.
+
+The timing targets are the frequencies above, kept for nextpnr and the
+timing summary in ``scripts/clock_targets.py``: ctrl_clk (``osc_50m``) 50
+MHz, dp_clk and adc_b_clk 80 MHz, sram_clk 100 MHz, eth_tx_clk and the
+RGMII receive clock 125 MHz. The 90-degree transmit clock clocks only the
+TXC output register, whose inputs are constant, so it has no path to time.
+The 160 MHz edge clocks reach only the IDDRX2F, whose capture the training
+centres.
 
 Crossings
 ---------
@@ -1394,8 +1504,9 @@ Crossings
        recovery)
    * - dp_clk
      - sram_clk
-     - segment write count, half claims
-     - Gray count and levels, synchronized (``count_sync``, ``claim_sync``)
+     - segment write count, half claims and blanked flags
+     - Gray count and levels, synchronized (``count_sync``, ``claim_sync``).
+       A blanked flag settles no later than its half's claim falls.
    * - dp_clk
      - sram_clk
      - trigger entries
@@ -1409,6 +1520,11 @@ Crossings
      - dp_clk
      - half grants and drained toggles
      - levels, synchronized (``grant_sync``, ``drained_sync``)
+   * - sram_clk
+     - dp_clk
+     - sram_clk reset
+     - reset synchronizer in each segment unit and in the fit
+       (``sram_reset_dp``)
    * - dp_clk and sram_clk
      - each other
      - fit events, block counts, trace buffer state
@@ -1443,9 +1559,9 @@ Crossings
      - eth_tx_clk, eth_rx_clk
      - network settings
      - one byte and its index from each copy every eight ctrl_clk cycles,
-       voted, then synchronized (``settings_sync``) and taken after three
-       equal reads. The three words are flops that change together, so
-       their vote cannot glitch.
+       each copy's word through its own synchronizer (``settings_sync``)
+       into its own store, which takes a byte after three equal reads. The
+       three stores are voted at the frame builders.
    * - eth_rx_clk
      - eth_tx_clk
      - parsed frame descriptor, receive buffer
@@ -1497,6 +1613,49 @@ because their valid flags flush them within their latency. The control
 copies keep their own reset synchronizers on fabric, inside their
 regions.
 
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Domain reset
+     - Asserted by
+     - Synchronizer
+     - Distribution
+   * - ctrl_clk
+     - ``por``
+     - ``ctrl_reset``, and ``ctrl_reset_sync`` in each copy
+     - DCCA, and fabric inside each copy's region
+   * - dp_clk
+     - ``por``, voted ``adc_hold``
+     - ``dp_reset``, and ``dp_reset_sync`` in each copy from its own
+       ``adc_hold``
+     - DCCA, and fabric inside each copy's region
+   * - adc_b_clk
+     - ``por``, voted ``adc_hold``
+     - ``adc_b_reset``
+     - DCCA
+   * - sram_clk
+     - ``por``, PLL unlock
+     - ``sram_reset``
+     - DCCA
+   * - eth_tx_clk
+     - ``por``, PLL unlock
+     - ``eth_tx_reset``
+     - DCCA
+   * - eth_rx_clk
+     - ``por``
+     - ``eth_rx_reset``
+     - DCCA
+
+``por`` is high for the first 15 ctrl_clk cycles after configuration, from
+a counter that configuration clears. Every synchronizer has three flops
+that configuration sets, asserts its output with its input and releases it
+on the third edge of its clock after the input falls. Some units also take
+another domain's reset: the segment buffers and the fit take the sram_clk
+reset into dp_clk (``sram_reset_dp``), the capture takes the adc_b_clk
+reset into dp_clk as a level (``port_b_reset_sync``), and the record FIFO
+holds each of its sides in reset while the other side is
+(``write_reset_sync``, ``read_reset_sync``).
+
 A few LUTs read a domain reset as data, for example to hold a grant low
 during the reset. A LUT input on a primary clock network left other
 inputs of its tile without any route, and nextpnr stopped at its first
@@ -1536,11 +1695,15 @@ to the DCCA's input net, which is the same signal on fabric.
      - Command queue, record manager, readout, drain sides and scrubbers
        clear. The SRAM and the header store keep their contents, so a
        frozen ring survives. A command on the pins when the reset asserts
-       completes with its write data.
+       completes with its write data. The segment write sides, the fit
+       window writers and the dp_clk side of the trigger entry and fit
+       event FIFOs follow the reset through a reset synchronizer in dp_clk.
      - Records open or queued are lost, and a packet in progress ends
        without its last word. The record FIFO's eth_tx_clk side is held in
-       reset with it. Entries in flight in the dp_clk to sram_clk FIFOs can
-       be garbled (see the hazards below).
+       reset with it. Trigger entries and fit events in flight, the
+       segments and fit windows in progress and the triggers during the
+       reset are lost. The ring restarts in its first half and every
+       trigger after the reset is handled whole.
    * - eth_tx_clk
      - configuration, PLL unlock
      - The MAC, the responder and the stored response clear. The network
@@ -1625,12 +1788,17 @@ set would start a second training as soon as the reset ends.
 Reset hazards
 ~~~~~~~~~~~~~
 
-An sram_clk reset alone, which a PLL unlock gives, resets the read side of
-the dp_clk to sram_clk FIFOs (trigger entries and fit events) while their
-write side keeps its pointer. Entries in flight are then garbled or lost,
-so the records of the pulses in progress are spoiled. No recovery beyond
-those pulses is needed, because both sides restart from the next entry
-written, but the case is not covered by a test.
+An sram_clk reset alone, which a PLL unlock gives, would reset the read
+side of the dp_clk to sram_clk FIFOs (trigger entries and fit events) while
+their write side kept its pointer, and the read side would take stale
+entries again. A half that the write side had sealed would also wait for
+ever for its drained toggle. The segment write sides, the fit window
+writers and the write side of both FIFOs therefore follow the sram_clk
+reset through a reset synchronizer in dp_clk. The reset asserts on both
+sides at once, and the write side releases a few dp_clk cycles after the
+read side, so the read side sees an empty FIFO until the first new entry.
+The segment write side's sample registers have no reset, to keep the load
+of this local reset small.
 
 The ADC domain reset clears the segment write side. Asserted without the
 seal request, it would hand back a half that the sram_clk side has not
@@ -1664,10 +1832,11 @@ are listed below, each marked as held by the RTL or not.
      - The record manager takes a descriptor or fit result only for an open
        pulse, and one that arrives before its report waits.
      - held, for an item 1 to 15 pulse numbers past the newest report
+       whose number passes its parity
    * - 3
      - A pulse report claims its header entry, cuts a readout of that entry
        and drops a queued record of it, and both are counted.
-     - held, but neither is counted
+     - held
    * - 4
      - A live pulse uses entry 32 plus its pulse number modulo 32, and a
        release does not move live entries.
@@ -1730,130 +1899,269 @@ are listed below, each marked as held by the RTL or not.
 I/O timing budgets
 ------------------
 
-Figures marked (assumed) are taken for the external parts and the board
-and must be replaced by the data sheets of the parts chosen and the
-board's trace delays.
+Each budget adds three kinds of figure. Routed figures are read from a
+routed seed: the arrival at every output pad from its launching clock and
+at the first register from every input pad, from nextpnr's detailed net
+timing, and the clock networks, the input pad routes and the PLL settings
+from the routed netlist through nextpnr's Python interface. Device figures
+are the buffer and I/O register delays of speed grade 8 from the Trellis
+timing database of the device. Assumed figures are those of the external
+parts, the board and the clock networks, and must be replaced by the data
+sheets of the parts chosen, the board's trace delays and the device data
+sheet.
+
+You print the budgets of a routed seed with ``python3 scripts/io_budgets.py
+build/pnr/seed1`` (add ``--terms`` for every term). The script reads the
+assumed figures from the table below, fails when any figure cannot be read
+and fails on any negative margin. It runs nextpnr once on the seed's
+``routed.json`` and keeps the clock networks in ``io_clock_tree.json`` next
+to it.
+
+nextpnr gives every programmable connection of a primary clock network a
+nominal 0.05 ns, so all registers of one network see nearly the same
+insertion delay, and the Trellis database has no figures for these
+networks. The skew between two sinks of one network, or of two networks of
+the PLL, is therefore taken as ``clock_tree_skew``, and the insertion delay
+from the RXC pin to the I/O logic, which decides the receive budget, is
+assumed outright.
+
+.. list-table:: Assumed figures
+   :header-rows: 1
+   :widths: 28 57 15
+
+   * - Symbol
+     - Figure
+     - Value
+   * - ``sram_setup``
+     - SRAM setup before its clock
+     - 1.4 ns
+   * - ``sram_hold``
+     - SRAM hold after its clock
+     - 0.4 ns
+   * - ``sram_clock_to_output``
+     - SRAM clock to read data valid, maximum
+     - 3.2 ns
+   * - ``sram_output_hold``
+     - SRAM read data held after its next clock, minimum
+     - 1.0 ns
+   * - ``sram_clock_to_high_z``
+     - SRAM clock to DQ released, maximum
+     - 2.6 ns
+   * - ``phy_setup``
+     - PHY transmit setup at its pins
+     - 1.0 ns
+   * - ``phy_hold``
+     - PHY transmit hold at its pins
+     - 0.8 ns
+   * - ``phy_rx_valid_before``
+     - receive data valid before RXC at the FPGA pins, PHY clock delay off
+       (a negative value lets the data change after the edge)
+     - -0.5 ns
+   * - ``phy_rx_valid_after``
+     - receive data valid after RXC at the FPGA pins, PHY clock delay off
+     - 3.5 ns
+   * - ``adc_dco_skew``
+     - ADC data to DCO skew
+     - 0.3 ns
+   * - ``adc_lane_skew``
+     - board skew between the lanes of one ADC port
+     - 0.3 ns
+   * - ``board_trace``
+     - trace delay of each SRAM signal and clock
+     - 0.5 ns
+   * - ``board_skew``
+     - trace mismatch within one SRAM or RGMII interface
+     - 0.1 ns
+   * - ``clock_tree_skew``
+     - skew between two sinks of one primary clock network, or of two
+       networks of the PLL
+     - 0.2 ns
+   * - ``pll_jitter``
+     - PLL output jitter, peak
+     - 0.1 ns
+   * - ``rx_clock_insertion_min``
+     - RXC pin to the IDDRX1F clock through the primary network, minimum
+     - 2.5 ns
+   * - ``rx_clock_insertion_max``
+     - the same, maximum
+     - 3.5 ns
+   * - ``delay_step``
+     - DELAYF step, and the residual of the training after centring
+     - 0.025 ns
+   * - ``delay_range``
+     - DELAYF range, 128 steps
+     - 3.2 ns
+
+The device figures used are those of the LVCMOS33 and LVCMOS25 buffers
+(PADDO to PAD, PADDT to PAD and PAD to PADDI), ODDRX1F clock to output,
+the DI setup and hold of IDDRX1F and IDDRX2F, and the hold of a slice
+register. The database gives each as a minimum and a maximum for speed
+grade 8, and the budgets take whichever is worse.
+
+The margins below were read from seeds 2 and 3 of the netlist of commit
+b9ffdb4, routed by router1 with the committed flow. The routes of seeds 1
+and 4 were stopped before they finished.
 
 ADC LVDS ports
 ~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Figure
-   * - Bit period at 320 Mb/s
-     - 3.125 ns
-   * - DCO centred in the eye at the pins (assumed)
-     - 1.56 ns either side
-   * - ADC data-to-DCO skew (assumed)
-     - 0.3 ns
-   * - Board lane-to-lane skew (assumed)
-     - 0.3 ns
-   * - DELAYF step
-     - 25 ps, 128 taps
-   * - Training residual after centring
-     - one tap, 25 ps
-
-Each lane's delay is centred in its measured eye, so the setup and hold of
-the IDDRX2F are met by training rather than by a static figure. The static
-budget only has to leave an eye: 3.125 ns minus 0.6 ns of assumed skew and
-jitter leaves 2.5 ns, which the delay line can reach across.
-
-SRAM bus
-~~~~~~~~
-
-The address, ``sram_ce_n`` and ``sram_we_n`` registers are triplicated and
-voted straight onto the pins. They change only on the clock edge, and a
-reset reaches them as a deselect on the next edge. ``sram_adv_ld``,
-``sram_oe_n`` and ``sram_cke_n`` are held low, because every command loads
-its own address. The I/O shell forwards sram_clk through ODDRX1F and passes
-the DQ inputs straight from the input buffers to a register in the
-controller. Edges are counted from the edge ``c`` that loads a command into
-the pin registers.
+The bit period at 320 Mb/s is 3.125 ns, and the DCO is assumed centred in
+the eye at the pins. Each lane's delay is centred in its measured eye, so
+the setup and hold of the IDDRX2F are met by training rather than by a
+static figure. The static budget has to leave an eye at the gearing wider
+than the 16-tap run that the training requires, and the delay line has to
+reach across one bit, so that the centre of an eye is always within its
+range. Every lane's pad reaches its DELAYF and IDDRX2F through the same
+dedicated path, so the routed spread between lanes is zero.
 
 .. list-table::
    :header-rows: 1
-
-   * - Event
-     - Edge
-   * - Command on the pins
-     - c
-   * - SRAM samples the command
-     - c + 1, delayed by the forwarded clock
-   * - Write data and DQ output enable on the pins
-     - c + 2
-   * - SRAM samples write data
-     - c + 3
-   * - SRAM drives read data
-     - after c + 2, released after c + 3
-   * - Controller samples the DQ inputs
-     - c + 3
-   * - Earliest write command after a read
-     - c + 2
-   * - Its write data and DQ output enable on the pins
-     - c + 4
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Forwarded clock delay, ODDRX1F to SRAM pin (assumed)
-     - 2.5 ns
-   * - Fabric register to SRAM pin, maximum (assumed)
-     - 5.5 ns
-   * - Fabric register to SRAM pin, minimum (assumed)
-     - 3.5 ns
-   * - SRAM setup and hold (assumed)
-     - 1.4 ns and 0.4 ns
-   * - SRAM clock to output and to high impedance (assumed)
-     - 3.2 ns and 2.6 ns
-   * - SRAM pin to fabric register including setup (assumed)
-     - 3.5 ns
-
-.. list-table::
-   :header-rows: 1
+   :widths: 30 55 15
 
    * - Path
      - Arithmetic
      - Margin
-   * - Command and write data setup at the SRAM
-     - 10 + 2.5 - 5.5 - 1.4
-     - 5.6 ns
-   * - Command and write data hold at the SRAM
-     - 3.5 - 2.5 - 0.4
-     - 0.6 ns
-   * - Read data at the fabric register
-     - 10 - (2.5 + 3.2 + 3.5)
-     - 0.8 ns
-   * - Bus release, read followed by a write after the idle cycle
-     - 10 + 3.5 - (2.5 + 2.6)
-     - 8.4 ns
+   * - Eye left for training, each port
+     - 3.125 - 0.3 - 0.3 - (0.284 + 0.098) - 0 - 0.025 - 16 x 0.025
+     - 1.718 ns
+   * - Delay line reach over one bit
+     - 3.2 - 3.125
+     - 0.075 ns
 
-Without the idle cycle the last row would be 3.5 - (2.5 + 2.6) = -1.6 ns,
-so the controller could drive DQ while a part still drove it.
+SRAM bus
+~~~~~~~~
+
+The bus cycle is given under SRAM bus in the Analyzer interface document.
+The address, ``sram_ce_n`` and ``sram_we_n`` registers are triplicated and
+voted straight onto the pins, because a register after the vote would be
+an unprotected copy of every command. The write data and its output enable
+leave from fabric registers, the forwarded clocks from ODDRX1F on
+sram_clk, and the DQ inputs go straight from the input buffers to a
+register in the controller.
+
+Times are counted from the sram_clk edge at the PLL. The forwarded clock
+reaches the SRAM through its primary network, the ODDRX1F (0.739 to 0.743
+ns), the output buffer (1.819 to 2.193 ns) and the trace, at 3.308 to
+3.686 ns. A command or write data bit reaches it through the launching
+register's clock, the routed arrival at the pad (register, voter and
+route), the output buffer and the trace. Read data leave the SRAM at its
+clock plus its clock-to-output time and are taken by the next sram_clk
+edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
+``pll_jitter``, the hold rows the first two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path
+     - Seed 2
+     - Seed 3
+     - Seed 2, clock 1.5 ns ahead
+     - Seed 3, clock 1.5 ns ahead
+   * - Command setup at the SRAM
+     - 2.086 ns
+     - 2.782 ns
+     - 0.586 ns
+     - 1.282 ns
+   * - Command hold at the SRAM
+     - 2.157 ns
+     - 2.130 ns
+     - 3.657 ns
+     - 3.630 ns
+   * - Write data setup at the SRAM
+     - 3.758 ns
+     - 3.110 ns
+     - 2.258 ns
+     - 1.610 ns
+   * - Write data hold at the SRAM
+     - -0.769 ns
+     - -0.770 ns
+     - 0.731 ns
+     - 0.730 ns
+   * - Read data setup at the fabric register
+     - -0.419 ns
+     - -0.692 ns
+     - 1.081 ns
+     - 0.808 ns
+   * - Read data hold at the fabric register
+     - 5.669 ns
+     - 5.666 ns
+     - 4.169 ns
+     - 4.166 ns
+   * - Bus release, read then write after the idle cycle
+     - 8.216 ns
+     - 8.381 ns
+     - 9.716 ns
+     - 9.881 ns
+
+Two margins are negative on both seeds. The write data hold fails because
+a DQ output register placed next to its pad reaches the SRAM at 3.616 ns
+(0.284 + 1.013 + 1.819 + 0.5 on seed 3), before the forwarded clock's
+latest edge plus the SRAM hold and the skews (3.686 + 0.4 + 0.2 + 0.1).
+The read data setup fails because the forwarded clock, the SRAM's 3.2 ns,
+the trace, the input buffer (0.97 ns) and the routed path to the capture
+register (up to 2.22 ns on seed 3) exceed one period by 0.692 ns. The
+command paths stay positive because the voter and the route from the
+SRAM controller to the left edge take 3.9 to 5.7 ns.
+
+A forwarded clock that leads sram_clk by 1.5 ns adds 1.5 ns to both
+failing margins and to the command hold, and takes 1.5 ns from the setup
+margins at the SRAM and the read data hold. The PLL's fourth output gives
+it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
+which is 1.5 ns before its next edge), and every SRAM margin is then
+positive on both seeds, the smallest 0.586 ns. This change is not yet in
+the RTL. The margins that depend on the route (command setup and both read
+rows) also vary by 0.7 ns between the two seeds, because nothing holds the
+command voters or the DQ capture registers near their pins.
 
 RGMII
 ~~~~~
 
+The transmit data leave through ODDRX1F, the low nibble and TX_EN on the
+rising edge, the high nibble and TX_EN xor TX_ER on the falling edge. TXC
+leaves through an ODDRX1F on the PLL's 90-degree output, so at the FPGA
+pins it is centred in the data, and the PHY must take it without its own
+transmit clock delay. The receive side uses IDDRX1F on RXC with the same
+coding.
+
+The receive clock reaches the IDDRX1F through the primary network, whose
+insertion delay (``rx_clock_insertion_min`` to ``rx_clock_insertion_max``)
+already exceeds the 2 ns that a PHY receive clock delay would add. With
+that delay on, the data would be valid for only 1 ns after RXC at the pins
+and the hold margin would be -1.921 ns. The PHY must therefore be strapped
+with its receive clock delay off, so that RXC is edge-aligned with the
+data at the FPGA pins within the RGMII skew of 0.5 ns, and the primary
+network delays the clock into the data eye.
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 55 15
 
-   * - Item
-     - Figure
-   * - Data period, each edge of 125 MHz
-     - 4 ns
-   * - Transmit clock
-     - 90-degree PLL output, so TXC is centred in the data at the FPGA pins
-   * - PHY receive clock delay (assumed)
-     - enabled in the PHY, RXC centred in the data
-   * - PHY setup and hold at its pins (assumed)
-     - 1.0 ns and 0.8 ns
+   * - Path
+     - Arithmetic
+     - Margin
+   * - Transmit setup at the PHY
+     - 2 + insertion difference - 0.034 - 1.0 - 0.2 - 0.1 - 0.1
+     - 0.566 ns
+   * - Transmit hold at the PHY
+     - 4 - 2 - insertion difference - 0.034 - 0.8 - 0.2 - 0.1
+     - 0.866 ns
+   * - Receive setup at IDDRX1F
+     - -0.5 + 2.5 - 0.876 - 0.05 - 0.305 - 0.1
+     - 0.669 ns
+   * - Receive hold at IDDRX1F
+     - 3.5 - 3.5 + 0.826 + 0.05 - 0.197 - 0.1
+     - 0.579 ns
 
-The transmit data leave through ODDRX1F, the low nibble and TX_EN on the
-rising edge, the high nibble and TX_EN xor TX_ER on the falling edge. The
-receive side uses IDDRX1F on RXC with the same coding.
+The 0.034 ns is the spread of the ODDRX1F and LVCMOS25 output path between
+its minimum and maximum. The transmit rows are given with an insertion
+difference of zero, because eth_tx_clk had no routing on either seed, so
+the script could not read its insertion. The receive rows hold for any
+insertion delay from 1.83 to 4.08 ns, which the device data sheet must
+confirm.
+
+None of the budgets applies a fast-corner derate to the hold rows, because
+the database gives one corner of the speed grade.
 
 Sizes and margins
 -----------------

@@ -18,13 +18,39 @@ from algedi_model.registers import Settings  # noqa: E402
 
 LANES = 8
 WORD_NS = LANES * SAMPLE_NS
-CASES = ("smoke", "r1_holdoff", "r9_dropout", "r9_close", "r9_arming", "rf_loss")
+CASES = ("smoke", "r1_holdoff", "r9_dropout", "r9_close", "r9_arming", "rf_loss", "ordinary", "late_trip",
+         "close3", "frozen_train")
+CASES += ("full_rate", "full_fits")
 
 # start-to-start spacing of ordinary pulses, above 1 ms so that no fit is locked out
 PERIOD_WORDS = 88_000
+
+# The first leading edge comes at least this many words into the scenario.
+# The tap reload after the training lies a few hundred words before or after
+# word 0, where the model cannot place it, and a lead within 1,023 clocks of
+# it is flagged in its record.
+FIRST_LEAD_WORDS = 1_600
+
+# Start-to-start spacing of the full-length rate case, 250 us. Both segment
+# halves of a pulse finish draining about 202 us after its leading trigger,
+# and 200 us loses every second pulse's segments.
+FULL_RATE_WORDS = 20_000
+
+# Start-to-start spacing at which every fit also ends before the next edge of
+# its type, 400 us. Fits of a 10 us pulse were measured at up to 315 us after
+# the leading trigger.
+FULL_FITS_WORDS = 32_000
+
+# spacing of the pulses while the ring is frozen, whose fits may be locked out
+FROZEN_PERIOD_WORDS = 16_000
 AMPLITUDE = 1800.0
 IF_UNITS = 131_072
 HEADER_TIMESTAMP = (8, 16)
+
+
+# excursion window of late_trip: armed from 750 us to 819 us after the leading trigger
+LATE_HOLDOFF = 60_000
+LATE_PULSE_END = 65_535
 
 
 def full_magnitude(amplitude):
@@ -43,9 +69,9 @@ def default_settings(seg_log2):
         average_log2=4, persist=16, holdoff=240, pulse_end=720, fit_band=33, fit_smooth=2)
 
 
-def plan(case, seg_log2, ordinary):
+def plan(case, seg_log2, ordinary, period=PERIOD_WORDS):
     """Return (pulse specs, start word of each pulse, notes) for a case."""
-    lead_in = (1 << seg_log2) + 160
+    lead_in = max((1 << seg_log2) + 160, FIRST_LEAD_WORDS)
     ordinary_pulse = PulseSpec()
     notes = {}
     if case == "smoke":
@@ -73,6 +99,26 @@ def plan(case, seg_log2, ordinary):
         specs = [ordinary_pulse, PulseSpec(length_ns=loss_ns)]
         starts = [lead_in, lead_in + PERIOD_WORDS]
         notes["trip_event_ns"] = (1, loss_ns)
+    elif case == "ordinary":
+        specs = [ordinary_pulse] * ordinary
+        starts = [lead_in + index * period for index in range(len(specs))]
+    elif case == "late_trip":
+        # the check is armed only long after the pulse, when the magnitude is gone
+        specs = [ordinary_pulse, ordinary_pulse]
+        starts = [lead_in, lead_in + PERIOD_WORDS]
+        notes["trip_event_ns"] = (0, LATE_HOLDOFF * WORD_NS)
+    elif case == "close3":
+        close = int(round(27_000 / WORD_NS))
+        specs = [ordinary_pulse] * 3
+        starts = [lead_in, lead_in + close, lead_in + PERIOD_WORDS]
+    elif case == "frozen_train":
+        specs = [ordinary_pulse] * (2 + ordinary)
+        starts = [lead_in, lead_in + PERIOD_WORDS]
+        starts += [starts[-1] + PERIOD_WORDS + index * FROZEN_PERIOD_WORDS for index in range(ordinary)]
+    elif case in ("full_rate", "full_fits"):
+        spacing = FULL_RATE_WORDS if case == "full_rate" else FULL_FITS_WORDS
+        specs = [ordinary_pulse] * ordinary
+        starts = [lead_in + index * spacing for index in range(len(specs))]
     else:
         raise ValueError(f"unknown case {case}")
     return specs, starts, notes
@@ -140,7 +186,13 @@ def main():
     parser.add_argument("--seg-log2", type=int, required=True)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=None)
-    parser.add_argument("--pulses", type=int, default=3, help="ordinary pulses ahead of the tripping one (r1_holdoff)")
+    parser.add_argument("--pulses", type=int, default=3,
+                        help="ordinary pulses ahead of the tripping one (r1_holdoff), in all (ordinary), "
+                             "or while frozen (frozen_train)")
+    parser.add_argument("--period-words", type=int, default=PERIOD_WORDS,
+                        help="start-to-start spacing of the pulses in clocks (ordinary)")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="override a setting of the scenario, for example pretrigger=4095")
     args = parser.parse_args()
     if not 6 <= args.seg_log2 <= 12:
         parser.error("--seg-log2 must lie in 6..12")
@@ -149,8 +201,15 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
 
     # generate the samples
-    specs, starts, notes = plan(args.case, args.seg_log2, args.pulses)
+    specs, starts, notes = plan(args.case, args.seg_log2, args.pulses, args.period_words)
     settings = default_settings(args.seg_log2)
+    if args.case == "late_trip":
+        settings = dataclasses.replace(settings, holdoff=LATE_HOLDOFF, pulse_end=LATE_PULSE_END)
+    for item in args.set:
+        name, _, value = item.partition("=")
+        if name not in {entry.name for entry in dataclasses.fields(settings)} or not value:
+            parser.error(f"--set {item}: no such setting or no value")
+        settings = dataclasses.replace(settings, **{name: int(value, 0)})
     samples, sample_starts = build_samples(specs, starts, args.seg_log2, seed)
     print(f"{args.case}: {len(specs)} pulses, {len(samples) // LANES} words, seed {seed}")
 

@@ -7,13 +7,19 @@ import numpy as np
 from . import dsp
 from .fit import FIT_NOT_FITTED, FitResult, fit_edge
 from .segments import extract
-from .trigger import LEAD, TRAIL, run_triggers
+from .trigger import LEAD, TRAIL, reload_flagged, reload_words, run_triggers
 
 FLAG_LIVE = 0
 FLAG_CLOCK_LOSS = 1
 FLAG_INTERLOCK = 2
 FLAG_NO_TRAIL = 3
 FLAG_DUMP = 4
+FLAG_RELOAD = 5
+
+# segment flags
+SEGMENT_LOST = 0
+SEGMENT_SHORT = 1
+SEGMENT_BLANKED = 2
 
 MAGIC = 0xA1DE
 TYPE_HEADER = 0x01
@@ -152,7 +158,8 @@ def fit_bytes(result):
 
 
 def segment_bytes(segment):
-    flags = (1 if segment.lost else 0) | (2 if segment.short else 0)
+    flags = ((int(bool(segment.lost)) << SEGMENT_LOST) | (int(bool(segment.short)) << SEGMENT_SHORT)
+             | (int(bool(segment.blanked)) << SEGMENT_BLANKED))
     return struct.pack(">HHHBB", segment.length, segment.trigger_offset, segment.pre_valid,
                        segment.lane, flags)
 
@@ -188,19 +195,26 @@ def sample_payloads(pulse, segment_index, samples):
 
 
 def analyze(samples, settings, seg_log2, run_word=0, arm_word=0, fit_cycles=FIT_CYCLES,
-            drain_clocks=None, tail_words=8):
+            drain_clocks=None, tail_words=8, valid=None, extra_reloads=()):
     """Run the whole model on a sample stream and return every record in send order.
 
     settings carries the register values (see registers.Settings). Pulses
     whose trailing trigger has not occurred by the end of the stream get no
     record and are listed in open_pulses.
+
+    valid (one flag a word, None for all valid) marks the words that left
+    the capture with the valid flag. Their segments are zeroed and flagged,
+    but their effect on the filters and the fit is not modelled.
+    extra_reloads gives tap reloads after a training or a cut pulse in
+    trigger words. Reloads after trailing triggers are derived here.
     """
     stream = dsp.process(samples, settings.mag_on, settings.mag_off, settings.mag_gate, tail_words,
                          keep_samples=False)
     trigger = run_triggers(stream, settings.holdoff, settings.pulse_end, settings.average_log2,
                            settings.persist, settings.freq_low, settings.freq_high,
                            settings.mag_low, settings.mag_high, run_word)
-    segments = extract(samples, trigger.triggers, seg_log2, settings.pretrigger, arm_word, drain_clocks)
+    segments = extract(samples, trigger.triggers, seg_log2, settings.pretrigger, arm_word, drain_clocks, valid)
+    reloads = reload_words(trigger.triggers, seg_log2, extra_reloads)
 
     # pair triggers into pulses
     pulses = {}
@@ -233,6 +247,8 @@ def analyze(samples, settings, seg_log2, run_word=0, arm_word=0, fit_cycles=FIT_
         flags = 0
         if any(lead.word <= word < stop for word in trigger.trips):
             flags |= 1 << FLAG_INTERLOCK
+        if reload_flagged(lead.word, reloads):
+            flags |= 1 << FLAG_RELOAD
         lead_fit = fit_of[(number, LEAD)]
         trail_fit = fit_of[(number, TRAIL)]
         record = Record(number, flags, lead, trail, lead_fit, trail_fit, lead_segment, trail_segment)

@@ -21,6 +21,7 @@ class Segment:
     pre_valid: int
     half: int
     samples: np.ndarray
+    blanked: bool = False
 
 
 def drain_estimate(seg_log2):
@@ -55,8 +56,13 @@ class SegmentUnit:
     def _address(self, word):
         return (word - self.arm_word) % self.size
 
-    def trigger(self, word, lane, pulse, sample_words):
-        """Handle a trigger in word; return its Segment. sample_words is the stream as (words, 8)."""
+    def trigger(self, word, lane, pulse, sample_words, valid=None):
+        """Handle a trigger in word; return its Segment. sample_words is the stream as (words, 8).
+
+        valid, when given, is True for every word that left the capture with
+        its valid flag. A segment holding a word written without it is
+        flagged as blanked.
+        """
         other = 1 - self.half
         if word <= self.capture_end or self.free_at[other] > word:
             return Segment(self.edge, pulse, word, lane, True, False, 0, 0, 0, -1,
@@ -71,8 +77,9 @@ class SegmentUnit:
         self.memory[self.half][self._address(words)] = _take(sample_words, words)
         addresses = self._address(np.arange(start, end + 1))
         samples = self.memory[self.half][addresses].reshape(-1).copy()
+        blanked = valid is not None and not bool(np.all(_take_valid(valid, np.arange(max(start, self.entry), end + 1))))
         segment = Segment(self.edge, pulse, word, lane, False, False, self.size, self.pre,
-                          pre_valid, self.half, samples)
+                          pre_valid, self.half, samples, blanked)
 
         # seal and move the ring to the other half
         self.capture_end = end
@@ -80,6 +87,15 @@ class SegmentUnit:
         self.half = other
         self.entry = end + 1
         return segment
+
+
+def _take_valid(valid, words):
+    # words past the end of the stream count as valid
+    valid = np.asarray(valid, dtype=bool)
+    out = np.ones(len(words), dtype=bool)
+    inside = (words >= 0) & (words < len(valid))
+    out[inside] = valid[words[inside]]
+    return out
 
 
 def _take(sample_words, words):
@@ -93,9 +109,14 @@ def _take(sample_words, words):
 PRETRIGGER_MARGIN = 50
 
 
-def extract(samples, triggers, seg_log2, pretrigger, arm_word=0, drain_clocks=None):
-    """Return one Segment per trigger, in trigger order, for units 0 (lead) and 1 (trail)."""
-    sample_words = np.asarray(samples, dtype=np.int16).reshape(-1, LANES)
+def extract(samples, triggers, seg_log2, pretrigger, arm_word=0, drain_clocks=None, valid=None):
+    """Return one Segment per trigger, in trigger order, for units 0 (lead) and 1 (trail).
+
+    A word without the valid flag is written as zeros, as the unit encodes it.
+    """
+    sample_words = np.asarray(samples, dtype=np.int16).reshape(-1, LANES).copy()
+    if valid is not None:
+        sample_words[~np.asarray(valid, dtype=bool)[:len(sample_words)]] = 0
     units = {edge: SegmentUnit(edge, seg_log2, pretrigger, arm_word, drain_clocks) for edge in (LEAD, TRAIL)}
-    return [units[trigger.edge].trigger(trigger.word, trigger.lane, trigger.pulse, sample_words)
+    return [units[trigger.edge].trigger(trigger.word, trigger.lane, trigger.pulse, sample_words, valid)
             for trigger in sorted(triggers, key=lambda item: item.word)]

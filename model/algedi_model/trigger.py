@@ -59,6 +59,41 @@ def sequence(lead, trail, lane, run_word=0, first_pulse=0):
     return triggers, pulse
 
 
+# A tap reload is issued this many clocks after a trailing trigger unless a
+# leading trigger comes first, and a leading trigger is flagged within the
+# following RELOAD_WINDOW clocks.
+BLOCK_CLOCKS = 4
+TRACE_BLOCKS = 1024
+RELOAD_WINDOW = 1023
+
+
+def reload_delay(seg_log2):
+    return (1 << seg_log2) + BLOCK_CLOCKS * TRACE_BLOCKS
+
+
+def reload_words(triggers, seg_log2, extra=()):
+    """Return the trigger words at which a tap reload is issued.
+
+    extra lists further reloads (after a training or a cut pulse) in the same
+    word numbering as the triggers.
+    """
+    delay = reload_delay(seg_log2)
+    ordered = sorted(triggers, key=lambda item: item.word)
+    issued = set(int(word) for word in extra)
+    for index, item in enumerate(ordered):
+        if item.edge != TRAIL:
+            continue
+        following = [other.word for other in ordered[index + 1:] if other.edge == LEAD]
+        if not following or following[0] > item.word + delay:
+            issued.add(item.word + delay)
+    return sorted(issued)
+
+
+def reload_flagged(lead_word, reloads):
+    """True when a leading trigger falls inside the window of a reload."""
+    return any(0 < lead_word - word < RELOAD_WINDOW for word in reloads)
+
+
 def moving_average(freq, average_log2, freq_before=None):
     """Return (sum of the last 2^average_log2 clock frequencies) >>> average_log2 for every clock."""
     length = 1 << average_log2

@@ -307,9 +307,9 @@ module algedi_core
   );
 
   // settling fit
-  logic        fit_valid;
-  logic        fit_ready;
-  fit_result_t fit_result;
+  logic        fit_valid, fit_out_valid;
+  logic        fit_ready, fit_out_ready;
+  fit_result_t fit_result, fit_out;
 
   settling_fit fit (
     .dp_clk             (dp_clk),
@@ -325,12 +325,24 @@ module algedi_core
     .settings_c         (sram_settings[2]),
     .loss_seal_req      (loss_seal_req_sram),
     .loss_seal_ack      (seal_ack_fit),
-    .result_valid       (fit_valid),
-    .result_ready       (fit_ready),
-    .result             (fit_result),
+    .result_valid       (fit_out_valid),
+    .result_ready       (fit_out_ready),
+    .result             (fit_out),
     .corrected_gray     (counters_gray[ctrl_pkg::CNT_FIT_CORRECTED]),
     .uncorrectable_gray (counters_gray[ctrl_pkg::CNT_FIT_UNCORRECTABLE]),
     .skipped_gray       (counters_gray[ctrl_pkg::CNT_FITS_SKIPPED])
+  );
+
+  // the fit engine and the record manager sit apart, so the result crosses a slice
+  stream_fifo2 #(.WIDTH($bits(fit_result_t))) fit_slice (
+    .clk       (sram_clk),
+    .rst       (sram_rst),
+    .in_valid  (fit_out_valid),
+    .in_ready  (fit_out_ready),
+    .in_data   (fit_out),
+    .out_valid (fit_valid),
+    .out_ready (fit_ready),
+    .out_data  (fit_result)
   );
 
   // segment buffers, leading and trailing
@@ -373,9 +385,10 @@ module algedi_core
     );
 
     // The segment block RAM rows lie far from the SRAM pins, so each drain
-    // stream crosses the die through two register slices and each descriptor
-    // stream through one; the slices keep the order of words and pass every
-    // word, so a record is the same with or without them.
+    // stream crosses the die through a register slice and a two-entry FIFO,
+    // and each descriptor stream through a slice. The FIFO at the SRAM end
+    // keeps the late drain ready off its data enables. Both keep the order of
+    // words and pass every word, so a record is the same with or without them.
     logic        mid_valid, mid_ready;
     logic [72:0] mid_word;
     seg_desc_t   desc_word;
@@ -391,7 +404,7 @@ module algedi_core
       .out_data  (mid_word)
     );
 
-    stream_slice #(.WIDTH(73)) drain_in_slice (
+    stream_fifo2 #(.WIDTH(73)) drain_in_slice (
       .clk       (sram_clk),
       .rst       (sram_rst),
       .in_valid  (mid_valid),
@@ -486,7 +499,9 @@ module algedi_core
     .sram_dq_in         (sram_dq_in),
     .corrected_gray     (counters_gray[ctrl_pkg::CNT_SRAM_CORRECTED]),
     .uncorrectable_gray (counters_gray[ctrl_pkg::CNT_SRAM_UNCORRECTABLE]),
-    .records_gray       (counters_gray[ctrl_pkg::CNT_RECORDS_STORED])
+    .records_gray       (counters_gray[ctrl_pkg::CNT_RECORDS_STORED]),
+    .cuts_gray          (counters_gray[ctrl_pkg::CNT_CLAIM_CUTS]),
+    .drops_gray         (counters_gray[ctrl_pkg::CNT_CLAIM_DROPS])
   );
 
   // Ethernet, register bus and flash updater

@@ -115,6 +115,8 @@ package algedi_pkg;
     logic [12:0] trigger_offset;
     logic [12:0] length;
     logic [12:0] pre_valid;
+    logic        blanked;
+    logic        pulse_parity;
   } seg_desc_t;
 
   // fit result of one edge
@@ -126,6 +128,7 @@ package algedi_pkg;
     logic [23:0]        settling;
     logic [15:0]        overshoot;
     logic [10:0]        blocks;
+    logic               pulse_parity;
   } fit_result_t;
 
   // pulse start as seen by the record manager

@@ -219,7 +219,9 @@ package ctrl_pkg;
   localparam int CNT_ETH_CORRECTED = 14;
   localparam int CNT_ETH_UNCORRECTABLE = 15;
   localparam int CNT_CAPTURE_UNCORRECTABLE = 16;
-  localparam int COUNTERS = 17;
+  localparam int CNT_CLAIM_CUTS = 17;
+  localparam int CNT_CLAIM_DROPS = 18;
+  localparam int COUNTERS = 19;
 
   // CRC-16/CCITT-FALSE over op, addr and data, most significant bit first
   function automatic logic [15:0] request_check(logic write, logic [15:0] addr, logic [31:0] data);

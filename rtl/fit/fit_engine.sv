@@ -8,6 +8,7 @@ module fit_engine (
   input  logic               event_edge,
   input  logic               event_skipped,
   input  logic [31:0]        event_pulse,
+  input  logic               event_parity,
   output logic               event_pop,
 
   input  logic [1:0]         owned,
@@ -202,6 +203,7 @@ module fit_engine (
   logic                edge_now;
   logic                skipped_now;
   logic [31:0]         pulse_now;
+  logic                parity_now;
   logic [10:0]         blocks;
   logic [10:0]         window;
   logic                clock_loss;
@@ -230,6 +232,7 @@ module fit_engine (
   logic [23:0]         best_q;
   logic signed [41:0]  offset;
   logic signed [41:0]  amplitude;
+  logic                amplitude_zero, amplitude_positive, smooth_over_window;
   logic [40:0]         amplitude_magnitude;
   logic signed [63:0]  freq_sum;
   logic [63:0]         sxx;
@@ -412,6 +415,19 @@ module fit_engine (
     state <= hot(ARITH_WAIT);
   endtask
 
+  // wide compares of held values, registered because the overshoot scan reads them several states later
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      amplitude_zero <= 1'b0;
+      amplitude_positive <= 1'b0;
+      smooth_over_window <= 1'b0;
+    end else begin
+      amplitude_zero <= amplitude == 0;
+      amplitude_positive <= amplitude > 0;
+      smooth_over_window <= smooth_length > window;
+    end
+  end
+
   task automatic finish(input logic [7:0] flags, input logic [23:0] settle, input logic [15:0] peak);
     status <= flags;
     settling <= settle;
@@ -450,6 +466,7 @@ module fit_engine (
       edge_now <= 1'b0;
       skipped_now <= 1'b0;
       pulse_now <= '0;
+      parity_now <= 1'b0;
       blocks <= '0;
       window <= '0;
       clock_loss <= 1'b0;
@@ -576,6 +593,7 @@ module fit_engine (
             edge_now <= event_edge;
             skipped_now <= event_skipped;
             pulse_now <= event_pulse;
+            parity_now <= event_parity;
             band_now <= band;
             smooth_now <= smooth_log2;
             smooth_length <= 11'd1 << smooth_log2;
@@ -1075,7 +1093,7 @@ module fit_engine (
           scan_total <= '0;
           scan_gated <= '0;
           scan_worst <= '0;
-          if (amplitude == 0 || smooth_length > window) finish(8'(1 << FIT_OK), settling, '0);
+          if (amplitude_zero || smooth_over_window) finish(8'(1 << FIT_OK), settling, '0);
           else state <= hot(O_NEW);
         end
 
@@ -1114,7 +1132,7 @@ module fit_engine (
         end
 
         state[O_EXCURSION]: begin
-          scan_excursion <= (amplitude > 0) ? offset_scaled - (60'(scan_total) <<< 11)
+          scan_excursion <= amplitude_positive ? offset_scaled - (60'(scan_total) <<< 11)
                                             : (60'(scan_total) <<< 11) - offset_scaled;
           scan_full <= scan_full && (scan_gated == 12'(smooth_length));
           state <= hot(O_UPDATE);
@@ -1143,9 +1161,9 @@ module fit_engine (
         // hand the result over, then free the edge and its buffer
         state[OUT]: begin
           result_valid <= 1'b1;
-          // fields in declaration order: pulse, edge, status, final_freq, settling, overshoot, blocks
+          // fields in declaration order: pulse, edge, status, final_freq, settling, overshoot, blocks, parity
           result <= {pulse_now, edge_now, status | ((clock_loss && !skipped_now) ? 8'(1 << FIT_CLOCK_LOSS) : 8'd0),
-                     final_freq, settling, overshoot, blocks};
+                     final_freq, settling, overshoot, blocks, parity_now};
           state <= hot(OUT_WAIT);
         end
 

@@ -235,6 +235,8 @@ module settling_fit (
   logic [EVENT_CODE_BITS-1:0] event_code_q;
   logic [EVENT_BITS-1:0]      event_data, event_q;
   logic                       event_corrected, event_bad, event_valid_d, event_valid_q, event_bad_q;
+  logic                       event_corrected_q;
+  logic                       event_parity_q;
 
   secded_dec #(.DATA_BITS(EVENT_BITS)) event_decoder (
     .code(event_code_q), .data(event_data), .corrected(event_corrected), .uncorrectable(event_bad)
@@ -247,12 +249,17 @@ module settling_fit (
       event_q <= '0;
       event_valid_q <= 1'b0;
       event_bad_q <= 1'b0;
+      event_corrected_q <= 1'b0;
+      event_parity_q <= 1'b0;
     end else begin
       event_code_q <= event_code_out;
       event_valid_d <= event_valid && !event_pop;
       event_q <= event_data;
+      // the pulse number's parity travels with it to the record manager
+      event_parity_q <= ^event_data[31:0];
       event_valid_q <= event_valid_d && !event_pop;
       event_bad_q <= event_bad;
+      event_corrected_q <= event_corrected;
     end
   end
 
@@ -276,7 +283,7 @@ module settling_fit (
   fit_engine engine (
     .clk(sram_clk), .rst(sram_rst),
     .event_valid(event_valid_q), .event_edge(event_q[33]), .event_skipped(event_q[32] || event_bad_q),
-    .event_pulse(event_q[31:0]), .event_pop(event_pop),
+    .event_pulse(event_q[31:0]), .event_parity(event_parity_q), .event_pop(event_pop),
     .owned(owned & ~releasing), .owned_count(owned_count), .owned_loss(owned_loss),
     .closed_seen(closed_seen), .busy_seen(busy_seen), .grab(grab), .release_buffer(release_buffer),
     .band(fit_settings[19:4]), .smooth_log2(fit_settings[3:0]),
@@ -309,8 +316,9 @@ module settling_fit (
       uncorrectable_gray <= '0;
       skipped_gray <= '0;
     end else begin
-      corrected_step <= 2'(scrub_corrected) + 2'(event_pop && event_corrected);
-      uncorrectable_step <= 2'(engine_bad) + 2'(event_pop && event_bad);
+      // the decoder flags are read registered, because the event queue is placed away from the engine
+      corrected_step <= 2'(scrub_corrected) + 2'(event_pop && event_corrected_q);
+      uncorrectable_step <= 2'(engine_bad) + 2'(event_pop && event_bad_q);
       skipped_step <= engine_skipped;
       corrected_count <= corrected_count + 16'(corrected_step);
       uncorrectable_count <= uncorrectable_count + 16'(uncorrectable_step);

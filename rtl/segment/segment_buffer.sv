@@ -43,15 +43,24 @@ module segment_buffer
   logic [SEG_LOG2:0]       ram_addr;
   code_t [LANES-1:0]       ram_data;
   logic [1:0]              claim, claim_seen;
+  logic [1:0]              blanked, blanked_seen;
   logic [1:0]              grant, grant_seen;
   logic [1:0]              drained, drained_seen;
   logic                    entry_in_valid, entry_in_ready;
   seg_entry_t              entry_in;
   logic [SEG_LOG2+1:0]     count_gray, count_gray_seen;
 
+  // An sram_clk reset alone also resets the write side and the dp_clk side of
+  // the entry FIFO, because a FIFO read side reset on its own would read
+  // stale entries and a half sealed for the drain would never come back.
+  logic sram_rst_dp, write_rst;
+
+  reset_sync sram_reset_dp (.clk(dp_clk), .rst_in(sram_rst), .rst_out(sram_rst_dp));
+  assign write_rst = dp_rst | sram_rst_dp;
+
   segment_write #(.EDGE(EDGE), .SEG_LOG2(SEG_LOG2)) writer (
     .dp_clk       (dp_clk),
-    .dp_rst       (dp_rst),
+    .dp_rst       (write_rst),
     .smp_word     (smp_word),
     .smp_valid    (smp_valid),
     .trigger_a    (trigger_a),
@@ -64,6 +73,7 @@ module segment_buffer
     .ram_addr     (ram_addr),
     .ram_data     (ram_data),
     .claim        (claim),
+    .blanked      (blanked),
     .grant_seen   (grant_seen),
     .drained_seen (drained_seen),
     .entry_valid  (entry_in_valid),
@@ -82,9 +92,11 @@ module segment_buffer
   logic                       entry_corrected, entry_uncorrectable;
 
   sync_bits #(.WIDTH(SEG_LOG2 + 2)) count_sync (.clk(sram_clk), .rst(sram_rst), .d(count_gray), .q(count_gray_seen));
-  sync_bits #(.WIDTH(2)) claim_sync (.clk(sram_clk), .rst(sram_rst), .d(claim), .q(claim_seen));
-  sync_bits #(.WIDTH(2)) grant_sync (.clk(dp_clk), .rst(dp_rst), .d(grant), .q(grant_seen));
-  sync_bits #(.WIDTH(2)) drained_sync (.clk(dp_clk), .rst(dp_rst), .d(drained), .q(drained_seen));
+  // A half's blanked flag settles no later than its claim falls, so it is read
+  // through the claim's synchronizer.
+  sync_bits #(.WIDTH(4)) claim_sync (.clk(sram_clk), .rst(sram_rst), .d({blanked, claim}), .q({blanked_seen, claim_seen}));
+  sync_bits #(.WIDTH(2)) grant_sync (.clk(dp_clk), .rst(write_rst), .d(grant), .q(grant_seen));
+  sync_bits #(.WIDTH(2)) drained_sync (.clk(dp_clk), .rst(write_rst), .d(drained), .q(drained_seen));
 
   // entries carry SECDED through the crossing memory
   secded_enc #(.DATA_BITS(ENTRY_BITS)) entry_encoder (.data(entry_in), .code(entry_code_in));
@@ -94,7 +106,7 @@ module segment_buffer
 
   async_fifo #(.WIDTH(ENTRY_CODE_BITS), .DEPTH_LOG2(2)) entry_fifo (
     .wr_clk   (dp_clk),
-    .wr_rst   (dp_rst),
+    .wr_rst   (write_rst),
     .wr_valid (entry_in_valid),
     .wr_ready (entry_in_ready),
     .wr_data  (entry_code_in),
@@ -189,6 +201,7 @@ module segment_buffer
     .fifo_hold           (fifo_hold),
     .count_gray_seen     (count_gray_seen),
     .claim_seen          (claim_seen),
+    .blanked_seen        (blanked_seen),
     .grant               (grant),
     .drained             (drained),
     .loss_seal_req       (loss_seal_req),

@@ -22,6 +22,7 @@ module segment_drain
   // levels from the write side, already synchronized
   input  logic [SEG_LOG2+1:0]   count_gray_seen,
   input  logic [1:0]            claim_seen,
+  input  logic [1:0]            blanked_seen,
   output logic [1:0]            grant,
   output logic [1:0]            drained,
 
@@ -165,6 +166,8 @@ module segment_drain
   logic [15:0]         lost_index;
   logic [SEG_LOG2:0]   length;
   logic                short_seg;
+  logic                blanked_seg;
+  logic [31:0]         desc_pulse;
   logic [SEG_LOG2:0]   issued;
   logic [SEG_LOG2:0]   delivered;
   logic [SEG_LOG2+1:0] loss_span;
@@ -180,16 +183,22 @@ module segment_drain
   assign queue_front = queue[queue_head];
   assign loss_span = loss_count - (SEG_LOG2 + 2)'(current.start_count);
 
+  // Form the parity of a held run's later numbers again, carrying over any
+  // parity error of the stored number.
+  assign desc_pulse = current.pulse + (current.stored ? 32'd0 : 32'(lost_index));
+
   always_comb begin
     desc = '{
-      current.pulse + (current.stored ? 32'd0 : 32'(lost_index)),
+      desc_pulse,
       1'(EDGE),
       !current.stored,
       current.stored && short_seg,
       lost_index == '0 ? current.lane : 3'd0,
       current.stored ? current.offset : 13'd0,
       current.stored ? 13'(length) : 13'd0,
-      current.stored ? current.pre_valid : 13'd0
+      current.stored ? current.pre_valid : 13'd0,
+      current.stored && blanked_seg,
+      current.pulse_parity ^ (^current.pulse) ^ (^desc_pulse)
     };
   end
 
@@ -206,6 +215,7 @@ module segment_drain
       lost_index <= '0;
       length <= '0;
       short_seg <= 1'b0;
+      blanked_seg <= 1'b0;
       issued <= '0;
       delivered <= '0;
       drained <= '0;
@@ -230,6 +240,7 @@ module segment_drain
           end
         end
         DRAIN_WAIT: begin
+          blanked_seg <= blanked_seen[current.half];
           if (sealed_seen[current.half]) begin
             length <= (SEG_LOG2 + 1)'(SIZE);
             short_seg <= 1'b0;

@@ -17,6 +17,7 @@ package segment_pkg;
     logic [12:0]           offset;
     logic [12:0]           pre_valid;
     logic [15:0]           triggers;
+    logic                  pulse_parity;
   } seg_entry_t;
 
   // majority of three copies, any width

@@ -28,6 +28,7 @@ module segment_write
 
   // half ownership, levels from the drain side already synchronized
   output logic [1:0]               claim,
+  output logic [1:0]               blanked,
   input  logic [1:0]               grant_seen,
   input  logic [1:0]               drained_seen,
 
@@ -80,8 +81,10 @@ module segment_write
   logic              edge_seen;
   logic [2:0]        edge_lane;
   logic [31:0]       edge_pulse;
+  logic [31:0]       edge_pulse_copy;
   logic [12:0]       pre;
   code_t [LANES-1:0] code;
+  logic              code_valid;
 
   // Keep each unit's stage 0 apart. Both units vote the same triggers and take
   // the same samples, and synthesis would otherwise merge their registers into
@@ -94,21 +97,25 @@ module segment_write
       edge_seen <= 1'b0;
       edge_lane <= '0;
       edge_pulse <= '0;
-      code <= '0;
+      edge_pulse_copy <= '0;
     end else begin
       armed <= arm_voted;
       armed_last <= armed;
       edge_seen <= edge_voted;
       edge_lane <= lane_voted;
       edge_pulse <= pulse_voted;
-      code <= code_next;
+      edge_pulse_copy <= pulse_voted;
     end
   end
 
-  // settings are reloaded every clock, in reset too
+  // Reload settings and samples every clock, in reset too. The samples need
+  // no reset because the write enable is reset, which keeps the load of the
+  // write side's reset small.
   (* keep *)
   always_ff @(posedge dp_clk) begin
     pre <= 13'(pre_voted) > 13'(PRE_MAX) ? 13'(PRE_MAX) : 13'(pre_voted);
+    code <= code_next;
+    code_valid <= smp_valid;
   end
 
   // stage 1: write the word, take or lose the trigger
@@ -141,6 +148,16 @@ module segment_write
   logic [SEG_LOG2+1:0]    count_next;
   logic [SEG_LOG2-1:0]    start_addr;
   logic [SEG_LOG2+1:0]    start_count;
+  logic                   pulse_parity;
+  logic [SEG_LOG2:0]      since_blank;
+  logic                   blank_before;
+
+  // The pulse number's parity comes from a second register of the voted
+  // number, so an upset in either register shows in the descriptor.
+  assign pulse_parity = ^edge_pulse_copy;
+
+  // a word written without the valid flag within the pretrigger span
+  assign blank_before = !code_valid || since_blank < (SEG_LOG2 + 1)'(LATENCY) + (SEG_LOG2 + 1)'(pre);
 
   // the segment starts LATENCY + pre words before the word written now
   assign start_addr = addr_now - SEG_LOG2'(LATENCY) - SEG_LOG2'(pre);
@@ -175,11 +192,13 @@ module segment_write
     stored_entry.pre_valid = 13'(written_now - (SEG_LOG2 + 1)'(LATENCY)) < pre
                            ? 13'(written_now - (SEG_LOG2 + 1)'(LATENCY)) : pre;
     stored_entry.triggers = 16'd1;
+    stored_entry.pulse_parity = pulse_parity;
 
     lost_entry = '0;
     lost_entry.pulse = edge_pulse;
     lost_entry.lane = edge_lane;
     lost_entry.triggers = 16'd1;
+    lost_entry.pulse_parity = pulse_parity;
   end
 
   // one entry a clock: a taken trigger, a lost one, or the held run of lost ones
@@ -199,6 +218,10 @@ module segment_write
 
   assign count_next = write_count + 1'b1;
 
+  always_ff @(posedge dp_clk) begin
+    ram_data <= code;
+  end
+
   always_ff @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) begin
       ring_half <= 1'b0;
@@ -215,20 +238,30 @@ module segment_write
       entry <= '0;
       ram_write <= 1'b0;
       ram_addr <= '0;
-      ram_data <= '0;
       drained_last <= '0;
       run_active <= 1'b0;
       run <= '0;
+      since_blank <= '1;
+      blanked <= '0;
     end else begin
       ring_addr <= addr_now + 1'b1;
       written <= written_now;
+
+      // Count the words written since the last one without the valid flag,
+      // and flag a segment that holds such a word (a tap reload or a capture
+      // word dropped for an uncorrectable codeword).
+      if (last_write) since_blank <= '1;
+      else if (writing && !code_valid) since_blank <= '0;
+      else if (arm_rise) since_blank <= '1;
+      else if (writing && since_blank != '1) since_blank <= since_blank + 1'b1;
+      if (take) blanked[ring_half] <= blank_before;
+      else if (capturing && writing && !code_valid) blanked[ring_half] <= 1'b1;
 
       // Write through a register stage. The Gray count and the claim move a
       // clock later, with the memory write, so the drain side never sees a
       // word counted or a half given up before it is in the memory.
       ram_write <= writing;
       ram_addr <= {ring_half, addr_now};
-      ram_data <= code;
       count_gray <= write_count ^ (write_count >> 1);
       claim <= owned;
       if (writing) begin

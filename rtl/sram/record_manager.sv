@@ -60,9 +60,11 @@ module record_manager
   localparam logic [63:0] FIT_DEFAULT_HIGH = 64'h0000_0200_0000_0000;
   localparam logic [63:0] DESC_DEFAULT = 64'h1;
 
-  // record flags from pulse flags; bit 0 comes from the freeze decision
+  // record flags from pulse flags; bit 0 comes from the freeze decision and
+  // bit 4 from the readout
   function automatic logic [7:0] record_flags(logic [7:0] flags);
-    return {4'b0, flags[PULSE_NO_TRAIL], flags[PULSE_INTERLOCK], flags[PULSE_CLOCK_LOSS], 1'b0};
+    return {2'b0, flags[PULSE_RELOAD], 1'b0, flags[PULSE_NO_TRAIL], flags[PULSE_INTERLOCK], flags[PULSE_CLOCK_LOSS],
+            1'b0};
   endfunction
 
   // a pulse is frozen if it started at or after the first frozen pulse
@@ -84,13 +86,15 @@ module record_manager
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [63:0] desc_word(seg_desc_t item);
     return {3'b0, item.length, 3'b0, item.trigger_offset, 3'b0, item.pre_valid,
-            5'b0, item.lane, 6'b0, item.short_seg, item.lost};
+            5'b0, item.lane, 5'b0, item.blanked, item.short_seg, item.lost};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
   // open pulses, indexed by the low bit of the pulse number
   logic [1:0]       open_valid;
   logic [1:0][31:0] open_pulse;
+  logic [1:0][63:0] open_time;
+  logic [1:0]       open_seen;
   logic [1:0][7:0]  open_flags;
   logic [1:0]       got_desc [2];
   logic [1:0]       drained [2];
@@ -110,6 +114,9 @@ module record_manager
   logic             pending_ready;
   logic             pending_index;
   logic             pending_frozen;
+  logic             pending_repeat;
+  logic             pending_same;
+  logic             resend;
   logic [1:0]       unit_frozen;
   logic             desc_frozen;
 
@@ -128,6 +135,8 @@ module record_manager
   logic [1:0]       desc_take;
   logic             fit_steady;
   logic             fit_take;
+  logic [1:0]       desc_bad;
+  logic             fit_bad;
   logic             accept_desc;
   logic             accept_unit;
   seg_desc_t        accept_item;
@@ -165,6 +174,10 @@ module record_manager
   logic [1:0]       drain_write;
   logic [1:0]       drain_take;
   logic [1:0]       drain_done;
+  logic [1:0]       drain_flush;
+  logic [1:0]       drain_stray;
+  logic [1:0]       drain_odd;
+  logic [1:0][7:0]  drain_stall;
 
   for (genvar index = 0; index < 2; index++) begin : g_open
     // a complete pulse waits while the pulse before it is open
@@ -229,6 +242,12 @@ module record_manager
   // still over that cycle.
   assign table_quiet = write_state == WRITE_IDLE && !pending_ready && !complete_any;
 
+  // An item whose pulse number fails its parity is taken at once and matches
+  // no pulse, because an upset number must not wait for a later pulse.
+  assign desc_bad[0] = ^{offered[0].pulse, offered[0].pulse_parity};
+  assign desc_bad[1] = ^{offered[1].pulse, offered[1].pulse_parity};
+  assign fit_bad = ^{fit.pulse, fit.pulse_parity};
+
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       desc_steady <= '0;
@@ -238,10 +257,10 @@ module record_manager
     end else begin
       for (int unit = 0; unit < 2; unit++) begin
         desc_steady[unit] <= desc_valid[unit] && !desc_ready[unit] && table_quiet;
-        desc_take[unit] <= !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
+        desc_take[unit] <= desc_bad[unit] || !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
       end
       fit_steady <= fit_valid && !fit_ready && table_quiet;
-      fit_take <= !ahead_of(newest_known, fit.pulse, newest_pulse);
+      fit_take <= fit_bad || !ahead_of(newest_known, fit.pulse, newest_pulse);
     end
   end
 
@@ -249,10 +268,10 @@ module record_manager
     accept_desc = 1'b0;
     accept_unit = 1'b0;
     if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any) begin
-      if (desc_valid[0] && desc_steady[0] && desc_take[0] && !drain_busy[0]) begin
+      if (desc_valid[0] && desc_steady[0] && desc_take[0] && !drain_busy[0] && !drain_flush[0]) begin
         accept_desc = 1'b1;
         accept_unit = 1'b0;
-      end else if (desc_valid[1] && desc_steady[1] && desc_take[1] && !drain_busy[1]) begin
+      end else if (desc_valid[1] && desc_steady[1] && desc_take[1] && !drain_busy[1] && !drain_flush[1]) begin
         accept_desc = 1'b1;
         accept_unit = 1'b1;
       end
@@ -263,7 +282,7 @@ module record_manager
   assign accept_item = desc[accept_unit];
   assign desc_index = held_desc.pulse[0];
   assign desc_match = open_valid[desc_index] && open_pulse[desc_index] == held_desc.pulse
-                   && !got_desc[desc_index][held_unit];
+                   && !got_desc[desc_index][held_unit] && !(^{held_desc.pulse, held_desc.pulse_parity});
   assign desc_data = !held_desc.lost && held_desc.length != '0;
   assign desc_entry = open_entry[desc_index];
   assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
@@ -273,7 +292,7 @@ module record_manager
   assign fit_edge = fit.edge_type;
   assign fit_index = held_fit.pulse[0];
   assign fit_match = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
-                  && !got_fit[fit_index][held_edge];
+                  && !got_fit[fit_index][held_edge] && !(^{held_fit.pulse, held_fit.pulse_parity});
   assign fit_ready = accept_fit;
 
   // pulse intake and table
@@ -287,7 +306,12 @@ module record_manager
       behind <= '0;
       open_valid <= '0;
       open_pulse <= '0;
+      open_time <= '0;
+      open_seen <= '0;
       open_flags <= '0;
+      pending_repeat <= 1'b0;
+      pending_same <= 1'b0;
+      resend <= 1'b0;
       // Clear the unpacked tables element by element, because Icarus cannot
       // evaluate an array pattern in a nonblocking assignment.
       got_desc[0] <= '0;
@@ -308,6 +332,7 @@ module record_manager
       record_valid <= 1'b0;
       record_entry <= '0;
       drain_busy <= '0;
+      drain_flush <= '0;
       drain_track <= '0;
       drain_index <= '0;
       drain_offset <= '0;
@@ -323,15 +348,24 @@ module record_manager
         pending_age <= pending_age + 1'b1;
       end
 
+      // compare the report with the last pulse of its index while it waits
+      pending_repeat <= open_seen[pending_index] && open_pulse[pending_index] == pending.pulse;
+      pending_same <= open_time[pending_index] == pending.timestamp;
+
       case (write_state)
         WRITE_IDLE: begin
           if (pending_ready) begin
             write_index <= pending_index;
-            if (open_valid[pending_index] && open_pulse[pending_index] == pending.pulse) begin
-              // a second report of an open pulse adds its flags
-              open_flags[pending_index] <= open_flags[pending_index] | (record_flags(pending.flags) & 8'hFE);
+            if (pending_repeat) begin
+              // A second report adds its flags to the header. After the
+              // record has left, it is sent again with them. A report whose
+              // timestamp differs carries an upset and is dropped.
               pending_valid <= pulse_valid;
-              write_state <= WRITE_FLAGS;
+              if (pending_same) begin
+                open_flags[pending_index] <= open_flags[pending_index] | (record_flags(pending.flags) & 8'hFE);
+                resend <= !open_valid[pending_index];
+                write_state <= WRITE_FLAGS;
+              end
             end else if (open_valid[pending_index]) begin
               // the pulse two back is still open: close it with what it has
               if (!got_desc[pending_index][1] || !got_fit[pending_index][1])
@@ -342,6 +376,8 @@ module record_manager
             end else begin
               open_valid[pending_index] <= 1'b1;
               open_pulse[pending_index] <= pending.pulse;
+              open_time[pending_index] <= pending.timestamp;
+              open_seen[pending_index] <= 1'b1;
               newest_pulse <= pending.pulse;
               newest_known <= 1'b1;
               behind[pending_index] <= open_valid[!pending_index]
@@ -391,6 +427,13 @@ module record_manager
           write_state <= write_state_t'(fit_match ? WRITE_FIT : WRITE_IDLE);
           if (fit_match) got_fit[fit_index][held_edge] <= 1'b1;
         end
+        WRITE_FLAGS: begin
+          if (resend) begin
+            record_valid <= 1'b1;
+            record_entry <= open_entry[write_index];
+          end
+          write_state <= WRITE_IDLE;
+        end
         WRITE_CLOSE: begin
           open_valid[write_index] <= 1'b0;
           behind[!write_index] <= 1'b0;
@@ -415,8 +458,16 @@ module record_manager
           drain_offset[unit] <= drain_offset[unit] + 1'b1;
           if (drain_last[unit]) begin
             drain_busy[unit] <= 1'b0;
-            if (drain_track[unit]) drained[drain_index[unit]][unit] <= 1'b1;
+            drain_flush[unit] <= 1'b0;
+            if (drain_track[unit] && drain_busy[unit]) drained[drain_index[unit]][unit] <= 1'b1;
           end
+        end
+
+        // repair the busy flag
+        if (drain_stray[unit]) drain_flush[unit] <= 1'b1;
+        if (drain_stall[unit] == 8'hFF) begin
+          drain_busy[unit] <= 1'b0;
+          drain_flush[unit] <= 1'b0;
         end
       end
     end
@@ -456,6 +507,24 @@ module record_manager
     endcase
   end
 
+  // Repair a busy flag that disagrees with the drain stream, because it is a
+  // single flop and an upset in it, or in a slice's valid or last flag, would
+  // otherwise stop the unit for good or start its next drain with words of
+  // the last one. A drain word is offered only after its descriptor, so a
+  // word offered with neither is left over: flush it and the rest of its
+  // drain without a write. A drain word follows its descriptor within a few
+  // cycles, so clear a busy or flush flag that sees no word for 255 cycles.
+  for (genvar unit = 0; unit < 2; unit++) begin : g_repair
+    assign drain_stray[unit] = drain_valid[unit] && !drain_busy[unit] && !drain_flush[unit] && !desc_valid[unit]
+                            && !(write_state == WRITE_DESC_MATCH && held_unit == 1'(unit));
+    assign drain_odd[unit] = (drain_busy[unit] || drain_flush[unit]) && !drain_valid[unit];
+
+    always_ff @(posedge sram_clk or posedge sram_rst) begin
+      if (sram_rst) drain_stall[unit] <= '0;
+      else drain_stall[unit] <= drain_odd[unit] && drain_stall[unit] != 8'hFF ? drain_stall[unit] + 1'b1 : '0;
+    end
+  end
+
   // drain target: slot and write enable are triplicated, so no single upset
   // can turn a dropped frozen drain into a write or move it to another slot
   for (genvar unit = 0; unit < 2; unit++) begin : g_drain
@@ -483,7 +552,8 @@ module record_manager
     assign queue_req[unit] = drain_busy[unit] && drain_write[unit] && drain_valid[unit];
     assign queue_addr[unit] = {target[unit][4:0], 1'(unit), drain_offset[unit][12:0]};
     assign queue_data[unit] = drain_data[unit];
-    assign drain_ready[unit] = running && drain_busy[unit] && (drain_write[unit] ? queue_grant[unit] : 1'b1);
+    assign drain_ready[unit] = running && (drain_busy[unit] ? (drain_write[unit] ? queue_grant[unit] : 1'b1)
+                                                            : drain_flush[unit]);
     assign drain_take[unit] = drain_valid[unit] && drain_ready[unit];
   end
 

@@ -55,7 +55,9 @@ module sram_ctrl
   // status
   output logic [15:0]    corrected_gray,
   output logic [15:0]    uncorrectable_gray,
-  output logic [15:0]    records_gray
+  output logic [15:0]    records_gray,
+  output logic [15:0]    cuts_gray,
+  output logic [15:0]    drops_gray
 );
 
   // freeze, dump and release requests from the control copies
@@ -235,6 +237,9 @@ module sram_ctrl
   );
 
   // readout
+  logic claim_cut;
+  logic claim_drop;
+
   sram_readout readout (
     .sram_clk            (sram_clk),
     .sram_rst            (sram_rst),
@@ -261,7 +266,9 @@ module sram_ctrl
     .rec_ready           (rec_ready),
     .rec_data            (rec_data),
     .rec_last            (rec_last),
-    .rec_bytes           (rec_bytes)
+    .rec_bytes           (rec_bytes),
+    .claim_cut           (claim_cut),
+    .claim_drop          (claim_drop)
   );
 
   // status counters
@@ -284,6 +291,20 @@ module sram_ctrl
     .sram_rst   (sram_rst),
     .event_in   ({1'b0, record_valid}),
     .count_gray (records_gray)
+  );
+
+  sram_event_counter cuts_counter (
+    .sram_clk   (sram_clk),
+    .sram_rst   (sram_rst),
+    .event_in   ({1'b0, claim_cut}),
+    .count_gray (cuts_gray)
+  );
+
+  sram_event_counter drops_counter (
+    .sram_clk   (sram_clk),
+    .sram_rst   (sram_rst),
+    .event_in   ({1'b0, claim_drop}),
+    .count_gray (drops_gray)
   );
 
 endmodule

@@ -249,15 +249,20 @@ module sram_queue #(
   assign scrub_tick_done = scrub_tick == TICK_BITS'(SCRUB_INTERVAL - 1);
   assign scrub_owed_add = scrub_tick_done && scrub_owed != '1;
 
+  // Count a granted read off a cycle late, because the grant arrives late.
+  // The scrub has left its idle state by then, so it asks for no second read.
+  logic scrub_read_taken;
+
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       scrub_tick <= '0;
       scrub_owed <= '0;
+      scrub_read_taken <= 1'b0;
     end else begin
       scrub_tick <= scrub_tick_done ? '0 : scrub_tick + 1'b1;
-      // keep the grant out of the carry chain, it arrives late
-      if (scrub_read_grant && !scrub_owed_add) scrub_owed <= scrub_owed - 1'b1;
-      else if (!scrub_read_grant && scrub_owed_add) scrub_owed <= scrub_owed + 1'b1;
+      scrub_read_taken <= scrub_read_grant;
+      if (scrub_read_taken && !scrub_owed_add) scrub_owed <= scrub_owed - 1'b1;
+      else if (!scrub_read_taken && scrub_owed_add) scrub_owed <= scrub_owed + 1'b1;
     end
   end
 

@@ -36,7 +36,11 @@ module sram_readout (
   input  logic        rec_ready,
   output logic [31:0] rec_data,
   output logic        rec_last,
-  output logic [15:0] rec_bytes
+  output logic [15:0] rec_bytes,
+
+  // readouts cut and queued records dropped by a claim
+  output logic        claim_cut,
+  output logic        claim_drop
 );
 
   typedef enum logic [3:0] {
@@ -169,6 +173,17 @@ module sram_readout (
 
   // record queue: a claimed entry is skipped, a full queue drops the record
   assign queue_pop = state == READOUT_IDLE && !dump_start && queue_count != '0;
+
+  // count a claimed record when it is skipped, and a cut when it is claimed
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      claim_cut <= 1'b0;
+      claim_drop <= 1'b0;
+    end else begin
+      claim_cut <= claim_hit;
+      claim_drop <= queue_pop && !queue_live[queue_read];
+    end
+  end
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin

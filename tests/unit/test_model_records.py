@@ -9,6 +9,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
 from algedi_model import records  # noqa: E402
 from algedi_model.segments import Segment  # noqa: E402
+from algedi_model import trigger  # noqa: E402
 from algedi_model.trigger import LEAD, TRAIL, Trigger  # noqa: E402
 
 
@@ -108,3 +109,29 @@ def test_lockout():
     assert [item.finish for item in fits if item.fitted][:2] == [1200 * 5, 2000 * 5]
     fits = records.schedule([window(LEAD, 0, 0, 400), window(LEAD, 1, 1190, 1300)], 56, 1000)
     assert [item.fitted for item in fits] == [True, False]
+
+
+def test_record_flags():
+    fit = records.FitResult(0, 0, 0, 1 << records.FIT_NOT_FITTED, 0)
+    lead = make_segment(LEAD, 16, 3)
+    lead.blanked = True
+    trail = make_segment(TRAIL, 16, 4)
+    flags = (1 << records.FLAG_RELOAD) | (1 << records.FLAG_INTERLOCK)
+    payload = records.header_payload(9, flags, fit, fit, lead, trail)
+    assert payload[3] == 0x24
+    assert payload[59] == 1 << records.SEGMENT_BLANKED and payload[67] == 0
+    print("records: reload flag in the header, blanked flag in the segment flags")
+
+
+def test_reload_prediction():
+    seg_log2 = 7
+    delay = trigger.reload_delay(seg_log2)
+    assert delay == 128 + 4096
+    for gap, flagged in ((delay, False), (delay + 1, True), (delay + 1022, True), (delay + 1023, False)):
+        triggers = [Trigger(LEAD, 10, 0, 0), Trigger(TRAIL, 100, 0, 0), Trigger(LEAD, 100 + gap, 0, 1)]
+        reloads = trigger.reload_words(triggers, seg_log2)
+        assert reloads == ([] if gap <= delay else [100 + delay]), gap
+        assert trigger.reload_flagged(100 + gap, reloads) == flagged, gap
+    # a reload after a training flags the lead that follows it
+    assert trigger.reload_flagged(60, trigger.reload_words([Trigger(LEAD, 60, 0, 0)], seg_log2, extra=[50]))
+    print(f"records: reload {delay} clocks after a trailing trigger, leads flagged for 1,022 clocks after it")

@@ -90,3 +90,20 @@ def test_arming_pre_valid():
     assert not got.samples[:8 * 38].any()
     assert np.array_equal(got.samples[8 * 38:], samples[8 * 100:8 * 190])
     print("segments: short pre-trigger after arming reads zeros ahead of the ring")
+
+
+def test_blanked_words():
+    samples = np.arange(8 * 900, dtype=np.int64).astype(np.int16)
+    valid = np.ones(900, dtype=bool)
+    # blank words in the pretrigger span and the capture of the segment at
+    # word 330, one in the capture of the segment at word 520, and none
+    # since the ring entered its half for the segment at word 700
+    valid[[300, 390, 560]] = False
+    triggers = [Trigger(LEAD, 330, 0, 0), Trigger(LEAD, 700, 0, 1), Trigger(LEAD, 520, 0, 2)]
+    got = segments.extract(samples, triggers, 7, 48, 100, 20, valid)
+    by_pulse = {item.pulse: item for item in got}
+    assert by_pulse[0].blanked and not by_pulse[0].lost
+    assert not by_pulse[0].samples[8 * (300 - 282):8 * (300 - 282) + 8].any()
+    assert by_pulse[2].blanked and not by_pulse[1].blanked
+    assert by_pulse[1].samples[8 * 10] == samples[8 * (700 - 48 + 10)]
+    print("segments: words without the valid flag are zeroed and flag their segment")

@@ -70,8 +70,8 @@ module tb_settling_fit;
       if ($fscanf(expected_file, "%h %d %h %h %h %h %h", pulse, edge_type, status, final_freq, settling, overshoot, blocks) != 7) begin
         $display("FAIL: result %0d has no expected value", received);
         failures++;
-      end else if (result != {pulse, 1'(edge_type), status, final_freq, settling, overshoot, blocks}) begin
-        {got_pulse, got_edge, got_status, got_freq, got_settling, got_overshoot, got_blocks} = result;
+      end else if (result != {pulse, 1'(edge_type), status, final_freq, settling, overshoot, blocks, ^pulse}) begin
+        {got_pulse, got_edge, got_status, got_freq, got_settling, got_overshoot, got_blocks} = result[$bits(result)-1:1];
         $display("FAIL: result %0d got pulse %0d edge %0d status %02h freq %08h settling %06h overshoot %04h blocks %0d",
                  received, got_pulse, got_edge, got_status, got_freq, got_settling, got_overshoot, got_blocks);
         $display("      expected pulse %0d edge %0d status %02h freq %08h settling %06h overshoot %04h blocks %0d",

@@ -81,6 +81,7 @@ module tb_segment;
   int arm_word = 1 << 30;
   int trigger_at [int];
   int trigger_pulse [int];
+  bit blank_at [int];
 
   always @(posedge dp_clk or posedge dp_rst) begin
     if (dp_rst) cycle <= 0;
@@ -90,7 +91,7 @@ module tb_segment;
   always @(negedge dp_clk or posedge dp_rst) begin
     trigger_t want;
     for (int lane = 0; lane < LANES; lane++) smp_word[lane] = sample(era, cycle, lane);
-    smp_valid = 1'b1;
+    smp_valid = !blank_at.exists(cycle);
     want = '0;
     want.arm = cycle >= arm_word;
     if (trigger_at.exists(cycle)) begin
@@ -114,12 +115,15 @@ module tb_segment;
     int  pre_valid;
     int  start_word;
     int  era;
+    bit  blanked;
+    int  upset;
   } expect_t;
 
   expect_t expected [$];
   int      bad_codes [longint];
 
-  task automatic add_trigger(int word, int lane, int pulse, bit lost, int entry, int length = SIZE);
+  task automatic add_trigger(int word, int lane, int pulse, bit lost, int entry, int length = SIZE,
+                             bit blanked = 1'b0, int upset = 0);
     expect_t item;
     trigger_at[word + TRIGGER_LATENCY] = lane;
     trigger_pulse[word + TRIGGER_LATENCY] = pulse;
@@ -131,6 +135,10 @@ module tb_segment;
     item.pre_valid = lost ? 0 : (word - entry < PRE ? word - entry : PRE);
     item.start_word = word - PRE;
     item.era = era;
+    item.blanked = blanked;
+    item.upset = upset;
+    if (wrong == "blanked" && pulse == 7) item.blanked = 1'b0;
+    if (wrong == "parity" && pulse == 9) item.upset = 0;
     if (wrong == "pre_valid" && pulse == 1) item.pre_valid++;
     if (wrong == "start" && pulse == 4) item.start_word++;
     if (wrong == "lost" && pulse == 2) begin
@@ -145,17 +153,20 @@ module tb_segment;
   expect_t current;
   int      word_index = -1;
   int      descriptors = 0;
+  int      descriptors_after_reset = 0;
 
   always @(posedge sram_clk) begin
     desc_ready <= $urandom_range(0, 3) != 0;
     drain_ready <= $urandom_range(0, 3) != 0;
 
+    if (sram_rst) descriptors_after_reset <= 0;
     if (desc_valid && desc_ready) begin
       descriptors++;
+      descriptors_after_reset <= descriptors_after_reset + 1;
       check("order", word_index < 0 && expected.size() != 0, "descriptor while a segment is still draining");
       if (expected.size() != 0) begin
         current = expected.pop_front();
-        check("descriptor", desc.pulse == 32'(current.pulse) && desc.lost == current.lost
+        check("descriptor", desc.pulse == 32'(current.pulse ^ current.upset) && desc.lost == current.lost
               && desc.lane == 3'(current.lane) && desc[DESC_BITS-33] == 1'b0,
               $sformatf("pulse %0d lost %0d lane %0d, expected pulse %0d lost %0d lane %0d",
                         desc.pulse, desc.lost, desc.lane, current.pulse, current.lost, current.lane));
@@ -165,6 +176,15 @@ module tb_segment;
                         desc.pulse, desc.length, desc.short_seg, desc.trigger_offset, current.length, current.short_seg));
         check("pre_valid", desc.pre_valid == 13'(current.pre_valid),
               $sformatf("pulse %0d pre_valid %0d, expected %0d", desc.pulse, desc.pre_valid, current.pre_valid));
+`ifndef LANDED
+        check("blanked", desc.blanked == current.blanked,
+              $sformatf("pulse %0d blanked %0d, expected %0d", desc.pulse, desc.blanked, current.blanked));
+        check("parity", (^{desc.pulse, desc.pulse_parity}) == (current.upset != 0),
+              $sformatf("pulse %0d parity %0d, upset %0h", desc.pulse, desc.pulse_parity, current.upset));
+`else
+        if (current.blanked) check("blanked", 1'b0, "the landed RTL has no blanked flag");
+        if (current.upset != 0) check("parity", 1'b0, "the landed RTL has no pulse number parity");
+`endif
         if (!desc.lost && desc.length != 0) word_index = 0;
       end
     end
@@ -182,7 +202,7 @@ module tb_segment;
           code_t seen;
           lane = 4 * (word_index % 2) + slot;
           seen = drain_data[18*slot +: 18];
-          want = encode(sample(current.era, word, lane));
+          want = encode(blank_at.exists(word) ? 12'd0 : sample(current.era, word, lane));
           if (bad_codes.exists(longint'(word) * 8 + lane)) want = 18'(bad_codes[longint'(word) * 8 + lane]);
           if (clock_index >= PRE - current.pre_valid)
             check("data", seen == want, $sformatf("pulse %0d word %0d lane %0d: %h expected %h",
@@ -222,6 +242,7 @@ module tb_segment;
 
   initial begin
     int failed;
+    int first;
     code_t scrubbed_single, scrubbed_double, clean_single;
 
     if (!$value$plusargs("wrong=%s", wrong)) wrong = "none";
@@ -294,10 +315,12 @@ module tb_segment;
     repeat (4) @(posedge dp_clk);
     @(negedge dp_clk);
     dp_rst = 1'b0;
-    add_trigger(900, 5, 7, 1'b0, 600);
+    // a word without the valid flag in the capture after the trigger
+    add_trigger(900, 5, 7, 1'b0, 600, SIZE, 1'b1);
+    blank_at[930] = 1'b1;
     arm_word = 600;
-    wait_word(2000);
-    repeat (200) @(posedge sram_clk);
+    add_trigger(1500, 0, 8, 1'b0, 600);
+    wait_word(1460);
 
     // counters and totals
     check("uncorrectable", gray_value(uncorrectable_gray) == (wrong == "uncorrectable" ? 0 : 1),
@@ -305,10 +328,36 @@ module tb_segment;
     check("corrected", gray_value(corrected_gray) >= 2 && gray_value(corrected_gray) <= 3,
           $sformatf("corrected count %0d", gray_value(corrected_gray)));
     check("lost", gray_value(lost_gray) == 3, $sformatf("lost count %0d", gray_value(lost_gray)));
-    check("descriptor", expected.size() == 0 && word_index < 0,
-          $sformatf("%0d descriptors missing", expected.size()));
     $display("segment: %0d descriptors, counters corrected %0d uncorrectable %0d lost %0d", descriptors,
              gray_value(corrected_gray), gray_value(uncorrectable_gray), gray_value(lost_gray));
+
+    // sram_clk reset alone in the drain of pulse 8, with a trigger entry
+    // already read once: pulse 8 is lost and the next segments come whole
+    wait (dut.drainer.state == 3'd4 && drain_valid);
+    @(posedge sram_clk);
+    #1 sram_rst = 1'b1;
+    expected.delete();
+    word_index = -1;
+    $display("segment: sram_clk reset alone at word %0d, in the drain of pulse 8", cycle);
+    repeat (4) @(posedge sram_clk);
+    sram_rst = 1'b0;
+    // pulse 9: a blank word before the trigger and an upset in the stage 0
+    // pulse number; pulse 10: a blank word before its segment
+    first = cycle;
+    add_trigger(first + 300, 2, 9, 1'b0, 0, SIZE, 1'b1, 32'h10);
+    blank_at[first + 300 - 10] = 1'b1;
+    add_trigger(first + 900, 6, 10, 1'b0, 0);
+    blank_at[first + 900 - PRE - 30] = 1'b1;
+    while (!(dut.writer.edge_seen && cycle > first + 300)) @(negedge dp_clk);
+    dut.writer.edge_pulse[4] = !dut.writer.edge_pulse[4];
+    $display("segment: stage 0 pulse number upset at word %0d", cycle);
+    wait_word(first + 1300);
+    repeat (200) @(posedge sram_clk);
+    check("reset", descriptors_after_reset == (wrong == "reset" ? 3 : 2),
+          $sformatf("%0d descriptors after the sram_clk reset, expected 2", descriptors_after_reset));
+    check("descriptor", expected.size() == 0 && word_index < 0,
+          $sformatf("%0d descriptors missing", expected.size()));
+    $display("segment: %0d descriptors after the sram_clk reset", descriptors_after_reset);
 
     failed = 0;
     foreach (checks[what]) begin

@@ -3,7 +3,7 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=${OUT:-$root/build/sram/unit}
+out=${OUT:-${BUILD_DIR:-$root/build}/unit/sram}
 mkdir -p "$out"
 
 package=$root/rtl/core/algedi_pkg.sv
@@ -35,7 +35,7 @@ grep -qx PASS "$out/run.log" || { echo "sram unit: FAIL"; exit 1; }
 
 # every check must fail once when its expectation is wrong
 status=0
-for check in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20; do
+for check in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21; do
   run +break="$check" > "$out/break_$check.log" 2>&1 || true
   if grep -qx FAIL "$out/break_$check.log"; then
     echo "sram unit: break $check caught: $(grep -m1 'FAIL ' "$out/break_$check.log" | sed 's/^ *[0-9]* //')"

@@ -17,6 +17,7 @@ PULSE_FROZEN = 2
 PULSE_NO_TRAIL = 3
 PULSE_INTERLOCK = 1
 PULSE_CLOCK_LOSS = 0
+PULSE_RELOAD = 4
 UNCORRECTABLE_SAMPLE = -0x8000
 FIT_NOT_FITTED = 1
 
@@ -67,6 +68,7 @@ class Segment:
     samples: np.ndarray = field(default_factory=lambda: np.zeros(0, dtype=np.int64))
     words: list = field(default_factory=list)
     clean: list = field(default_factory=list)
+    blanked: bool = False
 
 
 @dataclass
@@ -90,7 +92,7 @@ class Case:
     def emit(self, *items):
         self.lines.append(" ".join(str(item) for item in items))
 
-    def segment(self, length, singles=0, doubles=0, short=False):
+    def segment(self, length, singles=0, doubles=0, short=False, blanked=False):
         """Return a stored segment of random samples with planted codeword errors."""
         samples = np.array([self.random.randrange(-2048, 2048) for _ in range(8 * length)], dtype=np.int64)
         codes = [encode(int(value)) for value in samples]
@@ -106,7 +108,7 @@ class Case:
         words = [pack(codes[start:start + 4]) for start in range(0, len(codes), 4)]
         clean = [pack(clean_codes[start:start + 4]) for start in range(0, len(codes), 4)]
         pre = self.random.randrange(0, length)
-        return Segment(False, short, self.random.randrange(8), pre, length, pre, sent, words, clean)
+        return Segment(False, short, self.random.randrange(8), pre, length, pre, sent, words, clean, blanked)
 
     def pulse(self, number, flags=0, timestamp=None):
         if timestamp is None:
@@ -114,15 +116,16 @@ class Case:
         self.emit("pulse", number, f"{timestamp:016x}", f"{flags:02x}")
         return timestamp
 
-    def desc(self, unit, number, item, rate=50):
+    def desc(self, unit, number, item, rate=50, upset=0):
         self.emit("desc", unit, number, int(item.lost), int(item.short), item.lane, item.trigger_offset,
-                  item.length if not item.lost else 0, item.pre_valid, len(item.words), rate)
+                  item.length if not item.lost else 0, item.pre_valid, len(item.words), rate, int(item.blanked),
+                  f"{upset:x}")
         for word in item.words:
             self.emit("word", f"{word:018x}")
 
-    def fit(self, number, edge, item):
+    def fit(self, number, edge, item, upset=0):
         self.emit("fit", number, edge, f"{item.status:02x}", f"{item.final_freq & 0xFFFFFFFF:08x}",
-                  f"{item.settling:06x}", f"{item.overshoot:04x}", f"{item.blocks:03x}")
+                  f"{item.settling:06x}", f"{item.overshoot:04x}", f"{item.blocks:03x}", f"{upset:x}")
 
     def random_fit(self):
         return Fit(self.random.randrange(-2**31, 2**31), self.random.getrandbits(24), self.random.getrandbits(16),
@@ -143,9 +146,10 @@ class Case:
             head_lead, head_trail = lead, trail
         else:
             # segment fields as described, but no samples follow
-            head_lead = Segment(lead.lost, lead.short, lead.lane, lead.trigger_offset, lead.length, lead.pre_valid)
+            head_lead = Segment(lead.lost, lead.short, lead.lane, lead.trigger_offset, lead.length, lead.pre_valid,
+                                blanked=lead.blanked)
             head_trail = Segment(trail.lost, trail.short, trail.lane, trail.trigger_offset, trail.length,
-                                 trail.pre_valid)
+                                 trail.pre_valid, blanked=trail.blanked)
         payloads = []
         if segments:
             for index, item in enumerate((lead, trail)):
@@ -190,6 +194,8 @@ class Case:
             record_flags |= 1 << records.FLAG_INTERLOCK
         if flags & (1 << PULSE_NO_TRAIL):
             record_flags |= 1 << records.FLAG_NO_TRAIL
+        if flags & (1 << PULSE_RELOAD):
+            record_flags |= 1 << records.FLAG_RELOAD
         record = (label, number, record_flags, timestamp, lead, trail, lead_fit, trail_fit, segments)
         if expect:
             self.expect_record(*record)
@@ -207,7 +213,7 @@ class Case:
 def build(seed):
     case = Case(seed)
     case.emit("break_tags", "records=1 scrub=2 double=3 frozen=4 dump=5 header=6 counts=7 stale=8 reset=9 bytes=10 bus=11",
-              "kept=12 completed=13 turnaround=14 queue=15 hazard=16 dropped=17 entry=18 flag=19")
+              "kept=12 completed=13 turnaround=14 queue=15 hazard=16 dropped=17 entry=18 flag=19 claims=21")
 
     # stale scrub copies: single errors ahead of the first drain into slot 0
     for word in range(0, 200):
@@ -448,18 +454,134 @@ def build(seed):
     case.expect_record("flip84", 84, 0, timestamp, lead, trail, lead_fit, trail_fit, header_extra=1,
                        header_xor={43: 0x81})
 
+    review_cases(case)
     case.emit("counts_total")
     case.emit("end")
     return case
+
+
+def review_cases(case, only=None):
+    """Cases of the review rows on the record path, each on its own pulses."""
+    chosen = lambda name: only is None or name == only
+
+    # D7: a second report of a pulse whose record has left adds its flag to the
+    # header, and the record is sent again whole. A dump shows the flag too. A
+    # report of the number with another timestamp carries an upset and is dropped.
+    if chosen("late"):
+        lead, trail = case.full_pulse("late85", 85)
+        timestamp, lead_fit, trail_fit = case.segments[85][2], case.segments[85][3], case.segments[85][4]
+        case.emit("wait", 50)
+        case.pulse(85, 1 << PULSE_INTERLOCK, timestamp)
+        case.emit("idle")
+        flags = 1 << records.FLAG_INTERLOCK
+        case.expect_record("late85b", 85, flags, timestamp, lead, trail, lead_fit, trail_fit)
+        case.pulse(85, 1 << PULSE_CLOCK_LOSS, timestamp ^ 1)
+        case.emit("idle")
+        case.emit("dump", 85 % 32)
+        case.emit("idle")
+        case.expect_record("dump85", 85, flags | (1 << records.FLAG_DUMP), timestamp, lead, trail, lead_fit,
+                           trail_fit)
+
+    # D8: an upset sets the trailing unit's drain-busy flag between pulses, and
+    # the next pulse still completes. An upset clears the leading unit's flag
+    # in its drain: the rest of that drain is flushed, pulse 87's record leaves
+    # spoiled when pulse 89 starts, and the next pulses are whole.
+    if chosen("busy"):
+        case.emit("upset_busy", 1, 1)
+        case.full_pulse("busy86", 86)
+        timestamp = case.pulse(87, 0)
+        lead, trail = case.segment(100), case.segment(30)
+        lead_fit, trail_fit = case.random_fit(), case.random_fit()
+        case.desc(0, 87, lead, 100)
+        case.emit("upset_busy_drain", 0)
+        case.desc(1, 87, trail)
+        case.fit(87, 0, lead_fit)
+        case.fit(87, 1, trail_fit)
+        case.emit("idle")
+        case.full_pulse("busy88", 88, expect=False)
+        case.expect_record("any87", 87, 0, timestamp, lead, trail, lead_fit, trail_fit)
+        case.expect_deferred()
+        case.full_pulse("busy89", 89)
+
+    # D30: an upset in a drain slice's last flag ends pulse 99's leading drain
+    # 20 words early. Those words are flushed, so pulse 99's record is spoiled
+    # and pulse 100 is whole.
+    if chosen("slice"):
+        timestamp = case.pulse(99, 0)
+        lead, trail = case.segment(60), case.segment(30)
+        lead_fit, trail_fit = case.random_fit(), case.random_fit()
+        case.emit("early_last", 0, 20)
+        case.desc(0, 99, lead, 100)
+        case.desc(1, 99, trail)
+        case.fit(99, 0, lead_fit)
+        case.fit(99, 1, trail_fit)
+        case.emit("idle")
+        case.expect_record("any99", 99, 0, timestamp, lead, trail, lead_fit, trail_fit)
+        case.full_pulse("busy100", 100)
+
+    # D9: pulse 90's leading descriptor numbered 91 by an upset is dropped with
+    # its drain at once, so only pulse 90's record lacks its leading segment.
+    # Pulse 93's leading fit numbered 95 is dropped in the same way.
+    if chosen("number"):
+        for number, upset_desc, upset_fit in ((90, 1, 0), (93, 0, 2)):
+            timestamp = case.pulse(number, 0)
+            lead, trail = case.segment(40), case.segment(40)
+            lead_fit, trail_fit = case.random_fit(), case.random_fit()
+            case.desc(0, number, lead, upset=upset_desc)
+            case.desc(1, number, trail)
+            case.fit(number, 0, lead_fit, upset=upset_fit)
+            case.fit(number, 1, trail_fit)
+            case.emit("idle")
+            case.full_pulse(f"number{number + 1}", number + 1, expect=False)
+            if upset_desc:
+                lead = Segment(lost=True)
+            if upset_fit:
+                lead_fit = Fit()
+            case.expect_record(f"number{number}", number, 0, timestamp, lead, trail, lead_fit, trail_fit)
+            case.expect_deferred()
+            case.full_pulse(f"number{number + 2}", number + 2)
+
+    # D12: pulse 128 claims entry 0 while pulse 96's record waits on a stalled
+    # stream in the middle of its header, so only that header leaves
+    if chosen("claims"):
+        case.emit("stall", 4000)
+        timestamp = case.pulse(96, 0)
+        lead, trail = case.segment(30), case.segment(30)
+        lead_fit, trail_fit = case.random_fit(), case.random_fit()
+        case.desc(0, 96, lead, 100)
+        case.desc(1, 96, trail, 100)
+        case.fit(96, 0, lead_fit)
+        case.fit(96, 1, trail_fit)
+        case.emit("idle_drain")
+        case.emit("wait", 300)
+        header = len(case.expected)
+        case.expect_record("cut96", 96, 0, timestamp, lead, trail, lead_fit, trail_fit)
+        del case.expected[header + 1:]
+        case.full_pulse("claim128", 128)
+        case.emit("check_claims", 1, 1 if only is None else 0)
+
+    # record flags: a leading edge inside a tap reload, a segment that holds
+    # a word written without the valid flag
+    if chosen("flags"):
+        case.full_pulse("reload97", 97, flags=1 << PULSE_RELOAD, lead=case.segment(40, blanked=True))
+        case.full_pulse("blanked98", 98, trail=case.segment(50, blanked=True))
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--review", choices=("late", "busy", "slice", "number", "claims", "flags"),
+                        help="only the reset and this review case")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    case = build(arguments.seed)
+    if arguments.review:
+        case = Case(arguments.seed)
+        case.emit("reset", 10)
+        review_cases(case, arguments.review)
+        case.emit("end")
+    else:
+        case = build(arguments.seed)
     (arguments.out / "stimulus.txt").write_text("\n".join(case.lines) + "\n")
     with open(arguments.out / "expected.txt", "w") as handle:
         for label, payload in case.expected:

@@ -53,6 +53,7 @@ module sram_ctrl_tb;
   logic           sram_dq_oe;
   logic [71:0]    sram_dq_in;
   logic [15:0]    corrected_gray, uncorrectable_gray, records_gray;
+  logic [15:0]    cuts_gray, drops_gray;
   int             model_errors;
   logic           late_write_check = 1'b0;
 
@@ -93,6 +94,10 @@ module sram_ctrl_tb;
     .sram_dq_in         (sram_dq_in),
     .corrected_gray     (corrected_gray),
     .uncorrectable_gray (uncorrectable_gray),
+`ifndef LANDED
+    .cuts_gray          (cuts_gray),
+    .drops_gray         (drops_gray),
+`endif
     .records_gray       (records_gray)
   );
 
@@ -127,6 +132,7 @@ module sram_ctrl_tb;
   int        unit_state [2] = '{0, 0};
   int        unit_left [2] = '{0, 0};
   int        unit_rate [2] = '{50, 50};
+  int        early_last [2] = '{-1, -1};
   logic [7:0] packet_bytes [$];
   int        packet_length = 0;
 
@@ -178,10 +184,12 @@ module sram_ctrl_tb;
             if (unit_left[unit] == 0) begin
               drain_valid[unit] <= 1'b0;
               unit_state[unit] = 0;
+              early_last[unit] = -1;
             end else if (!(drain_valid[unit] && !drain_ready[unit])) begin
               drain_valid[unit] <= $urandom_range(99) < unit_rate[unit];
               drain_data[unit] <= word_jobs[unit][0];
-              drain_last[unit] <= unit_left[unit] == 1;
+              // a planted upset in a slice's last flag ends the drain early
+              drain_last[unit] <= unit_left[unit] == 1 || unit_left[unit] == early_last[unit];
             end
           end
         endcase
@@ -235,7 +243,8 @@ module sram_ctrl_tb;
     check(packet_bytes.size() == want.bytes,
           $sformatf("%s: %0d bytes, expected %0d", want.label, packet_bytes.size(), want.bytes));
     for (int index = 0; index < want.bytes && index < packet_bytes.size(); index++) begin
-      if (packet_bytes[index] != want.data[index]) begin
+      // a record spoiled by a planted upset is checked for its length only
+      if (packet_bytes[index] != want.data[index] && want.label.substr(0, 2) != "any") begin
         if (mismatches < 4)
           $display("  %s byte %0d: got %02h expected %02h", want.label, index, packet_bytes[index], want.data[index]);
         mismatches++;
@@ -415,6 +424,7 @@ module sram_ctrl_tb;
     string tag, stimulus_path, expected_path;
     int counts [3];
     int probe;
+    int fields, blanked, upset;
     bit finished = 1'b0;
 
     if (!$value$plusargs("break=%d", break_id)) break_id = 0;
@@ -457,10 +467,19 @@ module sram_ctrl_tb;
         end
         "desc": begin
           desc_job_t job;
-          void'($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d", command, unit, number, lost, short_seg, lane,
-                        trigger_offset, length, pre_valid, count, rate));
+          blanked = 0;
+          upset = 0;
+          fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %h", command, unit, number, lost, short_seg, lane,
+                           trigger_offset, length, pre_valid, count, rate, blanked, upset);
+          if (fields < 11) $fatal(1, "short desc line: %s", line);
           job.item = '0;
           job.item.pulse = 32'(number);
+`ifndef LANDED
+          // the parity of the number as sent, then the upset
+          job.item.pulse_parity = ^job.item.pulse;
+          job.item.blanked = 1'(blanked);
+`endif
+          job.item.pulse ^= 32'(upset);
           job.item.edge_type = 1'(unit);
           job.item.lost = 1'(lost);
           job.item.short_seg = 1'(short_seg);
@@ -479,10 +498,15 @@ module sram_ctrl_tb;
         end
         "fit": begin
           fit_result_t item;
-          void'($sscanf(line, "%s %d %d %h %h %h %h %h", command, number, edge_bit, status, final_freq, settling,
-                        overshoot, blocks));
+          upset = 0;
+          void'($sscanf(line, "%s %d %d %h %h %h %h %h %h", command, number, edge_bit, status, final_freq, settling,
+                        overshoot, blocks, upset));
           item = '0;
           item.pulse = 32'(number);
+`ifndef LANDED
+          item.pulse_parity = ^item.pulse;
+`endif
+          item.pulse ^= 32'(upset);
           item.edge_type = 1'(edge_bit);
           item.status = 8'(status);
           item.final_freq = final_freq;
@@ -588,6 +612,40 @@ module sram_ctrl_tb;
         "release": begin
           settings.frozen <= 1'b0;
           settings.release_toggle <= !settings.release_toggle;
+        end
+        "early_last": begin
+          // raise the last flag of the next drain of a unit with words left
+          void'($sscanf(line, "%s %d %d", command, unit, value));
+          early_last[unit] = value;
+        end
+        "upset_busy": begin
+          // set or clear a drain-busy flag now, as an upset would
+          void'($sscanf(line, "%s %d %d", command, unit, value));
+          @(negedge clk);
+          dut.manager.drain_busy[unit] = 1'(value);
+          @(posedge clk);
+          $display("%t drain-busy flag of unit %0d upset to %0d", $time, unit, value);
+        end
+        "upset_busy_drain": begin
+          // clear a drain-busy flag in the middle of its drain
+          void'($sscanf(line, "%s %d", command, unit));
+          while (!(dut.manager.drain_busy[unit] && dut.manager.drain_offset[unit] >= 14'd8)) @(negedge clk);
+          dut.manager.drain_busy[unit] = 1'b0;
+          @(posedge clk);
+          $display("%t drain-busy flag of unit %0d cleared in its drain", $time, unit);
+        end
+        "check_claims": begin
+          void'($sscanf(line, "%s %d %d", command, number, count));
+`ifndef LANDED
+          $display("%t claim counters: cuts %0d drops %0d", $time, gray_to_binary(cuts_gray),
+                   gray_to_binary(drops_gray));
+          check(gray_to_binary(cuts_gray) == 16'(number + (break_id == 21 ? 1 : 0))
+                && gray_to_binary(drops_gray) == 16'(count),
+                $sformatf("claims: %0d cuts and %0d drops counted, expected %0d and %0d", gray_to_binary(cuts_gray),
+                          gray_to_binary(drops_gray), number, count));
+`else
+          fail("claims: the landed RTL has no claim counters");
+`endif
         end
         "check_dropped": begin
           void'($sscanf(line, "%s %d", command, count));

@@ -1,0 +1,61 @@
+// Two-entry FIFO of a valid/ready stream
+
+module stream_fifo2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  output logic             in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic             accepting;
+  logic             write_pointer;
+  logic             read_pointer;
+  logic [1:0]       filled;
+  logic             take;
+  logic             give;
+  logic [WIDTH-1:0] entry [2];
+
+  // Unlike a skid slice, the entries load on the input handshake alone, so a
+  // late out_ready reaches only the pointer and fill flops, never the enables
+  // of the data register.
+  assign in_ready = !filled[write_pointer] && accepting;
+  assign out_valid = filled[read_pointer];
+  assign out_data = entry[read_pointer];
+  assign take = in_valid && in_ready;
+  assign give = out_valid && out_ready;
+
+  // keep the flag of every FIFO, which synthesis would otherwise merge
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) accepting <= 1'b0;
+    else accepting <= 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      filled <= '0;
+    end else begin
+      if (take) write_pointer <= !write_pointer;
+      if (give) read_pointer <= !read_pointer;
+      for (int index = 0; index < 2; index++) begin
+        if (take && write_pointer == 1'(index)) filled[index] <= 1'b1;
+        else if (give && read_pointer == 1'(index)) filled[index] <= 1'b0;
+      end
+    end
+  end
+
+  // keep data without reset, read only while filled
+  always_ff @(posedge clk) begin
+    if (take && !write_pointer) entry[0] <= in_data;
+    if (take && write_pointer) entry[1] <= in_data;
+  end
+
+endmodule
