@@ -620,4 +620,5 @@ Findings during design
        and the window compare are registered, several states before they are
        read. The owed count is lowered a clock after the grant, when the
        scrub has already left its idle state.
-     - FIFO bench, common, SRAM, segment and fit unit suites, smoke cases
+     - Two-entry FIFO bench (a planted input-to-ready path and a lost word
+       caught), common, SRAM, segment and fit unit suites, smoke cases
