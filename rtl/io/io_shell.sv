@@ -62,10 +62,14 @@ module io_shell (
   input  logic              flash_sck
 );
 
-  // unused primitive outputs (CLKOS3, INTLOCK, REFCLK, CLKINTFB, CFLAG) stay open
+  // unused primitive outputs (INTLOCK, REFCLK, CLKINTFB, CFLAG) stay open
   /* verilator lint_off PINCONNECTEMPTY */
 
-  logic eth_tx_clk_90;
+  // The two forwarded clocks each drive only output registers, so they stay
+  // off the primary networks, which the clocks and resets with fabric loads
+  // need. nextpnr would otherwise give each a network of its own.
+  (* noglobal *) logic eth_tx_clk_90;
+  (* noglobal *) logic sram_clk_forward;
   logic adc_a_eclk;
   logic adc_b_eclk;
   logic [11:0] adc_a_delayed;
@@ -76,11 +80,15 @@ module io_shell (
   // control clock straight from the oscillator pin
   assign ctrl_clk = osc_50m;
 
-  // PLL, VCO 500 MHz: 100 MHz, 125 MHz and 125 MHz at 90 degrees
+  // PLL, VCO 500 MHz: 100 MHz, 125 MHz, 125 MHz at 90 degrees and the
+  // forwarded SRAM clock. CLKOS3 runs 8.5 ns after sram_clk, which is 1.5 ns
+  // ahead of its next edge, so the SRAM takes write data and returns read
+  // data early enough for the hold and read budgets.
   (* FREQUENCY_PIN_CLKI = "50" *)
   (* FREQUENCY_PIN_CLKOP = "100" *)
   (* FREQUENCY_PIN_CLKOS = "125" *)
   (* FREQUENCY_PIN_CLKOS2 = "125" *)
+  (* FREQUENCY_PIN_CLKOS3 = "100" *)
   (* ICP_CURRENT = "12" *)
   (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *)
@@ -101,6 +109,10 @@ module io_shell (
     .CLKOS2_DIV       (4),
     .CLKOS2_CPHASE    (4),
     .CLKOS2_FPHASE    (0),
+    .CLKOS3_ENABLE    ("ENABLED"),
+    .CLKOS3_DIV       (5),
+    .CLKOS3_CPHASE    (8),
+    .CLKOS3_FPHASE    (2),
     .OUTDIVIDER_MUXA  ("DIVA"),
     .OUTDIVIDER_MUXB  ("DIVB"),
     .OUTDIVIDER_MUXC  ("DIVC"),
@@ -127,7 +139,7 @@ module io_shell (
     .CLKOP        (sram_clk),
     .CLKOS        (eth_tx_clk),
     .CLKOS2       (eth_tx_clk_90),
-    .CLKOS3       (),
+    .CLKOS3       (sram_clk_forward),
     .LOCK         (pll_locked),
     .INTLOCK      (),
     .REFCLK       (),
@@ -208,7 +220,7 @@ module io_shell (
 
   // forwarded SRAM clocks
   for (genvar index = 0; index < 2; index++) begin : g_sram_clock
-    ODDRX1F sram_clock_output (.SCLK(sram_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk_out[index]));
+    ODDRX1F sram_clock_output (.SCLK(sram_clk_forward), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(sram_clk_out[index]));
   end
 
   // RGMII transmit: low nibble and TX_EN on the rising edge, high nibble and

@@ -123,8 +123,8 @@ module EHXPLLL #(
   initial begin
     if ($value$plusargs("pll_lock_ns=%d", lock_ps)) lock_ps = lock_ps * 1000;
     if (FEEDBK_PATH != "CLKOP") $display("XCHECK ERROR %m: feedback path %s is not modelled", FEEDBK_PATH);
-    if (CLKOP_FPHASE != 0 || CLKOS_FPHASE != 0 || CLKOS2_FPHASE != 0 || CLKOS3_ENABLE == "ENABLED")
-      $display("XCHECK ERROR %m: fine phases and CLKOS3 are not modelled");
+    if (CLKOP_FPHASE != 0 || CLKOS_FPHASE != 0 || CLKOS2_FPHASE != 0)
+      $display("XCHECK ERROR %m: fine phases of CLKOP, CLKOS and CLKOS2 are not modelled");
     @(posedge CLKI);
     first_edge = $time;
     @(posedge CLKI);
@@ -139,6 +139,7 @@ module EHXPLLL #(
   localparam int CLKOP_OFFSET = CLKOP_CPHASE - (CLKOP_DIV - 1);
   localparam int CLKOS_PHASE = (CLKOS_CPHASE - (CLKOS_DIV - 1) - CLKOP_OFFSET + CLKOS_DIV) % CLKOS_DIV;
   localparam int CLKOS2_PHASE = (CLKOS2_CPHASE - (CLKOS2_DIV - 1) - CLKOP_OFFSET + CLKOS2_DIV) % CLKOS2_DIV;
+  localparam int CLKOS3_PHASE = (CLKOS3_CPHASE - (CLKOS3_DIV - 1) - CLKOP_OFFSET + CLKOS3_DIV) % CLKOS3_DIV;
 
   initial begin
     wait (running);
@@ -157,6 +158,15 @@ module EHXPLLL #(
     if (CLKOS2_ENABLE == "ENABLED") forever #(vco_ps * CLKOS2_DIV / 2) clock_os2 = !clock_os2;
   end
 
+  // CLKOS3 also takes its fine phase, in eighths of a VCO period
+  logic clock_os3 = 1'b0;
+
+  initial begin
+    wait (running);
+    #(longint'(CLKOS3_PHASE) * vco_ps + longint'(CLKOS3_FPHASE) * vco_ps / 8);
+    if (CLKOS3_ENABLE == "ENABLED") forever #(vco_ps * CLKOS3_DIV / 2) clock_os3 = !clock_os3;
+  end
+
   // lock a while after the outputs start
   initial begin
     wait (running);
@@ -167,7 +177,7 @@ module EHXPLLL #(
   assign CLKOP = clock_op;
   assign CLKOS = clock_os;
   assign CLKOS2 = clock_os2;
-  assign CLKOS3 = 1'b0;
+  assign CLKOS3 = clock_os3;
   assign LOCK = locked;
   assign INTLOCK = locked;
   assign REFCLK = CLKI;
