@@ -1,4 +1,4 @@
-// Control copies with the core's voters
+// Control copies with the core's voters and settings stores
 
 module fault_control_block
   import algedi_pkg::*;
@@ -6,7 +6,11 @@ module fault_control_block
 (
   input  logic           ctrl_clk,
   input  logic           dp_clk,
+  input  logic           eth_tx_clk,
+  input  logic           eth_rx_clk,
   input  logic           por,
+  input  logic           eth_tx_rst,
+  input  logic           eth_rx_rst,
   input  logic           a_clock_toggle,
   input  logic           b_clock_toggle,
   input  logic           pll_locked,
@@ -26,7 +30,8 @@ module fault_control_block
   output logic           train_start,
   output logic           reapply,
   output sram_settings_t sram_settings,
-  output net_word_t      net_word,
+  output net_settings_t  net_tx,
+  output logic [79:0]    local_rx,
   output logic           pulse_info_valid,
   output pulse_info_t    pulse_info,
   output logic           loss_seal_req,
@@ -145,7 +150,26 @@ module fault_control_block
   assign reapply = vote_bit(copy_reapply[0], copy_reapply[1], copy_reapply[2]);
   vote3 #(.WIDTH($bits(sram_settings_t))) sram_settings_vote (.a(copy_sram_settings[0]), .b(copy_sram_settings[1]),
                                                               .c(copy_sram_settings[2]), .y(sram_settings));
-  vote3 #(.WIDTH($bits(net_word_t))) net_word_vote (.a(copy_net_word[0]), .b(copy_net_word[1]),
-                                                    .c(copy_net_word[2]), .y(net_word));
+
+  // network settings as the Ethernet side keeps them, voted at the frame builders
+  (* keep_hierarchy *)
+  eth_settings_sync #(.BYTES(NET_BYTES)) tx_settings (
+    .clk      (eth_tx_clk),
+    .rst      (eth_tx_rst),
+    .copy_a   (copy_net_word[0]),
+    .copy_b   (copy_net_word[1]),
+    .copy_c   (copy_net_word[2]),
+    .settings (net_tx)
+  );
+
+  (* keep_hierarchy *)
+  eth_settings_sync #(.BYTES(10)) rx_settings (
+    .clk      (eth_rx_clk),
+    .rst      (eth_rx_rst),
+    .copy_a   (copy_net_word[0]),
+    .copy_b   (copy_net_word[1]),
+    .copy_c   (copy_net_word[2]),
+    .settings (local_rx)
+  );
 
 endmodule

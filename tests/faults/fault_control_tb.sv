@@ -27,6 +27,17 @@ module fault_control_tb;
     end
   end
 
+  // Ethernet clocks, 125 MHz, the receive clock 1.5 ns behind
+  logic eth_tx_clk = 1'b0;
+  logic eth_rx_clk = 1'b0;
+
+  always #4 eth_tx_clk = !eth_tx_clk;
+
+  initial begin
+    #1.5;
+    forever #4 eth_rx_clk = !eth_rx_clk;
+  end
+
   // never-reset dividers on the port clocks
   logic [3:0] a_divider = '0;
   logic [3:0] b_divider = '0;
@@ -36,6 +47,7 @@ module fault_control_tb;
 
   // inputs shared by both netlists
   logic          por = 1'b1;
+  logic          eth_rst = 1'b1;
   logic          pll_locked = 1'b1;
   logic          postmortem = 1'b0;
   logic          fiducial = 1'b0;
@@ -56,7 +68,8 @@ module fault_control_tb;
     logic           train_start;
     logic           reapply;
     sram_settings_t sram_settings;
-    net_word_t      net_word;
+    net_settings_t  net_tx;
+    logic [79:0]    local_rx;
     logic           pulse_info_valid;
     pulse_info_t    pulse_info;
     logic           loss_seal_req;
@@ -70,23 +83,25 @@ module fault_control_tb;
   outputs_t clean, upset;
 
   fault_control_block golden (
-    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .pll_locked,
+    .ctrl_clk, .dp_clk, .eth_tx_clk, .eth_rx_clk, .por, .eth_tx_rst(eth_rst), .eth_rx_rst(eth_rst),
+    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid(clean.rsp_valid), .rsp_data(clean.rsp_data), .rsp_status(clean.rsp_status),
     .trigger(clean.trigger), .dp_settings(clean.dp_settings), .align(clean.align),
     .train_start(clean.train_start), .reapply(clean.reapply), .sram_settings(clean.sram_settings),
-    .net_word(clean.net_word), .pulse_info_valid(clean.pulse_info_valid), .pulse_info(clean.pulse_info),
+    .net_tx(clean.net_tx), .local_rx(clean.local_rx), .pulse_info_valid(clean.pulse_info_valid), .pulse_info(clean.pulse_info),
     .loss_seal_req(clean.loss_seal_req), .adc_hold(clean.adc_hold), .clock_stop(clean.clock_stop),
     .clock_div_reset(clean.clock_div_reset), .permit(clean.permit), .led(clean.led)
   );
 
   fault_control_block faulty (
-    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .pll_locked,
+    .ctrl_clk, .dp_clk, .eth_tx_clk, .eth_rx_clk, .por, .eth_tx_rst(eth_rst), .eth_rx_rst(eth_rst),
+    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid(upset.rsp_valid), .rsp_data(upset.rsp_data), .rsp_status(upset.rsp_status),
     .trigger(upset.trigger), .dp_settings(upset.dp_settings), .align(upset.align),
     .train_start(upset.train_start), .reapply(upset.reapply), .sram_settings(upset.sram_settings),
-    .net_word(upset.net_word), .pulse_info_valid(upset.pulse_info_valid), .pulse_info(upset.pulse_info),
+    .net_tx(upset.net_tx), .local_rx(upset.local_rx), .pulse_info_valid(upset.pulse_info_valid), .pulse_info(upset.pulse_info),
     .loss_seal_req(upset.loss_seal_req), .adc_hold(upset.adc_hold), .clock_stop(upset.clock_stop),
     .clock_div_reset(upset.clock_div_reset), .permit(upset.permit), .led(upset.led)
   );
@@ -116,7 +131,8 @@ module fault_control_tb;
     if (a.train_start != b.train_start) names = {names, " train_start"};
     if (a.reapply != b.reapply) names = {names, " reapply"};
     if (a.sram_settings != b.sram_settings) names = {names, " sram_settings"};
-    if (a.net_word != b.net_word) names = {names, " net_word"};
+    if (a.net_tx != b.net_tx) names = {names, " net_tx"};
+    if (a.local_rx != b.local_rx) names = {names, " local_rx"};
     if (a.pulse_info_valid != b.pulse_info_valid) names = {names, " pulse_info_valid"};
     if (a.pulse_info != b.pulse_info) names = {names, " pulse_info"};
     if (a.loss_seal_req != b.loss_seal_req) names = {names, " loss_seal_req"};
@@ -151,6 +167,8 @@ module fault_control_tb;
   always @(negedge ctrl_clk) compare("ctrl_clk fall");
   always @(posedge dp_clk) compare("dp_clk rise");
   always @(negedge dp_clk) compare("dp_clk fall");
+  always @(posedge eth_tx_clk) compare("eth_tx_clk rise");
+  always @(posedge eth_rx_clk) compare("eth_rx_clk rise");
 
   // capture model: training answers 40 clocks after its start
   int trainings = 0;
@@ -213,6 +231,21 @@ module fault_control_tb;
     if (clean.pulse_info_valid) infos++;
     permit_last = clean.permit;
     loss_last = clean.loss_seal_req;
+  end
+
+  // settings changes seen by the frame builders
+  int tx_changes = 0, rx_changes = 0;
+  net_settings_t tx_last = '0;
+  logic [79:0]   rx_last = '0;
+
+  always @(negedge eth_tx_clk) begin
+    if (clean.net_tx != tx_last) tx_changes++;
+    tx_last = clean.net_tx;
+  end
+
+  always @(negedge eth_rx_clk) begin
+    if (clean.local_rx != rx_last) rx_changes++;
+    rx_last = clean.local_rx;
   end
 
   task automatic phase(string name);
@@ -320,11 +353,37 @@ module fault_control_tb;
              leads, trails, trips, permit_rises, losses, infos, trainings);
     $display("STIMULUS status ok %0d check %0d address %0d refused %0d", statuses[0], statuses[1], statuses[2],
              statuses[3]);
+    $display("STIMULUS settings tx_changes %0d rx_changes %0d", tx_changes, rx_changes);
     $display("STIMULUS trace_hash %0d end %0.1f", trace_hash[62:0], $realtime);
     if (left != 0) list_mismatches();
     $display("RESULT differences %0d unrepaired %0d", differences, left);
     $finish;
   endtask
+
+  // Write the network settings from a process of their own, because the build
+  // of Verilator 5.046 lost a fork's sync variable when the main sequence grew.
+  event network_writes, network_written;
+  int   network_pass = 0;
+
+  initial begin
+    @(negedge por);
+    wait_ctrl(2);
+    #1 eth_rst = 1'b0;
+  end
+
+  initial forever begin
+    @(network_writes);
+    if (network_pass == 0) begin
+      write_reg(REG_LOCAL_MAC_LO, 32'hDE00_0042);
+      write_reg(REG_DEST_MAC_HI, 32'h0000_0200);
+      write_reg(REG_DEST_MAC_LO, 32'h0000_0099);
+      write_reg(REG_DEST_IP, 32'hC0A8_0114);
+    end else begin
+      write_reg(REG_DEST_PORT, 32'd50001);
+    end
+    network_pass++;
+    -> network_written;
+  end
 
   initial begin
     phase("reset");
@@ -349,6 +408,8 @@ module fault_control_tb;
     write_reg(REG_PULSE_COUNT, 32'd5);
     write_reg(REG_PRETRIGGER, 32'd300);
     write_reg(REG_FIT_BAND, 32'd40);
+    -> network_writes;
+    @(network_written);
 
     // restart, training, run
     phase("power_up");
@@ -416,13 +477,17 @@ module fault_control_tb;
     join
     phase("recovered");
     quiet(30);
+    -> network_writes;
+    @(network_written);
     pulse(160, 300, 7, 0, 0, 0, 0);
     quiet(30);
     read_reg(REG_CLOCK_LOSSES);
     read_reg(REG_PULSE_COUNT);
     quiet(60);
+    // An upset in a kept settings byte lasts until that byte comes again, up
+    // to 256 ctrl_clk cycles, so the run goes on long enough to see it repaired.
     phase("end");
-    wait_ctrl(40);
+    wait_ctrl(300);
     finish();
   end
 

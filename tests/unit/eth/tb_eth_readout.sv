@@ -465,6 +465,70 @@ module tb_eth_readout;
     return int'(value);
   endfunction
 
+  // kept network settings of each copy on the Ethernet side
+  function automatic logic [NET_BYTES*8-1:0] tx_kept(int copy);
+    case (copy)
+      0: return dut.tx_settings.g_copy[0].held;
+      1: return dut.tx_settings.g_copy[1].held;
+      default: return dut.tx_settings.g_copy[2].held;
+    endcase
+  endfunction
+
+  function automatic logic [79:0] rx_kept(int copy);
+    case (copy)
+      0: return dut.rx_settings.g_copy[0].held;
+      1: return dut.rx_settings.g_copy[1].held;
+      default: return dut.rx_settings.g_copy[2].held;
+    endcase
+  endfunction
+
+  // wait until a copy has just taken the byte, so that an upset stays for a full pass
+  task automatic wait_taken(bit receive_side, int copy, int index);
+    bit taken_now;
+    forever begin
+      if (receive_side) @(negedge eth_rx_clk);
+      else @(negedge eth_tx_clk);
+      case ({receive_side, 2'(copy)})
+        3'b000: taken_now = dut.tx_settings.g_copy[0].equal_reads == 2'd2 && dut.tx_settings.g_copy[0].last.index == 5'(index);
+        3'b001: taken_now = dut.tx_settings.g_copy[1].equal_reads == 2'd2 && dut.tx_settings.g_copy[1].last.index == 5'(index);
+        3'b010: taken_now = dut.tx_settings.g_copy[2].equal_reads == 2'd2 && dut.tx_settings.g_copy[2].last.index == 5'(index);
+        3'b100: taken_now = dut.rx_settings.g_copy[0].equal_reads == 2'd2 && dut.rx_settings.g_copy[0].last.index == 5'(index);
+        3'b101: taken_now = dut.rx_settings.g_copy[1].equal_reads == 2'd2 && dut.rx_settings.g_copy[1].last.index == 5'(index);
+        default: taken_now = dut.rx_settings.g_copy[2].equal_reads == 2'd2 && dut.rx_settings.g_copy[2].last.index == 5'(index);
+      endcase
+      if (taken_now) break;
+    end
+    repeat (2) @(negedge eth_tx_clk);
+  endtask
+
+  // invert one bit of a copy's kept settings, as an upset would
+  task automatic upset_settings(bit receive_side, int copy, int position);
+    if (receive_side) $display("     upset of receive copy %0d, settings bit %0d, at %0t", copy, position, $time);
+    else $display("     upset of transmit copy %0d, settings bit %0d, at %0t", copy, position, $time);
+    if (!receive_side) begin
+      case (copy)
+        0: dut.tx_settings.g_copy[0].held[position / 8][position % 8] = !dut.tx_settings.g_copy[0].held[position / 8][position % 8];
+        1: dut.tx_settings.g_copy[1].held[position / 8][position % 8] = !dut.tx_settings.g_copy[1].held[position / 8][position % 8];
+        default: dut.tx_settings.g_copy[2].held[position / 8][position % 8] = !dut.tx_settings.g_copy[2].held[position / 8][position % 8];
+      endcase
+    end else begin
+      case (copy)
+        0: dut.rx_settings.g_copy[0].held[position / 8][position % 8] = !dut.rx_settings.g_copy[0].held[position / 8][position % 8];
+        1: dut.rx_settings.g_copy[1].held[position / 8][position % 8] = !dut.rx_settings.g_copy[1].held[position / 8][position % 8];
+        default: dut.rx_settings.g_copy[2].held[position / 8][position % 8] = !dut.rx_settings.g_copy[2].held[position / 8][position % 8];
+      endcase
+    end
+  endtask
+
+  // whether the upset bit still differs when the next frame starts on the wire
+  bit upset_seen;
+
+  task automatic watch_upset(bit receive_side, int copy, int position, logic expected);
+    upset_seen = 1'b0;
+    for (int wait_cycles = 0; wait_cycles < 20000 && !tx_en; wait_cycles++) @(posedge eth_tx_clk);
+    if (tx_en) upset_seen = receive_side ? rx_kept(copy)[position] != expected : tx_kept(copy)[position] != expected;
+  endtask
+
   initial begin
     bytes_t payload, expected;
     int sent_before, dropped_before;
@@ -613,6 +677,37 @@ module tb_eth_readout;
     send_record(payload, 200);
     expect_frame(41, "record after the link returns", record_frame(payload));
     check_value(42, "no transmit errors", wire_errors, 0);
+
+    // Each case upsets one kept bit just after its byte was taken, so that it
+    // would stay until that byte comes again, and sends a frame that uses it.
+    $display("eth: upsets in one copy of the kept settings");
+    wait_taken(1'b0, 0, 12);
+    fork
+      upset_settings(1'b0, 0, NET_BYTES * 8 - 1 - 12 * 8 - 3);
+      watch_upset(1'b0, 0, NET_BYTES * 8 - 1 - 12 * 8 - 3, DEST_MAC[47 - 2 * 8 - 3]);
+      send_record(pattern(72, 21), 72);
+    join
+    expect_frame(43, "record with an upset in transmit copy 0's DEST_MAC", record_frame(pattern(72, 21)));
+    check_value(44, "upset still held as the record left", upset_seen, 1);
+
+    wait_taken(1'b0, 1, 8);
+    fork
+      upset_settings(1'b0, 1, NET_BYTES * 8 - 1 - 8 * 8 - 6);
+      watch_upset(1'b0, 1, NET_BYTES * 8 - 1 - 8 * 8 - 6, LOCAL_IP[31 - 2 * 8 - 6]);
+      phy_send(ethernet(48'hFFFF_FFFF_FFFF, PEER_MAC, 16'h0806, arp(16'd1, PEER_MAC, PEER_IP, 48'd0, LOCAL_IP)), 0, 0);
+    join
+    expect_frame(45, "ARP reply with an upset in transmit copy 1's LOCAL_IP", with_fcs(ethernet(PEER_MAC, LOCAL_MAC, 16'h0806, arp(16'd2, LOCAL_MAC, LOCAL_IP, PEER_MAC, PEER_IP))));
+    check_value(46, "upset still held as the reply left", upset_seen, 1);
+
+    wait_taken(1'b1, 2, 5);
+    payload = pattern(32, 22);
+    fork
+      upset_settings(1'b1, 2, 79 - 5 * 8 - 7);
+      watch_upset(1'b1, 2, 79 - 5 * 8 - 7, LOCAL_MAC[0]);
+      phy_send(ethernet(LOCAL_MAC, PEER_MAC, 16'h0800, ipv4(8'd1, PEER_IP, LOCAL_IP, 16'h123B, 16'h0000, 8'd128, icmp_echo(8'd8, 16'h0101, 16'h000E, payload))), 0, 0);
+    join
+    expect_frame(47, "echo to LOCAL_MAC with an upset in receive copy 2's LOCAL_MAC", reply_frame(8'd1, icmp_echo(8'd0, 16'h0101, 16'h000E, payload)));
+    check_value(48, "upset still held as the reply left", upset_seen, 1);
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");
