@@ -18,6 +18,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = ROOT / "tests" / "faults"
 MAX_JOBS = 6
+BUILD_JOBS = 3
+BUILD = ROOT / "build" / "faults"
 
 sys.path.insert(0, str(HERE))
 import netlist_tools  # noqa: E402
@@ -46,12 +48,19 @@ def source_identity(files):
     return {"commit": commit, "changed": [line[3:] for line in status], "sources_sha256": digest.hexdigest()[:16]}
 
 
+def compiled(scope, sources):
+    """Sources that are read, without includes and files that are only hashed."""
+    return [s for s in sources if not str(s).endswith(".svh") and Path(s).name not in scope.hashed_only]
+
+
 def synthesize(scope, out, sources):
     # names come from the JSON; the simulation reads the netlist with split nets
     script = out / "synth.ys"
-    files = " ".join(str(f) for f in sources)
+    files = " ".join(str(f) for f in compiled(scope, sources))
+    blackboxes = cells_sim().parent / "cells_bb.v"
     script.write_text(
-        f"read_slang --best-effort-hierarchy {files} --top {scope.top} {scope.slang_options}\n"
+        f"read_slang --best-effort-hierarchy --empty-blackboxes {blackboxes} {files} --top {scope.top} "
+        f"{scope.slang_options}\n"
         f"synth_ecp5 -nowidelut -top {scope.top}\n"
         f"tee -o {out}/stat.txt stat\n"
         f"write_json {out}/netlist.json\n"
@@ -77,11 +86,15 @@ def cells_sim():
 
 def build(scope, out, design):
     # generated tables for the testbench
-    (out / "flip_table.svh").write_text(netlist_tools.flip_table(design, scope))
+    if getattr(scope, "interval_scope", False):
+        (out / "flip_table.svh").write_text(netlist_tools.interval_table(design))
+        (out / "flop_names.txt").write_text(netlist_tools.flop_names(design))
+    else:
+        (out / "flip_table.svh").write_text(netlist_tools.flip_table(design, scope))
     cells = cells_sim()
     command = ["verilator", "--binary", "--timing", "-O3", "--x-assign", "fast", "--x-initial", "fast",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MODDUP", "-Wno-MULTIDRIVEN", "-Wno-TIMESCALEMOD",
-               "+define+NO_INCLUDES", f"-I{cells.parent}", f"-I{out}", "-j", "4",
+               "+define+NO_INCLUDES", f"-I{cells.parent}", f"-I{out}", "-j", str(BUILD_JOBS),
                "--top-module", scope.tb_top, "-Mdir", str(out / "obj"), "-o", "sim",
                *[str(m) for m in scope.models], str(cells), str(out / "netlist.v"),
                *[str(f) for f in scope.tb_sources]]
@@ -91,6 +104,12 @@ def build(scope, out, design):
     print(f"{scope.name}: build took {time.time() - start:.0f} s", flush=True)
     return out / "obj" / "sim"
 
+
+INTERVAL_EMPTY_TABLE = """task automatic flip_flop(input int index); $fatal(1, "no flops in the RTL reference"); endtask
+task automatic flip_memory(input int index, input int address, input int bit_index); $fatal(1, "no memories"); endtask
+function automatic void report_memory_mismatches(input int interval); endfunction
+task automatic copy_clean_memories(); endtask
+"""
 
 EMPTY_TABLE = """task automatic flip_flop(input int index); $fatal(1, "no flops in the RTL reference"); endtask
 task automatic flip_memory(input int index, input int address, input int bit_index); $fatal(1, "no memories"); endtask
@@ -103,10 +122,13 @@ def build_reference(scope, out, sources):
     """The same testbench on the RTL, to show the netlist and its cell models behave alike."""
     folder = out / "reference"
     folder.mkdir(exist_ok=True)
-    (folder / "flip_table.svh").write_text(EMPTY_TABLE)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
-               "+define+FAULT_RTL_REFERENCE", f"-I{folder}", "-j", "4", "--top-module", scope.tb_top,
-               "-Mdir", str(folder / "obj"), "-o", "sim", *[str(s) for s in sources],
+    (folder / "flip_table.svh").write_text(INTERVAL_EMPTY_TABLE if getattr(scope, "interval_scope", False)
+                                           else EMPTY_TABLE)
+    models = [str(m) for m in scope.models if m.name in ("cell_models.v", "trellis_ff_model.v")]
+    command = ["verilator", "--binary", "--timing", "-O3", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "-Wno-TIMESCALEMOD", "+define+FAULT_RTL_REFERENCE", f"-I{folder}", f"-I{ROOT / 'rtl' / 'dsp'}",
+               "-j", str(BUILD_JOBS), "--top-module", scope.tb_top, "-Mdir", str(folder / "obj"), "-o", "sim",
+               *models, *[str(s) for s in compiled(scope, sources)],
                *[str(f) for f in scope.tb_sources if f not in sources]]
     print(f"{scope.name}: building the RTL reference", flush=True)
     run(command, folder / "verilator.log", timeout=3600)
@@ -143,7 +165,7 @@ def parse_run(text):
 @contextlib.contextmanager
 def slot():
     """One of MAX_JOBS simulation slots shared by every campaign on this machine."""
-    folder = ROOT / "build" / "faults" / "slots"
+    folder = BUILD / "slots"
     folder.mkdir(parents=True, exist_ok=True)
     while True:
         for number in range(MAX_JOBS):
@@ -198,7 +220,7 @@ def injection_times(phases, end, per_phase):
 
 
 def campaign(scope, args):
-    out = ROOT / "build" / "faults" / "_".join([scope.name] + [part for part in (args.broken, args.tag) if part])
+    out = BUILD / "_".join([scope.name] + [part for part in (args.broken, args.tag) if part])
     reuse = args.reuse and (out / "obj" / "sim").exists() and (out / "netlist.json").exists()
     if out.exists() and not (args.keep or reuse):
         shutil.rmtree(out)
@@ -295,24 +317,281 @@ def campaign(scope, args):
     return summary["verdicts"]
 
 
+def parse_intervals(text):
+    """Per-interval observations of an interval testbench run."""
+    seen = {"frames": {"g": {}, "f": {}}, "checks": {}, "flops": {}, "memory": {}, "sram": {}, "counters": {},
+            "permit": {}, "flips": [], "stimulus": [], "phases": [], "notes": [], "result": None}
+    current = -1
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        if kind == "FRAME":
+            side, interval = fields[1], int(fields[2])
+            seen["frames"][side].setdefault(interval, []).append(
+                {"length": int(fields[3]), "hash": fields[4], "port": int(fields[5]), "type": int(fields[6]),
+                 "pulse": int(fields[7]), "flags": int(fields[8]), "bad": int(fields[9]), "marked": int(fields[10])})
+        elif kind == "CHECK":
+            interval = int(fields[1])
+            seen["checks"][interval] = {"flops": int(fields[6]), "permit": int(fields[8])}
+            current = interval
+        elif kind == "MISMATCH":
+            seen["flops"].setdefault(current, []).append(" ".join(fields[2:]))
+        elif kind == "MEMORY":
+            seen["memory"].setdefault(int(fields[1]), []).append((int(fields[2]), fields[3], int(fields[4])))
+        elif kind == "SRAM":
+            seen["sram"].setdefault(int(fields[1]), {})[int(fields[2])] = (int(fields[6]), int(fields[8]))
+        elif kind == "COUNTER":
+            seen["counters"].setdefault(int(fields[1]), []).append(int(fields[2]))
+        elif kind == "DIFF":
+            found = re.search(r"interval (\d+)", line)
+            seen["permit"].setdefault(int(found.group(1)) if found else -1, []).append(line[5:])
+        elif kind == "FLIP":
+            seen["flips"].append(line[5:])
+        elif kind == "STIMULUS":
+            seen["stimulus"].append(line[9:])
+        elif kind == "PHASE":
+            seen["phases"].append((fields[1], float(fields[2])))
+        elif kind == "NOTE":
+            seen["notes"].append(line[5:])
+        elif kind == "RESULT":
+            seen["result"] = line
+    return seen
+
+
+def interval_campaign(scope, args):
+    folder = getattr(scope, "build_name", scope.name)
+    out = BUILD / "_".join([folder] + [part for part in (args.broken, args.tag) if part])
+    reuse = args.reuse and (out / "obj" / "sim").exists() and (out / "netlist.json").exists()
+    if out.exists() and not (args.keep or reuse):
+        shutil.rmtree(out)
+    out.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+
+    # synthesize and build from a copy of the sources, which a later reuse reads again
+    snapshot = out / "snapshot"
+    if reuse and (out / "sources.json").exists():
+        identity = json.loads((out / "sources.json").read_text())
+        sources = [snapshot / name for name in identity["files"]]
+    else:
+        sources = scope.sources(out, args.broken)
+        identity = source_identity([s for s in sources if Path(s).exists()])
+        names = []
+        for source in sources:
+            source = Path(source).resolve()
+            name = str(source.relative_to(ROOT)) if str(source).startswith(str(ROOT)) else source.name
+            (snapshot / name).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(source, snapshot / name)
+            names.append(name)
+        identity["files"] = names
+        sources = [snapshot / name for name in names]
+    print(f"{scope.name}: sources at commit {identity['commit']}, changed files {identity['changed'] or 'none'}, "
+          f"hash {identity['sources_sha256']}", flush=True)
+    if reuse:
+        version = (out / "yosys_version.txt").read_text().strip()
+        print(f"{scope.name}: reusing the netlist and simulation in {out}", flush=True)
+    else:
+        version = synthesize(scope, out, sources)
+        (out / "yosys_version.txt").write_text(version + "\n")
+    design = netlist_tools.Design(out / "netlist.json", scope)
+    targets = scope.targets(design)
+    print(f"{scope.name}: {len(design.flops)} flops, {len(design.memories)} memories in the netlist, "
+          f"{len(targets)} upset targets", flush=True)
+    if not targets:
+        raise SystemExit(f"{scope.name}: no upset targets found in the netlist")
+    scope.observe_design(design)
+    binary = out / "obj" / "sim" if reuse else build(scope, out, design)
+    (out / "sources.json").write_text(json.dumps(identity, indent=1))
+    if args.build_only:
+        print(f"{scope.name}: netlist and simulation built in {out}", flush=True)
+        return {}
+
+    # clean run: the stimulus must do its job, and the RTL must give the same frames
+    scope.prepare(out)
+    clean_schedule = scope.schedule_folder / "clean.txt"
+    clean_schedule.write_text(scope.schedule([]))
+    clean_log = out / "clean.log"
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=min(args.jobs, MAX_JOBS))
+
+    def clean_run():
+        if args.reuse and clean_log.exists():
+            print(f"{scope.name}: reusing the run without an upset in {clean_log}", flush=True)
+            return {"text": clean_log.read_text(), "exit": 0, "differences": 0, "seconds": 0.0, "reused": True}
+        outcome = simulate(binary, scope.plusargs + scope.clean_plusargs + [f"+schedule={clean_schedule}"],
+                           args.timeout, keep_text=True)
+        clean_log.write_text(outcome["text"])
+        return outcome
+
+    def reference_run():
+        reference_binary = build_reference(scope, out, sources)
+        return simulate(reference_binary, scope.plusargs + [f"+schedule={clean_schedule}"], args.timeout,
+                        keep_text=True)
+
+    clean_future = pool.submit(clean_run)
+    reference_future = None if args.skip_reference else pool.submit(reference_run)
+    seen = None
+
+    def clean_result():
+        clean = clean_future.result()
+        if clean["exit"] != 0 or clean["differences"] is None:
+            print(clean["text"][-3000:])
+            raise SystemExit(f"{scope.name}: the run without an upset failed")
+        seen = parse_intervals(clean["text"])
+        if hasattr(scope, "observe_writes"):
+            scope.observe_writes(clean["text"])
+        for line in seen["stimulus"]:
+            print(f"{scope.name}: clean run: {line}", flush=True)
+        print(f"{scope.name}: clean run took {clean['seconds']:.0f} s", flush=True)
+        problems = scope.check_clean(seen)
+        if problems:
+            raise SystemExit(f"{scope.name}: the stimulus did not do its job: {'; '.join(problems)}")
+        return seen
+
+    # the RAM scope picks its words from the writes of the clean run
+    if hasattr(scope, "observe_writes"):
+        seen = clean_result()
+
+    # upset runs, several upsets a run, then single full-length runs where an interval did not settle
+    jobs = scope.interval_jobs(targets, random.Random(scope.name))
+    if args.match:
+        for job in jobs:
+            job["upsets"] = [u for u in job["upsets"] if re.search(args.match, u["name"])]
+        jobs = [job for job in jobs if job["upsets"]]
+    if args.limit:
+        kept, total = [], 0
+        for job in jobs:
+            if total >= args.limit:
+                break
+            job["upsets"] = job["upsets"][:args.limit - total]
+            total += len(job["upsets"])
+            kept.append(job)
+        jobs = kept
+    upsets = sum(len(job["upsets"]) for job in jobs)
+    print(f"{scope.name}: {upsets} upsets in {len(jobs)} runs on {min(args.jobs, MAX_JOBS)} processes", flush=True)
+    (out / "jobs.json").write_text(json.dumps(jobs, indent=1))
+    results, failures = [], []
+
+    def launch(job):
+        path = scope.schedule_folder / f"{job['name']}.txt"
+        path.write_text(scope.schedule(job["upsets"]))
+        # a run ends after the last interval it judges; the first +end on the line wins
+        extra = ["+single"] if job.get("single") else [f"+end={scope.run_end(job)}"]
+        return simulate(binary, extra + scope.plusargs + [f"+schedule={path}"], args.timeout, keep_text=True)
+
+    def settle(job, outcome, pool_queue):
+        (out / "runs").mkdir(exist_ok=True)
+        (out / "runs" / f"{job['name']}.log").write_text(outcome["text"])
+        if outcome["exit"] != 0 or outcome["differences"] is None:
+            for upset in job["upsets"]:
+                record = {**upset, "verdict": "error", "detail": outcome["text"][-400:]}
+                results.append(record)
+                failures.append(record)
+            return
+        run = parse_intervals(outcome["text"])
+        for upset in job["upsets"]:
+            record = scope.judge_interval(upset, run, seen, single=job.get("single", False))
+            if record["verdict"] == "pending":
+                pool_queue.append({"name": f"{job['name']}_single_{len(pool_queue)}", "single": True,
+                                   "upsets": [upset]})
+                continue
+            results.append(record)
+            print(f"{scope.name}: {record['verdict']}: {upset['name']} ({upset['unit']}) at {upset['time']} ns "
+                  f"({upset['window']} of pulse {upset['pulse']}) {record.get('detail', '')}", flush=True)
+            if record["verdict"] in scope.failing:
+                failures.append(record)
+
+    queue = list(jobs)
+    running = {}
+    finished_runs = []
+    done_runs = 0
+    last_report = time.time()
+    while queue or running or finished_runs:
+        while queue and len(running) < min(args.jobs, MAX_JOBS):
+            job = queue.pop(0)
+            running[pool.submit(launch, job)] = job
+        if running:
+            finished, _ = concurrent.futures.wait(running, timeout=60,
+                                                  return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in finished:
+                finished_runs.append((running.pop(future), future.result()))
+                done_runs += 1
+        if seen is None and clean_future.done():
+            seen = clean_result()
+        if seen is not None:
+            for job, outcome in finished_runs:
+                settle(job, outcome, queue)
+            finished_runs = []
+        elif not running and not queue:
+            seen = clean_result()
+        if time.time() - last_report > 120 or not (queue or running or finished_runs):
+            last_report = time.time()
+            print(f"{scope.name}: {done_runs} runs done, {len(results)} upsets judged, {len(failures)} "
+                  f"failures, {len(queue) + len(running)} runs left, {time.time() - started:.0f} s", flush=True)
+
+    # the RTL under the same testbench must send the same frames as the clean netlist
+    if reference_future is not None:
+        reference = reference_future.result()
+        rtl = parse_intervals(reference["text"])
+        netlist_frames = [f["hash"] for k in sorted(seen["frames"]["g"]) for f in seen["frames"]["g"][k]]
+        rtl_frames = [f["hash"] for k in sorted(rtl["frames"]["g"]) for f in rtl["frames"]["g"][k]]
+        if netlist_frames != rtl_frames or not rtl_frames:
+            record = {"verdict": "error", "name": "RTL reference", "unit": "RTL reference", "window": "-",
+                      "memory": "RTL reference", "kind": "-",
+                      "detail": f"the RTL gives {len(rtl_frames)} frames, the netlist {len(netlist_frames)}"}
+            failures.append(record)
+            results.append(record)
+            print(f"{scope.name}: FAIL the RTL gives {len(rtl_frames)} frames, the netlist {len(netlist_frames)}, "
+                  "not the same", flush=True)
+        else:
+            print(f"{scope.name}: the RTL under the same testbench sends the same {len(rtl_frames)} frames",
+                  flush=True)
+    pool.shutdown()
+
+    verdicts = {}
+    for record in results:
+        verdicts[record["verdict"]] = verdicts.get(record["verdict"], 0) + 1
+    summary = {"scope": scope.name, "tag": args.tag, "limit": args.limit, "date": datetime.date.today().isoformat(),
+               "sources": identity, "yosys": version, "flops": len(design.flops), "targets": len(targets),
+               "upsets": len(results), "failures": len(failures), "verdicts": verdicts,
+               "clean_stimulus": seen["stimulus"], "seconds": round(time.time() - started),
+               "stat": (out / "stat.txt").read_text() if (out / "stat.txt").exists() else ""}
+    summary.update(scope.summarize(results))
+    (out / "results.json").write_text(json.dumps({"summary": summary, "results": results}, indent=1))
+    print(f"{scope.name}: {len(results)} upsets judged, verdicts {verdicts}, {summary['seconds']} s")
+    for key, value in scope.summarize(results).items():
+        print(f"{scope.name}: {key}: {value}")
+    return verdicts
+
+
 def main():
     parser = argparse.ArgumentParser()
     blocks = {block.name: block for entry in scopes.SCOPES.values()
               for block in (entry if isinstance(entry, list) else [entry])}
     names = [*scopes.SCOPES, *(name for name in blocks if name not in scopes.SCOPES), "all"]
     parser.add_argument("--scope", required=True, choices=names)
-    parser.add_argument("--jobs", type=int, default=MAX_JOBS)
+    parser.add_argument("--jobs", type=int, default=5)
     parser.add_argument("--limit", type=int, default=0, help="run a random sample of this many upsets")
     parser.add_argument("--match", help="only upsets of flops whose name matches this expression")
     parser.add_argument("--timeout", type=float, default=600)
-    parser.add_argument("--broken", choices=["state_voter", "output_voter"],
+    parser.add_argument("--broken", choices=["state_voter", "output_voter", "settings_vote", "flag"],
                         help="control scope on a copy whose voter is broken on purpose")
     parser.add_argument("--rounds", type=int, help="upsets per flop, where a scope runs several")
     parser.add_argument("--tag", help="build folder suffix, to keep runs of different sources apart")
     parser.add_argument("--keep", action="store_true", help="keep the build folder")
+    parser.add_argument("--build-dir", help="folder for the netlists, simulations and results")
+    parser.add_argument("--build-only", action="store_true", help="synthesize and build, then stop")
+    parser.add_argument("--pulses", type=int, help="pulses a run, for the interval scopes")
+    parser.add_argument("--upset-every", type=int, help="intervals from one upset to the next in a run")
+    parser.add_argument("--sample", type=int, help="random flops of the datapath scope besides the long-lived ones")
+    parser.add_argument("--skip-reference", action="store_true",
+                        help="skip the RTL reference run, for a rerun on a netlist already checked")
     parser.add_argument("--reuse", action="store_true",
                         help="reuse the netlist and simulation already in the build folder")
     args = parser.parse_args()
+    if args.build_dir:
+        global BUILD
+        BUILD = Path(args.build_dir).resolve()
     if args.jobs > MAX_JOBS:
         parser.error(f"at most {MAX_JOBS} processes")
     names = list(scopes.SCOPES) if args.scope == "all" else [args.scope]
@@ -324,9 +603,15 @@ def main():
             scope = block()
             if args.rounds:
                 scope.runs_per_flop = args.rounds
-            verdicts = campaign(scope, args)
+            for option, attribute in (("pulses", "pulses"), ("upset_every", "upset_every"), ("sample", "sample_size")):
+                if getattr(args, option) is not None:
+                    setattr(scope, attribute, getattr(args, option))
+            run_scope = interval_campaign if getattr(scope, "interval_scope", False) else campaign
+            verdicts = run_scope(scope, args)
             passed &= not any(verdict in scope.failing for verdict in verdicts)
-            caught |= ("output" in verdicts or "unrepaired" in verdicts) and "error" not in verdicts
+            caught |= ("output" in verdicts or "unrepaired" in verdicts or "not_flagged" in verdicts
+                       or "corrupt" in verdicts) \
+                and "error" not in verdicts
 
     # a broken voter must show as output differences or unrepaired state, never as crashes
     if args.broken:

@@ -162,15 +162,31 @@ module DP16KD (
   // write log for choosing upset words: +log_memory
   reg log_writes = 1'b0;
 
-  initial log_writes = $test$plusargs("log_memory");
+  // only the clean netlist of a pair logs, to keep the log short
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    log_writes = 1'b0;
+    if ($test$plusargs("log_memory"))
+      for (int i = 0; i + 7 <= path.len(); i++) if (path.substr(i, i + 6) == "faulty.") log_writes = 1'b0;
+      else if (path.substr(i, i + 6) == "golden.") log_writes = 1'b1;
+  end
+
+  // optional window of the log: +log_from and +log_to in ns
+  real log_from = 0.0, log_to = 1.0e12;
+
+  initial begin
+    void'($value$plusargs("log_from=%f", log_from));
+    void'($value$plusargs("log_to=%f", log_to));
+  end
 
   always @(posedge clock_a) begin
-    if (log_writes && CEA && enable_a && WEA)
+    if (log_writes && CEA && enable_a && WEA && $realtime >= log_from && $realtime <= log_to)
       $display("WRITE %m %0d %0.1f", DATA_WIDTH_A == 36 ? {address_a[13:5], 1'b0} : address_a[13:4], $realtime);
   end
 
   always @(posedge clock_b) begin
-    if (log_writes && CEB && enable_b && WEB && DATA_WIDTH_B != 36)
+    if (log_writes && CEB && enable_b && WEB && DATA_WIDTH_B != 36 && $realtime >= log_from && $realtime <= log_to)
       $display("WRITE %m %0d %0.1f", address_b[13:4], $realtime);
   end
 

@@ -128,8 +128,26 @@ module fault_capture_tb;
   int differences = 0;
   int valid_words = 0;
 
+  // A word that the upset netlist drops (valid low) is marked in its record
+  // downstream, so it is counted apart from a valid word with other samples.
+  // The sample word is not compared while both netlists hold it invalid.
+  int valid_drops = 0;
+  int bad_words = 0;
+
+  always @(posedge dp_clk) begin
+    if (clean.smp_valid && !upset.smp_valid) valid_drops++;
+    if (clean.smp_valid && upset.smp_valid && clean.smp_word != upset.smp_word) bad_words++;
+  end
+
   task automatic compare(string edge_name);
-    if (clean != upset) begin
+    outputs_t clean_seen, upset_seen;
+    clean_seen = clean;
+    upset_seen = upset;
+    if (!clean.smp_valid && !upset.smp_valid) begin
+      clean_seen.smp_word = '0;
+      upset_seen.smp_word = '0;
+    end
+    if (clean_seen != upset_seen) begin
       differences++;
       if (differences <= 5)
         $display("DIFF %0.1f ns before %s, dp cycle %0d:%s%s%s", $realtime, edge_name, dp_cycle,
@@ -186,7 +204,8 @@ module fault_capture_tb;
     left = state_mismatches();
     $display("STIMULUS valid_words %0d", valid_words);
     if (left != 0) list_mismatches();
-    $display("RESULT differences %0d unrepaired %0d", differences, left);
+    $display("RESULT differences %0d unrepaired %0d valid_drops %0d bad_words %0d", differences, left, valid_drops,
+             bad_words);
     $finish;
   endtask
 

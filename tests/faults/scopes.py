@@ -1,4 +1,6 @@
 """Protected blocks: sources, testbench, upset targets and verdicts"""
+import difflib
+import random
 import re
 import subprocess
 import sys
@@ -18,6 +20,24 @@ def replace_once(text, old, new, what):
     if text.count(old) != 1:
         raise SystemExit(f"cannot plant {what}: the line to change was not found exactly once")
     return text.replace(old, new)
+
+
+def with_planted_flag(files, out, broken):
+    """The source list, with a readout that neither marks nor counts an uncorrectable SRAM codeword."""
+    if broken != "flag":
+        return files
+    readout = RTL / "sram" / "sram_readout.sv"
+    text = readout.read_text()
+    text = replace_once(text, "? 16'h8000 : {{4{pair_data[lane][11]}}, pair_data[lane]};",
+                        "? {{4{pair_data[lane][11]}}, pair_data[lane]} : {{4{pair_data[lane][11]}}, "
+                        "pair_data[lane]};", "sample marker")
+    text = replace_once(text, "record_increment = ones(read_uncorrectable);", "record_increment = 3'd0;",
+                        "record count")
+    text = replace_once(text, "packet_uncorrectable <= packet_uncorrectable + 10'(ones(read_uncorrectable));",
+                        "packet_uncorrectable <= packet_uncorrectable;", "packet count")
+    copy = out / "sram_readout.sv"
+    copy.write_text(text)
+    return [copy if f == readout else f for f in files]
 
 
 def stimulus_counts(lines):
@@ -40,6 +60,7 @@ class Scope:
     decoders = {}
     per_phase = 4
     compare_memories = True
+    hashed_only = ()
 
     clean_plusargs = []
     failing = ("error", "output", "unrepaired", "corrupt", "not_flagged", "flagged_single")
@@ -116,10 +137,20 @@ class Control(Scope):
                                 "assign permit = copy_permit[0];", "output voter")
             block = out / "fault_control_block.sv"
             block.write_text(text)
-        return [*PACKAGES, RTL / "ctrl" / "ctrl_pkg.sv", *COMMON, copy, block]
+        settings = RTL / "eth" / "eth_settings_sync.sv"
+        if broken == "settings_vote":
+            # the frame builders take copy 0's network settings alone
+            text = replace_once(settings.read_text(),
+                                "assign settings = (kept[0] & kept[1]) | (kept[0] & kept[2]) | (kept[1] & kept[2]);",
+                                "assign settings = kept[0];", "settings vote")
+            settings = out / "eth_settings_sync.sv"
+            settings.write_text(text)
+        return [*PACKAGES, RTL / "ctrl" / "ctrl_pkg.sv", *COMMON, copy, settings, block]
 
     def targets(self, design):
-        return [flop for flop in design.flops if flop["path"][0].startswith("g_copy[")]
+        # the copies and the Ethernet side's three stores of the network settings
+        return [flop for flop in design.flops
+                if flop["path"][0].startswith("g_copy[") or flop["path"][0] in ("tx_settings", "rx_settings")]
 
     def jobs(self, targets, times, rng):
         jobs = self.flop_jobs(targets, times, rng)
@@ -136,7 +167,7 @@ class Control(Scope):
     def check_stimulus(self, clean):
         counts = stimulus_counts(clean["stimulus"])
         wanted = {"leads": 6, "trails": 4, "trips": 1, "permit_rises": 3, "losses": 1, "trainings": 2, "infos": 6,
-                  "check": 1, "address": 1, "refused": 1, "ok": 20}
+                  "check": 1, "address": 1, "refused": 1, "ok": 20, "tx_changes": 10, "rx_changes": 5}
         return [f"{key} {counts.get(key)} < {value}" for key, value in wanted.items() if counts.get(key, 0) < value]
 
 
@@ -245,6 +276,9 @@ class RamSram(SramTmr):
     name = "ram_words_sram"
     clean_plusargs = ["+log_memory"]
     samples = 110
+
+    def sources(self, out, broken):
+        return with_planted_flag(super().sources(out, None), out, broken)
 
     def prepare(self, out):
         # The unit test plants errors in its segment words and SRAM; here every
@@ -408,10 +442,15 @@ class RamCapture(CaptureFifo):
         return jobs
 
     def judge(self, outcome, job):
+        fields = outcome.get("result_fields", {})
         if outcome["exit"] != 0 or outcome["differences"] is None:
             return "error"
         if job["kind"] == "single":
             return "output" if outcome["differences"] else "masked"
+        if fields.get("bad_words", 0):
+            return "not_flagged"
+        if fields.get("valid_drops", 0):
+            return "dropped"
         return "not_flagged" if outcome["differences"] else "unobserved"
 
     def summarize(self, results):
@@ -502,3 +541,555 @@ class RamSegment(Scope):
 
 
 SCOPES["ram_words"] = [RamSram, RamCapture, RamSegment]
+
+
+# datapath scope: the core's units around the copies, judged per pulse interval
+
+WORD_NS = 12.5
+FIRST_EDGE_NS = 6.25
+DATAPATH_UNITS = [
+    ("capture", r"^capture\."),
+    ("hilbert", r"^hilbert\."),
+    ("cordic", r"^cordic\."),
+    ("unwrap and detection", r"^detection\."),
+    ("fit", r"^fit\."),
+    ("segment buffers", r"^g_segment\[\d\]\.segment\."),
+    ("stream slices", r"^g_segment\[\d\]\.(drain_out_slice|drain_in_slice|desc_slice)\."),
+    ("SRAM controller", r"^sram\.(?!manager\.|readout\.|headers\.)"),
+    ("record manager", r"^sram\.manager\."),
+    ("readout", r"^sram\.(readout|headers)\."),
+    ("Ethernet", r"^ethernet\."),
+    ("pulse crossing and resets", r"^(pulse_crossing|loss_seal_sync|\w+_reset)\.|^loss_seal_ack_all"),
+]
+
+
+# registers named only by the net between two units belong to the unit that drives it
+DATAPATH_OUTPUTS = [
+    ("capture", r"^(smp_word|smp_valid|train_result|a_clock_toggle|b_clock_toggle|adc_|engine_start)"),
+    ("hilbert", r"^(i_word|q_word|iq_valid)"),
+    ("cordic", r"^(phase_word|mag_word|polar_valid)"),
+    ("unwrap and detection", r"^detect"),
+    ("stream slices", r"^(drain_|desc|g_segment\[\d\]\.(mid_|desc_word))"),
+    ("Ethernet", r"^eth_"),
+]
+
+
+def unit_of(flop):
+    names = [flop["name"].lstrip("/").replace("/", ".")] + flop["aliases"]
+    for unit, pattern in DATAPATH_UNITS:
+        if any(re.search(pattern, name) for name in names):
+            return unit
+    for unit, pattern in DATAPATH_OUTPUTS:
+        if any(re.search(pattern, name) for name in names):
+            return unit
+    return "other"
+
+
+def sample_words(pulses, total_words, seed):
+    """Eight 12-bit samples a word: IF pulses with a settling frequency step, and noise."""
+    import numpy
+    rng = numpy.random.default_rng(seed)
+    count = 8 * total_words
+    frequency = numpy.zeros(count)
+    amplitude = numpy.zeros(count)
+    for pulse in pulses:
+        start, length = 8 * pulse["word"] + pulse["lane"], 8 * pulse["words"]
+        n = numpy.arange(length)
+        frequency[start:start + length] = pulse["final_hz"] + pulse["step_hz"] * numpy.exp(-n / pulse["tau_samples"])
+        envelope = numpy.minimum(1.0, numpy.minimum(n + 1, length - n) / 16.0)
+        amplitude[start:start + length] = pulse["amplitude"] * envelope
+    phase = 2 * numpy.pi * numpy.cumsum(numpy.where(amplitude > 0, frequency, 160e6)) / 640e6
+    values = numpy.rint(amplitude * numpy.sin(phase) + rng.normal(0.0, 25.0, count)).astype(int)
+    values = numpy.clip(values, -2048, 2047) & 0xFFF
+    lines = []
+    for word in range(total_words):
+        packed = 0
+        for lane in range(8):
+            packed |= int(values[8 * word + lane]) << (12 * lane)
+        lines.append(f"{packed:024x}")
+    return lines
+
+
+def spoiled_records(golden, faulty):
+    """Pulse numbers of the records whose frames differ, from an alignment of the two frame lists."""
+    keys_golden = [f["hash"] for f in golden]
+    keys_faulty = [f["hash"] for f in faulty]
+    pulses = set()
+    other = 0
+    matcher = difflib.SequenceMatcher(a=keys_golden, b=keys_faulty, autojunk=False)
+    for tag, g1, g2, f1, f2 in matcher.get_opcodes():
+        if tag == "equal":
+            continue
+        golden_part, faulty_part = golden[g1:g2], faulty[f1:f2]
+        for frame in golden_part:
+            if frame["port"] == 41001:
+                pulses.add(frame["pulse"])
+            else:
+                other += 1
+        known = {frame["pulse"] for frame in golden_part}
+        for position, frame in enumerate(faulty_part):
+            if frame["port"] != 41001:
+                other += 1
+            elif len(golden_part) == len(faulty_part):
+                pulses.add(golden_part[position]["pulse"])
+            elif frame["pulse"] not in known:
+                pulses.add(("unknown", frame["pulse"]))
+    return pulses, other
+
+
+
+class Datapath(Scope):
+    """Every flop of the units that are not triplicated, several upsets a run, one per upset interval."""
+    name = "datapath"
+    top = "fault_datapath_block"
+    tb_top = "fault_datapath_tb"
+    slang_options = "-G SEG_LOG2=6 -I rtl/dsp"
+    seg_log2 = 6
+    failing = ("error", "interlock", "records", "unrepaired")
+    interval_scope = True
+    hashed_only = ("algedi_core.sv",)
+    first_word = 1600
+    period_words = 12800
+    pulse_words = 160
+    pulses = 16
+    upset_every = 1
+
+    def __init__(self):
+        self.models = [HERE / "trellis_ff_model.v", HERE / "dp16kd_model.v", HERE / "cell_models.v"]
+        self.tb_sources = [RTL / "core" / "algedi_pkg.sv", RTL / "ctrl" / "ctrl_pkg.sv",
+                           ROOT / "tests" / "unit" / "sram" / "sram_model.sv", HERE / "fault_datapath_tb.sv"]
+        self.packages = []
+
+    def sources(self, out, broken):
+        groups = ["capture", "common", "detect", "dsp", "fit", "segment", "sram", "eth"]
+        files = [RTL / "core" / "algedi_pkg.sv", RTL / "common" / "secded_pkg.sv", RTL / "ctrl" / "ctrl_pkg.sv",
+                 RTL / "eth" / "eth_pkg.sv", RTL / "segment" / "segment_pkg.sv"]
+        for group in groups:
+            files += sorted(p for p in (RTL / group).glob("*.sv")
+                            if not p.name.endswith("_pkg.sv") and p.name != "flash_updater.sv")
+        # derive the block from the core as it is now
+        sys.path.insert(0, str(HERE))
+        import make_datapath_block
+        block = out / "fault_datapath_block.sv"
+        block.write_text(make_datapath_block.derive((RTL / "core" / "algedi_core.sv").read_text()))
+        return files + [RTL / "ctrl" / "ctrl_copy.sv", RTL / "dsp" / "hilbert_coeffs.svh", RTL / "core" / "algedi_core.sv",
+                        block]
+
+    def targets(self, design):
+        # the copies, the SRAM address and control copies and the port B FIFO pointers are protected state
+        pointer = re.compile(r"port_b_fifo\.(write|read)_(copy|voted)")
+        flops = [flop for flop in design.flops if not flop["path"][0].startswith("g_copy[")
+                 and not flop["module"].startswith("sram_tmr_copy")
+                 and not any(pointer.match(name) for name in flop["aliases"])]
+        for flop in flops:
+            flop["unit"] = unit_of(flop)
+        return flops
+
+    def timeline(self):
+        pulses = []
+        rng = random.Random(7)
+        for number in range(self.pulses):
+            pulses.append({"number": number, "word": self.first_word + number * self.period_words,
+                           "words": self.pulse_words, "lane": rng.randrange(8),
+                           "final_hz": 161e6 + rng.uniform(-3e5, 3e5),
+                           "step_hz": rng.choice([-1, 1]) * rng.uniform(2e5, 6e5),
+                           "tau_samples": rng.uniform(60, 250), "amplitude": rng.uniform(1300, 1700)})
+        end_word = self.first_word + self.pulses * self.period_words
+        return pulses, end_word
+
+    @staticmethod
+    def word_time(word):
+        return FIRST_EDGE_NS + WORD_NS * word
+
+    def prepare(self, out):
+        pulses, end_word = self.timeline()
+        (out / "samples.mem").write_text("\n".join(sample_words(pulses, end_word + 64, 11)) + "\n")
+        self.pulse_list = pulses
+        self.end_time = self.word_time(end_word)
+        # checks 1 us before each leading edge and at the end; interval k + 1 holds pulse k
+        self.checks = [int((self.word_time(p["word"]) - 1000.0) / 10) * 10 + 3.3 for p in pulses]
+        self.checks.append(int((self.end_time - 100.0) / 10) * 10 + 3.3)
+        self.plusargs = [f"+flop_names={out / 'flop_names.txt'}", f"+samples={out / 'samples.mem'}",
+                         f"+words={end_word + 64}", "+b_shift=6",
+                         "+pairing=0", f"+end={self.end_time}"]
+        self.schedule_folder = out / "schedules"
+        self.schedule_folder.mkdir(exist_ok=True)
+
+    def windows(self, interval):
+        """Upset windows of one interval: the pulse, the processing after it and the idle time."""
+        pulse = self.pulse_list[interval - 1]
+        lead = self.word_time(pulse["word"])
+        trail = self.word_time(pulse["word"] + pulse["words"])
+        stop = self.checks[interval]
+        return [("pulse", lead - 200.0, trail + 200.0), ("processing", trail + 200.0, trail + 135000.0),
+                ("idle", trail + 135000.0, stop - 200.0)]
+
+    # runs and schedules
+
+    sample_size = 1000
+    long_lived = re.compile(r"(pointer|_ptr|count|state|mode|addr|entry|slot|pending|busy|held|settings|config|"
+                            r"phase|toggle|level|open|armed|gray|index|length|total|number|timer|credit|fill)",
+                            re.IGNORECASE)
+
+    def register_of(self, flop):
+        return re.sub(r"\[\d+\]$", "", flop["name"])
+
+    def pick_targets(self, targets, rng):
+        """A random sample spread by flop count, and one bit of every long-lived register besides."""
+        picked = rng.sample(targets, min(self.sample_size, len(targets)))
+        hit = {self.register_of(flop) for flop in picked}
+        extra = {}
+        for flop in targets:
+            register = self.register_of(flop)
+            if register not in hit and self.long_lived.search(register.rsplit("/", 1)[-1]):
+                extra.setdefault(register, []).append(flop)
+        for register in sorted(extra):
+            flop = rng.choice(extra[register])
+            flop["class"] = "long-lived"
+            picked.append(flop)
+        rng.shuffle(picked)
+        return picked
+
+    def interval_jobs(self, targets, rng):
+        picked = self.pick_targets(targets, rng)
+        slots = [interval for interval in range(1, self.pulses + 1) if (interval - 1) % self.upset_every == 0]
+        if self.pulses % self.upset_every:
+            slots = slots[:-1]
+        jobs = []
+        for start in range(0, len(picked), len(slots)):
+            upsets = []
+            for interval, flop in zip(slots, picked[start:start + len(slots)]):
+                window, low, high = rng.choices(self.windows(interval), weights=(4, 4, 2))[0]
+                when = int(rng.uniform(low, high) / 10) * 10 + 3.3
+                upsets.append({"name": flop["name"], "flop": flop["index"], "unit": flop["unit"],
+                               "class": flop.get("class", "sample"), "interval": interval, "pulse": interval - 1,
+                               "window": window, "time": when})
+            jobs.append({"name": f"run{len(jobs)}", "upsets": upsets})
+        return jobs
+
+    def schedule(self, upsets):
+        events = []
+        upset_intervals = {u["interval"] for u in upsets}
+        for number, when in enumerate(self.checks):
+            events.append((when, f"C {when:.1f} {int((number + 1) in upset_intervals)}"))
+        for upset in upsets:
+            if "flop" in upset:
+                events.append((upset["time"], f"F {upset['time']:.1f} {upset['flop']}"))
+            elif upset.get("memory") == "external SRAM":
+                events.append((upset["time"], f"S {upset['time']:.1f} 0 {upset['address']} {upset['bits'][0]} "
+                                              f"{upset['bits'][1] if len(upset['bits']) > 1 else -1}"))
+            else:
+                events.append((upset["time"], f"M {upset['time']:.1f} {upset['cell']} {upset['address']} "
+                                              f"{upset['bits'][0]} {upset['bits'][1] if len(upset['bits']) > 1 else -1} "
+                                              f"{upset.get('cell2', -1)}"))
+        return "\n".join(line for _, line in sorted(events)) + "\n"
+
+    def run_end(self, job):
+        last = max(upset["interval"] for upset in job["upsets"]) + self.upset_every - 1
+        return self.checks[min(last, self.pulses)] + 50.0
+
+    def check_clean(self, seen):
+        counts = stimulus_counts(seen["stimulus"])
+        problems = []
+        if counts.get("stream_errors", 1) or counts.get("valid_words", 0) < 1000 or counts.get("stream_offset", -1) < 0:
+            problems.append("the capture does not deliver the sample stream")
+        if counts.get("records", 0) != self.pulses:
+            problems.append(f"{counts.get('records')} records for {self.pulses} pulses")
+        if counts.get("refused", 1) or counts.get("check", 1) or counts.get("address", 1):
+            problems.append("a register write was not taken")
+        for interval, frames in seen["frames"]["g"].items():
+            for frame in frames:
+                if frame["port"] == 41001 and frame["pulse"] != interval - 1:
+                    problems.append(f"a frame of pulse {frame['pulse']} left in interval {interval}")
+                    break
+        if any(seen["permit"].values()):
+            problems.append("permit differences in the run without an upset")
+        if seen["checks"] and any(c["flops"] for c in seen["checks"].values()):
+            problems.append("flops differ in the run without an upset")
+        return problems
+
+    # judgement of one upset over its intervals
+
+    def memory_groups(self, design):
+        groups = {}
+        for index, memory in enumerate(design.memories):
+            path = ".".join(memory["path"])
+            groups[index] = "header store" if ".headers." in f".{path}" else path.rsplit(".", 2)[0]
+        return groups
+
+    def observe_design(self, design):
+        self.groups = self.memory_groups(design)
+
+    counter_flop = re.compile(r"(_gray|counter|corrected|uncorrectable|dropped|sent_count|lost_count|skipped)")
+
+    def judge_interval(self, upset, run, clean, single=False):
+        first = upset["interval"]
+        last = self.pulses if single else first + self.upset_every - 1
+        intervals = range(first, last + 1)
+        record = {**upset, "single": single}
+        pulses, other = set(), 0
+        for interval in intervals:
+            golden = run["frames"]["g"].get(interval, [])
+            if [f["hash"] for f in golden] != [f["hash"] for f in clean["frames"]["g"].get(interval, [])]:
+                return {**record, "verdict": "error", "detail": f"clean netlist frames differ in interval {interval}"}
+            found, others = spoiled_records(golden, run["frames"]["f"].get(interval, []))
+            pulses |= found
+            other += others
+            for slot, (hard, soft) in run["sram"].get(interval, {}).items():
+                if hard:
+                    pulses.add(slot)
+            header_bits = {}
+            for cell, address, bits in run["memory"].get(interval, []):
+                if self.groups.get(cell) == "header store" and address != "latch":
+                    word = int(address) // 2
+                    header_bits[word] = header_bits.get(word, 0) + bits
+            for word, bits in header_bits.items():
+                if bits > 1:
+                    pulses.add((word // 8) % 32)
+        permit = [line for interval in intervals for line in run["permit"].get(interval, [])]
+        flops = run["flops"].get(last, [])
+        stale = sorted({self.groups.get(cell, str(cell)) for cell, address, bits in run["memory"].get(last, [])
+                        if self.groups.get(cell) != "header store"})
+        record.update({"spoiled": sorted(str(p) for p in pulses), "other_frames": other, "permit_diffs": permit[:3],
+                       "flops_left": flops[:10], "flops_left_count": run["checks"].get(last, {}).get("flops"),
+                       "stale_memories": stale, "counters": sorted({c for k in intervals
+                                                                    for c in run["counters"].get(k, [])})})
+        if permit:
+            record.update(verdict="interlock", detail=permit[0])
+        elif len(pulses) > 1:
+            record.update(verdict="records", detail=f"records of pulses {record['spoiled']} differ")
+        elif flops and not single:
+            record.update(verdict="pending", detail="")
+        elif flops and all(self.counter_flop.search(name) for name in flops):
+            record.update(verdict="counter", detail=f"status counter left different: {flops[0]}")
+        elif flops:
+            record.update(verdict="unrepaired", detail=f"{record['flops_left_count']} flops differ at the end, "
+                                                       f"first {flops[0]}")
+        else:
+            record.update(verdict="one_record" if pulses else ("stale_words" if stale else "masked"),
+                          detail=", ".join(record["spoiled"] + stale))
+        if other and record["verdict"] in ("masked", "stale_words"):
+            record.update(verdict="one_record", detail=f"{other} frames other than records differ")
+        return record
+
+    def summarize(self, results):
+        table = {}
+        for record in results:
+            row = table.setdefault(record["unit"], {})
+            row[record["verdict"]] = row.get(record["verdict"], 0) + 1
+        windows = {}
+        for record in results:
+            windows[record["window"]] = windows.get(record["window"], 0) + 1
+        classes = sum(1 for record in results if record.get("class") == "long-lived")
+        return {"units": table, "windows": windows, "long_lived_registers": classes,
+                "single_reruns": sum(1 for record in results if record.get("single"))}
+
+
+SCOPES["datapath"] = Datapath
+
+
+class RamChip(Datapath):
+    """Single and double errors in words of every RAM of the datapath block and the external SRAM."""
+    name = "ram_chip"
+    build_name = "datapath"
+    failing = ("error", "interlock", "corrupt", "not_flagged", "unrepaired")
+    upset_every = 1
+    per_group = 40
+
+    def sources(self, out, broken):
+        return with_planted_flag(super().sources(out, broken), out, broken)
+
+    ram_intervals = 4
+
+    def prepare(self, out):
+        # upsets go into the first intervals only, so the write log stays short
+        super().prepare(out)
+        self.clean_plusargs = ["+log_memory", f"+log_to={self.checks[self.ram_intervals]}"]
+
+    def observe_design(self, design):
+        super().observe_design(design)
+        self.design = design
+
+    def observe_writes(self, text):
+        """Block RAM writes of the clean netlist, by cell: address and time."""
+        paths = {".".join(memory["path"]): index for index, memory in enumerate(self.design.memories)}
+        self.writes = {}
+        for line in text.splitlines():
+            fields = line.split()
+            if len(fields) != 4 or fields[0] != "WRITE" or ".golden." not in fields[1]:
+                continue
+            path = fields[1].split(".golden.", 1)[1].replace("\\", "").strip()
+            if path in paths:
+                self.writes.setdefault(paths[path], []).append((int(fields[2]), float(fields[3])))
+
+    def interval_of(self, when):
+        for number, check in enumerate(self.checks):
+            if when < check:
+                return number
+        return len(self.checks)
+
+    def ram_groups(self):
+        """Cells of each RAM and the time span in a pulse interval in which its words are live."""
+        groups = {}
+        for index, memory in enumerate(self.design.memories):
+            path = ".".join(memory["path"])
+            if ".entry_fifo." in path:
+                unit = int(re.search(r"g_segment\[(\d)\]", path).group(1))
+                name = f"segment {unit} trigger entry FIFO"
+            elif "port_b_fifo" in path:
+                name = "port B FIFO"
+            elif path.startswith("fit.events"):
+                name = "fit event queue"
+            elif path.startswith("fit.g_window"):
+                name = f"fit trace buffer {path[13]}"
+            elif ".segment.g_lane" in path:
+                name = f"segment {path[10]} halves"
+            elif path.startswith("sram.headers"):
+                name = "header store"
+            elif path.startswith("sram.readout.packet_buffer"):
+                name = "readout packet buffer"
+            elif path.startswith("ethernet.record_fifo"):
+                name = "Ethernet record FIFO"
+            elif path.startswith("ethernet.buffer_storage"):
+                name = "Ethernet receive buffer"
+            else:
+                name = path
+            groups.setdefault(name, []).append(index)
+        return groups
+
+    def interval_jobs(self, targets, rng):
+        groups = self.ram_groups()
+        upsets = []
+        for name, cells in sorted(groups.items()):
+            memory_type = self.design.memories[cells[0]]["type"]
+            for number in range(self.per_group):
+                double = number % 2 == 1
+                interval = rng.randrange(1, self.ram_intervals + 1)
+                pulse = self.pulse_list[interval - 1]
+                lead = self.word_time(pulse["word"])
+                trail = self.word_time(pulse["word"] + pulse["words"])
+                upset = {"memory": name, "kind": "double" if double else "single", "interval": interval,
+                         "pulse": interval - 1, "unit": name, "class": "ram"}
+                if memory_type == "DP16KD":
+                    # a word written in this interval, upset 20 to 30 ns after its write
+                    spans = {"segment 0 halves": (lead - 300.0, lead + 800.0),
+                             "segment 1 halves": (trail - 300.0, trail + 800.0),
+                             "fit trace buffer 0": (lead, trail), "fit trace buffer 1": (trail, trail + 2000.0)}
+                    low, high = spans.get(name, (lead, self.checks[interval] - 2000.0))
+                    writes = [(cell, address, when) for cell in cells for address, when in self.writes.get(cell, [])
+                              if low <= when <= high]
+                    if not writes:
+                        continue
+                    cell, address, written = rng.choice(writes)
+                    width = int(str(self.design.memories[cell]["parameters"].get("DATA_WIDTH_A", "18")), 2)
+                    word = address + (rng.randrange(2) if width == 36 else 0)
+                    bits = rng.sample(range(18), 2) if double else [rng.randrange(18)]
+                    upset.update(cell=cell, address=word, bits=bits, time=int((written + 20) / 10) * 10 + 3.3,
+                                 window="after write")
+                else:
+                    # LUT RAM: any entry, at a time when the memory is in use
+                    spans = {"port B FIFO": (lead - 500.0, trail + 500.0),
+                             "segment 0 trigger entry FIFO": (lead + 300.0, lead + 900.0),
+                             "segment 1 trigger entry FIFO": (trail + 300.0, trail + 900.0),
+                             "fit event queue": (lead + 300.0, trail + 60000.0)}
+                    low, high = spans.get(name, (lead, trail))
+                    cell = rng.choice(cells)
+                    bits = rng.sample(range(4), 2) if double else [rng.randrange(4)]
+                    upset.update(cell=cell, address=rng.randrange(16 if name == "fit event queue" else 8),
+                                 bits=bits, time=int(rng.uniform(low, high) / 10) * 10 + 3.3, window="in use")
+                upset["name"] = f"{name} cell {upset['cell']} word {upset['address']} bits {upset['bits']}"
+                upset["interval"] = self.interval_of(upset["time"])
+                upsets.append(upset)
+
+        # external SRAM: a word of the pulse's slot after its drain, before the record is read
+        for number in range(self.per_group):
+            double = number % 2 == 1
+            interval = rng.randrange(1, self.ram_intervals + 1)
+            pulse = self.pulse_list[interval - 1]
+            trail = self.word_time(pulse["word"] + pulse["words"])
+            lane = rng.randrange(4)
+            bits = rng.sample(range(18 * lane, 18 * lane + 18), 2) if double else [rng.randrange(72)]
+            address = (pulse["number"] % 32) << 14 | rng.randrange(2) << 13 | rng.randrange(128)
+            when = int(rng.uniform(trail + 3000.0, trail + 60000.0) / 10) * 10 + 3.3
+            upsets.append({"memory": "external SRAM", "kind": "double" if double else "single",
+                           "interval": interval, "pulse": interval - 1, "unit": "external SRAM", "class": "ram",
+                           "address": address, "bits": bits, "time": when, "window": "stored",
+                           "name": f"SRAM word {address} bits {bits}"})
+
+        # one upset an interval, as many runs as the busiest interval needs
+        by_interval = {}
+        for upset in upsets:
+            by_interval.setdefault(upset["interval"], []).append(upset)
+        jobs = []
+        while any(by_interval.values()):
+            picked = [queue.pop() for queue in by_interval.values() if queue]
+            jobs.append({"name": f"run{len(jobs)}", "upsets": sorted(picked, key=lambda u: u["time"])})
+        return jobs
+
+    def judge_interval(self, upset, run, clean, single=False):
+        first = upset["interval"]
+        last = self.pulses if single else first
+        intervals = range(first, last + 1)
+        record = {**upset, "single": single}
+        pulses, other, flagged, unflagged = set(), 0, 0, 0
+        for interval in intervals:
+            golden = run["frames"]["g"].get(interval, [])
+            faulty = run["frames"]["f"].get(interval, [])
+            if [f["hash"] for f in golden] != [f["hash"] for f in clean["frames"]["g"].get(interval, [])]:
+                return {**record, "verdict": "error", "detail": f"clean netlist frames differ in interval {interval}"}
+            found, others = spoiled_records(golden, faulty)
+            pulses |= found
+            other += others
+            golden_hashes = {f["hash"] for f in golden}
+            golden_bad = {(f["pulse"], f["type"]): f["bad"] for f in golden}
+            for frame in faulty:
+                if frame["hash"] in golden_hashes or frame["port"] != 41001:
+                    continue
+                if frame["marked"] or frame["bad"] > golden_bad.get((frame["pulse"], frame["type"]), 0):
+                    flagged += 1
+                else:
+                    unflagged += 1
+        permit = [line for interval in intervals for line in run["permit"].get(interval, [])]
+        flops = run["flops"].get(last, [])
+        counters = sorted({c for k in intervals for c in run["counters"].get(k, [])})
+        stored = sorted({slot for k in intervals for slot, (hard, soft) in run["sram"].get(k, {}).items() if hard})
+        record.update({"spoiled": sorted(str(p) for p in pulses), "flagged_frames": flagged,
+                       "unflagged_frames": unflagged, "counters": counters, "stored_slots": stored,
+                       "flops_left": flops[:10], "permit_diffs": permit[:3]})
+        if permit:
+            record.update(verdict="interlock", detail=permit[0])
+        elif flops and not single:
+            record.update(verdict="pending", detail="")
+        elif upset["kind"] == "single":
+            if pulses or other:
+                record.update(verdict="corrupt", detail=f"records of pulses {record['spoiled']} differ")
+            elif flops and not all(self.counter_flop.search(name) for name in flops):
+                record.update(verdict="unrepaired", detail=f"flops differ at the end, first {flops[0]}")
+            else:
+                record.update(verdict="masked", detail="")
+        elif pulses or other:
+            if unflagged or not flagged:
+                record.update(verdict="not_flagged", detail=f"records of pulses {record['spoiled']} differ, "
+                                                            f"{unflagged} changed frames without a flag")
+            else:
+                record.update(verdict="flagged", detail=f"{flagged} frames flagged")
+        elif counters:
+            record.update(verdict="counted", detail=f"counters {counters}")
+        elif stored:
+            record.update(verdict="stored", detail=f"uncorrectable word left in slot {stored}")
+        else:
+            record.update(verdict="unobserved", detail="")
+        return record
+
+    def summarize(self, results):
+        table = {}
+        for record in results:
+            row = table.setdefault(f"{record['memory']} {record['kind']}", {})
+            row[record["verdict"]] = row.get(record["verdict"], 0) + 1
+            if record["kind"] == "single" and record.get("counters"):
+                row["counted as corrected"] = row.get("counted as corrected", 0) + 1
+        return {"memories": table}
+
+
+SCOPES["ram_chip"] = RamChip
+SCOPES["ram"] = [RamChip, RamSram, RamCapture, RamSegment]
