@@ -43,16 +43,22 @@ pack: synth
 	  sh -c 'nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/algedi.json --lpf $(LPF) --pack-only > $(BUILD)/pack/pack.log 2>&1 || { tail -40 $(BUILD)/pack/pack.log; exit 1; }'
 	@grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):" $(BUILD)/pack/pack.log
 
-# place and route of one seed
+# place and route of one seed, failing on a missed clock, hold, region or crossing
+PNR_SCRIPTS := flow/pnr.sh flow/regions.py flow/region_repair.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py \
+  scripts/timing_summary.py scripts/check_regions.py scripts/check_globals.py scripts/check_crossings.py scripts/check_ram_crossings.py \
+  scripts/placement_png.py
+
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)
-	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/algedi.json $(LPF) flow/pnr.sh flow/regions.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py --outputs $(BUILD)/pnr/seed$(SEED)/report.json -- \
+	$(STAGE) pnr-seed$(SEED) --inputs $(BUILD)/synth/algedi.json $(LPF) $(PNR_SCRIPTS) --outputs $(BUILD)/pnr/seed$(SEED)/algedi.bit -- \
 	  sh flow/pnr.sh $(BUILD)/synth/algedi.json $(BUILD)/pnr/seed$(SEED) $(SEED)
 
-# committed seed plus three others, side by side
+# Route the committed seed (SEED) and three others side by side. A failing
+# seed must not stop the others, so every seed runs to its verdict and the
+# summary then judges the committed seed and the rest.
 release-timing: synth
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS))
-	$(PYTHON) scripts/timing_summary.py $(addprefix $(BUILD)/pnr/seed,$(SEEDS))
+	-$(MAKE) -k -j4 $(addprefix pnr-seed-,$(SEEDS))
+	$(PYTHON) scripts/timing_summary.py --release $(addprefix $(BUILD)/pnr/seed,$(SEED) $(filter-out $(SEED),$(SEEDS)))
 
 pnr-seed-%:
 	$(MAKE) pnr SEED=$*

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Timing summary of place-and-route runs"""
+import argparse
 import json
 import os
 import re
@@ -21,13 +22,18 @@ def unit_of(cell):
 def summarize(folder):
     report_path = os.path.join(folder, "report.json")
     log_path = os.path.join(folder, "nextpnr.log")
-    if not os.path.isfile(report_path):
-        raise SystemExit(f"timing: {report_path} is missing")
-    with open(report_path) as handle:
-        report = json.load(handle)
-    for section in ("fmax", "critical_paths", "utilization"):
-        if section not in report:
-            raise SystemExit(f"timing: section {section} missing from {report_path}")
+    problem = None
+    try:
+        with open(report_path) as handle:
+            report = json.load(handle)
+        missing = [section for section in ("fmax", "critical_paths", "utilization") if section not in report]
+        if missing:
+            problem = f"section {', '.join(missing)} missing from {report_path}"
+    except (OSError, ValueError) as error:
+        problem = f"cannot read {report_path}: {error}"
+    if problem:
+        print(f"## {folder}\n\ntiming: FAILED, {problem}\n")
+        return False
 
     # The routing step does not see the clock targets, so each clock is
     # judged against the specification's target, not the report's constraint.
@@ -136,9 +142,49 @@ def summarize(folder):
     return not failed
 
 
-if __name__ == "__main__":
-    results = [summarize(folder) for folder in sys.argv[1:]]
-    if not results:
-        raise SystemExit("timing: no run folder given")
+def flow_verdict(folder):
+    """Last line of the flow's verdict file, which covers the regions, crossings and bitstream too."""
+    path = os.path.join(folder, "verdict.txt")
+    if not os.path.isfile(path):
+        return "no verdict file"
+    with open(path) as handle:
+        lines = handle.read().strip().splitlines()
+    return lines[-1] if lines else "empty verdict file"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+", help="place-and-route run folders")
+    parser.add_argument("--release", action="store_true",
+                        help="the first folder is the committed seed; it and at least one other must pass")
+    args = parser.parse_args()
+    results = [summarize(folder) for folder in args.folders]
     print(f"timing: {sum(results)} of {len(results)} runs met every clock")
-    sys.exit(0 if any(results) else 1)
+    if not args.release:
+        return 0 if all(results) else 1
+
+    # every clock, hold and the flow's own checks, seed by seed
+    print()
+    print("| Run | Clocks and hold | Flow verdict | Counts |")
+    print("|---|---|---|---|")
+    passed = []
+    for index, (folder, met) in enumerate(zip(args.folders, results)):
+        verdict = flow_verdict(folder)
+        ok = met and verdict.startswith("pnr: passed")
+        passed.append(ok)
+        role = "committed seed" if index == 0 else "other seed"
+        print(f"| {folder} ({role}) | {'met' if met else 'FAILED'} | {verdict} | {'yes' if ok else 'no'} |")
+    others = sum(passed[1:])
+    if len(args.folders) < 2:
+        print("timing: FAILED, a release needs the committed seed and at least one other")
+        return 1
+    if not passed[0] or not others:
+        print(f"timing: FAILED, the committed seed {'passed' if passed[0] else 'failed'} and "
+              f"{others} of {len(passed) - 1} other seeds passed")
+        return 1
+    print(f"timing: release met, the committed seed and {others} of {len(passed) - 1} other seeds passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -51,3 +51,71 @@ def test_report_without_detailed_timing_fails(tmp_path):
     result = run_summary("no_detail", tmp_path)
     assert result.returncode == 1, result.stdout
     assert "no detailed net timing" in result.stdout
+
+
+def run_release(folders):
+    result = subprocess.run([sys.executable, str(SUMMARY), "--release", *map(str, folders)],
+                            capture_output=True, text=True, timeout=60)
+    print(f"timing_summary --release: exit {result.returncode}")
+    return result
+
+
+def copy_case(case, tmp_path, name, verdict=None):
+    folder = tmp_path / name
+    shutil.copytree(CASES / case, folder)
+    if verdict is not None:
+        (folder / "verdict.txt").write_text(verdict + "\n")
+    return folder
+
+
+def test_release_needs_the_committed_seed(tmp_path):
+    folders = [copy_case("below_target", tmp_path, "seed1"), copy_case("met", tmp_path, "seed2"),
+               copy_case("met", tmp_path, "seed3")]
+    result = run_release(folders)
+    assert result.returncode == 1, result.stdout
+    assert "timing: FAILED, the committed seed failed and 2 of 2 other seeds passed" in result.stdout
+
+
+def test_release_passes_with_one_other_seed(tmp_path):
+    folders = [copy_case("met", tmp_path, "seed1"), copy_case("below_target", tmp_path, "seed2"),
+               copy_case("met", tmp_path, "seed3"), copy_case("below_target", tmp_path, "seed4")]
+    result = run_release(folders)
+    assert result.returncode == 0, result.stdout
+    assert "timing: release met, the committed seed and 1 of 3 other seeds passed" in result.stdout
+
+
+def test_release_counts_the_flow_verdict(tmp_path):
+    # clocks met, but the flow failed its region check
+    folders = [copy_case("met", tmp_path, "seed1"), copy_case("met", tmp_path, "seed2", "pnr: FAILED, regions")]
+    result = run_release(folders)
+    assert result.returncode == 1, result.stdout
+    assert "| met | pnr: FAILED, regions | no |" in result.stdout
+
+
+def test_release_without_verdict_fails(tmp_path):
+    folders = [copy_case("met", tmp_path, "seed1"), copy_case("met", tmp_path, "seed2")]
+    (folders[1] / "verdict.txt").unlink()
+    result = run_release(folders)
+    assert result.returncode == 1, result.stdout
+    assert "| met | no verdict file | no |" in result.stdout
+
+
+def test_missing_report_fails(tmp_path):
+    folder = copy_case("met", tmp_path, "seed1")
+    (folder / "report.json").unlink()
+    result = subprocess.run([sys.executable, str(SUMMARY), str(folder)], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1
+    assert "timing: FAILED, cannot read" in result.stdout
+
+
+def test_log_without_timing_section_fails(tmp_path):
+    result = run_summary("no_timing_section", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "The log has no final timing section." in result.stdout
+    assert "Hold: not read" in result.stdout
+
+
+def test_hold_violation_fails(tmp_path):
+    result = run_summary("hold_violation", tmp_path)
+    assert result.returncode == 1, result.stdout
+    assert "Hold violations: 2" in result.stdout
