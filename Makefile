@@ -65,6 +65,7 @@ pnr-seed-%:
 
 checks:
 	$(PYTHON) scripts/check_lpf.py $(LPF)
+	$(PYTHON) scripts/pin_plan.py --check
 
 unit:
 	$(PYTHON) tests/run_unit.py

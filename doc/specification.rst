@@ -1426,9 +1426,24 @@ CPHASE - (divider - 1) + FPHASE / 8 VCO periods.
      - 4
      - 4, 0
      - 2 ns late
+   * - CLKOS3
+     - forwarded SRAM clock
+     - 5
+     - 8, 2
+     - 8.5 ns late, 1.5 ns ahead of the next sram_clk edge
 
 Every clock of the fabric reaches its loads through a DCCA on a primary
-clock network, and so does each domain reset (see Resets). The port DCOs
+clock network, and so do the sram_clk and eth_tx_clk resets (see Resets).
+Only primary networks 0 to 7 reach pins other than flop and LUT-RAM clocks
+(LSR, block RAM, multiplier and PLL clock pins), and nextpnr hands out the
+networks in netlist order, lowest number first, and leaves a net without a
+network, silently, when none of the eight is left. Five clocks (sram_clk,
+dp_clk, ctrl_clk, eth_tx_clk and the RGMII receive clock) and the two
+resets need one of the eight, and adc_b_clk, which needs none, may take
+one, so the eight suffice in any order. The 90-degree transmit clock and
+the forwarded SRAM clock drive only output registers and are kept off the
+primary networks (``noglobal``), so they run on fabric routing. The flow
+fails a route in which a promoted clock net has no routing. The port DCOs
 drive the edge clock network of their bank through ECLKSYNCB, and the
 CLKDIVF outputs drive dp_clk and adc_b_clk on primary networks. The pins of
 the clock inputs are listed in the Pin and bank plan document.
@@ -1605,9 +1620,12 @@ Every domain has its own reset, asserted asynchronously and released
 synchronously. No port accepts a transfer while the logic behind it is in
 reset: its ready is low and its valid is ignored.
 
-Each domain reset leaves its synchronizer through a DCCA onto a primary
-clock network. Its release is timed to every flop it reaches, and on
-fabric routing a domain reset spanned the die. Pure data pipelines (the
+The sram_clk and eth_tx_clk resets, which reach 10,620 and 2,493 flops,
+leave their synchronizers through a DCCA onto a primary clock network. The
+dp_clk (1,732 flops), ctrl_clk (1,545), eth_rx_clk (1,291) and adc_b_clk
+(11) resets run on fabric routing, because the primary networks that reach
+LSR pins are needed by the clocks (see Clocks). Every release is timed to
+every flop it reaches. Pure data pipelines (the
 Hilbert, CORDIC and detection data registers) have no reset at all,
 because their valid flags flush them within their latency. The control
 copies keep their own reset synchronizers on fabric, inside their
@@ -1623,16 +1641,16 @@ regions.
    * - ctrl_clk
      - ``por``
      - ``ctrl_reset``, and ``ctrl_reset_sync`` in each copy
-     - DCCA, and fabric inside each copy's region
+     - fabric
    * - dp_clk
      - ``por``, voted ``adc_hold``
      - ``dp_reset``, and ``dp_reset_sync`` in each copy from its own
        ``adc_hold``
-     - DCCA, and fabric inside each copy's region
+     - fabric
    * - adc_b_clk
      - ``por``, voted ``adc_hold``
      - ``adc_b_reset``
-     - DCCA
+     - fabric
    * - sram_clk
      - ``por``, PLL unlock
      - ``sram_reset``
@@ -1644,7 +1662,7 @@ regions.
    * - eth_rx_clk
      - ``por``
      - ``eth_rx_reset``
-     - DCCA
+     - fabric
 
 ``por`` is high for the first 15 ctrl_clk cycles after configuration, from
 a counter that configuration clears. Every synchronizer has three flops
@@ -2109,10 +2127,16 @@ failing margins and to the command hold, and takes 1.5 ns from the setup
 margins at the SRAM and the read data hold. The PLL's fourth output gives
 it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
 which is 1.5 ns before its next edge), and every SRAM margin is then
-positive on both seeds, the smallest 0.586 ns. This change is not yet in
-the RTL. The margins that depend on the route (command setup and both read
-rows) also vary by 0.7 ns between the two seeds, because nothing holds the
-command voters or the DQ capture registers near their pins.
+positive on both seeds, the smallest 0.586 ns. The I/O shell now takes the
+forwarded clocks from CLKOS3. The last two columns were formed from the
+seeds' own routes with that clock on a primary network like the others.
+The shell keeps it off the primary networks, so its fabric route from the
+PLL to the two ODDRX1F adds to the forwarded clock and takes the same
+amount from the write data hold and the read data setup. Its margins must
+be read from a route of the shell as it stands. The margins that depend on
+the route (command setup and both read rows) also vary by 0.7 ns between
+the two seeds, because nothing holds the command voters or the DQ capture
+registers near their pins.
 
 RGMII
 ~~~~~
@@ -2154,7 +2178,13 @@ network delays the clock into the data eye.
      - 0.579 ns
 
 The 0.034 ns is the spread of the ODDRX1F and LVCMOS25 output path between
-its minimum and maximum. The transmit rows are given with an insertion
+its minimum and maximum. The insertion difference is the delay of the 90-degree
+clock to the TXC output register less that of eth_tx_clk to the data
+output registers, and the two rows hold while it stays between -0.566 and
+0.866 ns. A 90-degree clock on fabric routing from the PLL in the upper
+left corner to bank 2 on the right edge takes several nanoseconds (6.6 ns
+in a reduced design), so it must stay on a primary network, or the TXC
+phase must be reduced by its route. The transmit rows are given with an insertion
 difference of zero, because eth_tx_clk had no routing on either seed, so
 the script could not read its insertion. The receive rows hold for any
 insertion delay from 1.83 to 4.08 ns, which the device data sheet must
