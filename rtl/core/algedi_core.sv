@@ -158,12 +158,13 @@ module algedi_core
   reset_sync eth_tx_reset (.clk(eth_tx_clk), .rst_in(por | !pll_locked), .rst_out(eth_tx_rst_local));
   reset_sync eth_rx_reset (.clk(eth_rx_clk), .rst_in(por), .rst_out(eth_rx_rst_local));
 
-  // The two largest resets ride primary networks and the others fabric
-  // routing. Only eight of the sixteen primary networks can reach LSR, block
-  // RAM and multiplier pins, and the five clocks with such loads need five of
-  // them, so six reset buffers left those clocks without a network.
+  // The largest reset rides a primary network and the others fabric routing.
+  // Only eight of the sixteen primary networks can reach LSR, block RAM and
+  // multiplier pins, the five clocks with such loads need five of them, and
+  // nextpnr may give the three clocks without such loads three more, so six
+  // reset buffers left clocks without a network.
   global_buffer sram_reset_buffer (.in(sram_rst_local), .out(sram_rst));
-  global_buffer eth_tx_reset_buffer (.in(eth_tx_rst_local), .out(eth_tx_rst));
+  assign eth_tx_rst = eth_tx_rst_local;
   assign dp_rst = dp_rst_local;
   assign adc_b_rst = adc_b_rst_local;
   assign ctrl_rst = ctrl_rst_local;

@@ -65,11 +65,8 @@ module io_shell (
   // unused primitive outputs (INTLOCK, REFCLK, CLKINTFB, CFLAG) stay open
   /* verilator lint_off PINCONNECTEMPTY */
 
-  // The two forwarded clocks each drive only output registers, so they stay
-  // off the primary networks, which the clocks and resets with fabric loads
-  // need. nextpnr would otherwise give each a network of its own.
-  (* noglobal *) logic eth_tx_clk_90;
-  (* noglobal *) logic sram_clk_forward;
+  logic eth_tx_clk_90;
+  logic sram_clk_forward;
   logic adc_a_eclk;
   logic adc_b_eclk;
   logic [11:0] adc_a_delayed;
