@@ -96,7 +96,8 @@ ci: lint checks unit accuracy tb-smoke xcheck xcheck-plant
 	$(MAKE) pack
 	$(MAKE) mutation
 
-release: ci tb-full tb-directed tb-coverage accuracy release-timing
+release: ci tb-full tb-directed tb-coverage tb-netlist accuracy release-timing
+	$(MAKE) flash-image
 
 clean:
 	rm -rf $(BUILD)/*

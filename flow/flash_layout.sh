@@ -1,12 +1,5 @@
 #!/bin/sh
 # Configuration flash image with golden and update bitstreams
-#
-# Run at release only. The golden image sits at 0x000000 and the update image
-# at 0x400000 in a 16 MB (128 Mbit) flash, which is assumed. ecpmulti writes
-# each image with the multiboot address of the next one: the golden image
-# points at the update image and the update image points back at 0x000000,
-# so a failed update load ends in the golden image. The flash updater refuses
-# every erase or program below 0x400000.
 set -e
 
 if [ $# -ne 3 ]; then
@@ -24,19 +17,60 @@ for file in "$golden" "$update"; do
   fi
 done
 
-# assemble the multiboot image
+# assemble the multiboot image, golden at 0x000000 pointing at the update at 0x400000
 echo "flash_layout: golden $golden at 0x000000, update $update at 0x400000"
-ecpmulti --flashsize 128 --input "$golden" --input "$update" --address 0x400000 --output "$image"
+ecpmulti --flashsize 128 --input "$golden" --input "$update" --address 0x400000 --output "$image" > "$image.log" 2>&1 || {
+  tail -3 "$image.log"
+  echo "flash_layout: ecpmulti failed"
+  exit 1
+}
 
-# check that the golden image ends below the update region
-python3 - "$golden" "$image" <<'CHECK'
-import os, sys
-golden_size = os.path.getsize(sys.argv[1])
-data = open(sys.argv[2], "rb").read()
-preamble = b"\xff\xff\xbd\xb3"
-if golden_size + 256 > 0x400000:
-    sys.exit(f"flash_layout: the golden bitstream ({golden_size} bytes) reaches into the update region")
-if data.find(preamble) < 0 or data.find(preamble, 0x400000) < 0:
-    sys.exit("flash_layout: no bitstream preamble at 0x000000 or 0x400000")
-print(f"flash_layout: {len(data)} bytes, golden {golden_size} bytes, update from 0x400000")
+# cut both bitstreams out of the image, each behind its 256 bytes of padding
+python3 - "$image" <<'SPLIT'
+import sys
+data = open(sys.argv[1], "rb").read()
+open(sys.argv[1] + ".golden.bit", "wb").write(data[0x100:0x400000])
+open(sys.argv[1] + ".update.bit", "wb").write(data[0x400100:])
+SPLIT
+
+# decode both bitstreams again
+for part in golden update; do
+  ecpunpack "$image.$part.bit" "$image.$part.config" > "$image.$part.log" 2>&1 || {
+    tail -2 "$image.$part.log"
+    echo "flash_layout: the $part image does not decode"
+    exit 1
+  }
+done
+
+# check the padding, the end of the golden image and both boot pointers
+python3 - "$image" <<'CHECK'
+import re, sys
+path = sys.argv[1]
+data = open(path, "rb").read()
+failures = []
+for start in (0x000000, 0x400000):
+    if data[start:start + 0x100] != b"\xff" * 0x100:
+        failures.append(f"no 256 bytes of padding at 0x{start:06x}")
+    if data[start + 0x100:start + 0x102] != b"\xff\x00":
+        failures.append(f"no bitstream header at 0x{start + 0x100:06x}")
+golden_end = len(data[:0x400000].rstrip(b"\xff"))
+update_end = len(data)
+for part, expected in (("golden", 0x40), ("update", 0x00)):
+    text = open(f"{path}.{part}.config").read()
+    match = re.search(r"\.tile \S+:EFB1_PICB1\n(?:word: BOOTADDR ([01]+))?", text)
+    if not match:
+        failures.append(f"the {part} image has no EFB1_PICB1 tile")
+        continue
+    pointer = int(match.group(1), 2) if match.group(1) else 0
+    print(f"flash_layout: {part} boot pointer 0x{pointer << 16:06x}")
+    if pointer != expected:
+        failures.append(f"the {part} image boots next from 0x{pointer << 16:06x}, expected 0x{expected << 16:06x}")
+print(f"flash_layout: golden 0x000100 to 0x{golden_end:06x}, {0x400000 - golden_end} bytes below the update region")
+print(f"flash_layout: update 0x400100 to 0x{update_end:06x}, {0x1000000 - update_end} bytes below the end of the flash")
+if update_end > 0x1000000:
+    failures.append("the update image runs past the 16 MB flash")
+for text in failures:
+    print("flash_layout: " + text)
+sys.exit(1 if failures else 0)
 CHECK
+echo "flash_layout: $image written and checked"

@@ -92,13 +92,18 @@ class Case:
     timeout_us: int = 8000
     records_to: tuple = None
     plants: list = field(default_factory=list)
+    spoil_limit: int = None
+    judge: object = None
+    rewrite_at: tuple = ()
     note: str = ""
 
 
-def request(kind, addr=0, data=0, op=1, at=-1, seq=None, check=-1, expect_status=0, expect_data=None, expect_mask=None):
-    """expect_data may be a function of the expected payloads and the scenario."""
+def request(kind, addr=0, data=0, op=1, at=-1, seq=None, check=-1, expect_status=0, expect_data=None, expect_mask=None,
+            optional=False):
+    """expect_data may be a function of the expected payloads and the scenario. An optional
+    request may go unanswered, as a duplicate that arrives while its first copy is held."""
     return dict(kind=kind, addr=addr, data=data, op=op, at=at, seq=seq, check=check,
-                expect_status=expect_status, expect_data=expect_data, expect_mask=expect_mask)
+                expect_status=expect_status, expect_data=expect_data, expect_mask=expect_mask, optional=optional)
 
 
 def register_rules():
@@ -136,6 +141,16 @@ CLOCK_STOP_NS = 100_000
 
 # after the last sample, once the expected records have left
 AT_END = -3
+
+# pulses 3.1 ms apart, so that the next pulse comes after a training that follows a clock return
+CUT_SPACING = ("--period-words", "250000")
+
+# setting values of the settings case: an OR of the two trailing thresholds
+# would lie above the flat-top magnitude and end a pulse early
+MAG_ON_HIGH = 0x4A1A
+MAG_OFF_OLD = 0x4000
+MAG_OFF_NEW = 0x1FFF
+REG_MAG_OFF = 0x0005
 
 # clock presence before training, 100 us of ctrl_clk instead of the 1 ms default
 CLOCK_WAIT_CYCLES = 5_000
@@ -186,6 +201,66 @@ def retrain_expect(expected, scenario):
         elif pulse >= 3:
             kept.append(renumber(payload, pulse - 2))
     return kept, {}
+
+
+def dumped(payload):
+    """The same packet sent again by DUMP_SLOT: headers gain record flag bit 4."""
+    return bytes(payload[:3]) + bytes([payload[3] | 0x10]) + payload[4:] if payload[2] == 1 else payload
+
+
+def late_trip_expect(expected, scenario):
+    """Pulse 0's record leaves long before the trip, so without its interlock
+    flag. The trip's second report adds the flag to the stored header and
+    sends the closed record whole once more, and the dump of slot 0 after it
+    gives the same record. Pulse 1 is recorded as usual."""
+    first = [bytes(payload[:3]) + bytes([payload[3] & ~0x04 & 0xFF]) + payload[4:] if payload[2] == 1 else payload
+             for payload in expected if packet_key(payload)[1] == 0]
+    again = [bytes(payload[:3]) + bytes([payload[3] | 0x04]) + payload[4:] if payload[2] == 1 else payload
+             for payload in first]
+    rest = [payload for payload in expected if packet_key(payload)[1] != 0]
+    return first + again + [dumped(payload) for payload in again] + rest, {}
+
+
+def frozen_train_expect(expected, scenario):
+    """Pulses 0 and 1 fill their slots before the freeze, every later pulse is
+    live (its header only, with flag bit 0), and the dumps of slots 0 and 1
+    at the end must equal the first two records."""
+    first = [payload for payload in expected if packet_key(payload)[1] < 2]
+    live = [payload for payload in expected if packet_key(payload)[:1] == ("header",) and packet_key(payload)[1] >= 2]
+    dumps = [dumped(payload) for pulse in (0, 1) for payload in first if packet_key(payload)[1] == pulse]
+    return first + live + dumps, {pulse: 0x01 for pulse in range(2, len(scenario["pulses"]))}
+
+
+def freeze_in_drain_expect(expected, scenario):
+    """Pulses 0 and 1 started before the freeze and complete into their slots,
+    pulse 2 is live, and the dump of slot 1 at the end equals its record."""
+    first = [payload for payload in expected if packet_key(payload)[1] < 2]
+    live = [payload for payload in expected if packet_key(payload)[:2] == ("header", 2)]
+    return first + live + [dumped(payload) for payload in first if packet_key(payload)[1] == 1], {2: 0x01}
+
+
+def cut_twice_expect(expected, scenario):
+    """Pulses 0 and 1 are cut by clock losses and carry the clock-loss and
+    no-trailing-edge flags, pulse 2 is recorded as usual."""
+    return expected, {0: 0x0A, 1: 0x0A}
+
+
+def stopped_after_edge_expect(expected, scenario):
+    """The clock stops after pulse 1's trailing edge, so only its header and
+    pulse number are checked. The pulses around it must match the model."""
+    return expected, {1: 0x00}
+
+
+def dump_once_expect(expected, scenario):
+    """Pulse 0, then exactly one dump of slot 0 however often the request is repeated."""
+    first = [payload for payload in expected if packet_key(payload)[1] == 0]
+    return first + [dumped(payload) for payload in first], {}
+
+
+def retried_dump(at, seq):
+    """DUMP_SLOT 0 sent three times back to back and once more after its answer, all with one sequence number."""
+    repeats = [request("nowait", REG_DUMP_SLOT, 0, at=at, seq=seq, optional=index > 0) for index in range(3)]
+    return repeats + [request("pause", data=100_000, at=at), request("reg", REG_DUMP_SLOT, 0, at=at, seq=seq)]
 
 
 # ---------------------------------------------------------------- register and flash sequences
@@ -450,6 +525,251 @@ def register_totals():
     return steps.items
 
 
+# ---------------------------------------------------------------- domain resets
+
+CONTROL_TRAIN = 1 << 1
+RESET_NS = 2_000
+
+# a pulse starting this close after a reset or a recovery is not judged
+RESET_MARGIN = 16_384
+
+# pulses after a recovery are shown with this added to their number
+AFTER_RECOVERY = 1000
+
+RESET_KINDS = {
+    "strict": "judged against the model",
+    "lost": "no record expected",
+    "free": "not judged, the specification does not fix its record",
+    "no_trail": "header with record flag 3 expected",
+    "late": "judged against the model after the recovery",
+    "boundary": "starts at the recovery, case timing must change",
+}
+
+
+def fit_band(expected, scenario):
+    return scenario["settings"]["fit_band"]
+
+
+def read_fit_band(at, seq):
+    return request("reg", REG_FIT_BAND, op=0, at=at, seq=seq, expect_data=fit_band)
+
+
+def reset_event(domain, at, traffic=0, pending=0, length_ns=RESET_NS):
+    """A reset of one domain at a sample index, after the given traffic, held
+    for length_ns and then until a transfer waits at the port (tb_resets.sv)."""
+    return ("reset_" + domain, at, length_ns, traffic, pending)
+
+
+def pulse_counts(last):
+    """Pulses counted and records completed, read after the record of the last pulse and reported.
+    Their sample index keeps them ahead of settings written again after a reset."""
+    at = pulse_start(last, 300_000)
+    return [request("reg", REG_PULSE_COUNT, op=0, at=at), request("reg", REG_COUNTER_BASE + COUNTER_RECORDS, op=0, at=at)]
+
+
+def reset_log(run_dir):
+    rows = read_lines(os.path.join(run_dir, "resets.txt"))
+    if not rows:
+        return None
+    names = ("assert_ps", "assert_index", "release_ps", "end_ps", "end_index", "recover_ps", "recover_index")
+    return dict(domain=rows[-1][0], **{name: int(value) for name, value in zip(names, rows[-1][1:])})
+
+
+def with_offset(payload, offset):
+    value = bytearray(payload)
+    value[4:8] = struct.pack(">I", struct.unpack(">I", payload[4:8])[0] + offset)
+    return bytes(value)
+
+
+def reset_judge(opened="strict", during="strict", numbering=None, retry=()):
+    """Expected records around a domain reset, from the specification's reset table.
+
+    opened is the rule for a pulse whose record had not fully left when the
+    reset asserted, during for a pulse that starts before the reset has ended
+    (domains that do not retrain). numbering is None, "restart" or "continue"
+    for domains after which the lanes train again: pulses in the training are
+    never seen, and the ones after it are numbered from 0 or on from the count
+    before the reset. retry lists requests whose first attempt must go
+    unanswered.
+    """
+    def judge(case, expected, actual, scenario, run_dir, report):
+        failures = 0
+        log = reset_log(run_dir)
+        if log is None or log["end_ps"] < 0:
+            report("  the reset was never applied")
+            return expected, actual, {}, 1
+        report("  %s reset from sample %d to %d%s" % (log["domain"], log["assert_index"], log["end_index"],
+                                                     ", trained again at sample %d" % log["recover_index"]
+                                                     if log["recover_index"] >= 0 else ""))
+        times = [int(fields[0]) for fields in read_lines(os.path.join(run_dir, "frames.txt")) if fields[1:2] == ["record"]]
+        if len(times) != len(actual):
+            report("  %d record frames against %d record payloads" % (len(times), len(actual)))
+            return expected, actual, {}, failures + 1
+        arrived = list(zip(actual, times))
+        recover = log["recover_index"]
+        if numbering is not None and recover < 0:
+            report("  the lanes were not trained again after the reset")
+            failures += 1
+
+        # classify the pulses of the scenario
+        starts = [pulse["start_sample"] for pulse in scenario["pulses"]]
+        pulses = sorted({packet_key(payload)[1] for payload in expected})
+        kinds = {}
+        for pulse in pulses:
+            mine = [packet_key(payload) for payload in expected if packet_key(payload)[1] == pulse]
+            left = all(any(packet_key(payload) == key and time_ps < log["assert_ps"] for payload, time_ps in arrived)
+                       for key in mine)
+            start = starts[pulse]
+            if start < log["assert_index"]:
+                kinds[pulse] = "strict" if left else opened
+            elif numbering is None:
+                kinds[pulse] = during if start < log["end_index"] + RESET_MARGIN else "strict"
+            elif recover >= 0 and start >= recover + RESET_MARGIN:
+                kinds[pulse] = "late"
+            elif recover >= 0 and start >= recover - 8 * 1024:
+                kinds[pulse] = "boundary"
+                failures += 1
+            else:
+                kinds[pulse] = "lost"
+            report("  pulse %d from sample %d: %s" % (pulse, start, RESET_KINDS[kinds[pulse]]))
+
+        # Numbers restart after a ctrl_clk reset, so records sent after the
+        # recovery are told apart by time. Continued numbers need no split.
+        split = log["recover_ps"] if numbering == "restart" and recover >= 0 else None
+        before = [payload for payload, time_ps in arrived if split is None or time_ps < split]
+        after = [payload for payload, time_ps in arrived if split is not None and time_ps >= split]
+        free = {pulse for pulse, kind in kinds.items() if kind == "free"}
+        judged = [payload for payload in expected if kinds[packet_key(payload)[1]] in ("strict", "no_trail")]
+        loose = {pulse: 0x08 for pulse, kind in kinds.items() if kind == "no_trail"}
+        before = [payload for payload in before if packet_key(payload)[0] == "unknown" or packet_key(payload)[1] not in free]
+
+        # records after the recovery, numbered afresh
+        first = 0 if numbering == "restart" else sum(1 for start in starts[:len(pulses)] if start < log["assert_index"])
+        late = [pulse for pulse in pulses if kinds[pulse] == "late"]
+        for number, pulse in enumerate(late, first):
+            judged += [with_offset(renumber(payload, number), AFTER_RECOVERY if split is not None else 0)
+                       for payload in expected if packet_key(payload)[1] == pulse]
+        if after:
+            report("  %d record packets after the recovery, compared with %d added to their pulse numbers"
+                   % (len(after), AFTER_RECOVERY))
+        received = before + [with_offset(payload, AFTER_RECOVERY) if packet_key(payload)[0] != "unknown" else payload
+                             for payload in after]
+
+        # requests that were in flight at the reset
+        sent = read_lines(os.path.join(run_dir, "requests_sent.txt"))
+        for seq in retry:
+            attempts = sum(1 for fields in sent if fields[1:2] == [str(seq)])
+            report("  seq %d sent %d times" % (seq, attempts))
+            if attempts < 2:
+                report("  seq %d was answered at its first attempt, which the reset should have lost" % seq)
+                failures += 1
+        return judged, received, loose, failures
+    return judge
+
+
+def reset_case(name, scenario="smoke", pulses=None, **options):
+    """One reset case: smoke for domains that keep the lanes trained, and
+    ordinary pulses 1.1 ms apart where the lanes train again."""
+    arguments = ("--pulses", str(pulses)) if pulses else ()
+    return Case(name, scenario, suite=("directed", "resets"), scenario_args=arguments, keep_pulses=pulses,
+                timeout_us=12000 if pulses else 8000, **options)
+
+
+RESET_CASES = [
+    # one control copy, outvoted by the other two
+    reset_case("reset_copy_alone", skew_seed=41,
+               events=[reset_event("ctrl_copy", pulse_start(0, 300_000))],
+               requests=[read_fit_band(pulse_start(0, 310_000), 600)], judge=reset_judge(), checks=["permit_kept"],
+               note="copy A's ctrl_clk reset alone between pulses, outvoted"),
+    reset_case("reset_copy_pulse", skew_seed=42,
+               events=[reset_event("ctrl_copy", pulse_start(1, 3_000), traffic=3)],
+               requests=[read_fit_band(pulse_start(1, 3_000), 601)], judge=reset_judge(), checks=["permit_kept"],
+               note="copy A's ctrl_clk reset 5 us into a pulse while the router holds a request"),
+    reset_case("reset_copy_first", skew_seed=43,
+               events=[reset_event("ctrl_copy", pulse_start(0, 300_000), pending=1)],
+               requests=[read_fit_band(pulse_start(0, 301_000), 602)], judge=reset_judge(), checks=["permit_kept"],
+               note="copy A's ctrl_clk reset ends with a request waiting at its crossing"),
+
+    # all of ctrl_clk, the lanes train again and pulses count from 0
+    reset_case("reset_ctrl_alone", scenario="r1_holdoff", pulses=4, skew_seed=44,
+               events=[reset_event("ctrl", pulse_start(0, 300_000))], rewrite_at=(pulse_start(0, 310_000),),
+               requests=pulse_counts(3),
+               judge=reset_judge(numbering="restart"), checks=["permit_drops", "permit_returns"],
+               note="ctrl_clk reset alone between pulses, settings written again, training, pulses from 0"),
+    reset_case("reset_ctrl_request", scenario="r1_holdoff", pulses=5, skew_seed=45,
+               events=[reset_event("ctrl", pulse_start(0, 256_000), traffic=3)],
+               requests=[read_fit_band(pulse_start(0, 256_000), 610)] + pulse_counts(4),
+               rewrite_at=(pulse_start(0, 266_000),),
+               judge=reset_judge(numbering="restart", retry=(610,)), checks=["permit_drops", "permit_returns"],
+               note="ctrl_clk reset with a request in flight, which gets no answer and keeps the responder busy"),
+    reset_case("reset_ctrl_first", scenario="r1_holdoff", pulses=4, skew_seed=46,
+               events=[reset_event("ctrl", pulse_start(0, 224_000), pending=4)],
+               requests=[request("reg", REG_CLOCK_WAIT, CLOCK_WAIT_CYCLES, at=pulse_start(0, 226_000), seq=611)],
+               rewrite_at=(pulse_start(0, 244_000),),
+               judge=reset_judge(numbering="restart"), checks=["permit_drops", "permit_returns"],
+               note="ctrl_clk reset ends as a CLOCK_WAIT write arrives on the receive pins"),
+
+    # dp_clk and adc_b_clk with the trigger parts, lanes trained again on command
+    reset_case("reset_dp_alone", scenario="r1_holdoff", pulses=4, skew_seed=47,
+               events=[reset_event("dp", pulse_start(0, 300_000))],
+               requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_TRAIN, at=pulse_start(0, 310_000), seq=620)]
+               + pulse_counts(3),
+               judge=reset_judge(numbering="continue"), checks=["permit_drops", "permit_returns"],
+               note="dp_clk and adc_b_clk reset alone between pulses, then the train command"),
+    reset_case("reset_dp_pulse", scenario="r1_holdoff", pulses=4, skew_seed=48,
+               events=[reset_event("dp", pulse_start(0, 3_200))],
+               requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_TRAIN, at=pulse_start(0, 13_000), seq=621)],
+               judge=reset_judge(opened="no_trail", numbering="continue"), checks=["permit_drops", "permit_returns"],
+               note="dp_clk and adc_b_clk reset 5 us into a pulse, which ends without its trailing edge"),
+    reset_case("reset_dp_first", scenario="r1_holdoff", pulses=4, skew_seed=49,
+               events=[reset_event("dp", pulse_start(0, 300_000), pending=2)],
+               requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_TRAIN, at=pulse_start(0, 301_000), seq=622)],
+               judge=reset_judge(numbering="continue"), checks=["permit_drops", "permit_returns"],
+               note="dp_clk and adc_b_clk reset ends with a training request waiting at its synchronizer"),
+
+    # sram_clk alone, as a PLL unlock gives it without eth_tx_clk
+    reset_case("reset_sram_alone", scenario="r1_holdoff", pulses=4, skew_seed=50,
+               events=[reset_event("sram", pulse_start(0, 300_000))], judge=reset_judge(), checks=["permit_kept"],
+               note="sram_clk reset alone between pulses, every later record complete"),
+    reset_case("reset_sram_drain", scenario="r1_holdoff", pulses=4, skew_seed=51,
+               events=[reset_event("sram", pulse_start(1), traffic=2)],
+               judge=reset_judge(opened="lost"), checks=["permit_kept"],
+               note="sram_clk reset in a drain, the open record lost, every later record complete"),
+    reset_case("reset_sram_first", scenario="r1_holdoff", pulses=4, skew_seed=52,
+               events=[reset_event("sram", pulse_start(1, -1_000), pending=3)],
+               judge=reset_judge(during="free"), checks=["permit_kept"],
+               note="sram_clk reset across a leading edge, ends with the pulse report waiting at its crossing"),
+
+    # eth_tx_clk alone
+    reset_case("reset_eth_tx_alone", skew_seed=53,
+               events=[reset_event("eth_tx", pulse_start(0, 300_000))],
+               requests=[read_fit_band(pulse_start(0, 310_000), 630)], judge=reset_judge(), checks=["permit_kept"],
+               note="eth_tx_clk reset alone between records"),
+    reset_case("reset_eth_tx_packet", skew_seed=54,
+               events=[reset_event("eth_tx", pulse_start(0, 150_000), traffic=1)],
+               judge=reset_judge(opened="free"), checks=["permit_kept"],
+               note="eth_tx_clk reset in a sample packet on the wire"),
+    reset_case("reset_eth_tx_first", skew_seed=55,
+               events=[reset_event("eth_tx", pulse_start(0, 300_000), pending=5)],
+               requests=[read_fit_band(pulse_start(0, 301_000), 631)], judge=reset_judge(), checks=["permit_kept"],
+               note="eth_tx_clk reset ends with a parsed request waiting at its crossing"),
+
+    # eth_rx_clk alone
+    reset_case("reset_eth_rx_alone", skew_seed=56,
+               events=[reset_event("eth_rx", pulse_start(0, 300_000))],
+               requests=[read_fit_band(pulse_start(0, 310_000), 640)], judge=reset_judge(), checks=["permit_kept"],
+               note="eth_rx_clk reset alone, a request 15 us later is answered"),
+    reset_case("reset_eth_rx_frame", skew_seed=57,
+               events=[reset_event("eth_rx", pulse_start(0, 300_000), traffic=4)],
+               requests=[read_fit_band(pulse_start(0, 300_000), 641)], judge=reset_judge(retry=(641,)),
+               checks=["permit_kept"], note="eth_rx_clk reset in a request frame, which is lost"),
+    reset_case("reset_eth_rx_first", skew_seed=58,
+               events=[reset_event("eth_rx", pulse_start(0, 300_000), pending=4)],
+               requests=[read_fit_band(pulse_start(0, 301_000), 642)], judge=reset_judge(retry=(642,)),
+               checks=["permit_kept"], note="eth_rx_clk reset ends as a request frame starts, which is lost"),
+]
+
+
 CASES = [
     # CI
     Case("smoke_pulses", "smoke", skew_seed=1, phase_ps=1300, ppm=30.0, osc_ppm=-20.0, eth_ppm=50.0,
@@ -506,10 +826,88 @@ CASES = [
          requests=register_totals(), records_to=(HOST_MAC, HOST_IP, HOST_DEST_PORT), checks=["permit_kept"],
          note="ID, read-only and unmapped addresses, counters, field limits, records sent to the host's address"),
 
+    # open review rows and cases not built before
+    Case("d7_late_report", "late_trip", suite=("directed",), skew_seed=21,
+         requests=[request("reg", REG_DUMP_SLOT, 0, at=pulse_start(0, 512_000))], expect=late_trip_expect,
+         checks=["permit_drops"],
+         note="excursion window 750 to 819 us after the lead, so the trip's second report comes after "
+              "pulse 0's record has left; the record is sent again with the flag, and so is a dump of slot 0"),
+    Case("d8_drain_busy", "ordinary", suite=("directed",), scenario_args=("--pulses", "4"), skew_seed=22,
+         events=[("upset_drain_busy", pulse_start(1, -80_000), 0)], spoil_limit=1, checks=["permit_kept"], timeout_us=12000,
+         note="an upset sets the leading unit's drain-busy flag between pulses; at most one record may differ"),
+    Case("d9_entry_pulse", "ordinary", suite=("directed",), scenario_args=("--pulses", "5"), skew_seed=23,
+         events=[("upset_entry_pulse", pulse_start(1, -800), 0, 2)], spoil_limit=1, checks=["permit_kept"], timeout_us=12000,
+         note="an upset turns the leading trigger entry of pulse 1 into pulse 3 before its crossing; "
+              "at most one record may differ"),
+    Case("d10_sram_reset", "ordinary", suite=("directed",), scenario_args=("--pulses", "4"), skew_seed=24,
+         events=[("sram_reset", pulse_start(1, 2_000), 2_000)], spoil_limit=1, checks=["permit_kept"], timeout_us=12000,
+         note="sram_clk reset alone for 2 us, 3 us into pulse 1; only the pulse in progress may lose its record"),
+    Case("d2_settings", "smoke", suite=("directed",), skew_seed=25,
+         scenario_args=("--set", "mag_on=%d" % MAG_ON_HIGH, "--set", "mag_off=%d" % MAG_OFF_NEW),
+         requests=[request("reg", REG_MAG_OFF, MAG_OFF_OLD),
+                   request("reg", REG_MAG_OFF, MAG_OFF_NEW, at=pulse_start(0, 2_400)),
+                   request("reg", REG_DEST_PORT, HOST_DEST_PORT, at=pulse_start(0, 200_000))],
+         checks=["permit_kept", "destination_switch"],
+         note="trailing threshold changed mid flat-top, destination port changed while records stream"),
+    Case("d5_pretrigger_max", "smoke", seg_log2=12, suite=("directed",), keep_pulses=1, skew_seed=26,
+         scenario_args=("--set", "pretrigger=4095"), events=[("delay_report", pulse_start(0, -1_000), 400)],
+         checks=["permit_kept", "desc_before_report"], timeout_us=12000,
+         note="PRETRIGGER 4095 at full size, clamped to 4,046; the pulse report held back 400 ns, "
+              "so the sealed descriptor comes first and must wait for it"),
+    Case("r2_stop_40us", "ordinary", seg_log2=12, suite=("directed",), scenario_args=("--pulses", "2"), skew_seed=27,
+         events=[("stop", pulse_start(1, 25_600), CLOCK_STOP_NS, 1000, 0)],
+         requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_INTERLOCK_RESET, at=RETRAIN, seq=400)],
+         expect=stopped_after_edge_expect, checks=["permit_drops"], timeout_us=12000,
+         note="DCOs stop 40 us after pulse 1's lead, in its trailing segment's capture"),
+    Case("r2_stop_300us", "ordinary", seg_log2=12, suite=("directed",), scenario_args=("--pulses", "2"), skew_seed=28,
+         events=[("stop", pulse_start(1, 192_000), CLOCK_STOP_NS, 1000, 0)],
+         requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_INTERLOCK_RESET, at=RETRAIN, seq=400)],
+         expect=stopped_after_edge_expect, checks=["permit_drops"], timeout_us=12000,
+         note="DCOs stop 300 us after pulse 1's lead, while its fits run"),
+    Case("r7_live_40", "frozen_train", suite=("directed",), scenario_args=("--pulses", "40"), skew_seed=29,
+         events=[("postmortem", pulse_start(1, 400_000), 1)],
+         requests=[request("reg", REG_DUMP_SLOT, 0, at=AT_END), request("pause", data=100_000, at=AT_END),
+                   request("reg", REG_DUMP_SLOT, 1, at=AT_END)],
+         expect=frozen_train_expect, checks=["permit_kept"], timeout_us=20000,
+         note="freeze after two pulses, 40 live pulses 200 us apart, dumps of both frozen slots"),
+
+    # counterexamples of the protocol models
+    Case("cx_cut_twice", "ordinary", suite=("directed",), scenario_args=("--pulses", "3") + CUT_SPACING, skew_seed=30,
+         events=[("stop", pulse_start(0, 3_200), CLOCK_STOP_NS, 1000, 0),
+                 ("stop", pulse_start(1, 3_200), CLOCK_STOP_NS, 2000, 1)],
+         requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_INTERLOCK_RESET, at=RETRAIN, seq=400)],
+         expect=cut_twice_expect, checks=["permit_drops", "one_descriptor_each"], timeout_us=20000,
+         note="two pulses in a row cut by clock losses 5 us after their leads, then an ordinary pulse"),
+    Case("cx_return_in_seal", "ordinary", suite=("directed",), scenario_args=("--pulses", "3") + CUT_SPACING, skew_seed=33,
+         events=[("stop", pulse_start(0, 3_200), 1_600, 1000, 0), ("stop", pulse_start(1, 3_200), 2_200, 2000, 1)],
+         requests=[request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_INTERLOCK_RESET, at=RETRAIN, seq=400)],
+         expect=cut_twice_expect, checks=["permit_drops", "one_descriptor_each"], timeout_us=20000,
+         note="DCOs stop for 1.6 and 2.2 us, so they return while the loss is sealed, "
+              "one descriptor per edge and both cut pulses flagged"),
+    Case("cx_freeze_in_drain", "close3", suite=("directed",), skew_seed=31,
+         events=[("postmortem", pulse_start(1, 6_900), 1)],
+         requests=[request("reg", REG_DUMP_SLOT, 1, at=AT_END)], expect=freeze_in_drain_expect, checks=["permit_kept"],
+         note="freeze while two close pulses drain, a live third pulse, dump of the second"),
+    Case("cx_retried_dump", "smoke", suite=("directed",), keep_pulses=1, skew_seed=32,
+         requests=retried_dump(pulse_start(0, 400_000), 700), expect=dump_once_expect, checks=["permit_kept"],
+         plants=[("+plant_bus_conflict", "SRAM bus: DQ driven by the analyzer and an SRAM at once")],
+         note="a DUMP_SLOT write repeated with one sequence number is executed once"),
+
+    # domain resets
+    *RESET_CASES,
+
     # release
     Case("full_r1", "r1_holdoff", seg_log2=12, suite=("full",), skew_seed=18, phase_ps=1900, ppm=25.0,
          before=network_probe() + register_rules(), checks=["permit_kept_until_event", "trip_latency"], timeout_us=20000,
          note="full-length segments, three ordinary pulses and one with a step"),
+    Case("full_rate", "full_rate", seg_log2=12, suite=("full",), scenario_args=("--pulses", "4"), skew_seed=40,
+         phase_ps=2600, ppm=-20.0, checks=["permit_kept", "rates"], timeout_us=12000,
+         note="four full-length pulses 250 us apart, as close as the segment drains allow; every record, "
+              "no sample of a window dropped, per-record stage times against the 20 ms period"),
+    Case("full_fits", "full_fits", seg_log2=12, suite=("full",), scenario_args=("--pulses", "4"), skew_seed=41,
+         phase_ps=900, ppm=15.0, checks=["permit_kept", "rates"], timeout_us=12000,
+         note="four full-length pulses 400 us apart, where every fit also ends before the next edge; "
+              "every record, no sample of a window dropped, per-record stage times against the 20 ms period"),
 ]
 
 
@@ -544,8 +942,76 @@ def tb_sources():
     files += sorted(os.path.join(models, name) for name in os.listdir(models)
                     if name.endswith(".sv") and name != "ecp5_sim_pkg.sv")
     files += [os.path.join(TB_DIR, name) for name in
-              ("tb_pkg.sv", "tb_adc.sv", "tb_sram.sv", "tb_phy.sv", "tb_flash.sv", "tb_top.sv")]
+              ("tb_pkg.sv", "tb_adc.sv", "tb_sram.sv", "tb_phy.sv", "tb_flash.sv", "tb_top.sv", "tb_ports.sv", "tb_resets.sv")]
     return files
+
+
+TIMES_MONITOR = os.path.join(TB_DIR, "tb_times.sv")
+
+# testbench files left out of a netlist build: I/O buffers that the Yosys
+# cell library models, and checks that are bound into the RTL hierarchy
+RTL_ONLY = ("BB.sv", "tb_ports.sv", "tb_resets.sv")
+NETLIST_DIR = os.path.join(TB_DIR, "netlist")
+
+
+def netlist_inputs(rtl_dir, seg_log2, phy_reset_log2, log):
+    """Synthesize the design once per source hash and return the sources and
+    flags of a bench on the mapped netlist.
+
+    The netlist is simulated with the ECP5 cell models of the Yosys install
+    (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4), the testbench's I/O and clock
+    primitive models, and the bench's own DP16KD and MULT18X18D models, which
+    the Yosys cell library lacks.
+    """
+    tree = os.path.dirname(os.path.abspath(rtl_dir))
+    script = os.path.join(NETLIST_DIR, "synth.tcl")
+    listing = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "rtl_files.py"), rtl_dir],
+                             capture_output=True, text=True, check=True).stdout
+    yosys_version = subprocess.run(["yosys", "-V"], capture_output=True, text=True, check=True).stdout
+    digest = hashlib.sha256()
+    digest.update(("%s %d %d\n%s" % (yosys_version, seg_log2, phy_reset_log2, listing)).encode())
+    for path in listing.split() + [script, os.path.join(tree, "flow", "global_loads.py")] + \
+            [os.path.join(folder, name) for folder in include_dirs(rtl_dir) for name in sorted(os.listdir(folder))]:
+        with open(os.path.join(tree, path), "rb") as handle:
+            digest.update(handle.read())
+    out = os.path.join(BUILD_DIR, "netlist_seg%d_%s" % (seg_log2, digest.hexdigest()[:16]))
+    netlist = os.path.join(out, "netlist.v")
+
+    # synthesize as the flow does, at the bench's sizes
+    if os.path.exists(netlist):
+        log("netlist: reusing %s" % os.path.relpath(out, ROOT))
+    else:
+        if os.path.isdir(BUILD_DIR):
+            older = [os.path.join(BUILD_DIR, name) for name in os.listdir(BUILD_DIR)
+                     if name.startswith("netlist_seg%d_" % seg_log2)]
+            for folder in sorted(older, key=os.path.getmtime)[:-1]:
+                shutil.rmtree(folder, ignore_errors=True)
+        os.makedirs(out, exist_ok=True)
+        with open(os.path.join(out, "rtl_files.f"), "w") as handle:
+            handle.write(listing)
+        log("netlist: synthesizing SEG_LOG2 %d, PHY_RESET_LOG2 %d" % (seg_log2, phy_reset_log2))
+        start = time.time()
+        environment = dict(os.environ, TOP="algedi_top", FILELIST=os.path.join(out, "rtl_files.f"), OUT=out,
+                           SEG_LOG2=str(seg_log2), PHY_RESET_LOG2=str(phy_reset_log2))
+        with open(os.path.join(out, "yosys.log"), "w") as handle:
+            result = subprocess.run(["yosys", "-c", script], cwd=tree, env=environment, stdout=handle,
+                                    stderr=subprocess.STDOUT)
+        if result.returncode != 0 or not os.path.exists(netlist):
+            os.replace(out, out + "_failed")
+            raise RuntimeError("synthesis failed, see %s" % os.path.join(out + "_failed", "yosys.log"))
+        log("netlist: done in %.0f s" % (time.time() - start))
+
+    # testbench without the RTL timing monitor, then the netlist and its wrapper
+    library = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    cells = os.path.join(library, "ecp5")
+    sources = [path for path in tb_sources() if os.path.basename(path) not in RTL_ONLY]
+    sources += [os.path.join(NETLIST_DIR, name) for name in ("DP16KD.sv", "MULT18X18D.sv", "algedi_top.sv")]
+    sources.append(netlist)
+    flags = ["-v", os.path.join(cells, "cells_sim.v"), "-v", os.path.join(library, "simcells.v"), "-I" + cells,
+             "+define+TB_CORE=dut", "+define+TB_NO_PROBES",
+             "+define+NETLIST_SEG_LOG2=%d" % seg_log2, "+define+NETLIST_PHY_RESET_LOG2=%d" % phy_reset_log2,
+             "-Wno-MODDUP", "-Wno-SPECIFYIGN", "-Wno-PINMISSING"]
+    return sources, flags
 
 
 def prune_builds(variant, keep=2):
@@ -557,9 +1023,9 @@ def prune_builds(variant, keep=2):
         shutil.rmtree(folder, ignore_errors=True)
 
 
-def build(rtl_dir, seg_log2, coverage, jobs, log, extra=(), phy_reset_ns=None):
+def build(rtl_dir, seg_log2, coverage, jobs, log, extra=(), phy_reset_ns=None, netlist=False):
     """Build the Verilator model once per source hash and return the binary."""
-    sources = tb_sources() + rtl_sources(rtl_dir) + [os.path.abspath(path) for path in extra]
+    sources = tb_sources() + rtl_sources(rtl_dir) + [TIMES_MONITOR] + [os.path.abspath(path) for path in extra]
     includes = include_dirs(rtl_dir)
     flags = ["--cc", "--exe", "--build", "--timing", "--top-module", "tb_top", "-GSEG_LOG2=%d" % seg_log2,
              "--timescale", "1ps/1ps", "-O3", "--x-assign", "fast", "--x-initial", "unique",
@@ -572,6 +1038,10 @@ def build(rtl_dir, seg_log2, coverage, jobs, log, extra=(), phy_reset_ns=None):
         cycles = max(1, (phy_reset_ns + 7) // 8)
         flags += ["-GPHY_RESET_LOG2=%d" % max(1, (cycles - 1).bit_length())]
     flags += ["-I" + folder for folder in includes]
+    if netlist:
+        generics = dict(flag[2:].split("=") for flag in flags if flag.startswith("-G"))
+        sources, netlist_flags = netlist_inputs(rtl_dir, seg_log2, int(generics.get("PHY_RESET_LOG2", 20)), log)
+        flags += netlist_flags
     digest = hashlib.sha256()
     digest.update(tool_version().encode())
     digest.update(" ".join(flags).encode())
@@ -585,7 +1055,7 @@ def build(rtl_dir, seg_log2, coverage, jobs, log, extra=(), phy_reset_ns=None):
                 with open(os.path.join(folder, name), "rb") as handle:
                     digest.update(handle.read())
     key = digest.hexdigest()[:16]
-    variant = "seg%d%s" % (seg_log2, "_cov" if coverage else "")
+    variant = "seg%d%s%s" % (seg_log2, "_cov" if coverage else "", "_netlist" if netlist else "")
     obj_dir = os.path.join(BUILD_DIR, "obj_%s_%s" % (variant, key))
     binary = os.path.join(obj_dir, "Vtb_top")
     if os.path.exists(binary):
@@ -835,6 +1305,29 @@ def compare_records(expected, actual, loose, mask, report, limit=12):
     return failures
 
 
+def compare_by_pulse(expected, actual, loose, mask, report, limit):
+    """Compare the packets of each pulse on their own and return the number of
+    pulses beyond limit whose records differ from the model. A packet that
+    names no pulse counts as a failure of its own."""
+    def pulse_of(payload):
+        key = packet_key(payload)
+        return None if key[0] == "unknown" else key[1]
+
+    failures = sum(1 for payload in actual if pulse_of(payload) is None)
+    pulses = sorted({pulse_of(payload) for payload in expected + actual} - {None})
+    differing = []
+    for pulse in pulses:
+        notes = []
+        mine = lambda payloads: [payload for payload in payloads if pulse_of(payload) == pulse]
+        if compare_records(mine(expected), mine(actual), loose, mask, notes.append, limit=4):
+            differing.append(pulse)
+            report("  pulse %d differs from the model:" % pulse)
+            for text in notes:
+                report("  " + text)
+    report("  records of %d of %d pulses differ from the model, at most %d allowed" % (len(differing), len(pulses), limit))
+    return failures + max(0, len(differing) - limit)
+
+
 # ---------------------------------------------------------------- run checks
 
 def read_lines(path):
@@ -886,6 +1379,9 @@ def check_responses(run_dir, requests, report, caught=None):
                 failures += 1
             continue
         if not answers:
+            if item.get("optional"):
+                report("  seq %d: duplicate not answered" % seq)
+                continue
             report("  seq %d: no response" % seq)
             failures += 1
             continue
@@ -1054,6 +1550,11 @@ def run_case(case, args, binary, log):
         item = dict(item)
         item["at"] = resolve(item["at"], scenario)
         requests.append(item)
+    for at in case.rewrite_at:
+        rewrite = [request("reg", REG_CLOCK_WAIT, CLOCK_WAIT_CYCLES)] + read_registers(os.path.join(scenario_dir, "registers.txt"))
+        at = resolve(at, scenario)
+        place = next((index for index, item in enumerate(requests) if item["at"] > at), len(requests))
+        requests[place:place] = [dict(item, at=at) for item in rewrite]
     seq = 1
     for item in requests:
         if item["seq"] is None:
@@ -1126,8 +1627,16 @@ def run_case(case, args, binary, log):
     failures += check_interlock(case, run_dir, summary, scenario, report)
     records_path = os.path.join(run_dir, "records.txt")
     actual = read_payloads(records_path) if os.path.exists(records_path) else []
+    if case.judge is not None:
+        expected, actual, loose, judged = case.judge(case, expected, actual, scenario, run_dir, report)
+        failures += judged
     report("  records: %d expected packets, %d received" % (len(expected), len(actual)))
-    failures += compare_records(expected, actual, loose, mask, report)
+    if case.spoil_limit is not None:
+        failures += compare_by_pulse(expected, actual, loose, mask, report, case.spoil_limit)
+    else:
+        failures += compare_records(expected, actual, loose, mask, report)
+    failures += check_protocol(case, run_dir, actual, report)
+    failures += check_rates(case, run_dir, scenario, report)
     if destination:
         wrong = check_destination(run_dir, destination, report)
         failures += wrong
@@ -1150,6 +1659,141 @@ def run_case(case, args, binary, log):
             report("  no error '%s' in sim.log" % text)
         return case.name, bool(case.plants) and not missed, messages, elapsed
     return case.name, failures == 0, messages, elapsed
+
+
+# ---------------------------------------------------------------- record rate
+
+PULSE_PERIOD_PS = 20_000_000_000
+TAP_RELOAD = re.compile(r"tap reload, sample stream not valid for (\d+) clocks before word (\d+)")
+
+
+def check_rates(case, run_dir, scenario, report):
+    """Time every record from its leading trigger through the segment drains,
+    the fits, the SRAM writes and its last packet on the RGMII pins, print
+    each stage's time per record against the 20 ms pulse period, and check
+    that no tap reload blanked a sample of a segment or fit window."""
+    if "rates" not in case.checks:
+        return 0
+    failures = 0
+    seg_log2 = scenario["seg_log2"]
+    events = read_lines(os.path.join(run_dir, "times.txt"))
+    if not events:
+        report("  rates: the timing monitor wrote no times.txt")
+        return 1
+
+    # collect the monitor's events
+    leads, trails, fits, slots = {}, {}, {}, {}
+    descriptors = {0: [], 1: []}
+    drains = {0: [], 1: []}
+    for fields in events:
+        time_ps, kind = int(fields[0]), fields[1]
+        if kind == "trigger":
+            (leads if fields[2] == "lead" else trails).setdefault(int(fields[3]), time_ps)
+        elif kind == "desc":
+            descriptors[int(fields[2])].append((int(fields[3]), fields[4] != "0"))
+        elif kind == "drain_start":
+            drains[int(fields[2])].append([time_ps, None])
+        elif kind == "drain_done" and drains[int(fields[2])]:
+            drains[int(fields[2])][-1][1] = time_ps
+        elif kind == "fit":
+            fits[(int(fields[2]), int(fields[3]))] = time_ps
+        elif kind == "sram_writes":
+            slots.setdefault(int(fields[2]), []).append((int(fields[3]), time_ps, int(fields[4]), int(fields[5])))
+
+    # each drain belongs to the next descriptor of its unit that kept its segment
+    drain_of = {}
+    for unit in (0, 1):
+        kept = [pulse for pulse, lost in descriptors[unit] if not lost]
+        for pulse, (begin, end) in zip(kept, drains[unit]):
+            drain_of[(unit, pulse)] = (begin, end)
+        for pulse, lost in descriptors[unit]:
+            if lost:
+                report("  rates: pulse %d lost its %s segment" % (pulse, ("leading", "trailing")[unit]))
+                failures += 1
+
+    # record packets on the pins, in the order of records.txt
+    frames = [int(fields[0]) for fields in read_lines(os.path.join(run_dir, "frames.txt")) if fields[1:2] == ["record"]]
+    payloads = read_payloads(os.path.join(run_dir, "records.txt")) if os.path.exists(os.path.join(run_dir, "records.txt")) else []
+    sent = {}
+    for time_ps, payload in zip(frames, payloads):
+        pulse = packet_key(payload)[1]
+        first, last, count = sent.get(pulse, (time_ps, time_ps, 0))
+        sent[pulse] = (min(first, time_ps), max(last, time_ps), count + 1)
+
+    # per-record times from the leading trigger
+    words_per_pulse = 2 * 2 * (1 << seg_log2)
+    us = lambda value: "%.1f" % (value / 1e6)
+    rows = []
+    longest = {}
+    for pulse in [item["pulse"] for item in scenario.get("segments", []) if item["edge"] == 0]:
+        start = leads.get(pulse)
+        needed = {"leading trigger": start, "trailing trigger": trails.get(pulse),
+                  "leading drain": drain_of.get((0, pulse)), "trailing drain": drain_of.get((1, pulse)),
+                  "leading fit": fits.get((0, pulse)), "trailing fit": fits.get((1, pulse)),
+                  "SRAM writes": slots.get(pulse % 32), "record packets": sent.get(pulse)}
+        missing = [name for name, value in needed.items() if value is None]
+        if missing:
+            report("  rates: pulse %d has no %s" % (pulse, ", ".join(missing)))
+            failures += 1
+            continue
+        drain_first = min(drain_of[(0, pulse)][0], drain_of[(1, pulse)][0])
+        drain_last = max(drain_of[(0, pulse)][1], drain_of[(1, pulse)][1])
+
+        # the slot's write runs from the first drain word to 1 us after the last
+        writes = [item for item in slots[pulse % 32] if item[1] >= drain_first and item[0] <= drain_last + 1_000_000]
+        if not writes:
+            report("  rates: pulse %d has no SRAM writes while it drains" % pulse)
+            failures += 1
+            continue
+        write_first, write_last = min(item[0] for item in writes), max(item[1] for item in writes)
+        words = sum(item[3] for item in writes)
+        if words != words_per_pulse:
+            report("  rates: pulse %d wrote %d SRAM words while it drained, expected %d" % (pulse, words, words_per_pulse))
+            failures += 1
+        elif sum(item[2] for item in writes) > words:
+            report("  rates: pulse %d: %d more writes to its slot while it drained, scrub write-backs"
+                   % (pulse, sum(item[2] for item in writes) - words))
+        stages = {"drain": drain_last - drain_first, "fit": fits[(1, pulse)] - trails[pulse],
+                  "SRAM write": write_last - write_first, "Ethernet send": sent[pulse][1] - sent[pulse][0]}
+        for name, value in stages.items():
+            longest[name] = max(longest.get(name, 0), value)
+        rows.append((pulse, us(start - min(leads.values())), us(drain_of[(0, pulse)][1] - start),
+                     us(drain_of[(1, pulse)][1] - start), us(fits[(0, pulse)] - start), us(fits[(1, pulse)] - start),
+                     us(write_last - start), us(sent[pulse][1] - start), sent[pulse][2],
+                     us(stages["drain"]), us(stages["fit"]), us(stages["SRAM write"]), us(stages["Ethernet send"])))
+
+    # print the table and the margin against the pulse period
+    header = ("pulse", "lead at", "drain 0", "drain 1", "fit 0", "fit 1", "SRAM done", "last packet", "packets",
+              "drain", "fit", "SRAM", "Ethernet")
+    report("  rates: times in us; lead at is from the first leading trigger, the next six from the pulse's own,")
+    report("  rates: the last four are each stage's time per record")
+    for row in [header] + rows:
+        report("  " + " ".join("%11s" % str(value) for value in row))
+    if longest:
+        stage, worst = max(longest.items(), key=lambda item: item[1])
+        latency = max(sent[row[0]][1] - leads[row[0]] for row in rows)
+        report("  rates: longest stage per record %s %.3f ms of the 20 ms period at 50 pulses a second, margin %.3f ms"
+               % (stage, worst / 1e9, (PULSE_PERIOD_PS - worst) / 1e9))
+        report("  rates: last packet at most %.3f ms after its leading trigger" % (latency / 1e9))
+        if worst >= PULSE_PERIOD_PS:
+            failures += 1
+
+    # no tap reload inside a segment or fit window
+    pre = min(scenario["settings"]["pretrigger"], (1 << seg_log2) - 50)
+    windows = [(item["word"] - pre, item["word"] - pre + (1 << seg_log2) - 1, "segment %d of pulse %d" % (item["edge"], item["pulse"]))
+               for item in scenario.get("segments", [])]
+    trigger_word = {(item["pulse"], item["edge"]): item["word"] for item in scenario.get("triggers", [])}
+    for item in scenario.get("fits", []):
+        first = trigger_word.get((item["pulse"], item["edge"]))
+        if first is not None:
+            windows.append((first, first + 4 * max(item["blocks"], 1), "fit window %d of pulse %d" % (item["edge"], item["pulse"])))
+    gaps = [(int(match.group(2)) - int(match.group(1)), int(match.group(2)) - 1)
+            for match in (TAP_RELOAD.search(line) for line in log_lines(run_dir)) if match]
+    hit = [(gap, name) for gap in gaps for low, high, name in windows if gap[0] <= high and gap[1] >= low]
+    for (low, high), name in hit:
+        report("  rates: tap reload blanked words %d to %d inside %s" % (low, high, name))
+    report("  rates: %d tap reload gaps, %d inside a segment or fit window" % (len(gaps), len(hit)))
+    return failures + len(hit)
 
 
 def plant_checks(requests):
@@ -1180,6 +1824,50 @@ def check_destination(run_dir, destination, report):
     for fields in wrong[:3]:
         report("  record frame at %s ps sent to %s %s port %s" % (fields[0], fields[2], fields[3], fields[4]))
     return len(wrong)
+
+
+def check_protocol(case, run_dir, actual, report):
+    """Checks on the record manager's inputs, logged by the bench, and on the record frames."""
+    failures = 0
+    lines = log_lines(run_dir)
+    if "desc_before_report" in case.checks:
+        reports, early = {}, []
+        for line in lines:
+            match = re.match(r"(\d+) record manager: (report of pulse|unit \d offers the descriptor of pulse) (\d+)", line)
+            if not match:
+                continue
+            pulse = int(match.group(3))
+            if match.group(2).startswith("report"):
+                reports.setdefault(pulse, int(match.group(1)))
+            elif pulse not in reports:
+                early.append(pulse)
+        report("  descriptors offered before their pulse report: %s" % (", ".join("pulse %d" % pulse for pulse in early) or "none"))
+        if not early:
+            report("  no descriptor arrived before its report, so the case did not replay that order")
+            failures += 1
+    if "one_descriptor_each" in case.checks:
+        offers = {}
+        for line in lines:
+            match = re.match(r"\d+ record manager: unit (\d) offers the descriptor of pulse (\d+)", line)
+            if match:
+                key = (int(match.group(1)), int(match.group(2)))
+                offers[key] = offers.get(key, 0) + 1
+        repeated = sorted(key for key, count in offers.items() if count > 1)
+        report("  descriptors offered: %d, repeated for %s" % (sum(offers.values()), ", ".join(
+            "unit %d pulse %d" % key for key in repeated) or "none"))
+        if not offers or repeated:
+            failures += 1
+    if "destination_switch" in case.checks:
+        ports = [int(fields[4]) for fields in read_lines(os.path.join(run_dir, "frames.txt")) if fields[1:2] == ["record"]]
+        old, new = 41001, HOST_DEST_PORT
+        wrong = [port for port in ports if port not in (old, new)]
+        switch = ports.index(new) if new in ports else len(ports)
+        back = [port for port in ports[switch:] if port != new]
+        report("  record frames: %d to port %d, then %d to port %d" % (switch, old, len(ports) - switch, new))
+        if wrong or back or switch in (0, len(ports)):
+            report("  record ports must change once from %d to %d, got %s" % (old, new, " ".join(map(str, ports))))
+            failures += 1
+    return failures
 
 
 def plant_mismatch(expected):
@@ -1249,7 +1937,7 @@ def coverage_report(names, suffix, rtl_dir, log):
 def main():
     global BUILD_DIR
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--suite", action="append", default=[], choices=("smoke", "full", "directed", "all"),
+    parser.add_argument("--suite", action="append", default=[], choices=("smoke", "full", "directed", "resets", "all"),
                         help="run every case of a suite (repeatable)")
     parser.add_argument("--case", action="append", default=[], help="run one case (repeatable)")
     parser.add_argument("--list", action="store_true", help="list the cases")
@@ -1272,6 +1960,8 @@ def main():
     parser.add_argument("--judge-only", action="store_true", help="judge the outputs of an earlier run again")
     parser.add_argument("--suffix", default="", help="appended to the run folder name")
     parser.add_argument("--skew-max-ps", type=int, default=None, help="override the lane skew limit")
+    parser.add_argument("--netlist", action="store_true",
+                        help="synthesize the design at each case's sizes and run the cases on the mapped netlist")
     args = parser.parse_args()
 
     def log(text):
@@ -1299,7 +1989,7 @@ def main():
     try:
         for seg_log2 in sorted({case.seg_log2 for case in chosen} - set(binaries)):
             binaries[seg_log2] = build(args.rtl, seg_log2, args.coverage, args.build_jobs, log, args.extra,
-                                       None if args.phy_reset_ns < 0 else args.phy_reset_ns)
+                                       None if args.phy_reset_ns < 0 else args.phy_reset_ns, args.netlist)
     except RuntimeError as error:
         log("FAIL: %s" % error)
         return 1

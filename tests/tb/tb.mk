@@ -2,10 +2,12 @@
 
 TB_PYTHON ?= python3
 TB_JOBS ?= 2
-TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS)
+TB_BUILD_JOBS ?= 3
+TB_BUILD ?= build/tb
+TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD)
 TB_EYE_DIR := build/tb/eye
 
-.PHONY: tb-smoke tb-directed tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks
+.PHONY: tb-smoke tb-directed tb-resets tb-plant-resets tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks tb-netlist flash-image
 
 # CI: short segments, stalls, errors, a clock loss and drifting clocks
 tb-smoke: tb-models
@@ -15,11 +17,28 @@ tb-smoke: tb-models
 tb-directed:
 	$(TB_RUN) --suite directed
 
+# domain resets alone, in traffic and with an access right after, also run by tb-directed
+tb-resets:
+	$(TB_RUN) --suite resets
+
+# a record FIFO whose write side ignores an eth_tx_clk reset must be reported
+TB_PLANT_DIR := $(TB_BUILD)/plant_resets
+tb-plant-resets:
+	rm -rf $(TB_PLANT_DIR) && mkdir -p $(TB_PLANT_DIR) && cp -r rtl $(TB_PLANT_DIR)/rtl
+	patch -p1 -d $(TB_PLANT_DIR) < tests/cases/resets/record_fifo_write_side_free.patch
+	! $(TB_RUN) --rtl $(TB_PLANT_DIR)/rtl --case reset_eth_tx_packet --suffix _planted
+	grep -q "record FIFO took a word while its eth_tx_clk side was in reset" $(TB_BUILD)/runs/reset_eth_tx_packet_planted/sim.log
+
 # release: full-length segments
 tb-full:
 	$(TB_RUN) --suite full
 
-tb-release: tb-full tb-directed tb-coverage
+tb-release: tb-full tb-directed tb-coverage tb-netlist
+
+# smoke cases on the synthesized netlist, then a planted mismatch judged on its records
+tb-netlist:
+	$(TB_RUN) --netlist --case smoke_pulses --case smoke_clock_loss --suffix _netlist
+	! $(TB_RUN) --case smoke_pulses --plant --judge-only --suffix _netlist
 
 # line coverage of rtl/ over the smoke and directed cases
 tb-coverage:
@@ -46,5 +65,16 @@ tb-plant-checks:
 tb-lint:
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ps/1ps --top-module tb_top -Irtl/dsp tests/tb/tb_lint.vlt \
 	  tests/tb/ecp5_models/ecp5_sim_pkg.sv $(filter-out %ecp5_sim_pkg.sv,$(wildcard tests/tb/ecp5_models/*.sv)) \
-	  tests/tb/tb_pkg.sv tests/tb/tb_adc.sv tests/tb/tb_sram.sv tests/tb/tb_phy.sv tests/tb/tb_flash.sv tests/tb/tb_top.sv \
+	  tests/tb/tb_pkg.sv tests/tb/tb_adc.sv tests/tb/tb_sram.sv tests/tb/tb_phy.sv tests/tb/tb_flash.sv tests/tb/tb_top.sv tests/tb/tb_ports.sv tests/tb/tb_resets.sv \
 	  $(shell $(TB_PYTHON) scripts/rtl_files.py rtl) 2>&1 | grep -A3 '%Warning.*tests/tb\|%Error' ; test $$? -eq 1
+
+# golden and update images in one flash file, from a release bitstream
+FLASH_BIT ?= $(BUILD)/pnr/seed$(SEED)/algedi.bit
+FLASH_GOLDEN ?= $(FLASH_BIT)
+FLASH_UPDATE ?= $(FLASH_BIT)
+FLASH_OUT ?= $(BUILD)/flash
+
+flash-image:
+	mkdir -p $(FLASH_OUT)
+	! sh flow/flash_layout.sh tests/cases/flash/not_a_bitstream.bit $(FLASH_UPDATE) $(FLASH_OUT)/bad.bin
+	sh flow/flash_layout.sh $(FLASH_GOLDEN) $(FLASH_UPDATE) $(FLASH_OUT)/algedi_flash.bin

@@ -86,6 +86,13 @@ module tb_phy (
     frame_count++;
     tb_pkg::last_frame_ps = $time;
 
+    // skip the checks of a frame that a transmit reset cut short
+    if (tb_pkg::tx_cut_ps >= 0 && $time - tb_pkg::tx_cut_ps < 1_000_000) begin
+      tb_pkg::note($sformatf("PHY: frame %0d of %0d bytes cut by a transmit reset", frame_count, frame.size()));
+      tb_pkg::tx_cut_ps = -1;
+      return;
+    end
+
     // preamble, SFD and FCS
     for (int index = 0; index < 7; index++)
       if (frame.size() <= index || frame[index] != 8'h55) begin
@@ -386,7 +393,7 @@ module tb_phy (
       return;
     end
 
-    for (int attempt = 0; attempt < 3; attempt++) begin
+    for (int attempt = 0; attempt < tb_pkg::request_attempts; attempt++) begin
       send_request(seq, tb_pkg::request_op[index], tb_pkg::request_addr[index], tb_pkg::request_data[index],
                    tb_pkg::request_check[index], kind == "badfcs");
       if (kind == "nowait") return;
@@ -399,7 +406,7 @@ module tb_phy (
       retries++;
       tb_pkg::note($sformatf("PHY: no response to seq %0d, sending it again", seq));
     end
-    tb_pkg::error($sformatf("PHY: no response to seq %0d after three attempts", seq));
+    tb_pkg::error($sformatf("PHY: no response to seq %0d after %0d attempts", seq, tb_pkg::request_attempts));
   endtask
 
   // request sequence: configuration first, then requests tied to the samples

@@ -22,6 +22,12 @@ package tb_pkg;
   int     response_packets = 0;
   longint last_frame_ps = 0;
 
+  // time at which a transmit reset cut a frame on the pins
+  longint tx_cut_ps = -1;
+
+  // attempts of a register request before it counts as unanswered
+  int     request_attempts = 3;
+
   // scheduled stimulus, sorted by file sample index
   longint event_at [$];
   string  event_kind [$];

@@ -214,6 +214,132 @@ module tb_top #(
     end
   end
 
+`ifndef TB_NO_PROBES
+  // upsets, a lone sram_clk reset and a late pulse report, forced at a sample index
+  `define TB_WRITER(unit) `TB_CORE.g_segment[unit].segment.writer
+
+  task automatic upset_drain_busy(int unit);
+    logic [1:0] busy;
+    @(negedge `TB_CORE.sram_clk);
+    busy = `TB_CORE.sram.manager.drain_busy;
+    tb_pkg::note($sformatf("upset: drain-busy flag of unit %0d set, flags were %b", unit, busy));
+    busy[unit] = 1'b1;
+    force `TB_CORE.sram.manager.drain_busy = busy;
+    #1 release `TB_CORE.sram.manager.drain_busy;
+  endtask
+
+  // flip pulse number bits of the next stored trigger entry while it waits for the crossing
+  task automatic upset_entry_pulse(int unit, int mask);
+    segment_pkg::seg_entry_t entry;
+    forever begin
+      @(posedge `TB_CORE.dp_clk);
+      #1;
+      if (unit == 0 && `TB_WRITER(0).entry_valid && `TB_WRITER(0).entry.stored) begin
+        entry = `TB_WRITER(0).entry;
+        break;
+      end
+      if (unit == 1 && `TB_WRITER(1).entry_valid && `TB_WRITER(1).entry.stored) begin
+        entry = `TB_WRITER(1).entry;
+        break;
+      end
+    end
+    tb_pkg::note($sformatf("upset: unit %0d trigger entry of pulse %0d now names pulse %0d", unit, entry.pulse,
+                           entry.pulse ^ 32'(mask)));
+    entry.pulse ^= 32'(mask);
+    if (unit == 0) begin
+      force `TB_WRITER(0).entry = entry;
+      #1 release `TB_WRITER(0).entry;
+    end else begin
+      force `TB_WRITER(1).entry = entry;
+      #1 release `TB_WRITER(1).entry;
+    end
+  endtask
+
+  // hold the sram_clk reset synchronizer set, as a PLL unlock would, without touching eth_tx_clk
+  task automatic sram_reset_alone(longint duration_ns);
+    tb_pkg::note($sformatf("sram_clk reset alone for %0d ns", duration_ns));
+    force `TB_CORE.sram_reset.sync_reset = '1;
+    #(duration_ns * 1000);
+    release `TB_CORE.sram_reset.sync_reset;
+    tb_pkg::note("sram_clk reset synchronizer released");
+  endtask
+
+  // Hold the next pulse report back from the record manager, as a slow
+  // ctrl_clk crossing would, so that its descriptors can arrive first.
+  task automatic delay_report(longint delay_ns);
+    algedi_pkg::pulse_info_t report;
+    do begin
+      @(posedge `TB_CORE.sram_clk);
+      #1;
+    end while (!`TB_CORE.pulse_valid_sram);
+    report = `TB_CORE.pulse_info_sram;
+    force `TB_CORE.pulse_valid_sram = 1'b0;
+    tb_pkg::note($sformatf("report of pulse %0d held back for %0d ns", report.pulse, delay_ns));
+    #(delay_ns * 1000);
+    @(negedge `TB_CORE.sram_clk);
+    force `TB_CORE.pulse_info_sram = report;
+    force `TB_CORE.pulse_valid_sram = 1'b1;
+    @(negedge `TB_CORE.sram_clk);
+    release `TB_CORE.pulse_valid_sram;
+    release `TB_CORE.pulse_info_sram;
+  endtask
+
+  initial begin
+    wait (tb_pkg::requests_done);
+    for (int index = 0; index < tb_pkg::event_kind.size(); index++) begin
+      string kind;
+      kind = tb_pkg::event_kind[index];
+      if (kind != "upset_drain_busy" && kind != "upset_entry_pulse" && kind != "sram_reset" && kind != "delay_report")
+        continue;
+      wait (tb_pkg::play_index >= tb_pkg::event_at[index]);
+      if (kind == "upset_drain_busy") upset_drain_busy(int'(tb_pkg::event_arg0[index]));
+      else if (kind == "upset_entry_pulse") upset_entry_pulse(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]));
+      else if (kind == "delay_report") delay_report(tb_pkg::event_arg0[index]);
+      else sram_reset_alone(tb_pkg::event_arg0[index]);
+    end
+  end
+
+  // log the record manager's inputs for the protocol checks
+  logic [1:0] desc_held = '0;
+  logic       fit_held = 1'b0;
+
+  always @(posedge `TB_CORE.sram_clk) begin
+    if (`TB_CORE.sram.manager.pulse_valid)
+      tb_pkg::note($sformatf("record manager: report of pulse %0d flags 0x%02x", `TB_CORE.sram.manager.pulse.pulse,
+                             `TB_CORE.sram.manager.pulse.flags));
+    for (int unit = 0; unit < 2; unit++) begin
+      if (`TB_CORE.sram.manager.desc_valid[unit] && !desc_held[unit])
+        tb_pkg::note($sformatf("record manager: unit %0d offers the descriptor of pulse %0d", unit,
+                               `TB_CORE.sram.manager.desc[unit].pulse));
+      desc_held[unit] <= `TB_CORE.sram.manager.desc_valid[unit] && !`TB_CORE.sram.manager.desc_ready[unit];
+    end
+    if (`TB_CORE.sram.manager.fit_valid && !fit_held)
+      tb_pkg::note($sformatf("record manager: fit of pulse %0d edge %0d", `TB_CORE.sram.manager.fit.pulse,
+                             `TB_CORE.sram.manager.fit.edge_type));
+    fit_held <= `TB_CORE.sram.manager.fit_valid && !`TB_CORE.sram.manager.fit_ready;
+  end
+
+  // SRAM bus at the FPGA pins: the analyzer never drives DQ while an SRAM's read data is there
+  int bus_conflicts = 0;
+
+  always @(dut.sram_dq_oe, g_sram[0].sram.out_enable, g_sram[1].sram.out_enable) begin
+    if (dut.sram_dq_oe && (g_sram[0].sram.out_enable || g_sram[1].sram.out_enable)) begin
+      bus_conflicts++;
+      if (bus_conflicts <= 3) tb_pkg::error("SRAM bus: DQ driven by the analyzer and an SRAM at once");
+    end
+  end
+
+  // plant: drive DQ for 20 us, across scrub and readout reads, so that the check must fire
+  initial if ($test$plusargs("plant_bus_conflict")) begin
+    wait (tb_pkg::play_index >= 0);
+    #(64'd20_000_000);
+    tb_pkg::note("plant: DQ driven for 20 us");
+    force dut.sram_dq_oe = 1'b1;
+    #(64'd20_000_000);
+    release dut.sram_dq_oe;
+  end
+`endif
+
   // status LEDs
   always @(led) tb_pkg::note($sformatf("LEDs 0x%x", led));
 
