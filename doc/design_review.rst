@@ -622,3 +622,81 @@ Findings during design
        scrub has already left its idle state.
      - Two-entry FIFO bench (a planted input-to-ready path and a lost word
        caught), common, SRAM, segment and fit unit suites, smoke cases
+   * - D37
+     - On the routed seeds of commit b9ffdb4, dp_clk, ctrl_clk, eth_tx_clk
+       and the RGMII receive clock had no routing at all. nextpnr gives a net
+       with LSR, block RAM, multiplier or PLL clock loads one of primary
+       networks 0 to 7 and skips it without a message when none is left; the
+       six reset buffers, sram_clk and the 90-degree transmit clock took the
+       eight. Timing analysis uses ideal clocks and did not notice.
+     - high
+     - Only the sram_clk reset keeps a DCCA, so one reset and five clocks
+       need the eight networks and the three clocks without such loads can
+       take the rest in any order. ``scripts/check_globals.py`` fails a
+       routed netlist with a DCCA net without routing.
+     - Clock network check in ``make pnr`` (fails on seed 3 of b9ffdb4, 4 of
+       13 networks unrouted), its unit tests
+   * - D38
+     - The static placer left 280 to 454 cells of the copies outside their
+       regions on every placement of commit b9ffdb4, up to 13 rows away and
+       up to 30 in another copy's band, so two copies could share a tile.
+     - high
+     - ``flow/region_repair.py`` moves every stray to the nearest legal free
+       site of its region before routing. Carry chain and LUT-RAM cells are
+       left in place and counted. The region check judges the routed
+       netlist.
+     - Region check in ``make pnr`` and its unit tests
+   * - D39
+     - A reset of all three copies restarts their pulse numbers at 0 while
+       the record manager keeps its table. The rule of row D7 then drops
+       the next reports, whose numbers are known with new timestamps, so
+       the next pulses give no record.
+     - medium
+     - open. The first report after a copies' reset should carry a restart
+       flag that clears the table.
+     - Top-level cases ``reset_ctrl_alone``, ``reset_ctrl_request`` and
+       ``reset_ctrl_first`` fail
+   * - D40
+     - A training request crosses into dp_clk as a toggle, and a dp_clk
+       reset clears the last value seen. A request made during the reset is
+       lost and the permit never returns, and a toggle left set starts an
+       unrequested training when the reset ends. This contradicts row D1.
+     - medium
+     - open
+     - Top-level cases ``reset_dp_alone``, ``reset_dp_pulse`` and
+       ``reset_dp_first`` fail
+   * - D41
+     - A dp_clk reset that the copies did not order (forced at its
+       synchronizer) restarts the lead count at 0, the copies report a
+       phantom pulse, and the first pulse after the retraining gives no
+       record.
+     - low
+     - open. Such a reset has no cause in the design but an upset in the
+       synchronizer; it should be handled like a clock loss.
+     - Top-level cases ``reset_dp_alone``, ``reset_dp_pulse`` and
+       ``reset_dp_first`` fail
+   * - D42
+     - An eth_tx_clk reset in the middle of a record packet lets the
+       readout write the rest of its packet, and a 1,040-byte record packet
+       without the 0xA1DE magic is sent.
+     - medium
+     - open
+     - Top-level case ``reset_eth_tx_packet`` fails
+   * - D43
+     - At 250 us spacing the trailing fit of a pulse still holds its trace
+       buffer when the next trailing edge comes, so that fit is skipped as
+       the specification says. The fits take 19,830 cycles for 203 blocks
+       and 5,700 to 10,600 for 18, against the model's 56 cycles a block
+       plus 1,700, so the model predicts fits that the design skips.
+     - low
+     - open in the model's fit time. The design keeps 50 pulses a second
+       with 18.56 ms to spare.
+     - Full-length case ``full_rate`` fails on two records
+   * - D44
+     - The datapath fault campaign at full block size could not be built:
+       the lockstep netlist bench reached 14 GB and 2,111 C++ files in
+       Verilator.
+     - medium
+     - open. The bench should compare against a clean run saved to files or
+       split the block into a record path and a front end.
+     - not run
