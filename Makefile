@@ -46,7 +46,7 @@ pack: synth
 # place and route of one seed, failing on a missed clock, hold, region or crossing
 PNR_SCRIPTS := flow/pnr.sh flow/regions.py flow/region_repair.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py \
   scripts/timing_summary.py scripts/check_regions.py scripts/check_globals.py scripts/check_crossings.py scripts/check_ram_crossings.py \
-  scripts/placement_png.py
+  scripts/placement_png.py scripts/io_budgets.py scripts/io_clock_tree.py
 
 pnr: synth
 	@mkdir -p $(BUILD)/pnr/seed$(SEED)

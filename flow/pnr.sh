@@ -11,7 +11,7 @@ mkdir -p "$out"
 # Remove the outputs of an earlier run, so that no check reads a stale file.
 rm -f "$out/placed.json" "$out/place.log" "$out/placement.png" "$out/regions.md" "$out/route_input.json" \
   "$out/report.json" "$out/routed.json" "$out/routed.sdf" "$out/algedi.config" "$out/nextpnr.log" \
-  "$out/summary.md" "$out/globals.md" "$out/crossings.md" "$out/ram_crossings.md" "$out/algedi.bit" "$out/verdict.txt"
+  "$out/summary.md" "$out/globals.md" "$out/io_budgets.md" "$out/clock_tree.json" "$out/crossings.md" "$out/ram_crossings.md" "$out/algedi.bit" "$out/verdict.txt"
 failed=""
 
 # place
@@ -56,6 +56,14 @@ cat "$out/regions.md"
 echo "pnr: checking the clock networks"
 python3 scripts/check_globals.py "$out/routed.json" > "$out/globals.md" || failed="$failed globals"
 cat "$out/globals.md"
+# The reduced design of the flow test has no external interface to budget.
+if [ "${IO_BUDGETS:-1}" = 1 ]; then
+  echo "pnr: forming the I/O timing budgets"
+  python3 scripts/io_budgets.py "$out" --clock-tree "$out/clock_tree.json" > "$out/io_budgets.md" || failed="$failed io-budgets"
+  cat "$out/io_budgets.md"
+else
+  echo "pnr: I/O timing budgets not formed (IO_BUDGETS=0)" | tee "$out/io_budgets.md"
+fi
 echo "pnr: checking the clock crossings"
 python3 scripts/check_crossings.py "$out/report.json" --netlist "$netlist" > "$out/crossings.md" || failed="$failed crossings"
 cat "$out/crossings.md"

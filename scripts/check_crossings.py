@@ -49,20 +49,6 @@ ALLOWED = [
                   "returns and is sampled after req_sync has seen the request.",
     },
     {
-        "from": "ctrl_clk", "to": "eth_tx_clk",
-        "endpoint": r"tx_settings\.settings_sync\.sync_stage\[\d+\]", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
-        "reason": "The copies' network settings words are voted before settings_sync. The three words are "
-                  "flops that change together, so their vote cannot glitch, and a byte is taken after three "
-                  "equal reads.",
-    },
-    {
-        "from": "ctrl_clk", "to": "eth_rx_clk",
-        "endpoint": r"rx_settings\.settings_sync\.sync_stage\[\d+\]", "source_file": r"rtl/ctrl/ctrl_copy\.sv",
-        "reason": "The copies' network settings words are voted before settings_sync for the local address. "
-                  "The three words are flops that change together, so their vote cannot glitch, and a byte is "
-                  "taken after three equal reads.",
-    },
-    {
         "from": "dp_clk", "to": "adc_b_clk",
         "endpoint": r"adc_b_data\[\d+\]\$tr_io\$IOL", "source_file": r"rtl/capture/capture_delay\.sv",
         "reason": "LOADN, MOVE and DIRECTION of the port B DELAYFs are asynchronous control inputs that "

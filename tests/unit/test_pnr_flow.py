@@ -28,7 +28,7 @@ def runs(tmp_path_factory):
         out = folder / name
         log = open(folder / f"{name}.log", "w")
         print(f"pnr flow: placing and routing the {name} variant")
-        env = dict(os.environ, LPF=str(DESIGN / "flow_case.lpf"))
+        env = dict(os.environ, LPF=str(DESIGN / "flow_case.lpf"), IO_BUDGETS="0")
         started[name] = (subprocess.Popen(["sh", "flow/pnr.sh", str(netlist), str(out), "1"], cwd=ROOT, env=env,
                                           stdout=log, stderr=subprocess.STDOUT), out, log)
     results = {}

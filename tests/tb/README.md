@@ -7,8 +7,11 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 | Target | Cases |
 |---|---|
 | `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss and drifting clocks |
-| `make tb-directed` | Review findings R1, R2, R6, R9, RF loss, freeze and dump |
-| `make tb-full` | Release: SEG_LOG2 12, four pulses |
+| `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, and the resets suite |
+| `make tb-resets` | Each domain's reset forced at its synchronizer: alone, in traffic, and with a transfer waiting at its end |
+| `make tb-plant-resets` | Passes only if the port monitor catches a record FIFO whose write side is left out of reset |
+| `make tb-full` | Release: SEG_LOG2 12, four pulses 400 us (`full_fits`) and 250 us (`full_rate`) apart, with per-record times in `times.txt` |
+| `make tb-netlist` | The smoke cases on the synthesized netlist (`tests/tb/netlist/`), and a planted mismatch that must fail |
 | `make tb-coverage` | Smoke and directed cases with line coverage of `rtl/` |
 | `make tb-models` | Eye of the DELAYF and IDDRX2F models at three skews |
 | `make tb-plant` | Passes only if the comparison fails on a planted mismatch |
