@@ -23,11 +23,13 @@ The CI test command is `make ci`.
 |---|---|
 | `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device, planted faults |
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
-| `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, routing of the placed netlist with router2, timing summary, crossing check, placement picture and bitstream |
+| `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, the copy cells moved back into their regions, routing with router1 towards the clock targets without `--timing-allow-fail`, then the timing summary, region check, clock network check, crossing check, RAM crossing delays and placement picture. It fails on a missed clock, a hold violation, a missing report, a region, network or crossing fault, and packs the bitstream only when all pass (`verdict.txt`) |
 | `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |
-| `make release-timing` | Seeds 1 to 4 side by side |
+| `make release-timing` | Seeds 1 to 4 side by side; passes when the committed seed 1 and at least one other pass |
 | `make ooc` | Out-of-context timing of every unit core at a third above its clock |
-| `make tb-directed`, `make tb-full`, `make tb-coverage` | Review-finding cases, full-length segments, line coverage |
+| `make tb-directed`, `make tb-full`, `make tb-coverage` | Review-finding, counterexample and per-domain reset cases, full-length segments with per-record times, line coverage |
+| `make tb-netlist` | The smoke cases on the synthesized netlist with the ECP5 cell models |
+| `make flash-image` | Golden and update flash image of a routed bitstream with ecpmulti, decoded back and checked |
 | `make accuracy` | Bit-exact fit against the double-precision fit, 200 pulses at 40 dB SNR |
 | `make model` | Murphi models of the ownership protocol and the SRAM pipeline (outside CI) |
 | `make faults SCOPE=control` | Netlist fault campaign of one protected block (outside CI) |
@@ -38,51 +40,60 @@ goes to `build/`.
 
 ## Status
 
-Figures below come from the run records named with them. The RTL of the
-landing is that of commit b9ffdb4, which adds review row D35's reset
-flags; it passed lint, synthesis, the common, SRAM, segment, fit and
-Ethernet unit suites and the two smoke cases, and its route had not
-finished at landing. The router1 route with clock targets was measured on
-commit 82e5877's netlist, the directed cases and the control fault
-campaign on commit 82e5877's RTL, and the earlier router2 route of seed 2
-on commit 202b8d8.
+Figures below come from the run records named with them. The RTL of this
+landing is that of commit 902b243; every later commit changes only tests,
+flow scripts and documents. Place-and-route figures come from seed 3 of
+that commit's netlist; figures of earlier RTL name their commit.
+
+### Release 1.0
+
+Release 1.0 is not reached. sram_clk misses its 100 MHz target (best 88.7
+MHz, seed 3 of commit 902b243) after three rounds of fixes at the causes
+the reports showed, so the place-and-route flow fails every seed and
+`make release-timing` cannot pass. `make release` was not run from a clean
+checkout. The other release items are met or listed below.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
+| Five of six clocks, hold | dp_clk 84.9, adc_b_clk 147.9, eth_tx_clk 137.5, RGMII receive 164.4 and ctrl_clk 57.5 MHz against 80, 80, 125, 125 and 50; no hold violation (seed 3, 902b243) | `runs/pnr-closure-2026-12-22.md` |
+| Clock networks | all 9 primary networks routed; earlier routes had left dp_clk, ctrl_clk, eth_tx_clk and the RGMII receive clock unrouted (review row D37) | `runs/pnr-closure-2026-12-22.md` |
+| Copy regions | 0 of 19,485 copy cells outside their regions after the pre-route repair (273 moved), gap of four rows (seed 3, 902b243) | `runs/pnr-closure-2026-12-22.md` |
+| Clock crossings | 17 clock pairs, 2,898 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, worst 8.37 ns against 10 ns (seed 3, 902b243) | `runs/pnr-closure-2026-12-22.md` |
+| I/O timing budgets | 14 margins from the routed seed 3 of 902b243, all positive, the smallest 0.075 ns; SRAM write data hold 0.730 and read data setup 1.033 ns with the forwarded clocks 1.5 ns early. Part and board figures are assumed and marked in the specification | `runs/pnr-closure-2026-12-22.md` |
+| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design (dp_clk 50.5 MHz against 80) | `tests/unit/test_pnr_flow.py` |
+| Pin and bank plan | every port has its pin and I/O standard, `doc/pins.rst` generated and checked against the LPF and the device database | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss; three more seeds, no miss | `runs/accuracy-2026-12-21.md` |
 | Murphi models | 5 runs, the longest 175 s, all pass; 11 planted bugs caught | `runs/model-checking.md` |
-| Flop upsets in protected state on the synthesized netlists | 5,503 upsets in the three control copies with slice voting (every one of 5,118 flops, commit 525e7b0) and a random 1,000 each on commits dfca2d7 and a7579f1, 1,350 in the SRAM address and control registers, 108 in the port B FIFO pointers: no output changed | `runs/fault-campaign-2026-12-21.md` |
-| Single-bit errors in sampled RAM words | SRAM controller, header store, segment buffer and port B FIFO: no output changed | `runs/fault-campaign-2026-12-21.md` |
-| Full-device place and route | `make pnr SEED=2` routed in 117 router2 passes, with no hold violation reported, and the bitstream packed. The crossing check on the routed delays found 2,809 crossing endpoints on 17 clock pairs, all synchronized or allowed and within their bounds | `runs/pnr-route-2026-12-22.md` |
-| Top-level bench on the landing RTL | On commit 202b8d8 the 2 smoke cases, the 16 directed cases and the full-length case (four records of 32,768-sample segments, 516 of 516 packets equal) pass | `runs/pnr-route-2026-12-22.md` |
-| Top-level bench against the model | 17 of 17 cases pass on commit bca7214: smoke, directed and one full-length case of four records with 32,768-sample segments (the directed ones cover R1, R2, R6 at all four word phases and after a clock return, R9, RF loss, freeze and dump, register-bus rules): records equal byte for byte wherever the model predicts them. On commit dfca2d7, 17 of the 18 smoke and directed cases passed; the new `flash_update` case found a fault in the flash updater's error answers, and after the fix all 16 directed cases passed on the RTL of commit 01ffc56, and again on commit 44c9429, which is the RTL of this landing, and both smoke cases pass in CI. The full-length case was not run again on it | `runs/tb-2026-12-21.md` |
-| Unit cores out of context at a third above their clocks | all 11 units, every clock, seed 1 | `runs/ooc-2026-12-21.md` |
-| Pin plan | every port has its pin and I/O standard, checked against the device database | `scripts/check_lpf.py` |
-| Interlock latency | 1.067 to 1.094 us in the six bench cases that trip (limit 2 us); budget 1,489.4 ns at the longest average and persistence | `runs/tb-2026-12-21.md`, `doc/specification.rst` |
-| Four-state top-level run | 31 control outputs known after their domain resets in a 40 us Icarus run from unknown flops; a flop planted without its reset is caught | `tests/xcheck/README.md` |
-| CI | `bash .ci/run` on a clean clone of commit 0679f6d, with an empty HOME and a PATH of the system folders only, passed in 1,113 s, with two place-and-route runs sharing the machine for its first minutes (1,372 s for commit 202b8d8 beside several runs) | `.ci/run` |
+| Review rows D7 to D10, D12 | fixed; unit cases and the top-level cases d7_late_report, d8_drain_busy, d9_entry_pulse and d10_sram_reset fail before the fixes and pass after (bb42938) | `runs/verification-2026-12-22.md` |
+| Flop upsets in protected state | control block with the Ethernet side's voted settings stores: 1,014 upsets of every store flop and a random 1,000, all masked, repaired within 5.5 us; earlier 5,503 upsets of every copy flop, 1,350 SRAM address and control, 108 port B FIFO pointers, none changed an output | `runs/verification-2026-12-22.md`, `runs/fault-campaign-2026-12-21.md` |
+| RAM words | SRAM 23 of 23 single errors masked and 17 of 17 double errors flagged (a removed flag caught), segment buffer 110 and 109, port B FIFO 150 single masked and no corrupted valid word | `runs/verification-2026-12-22.md` |
+| Top-level bench on the release RTL | CI rehearsal on commit 41a185c: both smoke cases, the four-state run and its plant, 9 of 9 unit suites, synthesis and packing, 3 of 3 planted faults, 2,317 s on a loaded machine | `runs/verification-2026-12-22.md` |
+| Full-length rate | full_fits (4 pulses of 32,768-sample segments 400 us apart) 516 of 516 packets equal; the longest stage per record 1.44 ms of the 20 ms period (5252585) | `runs/verification-2026-12-22.md` |
+| Smoke test on the synthesized netlist | 2 of 2, records equal to the model (5252585) | `runs/verification-2026-12-22.md` |
+| Line coverage | 94.8 % of `rtl/` lines over smoke and directed cases (5252585), target 90 % | `runs/verification-2026-12-22.md` |
+| Flash image | golden and update image built by ecpmulti from a routed bitstream and decoded back | `runs/verification-2026-12-22.md` |
+| Interlock latency | 1.095 us in the smoke clock-loss case (limit 2 us) | `runs/verification-2026-12-22.md` |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Clock targets | On the router1 route of seed 1 of commit 82e5877 (clock targets restored in the router): adc_b_clk 138.5, eth_tx_clk 154.3, RGMII receive 164.9 and ctrl_clk 60.7 MHz meet their targets; dp_clk 67.5 (target 80) and sram_clk 74.0 (100) do not, with 20 and 107 failing endpoints. The causes found were merged first-stage registers of the two segment units and the sram_clk reset read as data; their fixes (review row D35) are in this landing but not yet routed | `runs/pnr-timing-2026-12-22.md` |
-| Release seeds | Router2 did not converge on any of 17 placements of the newer netlists (lowest 2,967 to 11,735 overused wires, then rising); the flow now routes with router1, which routed the one placement it was given. Seeds of the landing netlist were not routed before landing | `runs/pnr-timing-2026-12-22.md` |
-| Out of context after the timing fixes | The control copy misses ctrl_clk at a third above by 0.6 MHz (66.1 against 66.7 MHz, seed 1); capture and Ethernet readout met every clock; other units not rerun | `runs/pnr-timing-2026-12-22.md` |
-| LUT estimate | 59,430 LUTs after packing on commit 202b8d8 (58,957 on 44c9429) against the table's 45,900 (an estimate, neither padded nor cut); by the unit runs the fit (8,827 against 4,500) and the control copies (14,259 against 8,400) are the largest overruns | `runs/pnr-route-2026-12-22.md`, `runs/ooc-2026-12-21.md` |
-| Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload is triggered and flagged in the pulse report, but the flag does not reach the record. | `doc/specification.rst` |
-| Release bench runs | Not yet run: the smoke test on the synthesized netlist. Line coverage over the smoke and directed cases is 94.8 % of `rtl/` lines (3,872 of 4,085, every file counted) on commit 44c9429, above the 90 % target; it was not measured again on commit 202b8d8, whose byte stream of the network settings it has not counted | `runs/tb-2026-12-21.md` |
-| Datapath fault campaign | Not built: flipping sampled datapath flops and checking that at most one record changes and the interlock never does, with full ring dumps. The fit trace buffers and the Ethernet record FIFO are not yet in the RAM-word campaign, and the campaign's judges do not yet count the double-error fixes. | `runs/fault-campaign-2026-12-21.md` |
-| Fault campaign on this RTL | The control fault campaign was not run again on commit 202b8d8. The copies' network settings words and the Ethernet side's settings bytes are in no campaign; by design an upset in the bytes lasts until that byte comes again, at most 5.12 us (review row D27) | `doc/design_review.rst` |
-| Double-bit errors | Fixed on the three paths that the campaign found. A capture word dropped for an uncorrectable FIFO codeword reaches its segment as zero samples; only counter 16 shows it. | `doc/interface.rst` |
-| Open review rows | D7 (a late second pulse report rewrites a header), D8 (an upset in a drain-busy flag stops one unit's drains until an sram_clk reset), D9 (an upset in a descriptor's pulse number can spoil more than one record), D10 (an sram_clk reset alone garbles FIFO entries in flight) | `doc/design_review.rst` |
-| Fit time | 0.57 ms measured for a 1,024-block window and about 0.81 ms worst case, against the plan's 0.3 ms. Both edges of a pulse still fit well inside the 20 ms period. A full fit event queue (16 entries) gives an edge no result. | `doc/specification.rst` |
-| SRAM controller out of context | 132.2 MHz on seed 2 after the double-error fix, below its 133.3 MHz target (134.4 on seed 1) | `runs/ooc-2026-12-21.md` |
-| Assumed figures | The I/O timing budgets of the ADC, SRAM and RGMII use assumed part and board figures, marked in the specification. The permit voter and pad delay is assumed at 20 ns. The flash multiboot fallback to the golden image is an assumption about ECP5 multiboot, untested. | `doc/specification.rst` |
-| Model checking | The ownership model is checked in four parts, never combined, and rumur's liveness check is replaced by a quiet-state deadlock check. The counterexample cases in `tests/cases/protocol/` are descriptions, not yet bench cases. | `runs/model-checking.md` |
-| Crossing check | `scripts/check_crossings.py` traces every endpoint through the placed netlist and accepts a synchronizer's first flop fed by one register, or a register that an allow entry names with the handshake holding its data. On the routed seed 2 it rejects nothing, but its bound (one period of the faster clock) was kept there by 0.8 ns on the copies' settings load into dp_clk, and an earlier route of the same placement outside the flow exceeded it by 0.6 ns. nextpnr does not time the data of the LUT-RAM FIFOs or dual-clock block RAM reads, so their age bound is unchecked | `runs/pnr-route-2026-12-22.md` |
-| Record manager counts | A readout cut, or a queued record dropped, by a new pulse's claim on its header entry is not counted | `doc/interface.rst` |
-| Planted faults in CI | Three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
-| Ringing-frequency term of the fit | Not started | |
+| sram_clk | 88.7 MHz against 100 (seed 3, 902b243), after three rounds of fixes (74.0, 79.6, 88.7 MHz). The failing paths are the readout's queue pop into its claim and header-return enables (26 endpoints), a segment unit's error counter whose backlog logic the placer spreads and the descriptor slices' data enables (19), and the fit (3). A missed target; the flow fails every seed | `runs/pnr-closure-2026-12-22.md` |
+| Release seeds | Only seed 3 of 902b243 was routed. Seed 1, the committed seed, was still routing at landing; seeds 2 and 4 stalled in the static placer's refinement for 60 minutes and were stopped | `runs/pnr-closure-2026-12-22.md` |
+| Per-domain resets | 18 cases; a reset of all three copies loses the next records (D39), a dp_clk reset loses a training request or starts one unasked (D40) and, unordered, reports a phantom pulse (D41), an eth_tx_clk reset in a record packet sends a packet without its magic (D42). Not run on 902b243 | `doc/design_review.rst`, `runs/verification-2026-12-22.md` |
+| Full-length rate at 250 us | full_rate fails on 2 of 516 packets: the model's fit time is too short, so it predicts two trailing fits that the design skips (D43) | `runs/verification-2026-12-22.md` |
+| Datapath fault campaign | built but not run: the lockstep netlist bench did not finish building (D44). The chip-level RAM scope (fit trace buffers, Ethernet record FIFO, packet buffer, header store, LUT RAMs) was not run | `runs/verification-2026-12-22.md` |
+| Release benches on the release RTL | The netlist smoke test, full-length cases, line coverage and flash image ran on commit 5252585; the directed cases after the fixes on bb42938. Not repeated on 902b243. The case r9_arming leads inside the training's tap reload and does not expect record flag bit 5 | `runs/verification-2026-12-22.md` |
+| Counterexamples | readout_cut_by_claim and release_half_under_scrub are not replayed by any bench | `runs/verification-2026-12-22.md` |
+| Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks about 660 clocks (8.3 us) of samples between pulses, 0.04 % of a 20 ms period. It bounds an upset in a DELAYF's tap, which cannot be read back. A leading edge inside a reload carries record flag bit 5, and every segment with a blanked word segment flag bit 2. No scheme without the reload was tried in this landing | `doc/specification.rst` |
+| Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
+| LUT estimate | 60,933 TRELLIS_COMB after packing on 902b243 against the table's 45,900 (an estimate, neither padded nor cut); the voted settings stores added 450 | `runs/pnr-closure-2026-12-22.md` |
+| Fit time | 255 to 292 us from the leading trigger in full_fits (5252585) and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms; a full fit event queue (16 entries) gives an edge no result | `doc/specification.rst`, `runs/verification-2026-12-22.md` |
+| Out of context | not run again after the last RTL changes except the Ethernet readout (both clocks met at a third above); the control copy missed ctrl_clk at a third above by 0.6 MHz on 82e5877, and the SRAM controller reached 132.2 against 133.3 MHz on an earlier commit | `runs/pnr-timing-2026-12-22.md`, `runs/ooc-2026-12-21.md` |
+| Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
+| Model checking | the ownership model is checked in four parts, never combined, and rumur's liveness check is replaced by a quiet-state deadlock check | `runs/model-checking.md` |
+| CI time | 2,317 s on a loaded machine against the twenty-minute aim; 1,107 s on an earlier landing | `runs/verification-2026-12-22.md` |
+| Planted faults in CI | three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
+| Ringing-frequency term of the fit | not started | |
