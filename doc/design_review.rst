@@ -631,9 +631,12 @@ Findings during design
        eight. Timing analysis uses ideal clocks and did not notice.
      - high
      - Only the sram_clk reset keeps a DCCA, so one reset and five clocks
-       need the eight networks and the three clocks without such loads can
-       take the rest in any order. ``scripts/check_globals.py`` fails a
-       routed netlist with a DCCA net without routing.
+       need six of the eight networks. The three clocks without such loads
+       still take the lowest free network in nextpnr's order, so the six
+       fit only while at most two of them come first, as on the release
+       route. ``scripts/check_globals.py`` fails a routed netlist with a
+       DCCA net without routing, so a netlist whose order changes fails the
+       flow instead of losing a clock.
      - Clock network check in ``make pnr`` (fails on seed 3 of b9ffdb4, 4 of
        13 networks unrouted), its unit tests
    * - D38

@@ -1344,10 +1344,31 @@ netlist back, so ``flow/route_clocks.py`` sets each clock's target of the
 table below again before routing, and the router is timing-driven towards
 them. Router2 cleared the seed 2 placement of an earlier netlist only
 without targets, and on later netlists its count of overused wires fell to
-a floor of thousands and rose again. A clock below its target does not stop
-the run. The timing summary and the crossing check judge the routed delays
-against the targets, and the summary also counts, for each clock and unit,
-the endpoints whose arrival from their own clock exceeds the period.
+a floor of thousands and rose again.
+
+The static placer's last refinement leaves a few hundred cells of the
+copies outside their regions, so ``flow/region_repair.py`` moves each to
+the nearest free legal site of its region before routing. nextpnr routes
+without ``--timing-allow-fail``. When a clock misses its target or hold
+fails, it exits with an error after it has written its report, the routed
+netlist and an SDF file, and the flow judges these files all the same.
+``make pnr`` fails, and packs no bitstream, when any of the following
+holds:
+
+* nextpnr exits with an error, or a clock misses its target in the timing
+  summary, which also counts the failing endpoints of each clock by unit
+* a hold violation is reported, or a report section or the log's timing
+  section is missing
+* a cell of a copy lies outside its region or in a left-out row of the
+  routed netlist, or two regions are fewer than four rows apart
+* a clock network has no routing
+* an I/O timing budget has a negative margin or a figure that cannot be read
+* the crossing check rejects an endpoint, or a routed delay through a
+  crossing RAM exceeds its bound or cannot be read
+
+The flow writes its verdict to ``verdict.txt`` in the run folder. A
+release needs the verdict ``pnr: passed`` on the committed seed 1 and on at
+least one of seeds 2 to 4 (``make release-timing``).
 
 Clocks
 ------
@@ -1433,17 +1454,20 @@ CPHASE - (divider - 1) + FPHASE / 8 VCO periods.
      - 8.5 ns late, 1.5 ns ahead of the next sram_clk edge
 
 Every clock of the fabric reaches its loads through a DCCA on a primary
-clock network, and so do the sram_clk and eth_tx_clk resets (see Resets).
+clock network, and so does the sram_clk reset (see Resets).
 Only primary networks 0 to 7 reach pins other than flop and LUT-RAM clocks
 (LSR, block RAM, multiplier and PLL clock pins), and nextpnr hands out the
 networks in netlist order, lowest number first, and leaves a net without a
 network, silently, when none of the eight is left. Five clocks (sram_clk,
-dp_clk, ctrl_clk, eth_tx_clk and the RGMII receive clock) and the two
-resets need one of the eight, and adc_b_clk, which needs none, may take
-one, so the eight suffice in any order. The 90-degree transmit clock and
-the forwarded SRAM clock drive only output registers and are kept off the
-primary networks (``noglobal``), so they run on fabric routing. The flow
-fails a route in which a promoted clock net has no routing. The port DCOs
+dp_clk, ctrl_clk, eth_tx_clk and the RGMII receive clock) and the reset
+need six of the eight. adc_b_clk, the 90-degree transmit clock and the
+forwarded SRAM clock need none, but nextpnr gives each the lowest network
+free when its turn comes, so the six fit only if at most two of those three
+come before the last of the six. On the release route the two forwarded
+clocks took networks 2 and 3 and adc_b_clk came last, on network 8. The two
+forwarded clocks need primary networks for their phase: on fabric routing
+the 90-degree clock reached the TXC register 6.6 ns late on a reduced
+design. The flow fails a route in which a clock network has no routing. The port DCOs
 drive the edge clock network of their bank through ECLKSYNCB, and the
 CLKDIVF outputs drive dp_clk and adc_b_clk on primary networks. The pins of
 the clock inputs are listed in the Pin and bank plan document.
@@ -1613,6 +1637,17 @@ on a register that an entry of the check's allow list names with the
 handshake that holds its data. Every routed delay must stay within the
 shorter of the two clock periods.
 
+nextpnr times the write of a LUT RAM to its write clock and its read from
+the read address, but it has no arc from the write clock to the RAM
+output, so the data of the LUT-RAM FIFOs reach the read side untimed.
+``scripts/check_ram_crossings.py`` reads the SDF file of the route and adds,
+for every used RAM output, the write clock to output delay (0.717 ns, the
+largest of the Project Trellis timing database for speed grade 8), the
+routing and logic to each read-side register and its setup time. This read
+delay must stay within the shorter of the two periods, and the arrival at
+the RAM's write inputs within the write clock's period. Dual-clock block
+RAMs are judged the same way from their clock-to-output delay.
+
 Resets
 ------
 
@@ -1620,10 +1655,10 @@ Every domain has its own reset, asserted asynchronously and released
 synchronously. No port accepts a transfer while the logic behind it is in
 reset: its ready is low and its valid is ignored.
 
-The sram_clk and eth_tx_clk resets, which reach 10,620 and 2,493 flops,
-leave their synchronizers through a DCCA onto a primary clock network. The
-dp_clk (1,732 flops), ctrl_clk (1,545), eth_rx_clk (1,291) and adc_b_clk
-(11) resets run on fabric routing, because the primary networks that reach
+The sram_clk reset, which reaches 10,620 flops, leaves its synchronizer
+through a DCCA onto a primary clock network. The eth_tx_clk (2,493 flops),
+dp_clk (1,732), ctrl_clk (1,545), eth_rx_clk (1,291) and adc_b_clk (11)
+resets run on fabric routing, because the primary networks that reach
 LSR pins are needed by the clocks (see Clocks). Every release is timed to
 every flop it reaches. Pure data pipelines (the
 Hilbert, CORDIC and detection data registers) have no reset at all,
@@ -1658,7 +1693,7 @@ regions.
    * - eth_tx_clk
      - ``por``, PLL unlock
      - ``eth_tx_reset``
-     - DCCA
+     - fabric
    * - eth_rx_clk
      - ``por``
      - ``eth_rx_reset``
@@ -2016,9 +2051,8 @@ the DI setup and hold of IDDRX1F and IDDRX2F, and the hold of a slice
 register. The database gives each as a minimum and a maximum for speed
 grade 8, and the budgets take whichever is worse.
 
-The margins below were read from seeds 2 and 3 of the netlist of commit
-b9ffdb4, routed by router1 with the committed flow. The routes of seeds 1
-and 4 were stopped before they finished.
+The margins below were read from seed 3 of the netlist of commit 902b243,
+routed by the committed flow, unless a column names another route.
 
 ADC LVDS ports
 ~~~~~~~~~~~~~~
@@ -2069,50 +2103,42 @@ edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 40 20 20 20
 
    * - Path
-     - Seed 2
-     - Seed 3
-     - Seed 2, clock 1.5 ns ahead
-     - Seed 3, clock 1.5 ns ahead
+     - Seed 2 of b9ffdb4, clock with sram_clk
+     - Seed 3 of b9ffdb4, clock with sram_clk
+     - Seed 3 of 902b243, clock 1.5 ns ahead
    * - Command setup at the SRAM
      - 2.086 ns
      - 2.782 ns
-     - 0.586 ns
-     - 1.282 ns
+     - 0.718 ns
    * - Command hold at the SRAM
      - 2.157 ns
      - 2.130 ns
-     - 3.657 ns
-     - 3.630 ns
+     - 3.244 ns
    * - Write data setup at the SRAM
      - 3.758 ns
      - 3.110 ns
-     - 2.258 ns
-     - 1.610 ns
+     - 1.693 ns
    * - Write data hold at the SRAM
      - -0.769 ns
      - -0.770 ns
-     - 0.731 ns
      - 0.730 ns
    * - Read data setup at the fabric register
      - -0.419 ns
      - -0.692 ns
-     - 1.081 ns
-     - 0.808 ns
+     - 1.033 ns
    * - Read data hold at the fabric register
      - 5.669 ns
      - 5.666 ns
-     - 4.169 ns
      - 4.166 ns
    * - Bus release, read then write after the idle cycle
      - 8.216 ns
      - 8.381 ns
-     - 9.716 ns
-     - 9.881 ns
+     - 9.892 ns
 
-Two margins are negative on both seeds. The write data hold fails because
+With the forwarded clock in phase with sram_clk, two margins were negative on both seeds of b9ffdb4. The write data hold failed because
 a DQ output register placed next to its pad reaches the SRAM at 3.616 ns
 (0.284 + 1.013 + 1.819 + 0.5 on seed 3), before the forwarded clock's
 latest edge plus the SRAM hold and the skews (3.686 + 0.4 + 0.2 + 0.1).
@@ -2126,16 +2152,11 @@ A forwarded clock that leads sram_clk by 1.5 ns adds 1.5 ns to both
 failing margins and to the command hold, and takes 1.5 ns from the setup
 margins at the SRAM and the read data hold. The PLL's fourth output gives
 it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
-which is 1.5 ns before its next edge), and every SRAM margin is then
-positive on both seeds, the smallest 0.586 ns. The I/O shell now takes the
-forwarded clocks from CLKOS3. The last two columns were formed from the
-seeds' own routes with that clock on a primary network like the others.
-The shell keeps it off the primary networks, so its fabric route from the
-PLL to the two ODDRX1F adds to the forwarded clock and takes the same
-amount from the write data hold and the read data setup. Its margins must
-be read from a route of the shell as it stands. The margins that depend on
+which is 1.5 ns before its next edge), on a primary network, and every
+SRAM margin of the release route is positive, the smallest 0.718 ns. The
+margins that depend on
 the route (command setup and both read rows) also vary by 0.7 ns between
-the two seeds, because nothing holds the command voters or the DQ capture
+seeds, because nothing holds the command voters or the DQ capture
 registers near their pins.
 
 RGMII
@@ -2184,9 +2205,8 @@ output registers, and the two rows hold while it stays between -0.566 and
 0.866 ns. A 90-degree clock on fabric routing from the PLL in the upper
 left corner to bank 2 on the right edge takes several nanoseconds (6.6 ns
 in a reduced design), so it must stay on a primary network, or the TXC
-phase must be reduced by its route. The transmit rows are given with an insertion
-difference of zero, because eth_tx_clk had no routing on either seed, so
-the script could not read its insertion. The receive rows hold for any
+phase must be reduced by its route. Both clocks ride primary networks, and
+on the release route the insertion difference is zero. The receive rows hold for any
 insertion delay from 1.83 to 4.08 ns, which the device data sheet must
 confirm.
 
