@@ -501,12 +501,13 @@ Findings during design
        overused wires.
      - high
      - Each copy sends one byte and its index every eight ctrl_clk cycles
-       (13 wires), and the Ethernet side votes the words and keeps the
-       bytes. An upset on the Ethernet side now lasts until its byte comes
-       again, at most 5.12 us instead of three cycles, so it can spoil at
-       most two packets of one record.
-     - Ethernet and control unit benches, smoke and directed top-level
-       cases
+       (13 wires). The Ethernet side synchronizes each copy's word on its
+       own and keeps the bytes in one store per copy (768 bits), and the
+       frame builders latch the bitwise vote of the three stores once per
+       frame, so an upset in one word or store changes no packet.
+     - Ethernet unit checks 43 to 48 (an upset in one store, failing on the
+       single store before), control fault campaign with the stores in its
+       scope, smoke and directed top-level cases
    * - D28
      - The static placer adds no filler cells above 70 % LUT use, and the
        design uses 71 %. Each copy's configuration and trigger logic packed

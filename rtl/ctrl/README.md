@@ -37,7 +37,7 @@ Every copy checks the CRC-16/CCITT-FALSE over op, address and data and answers s
 
 The excursion window opens fully after reset, so the instrument runs and triggers without ever tripping until you set the window.
 
-The network settings leave each copy as `net_word`, one byte with its index every eight ctrl_clk cycles, taken from the copy's own timestamp bits 7 to 3. Bytes 0 to 21 are the settings from the top of `net_settings_t` (LOCAL_MAC first, DEST_PORT last), and indices 22 to 31 carry no byte, so every byte is sent again within 256 cycles. The word is registered, so it changes once per byte. On the Ethernet side `eth_settings_sync` votes the three words, synchronizes the vote and takes a byte after three equal reads. The transmit side keeps all 22 bytes and the receive side the first ten. An upset in the word or on the Ethernet side lasts until that byte is sent again, at most 5.12 us.
+The network settings leave each copy as `net_word`, one byte with its index every eight ctrl_clk cycles, taken from the copy's own timestamp bits 7 to 3. Bytes 0 to 21 are the settings from the top of `net_settings_t` (LOCAL_MAC first, DEST_PORT last), and indices 22 to 31 carry no byte, so every byte is sent again within 256 cycles. The word is registered, so it changes once per byte. On the Ethernet side `eth_settings_sync` synchronizes each copy's word on its own and keeps its bytes in a store of its own, taking a byte after three equal reads. The transmit side's stores hold all 22 bytes and the receive side's the first ten. The frame builders latch the vote of the three stores once per frame, so an upset in one word or one store changes no frame. The store is rewritten when that byte is sent again, at most 5.12 us later.
 
 | STATUS bits | Meaning |
 |---|---|
