@@ -81,7 +81,7 @@ checkout. The other release items are met or listed below.
 | Item | State and cause | Record |
 |---|---|---|
 | sram_clk | 88.7 MHz against 100 (seed 3, 902b243), after three rounds of fixes (74.0, 79.6, 88.7 MHz). The failing paths are the readout's queue pop into its claim and header-return enables (26 endpoints), a segment unit's error counter whose backlog logic the placer spreads and the descriptor slices' data enables (19), and the fit (3). A missed target; the flow fails every seed | `runs/pnr-closure-2026-12-22.md` |
-| Release seeds | Only seed 3 of 902b243 was routed. Seed 1, the committed seed, was still routing at landing; seeds 2 and 4 stalled in the static placer's refinement for 60 minutes and were stopped | `runs/pnr-closure-2026-12-22.md` |
+| Release seeds | Only seed 3 of 902b243 was routed. Seed 1, the committed seed, was still routing at landing, with 57,000 arcs left in router1's queue after 5,360 s and falling slowly; seeds 2 and 4 stalled in the static placer's refinement for 60 minutes and were stopped | `runs/pnr-closure-2026-12-22.md` |
 | Per-domain resets | 18 cases; a reset of all three copies loses the next records (D39), a dp_clk reset loses a training request or starts one unasked (D40) and, unordered, reports a phantom pulse (D41), an eth_tx_clk reset in a record packet sends a packet without its magic (D42). Not run on 902b243 | `doc/design_review.rst`, `runs/verification-2026-12-22.md` |
 | Full-length rate at 250 us | full_rate fails on 2 of 516 packets: the model's fit time is too short, so it predicts two trailing fits that the design skips (D43) | `runs/verification-2026-12-22.md` |
 | Datapath fault campaign | built but not run: the lockstep netlist bench did not finish building (D44). The chip-level RAM scope (fit trace buffers, Ethernet record FIFO, packet buffer, header store, LUT RAMs) was not run | `runs/verification-2026-12-22.md` |

@@ -117,8 +117,11 @@ clocks on CLKOS3 and CLKOS2, the voted network settings stores) was placed
 on seeds 1 to 4 with `flow/region_repair.py` run before routing. The
 placements of seeds 2 and 4 made no progress in the static placer's
 refinement for 60 minutes (the same stall was seen once on the round
-before) and were stopped after 75 minutes, unrouted. Seed 3 routed in
-2,630 s of routing:
+before) and were stopped after 75 minutes, unrouted. Seed 1, the
+committed seed, was still routing when this record was written: after
+5,360 s of routing router1 still had about 57,000 arcs in its queue, and
+the count fell by a few thousand in ten minutes. Seed 3 routed in 2,630 s
+of routing:
 
 | Clock | Target MHz | Seed 3 | Result |
 |---|---|---|---|
