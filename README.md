@@ -94,6 +94,6 @@ checkout. The other release items are met or listed below.
 | Out of context | not run again after the last RTL changes except the Ethernet readout (both clocks met at a third above); the control copy missed ctrl_clk at a third above by 0.6 MHz on 82e5877, and the SRAM controller reached 132.2 against 133.3 MHz on an earlier commit | `runs/pnr-timing-2026-12-22.md`, `runs/ooc-2026-12-21.md` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in four parts, never combined, and rumur's liveness check is replaced by a quiet-state deadlock check | `runs/model-checking.md` |
-| CI time | 2,317 s on a loaded machine against the twenty-minute aim; 1,107 s on an earlier landing | `runs/verification-2026-12-22.md` |
+| CI time | `bash .ci/run` on a clean clone of commit 6fcb1a6 with an empty HOME passed in 2,176 s with one route sharing the machine (2,317 s on 41a185c beside two routes and several simulations), against the twenty-minute aim; the control unit suite (381 to 509 s) and the clock-loss smoke case (980 s) take most of it | `runs/verification-2026-12-22.md` |
 | Planted faults in CI | three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
 | Ringing-frequency term of the fit | not started | |
