@@ -36,7 +36,18 @@ module cdc_handshake #(
     end
   end
 
-  assign src_ready = !request && !ack_seen && !src_rst;
+  // Refuse transfers in reset from a local flag, because a reset net read by
+  // logic runs from its one synchronizer flop across the die. Keep each flag,
+  // which synthesis would otherwise merge with every other one.
+  logic src_running;
+
+  (* keep *)
+  always_ff @(posedge src_clk or posedge src_rst) begin
+    if (src_rst) src_running <= 1'b0;
+    else src_running <= 1'b1;
+  end
+
+  assign src_ready = !request && !ack_seen && src_running;
 
   sync_bits req_sync (.clk(dst_clk), .rst(dst_rst), .d(request), .q(req_seen));
 

@@ -13,8 +13,10 @@ module stream_fifo2 #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             accepting;
+  logic             ready;
   logic             write_pointer;
+  logic             write_pointer_next;
+  logic [1:0]       filled_next;
   logic             read_pointer;
   logic [1:0]       filled;
   logic             take;
@@ -23,18 +25,29 @@ module stream_fifo2 #(
 
   // Unlike a skid slice, the entries load on the input handshake alone, so a
   // late out_ready reaches only the pointer and fill flops, never the enables
-  // of the data register.
-  assign in_ready = !filled[write_pointer] && accepting;
+  // of the data register. The input ready is a flop of its own, loaded with
+  // the next state's free flag, so the writer's enables never wait for a
+  // compare at the FIFO and back.
+  assign in_ready = ready;
   assign out_valid = filled[read_pointer];
   assign out_data = entry[read_pointer];
   assign take = in_valid && in_ready;
   assign give = out_valid && out_ready;
 
-  // keep the flag of every FIFO, which synthesis would otherwise merge
+  always_comb begin
+    write_pointer_next = take ? !write_pointer : write_pointer;
+    for (int index = 0; index < 2; index++) begin
+      if (take && write_pointer == 1'(index)) filled_next[index] = 1'b1;
+      else if (give && read_pointer == 1'(index)) filled_next[index] = 1'b0;
+      else filled_next[index] = filled[index];
+    end
+  end
+
+  // keep the ready flop of every FIFO, which synthesis would otherwise merge
   (* keep *)
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) accepting <= 1'b0;
-    else accepting <= 1'b1;
+    if (rst) ready <= 1'b0;
+    else ready <= !filled_next[write_pointer_next];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -43,12 +56,9 @@ module stream_fifo2 #(
       read_pointer <= 1'b0;
       filled <= '0;
     end else begin
-      if (take) write_pointer <= !write_pointer;
+      write_pointer <= write_pointer_next;
       if (give) read_pointer <= !read_pointer;
-      for (int index = 0; index < 2; index++) begin
-        if (take && write_pointer == 1'(index)) filled[index] <= 1'b1;
-        else if (give && read_pointer == 1'(index)) filled[index] <= 1'b0;
-      end
+      filled <= filled_next;
     end
   end
 

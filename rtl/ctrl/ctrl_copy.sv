@@ -676,7 +676,8 @@ module ctrl_copy
     // mark the window in which a leading trigger can find its samples blanked
     if (reload_now) trig_d.reload_window = RELOAD_WINDOW;
     else if (trig_voted.reload_window != '0) trig_d.reload_window = trig_voted.reload_window - 1'b1;
-    trig_d.reloading = trig_d.reload_window != '0;
+    // the same as a next window above zero, without the decrement's carry chain behind the triggers
+    trig_d.reloading = reload_now || trig_voted.reload_window[RELOAD_WINDOW_BITS-1:1] != '0;
 
     // A lead taken in a reload window can be up to the whole blank late. End
     // its window pulse_end clocks after the reload was issued, which is no

@@ -13,6 +13,8 @@ module event_counter #(
   // value never changes in more than one bit between two clocks.
   logic [EVENT_BITS-1:0] arrived;
   logic [7:0]            backlog;
+  logic [7:0]            backlog_next;
+  logic                  waiting;
   logic                  full;
   logic [15:0]           count;
 
@@ -25,19 +27,25 @@ module event_counter #(
 
   assign full = &backlog[7:5];
 
+  // The backlog's non-zero flag is a flop loaded from the next backlog, so
+  // the step is not decided by a compare in front of the adder, and the
+  // Gray value is taken from the count register, so no increment runs into
+  // its exclusive-or. Both stay one bit of change a clock.
+  assign backlog_next = backlog + 8'(arrived) - 8'(waiting);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       arrived <= '0;
       backlog <= '0;
+      waiting <= 1'b0;
       count <= '0;
       count_gray <= '0;
     end else begin
       arrived <= full ? '0 : events;
-      backlog <= backlog + 8'(arrived) - 8'(backlog != '0);
-      if (backlog != '0) begin
-        count <= count + 1'b1;
-        count_gray <= (count + 1'b1) ^ ((count + 1'b1) >> 1);
-      end
+      backlog <= backlog_next;
+      waiting <= backlog_next != '0;
+      if (waiting) count <= count + 1'b1;
+      count_gray <= count ^ (count >> 1);
     end
   end
 

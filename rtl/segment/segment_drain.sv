@@ -424,9 +424,24 @@ module segment_drain
   logic [3:0] corrected_events;
   logic [3:0] uncorrectable_events;
 
+  // The trigger entry's flags are counted a cycle after its handshake, which
+  // keeps the entry FIFO's valid and the queue's ready out of the sums.
+  logic entry_corrected_seen;
+  logic entry_uncorrectable_seen;
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      entry_corrected_seen <= 1'b0;
+      entry_uncorrectable_seen <= 1'b0;
+    end else begin
+      entry_corrected_seen <= entry_valid && entry_ready && entry_corrected;
+      entry_uncorrectable_seen <= entry_valid && entry_ready && entry_uncorrectable;
+    end
+  end
+
   always_comb begin
-    corrected_events = 4'(entry_valid && entry_ready && entry_corrected);
-    uncorrectable_events = 4'(entry_valid && entry_ready && entry_uncorrectable);
+    corrected_events = 4'(entry_corrected_seen);
+    uncorrectable_events = 4'(entry_uncorrectable_seen);
     if (drain_pipe[3] || scrub_pipe[3]) begin
       for (int lane = 0; lane < LANES; lane++) corrected_events += 4'(lane_corrected[lane]);
     end

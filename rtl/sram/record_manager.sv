@@ -359,6 +359,11 @@ module record_manager
 
       case (write_state)
         WRITE_IDLE: begin
+          // Hold the offered fit in every idle cycle; it is read only in the
+          // states that its acceptance leads to, and loading it without the
+          // acceptance keeps the FIFO's handshake off its enables.
+          held_fit <= fit;
+          held_edge <= fit_edge;
           if (pending_ready) begin
             write_index <= pending_index;
             if (pending_repeat && (pending_same || !pending_restart)) begin
@@ -417,8 +422,6 @@ module record_manager
             held_unit <= accept_unit;
             write_state <= WRITE_DESC_MATCH;
           end else if (accept_fit) begin
-            held_fit <= fit;
-            held_edge <= fit_edge;
             write_state <= WRITE_FIT_MATCH;
           end
         end
