@@ -830,9 +830,12 @@ Findings during design
        also add a phantom edge and one more record. 27 upsets spoiled 2 to
        16 records.
      - high
-     - open. These FIFOs must be emptied with their pointers cleared
-       between pulses, or their pointers protected.
-     - Datapath scope
+     - The three FIFOs keep their pointers and packet counts in three
+       copies, each copy through its own synchronizer, voted on the far side
+       and reloaded from its side's vote each clock. The phantom edge is
+       left open.
+     - Datapath scope, to be run again on this change; common unit suite
+       (``tb_crossings``), Ethernet and segment unit suites, smoke cases
    * - D53
      - 143 single upsets left flops different up to 15 pulses later without
        changing a record: the receive head, the drainer's queue front, skid
@@ -842,3 +845,25 @@ Findings during design
      - low
      - open
      - Datapath scope
+   * - D54
+     - On the four routes of 44047d6 dp_clk reached 74.9 to 78.4 MHz against
+       80, one endpoint a copy: the reload flag was taken from the next
+       reload window, behind its decrement's carry chain and the triggers.
+       sram_clk reached 86.0 to 93.6 MHz: readout state enables waited for
+       the output FIFO's ready, combined at the FIFO across the die, the
+       header store's held fit was enabled by the fit FIFO's handshake, the
+       drainers counted the entry FIFO's flags in the same clock, and the
+       event counters' backlog step waited for a compare. RGMII receive
+       reached 115.9 MHz on seed 1 through the frame descriptor crossing's
+       ready, which read the reset net, and eth_tx_clk missed by 0.03 ns on
+       the dropped-frame counter's enable.
+     - medium
+     - The reload flag is decided from the present window. The two-entry
+       FIFO's ready is a flop loaded from its next state, the held fit loads
+       in every idle cycle, the entry flags are counted a clock later, the
+       backlog's non-zero flag is a flop and the Gray value is taken from the
+       count register. The crossing refuses from a local running flag, and
+       the Ethernet counters register their events.
+     - Common, segment, SRAM, Ethernet and control unit suites, smoke
+       cases, out-of-context timing of the control copy, segment buffer,
+       fit and SRAM controller

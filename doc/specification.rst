@@ -1369,14 +1369,24 @@ three copies' voters into one.
 
 Protected state is every flop of the three copies, the Ethernet side's
 three stores of the network settings, the triplicated port B FIFO
-pointers, the triplicated SRAM address and write-control registers, and
-every RAM word. All other logic is datapath, which is meant to clear its
-state between pulses, so that an upset there spoils at most one record. The
-datapath fault campaign shows three exceptions that are still open: an upset
-in the Hilbert, CORDIC or capture sample path can trip the interlock, an
-upset in a pointer of the trigger entry FIFOs, the Ethernet record FIFO or
-the fit event queue spoils every later record, and some held data and
-pointers keep an upset for many pulses (review rows D51 to D53).
+pointers, the triplicated SRAM address and write-control registers, the
+triplicated pointers of the FIFOs that live across pulses, and every RAM
+word. All other logic is datapath, which is meant to clear its state
+between pulses, so that an upset there spoils at most one record.
+
+The trigger entry FIFOs, the fit event queue and the Ethernet record FIFO
+hold entries of several pulses, so one wrong pointer would shift every
+later record. Each keeps its write and read pointers (and the record FIFO
+its packet counts) in three copies. Each copy crosses through its own
+synchronizer, the far side votes the three synchronized values, and every
+copy is reloaded from its own side's vote each clock. A synchronized copy
+holds either the old or the new Gray value, so the vote of three copies
+caught in one change is one of those two.
+
+The datapath fault campaign shows exceptions that are still open: an upset
+in the Hilbert, CORDIC or capture sample path can trip the interlock, and
+some held data and pointers keep an upset for many pulses (review rows D51
+to D53).
 
 Floorplan
 ---------
@@ -1649,7 +1659,7 @@ Crossings
    * - dp_clk
      - sram_clk
      - trigger entries
-     - four-entry Gray-pointer FIFO with SECDED entries
+     - four-entry FIFO with SECDED entries and triplicated Gray pointers
    * - dp_clk
      - sram_clk
      - segment samples, fit trace
@@ -1667,7 +1677,7 @@ Crossings
    * - dp_clk and sram_clk
      - each other
      - fit events, block counts, trace buffer state
-     - Gray-pointer FIFO, Gray counts and levels. The closed flag rises two
+     - FIFO with triplicated Gray pointers, Gray counts and levels. The closed flag rises two
        dp_clk cycles after the last count change, so the count's routed
        delay may exceed the flag's by less than 25 ns.
    * - ctrl_clk
@@ -1692,8 +1702,8 @@ Crossings
    * - sram_clk
      - eth_tx_clk
      - record stream
-     - 512-word FIFO in EBR with SECDED words, Gray pointers and a Gray
-       packet count, each side held in reset while the other is
+     - 512-word FIFO in EBR with SECDED words, triplicated Gray pointers and
+       Gray packet counts, each side held in reset while the other is
    * - ctrl_clk
      - eth_tx_clk, eth_rx_clk
      - network settings

@@ -21,15 +21,38 @@ module async_fifo #(
 
   logic [WIDTH-1:0] storage [DEPTH];
 
+  // The FIFOs that carry pulse entries live across pulses, so a single upset
+  // in a pointer or in a pointer synchronizer would shift every later entry.
+  // Each side keeps its pointer in three copies, each copy crosses through
+  // its own synchronizer, and the far side votes the three after them. A
+  // copy that disagrees is rewritten from the vote in the next cycle. Each
+  // synchronized copy holds either the old or the new Gray value, which
+  // differ in one bit, so the vote is one of the two as well.
+  logic [DEPTH_LOG2:0] wr_bin_copy [3], wr_gray_copy [3], rd_bin_copy [3], rd_gray_copy [3];
+  logic [DEPTH_LOG2:0] rd_gray_seen [3], wr_gray_seen [3];
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_bin, rd_gray;
-  logic [DEPTH_LOG2:0] rd_gray_seen, wr_gray_seen;
+  logic [DEPTH_LOG2:0] rd_gray_far, wr_gray_far;
+  logic                wr_take, rd_take;
 
   function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_ptr_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_seen));
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen));
+  function automatic logic [DEPTH_LOG2:0] vote(logic [DEPTH_LOG2:0] a, logic [DEPTH_LOG2:0] b, logic [DEPTH_LOG2:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_copy
+    sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) rd_ptr_sync (.clk(wr_clk), .rst(wr_rst), .d(rd_gray_copy[copy]), .q(rd_gray_seen[copy]));
+    sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) wr_ptr_sync (.clk(rd_clk), .rst(rd_rst), .d(wr_gray_copy[copy]), .q(wr_gray_seen[copy]));
+  end
+
+  assign wr_bin = vote(wr_bin_copy[0], wr_bin_copy[1], wr_bin_copy[2]);
+  assign wr_gray = vote(wr_gray_copy[0], wr_gray_copy[1], wr_gray_copy[2]);
+  assign rd_bin = vote(rd_bin_copy[0], rd_bin_copy[1], rd_bin_copy[2]);
+  assign rd_gray = vote(rd_gray_copy[0], rd_gray_copy[1], rd_gray_copy[2]);
+  assign rd_gray_far = vote(rd_gray_seen[0], rd_gray_seen[1], rd_gray_seen[2]);
+  assign wr_gray_far = vote(wr_gray_seen[0], wr_gray_seen[1], wr_gray_seen[2]);
 
   // Refuse transfers in reset from a local flag, because a reset net read by
   // logic runs from its one synchronizer flop across the die. Keep each flag,
@@ -49,32 +72,47 @@ module async_fifo #(
   end
 
   // full when the pointers differ only in the two top bits of the Gray code
-  assign wr_ready = wr_running && (wr_gray != {~rd_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen[DEPTH_LOG2-2:0]});
+  assign wr_ready = wr_running && (wr_gray != {~rd_gray_far[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_far[DEPTH_LOG2-2:0]});
+  assign wr_take = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid && wr_ready) storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+    if (wr_take) storage[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
   end
 
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) begin
-      wr_bin <= '0;
-      wr_gray <= '0;
-    end else if (wr_valid && wr_ready) begin
-      wr_bin <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
+  // keep the copies apart, which synthesis would otherwise merge
+  for (genvar copy = 0; copy < 3; copy++) begin : g_write
+    (* keep *)
+    always_ff @(posedge wr_clk or posedge wr_rst) begin
+      if (wr_rst) begin
+        wr_bin_copy[copy] <= '0;
+        wr_gray_copy[copy] <= '0;
+      end else if (wr_take) begin
+        wr_bin_copy[copy] <= wr_bin + 1'b1;
+        wr_gray_copy[copy] <= to_gray(wr_bin + 1'b1);
+      end else begin
+        wr_bin_copy[copy] <= wr_bin;
+        wr_gray_copy[copy] <= wr_gray;
+      end
     end
   end
 
-  assign rd_valid = rd_running && (rd_gray != wr_gray_seen);
+  assign rd_valid = rd_running && (rd_gray != wr_gray_far);
   assign rd_data = storage[rd_bin[DEPTH_LOG2-1:0]];
+  assign rd_take = rd_valid && rd_ready;
 
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) begin
-      rd_bin <= '0;
-      rd_gray <= '0;
-    end else if (rd_valid && rd_ready) begin
-      rd_bin <= rd_bin + 1'b1;
-      rd_gray <= to_gray(rd_bin + 1'b1);
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read
+    (* keep *)
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst) begin
+        rd_bin_copy[copy] <= '0;
+        rd_gray_copy[copy] <= '0;
+      end else if (rd_take) begin
+        rd_bin_copy[copy] <= rd_bin + 1'b1;
+        rd_gray_copy[copy] <= to_gray(rd_bin + 1'b1);
+      end else begin
+        rd_bin_copy[copy] <= rd_bin;
+        rd_gray_copy[copy] <= rd_gray;
+      end
     end
   end
 

@@ -36,9 +36,21 @@ module eth_record_fifo
     return value ^ (value >> 1);
   endfunction
 
+  function automatic logic [DEPTH_LOG2:0] vote(logic [DEPTH_LOG2:0] a, logic [DEPTH_LOG2:0] b, logic [DEPTH_LOG2:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // The FIFO lives across records, so a single upset in a word pointer, a
+  // packet count or one of their synchronizers would shift every later
+  // record. Each is kept in three copies, each copy crosses through its own
+  // synchronizer, and the far side votes the three after them. A copy that
+  // disagrees is rewritten from the vote in the next cycle.
+  localparam int POINTER_BITS = DEPTH_LOG2 + 1;
+
   // hold each side in reset while the other side is, so the pointers clear together
   logic wr_rst, rd_rst;
   logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_seen;
+  logic [DEPTH_LOG2:0] rd_gray_copy [3];
 
   reset_sync write_reset_sync (.clk(sram_clk), .rst_in(sram_rst | tx_rst), .rst_out(wr_rst));
   reset_sync read_reset_sync (.clk(tx_clk), .rst_in(tx_rst | sram_rst), .rst_out(rd_rst));
@@ -49,6 +61,9 @@ module eth_record_fifo
   write_state_t            write_state;
   logic [DEPTH_LOG2:0]     wr_bin, wr_gray, rd_gray_seen;
   logic [PACKETS_LOG2-1:0] wr_packets, wr_packets_gray;
+  logic [DEPTH_LOG2:0]     wr_bin_copy [3], wr_gray_copy [3], rd_gray_seen_copy [3];
+  logic [PACKETS_LOG2-1:0] wr_packets_copy [3], wr_packets_gray_copy [3];
+  logic                    packet_commit;
   logic [9:0]              words_left;
   logic                    dropping;
   logic                    full;
@@ -58,7 +73,16 @@ module eth_record_fifo
   logic                    bytes_ok;
   logic                    cut_packet;
 
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) read_pointer_sync (.clk(sram_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_seen));
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read_pointer
+    sync_bits #(.WIDTH(POINTER_BITS)) read_pointer_sync (
+      .clk(sram_clk), .rst(wr_rst), .d(rd_gray_copy[copy]), .q(rd_gray_seen_copy[copy])
+    );
+  end
+  assign rd_gray_seen = vote(rd_gray_seen_copy[0], rd_gray_seen_copy[1], rd_gray_seen_copy[2]);
+  assign wr_bin = vote(wr_bin_copy[0], wr_bin_copy[1], wr_bin_copy[2]);
+  assign wr_gray = vote(wr_gray_copy[0], wr_gray_copy[1], wr_gray_copy[2]);
+  assign wr_packets = vote(wr_packets_copy[0], wr_packets_copy[1], wr_packets_copy[2]);
+  assign wr_packets_gray = vote(wr_packets_gray_copy[0], wr_packets_gray_copy[1], wr_packets_gray_copy[2]);
 
   assign full = wr_gray == {~rd_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen[DEPTH_LOG2-2:0]};
   assign bytes_ok = rec_bytes != 16'd0 && rec_bytes <= 16'(MAX_UDP_PAYLOAD);
@@ -103,17 +127,9 @@ module eth_record_fifo
   always_ff @(posedge sram_clk or posedge wr_rst) begin
     if (wr_rst) begin
       write_state <= W_HEADER;
-      wr_bin <= '0;
-      wr_gray <= '0;
-      wr_packets <= '0;
-      wr_packets_gray <= '0;
       words_left <= '0;
       dropping <= 1'b0;
     end else begin
-      if (write_en) begin
-        wr_bin <= wr_bin + 1'b1;
-        wr_gray <= to_gray(wr_bin + 1'b1);
-      end
       case (write_state)
         W_HEADER:
           if (write_en) begin
@@ -132,13 +148,29 @@ module eth_record_fifo
             words_left <= words_left - 1'b1;
             if (words_left == 10'd1) write_state <= W_COMMIT;
           end
-        default: begin
-          // publish the packet one cycle after its last word
-          wr_packets <= wr_packets + 1'b1;
-          wr_packets_gray <= packet_gray(wr_packets + 1'b1);
-          write_state <= W_HEADER;
-        end
+        default: write_state <= W_HEADER;
       endcase
+    end
+  end
+
+  // publish the packet one cycle after its last word
+  assign packet_commit = write_state == W_COMMIT;
+
+  // keep the copies apart, which synthesis would otherwise merge
+  for (genvar copy = 0; copy < 3; copy++) begin : g_write_copy
+    (* keep *)
+    always_ff @(posedge sram_clk or posedge wr_rst) begin
+      if (wr_rst) begin
+        wr_bin_copy[copy] <= '0;
+        wr_gray_copy[copy] <= '0;
+        wr_packets_copy[copy] <= '0;
+        wr_packets_gray_copy[copy] <= '0;
+      end else begin
+        wr_bin_copy[copy] <= write_en ? wr_bin + 1'b1 : wr_bin;
+        wr_gray_copy[copy] <= write_en ? to_gray(wr_bin + 1'b1) : wr_gray;
+        wr_packets_copy[copy] <= packet_commit ? wr_packets + 1'b1 : wr_packets;
+        wr_packets_gray_copy[copy] <= packet_commit ? packet_gray(wr_packets + 1'b1) : wr_packets_gray;
+      end
     end
   end
 
@@ -160,6 +192,8 @@ module eth_record_fifo
   localparam int QUEUE = 8;
 
   logic [PACKETS_LOG2-1:0] rd_packets, rd_packets_gray, wr_packets_seen;
+  logic [DEPTH_LOG2:0]     rd_bin_copy [3], wr_gray_seen_copy [3];
+  logic [PACKETS_LOG2-1:0] rd_packets_copy [3], rd_packets_gray_copy [3], wr_packets_seen_copy [3];
   logic                    ram_valid;
   logic                    decoded_valid;
   logic [WORD_BITS-1:0]    decoded_word;
@@ -177,8 +211,20 @@ module eth_record_fifo
   logic                    head_packet_pop;
   logic                    ready_after_pop, ready_without_pop;
 
-  sync_bits #(.WIDTH(DEPTH_LOG2 + 1)) write_pointer_sync (.clk(tx_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_seen));
-  sync_bits #(.WIDTH(PACKETS_LOG2)) packet_count_sync (.clk(tx_clk), .rst(rd_rst), .d(wr_packets_gray), .q(wr_packets_seen));
+  for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
+    sync_bits #(.WIDTH(POINTER_BITS)) write_pointer_sync (
+      .clk(tx_clk), .rst(rd_rst), .d(wr_gray_copy[copy]), .q(wr_gray_seen_copy[copy])
+    );
+    sync_bits #(.WIDTH(PACKETS_LOG2)) packet_count_sync (
+      .clk(tx_clk), .rst(rd_rst), .d(wr_packets_gray_copy[copy]), .q(wr_packets_seen_copy[copy])
+    );
+  end
+  assign wr_gray_seen = vote(wr_gray_seen_copy[0], wr_gray_seen_copy[1], wr_gray_seen_copy[2]);
+  assign wr_packets_seen = vote(wr_packets_seen_copy[0], wr_packets_seen_copy[1], wr_packets_seen_copy[2]);
+  assign rd_bin = vote(rd_bin_copy[0], rd_bin_copy[1], rd_bin_copy[2]);
+  assign rd_gray = vote(rd_gray_copy[0], rd_gray_copy[1], rd_gray_copy[2]);
+  assign rd_packets = vote(rd_packets_copy[0], rd_packets_copy[1], rd_packets_copy[2]);
+  assign rd_packets_gray = vote(rd_packets_gray_copy[0], rd_packets_gray_copy[1], rd_packets_gray_copy[2]);
 
   // Refuse transfers in reset from a local flag, because a reset net read by
   // logic runs from its one synchronizer flop across the die. Keep each flag,
@@ -195,15 +241,23 @@ module eth_record_fifo
   assign read_en = rd_running && rd_gray != wr_gray_seen && queue_count + in_flight < 4'(QUEUE);
 
   always_ff @(posedge tx_clk or posedge rd_rst) begin
-    if (rd_rst) begin
-      rd_bin <= '0;
-      rd_gray <= '0;
-      ram_valid <= 1'b0;
-    end else begin
-      ram_valid <= read_en;
-      if (read_en) begin
-        rd_bin <= rd_bin + 1'b1;
-        rd_gray <= to_gray(rd_bin + 1'b1);
+    if (rd_rst) ram_valid <= 1'b0;
+    else ram_valid <= read_en;
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge rd_rst) begin
+      if (rd_rst) begin
+        rd_bin_copy[copy] <= '0;
+        rd_gray_copy[copy] <= '0;
+        rd_packets_copy[copy] <= '0;
+        rd_packets_gray_copy[copy] <= '0;
+      end else begin
+        rd_bin_copy[copy] <= read_en ? rd_bin + 1'b1 : rd_bin;
+        rd_gray_copy[copy] <= read_en ? to_gray(rd_bin + 1'b1) : rd_gray;
+        rd_packets_copy[copy] <= head_packet_pop ? rd_packets + 1'b1 : rd_packets;
+        rd_packets_gray_copy[copy] <= head_packet_pop ? packet_gray(rd_packets + 1'b1) : rd_packets_gray;
       end
     end
   end
@@ -245,8 +299,6 @@ module eth_record_fifo
       queue_stored <= '0;
       head_valid <= 1'b0;
       head_word <= '0;
-      rd_packets <= '0;
-      rd_packets_gray <= '0;
       packet_ready <= 1'b0;
       corrected_pulse <= 1'b0;
       uncorrectable_pulse <= 1'b0;
@@ -273,10 +325,6 @@ module eth_record_fifo
       end
       queue_stored <= queue_stored + 4'(decoded_valid && !head_bypass) - 4'(head_load && queue_stored != '0);
 
-      if (head_packet_pop) begin
-        rd_packets <= rd_packets + 1'b1;
-        rd_packets_gray <= packet_gray(rd_packets + 1'b1);
-      end
       packet_ready <= head_packet_pop ? ready_after_pop : ready_without_pop;
     end
   end
