@@ -44,6 +44,11 @@ def main():
     model_tests = sorted(str(p) for p in pathlib.Path("tests/unit").glob("test_*.py"))
     if model_tests:
         suites.append(("model", [sys.executable, "-m", "pytest", "-q", *model_tests]))
+
+    # the fault campaign's judges and its flat netlist model
+    fault_tests = sorted(str(p) for p in pathlib.Path("tests/faults").glob("test_*.py"))
+    if fault_tests:
+        suites.append(("faults", [sys.executable, "-m", "pytest", "-q", *fault_tests]))
     if args.only:
         suites = [suite for suite in suites if suite[0] in args.only]
     if not suites:

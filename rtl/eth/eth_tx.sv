@@ -202,13 +202,16 @@ module eth_tx
       if (!gap_done && (state == S_IDLE || state == S_DROP)) gap <= gap + 1'b1;
 
       case (state)
-        S_IDLE:
+        S_IDLE: begin
+          // An answer goes ahead of a record, so the latch step takes a record
+          // exactly when no answer was offered. Loading the choice in every
+          // idle cycle keeps the start decision off its enable.
+          choose_record <= !reply_valid;
           if (gap_done && !reply_taken && !head_pop) begin
             if (reply_valid) begin
               // answers go first; without a link they are discarded
               reply_taken <= 1'b1;
               if (link_up) begin
-                choose_record <= 1'b0;
                 state <= S_LATCH;
               end else if (reply.kind == KIND_ICMP) begin
                 buffer_release <= 1'b1;
@@ -218,7 +221,6 @@ module eth_tx
               head_pop <= 1'b1;
             end else if (head_valid && packet_ready) begin
               if (link_up && !record_drop) begin
-                choose_record <= 1'b1;
                 state <= S_LATCH;
               end else begin
                 head_pop <= 1'b1;
@@ -228,6 +230,7 @@ module eth_tx
               end
             end
           end
+        end
 
         // latch the job, and with it the destination, once per frame
         S_LATCH: begin

@@ -140,6 +140,7 @@ module record_manager
   logic             fit_bad;
   logic             accept_desc;
   logic             accept_unit;
+  logic [1:0]       desc_candidate;
   seg_desc_t        accept_item;
   logic             desc_index;
   logic             desc_match;
@@ -265,18 +266,20 @@ module record_manager
     end
   end
 
+  // An item is steady only if it was offered and not taken in the cycle
+  // before, so it is still offered. The unit and the fit's turn are picked
+  // from these registered terms alone, which keeps the slices' handshakes
+  // out of each other's enables.
+  for (genvar unit = 0; unit < 2; unit++) begin : g_candidate
+    assign desc_candidate[unit] = desc_steady[unit] && desc_take[unit] && !drain_busy[unit] && !drain_flush[unit];
+  end
+
+  assign accept_unit = !desc_candidate[0];
+
   always_comb begin
     accept_desc = 1'b0;
-    accept_unit = 1'b0;
-    if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any) begin
-      if (desc_valid[0] && desc_steady[0] && desc_take[0] && !drain_busy[0] && !drain_flush[0]) begin
-        accept_desc = 1'b1;
-        accept_unit = 1'b0;
-      end else if (desc_valid[1] && desc_steady[1] && desc_take[1] && !drain_busy[1] && !drain_flush[1]) begin
-        accept_desc = 1'b1;
-        accept_unit = 1'b1;
-      end
-    end
+    if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any)
+      accept_desc = desc_candidate[0] ? desc_valid[0] : desc_candidate[1] && desc_valid[1];
   end
 
   // match held items against the open pulses a cycle after intake
@@ -289,7 +292,7 @@ module record_manager
   assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
 
   assign accept_fit = running && write_state == WRITE_IDLE && !pending_valid && !complete_any
-                   && !accept_desc && fit_valid && fit_steady && fit_take;
+                   && desc_candidate == '0 && fit_valid && fit_steady && fit_take;
   assign fit_edge = fit.edge_type;
   assign fit_index = held_fit.pulse[0];
   assign fit_match = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
@@ -359,11 +362,13 @@ module record_manager
 
       case (write_state)
         WRITE_IDLE: begin
-          // Hold the offered fit in every idle cycle; it is read only in the
-          // states that its acceptance leads to, and loading it without the
-          // acceptance keeps the FIFO's handshake off its enables.
+          // Hold the offered fit and descriptor in every idle cycle. They are
+          // read only in the states that their acceptance leads to, and
+          // loading them without it keeps the handshakes off their enables.
           held_fit <= fit;
           held_edge <= fit_edge;
+          held_desc <= accept_item;
+          held_unit <= accept_unit;
           if (pending_ready) begin
             write_index <= pending_index;
             if (pending_repeat && (pending_same || !pending_restart)) begin
@@ -418,8 +423,6 @@ module record_manager
             record_valid <= 1'b1;
             record_entry <= open_entry[complete_index];
           end else if (accept_desc) begin
-            held_desc <= accept_item;
-            held_unit <= accept_unit;
             write_state <= WRITE_DESC_MATCH;
           end else if (accept_fit) begin
             write_state <= WRITE_FIT_MATCH;
