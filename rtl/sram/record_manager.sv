@@ -116,6 +116,9 @@ module record_manager
   logic             pending_frozen;
   logic             pending_repeat;
   logic             pending_same;
+  logic [1:0]       repeat_of;
+  logic [1:0]       same_as;
+  logic [1:0]       follows;
   logic             pending_restart;
   logic             resend;
   logic [1:0]       unit_frozen;
@@ -228,6 +231,8 @@ module record_manager
   // set before the pulse started has reached the voted settings
   assign pending_ready = pending_valid && pending_age == 3'd7;
   assign pending_index = pending.pulse[0];
+  assign pending_repeat = repeat_of[pending_index];
+  assign pending_same = same_as[pending_index];
   assign entry_next = {pending_frozen, pending.pulse[4:0]};
   assign complete_any = complete != '0;
   assign complete_index = !complete[0];
@@ -313,8 +318,9 @@ module record_manager
       open_time <= '0;
       open_seen <= '0;
       open_flags <= '0;
-      pending_repeat <= 1'b0;
-      pending_same <= 1'b0;
+      repeat_of <= '0;
+      same_as <= '0;
+      follows <= '0;
       pending_restart <= 1'b0;
       resend <= 1'b0;
       // Clear the unpacked tables element by element, because Icarus cannot
@@ -353,9 +359,14 @@ module record_manager
         pending_age <= pending_age + 1'b1;
       end
 
-      // compare the report with the last pulse of its index while it waits
-      pending_repeat <= open_seen[pending_index] && open_pulse[pending_index] == pending.pulse;
-      pending_same <= open_time[pending_index] == pending.timestamp;
+      // Compare the report with both table entries while it waits, and pick
+      // its own index after the registers, so the wide compares start from
+      // flops and not from the index select.
+      for (int index = 0; index < 2; index++) begin
+        repeat_of[index] <= open_seen[index] && open_pulse[index] == pending.pulse;
+        same_as[index] <= open_time[index] == pending.timestamp;
+        follows[index] <= open_pulse[index] == pending.pulse - 1'b1;
+      end
 
       // A restart flag on a report that continues the numbering is an upset and is ignored
       pending_restart <= pending.flags[PULSE_RESTART] && !(newest_known && pending.pulse == newest_pulse + 1'b1);
@@ -405,8 +416,7 @@ module record_manager
               if (pending_restart) open_seen[!pending_index] <= 1'b0;
               newest_pulse <= pending.pulse;
               newest_known <= 1'b1;
-              behind[pending_index] <= open_valid[!pending_index]
-                                    && open_pulse[!pending_index] == pending.pulse - 1'b1;
+              behind[pending_index] <= open_valid[!pending_index] && follows[!pending_index];
               open_flags[pending_index] <= record_flags(pending.flags) | 8'(pending_frozen);
               got_desc[pending_index] <= '0;
               drained[pending_index] <= '0;
