@@ -817,10 +817,27 @@ Findings during design
        sample register trips the voted interlock about 1 us later: 24 of
        461 upsets in those units, for example
        ``hilbert.g_lane[7].filter.level3[0][26]``. The excursion check reads
-       the single datapath.
+       the single datapath. One bad sample lifted one lane over ``mag_on``,
+       the detector gave a leading edge, and the copies armed a whole window
+       with no RF, so M stayed under ``mag_low`` and the check tripped. A
+       glitch inside a pulse gave a trail and a new lead, which restarted
+       the window over the pulse's fall.
      - high
-     - open
-     - Datapath scope
+     - The trigger part arms a window only after M has been at or above
+       ``mag_on`` for 8 consecutive clocks, one more than the 7 that one
+       upset can reach. A confirmed window takes a new leading edge only
+       after 64 clocks below ``mag_on``, and the window takes leading edges
+       whatever the sequencer's in-pulse state. The check starts no earlier
+       than 10 clocks after the lead. A pulse shorter than 8 clocks above
+       ``mag_on``, or one that starts within 64 clocks of a checked pulse's
+       fall, gets no window of its own. A phantom edge still adds a record.
+     - Top-level cases ``d51_idle_glitch`` and ``d51_pulse_glitch`` fail
+       before the change and pass with it. Control unit scenarios
+       ``phantom_idle``, ``phantom_no_trail``, ``glitch_in_pulse``,
+       ``quiet_short``, ``quiet_long`` and ``confirm_arming``. A sweep of
+       the model over 167,008 single upsets of one sample gave 26,397 trips
+       before and none after. The datapath scope has not been run again on
+       this change.
    * - D52
      - A single upset in a pointer or pointer synchronizer of an
        asynchronous FIFO that lives across pulses (the segment trigger entry
@@ -847,8 +864,9 @@ Findings during design
      - Datapath scope
    * - D54
      - On the four routes of 44047d6 dp_clk reached 74.9 to 78.4 MHz against
-       80, one endpoint a copy: the reload flag was taken from the next
-       reload window, behind its decrement's carry chain and the triggers.
+       80, one endpoint a copy, in the trigger state's pulse count. Synthesis
+       had folded the lead select into the count's increment, so each result
+       bit waited for the one below it, across the copy's region.
        sram_clk reached 86.0 to 93.6 MHz: readout state enables waited for
        the output FIFO's ready, combined at the FIFO across the die, the
        header store's held fit was enabled by the fit FIFO's handshake, the
@@ -858,12 +876,39 @@ Findings during design
        ready, which read the reset net, and eth_tx_clk missed by 0.03 ns on
        the dropped-frame counter's enable.
      - medium
-     - The reload flag is decided from the present window. The two-entry
+     - The incremented pulse count is a kept net of its own, so the lead
+       only selects it. The reload flag is decided from the present window,
+       which was a first, misread attempt at the same path. The two-entry
        FIFO's ready is a flop loaded from its next state, the held fit loads
        in every idle cycle, the entry flags are counted a clock later, the
        backlog's non-zero flag is a flop and the Gray value is taken from the
        count register. The crossing refuses from a local running flag, and
-       the Ethernet counters register their events.
+       the Ethernet counters register their events. After the route of
+       277c3ad the record manager picks its descriptor unit and the fit's
+       turn from registered terms, compares a waiting pulse report with both
+       table entries before selecting one, and the transmitter loads its
+       record choice in every idle cycle.
      - Common, segment, SRAM, Ethernet and control unit suites, smoke
        cases, out-of-context timing of the control copy, segment buffer,
        fit and SRAM controller
+   * - D55
+     - The protocol model of the training request found five faults of the
+       handshake and restart rules. A request raised again while the
+       acknowledge of the previous one is still high is withdrawn without a
+       start, which the training time covers at the design's clocks (F1).
+       An unordered dp_clk reset within about one ctrl_clk cycle of a start
+       lets the trigger part start again as the copies withdraw the request
+       (F2). A reset before the copies see the acknowledge gives a second
+       start for the same request, which the rule "a pending request is
+       taken when the reset ends" implies (F3). After a reset of the copies
+       alone, the trigger part took the capture's held result again, so the
+       permit could rise while the engine retrained (F4). A lead taken less
+       than one ctrl_clk cycle before an unordered reset is never reported
+       (F5). A lead in the same ctrl_clk cycle as a clock loss was reported
+       without the loss flags.
+     - medium
+     - F4 is fixed: the trigger part's reset marks the held result as seen.
+       The lead reported in the cycle of a loss carries the clock-loss and
+       no-trail flags. F1, F2, F3 and F5 are open.
+     - Protocol model ``training.m``: target ``training`` passes;
+       ``training-restart`` fails on F2 and ``training-free-clocks`` on F1

@@ -320,7 +320,8 @@ where a limit is given.
      - MAG_ON
      - RW
      - 4000
-     - leading-edge magnitude threshold, 16 bits
+     - leading-edge magnitude threshold, 16 bits. The excursion check also
+       arms only once M has been at or above it for 8 clocks
    * - 0x0005
      - MAG_OFF
      - RW
@@ -374,12 +375,15 @@ where a limit is given.
      - EXC_HOLDOFF
      - RW
      - 400
-     - clocks from the leading trigger to arming, 16 bits
+     - clocks from the leading edge to arming, 16 bits. The check is armed
+       10 clocks after M first reaches MAG_ON at the earliest
    * - 0x000F
      - PULSE_END
      - RW
      - 16,000
-     - clocks from the leading trigger to disarming, 16 bits
+     - clocks from the leading edge to disarming, 16 bits. After a pulse
+       that the check confirmed, a leading edge starts a new window only
+       once M has been below MAG_ON for 64 clocks
    * - 0x0010
      - FIT_BAND
      - RW

@@ -496,22 +496,72 @@ Excursion check and interlock
 -----------------------------
 
 The excursion check is armed in every clock ``k`` with ``holdoff <= k -
-T_lead < pulse_end``, where ``T_lead`` is the word of the latest leading
-trigger, so a new leading trigger restarts the count. A detected trailing
+T_lead < pulse_end`` once the pulse has been confirmed, where ``T_lead`` is
+the word of the leading edge that started the window. A detected trailing
 edge never disarms it, so a loss of RF inside the pulse is a magnitude
 excursion and trips the interlock, and a single upset that fakes a trailing
 edge cannot leave the rest of the pulse unguarded. An excursion that begins
-during the holdoff is timed from the end of the holdoff.
+before the first armed clock is timed from that clock.
 
-A leading trigger taken while a tap reload window is open (reported with
+The datapath is a single copy, so the trigger part does not arm the check
+on a detector edge alone. It compares M with ``mag_on`` in every valid clock
+and counts the consecutive valid clocks on either side of it. The window's
+pulse is confirmed when M has been at or above ``mag_on`` in each of the
+last G + 1 = 8 valid clocks, where G is the longest run of clocks that one
+upset can change (derived below). The copies see the confirmation two
+clocks after the last word of that run, and no earlier than the clock after
+the leading edge, and arm from the clock after that. A pulse whose M
+reaches ``mag_on`` at its leading edge is therefore armed from ``T_lead +
+10`` at the earliest, and a holdoff below 10 acts as 10. A pulse whose M
+never stays at or above ``mag_on`` for 8 clocks is not checked.
+
+A leading edge restarts the window, with a new ``T_lead``, while the
+window's pulse is unconfirmed. After the confirmation it restarts the window
+only once M has stayed below ``mag_on`` for 64 consecutive valid clocks. The
+window takes a leading edge in the same way when the trigger sequencer
+ignores it because it is still in-pulse, so a lead without a trail cannot
+hold the window. The sequencer's triggers, pulse numbers and records do not
+depend on the window. A pulse that starts less than 64 clocks (0.8 us)
+after M of a confirmed pulse fell below ``mag_on`` gets no window of its
+own, and a dropout or a noise edge inside a pulse does not move the window.
+
+These rules rest on the spread of one upset. One bad sample at the filter
+input changes Q of every sample within 23 of it, and these lie in at most
+seven consecutive words, because a sample in lanes 1 to 6 of word ``w``
+reaches words ``w - 3`` to ``w + 3``. The CORDIC works on one sample at a
+time, and the unwrap and detection stages hold each word for one clock. A
+flop anywhere from the capture to the detector output, a whole capture word
+or a delay line register included, therefore changes M, the gate and the
+edge flags in at most G = 7 consecutive clocks, and a flipped detector
+state flop changes only the edge flags. F can differ in G + 1 clocks,
+because lane 0's phase step takes lane 7 of the word before. Without RF,
+every clock that the upset leaves alone has M below ``mag_on``, because a
+lane at or above ``mag_on`` would be a leading edge, so no run of 8 clocks
+at or above it can form and the window of a phantom edge is never armed.
+Inside a pulse whose M stays at or above ``mag_on``, no run of 64 clocks
+below it can form, so a glitch that gives a trailing and a leading edge
+cannot restart the window over the pulse's fall. The run of 64 is also
+longer than the slowest trip, L - 1 + 48 = 63 clocks, so a loss of RF that
+the check sees as an excursion trips before any leading edge can restart
+its window.
+
+Near the leading edge one upset can still move the window. It can hide or
+fake the detector's edge for up to G clocks, and before the confirmation it
+can make the window restart up to 2G = 14 clocks after the first clock in
+which M reaches ``mag_on``. Choose ``holdoff`` and ``pulse_end`` so that the
+window starts at least 16 clocks (200 ns) after the settling and ends at
+least 16 clocks before the fall. Add to the second margin the clocks that M
+takes after the leading edge to reach ``mag_on``.
+
+A leading edge taken while a tap reload window is open (reported with
 ``PULSE_RELOAD``) can come up to the whole blank after the true edge,
 because the detector sees the edge only at the first valid word. Its check
-still starts ``holdoff`` words after the trigger, but it ends ``pulse_end``
+still starts ``holdoff`` words after the edge, but it ends ``pulse_end``
 words after the reload was issued. The edge and the blank pass through the
 same datapath, so the true edge cannot reach the trigger part before the
 first blanked word, which comes after the issue. The window therefore never
 reaches past the end that the true edge would give, and it is empty when the
-holdoff ends later. The window end is taken at the leading trigger, so a
+holdoff ends later. The window end is taken at the leading edge, so a
 ``pulse_end`` write applies from the next pulse.
 
 Each clock the trigger part computes
@@ -538,12 +588,12 @@ control copies. A trip sets the interlock flag of the record of the pulse
 with the latest leading trigger at or before the trip.
 
 The floor ``L + 12`` is chosen so that no single upset upstream of the
-copies can trip the interlock. A flipped phase bit spoils one phase step,
-which the average holds for L clocks and the block differentiator for one
-more block (4 clocks). One bad sample spreads over seven clocks through the
-47-tap filter. Held capture settings are applied from voted state every
-clock, so they cannot hold an error longer. The longest excursion that one
-upset can cause is therefore ``L + 11`` clocks.
+copies can trip the interlock inside an armed window. One upset changes F
+in at most G + 1 clocks, which the average holds for L - 1 clocks more, and
+M in at most G clocks. Held capture settings are applied from voted state
+every clock, so they cannot hold an error longer. The longest excursion
+that one upset can cause is therefore ``L + 7`` clocks, five below the
+floor.
 
 The check is pipelined in four registers after the trigger register
 (running sum, average, excursion clock and persistence count). A trip holds
@@ -608,10 +658,13 @@ The budget below takes the longest average (L = 16), the persistence clamp
 
 The margin is 498.1 ns. With the default settings (L = 16, N = 28) the
 persistence stage is 30 cycles and the total 1,251.9 ns. A magnitude
-excursion needs no average and is 187.5 ns faster. The control unit
-testbench measures 50 dp_clk cycles from the first excursion word to the
-trip level and 695 ns from the same word to the permit flop at N = 48. It
-samples the permit on the falling ctrl_clk edge, which adds 10 ns.
+excursion needs no average and is 187.5 ns faster. The budget holds for an
+excursion that begins in an armed clock, and the confirmation of the pulse
+adds nothing to it, because it only moves the first armed clock. The
+control unit testbench measures 50 dp_clk cycles from the first excursion
+word to the trip level and 678 to 683 ns from the same word to the permit
+flop at N = 48, depending on the phase between the two clocks. It samples
+the permit on the falling ctrl_clk edge, which adds 10 ns.
 
 Settling fit
 ------------

@@ -4,9 +4,9 @@ BUILD ?= ../build/formal
 LIMIT ?= 300
 CHECK = BUILD=$(BUILD) LIMIT=$(LIMIT) sh check.sh
 
-.PHONY: all ownership clock-loss scrub registers pipeline planted clean
+.PHONY: all ownership clock-loss scrub registers pipeline training training-restart training-free-clocks planted clean
 
-all: ownership clock-loss scrub registers pipeline
+all: ownership clock-loss scrub registers pipeline training training-restart training-free-clocks
 
 # segments, slots and freeze
 ownership:
@@ -24,6 +24,18 @@ registers:
 
 pipeline:
 	@$(CHECK) sram_pipeline.m sram_pipeline
+
+# training request handshake, ctrl_clk resets and the ADC hold
+training:
+	@$(CHECK) training.m training
+
+# with dp_clk resets that the copies did not order
+training-restart:
+	@$(CHECK) training.m training_restart "" 's/^  UNORDERED_RESETS: 0;/  UNORDERED_RESETS: 1;/'
+
+# with the two clocks at any ratio
+training-free-clocks:
+	@$(CHECK) training.m training_free_clocks "" 's/^  CLOCK_RATIO: 1;/  CLOCK_RATIO: 0;/'
 
 # Each planted bug is made in a scratch copy in the build folder, and the
 # check must fail with the expected message.
@@ -50,6 +62,14 @@ planted:
 	  's/^  elsif scrub_state = SCRUB_IDLE & scrub_owed & !hazard(scrub_address) then/  elsif scrub_state = SCRUB_IDLE \& scrub_owed then/'
 	@$(CHECK) sram_pipeline.m planted_read_latency "bus conflict" \
 	  's/^  READ_LATENCY: 2;/  READ_LATENCY: 1;/'
+	@$(CHECK) training.m planted_ack_before_request_falls "second training start for one request" \
+	  's/^    elsif !train_request_seen then/    else/'
+	@$(CHECK) training.m planted_request_without_ack "training request withdrawn without a start" \
+	  's/^  if train_request & train_ack_seen then/  if train_request then/'
+	@$(CHECK) training.m planted_restart_with_request "permit returns" \
+	  's/^  dp_restart := restarted_seen & !train_request & !train_ack_seen/  dp_restart := restarted_seen \& !train_ack_seen/'
+	@$(CHECK) training.m planted_ctrl_reset_alone "training started without a request" \
+	  '/^rule "ctrl_clk reset"$$/,/^end;/{/^  reset_trigger_part();/d}'
 
 clean:
 	rm -rf $(BUILD)

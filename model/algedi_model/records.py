@@ -195,6 +195,20 @@ def header_payload(pulse, flags, lead_fit, trail_fit, lead_segment, trail_segmen
     return payload
 
 
+def flag_reloads(payloads, leads, reloads):
+    """Return the payloads with record flag bit 5 set in the header of every
+    pulse whose leading trigger word (leads maps pulse to word) falls in the
+    window of one of the reloads."""
+    flagged = []
+    for payload in payloads:
+        if payload[2] == TYPE_HEADER:
+            pulse = struct.unpack(">I", payload[4:8])[0]
+            if pulse in leads and reload_flagged(leads[pulse], reloads):
+                payload = payload[:3] + bytes([payload[3] | 1 << FLAG_RELOAD]) + payload[4:]
+        flagged.append(payload)
+    return flagged
+
+
 def sample_payloads(pulse, segment_index, samples):
     """Return the sample packet payloads of one segment."""
     samples = np.asarray(samples, dtype=np.int64)
@@ -225,7 +239,7 @@ def analyze(samples, settings, seg_log2, run_word=0, arm_word=0,
                          keep_samples=False)
     trigger = run_triggers(stream, settings.holdoff, settings.pulse_end, settings.average_log2,
                            settings.persist, settings.freq_low, settings.freq_high,
-                           settings.mag_low, settings.mag_high, run_word)
+                           settings.mag_low, settings.mag_high, run_word, mag_on=settings.mag_on)
     segments = extract(samples, trigger.triggers, seg_log2, settings.pretrigger, arm_word, drain_clocks, valid)
     reloads = reload_words(trigger.triggers, seg_log2, extra_reloads)
 

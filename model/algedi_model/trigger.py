@@ -9,6 +9,13 @@ TRAIL = 1
 # persistence floor above the average length
 PERSIST_MARGIN = 12
 
+# One datapath upset changes M in at most UPSET_SPREAD consecutive clocks. A
+# pulse is confirmed after one clock more at or above mag_on, and a confirmed
+# pulse takes a new leading edge after QUIET_CLOCKS clocks below mag_on.
+UPSET_SPREAD = 7
+CONFIRM_CLOCKS = UPSET_SPREAD + 1
+QUIET_CLOCKS = 64
+
 
 @dataclass(frozen=True)
 class Trigger:
@@ -29,6 +36,7 @@ class TriggerResult:
     threshold: int
     next_pulse: int = 0
     leads: list = field(default_factory=list)
+    window_leads: list = field(default_factory=list)
 
     @property
     def trip_word(self):
@@ -107,14 +115,50 @@ def moving_average(freq, average_log2, freq_before=None):
     return sums >> average_log2
 
 
-def arming(words, lead_words, holdoff, pulse_end):
-    """Return the armed flag per clock: holdoff <= clocks since the latest lead trigger < pulse_end."""
+def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
+    """Return the armed flag per clock and the words of the leading edges that started a window.
+
+    The check is armed in clock k when holdoff <= k - T < pulse_end, where T
+    is the latest leading edge that the window took, and the pulse has been
+    confirmed. The copies compare M with mag_on a clock after the word and
+    count runs of clocks on one side of it. A run of CONFIRM_CLOCKS at or
+    above mag_on confirms the pulse two clocks after its last word, and
+    arming follows a clock later. A leading edge restarts the window while
+    the pulse is unconfirmed, or once the run below mag_on is QUIET_CLOCKS
+    long. Every word is valid here.
+    """
+    words = len(mag)
     armed = np.zeros(words, dtype=bool)
-    lead_words = sorted(lead_words)
-    for index, start in enumerate(lead_words):
-        stop = lead_words[index + 1] if index + 1 < len(lead_words) else words
-        armed[min(start + holdoff, stop):min(start + pulse_end, stop)] = True
-    return armed
+    window_leads = []
+    seen = above = run_above = False
+    run_length = 0
+    confirmed = active = False
+    lead_open = True
+    count = 0
+    for k in range(words):
+        enable = k >= run_word
+        pulse_on = run_above and run_length >= CONFIRM_CLOCKS
+        pulse_off = not run_above and run_length == QUIET_CLOCKS
+        window_lead = bool(lead[k]) and enable and lead_open
+        held = enable and (confirmed or (active and pulse_on))
+        armed[k] = not window_lead and confirmed and active and holdoff <= count < pulse_end
+
+        # registers for the next clock
+        if seen:
+            if above != run_above:
+                run_above, run_length = above, 1
+            elif run_length != QUIET_CLOCKS:
+                run_length += 1
+        seen, above = True, bool(mag[k] >= mag_on)
+        confirmed, lead_open = held and not window_lead, not held or pulse_off
+        if window_lead:
+            window_leads.append(k)
+            active, count = True, 1
+        elif active and count != 0xFFFF:
+            count += 1
+        if not enable:
+            active = False
+    return armed, window_leads
 
 
 def persistence(excursion):
@@ -126,7 +170,7 @@ def persistence(excursion):
 
 
 def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, freq_high,
-                 mag_low, mag_high, run_word=0, first_pulse=0):
+                 mag_low, mag_high, run_word=0, first_pulse=0, *, mag_on):
     """Model the triggers and the excursion check on the per-clock datapath results.
 
     Register values are taken as written (freq_low and freq_high as 32-bit
@@ -139,7 +183,7 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
 
     # excursion clocks while armed
     average = moving_average(stream.freq, average_log2, stream.freq_before)
-    armed = arming(stream.words, leads, holdoff, pulse_end)
+    armed, window_leads = arming(stream.mag, stream.lead, run_word, holdoff, pulse_end, mag_on)
     outside = ((average < to_signed32(freq_low)) | (average > to_signed32(freq_high))
                | (stream.mag < mag_low) | (stream.mag > mag_high))
     excursion = armed & outside
@@ -148,4 +192,5 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
     threshold = max(int(persist), (1 << average_log2) + PERSIST_MARGIN)
     count = persistence(excursion)
     trips = [int(word) for word in np.flatnonzero(count == threshold)]
-    return TriggerResult(triggers, average, armed, excursion, count, trips, threshold, next_pulse, leads)
+    return TriggerResult(triggers, average, armed, excursion, count, trips, threshold, next_pulse, leads,
+                         window_leads)

@@ -526,6 +526,11 @@ module ctrl_copy
       ctrl_d.info.flags[PULSE_FROZEN] = ctrl_voted.frozen;
       ctrl_d.info.flags[PULSE_RELOAD] = reload_seen;
       ctrl_d.info.flags[PULSE_RESTART] = ctrl_voted.pulse_count == '0;
+      // a loss in the pulse's first cycle cuts it too
+      if (loss_entry && pulse_open) begin
+        ctrl_d.info.flags[PULSE_CLOCK_LOSS] = 1'b1;
+        ctrl_d.info.flags[PULSE_NO_TRAIL] = 1'b1;
+      end
       ctrl_d.info_valid = 1'b1;
       ctrl_d.info_pending = 1'b0;
       ctrl_d.info_gap = '0;
@@ -582,6 +587,7 @@ module ctrl_copy
   // dp_clk next state
   logic                              bus_load, enable, lead_now, trail_now, cut_now, armed_now, outside, fire;
   logic                              result_new, reload_now, train_started;
+  logic                              pulse_on, pulse_off, window_lead, held;
   logic [CLK_FREQ_BITS-1:0]          newest;
   // an average of clock frequencies fits their own width
   /* verilator lint_off UNUSEDSIGNAL */
@@ -591,6 +597,13 @@ module ctrl_copy
   logic [6:0]                        count_next;
   logic [16:0]                       window_reach;
   logic [15:0]                       window_end;
+
+  // Keep the incremented count as a net of its own. Otherwise synthesis
+  // folds the lead select into the increment and chains one result bit
+  // into the next, which ran across the copy's region behind the enable.
+  (* keep *) logic [31:0]            pulse_after;
+
+  assign pulse_after = trig_voted.pulse_count + 32'd1;
 
   always_comb begin
     trig_d = trig_voted;
@@ -640,7 +653,7 @@ module ctrl_copy
       trig_d.trigger.lead = 1'b1;
       trig_d.trigger.lane = detect.lane;
       trig_d.trigger.pulse = trig_voted.pulse_count;
-      trig_d.pulse_count = trig_voted.pulse_count + 32'd1;
+      trig_d.pulse_count = pulse_after;
       trig_d.in_pulse = 1'b1;
       trig_d.lead_gray = gray_increment(trig_voted.lead_gray);
     end else if (trail_now) begin
@@ -687,12 +700,35 @@ module ctrl_copy
     else if (window_reach > 17'(RELOAD_WINDOW) + 17'd1) window_end = 16'(window_reach - 17'(RELOAD_WINDOW) - 17'd1);
     else window_end = '0;
 
-    // arm the excursion check from holdoff clocks after the lead trigger to the window end
-    if (lead_now) armed_now = trig_voted.settings.holdoff == '0 && window_end != '0;
-    else armed_now = trig_voted.window_active && trig_voted.window_count >= trig_voted.settings.holdoff
-                     && trig_voted.window_count < trig_voted.window_end;
+    // follow the run of valid clocks on one side of mag_on, a clock behind the compare
+    trig_d.mag_seen = detect.valid;
+    trig_d.mag_above = detect.valid && detect.mag >= trig_voted.settings.mag_on;
+    if (trig_voted.mag_seen) begin
+      if (trig_voted.mag_above != trig_voted.run_above) begin
+        trig_d.run_above = trig_voted.mag_above;
+        trig_d.run_length = RUN_BITS'(1);
+      end else if (trig_voted.run_length != RUN_BITS'(QUIET_CLOCKS)) begin
+        trig_d.run_length = trig_voted.run_length + 1'b1;
+      end
+    end
+    pulse_on = trig_voted.run_above && trig_voted.run_length >= RUN_BITS'(CONFIRM_CLOCKS);
+    pulse_off = !trig_voted.run_above && trig_voted.run_length == RUN_BITS'(QUIET_CLOCKS);
+
+    // A leading edge restarts the window only while its pulse is unconfirmed
+    // or after a quiet run. One datapath upset can fake neither, so a glitch
+    // cannot arm a window without RF or move one over the pulse's fall. The
+    // restart flag is registered, which keeps the run logic off the edge path.
+    window_lead = detect.valid && detect.lead && enable && trig_voted.lead_open;
+    held = enable && (trig_voted.confirmed || (trig_voted.window_active && pulse_on));
+    trig_d.confirmed = held && !window_lead;
+    trig_d.lead_open = !held || pulse_off;
+
+    // arm the excursion check from holdoff clocks after the window's lead to its end, once confirmed
+    armed_now = !window_lead && trig_voted.confirmed && trig_voted.window_active
+                && trig_voted.window_count >= trig_voted.settings.holdoff
+                && trig_voted.window_count < trig_voted.window_end;
     if (detect.valid) begin
-      if (lead_now) begin
+      if (window_lead) begin
         trig_d.window_count = 16'd1;
         trig_d.window_end = window_end;
         trig_d.window_active = 1'b1;

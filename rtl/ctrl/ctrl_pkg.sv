@@ -10,6 +10,16 @@ package ctrl_pkg;
   localparam int RELOAD_COUNT_BITS = 13;
   localparam int RELOAD_WINDOW_BITS = 10;
 
+  // One datapath upset can change M in at most UPSET_SPREAD consecutive
+  // clocks, so a pulse counts as present only after one clock more.
+  localparam int UPSET_SPREAD = 7;
+  localparam int CONFIRM_CLOCKS = UPSET_SPREAD + 1;
+
+  // A confirmed pulse takes a new leading edge only after M has stayed below
+  // mag_on this long, which is longer than the slowest trip (L - 1 + 48).
+  localparam int QUIET_CLOCKS = 64;
+  localparam int RUN_BITS = 7;
+
   // held state is voted one slice a cycle
   localparam int SCRUB_BITS = 32;
 
@@ -158,6 +168,12 @@ package ctrl_pkg;
     logic [15:0]                           window_count;
     logic [15:0]                           window_end;
     logic                                  window_active;
+    logic                                  mag_seen;
+    logic                                  mag_above;
+    logic                                  run_above;
+    logic [RUN_BITS-1:0]                   run_length;
+    logic                                  confirmed;
+    logic                                  lead_open;
     logic signed [CLK_FREQ_BITS+3:0]       sum;
     logic                                  sum_valid;
     logic                                  sum_armed;
@@ -310,6 +326,9 @@ package ctrl_pkg;
     value.settings = trig_settings(config_default(24'd0), 1'b0);
     value.scrub = TRIG_SLICES'(1);
     value.restarted = 1'b1;
+    value.lead_open = 1'b1;
+    // a result the capture still holds from before the reset is not new
+    value.result_done = 1'b1;
     return value;
   endfunction
 

@@ -16,6 +16,11 @@ from dataclasses import dataclass, field
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 TB_DIR = os.path.join(ROOT, "tests", "tb")
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from algedi_model.records import flag_reloads  # noqa: E402
+from algedi_model.trigger import LEAD, RELOAD_WINDOW, reload_flagged  # noqa: E402
+
 BUILD_DIR = os.path.join(ROOT, "build", "tb")
 
 REG_CONTROL = 0x0002
@@ -85,6 +90,7 @@ class Case:
     osc_ppm: float = 0.0
     eth_ppm: float = 0.0
     events: list = field(default_factory=list)
+    glitches: list = field(default_factory=list)
     requests: list = field(default_factory=list)
     before: list = field(default_factory=list)
     checks: list = field(default_factory=list)
@@ -283,6 +289,29 @@ def claim_cut_judge(case, expected, actual, scenario, run_dir, report):
         report("  the dump was sent whole, so the claim did not cut it")
         failures += 1
     return expected, kept, {}, failures
+
+
+def phantom_judge(glitched=None):
+    """A sample glitch adds one phantom pulse after the scenario's last, whose
+    record must arrive, or the glitch made no edge and the case shows nothing.
+    The phantom and the glitched pulse are checked for their headers only, and
+    no record may carry the interlock flag."""
+    def judge(case, expected, actual, scenario, run_dir, report):
+        phantom = len({packet_key(payload)[1] for payload in expected if packet_key(payload)[0] == "header"})
+        headers = {packet_key(payload)[1]: payload for payload in actual if packet_key(payload)[0] == "header"}
+        failures = 0
+        if phantom in headers:
+            report("  phantom pulse %d recorded" % phantom)
+        else:
+            report("  no record of a phantom pulse %d, so the glitch made no edge" % phantom)
+            failures += 1
+        for pulse, payload in sorted(headers.items()):
+            if payload[3] & 0x04:
+                report("  record of pulse %d carries the interlock flag" % pulse)
+                failures += 1
+        loose = {pulse: 0 for pulse in (phantom, glitched) if pulse is not None}
+        return expected, actual, loose, failures
+    return judge
 
 
 def retried_dump(at, seq):
@@ -837,9 +866,18 @@ CASES = [
          note="2 us dropout in a 10 us pulse, second leading edge locked out and flagged"),
     Case("r9_close", "r9_close", suite=("directed",), skew_seed=13, note="two pulses 27 us apart"),
     Case("r9_arming", "r9_arming", suite=("directed",), skew_seed=14, note="leading edge right after arming"),
-    # the model has no tap reload, so pulse 1 is checked for its header and record flag bit 5 only
+    # the model does not blank a tap reload's words, so pulse 1 is checked for its header and record flag bit 5 only
     Case("reload_lead", "reload_lead", suite=("directed",), skew_seed=16, expect=lambda e, s: (e, {1: 0x20}),
          checks=["permit_kept"], note="second leading edge 150 words into the tap reload after the first pulse"),
+    # one bad sample, as an upset in a capture sample register would leave (review row D51)
+    Case("d51_idle_glitch", "smoke", suite=("directed",), keep_pulses=1, skew_seed=42,
+         glitches=[(pulse_start(0, 120_000), 2047)], judge=phantom_judge(), checks=["permit_kept"],
+         note="one full-scale sample 187.5 us after the pulse's start, away from its tap reload, gives a "
+              "phantom leading and trailing edge, whose window is never armed"),
+    Case("d51_pulse_glitch", "smoke", suite=("directed",), keep_pulses=1, skew_seed=43,
+         glitches=[(pulse_start(0, 3_200), 0)], judge=phantom_judge(glitched=0), checks=["permit_kept"],
+         note="one zero sample 5 us into a pulse gives a trailing and a leading edge, which must not "
+              "restart the excursion window over the pulse's fall"),
     Case("rf_loss", "rf_loss", suite=("directed",), skew_seed=15, checks=["trip_latency"],
          note="RF lost mid-pulse trips the interlock"),
     Case("freeze_dump", "smoke", suite=("directed",), skew_seed=17,
@@ -1536,6 +1574,54 @@ def check_interlock(case, run_dir, summary, scenario, report):
     return failures
 
 
+# The tap reload after the training is issued before word 0, at a point that
+# only the run shows, so the scenario cannot flag the leads in its window. A
+# lead this close to either end of the window is not judged.
+DP_CLOCK_PS = 12_500
+RELOAD_EDGE_CLOCKS = 4
+
+
+def lead_words(scenario):
+    return {item["pulse"]: item["word"] for item in scenario.get("triggers", []) if item["edge"] == LEAD}
+
+
+def training_reload(run_dir, leads, ppm, report):
+    """Return the trigger word at which the tap reload after the first
+    training was issued, or None where no lead can fall in its window, and
+    the number of failures. The timing monitor's reload and leading trigger
+    lines are both taken from the copies' registered outputs, so their
+    distance in dp_clk cycles is the one that the copies compare."""
+    if not leads or min(leads.values()) >= RELOAD_WINDOW + RELOAD_EDGE_CLOCKS:
+        return None, 0
+    events = read_lines(os.path.join(run_dir, "times.txt"))
+    if not events:
+        report("  tap reload after the training: no times.txt, so the leads in its window cannot be judged")
+        return None, 1
+    first = next((fields for fields in events if fields[1:3] == ["trigger", "lead"]), None)
+    if first is None or int(first[3]) not in leads:
+        report("  tap reload after the training: no leading trigger of the scenario's first pulse")
+        return None, 1
+    issued = [int(fields[0]) for fields in events if fields[1] == "reload" and int(fields[0]) < int(first[0])]
+    if not issued:
+        report("  tap reload after the training: none issued before the first leading trigger")
+        return None, 1
+    period_ps = DP_CLOCK_PS / (1.0 + ppm * 1e-6)
+    clocks = round((int(first[0]) - issued[-1]) / period_ps)
+    word = leads[int(first[3])] - clocks
+    report("  tap reload after the training issued %d clocks before the leading trigger of pulse %s, at word %d"
+           % (clocks, first[3], word))
+    failures = 0
+    for pulse, lead in sorted(leads.items()):
+        distance = lead - word
+        if min(abs(distance), abs(distance - RELOAD_WINDOW)) <= RELOAD_EDGE_CLOCKS:
+            report("  lead of pulse %d %d clocks after the reload, too close to the end of the %d-clock window to judge"
+                   % (pulse, distance, RELOAD_WINDOW))
+            failures += 1
+        elif reload_flagged(lead, [word]):
+            report("  lead of pulse %d %d clocks after the reload, record flag bit 5 expected" % (pulse, distance))
+    return word, failures
+
+
 # ---------------------------------------------------------------- one case
 
 def run_case(case, args, binary, log):
@@ -1573,9 +1659,14 @@ def run_case(case, args, binary, log):
         cut = scenario["pulses"][case.keep_pulses]["start_sample"] - 8 * 1024
         samples = samples[:cut]
         expected = [payload for payload in expected if packet_key(payload)[1] < case.keep_pulses]
+    for at, value in case.glitches:
+        index = resolve(at, scenario)
+        report("  sample %d set from %d to %d" % (index, samples[index] - (samples[index] >> 11 << 12), value))
+        samples[index] = value & 0xFFF
     with open(os.path.join(run_dir, "samples.mem"), "w") as handle:
         handle.write("".join("%03x\n" % value for value in samples))
     loose = {}
+    modelled = expected
     if case.expect is not None:
         expected, loose = case.expect(expected, scenario)
     if args.plant:
@@ -1650,6 +1741,18 @@ def run_case(case, args, binary, log):
 
     # judge the run
     failures = 0
+
+    # flag the leads that follow the tap reload after the training
+    leads = {pulse: word for pulse, word in lead_words(scenario).items()
+             if any(packet_key(payload)[1] == pulse for payload in modelled)}
+    reload_word, undecided = training_reload(run_dir, leads, case.ppm, report)
+    failures += undecided
+    if reload_word is not None:
+        expected = flag_reloads(modelled, leads, [reload_word])
+        if case.expect is not None:
+            expected, loose = case.expect(expected, scenario)
+        if args.plant:
+            expected = plant_mismatch(expected)
     summary = {}
     for fields in read_lines(os.path.join(run_dir, "summary.txt")):
         summary[fields[0]] = fields[1]

@@ -9,6 +9,7 @@ module tb_times
   input trigger_t    trigger_a,
   input trigger_t    trigger_b,
   input trigger_t    trigger_c,
+  input logic [2:0]  reapply,
   input logic [1:0]  desc_valid,
   input logic [1:0]  desc_ready,
   input seg_desc_t   desc_lead,
@@ -36,13 +37,14 @@ module tb_times
     if (file != 0) $fdisplay(file, "%0d %s", $time, text);
   endfunction
 
-  // voted triggers
+  // voted triggers and tap reloads
   trigger_t trigger;
   assign trigger = (trigger_a & trigger_b) | (trigger_a & trigger_c) | (trigger_b & trigger_c);
 
   always @(posedge dp_clk) begin
     if (trigger.lead) line($sformatf("trigger lead %0d %0d", trigger.pulse, trigger.lane));
     if (trigger.trail) line($sformatf("trigger trail %0d %0d", trigger.pulse, trigger.lane));
+    if ((reapply[0] & reapply[1]) | (reapply[0] & reapply[2]) | (reapply[1] & reapply[2])) line("reload");
   end
 
   // descriptors, drains and fit results
@@ -115,6 +117,7 @@ bind algedi_core tb_times times (
   .trigger_a   (trigger[0]),
   .trigger_b   (trigger[1]),
   .trigger_c   (trigger[2]),
+  .reapply     (reapply),
   .desc_valid  (desc_valid),
   .desc_ready  (desc_ready),
   .desc_lead   (desc[0]),

@@ -1,13 +1,16 @@
 """Record, packet and fit window checks"""
+import importlib.util
 import sys
 from pathlib import Path
 from types import SimpleNamespace
 
 import numpy as np
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
 
 from algedi_model import records  # noqa: E402
+from algedi_model.pulses import PulseSpec  # noqa: E402
 from algedi_model.segments import Segment  # noqa: E402
 from algedi_model import trigger  # noqa: E402
 from algedi_model.trigger import LEAD, TRAIL, Trigger  # noqa: E402
@@ -146,3 +149,23 @@ def test_reload_prediction():
     # a reload after a training flags the lead that follows it
     assert trigger.reload_flagged(60, trigger.reload_words([Trigger(LEAD, 60, 0, 0)], seg_log2, extra=[50]))
     print(f"records: reload {delay} clocks after a trailing trigger, leads flagged for 1,022 clocks after it")
+
+
+def test_reload_after_training():
+    spec = importlib.util.spec_from_file_location("make_scenario", ROOT / "scripts" / "make_scenario.py")
+    scenario = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(scenario)
+
+    # one pulse 8 words into the stream, as in r9_arming
+    samples, _ = scenario.build_samples([PulseSpec()], [8], 6, 1)
+    settings = scenario.default_settings(6)
+    plain = records.analyze(samples, settings, 6)
+    leads = {item.pulse: item.word for item in plain.trigger.triggers if item.edge == LEAD}
+    assert [payload[3] for payload in plain.payloads if payload[2] == records.TYPE_HEADER] == [0]
+
+    # flags set afterwards equal a model run that knew the reload
+    for reload_word, flag in ((-670, 0x20), (leads[0] - 1022, 0x20), (leads[0] - 1023, 0), (leads[0], 0)):
+        known = records.analyze(samples, settings, 6, extra_reloads=[reload_word]).payloads
+        assert records.flag_reloads(plain.payloads, leads, [reload_word]) == known, reload_word
+        assert [payload[3] for payload in known if payload[2] == records.TYPE_HEADER] == [flag], reload_word
+    print(f"records: lead at word {leads[0]}, flagged after a training reload from word {leads[0] - 1022} to {leads[0] - 1}")

@@ -572,7 +572,7 @@ module ctrl_tb;
 
   // trigger and excursion cases from the trigger model
   task automatic scenario_test();
-    int          file, count, holdoff, pulse_end, average, persist, freq_low, freq_high, mag_low, mag_high;
+    int          file, count, holdoff, pulse_end, average, persist, freq_low, freq_high, mag_low, mag_high, mag_on;
     int          words, first_pulse, freq, mag, lead, trail, lane, edge_kind, word, pulse;
     string       line, tag, name;
     int          w_freq [$], w_mag [$], w_lead [$], w_trail [$], w_lane [$];
@@ -588,9 +588,9 @@ module ctrl_tb;
       count = $sscanf(line, "%s", tag);
       if (count != 1 || tag == "#") continue;
       if (tag == "scenario") begin
-        count = $sscanf(line, "%s %s %d %d %d %d %d %d %d %d %d %d", tag, name, holdoff, pulse_end, average, persist,
-                        freq_low, freq_high, mag_low, mag_high, words, first_pulse);
-        check("case_file", count == 12, {"scenario line: ", line});
+        count = $sscanf(line, "%s %s %d %d %d %d %d %d %d %d %d %d %d", tag, name, holdoff, pulse_end, average,
+                        persist, freq_low, freq_high, mag_low, mag_high, words, first_pulse, mag_on);
+        check("case_file", count == 13, {"scenario line: ", line});
         w_freq.delete(); w_mag.delete(); w_lead.delete(); w_trail.delete(); w_lane.delete();
         t_edge.delete(); t_word.delete(); t_lane.delete(); t_pulse.delete(); x_word.delete();
       end else if (tag == "w") begin
@@ -607,6 +607,7 @@ module ctrl_tb;
         $display("[%0t] scenario %s: %0d words, %0d triggers, %0d trips", $time, name, w_freq.size(),
                  t_edge.size(), x_word.size());
         check("case_file", w_freq.size() == words, "word count");
+        write_reg(REG_MAG_ON, 32'(mag_on));
         write_reg(REG_EXC_HOLDOFF, 32'(holdoff));
         write_reg(REG_PULSE_END, 32'(pulse_end));
         write_reg(REG_EXC_AVERAGE, 32'(average));
@@ -825,17 +826,26 @@ module ctrl_tb;
     wait_dp(int'(RELOAD_DELAY + RELOAD_WINDOW + 100));
   endtask
 
-  // the persistence threshold is clamped in dp_clk as well as at the register
+  // The persistence threshold is clamped in dp_clk as well as at the
+  // register. Each run starts after a stop, which closes the window of the
+  // last one, so its excursion begins well after the pulse is confirmed.
+  localparam int EXCURSION_START = 20;
+
   task automatic excursion_run(input int length, input string name, input bit expect_trip);
     longint  cycles [$];
     longint  cycle;
     realtime start;
     bit      seen;
+    write_reg(REG_CONTROL, 32'h0);
+    wait_ctrl(60);
+    write_reg(REG_CONTROL, 32'h1);
+    wait_ctrl(60);
     trips_seen.delete();
-    for (int k = 0; k < length + 40; k++) begin
-      apply_word(1000, (k >= 1 && k <= length) ? 5000 : 20000, k == 0, k == length + 30, 0, cycle);
+    for (int k = 0; k < length + EXCURSION_START + 40; k++) begin
+      apply_word(1000, (k >= EXCURSION_START && k < length + EXCURSION_START) ? 5000 : 20000, k == 0,
+                 k == length + EXCURSION_START + 30, 0, cycle);
       cycles.push_back(cycle);
-      if (k == 1) start = $realtime + 6.25;
+      if (k == EXCURSION_START) start = $realtime + 6.25;
     end
     end_words();
     wait_ctrl(20);
@@ -843,11 +853,12 @@ module ctrl_tb;
       check(name, trips_seen.size() == 0 && permit, $sformatf("%0d excursion clocks: %0d trips", length,
                                                               trips_seen.size()));
     end else begin
-      check(name, trips_seen.size() == 1 && trips_seen[0] == cycles[48] + 3 && !permit,
+      check(name, trips_seen.size() == 1 && trips_seen[0] == cycles[EXCURSION_START + 47] + 3 && !permit,
             $sformatf("%0d excursion clocks: trip at cycle %0d, expected %0d", length,
-                      trips_seen.size() > 0 ? trips_seen[0] : -1, cycles[48] + 3));
+                      trips_seen.size() > 0 ? trips_seen[0] : -1, cycles[EXCURSION_START + 47] + 3));
       $display("[%0t] %s: trip flop %0d dp_clk cycles and permit flop %0.1f ns after the first excursion word",
-               $time, name, trips_seen.size() > 0 ? trips_seen[0] - cycles[1] : -1, permit_fall - start);
+               $time, name, trips_seen.size() > 0 ? trips_seen[0] - cycles[EXCURSION_START] : -1,
+               permit_fall - start);
       write_reg(REG_CONTROL, 32'h9);
       wait_permit(10, seen);
     end

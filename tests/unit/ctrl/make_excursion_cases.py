@@ -14,8 +14,13 @@ from algedi_model.trigger import LEAD, run_triggers  # noqa: E402
 
 QUIET_FREQ = 1000
 QUIET_MAG = 20000
+IDLE_MAG = 1000
+MAG_ON = 4000
 WINDOW = dict(freq_low=500, freq_high=1500, mag_low=10000, mag_high=40000)
-LEAD_IN = 20
+
+# idle words ahead of each scenario, longer than the quiet run that lets a
+# confirmed pulse take a new leading edge
+LEAD_IN = 100
 
 
 def scenario(name, words, leads, trails, holdoff, pulse_end, average_log2, persist, freq=(), mag=()):
@@ -23,6 +28,7 @@ def scenario(name, words, leads, trails, holdoff, pulse_end, average_log2, persi
     total = LEAD_IN + words
     f = np.full(total, QUIET_FREQ, dtype=np.int64)
     m = np.full(total, QUIET_MAG, dtype=np.int64)
+    m[:LEAD_IN] = IDLE_MAG
     for first, last, value in freq:
         f[LEAD_IN + first:LEAD_IN + last + 1] = value
     for first, last, value in mag:
@@ -39,7 +45,8 @@ def scenario(name, words, leads, trails, holdoff, pulse_end, average_log2, persi
     f[:LEAD_IN] = 0
     stream = Stream(freq=f, mag=m, gate=np.ones(total, dtype=bool), lead=lead, trail=trail, lane=lane,
                     freq_before=np.zeros(16, dtype=np.int64))
-    settings = dict(holdoff=holdoff, pulse_end=pulse_end, average_log2=average_log2, persist=persist, **WINDOW)
+    settings = dict(holdoff=holdoff, pulse_end=pulse_end, average_log2=average_log2, persist=persist,
+                    mag_on=MAG_ON, **WINDOW)
     return name, settings, stream
 
 
@@ -60,9 +67,36 @@ SCENARIOS = [
     scenario("after_trail", 500, [0], [60], 20, 400, 4, 4, mag=[(100, 200, 5000)]),
     # no averaging: thirteen clocks above the window trip at the floor L + 12
     scenario("no_average", 400, [0], [250], 40, 300, 0, 4, freq=[(100, 112, 3000), (200, 211, 3000)]),
-    # two pulses, the second one trips on a low frequency
-    scenario("two_pulses", 900, [0, 400], [200, 600], 30, 350, 2, 20,
-             freq=[(500, 560, -3000)]),
+    # two pulses with RF off between them, the second one trips on a low frequency
+    scenario("two_pulses", 900, [0, 400], [200, 600], 30, 180, 2, 20,
+             freq=[(500, 560, -3000)], mag=[(201, 399, IDLE_MAG), (601, 899, IDLE_MAG)]),
+
+    # A phantom edge in idle time whose magnitude lasts the longest spread of
+    # one upset is never confirmed, so its window is not armed. One clock more
+    # is a pulse, which trips on its own fall.
+    scenario("phantom_idle", 400, [100], [101], 10, 300, 4, 4,
+             mag=[(0, 99, IDLE_MAG), (100, 106, 6000), (107, 399, IDLE_MAG)]),
+    scenario("phantom_confirmed", 400, [100], [101], 10, 300, 4, 4,
+             mag=[(0, 99, IDLE_MAG), (100, 107, 6000), (108, 399, IDLE_MAG)]),
+
+    # a lead without a trail, as from a detector flop, is replaced by the next
+    # leading edge, which the window takes although no trigger is issued
+    scenario("phantom_no_trail", 800, [50, 300], [700], 40, 300, 4, 4,
+             mag=[(0, 299, IDLE_MAG), (310, 400, 5000), (701, 799, IDLE_MAG)]),
+
+    # a glitch in a confirmed pulse gives a trail and a lead, which must not
+    # restart the window over the pulse's fall
+    scenario("glitch_in_pulse", 500, [0, 151], [150, 300], 40, 250, 4, 4,
+             mag=[(150, 152, 2000), (301, 499, IDLE_MAG)]),
+
+    # the next pulse's window starts only after 64 clocks below mag_on
+    scenario("quiet_short", 400, [0, 165], [100, 300], 40, 80, 4, 4,
+             mag=[(100, 164, IDLE_MAG), (215, 265, 5000), (301, 399, IDLE_MAG)]),
+    scenario("quiet_long", 400, [0, 166], [100, 300], 40, 80, 4, 4,
+             mag=[(100, 165, IDLE_MAG), (216, 266, 5000), (301, 399, IDLE_MAG)]),
+
+    # with no holdoff the check is armed once the pulse is confirmed
+    scenario("confirm_arming", 400, [0], [250], 0, 300, 4, 4, mag=[(1, 60, 5000)]),
 ]
 
 
@@ -76,7 +110,8 @@ def main():
         result = run_triggers(stream, first_pulse=first_pulse, **settings)
         lines.append(f"scenario {name} {settings['holdoff']} {settings['pulse_end']} {settings['average_log2']} "
                      f"{settings['persist']} {settings['freq_low']} {settings['freq_high']} "
-                     f"{settings['mag_low']} {settings['mag_high']} {stream.words} {first_pulse}")
+                     f"{settings['mag_low']} {settings['mag_high']} {stream.words} {first_pulse} "
+                     f"{settings['mag_on']}")
         for k in range(stream.words):
             lines.append(f"w {stream.freq[k]} {stream.mag[k]} {int(stream.lead[k])} {int(stream.trail[k])} "
                          f"{stream.lane[k]}")
@@ -85,7 +120,8 @@ def main():
         for word in result.trips:
             lines.append(f"x {word}")
         lines.append("end")
-        print(f"{name}: {len(result.triggers)} triggers, trips at {result.trips}, threshold {result.threshold}")
+        print(f"{name}: {len(result.triggers)} triggers, windows from {result.window_leads}, "
+              f"trips at {result.trips}, threshold {result.threshold}")
         first_pulse = result.next_pulse
     args.out.write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}")
