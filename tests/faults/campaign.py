@@ -649,6 +649,8 @@ def main():
     parser.add_argument("--pulses", type=int, help="pulses a run, for the interval scopes")
     parser.add_argument("--upset-every", type=int, help="intervals from one upset to the next in a run")
     parser.add_argument("--sample", type=int, help="random flops of the datapath scope besides the long-lived ones")
+    parser.add_argument("--upsets", help="file of flop names and upset times that the datapath scope runs "
+                                         "instead of its sample")
     parser.add_argument("--results", help="folder name for the runs and results of this invocation")
     parser.add_argument("--skip-runs", type=int, default=0, help="leave out the first runs, already made by a pilot")
     parser.add_argument("--stop-after", type=float, help="start no run after this many seconds")
@@ -673,7 +675,8 @@ def main():
             scope.broken = args.broken
             if args.rounds:
                 scope.runs_per_flop = args.rounds
-            for option, attribute in (("pulses", "pulses"), ("upset_every", "upset_every"), ("sample", "sample_size")):
+            for option, attribute in (("pulses", "pulses"), ("upset_every", "upset_every"), ("sample", "sample_size"),
+                                      ("upsets", "upset_file")):
                 if getattr(args, option) is not None:
                     setattr(scope, attribute, getattr(args, option))
             run_scope = interval_campaign if getattr(scope, "interval_scope", False) else campaign
@@ -682,6 +685,10 @@ def main():
             caught |= ("output" in verdicts or "unrepaired" in verdicts or "not_flagged" in verdicts
                        or "corrupt" in verdicts or "records" in verdicts) \
                 and "error" not in verdicts
+
+    if args.build_only:
+        print("built, no upset was run")
+        return 0
 
     # a broken voter must show as output differences or unrepaired state, never as crashes
     if args.broken:

@@ -383,9 +383,10 @@ module fault_datapath_block
 
     // The segment block RAM rows lie far from the SRAM pins, so each drain
     // stream crosses the die through a register slice and a two-entry FIFO,
-    // and each descriptor stream through a slice. The FIFO at the SRAM end
-    // keeps the late drain ready off its data enables. Both keep the order of
-    // words and pass every word, so a record is the same with or without them.
+    // and each descriptor stream through a two-entry FIFO. The FIFOs at the
+    // SRAM end keep the late drain and descriptor readies off their data
+    // enables. All keep the order of words and pass every word, so a record
+    // is the same with or without them.
     logic        mid_valid, mid_ready;
     logic [72:0] mid_word;
     seg_desc_t   desc_word;
@@ -412,7 +413,7 @@ module fault_datapath_block
       .out_data  ({drain_last[unit], drain_data[unit]})
     );
 
-    stream_slice #(.WIDTH($bits(seg_desc_t))) desc_slice (
+    stream_fifo2 #(.WIDTH($bits(seg_desc_t))) desc_slice (
       .clk       (sram_clk),
       .rst       (sram_rst),
       .in_valid  (seg_desc_valid[unit]),

@@ -785,9 +785,47 @@ class Datapath(Scope):
                            "again": int((again + 300.0) / 10) * 10 + 3.3})
         return [{"name": f"planted{number}", "single": True, "upsets": [upset]} for number, upset in enumerate(upsets)]
 
+    upset_file = None
+
+    def listed_jobs(self, targets):
+        """Upsets named by flop and time in a file, packed into runs of one upset an interval."""
+        by_name = {}
+        for flop in targets:
+            by_name.setdefault(flop["name"], []).append(flop)
+        runs = []
+        for line in Path(self.upset_file).read_text().splitlines():
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2:
+                raise SystemExit(f"{self.name}: upset line needs a flop and a time: {line}")
+            name, when = fields[0], float(fields[1])
+            flops = by_name.get(name) or by_name.get("/" + name)
+            if not flops:
+                raise SystemExit(f"{self.name}: {name} is no upset target of this netlist")
+            if len(flops) > 1:
+                raise SystemExit(f"{self.name}: {name} names {len(flops)} flops of this netlist")
+            flop = flops[0]
+            interval = next((k for k in range(1, self.pulses + 1) if self.checks[k - 1] < when < self.checks[k]), None)
+            if interval is None:
+                raise SystemExit(f"{self.name}: {when} ns lies in no upset interval")
+            window = next((label for label, low, high in self.windows(interval) if low <= when < high), "lead-in")
+            upset = {"name": flop["name"], "flop": flop["index"], "unit": flop["unit"], "class": "listed",
+                     "interval": interval, "pulse": interval - 1, "window": window, "time": when}
+            run = next((run for run in runs if all(u["interval"] != interval for u in run)), None)
+            if run is None:
+                run = []
+                runs.append(run)
+            run.append(upset)
+        print(f"{self.name}: {sum(len(run) for run in runs)} listed upsets in {len(runs)} runs", flush=True)
+        return [{"name": f"run{number}", "upsets": sorted(run, key=lambda u: u["interval"])}
+                for number, run in enumerate(runs)]
+
     def interval_jobs(self, targets, rng):
         if self.broken == "two_records":
             return self.planted_jobs(targets)
+        if self.upset_file:
+            return self.listed_jobs(targets)
         picked = self.pick_targets(targets, rng)
         slots = [interval for interval in range(1, self.pulses + 1) if (interval - 1) % self.upset_every == 0]
         if self.pulses % self.upset_every:

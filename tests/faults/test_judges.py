@@ -94,3 +94,34 @@ def test_record_with_a_wrong_pulse_number_is_one_record():
     record = judge(scopes.Datapath(), "renumbered.log", datapath_upset())
     print(f"renumbered record: {record['verdict']} {record['detail']}")
     assert record["verdict"] == "one_record"
+
+
+def listed_scope(tmp_path, case):
+    scope = scopes.Datapath()
+    scope.prepare(tmp_path)
+    scope.upset_file = CASES / case
+    return scope
+
+
+def listed_targets():
+    names = ["/capture.a_sample[22]", "/hilbert.g_lane[7].filter.level3[0][26]", "/q_word[13]"]
+    return [{"name": name, "index": 100 + k, "unit": "capture"} for k, name in enumerate(names)]
+
+
+def test_listed_upsets_run_one_an_interval(tmp_path):
+    jobs = listed_scope(tmp_path, "listed_upsets.txt").interval_jobs(listed_targets(), None)
+    print(f"listed upsets: {[[(u['name'], u['interval'], u['window']) for u in job['upsets']] for job in jobs]}")
+    assert [[u["interval"] for u in job["upsets"]] for job in jobs] == [[1, 2], [1]]
+    assert [u["window"] for u in jobs[0]["upsets"]] == ["pulse", "processing"]
+    assert jobs[1]["upsets"][0]["window"] == "idle"
+
+
+def test_listed_upset_of_an_unknown_flop_fails(tmp_path):
+    scope = listed_scope(tmp_path, "listed_upsets_unknown.txt")
+    try:
+        scope.interval_jobs(listed_targets(), None)
+    except SystemExit as error:
+        print(f"unknown flop: {error}")
+        assert "no_such_flop" in str(error)
+    else:
+        raise AssertionError("a listed upset of an unknown flop was accepted")
