@@ -851,8 +851,11 @@ Findings during design
        copies, each copy through its own synchronizer, voted on the far side
        and reloaded from its side's vote each clock. The phantom edge is
        left open.
-     - Datapath scope, to be run again on this change; common unit suite
-       (``tb_crossings``), Ethernet and segment unit suites, smoke cases
+     - Datapath scope on 277c3ad: 263 upsets of pointer copies and
+       synchronizer stages, 198 of them aimed, all masked; two copies of one
+       bit flipped at once spoil records, so the copies are hit. Common unit
+       suite (``tb_crossings``), Ethernet and segment unit suites, smoke
+       cases
    * - D53
      - 143 single upsets left flops different up to 15 pulses later without
        changing a record: the receive head, the drainer's queue front, skid
