@@ -77,7 +77,7 @@ and pulse-confirmation changes of this round.
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.04 us of the model's schedule; longest stage per record 1.443 ms of the 20 ms period (44047d6) | `runs/verification-2026-12-23.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (44047d6) | `runs/verification-2026-12-23.md` |
 | Four-state run, flash image | 31 of 31 outputs known, plant caught; golden and update image built by ecpmulti from a bitstream of this round and decoded back (44047d6) | `runs/verification-2026-12-23.md` |
-| CI time | `bash .ci/run` on a clean clone of commit 5918f42 with an empty HOME passed in 989 s (make -j4, two routes and several simulations sharing the machine), against the twenty-minute aim and 2,176 s before; the stages now run side by side, and a broken source fails eight stages at once (`tests/cases/ci`) | this section |
+| CI time | `bash .ci/run` on a clean clone of commit 5624330 with an empty HOME passed in 845 s (make -j4, 11 unit suites with the fault judges, routes and simulations sharing the machine), against the twenty-minute aim; 989 s on 5918f42 and 2,176 s before the stages ran side by side; the stages now run side by side, and a broken source fails eight stages at once (`tests/cases/ci`) | this section |
 
 ### Open
 
