@@ -87,8 +87,7 @@ and pulse-confirmation changes of this round.
 | Datapath fault campaign | On the netlist of 277c3ad, 1,194 flop upsets: 986 masked, 5 one record, 46 counter, 6 stale words; 21 trip the interlock (D51, fixed in the RTL of d9f6057 after this run and not run again on the netlist), 17 spoil 2 to 16 records (two-entry FIFOs, the record FIFO's prefetch count, the record manager's write state, the drainer, and phantom edges), 113 leave state after 16 pulses (D53). No upset of a triplicated FIFO pointer failed (263 upsets, 198 of them aimed). The chip-level RAM scope has never run | `runs/fault-datapath-pointers-2026-12-23.md` |
 | Control fault campaign | not run again since the training request, restart flags, reload-lead window end and pulse confirmation were added to the copies | `runs/fault-campaign-2026-12-21.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Per-domain resets | 18 cases on the RTL of 44047d6: 15 pass, the three ctrl_clk cases fail on stale trigger entries (D48) and pass with the change of 5918f42, which was not run again as a suite. r9_arming now expects the reload flag that the model predicts for a lead inside the reload after a training, and passes on d9f6057 | `runs/verification-2026-12-23.md` |
-| Directed cases and coverage | not run on the RTL of d9f6057 beyond the 12 trigger cases of the D51 change (all pass) and both smoke cases; a run on 277c3ad did not finish before landing. On 44047d6: 23 of 25 finished cases pass; r9_arming fails (it leads inside the tap reload after a training and does not expect record flag bit 5), and register_map failed on a stale counter count, corrected in fe25704 and then passed. r2_stop_40us, r2_stop_300us, r7_live_40, the cx_* and reset cases did not finish, and the line coverage of this RTL is not known (94.8 % on 5252585) | `runs/verification-2026-12-23.md` |
+| Directed, reset and coverage runs on the latest RTL | On the RTL of 277c3ad every smoke, directed and reset case finished under line coverage: 50 of 51 pass, and line coverage of rtl/ is 95.6 % (4,097 of 4,286 lines). The one failure, r9_arming, expected no reload flag on a lead inside the tap reload after a training; the model now predicts that flag and the case passes on 277c3ad and on 58a5bfe. The suite has not been run again on the D51 change beyond its 12 trigger cases and both smoke cases. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-coverage-2026-12-23.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | New unvoted registers | `pending_restart` in the record manager and `cut_packet` in the record FIFO: an upset in the first can close two open pulses early, one in the second drops one packet | `doc/design_review.rst` |
