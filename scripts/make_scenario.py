@@ -26,9 +26,9 @@ CASES += ("full_rate", "full_fits")
 PERIOD_WORDS = 88_000
 
 # The first leading edge comes at least this many words into the scenario.
-# The tap reload after the training lies a few hundred words before or after
-# word 0, where the model cannot place it, and a lead within 1,023 clocks of
-# it is flagged in its record.
+# The tap reload after the training comes a few hundred words before word 0,
+# at a point only the run shows. The runner places it from the timing monitor
+# and flags the leads within 1,023 clocks of it.
 FIRST_LEAD_WORDS = 1_600
 
 # Start-to-start spacing of the full-length rate case, 250 us. Both segment

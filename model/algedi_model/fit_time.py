@@ -5,9 +5,10 @@ from . import fit
 
 # fixed waits of the engine's states, in sram_clk cycles
 QUEUE_WAIT = 4
-GRAB = 3
+GRAB = 4
 DRAIN = 12
 FACTOR_WAIT = 7
+FIN = 1
 OUT = 1
 OUT_DONE = 1
 SKIP = 1
@@ -147,7 +148,7 @@ def engine_cycles(block_freq, block_gate, band, smooth_log2):
     cycles = window + 1 + DRAIN + 1
     gated = np.flatnonzero(gate)
     if window == 0 or len(gated) == 0:
-        return cycles + OUT
+        return cycles + FIN + OUT
     sums = fit.Sums(freq - int(freq[gated[0]]), gate)
     y0 = abs(sums.y0)
     if sums.s0 < fit.MIN_BLOCKS:
@@ -174,7 +175,7 @@ def engine_cycles(block_freq, block_gate, band, smooth_log2):
     # significance
     mean = divide() + 4 + OUT
     if u in (fit.U_MIN, fit.U_MAX):
-        return cycles + 1 + OUT
+        return cycles + 1 + FIN + OUT
     if key is None:
         return cycles + 1 + mean
     sxx = sums.s0 * sums.yy - sums.y0 * sums.y0
@@ -188,17 +189,17 @@ def engine_cycles(block_freq, block_gate, band, smooth_log2):
     cycles += 1
     if amplitude > band << fit.AMPLITUDE_FRAC:
         if band == 0:
-            return cycles + 2 + OUT
+            return cycles + 2 + FIN + OUT
         cycles += logarithm(amplitude) + 1 + logarithm(band << fit.AMPLITUDE_FRAC) + 1
         cycles += logarithm(fit.trial_factor(u)) + 1 + divide() + 3
         if result.status & (1 << fit.FIT_NO_SETTLING):
-            return cycles + OUT
+            return cycles + FIN + OUT
 
     # overshoot scan
     cycles += 1
     if amplitude == 0 or (1 << smooth_log2) > window:
-        return cycles + OUT
+        return cycles + FIN + OUT
     cycles += OVERSHOOT_BLOCK * window + 1
     if fit.worst_excursion(sums.b, gate, trace.offset, trace.amplitude, smooth_log2) <= 0:
-        return cycles + 1 + OUT
-    return cycles + divide() + 1 + OUT
+        return cycles + 1 + FIN + OUT
+    return cycles + divide() + 1 + FIN + OUT

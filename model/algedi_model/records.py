@@ -143,7 +143,7 @@ def schedule(windows, cycles, slack=0):
             item.finish = begin + cycles[index] * SRAM_UNITS + slack
             busy_until[window.edge] = item.finish + RELEASE_UNITS
         else:
-            item.finish = taken + (fit_time.SKIP + fit_time.OUT) * SRAM_UNITS
+            item.finish = taken + (fit_time.SKIP + fit_time.FIN + fit_time.OUT) * SRAM_UNITS
         engine_free = item.finish
         decided.append(item)
     return [item for _, item in sorted(zip(order, decided), key=lambda pair: pair[0])]

@@ -50,11 +50,11 @@ module fit_engine (
     L_NORM, L_SETUP, L_SQUARE, L_STEP,
     S_START, S_LOGB, S_LOGQ, S_DIV, S_DIVIDE, S_RESULT, S_CHECK, S_DECIDE,
     O_INIT, O_NEW, O_OLD, O_WAIT, O_SUM, O_EXCURSION, O_UPDATE, O_CHECK, O_DIV, O_DONE,
-    OUT, OUT_WAIT, OUT_DONE, ARITH_WAIT
+    FIN, OUT, OUT_WAIT, OUT_DONE, ARITH_WAIT
   } state_t;
 
   // Keep the state one-hot, indexed by the step names, so that its decode fits the sram_clk period.
-  localparam int STATES = 77;
+  localparam int STATES = 78;
 
   logic [STATES-1:0] state;
   state_t            resume, log_return;
@@ -428,12 +428,53 @@ module fit_engine (
     end
   end
 
-  task automatic finish(input logic [7:0] flags, input logic [23:0] settle, input logic [15:0] peak);
-    status <= flags;
-    settling <= settle;
-    overshoot <= peak;
-    state <= hot(OUT);
+  // A finishing state only notes its outcome in a few flops. The result
+  // registers are loaded in FIN from these alone, so their enables are one
+  // state bit each and not the decode of every state that can finish.
+  typedef enum logic [1:0] {SETTLE_ZERO, SETTLE_MAX, SETTLE_KEEP} settle_pick_t;
+
+  logic [7:0]   fin_flags;
+  settle_pick_t fin_settle;
+  logic         fin_peak;
+  logic [15:0]  peak_q;
+
+  task automatic finish(input logic [7:0] flags, input settle_pick_t settle, input logic peak);
+    fin_flags <= flags;
+    fin_settle <= settle;
+    fin_peak <= peak;
+    state <= hot(FIN);
   endtask
+
+  // The overshoot ratio, registered every clock. The quotient stays as O_DONE
+  // left it until the next division starts, which is after FIN.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) peak_q <= '0;
+    else peak_q <= (arith_overflow || quotient[40:16] != 0) ? 16'hFFFF : quotient[15:0];
+  end
+
+  // The buffer state of the edge under way, selected and registered every
+  // clock. GRAB acts on it from its second clock, when it shows the edge
+  // that IDLE picked, so the selects by edge_now stay out of its enables.
+  logic        sel_owned, sel_loss, sel_closed, sel_abandon, grab_settled;
+  logic [10:0] sel_count;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sel_owned <= 1'b0;
+      sel_loss <= 1'b0;
+      sel_closed <= 1'b0;
+      sel_abandon <= 1'b0;
+      sel_count <= '0;
+      grab_settled <= 1'b0;
+    end else begin
+      sel_owned <= owned[edge_now];
+      sel_loss <= owned_loss[edge_now];
+      sel_closed <= closed_seen[edge_now];
+      sel_abandon <= !busy_seen[edge_now] && wait_count >= 4'd8;
+      sel_count <= owned_count[edge_now];
+      grab_settled <= state[GRAB];
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -538,6 +579,9 @@ module fit_engine (
       final_freq <= '0;
       settling <= '0;
       overshoot <= '0;
+      fin_flags <= '0;
+      fin_settle <= SETTLE_ZERO;
+      fin_peak <= 1'b0;
       band_now <= '0;
       smooth_now <= '0;
       smooth_length <= '0;
@@ -606,21 +650,23 @@ module fit_engine (
           blocks <= '0;
           if (skipped_now) begin
             skipped_count <= 1'b1;
-            finish(8'(1 << FIT_NOT_FITTED), '0, '0);
-          end else if (owned[edge_now]) begin
-            window <= owned_count[edge_now];
-            clock_loss <= owned_loss[edge_now];
+            finish(8'(1 << FIT_NOT_FITTED), SETTLE_ZERO, 1'b0);
+          end else if (!grab_settled) begin
+            // the selects show the previous edge in the first clock
+          end else if (sel_owned) begin
+            window <= sel_count;
+            clock_loss <= sel_loss;
             read_buffer <= edge_now;
             read_count <= '0;
             reference_scan <= 1'b1;
             pass_square <= 1'b1;
             state <= hot(P0_ISSUE);
-          end else if (closed_seen[edge_now]) begin
+          end else if (sel_closed) begin
             grab[edge_now] <= 1'b1;
-          end else if (!busy_seen[edge_now] && wait_count >= 4'd8) begin
+          end else if (sel_abandon) begin
             // window abandoned by a datapath reset without a seal
             skipped_count <= 1'b1;
-            finish(8'(1 << FIT_NOT_FITTED), '0, '0);
+            finish(8'(1 << FIT_NOT_FITTED), SETTLE_ZERO, 1'b0);
           end
         end
 
@@ -653,7 +699,7 @@ module fit_engine (
           pass_index <= '0;
           basin_exists <= '0;
           previous_key <= '0;
-          if (window == 0 || pass_s0 == 0) finish(8'(1 << FIT_SHORT_WINDOW), '0, '0);
+          if (window == 0 || pass_s0 == 0) finish(8'(1 << FIT_SHORT_WINDOW), SETTLE_ZERO, 1'b0);
           else if (pass_s0 < 11'd8) begin
             status <= 8'(1 << FIT_SHORT_WINDOW);
             state <= hot(SHORT_DIV);
@@ -946,7 +992,7 @@ module fit_engine (
           sxx <= acc[63:0];
           sxx_zero <= acc_zero;
           if (at_edge) begin
-            finish(8'((1 << FIT_SEARCH_EDGE) | (1 << FIT_NO_SETTLING)), SETTLING_MAX, '0);
+            finish(8'((1 << FIT_SEARCH_EDGE) | (1 << FIT_NO_SETTLING)), SETTLE_MAX, 1'b0);
           end else if (!best_key[35]) begin
             resume <= F_MEAN_DONE;
             state <= hot(F_MEAN);
@@ -1058,7 +1104,7 @@ module fit_engine (
         end
 
         state[S_DECIDE]: begin
-          if (overrun) finish(8'(1 << FIT_NO_SETTLING), settling, '0);
+          if (overrun) finish(8'(1 << FIT_NO_SETTLING), SETTLE_KEEP, 1'b0);
           else state <= hot(O_INIT);
         end
 
@@ -1093,7 +1139,7 @@ module fit_engine (
           scan_total <= '0;
           scan_gated <= '0;
           scan_worst <= '0;
-          if (amplitude_zero || smooth_over_window) finish(8'(1 << FIT_OK), settling, '0);
+          if (amplitude_zero || smooth_over_window) finish(8'(1 << FIT_OK), SETTLE_KEEP, 1'b0);
           else state <= hot(O_NEW);
         end
 
@@ -1152,11 +1198,19 @@ module fit_engine (
         end
 
         state[O_DIV]: begin
-          if (worst_zero) finish(8'(1 << FIT_OK), settling, '0);
+          if (worst_zero) finish(8'(1 << FIT_OK), SETTLE_KEEP, 1'b0);
           else divide(X_OVERSHOOT, D_AMPLITUDE, 7'd112, O_DONE);
         end
 
-        state[O_DONE]: finish(8'(1 << FIT_OK), settling, (arith_overflow || quotient[40:16] != 0) ? 16'hFFFF : quotient[15:0]);
+        state[O_DONE]: finish(8'(1 << FIT_OK), SETTLE_KEEP, 1'b1);
+
+        state[FIN]: begin
+          status <= fin_flags;
+          if (fin_settle == SETTLE_ZERO) settling <= '0;
+          else if (fin_settle == SETTLE_MAX) settling <= SETTLING_MAX;
+          overshoot <= fin_peak ? peak_q : 16'd0;
+          state <= hot(OUT);
+        end
 
         // hand the result over, then free the edge and its buffer
         state[OUT]: begin

@@ -187,8 +187,14 @@ module segment_drain
   // parity error of the stored number.
   assign desc_pulse = current.pulse + (current.stored ? 32'd0 : 32'(lost_index));
 
+  // The descriptor is registered every clock and offered from the clock
+  // after its inputs last changed, so the pulse number's adder and parity
+  // tree stay on this side of the register and out of the slice's inputs.
+  seg_desc_t desc_next;
+  logic      desc_state, desc_settled, desc_take;
+
   always_comb begin
-    desc = '{
+    desc_next = '{
       desc_pulse,
       1'(EDGE),
       !current.stored,
@@ -202,7 +208,20 @@ module segment_drain
     };
   end
 
-  assign desc_valid = state == DRAIN_LOST || state == DRAIN_DESC;
+  assign desc_state = state == DRAIN_LOST || state == DRAIN_DESC;
+  assign desc_valid = desc_state && desc_settled;
+  assign desc_take = desc_valid && desc_ready;
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      desc <= '0;
+      desc_settled <= 1'b0;
+    end else begin
+      desc <= desc_next;
+      // inputs change on entry to the two states and on each taken descriptor
+      desc_settled <= desc_state && !desc_take;
+    end
+  end
 
   // read the segment in clock order while the line buffer has room
   assign issue = state == DRAIN_DATA && issued != length && !scrub_issue && !scrub_write
@@ -234,7 +253,7 @@ module segment_drain
           end
         end
         DRAIN_LOST: begin
-          if (desc_ready) begin
+          if (desc_take) begin
             lost_index <= lost_index + 1'b1;
             if (lost_index + 1'b1 >= current.triggers) state <= DRAIN_IDLE;
           end
@@ -252,8 +271,8 @@ module segment_drain
           end
         end
         DRAIN_DESC: begin
-          if (desc_ready && length == '0) state <= DRAIN_DONE;
-          else if (desc_ready) state <= DRAIN_DATA;
+          if (desc_take && length == '0) state <= DRAIN_DONE;
+          else if (desc_take) state <= DRAIN_DATA;
         end
         DRAIN_DATA: begin
           if (issue) issued <= issued + 1'b1;
@@ -472,7 +491,7 @@ module segment_drain
   );
 
   event_counter #(.EVENT_BITS(1)) lost_counter (
-    .clk(sram_clk), .rst(sram_rst), .events(state == DRAIN_LOST && desc_ready), .count_gray(lost_gray)
+    .clk(sram_clk), .rst(sram_rst), .events(state == DRAIN_LOST && desc_take), .count_gray(lost_gray)
   );
 
 endmodule

@@ -51,6 +51,7 @@ module record_manager
     WRITE_CLOSE,
     WRITE_OPEN,
     WRITE_FLAGS,
+    WRITE_DESC_WAIT,
     WRITE_DESC_MATCH,
     WRITE_DESC,
     WRITE_FIT_MATCH,
@@ -146,8 +147,8 @@ module record_manager
   logic [1:0]       desc_candidate;
   seg_desc_t        accept_item;
   logic             desc_index;
-  logic             desc_match;
-  logic             desc_data;
+  logic             desc_match, desc_match_now;
+  logic             desc_data, desc_data_now;
   logic [5:0]       desc_entry;
   logic             accept_fit;
   logic             fit_index;
@@ -222,7 +223,7 @@ module record_manager
   sram_tmr #(.WIDTH(1)) desc_frozen_copies (
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
-    .load     (1'b1),
+    .load     (write_state == WRITE_IDLE),
     .d        (unit_frozen[accept_unit]),
     .voted    (desc_frozen)
   );
@@ -272,9 +273,10 @@ module record_manager
   end
 
   // An item is steady only if it was offered and not taken in the cycle
-  // before, so it is still offered. The unit and the fit's turn are picked
-  // from these registered terms alone, which keeps the slices' handshakes
-  // out of each other's enables.
+  // before, so it is still offered: a slice on sram_clk and sram_rst keeps
+  // its valid until it is taken. The unit, the fit's turn and the acceptance
+  // itself are picked from these registered terms alone, which keeps the
+  // slices' valid flops, placed by their units, out of the table enables.
   for (genvar unit = 0; unit < 2; unit++) begin : g_candidate
     assign desc_candidate[unit] = desc_steady[unit] && desc_take[unit] && !drain_busy[unit] && !drain_flush[unit];
   end
@@ -284,20 +286,32 @@ module record_manager
   always_comb begin
     accept_desc = 1'b0;
     if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any)
-      accept_desc = desc_candidate[0] ? desc_valid[0] : desc_candidate[1] && desc_valid[1];
+      accept_desc = desc_candidate[0] || desc_candidate[1];
   end
 
-  // match held items against the open pulses a cycle after intake
+  // Match a held descriptor against the open pulses in the cycle after
+  // intake, and act on the registered result a cycle later. Nothing writes
+  // the table or the held descriptor in between.
   assign accept_item = desc[accept_unit];
   assign desc_index = held_desc.pulse[0];
-  assign desc_match = open_valid[desc_index] && open_pulse[desc_index] == held_desc.pulse
-                   && !got_desc[desc_index][held_unit] && !(^{held_desc.pulse, held_desc.pulse_parity});
-  assign desc_data = !held_desc.lost && held_desc.length != '0;
+  assign desc_match_now = open_valid[desc_index] && open_pulse[desc_index] == held_desc.pulse
+                       && !got_desc[desc_index][held_unit] && !(^{held_desc.pulse, held_desc.pulse_parity});
+  assign desc_data_now = !held_desc.lost && held_desc.length != '0;
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      desc_match <= 1'b0;
+      desc_data <= 1'b0;
+    end else begin
+      desc_match <= desc_match_now;
+      desc_data <= desc_data_now;
+    end
+  end
   assign desc_entry = open_entry[desc_index];
   assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
 
   assign accept_fit = running && write_state == WRITE_IDLE && !pending_valid && !complete_any
-                   && desc_candidate == '0 && fit_valid && fit_steady && fit_take;
+                   && desc_candidate == '0 && fit_steady && fit_take;
   assign fit_edge = fit.edge_type;
   assign fit_index = held_fit.pulse[0];
   assign fit_match = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
@@ -433,11 +447,12 @@ module record_manager
             record_valid <= 1'b1;
             record_entry <= open_entry[complete_index];
           end else if (accept_desc) begin
-            write_state <= WRITE_DESC_MATCH;
+            write_state <= WRITE_DESC_WAIT;
           end else if (accept_fit) begin
             write_state <= WRITE_FIT_MATCH;
           end
         end
+        WRITE_DESC_WAIT: write_state <= WRITE_DESC_MATCH;
         WRITE_DESC_MATCH: begin
           write_index <= desc_index;
           write_state <= write_state_t'(desc_match ? WRITE_DESC : WRITE_IDLE);
@@ -547,7 +562,8 @@ module record_manager
   // cycles, so clear a busy or flush flag that sees no word for 255 cycles.
   for (genvar unit = 0; unit < 2; unit++) begin : g_repair
     assign drain_stray[unit] = drain_valid[unit] && !drain_busy[unit] && !drain_flush[unit] && !desc_valid[unit]
-                            && !(write_state == WRITE_DESC_MATCH && held_unit == 1'(unit));
+                            && !((write_state == WRITE_DESC_WAIT || write_state == WRITE_DESC_MATCH)
+                                 && held_unit == 1'(unit));
     assign drain_odd[unit] = (drain_busy[unit] || drain_flush[unit]) && !drain_valid[unit];
 
     always_ff @(posedge sram_clk or posedge sram_rst) begin

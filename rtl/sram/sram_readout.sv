@@ -135,12 +135,12 @@ module sram_readout (
   // corrections on the way out are not counted
   /* verilator lint_off UNUSEDSIGNAL */
   logic           head_corrected;
-  logic [1:0]     pair_corrected;
+  logic [3:0]     lane_corrected;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [35:0]    pair;
-  logic [1:0][11:0] pair_data;
-  logic [1:0]     pair_uncorrectable;
-  logic [1:0][15:0] pair_sample;
+  logic [3:0][11:0] lane_data;
+  logic [3:0]     lane_uncorrectable;
+  logic [3:0][15:0] lane_sample;
+  logic [1:0][31:0] pair_sample;
 
   logic           out_free;
   logic           out_load;
@@ -264,17 +264,23 @@ module sram_readout (
   // snapshot into every sample packet, so their failures are counted there.
   assign segment_bad = 2'(snap_bad[0]) + 2'(segment ? snap_bad[7] : snap_bad[6]);
 
-  assign pair = send_half ? buffer_q2[71:36] : buffer_q2[35:0];
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_sample
+  // Decode both pairs of a buffer word and register them, so the decoder
+  // and the half select stay off the output FIFO's inputs. A word is sent
+  // three clocks after its address for this.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_sample
     secded_dec #(.DATA_BITS(12)) sample_decoder (
-      .code          (pair[18*lane +: 18]),
-      .data          (pair_data[lane]),
-      .corrected     (pair_corrected[lane]),
-      .uncorrectable (pair_uncorrectable[lane])
+      .code          (buffer_q2[18*lane +: 18]),
+      .data          (lane_data[lane]),
+      .corrected     (lane_corrected[lane]),
+      .uncorrectable (lane_uncorrectable[lane])
     );
 
-    assign pair_sample[lane] = pair_uncorrectable[lane] ? 16'h8000 : {{4{pair_data[lane][11]}}, pair_data[lane]};
+    assign lane_sample[lane] = lane_uncorrectable[lane] ? 16'h8000 : {{4{lane_data[lane][11]}}, lane_data[lane]};
+  end
+
+  always_ff @(posedge sram_clk) begin
+    pair_sample[0] <= {lane_sample[0], lane_sample[1]};
+    pair_sample[1] <= {lane_sample[2], lane_sample[3]};
   end
 
   // next output word
@@ -307,7 +313,7 @@ module sram_readout (
       READOUT_SEND: begin
         out_load = out_free && wait_count == '0;
         out_bytes = 16'd16 + {5'b0, packet_words, 3'b0};
-        out_data = {pair_sample[0], pair_sample[1]};
+        out_data = pair_sample[send_half];
         out_last = send_half && send_word == packet_words - 1'b1;
       end
       default: out_load = 1'b0;
@@ -496,7 +502,7 @@ module sram_readout (
               send_word <= '0;
               send_half <= 1'b0;
               buffer_read_addr <= '0;
-              wait_count <= 2'd2;
+              wait_count <= 2'd3;
               state <= READOUT_SEND;
             end
           end
@@ -508,7 +514,7 @@ module sram_readout (
             if (send_half) begin
               send_word <= send_word + 1'b1;
               buffer_read_addr <= send_word + 1'b1;
-              wait_count <= 2'd2;
+              wait_count <= 2'd3;
               if (send_word == packet_words - 1'b1) begin
                 words_left <= words_left - 14'(packet_words);
                 packet <= packet + 1'b1;

@@ -33,11 +33,11 @@ def test_operation_cycles():
 
 def test_short_windows():
     empty = fit_time.engine_cycles(np.zeros(40, np.int64), np.zeros(40, bool), 33, 2)
-    assert empty == 40 + 1 + fit_time.DRAIN + 1 + fit_time.OUT
+    assert empty == 40 + 1 + fit_time.DRAIN + 1 + fit_time.FIN + fit_time.OUT
     gate = np.zeros(40, bool)
     gate[:5] = True
     short = fit_time.engine_cycles(np.arange(40), gate, 33, 2)
-    assert short == empty + fit_time.divide() + 3
+    assert short == empty - fit_time.FIN + fit_time.divide() + 3
     print(f"fit time: empty window {empty}, short window {short} cycles")
 
 
