@@ -661,9 +661,9 @@ Findings during design
        the newest makes the record manager close both open pulses with what
        they have, open the reported pulse and forget the pulse last opened
        at the other index. A flag on a report that continues the numbering
-       is an upset and is ignored. The flag's decision is one unvoted
-       register (``pending_restart``), so an upset in the clock before a
-       report is taken can close two open pulses early.
+       is an upset and is ignored. The flag's decision is kept in three
+       voted copies (``restart_copies``), because one wrong decision closes
+       two open pulses early.
      - SRAM unit bench, case ``restart``. Top-level cases
        ``reset_ctrl_alone``, ``reset_ctrl_request`` and
        ``reset_ctrl_first``: ``reset_ctrl_alone`` gave no record on 902b243,

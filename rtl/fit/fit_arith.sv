@@ -106,15 +106,14 @@ module fit_arith (
       endcase
     end else if (busy) begin
       case (active)
-        // multiply by shift and add, low bit of b first
+        // Multiply by shift and add, low bit of b first. The zero test ends
+        // the loop but gates no add, because a zero multiplier has a zero
+        // low bit, and the shift past the end is never read.
         OP_MAC: begin
-          if (shift_b == 0) begin
-            busy <= 1'b0;
-          end else begin
-            if (shift_b[0]) acc <= subtract ? acc - 104'(shift_a) : acc + 104'(shift_a);
-            shift_a <= shift_a << 1;
-            shift_b <= shift_b >> 1;
-          end
+          if (shift_b == 0) busy <= 1'b0;
+          if (shift_b[0]) acc <= subtract ? acc - 104'(shift_a) : acc + 104'(shift_a);
+          shift_a <= shift_a << 1;
+          shift_b <= shift_b >> 1;
         end
 
         // restoring division, quotient saturates through the overflow flag

@@ -231,6 +231,17 @@ module record_manager
   // act on a pulse report only after it has waited eight cycles, so a freeze
   // set before the pulse started has reached the voted settings
   assign pending_ready = pending_valid && pending_age == 3'd7;
+
+  // A restart flag on a report that continues the numbering is an upset and
+  // is ignored. The decision is kept in three copies, because one wrong
+  // restart closes both open pulses.
+  sram_tmr #(.WIDTH(1)) restart_copies (
+    .sram_clk (sram_clk),
+    .sram_rst (sram_rst),
+    .load     (1'b1),
+    .d        (pending.flags[PULSE_RESTART] && !(newest_known && pending.pulse == newest_pulse + 1'b1)),
+    .voted    (pending_restart)
+  );
   assign pending_index = pending.pulse[0];
   assign pending_repeat = repeat_of[pending_index];
   assign pending_same = same_as[pending_index];
@@ -335,7 +346,6 @@ module record_manager
       repeat_of <= '0;
       same_as <= '0;
       follows <= '0;
-      pending_restart <= 1'b0;
       resend <= 1'b0;
       // Clear the unpacked tables element by element, because Icarus cannot
       // evaluate an array pattern in a nonblocking assignment.
@@ -381,9 +391,6 @@ module record_manager
         same_as[index] <= open_time[index] == pending.timestamp;
         follows[index] <= open_pulse[index] == pending.pulse - 1'b1;
       end
-
-      // A restart flag on a report that continues the numbering is an upset and is ignored
-      pending_restart <= pending.flags[PULSE_RESTART] && !(newest_known && pending.pulse == newest_pulse + 1'b1);
 
       case (write_state)
         WRITE_IDLE: begin
