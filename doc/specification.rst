@@ -1472,6 +1472,9 @@ row.
    * - Settling fit
      - 12 MULT18X18D
      - row 58
+   * - SRAM read data registers
+     - 72 flops, one a pad
+     - five by five tiles around the pad's tile
 
 Left free, the placer spread each segment unit's block RAMs and the Hilbert
 multipliers over every row of the die, so their address and data nets
@@ -1495,8 +1498,11 @@ pins on the left edge in rows 11 to 44, ADC port A and its control on the
 left edge and port B on the right edge in rows 47 to 92, RGMII on the right
 edge in rows 14 to 44, and the machine interface and the configuration
 flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F) sit
-in the I/O logic of their pins. The rest of each interface is placed
-freely.
+in the I/O logic of their pins. The SRAM read data registers are fabric
+flops, because the read path takes no I/O register, and each is kept within
+two tiles of its pad. Placed freely, they lay up to 3.2 ns of wire from
+their pads, and the read data setup margin went negative on seed 2 of
+df45872. The rest of each interface is placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not

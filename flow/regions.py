@@ -165,3 +165,50 @@ for unit, (pattern, kind, rows) in UNIT_SITES.items():
     for name in cells:
         ctx.constrainCellToRegion(name, unit)
     print(f"floorplan: {unit}: {len(cells)} cells on {sites} sites")
+
+# Keep the SRAM read data registers beside their pads. Placed freely, they
+# lay up to 3.2 ns of wire from the pad on seed 2 of df45872, and the read
+# data setup margin went negative. Each register gets a box of tiles around
+# its own pad's tile, clamped inside the logic tiles.
+PAD_REGISTERS = re.compile(r"sram_dq\[\d+\]\$tr_io")
+PAD_REACH = 2
+TILE_LOCATION = re.compile(r"X(\d+)/Y(\d+)/")
+
+
+def logic_span(axis):
+    """Return the lowest and highest logic tile along an axis, from the flop sites."""
+    low, high = None, None
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            value = getattr(ctx.getBelLocation(bel), axis)
+            low = value if low is None else min(low, value)
+            high = value if high is None else max(high, value)
+    return low, high
+
+
+x_span, y_span = logic_span("x"), logic_span("y")
+boxes = {}
+for item in list(ctx.cells):
+    if item.second.type != "TRELLIS_IO" or not PAD_REGISTERS.fullmatch(item.first):
+        continue
+    attributes = {entry.first: str(entry.second) for entry in list(item.second.attrs)}
+    found = TILE_LOCATION.match(attributes.get("BEL", ""))
+    if not found:
+        raise RuntimeError(f"floorplan: {item.first} has no placed pad")
+    net = item.second.ports["O"].net
+    flops = [user.cell.name for user in list(net.users) if user.cell is not None and user.cell.type == "TRELLIS_FF"] if net else []
+    if len(flops) != 1:
+        raise RuntimeError(f"floorplan: {item.first} drives {len(flops)} flops, one expected")
+    x, y = int(found.group(1)), int(found.group(2))
+    boxes[flops[0]] = (min(max(x - PAD_REACH, x_span[0]), x_span[1] - 2 * PAD_REACH),
+                       min(max(y - PAD_REACH, y_span[0]), y_span[1] - 2 * PAD_REACH))
+
+# A netlist without the SRAM bus, such as the flow's test design, has none
+# to place. The I/O budget check of the full design reads all 72 pads.
+if len(boxes) not in (0, 72):
+    raise RuntimeError(f"floorplan: {len(boxes)} SRAM read data registers found, 72 expected")
+for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
+    region = f"sram_read_{index}"
+    ctx.createRectangularRegion(region, x0, y0, x0 + 2 * PAD_REACH, y0 + 2 * PAD_REACH)
+    ctx.constrainCellToRegion(name, region)
+print(f"floorplan: {len(boxes)} SRAM read data registers within {PAD_REACH} tiles of their pads")

@@ -123,11 +123,14 @@ module segment_buffer
     .rd_data  (entry_code_out)
   );
 
-  // Check the entry across the two registers. The syndrome and parity go
-  // into the first straight from the crossing memory, the correction into
-  // the second.
+  // Check the entry across three registers. The word read from the crossing
+  // memory is taken as it is, because the read pointer and the memory are
+  // placed apart. Its syndrome and parity go into the second register and
+  // the correction into the third.
   localparam int ENTRY_CHECK_BITS = secded_pkg::check_bits(ENTRY_BITS);
 
+  logic [ENTRY_CODE_BITS-1:0]  raw_code;
+  logic                        raw_valid, raw_ready;
   logic [ENTRY_BITS-1:0]       stage_data;
   logic [ENTRY_CHECK_BITS-1:0] stage_syndrome, syndrome_next;
   logic                        stage_parity;
@@ -136,7 +139,7 @@ module segment_buffer
 
   for (genvar c = 0; c < ENTRY_CHECK_BITS; c++) begin : g_syndrome
     localparam logic [ENTRY_BITS-1:0] MASK = ENTRY_BITS'(secded_pkg::check_mask(ENTRY_BITS, c));
-    assign syndrome_next[c] = entry_code_out[ENTRY_BITS+c] ^ (^(entry_code_out[ENTRY_BITS-1:0] & MASK));
+    assign syndrome_next[c] = raw_code[ENTRY_BITS+c] ^ (^(raw_code[ENTRY_BITS-1:0] & MASK));
   end
 
   for (genvar i = 0; i < ENTRY_BITS; i++) begin : g_correct
@@ -144,11 +147,14 @@ module segment_buffer
     assign entry_decoded[i] = stage_data[i] ^ (stage_parity && stage_syndrome == POSITION);
   end
 
-  assign entry_out_ready = !stage_valid || check_ready;
+  assign entry_out_ready = !raw_valid || raw_ready;
+  assign raw_ready = !stage_valid || check_ready;
   assign check_ready = !check_valid || stage_ready;
 
   always_ff @(posedge sram_clk or posedge fifo_rd_rst) begin
     if (fifo_rd_rst) begin
+      raw_valid <= 1'b0;
+      raw_code <= '0;
       stage_valid <= 1'b0;
       stage_data <= '0;
       stage_syndrome <= '0;
@@ -159,10 +165,14 @@ module segment_buffer
       entry_uncorrectable <= 1'b0;
     end else begin
       if (entry_out_ready) begin
-        stage_valid <= entry_out_valid;
-        stage_data <= entry_code_out[ENTRY_BITS-1:0];
+        raw_valid <= entry_out_valid;
+        raw_code <= entry_code_out;
+      end
+      if (raw_ready) begin
+        stage_valid <= raw_valid;
+        stage_data <= raw_code[ENTRY_BITS-1:0];
         stage_syndrome <= syndrome_next;
-        stage_parity <= ^entry_code_out;
+        stage_parity <= ^raw_code;
       end
       if (check_ready) begin
         check_valid <= stage_valid;

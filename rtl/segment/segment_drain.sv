@@ -183,15 +183,24 @@ module segment_drain
   assign queue_front = queue[queue_head];
   assign loss_span = loss_count - (SEG_LOG2 + 2)'(current.start_count);
 
+  // The descriptor is built over two registered stages, the pulse number's
+  // add and then its parity, and is offered from the second clock after its
+  // inputs last changed, so neither reaches the slice's inputs.
+  seg_desc_t desc_next;
+  logic      desc_state, desc_settled, desc_take, desc_half_settled;
+  logic      stored_parity;
+
   // Form the parity of a held run's later numbers again, carrying over any
   // parity error of the stored number.
-  assign desc_pulse = current.pulse + (current.stored ? 32'd0 : 32'(lost_index));
-
-  // The descriptor is registered every clock and offered from the clock
-  // after its inputs last changed, so the pulse number's adder and parity
-  // tree stay on this side of the register and out of the slice's inputs.
-  seg_desc_t desc_next;
-  logic      desc_state, desc_settled, desc_take;
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      desc_pulse <= '0;
+      stored_parity <= 1'b0;
+    end else begin
+      desc_pulse <= current.pulse + (current.stored ? 32'd0 : 32'(lost_index));
+      stored_parity <= current.pulse_parity ^ (^current.pulse);
+    end
+  end
 
   always_comb begin
     desc_next = '{
@@ -204,7 +213,7 @@ module segment_drain
       current.stored ? 13'(length) : 13'd0,
       current.stored ? current.pre_valid : 13'd0,
       current.stored && blanked_seg,
-      current.pulse_parity ^ (^current.pulse) ^ (^desc_pulse)
+      stored_parity ^ (^desc_pulse)
     };
   end
 
@@ -215,11 +224,13 @@ module segment_drain
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       desc <= '0;
+      desc_half_settled <= 1'b0;
       desc_settled <= 1'b0;
     end else begin
       desc <= desc_next;
       // inputs change on entry to the two states and on each taken descriptor
-      desc_settled <= desc_state && !desc_take;
+      desc_half_settled <= desc_state && !desc_take;
+      desc_settled <= desc_half_settled && desc_state && !desc_take;
     end
   end
 

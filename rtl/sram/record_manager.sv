@@ -124,6 +124,7 @@ module record_manager
   logic             resend;
   logic [1:0]       unit_frozen;
   logic             desc_frozen;
+  logic [1:0]       frozen_seen;
 
   write_state_t     write_state;
   logic [2:0]       write_count;
@@ -224,7 +225,7 @@ module record_manager
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
     .load     (write_state == WRITE_IDLE),
-    .d        (unit_frozen[accept_unit]),
+    .d        (frozen_seen[accept_unit]),
     .voted    (desc_frozen)
   );
 
@@ -271,23 +272,28 @@ module record_manager
     if (sram_rst) begin
       desc_steady <= '0;
       desc_take <= '0;
+      frozen_seen <= '0;
       fit_steady <= 1'b0;
       fit_take <= 1'b0;
     end else begin
       for (int unit = 0; unit < 2; unit++) begin
-        desc_steady[unit] <= desc_valid[unit] && !desc_ready[unit] && table_quiet;
+        desc_steady[unit] <= desc_valid[unit] && table_quiet && !pending_valid && !pulse_valid
+                          && !accept_desc && !accept_fit;
         desc_take[unit] <= desc_bad[unit] || !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
+        frozen_seen[unit] <= unit_frozen[unit];
       end
-      fit_steady <= fit_valid && !fit_ready && table_quiet;
+      fit_steady <= fit_valid && table_quiet && !pending_valid && !pulse_valid && !accept_desc && !accept_fit;
       fit_take <= fit_bad || !ahead_of(newest_known, fit.pulse, newest_pulse);
     end
   end
 
-  // An item is steady only if it was offered and not taken in the cycle
-  // before, so it is still offered: a slice on sram_clk and sram_rst keeps
-  // its valid until it is taken. The unit, the fit's turn and the acceptance
-  // itself are picked from these registered terms alone, which keeps the
-  // slices' valid flops, placed by their units, out of the table enables.
+  // An item is steady if it was offered in an idle cycle that took nothing,
+  // had no pulse report waiting or arriving and no pulse to complete. It is
+  // still offered, because a slice on sram_clk and sram_rst keeps its valid
+  // until it is taken, and the table is still idle. The unit, the fit's turn
+  // and the acceptance are picked from these registered terms and the
+  // state alone, which keeps the slices' flops and the table's completion
+  // logic, placed apart, out of the ready and the table enables.
   for (genvar unit = 0; unit < 2; unit++) begin : g_candidate
     assign desc_candidate[unit] = desc_steady[unit] && desc_take[unit] && !drain_busy[unit] && !drain_flush[unit];
   end
@@ -296,7 +302,7 @@ module record_manager
 
   always_comb begin
     accept_desc = 1'b0;
-    if (running && write_state == WRITE_IDLE && !pending_valid && !complete_any)
+    if (running && write_state == WRITE_IDLE)
       accept_desc = desc_candidate[0] || desc_candidate[1];
   end
 
@@ -321,8 +327,7 @@ module record_manager
   assign desc_entry = open_entry[desc_index];
   assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
 
-  assign accept_fit = running && write_state == WRITE_IDLE && !pending_valid && !complete_any
-                   && desc_candidate == '0 && fit_steady && fit_take;
+  assign accept_fit = running && write_state == WRITE_IDLE && desc_candidate == '0 && fit_steady && fit_take;
   assign fit_edge = fit.edge_type;
   assign fit_index = held_fit.pulse[0];
   assign fit_match = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
@@ -401,7 +406,14 @@ module record_manager
           held_edge <= fit_edge;
           held_desc <= accept_item;
           held_unit <= accept_unit;
-          if (pending_ready) begin
+          // An accepted item goes first, because its slice has let it go. A
+          // steady item means no report was waiting, and a completed pulse
+          // waits for the next idle cycle.
+          if (accept_desc) begin
+            write_state <= WRITE_DESC_WAIT;
+          end else if (accept_fit) begin
+            write_state <= WRITE_FIT_MATCH;
+          end else if (pending_ready) begin
             write_index <= pending_index;
             if (pending_repeat && (pending_same || !pending_restart)) begin
               // A second report adds its flags to the header. After the
@@ -453,10 +465,6 @@ module record_manager
             behind[!complete_index] <= 1'b0;
             record_valid <= 1'b1;
             record_entry <= open_entry[complete_index];
-          end else if (accept_desc) begin
-            write_state <= WRITE_DESC_WAIT;
-          end else if (accept_fit) begin
-            write_state <= WRITE_FIT_MATCH;
           end
         end
         WRITE_DESC_WAIT: write_state <= WRITE_DESC_MATCH;
