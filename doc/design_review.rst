@@ -915,3 +915,31 @@ Findings during design
        no-trail flags. F1, F2, F3 and F5 are open.
      - Protocol model ``training.m``: target ``training`` passes;
        ``training-restart`` fails on F2 and ``training-free-clocks`` on F1
+   * - D56
+     - On the routes of d9f6057 sram_clk reached 94.8, 81.4 and 91.2 MHz
+       on seeds 1, 2 and 4. The fit engine's result registers were enabled
+       by the decode of every state that can finish a fit, and the buffer
+       state was selected by the edge under way from a flop placed at the
+       event FIFO. The record manager accepted a descriptor on the slice's
+       valid, placed with its segment unit. Out of context the fit then
+       lost 1 ns on the multiplier loop's 36-bit zero test. On the routes
+       of df45872 (87.0, 93.0 and 92.6 MHz) the acceptance still waited for
+       the completion and report flags, the frozen decision for its pulse
+       compare, the descriptor register for the pulse number's add, and the
+       segment entry word for the read pointer, the LUT RAM and the parity
+       tree in one clock. Seed 2 of df45872 missed the SRAM read data setup
+       (-0.208 ns) with 3.2 ns from pad to register.
+     - medium
+     - The finishing states note their outcome and a state of its own loads
+       the results. The buffer selects are registered. The multiplier adds
+       on the low bit alone. A descriptor or fit is accepted from registered
+       terms (offered in an idle cycle that took nothing, with no report
+       waiting or arriving and no pulse to complete) and goes before a
+       completed pulse. The descriptor match, the frozen decision, the
+       descriptor in two stages, the readout's decoded samples and the
+       entry word are registered. The read data registers are kept within
+       two tiles of their pads. An upset in a steady flag now makes the
+       manager take the slice's held item once. That item has already
+       matched and matches nothing, which the datapath scope is to show.
+     - Fit, SRAM, segment and Ethernet unit suites, smoke cases,
+       out-of-context timing of the fit
