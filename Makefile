@@ -11,7 +11,7 @@ RTL := $(shell find rtl -name '*.sv' -o -name '*.svh' | sort)
 LPF := constraints/algedi.lpf
 STAGE = $(PYTHON) scripts/stage.py
 
-.PHONY: all ci lint unit tb-smoke tb-full synth pack pnr release-timing ooc model accuracy checks mutation faults faults-plant release clean
+.PHONY: all ci lint unit tb-smoke tb-full synth pack pnr release-timing ooc model model-ci accuracy checks mutation faults faults-plant release clean
 
 all: ci
 
@@ -76,6 +76,9 @@ ooc: $(BUILD)/rtl_files.f
 model:
 	$(MAKE) -C formal
 
+model-ci:
+	$(MAKE) -C formal ci BUILD=$(abspath $(BUILD))/formal
+
 accuracy:
 	$(PYTHON) scripts/accuracy_run.py
 
@@ -102,7 +105,7 @@ mutation:
 # returns to a waiting prerequisite only after starting the rest of the list,
 # which would hold synthesis back behind every short stage.
 ci: override SEG_LOG2 = 12
-ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint
+ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
 
 release: ci tb-full tb-directed tb-coverage tb-netlist accuracy release-timing
 	$(MAKE) flash-image

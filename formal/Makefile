@@ -4,9 +4,12 @@ BUILD ?= ../build/formal
 LIMIT ?= 300
 CHECK = BUILD=$(BUILD) LIMIT=$(LIMIT) sh check.sh
 
-.PHONY: all ownership clock-loss scrub registers pipeline training training-restart training-free-clocks planted clean
+.PHONY: all ci ownership clock-loss scrub registers pipeline training training-restart training-free-clocks planted clean
 
 all: ownership clock-loss scrub registers pipeline training training-restart training-free-clocks
+
+# the quicker targets and the planted bugs, about five minutes on one core
+ci: scrub registers pipeline training planted
 
 # segments, slots and freeze
 ownership:
