@@ -1475,6 +1475,9 @@ row.
    * - SRAM read data registers
      - 72 flops, one a pad
      - five by five tiles around the pad's tile
+   * - SRAM address, chip enable and write enable outputs
+     - the voter and its three register copies, for each of 21 pads
+     - five by five tiles around the pad's tile
 
 Left free, the placer spread each segment unit's block RAMs and the Hilbert
 multipliers over every row of the die, so their address and data nets
@@ -1500,9 +1503,11 @@ edge in rows 14 to 44, and the machine interface and the configuration
 flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F) sit
 in the I/O logic of their pins. The SRAM read data registers are fabric
 flops, because the read path takes no I/O register, and each is kept within
-two tiles of its pad. Placed freely, they lay up to 3.2 ns of wire from
-their pads, and the read data setup margin went negative on seed 2 of
-df45872. The rest of each interface is placed freely.
+two tiles of its pad, as are the voters of the SRAM command outputs and
+their register copies. Placed freely, the read registers lay up to 3.2 ns
+of wire from their pads and the command voters up to 7.75 ns of clock,
+logic and wire, and the read data and command setup margins went negative
+on seeds 2 and 3 of df45872. The rest of each interface is placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not

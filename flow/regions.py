@@ -203,12 +203,44 @@ for item in list(ctx.cells):
     boxes[flops[0]] = (min(max(x - PAD_REACH, x_span[0]), x_span[1] - 2 * PAD_REACH),
                        min(max(y - PAD_REACH, y_span[0]), y_span[1] - 2 * PAD_REACH))
 
+# Keep the voters of the SRAM command outputs and their three register
+# copies beside the pads too. Placed freely, they put up to 7.75 ns of
+# clock, logic and wire in front of a pad on seed 3 of df45872, and the
+# command setup margin went negative.
+COMMAND_PADS = re.compile(r"sram_(addr\[\d+\]|ce_n|we_n)\$tr_io")
+commands = 0
+for item in list(ctx.cells):
+    if item.second.type != "TRELLIS_IO" or not COMMAND_PADS.fullmatch(item.first):
+        continue
+    attributes = {entry.first: str(entry.second) for entry in list(item.second.attrs)}
+    found = TILE_LOCATION.match(attributes.get("BEL", ""))
+    net = item.second.ports["I"].net
+    voter = net.driver.cell if net is not None else None
+    if not found or voter is None or voter.type != "TRELLIS_COMB":
+        raise RuntimeError(f"floorplan: {item.first} is not driven by a voter beside a placed pad")
+    copies = set()
+    for port in list(voter.ports):
+        source = port.second.net
+        if port.first in ("A", "B", "C", "D") and source is not None and source.driver.cell is not None \
+                and source.driver.cell.type == "TRELLIS_FF":
+            copies.add(source.driver.cell.name)
+    if len(copies) != 3:
+        raise RuntimeError(f"floorplan: the voter of {item.first} reads {len(copies)} flops, three expected")
+    x, y = int(found.group(1)), int(found.group(2))
+    corner = (min(max(x - PAD_REACH, x_span[0]), x_span[1] - 2 * PAD_REACH),
+              min(max(y - PAD_REACH, y_span[0]), y_span[1] - 2 * PAD_REACH))
+    for name in [voter.name] + sorted(copies):
+        boxes[name] = corner
+    commands += 1
+if commands not in (0, 21):
+    raise RuntimeError(f"floorplan: {commands} SRAM command pads found, 21 expected")
+
 # A netlist without the SRAM bus, such as the flow's test design, has none
 # to place. The I/O budget check of the full design reads all 72 pads.
-if len(boxes) not in (0, 72):
-    raise RuntimeError(f"floorplan: {len(boxes)} SRAM read data registers found, 72 expected")
+if len(boxes) not in (0, 72 + 4 * 21):
+    raise RuntimeError(f"floorplan: {len(boxes)} SRAM pad cells found, {72 + 4 * 21} expected")
 for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
-    region = f"sram_read_{index}"
+    region = f"sram_pad_{index}"
     ctx.createRectangularRegion(region, x0, y0, x0 + 2 * PAD_REACH, y0 + 2 * PAD_REACH)
     ctx.constrainCellToRegion(name, region)
-print(f"floorplan: {len(boxes)} SRAM read data registers within {PAD_REACH} tiles of their pads")
+print(f"floorplan: {len(boxes)} SRAM read registers, command voters and copies within {PAD_REACH} tiles of their pads")

@@ -85,8 +85,9 @@ register delay ranged from 2.41 ns (seed 1) to 3.24 ns (seed 2). Commit
 16b6544 keeps each within two tiles of its pad. The SRAM command outputs
 come from the voters of the triplicated address and control registers,
 whose arrival at the pads ranged up to 7.75 ns from the clock (seed 3,
-`sram_addr[16]`) against 6.57 ns on seed 1. They are still placed freely,
-so the command setup margin depends on the seed.
+`sram_addr[16]`) against 6.57 ns on seed 1. Commit 16b6544 leaves them
+free; the next commit keeps each voter and its three copies within two
+tiles of the pad as well.
 
 The utilization after packing is 61,771 TRELLIS_COMB, 45,103 TRELLIS_FF,
 141 DP16KD and 108 MULT18X18D. The placement of seed 1 is
