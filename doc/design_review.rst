@@ -830,14 +830,18 @@ Findings during design
        whatever the sequencer's in-pulse state. The check starts no earlier
        than 10 clocks after the lead. A pulse shorter than 8 clocks above
        ``mag_on``, or one that starts within 64 clocks of a checked pulse's
-       fall, gets no window of its own. A phantom edge still adds a record.
+       fall, gets no window of its own. Open: a phantom lead still takes a
+       pulse number before it is confirmed, so it adds a record and every
+       later record carries a number one higher.
      - Top-level cases ``d51_idle_glitch`` and ``d51_pulse_glitch`` fail
        before the change and pass with it. Control unit scenarios
        ``phantom_idle``, ``phantom_no_trail``, ``glitch_in_pulse``,
        ``quiet_short``, ``quiet_long`` and ``confirm_arming``. A sweep of
        the model over 167,008 single upsets of one sample gave 26,397 trips
-       before and none after. The datapath scope has not been run again on
-       this change.
+       before and none after. Datapath scope on 0854207: none of 1,204
+       sampled and 49 listed upsets changed the interlock pin (21 and 24
+       before), and 29 sampled and 44 listed upsets spoil 2 to 16 records
+       through the phantom's number.
    * - D52
      - A single upset in a pointer or pointer synchronizer of an
        asynchronous FIFO that lives across pulses (the segment trigger entry
@@ -857,8 +861,8 @@ Findings during design
        suite (``tb_crossings``), Ethernet and segment unit suites, smoke
        cases
    * - D53
-     - 143 single upsets left flops different up to 15 pulses later without
-       changing a record: the receive head, the drainer's queue front, skid
+     - 143 single upsets (113 on 277c3ad, 111 on 0854207) left flops
+       different up to 15 pulses later without changing a record: the receive head, the drainer's queue front, skid
        buffers, held data of crossings, grant and address registers. The
        statement that the datapath clears its state between pulses does not
        hold for them.
@@ -943,3 +947,26 @@ Findings during design
        matched and matches nothing, which the datapath scope is to show.
      - Fit, SRAM, segment and Ethernet unit suites, smoke cases,
        out-of-context timing of the fit
+   * - D57
+     - A single upset in state that lives across pulses spoils 2 to 16
+       records: the two-entry FIFOs of the descriptor, drain and readout
+       streams (5 upsets on 0854207), the record FIFO's prefetch count (2,
+       no record leaves afterwards), a drain grant flop (1) and the fit
+       engine's sequencing flops (3, every later record two pulses late).
+     - high
+     - open
+     - Datapath scope
+   * - D58
+     - The chip-level RAM scope on 0854207 masked all 220 single errors. A
+       detected double error in fit trace buffer 0 (20 of 20) or a port B
+       codeword dropped inside a fit window (7 of 15) changes the fit with
+       no flag in the record, because the fit status has no bit for it. A
+       record FIFO double error left one sample wrong and unmarked (2), and
+       an event queue double error made 13 trailing fits read "not fitted"
+       (1). 112 double errors were never read again, and fit trace buffer 1
+       and the Ethernet receive buffer got no upset. The RAM judge reads
+       neither the segment flags nor the fit status.
+     - high
+     - open. The scope now fails a memory that gets no upset.
+     - ``ram_chip`` scope, judge test ``test_judges.py`` with
+       ``ram_writes_outside.log``

@@ -512,6 +512,14 @@ def interval_campaign(scope, args):
     (results_folder / "jobs.json").write_text(json.dumps(jobs, indent=1))
     results, failures = [], []
 
+    # a memory that got no upset went unchecked, which fails the scope
+    for name in getattr(scope, "unplaced", []):
+        record = {"verdict": "error", "name": name, "unit": name, "memory": name, "kind": "-", "window": "-",
+                  "detail": "no upset placed, no write in its window"}
+        results.append(record)
+        failures.append(record)
+        print(f"{scope.name}: error: {name} got no upset", flush=True)
+
     def launch(job):
         path = scope.schedule_folder / f"{job['name']}.txt"
         path.write_text(scope.schedule(job["upsets"]))

@@ -1126,6 +1126,16 @@ class RamChip(Datapath):
                 upset["interval"] = self.interval_of(upset["time"])
                 upsets.append(upset)
 
+        # report memories short of upsets, because a block RAM without a write in its window gets none
+        self.unplaced = []
+        for name in sorted(groups):
+            placed = sum(1 for upset in upsets if upset["memory"] == name)
+            if placed < self.per_group:
+                print(f"{self.name}: {placed} of {self.per_group} upsets placed in {name}, "
+                      "the others found no write in their window", flush=True)
+            if not placed:
+                self.unplaced.append(name)
+
         # external SRAM: a word of the pulse's slot after its drain, before the record is read
         for number in range(self.per_group):
             double = number % 2 == 1

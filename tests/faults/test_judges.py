@@ -1,4 +1,5 @@
 """Interval judges of the datapath and RAM campaigns on recorded bad runs"""
+import random
 import sys
 from pathlib import Path
 
@@ -125,3 +126,20 @@ def test_listed_upset_of_an_unknown_flop_fails(tmp_path):
         assert "no_such_flop" in str(error)
     else:
         raise AssertionError("a listed upset of an unknown flop was accepted")
+
+
+class WriteLogDesign:
+    memories = [{"path": ["fit", "g_window[1]", "trace", "ram"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}},
+                {"path": ["sram", "headers", "store"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}}]
+
+
+def test_memory_without_a_write_in_its_window_is_reported(tmp_path):
+    scope = scopes.RamChip()
+    scope.prepare(tmp_path)
+    scope.design = WriteLogDesign()
+    scope.observe_writes((CASES / "ram_writes_outside.log").read_text())
+    jobs = scope.interval_jobs([], random.Random(scope.name))
+    placed = {upset["memory"] for job in jobs for upset in job["upsets"]}
+    print(f"memories upset: {sorted(placed)}, without an upset: {scope.unplaced}")
+    assert scope.unplaced == ["fit trace buffer 1"]
+    assert "header store" in placed and "fit trace buffer 1" not in placed
