@@ -219,9 +219,16 @@ module fault_control_tb;
   int statuses [4] = '{0, 0, 0, 0};
   logic permit_last = 1'b0, loss_last = 1'b0;
 
+  int     reloads = 0;
+  longint reload_cycle = 0;
+
   always @(negedge dp_clk) begin
     if (clean.trigger.lead) leads++;
     if (clean.trigger.trail) trails++;
+    if (clean.reapply) begin
+      reloads++;
+      reload_cycle = dp_cycle;
+    end
   end
 
   always @(negedge ctrl_clk) begin
@@ -309,6 +316,11 @@ module fault_control_tb;
     for (int k = 0; k < words; k++) word(0, 100, 1'b0, 1'b0, 0);
   endtask
 
+  // wait out the 1,023-clock window after the last tap reload
+  task automatic quiet_past_reload();
+    while (dp_cycle < reload_cycle + 1100) word(0, 100, 1'b0, 1'b0, 0);
+  endtask
+
   // one pulse: flat top at freq, an optional excursion from first to last word
   task automatic pulse(input int length, input int freq, input int lane, input int exc_first, input int exc_last,
                        input int exc_freq, input int exc_mag);
@@ -316,6 +328,11 @@ module fault_control_tb;
       if (k >= exc_first && k < exc_last) word(exc_freq, exc_mag, k == 0, 1'b0, lane);
       else word(freq, 20000, k == 0, k == length - 1, lane);
     end
+  endtask
+
+  // a pulse with a false trailing and leading edge in its middle
+  task automatic pulse_glitch(input int length, input int freq, input int lane, input int at);
+    for (int k = 0; k < length; k++) word(freq, 20000, k == 0 || k == at + 1, k == at || k == length - 1, lane);
   endtask
 
   int    inject_index = -1;
@@ -349,8 +366,8 @@ module fault_control_tb;
   task automatic finish();
     int left;
     left = state_mismatches();
-    $display("STIMULUS leads %0d trails %0d trips %0d permit_rises %0d losses %0d infos %0d trainings %0d",
-             leads, trails, trips, permit_rises, losses, infos, trainings);
+    $display("STIMULUS leads %0d trails %0d trips %0d permit_rises %0d losses %0d infos %0d trainings %0d reloads %0d",
+             leads, trails, trips, permit_rises, losses, infos, trainings, reloads);
     $display("STIMULUS status ok %0d check %0d address %0d refused %0d", statuses[0], statuses[1], statuses[2],
              statuses[3]);
     $display("STIMULUS settings tx_changes %0d rx_changes %0d", tx_changes, rx_changes);
@@ -420,13 +437,40 @@ module fault_control_tb;
       read_reg(REG_TRAIN_STATUS);
     join
 
-    // normal pulses, one with a single-clock frequency spike
+    // first pulse inside the reload window that follows the training
     phase("pulse_normal");
     pulse(160, 500, 3, 0, 0, 0, 0);
-    quiet(40);
+    quiet(80);
+
+    // freeze by the post-mortem input, a pulse while frozen, release and dump
+    phase("freeze");
+    postmortem = 1'b1;
+    quiet(10);
+    postmortem = 1'b0;
+    quiet(10);
+    pulse(160, 700, 6, 30, 34, 700, 5000);
+    quiet(80);
+    write_reg(REG_CONTROL, 32'h5);
+    write_reg(REG_DUMP_SLOT, 32'd7);
+    fork
+      quiet(40);
+      write_reg(REG_MAG_GATE, 32'd2500);
+    join
+
+    // a lead of three words with no RF behind it, then a false edge pair inside a pulse
+    phase("glitch");
+    word(500, 20000, 1'b1, 1'b0, 4);
+    word(500, 20000, 1'b0, 1'b0, 4);
+    word(500, 20000, 1'b0, 1'b1, 4);
+    quiet(80);
+    pulse_glitch(160, 450, 2, 60);
+    quiet(80);
+
+    // a pulse with a single-clock frequency spike, checked in full
     phase("pulse_spike");
+    quiet_past_reload();
     pulse(160, -800, 5, 60, 61, 40000, 20000);
-    quiet(40);
+    quiet(80);
 
     // a real excursion trips the interlock
     phase("pulse_excursion");
@@ -446,25 +490,26 @@ module fault_control_tb;
       quiet(60);
       wait_permit(100);
     join
-
-    // freeze by the post-mortem input, a pulse while frozen, release and dump
-    phase("freeze");
-    postmortem = 1'b1;
-    quiet(10);
-    postmortem = 1'b0;
-    quiet(10);
-    pulse(160, 700, 6, 30, 34, 700, 5000);
     quiet(20);
-    write_reg(REG_CONTROL, 32'h5);
-    write_reg(REG_DUMP_SLOT, 32'd7);
+
+    // a training command cuts the pulse in progress
+    phase("retrain");
+    fork
+      pulse(160, 550, 0, 0, 0, 0, 0);
+      begin
+        wait_ctrl(30);
+        write_reg(REG_CONTROL, 32'h3);
+      end
+    join
     fork
       quiet(40);
-      write_reg(REG_MAG_GATE, 32'd2500);
+      wait_permit(1000);
     join
+    read_reg(REG_TRAIN_STATUS);
 
     // the port clocks stop in a pulse and return
     phase("clock_loss");
-    pulse(40, 600, 2, 0, 0, 0, 0);
+    for (int k = 0; k < 40; k++) word(600, 20000, k == 0, 1'b0, 2);
     @(negedge dp_clk);
     dp_running = 1'b0;
     detect = '0;
