@@ -40,58 +40,62 @@ goes to `build/`.
 
 ## Status
 
-Figures below come from the run records named with them. The newest
-place-and-route figures come from the snapshot of commit d9f6057, whose RTL
-is that of the landing commit; later commits change only tests, documents
-and run records. Figures of earlier RTL name their commit.
+Figures below come from the run records named with them, each with its
+commit. The RTL of the landing commit is that of 16b6544; later commits
+change the floorplan script (40281f9, the SRAM command voters beside their
+pads), tests, documents and run records.
 
 ### Release 1.0
 
-Release 1.0 is not reached. sram_clk misses its 100 MHz target after five
-rounds of fixes at the causes the reports showed (best 96.7 MHz on seed 4
-of 277c3ad, 94.8 MHz on seed 1 of d9f6057). Every other clock meets its
-target on the three finished seeds of d9f6057, dp_clk included (83.4 to
-89.8 MHz). The place-and-route flow therefore fails every seed, so
-`make release-timing` cannot pass, and `make release` was not run from a
-clean checkout. The fault campaigns have not been run again on the control
-and pulse-confirmation changes of this round.
+Release 1.0 is not reached. sram_clk misses its 100 MHz target after six
+rounds of fixes at the causes the reports showed. On the four routes of
+df45872 it reached 87.0 to 93.0 MHz with only 2 to 10 failing endpoints a
+seed (14 to 234 on d9f6057), every other clock met its target and no hold
+was violated. The SRAM read data and command setup margins went negative
+on seeds 2 and 3 of df45872, because their registers and voters were placed
+freely. In the seventh round (16b6544 with the floorplan of 40281f9) only
+seed 3 finished: sram_clk 92.0 MHz on three endpoints, the SRAM control
+register copies that the new floorplan moved to their pads, with every I/O
+margin positive. Seeds 1, 2 and 4 were stopped while routing. `make release-timing` cannot pass,
+and `make release` was not run from a clean checkout.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Five of six clocks, hold | dp_clk 89.8, adc_b_clk 137.3, eth_tx_clk 143.1, RGMII receive 173.6 and ctrl_clk 63.8 MHz against 80, 80, 125, 125 and 50 (seed 1, d9f6057); all five met on seeds 2 and 4 too; no hold violation | `runs/pnr-round5-2026-12-23.md` |
+| Five of six clocks, hold | dp_clk 89.2, adc_b_clk 144.6, eth_tx_clk 160.7, RGMII receive 182.5 and ctrl_clk 58.1 MHz against 80, 80, 125, 125 and 50 (seed 1, df45872); all five met on all four seeds, dp_clk 84.1 to 94.0 MHz; no hold violation | `runs/pnr-round6-2026-12-23.md` |
 | Placement of every seed | seeds 1 to 4 place in 894 to 966 s of refinement with whole-row unit regions; seeds 2 and 4 had stalled on 902b243 (review row D50), and a placement past 7,200 s now fails | `runs/pnr-release-2026-12-23.md` |
 | Clock networks | all 9 primary networks routed on every seed (review row D37) | `runs/pnr-release-2026-12-23.md` |
-| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (seeds 1, 2 and 4, d9f6057) | `runs/pnr-round5-2026-12-23.md` |
-| Clock crossings | 17 clock pairs, 3,012 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, worst 8.20 ns against 10 ns (seeds 1, 2 and 4, d9f6057) | `runs/pnr-round5-2026-12-23.md` |
-| I/O timing budgets | 14 margins from the routed seeds, all positive, the smallest 0.075 ns (d9f6057); on seed 3 of 44047d6 SRAM command setup 0.673, write data hold 0.786, read data setup 1.201 ns. Part and board figures are assumed and marked in the specification | `runs/pnr-round5-2026-12-23.md`, `runs/pnr-release-2026-12-23.md` |
-| Out of context | every unit meets a third above its clock on the RTL of 44047d6; on this round's RTL the control copy (dp_clk 149.4 MHz), SRAM controller (141.1), segment buffer and fit were timed again and meet | `runs/pnr-release-2026-12-23.md`, `runs/pnr-round5-2026-12-23.md` |
+| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (seeds 1 to 4, df45872) | `runs/pnr-round6-2026-12-23.md` |
+| Clock crossings | 17 clock pairs, 3,012 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, 2,652 read endpoints within their bounds, worst dp_clk to sram_clk read 7.78 ns against 10 (seeds 1 to 4, df45872) | `runs/pnr-round6-2026-12-23.md` |
+| I/O timing budgets | 14 margins from the routed seeds, all positive on seeds 1 and 4 of df45872, the smallest 0.075 ns (ADC delay line reach); seeds 2 and 3 below. Part and board figures are assumed and marked in the specification | `runs/pnr-round6-2026-12-23.md` |
+| Out of context | every unit meets a third above its clock on the RTL of 44047d6; on 0854207 the segment buffer (140.5 and 144.5 MHz) and SRAM controller (137.3) meet, and the fit meets on sram_clk with the multiplier change of df45872 (134.3 and 144.8 MHz against 133.3, seeds 1 and 2) | `runs/pnr-round6-2026-12-23.md` |
 | Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design | `tests/unit/test_pnr_flow.py` |
 | Pin and bank plan | every port has its pin and I/O standard, `doc/pins.rst` generated and checked against the LPF and the device database | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss | `runs/accuracy-2026-12-21.md` |
-| Murphi models | the 5 runs of the ownership and SRAM pipeline models pass, 11 planted bugs caught, every counterexample replayed by a bench (cx_* cases, the protocol suite's release under scrub); the new training model's base target passes (its other targets are open, below) | `runs/model-checking.md`, `tests/unit/protocol`, `formal/training.m` |
+| Murphi models | the 5 runs of the ownership and SRAM pipeline models pass, 11 planted bugs caught, every counterexample replayed by a bench (cx_* cases, the protocol suite's release under scrub); the training model's base target passes (its other targets are open, below). CI now runs the scrub, registers, pipeline and training targets and all 15 planted bugs (`make model-ci`) | `runs/model-checking.md`, `tests/unit/protocol`, `formal/training.m` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Flop upsets in protected state | control block with the Ethernet side's voted settings stores: 2,014 upsets, all masked; every copy flop, SRAM address and control and port B FIFO pointers earlier. Not rerun on the changed copies; the control bench flipped every state bit of every copy with no mismatch | `runs/verification-2026-12-22.md`, `runs/fault-campaign-2026-12-21.md` |
+| Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) | `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
 | RAM words | SRAM 23 of 23 single errors masked and 17 of 17 double errors flagged (a removed flag caught), segment buffer 110 and 109, port B FIFO 150 single masked | `runs/verification-2026-12-22.md` |
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.04 us of the model's schedule; longest stage per record 1.443 ms of the 20 ms period (44047d6) | `runs/verification-2026-12-23.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (44047d6) | `runs/verification-2026-12-23.md` |
 | Four-state run, flash image | 31 of 31 outputs known, plant caught; golden and update image built by ecpmulti from a bitstream of this round and decoded back (44047d6) | `runs/verification-2026-12-23.md` |
-| CI time | `bash .ci/run` on a clean clone of commit 5624330 with an empty HOME passed in 845 s (make -j4, 11 unit suites with the fault judges, routes and simulations sharing the machine), against the twenty-minute aim; 989 s on 5918f42 and 2,176 s before the stages ran side by side; the stages now run side by side, and a broken source fails eight stages at once (`tests/cases/ci`) | this section |
+| CI time | `bash .ci/run` on a clean clone of commit 53e7b7d with an empty HOME passed in 1,761 s with the Murphi targets added, while four routes and three fault campaigns loaded the machine (the top-level smoke case took 1,541 s of it); 845 s on 5624330 on a lighter load, against the twenty-minute aim | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| sram_clk | 94.8, 81.4 and 91.2 MHz against 100 on seeds 1, 2 and 4 of d9f6057 (best of all rounds 96.7, seed 4 of 277c3ad), after five rounds of fixes (74.0, 79.6, 88.7, 93.6, 96.7 MHz). The remaining paths are the fit engine's result registers, enabled by the decode of every state that finishes a fit, and on seed 2 the record manager's table enables. A missed target | `runs/pnr-round5-2026-12-23.md` |
-| Datapath fault campaign | On the netlist of 277c3ad, 1,194 flop upsets: 986 masked, 5 one record, 46 counter, 6 stale words; 21 trip the interlock (D51, fixed in the RTL of d9f6057 after this run and not run again on the netlist), 17 spoil 2 to 16 records (two-entry FIFOs, the record FIFO's prefetch count, the record manager's write state, the drainer, and phantom edges), 113 leave state after 16 pulses (D53). No upset of a triplicated FIFO pointer failed (263 upsets, 198 of them aimed). The chip-level RAM scope has never run | `runs/fault-datapath-pointers-2026-12-23.md` |
-| Control fault campaign | not run again since the training request, restart flags, reload-lead window end and pulse confirmation were added to the copies | `runs/fault-campaign-2026-12-21.md` |
+| sram_clk | 87.0, 93.0, 90.6 and 92.6 MHz against 100 on seeds 1 to 4 of df45872, after six rounds of fixes (best rounds 74.0, 79.6, 88.7, 93.6, 96.7, 94.8 and 93.0 MHz). The 2 to 10 failing endpoints a seed were the record manager's intake into the fit slice, the frozen decision, the drain's descriptor and the segment entry word, fixed in 16b6544 (D56). On seed 3 of the seventh round (16b6544, floorplan 40281f9) sram_clk reached 92.0 MHz, failing only on the SRAM control register copies, whose next value now crosses from the queue to the pads; seeds 1, 2 and 4 were stopped while routing. A missed target | `runs/pnr-round6-2026-12-23.md`, `runs/pnr-round7-2026-12-23.md` |
+| SRAM I/O margins | command setup 0.460, 0.150, -0.719 and 0.910 ns and read data setup 0.622, -0.208, -0.389 and 0.344 ns on seeds 1 to 4 of df45872: the read registers and command voters were placed freely. They are kept beside their pads in 16b6544 and 40281f9: on seed 3 of the seventh round command setup 4.222, command hold 1.285 and read data setup 1.823 ns, every margin positive | `runs/pnr-round6-2026-12-23.md`, `runs/pnr-round7-2026-12-23.md` |
+| Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). The chip-level RAM scope, run for the first time: all 220 single errors masked, but double errors in the fit trace buffer, port B FIFO, record FIFO and event queue change records without a flag (D58), and 112 were never read again | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
+| Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Directed, reset and coverage runs on the latest RTL | On the RTL of 277c3ad every smoke, directed and reset case finished under line coverage: 50 of 51 pass, and line coverage of rtl/ is 95.6 % (4,097 of 4,286 lines). The one failure, r9_arming, expected no reload flag on a lead inside the tap reload after a training; the model now predicts that flag and the case passes on 277c3ad and on 58a5bfe. The suite has not been run again on the D51 change beyond its 12 trigger cases and both smoke cases. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-coverage-2026-12-23.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
-| New unvoted registers | `pending_restart` in the record manager and `cut_packet` in the record FIFO: an upset in the first can close two open pulses early, one in the second drops one packet | `doc/design_review.rst` |
-| LUT estimate | 61,815 TRELLIS_COMB after packing (d9f6057) against the table's 45,900 (an estimate, neither padded nor cut) | `runs/pnr-release-2026-12-23.md` |
+| Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record. The record manager's restart decision is voted from three copies since df45872 | `doc/design_review.rst` |
+| LUT estimate | 61,771 TRELLIS_COMB after packing (df45872) against the table's 45,900 (an estimate, neither padded nor cut) | `runs/pnr-round6-2026-12-23.md` |
 | Fit time | 255 to 292 us from the leading trigger in full_fits and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms; the model now follows the engine's states (D43) | `doc/specification.rst` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in four parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
