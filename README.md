@@ -77,9 +77,9 @@ and `make release` was not run from a clean checkout.
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) | `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
 | RAM words | SRAM 23 of 23 single errors masked and 17 of 17 double errors flagged (a removed flag caught), segment buffer 110 and 109, port B FIFO 150 single masked | `runs/verification-2026-12-22.md` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.04 us of the model's schedule; longest stage per record 1.443 ms of the 20 ms period (44047d6) | `runs/verification-2026-12-23.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (44047d6) | `runs/verification-2026-12-23.md` |
-| Four-state run, flash image | 31 of 31 outputs known, plant caught; golden and update image built by ecpmulti from a bitstream of this round and decoded back (44047d6) | `runs/verification-2026-12-23.md` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule; longest stage per record 1.444 ms of the 20 ms period (0854207) | `runs/verification-0854207-2026-12-23.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (0854207, SEG_LOG2 6) | `runs/verification-0854207-2026-12-23.md` |
+| Four-state run, flash image | 31 of 31 outputs known, plant caught (0854207); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back | `runs/verification-0854207-2026-12-23.md`, `runs/verification-2026-12-23.md` |
 | CI time | `bash .ci/run` on a clean clone of commit 53e7b7d with an empty HOME passed in 1,761 s with the Murphi targets added, while four routes and three fault campaigns loaded the machine (the top-level smoke case took 1,541 s of it); 845 s on 5624330 on a lighter load, against the twenty-minute aim | this section |
 
 ### Open
@@ -91,7 +91,7 @@ and `make release` was not run from a clean checkout.
 | Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). The chip-level RAM scope, run for the first time: all 220 single errors masked, but double errors in the fit trace buffer, port B FIFO, record FIFO and event queue change records without a flag (D58), and 112 were never read again | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Directed, reset and coverage runs on the latest RTL | On the RTL of 277c3ad every smoke, directed and reset case finished under line coverage: 50 of 51 pass, and line coverage of rtl/ is 95.6 % (4,097 of 4,286 lines). The one failure, r9_arming, expected no reload flag on a lead inside the tap reload after a training; the model now predicts that flag and the case passes on 277c3ad and on 58a5bfe. The suite has not been run again on the D51 change beyond its 12 trigger cases and both smoke cases. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-coverage-2026-12-23.md` |
+| Directed, reset and coverage runs on the latest RTL | On 0854207, 41 of the 53 smoke, directed and reset cases ran under line coverage and all passed, the 18 reset cases and r9_arming included; line coverage of rtl/ over those 41 is 91.2 % (3,962 of 4,342 lines). Not run there: d51_idle_glitch, d51_pulse_glitch, rf_loss, flash_update, register_map, d2_settings, cx_retried_dump, r6_phase0 to r6_phase3 and r6_return. On the RTL of 16b6544 only the unit suites and the smoke cases ran. r7_live_40 took 3,082 s of the runner's 3,600 s limit on the loaded machine. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-0854207-2026-12-23.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record. The record manager's restart decision is voted from three copies since df45872 | `doc/design_review.rst` |
