@@ -74,7 +74,7 @@ and `make release` was not run from a clean checkout.
 | Pin and bank plan | every port has its pin and I/O standard, `doc/pins.rst` generated and checked against the LPF and the device database | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss | `runs/accuracy-2026-12-21.md` |
 | Murphi models | the 5 runs of the ownership and SRAM pipeline models pass, 11 planted bugs caught, every counterexample replayed by a bench (cx_* cases, the protocol suite's release under scrub); the training model's base target passes (its other targets are open, below). CI now runs the scrub, registers, pipeline and training targets and all 15 planted bugs (`make model-ci`) | `runs/model-checking.md`, `tests/unit/protocol`, `formal/training.m` |
-| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
+| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51 (the interlock trip), D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) | `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
 | RAM words | SRAM 23 of 23 single errors masked and 17 of 17 double errors flagged (a removed flag caught), segment buffer 110 and 109, port B FIFO 150 single masked | `runs/verification-2026-12-22.md` |
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule; longest stage per record 1.444 ms of the 20 ms period (0854207) | `runs/verification-0854207-2026-12-23.md` |

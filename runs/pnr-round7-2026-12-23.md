@@ -5,9 +5,10 @@ read data registers, and the SRAM command voters with their three register
 copies, each kept within two tiles of its pad) was synthesized once and
 placed and routed with `flow/pnr.sh`, seeds 1 to 4 side by side, on a
 machine that also carried fault campaigns and benches. Only seed 3 finished
-before this record. Seeds 1, 2 and 4 were still routing, with 105,868,
-90,514 and 49,722 arcs left in the router's queue, and were stopped with
-the session, so they are not reported.
+before this record. Seeds 1 and 2 were stopped while routing, with
+105,868 and 90,514 arcs left in the router's queue, to free the machine,
+and seed 4 (49,722 arcs left at that time) did not finish before this
+record. None of the three is reported.
 
 | Clock | Target MHz | df45872 best | 16b6544 s3 |
 |---|---|---|---|
