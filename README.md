@@ -80,7 +80,7 @@ and `make release` was not run from a clean checkout.
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule; longest stage per record 1.444 ms of the 20 ms period (0854207) | `runs/verification-0854207-2026-12-23.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (0854207, SEG_LOG2 6) | `runs/verification-0854207-2026-12-23.md` |
 | Four-state run, flash image | 31 of 31 outputs known, plant caught (0854207); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back | `runs/verification-0854207-2026-12-23.md`, `runs/verification-2026-12-23.md` |
-| CI time | `bash .ci/run` on a clean clone of commit 53e7b7d with an empty HOME passed in 1,761 s with the Murphi targets added, while four routes and three fault campaigns loaded the machine (the top-level smoke case took 1,541 s of it); 845 s on 5624330 on a lighter load, against the twenty-minute aim | this section |
+| CI time | `bash .ci/run` on a clean clone of commit 2032502 with an empty HOME passed in 909 s (make -j4, the unit suites with the fault judges and the flow test, the Murphi targets and planted bugs, the smoke cases), with one route still running on the machine; 1,761 s on 53e7b7d under four routes and three fault campaigns; against the twenty-minute aim | this section |
 
 ### Open
 
