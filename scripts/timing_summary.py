@@ -8,11 +8,18 @@ import sys
 
 from clock_targets import TARGETS_MHZ, source_net
 
-UNITS = ["g_copy[0]", "g_copy[1]", "g_copy[2]", "capture", "hilbert", "cordic", "detection",
+UNITS = ["capture", "hilbert", "cordic", "detection",
          "fit", "g_segment[0]", "g_segment[1]", "sram", "ethernet", "flash", "router", "shell"]
+
+# a control copy is g_copy[k].control; other triplicated registers, such as
+# the SRAM command copies, have g_copy blocks too and belong to their unit
+CONTROL_COPY = re.compile(r"(?:^|\.)(g_copy\[\d\])\.control\.")
 
 
 def unit_of(cell):
+    copy = CONTROL_COPY.search(cell)
+    if copy:
+        return copy.group(1)
     for unit in UNITS:
         if unit in cell:
             return unit

@@ -77,12 +77,13 @@ module sram_queue #(
   logic             write_recent;
   logic             read_last;
 
-  logic [READ_DELAY-1:0] tag_read;
-  logic [READ_DELAY-1:0] tag_scrub;
+  // one tag stage more than READ_DELAY, for the command stage
+  logic [READ_DELAY:0] tag_read;
+  logic [READ_DELAY:0] tag_scrub;
   /* verilator lint_off PROCASSINIT */
-  logic [1:0]       write_flag = '0;
+  logic [2:0]       write_flag = '0;
   /* verilator lint_on PROCASSINIT */
-  logic [1:0][71:0] write_data_q;
+  logic [2:0][71:0] write_data_q;
 
   logic [71:0]      dq_in_q;
   logic             return_read;
@@ -155,21 +156,20 @@ module sram_queue #(
     end
   end
 
-  // address and control registers, voted straight onto the pins
-  // the address is loaded in every cycle, because the SRAM ignores it while
-  // deselected, so each copy takes a single multiplexer level
-  sram_tmr #(.WIDTH(19), .ASYNC_RESET(1'b0)) address_copies (
+  // address and control registers, voted straight onto the pins through a
+  // triplicated stage, so a command reaches the pins two clocks after its
+  // decision; the address is loaded in every cycle, because the SRAM ignores
+  // it while deselected
+  sram_tmr_staged #(.WIDTH(19)) address_copies (
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
-    .load     (1'b1),
     .d        (issue_addr),
     .voted    (sram_addr)
   );
 
-  sram_tmr #(.WIDTH(2), .RESET(2'b11), .ASYNC_RESET(1'b0)) control_copies (
+  sram_tmr_staged #(.WIDTH(2), .RESET(2'b11)) control_copies (
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
-    .load     (1'b1),
     .d        ({!issue, !issue_write}),
     .voted    ({sram_ce_n, sram_we_n})
   );
@@ -179,17 +179,20 @@ module sram_queue #(
   assign sram_oe_n = 1'b0;
   assign sram_cke_n = 1'b0;
 
-  // write data two cycles after its command; the write pipeline is not
-  // reset, so a write the SRAM has already taken still gets its data
+  // write data two cycles after its command, which reaches the pins two
+  // clocks after its decision; the write pipeline is not reset, so a write
+  // the SRAM has already taken, or that is in the command stage, still gets
+  // its data
   always_ff @(posedge sram_clk) begin
-    write_flag <= {write_flag[0], issue_write};
-    sram_dq_oe <= write_flag[1];
+    write_flag <= {write_flag[1:0], issue_write};
+    sram_dq_oe <= write_flag[2];
   end
 
   always_ff @(posedge sram_clk) begin
     write_data_q[0] <= issue_data;
     if (write_flag[0]) write_data_q[1] <= write_data_q[0];
-    if (write_flag[1]) sram_dq_out <= write_data_q[1];
+    if (write_flag[1]) write_data_q[2] <= write_data_q[1];
+    if (write_flag[2]) sram_dq_out <= write_data_q[2];
   end
 
   // tag each read until its data is in the input register
@@ -200,10 +203,10 @@ module sram_queue #(
       return_read <= 1'b0;
       return_scrub <= 1'b0;
     end else begin
-      tag_read <= {tag_read[READ_DELAY-2:0], read_grant};
-      tag_scrub <= {tag_scrub[READ_DELAY-2:0], scrub_read_grant};
-      return_read <= tag_read[READ_DELAY-1];
-      return_scrub <= tag_scrub[READ_DELAY-1];
+      tag_read <= {tag_read[READ_DELAY-1:0], read_grant};
+      tag_scrub <= {tag_scrub[READ_DELAY-1:0], scrub_read_grant};
+      return_read <= tag_read[READ_DELAY];
+      return_scrub <= tag_scrub[READ_DELAY];
     end
   end
 

@@ -119,3 +119,12 @@ def test_hold_violation_fails(tmp_path):
     result = run_summary("hold_violation", tmp_path)
     assert result.returncode == 1, result.stdout
     assert "Hold violations: 2" in result.stdout
+
+
+def test_units_of_control_copies_and_sram_copies():
+    # the SRAM command copies have g_copy blocks but belong to the SRAM unit
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import timing_summary
+    assert timing_summary.unit_of("core.ctrl.g_copy[1].control.ctrl_q.frozen") == "g_copy[1]"
+    assert timing_summary.unit_of("core.sram.queue.control_copies.g_copy[2].register.held[0]") == "sram"
+    assert timing_summary.unit_of("core.sram.queue.address_copies.g_stage[0].register.held[3]") == "sram"
