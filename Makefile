@@ -107,7 +107,8 @@ mutation:
 ci: override SEG_LOG2 = 12
 ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
 
-release: ci tb-full tb-directed tb-coverage tb-netlist accuracy release-timing
+# The routes take longest, so they start first.
+release: release-timing ci tb-full tb-directed tb-coverage tb-netlist accuracy
 	$(MAKE) flash-image
 
 clean:
