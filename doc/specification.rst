@@ -1507,7 +1507,8 @@ two tiles of its pad, as are the voters of the SRAM command outputs and
 their register copies. Placed freely, the read registers lay up to 3.2 ns
 of wire from their pads and the command voters up to 7.75 ns of clock,
 logic and wire, and the read data and command setup margins went negative
-on seeds 2 and 3 of df45872. The rest of each interface is placed freely.
+on seeds 2 and 3 of df45872. The stage copies that load the command
+copies are placed freely. The rest of each interface is placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
@@ -2286,7 +2287,11 @@ SRAM bus
 The bus cycle is given under SRAM bus in the Analyzer interface document.
 The address, ``sram_ce_n`` and ``sram_we_n`` registers are triplicated and
 voted straight onto the pins, because a register after the vote would be
-an unprotected copy of every command. The write data and its output enable
+an unprotected copy of every command. Each copy is loaded from a stage copy
+of its own, which takes the queue's decision, so a single upset in either
+register is outvoted and the route from the queue to the pad copies starts
+at a flop. On seed 3 of 16b6544 the chip and write enable copies took the
+decision logic and that route in one clock (10.87 ns). The write data and its output enable
 leave from fabric registers, the forwarded clocks from ODDRX1F on
 sram_clk, and the DQ inputs go straight from the input buffers to a
 register in the controller.
