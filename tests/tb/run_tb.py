@@ -2,6 +2,7 @@
 """Top-level testbench runner"""
 import argparse
 import concurrent.futures
+import fcntl
 import hashlib
 import json
 import os
@@ -1135,6 +1136,22 @@ def build(rtl_dir, seg_log2, coverage, jobs, log, extra=(), phy_reset_ns=None, n
     variant = "seg%d%s%s" % (seg_log2, "_cov" if coverage else "", "_netlist" if netlist else "")
     obj_dir = os.path.join(BUILD_DIR, "obj_%s_%s" % (variant, key))
     binary = os.path.join(obj_dir, "Vtb_top")
+
+    # Hold the variant's lock while building. make -j runs several suites
+    # at once, and two Verilator builds in one folder spoil each other's
+    # precompiled headers.
+    os.makedirs(BUILD_DIR, exist_ok=True)
+    with open(os.path.join(BUILD_DIR, "obj_%s.lock" % variant), "w") as lock:
+        if not os.path.exists(binary):
+            log("build: taking the %s build lock" % variant)
+        fcntl.flock(lock, fcntl.LOCK_EX)
+        return build_locked(command_parts=(flags, sources), obj_dir=obj_dir, binary=binary, variant=variant,
+                            seg_log2=seg_log2, coverage=coverage, log=log)
+
+
+def build_locked(command_parts, obj_dir, binary, variant, seg_log2, coverage, log):
+    """Build one variant's model under its lock, or reuse a finished one."""
+    flags, sources = command_parts
     if os.path.exists(binary):
         log("build: reusing %s" % os.path.relpath(obj_dir, ROOT))
         return binary

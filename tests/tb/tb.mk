@@ -42,9 +42,10 @@ tb-netlist:
 	$(TB_RUN) --netlist --case smoke_pulses --case smoke_clock_loss --suffix _netlist
 	! $(TB_RUN) --case smoke_pulses --plant --judge-only --suffix _netlist
 
-# line coverage of rtl/ over the smoke and directed cases
+# line coverage of rtl/ over the smoke and directed cases, in run folders of
+# their own, because make -j runs the same cases without coverage beside them
 tb-coverage:
-	$(TB_RUN) --coverage --suite smoke --suite directed
+	$(TB_RUN) --coverage --suite smoke --suite directed --suffix _cov
 
 # eye of the DELAYF and IDDRX2F models at three lane skews
 tb-models:
