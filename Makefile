@@ -107,8 +107,14 @@ mutation:
 ci: override SEG_LOG2 = 12
 ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
 
-# The routes take longest, so they start first.
-release: release-timing ci tb-full tb-directed tb-coverage tb-netlist accuracy
+# The routes take longest, so they must take the first job slot. Synthesis
+# runs first on its own, or make fills every slot with benches while it
+# waits and the routes start only when a bench ends.
+RELEASE_PARTS := release-timing ci tb-full tb-directed tb-coverage tb-netlist accuracy
+
+release:
+	$(MAKE) synth
+	$(MAKE) -k $(RELEASE_PARTS)
 	$(MAKE) flash-image
 
 clean:
