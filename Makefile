@@ -107,14 +107,18 @@ mutation:
 ci: override SEG_LOG2 = 12
 ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
 
-# The routes take longest, so they must take the first job slot. Synthesis
-# runs first on its own, or make fills every slot with benches while it
-# waits and the routes start only when a bench ends.
-RELEASE_PARTS := release-timing ci tb-full tb-directed tb-coverage tb-netlist accuracy
+# The routes take longest. make fills its job slots in an order of its own,
+# and twice left the routes waiting behind hours of benches, so they run in
+# a make of their own beside the benches, after synthesis.
+BENCH_PARTS := ci tb-full tb-directed tb-coverage tb-netlist accuracy
 
 release:
 	$(MAKE) synth
-	$(MAKE) -k $(RELEASE_PARTS)
+	$(MAKE) -j1 release-timing > $(BUILD)/release-timing.log 2>&1 & \
+	  $(MAKE) -k $(BENCH_PARTS); benches=$$?; \
+	  wait $$!; timing=$$?; cat $(BUILD)/release-timing.log; \
+	  echo "release: benches exit $$benches, release-timing exit $$timing"; \
+	  test $$benches -eq 0 && test $$timing -eq 0
 	$(MAKE) flash-image
 
 clean:
