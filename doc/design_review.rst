@@ -969,4 +969,4 @@ Findings during design
      - high
      - open. The scope now fails a memory that gets no upset.
      - ``ram_chip`` scope, judge test ``test_judges.py`` with
-       ``ram_writes_outside.log``
+       ``ram_reads.log``

@@ -276,6 +276,9 @@ def campaign(scope, args):
         print(f"{scope.name}: the RTL under the same testbench gives the same outputs (trace hash equal)")
     if problems:
         raise SystemExit(f"{scope.name}: the stimulus did not do its job: {'; '.join(problems)}")
+    if args.clean_only:
+        print(f"{scope.name}: clean run {clean['seconds']:.1f} s, stimulus check passed, no upset run", flush=True)
+        return {}
     phases = clean["phases"]
     times = injection_times(phases[:-1], phases[-1][1], scope.per_phase)
     print(f"{scope.name}: clean run {clean['seconds']:.1f} s, {len(phases)} phases, {len(times)} injection times",
@@ -346,7 +349,9 @@ def parse_intervals(text):
             side, interval = fields[1], int(fields[2])
             seen["frames"][side].setdefault(interval, []).append(
                 {"length": int(fields[3]), "hash": fields[4], "port": int(fields[5]), "type": int(fields[6]),
-                 "pulse": int(fields[7]), "flags": int(fields[8]), "bad": int(fields[9]), "marked": int(fields[10])})
+                 "pulse": int(fields[7]), "flags": int(fields[8]), "bad": int(fields[9]), "marked": int(fields[10]),
+                 "errored": int(fields[11]) if len(fields) > 11 else 0,
+                 "payload": bytes.fromhex(fields[12]) if len(fields) > 12 else None})
         elif kind == "CHECK":
             interval = int(fields[1])
             seen["checks"][interval] = {key: int(value) for key, value in re.findall(r"(\w+) (\d+)(?= |$)",
@@ -508,14 +513,21 @@ def interval_campaign(scope, args):
             kept.append(job)
         jobs = kept
     upsets = sum(len(job["upsets"]) for job in jobs)
-    print(f"{scope.name}: {upsets} upsets in {len(jobs)} runs on {min(args.jobs, MAX_JOBS)} processes", flush=True)
     (results_folder / "jobs.json").write_text(json.dumps(jobs, indent=1))
+    if args.clean_only:
+        print(f"{scope.name}: {upsets} upsets placed in {len(jobs)} runs, none run", flush=True)
+        jobs = []
+        if seen is None:
+            seen = clean_result()
+    else:
+        print(f"{scope.name}: {upsets} upsets in {len(jobs)} runs on {min(args.jobs, MAX_JOBS)} processes",
+              flush=True)
     results, failures = [], []
 
     # a memory that got no upset went unchecked, which fails the scope
     for name in getattr(scope, "unplaced", []):
         record = {"verdict": "error", "name": name, "unit": name, "memory": name, "kind": "-", "window": "-",
-                  "detail": "no upset placed, no write in its window"}
+                  "detail": "no upset placed, the clean run reads none of its words again after a write"}
         results.append(record)
         failures.append(record)
         print(f"{scope.name}: error: {name} got no upset", flush=True)
@@ -601,6 +613,13 @@ def interval_campaign(scope, args):
             print(f"{scope.name}: {done_runs} runs done, {len(results)} upsets judged, {len(failures)} "
                   f"failures, {len(queue) + len(running)} runs left, {time.time() - started:.0f} s", flush=True)
 
+    # fail the memories with too few observed upsets
+    if hasattr(scope, "scope_failures") and not args.clean_only:
+        for record in scope.scope_failures(results):
+            results.append(record)
+            failures.append(record)
+            print(f"{scope.name}: {record['verdict']}: {record['detail']}", flush=True)
+
     # the RTL under the same testbench must send the same frames as the clean netlist
     if reference_future is not None:
         reference = reference_future.result()
@@ -654,6 +673,9 @@ def main():
     parser.add_argument("--keep", action="store_true", help="keep the build folder")
     parser.add_argument("--build-dir", help="folder for the netlists, simulations and results")
     parser.add_argument("--build-only", action="store_true", help="synthesize and build, then stop")
+    parser.add_argument("--build-jobs", type=int, help="compiler processes of each Verilator build")
+    parser.add_argument("--clean-only", action="store_true",
+                        help="check the run without an upset and place the upsets, then stop")
     parser.add_argument("--pulses", type=int, help="pulses a run, for the interval scopes")
     parser.add_argument("--upset-every", type=int, help="intervals from one upset to the next in a run")
     parser.add_argument("--sample", type=int, help="random flops of the datapath scope besides the long-lived ones")
@@ -673,6 +695,9 @@ def main():
         BUILD = Path(args.build_dir).resolve()
     if args.jobs > MAX_JOBS:
         parser.error(f"at most {MAX_JOBS} processes")
+    if args.build_jobs:
+        global BUILD_JOBS, FLAT_BUILD_JOBS
+        BUILD_JOBS = FLAT_BUILD_JOBS = args.build_jobs
     names = list(scopes.SCOPES) if args.scope == "all" else [args.scope]
     passed = True
     caught = False
@@ -697,6 +722,9 @@ def main():
     if args.build_only:
         print("built, no upset was run")
         return 0
+    if args.clean_only:
+        print("clean run only, no upset was run: " + ("PASS" if passed else "FAIL"))
+        return 0 if passed else 1
 
     # a broken voter must show as output differences or unrepaired state, never as crashes
     if args.broken:

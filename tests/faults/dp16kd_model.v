@@ -188,6 +188,48 @@ module DP16KD (
       $display("WRITE %m %0d %0.1f", address_b[13:4], $realtime);
   end
 
+  // Reads go to the log as runs, one line for each word read on consecutive
+  // clocks of one port with its first and last read, because some ports read
+  // on every clock. A 36-bit read is logged at its even word.
+  reg        run_open_a = 1'b0, run_open_b = 1'b0;
+  reg [9:0]  run_word_a, run_word_b;
+  real       run_first_a, run_last_a, run_first_b, run_last_b;
+
+  wire       read_a = CEA && enable_a && DATA_WIDTH_A != 36 && !(WEA && WRITEMODE_A == "NORMAL");
+  wire       read_b = CEB && enable_b && (DATA_WIDTH_B == 36 || !(WEB && WRITEMODE_B == "NORMAL"));
+  wire [9:0] word_a = address_a[13:4];
+  wire [9:0] word_b = DATA_WIDTH_B == 36 ? {address_b[13:5], 1'b0} : address_b[13:4];
+
+  always @(posedge clock_a) begin
+    if (log_writes && run_open_a && (!read_a || word_a != run_word_a || $realtime > log_to)) begin
+      $display("READ %m %0d %0.1f %0.1f", run_word_a, run_first_a, run_last_a);
+      run_open_a = 1'b0;
+    end
+    if (log_writes && read_a && $realtime >= log_from && $realtime <= log_to) begin
+      if (!run_open_a) begin
+        run_word_a = word_a;
+        run_first_a = $realtime;
+      end
+      run_open_a = 1'b1;
+      run_last_a = $realtime;
+    end
+  end
+
+  always @(posedge clock_b) begin
+    if (log_writes && run_open_b && (!read_b || word_b != run_word_b || $realtime > log_to)) begin
+      $display("READ %m %0d %0.1f %0.1f", run_word_b, run_first_b, run_last_b);
+      run_open_b = 1'b0;
+    end
+    if (log_writes && read_b && $realtime >= log_from && $realtime <= log_to) begin
+      if (!run_open_b) begin
+        run_word_b = word_b;
+        run_first_b = $realtime;
+      end
+      run_open_b = 1'b1;
+      run_last_b = $realtime;
+    end
+  end
+
   always @(posedge clock_a) begin
     if (CEA && enable_a) begin
       access(DATA_WIDTH_A, address_a, data_a, data_b, WEA, WRITEMODE_A == "WRITETHROUGH", low_a, high_a);

@@ -105,6 +105,7 @@ module fault_datapath_tb;
     logic          sram_dq_oe;
     logic [7:0]    tx_data;
     logic          tx_en;
+    logic          tx_er;
     logic [2:0]    train_start;
     logic          rsp_valid;
     logic [31:0]   rsp_data;
@@ -134,7 +135,7 @@ module fault_datapath_tb;
     .sram_adv_ld(seen.sram_adv_ld), .sram_oe_n(seen.sram_oe_n), .sram_cke_n(seen.sram_cke_n),
     .sram_dq_out(seen.sram_dq_out), .sram_dq_oe(seen.sram_dq_oe), .sram_dq_in(sram_dq_applied),
     .eth_rx_data(8'h01), .eth_rx_dv(1'b0), .eth_rx_er(1'b0), .eth_tx_data(seen.tx_data), .eth_tx_en(seen.tx_en),
-    .eth_tx_er(), .eth_mdc(), .eth_mdio_out(), .eth_mdio_oe(), .eth_mdio_in(1'b1), .eth_phy_reset_n(),
+    .eth_tx_er(seen.tx_er), .eth_mdc(), .eth_mdio_out(), .eth_mdio_oe(), .eth_mdio_in(1'b1), .eth_phy_reset_n(),
     .eth_req_valid(), .eth_req(), .copy_req_valid(applied.req_valid), .copy_req(applied.req),
     .copy_rsp_valid_voted(seen.rsp_valid), .copy_rsp_data_voted(seen.rsp_data),
     .copy_rsp_status_voted(seen.rsp_status), .counters_gray(seen.counters), .interlock_permit(seen.permit),
@@ -244,6 +245,7 @@ module fault_datapath_tb;
   localparam int RECORD_PORT = 41001;
 
   byte unsigned frame_bytes [$];
+  bit           frame_error = 1'b0;
   int           frames_sent = 0, records_sent = 0;
 
   function automatic int field(byte unsigned frame [$], int offset, int size);
@@ -253,9 +255,15 @@ module fault_datapath_tb;
     return value;
   endfunction
 
+  // +frame_payload adds the UDP payload of every record frame in hex, for the RAM judge
+  bit frame_payload = 1'b0;
+
+  initial frame_payload = $test$plusargs("frame_payload");
+
   task automatic report_frame(string side, byte unsigned frame [$]);
     longint unsigned hash;
     int port, kind, pulse, flags, bad, marked;
+    string payload;
     hash = 64'hCBF2_9CE4_8422_2325;
     foreach (frame[k]) hash = (hash ^ 64'(frame[k])) * 64'h100_0000_01B3;
     port = field(frame, 42, 2);
@@ -269,18 +277,41 @@ module fault_datapath_tb;
       bad = field(frame, 50 + 12, 2);
       for (int k = 50 + 16; k + 1 < frame.size() - 4; k += 2) if (field(frame, k, 2) == 16'h8000) marked++;
     end
-    $display("FRAME %s %0d %0d %016h %0d %0d %0d %0d %0d %0d", side, interval, frame.size(), hash, port, kind,
-             pulse, flags, bad, marked);
+    payload = "";
+    if (frame_payload && port == RECORD_PORT)
+      for (int k = 50; k < frame.size() - 4; k++) payload = {payload, $sformatf("%02h", frame[k])};
+    $display("FRAME %s %0d %0d %016h %0d %0d %0d %0d %0d %0d %0d %s", side, interval, frame.size(), hash, port,
+             kind, pulse, flags, bad, marked, frame_error, payload);
   endtask
 
   always @(negedge tx_clk) begin
-    if (seen.tx_en) frame_bytes.push_back(seen.tx_data);
-    else if (frame_bytes.size() != 0) begin
+    if (seen.tx_en) begin
+      frame_bytes.push_back(seen.tx_data);
+      if (seen.tx_er) frame_error = 1'b1;
+    end else if (frame_bytes.size() != 0) begin
       report_frame("g", frame_bytes);
       frames_sent++;
       if (field(frame_bytes, 42, 2) == RECORD_PORT && field(frame_bytes, 52, 1) == 1) records_sent++;
       frame_bytes.delete();
+      frame_error = 1'b0;
     end
+  end
+
+  // external SRAM log for choosing upset words: a command taken at the last
+  // rising edge reads or writes the array at the next one
+  bit  log_memory = 1'b0;
+  real log_to = 1.0e12;
+
+  initial begin
+    log_memory = $test$plusargs("log_memory");
+    void'($value$plusargs("log_to=%f", log_to));
+  end
+
+  always @(negedge sram_clk) begin
+    if (log_memory && $realtime <= log_to && sram.read_pending)
+      $display("READ sram %0d %0.1f %0.1f", sram.read_addr, $realtime + 5.0, $realtime + 5.0);
+    if (log_memory && $realtime <= log_to && sram.write_pipe[1])
+      $display("WRITE sram %0d %0.1f", sram.write_addr[1], $realtime + 5.0);
   end
 
   // Check points. The clean run writes the whole state of the block, the
@@ -486,6 +517,7 @@ module fault_datapath_tb;
       train_timer = int'(reference_side.train_timer);
       if (frame_bytes.size() != 0) report_frame("g", frame_bytes);
       frame_bytes.delete();
+      frame_error = 1'b0;
       $display("RESTORE %0d at %0.1f ns", interval, $realtime);
     end
   endtask

@@ -168,6 +168,8 @@ def write_model(netlist, top, flop_paths, memory_paths, module_name):
 
     groups = defaultdict(list)
     instances = []
+    logs = []
+    read_logs = {}
     carries = 0
     for cell in flat.cells:
         kind, pins, params = cell["type"], cell["connections"], cell["parameters"]
@@ -238,6 +240,9 @@ def write_model(netlist, top, flop_paths, memory_paths, module_name):
             body.append(f"  logic [3:0] {name} [16];")
             body.append(f"  initial for (int k = 0; k < 16; k++) {name}[k] = 4'd0;")
             body.append(f"  always @({edge} {write_clock}) if ({enable}) {name}[{write_address}] <= {data};")
+            logs.append(f"  always @({edge} {write_clock}) if (memory_log && {enable} && $realtime <= memory_log_end)")
+            logs.append(f'    $display("WRITE %m.{name} %0d %0.1f", {write_address}, $realtime);')
+            read_logs.setdefault(read_address, []).append(name)
             for position, bit in enumerate(pins["DO"]):
                 if isinstance(bit, int):
                     body.append(f"  assign n{bit} = {name}[{read_address}][{position}];")
@@ -260,6 +265,28 @@ def write_model(netlist, top, flop_paths, memory_paths, module_name):
         else:
             raise SystemExit(f"netlist_model: unhandled cell {kind}")
 
+    # LUT RAM log for choosing upset words. A read line gives a read address
+    # with the times it was set and left, once for all cells that share it.
+    if logs:
+        lines.append("  bit  memory_log = 1'b0;")
+        lines.append("  real memory_log_end = 1.0e12;")
+        lines.append("")
+        lines.append("  initial begin")
+        lines.append('    memory_log = $test$plusargs("log_memory");')
+        lines.append('    void\'($value$plusargs("log_to=%f", memory_log_end));')
+        lines.append("  end")
+        lines.append("")
+    for number, (address, names) in enumerate(read_logs.items()):
+        word, since = f"read_word_{number}", f"read_since_{number}"
+        logs.append(f"  logic [3:0] {word} = 4'd0;")
+        logs.append(f"  real {since} = 0.0;")
+        logs.append(f"  always @({address}) if (memory_log && {address} != {word}) begin")
+        logs.append(f"    if ($realtime > {since} && {since} <= memory_log_end)")
+        logs.append(f'      $display("READ %m.{"+".join(names)} %0d %0.1f %0.1f", {word}, {since}, $realtime);')
+        logs.append(f"    {word} = {address};")
+        logs.append(f"    {since} = $realtime;")
+        logs.append("  end")
+
     for target, bit in outputs:
         body.append(f"  assign {target} = {sig(bit)};")
     for target, bit in flat.wires:
@@ -277,6 +304,8 @@ def write_model(netlist, top, flop_paths, memory_paths, module_name):
         lines.append(f"  logic n{bit};")
     lines.append("")
     lines.extend(body)
+    lines.append("")
+    lines.extend(logs)
     lines.append("")
     lines.extend(instances)
     lines.append("")

@@ -1,5 +1,7 @@
 """Protected blocks: sources, testbench, upset targets and verdicts"""
+import bisect
 import difflib
+import math
 import random
 import re
 import subprocess
@@ -166,8 +168,13 @@ class Control(Scope):
 
     def check_stimulus(self, clean):
         counts = stimulus_counts(clean["stimulus"])
-        wanted = {"leads": 6, "trails": 4, "trips": 1, "permit_rises": 3, "losses": 1, "trainings": 2, "infos": 6,
-                  "check": 1, "address": 1, "refused": 1, "ok": 20, "tx_changes": 10, "rx_changes": 5}
+
+        # The three reloads are those that follow the three trainings. The tap
+        # reload 8,192 dp_clk cycles after a trailing edge never fires in this
+        # stimulus, which is shorter than that delay, so no upset meets it.
+        wanted = {"leads": 10, "trails": 4, "trips": 1, "permit_rises": 4, "losses": 1, "trainings": 3,
+                  "reloads": 3, "infos": 12, "check": 1, "address": 1, "refused": 1, "ok": 20, "tx_changes": 10,
+                  "rx_changes": 5}
         return [f"{key} {counts.get(key)} < {value}" for key, value in wanted.items() if counts.get(key, 0) < value]
 
 
@@ -1014,13 +1021,174 @@ class Datapath(Scope):
 SCOPES["datapath"] = Datapath
 
 
+# record packets as the RAM judge reads them, offsets into the UDP payload
+RECORD_PORT = 41001
+FIT_OFFSETS = (("leading", 20), ("trailing", 36))
+FIT_BYTES = 16
+FIT_STATUS = 10
+FIT_UNCORRECTABLE = 0x40
+SEGMENT_OFFSETS = (52, 60)
+SEGMENT_FLAGS = 7
+SEGMENT_BLANKED = 0x04
+RECORD_UNCORRECTABLE = 68
+PACKET_UNCORRECTABLE = 12
+SAMPLES = 16
+SAMPLE_MARK = 0x8000
+SEGMENT_NAMES = ("leading", "trailing")
+
+# Marks that a record may carry for a double error in each memory. A changed
+# record passes only where every change in it carries one of its memory's
+# marks, and a changed fit is explained by its own status bit 6 alone.
+#   sample        the changed sample is sent as 0x8000
+#   packet count  the sample packet's uncorrectable count is above the clean run's
+#   record count  the header's uncorrectable count is above the clean run's
+#   blanked       the changed segment's flags gain bit 2
+#   fit status    the changed fit has status bit 6
+#   frame error   the frame ends with tx_er, so the receiver drops it
+# The trigger entry FIFOs and the Ethernet receive buffer have no mark in the
+# record format, so any record that they change fails.
+RAM_MARKS = {
+    "external SRAM": ("sample", "packet count", "record count"),
+    "segment 0 halves": ("sample", "packet count", "record count"),
+    "segment 1 halves": ("sample", "packet count", "record count"),
+    "readout packet buffer": ("sample", "record count"),
+    "header store": ("packet count", "record count"),
+    "Ethernet record FIFO": ("sample", "frame error"),
+    "port B FIFO": ("blanked", "fit status"),
+    "fit trace buffer 0": ("fit status",),
+    "fit trace buffer 1": ("fit status",),
+    "fit event queue": ("fit status",),
+    "segment 0 trigger entry FIFO": (),
+    "segment 1 trigger entry FIFO": (),
+    "Ethernet receive buffer": (),
+}
+
+
+def payload_word(data, offset):
+    return int.from_bytes(data[offset:offset + 2], "big") if offset + 2 <= len(data) else None
+
+
+def record_packets(frames):
+    """Record frames by (pulse, segment, packet index, repeat); the header has segment -1."""
+    packets = {}
+    for frame in frames:
+        if frame["port"] != RECORD_PORT:
+            continue
+        data = frame.get("payload")
+        if not data:
+            raise ValueError("a record frame has no payload in the log, so its flags cannot be read "
+                             "(the runs need +frame_payload)")
+        if frame["type"] == 1:
+            key = (frame["pulse"], -1, 0)
+        else:
+            key = (frame["pulse"], data[3], payload_word(data, 8))
+        repeat = sum(1 for other in packets if other[:3] == key)
+        packets[key + (repeat,)] = frame
+    return packets
+
+
+def packet_name(key):
+    if key[1] == -1:
+        return "header"
+    return f"{SEGMENT_NAMES[key[1]] if key[1] < 2 else f'segment {key[1]}'} packet {key[2]}"
+
+
+def record_changes(golden, faulty):
+    """Every difference between the record packets of the clean and the upset run, each with the marks that
+    the upset run's record carries for it."""
+    before, after = record_packets(golden), record_packets(faulty)
+    changes = []
+
+    def change(key, what, marks):
+        changes.append({"pulse": key[0], "what": f"{packet_name(key)}: {what}", "marks": set(marks)})
+
+    for key in sorted(set(before) | set(after)):
+        old, new = before.get(key), after.get(key)
+        old_head = before.get((key[0], -1, 0, 0))
+        new_head = after.get((key[0], -1, 0, 0))
+        old_count = payload_word(old_head["payload"], RECORD_UNCORRECTABLE) or 0 if old_head else 0
+        new_count = payload_word(new_head["payload"], RECORD_UNCORRECTABLE) or 0 if new_head else 0
+        record_marks = {"record count"} if new_count > old_count else set()
+
+        # missing and extra packets
+        if new is None:
+            change(key, "missing", record_marks)
+            continue
+        frame_marks = {"frame error"} if new.get("errored") else set()
+        if old is None:
+            change(key, "not in the clean run", record_marks | frame_marks)
+            continue
+        if old["payload"] == new["payload"]:
+            if old["hash"] != new["hash"]:
+                change(key, "frame differs outside its payload", frame_marks)
+            continue
+        old_data, new_data = old["payload"], new["payload"]
+
+        # header: fits, segment descriptors and the other fields
+        if key[1] == -1:
+            skip = set(range(RECORD_UNCORRECTABLE, RECORD_UNCORRECTABLE + 2))
+            for edge, offset in FIT_OFFSETS:
+                skip |= set(range(offset, offset + FIT_BYTES))
+                if old_data[offset:offset + FIT_BYTES] != new_data[offset:offset + FIT_BYTES]:
+                    status = new_data[offset + FIT_STATUS] if offset + FIT_STATUS < len(new_data) else 0
+                    marks = frame_marks | ({"fit status"} if status & FIT_UNCORRECTABLE else set())
+                    change(key, f"{edge} fit changed, status 0x{status:02x}", marks)
+            for offset in SEGMENT_OFFSETS:
+                flags = offset + SEGMENT_FLAGS
+                if flags < min(len(old_data), len(new_data)):
+                    skip.add(flags)
+                    gained = new_data[flags] & ~old_data[flags]
+                    if (old_data[flags] ^ new_data[flags]) & ~gained or gained & ~SEGMENT_BLANKED:
+                        change(key, f"segment flags 0x{old_data[flags]:02x} became 0x{new_data[flags]:02x}",
+                               frame_marks | record_marks)
+                    elif gained:
+                        change(key, "segment flags gained blanked", frame_marks | {"blanked"})
+            if new_count != old_count:
+                change(key, f"uncorrectable count {old_count} became {new_count}", frame_marks | record_marks)
+            fields = [k for k in range(max(len(old_data), len(new_data))) if k not in skip
+                      and (old_data[k:k + 1] != new_data[k:k + 1])]
+            if fields:
+                change(key, f"bytes {fields[:6]} changed", frame_marks | record_marks)
+            continue
+
+        # sample packet: its header, then sample by sample
+        old_packet = payload_word(old_data, PACKET_UNCORRECTABLE) or 0
+        new_packet = payload_word(new_data, PACKET_UNCORRECTABLE) or 0
+        packet_marks = {"packet count"} if new_packet > old_packet else set()
+        if old_data[:PACKET_UNCORRECTABLE] != new_data[:PACKET_UNCORRECTABLE] \
+                or old_data[PACKET_UNCORRECTABLE + 2:SAMPLES] != new_data[PACKET_UNCORRECTABLE + 2:SAMPLES] \
+                or new_packet < old_packet:
+            change(key, "packet header changed", frame_marks | packet_marks | record_marks)
+        elif new_packet > old_packet:
+            change(key, f"uncorrectable count {old_packet} became {new_packet}", frame_marks | packet_marks)
+        blanked = set()
+        if key[1] in (0, 1) and new_head:
+            flags = SEGMENT_OFFSETS[key[1]] + SEGMENT_FLAGS
+            old_flags = old_head["payload"][flags] if old_head and flags < len(old_head["payload"]) else 0
+            if flags < len(new_head["payload"]) and new_head["payload"][flags] & SEGMENT_BLANKED & ~old_flags:
+                blanked = {"blanked"}
+        by_marks = {}
+        for position in range(SAMPLES, max(len(old_data), len(new_data)), 2):
+            old_sample, new_sample = payload_word(old_data, position), payload_word(new_data, position)
+            if old_sample == new_sample:
+                continue
+            marks = frame_marks | packet_marks | record_marks | blanked
+            if new_sample == SAMPLE_MARK:
+                marks.add("sample")
+            by_marks.setdefault(frozenset(marks), []).append((position - SAMPLES) // 2)
+        for marks, samples in by_marks.items():
+            change(key, f"{len(samples)} samples changed, first {samples[0]}", marks)
+    return changes
+
+
 class RamChip(Datapath):
     """Single and double errors in words of every RAM of the datapath block and the external SRAM."""
     name = "ram_chip"
     build_name = "datapath"
-    failing = ("error", "interlock", "corrupt", "not_flagged", "unrepaired")
+    failing = ("error", "interlock", "corrupt", "not_flagged", "unrepaired", "few_observed")
     upset_every = 1
     per_group = 40
+    observed_minimum = 10
 
     def sources(self, out, broken):
         return with_planted_flag(super().sources(out, broken), out, broken)
@@ -1028,8 +1196,9 @@ class RamChip(Datapath):
     ram_intervals = 4
 
     def prepare(self, out):
-        # upsets go into the first intervals only, so the write log stays short
+        # upsets go into the first intervals only, so the memory log stays short
         super().prepare(out)
+        self.plusargs.append("+frame_payload")
         self.clean_plusargs += ["+log_memory", f"+log_to={self.checks[self.ram_intervals]}"]
 
     def observe_design(self, design):
@@ -1037,15 +1206,27 @@ class RamChip(Datapath):
         self.design = design
 
     def observe_writes(self, text):
-        """Block RAM writes of the clean run, by cell: address and time. Cell m<k> of the model is memory k."""
-        self.writes = {}
+        """Writes and reads of the clean run by memory. Cell m<k> or r<k> of the model is memory k, and "sram"
+        the external SRAM. A read line covers one word read from its first to its last time, and a LUT RAM
+        read line names every cell with that read address."""
+        self.writes, self.reads = {}, {}
         for line in text.splitlines():
             fields = line.split()
-            if len(fields) != 4 or fields[0] != "WRITE":
+            if not fields or fields[0] not in ("WRITE", "READ") or len(fields) != (4 if fields[0] == "WRITE" else 5):
                 continue
-            found = re.search(r"\.block\.m(\d+)$", fields[1])
-            if found:
-                self.writes.setdefault(int(found.group(1)), []).append((int(fields[2]), float(fields[3])))
+            name = fields[1].rsplit(".", 1)[-1]
+            if name == "sram":
+                cells = ["sram"]
+            elif fields[1].startswith("fault_datapath_tb.block.") and re.fullmatch(r"[mr]\d+(\+r\d+)*", name):
+                cells = [int(part[1:]) for part in name.split("+")]
+            else:
+                continue
+            address = int(fields[2])
+            for cell in cells:
+                if fields[0] == "WRITE":
+                    self.writes.setdefault(cell, []).append((address, float(fields[3])))
+                else:
+                    self.reads.setdefault(cell, []).append((address, float(fields[3]), float(fields[4])))
 
     def interval_of(self, when):
         for number, check in enumerate(self.checks):
@@ -1082,74 +1263,96 @@ class RamChip(Datapath):
             groups.setdefault(name, []).append(index)
         return groups
 
-    def interval_jobs(self, targets, rng):
-        groups = self.ram_groups()
-        upsets = []
-        for name, cells in sorted(groups.items()):
-            memory_type = self.design.memories[cells[0]]["type"]
-            for number in range(self.per_group):
-                double = number % 2 == 1
-                interval = rng.randrange(1, self.ram_intervals + 1)
-                pulse = self.pulse_list[interval - 1]
-                lead = self.word_time(pulse["word"])
-                trail = self.word_time(pulse["word"] + pulse["words"])
-                upset = {"memory": name, "kind": "double" if double else "single", "interval": interval,
-                         "pulse": interval - 1, "unit": name, "class": "ram"}
-                if memory_type == "DP16KD":
-                    # a word written in this interval, upset 20 to 30 ns after its write
-                    spans = {"segment 0 halves": (lead - 300.0, lead + 800.0),
-                             "segment 1 halves": (trail - 300.0, trail + 800.0),
-                             "fit trace buffer 0": (lead, trail), "fit trace buffer 1": (trail, trail + 2000.0)}
-                    low, high = spans.get(name, (lead, self.checks[interval] - 2000.0))
-                    writes = [(cell, address, when) for cell in cells for address, when in self.writes.get(cell, [])
-                              if low <= when <= high]
-                    if not writes:
-                        continue
-                    cell, address, written = rng.choice(writes)
-                    width = int(str(self.design.memories[cell]["parameters"].get("DATA_WIDTH_A", "18")), 2)
-                    word = address + (rng.randrange(2) if width == 36 else 0)
-                    bits = rng.sample(range(18), 2) if double else [rng.randrange(18)]
-                    upset.update(cell=cell, address=word, bits=bits, time=int((written + 20) / 10) * 10 + 3.3,
-                                 window="after write")
-                else:
-                    # LUT RAM: any entry, at a time when the memory is in use
-                    spans = {"port B FIFO": (lead - 500.0, trail + 500.0),
-                             "segment 0 trigger entry FIFO": (lead + 300.0, lead + 900.0),
-                             "segment 1 trigger entry FIFO": (trail + 300.0, trail + 900.0),
-                             "fit event queue": (lead + 300.0, trail + 60000.0)}
-                    low, high = spans.get(name, (lead, trail))
-                    cell = rng.choice(cells)
-                    bits = rng.sample(range(4), 2) if double else [rng.randrange(4)]
-                    upset.update(cell=cell, address=rng.randrange(16 if name == "fit event queue" else 8),
-                                 bits=bits, time=int(rng.uniform(low, high) / 10) * 10 + 3.3, window="in use")
-                upset["name"] = f"{name} cell {upset['cell']} word {upset['address']} bits {upset['bits']}"
-                upset["interval"] = self.interval_of(upset["time"])
-                upsets.append(upset)
+    def busy_span(self, name, interval):
+        """Time span of an interval in which a memory holds words of the pulse's record."""
+        pulse = self.pulse_list[interval - 1]
+        lead = self.word_time(pulse["word"])
+        trail = self.word_time(pulse["word"] + pulse["words"])
+        spans = {"segment 0 halves": (lead - 300.0, lead + 800.0),
+                 "segment 1 halves": (trail - 300.0, trail + 800.0),
+                 "fit trace buffer 0": (lead, trail), "fit trace buffer 1": (trail, trail + 2000.0),
+                 "port B FIFO": (lead - 500.0, trail + 500.0),
+                 "segment 0 trigger entry FIFO": (lead + 300.0, lead + 900.0),
+                 "segment 1 trigger entry FIFO": (trail + 300.0, trail + 900.0),
+                 "fit event queue": (lead + 300.0, trail + 60000.0)}
+        return spans.get(name, (lead, self.checks[interval] - 2000.0))
 
-        # report memories short of upsets, because a block RAM without a write in its window gets none
-        self.unplaced = []
-        for name in sorted(groups):
-            placed = sum(1 for upset in upsets if upset["memory"] == name)
-            if placed < self.per_group:
-                print(f"{self.name}: {placed} of {self.per_group} upsets placed in {name}, "
-                      "the others found no write in their window", flush=True)
-            if not placed:
-                self.unplaced.append(name)
+    def read_windows(self, name, cell):
+        """Words of a cell that the clean run writes and reads again in one of the upset intervals, as
+        (address, earliest upset, read, interval, in the busy span). An upset between the write and the read
+        is read at that time, and the read lies 2 us or more before the interval's check."""
+        writes = {}
+        for address, when in self.writes.get(cell, []):
+            writes.setdefault(address, []).append(when)
+        for times in writes.values():
+            times.sort()
+        windows = []
+        for address, first, last in self.reads.get(cell, []):
+            interval = self.interval_of(last)
+            if not 1 <= interval <= self.ram_intervals or last > self.checks[interval] - 2000.0:
+                continue
+            times = writes.get(address, [])
+            written = times[bisect.bisect_left(times, last) - 1] if times and times[0] < last else None
+            if written is None:
+                continue
+            start = max(written, self.checks[interval - 1] + 50.0) + 10.0
+            if self.upset_times(start, last)[0] > self.upset_times(start, last)[1]:
+                continue
+            low, high = self.busy_span(name, interval)
+            windows.append((address, start, last, interval, low < last and start < high))
+        return windows
 
-        # external SRAM: a word of the pulse's slot after its drain, before the record is read
-        for number in range(self.per_group):
-            double = number % 2 == 1
-            interval = rng.randrange(1, self.ram_intervals + 1)
-            pulse = self.pulse_list[interval - 1]
-            trail = self.word_time(pulse["word"] + pulse["words"])
+    @staticmethod
+    def upset_times(start, read):
+        """First and last step of the 10 ns grid at 3.3 ns that lie from start to 2 ns before the read."""
+        return math.ceil((start - 3.3) / 10), math.floor((read - 5.3) / 10)
+
+    def aimed_upset(self, name, cell, window, double, rng):
+        address, start, read, interval, _ = window
+        when = 10 * rng.randint(*self.upset_times(start, read)) + 3.3
+        upset = {"memory": name, "kind": "double" if double else "single", "interval": self.interval_of(when),
+                 "pulse": self.interval_of(when) - 1, "unit": name, "class": "ram", "time": when, "read_at": read,
+                 "window": "before a read"}
+        if cell == "sram":
             lane = rng.randrange(4)
             bits = rng.sample(range(18 * lane, 18 * lane + 18), 2) if double else [rng.randrange(72)]
-            address = (pulse["number"] % 32) << 14 | rng.randrange(2) << 13 | rng.randrange(128)
-            when = int(rng.uniform(trail + 3000.0, trail + 60000.0) / 10) * 10 + 3.3
-            upsets.append({"memory": "external SRAM", "kind": "double" if double else "single",
-                           "interval": interval, "pulse": interval - 1, "unit": "external SRAM", "class": "ram",
-                           "address": address, "bits": bits, "time": when, "window": "stored",
-                           "name": f"SRAM word {address} bits {bits}"})
+            upset.update(address=address, bits=bits, name=f"SRAM word {address} bits {bits}")
+            return upset
+        memory = self.design.memories[cell]
+        if memory["type"] == "DP16KD":
+            width = int(str(memory["parameters"].get("DATA_WIDTH_A", "18")), 2)
+            address += rng.randrange(2) if width == 36 else 0
+            bits = rng.sample(range(18), 2) if double else [rng.randrange(18)]
+        else:
+            bits = rng.sample(range(4), 2) if double else [rng.randrange(4)]
+        upset.update(cell=cell, address=address, bits=bits, name=f"{name} cell {cell} word {address} bits {bits}")
+        return upset
+
+    def interval_jobs(self, targets, rng):
+        groups = self.ram_groups()
+        groups["external SRAM"] = ["sram"]
+        self.memory_names = sorted(groups)
+        self.unplaced = []
+        upsets = []
+
+        # every upset goes to a word that the clean run reads again, in the memory's busy span where it can
+        for name in self.memory_names:
+            windows = [(cell, window) for cell in groups[name] for window in self.read_windows(name, cell)]
+            busy = [item for item in windows if item[1][4]]
+            pool = busy or windows
+            if not pool:
+                print(f"{self.name}: {name} fails, because the clean run reads none of its words again after a "
+                      "write in the upset intervals", flush=True)
+                self.unplaced.append(name)
+                continue
+            picked = rng.sample(pool, self.per_group) if len(pool) >= self.per_group \
+                else [rng.choice(pool) for _ in range(self.per_group)]
+            reads = len({(window[0], window[2]) for _, window in picked})
+            cells = len({cell for cell, _ in picked})
+            print(f"{self.name}: {name}: {len(windows)} cell words read after a write, {len(busy)} in its busy "
+                  f"span, upsets aimed at {reads} reads in {cells} cells", flush=True)
+            for number, (cell, window) in enumerate(picked):
+                upsets.append(self.aimed_upset(name, cell, window, number % 2 == 1, rng))
 
         # one upset an interval, as many runs as the busiest interval needs
         by_interval = {}
@@ -1169,29 +1372,18 @@ class RamChip(Datapath):
             last = first
         intervals = range(first, last + 1)
         record = {**upset, "single": single}
-        pulses, other, flagged, unflagged = set(), 0, 0, 0
+        pulses, other = set(), 0
         for interval in intervals:
-            golden = clean["frames"]["g"].get(interval, [])
-            faulty = run["frames"]["g"].get(interval, [])
-            found, others = spoiled_records(golden, faulty)
+            found, others = spoiled_records(clean["frames"]["g"].get(interval, []),
+                                            run["frames"]["g"].get(interval, []))
             pulses |= found
             other += others
-            golden_hashes = {f["hash"] for f in golden}
-            golden_bad = {(f["pulse"], f["type"]): f["bad"] for f in golden}
-            for frame in faulty:
-                if frame["hash"] in golden_hashes or frame["port"] != 41001:
-                    continue
-                if frame["marked"] or frame["bad"] > golden_bad.get((frame["pulse"], frame["type"]), 0):
-                    flagged += 1
-                else:
-                    unflagged += 1
         permit = self.permit_differences(run, clean, intervals)
         flops = [self.flop_names[int(index)] for index in run["flops"].get(last, [])]
         counters = sorted({c for k in intervals for c in self.counter_differences(run, clean, k)})
         stored = sorted({slot for k in intervals for slot, (hard, soft) in run["sram"].get(k, {}).items() if hard})
-        record.update({"spoiled": sorted(str(p) for p in pulses), "flagged_frames": flagged,
-                       "unflagged_frames": unflagged, "counters": counters, "stored_slots": stored,
-                       "flops_left": flops[:10], "permit_diffs": permit[:3]})
+        record.update({"spoiled": sorted(str(p) for p in pulses), "counters": counters, "stored_slots": stored,
+                       "flops_left": flops[:10], "permit_diffs": permit[:3], "changes": []})
         if permit:
             record.update(verdict="interlock", detail=permit[0])
         elif flops and not single:
@@ -1204,24 +1396,73 @@ class RamChip(Datapath):
             else:
                 record.update(verdict="masked", detail="")
         elif pulses or other:
-            if unflagged or not flagged:
-                record.update(verdict="not_flagged", detail=f"records of pulses {record['spoiled']} differ, "
-                                                            f"{unflagged} changed frames without a flag")
-            else:
-                record.update(verdict="flagged", detail=f"{flagged} frames flagged")
+            self.judge_marks(record, upset, run, clean, intervals, other)
         elif counters:
             record.update(verdict="counted", detail=f"counters {counters}")
         elif stored:
             record.update(verdict="stored", detail=f"uncorrectable word left in slot {stored}")
         else:
             record.update(verdict="unobserved", detail="")
+
+        # An aimed single error is read by the clean run's read, and a double
+        # error is observed only where it changed a record or a counter.
+        if upset["kind"] == "single":
+            record["observed"] = record["verdict"] in ("masked", "corrupt") and upset.get("read_at") is not None
+        else:
+            record["observed"] = record["verdict"] in ("flagged", "not_flagged", "counted")
         return record
+
+    def judge_marks(self, record, upset, run, clean, intervals, other):
+        """Verdict of a double error that changed frames: each change must carry a mark of its memory."""
+        allowed = RAM_MARKS.get(upset["memory"])
+        if allowed is None:
+            record.update(verdict="error", detail=f"no marks are listed for {upset['memory']}")
+            return
+        try:
+            changes = [change for k in intervals for change in
+                       record_changes(clean["frames"]["g"].get(k, []), run["frames"]["g"].get(k, []))]
+        except ValueError as error:
+            record.update(verdict="error", detail=str(error))
+            return
+        unmarked = [change for change in changes if not change["marks"] & set(allowed)]
+        record["changes"] = [f"pulse {c['pulse']} {c['what']}, marks {', '.join(sorted(c['marks'])) or 'none'}"
+                             for c in changes][:10]
+        if other:
+            record.update(verdict="not_flagged", detail=f"{other} frames other than records differ")
+        elif not changes:
+            record.update(verdict="not_flagged", detail="record frames differ in their order only")
+        elif unmarked:
+            record.update(verdict="not_flagged",
+                          detail=f"{len(unmarked)} of {len(changes)} changes without a mark of this memory "
+                                 f"({', '.join(allowed) or 'none defined'}), first pulse {unmarked[0]['pulse']} "
+                                 f"{unmarked[0]['what']}, marks {', '.join(sorted(unmarked[0]['marks'])) or 'none'}")
+        else:
+            marks = sorted({mark for change in changes for mark in change["marks"] & set(allowed)})
+            record.update(verdict="flagged", detail=f"{len(changes)} changes, marked by {', '.join(marks)}")
+
+    def scope_failures(self, results):
+        """A memory fails where fewer than observed_minimum of its single or of its double errors were observed."""
+        failures = []
+        for name in getattr(self, "memory_names", []):
+            if name in self.unplaced:
+                continue
+            for kind in ("single", "double"):
+                records = [r for r in results if r.get("memory") == name and r.get("kind") == kind]
+                observed = sum(1 for r in records if r.get("observed"))
+                if observed < self.observed_minimum:
+                    failures.append({"verdict": "few_observed", "name": f"{name} {kind}", "unit": name,
+                                     "memory": name, "kind": kind, "window": "-",
+                                     "detail": f"{observed} of {len(records)} {kind} errors in {name} observed, "
+                                               f"{self.observed_minimum} needed"})
+        return failures
 
     def summarize(self, results):
         table = {}
         for record in results:
             row = table.setdefault(f"{record['memory']} {record['kind']}", {})
             row[record["verdict"]] = row.get(record["verdict"], 0) + 1
+            if record.get("observed"):
+                row["observed"] = row.get("observed", 0) + 1
             if record["kind"] == "single" and record.get("counters"):
                 row["counted as corrected"] = row.get("counted as corrected", 0) + 1
         return {"memories": table}

@@ -59,7 +59,9 @@ def test_missing_flag_fails():
 
 def test_flag_passes():
     record = judge(scopes.RamChip(), "double_flagged.log", ram_upset("double"))
+    print(f"double error with a flag: {record['verdict']} {record['detail']}")
     assert record["verdict"] == "flagged"
+    assert record["observed"]
 
 
 def test_single_error_that_changes_a_record_fails():
@@ -128,18 +130,150 @@ def test_listed_upset_of_an_unknown_flop_fails(tmp_path):
         raise AssertionError("a listed upset of an unknown flop was accepted")
 
 
+def memory_upset(memory, kind="double"):
+    return {"memory": memory, "kind": kind, "interval": 2, "pulse": 1, "unit": memory, "cell": 40, "address": 17,
+            "bits": [2, 9], "time": 180203.3, "read_at": 180303.3, "name": f"{memory} word 17"}
+
+
+def test_changed_fit_without_bit_6_fails():
+    record = judge(scopes.RamChip(), "fit_unflagged.log", memory_upset("fit trace buffer 0"))
+    print(f"changed fit without bit 6: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "not_flagged"
+    assert "leading fit changed, status 0x01" in record["detail"]
+
+
+def test_changed_fit_with_bit_6_passes():
+    record = judge(scopes.RamChip(), "fit_flagged.log", memory_upset("fit trace buffer 0"))
+    print(f"changed fit with bit 6: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+
+
+def test_fit_flag_does_not_count_for_the_sram():
+    record = judge(scopes.RamChip(), "fit_flagged.log", ram_upset("double"))
+    print(f"fit flag for an SRAM word: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "not_flagged"
+
+
+def test_blanked_segment_passes():
+    record = judge(scopes.RamChip(), "blanked.log", memory_upset("port B FIFO"))
+    print(f"blanked segment: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+    assert "blanked" in record["detail"]
+
+
+def test_record_count_alone_passes_for_the_header_store():
+    record = judge(scopes.RamChip(), "header_count.log", memory_upset("header store"))
+    print(f"header store word counted in the record: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+
+
+def test_blanked_segment_does_not_count_for_the_trace_buffer():
+    record = judge(scopes.RamChip(), "blanked.log", memory_upset("fit trace buffer 0"))
+    assert record["verdict"] == "not_flagged"
+
+
+def without_marks(run, clean):
+    """The run with every mark taken out of its record frames: fit status bit 6, the blanked flags, the
+    uncorrectable counts, the tx_er ends and the 0x8000 samples. A frame that is then the clean one gets its
+    hash back."""
+    hashes = {frame["payload"]: frame["hash"] for frames in clean["frames"]["g"].values() for frame in frames}
+    for frames in run["frames"]["g"].values():
+        for frame in frames:
+            data = bytearray(frame["payload"] or b"")
+            if frame["type"] == 1 and len(data) >= 72:
+                for offset in (30, 46):
+                    data[offset] &= ~0x40
+                for offset in (59, 67):
+                    data[offset] &= ~0x04
+                data[68:70] = b"\x00\x00"
+            elif frame["type"] == 2 and len(data) >= 16:
+                data[12:14] = b"\x00\x00"
+                for position in range(16, len(data) - 1, 2):
+                    if data[position:position + 2] == b"\x80\x00":
+                        data[position:position + 2] = b"\x7f\xff"
+            frame.update(payload=bytes(data), errored=0, bad=0, marked=0)
+            frame["hash"] = hashes.get(frame["payload"], frame["hash"])
+    return run
+
+
+def test_flag_removed_from_a_passing_log_fails():
+    cases = [("fit_flagged.log", memory_upset("fit trace buffer 0")), ("blanked.log", memory_upset("port B FIFO")),
+             ("double_flagged.log", ram_upset("double"))]
+    clean = campaign.parse_intervals((CASES / "clean_interval.log").read_text())
+    for case, upset in cases:
+        scope = scopes.RamChip()
+        scope.groups = {}
+        scope.flop_names = []
+        run = campaign.parse_intervals((CASES / case).read_text())
+        assert scope.judge_interval(upset, run, clean)["verdict"] == "flagged"
+        record = scope.judge_interval(upset, without_marks(run, clean), clean)
+        print(f"{case} with its flags removed: {record['verdict']} {record['detail']}")
+        assert record["verdict"] == "not_flagged"
+
+
+def test_log_without_payloads_is_an_error():
+    clean = campaign.parse_intervals((CASES / "clean_interval.log").read_text())
+    for frames in clean["frames"]["g"].values():
+        for frame in frames:
+            frame["payload"] = None
+    scope = scopes.RamChip()
+    scope.groups = {}
+    scope.flop_names = []
+    run = campaign.parse_intervals((CASES / "fit_flagged.log").read_text())
+    record = scope.judge_interval(memory_upset("fit trace buffer 0"), run, clean)
+    print(f"no payloads: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "error"
+
+
+def test_unobserved_memory_fails():
+    scope = scopes.RamChip()
+    scope.memory_names = ["fit event queue"]
+    scope.unplaced = []
+    results = []
+    for number in range(40):
+        kind = "double" if number % 2 else "single"
+        results.append(judge(scope, "clean_interval.log", memory_upset("fit event queue", kind)))
+    verdicts = sorted({(r["kind"], r["verdict"], r["observed"]) for r in results})
+    failures = scope.scope_failures(results)
+    print(f"no double error read again: {verdicts}, {[f['detail'] for f in failures]}")
+    assert ("double", "unobserved", False) in verdicts and ("single", "masked", True) in verdicts
+    assert [(f["verdict"], f["kind"]) for f in failures] == [("few_observed", "double")]
+    assert "few_observed" in scopes.RamChip.failing
+
+
+def control_stimulus(reloads):
+    return {"stimulus": [f"leads 10 trails 8 trips 1 permit_rises 4 losses 1 infos 13 trainings 3 reloads {reloads}",
+                         "status ok 30 check 1 address 1 refused 1", "settings tx_changes 21 rx_changes 11",
+                         "trace_hash 12345 end 49000.0"]}
+
+
+def test_control_stimulus_below_a_minimum_fails():
+    assert scopes.Control().check_stimulus(control_stimulus(3)) == []
+    problems = scopes.Control().check_stimulus(control_stimulus(2))
+    print(f"two reloads: {problems}")
+    assert problems == ["reloads 2 < 3"]
+    short = {"stimulus": [line.replace("infos 13", "infos 11") for line in control_stimulus(3)["stimulus"]]}
+    assert scopes.Control().check_stimulus(short) == ["infos 11 < 12"]
+
+
 class WriteLogDesign:
     memories = [{"path": ["fit", "g_window[1]", "trace", "ram"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}},
                 {"path": ["sram", "headers", "store"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}}]
 
 
-def test_memory_without_a_write_in_its_window_is_reported(tmp_path):
+def test_upsets_aim_at_words_read_again(tmp_path):
     scope = scopes.RamChip()
     scope.prepare(tmp_path)
     scope.design = WriteLogDesign()
-    scope.observe_writes((CASES / "ram_writes_outside.log").read_text())
-    jobs = scope.interval_jobs([], random.Random(scope.name))
-    placed = {upset["memory"] for job in jobs for upset in job["upsets"]}
-    print(f"memories upset: {sorted(placed)}, without an upset: {scope.unplaced}")
+    scope.observe_writes((CASES / "ram_reads.log").read_text())
+    upsets = [upset for job in scope.interval_jobs([], random.Random(scope.name)) for upset in job["upsets"]]
+    placed = sorted({upset["memory"] for upset in upsets})
+    print(f"memories upset: {placed}, without an upset: {scope.unplaced}")
     assert scope.unplaced == ["fit trace buffer 1"]
-    assert "header store" in placed and "fit trace buffer 1" not in placed
+    assert placed == ["external SRAM", "header store"]
+    reads = {(40, 25506.2): 25006.2, (41, 185146.2): 185006.2, (16400, 40001.7): 30001.7}
+    for upset in upsets:
+        written = reads[(upset["address"], upset["read_at"])]
+        assert written < upset["time"] < upset["read_at"]
+        assert scope.interval_of(upset["time"]) == scope.interval_of(upset["read_at"]) == upset["interval"]
+    assert sum(1 for upset in upsets if upset["memory"] == "header store") == scope.per_group
