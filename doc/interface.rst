@@ -791,12 +791,28 @@ Sample packet, 16 bytes of header and 2 bytes a sample:
      - u16 0
    * - 16
      - samples, i16 each, the 12-bit sample sign-extended. A sample whose
-       codeword was uncorrectable is sent as 0x8000.
+       SRAM codeword or record FIFO word was found uncorrectable is sent as
+       0x8000.
 
 A segment of ``length`` clocks gives ``ceil(8 length / 512)`` packets. A
 lost segment and a live pulse give none. A record can end with fewer
 sample packets than its header announced, when a new pulse claims its
 header entry during the readout (see below).
+
+Every packet passes the record FIFO on its way to the transmitter, and each
+FIFO word is checked again as it is sent. When a FIFO word that holds two
+samples of a sample packet is found uncorrectable, both samples are sent as
+0x8000. The packet's uncorrectable count at offset 12 and the record's count
+at offset 68 have left by then and do not include such a word, so in the
+record the 0x8000 samples are its only mark. An uncorrectable FIFO word
+anywhere else, in the header packet or in the first 16 bytes of a sample
+packet, could carry a wrong pulse number, packet index or fit. The rest of
+that frame is sent with TX_ER asserted, so the PHY sends error symbols and
+your receiving MAC discards the frame. When the FIFO word that holds the
+packet's length is uncorrectable, the packet is not sent at all. Either way
+you see the record without its header packet or with a gap in its packet
+indices. Counter 15 counts every uncorrectable FIFO word, and counter 13
+counts each packet that is cut or not sent for one.
 
 Requests that meet
 ------------------

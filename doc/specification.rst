@@ -1256,9 +1256,29 @@ answers at address 0. The PHY reset is held for 2^20 eth_tx_clk cycles
 (8.4 ms), and the PHY's status register is then polled every 2^17 cycles.
 
 A record packet is dropped and counted when the link is down, when its
-length is 0 or above 1,472 bytes, or when the FIFO runs empty in the middle
-of it. Answers without a link are discarded. The transmitter sends one
-frame at a time and takes an answer ahead of the next record packet.
+length is 0 or above 1,472 bytes, when the FIFO runs empty in the middle
+of it, or when a FIFO word outside its samples is uncorrectable. Answers
+without a link are discarded. The transmitter sends one frame at a time and
+takes an answer ahead of the next record packet.
+
+The FIFO decoder's uncorrectable flag is stored with each word in the
+prefetch queue and the head register, and the transmitter acts on it as it
+loads the word. It takes the packet type from payload byte 2. From payload
+byte 16 of a sample packet on, an uncorrectable word is loaded as
+0x80008000, so both its samples leave as 0x8000 like those of an
+uncorrectable SRAM codeword. An uncorrectable word anywhere else sets the
+same state as a FIFO underrun, which asserts TX_ER from the word's first
+byte to the end of the FCS and counts the packet as dropped. An
+uncorrectable length word is treated like an oversized one. The packet is
+dropped before it starts, and its data words are discarded as words outside
+a packet. The uncorrectable counts in the packet headers cannot include
+these words, because a word is decoded only a few cycles before it is sent
+and the header has left by then.
+
+A double error that inverts the header flag (bit 32) of a FIFO word is
+not handled. The read side then counts one packet too many or too
+few, and until the next reset of either side a packet can be sent one
+packet late or start before it is complete and be dropped as an underrun.
 
 The network settings (LOCAL_MAC to DEST_PORT) are configuration, so the
 Ethernet side keeps them in three stores, one for each control copy. Each

@@ -269,7 +269,7 @@ module eth_readout
   end
 
   // record FIFO
-  logic        head_valid, head_header, head_pop, packet_ready;
+  logic        head_valid, head_header, head_uncorrectable, head_pop, packet_ready;
   logic [31:0] head_data;
   logic        corrected_pulse, uncorrectable_pulse;
 
@@ -286,6 +286,7 @@ module eth_readout
     .head_valid          (head_valid),
     .head_header         (head_header),
     .head_data           (head_data),
+    .head_uncorrectable  (head_uncorrectable),
     .packet_ready        (packet_ready),
     .head_pop            (head_pop),
     .corrected_pulse     (corrected_pulse),
@@ -312,6 +313,7 @@ module eth_readout
     .head_valid     (head_valid),
     .head_header    (head_header),
     .head_data      (head_data),
+    .head_uncorrectable (head_uncorrectable),
     .packet_ready   (packet_ready),
     .head_pop       (head_pop),
     .sent_pulse     (sent_pulse),

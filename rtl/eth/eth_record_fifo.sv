@@ -18,6 +18,7 @@ module eth_record_fifo
   output logic        head_valid,
   output logic        head_header,
   output logic [31:0] head_data,
+  output logic        head_uncorrectable,
   output logic        packet_ready,
   input  logic        head_pop,
   output logic        corrected_pulse,
@@ -198,7 +199,7 @@ module eth_record_fifo
   logic                    decoded_valid;
   logic [WORD_BITS-1:0]    decoded_word;
   logic                    decoded_corrected, decoded_uncorrectable;
-  logic [WORD_BITS-1:0]    queue [QUEUE];
+  logic [WORD_BITS:0]      queue [QUEUE];
   logic [2:0]              queue_write, queue_read;
   logic [3:0]              queue_count;
   logic [3:0]              queue_stored;
@@ -207,7 +208,7 @@ module eth_record_fifo
   logic                    head_take;
   logic                    head_load;
   logic                    head_bypass;
-  logic [WORD_BITS-1:0]    head_word;
+  logic [WORD_BITS:0]      head_word;
   logic                    head_packet_pop;
   logic                    ready_after_pop, ready_without_pop;
 
@@ -279,9 +280,10 @@ module eth_record_fifo
     else pending <= {pending[1:0], ram_valid};
   end
 
-  // The head word sits in its own register, so the transmitter decides from
-  // flops. It is refilled from the queue, or straight from the decoder when
-  // the queue is empty. queue_count counts the head word too.
+  // The head word sits in its own register with its uncorrectable flag, so
+  // the transmitter decides from flops. It is refilled from the queue, or
+  // straight from the decoder when the queue is empty. queue_count counts
+  // the head word too.
   assign head_take = head_pop && head_valid;
   assign head_load = !head_valid || head_take;
   assign head_bypass = head_load && queue_stored == '0;
@@ -316,11 +318,11 @@ module eth_record_fifo
           queue_read <= queue_read + 1'b1;
         end else begin
           head_valid <= decoded_valid;
-          head_word <= decoded_word;
+          head_word <= {decoded_uncorrectable, decoded_word};
         end
       end
       if (decoded_valid && !head_bypass) begin
-        queue[queue_write] <= decoded_word;
+        queue[queue_write] <= {decoded_uncorrectable, decoded_word};
         queue_write <= queue_write + 1'b1;
       end
       queue_stored <= queue_stored + 4'(decoded_valid && !head_bypass) - 4'(head_load && queue_stored != '0);
@@ -331,5 +333,6 @@ module eth_record_fifo
 
   assign head_header = head_word[WORD_BITS-1];
   assign head_data = head_word[31:0];
+  assign head_uncorrectable = head_word[WORD_BITS];
 
 endmodule

@@ -27,6 +27,7 @@ module eth_tx
   input  logic          head_valid,
   input  logic          head_header,
   input  logic [31:0]   head_data,
+  input  logic          head_uncorrectable,
   input  logic          packet_ready,
   output logic          head_pop,
 
@@ -49,7 +50,8 @@ module eth_tx
   logic [1:0]  lane;
   logic [31:0] word;
   logic [8:0]  drop_words;
-  logic        underrun;
+  logic        aborted;
+  logic        sample_packet, in_samples;
   logic        choose_record;
   logic        header_last, body_last, header_load;
   // frame bytes are indexed in wire order, byte 0 first
@@ -76,7 +78,7 @@ module eth_tx
   logic        gap_done;
 
   assign record_bytes = head_data[15:0];
-  assign record_drop = head_data[16];
+  assign record_drop = head_data[16] || head_uncorrectable;
   // decide at the eleventh idle byte, latch at the twelfth
   assign gap_done = gap == 4'd10;
 
@@ -154,7 +156,9 @@ module eth_tx
       lane <= '0;
       word <= '0;
       drop_words <= '0;
-      underrun <= 1'b0;
+      aborted <= 1'b0;
+      sample_packet <= 1'b0;
+      in_samples <= 1'b0;
       choose_record <= 1'b0;
       header_last <= 1'b0;
       body_last <= 1'b0;
@@ -275,14 +279,15 @@ module eth_tx
             body_left <= job_body_length;
             frame_index <= '0;
             lane <= '0;
-            underrun <= 1'b0;
+            aborted <= 1'b0;
+            in_samples <= 1'b0;
             state <= S_HEADER;
           end
         end
 
         S_HEADER: begin
           a_en <= 1'b1;
-          a_er <= underrun;
+          a_er <= aborted;
           a_crc <= 1'b1;
           a_byte <= header[0];
           header <= {header[1:HEAD_BYTES-1], 8'h00};
@@ -291,11 +296,15 @@ module eth_tx
           body_last <= body_left == 11'd1;
           frame_index <= frame_index + 1'b1;
           if (header_left == 6'(BUFFER_LEAD)) buffer_addr <= 11'(ICMP_BODY_START);
+          // An uncorrectable word outside the samples can hold a pulse number,
+          // packet index or fit, which the host cannot check. It ends the frame
+          // with tx_er instead, and the packet counts as dropped.
           if (header_last) begin
             if (job_kind == KIND_RECORD) begin
               word <= head_data;
               head_pop <= head_valid;
-              if (!head_valid) underrun <= 1'b1;
+              sample_packet <= head_data[15:8] == 8'h02;
+              if (!head_valid || head_uncorrectable) aborted <= 1'b1;
             end
             if (body_left != '0) state <= S_BODY;
             else if (frame_index < 11'd59) state <= S_PAD;
@@ -305,17 +314,22 @@ module eth_tx
 
         S_BODY: begin
           a_en <= 1'b1;
-          a_er <= underrun;
+          a_er <= aborted;
           a_crc <= 1'b1;
           a_byte <= (job_kind == KIND_ICMP) ? buffer_byte : word[31:24];
           body_left <= body_left - 1'b1;
           body_last <= body_left == 11'd2;
           frame_index <= frame_index + 1'b1;
           lane <= lane + 1'b1;
+
+          // samples start at payload byte 16, loaded at frame byte 57
+          if (frame_index == 11'd56) in_samples <= sample_packet;
+
+          // send both samples of an uncorrectable word as 0x8000
           if (job_kind == KIND_RECORD && lane == 2'd3 && !body_last) begin
-            word <= head_data;
+            word <= (head_uncorrectable && in_samples) ? 32'h8000_8000 : head_data;
             head_pop <= head_valid;
-            if (!head_valid) underrun <= 1'b1;
+            if (!head_valid || (head_uncorrectable && !in_samples)) aborted <= 1'b1;
           end else begin
             word <= {word[23:0], 8'h00};
           end
@@ -325,7 +339,7 @@ module eth_tx
 
         S_PAD: begin
           a_en <= 1'b1;
-          a_er <= underrun;
+          a_er <= aborted;
           a_crc <= 1'b1;
           frame_index <= frame_index + 1'b1;
           if (frame_index == 11'd59) state <= S_FCS;
@@ -333,15 +347,15 @@ module eth_tx
 
         S_FCS: begin
           a_en <= 1'b1;
-          a_er <= underrun;
+          a_er <= aborted;
           a_fcs <= 1'b1;
           step <= step + 1'b1;
           if (step == 3'd3) begin
             gap <= '0;
             state <= S_IDLE;
             if (job_kind == KIND_RECORD) begin
-              sent_pulse <= !underrun;
-              dropped_pulse <= underrun;
+              sent_pulse <= !aborted;
+              dropped_pulse <= aborted;
             end
             if (job_kind == KIND_ICMP) buffer_release <= 1'b1;
           end

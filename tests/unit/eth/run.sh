@@ -9,10 +9,11 @@ here=$(dirname "$0")
 common="$rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv $rtl/eth/eth_pkg.sv $rtl/common/sync_bits.sv
   $rtl/common/reset_sync.sv $rtl/common/secded_enc.sv $rtl/common/secded_dec.sv $rtl/common/cdc_handshake.sv"
 
-# build each testbench
+# Build each testbench with its initial blocks kept whole, because Verilator
+# 5.046 can split a long one between a fork and its join and then fails to compile.
 for bench in tb_eth_readout tb_flash_updater; do
   echo "eth: building $bench"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$out/$bench" \
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --output-split-cfuncs 0 --top-module "$bench" -Mdir "$out/$bench" \
     $common "$rtl"/eth/eth_*.sv "$rtl/eth/flash_updater.sv" "$here/$bench.sv" > "$out/$bench.build.log" 2>&1 \
     || { tail -20 "$out/$bench.build.log"; exit 1; }
 done

@@ -248,6 +248,38 @@ module tb_eth_readout;
     return data;
   endfunction
 
+  // sample packet payload with sign-extended 12-bit samples
+  function automatic bytes_t sample_packet(logic [31:0] pulse, logic [15:0] index, int count, int seed);
+    bytes_t body;
+    put(body, 32'hA1DE_0200, 4);
+    put(body, pulse, 4);
+    put(body, {index, 16'(count)}, 4);
+    put(body, 32'h0000_0000, 4);
+    for (int i = 0; i < count; i++) begin
+      logic [11:0] sample = 12'(i * 37 + seed * 101);
+      put(body, {{4{sample[11]}}, sample}, 2);
+    end
+    return body;
+  endfunction
+
+  // error bytes of the frames that the checks expect to be aborted
+  int aborted_errors = 0;
+
+  // take the next frame and report the first byte sent with tx_er and the bytes after it
+  int error_first, error_after;
+
+  task automatic take_errors();
+    int slot;
+    for (int wait_cycles = 0; wait_cycles < 40000 && captured_count == taken; wait_cycles++) @(posedge eth_tx_clk);
+    error_first = -2;
+    error_after = -1;
+    if (captured_count == taken) return;
+    slot = taken % 32;
+    taken++;
+    error_first = captured_error_first[slot];
+    error_after = captured_length[slot] - captured_error_bytes[slot] - (error_first < 0 ? 0 : error_first);
+  endtask
+
   // PHY receive side: in-band status between frames, link up at 1000 Mb/s full duplex
   logic link = 1'b1;
   logic sending = 1'b0;
@@ -282,6 +314,8 @@ module tb_eth_readout;
   logic [7:0] captured [32][2048];
   int         captured_length [32];
   int         captured_gap [32];
+  int         captured_error_first [32];
+  int         captured_error_bytes [32];
   int         captured_count = 0;
   int         taken = 0;
   int         wire_errors = 0;
@@ -290,9 +324,17 @@ module tb_eth_readout;
 
   always @(negedge eth_tx_clk) begin
     if (tx_en) begin
-      if (in_frame == 0) captured_gap[captured_count % 32] = idle_run;
+      if (in_frame == 0) begin
+        captured_gap[captured_count % 32] = idle_run;
+        captured_error_first[captured_count % 32] = -1;
+        captured_error_bytes[captured_count % 32] = 0;
+      end
       if (tx_er) begin
-        if (wire_errors == 0) $display("     transmit error in frame %0d byte %0d at %0t", captured_count, in_frame, $time);
+        if (captured_error_first[captured_count % 32] < 0) begin
+          $display("     transmit error in frame %0d from byte %0d at %0t", captured_count, in_frame, $time);
+          captured_error_first[captured_count % 32] = in_frame;
+        end
+        captured_error_bytes[captured_count % 32]++;
         wire_errors++;
       end
       captured[captured_count % 32][in_frame] = tx_data;
@@ -439,12 +481,12 @@ module tb_eth_readout;
   endtask
 
   // flip bits of the next record word as it is written into the FIFO
-  task automatic corrupt_next_word(int skip, logic [39:0] mask);
+  task automatic corrupt_next_word(int skip, logic [39:0] mask, bit length_word = 1'b0);
     int seen = 0;
     forever begin
       @(negedge sram_clk);
       #2;
-      if (dut.record_fifo.write_en && !dut.record_fifo.write_word[32]) begin
+      if (dut.record_fifo.write_en && dut.record_fifo.write_word[32] == length_word) begin
         if (seen == skip) begin
           logic [8:0] address = dut.record_fifo.wr_bin[8:0];
           @(posedge sram_clk);
@@ -457,6 +499,11 @@ module tb_eth_readout;
       end
     end
   endtask
+
+  // two figures in one checked value, printed as first * 4096 + second
+  function automatic longint pair(longint first, longint second);
+    return first * 4096 + second;
+  endfunction
 
   function automatic int gray_value(logic [15:0] gray);
     logic [15:0] value;
@@ -527,6 +574,81 @@ module tb_eth_readout;
     upset_seen = 1'b0;
     for (int wait_cycles = 0; wait_cycles < 20000 && !tx_en; wait_cycles++) @(posedge eth_tx_clk);
     if (tx_en) upset_seen = receive_side ? rx_kept(copy)[position] != expected : tx_kept(copy)[position] != expected;
+  endtask
+
+  // FIFO double and single errors in record-formatted packets
+  task automatic fifo_error_cases();
+    bytes_t payload, expected;
+    int sent_before, dropped_before, corrected_before, uncorrectable_before;
+
+    $display("eth: FIFO errors in sample and header packets");
+    payload = sample_packet(32'd7, 16'd3, 64, 1);
+    corrected_before = gray_value(fifo_corrected_gray);
+    uncorrectable_before = gray_value(fifo_uncorrectable_gray);
+    sent_before = gray_value(sent_gray);
+    dropped_before = gray_value(dropped_gray);
+    fork
+      corrupt_next_word(6, 40'h00_0000_0400);
+      send_record(payload, payload.size());
+    join
+    expect_frame(52, "single error in a sample word corrected", record_frame(payload));
+    check_value(53, "no tx_er for a single error", captured_error_first[(taken - 1) % 32], -1);
+    check_value(54, "single error counted as corrected only",
+                pair(gray_value(fifo_corrected_gray) - corrected_before, gray_value(fifo_uncorrectable_gray) - uncorrectable_before), pair(1, 0));
+
+    expected = payload;
+    {expected[24], expected[25], expected[26], expected[27]} = {8'h80, 8'h00, 8'h80, 8'h00};
+    fork
+      corrupt_next_word(6, 40'h00_0000_0401);
+      send_record(payload, payload.size());
+    join
+    expect_frame(55, "double error in a sample word sent as two 0x8000 samples", record_frame(expected));
+    check_value(56, "no tx_er for a marked sample word", captured_error_first[(taken - 1) % 32], -1);
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(57, "double error counted as uncorrectable only",
+                pair(gray_value(fifo_corrected_gray) - corrected_before, gray_value(fifo_uncorrectable_gray) - uncorrectable_before), pair(1, 1));
+    check_value(58, "both sample packets counted as sent",
+                pair(gray_value(sent_gray) - sent_before, gray_value(dropped_gray) - dropped_before), pair(2, 0));
+
+    // word 3 is the last header word before the samples
+    sent_before = gray_value(sent_gray);
+    dropped_before = gray_value(dropped_gray);
+    fork
+      corrupt_next_word(3, 40'h00_0000_0401);
+      send_record(payload, payload.size());
+    join
+    take_errors();
+    check_value(59, "double error in a sample packet's header sets tx_er from its word to the end",
+                pair(error_first, error_after), pair(8 + 42 + 12, 0));
+    aborted_errors += captured_error_bytes[(taken - 1) % 32];
+
+    payload = pattern(72, 30);
+    payload[2] = 8'h01;
+    fork
+      corrupt_next_word(8, 40'h00_0000_0401);
+      send_record(payload, 72);
+    join
+    take_errors();
+    check_value(60, "double error in a header packet word past byte 16 sets tx_er from its word",
+                pair(error_first, error_after), pair(8 + 42 + 32, 0));
+    aborted_errors += captured_error_bytes[(taken - 1) % 32];
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(61, "both aborted packets counted as dropped, not sent",
+                pair(gray_value(dropped_gray) - dropped_before, gray_value(sent_gray) - sent_before), pair(2, 0));
+
+    // the data words of a dropped packet are discarded as words outside a packet
+    payload = sample_packet(32'd8, 16'd0, 64, 2);
+    dropped_before = gray_value(dropped_gray);
+    fork
+      corrupt_next_word(0, 40'h00_0000_0003, 1'b1);
+      send_record(payload, payload.size());
+    join
+    expect_silence(62, "packet with an uncorrectable length word not sent", 3000);
+    check_value(63, "packet with an uncorrectable length word counted as dropped", gray_value(dropped_gray) - dropped_before, 1);
+    payload = sample_packet(32'd8, 16'd1, 64, 3);
+    send_record(payload, payload.size());
+    expect_frame(64, "next packet sent whole", record_frame(payload));
+    check_value(65, "no further transmit errors", wire_errors - aborted_errors, 0);
   endtask
 
   initial begin
@@ -644,13 +766,22 @@ module tb_eth_readout;
     join
     expect_frame(31, "single error corrected", record_frame(payload));
     check_value(32, "corrected words", gray_value(fifo_corrected_gray), 1);
+    // the pattern's byte 2 is not the sample packet type, so word 3 holds no samples
+    sent_before = gray_value(sent_gray);
+    dropped_before = gray_value(dropped_gray);
     fork
       corrupt_next_word(3, 40'h00_0000_0011);
       send_record(payload, 64);
     join
     expected[15] ^= 8'h11;
-    expect_frame(33, "double error sent as received", record_frame(expected));
+    expect_frame(33, "double error outside the samples, bytes as read", record_frame(expected));
     check_value(34, "uncorrectable words", gray_value(fifo_uncorrectable_gray), 1);
+    aborted_errors = captured_error_bytes[(taken - 1) % 32];
+    check_value(49, "tx_er from the first byte of the word", captured_error_first[(taken - 1) % 32], 8 + 42 + 12);
+    check_value(50, "tx_er to the end of the frame", captured_length[(taken - 1) % 32] - captured_error_first[(taken - 1) % 32], aborted_errors);
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(51, "aborted packet counted as dropped, not sent",
+                pair(gray_value(dropped_gray) - dropped_before, gray_value(sent_gray) - sent_before), pair(1, 0));
 
     $display("eth: oversized packet dropped");
     dropped_before = gray_value(dropped_gray);
@@ -676,7 +807,7 @@ module tb_eth_readout;
     payload = pattern(200, 20);
     send_record(payload, 200);
     expect_frame(41, "record after the link returns", record_frame(payload));
-    check_value(42, "no transmit errors", wire_errors, 0);
+    check_value(42, "no transmit errors outside the aborted packet", wire_errors - aborted_errors, 0);
 
     // Each case upsets one kept bit just after its byte was taken, so that it
     // would stay until that byte comes again, and sends a frame that uses it.
@@ -708,6 +839,8 @@ module tb_eth_readout;
     join
     expect_frame(47, "echo to LOCAL_MAC with an upset in receive copy 2's LOCAL_MAC", reply_frame(8'd1, icmp_echo(8'd0, 16'h0101, 16'h000E, payload)));
     check_value(48, "upset still held as the reply left", upset_seen, 1);
+
+    fifo_error_cases();
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");
