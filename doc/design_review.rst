@@ -967,6 +967,23 @@ Findings during design
        and the Ethernet receive buffer got no upset. The RAM judge reads
        neither the segment flags nor the fit status.
      - high
-     - open. The scope now fails a memory that gets no upset.
-     - ``ram_chip`` scope, judge test ``test_judges.py`` with
-       ``ram_reads.log``
+     - Fit status bit 6 is set when a fit reads an uncorrectable trace
+       word, when its window takes a detect word within three words of a
+       dropped capture word, or when its event queue entry is
+       uncorrectable. Each event queue entry keeps a plain copy beside its
+       codeword, which the engine uses when the codeword is uncorrectable,
+       so later fits are unaffected. The record FIFO carries each word's
+       uncorrectable flag to the transmitter, which sends the samples of
+       such a word as 0x8000 and ends a packet with a bad header word with
+       TX_ER, counted at counters 13 and 15. The RAM judge accepts only a
+       mark listed for the memory, aims every upset at a word that is read
+       again, and fails a memory with fewer than 10 observed single or
+       double errors. Open: the chip-level scope has not been run on this
+       RTL, fit trace buffer 1 and the Ethernet receive buffer cannot be
+       aimed at with its stimulus, and the trigger entry FIFOs have no mark
+       in the record format. A double error in a record FIFO word's header
+       flag leaves the read side's packet count one off until a reset.
+     - Fit unit bench pulses 5 to 9 (15 results differ on the earlier
+       RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
+       RTL), judge tests in ``test_judges.py`` with ``fit_unflagged.log``,
+       ``fit_flagged.log``, ``blanked.log`` and ``ram_reads.log``

@@ -529,7 +529,8 @@ status 3.
    * - Index
      - Counter
    * - 0, 1
-     - fit trace words corrected, uncorrectable
+     - fit trace words and fit event entries corrected, uncorrectable.
+       A trace word is counted when the sums pass of a fit reads it.
    * - 2
      - edges not fitted because the trace buffer was busy
    * - 3, 4, 5
@@ -551,8 +552,9 @@ status 3.
      - record FIFO words corrected, uncorrectable
    * - 16
      - port B FIFO codewords found uncorrectable, whose sample words
-       leave the capture without their valid flag and flag their segment
-       as blanked
+       leave the capture without their valid flag, flag their segment as
+       blanked and set fit status bit 6 of the fits whose windows they
+       reach
    * - 17
      - record readouts cut by a new pulse's claim on their header entry,
        counted when the claim arrives
@@ -759,9 +761,22 @@ short segment ends at the last word written before an ADC clock stopped.
 
 Fit status bits: 0 fitted, 1 not fitted because the trace buffer was busy,
 2 window too short, 3 no settling found, 4 clock loss during the window, 5
-search ended at the edge of its range. An edge that is not fitted has
-status 0x02 and every other fit field 0, and so has a fit that never
-arrived.
+search ended at the edge of its range, 6 uncorrectable word. An edge that
+is not fitted has status 0x02 and every other fit field 0, and so has a fit
+that never arrived.
+
+Bit 6 is added to the other bits (0x41, for example) when the fit can be
+wrong because of an uncorrectable word. This is the case when the fit read
+a trace word found uncorrectable, which then carries no weight, or when a
+detect word that its window takes in lies within three words of a capture
+word dropped for an uncorrectable port B FIFO codeword. A window takes in
+the words of its whole blocks, and a trailing window also those of the
+block whose gate closed it. The bit is also set when the edge's
+fit event entry was found uncorrectable. The entry is then taken from a
+plain copy stored beside its codeword, so the edge keeps its pulse number,
+its trace buffer and its fit, and later edges are not affected. If that
+edge was not fitted, its status is 0x42. Each uncorrectable trace word and
+event entry is also counted in counter 1.
 
 The uncorrectable count adds the codewords found uncorrectable while the
 record is read from the SRAM and the uncorrectable header store words.

@@ -703,6 +703,25 @@ are scrubbed, and words 0 to 3 only while the engine holds the buffer.
 Edges reach the engine through a 16-entry event queue in trigger order, and
 the engine fits one edge at a time, the oldest first.
 
+An event entry holds the edge type, a flag for an edge that found its
+trace buffer busy and the pulse number, as a 41-bit SECDED codeword and a
+34-bit plain copy. A double error makes the codeword uncorrectable only
+when both bits lie in it, and the copy is then whole, so the engine takes
+the copy instead. An entry read as skipped would leave its window
+unclaimed, and the writer would then refuse every later edge of its type.
+
+A capture word dropped for an uncorrectable port B FIFO codeword enters
+the Hilbert filters as zeros, which changes the detect words from three
+before it to three after it. The core follows each dropped word through
+the datapath latency (32 dp_clk cycles) and flags these seven detect
+words. Each writer notes a flagged word in the blocks it writes and in the
+block that closes a trailing window, and the note is read from sram_clk
+with the closed flag, which rises later. The engine sets FIT_UNCORRECTABLE
+for an edge whose window holds a note, whose event entry was uncorrectable
+or for which it reads an uncorrectable trace word in any pass. The mark is
+kept in its own flop and joins the status when the result is handed over,
+so it adds no logic to the finishing states.
+
 The trace is taken relative to its first gated block, so the sums stay
 small. For a trial factor ``q`` the engine forms exact sums over the gated
 blocks, with ``p[n] = q^n``:
@@ -794,9 +813,9 @@ The status follows the first row that applies:
 
 The exponential is significant when ``J (S0 - 3) >= 16 (E - J)``, where J
 is its key divided by S0 and E the sum of squares of the trace about its
-mean. FIT_CLOCK_LOSS is added when the window was sealed by a clock loss. A
-chirp has no settling, and its leading window is reported through one of
-the three FIT_NO_SETTLING rows.
+mean. FIT_CLOCK_LOSS is added when the window was sealed by a clock loss,
+and FIT_UNCORRECTABLE as described above. A chirp has no settling, and its
+leading window is reported through one of the three FIT_NO_SETTLING rows.
 
 A 1,024-block window was measured at 57,049 sram_clk cycles (0.57 ms),
 and the worst case is about 81,000 cycles (0.81 ms). Both edges of one
@@ -1763,8 +1782,9 @@ Crossings
      - each other
      - fit events, block counts, trace buffer state
      - FIFO with triplicated Gray pointers, Gray counts and levels. The closed flag rises two
-       dp_clk cycles after the last count change, so the count's routed
-       delay may exceed the flag's by less than 25 ns.
+       dp_clk cycles after the last count change and the last change of
+       the writer's dropped-word note, so their routed delays may exceed
+       the flag's by less than 25 ns.
    * - ctrl_clk
      - sram_clk
      - SRAM and fit settings, freeze, dump and release

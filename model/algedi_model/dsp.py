@@ -9,6 +9,7 @@ from .hilbert_design import COEFFS
 LANES = 8
 BLOCK_CLOCKS = 4
 HILBERT_REACH = 2 * len(COEFFS) - 1
+DROPPED_REACH = -(-HILBERT_REACH // LANES)
 CORDIC_STAGES = 16
 CORDIC_WIDTH = 22
 PHASE_TURN = 1 << 16
@@ -86,6 +87,16 @@ def clock_values(steps, mag, mag_gate):
     magnitude = mag_words.sum(axis=1) >> 3
     gate = (mag_words >= mag_gate).all(axis=1)
     return freq, magnitude, gate
+
+
+def dropped_reach(dropped):
+    """Return the clocks whose values a dropped capture word changes, DROPPED_REACH words either side."""
+    dropped = np.asarray(dropped, dtype=bool)
+    reached = dropped.copy()
+    for shift in range(1, DROPPED_REACH + 1):
+        reached[shift:] |= dropped[:-shift]
+        reached[:-shift] |= dropped[shift:]
+    return reached
 
 
 def blocks(freq, gate, start, count):

@@ -1,5 +1,5 @@
 """Settling fit, bit-exact"""
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 import numpy as np
 
@@ -9,6 +9,7 @@ FIT_SHORT_WINDOW = 2
 FIT_NO_SETTLING = 3
 FIT_CLOCK_LOSS = 4
 FIT_SEARCH_EDGE = 5
+FIT_UNCORRECTABLE = 6
 
 MAX_BLOCKS = 1024
 MIN_BLOCKS = 8
@@ -325,3 +326,8 @@ def fit_edge(block_freq, block_gate, edge, band, smooth_log2, trace=None):
 
 def not_fitted():
     return FitResult(0, 0, 0, 1 << FIT_NOT_FITTED, 0)
+
+
+def marked_uncorrectable(result):
+    """Return the result with the status bit of an uncorrectable word added."""
+    return replace(result, status=result.status | (1 << FIT_UNCORRECTABLE))

@@ -117,6 +117,16 @@ def trail_window(stream, trail):
     return Window(TRAIL, trail.pulse, trail.word, count, done, block_freq[:count], block_gate[:count])
 
 
+def holds_dropped(window, reached):
+    """Return whether a clock that the fit reads for the window was reached by a dropped capture word.
+
+    The leading window reads its whole blocks. The trailing window reads
+    its blocks and the block whose gate closed it.
+    """
+    stop = window.done_word if window.edge == TRAIL else window.word + dsp.BLOCK_CLOCKS * window.blocks
+    return bool(np.any(reached[window.word:stop]))
+
+
 def schedule(windows, cycles, slack=0):
     """Decide which windows are fitted and when each result is handed over.
 

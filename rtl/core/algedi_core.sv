@@ -109,6 +109,7 @@ module algedi_core
   // datapath signals
   sample_word_t    smp_word;
   logic            smp_valid;
+  logic            smp_dropped;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   train_result_t   train_result;
@@ -119,6 +120,7 @@ module algedi_core
   logic [7:0][MAG_BITS-1:0]   mag_word;
   logic                       polar_valid;
   detect_t         detect;
+  logic            detect_dropped;
 
   // register bus
   logic            reg_req_valid;
@@ -267,6 +269,7 @@ module algedi_core
     .train_result      (train_result),
     .smp_word          (smp_word),
     .smp_valid         (smp_valid),
+    .smp_dropped       (smp_dropped),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),
@@ -310,6 +313,24 @@ module algedi_core
     .detect      (detect)
   );
 
+  // Follow each dropped capture word to the detect words it reaches. The
+  // Hilbert filter spans three words either side, so a dropped word changes
+  // the detect words from three before it to three after it.
+  localparam int DROPPED_REACH = 3;
+  localparam int DROPPED_TAPS = EDGE_LATENCY + DROPPED_REACH - 1;
+
+  logic [DROPPED_TAPS-1:0] dropped_line;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      dropped_line <= '0;
+      detect_dropped <= 1'b0;
+    end else begin
+      dropped_line <= {dropped_line[DROPPED_TAPS-2:0], smp_dropped};
+      detect_dropped <= |dropped_line[DROPPED_TAPS-1 -: 2 * DROPPED_REACH + 1];
+    end
+  end
+
   // settling fit
   logic        fit_valid, fit_out_valid;
   logic        fit_ready, fit_out_ready;
@@ -319,6 +340,7 @@ module algedi_core
     .dp_clk             (dp_clk),
     .dp_rst             (dp_rst),
     .detect             (detect),
+    .detect_dropped     (detect_dropped),
     .trigger_a          (trigger[0]),
     .trigger_b          (trigger[1]),
     .trigger_c          (trigger[2]),

@@ -153,6 +153,7 @@ package algedi_pkg;
   localparam int FIT_NO_SETTLING = 3;
   localparam int FIT_CLOCK_LOSS = 4;
   localparam int FIT_SEARCH_EDGE = 5;
+  localparam int FIT_UNCORRECTABLE = 6;
 
   // pulse flags
   localparam int PULSE_CLOCK_LOSS = 0;

@@ -9,11 +9,13 @@ module fit_engine (
   input  logic               event_skipped,
   input  logic [31:0]        event_pulse,
   input  logic               event_parity,
+  input  logic               event_uncorrectable,
   output logic               event_pop,
 
   input  logic [1:0]         owned,
   input  logic [10:0]        owned_count [2],
   input  logic [1:0]         owned_loss,
+  input  logic [1:0]         owned_dropped,
   input  logic [1:0]         closed_seen,
   input  logic [1:0]         busy_seen,
   output logic [1:0]         grab,
@@ -204,6 +206,7 @@ module fit_engine (
   logic                skipped_now;
   logic [31:0]         pulse_now;
   logic                parity_now;
+  logic                uncorrectable_now;
   logic [10:0]         blocks;
   logic [10:0]         window;
   logic                clock_loss;
@@ -300,6 +303,7 @@ module fit_engine (
   logic signed [21:0]  scan_new_b, scan_old_b;
   logic                scan_new_gate, scan_old_gate;
   logic                scan_full;
+  logic                worst_take;
   logic [10:0]         smooth_length;
   logic signed [59:0]  offset_scaled;
 
@@ -455,13 +459,14 @@ module fit_engine (
   // The buffer state of the edge under way, selected and registered every
   // clock. GRAB acts on it from its second clock, when it shows the edge
   // that IDLE picked, so the selects by edge_now stay out of its enables.
-  logic        sel_owned, sel_loss, sel_closed, sel_abandon, grab_settled;
+  logic        sel_owned, sel_loss, sel_dropped, sel_closed, sel_abandon, grab_settled;
   logic [10:0] sel_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       sel_owned <= 1'b0;
       sel_loss <= 1'b0;
+      sel_dropped <= 1'b0;
       sel_closed <= 1'b0;
       sel_abandon <= 1'b0;
       sel_count <= '0;
@@ -469,11 +474,21 @@ module fit_engine (
     end else begin
       sel_owned <= owned[edge_now];
       sel_loss <= owned_loss[edge_now];
+      sel_dropped <= owned_dropped[edge_now];
       sel_closed <= closed_seen[edge_now];
       sel_abandon <= !busy_seen[edge_now] && wait_count >= 4'd8;
       sel_count <= owned_count[edge_now];
       grab_settled <= state[GRAB];
     end
+  end
+
+  // Mark the edge when its event entry, its window or any trace word read for
+  // it was uncorrectable. The mark is kept apart from the finishing states and
+  // joins the status at the hand-over.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) uncorrectable_now <= 1'b0;
+    else if (state[IDLE]) uncorrectable_now <= event_uncorrectable;
+    else if ((state[P0_ISSUE] && sel_dropped) || block_bad) uncorrectable_now <= 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -606,6 +621,7 @@ module fit_engine (
       scan_gated <= '0;
       scan_worst <= '0;
       scan_excursion <= '0;
+      worst_take <= 1'b0;
       scan_new_b <= '0;
       scan_old_b <= '0;
       scan_new_gate <= 1'b0;
@@ -1139,11 +1155,14 @@ module fit_engine (
           scan_total <= '0;
           scan_gated <= '0;
           scan_worst <= '0;
+          worst_take <= 1'b0;
           if (amplitude_zero || smooth_over_window) finish(8'(1 << FIT_OK), SETTLE_KEEP, 1'b0);
           else state <= hot(O_NEW);
         end
 
         state[O_NEW]: begin
+          if (worst_take) scan_worst <= scan_excursion;
+          worst_take <= 1'b0;
           read_en <= 1'b1;
           read_slot <= 1'b0;
           read_addr <= scan_n[9:0];
@@ -1185,14 +1204,19 @@ module fit_engine (
         end
 
         state[O_UPDATE]: begin
-          if (scan_full && scan_excursion > scan_worst) scan_worst <= scan_excursion;
+          // Load the new worst a state later, so the 60-bit compare ends
+          // at one flop instead of enabling the whole register.
+          worst_take <= scan_full && scan_excursion > scan_worst;
           scan_n <= scan_n + 11'd1;
           if (scan_n + 11'd1 == window) state <= hot(O_CHECK);
           else state <= hot(O_NEW);
         end
 
         state[O_CHECK]: begin
-          worst_zero <= (scan_worst <= 0);
+          // a pending worst is above the held one, which is never negative
+          if (worst_take) scan_worst <= scan_excursion;
+          worst_take <= 1'b0;
+          worst_zero <= !worst_take && (scan_worst <= 0);
           amplitude_scaled <= 56'(amplitude_magnitude) << smooth_now;
           state <= hot(O_DIV);
         end
@@ -1216,7 +1240,9 @@ module fit_engine (
         state[OUT]: begin
           result_valid <= 1'b1;
           // fields in declaration order: pulse, edge, status, final_freq, settling, overshoot, blocks, parity
-          result <= {pulse_now, edge_now, status | ((clock_loss && !skipped_now) ? 8'(1 << FIT_CLOCK_LOSS) : 8'd0),
+          result <= {pulse_now, edge_now,
+                     status | ((clock_loss && !skipped_now) ? 8'(1 << FIT_CLOCK_LOSS) : 8'd0)
+                            | (uncorrectable_now ? 8'(1 << FIT_UNCORRECTABLE) : 8'd0),
                      final_freq, settling, overshoot, blocks, parity_now};
           state <= hot(OUT_WAIT);
         end

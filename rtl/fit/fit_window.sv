@@ -9,6 +9,7 @@ module fit_window #(
   input  logic        word_valid,
   input  logic signed [18:0] word_freq,
   input  logic        word_gate,
+  input  logic        word_dropped,
   input  logic        start,
   input  logic        stop,
   input  logic        hold,
@@ -20,6 +21,7 @@ module fit_window #(
 
   output logic        busy,
   output logic        closed,
+  output logic        dropped,
   output logic [10:0] count_gray
 );
 
@@ -29,6 +31,7 @@ module fit_window #(
   logic [1:0]         phase;
   logic signed [20:0] block_sum;
   logic               block_gate;
+  logic               block_dropped;
   logic [10:0]        count;
   logic signed [20:0] sum_next;
   logic               gate_next;
@@ -48,6 +51,8 @@ module fit_window #(
       phase <= '0;
       block_sum <= '0;
       block_gate <= 1'b0;
+      block_dropped <= 1'b0;
+      dropped <= 1'b0;
       count <= '0;
       count_gray <= '0;
       write_en <= 1'b0;
@@ -62,6 +67,8 @@ module fit_window #(
             phase <= 2'd1;
             block_sum <= 21'(word_freq);
             block_gate <= word_valid && word_gate;
+            block_dropped <= word_dropped;
+            dropped <= 1'b0;
             count <= '0;
             count_gray <= '0;
           end
@@ -75,7 +82,10 @@ module fit_window #(
             phase <= phase + 2'd1;
             block_sum <= last_word ? '0 : sum_next;
             block_gate <= last_word ? 1'b1 : gate_next;
+            block_dropped <= !last_word && (block_dropped || word_dropped);
             if (last_word) begin
+              // note a dropped capture word in every block that is written or that closes the window
+              dropped <= dropped || block_dropped || word_dropped;
               if (TRAILING && !gate_next) begin
                 state <= CLOSED;
               end else begin

@@ -4,6 +4,7 @@ module settling_fit (
   input  logic dp_clk,
   input  logic dp_rst,
   input  algedi_pkg::detect_t detect,
+  input  logic detect_dropped,
   input  algedi_pkg::trigger_t trigger_a,
   input  algedi_pkg::trigger_t trigger_b,
   input  algedi_pkg::trigger_t trigger_c,
@@ -32,9 +33,10 @@ module settling_fit (
 
   localparam int EVENT_BITS = 34;
   localparam int EVENT_CODE_BITS = EVENT_BITS + secded_pkg::check_bits(EVENT_BITS) + 1;
+  localparam int EVENT_ENTRY_BITS = EVENT_BITS + EVENT_CODE_BITS;
 
   // crossing and port signals
-  logic [1:0]  owned, owned_loss, grab, release_buffer, releasing;
+  logic [1:0]  owned, owned_loss, owned_dropped, grab, release_buffer, releasing;
   logic [10:0] owned_count [2];
   logic        seal_now;
   logic        event_valid, event_pop;
@@ -55,16 +57,22 @@ module settling_fit (
   trigger_t trigger;
   detect_t  detect_q;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic     dropped_q;
 
   vote3 #(.WIDTH($bits(trigger_t))) trigger_vote (.a(trigger_a), .b(trigger_b), .c(trigger_c), .y(trigger));
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) detect_q <= '0;
-    else detect_q <= detect;
+    if (dp_rst) begin
+      detect_q <= '0;
+      dropped_q <= 1'b0;
+    end else begin
+      detect_q <= detect;
+      dropped_q <= detect_dropped;
+    end
   end
 
   // window writers, one per edge type
-  logic [1:0]  hold_dp, accept, busy_raw, closed_raw, busy_dp, closed_dp, start;
+  logic [1:0]  hold_dp, accept, busy_raw, closed_raw, busy_dp, closed_dp, dropped_dp, start;
   logic [1:0]  write_en;
   logic [9:0]  write_addr [2];
   logic [28:0] write_data [2];
@@ -86,10 +94,10 @@ module settling_fit (
 
     fit_window #(.TRAILING(b == 1)) writer (
       .clk(dp_clk), .rst(window_rst),
-      .word_valid(detect_q.valid), .word_freq(detect_q.freq), .word_gate(detect_q.gate),
+      .word_valid(detect_q.valid), .word_freq(detect_q.freq), .word_gate(detect_q.gate), .word_dropped(dropped_q),
       .start(start[b]), .stop(trigger.trail), .hold(hold_dp[b]), .accept(accept[b]),
       .write_en(write_en[b]), .write_addr(write_addr[b]), .write_data(write_data[b]),
-      .busy(busy_raw[b]), .closed(closed_raw[b]), .count_gray(count_gray[b])
+      .busy(busy_raw[b]), .closed(closed_raw[b]), .dropped(dropped_dp[b]), .count_gray(count_gray[b])
     );
 
     // Register both flags before state_sync, because the writer's state
@@ -120,18 +128,24 @@ module settling_fit (
   end
 
   // edge events in trigger order; an edge that finds all sixteen entries taken gets no window and no result
-  logic                       event_push;
-  logic [EVENT_BITS-1:0]      event_word;
-  logic [EVENT_CODE_BITS-1:0] event_code_in, event_code_out;
+  logic                        event_push;
+  logic [EVENT_BITS-1:0]       event_word, event_backup_out;
+  logic [EVENT_CODE_BITS-1:0]  event_code_in, event_code_out;
 
   assign event_push = trigger.lead || trigger.trail;
   assign event_word = {trigger.trail, !(trigger.lead ? accept[0] : accept[1]), trigger.pulse};
 
   secded_enc #(.DATA_BITS(EVENT_BITS)) event_encoder (.data(event_word), .code(event_code_in));
 
-  async_fifo #(.WIDTH(EVENT_CODE_BITS), .DEPTH_LOG2(4)) events (
-    .wr_clk(dp_clk), .wr_rst(sram_rst_dp), .wr_valid(event_push), .wr_ready(event_ready), .wr_data(event_code_in),
-    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_valid(event_valid), .rd_ready(event_pop), .rd_data(event_code_out)
+  // Store a plain copy of the event beside its codeword. Two flipped bits
+  // make the codeword uncorrectable only when both lie in it, and the copy is
+  // then whole, so a double error never loses an edge or shifts the later
+  // ones onto the wrong trace buffer.
+  async_fifo #(.WIDTH(EVENT_ENTRY_BITS), .DEPTH_LOG2(4)) events (
+    .wr_clk(dp_clk), .wr_rst(sram_rst_dp), .wr_valid(event_push), .wr_ready(event_ready),
+    .wr_data({event_word, event_code_in}),
+    .rd_clk(sram_clk), .rd_rst(sram_rst), .rd_valid(event_valid), .rd_ready(event_pop),
+    .rd_data({event_backup_out, event_code_out})
   );
 
   // sram_clk side
@@ -175,11 +189,14 @@ module settling_fit (
   end
 
   // writer state seen from sram_clk
-  logic [1:0]  busy_seen, closed_seen;
+  logic [1:0]  busy_seen, closed_seen, dropped_seen;
   logic [10:0] count_seen_gray [2];
   logic [10:0] count_seen [2];
 
-  sync_bits #(.WIDTH(4)) state_sync (.clk(sram_clk), .rst(sram_rst), .d({busy_dp, closed_dp}), .q({busy_seen, closed_seen}));
+  // A writer's dropped flag changes no later than its closed flag rises, so it is read with it.
+  sync_bits #(.WIDTH(6)) state_sync (
+    .clk(sram_clk), .rst(sram_rst), .d({busy_dp, closed_dp, dropped_dp}), .q({busy_seen, closed_seen, dropped_seen})
+  );
 
   // Gray counts to binary, registered
   function automatic logic [10:0] gray_to_binary(logic [10:0] gray);
@@ -205,6 +222,7 @@ module settling_fit (
     if (sram_rst) begin
       owned <= '0;
       owned_loss <= '0;
+      owned_dropped <= '0;
       releasing <= '0;
       owned_count[0] <= '0;
       owned_count[1] <= '0;
@@ -215,16 +233,19 @@ module settling_fit (
           owned[b] <= 1'b1;
           owned_count[b] <= count_seen[b];
           owned_loss[b] <= !closed_seen[b];
+          owned_dropped[b] <= dropped_seen[b];
         end else if (grab[b] && !owned[b]) begin
           owned[b] <= 1'b1;
           owned_count[b] <= count_seen[b];
           owned_loss[b] <= 1'b0;
+          owned_dropped[b] <= dropped_seen[b];
         end
         if (release_buffer[b]) releasing[b] <= 1'b1;
         if (releasing[b] && !busy_seen[b]) begin
           releasing[b] <= 1'b0;
           owned[b] <= 1'b0;
           owned_loss[b] <= 1'b0;
+          owned_dropped[b] <= 1'b0;
         end
       end
       loss_seal_ack <= loss_seal_req;
@@ -233,10 +254,10 @@ module settling_fit (
 
   // event queue output, registered before and after the decoder
   logic [EVENT_CODE_BITS-1:0] event_code_q;
-  logic [EVENT_BITS-1:0]      event_data, event_q;
+  logic [EVENT_BITS-1:0]      event_data, event_q, event_backup_d, event_backup_q, event_taken;
   logic                       event_corrected, event_bad, event_valid_d, event_valid_q, event_bad_q;
   logic                       event_corrected_q;
-  logic                       event_parity_q;
+  logic                       event_parity_q, event_backup_parity_q, event_taken_parity;
 
   secded_dec #(.DATA_BITS(EVENT_BITS)) event_decoder (
     .code(event_code_q), .data(event_data), .corrected(event_corrected), .uncorrectable(event_bad)
@@ -265,16 +286,22 @@ module settling_fit (
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
       event_code_q <= '0;
+      event_backup_d <= '0;
       event_valid_d <= 1'b0;
       event_q <= '0;
+      event_backup_q <= '0;
+      event_backup_parity_q <= 1'b0;
       event_valid_q <= 1'b0;
       event_bad_q <= 1'b0;
       event_corrected_q <= 1'b0;
       event_parity_q <= 1'b0;
     end else begin
       event_code_q <= event_code_out;
+      event_backup_d <= event_backup_out;
       event_valid_d <= event_valid && !event_pop;
       event_q <= event_data;
+      event_backup_q <= event_backup_d;
+      event_backup_parity_q <= ^event_backup_d[31:0];
       // the pulse number's parity travels with it to the record manager
       event_parity_q <= event_number_parity;
       event_valid_q <= event_valid_d && !event_pop;
@@ -282,6 +309,10 @@ module settling_fit (
       event_corrected_q <= event_corrected;
     end
   end
+
+  // take the copy when the codeword is uncorrectable
+  assign event_taken = event_bad_q ? event_backup_q : event_q;
+  assign event_taken_parity = event_bad_q ? event_backup_parity_q : event_parity_q;
 
   // trace buffer second ports, engine first
   logic        engine_read, engine_buffer;
@@ -302,9 +333,10 @@ module settling_fit (
 
   fit_engine engine (
     .clk(sram_clk), .rst(sram_rst),
-    .event_valid(event_valid_q), .event_edge(event_q[33]), .event_skipped(event_q[32] || event_bad_q),
-    .event_pulse(event_q[31:0]), .event_parity(event_parity_q), .event_pop(event_pop),
-    .owned(owned & ~releasing), .owned_count(owned_count), .owned_loss(owned_loss),
+    .event_valid(event_valid_q), .event_edge(event_taken[33]), .event_skipped(event_taken[32]),
+    .event_pulse(event_taken[31:0]), .event_parity(event_taken_parity), .event_uncorrectable(event_bad_q),
+    .event_pop(event_pop),
+    .owned(owned & ~releasing), .owned_count(owned_count), .owned_loss(owned_loss), .owned_dropped(owned_dropped),
     .closed_seen(closed_seen), .busy_seen(busy_seen), .grab(grab), .release_buffer(release_buffer),
     .band(fit_settings[19:4]), .smooth_log2(fit_settings[3:0]),
     .read_en(engine_read), .read_buffer(engine_buffer), .read_addr(engine_addr), .read_code(port_rdata),

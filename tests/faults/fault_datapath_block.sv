@@ -111,6 +111,7 @@ module fault_datapath_block
   logic [ctrl_pkg::SCRUB_BITS-1:0]      trig_scrub [3];
 
   // datapath signals
+  logic            smp_dropped;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   logic [7:0][IQ_BITS-1:0]    i_word;
@@ -120,6 +121,7 @@ module fault_datapath_block
   logic [7:0][MAG_BITS-1:0]   mag_word;
   logic                       polar_valid;
   detect_t         detect;
+  logic            detect_dropped;
 
   // register answers of the copies, voted as the router votes them
   assign copy_rsp_valid_voted = vote_bit(copy_rsp_valid[0], copy_rsp_valid[1], copy_rsp_valid[2]);
@@ -260,6 +262,7 @@ module fault_datapath_block
     .train_result      (train_result),
     .smp_word          (smp_word),
     .smp_valid         (smp_valid),
+    .smp_dropped       (smp_dropped),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),
@@ -303,6 +306,24 @@ module fault_datapath_block
     .detect      (detect)
   );
 
+  // Follow each dropped capture word to the detect words it reaches. The
+  // Hilbert filter spans three words either side, so a dropped word changes
+  // the detect words from three before it to three after it.
+  localparam int DROPPED_REACH = 3;
+  localparam int DROPPED_TAPS = EDGE_LATENCY + DROPPED_REACH - 1;
+
+  logic [DROPPED_TAPS-1:0] dropped_line;
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      dropped_line <= '0;
+      detect_dropped <= 1'b0;
+    end else begin
+      dropped_line <= {dropped_line[DROPPED_TAPS-2:0], smp_dropped};
+      detect_dropped <= |dropped_line[DROPPED_TAPS-1 -: 2 * DROPPED_REACH + 1];
+    end
+  end
+
   // settling fit
   logic        fit_valid, fit_out_valid;
   logic        fit_ready, fit_out_ready;
@@ -312,6 +333,7 @@ module fault_datapath_block
     .dp_clk             (dp_clk),
     .dp_rst             (dp_rst),
     .detect             (detect),
+    .detect_dropped     (detect_dropped),
     .trigger_a          (trigger[0]),
     .trigger_b          (trigger[1]),
     .trigger_c          (trigger[2]),

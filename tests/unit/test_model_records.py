@@ -92,6 +92,29 @@ def test_windows():
     print(f"windows: leading {window.blocks} blocks, trailing {trail.blocks} blocks, long one capped at 1024")
 
 
+def test_dropped_words():
+    from algedi_model import dsp, fit
+    dropped = np.zeros(200, bool)
+    dropped[50] = True
+    reached = dsp.dropped_reach(dropped)
+    assert dsp.DROPPED_REACH == 3
+    assert list(np.flatnonzero(reached)) == list(range(47, 54))
+
+    # a leading window of whole blocks, a trailing one with the block that closed it
+    lead = records.Window(LEAD, 1, 20, 6, 46, np.zeros(6, np.int64), np.ones(6, bool))
+    assert not records.holds_dropped(lead, reached)
+    lead.blocks = 7
+    assert records.holds_dropped(lead, reached)
+    trail = records.Window(TRAIL, 1, 30, 4, 50, np.zeros(4, np.int64), np.ones(4, bool))
+    assert records.holds_dropped(trail, reached)
+    trail.word, trail.done_word = 54, 70
+    assert not records.holds_dropped(trail, reached)
+
+    marked = fit.marked_uncorrectable(fit.FitResult(5, 6, 7, 0x11, 9))
+    assert (marked.status, marked.final_freq, marked.blocks) == (0x51, 5, 9)
+    print("dropped words: reach 47 to 53 around word 50, windows judged at their last read clock")
+
+
 def window(edge, pulse, word, done):
     return records.Window(edge, pulse, word, 0, done, np.zeros(0, np.int64), np.zeros(0, bool))
 

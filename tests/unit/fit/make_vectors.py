@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Settling fit unit test vectors"""
 import argparse
+import dataclasses
 import pathlib
 import sys
 
@@ -46,6 +47,13 @@ def word_line(stream, word, lead=False, trail=False, pulse=0):
     return f"W {freq:05x} {int(stream.gate[word])} {int(lead)} {int(trail)} {pulse & 0xFFFFFFFF:08x}"
 
 
+def marked_line(stream, word, pulse, dropped, reached, lead=False, trail=False):
+    """Return a word line with the capture's marks: valid low on a dropped word, the reach flag around it."""
+    freq = int(stream.freq[word]) & 0x7FFFF
+    return (f"X {freq:05x} {int(stream.gate[word])} {int(lead)} {int(trail)} {pulse & 0xFFFFFFFF:08x} "
+            f"{int(not dropped[word])} {int(reached[word])}")
+
+
 def result_line(pulse, edge, result):
     return (f"{pulse & 0xFFFFFFFF:08x} {edge} {result.status:02x} {result.final_freq & 0xFFFFFFFF:08x} "
             f"{result.settling:06x} {result.overshoot:04x} {result.blocks:03x}")
@@ -68,30 +76,62 @@ def main():
     stimulus = []
     expected = []
 
-    # ordinary pulses, each fitted before the next is sent; one with a single and one with a double bit error
-    flips = {} if args.no_flips else {4: (10, 0x000000100), 5: (12, 0x000300000)}
+    # Ordinary pulses, each fitted before the next is sent. Pulse 4 gets a
+    # single and pulses 5 and 6 a double error in a trace word (buffer, block,
+    # mask), pulses 7 and 8 dropped capture words, and pulse 9 a double error
+    # in its trailing event entry.
+    flips = {} if args.no_flips else {4: (0, 10, 0x000000100), 5: (0, 12, 0x000300000), 6: (1, 2, 0x000000c00)}
+    event_flips = {} if args.no_flips else {9: 0x200000008}
     for pulse in sorted(by_pulse):
         lead = by_pulse[pulse][trigger.LEAD]
         trail = by_pulse[pulse][trigger.TRAIL]
-        lead_window = records.lead_window(stream, lead, trail)
-        trail_window = records.trail_window(stream, trail)
+        natural = records.trail_window(stream, trail)
+
+        # a word dropped inside the leading window; one before the leading window and one inside the trailing window
+        dropped = np.zeros(stream.words, bool)
+        if pulse == 7:
+            dropped[lead.word + 4 * 20 + 1] = True
+        if pulse == 8:
+            assert natural.blocks > 12, "pulse 8 needs a trailing window of more than 12 blocks"
+            dropped[lead.word - 4] = True
+            dropped[trail.word + 4 * 12 + 2] = True
+        reached = dsp.dropped_reach(dropped)
+        seen = dataclasses.replace(stream, gate=stream.gate & ~dropped)
+
+        lead_window = records.lead_window(seen, lead, trail)
+        trail_window = records.trail_window(seen, trail)
         first = max(0, lead.word - 4)
-        last = min(stream.words, trail_window.done_word + 8)
+        last = min(stream.words, natural.done_word + 8)
         for word in range(first, last):
-            stimulus.append(word_line(stream, word, word == lead.word, word == trail.word, pulse))
-            if pulse in flips and word == lead.word + 4 * flips[pulse][0] + 12:
-                stimulus.append(f"F 0 {flips[pulse][0]} {flips[pulse][1]:09x}")
-        if pulse in flips and bin(flips[pulse][1]).count("1") == 2:
-            # an uncorrectable word carries no weight
-            lead_window.block_gate = lead_window.block_gate.copy()
-            lead_window.block_gate[flips[pulse][0]] = False
+            if reached[word]:
+                stimulus.append(marked_line(stream, word, pulse, dropped, reached, word == lead.word, word == trail.word))
+            else:
+                stimulus.append(word_line(stream, word, word == lead.word, word == trail.word, pulse))
+            if pulse in flips:
+                buffer, block, mask = flips[pulse]
+                if word == (trail.word if buffer else lead.word) + 4 * block + 12:
+                    stimulus.append(f"F {buffer} {block} {mask:09x}")
+            if pulse in event_flips and word == trail.word + 2:
+                stimulus.append(f"Q {event_flips[pulse]:011x}")
+
+        results = []
         for edge, window in ((0, lead_window), (1, trail_window)):
+            marked = records.holds_dropped(window, reached)
+            if pulse in flips and flips[pulse][0] == edge and bin(flips[pulse][2]).count("1") == 2:
+                # an uncorrectable word carries no weight
+                window.block_gate = window.block_gate.copy()
+                window.block_gate[flips[pulse][1]] = False
+                marked = True
+            if pulse in event_flips and edge == 1:
+                marked = True
             result = fit.fit_edge(window.block_freq, window.block_gate, edge, BAND, SMOOTH)
-            expected.append(result_line(pulse, edge, result))
+            results.append(fit.marked_uncorrectable(result) if marked else result)
+            expected.append(result_line(pulse, edge, results[-1]))
         stimulus.append(f"R {len(expected)}")
-        if flips and pulse == max(flips):
-            stimulus.append("K 1 1")
-        print(f"vectors: pulse {pulse} {specs[pulse].kind}, windows {lead_window.blocks} and {trail_window.blocks} blocks")
+        if event_flips and pulse == max(event_flips):
+            stimulus.append("K 1 3")
+        print(f"vectors: pulse {pulse} {specs[pulse].kind}, windows {lead_window.blocks} and {trail_window.blocks} blocks, "
+              f"status {results[0].status:02x} and {results[1].status:02x}")
 
     # busy buffers: the next pulse arrives while the previous edges are still being fitted
     pulse_a, pulse_b = 0, 1

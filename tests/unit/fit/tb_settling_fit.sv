@@ -10,6 +10,7 @@ module tb_settling_fit;
   logic dp_run = 1'b1;
   logic dp_rst = 1'b1, sram_rst = 1'b1;
   detect_t detect;
+  logic detect_dropped;
   trigger_t trigger;
   sram_settings_t settings;
   logic loss_seal_req = 1'b0, loss_seal_ack;
@@ -21,7 +22,7 @@ module tb_settling_fit;
   always #5 sram_clk = !sram_clk;
 
   settling_fit dut (
-    .dp_clk(dp_clk), .dp_rst(dp_rst), .detect(detect),
+    .dp_clk(dp_clk), .dp_rst(dp_rst), .detect(detect), .detect_dropped(detect_dropped),
     .trigger_a(trigger), .trigger_b(trigger), .trigger_c(trigger),
     .sram_clk(sram_clk), .sram_rst(sram_rst),
     .settings_a(settings), .settings_b(settings), .settings_c(settings),
@@ -89,9 +90,11 @@ module tb_settling_fit;
   initial begin
     int stimulus_file, settings_file, band, smooth, count, limit, buffer, address, at_least_corrected, at_least_bad;
     logic [35:0] flip;
+    logic [40:0] entry_flip;
+    int entry;
     string command;
     logic [18:0] freq;
-    logic gate, lead, trail;
+    logic gate, lead, trail, valid, dropped;
     logic [31:0] pulse;
 
     if (!$value$plusargs("vectors=%s", directory)) directory = "build/fit/tb";
@@ -104,6 +107,7 @@ module tb_settling_fit;
     settings.fit_band = 16'(band);
     settings.fit_smooth_log2 = 4'(smooth);
     detect = '0;
+    detect_dropped = 1'b0;
     trigger = '0;
     failures = 0;
     received = 0;
@@ -119,6 +123,20 @@ module tb_settling_fit;
         detect.valid <= 1'b1;
         detect.freq <= freq;
         detect.gate <= gate;
+        detect_dropped <= 1'b0;
+        @(posedge dp_clk);
+        trigger <= '0;
+        trigger.lead <= lead;
+        trigger.trail <= trail;
+        trigger.pulse <= pulse;
+      end else if (command == "X") begin
+        // a word with the capture's marks: valid low when dropped, and the dropped word's reach
+        void'($fscanf(stimulus_file, "%h %h %h %h %h %h %h", freq, gate, lead, trail, pulse, valid, dropped));
+        detect <= '0;
+        detect.valid <= valid;
+        detect.freq <= freq;
+        detect.gate <= gate;
+        detect_dropped <= dropped;
         @(posedge dp_clk);
         trigger <= '0;
         trigger.lead <= lead;
@@ -128,6 +146,7 @@ module tb_settling_fit;
         void'($fscanf(stimulus_file, "%d", count));
         detect <= '0;
         detect.valid <= 1'b1;
+        detect_dropped <= 1'b0;
         @(posedge dp_clk);
         trigger <= '0;
         limit = 0;
@@ -186,9 +205,20 @@ module tb_settling_fit;
 `else
         $display("progress: no bit flips in the netlist run");
 `endif
+      end else if (command == "Q") begin
+        // flip bits of the event entry written last, inside its codeword
+        void'($fscanf(stimulus_file, "%h", entry_flip));
+`ifndef NETLIST
+        entry = (int'(dut.events.wr_bin) - 1) & 15;
+        dut.events.storage[entry] = dut.events.storage[entry] ^ entry_flip;
+        $display("progress: event entry %0d flipped by %011h", entry, entry_flip);
+`else
+        $display("progress: no bit flips in the netlist run");
+`endif
       end else if (command == "K") begin
-        // error counts seen so far
+        // error counts seen so far, after the last hand-over has reached them
         void'($fscanf(stimulus_file, "%d %d", at_least_corrected, at_least_bad));
+        repeat (10) @(posedge sram_clk);
         if (gray_to_binary(corrected_gray) < at_least_corrected || gray_to_binary(uncorrectable_gray) < at_least_bad) begin
           $display("FAIL: corrected %0d and uncorrectable %0d, expected at least %0d and %0d",
                    gray_to_binary(corrected_gray), gray_to_binary(uncorrectable_gray), at_least_corrected, at_least_bad);
