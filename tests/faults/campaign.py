@@ -244,6 +244,8 @@ def campaign(scope, args):
     # synthesize this block's netlist
     sources = scope.sources(out, args.broken)
     identity = source_identity([s for s in sources if Path(s).exists()])
+    print(f"{scope.name}: sources at commit {identity['commit']}, changed files {identity['changed'] or 'none'}, "
+          f"hash {identity['sources_sha256']}", flush=True)
     if reuse:
         version = (out / "yosys_version.txt").read_text().strip()
         print(f"{scope.name}: reusing the netlist and simulation in {out}", flush=True)

@@ -72,6 +72,8 @@ module fault_sram_tb;
     logic [15:0] corrected_gray;
     logic [15:0] uncorrectable_gray;
     logic [15:0] records_gray;
+    logic [15:0] cuts_gray;
+    logic [15:0] drops_gray;
   } outputs_t;
 
   outputs_t    clean, upset;
@@ -89,7 +91,7 @@ module fault_sram_tb;
     .sram_adv_ld(clean.sram_adv_ld), .sram_oe_n(clean.sram_oe_n), .sram_cke_n(clean.sram_cke_n),
     .sram_dq_out(clean.sram_dq_out), .sram_dq_oe(clean.sram_dq_oe), .sram_dq_in(clean_dq_applied),
     .corrected_gray(clean.corrected_gray), .uncorrectable_gray(clean.uncorrectable_gray),
-    .records_gray(clean.records_gray)
+    .records_gray(clean.records_gray), .cuts_gray(clean.cuts_gray), .drops_gray(clean.drops_gray)
   );
 
   sram_ctrl faulty (
@@ -103,7 +105,7 @@ module fault_sram_tb;
     .sram_adv_ld(upset.sram_adv_ld), .sram_oe_n(upset.sram_oe_n), .sram_cke_n(upset.sram_cke_n),
     .sram_dq_out(upset.sram_dq_out), .sram_dq_oe(upset.sram_dq_oe), .sram_dq_in(upset_dq_applied),
     .corrected_gray(upset.corrected_gray), .uncorrectable_gray(upset.uncorrectable_gray),
-    .records_gray(upset.records_gray)
+    .records_gray(upset.records_gray), .cuts_gray(upset.cuts_gray), .drops_gray(upset.drops_gray)
   );
 
   sram_model clean_memory (
@@ -152,7 +154,7 @@ module fault_sram_tb;
     if (a.sram_dq_out != b.sram_dq_out) names = {names, " sram_dq_out"};
     if (a.sram_dq_oe != b.sram_dq_oe) names = {names, " sram_dq_oe"};
     if (a.corrected_gray != b.corrected_gray || a.uncorrectable_gray != b.uncorrectable_gray
-        || a.records_gray != b.records_gray)
+        || a.records_gray != b.records_gray || a.cuts_gray != b.cuts_gray || a.drops_gray != b.drops_gray)
       names = {names, " counters"};
     if ({a.sram_adv_ld, a.sram_oe_n, a.sram_cke_n} != {b.sram_adv_ld, b.sram_oe_n, b.sram_cke_n})
       names = {names, " sram_control"};
@@ -210,6 +212,7 @@ module fault_sram_tb;
   int          unit_state [2] = '{0, 0};
   int          unit_left [2] = '{0, 0};
   int          unit_rate [2] = '{50, 50};
+  int          early_last [2] = '{-1, -1};
 
   always @(posedge clk) begin
     for (int unit = 0; unit < 2; unit++) begin
@@ -241,10 +244,12 @@ module fault_sram_tb;
             if (unit_left[unit] == 0) begin
               drain_valid[unit] <= 1'b0;
               unit_state[unit] = 0;
+              early_last[unit] = -1;
             end else if (!(drain_valid[unit] && !clean.drain_ready[unit])) begin
               drain_valid[unit] <= draw(100) < unit_rate[unit];
               drain_data[unit] <= word_jobs[unit][0];
-              drain_last[unit] <= unit_left[unit] == 1;
+              // a planted upset of a slice's last flag ends the drain early
+              drain_last[unit] <= unit_left[unit] == 1 || unit_left[unit] == early_last[unit];
             end
           end
         endcase
@@ -280,20 +285,29 @@ module fault_sram_tb;
   logic [7:0] clean_stream [$];
   int         clean_lengths [$];
   int         markers = 0, count_changes = 0, corrupt_bytes = 0, marked_packets = 0, header_flagged = 0;
-  int         packets_ok = 0, packets_bad = 0;
+  int         packets_ok = 0, packets_bad = 0, probes_skipped = 0;
 
   logic [63:0] record_hash = 64'hCBF2_9CE4_8422_2325;
+  int          stall_left = 0;
+
+  // records sent in full since the last reset, counted from the header's
+  // sample packet count
+  int          records_sent = 0, samples_left = 0, dumps_asked = 0;
 
   always @(posedge clk) begin
-    rec_ready <= draw(100) < 75;
+    if (stall_left != 0) stall_left--;
+    rec_ready <= (draw(100) < 75) && stall_left == 0;
     if (rst) begin
       packet_bytes.delete();
       upset_bytes.delete();
+      records_sent = 0;
+      samples_left = 0;
     end else begin
       if (clean.rec_valid && rec_ready) begin
         record_hash = (record_hash ^ 64'({clean.rec_last, clean.rec_bytes, clean.rec_data})) * 64'h100_0000_01B3;
         for (int index = 3; index >= 0; index--) packet_bytes.push_back(clean.rec_data[8 * index +: 8]);
         if (clean.rec_last) begin
+          count_record();
           clean_lengths.push_back(packet_bytes.size());
           foreach (packet_bytes[index]) clean_stream.push_back(packet_bytes[index]);
           compare_packet();
@@ -354,6 +368,23 @@ module fault_sram_tb;
     upset_bytes.delete();
   endtask
 
+  task automatic count_record();
+    if (packet_bytes.size() < 20) return;
+    if (packet_bytes[2] == 8'h01) begin
+      samples_left = int'({packet_bytes[18], packet_bytes[19]});
+      if (samples_left == 0) records_sent++;
+    end else if (packet_bytes[2] == 8'h02 && samples_left != 0) begin
+      samples_left--;
+      if (samples_left == 0) records_sent++;
+    end
+  endtask
+
+  // records the controller owes: completed and dumped ones, less those
+  // dropped from the queue or cut after their header
+  function automatic int records_owed();
+    return gray_value(clean.records_gray) + dumps_asked - gray_value(clean.drops_gray) - gray_value(clean.cuts_gray);
+  endfunction
+
   task automatic compare_packet();
     packet_t want;
     bit      same;
@@ -362,7 +393,9 @@ module fault_sram_tb;
     end else begin
       want = expected.pop_front();
       same = packet_bytes.size() == want.bytes;
-      for (int index = 0; index < want.bytes && same; index++) same = packet_bytes[index] == want.data[index];
+      // the unit test checks a record spoiled by its planted upset for length only
+      for (int index = 0; index < want.bytes && same && want.label.substr(0, 2) != "any"; index++)
+        same = packet_bytes[index] == want.data[index];
       if (same) begin
         packets_ok++;
       end else begin
@@ -398,7 +431,7 @@ module fault_sram_tb;
     while (quiet < 200) begin
       @(posedge clk);
       if (desc_jobs[0].size() == 0 && desc_jobs[1].size() == 0 && unit_state[0] == 0 && unit_state[1] == 0
-          && fit_jobs.size() == 0 && !fit_valid && !clean.rec_valid)
+          && fit_jobs.size() == 0 && !fit_valid && !clean.rec_valid && records_sent == records_owed())
         quiet++;
       else
         quiet = 0;
@@ -484,8 +517,8 @@ module fault_sram_tb;
   task automatic finish();
     int left;
     left = state_mismatches();
-    $display("STIMULUS packets_ok %0d packets_bad %0d packets_missing %0d bus_errors %0d", packets_ok, packets_bad,
-             expected.size(), clean_bus_errors);
+    $display("STIMULUS packets_ok %0d packets_bad %0d packets_missing %0d bus_errors %0d probes_skipped %0d",
+             packets_ok, packets_bad, expected.size(), clean_bus_errors, probes_skipped);
     $display("STIMULUS record_hash %0d end %0.1f", record_hash[62:0], $realtime);
     if (left != 0) list_mismatches();
     $display("RESULT differences %0d unrepaired %0d upset_bus_errors %0d markers %0d marked_packets %0d count_changes %0d header_flagged %0d corrupt %0d corrected_more %0d uncorrectable_more %0d timing %0d packets_left %0d",
@@ -501,7 +534,7 @@ module fault_sram_tb;
     bit          done;
     string       line, command, stimulus_path, expected_path;
     int          number, unit, count, rate, edge_bit, status, settling, overshoot, blocks;
-    int          lost, short_seg, lane, trigger_offset, length, pre_valid;
+    int          lost, short_seg, lane, trigger_offset, length, pre_valid, fields, blanked, upset;
     logic [71:0] word;
     logic [63:0] timestamp;
     logic [7:0]  flags;
@@ -516,7 +549,8 @@ module fault_sram_tb;
     done = 1'b0;
     $display("PHASE start %0.1f", $realtime);
 
-    while ($fgets(line, handle) != 0) begin
+    while (!done && $fgets(line, handle) != 0) begin
+      command = "";
       void'($sscanf(line, "%s", command));
       case (command)
         "preload": begin
@@ -529,6 +563,7 @@ module fault_sram_tb;
           $display("PHASE reset %0.1f", $realtime);
           @(posedge clk);
           #2 rst = 1'b1;
+          dumps_asked = 0;
           repeat (count) @(posedge clk);
           rst <= 1'b0;
         end
@@ -543,10 +578,18 @@ module fault_sram_tb;
         end
         "desc": begin
           desc_job_t job;
-          void'($sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d", command, unit, number, lost, short_seg, lane,
-                        trigger_offset, length, pre_valid, count, rate));
+          blanked = 0;
+          upset = 0;
+          fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %h", command, unit, number, lost, short_seg, lane,
+                           trigger_offset, length, pre_valid, count, rate, blanked, upset);
+          if (fields < 11) $fatal(1, "short desc line: %s", line);
           job.item = '0;
           job.item.pulse = 32'(number);
+
+          // parity of the number as sent, then the planted upset of the number
+          job.item.pulse_parity = ^job.item.pulse;
+          job.item.blanked = 1'(blanked);
+          job.item.pulse ^= 32'(upset);
           job.item.edge_type = 1'(unit);
           job.item.lost = 1'(lost);
           job.item.short_seg = 1'(short_seg);
@@ -565,10 +608,14 @@ module fault_sram_tb;
         end
         "fit": begin
           fit_result_t item;
-          void'($sscanf(line, "%s %d %d %h %h %h %h %h", command, number, edge_bit, status, final_freq, settling,
-                        overshoot, blocks));
+          upset = 0;
+          fields = $sscanf(line, "%s %d %d %h %h %h %h %h %h", command, number, edge_bit, status, final_freq, settling,
+                           overshoot, blocks, upset);
+          if (fields < 8) $fatal(1, "short fit line: %s", line);
           item = '0;
           item.pulse = 32'(number);
+          item.pulse_parity = ^item.pulse;
+          item.pulse ^= 32'(upset);
           item.edge_type = 1'(edge_bit);
           item.status = 8'(status);
           item.final_freq = final_freq;
@@ -586,9 +633,21 @@ module fault_sram_tb;
                                     || unit_state[0] != 0 || unit_state[1] != 0);
         end
         "idle": wait_idle();
+        "stall": void'($sscanf(line, "%s %d", command, stall_left));
+        "early_last": begin
+          // raise the last flag of a unit's next drain with words left
+          void'($sscanf(line, "%s %d %d", command, unit, count));
+          early_last[unit] = count;
+        end
+
+        // probes and checks of the unit test's internal signals
+        "break_tags", "check_stale", "scrub_probe", "header_probe", "header_flip", "buffer_flip", "check_sram",
+        "upset_busy", "upset_busy_drain", "check_claims", "check_dropped", "counts_total": probes_skipped++;
+
         "dump": begin
           void'($sscanf(line, "%s %d", command, number));
           $display("PHASE dump %0.1f", $realtime);
+          dumps_asked++;
           settings.dump_slot <= 5'(number);
           settings.dump_toggle <= !settings.dump_toggle;
         end
@@ -606,11 +665,10 @@ module fault_sram_tb;
         "end": begin
           wait_idle();
           $display("PHASE end %0.1f", $realtime);
-          finish();
           done = 1'b1;
-          break;
+          finish();
         end
-        default: ;
+        default: if (command != "") $fatal(1, "unknown stimulus line: %s", line);
       endcase
     end
     if (!done) $fatal(1, "stimulus ended without an end line");

@@ -191,7 +191,25 @@ class SramTmr(Scope):
                            HERE / "fault_sram_tb.sv"]
 
     def sources(self, out, broken):
-        return [*PACKAGES, *COMMON, *sorted((RTL / "sram").glob("*.sv"))]
+        files = [*PACKAGES, *COMMON, *sorted((RTL / "sram").glob("*.sv"))]
+        if broken not in ("state_voter", "output_voter"):
+            return files
+        original = RTL / "sram" / "sram_tmr.sv"
+        text = original.read_text()
+        if broken == "state_voter":
+            # copy 0 of every held register reloads its own value instead of the voted one
+            text = replace_once(text, """      .d        (next),
+      .q        (copy_q[copy])""", """      .d        (copy == 0 ? (load ? d : copy_q[0]) : next),
+      .q        (copy_q[copy])""", "state voter")
+        else:
+            # the SRAM address and command pins follow copy 0 alone
+            voter = "  assign voted = (copy_q[0] & copy_q[1]) | (copy_q[0] & copy_q[2]) | (copy_q[1] & copy_q[2]);\n"
+            head, staged = text.split("module sram_tmr_staged", 1)
+            text = head + "module sram_tmr_staged" + replace_once(staged, voter, "  assign voted = copy_q[0];\n",
+                                                                  "output voter")
+        copy = out / "sram_tmr.sv"
+        copy.write_text(text)
+        return [copy if f == original else f for f in files]
 
     def prepare(self, out):
         # stimulus and expected payloads of the controller's unit test
@@ -199,6 +217,12 @@ class SramTmr(Scope):
         subprocess.run([sys.executable, str(ROOT / "tests" / "unit" / "sram" / "sram_cases.py"), "--out", str(case)],
                        check=True, stdout=subprocess.DEVNULL)
         self.plusargs = [f"+stimulus={case / 'stimulus.txt'}", f"+expected={case / 'expected.txt'}"]
+
+        # The unit test flips header store and packet buffer words of the
+        # records it labels flip, which this testbench leaves alone.
+        labels = [line.split()[0] for line in (case / "expected.txt").read_text().splitlines() if line.strip()]
+        self.expected_packets = len(labels)
+        self.probe_packets = sum(label.startswith("flip") for label in labels)
 
     def targets(self, design):
         return [flop for flop in design.flops if flop["module"].startswith("sram_tmr_copy")]
@@ -214,10 +238,12 @@ class SramTmr(Scope):
     def check_stimulus(self, clean):
         counts = stimulus_counts(clean["stimulus"])
         problems = []
-        # The unit test's pacing differs, so records cut by its mid-traffic reset
-        # differ; the RTL reference run is the exact check.
-        if counts.get("packets_ok", 0) < 30:
-            problems.append(f"only {counts.get('packets_ok')} of the unit test's expected packets were sent")
+        wanted = self.expected_packets - self.probe_packets
+        if counts.get("packets_ok", 0) < wanted:
+            problems.append(f"only {counts.get('packets_ok')} of the unit test's {wanted} packets that need no "
+                            f"internal probe were sent unchanged")
+        if counts.get("packets_missing", 1):
+            problems.append(f"{counts.get('packets_missing')} of the unit test's packets were never sent")
         if counts.get("bus_errors", 1):
             problems.append(f"{counts.get('bus_errors')} SRAM bus errors in the clean run")
         return problems

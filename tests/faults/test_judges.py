@@ -277,3 +277,33 @@ def test_upsets_aim_at_words_read_again(tmp_path):
         assert written < upset["time"] < upset["read_at"]
         assert scope.interval_of(upset["time"]) == scope.interval_of(upset["read_at"]) == upset["interval"]
     assert sum(1 for upset in upsets if upset["memory"] == "header store") == scope.per_group
+
+
+def sram_clean_run(line):
+    return {"stimulus": [line, "record_hash 1 end 1367295.0"]}
+
+
+def test_sram_stimulus_that_loses_records_fails(tmp_path):
+    scope = scopes.SramTmr()
+    scope.prepare(tmp_path)
+
+    # a testbench that sends every pulse number with a zero parity bit
+    problems = scope.check_stimulus(sram_clean_run("packets_ok 0 packets_bad 98 packets_missing 83 bus_errors 0"))
+    print(f"zero parity: {problems}")
+    assert len(problems) == 2
+
+    # a testbench whose idle ends before the queued records are sent
+    problems = scope.check_stimulus(sram_clean_run("packets_ok 38 packets_bad 120 packets_missing 23 bus_errors 0 "
+                                                   "probes_skipped 41"))
+    print(f"early idle: {problems}")
+    assert len(problems) == 2 and "of the unit test's 172 packets" in problems[0]
+
+
+def test_sram_stimulus_of_the_unit_test_passes(tmp_path):
+    scope = scopes.SramTmr()
+    scope.prepare(tmp_path)
+    assert scope.check_stimulus(sram_clean_run("packets_ok 174 packets_bad 7 packets_missing 0 bus_errors 0 "
+                                               "probes_skipped 41")) == []
+    problems = scope.check_stimulus(sram_clean_run("packets_ok 174 packets_bad 7 packets_missing 0 bus_errors 2 "
+                                                   "probes_skipped 41"))
+    assert problems == ["2 SRAM bus errors in the clean run"]
