@@ -1157,7 +1157,7 @@ def record_changes(golden, faulty):
                 skip |= set(range(offset, offset + FIT_BYTES))
                 if old_data[offset:offset + FIT_BYTES] != new_data[offset:offset + FIT_BYTES]:
                     status = new_data[offset + FIT_STATUS] if offset + FIT_STATUS < len(new_data) else 0
-                    marks = frame_marks | ({"fit status"} if status & FIT_UNCORRECTABLE else set())
+                    marks = frame_marks | record_marks | ({"fit status"} if status & FIT_UNCORRECTABLE else set())
                     change(key, f"{edge} fit changed, status 0x{status:02x}", marks)
             for offset in SEGMENT_OFFSETS:
                 flags = offset + SEGMENT_FLAGS
@@ -1168,7 +1168,7 @@ def record_changes(golden, faulty):
                         change(key, f"segment flags 0x{old_data[flags]:02x} became 0x{new_data[flags]:02x}",
                                frame_marks | record_marks)
                     elif gained:
-                        change(key, "segment flags gained blanked", frame_marks | {"blanked"})
+                        change(key, "segment flags gained blanked", frame_marks | record_marks | {"blanked"})
             if new_count != old_count:
                 change(key, f"uncorrectable count {old_count} became {new_count}", frame_marks | record_marks)
             fields = [k for k in range(max(len(old_data), len(new_data))) if k not in skip

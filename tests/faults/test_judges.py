@@ -307,3 +307,15 @@ def test_sram_stimulus_of_the_unit_test_passes(tmp_path):
     problems = scope.check_stimulus(sram_clean_run("packets_ok 174 packets_bad 7 packets_missing 0 bus_errors 2 "
                                                    "probes_skipped 41"))
     assert problems == ["2 SRAM bus errors in the clean run"]
+
+
+def test_header_store_fit_change_with_record_count_passes():
+    # the header store holds the fits, so its record count marks a changed fit
+    record = judge(scopes.RamChip(), "header_fit_count.log", memory_upset("header store"))
+    print(f"header store fit change with the record count: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+
+
+def test_record_count_does_not_mark_a_trace_buffer_fit():
+    record = judge(scopes.RamChip(), "header_fit_count.log", memory_upset("fit trace buffer 0"))
+    assert record["verdict"] == "not_flagged"
