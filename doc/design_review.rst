@@ -978,11 +978,16 @@ Findings during design
        TX_ER, counted at counters 13 and 15. The RAM judge accepts only a
        mark listed for the memory, aims every upset at a word that is read
        again, and fails a memory with fewer than 10 observed single or
-       double errors. Open: the chip-level scope has not been run on this
-       RTL, fit trace buffer 1 and the Ethernet receive buffer cannot be
-       aimed at with its stimulus, and the trigger entry FIFOs have no mark
-       in the record format. A double error in a record FIFO word's header
-       flag leaves the read side's packet count one off until a reset.
+       double errors. On 50906c0 the chip-level scope masked all 220
+       single errors and found 100 double errors flagged. Open: the
+       trigger entry FIFOs have no mark in the record format (28 double
+       errors changed or lost a record), a header store double error in a
+       pulse number sends the record under a wrong number, 5 trace buffer
+       runs are judged unmarked on their sample packets, fit trace buffer 1
+       and the Ethernet receive buffer cannot be aimed at with the
+       stimulus, and too few segment half errors are read again. A double
+       error in a record FIFO word's header flag leaves the read side's
+       packet count one off until a reset.
      - Fit unit bench pulses 5 to 9 (15 results differ on the earlier
        RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
        RTL), judge tests in ``test_judges.py`` with ``fit_unflagged.log``,
