@@ -192,9 +192,10 @@ module eth_record_fifo
   // read side: prefetch into an eight-word queue through the decoder
   localparam int QUEUE = 8;
 
-  logic [PACKETS_LOG2-1:0] rd_packets, rd_packets_gray, wr_packets_seen;
+  logic [PACKETS_LOG2-1:0] rd_packets, rd_packets_gray, rd_packets_gray_next, wr_packets_seen;
   logic [DEPTH_LOG2:0]     rd_bin_copy [3], wr_gray_seen_copy [3];
-  logic [PACKETS_LOG2-1:0] rd_packets_copy [3], rd_packets_gray_copy [3], wr_packets_seen_copy [3];
+  logic [PACKETS_LOG2-1:0] rd_packets_copy [3], rd_packets_gray_copy [3], rd_packets_gray_next_copy [3];
+  logic [PACKETS_LOG2-1:0] wr_packets_seen_copy [3];
   logic                    ram_valid;
   logic                    decoded_valid;
   logic [WORD_BITS-1:0]    decoded_word;
@@ -226,6 +227,7 @@ module eth_record_fifo
   assign rd_gray = vote(rd_gray_copy[0], rd_gray_copy[1], rd_gray_copy[2]);
   assign rd_packets = vote(rd_packets_copy[0], rd_packets_copy[1], rd_packets_copy[2]);
   assign rd_packets_gray = vote(rd_packets_gray_copy[0], rd_packets_gray_copy[1], rd_packets_gray_copy[2]);
+  assign rd_packets_gray_next = vote(rd_packets_gray_next_copy[0], rd_packets_gray_next_copy[1], rd_packets_gray_next_copy[2]);
 
   // Refuse transfers in reset from a local flag, because a reset net read by
   // logic runs from its one synchronizer flop across the die. Keep each flag,
@@ -246,6 +248,8 @@ module eth_record_fifo
     else ram_valid <= read_en;
   end
 
+  // Each copy also holds the Gray code of its packet count plus one, so that
+  // no increment lies between the copies and the packet_ready flop.
   for (genvar copy = 0; copy < 3; copy++) begin : g_read_copy
     (* keep *)
     always_ff @(posedge tx_clk or posedge rd_rst) begin
@@ -254,11 +258,13 @@ module eth_record_fifo
         rd_gray_copy[copy] <= '0;
         rd_packets_copy[copy] <= '0;
         rd_packets_gray_copy[copy] <= '0;
+        rd_packets_gray_next_copy[copy] <= PACKETS_LOG2'(1);
       end else begin
         rd_bin_copy[copy] <= read_en ? rd_bin + 1'b1 : rd_bin;
         rd_gray_copy[copy] <= read_en ? to_gray(rd_bin + 1'b1) : rd_gray;
         rd_packets_copy[copy] <= head_packet_pop ? rd_packets + 1'b1 : rd_packets;
-        rd_packets_gray_copy[copy] <= head_packet_pop ? packet_gray(rd_packets + 1'b1) : rd_packets_gray;
+        rd_packets_gray_copy[copy] <= head_packet_pop ? rd_packets_gray_next : rd_packets_gray;
+        rd_packets_gray_next_copy[copy] <= head_packet_pop ? packet_gray(rd_packets + PACKETS_LOG2'(2)) : rd_packets_gray_next;
       end
     end
   end
@@ -290,7 +296,7 @@ module eth_record_fifo
   assign head_packet_pop = head_take && head_header;
 
   // find the packet count a cycle ahead, with and without a header leaving
-  assign ready_after_pop = packet_gray(rd_packets + 1'b1) != wr_packets_seen;
+  assign ready_after_pop = rd_packets_gray_next != wr_packets_seen;
   assign ready_without_pop = rd_packets_gray != wr_packets_seen;
 
   always_ff @(posedge tx_clk or posedge rd_rst) begin

@@ -576,6 +576,25 @@ module tb_eth_readout;
     if (tx_en) upset_seen = receive_side ? rx_kept(copy)[position] != expected : tx_kept(copy)[position] != expected;
   endtask
 
+  // invert one bit of one copy of the record FIFO's next packet count just
+  // after a header has left, and see the copy reloaded from the vote
+  logic [9:0] upset_copy_value, upset_vote_value;
+
+  task automatic upset_next_packet_count(int copy, int position);
+    @(posedge eth_tx_clk iff dut.record_fifo.head_packet_pop);
+    #1;
+    $display("     upset of read copy %0d, next packet count bit %0d, at %0t", copy, position, $time);
+    case (copy)
+      0: dut.record_fifo.rd_packets_gray_next_copy[0][position] = !dut.record_fifo.rd_packets_gray_next_copy[0][position];
+      1: dut.record_fifo.rd_packets_gray_next_copy[1][position] = !dut.record_fifo.rd_packets_gray_next_copy[1][position];
+      default: dut.record_fifo.rd_packets_gray_next_copy[2][position] = !dut.record_fifo.rd_packets_gray_next_copy[2][position];
+    endcase
+    @(posedge eth_tx_clk);
+    #1;
+    upset_copy_value = dut.record_fifo.rd_packets_gray_next_copy[copy];
+    upset_vote_value = dut.record_fifo.rd_packets_gray_next;
+  endtask
+
   // FIFO double and single errors in record-formatted packets
   task automatic fifo_error_cases();
     bytes_t payload, expected;
@@ -841,6 +860,21 @@ module tb_eth_readout;
     check_value(48, "upset still held as the reply left", upset_seen, 1);
 
     fifo_error_cases();
+
+    $display("eth: upset in one copy of the record FIFO's next packet count");
+    sent_before = gray_value(sent_gray);
+    fork
+      upset_next_packet_count(1, 0);
+      begin
+        send_record(pattern(100, 23), 100);
+        send_record(pattern(100, 24), 100);
+      end
+    join
+    check_value(66, "upset copy reloaded from the vote", upset_copy_value, upset_vote_value);
+    expect_frame(67, "first packet after the upset", record_frame(pattern(100, 23)));
+    expect_frame(68, "second packet after the upset", record_frame(pattern(100, 24)));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(69, "both packets counted as sent", gray_value(sent_gray) - sent_before, 2);
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");
