@@ -41,54 +41,60 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. The RTL of the landing commit is that of 16b6544; later commits
-change the floorplan script (40281f9, the SRAM command voters beside their
-pads), tests, documents and run records.
+commit. The landing RTL is that of ce7712f (fit status bit 6, the event
+queue's plain copies and the record FIFO marks of D58 in 50906c0, and the
+record FIFO's registered next packet count), which has not been routed. The last routed RTL is that of 8da0bf6 (the SRAM command stage),
+routed from a clean clone of 613ae93.
 
 ### Release 1.0
 
-Release 1.0 is not reached. sram_clk misses its 100 MHz target after six
-rounds of fixes at the causes the reports showed. On the four routes of
-df45872 it reached 87.0 to 93.0 MHz with only 2 to 10 failing endpoints a
-seed (14 to 234 on d9f6057), every other clock met its target and no hold
-was violated. The SRAM read data and command setup margins went negative
-on seeds 2 and 3 of df45872, because their registers and voters were placed
-freely. In the seventh round (16b6544 with the floorplan of 40281f9) only
-seed 3 finished: sram_clk 92.0 MHz on three endpoints, the SRAM control
-register copies that the new floorplan moved to their pads, with every I/O
-margin positive. Seeds 1, 2 and 4 were stopped while routing. `make release-timing` cannot pass,
-and `make release` was not run from a clean checkout.
+Release 1.0 is not reached. `make -j6 release` ran from a clean clone of
+613ae93 for the first time: its CI part, the full-length and netlist
+benches passed, but the routes fail. On seed 2, the only seed that
+finished, sram_clk reached 94.1 MHz against 100 (19 endpoints: the record
+manager's write state behind the drain handshake, the command stage, the
+readout's output FIFO enables) and eth_tx_clk 106.1 MHz against 125 (the
+record FIFO's packet-ready compare), while the other four clocks, hold and
+every I/O margin were met. Seeds 1, 3 and 4 were still routing at the
+route time-out, slowed by the benches beside them. sram_clk has now missed
+its target in eight rounds of fixes at the causes the reports showed
+(best figures 74.0, 79.6, 88.7, 93.6, 96.7, 94.8, 93.0, 92.0 and 94.1
+MHz), so it stays a missed target with its cause, and eth_tx_clk is a new
+miss of this round.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Five of six clocks, hold | dp_clk 89.2, adc_b_clk 144.6, eth_tx_clk 160.7, RGMII receive 182.5 and ctrl_clk 58.1 MHz against 80, 80, 125, 125 and 50 (seed 1, df45872); all five met on all four seeds, dp_clk 84.1 to 94.0 MHz; no hold violation | `runs/pnr-round6-2026-12-23.md` |
+| Clocks other than sram_clk, hold | dp_clk 82.9, adc_b_clk 146.4, RGMII receive 155.6 and ctrl_clk 59.1 MHz against 80, 80, 125 and 50, no hold violation (seed 2, 613ae93); on df45872 eth_tx_clk met too on all four seeds (146.8 to 178.7 MHz) and dp_clk reached 84.1 to 94.0 MHz | `runs/pnr-round8-2026-12-23.md`, `runs/pnr-round6-2026-12-23.md` |
 | Placement of every seed | seeds 1 to 4 place in 894 to 966 s of refinement with whole-row unit regions; seeds 2 and 4 had stalled on 902b243 (review row D50), and a placement past 7,200 s now fails | `runs/pnr-release-2026-12-23.md` |
 | Clock networks | all 9 primary networks routed on every seed (review row D37) | `runs/pnr-release-2026-12-23.md` |
-| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (seeds 1 to 4, df45872) | `runs/pnr-round6-2026-12-23.md` |
-| Clock crossings | 17 clock pairs, 3,012 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, 2,652 read endpoints within their bounds, worst dp_clk to sram_clk read 7.78 ns against 10 (seeds 1 to 4, df45872) | `runs/pnr-round6-2026-12-23.md` |
-| I/O timing budgets | 14 margins from the routed seeds, all positive on seeds 1 and 4 of df45872, the smallest 0.075 ns (ADC delay line reach); seeds 2 and 3 below. Part and board figures are assumed and marked in the specification | `runs/pnr-round6-2026-12-23.md` |
-| Out of context | every unit meets a third above its clock on the RTL of 44047d6; on 0854207 the segment buffer (140.5 and 144.5 MHz) and SRAM controller (137.3) meet, and the fit meets on sram_clk with the multiplier change of df45872 (134.3 and 144.8 MHz against 133.3, seeds 1 and 2) | `runs/pnr-round6-2026-12-23.md` |
+| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (seed 2 of 613ae93, seeds 1 to 4 of df45872) | `runs/pnr-round8-2026-12-23.md` |
+| Clock crossings | 17 clock pairs, 3,012 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, 1,690 read endpoints within their bounds, worst dp_clk to sram_clk read 8.69 ns against 10 (seed 2, 613ae93) | `runs/pnr-round8-2026-12-23.md` |
+| I/O timing budgets | 14 margins from the routed seed, all positive on seed 2 of 613ae93: SRAM command setup 4.173 and hold 1.274 ns, read data setup 1.922 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/pnr-round8-2026-12-23.md` |
+| Out of context | every unit met a third above its clock on the RTL of 44047d6; on 0854207 the segment buffer (140.5 and 144.5 MHz) and SRAM controller (137.3) meet; the fit meets on sram_clk on 50906c0 (134.0, 139.5 and 144.0 MHz against 133.3, seeds 1 to 3) with the overshoot scan's worst loaded a state late. The Ethernet unit does not: below | `runs/pnr-round8-2026-12-23.md`, `runs/pnr-round6-2026-12-23.md` |
 | Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design | `tests/unit/test_pnr_flow.py` |
 | Pin and bank plan | every port has its pin and I/O standard, `doc/pins.rst` generated and checked against the LPF and the device database | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss | `runs/accuracy-2026-12-21.md` |
 | Murphi models | the 5 runs of the ownership and SRAM pipeline models pass, 11 planted bugs caught, every counterexample replayed by a bench (cx_* cases, the protocol suite's release under scrub); the training model's base target passes (its other targets are open, below). CI now runs the scrub, registers, pipeline and training targets and all 15 planted bugs (`make model-ci`) | `runs/model-checking.md`, `tests/unit/protocol`, `formal/training.m` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51 (the interlock trip), D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) | `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
-| RAM words | SRAM 23 of 23 single errors masked and 17 of 17 double errors flagged (a removed flag caught), segment buffer 110 and 109, port B FIFO 150 single masked | `runs/verification-2026-12-22.md` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule; longest stage per record 1.444 ms of the 20 ms period (0854207) | `runs/verification-0854207-2026-12-23.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (0854207, SEG_LOG2 6) | `runs/verification-0854207-2026-12-23.md` |
+| Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) . SRAM register scope on b484fe4 with the command stage: 582 upsets of 291 flops all masked and repaired, a broken output voter caught; the 126 runs on pin copies are no evidence, because an upset lands before the edge that reloads them | `runs/fault-sram-registers-2026-12-23.md`, `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
+| RAM words | single errors: 220 of 220 masked in eleven memories, each observed (50906c0); double errors flagged in the record: external SRAM 20, readout packet buffer 20, port B FIFO 17, fit trace buffer 0 15, record FIFO 10 (the rest counted, unobserved or open, below); a removed mark caught by the judge tests | `runs/fault-ram-chip-2026-12-23.md` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule, no tap reload gap inside a segment or fit window; longest stage per record 1.295 ms (full_rate) and 1.444 ms (full_fits) of the 20 ms period (613ae93, in its release run) | this section, `runs/verification-0854207-2026-12-23.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (613ae93 in its release run, SEG_LOG2 6) | this section |
 | Four-state run, flash image | 31 of 31 outputs known, plant caught (0854207); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back | `runs/verification-0854207-2026-12-23.md`, `runs/verification-2026-12-23.md` |
-| CI time | `bash .ci/run` on a clean clone of commit 2032502 with an empty HOME passed in 909 s (make -j4, the unit suites with the fault judges and the flow test, the Murphi targets and planted bugs, the smoke cases), with one route still running on the machine; 1,761 s on 53e7b7d under four routes and three fault campaigns; against the twenty-minute aim | this section |
+| CI time | `bash .ci/run` on a clean clone of 50906c0 with an empty HOME passed in 1,228 s with the release routes, benches and a fault campaign on the machine; 909 s on 2032502 with one route beside it; against the twenty-minute aim | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| sram_clk | 87.0, 93.0, 90.6 and 92.6 MHz against 100 on seeds 1 to 4 of df45872, after six rounds of fixes (best rounds 74.0, 79.6, 88.7, 93.6, 96.7, 94.8 and 93.0 MHz). The 2 to 10 failing endpoints a seed were the record manager's intake into the fit slice, the frozen decision, the drain's descriptor and the segment entry word, fixed in 16b6544 (D56). On seed 3 of the seventh round (16b6544, floorplan 40281f9) sram_clk reached 92.0 MHz, failing only on the SRAM control register copies, whose next value now crosses from the queue to the pads; seeds 1, 2 and 4 were stopped while routing. A missed target | `runs/pnr-round6-2026-12-23.md`, `runs/pnr-round7-2026-12-23.md` |
-| SRAM I/O margins | command setup 0.460, 0.150, -0.719 and 0.910 ns and read data setup 0.622, -0.208, -0.389 and 0.344 ns on seeds 1 to 4 of df45872: the read registers and command voters were placed freely. They are kept beside their pads in 16b6544 and 40281f9: on seed 3 of the seventh round command setup 4.222, command hold 1.285 and read data setup 1.823 ns, every margin positive | `runs/pnr-round6-2026-12-23.md`, `runs/pnr-round7-2026-12-23.md` |
-| Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). The chip-level RAM scope, run for the first time: all 220 single errors masked, but double errors in the fit trace buffer, port B FIFO, record FIFO and event queue change records without a flag (D58), and 112 were never read again | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
+| sram_clk | 94.1 MHz against 100 on seed 2 of 613ae93 (RTL of 8da0bf6); 87.0 to 93.0 on the four seeds of df45872 and 92.0 on seed 3 of 16b6544. The command stage was placed beside the pads, so the queue's decision still crosses to them in one clock; the drain handshake runs from the segment slice through the record manager and the queue's arbitration back into the manager's write state (10.63 ns); the readout's output FIFO enables miss by 0.13 ns. Missed after eight rounds | `runs/pnr-round8-2026-12-23.md` |
+| eth_tx_clk | 106.1 MHz against 125 on seed 2 of 613ae93 (146.8 to 178.7 on df45872): the record FIFO's packet-ready flag votes the read count copies, adds one and compares in one clock, 2.5 ns of route from the copies. Out of context the Ethernet unit reaches 164.1 MHz against its 167 MHz aim on the same RTL | `runs/pnr-round8-2026-12-23.md` |
+| Release routes | seeds 1, 3 and 4 of 613ae93 did not finish within the 10,800 s route time-out with the release benches beside them; `make release-timing` did not pass | `runs/pnr-round8-2026-12-23.md` |
+| Ethernet out of context | eth_tx_clk 154.9 to 172.0 MHz on seeds 1 to 4 before ce7712f and 152.4 to 165.9 after, against the 167 MHz aim, on the read pointer's empty compare into `read_en` | `runs/pnr-round8-2026-12-23.md` |
+| Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Not run on the RTL of 50906c0 | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
+| RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Directed, reset and coverage runs on the latest RTL | On 0854207, 41 of the 53 smoke, directed and reset cases ran under line coverage and all passed, the 18 reset cases and r9_arming included; line coverage of rtl/ over those 41 is 91.2 % (3,962 of 4,342 lines). Not run there: d51_idle_glitch, d51_pulse_glitch, rf_loss, flash_update, register_map, d2_settings, cx_retried_dump, r6_phase0 to r6_phase3 and r6_return. On the RTL of 16b6544 only the unit suites and the smoke cases ran. r7_live_40 took 3,082 s of the runner's 3,600 s limit on the loaded machine. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-0854207-2026-12-23.md` |

@@ -85,6 +85,27 @@ about twice the times of earlier rounds, and three of the four seeds would
 not finish within the route time-out. A release run should route first
 and run the benches afterwards, or on a machine with spare cores.
 
+## Out of context on the later RTL
+
+`flow/ooc.py --units settling_fit` and `flow/ooc_eth.sh` (seeds 2 to 4 of
+the Ethernet unit by nextpnr on the script's netlist and options):
+
+| Unit, clock | Aim MHz | Before | After |
+|---|---|---|---|
+| settling_fit, sram_clk (c39c128, then fit status bit 6) | 133.3 | 134.3, 144.8, 134.1 | 132.3, 134.5, 127.5 |
+| settling_fit, sram_clk (50906c0, worst loaded a state late) | 133.3 | | 134.0, 139.5, 144.0 |
+| settling_fit, dp_clk (50906c0) | 106.7 | | 152.7, 172.5, 156.7 |
+| eth_readout, eth_tx_clk (f463f2e, then ce7712f) | 167 | 172.0, 167.7, 169.0, 154.9 | 152.4, 158.8, 164.7, 165.9 |
+| eth_readout, RGMII receive (the same) | 167 | 194.9, 194.3, 203.5, 182.7 | 193.4, 189.4, 185.5, 199.0 |
+
+With status bit 6 the fit missed on the overshoot scan's 60-bit compare,
+which enabled the whole worst register; 50906c0 ends the compare at one
+flop and loads the worst in the next state. The Ethernet unit misses on
+the record FIFO's empty compare into `read_en` (5.8 to 6.6 ns, no carry
+chain) before and after ce7712f, which removes the increment in front of
+the packet-ready flag that failed on the full chip. Neither was routed on
+the full chip.
+
 ## Next fix
 
 - Place the command stage beside the queue (a floorplan box around the
