@@ -91,7 +91,7 @@ miss of this round.
 |---|---|---|
 | sram_clk | 94.1 MHz against 100 on seed 2 of 613ae93 (RTL of 8da0bf6); 87.0 to 93.0 on the four seeds of df45872 and 92.0 on seed 3 of 16b6544. The command stage was placed beside the pads, so the queue's decision still crosses to them in one clock; the drain handshake runs from the segment slice through the record manager and the queue's arbitration back into the manager's write state (10.63 ns); the readout's output FIFO enables miss by 0.13 ns. Missed after eight rounds | `runs/pnr-round8-2026-12-23.md` |
 | eth_tx_clk | 106.1 MHz against 125 on seed 2 of 613ae93 (146.8 to 178.7 on df45872): the record FIFO's packet-ready flag votes the read count copies, adds one and compares in one clock, 2.5 ns of route from the copies. Out of context the Ethernet unit reaches 164.1 MHz against its 167 MHz aim on the same RTL | `runs/pnr-round8-2026-12-23.md` |
-| Release routes | seeds 1, 3 and 4 of 613ae93 did not finish within the 10,800 s route time-out with the release benches beside them; `make release-timing` did not pass | `runs/pnr-round8-2026-12-23.md` |
+| Release routes | seeds 1, 3 and 4 of 613ae93 reached the 10,800 s route time-out with 35,086 to 57,762 arcs left, with the release benches beside them, and failed; `make release-timing` failed on all four seeds | `runs/pnr-round8-2026-12-23.md` |
 | Ethernet out of context | eth_tx_clk 154.9 to 172.0 MHz on seeds 1 to 4 before ce7712f and 152.4 to 165.9 after, against the 167 MHz aim, on the read pointer's empty compare into `read_en` | `runs/pnr-round8-2026-12-23.md` |
 | Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Not run on the RTL of 50906c0 | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
 | RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |

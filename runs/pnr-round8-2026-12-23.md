@@ -7,8 +7,14 @@ from the command queue to the copies beside the pads starts at a flop.
 Synthesis took 423 s, and the four seeds were placed and routed side by
 side with `flow/pnr.sh` while the release benches ran beside them (load 12
 to 17 on 15 cores). Seed 2 finished after 7,262 s of routing. Seeds 1, 3
-and 4 still had 43,174 to 70,669 arcs in the router's queue after 7,850 s,
-against the flow's route time-out of 10,800 s, and are not reported here.
+and 4 reached the flow's route time-out of 10,800 s with 39,914, 57,762
+and 35,086 arcs in the router's queue, so nextpnr was stopped, no report
+was written and the flow failed them with every later check:
+
+```
+pnr: FAILED, nextpnr timing regions globals io-budgets crossings ram-crossings
+timing: FAILED, the committed seed failed and 0 of 3 other seeds passed
+```
 
 | Clock | Target MHz | df45872 best | 16b6544 s3 | 613ae93 s2 |
 |---|---|---|---|---|
