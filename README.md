@@ -80,10 +80,10 @@ miss of this round.
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51 (the interlock trip), D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) . SRAM register scope on b484fe4 with the command stage: 582 upsets of 291 flops all masked and repaired, a broken output voter caught; the 126 runs on pin copies are no evidence, because an upset lands before the edge that reloads them | `runs/fault-sram-registers-2026-12-23.md`, `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
 | RAM words | single errors: 220 of 220 masked in eleven memories, each observed (50906c0); double errors flagged in the record: external SRAM 20, readout packet buffer 20, port B FIFO 17, fit trace buffer 0 15, record FIFO 10 (the rest counted, unobserved or open, below); a removed mark caught by the judge tests | `runs/fault-ram-chip-2026-12-23.md` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule, no tap reload gap inside a segment or fit window; longest stage per record 1.295 ms (full_rate) and 1.444 ms (full_fits) of the 20 ms period (613ae93, in its release run) | this section, `runs/verification-0854207-2026-12-23.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (613ae93 in its release run, SEG_LOG2 6) | this section |
-| Four-state run, flash image | 31 of 31 outputs known, plant caught (0854207); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back | `runs/verification-0854207-2026-12-23.md`, `runs/verification-2026-12-23.md` |
-| CI time | `bash .ci/run` on a clean clone of 50906c0 with an empty HOME passed in 1,228 s with the release routes, benches and a fault campaign on the machine; 909 s on 2032502 with one route beside it; against the twenty-minute aim | this section |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule, no tap reload gap inside a segment or fit window; longest stage per record 1.295 ms (full_rate) and 1.444 ms (full_fits) of the 20 ms period (613ae93, in its release run) | `runs/verification-613ae93-2026-12-23.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (613ae93 in its release run, SEG_LOG2 6) | `runs/verification-613ae93-2026-12-23.md` |
+| Four-state run, flash image | 31 of 31 outputs known, plant caught (613ae93, in its release run); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back; no bitstream of a later commit, because no later seed passed | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-2026-12-23.md` |
+| CI time | `bash .ci/run` on a clean clone of 9ddf095 (the landing RTL) with an empty HOME passed in 884 s with release benches on the machine, and 1,228 s on 50906c0 beside the routes and a fault campaign; against the twenty-minute aim | this section |
 
 ### Open
 
@@ -97,7 +97,7 @@ miss of this round.
 | RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Directed, reset and coverage runs on the latest RTL | On 0854207, 41 of the 53 smoke, directed and reset cases ran under line coverage and all passed, the 18 reset cases and r9_arming included; line coverage of rtl/ over those 41 is 91.2 % (3,962 of 4,342 lines). Not run there: d51_idle_glitch, d51_pulse_glitch, rf_loss, flash_update, register_map, d2_settings, cx_retried_dump, r6_phase0 to r6_phase3 and r6_return. On the RTL of 16b6544 only the unit suites and the smoke cases ran. r7_live_40 took 3,082 s of the runner's 3,600 s limit on the loaded machine. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-0854207-2026-12-23.md` |
+| Directed, reset and coverage runs on the latest RTL | In the release run of 613ae93 every case that finished passed (72 case runs, r7_live_40 in 2,238 and 2,515 s), but 17 of the 18 reset cases had not finished when the session ended and no line coverage was computed; the last coverage figure is 91.2 % over 41 cases on 0854207. The RTL of 50906c0 and ce7712f ran only CI and unit suites. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-0854207-2026-12-23.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record. The record manager's restart decision is voted from three copies since df45872 | `doc/design_review.rst` |
