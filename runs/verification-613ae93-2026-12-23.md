@@ -4,9 +4,9 @@
 HOME, starting at 20:24. Its RTL is that of 8da0bf6 (the SRAM command
 stage). Synthesis took 423 s. The four routes ran in a make of their own
 beside the benches and failed, as `runs/pnr-round8-2026-12-23.md`
-describes, so the flash image was not built. The benches were still
-running when the session ended at about 00:35; what had finished by then
-is recorded here.
+describes, so the flash image was not built. The directed and coverage
+benches were still running at 00:25, when this record was written, and
+were stopped afterwards; what had finished by then is recorded here.
 
 | Part | Result |
 |---|---|
@@ -35,7 +35,7 @@ the 20 ms period at 50 pulses a second.
 
 ## Directed and coverage cases
 
-By the end of the session 72 case runs had passed and none had failed
+By 00:25, 72 case runs had passed and none had failed
 (the planted mismatch judged by `tb-netlist` fails on purpose). Both
 suites had passed smoke_pulses, smoke_clock_loss, traffic, r1_short,
 r1_holdoff, r2_stop_mid_pulse, r2_stop_40us, r2_stop_300us, r6_phase0 to
