@@ -992,3 +992,22 @@ Findings during design
        RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
        RTL), judge tests in ``test_judges.py`` with ``fit_unflagged.log``,
        ``fit_flagged.log``, ``blanked.log`` and ``ram_reads.log``
+   * - D59
+     - On seed 2 of 613ae93 sram_clk reached 94.1 MHz and eth_tx_clk
+       106.1 MHz. The placer put the SRAM command stage beside the pin
+       copies, so the queue's decision still crossed to the left edge in
+       one clock. The drain handshake runs from the segment slice's give
+       flop through the record manager's write state, the queue's
+       arbitration and the slice's give logic back into the write state
+       enable (10.63 ns). The readout's output FIFO enables missed by
+       0.13 ns. The record FIFO's packet-ready flag voted the read count
+       copies, added one and compared in one clock. Out of context the
+       Ethernet unit misses its aim on the empty compare into ``read_en``.
+       Seeds 1, 3 and 4 did not finish routing within the time-out beside
+       the release benches.
+     - high
+     - The packet-ready flag compares a voted next count (ce7712f), not
+       routed. The stage placement, the drain handshake, the output FIFO
+       enables and the ``read_en`` compare are open.
+     - Ethernet unit bench checks 66 to 69, out-of-context timing of the
+       Ethernet unit
