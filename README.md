@@ -43,8 +43,9 @@ goes to `build/`.
 Figures below come from the run records named with them, each with its
 commit. The landing RTL is that of ce7712f (fit status bit 6, the event
 queue's plain copies and the record FIFO marks of D58 in 50906c0, and the
-record FIFO's registered next packet count), which has not been routed. The last routed RTL is that of 8da0bf6 (the SRAM command stage),
-routed from a clean clone of 613ae93.
+record FIFO's registered next packet count), which has not been routed.
+The last routed RTL is that of 8da0bf6 (the SRAM command stage), routed
+from a clean clone of 613ae93.
 
 ### Release 1.0
 
@@ -56,11 +57,11 @@ manager's write state behind the drain handshake, the command stage, the
 readout's output FIFO enables) and eth_tx_clk 106.1 MHz against 125 (the
 record FIFO's packet-ready compare), while the other four clocks, hold and
 every I/O margin were met. Seeds 1, 3 and 4 were still routing at the
-route time-out, slowed by the benches beside them. sram_clk has now missed
-its target in eight rounds of fixes at the causes the reports showed
-(best figures 74.0, 79.6, 88.7, 93.6, 96.7, 94.8, 93.0, 92.0 and 94.1
-MHz), so it stays a missed target with its cause, and eth_tx_clk is a new
-miss of this round.
+route time-out, slowed by the benches beside them. sram_clk has missed
+its target in every routed round of fixes at the causes the reports
+showed (the best seed of each, in order: 74.0, 79.6, 88.7, 93.6, 96.7,
+94.8, 93.0, 92.0 and 94.1 MHz), so it stays a missed target with its
+cause, and eth_tx_clk is a new miss of this round.
 
 ### Met
 
