@@ -98,7 +98,7 @@ cause, and eth_tx_clk is a new miss of this round.
 | RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Directed, reset and coverage runs on the latest RTL | In the release run of 613ae93 every case that finished passed (72 case runs, r7_live_40 in 2,238 and 2,515 s), but 17 of the 18 reset cases had not finished when the run was stopped and no line coverage was computed; the last coverage figure is 91.2 % over 41 cases on 0854207. The RTL of 50906c0 and ce7712f ran only CI and unit suites. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-0854207-2026-12-23.md` |
+| Directed, reset and coverage runs on the latest RTL | In the release run of 613ae93 every case that finished passed (78 case runs, r7_live_40 in 2,238 and 2,515 s), but 14 of the 18 reset cases, the sram_clk ones among them, had not finished when the run was stopped and no line coverage was computed; the last coverage figure is 91.2 % over 41 cases on 0854207. The RTL of 50906c0 and ce7712f ran only CI and unit suites. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-0854207-2026-12-23.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record. The record manager's restart decision is voted from three copies since df45872 | `doc/design_review.rst` |

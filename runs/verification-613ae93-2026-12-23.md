@@ -5,7 +5,7 @@ HOME, starting at 20:24. Its RTL is that of 8da0bf6 (the SRAM command
 stage). Synthesis took 423 s. The four routes ran in a make of their own
 beside the benches and failed, as `runs/pnr-round8-2026-12-23.md`
 describes, so the flash image was not built. The directed and coverage
-benches were still running at 00:25, when this record was written, and
+benches were still running at 00:48, when this record was written, and
 were stopped afterwards; what had finished by then is recorded here.
 
 | Part | Result |
@@ -35,7 +35,7 @@ the 20 ms period at 50 pulses a second.
 
 ## Directed and coverage cases
 
-By 00:25, 72 case runs had passed and none had failed
+By 00:48, 78 case runs had passed and none had failed
 (the planted mismatch judged by `tb-netlist` fails on purpose). Both
 suites had passed smoke_pulses, smoke_clock_loss, traffic, r1_short,
 r1_holdoff, r2_stop_mid_pulse, r2_stop_40us, r2_stop_300us, r6_phase0 to
@@ -43,10 +43,12 @@ r6_phase3, r6_return, r9_dropout, r9_close, r9_arming, reload_lead,
 d51_idle_glitch, d51_pulse_glitch, rf_loss, freeze_dump, flash_update,
 register_map, d2_settings, d5_pretrigger_max, d7_late_report,
 d8_drain_busy, d9_entry_pulse, d10_sram_reset, r7_live_40 (2,238 and
-2,515 s) and cx_cut_twice. cx_cut_by_claim, cx_freeze_in_drain,
-cx_retried_dump, cx_return_in_seal and reset_copy_alone had passed once.
-The other 17 reset cases had not finished in either suite, and line
-coverage was not computed, because tb-coverage had not finished.
+2,515 s), cx_cut_twice, cx_freeze_in_drain, cx_retried_dump and
+cx_return_in_seal. cx_cut_by_claim, reset_copy_alone, reset_copy_pulse,
+reset_copy_first and reset_ctrl_alone had passed once. The other 14 reset
+cases, those of the sram_clk reset with the command stage among them, had
+not finished in either suite, and line coverage was not computed, because
+tb-coverage had not finished.
 
 ## Not run
 
