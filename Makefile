@@ -109,8 +109,10 @@ ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant a
 
 # The routes take longest. make fills its job slots in an order of its own,
 # and twice left the routes waiting behind hours of benches, so they run in
-# a make of their own beside the benches, after synthesis.
-BENCH_PARTS := ci tb-full tb-directed tb-coverage tb-netlist accuracy
+# a make of their own beside the benches, after synthesis. The coverage runs
+# judge every smoke and directed case against the model, as tb-directed does,
+# so the release runs those cases once, with coverage.
+BENCH_PARTS := ci tb-full tb-coverage tb-netlist accuracy
 
 release:
 	$(MAKE) synth

@@ -810,7 +810,8 @@ Findings during design
        that row had no site in reach.
      - high
      - Every unit region takes whole rows, and ``flow/pnr.sh`` fails a
-       placement that runs past ``PLACE_TIMEOUT`` (7,200 s).
+       placement that runs past ``PLACE_TIMEOUT`` (3,600 s since the
+       stalls of 1ec1e26 in the strict legalisation, row D60).
      - Seeds 2 and 4 of 902b243 placed in about 24 minutes with whole rows
    * - D51
      - A single upset in a Hilbert or CORDIC pipeline flop or a capture
@@ -1006,8 +1007,30 @@ Findings during design
        Seeds 1, 3 and 4 did not finish routing within the time-out beside
        the release benches.
      - high
-     - The packet-ready flag compares a voted next count (ce7712f), not
-       routed. The stage placement, the drain handshake, the output FIFO
-       enables and the ``read_en`` compare are open.
-     - Ethernet unit bench checks 66 to 69, out-of-context timing of the
-       Ethernet unit
+     - The packet-ready flag compares a voted next count (ce7712f). The
+       drain grant is built from flops alone (the turn, the busy units and
+       the last read), so a drain FIFO's valid no longer reaches its own
+       pointers or the manager's take through the arbitration. The command
+       path has two triplicated stages before the pin copies. A two-entry
+       FIFO loads its free entry in every cycle, so its data enables come
+       from flops. The record FIFO reads on a vote of three registered
+       not-empty flags, each from one pointer copy and its own
+       synchronizer, and the transmitter registers its gap, length and drop
+       flags a cycle ahead.
+     - Ethernet unit bench checks 66 to 83, SRAM unit bench with the drain
+       cone check (``drain_cone.sh``), out-of-context timing of the SRAM
+       controller with its drain FIFOs and of the Ethernet unit
+   * - D60
+     - On the route of 1ec1e26 seeds 1 and 4 stayed in the static placer's
+       strict legalisation for 50 minutes, a step that took seconds on
+       seeds 2 and 3, and were stopped. The legalisation searches random
+       sites around a cell's place with a growing radius and may rip up
+       and requeue a cell of another region, so it can circle. Seed 2
+       routed with eth_tx_clk at 139.9 MHz and sram_clk at 77.6 MHz, on
+       the queue's read arbitration into the command stage, which the
+       placer again put beside the pins (x 2, y 42).
+     - medium
+     - ``PLACE_TIMEOUT`` is 3,600 s, twice the longest placement seen
+       beside the release benches, so a stalled seed fails sooner. The
+       cause in the placer is not removed.
+     - Route records of each round

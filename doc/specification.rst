@@ -982,10 +982,12 @@ slice or FIFO passes one word a clock, keeps the order and drives its
 valid and ready from flops (ready is low in reset and in the first clock
 after it), so a record is the same with or without them, and no path runs
 from a segment unit or the fit engine to the command queue within one
-clock. The FIFO loads its two entries on the input handshake alone, so the
-record manager's drain or descriptor ready, which depends on the command
-queue's grant, reaches only its pointer and fill flops and not the enables
-of its data flops. An
+clock. The FIFO loads the entry under its write pointer in every cycle in
+which that entry is free, so the enables of its data flops come from its
+own flops alone. The record manager's drain or descriptor ready reaches
+only the FIFO's pointer and fill flops, and the command queue grants a
+drain from flops (see Command order), so no path runs from a FIFO's valid
+through the queue's arbitration back into the FIFO. An
 upset in a slice's or FIFO's valid, fill, pointer or last flag can drop or
 add a word, or end a drain early. The words
 left over from a drain ended early are flushed by the record manager (see
@@ -1193,8 +1195,9 @@ which the SRAM executes them.
      - Rule
    * - 1
      - drain write
-     - The two segment units alternate when both have a word ready. The
-       turn passes only when a drain word is issued.
+     - While both segment units drain, only the unit with the turn may
+       write. The turn passes to the other unit when that unit offers a
+       word and the unit with the turn either writes or offers none.
    * - 2
      - scrub write-back
      - Only a word with a corrected codeword is written back, and an
@@ -1216,6 +1219,13 @@ that waits for it goes first in the next cycle. A drain write to the word
 under scrub, in any cycle from the scrub read to its write-back, drops the
 write-back. A record is queued for readout only after its last drain word
 has been issued.
+
+The drain grant is formed from flops alone (the turn, the busy flags of the
+two drains and the read issued in the last cycle) and never from the words
+offered in the same clock, so a drain's ready does not wait for the queue's
+arbitration. A unit that holds the turn and offers no word therefore loses
+that cycle, and the other unit writes one cycle later. When both units
+offer a word in every cycle they alternate word by word.
 
 The idle cycle costs the drain nothing while it offers a word every cycle,
 because a read is issued only after three cycles without a write and the
@@ -1279,6 +1289,16 @@ length is 0 or above 1,472 bytes, when the FIFO runs empty in the middle
 of it, or when a FIFO word outside its samples is uncorrectable. Answers
 without a link are discarded. The transmitter sends one frame at a time and
 takes an answer ahead of the next record packet.
+
+The FIFO's write side tracks the packet boundaries of the record stream in
+a single flop (``cut_packet``), which is datapath state. It is set while a
+packet is taken and cleared by the packet's last word. The write side reads
+it only while it waits for a header word, and finds it set there only when
+an eth_tx_clk reset ended in the middle of a packet. The rest of that
+packet is then taken and discarded. An upset that sets the flop between
+packets discards the next packet in the same way, without counting it, and
+that record arrives without one of its packets. The packet's last word
+clears the flop again, so no later packet is affected.
 
 The FIFO decoder's uncorrectable flag is stored with each word in the
 prefetch queue and the head register, and the transmitter acts on it as it
@@ -1475,6 +1495,17 @@ copy is reloaded from its own side's vote each clock. A synchronized copy
 holds either the old or the new Gray value, so the vote of three copies
 caught in one change is one of those two.
 
+The record FIFO's read side votes flags instead of the synchronized write
+pointers. Each read copy keeps a registered not-empty flag, which compares
+the Gray pointer that the copy will hold in the next cycle with the write
+pointer from its own synchronizer, and a word is read when two of the three
+flags are set. An upset in a read copy, a synchronizer stage or a flag
+therefore changes one flag for one cycle, and the other two outvote it.
+The write pointer in the compare is one cycle older than the read pointer,
+which can delay a word by a cycle but never reads an empty FIFO. The room
+in the eight-word prefetch queue is likewise a flag computed a cycle ahead
+from the queue count and the words in flight.
+
 The datapath fault campaign shows exceptions that are still open: an upset
 in the Hilbert, CORDIC or capture sample path can trip the interlock, and
 some held data and pointers keep an upset for many pulses (review rows D51
@@ -1546,8 +1577,9 @@ two tiles of its pad, as are the voters of the SRAM command outputs and
 their register copies. Placed freely, the read registers lay up to 3.2 ns
 of wire from their pads and the command voters up to 7.75 ns of clock,
 logic and wire, and the read data and command setup margins went negative
-on seeds 2 and 3 of df45872. The stage copies that load the command
-copies are placed freely. The rest of each interface is placed freely.
+on seeds 2 and 3 of df45872. The two stages of copies that load the
+command copies are placed freely. The rest of each interface is placed
+freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
@@ -1969,10 +2001,11 @@ to the DCCA's input net, which is the same signal on fabric.
      - configuration, PLL unlock
      - Command queue, record manager, readout, drain sides and scrubbers
        clear. The SRAM and the header store keep their contents, so a
-       frozen ring survives. A command on the pins when the reset asserts
-       completes with its write data. The segment write sides, the fit
-       window writers and the dp_clk side of the trigger entry and fit
-       event FIFOs follow the reset through a reset synchronizer in dp_clk.
+       frozen ring survives. A command on the pins or in the command
+       stages when the reset asserts completes with its write data. The
+       segment write sides, the fit window writers and the dp_clk side of
+       the trigger entry and fit event FIFOs follow the reset through a
+       reset synchronizer in dp_clk.
      - Records open or queued are lost, and a packet in progress ends
        without its last word. The record FIFO's eth_tx_clk side is held in
        reset with it. Trigger entries and fit events in flight, the
@@ -2327,11 +2360,17 @@ SRAM bus
 The bus cycle is given under SRAM bus in the Analyzer interface document.
 The address, ``sram_ce_n`` and ``sram_we_n`` registers are triplicated and
 voted straight onto the pins, because a register after the vote would be
-an unprotected copy of every command. Each copy is loaded from a stage copy
-of its own, which takes the queue's decision, so a single upset in either
-register is outvoted and the route from the queue to the pad copies starts
-at a flop. On seed 3 of 16b6544 the chip and write enable copies took the
-decision logic and that route in one clock (10.87 ns). The write data and its output enable
+an unprotected copy of every command. Each copy is loaded through a chain
+of two stage copies of its own, the first of which takes the queue's
+decision, and no vote lies between them. A single upset in any of these
+registers is therefore outvoted, and the route from the queue to the pad
+copies is split into flop-to-flop steps. A command reaches the pins three
+sram_clk edges after the queue decides it, and the read tags and the write
+data pipeline are one stage longer for each command stage. On seed 3 of
+16b6544 the chip and write enable copies took the decision logic and that
+route in one clock (10.87 ns). With one stage, seed 2 of 613ae93 placed
+the stage copies beside the pad copies, so the decision still crossed the
+die in one clock. The write data and its output enable
 leave from fabric registers, the forwarded clocks from ODDRX1F on
 sram_clk, and the DQ inputs go straight from the input buffers to a
 register in the controller.

@@ -32,10 +32,11 @@ for name, mhz in (("eth_tx_clk", 167), ("eth_rx_clk", 167), ("sram_clk", 133), (
 CLOCKS
 
 # a missed clock still writes the report, which the summary then fails
+seed=${SEED:-1}
 for top in eth_readout flash_updater; do
   echo "ooc_eth: placing and routing $top"
   rm -f "$out/$top.report.json"
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 \
+  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
     --json "$out/$top.json" --pre-pack "$out/ooc_clocks.py" \
     --report "$out/$top.report.json" --log "$out/$top.pnr.log" > /dev/null 2>&1 \
     || grep -q "Max frequency" "$out/$top.pnr.log" \

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Out-of-context synthesis and timing of the SRAM controller
+# Out-of-context synthesis and timing of the SRAM controller and its slices
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,8 +14,9 @@ yosys -q -l "$out/yosys.log" -p "
     $root/rtl/common/sync_bits.sv $root/rtl/common/secded_enc.sv $root/rtl/common/secded_dec.sv \
     $root/rtl/sram/sram_tmr.sv $root/rtl/sram/sram_queue.sv $root/rtl/sram/header_store.sv \
     $root/rtl/sram/record_manager.sv $root/rtl/sram/sram_readout.sv $root/rtl/sram/sram_event_counter.sv \
-    $root/rtl/common/stream_fifo2.sv $root/rtl/sram/sram_ctrl.sv --top sram_ctrl
-  synth_ecp5 -nowidelut -top sram_ctrl -json $out/sram_ctrl.json
+    $root/rtl/common/stream_fifo2.sv $root/rtl/common/stream_slice.sv $root/rtl/sram/sram_ctrl.sv \
+    $root/rtl/sram/sram_ooc_top.sv --top sram_ooc_top
+  synth_ecp5 -nowidelut -top sram_ooc_top -json $out/sram_ooc.json
   tee -o $out/stat.txt stat
 "
 
@@ -24,7 +25,7 @@ echo "ooc_sram: place and route at 133 MHz, seed $seed"
 # a missed target still writes the report, which is read below
 rm -f "$out/report.json"
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
-  --json "$out/sram_ctrl.json" --freq 133 --report "$out/report.json" --log "$out/nextpnr.log" --quiet || true
+  --json "$out/sram_ooc.json" --freq 133 --report "$out/report.json" --log "$out/nextpnr.log" --quiet || true
 [ -f "$out/report.json" ] || { echo "ooc_sram: FAIL, nextpnr wrote no report"; exit 1; }
 
 python3 - "$out" <<'PY'

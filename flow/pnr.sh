@@ -16,8 +16,10 @@ failed=""
 
 # place
 echo "pnr: placing seed $seed into $out"
-# A placer that stalls fails the seed instead of holding the flow.
-timeout "${PLACE_TIMEOUT:-7200}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A placer that stalls fails the seed instead of holding the flow. A seed
+# places in about 30 minutes beside the release benches, and two seeds
+# once stayed in the strict legalisation for 50 minutes without end.
+timeout "${PLACE_TIMEOUT:-3600}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$netlist" --lpf "$lpf" \
   --placer static --seed "$seed" --pre-place flow/regions.py --no-route \
   --write "$out/placed.json" --log "$out/place.log" > "$out/place.stdout" 2>&1 || {

@@ -23,11 +23,11 @@ module stream_fifo2 #(
   logic             give;
   logic [WIDTH-1:0] entry [2];
 
-  // Unlike a skid slice, the entries load on the input handshake alone, so a
-  // late out_ready reaches only the pointer and fill flops, never the enables
-  // of the data register. The input ready is a flop of its own, loaded with
-  // the next state's free flag, so the writer's enables never wait for a
-  // compare at the FIFO and back.
+  // Unlike a skid slice, the entry under the write pointer loads in every
+  // cycle in which it is free, so its enable comes from flops alone and
+  // neither in_valid nor a late out_ready reaches the data register. The
+  // input ready is a flop of its own, loaded with the next state's free flag,
+  // so the writer's enables never wait for a compare at the FIFO and back.
   assign in_ready = ready;
   assign out_valid = filled[read_pointer];
   assign out_data = entry[read_pointer];
@@ -62,10 +62,11 @@ module stream_fifo2 #(
     end
   end
 
-  // keep data without reset, read only while filled
+  // keep data without reset, read only while filled; ready is the free flag
+  // of the entry under the write pointer
   always_ff @(posedge clk) begin
-    if (take && !write_pointer) entry[0] <= in_data;
-    if (take && write_pointer) entry[1] <= in_data;
+    if (ready && !write_pointer) entry[0] <= in_data;
+    if (ready && write_pointer) entry[1] <= in_data;
   end
 
 endmodule

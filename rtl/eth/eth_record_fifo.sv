@@ -50,7 +50,7 @@ module eth_record_fifo
 
   // hold each side in reset while the other side is, so the pointers clear together
   logic wr_rst, rd_rst;
-  logic [DEPTH_LOG2:0] rd_bin, rd_gray, wr_gray_seen;
+  logic [DEPTH_LOG2:0] rd_bin, rd_gray;
   logic [DEPTH_LOG2:0] rd_gray_copy [3];
 
   reset_sync write_reset_sync (.clk(sram_clk), .rst_in(sram_rst | tx_rst), .rst_out(wr_rst));
@@ -193,7 +193,11 @@ module eth_record_fifo
   localparam int QUEUE = 8;
 
   logic [PACKETS_LOG2-1:0] rd_packets, rd_packets_gray, rd_packets_gray_next, wr_packets_seen;
-  logic [DEPTH_LOG2:0]     rd_bin_copy [3], wr_gray_seen_copy [3];
+  logic [DEPTH_LOG2:0]     rd_gray_ahead;
+  logic [DEPTH_LOG2:0]     rd_bin_copy [3], rd_gray_ahead_copy [3], wr_gray_seen_copy [3];
+  logic                    not_empty_copy [3];
+  logic                    queue_room;
+  logic [3:0]              held_next;
   logic [PACKETS_LOG2-1:0] rd_packets_copy [3], rd_packets_gray_copy [3], rd_packets_gray_next_copy [3];
   logic [PACKETS_LOG2-1:0] wr_packets_seen_copy [3];
   logic                    ram_valid;
@@ -204,8 +208,7 @@ module eth_record_fifo
   logic [2:0]              queue_write, queue_read;
   logic [3:0]              queue_count;
   logic [3:0]              queue_stored;
-  logic [2:0]              pending;
-  logic [3:0]              in_flight;
+  logic [1:0]              pending;
   logic                    head_take;
   logic                    head_load;
   logic                    head_bypass;
@@ -221,47 +224,54 @@ module eth_record_fifo
       .clk(tx_clk), .rst(rd_rst), .d(wr_packets_gray_copy[copy]), .q(wr_packets_seen_copy[copy])
     );
   end
-  assign wr_gray_seen = vote(wr_gray_seen_copy[0], wr_gray_seen_copy[1], wr_gray_seen_copy[2]);
   assign wr_packets_seen = vote(wr_packets_seen_copy[0], wr_packets_seen_copy[1], wr_packets_seen_copy[2]);
   assign rd_bin = vote(rd_bin_copy[0], rd_bin_copy[1], rd_bin_copy[2]);
   assign rd_gray = vote(rd_gray_copy[0], rd_gray_copy[1], rd_gray_copy[2]);
+  assign rd_gray_ahead = vote(rd_gray_ahead_copy[0], rd_gray_ahead_copy[1], rd_gray_ahead_copy[2]);
   assign rd_packets = vote(rd_packets_copy[0], rd_packets_copy[1], rd_packets_copy[2]);
   assign rd_packets_gray = vote(rd_packets_gray_copy[0], rd_packets_gray_copy[1], rd_packets_gray_copy[2]);
   assign rd_packets_gray_next = vote(rd_packets_gray_next_copy[0], rd_packets_gray_next_copy[1], rd_packets_gray_next_copy[2]);
 
-  // Refuse transfers in reset from a local flag, because a reset net read by
-  // logic runs from its one synchronizer flop across the die. Keep each flag,
-  // which synthesis would otherwise merge with every other one.
-  logic rd_running;
+  // Read from registered flags alone, because read_en loads every pointer
+  // copy. The flags clear in reset, so no transfer is taken in reset either.
+  assign read_en = (not_empty_copy[0] && not_empty_copy[1] || not_empty_copy[0] && not_empty_copy[2]
+                    || not_empty_copy[1] && not_empty_copy[2]) && queue_room;
 
-  (* keep *)
+  // find the queue room of the next cycle, before and after this read
+  assign held_next = queue_count + 4'(decoded_valid) - 4'(head_take) + 4'(ram_valid) + 4'(pending[0]) + 4'(pending[1]);
+
   always_ff @(posedge tx_clk or posedge rd_rst) begin
-    if (rd_rst) rd_running <= 1'b0;
-    else rd_running <= 1'b1;
+    if (rd_rst) queue_room <= 1'b0;
+    else queue_room <= read_en ? held_next < 4'(QUEUE - 1) : held_next < 4'(QUEUE);
   end
-
-  assign in_flight = 4'(ram_valid) + 4'(pending[0]) + 4'(pending[1]) + 4'(pending[2]);
-  assign read_en = rd_running && rd_gray != wr_gray_seen && queue_count + in_flight < 4'(QUEUE);
 
   always_ff @(posedge tx_clk or posedge rd_rst) begin
     if (rd_rst) ram_valid <= 1'b0;
     else ram_valid <= read_en;
   end
 
-  // Each copy also holds the Gray code of its packet count plus one, so that
-  // no increment lies between the copies and the packet_ready flop.
+  // Each copy also holds the Gray codes of its pointer and its packet count
+  // plus one, so that no increment lies in front of the read and packet
+  // ready flags. Each copy's not-empty flag compares the Gray pointer that
+  // the copy will hold with the write pointer from its own synchronizer. An
+  // upset in a copy, a synchronizer stage or a flag therefore reaches one
+  // flag only, and read_en votes the three.
   for (genvar copy = 0; copy < 3; copy++) begin : g_read_copy
     (* keep *)
     always_ff @(posedge tx_clk or posedge rd_rst) begin
       if (rd_rst) begin
         rd_bin_copy[copy] <= '0;
         rd_gray_copy[copy] <= '0;
+        rd_gray_ahead_copy[copy] <= POINTER_BITS'(1);
+        not_empty_copy[copy] <= 1'b0;
         rd_packets_copy[copy] <= '0;
         rd_packets_gray_copy[copy] <= '0;
         rd_packets_gray_next_copy[copy] <= PACKETS_LOG2'(1);
       end else begin
         rd_bin_copy[copy] <= read_en ? rd_bin + 1'b1 : rd_bin;
-        rd_gray_copy[copy] <= read_en ? to_gray(rd_bin + 1'b1) : rd_gray;
+        rd_gray_copy[copy] <= read_en ? rd_gray_ahead : rd_gray;
+        rd_gray_ahead_copy[copy] <= read_en ? to_gray(rd_bin + POINTER_BITS'(2)) : rd_gray_ahead;
+        not_empty_copy[copy] <= (read_en ? rd_gray_ahead_copy[copy] : rd_gray_copy[copy]) != wr_gray_seen_copy[copy];
         rd_packets_copy[copy] <= head_packet_pop ? rd_packets + 1'b1 : rd_packets;
         rd_packets_gray_copy[copy] <= head_packet_pop ? rd_packets_gray_next : rd_packets_gray;
         rd_packets_gray_next_copy[copy] <= head_packet_pop ? packet_gray(rd_packets + PACKETS_LOG2'(2)) : rd_packets_gray_next;
@@ -283,7 +293,7 @@ module eth_record_fifo
   // track the words inside the decoder for the queue credit
   always_ff @(posedge tx_clk or posedge rd_rst) begin
     if (rd_rst) pending <= '0;
-    else pending <= {pending[1:0], ram_valid};
+    else pending <= {pending[0], ram_valid};
   end
 
   // The head word sits in its own register with its uncorrectable flag, so

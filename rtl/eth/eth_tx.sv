@@ -53,6 +53,7 @@ module eth_tx
   logic        aborted;
   logic        sample_packet, in_samples;
   logic        choose_record;
+  logic        frame_short, has_body, drop_empty;
   logic        header_last, body_last, header_load;
   // frame bytes are indexed in wire order, byte 0 first
   /* verilator lint_off ASCRANGE */
@@ -79,8 +80,6 @@ module eth_tx
 
   assign record_bytes = head_data[15:0];
   assign record_drop = head_data[16] || head_uncorrectable;
-  // decide at the eleventh idle byte, latch at the twelfth
-  assign gap_done = gap == 4'd10;
 
   // IPv4 header checksum, five pipelined steps from the job registers
   logic [16:0] sum_fixed, sum_local, sum_dest, sum_dest_held;
@@ -149,6 +148,10 @@ module eth_tx
     if (rst) begin
       state <= S_IDLE;
       gap <= '0;
+      gap_done <= 1'b0;
+      frame_short <= 1'b1;
+      has_body <= 1'b0;
+      drop_empty <= 1'b1;
       step <= '0;
       header_left <= '0;
       body_left <= '0;
@@ -203,7 +206,14 @@ module eth_tx
       header_load <= 1'b0;
       header_last <= 1'b0;
       buffer_addr <= buffer_addr + 1'b1;
-      if (!gap_done && (state == S_IDLE || state == S_DROP)) gap <= gap + 1'b1;
+
+      // Decide at the eleventh idle byte and latch at the twelfth. The gap,
+      // frame length, body and drop flags are registered a cycle ahead to
+      // keep their compares out of the state decision.
+      if (!gap_done && (state == S_IDLE || state == S_DROP)) begin
+        gap <= gap + 1'b1;
+        gap_done <= gap == 4'd9;
+      end
 
       case (state)
         S_IDLE: begin
@@ -230,6 +240,7 @@ module eth_tx
                 head_pop <= 1'b1;
                 dropped_pulse <= 1'b1;
                 drop_words <= record_drop ? 9'd0 : 9'((record_bytes + 16'd3) >> 2);
+                drop_empty <= record_drop || 9'((record_bytes + 16'd3) >> 2) == 9'd0;
                 state <= S_DROP;
               end
             end
@@ -277,7 +288,9 @@ module eth_tx
             header <= header_next;
             header_left <= (job_kind == KIND_REG) ? 6'd56 : (job_kind == KIND_ICMP) ? 6'd38 : 6'd42;
             body_left <= job_body_length;
+            has_body <= job_body_length != '0;
             frame_index <= '0;
+            frame_short <= 1'b1;
             lane <= '0;
             aborted <= 1'b0;
             in_samples <= 1'b0;
@@ -295,6 +308,7 @@ module eth_tx
           header_last <= header_left == 6'd2;
           body_last <= body_left == 11'd1;
           frame_index <= frame_index + 1'b1;
+          frame_short <= frame_index < 11'd58;
           if (header_left == 6'(BUFFER_LEAD)) buffer_addr <= 11'(ICMP_BODY_START);
           // An uncorrectable word outside the samples can hold a pulse number,
           // packet index or fit, which the host cannot check. It ends the frame
@@ -306,8 +320,8 @@ module eth_tx
               sample_packet <= head_data[15:8] == 8'h02;
               if (!head_valid || head_uncorrectable) aborted <= 1'b1;
             end
-            if (body_left != '0) state <= S_BODY;
-            else if (frame_index < 11'd59) state <= S_PAD;
+            if (has_body) state <= S_BODY;
+            else if (frame_short) state <= S_PAD;
             else state <= S_FCS;
           end
         end
@@ -320,6 +334,7 @@ module eth_tx
           body_left <= body_left - 1'b1;
           body_last <= body_left == 11'd2;
           frame_index <= frame_index + 1'b1;
+          frame_short <= frame_index < 11'd58;
           lane <= lane + 1'b1;
 
           // samples start at payload byte 16, loaded at frame byte 57
@@ -333,7 +348,7 @@ module eth_tx
           end else begin
             word <= {word[23:0], 8'h00};
           end
-          if (body_last && frame_index < 11'd59) state <= S_PAD;
+          if (body_last && frame_short) state <= S_PAD;
           else if (body_last) state <= S_FCS;
         end
 
@@ -342,7 +357,9 @@ module eth_tx
           a_er <= aborted;
           a_crc <= 1'b1;
           frame_index <= frame_index + 1'b1;
-          if (frame_index == 11'd59) state <= S_FCS;
+          frame_short <= frame_index < 11'd58;
+          // frame_index never passes 59 in padding, so the flag marks byte 59
+          if (!frame_short) state <= S_FCS;
         end
 
         S_FCS: begin
@@ -352,6 +369,7 @@ module eth_tx
           step <= step + 1'b1;
           if (step == 3'd3) begin
             gap <= '0;
+            gap_done <= 1'b0;
             state <= S_IDLE;
             if (job_kind == KIND_RECORD) begin
               sent_pulse <= !aborted;
@@ -362,10 +380,11 @@ module eth_tx
         end
 
         S_DROP:
-          if (drop_words == '0) state <= S_IDLE;
+          if (drop_empty) state <= S_IDLE;
           else if (head_valid) begin
             head_pop <= 1'b1;
             drop_words <= drop_words - 1'b1;
+            drop_empty <= drop_words == 9'd1;
           end
 
         default: state <= S_IDLE;

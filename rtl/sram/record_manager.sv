@@ -34,6 +34,7 @@ module record_manager
   output logic [63:0]      store_data,
 
   // drain writes into the command queue
+  output logic [1:0]       queue_active,
   output logic [1:0]       queue_req,
   output logic [1:0][18:0] queue_addr,
   output logic [1:0][71:0] queue_data,
@@ -152,6 +153,7 @@ module record_manager
   logic             desc_data, desc_data_now;
   logic [5:0]       desc_entry;
   logic             accept_fit;
+  logic             item_steady;
   logic             fit_index;
   logic             fit_edge;
   logic             held_edge;
@@ -334,6 +336,12 @@ module record_manager
                   && !got_fit[fit_index][held_edge] && !(^{held_fit.pulse, held_fit.pulse_parity});
   assign fit_ready = accept_fit;
 
+  // A steady item holds back the report and completion branches, which then
+  // need no acceptance term, so the table's wide enables start at flops. A
+  // waiting report clears the steady flags, so a ready report never waits
+  // for this.
+  assign item_steady = desc_steady != '0 || fit_steady;
+
   // pulse intake and table
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
@@ -408,12 +416,11 @@ module record_manager
           held_unit <= accept_unit;
           // An accepted item goes first, because its slice has let it go. A
           // steady item means no report was waiting, and a completed pulse
-          // waits for the next idle cycle.
-          if (accept_desc) begin
-            write_state <= WRITE_DESC_WAIT;
-          end else if (accept_fit) begin
-            write_state <= WRITE_FIT_MATCH;
-          end else if (pending_ready) begin
+          // waits for the next idle cycle. The acceptance needs a steady
+          // item, so the branches below never meet an accepted one.
+          if (accept_desc) write_state <= WRITE_DESC_WAIT;
+          if (accept_fit) write_state <= WRITE_FIT_MATCH;
+          if (pending_ready && !item_steady) begin
             write_index <= pending_index;
             if (pending_repeat && (pending_same || !pending_restart)) begin
               // A second report adds its flags to the header. After the
@@ -460,7 +467,7 @@ module record_manager
               write_count <= '0;
               write_state <= WRITE_OPEN;
             end
-          end else if (complete_any) begin
+          end else if (complete_any && !item_steady) begin
             open_valid[complete_index] <= 1'b0;
             behind[!complete_index] <= 1'b0;
             record_valid <= 1'b1;
@@ -611,6 +618,7 @@ module record_manager
 
     // words past the end of the segment are dropped, never written elsewhere
     assign drain_write[unit] = target[unit][5] && !drain_offset[unit][13];
+    assign queue_active[unit] = drain_busy[unit];
     assign queue_req[unit] = drain_busy[unit] && drain_write[unit] && drain_valid[unit];
     assign queue_addr[unit] = {target[unit][4:0], 1'(unit), drain_offset[unit][12:0]};
     assign queue_data[unit] = drain_data[unit];

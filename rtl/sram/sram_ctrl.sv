@@ -135,6 +135,7 @@ module sram_ctrl
   logic             store_write;
   logic [8:0]       store_write_addr;
   logic [63:0]      store_write_data;
+  logic [1:0]       drain_active;
   logic [1:0]       drain_req;
   logic [1:0][18:0] drain_addr;
   logic [1:0][71:0] drain_word;
@@ -164,6 +165,7 @@ module sram_ctrl
     .store_write   (store_write),
     .store_addr    (store_write_addr),
     .store_data    (store_write_data),
+    .queue_active  (drain_active),
     .queue_req     (drain_req),
     .queue_addr    (drain_addr),
     .queue_data    (drain_word),
@@ -213,6 +215,7 @@ module sram_ctrl
   sram_queue #(.READ_DELAY(READ_DELAY), .SCRUB_INTERVAL(SCRUB_INTERVAL)) queue (
     .sram_clk            (sram_clk),
     .sram_rst            (sram_rst),
+    .drain_active        (drain_active),
     .drain_req           (drain_req),
     .drain_addr          (drain_addr),
     .drain_data          (drain_word),

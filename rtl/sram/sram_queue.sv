@@ -8,6 +8,7 @@ module sram_queue #(
   input  logic             sram_rst,
 
   // drain writes, one port per segment unit
+  input  logic [1:0]       drain_active,
   input  logic [1:0]       drain_req,
   input  logic [1:0][18:0] drain_addr,
   input  logic [1:0][71:0] drain_data,
@@ -47,6 +48,7 @@ module sram_queue #(
   } scrub_state_t;
 
   localparam int TICK_BITS = $clog2(SCRUB_INTERVAL + 1);
+  localparam int COMMAND_STAGES = 2;
 
   scrub_state_t     scrub_state;
   logic [18:0]      scrub_address;
@@ -66,6 +68,8 @@ module sram_queue #(
   logic             scrub_write_grant;
 
   logic             drain_turn;
+  logic             drain_open;
+  logic [1:0]       drain_issue;
   logic             drain_any;
   logic             drain_pick;
   logic             scrub_select;
@@ -77,13 +81,13 @@ module sram_queue #(
   logic             write_recent;
   logic             read_last;
 
-  // one tag stage more than READ_DELAY, for the command stage
-  logic [READ_DELAY:0] tag_read;
-  logic [READ_DELAY:0] tag_scrub;
+  // one tag stage more than READ_DELAY for each command stage
+  logic [READ_DELAY+COMMAND_STAGES-1:0] tag_read;
+  logic [READ_DELAY+COMMAND_STAGES-1:0] tag_scrub;
   /* verilator lint_off PROCASSINIT */
-  logic [2:0]       write_flag = '0;
+  logic [COMMAND_STAGES+1:0]            write_flag = '0;
   /* verilator lint_on PROCASSINIT */
-  logic [2:0][71:0] write_data_q;
+  logic [COMMAND_STAGES+1:0][71:0]      write_data_q;
 
   logic [71:0]      dq_in_q;
   logic             return_read;
@@ -114,32 +118,40 @@ module sram_queue #(
     else running <= 1'b1;
   end
 
-  // arbitrate: drain, scrub write-back, scrub read, readout
+  // Grant a drain from flops alone (the turn, the busy units and the last
+  // read), never from the requests. A drain's ready then waits for no
+  // arbitration of a word offered in the same clock, so the drain FIFOs'
+  // valid flags do not reach their own pointers through the queue. While
+  // both units drain, only the unit with the turn may write, and a cycle in
+  // which it offers no word is lost. A write never directly follows a read,
+  // because the SRAM must release DQ first.
+  assign drain_open = running && !read_last;
+  assign drain_grant[0] = drain_open && (!drain_turn || !drain_active[1]);
+  assign drain_grant[1] = drain_open && (drain_turn || !drain_active[0]);
+  assign drain_issue = drain_req & drain_grant;
   assign drain_any = drain_req != '0;
-  assign drain_pick = (drain_req == 2'b11) ? drain_turn : drain_req[1];
+  assign drain_pick = drain_active[1] && (drain_turn || !drain_active[0]);
+
+  // arbitrate the rest: scrub write-back, scrub read, readout
   assign scrub_read_req = scrub_state == SCRUB_IDLE && scrub_owed != '0;
   assign scrub_write_req = scrub_state == SCRUB_WRITE && !scrub_stale_now;
 
-  // A write never directly follows a read. The idle cycle between them lets
-  // the SRAM release DQ before the controller drives its write data.
   always_comb begin
-    drain_grant = '0;
     scrub_write_grant = 1'b0;
     scrub_read_grant = 1'b0;
     read_grant = 1'b0;
-    if (running) begin
-      if (drain_any) drain_grant[drain_pick] = !read_last;
-      else if (scrub_write_req) scrub_write_grant = !read_last;
+    if (running && !drain_any) begin
+      if (scrub_write_req) scrub_write_grant = !read_last;
       else if (scrub_read_req && !write_recent) scrub_read_grant = 1'b1;
       else if (read_req && !write_recent) read_grant = 1'b1;
     end
   end
 
-  assign issue_write = running && !read_last && (drain_any || scrub_write_req);
+  assign issue_write = drain_issue != '0 || scrub_write_grant;
   assign issue = issue_write || scrub_read_grant || read_grant;
 
-  // select address and data from the requests alone, not from the grants;
-  // a cycle without a command leaves them unused
+  // select address and data from the requests and the busy units, not from
+  // the grants; a cycle without a command leaves them unused
   assign scrub_select = scrub_write_req || (scrub_read_req && !write_recent);
   assign issue_addr = drain_any ? drain_addr[drain_pick] : scrub_select ? scrub_address : read_addr;
   assign issue_data = drain_any ? drain_data[drain_pick] : scrub_word;
@@ -150,24 +162,25 @@ module sram_queue #(
       last_write <= '0;
       read_last <= 1'b0;
     end else begin
-      if (drain_req == 2'b11 && !read_last) drain_turn <= !drain_pick;
+      // pass the turn to a unit with a word once the holder wrote or had none
+      if (drain_req[!drain_turn] && (drain_issue[drain_turn] || !drain_req[drain_turn])) drain_turn <= !drain_turn;
       last_write <= {last_write[0], issue_write};
       read_last <= scrub_read_grant || read_grant;
     end
   end
 
-  // address and control registers, voted straight onto the pins through a
-  // triplicated stage, so a command reaches the pins two clocks after its
+  // address and control registers, voted straight onto the pins through two
+  // triplicated stages, so a command reaches the pins three clocks after its
   // decision; the address is loaded in every cycle, because the SRAM ignores
   // it while deselected
-  sram_tmr_staged #(.WIDTH(19)) address_copies (
+  sram_tmr_staged #(.WIDTH(19), .STAGES(COMMAND_STAGES)) address_copies (
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
     .d        (issue_addr),
     .voted    (sram_addr)
   );
 
-  sram_tmr_staged #(.WIDTH(2), .RESET(2'b11)) control_copies (
+  sram_tmr_staged #(.WIDTH(2), .RESET(2'b11), .STAGES(COMMAND_STAGES)) control_copies (
     .sram_clk (sram_clk),
     .sram_rst (sram_rst),
     .d        ({!issue, !issue_write}),
@@ -179,20 +192,19 @@ module sram_queue #(
   assign sram_oe_n = 1'b0;
   assign sram_cke_n = 1'b0;
 
-  // write data two cycles after its command, which reaches the pins two
-  // clocks after its decision; the write pipeline is not reset, so a write
-  // the SRAM has already taken, or that is in the command stage, still gets
-  // its data
+  // write data two cycles after its command on the pins; the write pipeline
+  // is not reset, so a write the SRAM has already taken, or that is in the
+  // command stages, still gets its data
   always_ff @(posedge sram_clk) begin
-    write_flag <= {write_flag[1:0], issue_write};
-    sram_dq_oe <= write_flag[2];
+    write_flag <= {write_flag[COMMAND_STAGES:0], issue_write};
+    sram_dq_oe <= write_flag[COMMAND_STAGES+1];
   end
 
   always_ff @(posedge sram_clk) begin
     write_data_q[0] <= issue_data;
-    if (write_flag[0]) write_data_q[1] <= write_data_q[0];
-    if (write_flag[1]) write_data_q[2] <= write_data_q[1];
-    if (write_flag[2]) sram_dq_out <= write_data_q[2];
+    for (int step = 1; step <= COMMAND_STAGES + 1; step++)
+      if (write_flag[step-1]) write_data_q[step] <= write_data_q[step-1];
+    if (write_flag[COMMAND_STAGES+1]) sram_dq_out <= write_data_q[COMMAND_STAGES+1];
   end
 
   // tag each read until its data is in the input register
@@ -203,10 +215,10 @@ module sram_queue #(
       return_read <= 1'b0;
       return_scrub <= 1'b0;
     end else begin
-      tag_read <= {tag_read[READ_DELAY-1:0], read_grant};
-      tag_scrub <= {tag_scrub[READ_DELAY-1:0], scrub_read_grant};
-      return_read <= tag_read[READ_DELAY];
-      return_scrub <= tag_scrub[READ_DELAY];
+      tag_read <= {tag_read[READ_DELAY+COMMAND_STAGES-2:0], read_grant};
+      tag_scrub <= {tag_scrub[READ_DELAY+COMMAND_STAGES-2:0], scrub_read_grant};
+      return_read <= tag_read[READ_DELAY+COMMAND_STAGES-1];
+      return_scrub <= tag_scrub[READ_DELAY+COMMAND_STAGES-1];
     end
   end
 
@@ -272,8 +284,8 @@ module sram_queue #(
   // a drain write to the word under read-modify-write makes the scrub's copy
   // stale; the hit is registered and used a cycle late, which is exact
   // because a drain write always wins the cycle in which it is issued
-  assign drain_hit[0] = drain_grant[0] && drain_addr[0] == scrub_address;
-  assign drain_hit[1] = drain_grant[1] && drain_addr[1] == scrub_address;
+  assign drain_hit[0] = drain_issue[0] && drain_addr[0] == scrub_address;
+  assign drain_hit[1] = drain_issue[1] && drain_addr[1] == scrub_address;
   assign scrub_stale_now = scrub_stale || drain_hit_q;
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin

@@ -67,15 +67,16 @@ module sram_tmr #(
 
 endmodule
 
-// Triplicated register on a pin, loaded in every cycle through a triplicated
-// stage. Each stage copy feeds its own pin copy, so no vote lies between the
-// two and a single upset in either stage is outvoted at the pin. The stage
-// leaves the decision logic from a register, so the pin copies, kept beside
-// their pads, take a flop-to-flop route across the die instead of the
-// decision's logic and that route in one clock.
+// Triplicated register on a pin, loaded in every cycle through a chain of
+// triplicated stages. Each copy's chain feeds its own pin copy, so no vote
+// lies between them and a single upset anywhere in a chain is outvoted at the
+// pin. The pin copies are kept beside their pads and the stages are placed
+// freely, so the route from the decision logic to the pads is split into
+// flop-to-flop steps of less than one clock each.
 module sram_tmr_staged #(
   parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET = '0
+  parameter logic [WIDTH-1:0] RESET = '0,
+  parameter int STAGES = 2
 ) (
   input  logic             sram_clk,
   input  logic             sram_rst,
@@ -83,17 +84,21 @@ module sram_tmr_staged #(
   output logic [WIDTH-1:0] voted
 );
 
-  logic [WIDTH-1:0] stage_q [3];
-  logic [WIDTH-1:0] copy_q [3];
+  logic [STAGES:0][WIDTH-1:0] chain [3];
+  logic [WIDTH-1:0]           copy_q [3];
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_stage
-    (* keep_hierarchy *)
-    sram_tmr_copy #(.WIDTH(WIDTH), .RESET(RESET), .ASYNC_RESET(1'b0)) register (
-      .sram_clk (sram_clk),
-      .sram_rst (sram_rst),
-      .d        (d),
-      .q        (stage_q[copy])
-    );
+    assign chain[copy][0] = d;
+
+    for (genvar step = 0; step < STAGES; step++) begin : g_step
+      (* keep_hierarchy *)
+      sram_tmr_copy #(.WIDTH(WIDTH), .RESET(RESET), .ASYNC_RESET(1'b0)) register (
+        .sram_clk (sram_clk),
+        .sram_rst (sram_rst),
+        .d        (chain[copy][step]),
+        .q        (chain[copy][step+1])
+      );
+    end
   end
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
@@ -101,7 +106,7 @@ module sram_tmr_staged #(
     sram_tmr_copy #(.WIDTH(WIDTH), .RESET(RESET), .ASYNC_RESET(1'b0)) register (
       .sram_clk (sram_clk),
       .sram_rst (sram_rst),
-      .d        (stage_q[copy]),
+      .d        (chain[copy][STAGES]),
       .q        (copy_q[copy])
     );
   end

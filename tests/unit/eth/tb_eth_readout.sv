@@ -595,6 +595,54 @@ module tb_eth_readout;
     upset_vote_value = dut.record_fifo.rd_packets_gray_next;
   endtask
 
+  // count reads of an empty record FIFO and the largest fill of its prefetch queue
+  int empty_reads = 0;
+  int queue_peak = 0;
+
+  always @(posedge eth_tx_clk) begin
+    int fill;
+    if (dut.record_fifo.read_en && dut.record_fifo.rd_gray == dut.record_fifo.wr_gray) begin
+      $display("     record FIFO read while empty at %0t", $time);
+      empty_reads++;
+    end
+    fill = int'(dut.record_fifo.queue_count) + int'(dut.record_fifo.ram_valid) + int'(dut.record_fifo.pending[0])
+           + int'(dut.record_fifo.pending[1]) + int'(dut.record_fifo.decoded_valid);
+    if (fill > queue_peak) queue_peak = fill;
+  end
+
+  // Upset one read-side copy while the FIFO is empty and watch read_en for
+  // a few cycles. Kind 0 inverts bit 0 of the write pointer leaving a copy's
+  // synchronizer, kind 1 sets a copy's not-empty flag and kind 2 inverts bit
+  // 0 of a copy's Gray pointer plus one.
+  logic upset_flag_seen;
+  int   upset_reads;
+
+  task automatic upset_read_copy(int kind, int copy);
+    wait (dut.record_fifo.rd_gray == dut.record_fifo.wr_gray && dut.record_fifo.queue_count == 0 && !tx_en);
+    @(posedge eth_tx_clk);
+    #1;
+    $display("     upset of kind %0d in read copy %0d at %0t", kind, copy, $time);
+    case ({2'(kind), 2'(copy)})
+      4'b0000: dut.record_fifo.g_write_pointer[0].write_pointer_sync.sync_stage[1][0] = !dut.record_fifo.g_write_pointer[0].write_pointer_sync.sync_stage[1][0];
+      4'b0001: dut.record_fifo.g_write_pointer[1].write_pointer_sync.sync_stage[1][0] = !dut.record_fifo.g_write_pointer[1].write_pointer_sync.sync_stage[1][0];
+      4'b0010: dut.record_fifo.g_write_pointer[2].write_pointer_sync.sync_stage[1][0] = !dut.record_fifo.g_write_pointer[2].write_pointer_sync.sync_stage[1][0];
+      4'b0100: dut.record_fifo.not_empty_copy[0] = 1'b1;
+      4'b0101: dut.record_fifo.not_empty_copy[1] = 1'b1;
+      4'b0110: dut.record_fifo.not_empty_copy[2] = 1'b1;
+      4'b1000: dut.record_fifo.rd_gray_ahead_copy[0][0] = !dut.record_fifo.rd_gray_ahead_copy[0][0];
+      4'b1001: dut.record_fifo.rd_gray_ahead_copy[1][0] = !dut.record_fifo.rd_gray_ahead_copy[1][0];
+      default: dut.record_fifo.rd_gray_ahead_copy[2][0] = !dut.record_fifo.rd_gray_ahead_copy[2][0];
+    endcase
+    upset_flag_seen = 1'b0;
+    upset_reads = 0;
+    repeat (4) begin
+      @(posedge eth_tx_clk);
+      #1;
+      if (dut.record_fifo.not_empty_copy[copy]) upset_flag_seen = 1'b1;
+      if (dut.record_fifo.ram_valid) upset_reads++;
+    end
+  endtask
+
   // FIFO double and single errors in record-formatted packets
   task automatic fifo_error_cases();
     bytes_t payload, expected;
@@ -875,6 +923,45 @@ module tb_eth_readout;
     expect_frame(68, "second packet after the upset", record_frame(pattern(100, 24)));
     repeat (20) @(posedge eth_tx_clk);
     check_value(69, "both packets counted as sent", gray_value(sent_gray) - sent_before, 2);
+
+    // A copy's flag must rise for each of the first two kinds, or the case
+    // would not reach read_en at all.
+    $display("eth: upsets in one read copy of the empty record FIFO");
+    upset_read_copy(0, 1);
+    check_value(70, "write pointer stage upset raises copy 1's not-empty flag", upset_flag_seen, 1);
+    check_value(71, "no read after a write pointer stage upset", upset_reads, 0);
+    upset_read_copy(1, 2);
+    check_value(72, "no read after a not-empty flag upset", upset_reads, 0);
+    check_value(73, "upset flag cleared", dut.record_fifo.not_empty_copy[2], 0);
+    upset_read_copy(2, 0);
+    check_value(74, "no read after a pointer-plus-one upset", upset_reads, 0);
+    check_value(75, "upset pointer-plus-one copy reloaded from the vote", dut.record_fifo.rd_gray_ahead_copy[0], dut.record_fifo.rd_gray_ahead);
+    sent_before = gray_value(sent_gray);
+    send_record(pattern(100, 25), 100);
+    send_record(pattern(100, 26), 100);
+    expect_frame(76, "first packet after the read copy upsets", record_frame(pattern(100, 25)));
+    expect_frame(77, "second packet after the read copy upsets", record_frame(pattern(100, 26)));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(78, "both packets counted as sent", gray_value(sent_gray) - sent_before, 2);
+
+    // cut_packet is set only between packets, so an upset there takes the
+    // next packet whole and nothing after it
+    $display("eth: upset of the write side's packet boundary flag between packets");
+    sent_before = gray_value(sent_gray);
+    dropped_before = gray_value(dropped_gray);
+    @(negedge sram_clk);
+    dut.record_fifo.cut_packet = !dut.record_fifo.cut_packet;
+    send_record(pattern(100, 27), 100);
+    send_record(pattern(100, 28), 100);
+    send_record(pattern(100, 29), 100);
+    expect_frame(79, "packet after the one taken by the upset", record_frame(pattern(100, 28)));
+    expect_frame(80, "next packet", record_frame(pattern(100, 29)));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(81, "two packets sent, none counted as dropped",
+                pair(gray_value(sent_gray) - sent_before, gray_value(dropped_gray) - dropped_before), pair(2, 0));
+
+    check_value(82, "no read of an empty record FIFO", empty_reads, 0);
+    check_value(83, "prefetch queue never above eight words", queue_peak <= 8 ? 1 : 0, 1);
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");

@@ -8,17 +8,24 @@ mkdir -p "$out"
 
 package=$root/rtl/core/algedi_pkg.sv
 
-echo "sram unit: lint"
-verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module sram_ctrl \
-  "$package" "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-  "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" "$root"/rtl/sram/*.sv
+# lint the controller and the out-of-context top around it
+for top in sram_ctrl sram_ooc_top; do
+  echo "sram unit: lint $top"
+  verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module "$top" \
+    "$package" "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/sync_bits.sv" \
+    "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
+    "$root/rtl/common/stream_slice.sv" "$root"/rtl/sram/*.sv
+done
+
+# the drain requests must not reach the drain FIFOs within one clock
+OUT="$out" sh "$root/tests/unit/sram/drain_cone.sh" || { echo "sram unit: FAIL"; exit 1; }
 
 echo "sram unit: build"
 verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY --top-module sram_ctrl_tb \
   -Mdir "$out/obj" -o sram_ctrl_tb \
   "$package" "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-  "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" "$root"/rtl/sram/*.sv \
-  "$root/tests/unit/sram/sram_model.sv" "$root/tests/unit/sram/sram_ctrl_tb.sv" > "$out/build.log" 2>&1 \
+  "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
+  "$root/rtl/common/stream_slice.sv" "$root"/rtl/sram/*.sv "$root/tests/unit/sram/sram_model.sv" "$root/tests/unit/sram/sram_ctrl_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
 echo "sram unit: cases"

@@ -221,8 +221,11 @@ def build(seed):
         case.emit("preload", word, f"{1 << case.random.randrange(72):018x}")
     case.emit("reset", 10)
 
-    # let the scrubber get ahead, so the drain overtakes it word by word
-    case.emit("wait", 150)
+    # Let the scrubber get ahead, so the drain overtakes it word by word. The
+    # wait sets the phase of the scrub reads against the drain words, and at
+    # 153 cycles a scrub read meets a word written in the two cycles before,
+    # so the read stall after a write is exercised.
+    case.emit("wait", 153)
     lead = case.segment(100)
     case.full_pulse("pulse32", 32, lead=lead, rate=20)
     case.emit("check_stale")

@@ -350,8 +350,10 @@ module sram_ctrl_tb;
     if (dut.headers.scrub_uncorrectable) header_events[1]++;
   end
 
-  // nothing is accepted and no command is issued while in reset; a command
-  // issued on the edge before reset stands, and its write data follows
+  // Nothing is accepted and no command is issued while in reset. The two
+  // commands in the command stages when the reset asserts stand, and their
+  // write data follows. The check reads the pins before the edge, so the
+  // later command shows in reset cycle 3 and its write data in cycle 5.
   int reset_cycles = 0;
 
   always @(posedge clk) begin
@@ -359,9 +361,9 @@ module sram_ctrl_tb;
     if (rst) begin
       if (break_id == 9) check(desc_ready != '0, "reset: expected ready during reset");
       else check(desc_ready == '0 && drain_ready == '0 && !fit_ready && !rec_valid
-                 && (sram_ce_n || reset_cycles <= 1) && (!sram_dq_oe || reset_cycles <= 3),
-                 $sformatf("reset: a port accepted or the bus was active (%b %b %b %b %b %b)", desc_ready,
-                           drain_ready, fit_ready, rec_valid, sram_ce_n, sram_dq_oe));
+                 && (sram_ce_n || reset_cycles <= 3) && (!sram_dq_oe || reset_cycles <= 5),
+                 $sformatf("reset: a port accepted or the bus was active in reset cycle %0d (%b %b %b %b %b %b)",
+                           reset_cycles, desc_ready, drain_ready, fit_ready, rec_valid, sram_ce_n, sram_dq_oe));
     end
   end
 
