@@ -955,8 +955,17 @@ Findings during design
        no record leaves afterwards), a drain grant flop (1) and the fit
        engine's sequencing flops (3, every later record two pulses late).
      - high
-     - open
-     - Datapath scope
+     - The fit trace buffers are swept between pulses: once the engine has
+       been idle with an empty event queue for 64 sram_clk cycles, every
+       held buffer and every closed window is given back to its writer. In
+       the fit bench an inverted ``edge_now`` in the second of four pulses
+       made the leading fits of every later pulse read "not fitted" before,
+       and 8 of 16 candidate flops spoiled later pulses; after the sweep all
+       16 pass. The two-entry FIFOs, the record FIFO's prefetch count and
+       the drain grant flop are open, and the datapath scope was not run
+       again.
+     - Fit unit bench upset command ``U`` (case with ``edge_now``
+       inverted), datapath scope
    * - D58
      - The chip-level RAM scope on 0854207 masked all 220 single errors. A
        detected double error in fit trace buffer 0 (20 of 20) or a port B

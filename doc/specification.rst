@@ -708,7 +708,18 @@ trace buffer busy and the pulse number, as a 41-bit SECDED codeword and a
 34-bit plain copy. A double error makes the codeword uncorrectable only
 when both bits lie in it, and the copy is then whole, so the engine takes
 the copy instead. An entry read as skipped would leave its window
-unclaimed, and the writer would then refuse every later edge of its type.
+unclaimed, and the writer would then refuse every later edge of its type
+until the next sweep.
+
+The buffers are swept between pulses. Once the engine has been idle with an
+empty event queue for 64 sram_clk cycles, and every 64 cycles after that,
+each trace buffer that is held or whose window has closed is given back to
+its writer. The event of a window is in the queue within a few cycles of
+the trigger that opened it, so a buffer found this way belongs to no edge.
+An upset in the engine's edge under way, its event handshake or a buffer's
+ownership flags, which could otherwise leave a window unclaimed or a buffer
+held for good, then spoils the fits of one pulse, either its own pulse or
+the next one.
 
 A capture word dropped for an uncorrectable port B FIFO codeword enters
 the Hilbert filters as zeros, which changes the detect words from three

@@ -16,8 +16,9 @@ yosys -q -l "$out/yosys.log" -p "read_slang $rtl/core/algedi_pkg.sv $rtl/common/
 grep -E "LUT4|CCU2C|TRELLIS_FF|MULT18X18D|DP16KD" "$out/utilization.txt" | sort -u
 
 # place and route, sram_clk at 133 MHz and dp_clk at 107 MHz
-echo "ooc: placing and routing settling_fit"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed 1 \
+seed=${SEED:-1}
+echo "ooc: placing and routing settling_fit, seed $seed"
+nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
   --json "$out/settling_fit.json" --pre-pack flow/ooc_fit_clocks.py --report "$out/report.json" \
   --log "$out/nextpnr.log" > "$out/nextpnr.stdout" 2>&1 || { tail -20 "$out/nextpnr.log"; exit 1; }
 grep -A30 "Device utilisation" "$out/nextpnr.log" | grep -E "TRELLIS_COMB|TRELLIS_FF|MULT18X18D|DP16KD"

@@ -33,7 +33,8 @@ module fit_engine (
   input  logic               result_ready,
   output algedi_pkg::fit_result_t result,
   output logic               skipped_count,
-  output logic               uncorrectable_count
+  output logic               uncorrectable_count,
+  output logic               idle
 );
 
   import algedi_pkg::*;
@@ -64,6 +65,8 @@ module fit_engine (
   function automatic logic [STATES-1:0] hot(state_t step);
     return STATES'(1) << step;
   endfunction
+
+  assign idle = state[IDLE];
 
   // sequential arithmetic
   logic                arith_start, arith_busy, arith_clear, arith_negate, arith_overflow;

@@ -43,6 +43,8 @@ module settling_fit (
   logic [1:0]  port_en, port_we, scrub_en;
   logic [9:0]  port_addr [2];
   logic [35:0] port_wdata, port_rdata [2];
+  logic        engine_idle, sweep;
+  logic [6:0]  quiet_count;
 
   // dp_clk side
 
@@ -240,7 +242,12 @@ module settling_fit (
           owned_loss[b] <= 1'b0;
           owned_dropped[b] <= dropped_seen[b];
         end
-        if (release_buffer[b]) releasing[b] <= 1'b1;
+        if (sweep && !owned[b] && closed_seen[b]) begin
+          owned[b] <= 1'b1;
+          owned_loss[b] <= 1'b0;
+          owned_dropped[b] <= 1'b0;
+        end
+        if (release_buffer[b] || (sweep && (owned[b] || closed_seen[b]))) releasing[b] <= 1'b1;
         if (releasing[b] && !busy_seen[b]) begin
           releasing[b] <= 1'b0;
           owned[b] <= 1'b0;
@@ -310,6 +317,23 @@ module settling_fit (
     end
   end
 
+  // Return every trace buffer to its writer once the engine has been idle
+  // with an empty event queue for 64 cycles, and every 64 cycles after that.
+  // A window's event is in the queue within a few cycles of the trigger that
+  // opened it, so such a buffer belongs to no event. Without this, an upset
+  // that leaves a window closed and unclaimed, or a buffer owned, refuses
+  // every later window of its edge.
+  localparam logic [6:0] SWEEP_CYCLES = 7'd64;
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) quiet_count <= '0;
+    else if (!engine_idle || event_valid || event_valid_d || event_valid_q) quiet_count <= '0;
+    else if (quiet_count == 7'h7F) quiet_count <= SWEEP_CYCLES;
+    else quiet_count <= quiet_count + 7'd1;
+  end
+
+  assign sweep = quiet_count == SWEEP_CYCLES;
+
   // take the copy when the codeword is uncorrectable
   assign event_taken = event_bad_q ? event_backup_q : event_q;
   assign event_taken_parity = event_bad_q ? event_backup_parity_q : event_parity_q;
@@ -341,7 +365,7 @@ module settling_fit (
     .band(fit_settings[19:4]), .smooth_log2(fit_settings[3:0]),
     .read_en(engine_read), .read_buffer(engine_buffer), .read_addr(engine_addr), .read_code(port_rdata),
     .result_valid(result_valid), .result_ready(result_ready), .result(result),
-    .skipped_count(engine_skipped), .uncorrectable_count(engine_bad)
+    .skipped_count(engine_skipped), .uncorrectable_count(engine_bad), .idle(engine_idle)
   );
 
   fit_scrub scrub (

@@ -64,6 +64,7 @@ def main():
     parser.add_argument("out", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--corrupt", action="store_true", help="spoil one expected value, the testbench must fail")
+    parser.add_argument("--upset", type=int, default=0, help="engine flop that the upset case inverts")
     parser.add_argument("--no-flips", action="store_true", help="leave out the bit flips, for a netlist without memory names")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -228,6 +229,29 @@ def main():
         expected.append(result_line(number + index, 1, fit.fit_edge(block_freq[:0], block_gate[:0], 1, BAND, SMOOTH)))
         stimulus.append(f"R {len(expected)}")
     print("vectors: synthetic windows at full scale, with a ramp and with gated-off blocks")
+
+    # One engine flop inverted inside the second pulse's leading window. That
+    # pulse's results are not compared, and the pulses after it must be fitted
+    # as usual. Its fits are not waited for, so the gap after it (2 ms) covers
+    # two of the longest fits.
+    number = next_pulse + 10
+    for offset, source in enumerate((8, 9, 10, 11)):
+        lead = by_pulse[source][trigger.LEAD]
+        trail = by_pulse[source][trigger.TRAIL]
+        trail_window = records.trail_window(stream, trail)
+        if offset == 1:
+            stimulus.append(f"Z {number + offset:08x}")
+        for word in range(lead.word - 4, trail_window.done_word + 8):
+            stimulus.append(word_line(stream, word, word == lead.word, word == trail.word, number + offset))
+            if offset == 1 and word == lead.word + 4 * 8:
+                stimulus.append(f"U {args.upset}")
+        if offset != 1:
+            for edge, window in ((0, records.lead_window(stream, lead, trail)), (1, trail_window)):
+                expected.append(result_line(number + offset, edge,
+                                            fit.fit_edge(window.block_freq, window.block_gate, edge, BAND, SMOOTH)))
+            stimulus.append(f"R {len(expected)}")
+        stimulus.append("P 160000" if offset == 1 else "P 20000")
+    print(f"vectors: engine flop {args.upset} inverted in a leading window, the later pulses fitted as usual")
 
     if args.corrupt:
         fields = expected[0].split()

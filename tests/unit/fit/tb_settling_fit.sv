@@ -49,13 +49,18 @@ module tb_settling_fit;
     if (result_valid && result_ready && busy_cycles > longest_cycles) longest_cycles <= busy_cycles;
   end
 
-  // results against the model, in order
-  int expected_file, received, failures;
+  // results against the model, in order; results of a loose pulse are shown and not compared
+  int expected_file, received, failures, loose_results;
   string directory;
+  bit loose [longint];
 
   always @(posedge sram_clk) begin
     result_ready <= ($urandom_range(0, 3) != 0);
-    if (result_valid && result_ready) begin
+    if (result_valid && result_ready && loose.exists(longint'(result.pulse))) begin
+      $display("result of loose pulse %0d edge %0d status %02h blocks %0d", result.pulse, result.edge_type,
+               result.status, result.blocks);
+      loose_results++;
+    end else if (result_valid && result_ready) begin
       logic [31:0] pulse, final_freq;
       logic [7:0]  status;
       logic [23:0] settling;
@@ -92,6 +97,7 @@ module tb_settling_fit;
     logic [35:0] flip;
     logic [40:0] entry_flip;
     int entry;
+    int upset;
     string command;
     logic [18:0] freq;
     logic gate, lead, trail, valid, dropped;
@@ -226,6 +232,49 @@ module tb_settling_fit;
         end else begin
           $display("progress: corrected %0d, uncorrectable %0d", gray_to_binary(corrected_gray), gray_to_binary(uncorrectable_gray));
         end
+      end else if (command == "P") begin
+        // idle words between pulses
+        void'($fscanf(stimulus_file, "%d", count));
+        detect <= '0;
+        detect.valid <= 1'b1;
+        @(posedge dp_clk);
+        trigger <= '0;
+        repeat (count) @(posedge dp_clk);
+      end else if (command == "Z") begin
+        // results of this pulse are not compared
+        void'($fscanf(stimulus_file, "%h", pulse));
+        loose[longint'(pulse)] = 1'b1;
+      end else if (command == "U") begin
+        // invert one sequencing flop of the engine, chosen by its index below; +upset overrides the vectors
+        void'($fscanf(stimulus_file, "%d", upset));
+        void'($value$plusargs("upset=%d", upset));
+`ifndef NETLIST
+        case (upset)
+          0: dut.engine.edge_now = !dut.engine.edge_now;
+          1: dut.owned[0] = !dut.owned[0];
+          2: dut.owned[1] = !dut.owned[1];
+          3: dut.releasing[0] = !dut.releasing[0];
+          4: dut.releasing[1] = !dut.releasing[1];
+          5: dut.event_valid_d = !dut.event_valid_d;
+          6: dut.event_valid_q = !dut.event_valid_q;
+          7: dut.engine.skipped_now = !dut.engine.skipped_now;
+          8: dut.engine.event_pop = !dut.engine.event_pop;
+          9: dut.engine.wait_count = dut.engine.wait_count ^ 4'd8;
+          10: dut.engine.grab_settled = !dut.engine.grab_settled;
+          11: dut.engine.sel_owned = !dut.engine.sel_owned;
+          12: dut.engine.sel_closed = !dut.engine.sel_closed;
+          13: dut.engine.release_buffer[0] = !dut.engine.release_buffer[0];
+          14: dut.engine.grab[0] = !dut.engine.grab[0];
+          15: dut.engine.grab[1] = !dut.engine.grab[1];
+          default: begin
+            if (upset >= 100 && upset < 100 + dut.engine.STATES)
+              dut.engine.state[upset - 100] = !dut.engine.state[upset - 100];
+          end
+        endcase
+        $display("progress: engine flop %0d inverted", upset);
+`else
+        $display("progress: no upsets in the netlist run");
+`endif
       end else if (command == "E") begin
         break;
       end
@@ -238,7 +287,7 @@ module tb_settling_fit;
     end
     $display("progress: longest fit %0d sram_clk cycles", longest_cycles);
     if (failures == 0) begin
-      $display("PASS: %0d results match the model", received);
+      $display("PASS: %0d results match the model, %0d results of loose pulses", received, loose_results);
       $finish;
     end else begin
       $fatal(1, "FAIL: %0d mismatches in %0d results", failures, received);
