@@ -32,10 +32,11 @@ ctx.addClock("dp_clk", 107)
 ctx.addClock("ctrl_clk", 67)
 PY
 
-echo "ooc_ctrl: place and route"
+seed=${SEED:-1}
+echo "ooc_ctrl: place and route, seed $seed"
 # a missed target still writes the report, which is read below
 rm -f "$out/report.json"
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+FLOORPLAN_COPIES_ONLY=1 nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --seed "$seed" \
   --json "$out/ctrl_ooc.json" --pre-pack "$out/clocks.py" --pre-place "$root/flow/regions.py" \
   --report "$out/report.json" --log "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1 || true
 [ -f "$out/report.json" ] || { echo "ooc_ctrl: FAIL, nextpnr wrote no report"; exit 1; }

@@ -1,5 +1,6 @@
 # Control copy regions and the block RAM and multiplier rows of the large units
 import collections
+import os
 import re
 
 # x0, y0, x1, y1 in tiles, inclusive. Each band is eight rows of the full
@@ -148,7 +149,15 @@ UNIT_SITES = {
     "fit_mult": (r"\.fit\.", "MULT18X18D", [(58, 0, 127)]),
 }
 
+# The out-of-context run of the control copies has none of these units. It
+# asks to leave them out, so a unit missing from the full design still fails.
+COPIES_ONLY = os.environ.get("FLOORPLAN_COPIES_ONLY") == "1"
+
 for unit, (pattern, kind, rows) in UNIT_SITES.items():
+    if COPIES_ONLY:
+        print(f"floorplan: {unit} left out, control copies only")
+        continue
+
     # an empty rectangle, filled with the chosen sites
     ctx.createRectangularRegion(unit, 1, 0, 0, 0)
     sites = 0
