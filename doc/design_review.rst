@@ -989,19 +989,36 @@ Findings during design
        mark listed for the memory, aims every upset at a word that is read
        again, and fails a memory with fewer than 10 observed single or
        double errors. On 50906c0 the chip-level scope masked all 220
-       single errors and found 100 double errors flagged. Open: the
-       trigger entry FIFOs have no mark in the record format (28 double
-       errors changed or lost a record), a header store double error in a
-       pulse number sends the record under a wrong number, 5 trace buffer
-       runs are judged unmarked on their sample packets, fit trace buffer 1
-       and the Ethernet receive buffer cannot be aimed at with the
-       stimulus, and too few segment half errors are read again. A double
-       error in a record FIFO word's header flag leaves the read side's
-       packet count one off until a reset.
+       single errors and found 100 double errors flagged. Each trigger
+       entry FIFO word now keeps a plain copy of its stored flag, half,
+       pulse number with parity and run count beside the codeword. When the
+       codeword is uncorrectable the drain takes the copy, hands the half
+       back unread and reports the segment lost with segment flag bit 3
+       under its own pulse number, so the record still leaves. The judge
+       pairs a record sent under a wrong pulse number with the missing
+       clean record of the same timestamp and slot and judges it by its
+       raised count. The 5 trace buffer verdicts were a judge fault: the
+       fit read the buffer longer, so the record's packets left after the
+       check that its header came before. They were byte for byte the clean
+       run's, and the judge now compares all judged intervals together.
+       Segment half errors are aimed at drain reads only, and the scope's
+       pulses get a tail so that trailing fits use buffer 1. A partial run
+       on these sources flagged 12 header store and 7 entry FIFO double
+       errors and left none unflagged, but left 12 entry FIFO double
+       errors in the plain copy unobserved, which the judge still counts
+       against its minimum. Open: the full scope on these sources, the
+       Ethernet receive buffer (no receive stimulus, and its uncorrectable
+       flag is not connected), and a double error in a record FIFO word's
+       header flag, which leaves the read side's packet count one off until
+       a reset.
      - Fit unit bench pulses 5 to 9 (15 results differ on the earlier
        RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
-       RTL), judge tests in ``test_judges.py`` with ``fit_unflagged.log``,
-       ``fit_flagged.log``, ``blanked.log`` and ``ram_reads.log``
+       RTL), segment bench entry double error of pulse 11, SRAM bench record
+       ``entry99``, judge tests in ``test_judges.py`` with
+       ``fit_unflagged.log``, ``fit_flagged.log``, ``blanked.log``,
+       ``ram_reads.log``, ``entry_flagged.log``, ``header_renumbered.log``,
+       ``header_renumbered_uncounted.log``, ``late_packets.log`` and
+       ``segment_reads.log``
    * - D59
      - On seed 2 of 613ae93 sram_clk reached 94.1 MHz and eth_tx_clk
        106.1 MHz. The placer put the SRAM command stage beside the pin
@@ -1038,8 +1055,15 @@ Findings during design
        routed with eth_tx_clk at 139.9 MHz and sram_clk at 77.6 MHz, on
        the queue's read arbitration into the command stage, which the
        placer again put beside the pins (x 2, y 42).
-     - medium
-     - ``PLACE_TIMEOUT`` is 3,600 s, twice the longest placement seen
-       beside the release benches, so a stalled seed fails sooner. The
-       cause in the placer is not removed.
-     - Route records of each round
+       On 7a5b545 seeds 2 and 3 stalled in the same step. Placed again,
+       seed 2 stalled again with the SRAM pad boxes of five by five tiles,
+       and seeds 2 and 3 both passed the step in minutes with boxes of
+       seven by seven. This points to a pad cell whose small box had no
+       legal site left, which the legalisation retries without end.
+     - high
+     - The SRAM read data registers, command voters and their copies are
+       kept within three tiles of their pads (boxes of seven by seven
+       tiles). ``PLACE_TIMEOUT`` is 3,600 s, twice the longest placement
+       seen beside the release benches, so a stalled seed fails sooner.
+     - Placement of seeds 2 and 3 of 7a5b545 with both box sizes, route
+       records of each round

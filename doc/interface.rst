@@ -536,7 +536,8 @@ status 3.
      - edges not fitted because the trace buffer was busy
    * - 3, 4, 5
      - leading segment buffer: codewords corrected by the drain or the
-       scrubber, words found uncorrectable, segments lost
+       scrubber, words found uncorrectable (also trigger entries), segments
+       lost (also those of an uncorrectable trigger entry)
    * - 6, 7, 8
      - trailing segment buffer, the same
    * - 9
@@ -753,12 +754,19 @@ Header packet, 72 bytes of payload:
        was issued, so the leading segment and the leading fit can miss
        samples
 
-Segment flags: bit 0 lost, bit 1 short, bit 2 blanked. A blanked segment
+Segment flags: bit 0 lost, bit 1 short, bit 2 blanked, bit 3 entry
+uncorrectable. A blanked segment
 holds at least one word that left the capture without its valid flag,
 during a tap reload or for an uncorrectable port B FIFO codeword, and was
 written as zero samples. A lost segment has length, trigger
 offset and valid pre-trigger clocks of 0 and keeps its trigger lane. A
 short segment ends at the last word written before an ADC clock stopped.
+
+Bit 3 is set together with bit 0 when the segment's trigger entry was
+found uncorrectable on its way to the drain. Its samples are not sent, and
+its trigger lane reads 0, because only the pulse number, the half and the
+run count of the entry are kept in a plain copy. The record still carries
+the fit and the other segment of the pulse.
 
 Fit status bits: 0 fitted, 1 not fitted because the trace buffer was busy,
 2 window too short, 3 no settling found, 4 clock loss during the window, 5

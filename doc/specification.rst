@@ -955,6 +955,18 @@ order, and a lost descriptor waits behind a stored one ahead of it. The
 descriptors of a held run have consecutive pulse numbers, and every one
 after the first reports lane 0.
 
+Beside its codeword each FIFO entry keeps a plain copy of the stored flag,
+the half, the pulse number with its parity and the run count (51 bits). A
+double error makes the codeword uncorrectable only when both bits lie in
+it, and the copy is then whole. The drain takes an uncorrectable entry with
+the fields of its copy and clears the others, so its start, offset and lane
+are not used. It still waits for the half of a stored entry to be sealed
+and then gives it back without reading it, because the write side may have
+sealed that half and would otherwise never get it again. The segment is
+reported lost with segment flag bit 3 under the copy's pulse number, so the
+record leaves with the other parts. The entry is counted as uncorrectable
+and its segment as lost.
+
 The write count crosses to sram_clk as a Gray count, and it moves a clock
 after the memory write, so the drain side never sees a word counted before
 it is in the memory. When the ADC clock stops, the sram_clk side seals the
@@ -1555,10 +1567,10 @@ row.
      - row 58
    * - SRAM read data registers
      - 72 flops, one a pad
-     - five by five tiles around the pad's tile
+     - seven by seven tiles around the pad's tile
    * - SRAM address, chip enable and write enable outputs
      - the voter and its three register copies, for each of 21 pads
-     - five by five tiles around the pad's tile
+     - seven by seven tiles around the pad's tile
 
 Left free, the placer spread each segment unit's block RAMs and the Hilbert
 multipliers over every row of the die, so their address and data nets
@@ -1584,7 +1596,7 @@ edge in rows 14 to 44, and the machine interface and the configuration
 flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F) sit
 in the I/O logic of their pins. The SRAM read data registers are fabric
 flops, because the read path takes no I/O register, and each is kept within
-two tiles of its pad, as are the voters of the SRAM command outputs and
+three tiles of its pad, as are the voters of the SRAM command outputs and
 their register copies. Placed freely, the read registers lay up to 3.2 ns
 of wire from their pads and the command voters up to 7.75 ns of clock,
 logic and wire, and the read data and command setup margins went negative

@@ -178,9 +178,11 @@ for unit, (pattern, kind, rows) in UNIT_SITES.items():
 # Keep the SRAM read data registers beside their pads. Placed freely, they
 # lay up to 3.2 ns of wire from the pad on seed 2 of df45872, and the read
 # data setup margin went negative. Each register gets a box of tiles around
-# its own pad's tile, clamped inside the logic tiles.
+# its own pad's tile, clamped inside the logic tiles. With boxes of five by
+# five tiles the static placer's strict legalisation ran without end on two
+# of four seeds, twice, and with seven by seven it did not.
 PAD_REGISTERS = re.compile(r"sram_dq\[\d+\]\$tr_io")
-PAD_REACH = 2
+PAD_REACH = 3
 TILE_LOCATION = re.compile(r"X(\d+)/Y(\d+)/")
 
 

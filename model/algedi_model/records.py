@@ -20,6 +20,7 @@ FLAG_RELOAD = 5
 SEGMENT_LOST = 0
 SEGMENT_SHORT = 1
 SEGMENT_BLANKED = 2
+SEGMENT_ENTRY_UNCORRECTABLE = 3
 
 MAGIC = 0xA1DE
 TYPE_HEADER = 0x01
@@ -182,7 +183,8 @@ def fit_bytes(result):
 
 def segment_bytes(segment):
     flags = ((int(bool(segment.lost)) << SEGMENT_LOST) | (int(bool(segment.short)) << SEGMENT_SHORT)
-             | (int(bool(segment.blanked)) << SEGMENT_BLANKED))
+             | (int(bool(segment.blanked)) << SEGMENT_BLANKED)
+             | (int(bool(segment.entry_uncorrectable)) << SEGMENT_ENTRY_UNCORRECTABLE))
     return struct.pack(">HHHBB", segment.length, segment.trigger_offset, segment.pre_valid,
                        segment.lane, flags)
 

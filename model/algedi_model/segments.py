@@ -22,6 +22,7 @@ class Segment:
     half: int
     samples: np.ndarray
     blanked: bool = False
+    entry_uncorrectable: bool = False
 
 
 def drain_estimate(seg_log2):

@@ -116,6 +116,7 @@ package algedi_pkg;
     logic [12:0] length;
     logic [12:0] pre_valid;
     logic        blanked;
+    logic        entry_uncorrectable;
     logic        pulse_parity;
   } seg_desc_t;
 

@@ -37,6 +37,7 @@ module segment_buffer
 
   localparam int ENTRY_BITS = $bits(seg_entry_t);
   localparam int ENTRY_CODE_BITS = ENTRY_BITS + secded_pkg::check_bits(ENTRY_BITS) + 1;
+  localparam int COPY_BITS = $bits(seg_entry_copy_t);
 
   // write side
   logic                    ram_write;
@@ -90,6 +91,8 @@ module segment_buffer
   logic                       stage_valid, stage_ready;
   seg_entry_t                 entry_out;
   logic                       entry_corrected, entry_uncorrectable;
+  seg_entry_copy_t            copy_in, copy_out, raw_copy, stage_copy, entry_copy;
+  logic [COPY_BITS+ENTRY_CODE_BITS-1:0] fifo_in, fifo_out;
 
   sync_bits #(.WIDTH(SEG_LOG2 + 2)) count_sync (.clk(sram_clk), .rst(sram_rst), .d(count_gray), .q(count_gray_seen));
   // A half's blanked flag settles no later than its claim falls, so it is read
@@ -101,6 +104,14 @@ module segment_buffer
   // entries carry SECDED through the crossing memory
   secded_enc #(.DATA_BITS(ENTRY_BITS)) entry_encoder (.data(entry_in), .code(entry_code_in));
 
+  // The pulse number, half and trigger count also pass in plain beside the
+  // codeword. The drain takes them from there when the codeword is
+  // uncorrectable, so that the segment is still reported under its pulse and
+  // its half is released.
+  assign copy_in = '{entry_in.stored, entry_in.half, entry_in.pulse, entry_in.pulse_parity, entry_in.triggers};
+  assign fifo_in = {copy_in, entry_code_in};
+  assign {copy_out, entry_code_out} = fifo_out;
+
   // The read side is held in reset after a loss seal, while the write side is
   // reset. It also follows the write side's reset, because an ADC domain reset
   // without the seal (a reset of the control copies) would otherwise leave it
@@ -110,17 +121,17 @@ module segment_buffer
   reset_sync write_reset_sram (.clk(sram_clk), .rst_in(write_rst), .rst_out(write_rst_sram));
   assign fifo_rd_rst = sram_rst | fifo_hold | write_rst_sram;
 
-  async_fifo #(.WIDTH(ENTRY_CODE_BITS), .DEPTH_LOG2(2)) entry_fifo (
+  async_fifo #(.WIDTH(COPY_BITS + ENTRY_CODE_BITS), .DEPTH_LOG2(2)) entry_fifo (
     .wr_clk   (dp_clk),
     .wr_rst   (write_rst),
     .wr_valid (entry_in_valid),
     .wr_ready (entry_in_ready),
-    .wr_data  (entry_code_in),
+    .wr_data  (fifo_in),
     .rd_clk   (sram_clk),
     .rd_rst   (fifo_rd_rst),
     .rd_valid (entry_out_valid),
     .rd_ready (entry_out_ready),
-    .rd_data  (entry_code_out)
+    .rd_data  (fifo_out)
   );
 
   // Check the entry across three registers. The word read from the crossing
@@ -155,28 +166,34 @@ module segment_buffer
     if (fifo_rd_rst) begin
       raw_valid <= 1'b0;
       raw_code <= '0;
+      raw_copy <= '0;
       stage_valid <= 1'b0;
       stage_data <= '0;
       stage_syndrome <= '0;
       stage_parity <= 1'b0;
+      stage_copy <= '0;
       check_valid <= 1'b0;
       entry_out <= '0;
+      entry_copy <= '0;
       entry_corrected <= 1'b0;
       entry_uncorrectable <= 1'b0;
     end else begin
       if (entry_out_ready) begin
         raw_valid <= entry_out_valid;
         raw_code <= entry_code_out;
+        raw_copy <= copy_out;
       end
       if (raw_ready) begin
         stage_valid <= raw_valid;
         stage_data <= raw_code[ENTRY_BITS-1:0];
         stage_syndrome <= syndrome_next;
         stage_parity <= ^raw_code;
+        stage_copy <= raw_copy;
       end
       if (check_ready) begin
         check_valid <= stage_valid;
         entry_out <= entry_decoded;
+        entry_copy <= stage_copy;
         entry_corrected <= stage_parity;
         entry_uncorrectable <= !stage_parity && stage_syndrome != '0;
       end
@@ -214,6 +231,7 @@ module segment_buffer
     .entry               (entry_out),
     .entry_corrected     (entry_corrected),
     .entry_uncorrectable (entry_uncorrectable),
+    .entry_copy          (entry_copy),
     .fifo_hold           (fifo_hold),
     .count_gray_seen     (count_gray_seen),
     .claim_seen          (claim_seen),

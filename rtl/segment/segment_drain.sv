@@ -17,6 +17,7 @@ module segment_drain
   input  seg_entry_t            entry,
   input  logic                  entry_corrected,
   input  logic                  entry_uncorrectable,
+  input  seg_entry_copy_t       entry_copy,
   output logic                  fifo_hold,
 
   // levels from the write side, already synchronized
@@ -56,6 +57,7 @@ module segment_drain
 
   // entry queue
   seg_entry_t          queue [QUEUE];
+  logic [QUEUE-1:0]    queue_bad;
   logic [2:0]          queue_head;
   logic [2:0]          queue_tail;
   logic [3:0]          queue_count;
@@ -63,6 +65,22 @@ module segment_drain
   logic                absorbing;
   seg_entry_t          queue_front;
   logic [1:0]          pending;
+  seg_entry_t          entry_kept;
+
+  // An uncorrectable entry is queued with the fields of its plain copy and the
+  // rest cleared, and its segment is reported lost. Its half is still waited
+  // for and released, because the write side may have sealed it.
+  always_comb begin
+    entry_kept = entry;
+    if (entry_uncorrectable) begin
+      entry_kept = '0;
+      entry_kept.stored = entry_copy.stored;
+      entry_kept.half = entry_copy.half;
+      entry_kept.pulse = entry_copy.pulse;
+      entry_kept.pulse_parity = entry_copy.pulse_parity;
+      entry_kept.triggers = entry_copy.triggers;
+    end
+  end
 
   // The crossing is only read while at least six places are free, so on a
   // clock loss its whole content (four entries and two output registers)
@@ -74,10 +92,12 @@ module segment_drain
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
+      queue_bad <= '0;
       for (int i = 0; i < QUEUE; i++) queue[i] <= '0;
     end else begin
       if (entry_valid && entry_ready) begin
-        queue[queue_tail] <= entry;
+        queue[queue_tail] <= entry_kept;
+        queue_bad[queue_tail] <= entry_uncorrectable;
         queue_tail <= queue_tail + 1'b1;
       end
       if (queue_pop) queue_head <= queue_head + 1'b1;
@@ -126,7 +146,7 @@ module segment_drain
 
         // the write side gives a half up only by sealing it
         if (grant[h] && !claim_seen[h] && !loss_active) sealed_seen[h] <= 1'b1;
-        if (entry_valid && entry_ready && entry.stored && entry.half == 1'(h)) pending[h] <= 1'b1;
+        if (entry_valid && entry_ready && entry_kept.stored && entry_kept.half == 1'(h)) pending[h] <= 1'b1;
         if (drain_done[h]) begin
           pending[h] <= 1'b0;
           sealed_seen[h] <= 1'b0;
@@ -163,6 +183,8 @@ module segment_drain
 
   drain_state_t        state;
   seg_entry_t          current;
+  logic                current_bad;
+  logic                usable;
   logic [15:0]         lost_index;
   logic [SEG_LOG2:0]   length;
   logic                short_seg;
@@ -181,6 +203,7 @@ module segment_drain
 
   assign queue_pop = state == DRAIN_IDLE && queue_count != '0;
   assign queue_front = queue[queue_head];
+  assign usable = current.stored && !current_bad;
   assign loss_span = loss_count - (SEG_LOG2 + 2)'(current.start_count);
 
   // The descriptor is built over two registered stages, the pulse number's
@@ -206,13 +229,14 @@ module segment_drain
     desc_next = '{
       desc_pulse,
       1'(EDGE),
-      !current.stored,
-      current.stored && short_seg,
+      !usable,
+      usable && short_seg,
       lost_index == '0 ? current.lane : 3'd0,
-      current.stored ? current.offset : 13'd0,
-      current.stored ? 13'(length) : 13'd0,
-      current.stored ? current.pre_valid : 13'd0,
-      current.stored && blanked_seg,
+      usable ? current.offset : 13'd0,
+      usable ? 13'(length) : 13'd0,
+      usable ? current.pre_valid : 13'd0,
+      usable && blanked_seg,
+      current_bad,
       stored_parity ^ (^desc_pulse)
     };
   end
@@ -242,6 +266,7 @@ module segment_drain
     if (sram_rst) begin
       state <= DRAIN_IDLE;
       current <= '0;
+      current_bad <= 1'b0;
       lost_index <= '0;
       length <= '0;
       short_seg <= 1'b0;
@@ -259,6 +284,7 @@ module segment_drain
           delivered <= '0;
           if (queue_pop) begin
             current <= queue_front;
+            current_bad <= queue_bad[queue_head];
             if (queue_front.stored) state <= DRAIN_WAIT;
             else state <= DRAIN_LOST;
           end
@@ -272,11 +298,12 @@ module segment_drain
         DRAIN_WAIT: begin
           blanked_seg <= blanked_seen[current.half];
           if (sealed_seen[current.half]) begin
-            length <= (SEG_LOG2 + 1)'(SIZE);
+            length <= current_bad ? '0 : (SEG_LOG2 + 1)'(SIZE);
             short_seg <= 1'b0;
             state <= DRAIN_DESC;
           end else if (loss_sealed[current.half]) begin
-            length <= loss_span >= (SEG_LOG2 + 2)'(SIZE) ? (SEG_LOG2 + 1)'(SIZE) : (SEG_LOG2 + 1)'(loss_span);
+            length <= current_bad ? '0
+                    : loss_span >= (SEG_LOG2 + 2)'(SIZE) ? (SEG_LOG2 + 1)'(SIZE) : (SEG_LOG2 + 1)'(loss_span);
             short_seg <= loss_span < (SEG_LOG2 + 2)'(SIZE);
             state <= DRAIN_DESC;
           end
@@ -502,7 +529,7 @@ module segment_drain
   );
 
   event_counter #(.EVENT_BITS(1)) lost_counter (
-    .clk(sram_clk), .rst(sram_rst), .events(state == DRAIN_LOST && desc_take), .count_gray(lost_gray)
+    .clk(sram_clk), .rst(sram_rst), .events((state == DRAIN_LOST || current_bad) && desc_take), .count_gray(lost_gray)
   );
 
 endmodule

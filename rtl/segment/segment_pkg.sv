@@ -20,6 +20,15 @@ package segment_pkg;
     logic                  pulse_parity;
   } seg_entry_t;
 
+  // fields of an entry kept in plain beside its codeword
+  typedef struct packed {
+    logic                  stored;
+    logic                  half;
+    logic [31:0]           pulse;
+    logic                  pulse_parity;
+    logic [15:0]           triggers;
+  } seg_entry_copy_t;
+
   // majority of three copies, any width
   function automatic logic [63:0] vote64(logic [63:0] a, logic [63:0] b, logic [63:0] c);
     return (a & b) | (a & c) | (b & c);

@@ -88,7 +88,7 @@ module record_manager
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [63:0] desc_word(seg_desc_t item);
     return {3'b0, item.length, 3'b0, item.trigger_offset, 3'b0, item.pre_valid,
-            5'b0, item.lane, 5'b0, item.blanked, item.short_seg, item.lost};
+            5'b0, item.lane, 4'b0, item.entry_uncorrectable, item.blanked, item.short_seg, item.lost};
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 

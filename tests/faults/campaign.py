@@ -569,7 +569,7 @@ def interval_campaign(scope, args):
                                    "upsets": [upset]})
                 continue
             if record["verdict"] == "pending":
-                record.update(verdict="persisting", detail=f"{record['flops_left_count']} flops, "
+                record.update(verdict="persisting", detail=f"{record.get('flops_left_count', len(record['flops_left']))} flops, "
                                                            f"{record.get('memory_words_left', 0)} RAM words left "
                                                            f"at the check, not run on: "
                                                            f"{', '.join(record['flops_left'][:3])}")

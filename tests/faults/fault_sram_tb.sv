@@ -534,7 +534,7 @@ module fault_sram_tb;
     bit          done;
     string       line, command, stimulus_path, expected_path;
     int          number, unit, count, rate, edge_bit, status, settling, overshoot, blocks;
-    int          lost, short_seg, lane, trigger_offset, length, pre_valid, fields, blanked, upset;
+    int          lost, short_seg, lane, trigger_offset, length, pre_valid, fields, segment_flags, upset;
     logic [71:0] word;
     logic [63:0] timestamp;
     logic [7:0]  flags;
@@ -578,17 +578,18 @@ module fault_sram_tb;
         end
         "desc": begin
           desc_job_t job;
-          blanked = 0;
+          segment_flags = 0;
           upset = 0;
           fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %h", command, unit, number, lost, short_seg, lane,
-                           trigger_offset, length, pre_valid, count, rate, blanked, upset);
+                           trigger_offset, length, pre_valid, count, rate, segment_flags, upset);
           if (fields < 11) $fatal(1, "short desc line: %s", line);
           job.item = '0;
           job.item.pulse = 32'(number);
 
           // parity of the number as sent, then the planted upset of the number
           job.item.pulse_parity = ^job.item.pulse;
-          job.item.blanked = 1'(blanked);
+          job.item.blanked = segment_flags[0];
+          job.item.entry_uncorrectable = segment_flags[1];
           job.item.pulse ^= 32'(upset);
           job.item.edge_type = 1'(unit);
           job.item.lost = 1'(lost);

@@ -626,14 +626,24 @@ def sample_words(pulses, total_words, seed):
     count = 8 * total_words
     frequency = numpy.zeros(count)
     amplitude = numpy.zeros(count)
+    noise_scale = numpy.ones(count)
     for pulse in pulses:
         start, length = 8 * pulse["word"] + pulse["lane"], 8 * pulse["words"]
         n = numpy.arange(length)
         frequency[start:start + length] = pulse["final_hz"] + pulse["step_hz"] * numpy.exp(-n / pulse["tau_samples"])
         envelope = numpy.minimum(1.0, numpy.minimum(n + 1, length - n) / 16.0)
         amplitude[start:start + length] = pulse["amplitude"] * envelope
+
+        # a weak tail after the trailing edge, between mag_gate and mag_off
+        tail = 8 * pulse.get("tail_words", 0)
+        if tail:
+            ramp = start + length - 16
+            amplitude[ramp:start + length] = numpy.maximum(amplitude[ramp:start + length], pulse["tail_amplitude"])
+            frequency[start + length:start + length + tail] = pulse["final_hz"]
+            amplitude[start + length:start + length + tail] = pulse["tail_amplitude"]
+            noise_scale[ramp:start + length + tail] = pulse["tail_noise"]
     phase = 2 * numpy.pi * numpy.cumsum(numpy.where(amplitude > 0, frequency, 160e6)) / 640e6
-    values = numpy.rint(amplitude * numpy.sin(phase) + rng.normal(0.0, 25.0, count)).astype(int)
+    values = numpy.rint(amplitude * numpy.sin(phase) + noise_scale * rng.normal(0.0, 25.0, count)).astype(int)
     values = numpy.clip(values, -2048, 2047) & 0xFFF
     lines = []
     for word in range(total_words):
@@ -1056,6 +1066,7 @@ FIT_UNCORRECTABLE = 0x40
 SEGMENT_OFFSETS = (52, 60)
 SEGMENT_FLAGS = 7
 SEGMENT_BLANKED = 0x04
+SEGMENT_ENTRY = 0x08
 RECORD_UNCORRECTABLE = 68
 PACKET_UNCORRECTABLE = 12
 SAMPLES = 16
@@ -1069,10 +1080,11 @@ SEGMENT_NAMES = ("leading", "trailing")
 #   packet count  the sample packet's uncorrectable count is above the clean run's
 #   record count  the header's uncorrectable count is above the clean run's
 #   blanked       the changed segment's flags gain bit 2
+#   entry         a segment's flags gain bit 3, its trigger entry was uncorrectable
 #   fit status    the changed fit has status bit 6
 #   frame error   the frame ends with tx_er, so the receiver drops it
-# The trigger entry FIFOs and the Ethernet receive buffer have no mark in the
-# record format, so any record that they change fails.
+# The Ethernet receive buffer has no mark in the record format, so any record
+# that it changes fails.
 RAM_MARKS = {
     "external SRAM": ("sample", "packet count", "record count"),
     "segment 0 halves": ("sample", "packet count", "record count"),
@@ -1084,8 +1096,8 @@ RAM_MARKS = {
     "fit trace buffer 0": ("fit status",),
     "fit trace buffer 1": ("fit status",),
     "fit event queue": ("fit status",),
-    "segment 0 trigger entry FIFO": (),
-    "segment 1 trigger entry FIFO": (),
+    "segment 0 trigger entry FIFO": ("entry",),
+    "segment 1 trigger entry FIFO": ("entry",),
     "Ethernet receive buffer": (),
 }
 
@@ -1119,14 +1131,49 @@ def packet_name(key):
     return f"{SEGMENT_NAMES[key[1]] if key[1] < 2 else f'segment {key[1]}'} packet {key[2]}"
 
 
+def header_identity(frame):
+    """Timestamp and slot of a header packet, which tell its pulse apart from every other."""
+    data = frame["payload"]
+    return data[8:17] if len(data) >= 17 else None
+
+
+def renumbered_records(before, after):
+    """Records that the upset run sent under a pulse number the clean run does not have, each paired with the
+    clean run's record that is missing under its own number and has the same timestamp and slot."""
+    missing = {header_identity(frame): key[0] for key, frame in before.items()
+               if key[1] == -1 and key[3] == 0 and (key[0], -1, 0, 0) not in after}
+    pairs = {}
+    for key, frame in after.items():
+        if key[1] == -1 and key[3] == 0 and (key[0], -1, 0, 0) not in before:
+            identity = header_identity(frame)
+            if identity is not None and identity in missing:
+                pairs[key[0]] = missing.pop(identity)
+    return pairs
+
+
+def segment_gains(head_before, head_after, segment, bit):
+    """Whether a segment's flags in the upset run's header gained a bit against the clean run's."""
+    if head_after is None:
+        return False
+    flags = SEGMENT_OFFSETS[segment] + SEGMENT_FLAGS
+    old = head_before["payload"][flags] if head_before and flags < len(head_before["payload"]) else 0
+    return flags < len(head_after["payload"]) and bool(head_after["payload"][flags] & bit & ~old)
+
+
 def record_changes(golden, faulty):
     """Every difference between the record packets of the clean and the upset run, each with the marks that
-    the upset run's record carries for it."""
+    the upset run's record carries for it. A record sent under a wrong pulse number is compared with the clean
+    record of the same timestamp and slot."""
     before, after = record_packets(golden), record_packets(faulty)
     changes = []
 
     def change(key, what, marks):
         changes.append({"pulse": key[0], "what": f"{packet_name(key)}: {what}", "marks": set(marks)})
+
+    # take a renumbered record's packets under the clean number
+    renumbered = renumbered_records(before, after)
+    after = {(renumbered.get(key[0], key[0]),) + key[1:]: frame for key, frame in after.items()}
+    sent_as = {pulse: number for number, pulse in renumbered.items()}
 
     for key in sorted(set(before) | set(after)):
         old, new = before.get(key), after.get(key)
@@ -1135,6 +1182,13 @@ def record_changes(golden, faulty):
         old_count = payload_word(old_head["payload"], RECORD_UNCORRECTABLE) or 0 if old_head else 0
         new_count = payload_word(new_head["payload"], RECORD_UNCORRECTABLE) or 0 if new_head else 0
         record_marks = {"record count"} if new_count > old_count else set()
+
+        # the entry flag marks its own segment's packets and the whole header
+        entry_gained = [segment_gains(old_head, new_head, segment, SEGMENT_ENTRY) for segment in (0, 1)]
+        if (entry_gained[key[1]] if key[1] in (0, 1) else any(entry_gained)):
+            record_marks.add("entry")
+        if key[0] in sent_as and key[1] == -1:
+            change(key, f"sent under pulse number {sent_as[key[0]]}", record_marks)
 
         # missing and extra packets
         if new is None:
@@ -1164,7 +1218,10 @@ def record_changes(golden, faulty):
                 if flags < min(len(old_data), len(new_data)):
                     skip.add(flags)
                     gained = new_data[flags] & ~old_data[flags]
-                    if (old_data[flags] ^ new_data[flags]) & ~gained or gained & ~SEGMENT_BLANKED:
+                    if gained & SEGMENT_ENTRY:
+                        change(key, f"segment flags 0x{old_data[flags]:02x} became 0x{new_data[flags]:02x}",
+                               frame_marks | record_marks)
+                    elif (old_data[flags] ^ new_data[flags]) & ~gained or gained & ~SEGMENT_BLANKED:
                         change(key, f"segment flags 0x{old_data[flags]:02x} became 0x{new_data[flags]:02x}",
                                frame_marks | record_marks)
                     elif gained:
@@ -1188,11 +1245,8 @@ def record_changes(golden, faulty):
         elif new_packet > old_packet:
             change(key, f"uncorrectable count {old_packet} became {new_packet}", frame_marks | packet_marks)
         blanked = set()
-        if key[1] in (0, 1) and new_head:
-            flags = SEGMENT_OFFSETS[key[1]] + SEGMENT_FLAGS
-            old_flags = old_head["payload"][flags] if old_head and flags < len(old_head["payload"]) else 0
-            if flags < len(new_head["payload"]) and new_head["payload"][flags] & SEGMENT_BLANKED & ~old_flags:
-                blanked = {"blanked"}
+        if key[1] in (0, 1) and segment_gains(old_head, new_head, key[1], SEGMENT_BLANKED):
+            blanked = {"blanked"}
         by_marks = {}
         for position in range(SAMPLES, max(len(old_data), len(new_data)), 2):
             old_sample, new_sample = payload_word(old_data, position), payload_word(new_data, position)
@@ -1220,6 +1274,23 @@ class RamChip(Datapath):
         return with_planted_flag(super().sources(out, broken), out, broken)
 
     ram_intervals = 4
+
+    # The trailing window runs until the first block whose gate is 0. A tail
+    # at magnitude 2,500 (amplitude 190), between MAG_GATE (2,000) and
+    # MAG_OFF (3,000), gives the trailing fit gated blocks, so that it reads
+    # fit trace buffer 1. Its noise is a fifth of the pulse's, because at
+    # full noise a sample of the tail reaches MAG_ON (4,000) often enough to
+    # start a phantom pulse, and one below MAG_GATE closes the window. The
+    # excursion check has ended by then (PULSE_END is 120 words).
+    tail_words = 20
+    tail_amplitude = 190
+    tail_noise = 0.2
+
+    def timeline(self):
+        pulses, end_word = super().timeline()
+        for pulse in pulses:
+            pulse.update(tail_words=self.tail_words, tail_amplitude=self.tail_amplitude, tail_noise=self.tail_noise)
+        return pulses, end_word
 
     def prepare(self, out):
         # upsets go into the first intervals only, so the memory log stays short
@@ -1303,6 +1374,21 @@ class RamChip(Datapath):
                  "fit event queue": (lead + 300.0, trail + 60000.0)}
         return spans.get(name, (lead, self.checks[interval] - 2000.0))
 
+    # The write port of a segment half also logs a read on every dp_clk edge
+    # that writes nothing, and nothing takes that output. Only reads on the
+    # sram_clk edges (period and phase in ns) reach the drain or the scrubber.
+    read_grids = {"segment 0 halves": (10.0, 6.7), "segment 1 halves": (10.0, 6.7)}
+
+    def drain_span(self, name, interval):
+        """Time span in which the drain reads a segment half's words of the pulse, or None for other memories.
+        The scrubber reads the other words of a half and counts no uncorrectable word, so a double error is
+        observed only where the drain reads it."""
+        pulse = self.pulse_list[interval - 1]
+        edge = {"segment 0 halves": pulse["word"], "segment 1 halves": pulse["word"] + pulse["words"]}.get(name)
+        if edge is None:
+            return None
+        return self.word_time(edge) + 700.0, self.word_time(edge) + 2400.0
+
     def read_windows(self, name, cell):
         """Words of a cell that the clean run writes and reads again in one of the upset intervals, as
         (address, earliest upset, read, interval, in the busy span). An upset between the write and the read
@@ -1313,7 +1399,10 @@ class RamChip(Datapath):
         for times in writes.values():
             times.sort()
         windows = []
+        grid = self.read_grids.get(name)
         for address, first, last in self.reads.get(cell, []):
+            if grid and abs((first - grid[1]) / grid[0] - round((first - grid[1]) / grid[0])) > 0.01:
+                continue
             interval = self.interval_of(last)
             if not 1 <= interval <= self.ram_intervals or last > self.checks[interval] - 2000.0:
                 continue
@@ -1323,6 +1412,10 @@ class RamChip(Datapath):
                 continue
             start = max(written, self.checks[interval - 1] + 50.0) + 10.0
             if self.upset_times(start, last)[0] > self.upset_times(start, last)[1]:
+                continue
+            drain = self.drain_span(name, interval)
+            if drain:
+                windows.append((address, start, last, interval, drain[0] < first and last < drain[1]))
                 continue
             low, high = self.busy_span(name, interval)
             windows.append((address, start, last, interval, low < last and start < high))
@@ -1444,9 +1537,12 @@ class RamChip(Datapath):
         if allowed is None:
             record.update(verdict="error", detail=f"no marks are listed for {upset['memory']}")
             return
+        # Compare the frames of all judged intervals at once, because a record
+        # whose fit took longer can leave its sample packets after the check.
+        golden = [frame for k in intervals for frame in clean["frames"]["g"].get(k, [])]
+        faulty = [frame for k in intervals for frame in run["frames"]["g"].get(k, [])]
         try:
-            changes = [change for k in intervals for change in
-                       record_changes(clean["frames"]["g"].get(k, []), run["frames"]["g"].get(k, []))]
+            changes = record_changes(golden, faulty)
         except ValueError as error:
             record.update(verdict="error", detail=str(error))
             return

@@ -173,7 +173,7 @@ def test_blanked_segment_does_not_count_for_the_trace_buffer():
 
 
 def without_marks(run, clean):
-    """The run with every mark taken out of its record frames: fit status bit 6, the blanked flags, the
+    """The run with every mark taken out of its record frames: fit status bit 6, the blanked and entry flags, the
     uncorrectable counts, the tx_er ends and the 0x8000 samples. A frame that is then the clean one gets its
     hash back."""
     hashes = {frame["payload"]: frame["hash"] for frames in clean["frames"]["g"].values() for frame in frames}
@@ -184,7 +184,7 @@ def without_marks(run, clean):
                 for offset in (30, 46):
                     data[offset] &= ~0x40
                 for offset in (59, 67):
-                    data[offset] &= ~0x04
+                    data[offset] &= ~0x0C
                 data[68:70] = b"\x00\x00"
             elif frame["type"] == 2 and len(data) >= 16:
                 data[12:14] = b"\x00\x00"
@@ -198,7 +198,8 @@ def without_marks(run, clean):
 
 def test_flag_removed_from_a_passing_log_fails():
     cases = [("fit_flagged.log", memory_upset("fit trace buffer 0")), ("blanked.log", memory_upset("port B FIFO")),
-             ("double_flagged.log", ram_upset("double"))]
+             ("double_flagged.log", ram_upset("double")),
+             ("entry_flagged.log", memory_upset("segment 0 trigger entry FIFO"))]
     clean = campaign.parse_intervals((CASES / "clean_interval.log").read_text())
     for case, upset in cases:
         scope = scopes.RamChip()
@@ -296,15 +297,15 @@ def test_sram_stimulus_that_loses_records_fails(tmp_path):
     problems = scope.check_stimulus(sram_clean_run("packets_ok 38 packets_bad 120 packets_missing 23 bus_errors 0 "
                                                    "probes_skipped 41"))
     print(f"early idle: {problems}")
-    assert len(problems) == 2 and "of the unit test's 172 packets" in problems[0]
+    assert len(problems) == 2 and "of the unit test's 177 packets" in problems[0]
 
 
 def test_sram_stimulus_of_the_unit_test_passes(tmp_path):
     scope = scopes.SramTmr()
     scope.prepare(tmp_path)
-    assert scope.check_stimulus(sram_clean_run("packets_ok 174 packets_bad 7 packets_missing 0 bus_errors 0 "
+    assert scope.check_stimulus(sram_clean_run("packets_ok 179 packets_bad 7 packets_missing 0 bus_errors 0 "
                                                "probes_skipped 41")) == []
-    problems = scope.check_stimulus(sram_clean_run("packets_ok 174 packets_bad 7 packets_missing 0 bus_errors 2 "
+    problems = scope.check_stimulus(sram_clean_run("packets_ok 179 packets_bad 7 packets_missing 0 bus_errors 2 "
                                                    "probes_skipped 41"))
     assert problems == ["2 SRAM bus errors in the clean run"]
 
@@ -319,3 +320,58 @@ def test_header_store_fit_change_with_record_count_passes():
 def test_record_count_does_not_mark_a_trace_buffer_fit():
     record = judge(scopes.RamChip(), "header_fit_count.log", memory_upset("fit trace buffer 0"))
     assert record["verdict"] == "not_flagged"
+
+
+def test_lost_segment_with_the_entry_flag_passes():
+    record = judge(scopes.RamChip(), "entry_flagged.log", memory_upset("segment 0 trigger entry FIFO"))
+    print(f"segment lost for an uncorrectable entry: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+    assert "entry" in record["detail"]
+
+
+def test_entry_flag_does_not_count_for_the_segment_halves():
+    record = judge(scopes.RamChip(), "entry_flagged.log", memory_upset("segment 0 halves"))
+    assert record["verdict"] == "not_flagged"
+
+
+def test_renumbered_record_with_a_raised_count_passes():
+    record = judge(scopes.RamChip(), "header_renumbered.log", memory_upset("header store"))
+    print(f"record sent under a wrong pulse number: {record['verdict']} {record['detail']}")
+    print("\n".join(record["changes"]))
+    assert record["verdict"] == "flagged"
+    assert any("sent under pulse number 134217729" in change for change in record["changes"])
+    assert not any("missing" in change or "not in the clean run" in change for change in record["changes"])
+
+
+def test_renumbered_record_without_a_raised_count_fails():
+    record = judge(scopes.RamChip(), "header_renumbered_uncounted.log", memory_upset("header store"))
+    print(f"renumbered record, count unchanged: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "not_flagged"
+
+
+def test_sample_packets_after_the_check_are_the_same_record():
+    upset = memory_upset("fit trace buffer 0")
+    record = judge(scopes.RamChip(), "late_packets.log", upset, single=True)
+    print(f"sample packets sent after the check: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+    assert record["changes"] == ["pulse 1 header: leading fit changed, status 0x41, marks fit status"]
+
+
+class SegmentHalfDesign:
+    memories = [{"path": ["g_segment[0]", "segment", "g_lane[0]", "memory", "storage"], "type": "DP16KD",
+                 "parameters": {"DATA_WIDTH_A": "10010"}}]
+
+
+def test_segment_half_upsets_aim_at_drain_reads(tmp_path):
+    # word 5 is read by the idle write port, word 6 by the scrubber, word 7 by the drain
+    scope = scopes.RamChip()
+    scope.prepare(tmp_path)
+    scope.design = SegmentHalfDesign()
+    scope.observe_writes((CASES / "segment_reads.log").read_text())
+    upsets = [upset for job in scope.interval_jobs([], random.Random(scope.name)) for upset in job["upsets"]
+              if upset["memory"] == "segment 0 halves"]
+    print(f"segment half upsets aimed at words {sorted({upset['address'] for upset in upsets})}")
+    assert len(upsets) == scope.per_group
+    assert {(upset["address"], upset["read_at"]) for upset in upsets} == {(7, 21016.7)}
+    assert all(20131.2 < upset["time"] < 21016.7 for upset in upsets)
+

@@ -159,6 +159,13 @@ def test_record_flags():
     assert payload[59] == 1 << records.SEGMENT_BLANKED and payload[67] == 0
     print("records: reload flag in the header, blanked flag in the segment flags")
 
+    # a segment lost for an uncorrectable trigger entry
+    lost = make_segment(TRAIL, 0, 4, lost=True)
+    lost.entry_uncorrectable = True
+    payload = records.header_payload(10, 0, fit, fit, lead, lost)
+    assert payload[67] == (1 << records.SEGMENT_LOST) | (1 << records.SEGMENT_ENTRY_UNCORRECTABLE)
+    print("records: lost segment with the entry uncorrectable flag")
+
 
 def test_reload_prediction():
     seg_log2 = 7

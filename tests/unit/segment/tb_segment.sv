@@ -117,26 +117,29 @@ module tb_segment;
     int  era;
     bit  blanked;
     int  upset;
+    bit  bad_entry;
   } expect_t;
 
   expect_t expected [$];
   int      bad_codes [longint];
 
   task automatic add_trigger(int word, int lane, int pulse, bit lost, int entry, int length = SIZE,
-                             bit blanked = 1'b0, int upset = 0);
+                             bit blanked = 1'b0, int upset = 0, bit bad_entry = 1'b0);
     expect_t item;
     trigger_at[word + TRIGGER_LATENCY] = lane;
     trigger_pulse[word + TRIGGER_LATENCY] = pulse;
     item.pulse = pulse;
-    item.lane = lane;
-    item.lost = lost;
-    item.short_seg = !lost && length < SIZE;
-    item.length = lost ? 0 : length;
-    item.pre_valid = lost ? 0 : (word - entry < PRE ? word - entry : PRE);
+    item.lane = bad_entry ? 0 : lane;
+    item.lost = lost || bad_entry;
+    item.short_seg = !item.lost && length < SIZE;
+    item.length = item.lost ? 0 : length;
+    item.pre_valid = item.lost ? 0 : (word - entry < PRE ? word - entry : PRE);
     item.start_word = word - PRE;
     item.era = era;
-    item.blanked = blanked;
+    item.blanked = blanked && !bad_entry;
     item.upset = upset;
+    item.bad_entry = bad_entry;
+    if (wrong == "entry" && bad_entry) item.bad_entry = 1'b0;
     if (wrong == "blanked" && pulse == 7) item.blanked = 1'b0;
     if (wrong == "parity" && pulse == 9) item.upset = 0;
     if (wrong == "pre_valid" && pulse == 1) item.pre_valid++;
@@ -176,6 +179,9 @@ module tb_segment;
                         desc.pulse, desc.length, desc.short_seg, desc.trigger_offset, current.length, current.short_seg));
         check("pre_valid", desc.pre_valid == 13'(current.pre_valid),
               $sformatf("pulse %0d pre_valid %0d, expected %0d", desc.pulse, desc.pre_valid, current.pre_valid));
+        check("entry", desc.entry_uncorrectable == current.bad_entry,
+              $sformatf("pulse %0d entry flag %0d, expected %0d", desc.pulse, desc.entry_uncorrectable,
+                        current.bad_entry));
 `ifndef LANDED
         check("blanked", desc.blanked == current.blanked,
               $sformatf("pulse %0d blanked %0d, expected %0d", desc.pulse, desc.blanked, current.blanked));
@@ -238,6 +244,17 @@ module tb_segment;
     endcase
     if (expect_raw) bad_codes[longint'(word) * 8 + lane] = code;
     $display("segment: flipped bits %h of word %0d lane %0d in half %0d", bits, word, lane, half);
+  endtask
+
+  // flip two bits of the entry codeword just written for a pulse, before the
+  // read side sees the write pointer
+  task automatic corrupt_entry(int pulse, int bits);
+    int slot;
+    do @(posedge dp_clk); while (!(dut.entry_in_valid && dut.entry_in_ready && dut.entry_in.pulse == 32'(pulse)));
+    slot = int'(dut.entry_fifo.wr_bin[1:0]);
+    @(negedge dp_clk);
+    for (int b = 0; b < 2; b++) dut.entry_fifo.storage[slot][bits + b] = !dut.entry_fifo.storage[slot][bits + b];
+    $display("segment: flipped bits %0d and %0d of the trigger entry of pulse %0d", bits, bits + 1, pulse);
   endtask
 
   initial begin
@@ -348,13 +365,22 @@ module tb_segment;
     blank_at[first + 300 - 10] = 1'b1;
     add_trigger(first + 900, 6, 10, 1'b0, 0);
     blank_at[first + 900 - PRE - 30] = 1'b1;
+    // pulse 11: a double error in the pulse number of its trigger entry,
+    // reported lost and flagged; pulses 12 and 13 come whole in both halves
+    add_trigger(first + 1500, 4, 11, 1'b0, 0, SIZE, 1'b0, 0, 1'b1);
+    add_trigger(first + 2100, 1, 12, 1'b0, 0);
+    add_trigger(first + 2700, 3, 13, 1'b0, 0);
     while (!(dut.writer.edge_seen && cycle > first + 300)) @(negedge dp_clk);
     dut.writer.edge_pulse[4] = !dut.writer.edge_pulse[4];
     $display("segment: stage 0 pulse number upset at word %0d", cycle);
-    wait_word(first + 1300);
+    corrupt_entry(11, $bits(segment_pkg::seg_entry_t) - 33);
+    wait_word(first + 3100);
     repeat (200) @(posedge sram_clk);
-    check("reset", descriptors_after_reset == (wrong == "reset" ? 3 : 2),
-          $sformatf("%0d descriptors after the sram_clk reset, expected 2", descriptors_after_reset));
+    check("reset", descriptors_after_reset == (wrong == "reset" ? 6 : 5),
+          $sformatf("%0d descriptors after the sram_clk reset, expected 5", descriptors_after_reset));
+    check("entry", gray_value(uncorrectable_gray) == 1 && gray_value(lost_gray) == 1,
+          $sformatf("uncorrectable count %0d, lost count %0d after the entry error, expected 1 and 1",
+                    gray_value(uncorrectable_gray), gray_value(lost_gray)));
     check("descriptor", expected.size() == 0 && word_index < 0,
           $sformatf("%0d descriptors missing", expected.size()));
     $display("segment: %0d descriptors after the sram_clk reset", descriptors_after_reset);

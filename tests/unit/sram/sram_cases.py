@@ -70,6 +70,7 @@ class Segment:
     words: list = field(default_factory=list)
     clean: list = field(default_factory=list)
     blanked: bool = False
+    entry_uncorrectable: bool = False
 
 
 @dataclass
@@ -119,7 +120,8 @@ class Case:
 
     def desc(self, unit, number, item, rate=50, upset=0):
         self.emit("desc", unit, number, int(item.lost), int(item.short), item.lane, item.trigger_offset,
-                  item.length if not item.lost else 0, item.pre_valid, len(item.words), rate, int(item.blanked),
+                  item.length if not item.lost else 0, item.pre_valid, len(item.words), rate,
+                  int(item.blanked) | int(item.entry_uncorrectable) << 1,
                   f"{upset:x}")
         for word in item.words:
             self.emit("word", f"{word:018x}")
@@ -148,9 +150,10 @@ class Case:
         else:
             # segment fields as described, but no samples follow
             head_lead = Segment(lead.lost, lead.short, lead.lane, lead.trigger_offset, lead.length, lead.pre_valid,
-                                blanked=lead.blanked)
+                                blanked=lead.blanked, entry_uncorrectable=lead.entry_uncorrectable)
             head_trail = Segment(trail.lost, trail.short, trail.lane, trail.trigger_offset, trail.length,
-                                 trail.pre_valid, blanked=trail.blanked)
+                                 trail.pre_valid, blanked=trail.blanked,
+                                 entry_uncorrectable=trail.entry_uncorrectable)
         payloads = []
         if segments:
             for index, item in enumerate((lead, trail)):
@@ -569,6 +572,7 @@ def review_cases(case, only=None):
     if chosen("flags"):
         case.full_pulse("reload97", 97, flags=1 << PULSE_RELOAD, lead=case.segment(40, blanked=True))
         case.full_pulse("blanked98", 98, trail=case.segment(50, blanked=True))
+        case.full_pulse("entry99", 99, lead=Segment(lost=True, entry_uncorrectable=True))
 
     # D39: the copies restart their numbering while pulse 1 is open without its
     # trailing parts. The report of pulse 0 with the restart flag closes pulse 1

@@ -426,7 +426,7 @@ module sram_ctrl_tb;
     string tag, stimulus_path, expected_path;
     int counts [3];
     int probe;
-    int fields, blanked, upset;
+    int fields, segment_flags, upset;
     bit finished = 1'b0;
 
     if (!$value$plusargs("break=%d", break_id)) break_id = 0;
@@ -469,17 +469,18 @@ module sram_ctrl_tb;
         end
         "desc": begin
           desc_job_t job;
-          blanked = 0;
+          segment_flags = 0;
           upset = 0;
           fields = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %h", command, unit, number, lost, short_seg, lane,
-                           trigger_offset, length, pre_valid, count, rate, blanked, upset);
+                           trigger_offset, length, pre_valid, count, rate, segment_flags, upset);
           if (fields < 11) $fatal(1, "short desc line: %s", line);
           job.item = '0;
           job.item.pulse = 32'(number);
 `ifndef LANDED
           // the parity of the number as sent, then the upset
           job.item.pulse_parity = ^job.item.pulse;
-          job.item.blanked = 1'(blanked);
+          job.item.blanked = segment_flags[0];
+          job.item.entry_uncorrectable = segment_flags[1];
 `endif
           job.item.pulse ^= 32'(upset);
           job.item.edge_type = 1'(unit);
