@@ -1516,7 +1516,12 @@ its packet counts) in three copies. Each copy crosses through its own
 synchronizer, the far side votes the three synchronized values, and every
 copy is reloaded from its own side's vote each clock. A synchronized copy
 holds either the old or the new Gray value, so the vote of three copies
-caught in one change is one of those two.
+caught in one change is one of those two. Each side decides its handshake
+from three registered flags (room on the write side, a word on the read
+side), one a copy, each comparing the pointer its side will hold with the
+far pointer from its own synchronizer. A flag is therefore a clock late
+to see a freed entry or a new word, and an upset in one copy's chain
+reaches one flag and is outvoted.
 
 The record FIFO's read side votes flags instead of the synchronized write
 pointers. Each read copy keeps a registered not-empty flag, which compares

@@ -31,8 +31,8 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] wr_bin_copy [3], wr_gray_copy [3], rd_bin_copy [3], rd_gray_copy [3];
   logic [DEPTH_LOG2:0] rd_gray_seen [3], wr_gray_seen [3];
   logic [DEPTH_LOG2:0] wr_bin, wr_gray, rd_bin, rd_gray;
-  logic [DEPTH_LOG2:0] rd_gray_far, wr_gray_far;
   logic                wr_take, rd_take;
+  logic                wr_room_copy [3], rd_filled_copy [3];
 
   function automatic logic [DEPTH_LOG2:0] to_gray(logic [DEPTH_LOG2:0] value);
     return value ^ (value >> 1);
@@ -51,28 +51,20 @@ module async_fifo #(
   assign wr_gray = vote(wr_gray_copy[0], wr_gray_copy[1], wr_gray_copy[2]);
   assign rd_bin = vote(rd_bin_copy[0], rd_bin_copy[1], rd_bin_copy[2]);
   assign rd_gray = vote(rd_gray_copy[0], rd_gray_copy[1], rd_gray_copy[2]);
-  assign rd_gray_far = vote(rd_gray_seen[0], rd_gray_seen[1], rd_gray_seen[2]);
-  assign wr_gray_far = vote(wr_gray_seen[0], wr_gray_seen[1], wr_gray_seen[2]);
 
-  // Refuse transfers in reset from a local flag, because a reset net read by
-  // logic runs from its one synchronizer flop across the die. Keep each flag,
-  // which synthesis would otherwise merge with every other one.
-  logic wr_running, rd_running;
+  function automatic logic [DEPTH_LOG2:0] full_at(logic [DEPTH_LOG2:0] read_gray);
+    return {~read_gray[DEPTH_LOG2:DEPTH_LOG2-1], read_gray[DEPTH_LOG2-2:0]};
+  endfunction
 
-  (* keep *)
-  always_ff @(posedge wr_clk or posedge wr_rst) begin
-    if (wr_rst) wr_running <= 1'b0;
-    else wr_running <= 1'b1;
-  end
-
-  (* keep *)
-  always_ff @(posedge rd_clk or posedge rd_rst) begin
-    if (rd_rst) rd_running <= 1'b0;
-    else rd_running <= 1'b1;
-  end
-
-  // full when the pointers differ only in the two top bits of the Gray code
-  assign wr_ready = wr_running && (wr_gray != {~rd_gray_far[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_far[DEPTH_LOG2-2:0]});
+  // Decide room and fill from registered flags, so that the handshakes start
+  // at a vote of three flops and not at two votes and a compare. Each flag
+  // compares the pointer its side will hold with the far pointer from its
+  // own copy's synchronizer, one clock old, which can only hide a free entry
+  // or a word for a clock. An upset in a copy, a synchronizer or a flag
+  // reaches one flag, and the vote of three outweighs it. The flags clear in
+  // reset, so no transfer is taken in reset either.
+  assign wr_ready = (wr_room_copy[0] && wr_room_copy[1]) || (wr_room_copy[0] && wr_room_copy[2])
+                 || (wr_room_copy[1] && wr_room_copy[2]);
   assign wr_take = wr_valid && wr_ready;
 
   always_ff @(posedge wr_clk) begin
@@ -86,17 +78,21 @@ module async_fifo #(
       if (wr_rst) begin
         wr_bin_copy[copy] <= '0;
         wr_gray_copy[copy] <= '0;
+        wr_room_copy[copy] <= 1'b0;
       end else if (wr_take) begin
         wr_bin_copy[copy] <= wr_bin + 1'b1;
         wr_gray_copy[copy] <= to_gray(wr_bin + 1'b1);
+        wr_room_copy[copy] <= to_gray(wr_bin + 1'b1) != full_at(rd_gray_seen[copy]);
       end else begin
         wr_bin_copy[copy] <= wr_bin;
         wr_gray_copy[copy] <= wr_gray;
+        wr_room_copy[copy] <= wr_gray != full_at(rd_gray_seen[copy]);
       end
     end
   end
 
-  assign rd_valid = rd_running && (rd_gray != wr_gray_far);
+  assign rd_valid = (rd_filled_copy[0] && rd_filled_copy[1]) || (rd_filled_copy[0] && rd_filled_copy[2])
+                 || (rd_filled_copy[1] && rd_filled_copy[2]);
   assign rd_data = storage[rd_bin[DEPTH_LOG2-1:0]];
   assign rd_take = rd_valid && rd_ready;
 
@@ -106,12 +102,15 @@ module async_fifo #(
       if (rd_rst) begin
         rd_bin_copy[copy] <= '0;
         rd_gray_copy[copy] <= '0;
+        rd_filled_copy[copy] <= 1'b0;
       end else if (rd_take) begin
         rd_bin_copy[copy] <= rd_bin + 1'b1;
         rd_gray_copy[copy] <= to_gray(rd_bin + 1'b1);
+        rd_filled_copy[copy] <= to_gray(rd_bin + 1'b1) != wr_gray_seen[copy];
       end else begin
         rd_bin_copy[copy] <= rd_bin;
         rd_gray_copy[copy] <= rd_gray;
+        rd_filled_copy[copy] <= rd_gray != wr_gray_seen[copy];
       end
     end
   end
