@@ -1067,3 +1067,16 @@ Findings during design
        seen beside the release benches, so a stalled seed fails sooner.
      - Placement of seeds 2 and 3 of 7a5b545 with both box sizes, route
        records of each round
+   * - D61
+     - On seed 4 of 7a5b545 every clock met, the first full route to do so
+       (sram_clk 102.3, dp_clk 80.4, eth_tx_clk 148.9 MHz). dp_clk met by
+       0.06 ns on the fit event queue's ready, two votes and a full compare
+       ahead of a 5.28 ns route to the trace window writer's enables. The
+       worst sram_clk path still ends at a first command stage copy placed
+       2.99 ns of route from the arbitration.
+     - medium
+     - Each asynchronous FIFO copy keeps a registered room or fill flag,
+       compared with the far pointer from its own synchronizer, and the
+       handshake votes the three flags (8300968).
+     - Common, fit and segment unit suites, out-of-context timing of the
+       fit
