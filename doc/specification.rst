@@ -1576,6 +1576,9 @@ row.
    * - SRAM address, chip enable and write enable outputs
      - the voter and its three register copies, for each of 21 pads
      - seven by seven tiles around the pad's tile
+   * - SRAM command stage
+     - the 63 flops of the first of the two triplicated stages
+     - x 6 to 64, y 2 to 26
 
 Left free, the placer spread each segment unit's block RAMs and the Hilbert
 multipliers over every row of the die, so their address and data nets
@@ -1605,9 +1608,11 @@ three tiles of its pad, as are the voters of the SRAM command outputs and
 their register copies. Placed freely, the read registers lay up to 3.2 ns
 of wire from their pads and the command voters up to 7.75 ns of clock,
 logic and wire, and the read data and command setup margins went negative
-on seeds 2 and 3 of df45872. The two stages of copies that load the
-command copies are placed freely. The rest of each interface is placed
-freely.
+on seeds 2 and 3 of df45872. The first of the two stages that load the
+command copies is kept in the upper left quarter of the die, where the
+data pads pull the queue's arbitration, because the placer put both stages
+beside the command pins when they were free. The second stage and the rest
+of each interface are placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not

@@ -255,3 +255,23 @@ for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
     ctx.createRectangularRegion(region, x0, y0, x0 + 2 * PAD_REACH, y0 + 2 * PAD_REACH)
     ctx.constrainCellToRegion(name, region)
 print(f"floorplan: {len(boxes)} SRAM read registers, command voters and copies within {PAD_REACH} tiles of their pads")
+
+# Keep the first SRAM command stage in the upper left quarter, where the
+# data pads along the top edge pull the queue's arbitration. Placed freely,
+# both stages went beside the command pins on the left edge on seed 4 of
+# 9e67ca3, while the arbitration lay at x 50 to 59 along the top, and the
+# decision still crossed the die to them in one clock (4.0 ns of route). The
+# second stage and the pin copies take the rest of the way to the pins in
+# flop-to-flop steps.
+COMMAND_STAGE = re.compile(r"\.queue\.(address|control)_copies\.g_stage\[\d\]\.g_step\[0\]\.")
+COMMAND_STAGE_BOX = (6, 2, 64, 26)
+stage_cells = [item.first for item in list(ctx.cells)
+               if item.second.type == "TRELLIS_FF" and COMMAND_STAGE.search(item.first)]
+if stage_cells:
+    if len(stage_cells) != 3 * 21:
+        raise RuntimeError(f"floorplan: {len(stage_cells)} first command stage flops found, {3 * 21} expected")
+    ctx.createRectangularRegion("sram_command_stage", *COMMAND_STAGE_BOX)
+    for name in stage_cells:
+        ctx.constrainCellToRegion(name, "sram_command_stage")
+print(f"floorplan: {len(stage_cells)} first command stage flops in x {COMMAND_STAGE_BOX[0]}-{COMMAND_STAGE_BOX[2]}, "
+      f"y {COMMAND_STAGE_BOX[1]}-{COMMAND_STAGE_BOX[3]}")
