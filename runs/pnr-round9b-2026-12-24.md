@@ -8,8 +8,8 @@ on a clone of 7a5b545 from 02:58, beside unit and reset benches, helper
 runs and the end of the previous round (load 8 to 16 on 15 cores).
 
 Seeds 2 and 3 entered the static placer's final strict legalisation at
-03:08 and did not leave it. They were stopped at 03:33 and placed again
-outside the flow with the SRAM pad boxes at five by five and at seven by
+03:08 and did not leave it, and were stopped at 03:28. From 03:17 they
+were placed again outside the flow with the SRAM pad boxes at five by five and at seven by
 seven tiles: seed 2 stalled again with five by five, and seeds 2 and 3 both
 left the step in minutes with seven by seven (review row D60). Those two
 placements were not routed. Seeds 1 and 4 placed with the committed
