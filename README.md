@@ -41,39 +41,37 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. The landing RTL is that of ce7712f (fit status bit 6, the event
-queue's plain copies and the record FIFO marks of D58 in 50906c0, and the
-record FIFO's registered next packet count), which has not been routed.
-The last routed RTL is that of 8da0bf6 (the SRAM command stage), routed
-from a clean clone of 613ae93.
+commit. The landing RTL is that of afe433b: the RTL of 9e67ca3 with the
+asynchronous FIFOs deciding their handshakes from voted registered flags
+(8300968) and the first SRAM command stage kept in the upper left quarter
+of the die. The last fully routed RTL is that of 9e67ca3 (round 10).
 
 ### Release 1.0
 
-Release 1.0 is not reached. `make -j6 release` ran from a clean clone of
-613ae93 for the first time: its CI part, the full-length and netlist
-benches passed, but the routes fail. On seed 2, the only seed that
-finished, sram_clk reached 94.1 MHz against 100 (19 endpoints: the record
-manager's write state behind the drain handshake, the command stage, the
-readout's output FIFO enables) and eth_tx_clk 106.1 MHz against 125 (the
-record FIFO's packet-ready compare), while the other four clocks, hold and
-every I/O margin were met. Seeds 1, 3 and 4 were still routing at the
-route time-out, slowed by the benches beside them. sram_clk has missed
-its target in every routed round of fixes at the causes the reports
-showed (the best seed of each, in order: 74.0, 79.6, 88.7, 93.6, 96.7,
-94.8, 93.0, 92.0 and 94.1 MHz), so it stays a missed target with its
-cause, and eth_tx_clk is a new miss of this round.
+Release 1.0 is not reached. On 9e67ca3 seeds 2 and 3 meet every clock of
+the clock table with no hold violation, every crossing, RAM crossing and
+I/O margin is within its bound and the flow packs their bitstreams, but
+the committed seed 1 misses dp_clk (77.6 MHz), sram_clk (93.0) and
+eth_tx_clk (118.8), and seed 4 misses sram_clk (88.3), so
+`make release-timing` fails. The first full route that met every clock
+was seed 4 of 7a5b545. sram_clk had missed on every routed seed of eight
+earlier rounds (best 94.1 MHz); the drain grant built from flops and the
+second command stage closed it on three of five routed seeds of 7a5b545
+and 9e67ca3. `make -j6 release` was not run on the landing RTL, so the
+netlist, coverage, full-length and flash-image figures below are of
+613ae93.
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Clocks other than sram_clk, hold | dp_clk 82.9, adc_b_clk 146.4, RGMII receive 155.6 and ctrl_clk 59.1 MHz against 80, 80, 125 and 50, no hold violation (seed 2, 613ae93); on df45872 eth_tx_clk met too on all four seeds (146.8 to 178.7 MHz) and dp_clk reached 84.1 to 94.0 MHz | `runs/pnr-round8-2026-12-23.md`, `runs/pnr-round6-2026-12-23.md` |
-| Placement of every seed | seeds 1 to 4 place in 894 to 966 s of refinement with whole-row unit regions; seeds 2 and 4 had stalled on 902b243 (review row D50), and a placement past 7,200 s now fails | `runs/pnr-release-2026-12-23.md` |
+| Every clock, hold, on two seeds | seeds 2 and 3 of 9e67ca3: dp_clk 81.4 and 92.3, adc_b_clk 164.7 and 143.2, sram_clk 102.1 and 101.6, eth_tx_clk 125.5 and 156.5, RGMII receive 169.7 and 190.4, ctrl_clk 60.0 and 54.8 MHz against 80, 80, 100, 125, 125 and 50, no hold violation, bitstreams packed; seed 4 of 7a5b545 too (sram_clk 102.3, dp_clk 80.4 MHz). The committed seed misses (open, below) | `runs/pnr-round10-2026-12-24.md`, `runs/pnr-round9b-2026-12-24.md` |
+| Placement of every seed | the four seeds of 9e67ca3 leave the strict legalisation with SRAM pad boxes of seven by seven tiles; with five by five it ran without end on two of four seeds of 1ec1e26 and of 7a5b545 (review row D60), and a placement past 3,600 s now fails. Whole-row unit regions since 902b243 (D50) | `runs/pnr-round10-2026-12-24.md`, `runs/pnr-round9b-2026-12-24.md` |
 | Clock networks | all 9 primary networks routed on every seed (review row D37) | `runs/pnr-release-2026-12-23.md` |
-| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (seed 2 of 613ae93, seeds 1 to 4 of df45872) | `runs/pnr-round8-2026-12-23.md` |
-| Clock crossings | 17 clock pairs, 3,012 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, 1,690 read endpoints within their bounds, worst dp_clk to sram_clk read 8.69 ns against 10 (seed 2, 613ae93) | `runs/pnr-round8-2026-12-23.md` |
-| I/O timing budgets | 14 margins from the routed seed, all positive on seed 2 of 613ae93: SRAM command setup 4.173 and hold 1.274 ns, read data setup 1.922 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/pnr-round8-2026-12-23.md` |
-| Out of context | every unit met a third above its clock on the RTL of 44047d6; on 0854207 the segment buffer (140.5 and 144.5 MHz) and SRAM controller (137.3) meet; the fit meets on sram_clk on 50906c0 (134.0, 139.5 and 144.0 MHz against 133.3, seeds 1 to 3) with the overshoot scan's worst loaded a state late. The Ethernet unit does not: below | `runs/pnr-round8-2026-12-23.md`, `runs/pnr-round6-2026-12-23.md` |
+| Copy regions | 0 of 20,019 copy cells outside their regions, gap of four rows (every routed seed of 9e67ca3) | `runs/pnr-round10-2026-12-24.md` |
+| Clock crossings | 17 clock pairs, 3,014 endpoints, all synchronized or allowed and within their bounds; LUT-RAM and dual-clock block RAM reads bounded from the routed delays, 1,826 read endpoints within their bounds, worst read 7.82 ns against 10 (seeds 2 and 3 of 9e67ca3) | `runs/pnr-round10-2026-12-24.md` |
+| I/O timing budgets | 14 margins from the routed seed, all positive on seeds 2 and 3 of 9e67ca3: SRAM command setup 3.913 and 3.938 ns, hold 1.491 and 1.303 ns, read data setup 1.505 and 1.788 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/pnr-round10-2026-12-24.md` |
+| Out of context | every unit met a third above its clock on the RTL of 44047d6. On the RTL of this session the SRAM controller timed with its drain FIFOs reaches 139.9, 133.4 and 139.0 MHz (aim 133.3, seeds 1 to 3), the Ethernet unit 180.3 to 192.2 MHz on eth_tx_clk (aim 167, seeds 1 to 4), the fit 160.9 and 166.0 MHz on dp_clk and 139.3 and 147.7 on sram_clk (seeds 1 and 2, 8300968). The segment unit and the control copies miss on one seed (below) | `runs/ooc-2026-12-24.md` |
 | Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design | `tests/unit/test_pnr_flow.py` |
 | Pin and bank plan | every port has its pin and I/O standard, `doc/pins.rst` generated and checked against the LPF and the device database | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss | `runs/accuracy-2026-12-21.md` |
@@ -81,6 +79,7 @@ cause, and eth_tx_clk is a new miss of this round.
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51 (the interlock trip), D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) . SRAM register scope on b484fe4 with the command stage: 582 upsets of 291 flops all masked and repaired, a broken output voter caught; the 126 runs on pin copies are no evidence, because an upset lands before the edge that reloads them | `runs/fault-sram-registers-2026-12-23.md`, `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
 | RAM words | single errors: 220 of 220 masked in eleven memories, each observed (50906c0); double errors flagged in the record: external SRAM 20, readout packet buffer 20, port B FIFO 17, fit trace buffer 0 15, record FIFO 10 (the rest counted, unobserved or open, below); a removed mark caught by the judge tests | `runs/fault-ram-chip-2026-12-23.md` |
+| Per-domain resets | 18 of 18 reset cases on 1ec1e26 (each domain alone, in traffic and with an access right after); the three sram_clk cases again on 35eaa8c with the second command stage, after the bench allowed the two staged commands that the interface states; smoke cases on 9e67ca3 | `runs/verification-resets-1ec1e26-2026-12-24.md` |
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule, no tap reload gap inside a segment or fit window; longest stage per record 1.295 ms (full_rate) and 1.444 ms (full_fits) of the 20 ms period (613ae93, in its release run) | `runs/verification-613ae93-2026-12-23.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (613ae93 in its release run, SEG_LOG2 6) | `runs/verification-613ae93-2026-12-23.md` |
 | Four-state run, flash image | 31 of 31 outputs known, plant caught (613ae93, in its release run); golden and update image built by ecpmulti from a bitstream of 44047d6 and decoded back; no bitstream of a later commit, because no later seed passed | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-2026-12-23.md` |
@@ -90,15 +89,14 @@ cause, and eth_tx_clk is a new miss of this round.
 
 | Item | State and cause | Record |
 |---|---|---|
-| sram_clk | 94.1 MHz against 100 on seed 2 of 613ae93 (RTL of 8da0bf6); 87.0 to 93.0 on the four seeds of df45872 and 92.0 on seed 3 of 16b6544. The command stage was placed beside the pads, so the queue's decision still crosses to them in one clock; the drain handshake runs from the segment slice through the record manager and the queue's arbitration back into the manager's write state (10.63 ns); the readout's output FIFO enables miss by 0.13 ns. Missed after eight rounds | `runs/pnr-round8-2026-12-23.md` |
-| eth_tx_clk | 106.1 MHz against 125 on seed 2 of 613ae93 (146.8 to 178.7 on df45872): the record FIFO's packet-ready flag votes the read count copies, adds one and compares in one clock, 2.5 ns of route from the copies. Out of context the Ethernet unit reaches 164.1 MHz against its 167 MHz aim on the same RTL | `runs/pnr-round8-2026-12-23.md` |
-| Release routes | seeds 1, 3 and 4 of 613ae93 reached the 10,800 s route time-out with 35,086 to 57,762 arcs left, with the release benches beside them, and failed; `make release-timing` failed on all four seeds | `runs/pnr-round8-2026-12-23.md` |
-| Ethernet out of context | eth_tx_clk 154.9 to 172.0 MHz on seeds 1 to 4 before ce7712f and 152.4 to 165.9 after, against the 167 MHz aim, on the read pointer's empty compare into `read_en` | `runs/pnr-round8-2026-12-23.md` |
-| Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Not run on the RTL of 50906c0 | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
+| Committed seed | seed 1 of 9e67ca3 misses dp_clk (77.6 MHz, a control copy's lead path with 10 ns of route across its band), sram_clk (93.0, the readout's output FIFO pointer into the packet buffer read address enable) and eth_tx_clk (118.8, a 3.6 ns route into an Ethernet read-side carry chain); seed 4 misses sram_clk (88.3) because the placer put both command stages beside the pins, which afe433b prevents with a floorplan box. `make release-timing` fails on the committed seed | `runs/pnr-round10-2026-12-24.md` |
+| Release run | `make -j6 release` has not run on the landing RTL; the last run (613ae93) routed one seed beside the benches. The release now runs the directed cases once, with coverage, and fails a placement after 3,600 s | `runs/verification-613ae93-2026-12-23.md` |
+| Out of context | the segment unit on seed 1 reaches sram_clk 129.5 MHz against its 133.3 MHz aim on a block RAM read into the drainer (141.9 on seed 2); the three control copies reach dp_clk 104.7 MHz against 107 on 1ec1e26, on the lead path | `runs/ooc-2026-12-24.md` |
+| Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Of D57 the fit engine's sequencing is fixed (trace buffers swept between pulses, 5d76f4d, shown in the fit bench); the two-entry FIFOs, the record FIFO's prefetch count and the drain grant flop are open. Not run on the RTL of 50906c0 or later | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
 | RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Directed, reset and coverage runs on the latest RTL | In the release run of 613ae93 every case that finished passed (78 case runs, r7_live_40 in 2,238 and 2,515 s), but 14 of the 18 reset cases, the sram_clk ones among them, had not finished when the run was stopped and no line coverage was computed; the last coverage figure is 91.2 % over 41 cases on 0854207. The RTL of 50906c0 and ce7712f ran only CI and unit suites. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-0854207-2026-12-23.md` |
+| Directed and coverage runs on the latest RTL | the directed cases and line coverage last ran in the release run of 613ae93 (78 case runs passed, no coverage figure; the last coverage figure is 91.2 % over 41 cases on 0854207). On the RTL of 7a5b545 and later only the smoke cases, the three sram_clk reset cases and the unit suites ran. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-resets-1ec1e26-2026-12-24.md` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks 20 clocks plus 5 a tap of the largest voted count, at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, as the ADC interface allows, so the reload stays (D46). A lead inside a reload carries record flag bit 5 and has its excursion check shortened (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record. The record manager's restart decision is voted from three copies since df45872 | `doc/design_review.rst` |

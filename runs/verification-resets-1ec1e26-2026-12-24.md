@@ -32,6 +32,21 @@ specification's reset table.
 | reset_eth_rx_frame | pass | 549 |
 | reset_eth_rx_first | pass | 605 |
 
-18 of 18 cases passed. This RTL has one triplicated SRAM command stage. The
-cases were not run on the RTL with the second command stage and the drain
-grant from flops (7a5b545) or on later commits.
+18 of 18 cases passed. This RTL has one triplicated SRAM command stage.
+
+## Later runs
+
+On 9e67ca3, with the second command stage, `reset_sram_drain` failed:
+
+```
+TB ERROR 3484894500 ps resets: SRAM command issued while the sram_clk domain is in reset
+```
+
+The bench allowed a command on the pins at the first two forwarded clock
+edges after the reset asserted, one for the stage. The interface states
+that the two commands in the stages still reach the pins, and 35eaa8c
+allows three edges. On 35eaa8c `reset_sram_alone` (974 s),
+`reset_sram_drain` (1,154 s) and `reset_sram_first` (1,246 s) passed. The
+smoke cases passed on 9e67ca3 (`smoke_pulses` 647 s, `smoke_clock_loss`
+999 s) and on 8300968 (677 s and 1,021 s). The other 15 reset cases were not run again on the RTL of 7a5b545
+or later.
