@@ -89,7 +89,7 @@ netlist, coverage, full-length and flash-image figures below are of
 
 | Item | State and cause | Record |
 |---|---|---|
-| Committed seed | seed 1 of 9e67ca3 misses dp_clk (77.6 MHz, a control copy's lead path with 10 ns of route across its band), sram_clk (93.0, the readout's output FIFO pointer into the packet buffer read address enable) and eth_tx_clk (118.8, a 3.6 ns route into an Ethernet read-side carry chain); seed 4 misses sram_clk (88.3) because the placer put both command stages beside the pins, which afe433b prevents with a floorplan box. `make release-timing` fails on the committed seed | `runs/pnr-round10-2026-12-24.md` |
+| Committed seed | seed 1 of 9e67ca3 misses dp_clk (77.6 MHz, a control copy's lead path with 10 ns of route across its band), sram_clk (93.0, the readout's output FIFO pointer into the packet buffer read address enable) and eth_tx_clk (118.8, the response unit's state 3.6 ns of route from the transmitter's state enable); seed 4 misses sram_clk (88.3) because the placer put both command stages beside the pins, which afe433b prevents with a floorplan box. `make release-timing` fails on the committed seed | `runs/pnr-round10-2026-12-24.md` |
 | Release run | `make -j6 release` has not run on the landing RTL; the last run (613ae93) routed one seed beside the benches. The release now runs the directed cases once, with coverage, and fails a placement after 3,600 s | `runs/verification-613ae93-2026-12-23.md` |
 | Out of context | the segment unit on seed 1 reaches sram_clk 129.5 MHz against its 133.3 MHz aim on a block RAM read into the drainer (141.9 on seed 2); the three control copies reach dp_clk 104.7 MHz against 107 on 1ec1e26, on the lead path | `runs/ooc-2026-12-24.md` |
 | Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Of D57 the fit engine's sequencing is fixed (trace buffers swept between pulses, 5d76f4d, shown in the fit bench); the two-entry FIFOs, the record FIFO's prefetch count and the drain grant flop are open. Not run on the RTL of 50906c0 or later | `runs/fault-datapath-confirmed-window-2026-12-23.md` |

@@ -31,7 +31,7 @@ release bar.
 |---|---|---|
 | 1 | dp_clk | a control copy's voted trigger state through the trigger enable and `lead_now` into the trigger state, 2.6, 3.8 and 3.6 ns of route across the copy's band |
 | 1 | sram_clk | the readout's output FIFO write pointer and the queue's `last_write` into the packet buffer read address enable (10.75 ns) |
-| 1 | eth_tx_clk | a 3.6 ns route into a carry chain of the Ethernet read side (8.41 ns) |
+| 1 | eth_tx_clk | the response unit's state register (x 122, y 75) over 3.6 ns of route into the transmitter's state enable (x 117, y 9), through a carry chain (8.41 ns) |
 | 4 | sram_clk | the queue's read arbitration into the first control command stage copy, with 4.0 ns of route, because the placer put both command stages beside the command pins (x 2 to 5, y 36 to 39) while the arbitration lay at x 50 to 59 along the top edge |
 
 Commit afe433b keeps the first command stage in the upper left quarter of
