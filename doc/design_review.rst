@@ -1002,15 +1002,13 @@ Findings during design
        check that its header came before. They were byte for byte the clean
        run's, and the judge now compares all judged intervals together.
        Segment half errors are aimed at drain reads only, and the scope's
-       pulses get a tail so that trailing fits use buffer 1. A partial run
-       on these sources flagged 12 header store and 7 entry FIFO double
-       errors and left none unflagged, but left 12 entry FIFO double
-       errors in the plain copy unobserved, which the judge still counts
-       against its minimum. Open: the full scope on these sources, the
-       Ethernet receive buffer (no receive stimulus, and its uncorrectable
-       flag is not connected), and a double error in a record FIFO word's
-       header flag, which leaves the read side's packet count one off until
-       a reset.
+       pulses get a tail so that trailing fits use buffer 1. On 9e67ca3
+       the scope masked all 240 single errors in twelve memories and
+       flagged 194 double errors, counted 11 with the record unchanged and
+       left none unflagged. Open: the Ethernet receive buffer (no receive
+       stimulus, and its uncorrectable flag is not connected), and a double
+       error in a record FIFO word's header flag, which leaves the read
+       side's packet count one off until a reset.
      - Fit unit bench pulses 5 to 9 (15 results differ on the earlier
        RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
        RTL), segment bench entry double error of pulse 11, SRAM bench record

@@ -78,7 +78,7 @@ netlist, coverage, full-length and flash-image figures below are of
 | Murphi models | the 5 runs of the ownership and SRAM pipeline models pass, 11 planted bugs caught, every counterexample replayed by a bench (cx_* cases, the protocol suite's release under scrub); the training model's base target passes (its other targets are open, below). CI now runs the scrub, registers, pipeline and training targets and all 15 planted bugs (`make model-ci`) | `runs/model-checking.md`, `tests/unit/protocol`, `formal/training.m` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51 (the interlock trip), D52, D55 (F4) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Flop upsets in protected state | control block on 0854207 with the Ethernet side's voted settings stores: every flop of the training, restart, reload-window and confirmation state and the input synchronizers (667 upsets) and a random 2,500 of 7,061 runs, all masked and repaired; both planted voter breaks caught. SRAM address and control and port B FIFO pointers earlier; 263 upsets of the triplicated FIFO pointers masked (277c3ad) . SRAM register scope on b484fe4 with the command stage: 582 upsets of 291 flops all masked and repaired, a broken output voter caught; the 126 runs on pin copies are no evidence, because an upset lands before the edge that reloads them | `runs/fault-sram-registers-2026-12-23.md`, `runs/fault-control-2026-12-23.md`, `runs/fault-datapath-pointers-2026-12-23.md` |
-| RAM words | single errors: 220 of 220 masked in eleven memories, each observed (50906c0); double errors flagged in the record: external SRAM 20, readout packet buffer 20, port B FIFO 17, fit trace buffer 0 15, record FIFO 10 (the rest counted, unobserved or open, below); a removed mark caught by the judge tests | `runs/fault-ram-chip-2026-12-23.md` |
+| RAM words | on 9e67ca3: 240 of 240 single errors masked in twelve memories, each observed; 194 double errors flagged in the record and 11 counted with the record unchanged, none unflagged, at least 11 observed in each memory; a removed mark caught by the judge tests | `runs/fault-ram-chip-2026-12-24.md` |
 | Per-domain resets | 18 of 18 reset cases on 1ec1e26 (each domain alone, in traffic and with an access right after); the three sram_clk cases again on 35eaa8c with the second command stage, after the bench allowed the two staged commands that the interface states; smoke cases on 9e67ca3 | `runs/verification-resets-1ec1e26-2026-12-24.md` |
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.07 us of the model's schedule, no tap reload gap inside a segment or fit window; longest stage per record 1.295 ms (full_rate) and 1.444 ms (full_fits) of the 20 ms period (613ae93, in its release run) | `runs/verification-613ae93-2026-12-23.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, a planted mismatch caught (613ae93 in its release run, SEG_LOG2 6) | `runs/verification-613ae93-2026-12-23.md` |
@@ -93,7 +93,7 @@ netlist, coverage, full-length and flash-image figures below are of
 | Release run | `make -j6 release` has not run on the landing RTL; the last run (613ae93) routed one seed beside the benches. The release now runs the directed cases once, with coverage, and fails a placement after 3,600 s | `runs/verification-613ae93-2026-12-23.md` |
 | Out of context | the segment unit on seed 1 reaches sram_clk 129.5 MHz against its 133.3 MHz aim on a block RAM read into the drainer (141.9 on seed 2); the three control copies reach dp_clk 104.7 MHz against 107 on 1ec1e26, on the lead path | `runs/ooc-2026-12-24.md` |
 | Datapath fault campaign | On the netlist of 0854207, 1,204 flop upsets: 1,001 masked, 1 one record, 41 counter, 10 stale words, no interlock change (21 before D51); 40 spoil 2 to 16 records, 29 of them phantom leads that still take a pulse number and renumber later records (D51 open), the others state kept across pulses (D57); 111 leave state after 16 pulses (D53). Of D57 the fit engine's sequencing is fixed (trace buffers swept between pulses, 5d76f4d, shown in the fit bench); the two-entry FIFOs, the record FIFO's prefetch count and the drain grant flop are open. Not run on the RTL of 50906c0 or later | `runs/fault-datapath-confirmed-window-2026-12-23.md` |
-| RAM fault campaign | On 50906c0 all 220 single errors masked and 100 double errors flagged, but the scope fails: the trigger entry FIFOs have no mark in the record format (28), a header store error in a pulse number sends a record under a wrong number, 10 header store runs were judged under a rule changed since (44c7438), 5 fit trace buffer runs are judged unmarked on their sample packets, too few segment half errors are read again, and fit trace buffer 1 and the Ethernet receive buffer cannot be aimed at (D58) | `runs/fault-ram-chip-2026-12-23.md` |
+| RAM fault campaign | the scope fails because the Ethernet receive buffer gets no upset: no stimulus frame is kept in it, and its uncorrectable flag is not connected. A double error in a record FIFO word's header flag leaves the read side's packet count one off until a reset (D58) | `runs/fault-ram-chip-2026-12-24.md` |
 | Control fault campaign | the full scope, every flop once, was not run on 0854207 (about 5 hours on three processes); 4,098 of 6,567 flops were not upset. The trailing-edge tap reload never fires in the stimulus, and a dp_clk reset the copies did not order cannot be made at the block's ports | `runs/fault-control-2026-12-23.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Directed and coverage runs on the latest RTL | the directed cases and line coverage last ran in the release run of 613ae93 (78 case runs passed, no coverage figure; the last coverage figure is 91.2 % over 41 cases on 0854207). On the RTL of 7a5b545 and later only the smoke cases, the three sram_clk reset cases and the unit suites ran. Reached by no case: a failed training, a clock loss during training, a dropped record, a lost segment with a full entry queue | `runs/verification-613ae93-2026-12-23.md`, `runs/verification-resets-1ec1e26-2026-12-24.md` |
