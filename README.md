@@ -57,9 +57,12 @@ eth_tx_clk (118.8), and seed 4 misses sram_clk (88.3), so
 was seed 4 of 7a5b545. sram_clk had missed on every routed seed of eight
 earlier rounds (best 94.1 MHz); the drain grant built from flops and the
 second command stage closed it on three of five routed seeds of 7a5b545
-and 9e67ca3. `make -j6 release` was not run on the landing RTL, so the
-netlist, coverage, full-length and flash-image figures below are of
-613ae93.
+and 9e67ca3. On the landing RTL only seed 1 finished before the session's runs
+were stopped: dp_clk and eth_tx_clk meet there, and sram_clk reaches 83.6
+MHz on a loop of the fit engine's state through a LUT placed across the
+die (`runs/pnr-round12-2026-12-24.md`). `make -j6 release` was not run on
+the landing RTL, so the netlist, coverage, full-length and flash-image
+figures below are of 613ae93.
 
 ### Met
 
