@@ -4,7 +4,7 @@ This round routes the RTL of 7a5b545 with the trigger entry FIFO mark
 (segment flag bit 3), the fit trace buffer sweep and the SRAM pad boxes of
 seven by seven tiles. The four seeds ran with `make release-timing` on a
 clone of 9e67ca3 from 03:28, beside a RAM fault campaign, reset and smoke
-benches, helper runs and, from 04:30, the next round's placements (load 8
+benches, unit and formal runs and, from 04:30, the next round's placements (load 8
 to 24 on 15 cores). Every seed passed the placer's strict legalisation.
 Routing took 3,066 to 3,884 s.
 

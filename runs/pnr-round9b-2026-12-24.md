@@ -4,7 +4,7 @@ This round routes the ninth round of timing fixes: the SRAM drain grant
 built from flops, two triplicated command stages, two-entry FIFOs that load
 their free entry in every cycle, and the record FIFO read on voted
 registered not-empty flags. The four seeds ran with `make release-timing`
-on a clone of 7a5b545 from 02:58, beside unit and reset benches, helper
+on a clone of 7a5b545 from 02:58, beside unit and reset benches, other
 runs and the end of the previous round (load 8 to 16 on 15 cores).
 
 Seeds 2 and 3 entered the static placer's final strict legalisation at
