@@ -5,7 +5,7 @@ registered handshake flags in the asynchronous FIFOs (8300968) and the
 first SRAM command stage kept in a floorplan box at x 6 to 64, y 2 to 26.
 The four seeds ran with `make release-timing` on a clone of afe433b from
 05:01, beside a RAM fault campaign. Every seed passed the strict
-legalisation. When the session's runs were stopped at 06:48, seed 1 had
+legalisation. When the runs were stopped at the end of the session (06:45), seed 1 had
 finished and seeds 2, 3 and 4 were still routing (26,261 arcs left on
 seed 3 at 06:43, about 100,000 on seeds 2 and 4), so they have no report.
 
