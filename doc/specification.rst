@@ -1644,8 +1644,9 @@ holds:
   crossing RAM exceeds its bound or cannot be read
 
 The flow writes its verdict to ``verdict.txt`` in the run folder. A
-release needs the verdict ``pnr: passed`` on the committed seed 1 and on at
-least one of seeds 2 to 4 (``make release-timing``).
+release needs the verdict ``pnr: passed`` on the committed seed (``SEED``
+in the Makefile, 3) and on at least one other of seeds 1 to 4 (``make
+release-timing``).
 
 Clocks
 ------
