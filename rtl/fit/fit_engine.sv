@@ -650,8 +650,8 @@ module fit_engine (
         state[IDLE]: begin
           final_freq <= '0;
           if (wait_count != 4'hF) wait_count <= wait_count + 4'd1;
-          // the registered queue head needs three clocks to show a pop
-          if (event_valid && wait_count >= 4'd3) begin
+          // the queue head, registered three times, needs four clocks to show a pop
+          if (event_valid && wait_count >= 4'd4) begin
             wait_count <= '0;
             edge_now <= event_edge;
             skipped_now <= event_skipped;

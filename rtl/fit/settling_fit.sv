@@ -264,6 +264,8 @@ module settling_fit (
   logic [EVENT_BITS-1:0]      event_data, event_q, event_backup_d, event_backup_q, event_taken;
   logic                       event_corrected, event_bad, event_valid_d, event_valid_q, event_bad_q;
   logic                       event_corrected_q;
+  logic [EVENT_BITS-1:0]      event_engine;
+  logic                       event_engine_valid, event_engine_parity, event_engine_bad;
   logic                       event_parity_q, event_backup_parity_q, event_taken_parity;
 
   secded_dec #(.DATA_BITS(EVENT_BITS)) event_decoder (
@@ -327,7 +329,7 @@ module settling_fit (
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) quiet_count <= '0;
-    else if (!engine_idle || event_valid || event_valid_d || event_valid_q) quiet_count <= '0;
+    else if (!engine_idle || event_valid || event_valid_d || event_valid_q || event_engine_valid) quiet_count <= '0;
     else if (quiet_count == 7'h7F) quiet_count <= SWEEP_CYCLES;
     else quiet_count <= quiet_count + 7'd1;
   end
@@ -337,6 +339,25 @@ module settling_fit (
   // take the copy when the codeword is uncorrectable
   assign event_taken = event_bad_q ? event_backup_q : event_q;
   assign event_taken_parity = event_bad_q ? event_backup_parity_q : event_parity_q;
+
+  // The engine reads the queue head from registers of its own. The queue's
+  // output registers stay beside the queue, and without this stage a LUT that
+  // joined the head with the engine's state logic was placed between the two,
+  // with 9.7 ns of route on the state's path. The stage adds a clock to the
+  // time a pop takes to show, which the engine waits for.
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      event_engine <= '0;
+      event_engine_valid <= 1'b0;
+      event_engine_parity <= 1'b0;
+      event_engine_bad <= 1'b0;
+    end else begin
+      event_engine <= event_taken;
+      event_engine_valid <= event_valid_q && !event_pop;
+      event_engine_parity <= event_taken_parity;
+      event_engine_bad <= event_bad_q;
+    end
+  end
 
   // trace buffer second ports, engine first
   logic        engine_read, engine_buffer;
@@ -357,8 +378,8 @@ module settling_fit (
 
   fit_engine engine (
     .clk(sram_clk), .rst(sram_rst),
-    .event_valid(event_valid_q), .event_edge(event_taken[33]), .event_skipped(event_taken[32]),
-    .event_pulse(event_taken[31:0]), .event_parity(event_taken_parity), .event_uncorrectable(event_bad_q),
+    .event_valid(event_engine_valid), .event_edge(event_engine[33]), .event_skipped(event_engine[32]),
+    .event_pulse(event_engine[31:0]), .event_parity(event_engine_parity), .event_uncorrectable(event_engine_bad),
     .event_pop(event_pop),
     .owned(owned & ~releasing), .owned_count(owned_count), .owned_loss(owned_loss), .owned_dropped(owned_dropped),
     .closed_seen(closed_seen), .busy_seen(busy_seen), .grab(grab), .release_buffer(release_buffer),
