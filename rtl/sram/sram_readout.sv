@@ -112,6 +112,9 @@ module sram_readout (
 
   logic [4:0]     out_index;
   logic [3:0]     loaded;
+  logic [3:0]     out_source;
+  logic           send_last;
+  logic           more_packets;
   logic [1:0]     wait_count;
   logic [7:0]     send_word;
   logic           send_half;
@@ -152,7 +155,9 @@ module sram_readout (
 
   assign present_now[0] = !entry[5] && !live && !lost[0] && length[0] != '0;
   assign present_now[1] = !entry[5] && !live && !lost[1] && length[1] != '0;
-  assign head_fetch = head_source(out_index) != 4'd8 && head_source(out_index) != loaded;
+  // The header word behind the next output word is kept in a register, so
+  // that the output FIFO's load does not wait for the index arithmetic.
+  assign head_fetch = out_source != 4'd8 && out_source != loaded;
   assign claim_hit = claim_valid && claim_entry == entry && state != READOUT_IDLE;
   // a full record has 2 x 64 sample packets, one more than 7 bits hold
   assign packets_total = (present[0] ? 8'((length[0] + 13'd63) >> 6) : 8'd0)
@@ -314,7 +319,7 @@ module sram_readout (
         out_load = out_free && wait_count == '0;
         out_bytes = 16'd16 + {5'b0, packet_words, 3'b0};
         out_data = pair_sample[send_half];
-        out_last = send_half && send_word == packet_words - 1'b1;
+        out_last = send_half && send_last;
       end
       default: out_load = 1'b0;
     endcase
@@ -361,6 +366,9 @@ module sram_readout (
       packet_uncorrectable <= '0;
       out_index <= '0;
       loaded <= 4'd8;
+      out_source <= '0;
+      send_last <= 1'b0;
+      more_packets <= 1'b0;
       wait_count <= '0;
       send_word <= '0;
       send_half <= 1'b0;
@@ -443,6 +451,7 @@ module sram_readout (
               issue_end <= {length[1], 1'b0};
             end else if (outstanding == '0) begin
               out_index <= '0;
+              out_source <= head_source(5'd0);
               fetching <= 1'b0;
               state <= READOUT_HEAD;
             end
@@ -451,11 +460,11 @@ module sram_readout (
 
         READOUT_HEAD: begin
           if (head_fetch && wait_count == '0 && !fetching) begin
-            buffer_read_addr <= HEAD_BASE + 8'(head_source(out_index));
+            buffer_read_addr <= HEAD_BASE + 8'(out_source);
             wait_count <= 2'd3;
             fetching <= 1'b1;
           end else if (fetching && wait_count == '0) begin
-            loaded <= head_source(out_index);
+            loaded <= out_source;
             fetching <= 1'b0;
             // count the word a cycle later, off the fetch path
             head_check <= 1'b1;
@@ -463,6 +472,7 @@ module sram_readout (
 
           if (out_load) begin
             out_index <= out_index + 1'b1;
+            out_source <= head_source(out_index + 5'd1);
             if (out_index == 5'd17) begin
               segment <= !present[0];
               packet <= '0;
@@ -474,6 +484,7 @@ module sram_readout (
 
         READOUT_SETUP: begin
           packet_words <= words_left > 14'd128 ? 8'd128 : words_left[7:0];
+          more_packets <= words_left > 14'd128;
           issue_word <= {packet, 7'b0};
           issue_end <= {packet, 7'b0} + (words_left > 14'd128 ? 14'd128 : words_left);
           fill_count <= '0;
@@ -500,6 +511,7 @@ module sram_readout (
             out_index <= out_index + 1'b1;
             if (out_index[1:0] == 2'd3) begin
               send_word <= '0;
+              send_last <= packet_words == 8'd1;
               send_half <= 1'b0;
               buffer_read_addr <= '0;
               wait_count <= 2'd3;
@@ -513,14 +525,15 @@ module sram_readout (
             send_half <= !send_half;
             if (send_half) begin
               send_word <= send_word + 1'b1;
+              send_last <= send_word + 8'd2 == packet_words;
               buffer_read_addr <= send_word + 1'b1;
               wait_count <= 2'd3;
-              if (send_word == packet_words - 1'b1) begin
+              if (send_last) begin
                 words_left <= words_left - 14'(packet_words);
                 packet <= packet + 1'b1;
                 if (cut) begin
                   state <= READOUT_IDLE;
-                end else if (words_left != 14'(packet_words)) begin
+                end else if (more_packets) begin
                   state <= READOUT_SETUP;
                 end else if (!segment && present[1]) begin
                   segment <= 1'b1;
