@@ -1534,6 +1534,12 @@ which can delay a word by a cycle but never reads an empty FIFO. The room
 in the eight-word prefetch queue is likewise a flag computed a cycle ahead
 from the queue count and the words in flight.
 
+The record FIFO's block RAM is written one clock after the word is taken,
+from a data register and from three copies of the write enable and address
+that are voted at the RAM. Each copy of the write pointer is published to
+the read side one clock after it counts the word, so the read side never
+sees a word before the RAM holds it.
+
 The datapath fault campaign shows exceptions that are still open: an upset
 in the Hilbert, CORDIC or capture sample path can trip the interlock, and
 some held data and pointers keep an upset for many pulses (review rows D51
@@ -1644,9 +1650,8 @@ holds:
   crossing RAM exceeds its bound or cannot be read
 
 The flow writes its verdict to ``verdict.txt`` in the run folder. A
-release needs the verdict ``pnr: passed`` on the committed seed (``SEED``
-in the Makefile, 3) and on at least one other of seeds 1 to 4 (``make
-release-timing``).
+release needs the verdict ``pnr: passed`` on the committed seed 1 and on at
+least one of seeds 2 to 4 (``make release-timing``).
 
 Clocks
 ------

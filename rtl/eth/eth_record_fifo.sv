@@ -63,6 +63,11 @@ module eth_record_fifo
   logic [DEPTH_LOG2:0]     wr_bin, wr_gray, rd_gray_seen;
   logic [PACKETS_LOG2-1:0] wr_packets, wr_packets_gray;
   logic [DEPTH_LOG2:0]     wr_bin_copy [3], wr_gray_copy [3], rd_gray_seen_copy [3];
+  logic [DEPTH_LOG2:0]     wr_gray_published_copy [3];
+  logic [DEPTH_LOG2-1:0]   stored_addr_copy [3], stored_addr;
+  logic                    stored_en_copy [3];
+  logic                    stored_en;
+  logic [CODE_BITS-1:0]    stored_code;
   logic [PACKETS_LOG2-1:0] wr_packets_copy [3], wr_packets_gray_copy [3];
   logic                    packet_commit;
   logic [9:0]              words_left;
@@ -164,11 +169,17 @@ module eth_record_fifo
       if (wr_rst) begin
         wr_bin_copy[copy] <= '0;
         wr_gray_copy[copy] <= '0;
+        wr_gray_published_copy[copy] <= '0;
+        stored_addr_copy[copy] <= '0;
+        stored_en_copy[copy] <= 1'b0;
         wr_packets_copy[copy] <= '0;
         wr_packets_gray_copy[copy] <= '0;
       end else begin
         wr_bin_copy[copy] <= write_en ? wr_bin + 1'b1 : wr_bin;
         wr_gray_copy[copy] <= write_en ? to_gray(wr_bin + 1'b1) : wr_gray;
+        wr_gray_published_copy[copy] <= wr_gray_copy[copy];
+        stored_addr_copy[copy] <= wr_bin[DEPTH_LOG2-1:0];
+        stored_en_copy[copy] <= write_en;
         wr_packets_copy[copy] <= packet_commit ? wr_packets + 1'b1 : wr_packets;
         wr_packets_gray_copy[copy] <= packet_commit ? packet_gray(wr_packets + 1'b1) : wr_packets_gray;
       end
@@ -178,11 +189,22 @@ module eth_record_fifo
   logic [CODE_BITS-1:0]  read_code;
   logic                  read_en;
 
+  // The block RAM is written a cycle after the word is taken, from registers
+  // that the placer can put beside it, because the encoder and the input mux
+  // left 10.6 ns to a RAM placed across the die. The read side sees each
+  // pointer copy a cycle later too, so no word is read before it is written.
+  always_ff @(posedge sram_clk) stored_code <= write_code;
+
+  assign stored_addr = stored_addr_copy[0] & stored_addr_copy[1] | stored_addr_copy[0] & stored_addr_copy[2]
+                       | stored_addr_copy[1] & stored_addr_copy[2];
+  assign stored_en = stored_en_copy[0] && stored_en_copy[1] || stored_en_copy[0] && stored_en_copy[2]
+                     || stored_en_copy[1] && stored_en_copy[2];
+
   eth_ram #(.WIDTH(CODE_BITS), .DEPTH_LOG2(DEPTH_LOG2)) record_storage (
     .wr_clk  (sram_clk),
-    .wr_en   (write_en),
-    .wr_addr (wr_bin[DEPTH_LOG2-1:0]),
-    .wr_data (write_code),
+    .wr_en   (stored_en),
+    .wr_addr (stored_addr),
+    .wr_data (stored_code),
     .rd_clk  (tx_clk),
     .rd_en   (read_en),
     .rd_addr (rd_bin[DEPTH_LOG2-1:0]),
@@ -218,7 +240,7 @@ module eth_record_fifo
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_write_pointer
     sync_bits #(.WIDTH(POINTER_BITS)) write_pointer_sync (
-      .clk(tx_clk), .rst(rd_rst), .d(wr_gray_copy[copy]), .q(wr_gray_seen_copy[copy])
+      .clk(tx_clk), .rst(rd_rst), .d(wr_gray_published_copy[copy]), .q(wr_gray_seen_copy[copy])
     );
     sync_bits #(.WIDTH(PACKETS_LOG2)) packet_count_sync (
       .clk(tx_clk), .rst(rd_rst), .d(wr_packets_gray_copy[copy]), .q(wr_packets_seen_copy[copy])

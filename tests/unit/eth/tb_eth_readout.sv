@@ -489,7 +489,8 @@ module tb_eth_readout;
       if (dut.record_fifo.write_en && dut.record_fifo.write_word[32] == length_word) begin
         if (seen == skip) begin
           logic [8:0] address = dut.record_fifo.wr_bin[8:0];
-          @(posedge sram_clk);
+          // the word reaches the block RAM a clock after it is taken
+          repeat (2) @(posedge sram_clk);
           #1;
           $display("     corrupting word %0d at address %0d: %h", seen, address, dut.record_fifo.record_storage.storage[address]);
           dut.record_fifo.record_storage.storage[address] = dut.record_fifo.record_storage.storage[address] ^ mask;
