@@ -1,4 +1,4 @@
-# Place and route of commit afe433b, 2026-12-24 (unfinished)
+# Place and route of commit afe433b, 2026-12-24
 
 This round routes the landing RTL: the RTL of 9e67ca3 with voted
 registered handshake flags in the asynchronous FIFOs (8300968) and the
@@ -32,3 +32,47 @@ y 8 to 27, so one lies a row below its box; the region repair moves only
 control copy cells, and this was not examined further.
 
 The flow's checks of seed 1 were not finished when the runs were stopped.
+
+## Seeds 2 to 4 routed again
+
+The placed netlists of seeds 2 to 4 were routed again from their route
+inputs on the next day, with the same flow scripts, from 07:05. The
+placement is deterministic: seeds 1 and 3 placed again in a release run
+of the same netlist gave byte-equal placed netlists. Seed 3 finished after
+5,033 s of routing, alone with the other two routes for its first hour.
+Seeds 2 and 4 still had 119,000 and 81,000 overused wires after an hour
+and were stopped.
+
+| Clock | Target MHz | Seed 1 | Seed 3 |
+|---|---|---|---|
+| dp_clk | 80 | 89.9 | 96.6 |
+| adc_b_clk | 80 | 159.8 | 135.9 |
+| sram_clk | 100 | 83.6 | 89.6 |
+| eth_tx_clk | 125 | 167.6 | 150.7 |
+| RGMII receive | 125 | 171.5 | 163.5 |
+| ctrl_clk (osc_50m) | 50 | 54.1 | 60.6 |
+
+```
+ERROR: Max frequency for clock                '$glbnet$sram_clk': 89.63 MHz (FAIL at 100.00 MHz)
+ram crossings: FAILED, core.ethernet.record_fifo.record_storage.storage from sram_clk to eth_tx_clk: write 10.57 ns (period 10.00), read 6.64 ns (bound 8.00)
+pnr: FAILED, nextpnr timing ram-crossings
+```
+
+Seed 3 has no hold violation, 0 of 20,019 copy cells outside their
+regions, every clock network routed, 17 clock pairs with 3,014 crossing
+endpoints all within bounds and every I/O margin positive (the smallest
+0.075 ns, SRAM command hold 1.222 ns, read data setup 1.796 ns). It fails
+on two paths:
+
+* sram_clk: twelve LUT levels of the readout, all placed within x 78 to 85,
+  y 6 to 13. The LUTs compute the header source of the output index
+  (`head_source`), its compare with the loaded header word, the output
+  FIFO's load and the enables of the readout's state. 6a8f7a7 loads the
+  header source, the last-word flag and the further-packet flag a clock
+  ahead.
+* The record FIFO's block RAM is written 10.57 ns after the sram_clk edge,
+  through the input mux and the SECDED encoder, to a RAM placed in the
+  Ethernet area. 40e785a writes the RAM from registers a clock later.
+
+The fit engine path of seed 1 is changed by 8012d70, which registers the
+event queue head beside the engine.
