@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 BUILD ?= build
-SEED ?= 3
+SEED ?= 1
 SEEDS ?= 1 2 3 4
 SEG_LOG2 ?= 12
 DEVICE_FLAGS = --85k --package CABGA554 --speed 8

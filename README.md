@@ -25,7 +25,7 @@ The CI test command is `make ci`.
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
 | `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, the copy cells moved back into their regions, routing with router1 towards the clock targets without `--timing-allow-fail`, then the timing summary, region check, clock network check, crossing check, RAM crossing delays and placement picture. It fails on a missed clock, a hold violation, a missing report, a region, network or crossing fault, and packs the bitstream only when all pass (`verdict.txt`) |
 | `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |
-| `make release-timing` | Seeds 1 to 4 side by side; passes when the committed seed (3) and at least one other pass |
+| `make release-timing` | Seeds 1 to 4 side by side; passes when the committed seed (1) and at least one other pass |
 | `make ooc` | Out-of-context timing of every unit core at a third above its clock |
 | `make tb-directed`, `make tb-full`, `make tb-coverage` | Review-finding, counterexample and per-domain reset cases, full-length segments with per-record times, line coverage |
 | `make tb-netlist` | The smoke cases on the synthesized netlist with the ECP5 cell models |
