@@ -831,9 +831,11 @@ Findings during design
        whatever the sequencer's in-pulse state. The check starts no earlier
        than 10 clocks after the lead. A pulse shorter than 8 clocks above
        ``mag_on``, or one that starts within 64 clocks of a checked pulse's
-       fall, gets no window of its own. Open: a phantom lead still takes a
-       pulse number before it is confirmed, so it adds a record and every
-       later record carries a number one higher.
+       fall, gets no window of its own. A pulse takes its number when its
+       window is confirmed, so a phantom lead takes none: its items carry the
+       next confirmed pulse's number and spoil that one record, and later
+       records keep their numbers. The ownership model numbers at
+       confirmation too.
      - Top-level cases ``d51_idle_glitch`` and ``d51_pulse_glitch`` fail
        before the change and pass with it. Control unit scenarios
        ``phantom_idle``, ``phantom_no_trail``, ``glitch_in_pulse``,
@@ -842,7 +844,10 @@ Findings during design
        before and none after. Datapath scope on 0854207: none of 1,204
        sampled and 49 listed upsets changed the interlock pin (21 and 24
        before), and 29 sampled and 44 listed upsets spoil 2 to 16 records
-       through the phantom's number.
+       through the phantom's number, which the numbering at confirmation
+       removes. Top-level case ``d51_idle_numbering`` and the Murphi targets
+       ``phantoms``, ``clock-loss`` and ``clock-loss-cut-lead`` for the
+       numbering. The datapath scope has not run on it.
    * - D52
      - A single upset in a pointer or pointer synchronizer of an
        asynchronous FIFO that lives across pulses (the segment trigger entry

@@ -437,7 +437,8 @@ where a limit is given.
      - PULSE_COUNT
      - R
      - 0
-     - pulses started since reset
+     - pulses numbered since reset. A pulse takes its number when its
+       excursion window is confirmed, so a phantom edge adds none
    * - 0x0021
      - TRIPS
      - R
@@ -716,8 +717,8 @@ Header packet, 72 bytes of payload:
    * - 4
      - u32 pulse number
    * - 8
-     - u64 timestamp, ctrl_clk cycles since reset when the pulse start reached
-       ctrl_clk
+     - u64 timestamp, ctrl_clk cycles since reset when the pulse's number
+       reached ctrl_clk, about 11 dp_clk cycles after its leading edge
    * - 16
      - u8 slot, u8 0, u16 number of sample packets that follow
    * - 20

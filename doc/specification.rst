@@ -415,14 +415,14 @@ The trigger part of each control copy runs on dp_clk and turns detector
 edges into triggers. While the run setting is on, both port clocks are
 present and the lanes are trained:
 
-* In state waiting, a leading edge issues a leading trigger with the
-  current pulse number, which then increments, and the state becomes
-  in-pulse.
+* In state waiting, a leading edge issues a leading trigger with the next
+  pulse number and the state becomes in-pulse.
 * In state in-pulse, the first trailing edge issues a trailing trigger
   with the same pulse number and the state becomes waiting.
 * A pulse that is cut by a stop, a training or a clock loss before its
-  trailing edge ends without a trailing trigger and is reported with the
-  no-trailing-edge flag.
+  trailing edge ends without a trailing trigger. It is reported with the
+  no-trailing-edge flag if it has taken its number, and otherwise takes
+  none, like a phantom edge (below).
 
 The three copies' triggers are voted bitwise by each consumer. The voted
 trigger for word ``T`` is visible 33 cycles after word ``T`` leaves the
@@ -430,13 +430,37 @@ capture. Pulse numbers start at 0 after reset and carry on through a clock
 loss, because the trigger part reloads its counter from the ctrl_clk part's
 count before it arms again.
 
+A pulse takes its number in the clock in which its excursion window is
+confirmed (see Excursion check and interlock), which is 10 clocks after
+the leading trigger for a pulse whose M reaches ``mag_on`` at its leading
+edge. The number is taken once per leading trigger, also when the trailing
+trigger came first. The counter, and the lead and trail counts that the
+ctrl_clk part reads, step in the next clock. A leading edge in that clock
+never reads the old count, because the confirmation has already closed the
+window to leading edges. A leading edge that the confirmed window does not
+take, because M has not yet been below ``mag_on`` for 64 clocks, carries
+the number of the leading trigger before it and takes none.
+
+A phantom edge, which one datapath upset gives without RF, is therefore
+never numbered. Its triggers carry the number of the next confirmed pulse,
+and its segments and fits reach the record manager before that pulse's
+own, fill the pulse's record and leave the pulse's own items to be dropped
+as repeats. The phantom spoils that one record, and every later record keeps
+its number. A glitch inside a confirmed pulse gives a trailing trigger and
+a leading trigger with the pulse's own number, so it spoils only that
+pulse's record. A pulse whose M never stays at or above ``mag_on`` for 8
+clocks, and a pulse that starts less than 64 clocks (0.8 us) after M of a
+confirmed pulse fell below ``mag_on``, take no number of their own in the
+same way.
+
 Pulse reports
 ~~~~~~~~~~~~~
 
-The control copies report every leading trigger once on ctrl_clk with the
-pulse number, the timestamp at which the trigger reached ctrl_clk and the
-flags below. A pulse that later gains a flag is reported a second time with
-the same number and timestamp, at least 16 cycles after the first report.
+The control copies report every pulse once on ctrl_clk when it takes its
+number, with the number, the timestamp at which the number reached ctrl_clk
+and the flags below. A pulse that later gains a flag is reported a second
+time with the same number and timestamp, at least 16 cycles after the first
+report.
 
 .. list-table::
    :header-rows: 1
@@ -459,18 +483,21 @@ the same number and timestamp, at least 16 cycles after the first report.
        pulse off
    * - 4
      - ``PULSE_RELOAD``
-     - in the first report, when the leading trigger came within 1,023
-       dp_clk cycles after a tap reload was issued
+     - in the first report, when the pulse's leading trigger came within
+       1,023 dp_clk cycles after a tap reload was issued
    * - 5
      - ``PULSE_RESTART``
      - in every report of pulse 0, which is the first pulse after a
        ctrl_clk reset
 
+A clock loss or a cut that the copies see in the ctrl_clk cycle in which
+the pulse's number arrives sets its flags in the first report instead.
+
 The freeze level and the first frozen pulse (``freeze_pulse``) change on
 the same ctrl_clk edge, and ``freeze_pulse`` takes the number of the next
-pulse to be issued. A leading trigger counted on that edge is already
-included and is reported without ``PULSE_FROZEN``. Every pulse reported
-with ``PULSE_FROZEN`` therefore has a number at or above ``freeze_pulse``,
+pulse to be numbered. A pulse counted on that edge is already included and
+is reported without ``PULSE_FROZEN``. Every pulse reported with
+``PULSE_FROZEN`` therefore has a number at or above ``freeze_pulse``,
 and every other pulse a number below it. The release clears the level and
 leaves ``freeze_pulse``. The record manager copies ``PULSE_RELOAD`` into
 record flag bit 5.
@@ -520,10 +547,11 @@ window's pulse is unconfirmed. After the confirmation it restarts the window
 only once M has stayed below ``mag_on`` for 64 consecutive valid clocks. The
 window takes a leading edge in the same way when the trigger sequencer
 ignores it because it is still in-pulse, so a lead without a trail cannot
-hold the window. The sequencer's triggers, pulse numbers and records do not
-depend on the window. A pulse that starts less than 64 clocks (0.8 us)
-after M of a confirmed pulse fell below ``mag_on`` gets no window of its
-own, and a dropout or a noise edge inside a pulse does not move the window.
+hold the window. The sequencer's triggers do not depend on the window, but
+the pulse numbers do (see Trigger sequencer). A pulse that starts less than
+64 clocks (0.8 us) after M of a confirmed pulse fell below ``mag_on`` gets
+no window of its own, and a dropout or a noise edge inside a pulse does not
+move the window.
 
 These rules rest on the spread of one upset. One bad sample at the filter
 input changes Q of every sample within 23 of it, and these lie in at most
@@ -1430,7 +1458,7 @@ machine, the trigger sequencer for both edge types, the excursion average
 and persistence count, the pulse counter and timestamp, the freeze state
 and the interlock latch. A copy's flops, apart from its synchronizers and
 its request register, which takes the router's held request every clock, form
-two state vectors, 751 bits on ctrl_clk and 941 bits on dp_clk, and each
+two state vectors, 751 bits on ctrl_clk and 959 bits on dp_clk, and each
 vector has three parts.
 
 .. list-table::
@@ -1442,7 +1470,7 @@ vector has three parts.
      - Voted
    * - Dynamic: sequencer, counters, trigger sequencer, excursion check, slice pointer
      - 350
-     - 222
+     - 240
      - every clock, all bits
    * - Held: configuration registers, trigger settings, lane alignment
      - 401
@@ -1469,8 +1497,8 @@ next-state logic reads the copy's own held bits, which keeps the slice
 multiplexer and its voter out of the timed paths, and the output voters at
 every consumer mask the copy meanwhile. A history entry is not voted
 because it leaves the running sum once, within 16 clocks, and the sum is
-dynamic state. A copy thus sends 382 bits on ctrl_clk and 236 bits on
-dp_clk to the other two, 618 in all, where voting every bit took 1,648 and
+dynamic state. A copy thus sends 382 bits on ctrl_clk and 272 bits on
+dp_clk to the other two, 654 in all, where voting every bit took 1,648 and
 the router could not find room for those nets. Each copy has
 its own voters, its own reset synchronizers (the dp_clk part's taken from
 ``adc_hold``) and its own synchronizers on every input, in ctrl_clk and in
@@ -2195,8 +2223,11 @@ are listed below, each marked as held by the RTL or not.
        half is sealed, and a lost one waits behind it.
      - held
    * - 2
-     - The record manager takes a descriptor or fit result only for an open
-       pulse, and one that arrives before its report waits.
+     - The record manager takes a descriptor or fit result only once its
+       pulse has been reported, and one that arrives before the report
+       waits. The first item of an edge fills the open pulse. A repeat, or
+       an item of a closed pulse, is dropped and its half is read out and
+       released.
      - held, for an item 1 to 15 pulse numbers past the newest report
        whose number passes its parity
    * - 3
@@ -2261,6 +2292,20 @@ are listed below, each marked as held by the RTL or not.
        command, so reads and writes can alternate.
      - not held, a write never follows a read in the next cycle (see
        Command order)
+   * - 17
+     - A pulse is reported when its window is confirmed, also after its
+       trailing trigger. A leading trigger carries the next number, or the
+       last reported one while a confirmed window holds, so a lead that is
+       never confirmed, or is cut by a clock loss before its confirmation,
+       shares its number with the next reported pulse. That lead's items can
+       complete the record before the pulse ends, and a late flag then
+       arrives for a closed pulse.
+     - held, the record is queued again with the flag (the model leaves
+       this out)
+   * - 18
+     - The lead and trail counts step only for a numbered pulse, and the
+       trail count never ahead of the lead count.
+     - held
 
 I/O timing budgets
 ------------------

@@ -4,22 +4,33 @@ BUILD ?= ../build/formal
 LIMIT ?= 300
 CHECK = BUILD=$(BUILD) LIMIT=$(LIMIT) sh check.sh
 
-.PHONY: all ci ownership clock-loss scrub registers pipeline training training-restart training-free-clocks planted clean
+.PHONY: all ci ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks planted clean
 
-all: ownership clock-loss scrub registers pipeline training training-restart training-free-clocks
+all: ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks
 
-# the quicker targets and the planted bugs, about five minutes on one core
+# the quicker targets and the planted bugs, about six minutes with two verifier threads
 ci: scrub registers pipeline training planted
 
 # segments, slots and freeze
 ownership:
 	@$(CHECK) ownership.m ownership
 
+# leads that are never confirmed or carry the last number again, without the freeze
+phantoms:
+	@$(CHECK) ownership.m phantoms "" 's/^  PHANTOMS: 0;/  PHANTOMS: 1;/'
+
 scrub:
 	@$(CHECK) ownership.m scrub "" 's/^  PART: 1;/  PART: 4;/'
 
+# Clock loss is checked in two parts, because together they ran past the
+# limit. The first stops the port clocks at any step while no lead waits for
+# its number, the second once a run while a lead waits, so a run in which a
+# lead is cut and the clocks stop again is left out.
 clock-loss:
-	@$(CHECK) ownership.m clock_loss "" 's/^  PART: 1;/  PART: 3;/'
+	@$(CHECK) ownership.m clock_loss "" 's/^  PART: 1;/  PART: 3;/; s/^  CUT_LEADS: 1;/  CUT_LEADS: 0;/'
+
+clock-loss-cut-lead:
+	@$(CHECK) ownership.m clock_loss_cut_lead "" 's/^  PART: 1;/  PART: 3;/; s/^  CUT_LEADS: 1;/  CUT_LEADS: 2;/; s/^  ONE_LOSS: 0;/  ONE_LOSS: 1;/'
 
 # register requests with retries and replay
 registers:
@@ -44,17 +55,19 @@ training-free-clocks:
 # check must fail with the expected message.
 planted:
 	@$(CHECK) ownership.m planted_descriptor_early "descriptor before its pulse is open" \
-	  '/^    & open\[desc_queue\[unit\]\[0\].pulse % SLOTS\].valid$$/d; /^    & open\[desc_queue\[unit\]\[0\].pulse % SLOTS\].pulse = desc_queue/d'
+	  '/^    & !awaits_report(desc_queue\[unit\]\[0\].pulse)$$/d'
 	@$(CHECK) ownership.m planted_clock_runs_in_loss "capture writes only its own half" \
 	  's/^  return mode = RUN & present & !clock_stopped;/  return (mode = RUN | mode = LOSS) \& present;/; s/^  PART: 1;/  PART: 3;/'
 	@$(CHECK) ownership.m planted_freeze_overwrite "drain writes a slot while frozen" \
-	  's/^      drain\[unit\].write := !open\[index\].entry.live;/      drain[unit].write := true;/'
+	  's/^        drain\[unit\].write := !open\[index\].entry.live;/        drain[unit].write := true;/'
 	@$(CHECK) ownership.m planted_release_under_scrub "scrub writes a half that capture owns" \
 	  's/^    & !(scrub_busy & scrub_unit = unit & scrub_half = drain\[unit\].half))/    )/; s/^  PART: 1;/  PART: 4;/'
 	@$(CHECK) ownership.m planted_records_any_order "records out of pulse order" \
 	  's/^    & !(open\[1 - index\].valid & open\[1 - index\].pulse = (open\[index\].pulse + PULSES - 1) % PULSES))/    )/'
 	@$(CHECK) ownership.m planted_no_claim_cut "slot header holds another pulse" \
 	  's/^      if same_entry(reading.entry, entry) then/      if false then/; s/^  PART: 1;/  PART: 4;/'
+	@$(CHECK) ownership.m planted_stale_items "item more than two numbers behind the count" \
+	  's/ \& !stale_items()))/))/; s/^  PHANTOMS: 0;/  PHANTOMS: 1;/'
 	@$(CHECK) ownership.m planted_responder_abandons "request executed twice" \
 	  's/^  PART = 2 & ((responder = R_ISSUE | responder = R_WAIT) & agent = A_IDLE)/  PART = 2 \& (responder = R_ISSUE | responder = R_WAIT)/; s/^  PART: 1;/  PART: 2;/'
 	@$(CHECK) sram_pipeline.m planted_no_cancel "scrub writes back an older value" \

@@ -5,6 +5,15 @@ const
   -- part 2: register requests; part 3: segments and slots through clock loss;
   -- part 4: segments and slots under scrub
   PART: 1;
+  -- 1 lets a lead come before the last one is confirmed, or never be
+  -- confirmed, and a lead carry the last number again in a confirmed window;
+  -- part 1 then leaves out the freeze
+  PHANTOMS: 0;
+  -- 0 stops the port clocks only while no lead waits for its number, 2 only
+  -- while one waits, 1 at any step
+  CUT_LEADS: 1;
+  -- 1 stops the port clocks once a run, 0 without limit
+  ONE_LOSS: 0;
   -- the trailing unit's halves repeat the leading unit's protocol, so they are left out
   HALF_UNITS: 1;
   PULSES: 4;
@@ -20,6 +29,7 @@ type
   unit_t: 0..1;
   half_t: 0..1;
   depth_t: 0..2;
+  fill_t: 0..3;
   id_t: 0..IDS-1;
   seq_t: 0..1;
 
@@ -81,6 +91,7 @@ type
     busy: boolean;
     half: half_t;
     pulse: pulse_t;
+    track: boolean;
     write: boolean;
     slot: slot_t;
   end;
@@ -103,17 +114,25 @@ var
   in_pulse: boolean;
   current: pulse_t;
   next_pulse: pulse_t;
+  -- a lead that the window took waits for its confirmation
+  pending: boolean;
+  -- the last number's window is confirmed, so a lead can carry that number again
+  held: boolean;
+  -- the lead in progress has taken a number, followed in part 3 only
+  numbered: boolean;
   half: array[unit_t] of array[half_t] of half_r;
   ring: array[unit_t] of ring_state_t;
   ring_half: array[unit_t] of half_t;
   desc_queue: array[unit_t] of array[depth_t] of descriptor_r;
-  desc_count: array[unit_t] of depth_t;
+  desc_count: array[unit_t] of fill_t;
   trace: array[unit_t] of trace_r;
 
   -- control copies
   mode: mode_t;
   present: boolean;
   clock_stopped: boolean;
+  -- the port clocks have stopped in this run, followed with ONE_LOSS only
+  lost_once: boolean;
   seal_request: boolean;
   seal_ack: boolean;
   frozen: boolean;
@@ -123,7 +142,7 @@ var
 
   -- sram_clk side
   fit_queue: array[depth_t] of fit_r;
-  fit_count: 0..2;
+  fit_count: fill_t;
   open: array[slot_t] of open_r;
   drain: array[unit_t] of drain_r;
   scrub_busy: boolean;
@@ -165,7 +184,7 @@ var
 
 procedure push_desc(unit: unit_t; pulse: pulse_t; lost: boolean; h: half_t);
 begin
-  if desc_count[unit] = 2 then
+  if desc_count[unit] = 3 then
     error "descriptor queue overflow";
   endif;
   desc_queue[unit][desc_count[unit]].pulse := pulse;
@@ -181,27 +200,63 @@ end;
 procedure pop_desc(unit: unit_t);
 begin
   desc_queue[unit][0] := desc_queue[unit][1];
-  undefine desc_queue[unit][1];
+  desc_queue[unit][1] := desc_queue[unit][2];
+  undefine desc_queue[unit][2];
   desc_count[unit] := desc_count[unit] - 1;
+end;
+
+-- The record manager takes fit results in any order, so the queue is kept
+-- sorted, which leaves one state for each set of waiting results.
+function fit_key(item: fit_r): 0..2*PULSES-1;
+begin
+  return 2 * item.pulse + item.edge;
+end;
+
+procedure sort_fits();
+var
+  item: fit_r;
+begin
+  for pass := 1 to 2 do
+    for position := 1 to 2 do
+      if position < fit_count then
+        if fit_key(fit_queue[position]) < fit_key(fit_queue[position - 1]) then
+          item := fit_queue[position];
+          fit_queue[position] := fit_queue[position - 1];
+          fit_queue[position - 1] := item;
+        endif;
+      endif;
+    endfor;
+  endfor;
 end;
 
 procedure push_fit(pulse: pulse_t; edge: unit_t);
 begin
-  if fit_count = 2 then
+  if fit_count = 3 then
     error "fit queue overflow";
   endif;
   fit_queue[fit_count].pulse := pulse;
   fit_queue[fit_count].edge := edge;
   fit_count := fit_count + 1;
+  sort_fits();
 end;
 
 procedure pop_fit(position: depth_t);
 begin
-  if position = 0 then
-    fit_queue[0] := fit_queue[1];
-  endif;
-  undefine fit_queue[1];
+  for index := 0 to 1 do
+    if index >= position then
+      fit_queue[index] := fit_queue[index + 1];
+    endif;
+  endfor;
+  undefine fit_queue[2];
   fit_count := fit_count - 1;
+end;
+
+-- Queues take two items, and a third once quiet. Items that wait for a
+-- number can hold two places until the next pulse is confirmed, which the
+-- RTL's deeper queues allow.
+function room(count: fill_t): boolean;
+begin
+  return count < 2 | (quiet & count < 3);
 end;
 
 procedure push_start(pulse: pulse_t; is_frozen: boolean; no_trail: boolean);
@@ -245,6 +300,7 @@ begin
   drain[unit].busy := false;
   undefine drain[unit].half;
   undefine drain[unit].pulse;
+  undefine drain[unit].track;
   undefine drain[unit].write;
   undefine drain[unit].slot;
 end;
@@ -271,23 +327,82 @@ begin
   return a.live = b.live & a.index = b.index;
 end;
 
+-- The record manager holds an item whose pulse has not been reported yet.
+-- The RTL compares the number with the newest report. The model asks
+-- directly, which is exact while every item lies within two numbers of the
+-- count (checked in check_item_range).
+function awaits_report(pulse: pulse_t): boolean;
+begin
+  return pulse = next_pulse
+    | exists position: depth_t do
+        position < start_count & !start_queue[position].no_trail & start_queue[position].pulse = pulse
+      endexists;
+end;
+
+function behind_count(pulse: pulse_t): 0..PULSES-1;
+begin
+  return (next_pulse + PULSES - pulse) % PULSES;
+end;
+
+-- items carry the next number, which no report has opened yet
+function owed(): boolean;
+begin
+  return (exists unit: unit_t do
+            (exists position: depth_t do
+               position < desc_count[unit] & desc_queue[unit][position].pulse = next_pulse
+             endexists)
+            | (trace[unit].state != TRACE_FREE & trace[unit].pulse = next_pulse)
+          endexists)
+    | (exists position: depth_t do
+         position < fit_count & fit_queue[position].pulse = next_pulse
+       endexists);
+end;
+
+-- an item two numbers behind the count is still waiting
+function stale_items(): boolean;
+begin
+  return (exists unit: unit_t do
+            (exists position: depth_t do
+               position < desc_count[unit] & behind_count(desc_queue[unit][position].pulse) >= 2
+             endexists)
+            | (trace[unit].state != TRACE_FREE & behind_count(trace[unit].pulse) >= 2)
+            | (drain[unit].busy & behind_count(drain[unit].pulse) >= 2)
+          endexists)
+    | (exists position: depth_t do
+         position < fit_count & behind_count(fit_queue[position].pulse) >= 2
+       endexists);
+end;
+
 ------------------------------------------------------------------------------
 -- dp_clk side: triggers, capture, trace write
 
--- leading trigger opens a pulse
+-- A leading trigger carries the next number when the window takes it, and
+-- the last confirmed number when a confirmed window still holds (before M
+-- has been below mag_on for 64 clocks). A lead that is never confirmed (a
+-- phantom) shares its number with the next confirmed pulse. With PHANTOMS at
+-- 0, a lead is confirmed or cut by a clock loss before the next one. Once
+-- quiet, only a pulse that ends such a wait still starts. An item two
+-- numbers back is taken long before the next window, because pulses come
+-- 20 ms apart.
+ruleset window: boolean do
 rule "lead trigger"
-  PART != 2 & (!quiet & dp_running() & !in_pulse & in_flight < 2 & start_count < 2 & fit_count < 2)
+  PART != 2 & ((!quiet | (window & owed() & !pending)) & dp_running() & !in_pulse
+    & (window -> ((PHANTOMS = 1 | !pending) & !stale_items())) & (!window -> held)
+    & in_flight < 2 & room(desc_count[0]) & (room(fit_count) | (PART != 1 & trace[0].state = TRACE_FREE)))
 ==>
 var
   p: pulse_t;
 begin
-  p := next_pulse;
-  next_pulse := (next_pulse + 1) % PULSES;
+  if window then
+    p := next_pulse;
+    pending := true;
+    held := false;
+  else
+    p := (next_pulse + PULSES - 1) % PULSES;
+  endif;
   current := p;
   in_pulse := true;
-  in_flight := in_flight + 1;
-  started_frozen[p] := frozen;
-  push_start(p, frozen, false);
+  numbered := false;
 
   -- segment: store or lose, descriptor queued in trigger order
   if ring[0] = ARMED & half[0][ring_half[0]].state = WRITING then
@@ -306,15 +421,149 @@ begin
     push_fit(p, 0);
   endif;
 end;
+endruleset;
+
+-- Pulse numbers are kept modulo PULSES, so an item further back than two
+-- numbers would be mistaken for a newer pulse's. Only a confirmation moves
+-- the count away from the items, so the range is checked there instead of
+-- in every state.
+procedure check_item_range();
+begin
+  for unit: unit_t do
+    for position: depth_t do
+      if position < desc_count[unit] then
+        if behind_count(desc_queue[unit][position].pulse) > 2 then
+          error "item more than two numbers behind the count";
+        endif;
+      endif;
+    endfor;
+    if trace[unit].state != TRACE_FREE then
+      if behind_count(trace[unit].pulse) > 2 then
+        error "item more than two numbers behind the count";
+      endif;
+    endif;
+    if drain[unit].busy then
+      if behind_count(drain[unit].pulse) > 2 then
+        error "item more than two numbers behind the count";
+      endif;
+    endif;
+    for h: half_t do
+      if half[unit][h].state != FREE & half[unit][h].state != WRITING then
+        if behind_count(half[unit][h].pulse) > 2 then
+          error "item more than two numbers behind the count";
+        endif;
+      endif;
+    endfor;
+  endfor;
+  for position: depth_t do
+    if position < fit_count then
+      if behind_count(fit_queue[position].pulse) > 2 then
+        error "item more than two numbers behind the count";
+      endif;
+    endif;
+  endfor;
+end;
+
+-- Pulse numbers n and n + 2 name the same slot and live entry in the other
+-- round, and the protocol only adds to numbers and compares them. The model
+-- therefore keeps next_pulse at 0 or 1 and takes 2 off every number when
+-- the count reaches 2, so states that differ only in the round are one. A
+-- trace then shows the numbers drop by 2 at that step.
+procedure shift_number(var pulse: pulse_t);
+begin
+  if !isundefined(pulse) then
+    pulse := (pulse + PULSES - 2) % PULSES;
+  endif;
+end;
+
+procedure flip_round(var round: round_t);
+begin
+  if !isundefined(round) then
+    round := 1 - round;
+  endif;
+end;
+
+procedure shift_pulses();
+var
+  frozen_by_pulse: array[pulse_t] of boolean;
+begin
+  if PULSES != 4 | SLOTS != 2 | LIVE != 2 then
+    error "the number shift needs four numbers, two slots and two live entries";
+  endif;
+
+  shift_number(current);
+  shift_number(next_pulse);
+  shift_number(next_record);
+  shift_number(reading.pulse);
+  for unit: unit_t do
+    for h: half_t do
+      shift_number(half[unit][h].pulse);
+    endfor;
+    for position: depth_t do
+      shift_number(desc_queue[unit][position].pulse);
+    endfor;
+    shift_number(trace[unit].pulse);
+    shift_number(drain[unit].pulse);
+  endfor;
+  for position: depth_t do
+    shift_number(start_queue[position].pulse);
+    shift_number(fit_queue[position].pulse);
+    shift_number(record_queue[position].pulse);
+  endfor;
+  for index: slot_t do
+    shift_number(open[index].pulse);
+    flip_round(slot_header[index]);
+    for unit: unit_t do
+      flip_round(slot_tag[index][unit]);
+    endfor;
+  endfor;
+  for index: live_t do
+    flip_round(live_header[index]);
+  endfor;
+  sort_fits();
+
+  -- rotate the freeze flags with their numbers
+  frozen_by_pulse := started_frozen;
+  for pulse: pulse_t do
+    if isundefined(frozen_by_pulse[(pulse + 2) % PULSES]) then
+      undefine started_frozen[pulse];
+    else
+      started_frozen[pulse] := frozen_by_pulse[(pulse + 2) % PULSES];
+    endif;
+  endfor;
+end;
+
+-- The confirmed window numbers the pulse of the last lead, also after its
+-- trailing trigger, and the copies report it.
+rule "pulse confirmed"
+  PART != 2 & (pending & dp_running() & in_flight < 2 & start_count < 2)
+==>
+var
+  p: pulse_t;
+begin
+  p := next_pulse;
+  next_pulse := (next_pulse + 1) % PULSES;
+  pending := false;
+  held := PHANTOMS = 1;
+  numbered := PART = 3 & in_pulse;
+  in_flight := in_flight + 1;
+  started_frozen[p] := frozen;
+  push_start(p, frozen, false);
+  check_item_range();
+  if next_pulse = 2 then
+    shift_pulses();
+  endif;
+end;
 
 rule "trail trigger"
-  PART != 2 & (dp_running() & in_pulse & fit_count < 2)
+  PART != 2 & (dp_running() & in_pulse & room(desc_count[1]) & room(fit_count))
 ==>
 var
   p: pulse_t;
 begin
   p := current;
   in_pulse := false;
+  numbered := false;
   undefine current;
 
   if HALF_UNITS = 2 & ring[1] = ARMED & half[1][ring_half[1]].state = WRITING then
@@ -369,11 +618,48 @@ end;
 ------------------------------------------------------------------------------
 -- clock loss and recovery
 
+-- A lead cut off by a clock loss before its number leaves its items to the
+-- next confirmed pulse. The clock stops again only once they have gone,
+-- because their places in the two-deep queues cannot be given back earlier.
+function cut_lead_waits(): boolean;
+var
+  leads: 0..3;
+begin
+  leads := 0;
+  for position: depth_t do
+    if position < desc_count[0] then
+      if desc_queue[0][position].pulse = next_pulse then
+        leads := leads + 1;
+      endif;
+    endif;
+  endfor;
+  return pending & leads > 1 | !pending & leads > 0;
+end;
+
+-- Stop ECLKSYNCB and request the seal. The copies notice a stop in RUN at
+-- once in the model. Until they do, dp_clk stands and only the sram_clk side
+-- moves, which the interleaving already gives, and a stop that ends unseen
+-- is the same as a pause of dp_clk.
+procedure enter_clock_loss();
+begin
+  mode := LOSS;
+  clock_stopped := true;
+  seal_request := true;
+  if in_pulse & numbered then
+    push_start(current, !isundefined(started_frozen[current]) & started_frozen[current], true);
+  endif;
+end;
+
 rule "port clock stops"
-  PART = 3 & (!quiet & present)
+  PART = 3 & (!quiet & present & (CUT_LEADS = 1 | (CUT_LEADS = 0 & !pending) | (CUT_LEADS = 2 & pending)) & !cut_lead_waits()
+    & (mode != RUN | (!seal_ack & start_count < 2)) & !lost_once)
 ==>
 begin
   present := false;
+  lost_once := ONE_LOSS = 1;
+  if mode = RUN then
+    enter_clock_loss();
+  endif;
 end;
 
 rule "port clock returns"
@@ -383,24 +669,14 @@ begin
   present := true;
 end;
 
--- stop ECLKSYNCB and request the seal
-rule "enter clock loss"
-  PART != 2 & (mode = RUN & !present & !seal_ack & start_count < 2)
-==>
-begin
-  mode := LOSS;
-  clock_stopped := true;
-  seal_request := true;
-  if in_pulse then
-    push_start(current, started_frozen[current], true);
-  endif;
-end;
-
 -- ADC domain reset: the dp_clk side clears, halves in post-trigger capture wait for the seal
 procedure hold_adc_domains();
 begin
   in_pulse := false;
   undefine current;
+  pending := false;
+  held := false;
+  numbered := false;
   for unit: unit_t do
     for h: half_t do
       if half[unit][h].state = WRITING then
@@ -480,14 +756,14 @@ end;
 -- post-mortem freeze
 
 rule "post-mortem input"
-  PART = 1 & (!quiet & !frozen)
+  PART = 1 & PHANTOMS = 0 & (!quiet & !frozen)
 ==>
 begin
   frozen := true;
 end;
 
 rule "release freeze"
-  PART = 1 & (!quiet & frozen)
+  PART = 1 & PHANTOMS = 0 & (!quiet & frozen)
 ==>
 begin
   frozen := false;
@@ -498,7 +774,7 @@ end;
 
 ruleset unit: unit_t do
   rule "fit done"
-  PART != 2 & (trace[unit].state = TRACE_FITTING & fit_count < 2)
+  PART != 2 & (trace[unit].state = TRACE_FITTING & room(fit_count))
   ==>
   begin
     push_fit(trace[unit].pulse, unit);
@@ -527,7 +803,12 @@ begin
   elsif open[index].valid then
     error "pulse report while the pulse two back is open";
   elsif report.no_trail then
-    error "late flag for a pulse that is not open";
+    -- An earlier lead's items can complete a pulse before it ends. The RTL
+    -- then adds the flag to the header and sends the record again, which
+    -- the model leaves out.
+    if report.pulse = next_record then
+      error "late flag for a pulse that is not open";
+    endif;
   else
     if report.frozen then
       -- the live entry follows the pulse number, so a release cannot reuse an open entry
@@ -576,39 +857,45 @@ begin
   endif;
 end;
 
--- a descriptor is taken once its pulse is open and its half is sealed
+-- A descriptor is taken once its pulse has been reported and its half is
+-- sealed. The first one of an edge fills the open pulse. A repeat, or one
+-- for a closed pulse, is dropped and its half is read out and released.
 ruleset unit: unit_t do
   rule "take descriptor"
   PART != 2 & (desc_count[unit] > 0 & !drain[unit].busy
-    & open[desc_queue[unit][0].pulse % SLOTS].valid
-    & open[desc_queue[unit][0].pulse % SLOTS].pulse = desc_queue[unit][0].pulse
+    & !awaits_report(desc_queue[unit][0].pulse)
     & (desc_queue[unit][0].lost | half[unit][desc_queue[unit][0].half].state = SEALED))
   ==>
   var
     item: descriptor_r;
     index: slot_t;
     older: pulse_t;
+    fills: boolean;
   begin
     item := desc_queue[unit][0];
     pop_desc(unit);
     index := item.pulse % SLOTS;
-    if !(open[index].valid & open[index].pulse = item.pulse) then
+    if awaits_report(item.pulse) then
       error "descriptor before its pulse is open";
     endif;
-    -- the older open pulse must have its descriptor, unless clock loss cut its trailing edge
-    older := (item.pulse + PULSES - 1) % PULSES;
-    if open[older % SLOTS].valid & open[older % SLOTS].pulse = older then
-      if !open[older % SLOTS].got_desc[unit] & !(unit = 1 & open[older % SLOTS].no_trail) then
-        error "descriptor out of trigger order";
+    fills := open[index].valid & open[index].pulse = item.pulse;
+    if fills then
+      fills := !open[index].got_desc[unit];
+    endif;
+    if fills then
+      -- the older open pulse must have its descriptor, unless clock loss cut its trailing edge
+      older := (item.pulse + PULSES - 1) % PULSES;
+      if open[older % SLOTS].valid & open[older % SLOTS].pulse = older then
+        if !open[older % SLOTS].got_desc[unit] & !(unit = 1 & open[older % SLOTS].no_trail) then
+          error "descriptor out of trigger order";
+        endif;
+      endif;
+      open[index].got_desc[unit] := true;
+      if item.lost then
+        open[index].drained[unit] := true;
       endif;
     endif;
-    if open[index].got_desc[unit] then
-      error "second descriptor for one edge";
-    endif;
-    open[index].got_desc[unit] := true;
-    if item.lost then
-      open[index].drained[unit] := true;
-    else
+    if !item.lost then
       if half[unit][item.half].state != SEALED then
         error "descriptor for a half that is not sealed";
       endif;
@@ -616,12 +903,17 @@ ruleset unit: unit_t do
         error "descriptor names another pulse's half";
       endif;
       half[unit][item.half].state := DRAINING;
-      open[index].stored[unit] := true;
       drain[unit].busy := true;
       drain[unit].half := item.half;
       drain[unit].pulse := item.pulse;
-      drain[unit].write := !open[index].entry.live;
-      drain[unit].slot := index;
+      drain[unit].track := fills;
+      if fills then
+        open[index].stored[unit] := true;
+        drain[unit].write := !open[index].entry.live;
+        drain[unit].slot := index;
+      else
+        drain[unit].write := false;
+      endif;
     endif;
   end;
 
@@ -655,20 +947,21 @@ ruleset unit: unit_t do
       error "drain releases a half it does not own";
     endif;
     clear_half(unit, drain[unit].half);
-    if open[index].valid & open[index].pulse = drain[unit].pulse then
-      open[index].drained[unit] := true;
-    else
-      error "drain ends for a pulse that is not open";
+    if drain[unit].track then
+      if open[index].valid & open[index].pulse = drain[unit].pulse then
+        open[index].drained[unit] := true;
+      else
+        error "drain ends for a pulse that is not open";
+      endif;
     endif;
     clear_drain(unit);
   end;
 endruleset;
 
+-- the first fit result of an edge fills the open pulse, and any other is dropped
 ruleset position: depth_t do
   rule "take fit result"
-    PART != 2 & (position < fit_count
-    & open[fit_queue[position].pulse % SLOTS].valid
-    & open[fit_queue[position].pulse % SLOTS].pulse = fit_queue[position].pulse)
+    PART != 2 & (position < fit_count & !awaits_report(fit_queue[position].pulse))
   ==>
   var
     item: fit_r;
@@ -677,10 +970,9 @@ ruleset position: depth_t do
     item := fit_queue[position];
     pop_fit(position);
     index := item.pulse % SLOTS;
-    if open[index].got_fit[item.edge] then
-      error "second fit result for one edge";
+    if open[index].valid & open[index].pulse = item.pulse then
+      open[index].got_fit[item.edge] := true;
     endif;
-    open[index].got_fit[item.edge] := true;
   end;
 endruleset;
 
@@ -755,6 +1047,12 @@ begin
         endif;
       endif;
     endfor;
+
+    -- Forget the slot's header and tags once sent as well. The next claim of
+    -- the slot cuts or drops any record of it, so none reads them again, and
+    -- a read of a forgotten value is an error.
+    undefine slot_header[reading.entry.index];
+    undefine slot_tag[reading.entry.index];
   endif;
   readout := READOUT_IDLE;
   undefine reading;
@@ -770,14 +1068,15 @@ begin
   record_count := record_count - 1;
   readout := READOUT_BUSY;
 
-  -- part 1 sends a record in one step
-  if PART = 1 then
+  -- Parts 1 and 3 send a record in one step. Part 4 keeps the readout in
+  -- progress that a claim cuts.
+  if PART != 4 then
     end_record();
   endif;
 end;
 
 rule "readout ends record"
-  PART != 1 & (readout = READOUT_BUSY)
+  PART = 4 & (readout = READOUT_BUSY)
 ==>
 begin
   end_record();
@@ -946,6 +1245,9 @@ begin
   in_pulse := false;
   undefine current;
   next_pulse := 0;
+  pending := false;
+  held := false;
+  numbered := false;
   for unit: unit_t do
     for h: half_t do
       clear_half(unit, h);
@@ -968,6 +1270,7 @@ begin
   mode := RUN;
   present := true;
   clock_stopped := false;
+  lost_once := false;
   seal_request := false;
   seal_ack := false;
   frozen := false;

@@ -57,7 +57,10 @@ var
   result_done: boolean;            -- trig_q.result_done
   train_done: boolean;             -- trig_q.train_done
   in_pulse: boolean;               -- trig_q.in_pulse
-  lead_trigger: boolean;           -- trig_q.trigger.lead
+  waiting: boolean;                -- trig_q.window_active & !trig_q.confirmed
+  numbered: boolean;               -- trig_q.numbered
+  number_step: boolean;            -- trig_q.number_step
+  number_ended: boolean;           -- trig_q.number_ended
   lead_gray: count_t;              -- trig_q.lead_gray, modulo 2
   trail_gray: count_t;             -- trig_q.trail_gray, modulo 2
   triggers_on: boolean;            -- trig_q.settings.enable & trig_q.loaded
@@ -112,7 +115,10 @@ begin
   train_ack := false;
   restarted := true;
   train_start := false;
-  lead_trigger := false;
+  waiting := false;
+  numbered := false;
+  number_step := false;
+  number_ended := false;
   trained := false;
   result_done := true;             -- a held result is not new after a reset
   train_done := false;
@@ -301,8 +307,9 @@ end;
 ------------------------------------------------------------------------------
 -- dp_clk
 
--- edge is a detector edge, load a settings transfer, outcome the training's
-ruleset edge: boolean; load: boolean; outcome: outcome_t do
+-- edge is a detector edge, load a settings transfer, outcome the training's,
+-- confirm the window's confirmation
+ruleset edge: boolean; load: boolean; outcome: outcome_t; confirm: boolean do
 rule "dp_clk edge"
   dp_running() & (CLOCK_RATIO = 0 | dp_edges < 2)
 ==>
@@ -312,6 +319,7 @@ var
   result_new: boolean;
   enable: boolean;
   settled: boolean;
+  number_now: boolean;
 begin
   engine_done := engine = ENGINE_DONE;
 
@@ -365,30 +373,51 @@ begin
       train_done := !train_done;
     endif;
 
-    -- the segment units take the leading trigger
-    if lead_trigger then
-      pulse := OPEN;
+    -- The window numbers the pulse of the last lead when it is confirmed,
+    -- also after its trail, and the counts step a clock later. The copies
+    -- report a pulse that has its number, so only such a pulse is open.
+    number_now := confirm & waiting & enable & !numbered & !(edge & !in_pulse);
+    if number_step then
+      lead_gray := 1 - lead_gray;
+      if number_ended then
+        trail_gray := 1 - trail_gray;
+      else
+        pulse := OPEN;
+      endif;
     endif;
-    lead_trigger := false;
 
     -- Open and close pulses only once the copies have counted the last
     -- edge, because pulses and gaps last microseconds.
-    settled := lead_gray = lead_last & trail_gray = trail_last;
+    settled := lead_gray = lead_last & trail_gray = trail_last & !number_step;
     if edge & enable & !in_pulse & settled then
       assert !(pulse = CUT & !pulse_flagged) "pulse cut by a dp_clk reset not reported as a clock loss";
       in_pulse := true;
-      lead_trigger := true;
-      lead_gray := 1 - lead_gray;
+      waiting := true;
+      numbered := false;
       pulse := NO_PULSE;
       pulse_flagged := false;
     elsif edge & enable & in_pulse & settled then
       in_pulse := false;
-      trail_gray := 1 - trail_gray;
+      if numbered then
+        trail_gray := 1 - trail_gray;
+      endif;
       pulse := NO_PULSE;
     elsif in_pulse & !enable then
       in_pulse := false;
-      trail_gray := 1 - trail_gray;
+      if numbered then
+        trail_gray := 1 - trail_gray;
+      endif;
       pulse := NO_PULSE;
+    endif;
+    if !enable then
+      waiting := false;
+    endif;
+
+    number_step := number_now;
+    number_ended := number_now & !in_pulse;
+    if number_now then
+      numbered := true;
+      waiting := false;
     endif;
 
     -- settings transfer with the enable that the copies send

@@ -255,10 +255,14 @@ def analyze(samples, settings, seg_log2, run_word=0, arm_word=0,
     segments = extract(samples, trigger.triggers, seg_log2, settings.pretrigger, arm_word, drain_clocks, valid)
     reloads = reload_words(trigger.triggers, seg_log2, extra_reloads)
 
-    # pair triggers into pulses
+    # Pair triggers into pulses. Only a confirmed pulse takes a number and
+    # opens a record, and the first segment and fit of each edge that carry
+    # its number fill the record, a phantom's among them.
+    numbered = {number for _, number in trigger.numbers}
     pulses = {}
     for item, segment in zip(sorted(trigger.triggers, key=lambda entry: entry.word), segments):
-        pulses.setdefault(item.pulse, {})[item.edge] = (item, segment)
+        if item.pulse in numbered:
+            pulses.setdefault(item.pulse, {}).setdefault(item.edge, (item, segment))
 
     # windows and fits
     windows = []

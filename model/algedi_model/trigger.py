@@ -37,6 +37,7 @@ class TriggerResult:
     next_pulse: int = 0
     leads: list = field(default_factory=list)
     window_leads: list = field(default_factory=list)
+    numbers: list = field(default_factory=list)
 
     @property
     def trip_word(self):
@@ -49,7 +50,11 @@ def to_signed32(value):
 
 
 def sequence(lead, trail, lane, run_word=0, first_pulse=0):
-    """Return the lead and trail triggers issued from detector edges while run is set."""
+    """Return the lead and trail triggers issued from detector edges while run is set.
+
+    Every lead takes a number here, as it does when every pulse is confirmed
+    (see numbered_sequence).
+    """
     triggers = []
     pulse = first_pulse
     in_pulse = False
@@ -161,6 +166,65 @@ def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
     return armed, window_leads
 
 
+def numbered_sequence(mag, lead, trail, lane, run_word=0, first_pulse=0, *, mag_on):
+    """Return the triggers and the numbers that confirmed pulses take.
+
+    The pulse of the last lead takes the next number in the clock in which
+    its window is confirmed, if it has none yet, also when its trail came
+    first. A lead carries the next number, or the number of the lead
+    before it when the confirmed window does not take it (a glitch inside a
+    pulse). A phantom lead therefore shares its number with the next pulse
+    that is confirmed. The second list holds (word of the pulse's lead,
+    number) in the order in which the numbers are taken.
+    """
+    triggers = []
+    numbers = []
+    pulse = first_pulse
+    last_number = first_pulse
+    last_lead = None
+    seen = above = run_above = False
+    run_length = 0
+    confirmed = active = False
+    lead_open = True
+    in_pulse = numbered = False
+    for k in range(len(mag)):
+        enable = k >= run_word
+        pulse_on = run_above and run_length >= CONFIRM_CLOCKS
+        pulse_off = not run_above and run_length == QUIET_CLOCKS
+        window_lead = bool(lead[k]) and enable and lead_open
+        held = enable and (confirmed or (active and pulse_on))
+
+        # number the pulse in progress when its window is confirmed
+        if held and not confirmed and not window_lead and not numbered:
+            numbers.append((last_lead, pulse))
+            pulse += 1
+            numbered = True
+
+        # leading and trailing triggers
+        if enable and lead[k] and not in_pulse:
+            last_number = pulse if window_lead else last_number
+            last_lead = k
+            triggers.append(Trigger(LEAD, k, int(lane[k]), last_number))
+            in_pulse, numbered = True, False
+        elif enable and trail[k] and in_pulse:
+            triggers.append(Trigger(TRAIL, k, int(lane[k]), last_number))
+            in_pulse = False
+
+        # registers for the next clock
+        if seen:
+            if above != run_above:
+                run_above, run_length = above, 1
+            elif run_length != QUIET_CLOCKS:
+                run_length += 1
+        seen, above = True, bool(mag[k] >= mag_on)
+        confirmed, lead_open = held and not window_lead, not held or pulse_off
+        if window_lead:
+            active = True
+        if not enable:
+            active = False
+    return triggers, numbers, pulse
+
+
 def persistence(excursion):
     """Return the count of consecutive excursion clocks ending at each clock."""
     excursion = np.asarray(excursion, dtype=bool)
@@ -178,7 +242,8 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
     """
     if not 0 <= average_log2 <= 4:
         raise ValueError("average_log2 must lie in 0..4")
-    triggers, next_pulse = sequence(stream.lead, stream.trail, stream.lane, run_word, first_pulse)
+    triggers, numbers, next_pulse = numbered_sequence(stream.mag, stream.lead, stream.trail, stream.lane, run_word,
+                                                      first_pulse, mag_on=mag_on)
     leads = [trigger.word for trigger in triggers if trigger.edge == LEAD]
 
     # excursion clocks while armed
@@ -193,4 +258,4 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
     count = persistence(excursion)
     trips = [int(word) for word in np.flatnonzero(count == threshold)]
     return TriggerResult(triggers, average, armed, excursion, count, trips, threshold, next_pulse, leads,
-                         window_leads)
+                         window_leads, numbers)

@@ -209,7 +209,7 @@ module ctrl_copy
     .rst (ctrl_rst),
     .d   ({a_clock_toggle, b_clock_toggle, pll_locked, postmortem_in, fiducial_in, loss_seal_ack,
            trig_q.trip, trig_q.align.trained, trig_q.lead_gray, trig_q.trail_gray, trig_q.cut_gray,
-           trig_q.train_done, trig_q.bus_ack, trig_q.reloading, trig_q.train_ack, trig_q.restarted}),
+           trig_q.train_done, trig_q.bus_ack, trig_q.lead_reload, trig_q.train_ack, trig_q.restarted}),
     .q   ({a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen, seal_ack_seen,
            trip_seen, trained_seen, lead_seen, trail_seen, cut_seen, train_done_seen, bus_ack_seen, reload_seen,
            train_ack_seen, restarted_seen})
@@ -508,9 +508,9 @@ module ctrl_copy
     ctrl_d.permit = ctrl_d.mode == MODE_RUN && trained_seen && !clocks_lost && !ctrl_d.tripped;
     ctrl_d.led = {ctrl_d.tripped, ctrl_d.frozen, ctrl_d.mode == MODE_RUN, ctrl_d.permit};
 
-    // Count lead triggers. Count changes during the hold or after a restart of
-    // the trigger part come from its reset, and the pulse open before such a
-    // restart is judged from the counts of the cycle before.
+    // Count the pulses that took a number. Count changes during the hold or
+    // after a restart of the trigger part come from its reset, and the pulse
+    // open before such a restart is judged from the counts of the cycle before.
     lead_steps = (ctrl_voted.adc_hold || restarted_seen) ? 2'd0 : gray_to_binary(lead_seen) - gray_to_binary(lead_last);
     lead_event = lead_steps != 2'd0;
     cut_event = cut_seen != cut_last && !ctrl_voted.adc_hold && !restarted_seen;
@@ -531,6 +531,10 @@ module ctrl_copy
         ctrl_d.info.flags[PULSE_CLOCK_LOSS] = 1'b1;
         ctrl_d.info.flags[PULSE_NO_TRAIL] = 1'b1;
       end
+
+      // A cut seen with the number belongs to this pulse, because a stop that
+      // ends an older pulse holds triggers off for far longer than a cycle.
+      if (cut_event) ctrl_d.info.flags[PULSE_NO_TRAIL] = 1'b1;
       ctrl_d.info_valid = 1'b1;
       ctrl_d.info_pending = 1'b0;
       ctrl_d.info_gap = '0;
@@ -586,7 +590,7 @@ module ctrl_copy
 
   // dp_clk next state
   logic                              bus_load, enable, lead_now, trail_now, cut_now, armed_now, outside, fire;
-  logic                              result_new, reload_now, train_started;
+  logic                              result_new, reload_now, train_started, number_now, ended_numbered;
   logic                              pulse_on, pulse_off, window_lead, held;
   logic [CLK_FREQ_BITS-1:0]          newest;
   // an average of clock frequencies fits their own width
@@ -643,8 +647,51 @@ module ctrl_copy
       trig_d.train_done = !trig_voted.train_done;
     end
 
+    // follow the run of valid clocks on one side of mag_on, a clock behind the compare
+    enable = trig_voted.enabled;
+    trig_d.mag_seen = detect.valid;
+    trig_d.mag_above = detect.valid && detect.mag >= trig_voted.settings.mag_on;
+    if (trig_voted.mag_seen) begin
+      if (trig_voted.mag_above != trig_voted.run_above) begin
+        trig_d.run_above = trig_voted.mag_above;
+        trig_d.run_length = RUN_BITS'(1);
+      end else if (trig_voted.run_length != RUN_BITS'(QUIET_CLOCKS)) begin
+        trig_d.run_length = trig_voted.run_length + 1'b1;
+      end
+    end
+    pulse_on = trig_voted.run_above && trig_voted.run_length >= RUN_BITS'(CONFIRM_CLOCKS);
+    pulse_off = !trig_voted.run_above && trig_voted.run_length == RUN_BITS'(QUIET_CLOCKS);
+
+    // A leading edge restarts the window only while its pulse is unconfirmed
+    // or after a quiet run. One datapath upset can fake neither, so a glitch
+    // cannot arm a window without RF or move one over the pulse's fall. The
+    // restart flag is registered, which keeps the run logic off the edge path.
+    window_lead = detect.valid && detect.lead && enable && trig_voted.lead_open;
+    held = enable && (trig_voted.confirmed || (trig_voted.window_active && pulse_on));
+    trig_d.confirmed = held && !window_lead;
+    trig_d.lead_open = !held || pulse_off;
+
+    // The pulse of the last lead takes its number when its window is
+    // confirmed, so a phantom lead that is never confirmed leaves the count as
+    // it was. The count and the Gray counts step a clock later, which keeps
+    // the voted run state and the confirm term off their enables. No window
+    // lead can read the stale count in that clock, because the confirm clears
+    // the restart flag.
+    number_now = held && !trig_voted.confirmed && !window_lead && !trig_voted.numbered;
+    if (number_now) trig_d.numbered = 1'b1;
+    trig_d.number_step = number_now;
+    if (trig_voted.number_step) begin
+      trig_d.pulse_count = pulse_after;
+      trig_d.lead_gray = gray_increment(trig_voted.lead_gray);
+    end
+
+    // A lead that the window takes carries the count. One that the confirmed
+    // window does not take, after a glitch inside the pulse, keeps the
+    // pulse's own number. The select is registered, so that only the edge
+    // and one voter lie ahead of the 32 number flops across the copy's region.
+    if (detect.valid && detect.lead && trig_voted.lead_takes_count) trig_d.trigger.pulse = trig_voted.pulse_count;
+
     // issue lead and trail triggers
-    enable = trig_voted.settings.enable && trig_voted.loaded && trig_voted.align.trained;
     lead_now = detect.valid && detect.lead && enable && !trig_voted.in_pulse;
     trail_now = detect.valid && detect.trail && enable && trig_voted.in_pulse;
     trig_d.trigger.arm = enable;
@@ -652,22 +699,26 @@ module ctrl_copy
     if (lead_now) begin
       trig_d.trigger.lead = 1'b1;
       trig_d.trigger.lane = detect.lane;
-      trig_d.trigger.pulse = trig_voted.pulse_count;
-      trig_d.pulse_count = pulse_after;
       trig_d.in_pulse = 1'b1;
-      trig_d.lead_gray = gray_increment(trig_voted.lead_gray);
+      trig_d.numbered = 1'b0;
+      trig_d.lead_reload = trig_voted.reloading;
     end else if (trail_now) begin
       trig_d.trigger.trail = 1'b1;
       trig_d.trigger.lane = detect.lane;
       trig_d.in_pulse = 1'b0;
-      trig_d.trail_gray = gray_increment(trig_voted.trail_gray);
     end else if (trig_voted.in_pulse && !enable) begin
       // a pulse cut off by a stop or a training ends without its trailing trigger
       trig_d.in_pulse = 1'b0;
-      trig_d.trail_gray = gray_increment(trig_voted.trail_gray);
-      trig_d.cut_gray = gray_increment(trig_voted.cut_gray);
       cut_now = 1'b1;
     end
+
+    // Step the trail count once the numbered pulse has ended, never ahead of
+    // the lead count. A pulse numbered after its trail, or in the clock of its
+    // trail, ends with the lead count's step.
+    trig_d.number_ended = number_now && (!trig_voted.in_pulse || trail_now);
+    ended_numbered = trig_voted.numbered && (trail_now || cut_now);
+    if (ended_numbered || trig_voted.number_ended) trig_d.trail_gray = gray_increment(trig_voted.trail_gray);
+    if (trig_voted.numbered && cut_now) trig_d.cut_gray = gray_increment(trig_voted.cut_gray);
 
     // reload the taps once the pulse's last window has closed, unless a new pulse starts first
     reload_now = result_new && train_result.ok;
@@ -699,29 +750,6 @@ module ctrl_copy
     if (!trig_voted.reloading) window_end = trig_voted.settings.pulse_end;
     else if (window_reach > 17'(RELOAD_WINDOW) + 17'd1) window_end = 16'(window_reach - 17'(RELOAD_WINDOW) - 17'd1);
     else window_end = '0;
-
-    // follow the run of valid clocks on one side of mag_on, a clock behind the compare
-    trig_d.mag_seen = detect.valid;
-    trig_d.mag_above = detect.valid && detect.mag >= trig_voted.settings.mag_on;
-    if (trig_voted.mag_seen) begin
-      if (trig_voted.mag_above != trig_voted.run_above) begin
-        trig_d.run_above = trig_voted.mag_above;
-        trig_d.run_length = RUN_BITS'(1);
-      end else if (trig_voted.run_length != RUN_BITS'(QUIET_CLOCKS)) begin
-        trig_d.run_length = trig_voted.run_length + 1'b1;
-      end
-    end
-    pulse_on = trig_voted.run_above && trig_voted.run_length >= RUN_BITS'(CONFIRM_CLOCKS);
-    pulse_off = !trig_voted.run_above && trig_voted.run_length == RUN_BITS'(QUIET_CLOCKS);
-
-    // A leading edge restarts the window only while its pulse is unconfirmed
-    // or after a quiet run. One datapath upset can fake neither, so a glitch
-    // cannot arm a window without RF or move one over the pulse's fall. The
-    // restart flag is registered, which keeps the run logic off the edge path.
-    window_lead = detect.valid && detect.lead && enable && trig_voted.lead_open;
-    held = enable && (trig_voted.confirmed || (trig_voted.window_active && pulse_on));
-    trig_d.confirmed = held && !window_lead;
-    trig_d.lead_open = !held || pulse_off;
 
     // arm the excursion check from holdoff clocks after the window's lead to its end, once confirmed
     armed_now = !window_lead && trig_voted.confirmed && trig_voted.window_active
@@ -804,6 +832,14 @@ module ctrl_copy
     for (int slice = 0; slice < TRIG_SLICES; slice++)
       if (trig_fix[slice]) trig_held_next[slice*SCRUB_BITS +: SCRUB_BITS] = trig_slice_voted;
     {trig_d.settings, trig_d.align} = trig_held_next[TRIG_HELD_BITS-1:0];
+
+    // Register the trigger enable from the next settings, loaded flag and
+    // alignment. Read through one voter, it keeps the settings and the
+    // alignment off the lead path, which fans out across the copy's region.
+    trig_d.enabled = trig_d.settings.enable && trig_d.loaded && trig_d.align.trained;
+
+    // decide ahead whether a lead in the next clock takes the count
+    trig_d.lead_takes_count = trig_d.enabled && !trig_d.in_pulse && trig_d.lead_open;
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin

@@ -140,6 +140,7 @@ package ctrl_pkg;
     // voted every cycle
     logic                                  bus_ack;
     logic                                  loaded;
+    logic                                  enabled;
     logic [TRIG_SLICES-1:0]                scrub;
 
     // lane training
@@ -159,6 +160,11 @@ package ctrl_pkg;
     // trigger sequencer
     logic [31:0]                           pulse_count;
     logic                                  in_pulse;
+    logic                                  lead_takes_count;
+    logic                                  numbered;
+    logic                                  number_step;
+    logic                                  number_ended;
+    logic                                  lead_reload;
     logic [1:0]                            lead_gray;
     logic [1:0]                            trail_gray;
     logic [1:0]                            cut_gray;

@@ -292,25 +292,25 @@ def claim_cut_judge(case, expected, actual, scenario, run_dir, report):
     return expected, kept, {}, failures
 
 
-def phantom_judge(glitched=None):
-    """A sample glitch adds one phantom pulse after the scenario's last, whose
-    record must arrive, or the glitch made no edge and the case shows nothing.
-    The phantom and the glitched pulse are checked for their headers only, and
-    no record may carry the interlock flag."""
+def phantom_judge(spoiled=None):
+    """A sample glitch gives a phantom edge, which is never confirmed and takes
+    no pulse number, so no record may carry a number beyond the scenario's
+    pulses. The record that the phantom's segments and fits reach, or the
+    glitched pulse's, is checked for its header only, and no record may carry
+    the interlock flag."""
     def judge(case, expected, actual, scenario, run_dir, report):
-        phantom = len({packet_key(payload)[1] for payload in expected if packet_key(payload)[0] == "header"})
+        pulses = len({packet_key(payload)[1] for payload in expected if packet_key(payload)[0] == "header"})
         headers = {packet_key(payload)[1]: payload for payload in actual if packet_key(payload)[0] == "header"}
         failures = 0
-        if phantom in headers:
-            report("  phantom pulse %d recorded" % phantom)
-        else:
-            report("  no record of a phantom pulse %d, so the glitch made no edge" % phantom)
-            failures += 1
         for pulse, payload in sorted(headers.items()):
+            if pulse >= pulses:
+                report("  record of pulse %d beyond the scenario's %d pulses, so the phantom took a number" % (pulse, pulses))
+                failures += 1
             if payload[3] & 0x04:
                 report("  record of pulse %d carries the interlock flag" % pulse)
                 failures += 1
-        loose = {pulse: 0 for pulse in (phantom, glitched) if pulse is not None}
+        report("  %d records, numbers %s" % (len(headers), sorted(headers)))
+        loose = {spoiled: 0} if spoiled is not None else {}
         return expected, actual, loose, failures
     return judge
 
@@ -874,11 +874,15 @@ CASES = [
     Case("d51_idle_glitch", "smoke", suite=("directed",), keep_pulses=1, skew_seed=42,
          glitches=[(pulse_start(0, 120_000), 2047)], judge=phantom_judge(), checks=["permit_kept"],
          note="one full-scale sample 187.5 us after the pulse's start, away from its tap reload, gives a "
-              "phantom leading and trailing edge, whose window is never armed"),
+              "phantom leading and trailing edge, whose window is never armed and which takes no number"),
+    Case("d51_idle_numbering", "ordinary", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=44,
+         glitches=[(pulse_start(0, 120_000), 2047)], judge=phantom_judge(spoiled=1), checks=["permit_kept"],
+         note="the same phantom between the first and second of three pulses: the second record takes the "
+              "phantom's segments and fits, and the third keeps its number"),
     Case("d51_pulse_glitch", "smoke", suite=("directed",), keep_pulses=1, skew_seed=43,
-         glitches=[(pulse_start(0, 3_200), 0)], judge=phantom_judge(glitched=0), checks=["permit_kept"],
+         glitches=[(pulse_start(0, 3_200), 0)], judge=phantom_judge(spoiled=0), checks=["permit_kept"],
          note="one zero sample 5 us into a pulse gives a trailing and a leading edge, which must not "
-              "restart the excursion window over the pulse's fall"),
+              "restart the excursion window over the pulse's fall or take a number"),
     Case("rf_loss", "rf_loss", suite=("directed",), skew_seed=15, checks=["trip_latency"],
          note="RF lost mid-pulse trips the interlock"),
     Case("freeze_dump", "smoke", suite=("directed",), skew_seed=17,

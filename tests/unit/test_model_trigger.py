@@ -24,6 +24,9 @@ def reference(stream, holdoff, pulse_end, average_log2, persist, low, high, mag_
     next clock on when M was at or above mag_on in words k - 9 .. k - 2. A
     leading edge in clock k starts a window unless the pulse was held in
     clock k - 1 and M was not below mag_on in all of words k - 66 .. k - 3.
+    The pulse of the last lead takes the next number in the clock in which
+    its window is first held, and a lead that starts no window carries the
+    number of the lead before it.
     """
     length = 1 << average_log2
     known = [0] * 16 + [int(value) for value in stream.freq_before]
@@ -34,6 +37,8 @@ def reference(stream, holdoff, pulse_end, average_log2, persist, low, high, mag_
     confirmed = False
     lead_open = True
     pulse = 0
+    last = 0
+    numbered = False
     count = 0
     above = [bool(value >= mag_on) for value in stream.mag]
 
@@ -46,14 +51,18 @@ def reference(stream, holdoff, pulse_end, average_log2, persist, low, high, mag_
         held = k >= run_word and since_lead is not None and (confirmed or all_of(k - 9, k - 2, True))
         window_lead = k >= run_word and bool(stream.lead[k]) and lead_open
 
-        # edges
+        # numbers and edges
+        if held and not confirmed and not window_lead and not numbered:
+            pulse += 1
+            numbered = True
         if k >= run_word:
             if not in_pulse and stream.lead[k]:
-                triggers.append((0, k, int(stream.lane[k]), pulse))
-                pulse += 1
+                last = pulse if window_lead else last
+                triggers.append((0, k, int(stream.lane[k]), last))
                 in_pulse = True
+                numbered = False
             elif in_pulse and stream.trail[k]:
-                triggers.append((1, k, int(stream.lane[k]), pulse - 1))
+                triggers.append((1, k, int(stream.lane[k]), last))
                 in_pulse = False
         armed = not window_lead and confirmed and since_lead is not None and holdoff <= since_lead < pulse_end
         confirmed = held and not window_lead

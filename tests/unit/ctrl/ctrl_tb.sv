@@ -325,6 +325,12 @@ module ctrl_tb;
     freeze_pulse_last = sram_settings.freeze_pulse;
   end
 
+  // a stop that cuts a pulse in the ctrl_clk cycle in which its number arrives
+  int cut_coincide = 0;
+
+  always @(negedge ctrl_clk)
+    if (!por && golden.g_copy[0].control.lead_event && golden.g_copy[0].control.cut_event) cut_coincide++;
+
   // record the sequencer edges
   realtime stop_rise = 0, stop_fall = 0, div_rise = 0, div_fall = 0, hold_rise = 0, hold_fall = 0;
   realtime seal_rise = 0, seal_fall = 0, ack_rise = 0, ack_fall = 0, permit_rise = 0, permit_fall = 0, train_rise = 0;
@@ -461,10 +467,23 @@ module ctrl_tb;
     detect = '0;
   endtask
 
+  // Valid words without RF. A pulse takes its number only once its excursion
+  // window is confirmed, and a confirmed window takes a new leading edge only
+  // after 64 valid clocks below mag_on, so every pulse below starts after
+  // these words and its M reaches mag_on at its leading edge.
+  localparam int QUIET_WORDS = 70;
+
+  task automatic quiet_words(input int words);
+    longint cycle;
+    for (int k = 0; k < words; k++) apply_word(1000, 1000, 1'b0, 1'b0, 0, cycle);
+  endtask
+
   // a quiet pulse with its edges at the given words
   task automatic apply_pulse(input int words, input int lead_word, input int trail_word);
     longint cycle;
-    for (int k = 0; k < words; k++) apply_word(1000, 20000, k == lead_word, k == trail_word, 2, cycle);
+    quiet_words(QUIET_WORDS);
+    for (int k = 0; k < words; k++)
+      apply_word(1000, k >= lead_word ? 20000 : 1000, k == lead_word, k == trail_word, 2, cycle);
     end_words();
   endtask
 
@@ -576,7 +595,7 @@ module ctrl_tb;
     int          words, first_pulse, freq, mag, lead, trail, lane, edge_kind, word, pulse;
     string       line, tag, name;
     int          w_freq [$], w_mag [$], w_lead [$], w_trail [$], w_lane [$];
-    int          t_edge [$], t_word [$], t_lane [$], t_pulse [$], x_word [$];
+    int          t_edge [$], t_word [$], t_lane [$], t_pulse [$], x_word [$], n_word [$], n_pulse [$];
     longint      cycles [$];
     longint      cycle;
     logic [31:0] trips_before, trips_after;
@@ -593,6 +612,7 @@ module ctrl_tb;
         check("case_file", count == 13, {"scenario line: ", line});
         w_freq.delete(); w_mag.delete(); w_lead.delete(); w_trail.delete(); w_lane.delete();
         t_edge.delete(); t_word.delete(); t_lane.delete(); t_pulse.delete(); x_word.delete();
+        n_word.delete(); n_pulse.delete();
       end else if (tag == "w") begin
         count = $sscanf(line, "%s %d %d %d %d %d", tag, freq, mag, lead, trail, lane);
         w_freq.push_back(freq); w_mag.push_back(mag); w_lead.push_back(lead); w_trail.push_back(trail);
@@ -600,6 +620,9 @@ module ctrl_tb;
       end else if (tag == "t") begin
         count = $sscanf(line, "%s %d %d %d %d", tag, edge_kind, word, lane, pulse);
         t_edge.push_back(edge_kind); t_word.push_back(word); t_lane.push_back(lane); t_pulse.push_back(pulse);
+      end else if (tag == "n") begin
+        count = $sscanf(line, "%s %d %d", tag, word, pulse);
+        n_word.push_back(word); n_pulse.push_back(pulse);
       end else if (tag == "x") begin
         count = $sscanf(line, "%s %d", tag, word);
         x_word.push_back(word);
@@ -645,17 +668,21 @@ module ctrl_tb;
                           cycles[t_word[i]], t_lane[i], t_pulse[i]));
         end
 
-        // one pulse_info per lead trigger, at its start, flagged only inside a reload window
-        for (int i = 0, j = 0; i < t_edge.size(); i++) begin
+        // one pulse_info per numbered pulse, flagged only when its lead came inside a reload window
+        check("pulse_info", infos_seen.size() - infos_seen.find_index with (item.flags[PULSE_INTERLOCK]).size()
+                            == n_word.size(),
+              $sformatf("%s: %0d first reports, expected %0d", name,
+                        infos_seen.size() - infos_seen.find_index with (item.flags[PULSE_INTERLOCK]).size(),
+                        n_word.size()));
+        for (int i = 0, j = 0; i < n_word.size(); i++) begin
           int reload;
-          if (t_edge[i] != 0) continue;
           while (j < infos_seen.size() && infos_seen[j].flags[PULSE_INTERLOCK]) j++;
-          reload = reload_expected(cycles[t_word[i]]);
-          check("pulse_info", j < infos_seen.size() && infos_seen[j].pulse == longint'(t_pulse[i])
+          reload = reload_expected(cycles[n_word[i]]);
+          check("pulse_info", j < infos_seen.size() && infos_seen[j].pulse == longint'(n_pulse[i])
                               && (infos_seen[j].flags & ~((1 << PULSE_RELOAD) | (1 << PULSE_RESTART))) == 0
-                              && infos_seen[j].flags[PULSE_RESTART] == (t_pulse[i] == 0)
+                              && infos_seen[j].flags[PULSE_RESTART] == (n_pulse[i] == 0)
                               && (reload == 2 || infos_seen[j].flags[PULSE_RELOAD] == reload[0]),
-                $sformatf("%s: pulse_info for pulse %0d", name, t_pulse[i]));
+                $sformatf("%s: pulse_info for pulse %0d", name, n_pulse[i]));
           j++;
         end
 
@@ -732,7 +759,8 @@ module ctrl_tb;
 
     // a pulse cut off by clearing run is reported again without a trailing edge
     infos_seen.delete();
-    for (int k = 0; k < 30; k++) apply_word(1000, 20000, k == 10, 1'b0, 1, cycle);
+    quiet_words(QUIET_WORDS);
+    for (int k = 0; k < 30; k++) apply_word(1000, k >= 10 ? 20000 : 1000, k == 10, 1'b0, 1, cycle);
     end_words();
     write_reg(REG_CONTROL, 32'h0);
     wait_ctrl(60);
@@ -744,15 +772,22 @@ module ctrl_tb;
     check("no_trail_flag", permit, "permit kept through the stop");
   endtask
 
-  // a freeze set while a leading trigger lands: the report and freeze_pulse must agree
+  // A freeze set while a pulse takes its number: the report and freeze_pulse
+  // must agree. A pulse whose M reaches mag_on at its lead takes its number
+  // NUMBER_DELAY clocks after the lead, when its window is confirmed.
+  localparam int NUMBER_DELAY = 10;
+
   task automatic freeze_race_test();
     longint cycle;
     bit     frozen_flag;
+    int     lead;
     $display("[%0t] freeze against a leading trigger", $time);
     for (int offset = -8; offset <= 8; offset++) begin
       infos_seen.delete();
+      quiet_words(QUIET_WORDS);
+      lead = 20 + offset - NUMBER_DELAY;
       for (int k = 0; k < 60; k++) begin
-        apply_word(1000, 20000, k == 20 + offset, k == 50, 3, cycle);
+        apply_word(1000, k >= lead ? 20000 : 1000, k == lead, k == 50, 3, cycle);
         if (k == 20) postmortem = 1'b1;
       end
       end_words();
@@ -761,7 +796,7 @@ module ctrl_tb;
       frozen_flag = infos_seen.size() > 0 && infos_seen[0].flags[PULSE_FROZEN];
       check("freeze_race", infos_seen.size() == 1 && sram_settings.frozen
                            && sram_settings.freeze_pulse == 32'(infos_seen[0].pulse + (frozen_flag ? 0 : 1)),
-            $sformatf("lead %0d clocks after the input: pulse %0d frozen %0b, freeze_pulse %0d", offset,
+            $sformatf("number %0d clocks after the input: pulse %0d frozen %0b, freeze_pulse %0d", offset,
                       infos_seen.size() > 0 ? infos_seen[0].pulse : -1, frozen_flag, sram_settings.freeze_pulse));
       write_reg(REG_CONTROL, 32'h5);
       wait_ctrl(4);
@@ -770,6 +805,35 @@ module ctrl_tb;
     check("freeze_same_edge", freeze_errors == 0 && freeze_rises >= 19 && freeze_coincide > 0,
           $sformatf("%0d errors over %0d freezes, %0d with a lead in the same cycle", freeze_errors, freeze_rises,
                     freeze_coincide));
+  endtask
+
+  // A stop that cuts a pulse as it takes its number: every pulse that is
+  // reported must carry the cut in one of its reports. The stop's arrival
+  // on dp_clk drifts against the words with the clock phase, so the lead
+  // is swept over a wide range to meet it.
+  task automatic cut_race_test();
+    longint cycle;
+    bit     cut_seen;
+    $display("[%0t] stop against a pulse's number", $time);
+    for (int lead = 0; lead <= 40; lead++) begin
+      infos_seen.delete();
+      quiet_words(QUIET_WORDS);
+      fork
+        begin
+          for (int k = 0; k < 80; k++) apply_word(1000, k >= lead ? 20000 : 1000, k == lead, 1'b0, 1, cycle);
+          end_words();
+        end
+        write_reg(REG_CONTROL, 32'h0);
+      join
+      wait_ctrl(40);
+      cut_seen = 1'b0;
+      foreach (infos_seen[i]) if (infos_seen[i].flags[PULSE_NO_TRAIL]) cut_seen = 1'b1;
+      check("cut_race", infos_seen.size() == 0 || cut_seen,
+            $sformatf("lead at word %0d: %0d reports, none with the no-trail flag", lead, infos_seen.size()));
+      write_reg(REG_CONTROL, 32'h1);
+      wait_ctrl(60);
+    end
+    check("cut_same_cycle", cut_coincide > 0, $sformatf("%0d cuts in the cycle of a number", cut_coincide));
   endtask
 
   // tap reloads come only once the pulse windows have closed
@@ -913,7 +977,8 @@ module ctrl_tb;
     bit          held_early, seen;
     int          reloads_before, starts_before;
     $display("[%0t] clock loss with the seal acknowledged late", $time);
-    for (int k = 0; k < 30; k++) apply_word(1000, 20000, k == 10, 1'b0, 1, cycle);
+    quiet_words(QUIET_WORDS);
+    for (int k = 0; k < 30; k++) apply_word(1000, k >= 10 ? 20000 : 1000, k == 10, 1'b0, 1, cycle);
     pulse_before = last_lead_pulse;
     infos_seen.delete();
     seal_enable = 1'b0;
@@ -1060,7 +1125,8 @@ module ctrl_tb;
     int          starts_before;
     $display("[%0t] trigger parts reset in a pulse", $time);
     read_reg(REG_CLOCK_LOSSES, losses_before);
-    for (int k = 0; k < 30; k++) apply_word(1000, 20000, k == 10, 1'b0, 1, cycle);
+    quiet_words(QUIET_WORDS);
+    for (int k = 0; k < 30; k++) apply_word(1000, k >= 10 ? 20000 : 1000, k == 10, 1'b0, 1, cycle);
     pulse_before = last_lead_pulse;
     infos_seen.delete();
     starts_before = train_starts;
@@ -1114,7 +1180,8 @@ module ctrl_tb;
     longint cycle;
     while (traffic_on) begin
       for (int k = 0; k < 200 && traffic_on; k++)
-        apply_word(1000 + ((k * 37) % 400), (k >= 60 && k < 70) ? 5000 : 20000, k == 5, k == 120, k % 8, cycle);
+        apply_word(1000 + ((k * 37) % 400), (k < 5 || k > 120) ? 1000 : (k >= 60 && k < 70) ? 5000 : 20000, k == 5,
+                   k == 120, k % 8, cycle);
     end
     end_words();
   endtask
@@ -1228,6 +1295,7 @@ module ctrl_tb;
     scenario_test();
     freeze_test();
     freeze_race_test();
+    cut_race_test();
     reload_test();
     persist_test();
     clock_loss_test();

@@ -61,8 +61,9 @@ SCENARIOS = [
     scenario("freq_step", 400, [0], [250], 40, 300, 3, 10, freq=[(120, 399, 3000)]),
     # persistence above the floor
     scenario("long_persist", 400, [0], [250], 40, 300, 1, 31, mag=[(100, 200, 50000)]),
-    # excursions before the lead trigger and after pulse_end never count
-    scenario("outside_window", 400, [20], [60], 10, 100, 4, 4, mag=[(0, 10, 5000), (130, 250, 5000)]),
+    # excursions before the lead trigger and after pulse_end never count; M
+    # stays below mag_on until the lead, as the detector gives it
+    scenario("outside_window", 400, [20], [60], 10, 100, 4, 4, mag=[(0, 19, 3000), (130, 250, 5000)]),
     # the check stays armed after the trailing trigger until pulse_end
     scenario("after_trail", 500, [0], [60], 20, 400, 4, 4, mag=[(100, 200, 5000)]),
     # no averaging: thirteen clocks above the window trip at the floor L + 12
@@ -78,6 +79,13 @@ SCENARIOS = [
              mag=[(0, 99, IDLE_MAG), (100, 106, 6000), (107, 399, IDLE_MAG)]),
     scenario("phantom_confirmed", 400, [100], [101], 10, 300, 4, 4,
              mag=[(0, 99, IDLE_MAG), (100, 107, 6000), (108, 399, IDLE_MAG)]),
+
+    # A phantom edge in idle time takes no number, so the pulse after it takes
+    # the number that the phantom's triggers carried, and the pulse after that
+    # the next one.
+    scenario("phantom_numbering", 700, [100, 200, 500], [101, 300, 600], 10, 80, 4, 4,
+             mag=[(0, 99, IDLE_MAG), (100, 106, 6000), (107, 199, IDLE_MAG), (301, 499, IDLE_MAG),
+                  (601, 699, IDLE_MAG)]),
 
     # a lead without a trail, as from a detector flop, is replaced by the next
     # leading edge, which the window takes although no trigger is issued
@@ -117,11 +125,14 @@ def main():
                          f"{stream.lane[k]}")
         for trigger in result.triggers:
             lines.append(f"t {int(trigger.edge != LEAD)} {trigger.word} {trigger.lane} {trigger.pulse}")
+        for word, number in result.numbers:
+            lines.append(f"n {word} {number}")
         for word in result.trips:
             lines.append(f"x {word}")
         lines.append("end")
         print(f"{name}: {len(result.triggers)} triggers, windows from {result.window_leads}, "
-              f"trips at {result.trips}, threshold {result.threshold}")
+              f"numbers {[number for _, number in result.numbers]}, trips at {result.trips}, "
+              f"threshold {result.threshold}")
         first_pulse = result.next_pulse
     args.out.write_text("\n".join(lines) + "\n")
     print(f"wrote {args.out}")

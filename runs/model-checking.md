@@ -234,3 +234,42 @@ differs from the rules above. They were not simulated.
 
 Nothing else was run. The counterexample tests are descriptions for the
 testbench and have not been run against the RTL.
+
+## Numbering at confirmation, 2026-12-24
+
+The ownership model now numbers a pulse when its excursion window is
+confirmed, as the control copies do, so a phantom lead takes no number. To
+keep every target decided, the model shifts all stored pulse numbers down
+by two when the count reaches two (numbers n and n+2 name the same slot and
+header entry), forgets a slot's header once its record has left, keeps the
+fit queue sorted, and stops the clock and enters clock loss in one step.
+Part 3 sends a record in one step, and part 4 keeps the readout steps and
+the claim that cuts a readout. The clock-loss part is split in two:
+`clock-loss` stops the clocks, as often as it likes, only while no lead
+waits for its number, and `clock-loss-cut-lead` stops them once, while a
+lead waits. The pair leaves out a run in which a lead is cut and the clocks
+then stop again. Without the split, part 3 still had 2.1 million states
+queued after 931 s.
+
+`make -k -C formal all`, two threads, 300 s limit, on the RTL of this
+change (10 min 27 s wall, on a machine shared with place and route):
+
+| Target | States | Time | Result |
+|---|---|---|---|
+| `ownership` | 857,296 | 15 s | pass |
+| `phantoms` | 1,519,678 | 30 s | pass |
+| `clock-loss` | 8,914,578 | 175 s | pass |
+| `clock-loss-cut-lead` | 10,443,496 | 207 s | pass |
+| `scrub` | 2,191,460 | 44 s | pass |
+| `registers` | 2,086 | 0 s | pass |
+| `pipeline` | 261,648 | 20 s | pass |
+| `training` | 16,310 | 3 s | pass |
+| `training-restart` | | 0 s | fails: training started without a request (F2, open) |
+| `training-free-clocks` | | 0 s | fails: training request withdrawn without a start (F1, open) |
+
+All 16 planted bugs were caught with their expected messages, among them
+the new `planted_stale_items`, which removes the guard that keeps a lead's
+items within two numbers of the count. `make -C formal ci` took 5 min 46 s
+on the shared machine, most of it compiling 20 verifiers. The two
+clock-loss targets end 125 and 93 s inside their limit, a thin margin on a
+loaded machine.

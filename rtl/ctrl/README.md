@@ -1,6 +1,6 @@
 # Triplicated control
 
-The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers, the request register that takes `req` every cycle and the network settings word, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (941 bits). The dynamic part of each (350 and 222 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
+The control plane is three instances of `ctrl_copy` (`g_copy[0..2].control` in the core) and one `reg_router`. Each copy holds the configuration registers, the control sequencer, the trigger part, the excursion check, the pulse counter and timestamp, the freeze state and the interlock latch. All of a copy's flops, except its synchronizers, the request register that takes `req` every cycle and the network settings word, sit in two state vectors, `ctrl_q` on ctrl_clk (751 bits) and `trig_q` on dp_clk (959 bits). The dynamic part of each (350 and 240 bits, ports `ctrl_state` and `trig_state`) is voted bitwise every cycle, so a single upset there is gone one clock later. The held part (the configuration, the trigger settings and the lane alignment, 401 and 396 bits) is voted one 32-bit slice a cycle through the ports `ctrl_scrub` and `trig_scrub`, selected by a one-hot pointer in the dynamic part, so an upset there is gone within two passes of 13 cycles. The excursion history (323 bits) is not voted, because every entry leaves the voted running sum once within 16 clocks.
 
 | Module | Function |
 |---|---|
@@ -90,9 +90,9 @@ The training request is a four-phase handshake: the copies hold it until the tri
 
 ## Pulse reports
 
-`pulse_info_valid` pulses once at each leading trigger with the pulse number, the timestamp at which the trigger reached ctrl_clk and `PULSE_FROZEN` if the ring was frozen. A pulse that later gains a flag is reported a second time with the same number and timestamp: `PULSE_INTERLOCK` on a trip, `PULSE_CLOCK_LOSS` with `PULSE_NO_TRAIL` on a clock loss in the pulse, and `PULSE_NO_TRAIL` when a stop or a training cuts the pulse off. `PULSE_RELOAD` (bit 4, declared in `ctrl_pkg`) marks a leading trigger that came within 1,023 dp_clk cycles after a tap reload was issued, whose segment and fit window can miss samples. `PULSE_RESTART` (bit 5) is set in every report of pulse 0, so that the record manager accepts a numbering that starts again after a reset of the copies. A second report follows its first by at least 16 cycles.
+`pulse_info_valid` pulses once for each pulse when it takes its number, with the number, the timestamp at which the number reached ctrl_clk and `PULSE_FROZEN` if the ring was frozen. A pulse takes its number when its excursion window is confirmed (`number_now` in the trigger part), and the count and the Gray counts step a clock later (`number_step`), so a phantom lead that is never confirmed is not reported and its triggers carry the number of the next confirmed pulse. A lead that the confirmed window does not take carries the number of the lead before it. A pulse that later gains a flag is reported a second time with the same number and timestamp: `PULSE_INTERLOCK` on a trip, `PULSE_CLOCK_LOSS` with `PULSE_NO_TRAIL` on a clock loss in the pulse, and `PULSE_NO_TRAIL` when a stop or a training cuts the pulse off. `PULSE_RELOAD` (bit 4, declared in `ctrl_pkg`) marks a pulse whose leading trigger came within 1,023 dp_clk cycles after a tap reload was issued (`lead_reload`, taken at the lead and held until the next one), whose segment and fit window can miss samples. `PULSE_RESTART` (bit 5) is set in every report of pulse 0, so that the record manager accepts a numbering that starts again after a reset of the copies. A second report follows its first by at least 16 cycles.
 
-`sram_settings.frozen` rises on the same edge as `freeze_pulse` takes the number of the next pulse to be issued. A leading trigger counted on that edge is already included, and it is reported without `PULSE_FROZEN`. Every pulse reported with `PULSE_FROZEN` therefore has a number at or above `freeze_pulse`, and every other pulse a number below it. The release clears `frozen` and leaves `freeze_pulse`.
+`sram_settings.frozen` rises on the same edge as `freeze_pulse` takes the number of the next pulse to be numbered. A pulse counted on that edge is already included, and it is reported without `PULSE_FROZEN`. Every pulse reported with `PULSE_FROZEN` therefore has a number at or above `freeze_pulse`, and every other pulse a number below it. The release clears `frozen` and leaves `freeze_pulse`.
 
 ## Trigger part and interlock
 
