@@ -1010,13 +1010,18 @@ Findings during design
        pulses get a tail so that trailing fits use buffer 1. On 9e67ca3
        the scope masked all 240 single errors in twelve memories and
        flagged 194 double errors, counted 11 with the record unchanged and
-       left none unflagged. Open: the Ethernet receive buffer (no receive
-       stimulus, and its uncorrectable flag is not connected), and a double
-       error in a record FIFO word's header flag, which leaves the read
-       side's packet count one off until a reset.
+       left none unflagged. An uncorrectable byte of the Ethernet receive
+       buffer in an echo reply now ends the reply with tx_er and is counted
+       in status counter 19, and the scope sends echo requests: 20 single
+       errors masked and 20 double errors flagged in the buffer. Open: a
+       double error in a record FIFO word's header flag, which leaves the
+       read side's packet count one off until a reset, and the aim of the
+       other block RAMs, which still draws bits that the second RAM cell of
+       the record FIFO does not store (7 of 20 double errors observed).
      - Fit unit bench pulses 5 to 9 (15 results differ on the earlier
        RTL), Ethernet readout bench checks 49 to 65 (9 fail on the earlier
-       RTL), segment bench entry double error of pulse 11, SRAM bench record
+       RTL), Ethernet readout bench checks 84 to 89 (the receive buffer),
+       segment bench entry double error of pulse 11, SRAM bench record
        ``entry99``, judge tests in ``test_judges.py`` with
        ``fit_unflagged.log``, ``fit_flagged.log``, ``blanked.log``,
        ``ram_reads.log``, ``entry_flagged.log``, ``header_renumbered.log``,

@@ -263,7 +263,8 @@ Of those, the analyzer answers:
   LOCAL_IP to the requester's addresses,
 * an ICMP echo request in an IPv4 packet to LOCAL_IP of 28 to 1,500 bytes,
   with an echo reply that carries the request's identifier, sequence
-  number and data,
+  number and data (a reply whose data meets an uncorrectable byte of the
+  receive buffer ends with TX_ER, see Status counters),
 * a register request (see Register bus packets) in a UDP datagram to port
   41000 with a UDP length of 22 and an IP length of 42.
 
@@ -282,7 +283,7 @@ Register map
 ------------
 
 Registers are 32 bits wide and addressed by word. The control copies hold
-every register below 0x0030, the status counters sit at 0x0030 to 0x0042,
+every register below 0x0030, the status counters sit at 0x0030 to 0x0043,
 and the flash updater holds 0x0100 to 0x0103. A read or write of any other
 address returns status 2. Unused bits read as zero and are ignored on a
 write. A write of a value wider than its field keeps the low bits, except
@@ -455,7 +456,7 @@ where a limit is given.
      - 0
      - bit 0 trained, bit 1 training in progress, bit 2 last training failed,
        bits 15:8 trainings completed
-   * - 0x0030 to 0x0042
+   * - 0x0030 to 0x0043
      - COUNTERS
      - R
      - 0
@@ -564,6 +565,8 @@ status 3.
    * - 18
      - queued records dropped by a new pulse's claim on their header
        entry, counted when the readout skips them
+   * - 19
+     - receive buffer bytes found uncorrectable as an echo reply is sent
 
 Packets counted at 12 and 13 are record packets only. ARP, ICMP and
 register answers are not counted.

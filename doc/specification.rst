@@ -1385,8 +1385,18 @@ The register bus is a UDP request and response with a sequence number. The
 receiver parses each frame into a buffer of 2,048 bytes, each byte a SECDED
 codeword, and passes a descriptor to the responder on eth_tx_clk. The
 responder builds one answer at a time, and a frame that needs an answer
-while it is busy is dropped, so the host repeats it. The buffer is neither
-scrubbed nor counted, because a frame lives there for microseconds.
+while it is busy is dropped, so the host repeats it. The buffer is not
+scrubbed, and a corrected byte is not counted, because a frame lives there
+for microseconds.
+
+The transmitter reads the buffer only for the body of an echo reply
+(identifier, sequence number and data), because every other answer is
+built from the descriptor. The reply's ICMP checksum is derived from the
+request's, so a byte sent as read from an uncorrectable codeword would show
+only as a bad checksum at the host. The decoder's uncorrectable flag leaves
+a register together with its byte, and the transmitter then asserts TX_ER
+from that byte to the end of the FCS and counts the byte at counter 19.
+The host's receiver drops the reply, and the host repeats the request.
 
 A register request crosses from the responder into ctrl_clk, where the
 register router passes it to the control copies, the flash updater or the

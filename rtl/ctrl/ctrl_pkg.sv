@@ -246,7 +246,8 @@ package ctrl_pkg;
   localparam int CNT_CAPTURE_UNCORRECTABLE = 16;
   localparam int CNT_CLAIM_CUTS = 17;
   localparam int CNT_CLAIM_DROPS = 18;
-  localparam int COUNTERS = 19;
+  localparam int CNT_RX_BUFFER_UNCORRECTABLE = 19;
+  localparam int COUNTERS = 20;
 
   // CRC-16/CCITT-FALSE over op, addr and data, most significant bit first
   function automatic logic [15:0] request_check(logic write, logic [15:0] addr, logic [31:0] data);

@@ -55,7 +55,8 @@ module eth_readout
   output logic [15:0]   sent_gray,
   output logic [15:0]   dropped_gray,
   output logic [15:0]   fifo_corrected_gray,
-  output logic [15:0]   fifo_uncorrectable_gray
+  output logic [15:0]   fifo_uncorrectable_gray,
+  output logic [15:0]   buffer_uncorrectable_gray
 );
 
   // voted settings in each Ethernet domain
@@ -86,6 +87,7 @@ module eth_readout
   logic        buffer_we;
   logic [10:0] buffer_wr_addr, buffer_rd_addr;
   logic [7:0]  buffer_wr_byte, buffer_rd_byte;
+  logic        buffer_uncorrectable;
   logic        buffer_release;
   logic        rx_desc_valid, rx_desc_ready;
   rx_desc_t    rx_desc;
@@ -125,8 +127,8 @@ module eth_readout
     .rd_data (buffer_rd_code)
   );
 
-  // leave the buffer's error flags open because a frame lives there for
-  // microseconds only, and a double error shows as a bad ICMP checksum
+  // A frame lives in the buffer for microseconds only, so a corrected byte
+  // is neither written back nor counted.
   /* verilator lint_off PINCONNECTEMPTY */
   eth_secded_pipe #(.DATA_BITS(8)) buffer_decoder (
     .clk           (eth_tx_clk),
@@ -136,7 +138,7 @@ module eth_readout
     .out_valid     (),
     .data          (buffer_rd_byte),
     .corrected     (),
-    .uncorrectable ()
+    .uncorrectable (buffer_uncorrectable)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -294,7 +296,7 @@ module eth_readout
   );
 
   // transmitter
-  logic sent_pulse, dropped_pulse;
+  logic sent_pulse, dropped_pulse, buffer_error_pulse;
 
   eth_tx transmitter (
     .clk            (eth_tx_clk),
@@ -310,6 +312,7 @@ module eth_readout
     .buffer_release (sent_release),
     .buffer_addr    (buffer_rd_addr),
     .buffer_byte    (buffer_rd_byte),
+    .buffer_uncorrectable (buffer_uncorrectable),
     .head_valid     (head_valid),
     .head_header    (head_header),
     .head_data      (head_data),
@@ -317,7 +320,8 @@ module eth_readout
     .packet_ready   (packet_ready),
     .head_pop       (head_pop),
     .sent_pulse     (sent_pulse),
-    .dropped_pulse  (dropped_pulse)
+    .dropped_pulse  (dropped_pulse),
+    .buffer_error_pulse (buffer_error_pulse)
   );
 
   // status counters
@@ -325,5 +329,6 @@ module eth_readout
   eth_gray_counter dropped_counter (.clk(eth_tx_clk), .rst(eth_tx_rst), .event_pulse(dropped_pulse), .gray(dropped_gray));
   eth_gray_counter corrected_counter (.clk(eth_tx_clk), .rst(eth_tx_rst), .event_pulse(corrected_pulse), .gray(fifo_corrected_gray));
   eth_gray_counter uncorrectable_counter (.clk(eth_tx_clk), .rst(eth_tx_rst), .event_pulse(uncorrectable_pulse), .gray(fifo_uncorrectable_gray));
+  eth_gray_counter buffer_counter (.clk(eth_tx_clk), .rst(eth_tx_rst), .event_pulse(buffer_error_pulse), .gray(buffer_uncorrectable_gray));
 
 endmodule

@@ -22,6 +22,7 @@ module eth_tx
   // receive buffer, read every cycle, data BUFFER_LATENCY cycles after the address
   output logic [10:0]   buffer_addr,
   input  logic [7:0]    buffer_byte,
+  input  logic          buffer_uncorrectable,
 
   // record FIFO head
   input  logic          head_valid,
@@ -32,7 +33,8 @@ module eth_tx
   output logic          head_pop,
 
   output logic          sent_pulse,
-  output logic          dropped_pulse
+  output logic          dropped_pulse,
+  output logic          buffer_error_pulse
 );
 
   localparam int HEAD_BYTES = 56;
@@ -191,12 +193,14 @@ module eth_tx
       head_pop <= 1'b0;
       sent_pulse <= 1'b0;
       dropped_pulse <= 1'b0;
+      buffer_error_pulse <= 1'b0;
     end else begin
       reply_taken <= 1'b0;
       buffer_release <= 1'b0;
       head_pop <= 1'b0;
       sent_pulse <= 1'b0;
       dropped_pulse <= 1'b0;
+      buffer_error_pulse <= 1'b0;
       a_en <= 1'b0;
       a_er <= 1'b0;
       a_crc <= 1'b0;
@@ -331,6 +335,16 @@ module eth_tx
           a_er <= aborted;
           a_crc <= 1'b1;
           a_byte <= (job_kind == KIND_ICMP) ? buffer_byte : word[31:24];
+
+          // An uncorrectable echo byte cannot be sent as read, because the
+          // checksum was taken from the request. It ends the reply with tx_er
+          // from that byte on and is counted.
+          if (job_kind == KIND_ICMP && buffer_uncorrectable) begin
+            a_er <= 1'b1;
+            aborted <= 1'b1;
+            buffer_error_pulse <= 1'b1;
+          end
+
           body_left <= body_left - 1'b1;
           body_last <= body_left == 11'd2;
           frame_index <= frame_index + 1'b1;

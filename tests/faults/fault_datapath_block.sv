@@ -561,7 +561,8 @@ module fault_datapath_block
     .sent_gray        (counters_gray[ctrl_pkg::CNT_PACKETS_SENT]),
     .dropped_gray     (counters_gray[ctrl_pkg::CNT_PACKETS_DROPPED]),
     .fifo_corrected_gray     (counters_gray[ctrl_pkg::CNT_ETH_CORRECTED]),
-    .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_ETH_UNCORRECTABLE])
+    .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_ETH_UNCORRECTABLE]),
+    .buffer_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_RX_BUFFER_UNCORRECTABLE])
   );
 
 endmodule

@@ -82,6 +82,10 @@ module fault_datapath_tb;
   logic          req_valid = 1'b0;
   reg_req_t      req = '0;
 
+  // PHY receive side, in-band link status between frames
+  logic [7:0]    rx_data = 8'h01;
+  logic          rx_dv = 1'b0;
+
   // The inputs reach both netlists 1 ns after the testbench sets them, so no
   // netlist flop on a derived cell clock races the testbench at an edge.
   typedef struct packed {
@@ -90,11 +94,13 @@ module fault_datapath_tb;
     train_result_t    train_result;
     logic             req_valid;
     reg_req_t         req;
+    logic [7:0]       rx_data;
+    logic             rx_dv;
   } inputs_t;
 
   inputs_t driven, applied;
 
-  assign driven = '{por, a_bits, b_bits, train_result, req_valid, req};
+  assign driven = '{por, a_bits, b_bits, train_result, req_valid, req, rx_data, rx_dv};
   assign #1 applied = driven;
 
   // what the testbench reads of the block
@@ -134,7 +140,7 @@ module fault_datapath_tb;
     .sram_addr(seen.sram_addr), .sram_we_n(seen.sram_we_n), .sram_ce_n(seen.sram_ce_n),
     .sram_adv_ld(seen.sram_adv_ld), .sram_oe_n(seen.sram_oe_n), .sram_cke_n(seen.sram_cke_n),
     .sram_dq_out(seen.sram_dq_out), .sram_dq_oe(seen.sram_dq_oe), .sram_dq_in(sram_dq_applied),
-    .eth_rx_data(8'h01), .eth_rx_dv(1'b0), .eth_rx_er(1'b0), .eth_tx_data(seen.tx_data), .eth_tx_en(seen.tx_en),
+    .eth_rx_data(applied.rx_data), .eth_rx_dv(applied.rx_dv), .eth_rx_er(1'b0), .eth_tx_data(seen.tx_data), .eth_tx_en(seen.tx_en),
     .eth_tx_er(seen.tx_er), .eth_mdc(), .eth_mdio_out(), .eth_mdio_oe(), .eth_mdio_in(1'b1), .eth_phy_reset_n(),
     .eth_req_valid(), .eth_req(), .copy_req_valid(applied.req_valid), .copy_req(applied.req),
     .copy_rsp_valid_voted(seen.rsp_valid), .copy_rsp_data_voted(seen.rsp_data),
@@ -270,6 +276,14 @@ module fault_datapath_tb;
     kind = field(frame, 52, 1);
     pulse = field(frame, 54, 4);
     flags = field(frame, 53, 1);
+
+    // an echo reply has no port, and its sequence number stands for the pulse
+    if (field(frame, 31, 1) == 1) begin
+      port = 0;
+      kind = 0;
+      pulse = field(frame, 48, 2);
+      flags = 0;
+    end
     bad = 0;
     marked = 0;
     if (port == RECORD_PORT && kind == 1) bad = field(frame, 50 + 68, 2);
@@ -284,14 +298,25 @@ module fault_datapath_tb;
              kind, pulse, flags, bad, marked, frame_error, payload);
   endtask
 
+  real frame_start = 0.0;
+  int  echo_replies = 0;
+
   always @(negedge tx_clk) begin
     if (seen.tx_en) begin
+      if (frame_bytes.size() == 0) frame_start = $realtime;
       frame_bytes.push_back(seen.tx_data);
       if (seen.tx_er) frame_error = 1'b1;
     end else if (frame_bytes.size() != 0) begin
       report_frame("g", frame_bytes);
       frames_sent++;
       if (field(frame_bytes, 42, 2) == RECORD_PORT && field(frame_bytes, 52, 1) == 1) records_sent++;
+
+      // the RAM scope aims the receive buffer's upsets at the reads of a reply
+      if (field(frame_bytes, 31, 1) == 1) begin
+        echo_replies++;
+        $display("ECHO %0d %0.1f %0.1f %0d %0d", interval, frame_start, $realtime, field(frame_bytes, 48, 2),
+                 frame_error);
+      end
       frame_bytes.delete();
       frame_error = 1'b0;
     end
@@ -654,6 +679,103 @@ module fault_datapath_tb;
     end
   end
 
+  // ICMP echo requests from +echo, one a line: time in ns, sequence number and payload bytes
+  localparam logic [47:0] LOCAL_MAC = 48'h0200_A1DE_0001;
+  localparam logic [31:0] LOCAL_IP = 32'hC0A8_010A;
+  localparam logic [47:0] PEER_MAC = 48'h0200_0000_0077;
+  localparam logic [31:0] PEER_IP = 32'hC0A8_014D;
+
+  typedef byte unsigned frame_t [$];
+
+  function automatic void put(ref frame_t data, input logic [47:0] value, input int count);
+    for (int k = count - 1; k >= 0; k--) data.push_back(value[8 * k +: 8]);
+  endfunction
+
+  function automatic logic [15:0] ones_sum(frame_t data, int first, int count);
+    logic [31:0] sum;
+    sum = 0;
+    for (int k = 0; k < count; k += 2) sum += {data[first + k], k + 1 < count ? data[first + k + 1] : 8'h00};
+    while (sum[31:16] != 0) sum = {16'h0, sum[15:0]} + {16'h0, sum[31:16]};
+    return ~sum[15:0];
+  endfunction
+
+  function automatic logic [31:0] crc32(frame_t data);
+    logic [31:0] crc;
+    crc = '1;
+    foreach (data[k])
+      for (int i = 0; i < 8; i++) crc = (crc >> 1) ^ ((crc[0] ^ data[k][i]) ? 32'hEDB88320 : 32'h0);
+    return ~crc;
+  endfunction
+
+  function automatic frame_t echo_request(int number, int payload);
+    frame_t frame;
+    logic [15:0] sum;
+    logic [31:0] fcs;
+    put(frame, LOCAL_MAC, 6);
+    put(frame, PEER_MAC, 6);
+    put(frame, 16'h0800, 2);
+    put(frame, 16'h4500, 2);
+    put(frame, 48'(28 + payload), 2);
+    put(frame, 48'(number), 2);
+    put(frame, 16'h0000, 2);
+    put(frame, 16'h4001, 2);
+    put(frame, 16'h0000, 2);
+    put(frame, PEER_IP, 4);
+    put(frame, LOCAL_IP, 4);
+    put(frame, 16'h0800, 2);
+    put(frame, 16'h0000, 2);
+    put(frame, 16'h0A1D, 2);
+    put(frame, 48'(number), 2);
+    for (int k = 0; k < payload; k++) frame.push_back(8'((number * 29 + k * 7 + (k >> 3)) & 8'hFF));
+
+    // fill in both checksums, then the FCS
+    sum = ones_sum(frame, 14, 20);
+    {frame[24], frame[25]} = sum;
+    sum = ones_sum(frame, 34, 8 + payload);
+    {frame[36], frame[37]} = sum;
+    fcs = crc32(frame);
+    for (int k = 0; k < 4; k++) frame.push_back(fcs[8 * k +: 8]);
+    return frame;
+  endfunction
+
+  task automatic send_frame(frame_t frame);
+    @(negedge rx_clk);
+    for (int k = 0; k < 7; k++) begin
+      rx_dv = 1'b1;
+      rx_data = 8'h55;
+      @(negedge rx_clk);
+    end
+    rx_data = 8'hD5;
+    foreach (frame[k]) begin
+      @(negedge rx_clk);
+      rx_data = frame[k];
+    end
+    @(negedge rx_clk);
+    rx_dv = 1'b0;
+    rx_data = 8'h01;
+  endtask
+
+  int echo_requests = 0;
+
+  initial begin
+    string echo_file;
+    int    handle, count, number, payload;
+    real   at;
+    if ($value$plusargs("echo=%s", echo_file)) begin
+      handle = $fopen(echo_file, "r");
+      if (handle == 0) $fatal(1, "cannot read %s", echo_file);
+      while (!$feof(handle)) begin
+        count = $fscanf(handle, "%f %d %d\n", at, number, payload);
+        if (count == 3) begin
+          if (at > $realtime) #(at - $realtime);
+          send_frame(echo_request(number, payload));
+          echo_requests++;
+        end
+      end
+      $fclose(handle);
+    end
+  end
+
   task automatic phase(string name);
     $display("PHASE %s %0.1f", name, $realtime);
   endtask
@@ -688,6 +810,7 @@ module fault_datapath_tb;
     $display("STIMULUS frames %0d records %0d bus_errors %0d ok %0d check %0d address %0d refused %0d",
              frames_sent, records_sent, bus_errors, statuses[0], statuses[1],
              statuses[2], statuses[3]);
+    $display("STIMULUS echo_requests %0d echo_replies %0d", echo_requests, echo_replies);
     $display("RESULT differences 0 unrepaired 0");
     $finish;
   end

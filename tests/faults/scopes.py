@@ -1083,8 +1083,8 @@ SEGMENT_NAMES = ("leading", "trailing")
 #   entry         a segment's flags gain bit 3, its trigger entry was uncorrectable
 #   fit status    the changed fit has status bit 6
 #   frame error   the frame ends with tx_er, so the receiver drops it
-# The Ethernet receive buffer has no mark in the record format, so any record
-# that it changes fails.
+# An echo reply is judged like a record packet. It must equal the clean run's
+# reply or carry the frame error mark.
 RAM_MARKS = {
     "external SRAM": ("sample", "packet count", "record count"),
     "segment 0 halves": ("sample", "packet count", "record count"),
@@ -1098,7 +1098,7 @@ RAM_MARKS = {
     "fit event queue": ("fit status",),
     "segment 0 trigger entry FIFO": ("entry",),
     "segment 1 trigger entry FIFO": ("entry",),
-    "Ethernet receive buffer": (),
+    "Ethernet receive buffer": ("frame error",),
 }
 
 
@@ -1261,6 +1261,36 @@ def record_changes(golden, faulty):
     return changes
 
 
+def answer_changes(golden, faulty):
+    """Every difference between the echo replies of the clean and the upset run, keyed by sequence number, each
+    with the frame error mark where the upset run's reply ended with tx_er."""
+    def answers(frames):
+        found = {}
+        for frame in frames:
+            if frame["port"] != RECORD_PORT:
+                key = (frame["pulse"], sum(1 for other in found if other[0] == frame["pulse"]))
+                found[key] = frame
+        return found
+
+    before, after = answers(golden), answers(faulty)
+    changes = []
+    for key in sorted(set(before) | set(after)):
+        old, new = before.get(key), after.get(key)
+        marks = {"frame error"} if new and new.get("errored") else set()
+        if new is None:
+            what = "missing"
+        elif old is None:
+            what = "not in the clean run"
+        elif old["hash"] != new["hash"]:
+            what = "changed"
+        elif new.get("errored") != old.get("errored"):
+            what = "ended with tx_er"
+        else:
+            continue
+        changes.append({"pulse": key[0], "what": f"echo reply {key[0]}: {what}", "marks": marks})
+    return changes
+
+
 class RamChip(Datapath):
     """Single and double errors in words of every RAM of the datapath block and the external SRAM."""
     name = "ram_chip"
@@ -1292,11 +1322,32 @@ class RamChip(Datapath):
             pulse.update(tail_words=self.tail_words, tail_amplitude=self.tail_amplitude, tail_noise=self.tail_noise)
         return pulses, end_word
 
+    # Echo requests keep the Ethernet receive buffer busy in the upset
+    # intervals, at these offsets from the interval's start, away from the
+    # pulse and the check points.
+    echo_offsets = (8000.0, 40000.0, 80000.0, 120000.0)
+    echo_payload = 36
+    echo_first_byte = 38
+
     def prepare(self, out):
         # upsets go into the first intervals only, so the memory log stays short
         super().prepare(out)
-        self.plusargs.append("+frame_payload")
+        lines = []
+        for interval in range(1, self.ram_intervals + 1):
+            for offset in self.echo_offsets:
+                lines.append(f"{self.checks[interval - 1] + offset:.1f} {len(lines) + 1} {self.echo_payload}")
+        (out / "echo.txt").write_text("\n".join(lines) + "\n")
+        self.echo_count = len(lines)
+        self.plusargs += ["+frame_payload", f"+echo={out / 'echo.txt'}"]
         self.clean_plusargs += ["+log_memory", f"+log_to={self.checks[self.ram_intervals]}"]
+
+    def check_clean(self, seen):
+        problems = super().check_clean(seen)
+        counts = stimulus_counts(seen["stimulus"])
+        if counts.get("echo_requests") != self.echo_count or counts.get("echo_replies") != self.echo_count:
+            problems.append(f"{counts.get('echo_replies')} echo replies to {counts.get('echo_requests')} requests, "
+                            f"{self.echo_count} sent")
+        return problems
 
     def observe_design(self, design):
         super().observe_design(design)
@@ -1307,8 +1358,12 @@ class RamChip(Datapath):
         the external SRAM. A read line covers one word read from its first to its last time, and a LUT RAM
         read line names every cell with that read address."""
         self.writes, self.reads = {}, {}
+        self.echo_spans = []
         for line in text.splitlines():
             fields = line.split()
+            if fields and fields[0] == "ECHO" and len(fields) == 6:
+                self.echo_spans.append((float(fields[2]), float(fields[3])))
+                continue
             if not fields or fields[0] not in ("WRITE", "READ") or len(fields) != (4 if fields[0] == "WRITE" else 5):
                 continue
             name = fields[1].rsplit(".", 1)[-1]
@@ -1389,6 +1444,13 @@ class RamChip(Datapath):
             return None
         return self.word_time(edge) + 700.0, self.word_time(edge) + 2400.0
 
+    def echo_read(self, address, read):
+        """Whether a receive buffer word is read for the body of an echo reply. A word holds two frame bytes, and
+        the transmitter reads every word in turn, so only the reads of the body's words within a reply count."""
+        first = self.echo_first_byte // 2
+        last = (self.echo_first_byte + 4 + self.echo_payload - 1) // 2
+        return first <= address <= last and any(start <= read <= end for start, end in self.echo_spans)
+
     def read_windows(self, name, cell):
         """Words of a cell that the clean run writes and reads again in one of the upset intervals, as
         (address, earliest upset, read, interval, in the busy span). An upset between the write and the read
@@ -1412,6 +1474,9 @@ class RamChip(Datapath):
                 continue
             start = max(written, self.checks[interval - 1] + 50.0) + 10.0
             if self.upset_times(start, last)[0] > self.upset_times(start, last)[1]:
+                continue
+            if name == "Ethernet receive buffer":
+                windows.append((address, start, last, interval, self.echo_read(address, last)))
                 continue
             drain = self.drain_span(name, interval)
             if drain:
@@ -1438,7 +1503,12 @@ class RamChip(Datapath):
             upset.update(address=address, bits=bits, name=f"SRAM word {address} bits {bits}")
             return upset
         memory = self.design.memories[cell]
-        if memory["type"] == "DP16KD":
+        if name == "Ethernet receive buffer":
+            # both bits in one byte's codeword, among the bits that the cell stores
+            half = rng.randrange(2)
+            used = [9 * half + bit for bit in self.stored_bits(memory)]
+            bits = rng.sample(used, 2) if double else [rng.choice(used)]
+        elif memory["type"] == "DP16KD":
             width = int(str(memory["parameters"].get("DATA_WIDTH_A", "18")), 2)
             address += rng.randrange(2) if width == 36 else 0
             bits = rng.sample(range(18), 2) if double else [rng.randrange(18)]
@@ -1446,6 +1516,20 @@ class RamChip(Datapath):
             bits = rng.sample(range(4), 2) if double else [rng.randrange(4)]
         upset.update(cell=cell, address=address, bits=bits, name=f"{name} cell {cell} word {address} bits {bits}")
         return upset
+
+    def stored_bits(self, memory):
+        """Bits of a 9-bit wide DP16KD entry whose data input is driven, from the netlist."""
+        module = self.design.modules[self.design.top]
+        for part in memory["path"][:-1]:
+            module = self.design.modules[module["cells"][part]["type"]]
+        connections = module["cells"][memory["path"][-1]]["connections"]
+        if str(memory["parameters"].get("DATA_WIDTH_A", "")).lstrip("0") != "1001":
+            raise SystemExit(f"{self.name}: {'.'.join(memory['path'])} is not 9 bits wide")
+        bits = [bit for bit in range(9) if any(isinstance(net, int) for port in (f"DIA{bit}", f"DIB{bit}")
+                                               for net in connections.get(port, []))]
+        if not bits:
+            raise SystemExit(f"{self.name}: {'.'.join(memory['path'])} stores no bit")
+        return bits
 
     def interval_jobs(self, targets, rng):
         groups = self.ram_groups()
@@ -1497,6 +1581,8 @@ class RamChip(Datapath):
                                             run["frames"]["g"].get(interval, []))
             pulses |= found
             other += others
+        answers = answer_changes([frame for k in intervals for frame in clean["frames"]["g"].get(k, [])],
+                                 [frame for k in intervals for frame in run["frames"]["g"].get(k, [])])
         permit = self.permit_differences(run, clean, intervals)
         flops = [self.flop_names[int(index)] for index in run["flops"].get(last, [])]
         counters = sorted({c for k in intervals for c in self.counter_differences(run, clean, k)})
@@ -1508,14 +1594,16 @@ class RamChip(Datapath):
         elif flops and not single:
             record.update(verdict="pending", detail="")
         elif upset["kind"] == "single":
-            if pulses or other:
+            if answers:
+                record.update(verdict="corrupt", detail=answers[0]["what"])
+            elif pulses or other:
                 record.update(verdict="corrupt", detail=f"records of pulses {record['spoiled']} differ")
             elif flops and not all(self.counter_flop.search(name) for name in flops):
                 record.update(verdict="unrepaired", detail=f"flops differ at the end, first {flops[0]}")
             else:
                 record.update(verdict="masked", detail="")
-        elif pulses or other:
-            self.judge_marks(record, upset, run, clean, intervals, other)
+        elif pulses or other or answers:
+            self.judge_marks(record, upset, run, clean, intervals)
         elif counters:
             record.update(verdict="counted", detail=f"counters {counters}")
         elif stored:
@@ -1531,7 +1619,7 @@ class RamChip(Datapath):
             record["observed"] = record["verdict"] in ("flagged", "not_flagged", "counted")
         return record
 
-    def judge_marks(self, record, upset, run, clean, intervals, other):
+    def judge_marks(self, record, upset, run, clean, intervals):
         """Verdict of a double error that changed frames: each change must carry a mark of its memory."""
         allowed = RAM_MARKS.get(upset["memory"])
         if allowed is None:
@@ -1542,17 +1630,15 @@ class RamChip(Datapath):
         golden = [frame for k in intervals for frame in clean["frames"]["g"].get(k, [])]
         faulty = [frame for k in intervals for frame in run["frames"]["g"].get(k, [])]
         try:
-            changes = record_changes(golden, faulty)
+            changes = record_changes(golden, faulty) + answer_changes(golden, faulty)
         except ValueError as error:
             record.update(verdict="error", detail=str(error))
             return
         unmarked = [change for change in changes if not change["marks"] & set(allowed)]
         record["changes"] = [f"pulse {c['pulse']} {c['what']}, marks {', '.join(sorted(c['marks'])) or 'none'}"
                              for c in changes][:10]
-        if other:
-            record.update(verdict="not_flagged", detail=f"{other} frames other than records differ")
-        elif not changes:
-            record.update(verdict="not_flagged", detail="record frames differ in their order only")
+        if not changes:
+            record.update(verdict="not_flagged", detail="frames differ in their order only")
         elif unmarked:
             record.update(verdict="not_flagged",
                           detail=f"{len(unmarked)} of {len(changes)} changes without a mark of this memory "

@@ -11,8 +11,8 @@ import campaign  # noqa: E402
 import scopes  # noqa: E402
 
 
-def judge(scope, case, upset, single=False):
-    clean = campaign.parse_intervals((CASES / "clean_interval.log").read_text())
+def judge(scope, case, upset, single=False, clean_case="clean_interval.log"):
+    clean = campaign.parse_intervals((CASES / clean_case).read_text())
     run = campaign.parse_intervals((CASES / case).read_text())
     scope.groups = {}
     scope.flop_names = [f"flop{k}" for k in range(17)] + ["fit.engine.state[2]"]
@@ -375,3 +375,77 @@ def test_segment_half_upsets_aim_at_drain_reads(tmp_path):
     assert {(upset["address"], upset["read_at"]) for upset in upsets} == {(7, 21016.7)}
     assert all(20131.2 < upset["time"] < 21016.7 for upset in upsets)
 
+
+
+def test_changed_echo_reply_without_tx_er_fails():
+    upset = memory_upset("Ethernet receive buffer")
+    record = judge(scopes.RamChip(), "echo_changed.log", upset, clean_case="clean_echo.log")
+    print(f"echo reply changed without tx_er: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "not_flagged"
+    assert "echo reply 7: changed" in record["detail"]
+    assert record["verdict"] in scopes.RamChip.failing
+
+
+def test_echo_reply_ended_with_tx_er_passes():
+    upset = memory_upset("Ethernet receive buffer")
+    record = judge(scopes.RamChip(), "echo_dropped.log", upset, clean_case="clean_echo.log")
+    print(f"echo reply ended with tx_er: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "flagged"
+    assert record["observed"] and record["counters"] == [0]
+
+
+def test_frame_error_does_not_count_for_other_memories():
+    record = judge(scopes.RamChip(), "echo_dropped.log", memory_upset("fit trace buffer 0"),
+                   clean_case="clean_echo.log")
+    assert record["verdict"] == "not_flagged"
+
+
+def test_single_error_that_drops_an_echo_reply_fails():
+    upset = memory_upset("Ethernet receive buffer", "single")
+    record = judge(scopes.RamChip(), "echo_dropped.log", upset, clean_case="clean_echo.log")
+    print(f"single error, echo reply ended with tx_er: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "corrupt"
+
+
+def test_missing_echo_reply_fails():
+    upset = memory_upset("Ethernet receive buffer")
+    record = judge(scopes.RamChip(), "double_flagged.log", upset, clean_case="clean_echo.log")
+    print(f"echo reply missing: {record['verdict']} {record['detail']}")
+    assert record["verdict"] == "not_flagged"
+
+
+class ReceiveBufferDesign:
+    """The receive buffer as two 2048 x 9 EBRs, the second storing codeword bits 9 to 12 in its bits 0 to 3."""
+    top = "block"
+    names = ["ethernet.buffer_storage.storage.0.0", "ethernet.buffer_storage.storage.0.1"]
+    memories = [{"path": [name], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "00000000000000000000000000001001"}}
+                for name in names]
+    modules = {"block": {"cells": {
+        names[0]: {"connections": {f"DIA{bit}": [100 + bit] for bit in range(9)}},
+        names[1]: {"connections": {f"DIA{bit}": [200 + bit] if bit < 4 else ["0"] for bit in range(9)}}}}}
+
+
+def test_receive_buffer_upsets_aim_at_echo_reads(tmp_path):
+    scope = scopes.RamChip()
+    scope.prepare(tmp_path)
+    scope.design = ReceiveBufferDesign()
+    scope.observe_writes((CASES / "echo_reads.log").read_text())
+    upsets = [upset for job in scope.interval_jobs([], random.Random(scope.name)) for upset in job["upsets"]
+              if upset["memory"] == "Ethernet receive buffer"]
+    words = sorted({upset["address"] for upset in upsets})
+    print(f"receive buffer upsets aimed at words {words}, bits {sorted({tuple(u['bits']) for u in upsets})[:6]}")
+    assert len(upsets) == scope.per_group
+    assert scope.echo_spans == [(28400.0, 29120.0)]
+
+    # only the reads of the body's words during the reply
+    for upset in upsets:
+        assert 19 <= upset["address"] <= 38
+        assert upset["read_at"] == 28408.0 + 16 * (upset["address"] - 15)
+        assert 27700.0 + 16 * upset["address"] < upset["time"] < upset["read_at"]
+
+    # both bits of a double error in one stored byte, and none in an unused bit
+    for upset in upsets:
+        halves = {bit // 9 for bit in upset["bits"]}
+        stored = range(9) if upset["cell"] == 0 else range(4)
+        assert len(halves) == 1 and all(bit % 9 in stored for bit in upset["bits"])
+        assert len(upset["bits"]) == (2 if upset["kind"] == "double" else 1)

@@ -49,7 +49,7 @@ REG_PULSE_COUNT = 0x0020
 REG_TRIPS = 0x0021
 REG_CLOCK_LOSSES = 0x0022
 REG_COUNTER_BASE = 0x0030
-COUNTERS = 19
+COUNTERS = 20
 COUNTER_RECORDS = 11
 COUNTER_PACKETS_SENT = 12
 REG_FLASH_ADDR = 0x0100
@@ -534,7 +534,7 @@ def register_map():
         steps.read(addr, value)
 
     # unmapped addresses on every path
-    for addr in (0x0013, 0x001C, 0x001F, 0x0024, 0x002F, 0x0043, 0x00FF, 0x0200, 0x8000, 0xFFFF):
+    for addr in (0x0013, 0x001C, 0x001F, 0x0024, 0x002F, 0x0044, 0x00FF, 0x0200, 0x8000, 0xFFFF):
         steps.read(addr, status=2, data=0xC0DE0000 | addr)
         steps.write(addr, 0x5EED0000 | addr, status=2)
 

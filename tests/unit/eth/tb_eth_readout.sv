@@ -42,6 +42,7 @@ module tb_eth_readout;
   logic [31:0] rsp_data = '0;
   logic [7:0]  rsp_status = '0;
   logic [15:0] sent_gray, dropped_gray, fifo_corrected_gray, fifo_uncorrectable_gray;
+  logic [15:0] buffer_uncorrectable_gray;
 
   eth_readout #(
     .PHY_ADDRESS    (PHY_ADDRESS),
@@ -501,6 +502,20 @@ module tb_eth_readout;
     end
   endtask
 
+  // flip bits of one receive buffer byte just after the receiver writes it
+  task automatic corrupt_buffer_byte(int address, logic [12:0] mask);
+    forever begin
+      @(negedge eth_rx_clk);
+      if (dut.buffer_we && dut.buffer_wr_addr == 11'(address)) begin
+        @(posedge eth_rx_clk);
+        #1;
+        $display("     corrupting receive buffer byte %0d: %h", address, dut.buffer_storage.storage[address]);
+        dut.buffer_storage.storage[address] = dut.buffer_storage.storage[address] ^ mask;
+        return;
+      end
+    end
+  endtask
+
   // two figures in one checked value, printed as first * 4096 + second
   function automatic longint pair(longint first, longint second);
     return first * 4096 + second;
@@ -721,7 +736,7 @@ module tb_eth_readout;
 
   initial begin
     bytes_t payload, expected;
-    int sent_before, dropped_before;
+    int sent_before, dropped_before, errors_before;
     longint start_time;
     void'($value$plusargs("break=%d", break_id));
     if (break_id != 0) $display("eth: expectation of check %0d planted wrong", break_id);
@@ -963,6 +978,30 @@ module tb_eth_readout;
 
     check_value(82, "no read of an empty record FIFO", empty_reads, 0);
     check_value(83, "prefetch queue never above eight words", queue_peak <= 8 ? 1 : 0, 1);
+
+    // data byte 10 of the echo lies at frame offset 52
+    $display("eth: receive buffer errors in an echo request");
+    payload = pattern(32, 31);
+    errors_before = gray_value(buffer_uncorrectable_gray);
+    fork
+      corrupt_buffer_byte(52, 13'h0004);
+      phy_send(ethernet(LOCAL_MAC, PEER_MAC, 16'h0800, ipv4(8'd1, PEER_IP, LOCAL_IP, 16'h123C, 16'h0000, 8'd128, icmp_echo(8'd8, 16'h0101, 16'h000F, payload))), 0, 0);
+    join
+    expect_frame(84, "echo reply with a single error in the buffer sent whole", reply_frame(8'd1, icmp_echo(8'd0, 16'h0101, 16'h000F, payload)));
+    check_value(85, "no tx_er for a corrected echo byte", captured_error_first[(taken - 1) % 32], -1);
+    fork
+      corrupt_buffer_byte(52, 13'h0005);
+      phy_send(ethernet(LOCAL_MAC, PEER_MAC, 16'h0800, ipv4(8'd1, PEER_IP, LOCAL_IP, 16'h123D, 16'h0000, 8'd128, icmp_echo(8'd8, 16'h0101, 16'h0010, payload))), 0, 0);
+    join
+    take_errors();
+    check_value(86, "uncorrectable echo byte sets tx_er from that byte to the end",
+                pair(error_first, error_after), pair(8 + 52, 0));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(87, "only the uncorrectable echo byte counted", gray_value(buffer_uncorrectable_gray) - errors_before, 1);
+    payload = pattern(32, 32);
+    phy_send(ethernet(LOCAL_MAC, PEER_MAC, 16'h0800, ipv4(8'd1, PEER_IP, LOCAL_IP, 16'h123E, 16'h0000, 8'd128, icmp_echo(8'd8, 16'h0101, 16'h0011, payload))), 0, 0);
+    expect_frame(88, "next echo reply sent whole", reply_frame(8'd1, icmp_echo(8'd0, 16'h0101, 16'h0011, payload)));
+    check_value(89, "no tx_er in the next echo reply", captured_error_first[(taken - 1) % 32], -1);
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");
