@@ -114,7 +114,10 @@ ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant a
 # so the release runs those cases once, with coverage.
 BENCH_PARTS := ci tb-full tb-coverage tb-netlist accuracy
 
+# The unit suites run pytest under PYTHON, so check it first rather than
+# fail an hour into the benches.
 release:
+	@$(PYTHON) -c "import numpy, pytest" || { echo "release: $(PYTHON) lacks NumPy or pytest, give PYTHON= a Python 3 with both"; exit 1; }
 	$(MAKE) synth
 	$(MAKE) -j1 release-timing > $(BUILD)/release-timing.log 2>&1 & \
 	  $(MAKE) -k $(BENCH_PARTS); benches=$$?; \

@@ -33,7 +33,7 @@ The CI test command is `make ci`.
 | `make accuracy` | Bit-exact fit against the double-precision fit, 200 pulses at 40 dB SNR |
 | `make model` | Every Murphi target of the ownership, SRAM pipeline and training models; `make model-ci` runs the part that CI runs, and the `ownership` and `clock-loss` targets (about 100 and 175 s) stay outside CI |
 | `make faults SCOPE=control` | Netlist fault campaign of one protected block, or with `SCOPE=datapath` of the datapath against a stored clean run; `make faults-plant` shows the datapath judge failing on a planted upset (outside CI) |
-| `make -j6 release` | The release runs from a clean checkout: synthesis, then the four routes with the benches beside them (`make -j6` gives the benches five job slots next to the routes), then the flash image. The directed and reset cases run once, in the coverage build, which judges each against the model |
+| `make -j6 release PYTHON=/usr/bin/python3` | The release runs from a clean checkout, with a `PYTHON` that has NumPy and pytest (the release stops at once otherwise): synthesis, then the four routes with the benches beside them (`make -j6` gives the benches five job slots next to the routes), then the flash image. The directed and reset cases run once, in the coverage build, which judges each against the model |
 
 Stages are redone when the content of their inputs changes. Build output
 goes to `build/`.
