@@ -48,21 +48,18 @@ of the die. The last fully routed RTL is that of 9e67ca3 (round 10).
 
 ### Release 1.0
 
-Release 1.0 is not reached. On 9e67ca3 seeds 2 and 3 meet every clock of
-the clock table with no hold violation, every crossing, RAM crossing and
-I/O margin is within its bound and the flow packs their bitstreams, but
-the committed seed 1 misses dp_clk (77.6 MHz), sram_clk (93.0) and
-eth_tx_clk (118.8), and seed 4 misses sram_clk (88.3), so
-`make release-timing` fails. The first full route that met every clock
-was seed 4 of 7a5b545. sram_clk had missed on every routed seed of eight
-earlier rounds (best 94.1 MHz); the drain grant built from flops and the
-second command stage closed it on three of five routed seeds of 7a5b545
-and 9e67ca3. On the landing RTL only seed 1 finished before the session's runs
-were stopped: dp_clk and eth_tx_clk meet there, and sram_clk reaches 83.6
-MHz on a loop of the fit engine's state through a LUT placed across the
-die (`runs/pnr-round12-2026-12-24.md`). `make -j6 release` was not run on
-the landing RTL, so the netlist, coverage, full-length and flash-image
-figures below are of 613ae93.
+The release RTL is that of 40e785a, tagged release-1.0 at 8bc394c with
+seed 1 committed. Its release run routed four seeds: seeds 1 and 4 meet
+every clock with no hold violation and pass every region, network,
+crossing, RAM crossing and I/O budget check (seed 1: dp_clk 89.0, sram_clk
+112.7, eth_tx_clk 137.1 MHz), and the flash image was built from seed 1.
+Release 1.0 is not declared, because `make release` has not run to its end
+on the tagged commit: the run committed seed 3 (sram_clk 97.5 MHz), ran
+two unit suites under an interpreter without pytest, and its coverage run
+had not finished (`runs/release-40e785a-2026-12-24.md`). Main after the tag
+carries the phantom-lead numbering (D51) and the receive buffer's error
+handling, which are not routed. The figures below that name older commits
+stay as they were.
 
 ### Met
 
