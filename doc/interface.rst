@@ -11,183 +11,200 @@ Analyzer specification explains how the design produces it.
 Top-level ports
 ---------------
 
-The ports are those of ``algedi_top``. Each LVDS input is named by its true
-pin, and the LPF places the pair on that pin with a 100 ohm termination.
-The complement pin is taken with it. Bit ``j`` of a bus is on the ``j``-th
-pin of its list.
+The ports are those of ``algedi_top``. The Pin and bank plan document gives
+the pin, site, bank and I/O standard of every port bit and the VCCIO of
+every bank. The plan is generated from the LPF, and the LPF check
+(``scripts/check_lpf.py``) compares every port with the pin database of the
+device, its bank with the plan and its I/O standard with the bank's VCCIO.
+Each LVDS input is named by its true pin, and the LPF places the pair on
+that pin with a 100 ohm termination.
+
+The clock column gives the clock that launches an output or takes an input.
+The In reset column gives what an output does while the reset of that
+clock's domain is asserted (see Resets in the Analyzer specification). An
+input marked asynchronous is taken by a synchronizer in each control copy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 7 6 18 22 25
+   :widths: 20 6 6 16 22 30
 
    * - Port
      - Dir
-     - Bank
-     - I/O standard
-     - Pins
+     - Width
+     - Clock
+     - In reset
      - Function
    * - ``osc_50m``
      - in
-     - 7
-     - LVCMOS33
-     - C2 (ULC_GPLL0T_IN)
+     - 1
+     - is ctrl_clk
+     -
      - 50 MHz oscillator, drives ctrl_clk and the PLL
    * - ``adc_a_dco``
      - in
-     - 6
-     - LVDS
-     - H2 (PCLKT6_0)
+     - 1
+     - is the port A clock
+     -
      - port A clock, 160 MHz
-   * - ``adc_a_data[11:0]``
+   * - ``adc_a_data``
      - in
-     - 6
-     - LVDS
-     - H3 K2 L2 N1 P4 R4 V4 W4 T3 P2 V1 V3
-     - port A lanes, bit ``j`` of the even samples
-   * - ``adc_spi_sclk``, ``adc_spi_csn``, ``adc_spi_sdio``
-     - out, out, inout
-     - 6
-     - LVCMOS25, slow
-     - K3, L3, K1
-     - ADC SPI, 12.5 MHz, SDIO driven only
-   * - ``adc_reset_n``
-     - out
-     - 6
-     - LVCMOS25, slow
-     - L1
-     - ADC reset, low for 64 ctrl_clk cycles after a ctrl_clk reset
+     - 12
+     - ``adc_a_dco``, both edges
+     -
+     - port A lanes, bit ``j`` of the even samples on bit ``j``
    * - ``adc_b_dco``
      - in
-     - 3
-     - LVDS
-     - H25 (PCLKT3_0)
+     - 1
+     - is the port B clock
+     -
      - port B clock, 160 MHz
-   * - ``adc_b_data[11:0]``
+   * - ``adc_b_data``
      - in
-     - 3
-     - LVDS
-     - H24 K25 L25 N26 P23 R23 V23 W23 T24 P25 V26 V24
-     - port B lanes, bit ``j`` of the odd samples
-   * - ``sram_dq[71:0]``
+     - 12
+     - ``adc_b_dco``, both edges
+     -
+     - port B lanes, bit ``j`` of the odd samples on bit ``j``
+   * - ``adc_spi_sclk``
+     - out
+     - 1
+     - ctrl_clk
+     - low
+     - ADC SPI clock, ctrl_clk / 4 (12.5 MHz) during a frame
+   * - ``adc_spi_csn``
+     - out
+     - 1
+     - ctrl_clk
+     - high
+     - ADC SPI chip select
+   * - ``adc_spi_sdio``
      - inout
-     - 0 (bits 31:0), 1 (bits 71:32)
-     - LVCMOS33, 8 mA, fast
-     - see the table below
+     - 1
+     - ctrl_clk
+     - released
+     - ADC SPI data, driven while ``adc_spi_csn`` is low and never read
+   * - ``adc_reset_n``
+     - out
+     - 1
+     - ctrl_clk
+     - low, and for 64 cycles after the reset
+     - ADC reset
+   * - ``sram_dq``
+     - inout
+     - 72
+     - sram_clk
+     - released once the writes issued before the reset have their data
      - SRAM data, bits 35:0 to SRAM 0 and 71:36 to SRAM 1
-   * - ``sram_addr[18:0]``
+   * - ``sram_addr``
      - out
-     - 7
-     - LVCMOS33, 8 mA, fast
-     - D4 D3 B1 B3 D2 E1 E3 D1 F2 F1 E4 F3 F5 F4 H6 J6 K6 H4 L5
+     - 19
+     - sram_clk
+     - not defined while ``sram_ce_n`` is high
      - SRAM word address, shared
-   * - ``sram_we_n``, ``sram_ce_n``
+   * - ``sram_ce_n``, ``sram_we_n``
      - out
-     - 7
-     - LVCMOS33, 8 mA, fast
-     - K5, J4
-     - SRAM write enable and chip enable, shared
+     - 1 each
+     - sram_clk
+     - high (deselect) from the third edge
+     - SRAM chip enable and write enable, shared
    * - ``sram_adv_ld``, ``sram_oe_n``, ``sram_cke_n``
      - out
-     - 7
-     - LVCMOS33, 8 mA, fast
-     - M6, M4, K4
+     - 1 each
+     - none
+     - low
      - held low
-   * - ``sram_clk_out[1:0]``
+   * - ``sram_clk_out``
      - out
-     - 7
-     - LVCMOS33, 12 mA, fast
-     - C4 C3
-     - forwarded 100 MHz clocks, bit 0 to SRAM 0
+     - 2
+     - PLL CLKOS3
+     - runs
+     - forwarded 100 MHz clocks, bit 0 to SRAM 0, 1.5 ns ahead of sram_clk
    * - ``rgmii_rxc``
      - in
-     - 2
-     - LVCMOS25
-     - N21 (PCLKT2_0)
+     - 1
+     - is eth_rx_clk
+     -
      - RGMII receive clock, 125 MHz
-   * - ``rgmii_rxd[3:0]``, ``rgmii_rx_ctl``
+   * - ``rgmii_rxd``, ``rgmii_rx_ctl``
      - in
-     - 2
-     - LVCMOS25
-     - L22 K23 L23 M23, M21
+     - 4, 1
+     - ``rgmii_rxc``, both edges
+     -
      - RGMII receive data and control
-   * - ``rgmii_txd[3:0]``, ``rgmii_tx_ctl``, ``rgmii_txc``
+   * - ``rgmii_txd``, ``rgmii_tx_ctl``
      - out
-     - 2
-     - LVCMOS25, fast
-     - F22 F23 H21 J21, K21, H23
-     - RGMII transmit, TXC at 90 degrees to the data
-   * - ``eth_mdc``, ``eth_mdio``
-     - out, inout
-     - 2
-     - LVCMOS25, slow
-     - D23, D24
-     - PHY management
+     - 4, 1
+     - eth_tx_clk, both edges
+     - low
+     - RGMII transmit data and control
+   * - ``rgmii_txc``
+     - out
+     - 1
+     - eth_tx_clk at 90 degrees
+     - runs
+     - RGMII transmit clock, centred in the data at the pins
+   * - ``eth_mdc``
+     - out
+     - 1
+     - eth_tx_clk
+     - low
+     - PHY management clock, eth_tx_clk / 64 (1.95 MHz) during a frame
+   * - ``eth_mdio``
+     - inout
+     - 1
+     - eth_tx_clk
+     - released
+     - PHY management data
    * - ``eth_phy_reset_n``
      - out
-     - 2
-     - LVCMOS25, slow
-     - B26
-     - PHY reset, low for 2^20 eth_tx_clk cycles (8.4 ms) after reset
+     - 1
+     - eth_tx_clk
+     - low, and after the reset as given under PHY management
+     - PHY reset
    * - ``interlock_permit``
      - out
-     - 4
-     - LVCMOS33, 8 mA, slow
-     - AA22
+     - 1
+     - ctrl_clk
+     - low
      - high while RF is permitted
    * - ``postmortem_in``
      - in
-     - 4
-     - LVCMOS33
-     - AB24
-     - a rising edge freezes the SRAM ring
+     - 1
+     - asynchronous
+     -
+     - a rising edge freezes the SRAM ring. The high level must last at
+       least two ctrl_clk cycles (40 ns) to be seen.
    * - ``fiducial_in``
      - in
-     - 4
-     - LVCMOS33
-     - AA24
-     - machine timing fiducial, readable in STATUS
-   * - ``led[3:0]``
+     - 1
+     - asynchronous
+     -
+     - machine timing fiducial, its level readable in STATUS
+   * - ``led``
      - out
      - 4
-     - LVCMOS33, 4 mA, slow
-     - AB25 AA25 AE25 AD25
-     - bit 0 permit, bit 1 run, bit 2 frozen, bit 3 tripped
-   * - ``flash_csn``, ``flash_mosi``, ``flash_miso``
-     - out, out, in
-     - 8
-     - LVCMOS33
-     - AB2, AE2, AD2
-     - configuration flash, clocked through USRMCLK on the CCLK pin
+     - ctrl_clk
+     - 0
+     - bit 0 permit, bit 1 run state (control state 6), bit 2 frozen, bit 3
+       tripped
+   * - ``flash_csn``
+     - out
+     - 1
+     - ctrl_clk
+     - high
+     - configuration flash chip select
+   * - ``flash_mosi``, ``flash_miso``
+     - out, in
+     - 1 each
+     - ctrl_clk
+     - ``flash_mosi`` low
+     - configuration flash data, clocked through USRMCLK on the CCLK pin at
+       ctrl_clk / 4 (12.5 MHz)
 
-.. list-table:: SRAM data pins
-   :header-rows: 1
-
-   * - Bits
-     - Pins, lowest bit first
-   * - 7:0
-     - A2 A3 B4 A4 D5 C5 E6 D6
-   * - 15:8
-     - C6 B6 A5 A6 A8 A9 B8 C8
-   * - 23:16
-     - E8 D8 D9 C9 E10 D10 C10 B10
-   * - 31:24
-     - A10 A11 C11 B11 E11 D11 A12 A13
-   * - 39:32
-     - E13 E14 D13 D14 C13 C14 B13 B14
-   * - 47:40
-     - A14 A15 D16 E16 B16 C16 A16 A17
-   * - 55:48
-     - B17 C17 D17 E17 C18 D18 E19 D19
-   * - 63:56
-     - C19 B19 A18 A19 A21 A22 B21 C21
-   * - 71:64
-     - D21 E21 C22 D22 A23 B23 A24 A25
-
-The Pin and bank plan document gives every port bit with its pin, site,
-bank and I/O standard, and the VCCIO of every bank. It is generated from
-the LPF. The LPF check (``scripts/check_lpf.py``) compares every port with
-the pin database of the device, its bank with the plan and its I/O
-standard with the bank's VCCIO.
+``interlock_permit`` and ``led`` are the vote of the three control copies,
+so a reset of one copy alone changes neither. ``postmortem_in`` held high
+while a ctrl_clk reset ends counts as a rising edge, and the ring freezes
+again. The eth_tx_clk domain is also reset by a PLL unlock, which resets
+the PHY again.
 
 ADC control
 -----------
@@ -264,7 +281,8 @@ Of those, the analyzer answers:
 * an ICMP echo request in an IPv4 packet to LOCAL_IP of 28 to 1,500 bytes,
   with an echo reply that carries the request's identifier, sequence
   number and data (a reply whose data meets an uncorrectable byte of the
-  receive buffer ends with TX_ER, see Status counters),
+  receive buffer ends with TX_ER, see Status counters, whereas the release
+  RTL sends that byte as read),
 * a register request (see Register bus packets) in a UDP datagram to port
   41000 with a UDP length of 22 and an IP length of 42.
 
@@ -279,15 +297,36 @@ checksum. UDP datagrams are sent with a checksum of 0. Answers leave from
 UDP port 41000, or as ARP and ICMP replies, to the MAC address, IP address
 and port of the request. Record packets leave from UDP port 41001.
 
+PHY management
+--------------
+
+The analyzer addresses the PHY at management address 0, which the PHY's
+straps must give. ``eth_phy_reset_n`` is low for 2^20 eth_tx_clk cycles (8.4
+ms) after every eth_tx_clk reset. The analyzer then reads the PHY's basic
+status register (register 1) every 2^17 eth_tx_clk cycles (1.05 ms) in a
+Clause 22 read frame of 32 preamble ones and never writes a PHY register.
+``eth_mdc`` runs at eth_tx_clk / 64 (1.95 MHz) during a frame and idles low.
+``eth_mdio`` changes after the falling edge of MDC, and the PHY's bits are
+taken at the rising edge.
+
+The link counts as up while three things hold: RXC has toggled within the
+last 2 us, the RGMII in-band status that the PHY sends between frames shows
+the link up, and the last read of the status register shows the link up (bit
+2), or the PHY did not answer it. While the link is down, record packets are
+dropped and counted at 13, and answers are discarded.
+
 Register map
 ------------
 
 Registers are 32 bits wide and addressed by word. The control copies hold
 every register below 0x0030, the status counters sit at 0x0030 to 0x0043,
 and the flash updater holds 0x0100 to 0x0103. A read or write of any other
-address returns status 2. Unused bits read as zero and are ignored on a
-write. A write of a value wider than its field keeps the low bits, except
-where a limit is given.
+address (0x0013, 0x001C to 0x001F, 0x0024 to 0x002F, 0x0044 to 0x00FF and
+0x0104 to 0xFFFF) returns status 2. A request whose check fails returns
+status 1 at every address below 0x0200 and status 2 above. Unused bits read
+as zero and are ignored on a write. A write of a value wider than its field
+keeps the low bits, except where a limit is given. In the release RTL
+(release-1.0) the counters end at 0x0042, and 0x0043 returns status 2.
 
 .. list-table::
    :header-rows: 1
@@ -318,8 +357,9 @@ where a limit is given.
    * - 0x0003
      - STATUS
      - R
-     -
-     - see the STATUS table
+     - 0x00000880
+     - see the STATUS table. Bits 4 to 6 and 10 follow the port clocks,
+       the PLL lock and ``fiducial_in`` from the first cycles after reset
    * - 0x0004
      - MAG_ON
      - RW
@@ -433,13 +473,15 @@ where a limit is given.
      - DUMP_SLOT
      - RW
      - 0
-     - a write sends the record of slot ``data[4:0]`` again from the SRAM
+     - a write sends the record of slot ``data[4:0]`` again from the SRAM.
+       A read returns the slot last written
    * - 0x0020
      - PULSE_COUNT
      - R
      - 0
-     - pulses numbered since reset. A pulse takes its number when its
-       excursion window is confirmed, so a phantom edge adds none
+     - pulses numbered since reset, 32 bits. A pulse takes its number when
+       its excursion window is confirmed, so a phantom edge adds none. The
+       release RTL numbers every leading trigger, phantom edges included
    * - 0x0021
      - TRIPS
      - R
@@ -459,7 +501,7 @@ where a limit is given.
    * - 0x0030 to 0x0043
      - COUNTERS
      - R
-     - 0
+     - 0, see below
      - 16-bit status counters, see below
    * - 0x0100
      - FLASH_ADDR
@@ -476,8 +518,8 @@ where a limit is given.
      - FLASH_COMMAND
      - RW
      - 0
-     - a write starts a flash command. A read returns the last command
-       written.
+     - a write starts a flash command. A read returns bits 3:0 of the last
+       value written, also of a refused command.
    * - 0x0103
      - FLASH_STATUS
      - R
@@ -522,54 +564,80 @@ ctrl_clk cycles (1.28 us) without a toggle of its presence divider.
 Status counters
 ~~~~~~~~~~~~~~~
 
-Each counter is 16 bits, wraps at 65,536 and is cleared by the reset of the
-domain that counts it. You read it at 0x0030 plus its index. A write returns
-status 3.
+Each counter is 16 bits and wraps at 65,536. You read it at 0x0030 plus its
+index, and a write returns status 3. A counter is kept in the clock domain
+given below and is cleared by the reset of that domain, so counter 16 is
+cleared whenever the copies hold the ADC domains, which they do after
+configuration and after every clock loss. Counters 9 and 10 can count from
+the first SRAM scrub pass after configuration, because that pass meets the
+SRAM's contents at power-up.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 14 76
 
    * - Index
+     - Domain
      - Counter
    * - 0, 1
+     - sram_clk
      - fit trace words and fit event entries corrected, uncorrectable.
        A trace word is counted when the sums pass of a fit reads it.
    * - 2
+     - sram_clk
      - edges not fitted because the trace buffer was busy
    * - 3, 4, 5
+     - sram_clk
      - leading segment buffer: codewords corrected by the drain or the
        scrubber, words found uncorrectable (also trigger entries), segments
        lost (also those of an uncorrectable trigger entry)
    * - 6, 7, 8
+     - sram_clk
      - trailing segment buffer, the same
    * - 9
+     - sram_clk
      - SRAM and header store words corrected and written back by a scrubber
    * - 10
+     - sram_clk
      - SRAM and header store words found uncorrectable by a scrubber, on
        every pass
    * - 11
+     - sram_clk
      - records completed by the record manager, and records queued again
        after a late pulse report
    * - 12, 13
+     - eth_tx_clk
      - record packets sent, record packets dropped
    * - 14, 15
+     - eth_tx_clk
      - record FIFO words corrected, uncorrectable
    * - 16
+     - dp_clk
      - port B FIFO codewords found uncorrectable, whose sample words
        leave the capture without their valid flag, flag their segment as
        blanked and set fit status bit 6 of the fits whose windows they
        reach
    * - 17
+     - sram_clk
      - record readouts cut by a new pulse's claim on their header entry,
        counted when the claim arrives
    * - 18
+     - sram_clk
      - queued records dropped by a new pulse's claim on their header
        entry, counted when the readout skips them
    * - 19
-     - receive buffer bytes found uncorrectable as an echo reply is sent
+     - eth_tx_clk
+     - receive buffer bytes found uncorrectable as an echo reply is sent.
+       The release RTL has no counter 19.
 
 Packets counted at 12 and 13 are record packets only. ARP, ICMP and
 register answers are not counted.
+
+Most counters step by at most one a clock, so a read returns a value that
+the counter held within the last few ctrl_clk cycles. Counters 0 and 1 can
+step by two in one sram_clk cycle and counter 16 by up to four in one
+dp_clk cycle. A read that meets such a step can return a value that the
+counter never held, and the next read is correct again.
 
 Flash commands
 ~~~~~~~~~~~~~~
@@ -721,9 +789,11 @@ Header packet, 72 bytes of payload:
      - u32 pulse number
    * - 8
      - u64 timestamp, ctrl_clk cycles since reset when the pulse's number
-       reached ctrl_clk, about 11 dp_clk cycles after its leading edge
+       reached ctrl_clk, about 11 dp_clk cycles after its leading edge (in
+       the release RTL, when its leading trigger reached ctrl_clk)
    * - 16
-     - u8 slot, u8 0, u16 number of sample packets that follow
+     - u8 slot (the pulse number modulo 32), u8 0, u16 number of sample
+       packets that follow
    * - 20
      - leading fit: i32 final frequency, u32 settling time (bits 23:0), u16
        overshoot, u8 fit status, u8 0, u16 blocks used, u16 0
@@ -877,8 +947,9 @@ Requests that meet
      - STATUS, PULSE_COUNT, TRIPS, CLOCK_LOSSES, TRAIN_STATUS, ID, VERSION
        and the counters are never written by a request. A write returns
        status 3 and changes nothing. A read returns the voted value in the
-       cycle of its answer, and a counter read returns one value that the
-       counter held within the last few ctrl_clk cycles.
+       cycle of its answer. A counter read returns a value that the counter
+       held within the last few ctrl_clk cycles, apart from the steps of
+       counters 0, 1 and 16 given under Status counters.
    * - A trigger setting written while the previous one is still passing
        into dp_clk
      - MAG_ON to PULSE_END and a change of the run bit are refused with
@@ -894,11 +965,12 @@ Requests that meet
        lasts clears the latch, and the excursion trips again only after it
        has ended and begun again.
    * - Freeze against a drain in progress
-     - The first frozen pulse is the first pulse that starts after the
-       freeze. A pulse that started before it completes into its slot, even
+     - The first frozen pulse is the first pulse numbered after the
+       freeze. A pulse numbered before it completes into its slot, even
        when its drain starts after the freeze. The decision is made from the
        voted freeze state. The frozen flag of a pulse report can add a
-       freeze but never remove one.
+       freeze but never remove one. In the release RTL a pulse is numbered
+       at its leading trigger.
    * - Freeze while frozen, post-mortem while frozen
      - No effect. The first frozen pulse stays as it was.
    * - Release against live pulses
@@ -957,7 +1029,13 @@ Requests that meet
        open pulse is dropped with its samples. Records leave in pulse
        order. A complete pulse waits while the pulse before it is open, and
        a pulse that never completes is closed with what it has when the
-       report of the pulse two numbers later arrives.
+       report of the pulse two numbers later arrives. A phantom edge, which
+       one datapath upset gives without RF, takes no number of its own. Its
+       segments and fits carry the number of the next numbered pulse and
+       fill that pulse's record, whose own are then dropped as repeats, and
+       every later record keeps its number. In the release RTL a phantom
+       edge takes a number and a record, and every later pulse number is one
+       higher.
    * - A pulse against a tap reload
      - The analyzer reloads the ADC lane delays 8,192 clocks (102.4 us)
        after each trailing edge, unless a new pulse starts first, and after

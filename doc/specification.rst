@@ -1616,27 +1616,32 @@ row.
      - row 58
    * - SRAM read data registers
      - 72 flops, one a pad
-     - seven by seven tiles around the pad's tile
+     - seven by seven tiles around the pad's tile, clamped to the logic
+       tiles
    * - SRAM address, chip enable and write enable outputs
      - the voter and its three register copies, for each of 21 pads
-     - seven by seven tiles around the pad's tile
+     - seven by seven tiles around the pad's tile, clamped in the same way
    * - SRAM command stage
      - the 63 flops of the first of the two triplicated stages
      - x 6 to 64, y 2 to 26
 
-Left free, the placer spread each segment unit's block RAMs and the Hilbert
-multipliers over every row of the die, so their address and data nets
-crossed it. The rows above cut the placer's wirelength by 12 % on the same
-netlist and seed. The multipliers and the segment RAMs stay out of the
-copies' bands.
+Each copy band is eight rows high, and four rows without copy cells lie
+between two bands (y 43 to 46 and 55 to 58). Left free, the placer spread
+each segment unit's block RAMs and the Hilbert multipliers over every row of
+the die, so their address and data nets crossed it. In the floorplan
+attempts of 2026-12-21 the rows above cut the placer's wirelength by 12 % on
+the same netlist and seed. The multipliers and the segment RAMs stay out of
+the copies' bands, and rows 46 and 58 lie in the gaps between them.
 
 Each unit takes whole rows. After static placement nextpnr refines the
 placement by moves of up to three tiles, with the place of a cell clamped
 into its region's bounding box, and it retries a move without end when no
 site of the region lies that close. With a region that held only part of a
-row, a cell left on the far end of that row could stall the placer. Seeds 2
-and 4 of commit 902b243 stalled in the refinement with part rows and placed
-in about 24 minutes with whole rows.
+row, a cell left on the far end of that row could stall the placer, as
+seeds 2 and 4 of commit 902b243 did. The SRAM pad boxes are seven by seven
+tiles for the same reason, because with five by five tiles the strict
+legalisation ran without end on two of four seeds of 1ec1e26 and of
+7a5b545.
 
 Tile coordinates run from x 0 at the left edge to x 126 at the right edge
 and from y 0 at the top to y 95 at the bottom. The pins, listed in the Pin
@@ -1662,7 +1667,7 @@ The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
 keep the clock targets it derived while packing when it reads the placed
 netlist back, so ``flow/route_clocks.py`` sets each clock's target of the
-table below again before routing, and the router is timing-driven towards
+Clocks table again before routing, and the router is timing-driven towards
 them. Router2 cleared the seed 2 placement of an earlier netlist only
 without targets, and on later netlists its count of overused wires fell to
 a floor of thousands and rose again.
@@ -1676,6 +1681,7 @@ netlist and an SDF file, and the flow judges these files all the same.
 ``make pnr`` fails, and packs no bitstream, when any of the following
 holds:
 
+* placement takes more than 3,600 s or routing more than 10,800 s
 * nextpnr exits with an error, or a clock misses its target in the timing
   summary, which also counts the failing endpoints of each clock by unit
 * a hold violation is reported, or a report section or the log's timing
@@ -1691,50 +1697,109 @@ The flow writes its verdict to ``verdict.txt`` in the run folder. A
 release needs the verdict ``pnr: passed`` on the committed seed 1 and on at
 least one of seeds 2 to 4 (``make release-timing``).
 
+The figures below are those of the release run of 40e785a, the RTL of
+release-1.0, given in its run record (Release run of 40e785a, 2026-12-24)
+and in the reports of its seeds 1 and 4. Seeds 2 and 3 missed sram_clk
+(92.5 and 97.5 MHz) and seed 2 also dp_clk (79.6 MHz), so their placements
+are not given.
+
+.. list-table:: Placement of the release
+   :header-rows: 1
+
+   * - Figure
+     - Seed 1
+     - Seed 4
+   * - Placement time
+     - 1,467 s
+     - 910 s
+   * - Copy cells moved back into their regions before routing
+     - 392
+     - 377
+   * - Copy cells outside their regions after routing
+     - 0 of 20,019
+     - 0 of 20,019
+   * - Router1 time
+     - 5,531 s
+     - 3,069 s
+   * - Verdict
+     - passed
+     - passed
+
+On both seeds the floorplan confined the 64 block RAMs of each segment unit
+to 104 sites, the 96 Hilbert multipliers to 104 sites, the 12 fit
+multipliers to 52, the 156 SRAM pad cells to their boxes and the 63 first
+command stage flops to theirs. Only the copy regions are checked again on
+the routed netlist. Main after release-1.0 adds the phantom-lead numbering
+and the receive buffer's error handling, which have been neither placed nor
+routed.
+
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 12 20 14 40
 
    * - Clock
      - Frequency
      - Source
+     - Network
      - Drives
    * - adc_a_eclk
      - 160 MHz
      - port A DCO, ECLKSYNCB
-     - port A IDDRX2F
+     - bank 6 edge clock
+     - port A IDDRX2F and CLKDIVF
    * - dp_clk
      - 80 MHz
      - port A CLKDIVF
-     - datapath, fit trace write, segment write, trigger parts
+     - primary
+     - datapath, fit trace write, segment write, trigger parts, port A
+       IDDRX2F slow side, port A presence divider
    * - adc_b_eclk
      - 160 MHz
      - port B DCO, ECLKSYNCB
-     - port B IDDRX2F
+     - bank 3 edge clock
+     - port B IDDRX2F and CLKDIVF
    * - adc_b_clk
      - 80 MHz
      - port B CLKDIVF
-     - port B FIFO write side
+     - primary
+     - port B FIFO write side, port B IDDRX2F slow side, port B presence
+       divider
    * - ctrl_clk
      - 50 MHz
      - oscillator pin, no PLL
+     - primary
      - control copies, interlock, watchdogs, ADC SPI, register router and
        agent, flash updater
    * - sram_clk
      - 100 MHz
      - PLL CLKOP
+     - primary
      - SRAM controller, segment read, drain, fit engine, records, record
        FIFO write side
+   * - forwarded SRAM clock
+     - 100 MHz, 1.5 ns ahead of sram_clk
+     - PLL CLKOS3
+     - primary
+     - the two ODDRX1F of ``sram_clk_out``
    * - eth_tx_clk
-     - 125 MHz, and 125 MHz at 90 degrees
-     - PLL CLKOS and CLKOS2
-     - MAC transmit, responder, forwarded TXC
+     - 125 MHz
+     - PLL CLKOS
+     - primary
+     - MAC transmit, responder, PHY management, record FIFO read side,
+       transmit data ODDRX1F
+   * - 90-degree transmit clock
+     - 125 MHz, 2 ns after eth_tx_clk
+     - PLL CLKOS2
+     - primary
+     - the TXC ODDRX1F
    * - eth_rx_clk
      - 125 MHz
      - PHY RXC
-     - MAC receive
+     - primary
+     - MAC receive, receive buffer write side, receive IDDRX1F
 
 One EHXPLLL on the oscillator runs its VCO at 500 MHz. Control runs from
 the oscillator pin directly, so it keeps running when the PLL or the ADC
@@ -1784,22 +1849,51 @@ dp_clk, ctrl_clk, eth_tx_clk and the RGMII receive clock) and the reset
 need six of the eight. adc_b_clk, the 90-degree transmit clock and the
 forwarded SRAM clock need none, but nextpnr gives each the lowest network
 free when its turn comes, so the six fit only if at most two of those three
-come before the last of the six. On the release route the two forwarded
-clocks took networks 2 and 3 and adc_b_clk came last, on network 8. The two
-forwarded clocks need primary networks for their phase: on fabric routing
-the 90-degree clock reached the TXC register 6.6 ns late on a reduced
-design. The flow fails a route in which a clock network has no routing. The port DCOs
-drive the edge clock network of their bank through ECLKSYNCB, and the
-CLKDIVF outputs drive dp_clk and adc_b_clk on primary networks. The pins of
-the clock inputs are listed in the Pin and bank plan document.
+come before the last of the six. The two forwarded clocks need primary
+networks for their phase: on fabric routing the 90-degree clock reached the
+TXC register 6.6 ns late on a reduced design. The flow fails a route in
+which a clock network has no routing. The port DCOs drive the edge clock
+network of their bank (ECLK0 of banks 6 and 3) through ECLKSYNCB. The pins
+of the clock inputs are listed in the Pin and bank plan document.
 
-The timing targets are the frequencies above, kept for nextpnr and the
-timing summary in ``scripts/clock_targets.py``: ctrl_clk (``osc_50m``) 50
-MHz, dp_clk and adc_b_clk 80 MHz, sram_clk 100 MHz, eth_tx_clk and the
-RGMII receive clock 125 MHz. The 90-degree transmit clock clocks only the
-TXC output register, whose inputs are constant, so it has no path to time.
-The 160 MHz edge clocks reach only the IDDRX2F, whose capture the training
-centres.
+On seeds 1 and 4 of the release run of 40e785a, nextpnr gave the primary
+networks in this order, and all nine were routed:
+
+.. list-table:: Primary networks of the release route
+   :header-rows: 1
+
+   * - Network
+     - Net
+   * - 0
+     - sram_clk reset
+   * - 1
+     - sram_clk
+   * - 2
+     - forwarded SRAM clock
+   * - 3
+     - 90-degree transmit clock
+   * - 4
+     - eth_rx_clk (``rgmii_rxc``)
+   * - 5
+     - ctrl_clk (``osc_50m``)
+   * - 6
+     - eth_tx_clk
+   * - 7
+     - dp_clk
+   * - 8
+     - adc_b_clk
+
+The LPF gives the input clocks their frequencies (``osc_50m`` 50 MHz, both
+DCOs 160 MHz, ``rgmii_rxc`` 125 MHz), and nextpnr derives the PLL and
+CLKDIVF outputs from them while packing. The timing targets are the
+frequencies above, kept for nextpnr and the timing summary in
+``scripts/clock_targets.py``: ctrl_clk (``osc_50m``) 50 MHz, dp_clk and
+adc_b_clk 80 MHz, sram_clk 100 MHz, eth_tx_clk and the RGMII receive clock
+125 MHz. The 90-degree transmit clock clocks only the TXC output register,
+whose inputs are constant, so it has no path to time. The forwarded SRAM
+clock clocks only the two ODDRX1F of ``sram_clk_out``, whose inputs are
+constant too. The 160 MHz edge clocks reach only the IDDRX2F and CLKDIVF,
+whose capture the training centres.
 
 Crossings
 ---------
@@ -1830,10 +1924,11 @@ Crossings
    * - dp_clk
      - ctrl_clk
      - trip level, trained flag, lead, trail and cut counts, training done,
-       settings acknowledge, reload window, training acknowledge, restart
-       flag
+       settings acknowledge, the last lead's reload flag, training
+       acknowledge, restart flag
      - trip level held 8 dp_clk clocks, 2-bit Gray counts, toggles and
-       levels, own synchronizer per copy
+       levels, own synchronizer per copy. In the release RTL the reload
+       window itself crosses in place of the last lead's reload flag.
    * - ctrl_clk
      - dp_clk
      - trigger settings, run enable, pulse count, training request
@@ -1941,8 +2036,11 @@ Crossings
    * - every domain
      - ctrl_clk
      - status counters
-     - 16-bit Gray counts moving by at most one a cycle, synchronized in
-       the register router
+     - 16-bit Gray counts, synchronized in the register router. Every
+       counter moves by at most one a cycle except counters 0 and 1 (fit,
+       up to two a sram_clk cycle) and 16 (capture, up to four a dp_clk
+       cycle), whose reads can return a value the counter never held while
+       it steps
    * - pins
      - ctrl_clk
      - post-mortem, fiducial, PLL lock
@@ -1959,7 +2057,9 @@ report and the placed netlist. Every path between two clocks must end on
 a synchronizer's first flop, fed by one register of the other clock, or
 on a register that an entry of the check's allow list names with the
 handshake that holds its data. Every routed delay must stay within the
-shorter of the two clock periods.
+shorter of the two clock periods. On seeds 1 and 4 of the release run of
+40e785a the check found 17 clock pairs and 3,014 endpoints, none rejected
+or over its bound.
 
 nextpnr times the write of a LUT RAM to its write clock and its read from
 the read address, but it has no arc from the write clock to the RAM
@@ -1970,7 +2070,8 @@ largest of the Project Trellis timing database for speed grade 8), the
 routing and logic to each read-side register and its setup time. This read
 delay must stay within the shorter of the two periods, and the arrival at
 the RAM's write inputs within the write clock's period. Dual-clock block
-RAMs are judged the same way from their clock-to-output delay.
+RAMs are judged the same way from their clock-to-output delay. The same
+seeds have 1,826 RAM read endpoints, all within their bounds.
 
 Resets
 ------
@@ -1979,16 +2080,19 @@ Every domain has its own reset, asserted asynchronously and released
 synchronously. No port accepts a transfer while the logic behind it is in
 reset: its ready is low and its valid is ignored.
 
-The sram_clk reset, which reaches 10,620 flops, leaves its synchronizer
-through a DCCA onto a primary clock network. The eth_tx_clk (2,493 flops),
-dp_clk (1,732), ctrl_clk (1,545), eth_rx_clk (1,291) and adc_b_clk (11)
-resets run on fabric routing, because the primary networks that reach
-LSR pins are needed by the clocks (see Clocks). Every release is timed to
-every flop it reaches. Pure data pipelines (the
-Hilbert, CORDIC and detection data registers) have no reset at all,
-because their valid flags flush them within their latency. The control
-copies keep their own reset synchronizers on fabric, inside their
-regions.
+The sram_clk reset leaves its synchronizer through a DCCA onto a primary
+clock network. The eth_tx_clk, dp_clk, ctrl_clk, eth_rx_clk and adc_b_clk
+resets run on fabric routing, because the primary networks that reach LSR
+pins are needed by the clocks (see Clocks). In the synthesized netlist of
+release-1.0 the domain resets drive the LSR pins of 11,374 flops (sram_clk),
+2,937 (eth_tx_clk), 1,613 (ctrl_clk), 1,534 (eth_rx_clk), 586 (dp_clk) and
+11 (adc_b_clk). Flops reset through the control copies' own synchronizers,
+or through a unit's synchronizer of another domain's reset, are not counted.
+Main adds the flops of counter 19 to the eth_tx_clk reset. Every release is
+timed to every flop it reaches. Pure data pipelines (the Hilbert, CORDIC and
+detection data registers) have no reset at all, because their valid flags
+flush them within their latency. The control copies keep their own reset
+synchronizers on fabric, inside their regions.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -2053,7 +2157,8 @@ to the DCCA's input net, which is the same signal on fabric.
      - Settings return to their defaults, the freeze is cleared, the
        permit is low, the ADC domains are held and training restarts. The
        router, the register agent, the flash updater and the ADC SPI
-       clear, and the ADC is held in reset for 64 cycles.
+       clear, and the ADC is held in reset for 64 cycles. ``interlock_permit``
+       and the LEDs are low, and ``adc_spi_csn`` and ``flash_csn`` are high.
      - The other copies outvote a copy reset alone. The dp_clk and
        adc_b_clk domains are held in reset. A pulse report in flight is
        lost. A register request in flight gets no answer. A reset of the
@@ -2079,7 +2184,8 @@ to the DCCA's input net, which is the same signal on fabric.
      - Command queue, record manager, readout, drain sides and scrubbers
        clear. The SRAM and the header store keep their contents, so a
        frozen ring survives. A command on the pins or in the command
-       stages when the reset asserts completes with its write data. The
+       stages when the reset asserts completes with its write data, and the
+       command pins show a deselect from the third edge. The
        segment write sides, the fit window writers and the dp_clk side of
        the trigger entry and fit event FIFOs follow the reset through a
        reset synchronizer in dp_clk.
@@ -2093,7 +2199,9 @@ to the DCCA's input net, which is the same signal on fabric.
      - configuration, PLL unlock
      - The MAC, the responder and the stored response clear. The network
        settings read zero until each byte has come again from the copies,
-       within 5.2 us.
+       within 5.2 us. ``rgmii_tx_ctl`` falls at the next edge, so a frame
+       in progress ends without its FCS, and the PHY is reset again (see
+       PHY management in the Analyzer interface document).
      - The record FIFO's sram_clk side is held in reset with it and takes
        no record words. After the reset it takes the rest of a packet that
        the readout was writing and drops it, so only whole packets are
@@ -2144,7 +2252,10 @@ and the interlock latch clear. The run setting does not affect it.
 
 When a port clock stops in any state after the restart, each copy drops the
 permit, reports the pulse in progress again with the clock-loss and
-no-trailing-edge flags, and stops triggers through the settings transfer.
+no-trailing-edge flags if it has taken its number (see Trigger sequencer),
+and stops triggers through the settings transfer. The release RTL numbers a
+pulse at its leading trigger, so there every pulse in progress is reported
+again.
 On the same edge it raises ``loss_seal_req`` and ``clock_stop``. The
 segment buffers then seal the half at the last word written, and the fit
 finishes with the blocks written so far. Only after ``loss_seal_ack``, or
@@ -2419,8 +2530,9 @@ the DI setup and hold of IDDRX1F and IDDRX2F, and the hold of a slice
 register. The database gives each as a minimum and a maximum for speed
 grade 8, and the budgets take whichever is worse.
 
-The margins below were read from seed 3 of the netlist of commit 902b243,
-routed by the committed flow, unless a column names another route.
+The margins below were read from seeds 1 and 4 of the release run of
+40e785a, routed by the committed flow, unless a column names another route.
+The two seeds give the same ADC and RGMII margins.
 
 ADC LVDS ports
 ~~~~~~~~~~~~~~
@@ -2471,8 +2583,10 @@ register in the controller.
 
 Times are counted from the sram_clk edge at the PLL. The forwarded clock
 reaches the SRAM through its primary network, the ODDRX1F (0.739 to 0.743
-ns), the output buffer (1.819 to 2.193 ns) and the trace, at 3.308 to
-3.686 ns. A command or write data bit reaches it through the launching
+ns), the output buffer (1.819 to 2.193 ns) and the trace, 3.308 to 3.686 ns
+after its own edge. CLKOS3 puts that edge 1.5 ns ahead, so on both release
+seeds the clock reaches the SRAM 1.808 to 2.186 ns after the sram_clk edge.
+A command or write data bit reaches it through the launching
 register's clock, the routed arrival at the pad (register, voter and
 route), the output buffer and the trace. Read data leave the SRAM at its
 clock plus its clock-to-output time and are taken by the next sram_clk
@@ -2481,61 +2595,71 @@ edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - Path
      - Seed 2 of b9ffdb4, clock with sram_clk
      - Seed 3 of b9ffdb4, clock with sram_clk
-     - Seed 3 of 902b243, clock 1.5 ns ahead
+     - Release seed 1, clock 1.5 ns ahead
+     - Release seed 4, clock 1.5 ns ahead
    * - Command setup at the SRAM
      - 2.086 ns
      - 2.782 ns
-     - 0.718 ns
+     - 4.112 ns
+     - 4.122 ns
    * - Command hold at the SRAM
      - 2.157 ns
      - 2.130 ns
-     - 3.244 ns
+     - 1.028 ns
+     - 1.307 ns
    * - Write data setup at the SRAM
      - 3.758 ns
      - 3.110 ns
-     - 1.693 ns
+     - 0.094 ns
+     - 1.346 ns
    * - Write data hold at the SRAM
      - -0.769 ns
      - -0.770 ns
      - 0.730 ns
+     - 0.731 ns
    * - Read data setup at the fabric register
      - -0.419 ns
      - -0.692 ns
-     - 1.033 ns
+     - 1.744 ns
+     - 1.696 ns
    * - Read data hold at the fabric register
      - 5.669 ns
      - 5.666 ns
-     - 4.166 ns
+     - 4.160 ns
+     - 4.160 ns
    * - Bus release, read then write after the idle cycle
      - 8.216 ns
      - 8.381 ns
-     - 9.892 ns
+     - 10.418 ns
+     - 9.981 ns
 
-With the forwarded clock in phase with sram_clk, two margins were negative on both seeds of b9ffdb4. The write data hold failed because
-a DQ output register placed next to its pad reaches the SRAM at 3.616 ns
-(0.284 + 1.013 + 1.819 + 0.5 on seed 3), before the forwarded clock's
-latest edge plus the SRAM hold and the skews (3.686 + 0.4 + 0.2 + 0.1).
-The read data setup fails because the forwarded clock, the SRAM's 3.2 ns,
-the trace, the input buffer (0.97 ns) and the routed path to the capture
-register (up to 2.22 ns on seed 3) exceed one period by 0.692 ns. The
-command paths stay positive because the voter and the route from the
-SRAM controller to the left edge take 3.9 to 5.7 ns.
+With the forwarded clock in phase with sram_clk, two margins were negative
+on both seeds of b9ffdb4. The write data hold failed because a DQ output
+register placed next to its pad reached the SRAM at 3.616 ns (0.284 +
+1.013 + 1.819 + 0.5 on seed 3), before the forwarded clock's latest edge
+plus the SRAM hold and the skews (3.686 + 0.4 + 0.2 + 0.1). The read data
+setup failed because the forwarded clock, the SRAM's 3.2 ns, the trace, the
+input buffer (0.97 ns) and the routed path to the capture register (up to
+2.22 ns on seed 3) exceeded one period by 0.692 ns. The command paths
+stayed positive because the voter and the route from the SRAM controller to
+the left edge took 3.9 to 5.7 ns.
 
 A forwarded clock that leads sram_clk by 1.5 ns adds 1.5 ns to both
 failing margins and to the command hold, and takes 1.5 ns from the setup
 margins at the SRAM and the read data hold. The PLL's fourth output gives
 it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
 which is 1.5 ns before its next edge), on a primary network, and every
-SRAM margin of the release route is positive, the smallest 0.718 ns. The
-margins that depend on
-the route (command setup and both read rows) also vary by 0.7 ns between
-seeds, because nothing holds the command voters or the DQ capture
-registers near their pins.
+SRAM margin of both release seeds is positive. The read data registers and
+the command voters are held beside their pads (see Floorplan), and their
+margins differ by less than 0.3 ns between the two seeds. The write data
+registers and their output enable are placed freely, and the write data
+setup at the SRAM differs by 1.25 ns between the seeds, down to 0.094 ns on
+seed 1, the smallest SRAM margin of the release.
 
 RGMII
 ~~~~~
@@ -2577,16 +2701,16 @@ network delays the clock into the data eye.
      - 0.579 ns
 
 The 0.034 ns is the spread of the ODDRX1F and LVCMOS25 output path between
-its minimum and maximum. The insertion difference is the delay of the 90-degree
-clock to the TXC output register less that of eth_tx_clk to the data
-output registers, and the two rows hold while it stays between -0.566 and
-0.866 ns. A 90-degree clock on fabric routing from the PLL in the upper
-left corner to bank 2 on the right edge takes several nanoseconds (6.6 ns
-in a reduced design), so it must stay on a primary network, or the TXC
-phase must be reduced by its route. Both clocks ride primary networks, and
-on the release route the insertion difference is zero. The receive rows hold for any
-insertion delay from 1.83 to 4.08 ns, which the device data sheet must
-confirm.
+its minimum and maximum. The insertion difference is the delay of the
+90-degree clock to the TXC output register less that of eth_tx_clk to the
+data output registers, and the two rows hold while it stays between -0.566
+and 0.866 ns. A 90-degree clock on fabric routing from the PLL in the upper
+left corner to bank 2 on the right edge takes several nanoseconds (6.6 ns in
+a reduced design), so it must stay on a primary network, or the TXC phase
+must be reduced by its route. Both clocks ride primary networks, and on
+seeds 1 and 4 of the release run the insertion difference is zero. The
+receive rows hold for any insertion delay from 1.83 to 4.08 ns, which the
+device data sheet must confirm.
 
 None of the budgets applies a fast-corner derate to the hold rows, because
 the database gives one corner of the speed grade.
