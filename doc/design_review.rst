@@ -1088,3 +1088,18 @@ Findings during design
        handshake votes the three flags (8300968).
      - Common, fit and segment unit suites, out-of-context timing of the
        fit
+   * - D62
+     - Status counters 0 and 1 (fit trace and event queue errors) add two
+       events in one sram_clk cycle and counter 16 (port B FIFO codewords)
+       up to four in one dp_clk cycle, yet each crosses into ctrl_clk as a
+       Gray code. Two double errors in one FIFO entry moved counter 16's
+       Gray code from 0006 to 0005, two bits in one clock, so a register
+       read at that moment can return a count the counter never held.
+     - low
+     - The three counters take the queued event counter of the segment
+       drain, which counts one event a clock and keeps the rest in a
+       backlog of up to 223.
+     - Capture unit bench (a Gray monitor and two double errors in one
+       entry, failing before the fix), fit unit bench (the same monitor;
+       the bench never gives the fit two events in one clock, so it did
+       not fail before the fix). Not in the routed release RTL.

@@ -633,11 +633,14 @@ SRAM's contents at power-up.
 Packets counted at 12 and 13 are record packets only. ARP, ICMP and
 register answers are not counted.
 
-Most counters step by at most one a clock, so a read returns a value that
-the counter held within the last few ctrl_clk cycles. Counters 0 and 1 can
-step by two in one sram_clk cycle and counter 16 by up to four in one
-dp_clk cycle. A read that meets such a step can return a value that the
-counter never held, and the next read is correct again.
+Every counter steps by at most one a clock, so a read returns a value that
+the counter held within the last few ctrl_clk cycles. Events that arrive
+together (two at counters 0 and 1, up to four at counter 16) are queued and
+counted on the following clocks. The queue holds up to 223 events (three
+at counters 9 and 10, whose two scrubbers seldom report in the same clock), and events that arrive while it is full are not counted. In the release RTL
+counters 0 and 1 step by two in one sram_clk cycle and counter 16 by up to
+four in one dp_clk cycle, so a read that meets such a step can return a
+value that the counter never held.
 
 Flash commands
 ~~~~~~~~~~~~~~

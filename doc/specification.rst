@@ -2036,11 +2036,10 @@ Crossings
    * - every domain
      - ctrl_clk
      - status counters
-     - 16-bit Gray counts, synchronized in the register router. Every
-       counter moves by at most one a cycle except counters 0 and 1 (fit,
-       up to two a sram_clk cycle) and 16 (capture, up to four a dp_clk
-       cycle), whose reads can return a value the counter never held while
-       it steps
+     - 16-bit Gray counts moving by at most one a cycle, synchronized in
+       the register router. Events that arrive together are queued. In the
+       release RTL counters 0 and 1 (fit, up to two a sram_clk cycle) and
+       16 (capture, up to four a dp_clk cycle) step by more than one
    * - pins
      - ctrl_clk
      - post-mortem, fiducial, PLL lock

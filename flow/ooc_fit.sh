@@ -9,7 +9,7 @@ mkdir -p "$out"
 echo "ooc: synthesizing settling_fit"
 yosys -q -l "$out/yosys.log" -p "read_slang $rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv \
   $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv $rtl/common/vote3.sv $rtl/common/secded_enc.sv \
-  $rtl/common/secded_dec.sv $rtl/common/async_fifo.sv $rtl/fit/fit_trace_ram.sv $rtl/fit/fit_window.sv \
+  $rtl/common/secded_dec.sv $rtl/common/async_fifo.sv $rtl/common/event_counter.sv $rtl/fit/fit_trace_ram.sv $rtl/fit/fit_window.sv \
   $rtl/fit/fit_pass.sv $rtl/fit/fit_arith.sv $rtl/fit/fit_decay.sv $rtl/fit/fit_engine.sv $rtl/fit/fit_scrub.sv \
   $rtl/fit/settling_fit.sv --top settling_fit; \
   synth_ecp5 -nowidelut -top settling_fit -json $out/settling_fit.json; tee -q -o $out/utilization.txt stat"

@@ -75,8 +75,7 @@ module adc_capture
   logic [4:0]        b_coarse_bad;
   logic [3:0]        b_paired_bad;
   logic              word_bad;
-  logic [15:0]       fifo_uncorrectable;
-  logic [15:0]       fifo_uncorrectable_next;
+  logic [2:0]        fifo_uncorrectable_events;
   logic [23:0][1:0]  offsets;
   logic [1:0]        pairing;
   port_samples_t     a_sample;
@@ -240,18 +239,14 @@ module adc_capture
   assign word_bad = |b_paired_bad;
 
   // count uncorrectable codewords read while the capture is aligned
-  assign fifo_uncorrectable_next = fifo_uncorrectable
-    + 16'(b_bad[0]) + 16'(b_bad[1]) + 16'(b_bad[2]) + 16'(b_bad[3]);
+  assign fifo_uncorrectable_events = quiet ? 3'(b_bad[0]) + 3'(b_bad[1]) + 3'(b_bad[2]) + 3'(b_bad[3]) : 3'd0;
 
-  always_ff @(posedge dp_clk or posedge dp_rst) begin
-    if (dp_rst) begin
-      fifo_uncorrectable <= '0;
-      fifo_uncorrectable_gray <= '0;
-    end else if (quiet) begin
-      fifo_uncorrectable <= fifo_uncorrectable_next;
-      fifo_uncorrectable_gray <= fifo_uncorrectable_next ^ (fifo_uncorrectable_next >> 1);
-    end
-  end
+  event_counter #(.EVENT_BITS(3)) fifo_uncorrectable_counter (
+    .clk        (dp_clk),
+    .rst        (dp_rst),
+    .events     (fifo_uncorrectable_events),
+    .count_gray (fifo_uncorrectable_gray)
+  );
 
   // training
   capture_train #(.DWELL_LOG2(DWELL_LOG2), .VERIFY_LOG2(VERIFY_LOG2)) engine (

@@ -396,32 +396,33 @@ module settling_fit (
     .corrected(scrub_corrected)
   );
 
-  // error and skip counts as Gray codes, increments registered first
-  logic [15:0] corrected_count, uncorrectable_count, skipped_count;
-  logic [1:0]  corrected_step, uncorrectable_step;
+  // error counts, queued so their Gray codes step by one a clock
+  event_counter #(.EVENT_BITS(2)) corrected_counter (
+    .clk        (sram_clk),
+    .rst        (sram_rst),
+    .events     (2'(scrub_corrected) + 2'(event_pop && event_corrected_q)),
+    .count_gray (corrected_gray)
+  );
+
+  event_counter #(.EVENT_BITS(2)) uncorrectable_counter (
+    .clk        (sram_clk),
+    .rst        (sram_rst),
+    .events     (2'(engine_bad) + 2'(event_pop && event_bad_q)),
+    .count_gray (uncorrectable_gray)
+  );
+
+  // skip count as a Gray code, increment registered first
+  logic [15:0] skipped_count;
   logic        skipped_step;
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
-      corrected_step <= '0;
-      uncorrectable_step <= '0;
       skipped_step <= 1'b0;
-      corrected_count <= '0;
-      uncorrectable_count <= '0;
       skipped_count <= '0;
-      corrected_gray <= '0;
-      uncorrectable_gray <= '0;
       skipped_gray <= '0;
     end else begin
-      // the decoder flags are read registered, because the event queue is placed away from the engine
-      corrected_step <= 2'(scrub_corrected) + 2'(event_pop && event_corrected_q);
-      uncorrectable_step <= 2'(engine_bad) + 2'(event_pop && event_bad_q);
       skipped_step <= engine_skipped;
-      corrected_count <= corrected_count + 16'(corrected_step);
-      uncorrectable_count <= uncorrectable_count + 16'(uncorrectable_step);
       skipped_count <= skipped_count + 16'(skipped_step);
-      corrected_gray <= corrected_count ^ (corrected_count >> 1);
-      uncorrectable_gray <= uncorrectable_count ^ (uncorrectable_count >> 1);
       skipped_gray <= skipped_count ^ (skipped_count >> 1);
     end
   end

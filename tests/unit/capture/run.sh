@@ -18,6 +18,7 @@ sources="
   $rtl/common/cdc_handshake.sv
   $rtl/common/secded_enc.sv
   $rtl/common/secded_dec.sv
+  $rtl/common/event_counter.sv
   $rtl/capture/capture_fifo.sv
   $rtl/capture/capture_slip.sv
   $rtl/capture/capture_delay.sv

@@ -511,12 +511,44 @@ module tb_adc_capture;
              drops, gray_to_binary(fifo_uncorrectable_gray) - start);
   endtask
 
+  // double errors in two codewords of the entry written last
+  task automatic fifo_flip_pair(int q);
+    int start;
+    logic [2:0] entry;
+    start = gray_to_binary(fifo_uncorrectable_gray);
+    @(negedge adc_b_clk);
+    entry = dut.port_b_fifo.write_voted - 3'd1;
+    dut.port_b_fifo.storage[entry][q] = dut.port_b_fifo.storage[entry][q] ^ 18'h00201;
+    dut.port_b_fifo.storage[entry][q + 1] = dut.port_b_fifo.storage[entry][q + 1] ^ 18'h00402;
+    repeat (40) @(posedge dp_clk);
+    if (gray_to_binary(fifo_uncorrectable_gray) - start != 2)
+      fail($sformatf("double errors in codewords %0d and %0d: count rose by %0d, expected 2", q, q + 1,
+                     gray_to_binary(fifo_uncorrectable_gray) - start));
+    $display("  double errors in codewords %0d and %0d of entry %0d, count +%0d", q, q + 1, entry,
+             gray_to_binary(fifo_uncorrectable_gray) - start);
+  endtask
+
+  // The counter crosses into ctrl_clk as a Gray code, so it must never
+  // change in more than one bit between two clocks.
+  logic [15:0] gray_before;
+  bit          gray_watch = 1'b0;
+
+  always @(posedge dp_clk) begin
+    if (gray_watch && !dp_rst && $countones(fifo_uncorrectable_gray ^ gray_before) > 1)
+      fail($sformatf("uncorrectable count Gray code changed from %04h to %04h in one clock", gray_before,
+                     fifo_uncorrectable_gray));
+    gray_before <= fifo_uncorrectable_gray;
+    gray_watch <= !dp_rst;
+  end
+
   // a single error is corrected unseen, a double error drops its words
   task automatic fifo_error_checks();
     for (int q = 0; q < 4; q++) begin
       fifo_flip("single error", q, 18'(1) << (3 * q + 2), 0, 0, 0);
       fifo_flip("double error", q, (18'(1) << q) | (18'(1) << (q + 9)), 1, 2, 1);
     end
+    fifo_flip_pair(0);
+    fifo_flip_pair(2);
     check_words("after FIFO errors", 500);
   endtask
 

@@ -49,6 +49,25 @@ module tb_settling_fit;
     if (result_valid && result_ready && busy_cycles > longest_cycles) longest_cycles <= busy_cycles;
   end
 
+  // The counts cross into ctrl_clk as Gray codes, so each must never change
+  // in more than one bit between two clocks.
+  logic [15:0] corrected_before, uncorrectable_before, skipped_before;
+  bit          gray_watch = 1'b0;
+  int          gray_faults = 0;
+
+  always @(posedge sram_clk) begin
+    if (gray_watch && !sram_rst && ($countones(corrected_gray ^ corrected_before) > 1
+        || $countones(uncorrectable_gray ^ uncorrectable_before) > 1 || $countones(skipped_gray ^ skipped_before) > 1)) begin
+      $display("FAIL: a count's Gray code changed in more than one bit (corrected %04h to %04h, uncorrectable %04h to %04h)",
+               corrected_before, corrected_gray, uncorrectable_before, uncorrectable_gray);
+      gray_faults++;
+    end
+    corrected_before <= corrected_gray;
+    uncorrectable_before <= uncorrectable_gray;
+    skipped_before <= skipped_gray;
+    gray_watch <= !sram_rst;
+  end
+
   // results against the model, in order; results of a loose pulse are shown and not compared
   int expected_file, received, failures, loose_results;
   string directory;
@@ -286,6 +305,7 @@ module tb_settling_fit;
       failures++;
     end
     $display("progress: longest fit %0d sram_clk cycles", longest_cycles);
+    failures += gray_faults;
     if (failures == 0) begin
       $display("PASS: %0d results match the model, %0d results of loose pulses", received, loose_results);
       $finish;

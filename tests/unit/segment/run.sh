@@ -11,7 +11,7 @@ echo "segment: building tb_segment"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_segment -Mdir "$out/tb_segment" \
   "$rtl/core/algedi_pkg.sv" "$rtl/common/secded_pkg.sv" "$rtl/segment/segment_pkg.sv" \
   "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.sv" "$rtl/common/secded_enc.sv" "$rtl/common/secded_dec.sv" "$rtl/common/async_fifo.sv" \
-  "$rtl/segment/event_counter.sv" "$rtl/segment/segment_ram.sv" "$rtl/segment/segment_write.sv" \
+  "$rtl/common/event_counter.sv" "$rtl/segment/segment_ram.sv" "$rtl/segment/segment_write.sv" \
   "$rtl/segment/segment_drain.sv" "$rtl/segment/segment_buffer.sv" "$here/tb_segment.sv" \
   > "$out/tb_segment.build.log" 2>&1 || { tail -20 "$out/tb_segment.build.log"; exit 1; }
 
@@ -32,7 +32,7 @@ done
 # event counter bench
 echo "segment: building tb_event_counter"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_event_counter -Mdir "$out/tb_event_counter" \
-  "$rtl/segment/event_counter.sv" "$here/tb_event_counter.sv" \
+  "$rtl/common/event_counter.sv" "$here/tb_event_counter.sv" \
   > "$out/tb_event_counter.build.log" 2>&1 || { tail -20 "$out/tb_event_counter.build.log"; exit 1; }
 "$out/tb_event_counter/Vtb_event_counter" +wrong=none | tee "$out/event_none.log"
 grep -q "event_counter: PASSED" "$out/event_none.log"
