@@ -216,6 +216,7 @@ module fault_control_tb;
 
   // stimulus record for the campaign
   int leads = 0, trails = 0, trips = 0, permit_rises = 0, losses = 0, infos = 0;
+  bit show_infos = $test$plusargs("show_infos");
   int statuses [4] = '{0, 0, 0, 0};
   logic permit_last = 1'b0, loss_last = 1'b0;
 
@@ -236,6 +237,8 @@ module fault_control_tb;
     if (!clean.permit && permit_last && clean.led[3]) trips++;
     if (clean.loss_seal_req && !loss_last) losses++;
     if (clean.pulse_info_valid) infos++;
+    if (clean.pulse_info_valid && show_infos)
+      $display("INFO %0t ps pulse %0d flags %08b", $time, clean.pulse_info.pulse, clean.pulse_info.flags);
     permit_last = clean.permit;
     loss_last = clean.loss_seal_req;
   end

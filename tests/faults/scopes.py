@@ -172,8 +172,10 @@ class Control(Scope):
         # The three reloads are those that follow the three trainings. The tap
         # reload 8,192 dp_clk cycles after a trailing edge never fires in this
         # stimulus, which is shorter than that delay, so no upset meets it.
+        # Neither the three-word lead nor the false lead inside the glitch
+        # pulse is numbered, so 11 pulse reports are sent (+show_infos).
         wanted = {"leads": 10, "trails": 4, "trips": 1, "permit_rises": 4, "losses": 1, "trainings": 3,
-                  "reloads": 3, "infos": 12, "check": 1, "address": 1, "refused": 1, "ok": 20, "tx_changes": 10,
+                  "reloads": 3, "infos": 11, "check": 1, "address": 1, "refused": 1, "ok": 20, "tx_changes": 10,
                   "rx_changes": 5}
         return [f"{key} {counts.get(key)} < {value}" for key, value in wanted.items() if counts.get(key, 0) < value]
 
