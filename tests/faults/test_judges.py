@@ -253,8 +253,8 @@ def test_control_stimulus_below_a_minimum_fails():
     problems = scopes.Control().check_stimulus(control_stimulus(2))
     print(f"two reloads: {problems}")
     assert problems == ["reloads 2 < 3"]
-    short = {"stimulus": [line.replace("infos 13", "infos 11") for line in control_stimulus(3)["stimulus"]]}
-    assert scopes.Control().check_stimulus(short) == ["infos 11 < 12"]
+    short = {"stimulus": [line.replace("infos 13", "infos 10") for line in control_stimulus(3)["stimulus"]]}
+    assert scopes.Control().check_stimulus(short) == ["infos 10 < 11"]
 
 
 class WriteLogDesign:
