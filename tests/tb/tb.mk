@@ -3,6 +3,7 @@
 TB_PYTHON ?= $(if $(PYTHON),$(PYTHON),python3)
 TB_JOBS ?= 2
 TB_BUILD_JOBS ?= 3
+TB_COVERAGE_JOBS ?= 5
 TB_BUILD ?= build/tb
 TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD)
 TB_EYE_DIR := build/tb/eye
@@ -45,7 +46,8 @@ tb-netlist:
 # line coverage of rtl/ over the smoke and directed cases, in run folders of
 # their own, because make -j runs the same cases without coverage beside them
 tb-coverage:
-	$(TB_RUN) --coverage --suite smoke --suite directed --suffix _cov
+	$(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_COVERAGE_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD) \
+	  --coverage --suite smoke --suite directed --suffix _cov
 
 # eye of the DELAYF and IDDRX2F models at three lane skews
 tb-models:
