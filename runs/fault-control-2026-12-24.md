@@ -48,10 +48,37 @@ output_voter`) were not repeated on this netlist; their runs on 0854207
 are in the record of 2026-12-23, and the voters and the wrapper have not
 changed since.
 
+## The copies with phantom-lead numbering
+
+Main after release-1.0 numbers a pulse when its window is confirmed (review
+row D51), which adds the `numbered`, `number_step`, `number_ended`,
+`enabled` and `lead_takes_count` flops to each copy. On these sources the
+run without an upset sends 11 pulse reports instead of 13, because neither
+the three-word lead of the glitch phase nor the false lead inside the glitch
+pulse takes a number (the testbench lists the reports with `+show_infos`),
+and the stimulus minimum was set to 11 to match. Two parts were run on one
+netlist of commit e2589c8 (source hash 79199faa8021d0df, 6,585 flops): every
+flop of the new state and of the pulse count, its Gray counts and the
+copies' held count, and a random sample of the whole scope.
+
+    python3 tests/faults/campaign.py --scope control --jobs 3 --build-jobs 2 --keep \
+        --match 'numbered|number_step|number_ended|enabled|lead_takes_count|pulse_count|lead_gray|trail_gray|cut_gray'
+    python3 tests/faults/campaign.py --scope control --jobs 3 --build-jobs 2 --keep --reuse --limit 1500
+
+| Part | Upset runs | Masked | Failures | Repair, median and longest | Time |
+|---|---|---|---|---|---|
+| new state and pulse counts of the three copies | 225 | 225 | 0 | 100 ns, 3.8 us | 815 s |
+| random sample of the scope | 1,500 | 1,500 | 0 | 100 ns, 5.3 us | 4,699 s |
+
+The sample drew 492, 388 and 402 runs on copies 0 to 2 and 142 and 76 on
+the transmit and receive settings stores. The two parts upset 1,616 of the
+6,585 flops; the full scope was not run on these sources. The netlist
+simulation was built from the testbench before `+show_infos` was added,
+which changes no stimulus or check.
+
 ## Not covered
 
-- The control copies on main after release-1.0 carry the phantom-lead
-  numbering (review row D51). This record does not cover them.
+- The full scope on main's copies, as said above.
 - The tap reload that follows a trailing edge by 8,192 clocks never fires
   in the stimulus, so the upper bits of `reload_count` never count.
 - A dp_clk reset that the copies did not order (row D41) cannot be made at
