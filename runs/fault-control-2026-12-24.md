@@ -57,7 +57,10 @@ run without an upset sends 11 pulse reports instead of 13, because neither
 the three-word lead of the glitch phase nor the false lead inside the glitch
 pulse takes a number (the testbench lists the reports with `+show_infos`),
 and the stimulus minimum was set to 11 to match. Two parts were run on one
-netlist of commit e2589c8 (source hash 79199faa8021d0df, 6,585 flops): every
+netlist (6,585 flops), synthesized from commit 9ae30c8 (source hash
+66b730452463ebfe) and reused from e2589c8 (hash 79199faa8021d0df), whose
+scope sources differ only by the unused event counter in the common list:
+every
 flop of the new state and of the pulse count, its Gray counts and the
 copies' held count, and a random sample of the whole scope.
 
