@@ -40,7 +40,7 @@ tb-release: tb-full tb-directed tb-coverage tb-netlist
 
 # smoke cases on the synthesized netlist, then a planted mismatch judged on its records
 tb-netlist:
-	$(TB_RUN) --netlist --case smoke_pulses --case smoke_clock_loss --suffix _netlist
+	$(TB_RUN) --netlist --wall-timeout 7200 --case smoke_pulses --case smoke_clock_loss --suffix _netlist
 	! $(TB_RUN) --case smoke_pulses --plant --judge-only --suffix _netlist
 
 # line coverage of rtl/ over the smoke and directed cases, in run folders of
