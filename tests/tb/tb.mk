@@ -47,7 +47,7 @@ tb-netlist:
 # their own, because make -j runs the same cases without coverage beside them
 tb-coverage:
 	$(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_COVERAGE_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD) \
-	  --coverage --suite smoke --suite directed --suffix _cov
+	  --coverage --wall-timeout 7200 --suite smoke --suite directed --suffix _cov
 
 # eye of the DELAYF and IDDRX2F models at three lane skews
 tb-models:
