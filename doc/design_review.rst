@@ -966,11 +966,26 @@ Findings during design
        the fit bench an inverted ``edge_now`` in the second of four pulses
        made the leading fits of every later pulse read "not fitted" before,
        and 8 of 16 candidate flops spoiled later pulses; after the sweep all
-       16 pass. The two-entry FIFOs, the record FIFO's prefetch count and
-       the drain grant flop are open, and the datapath scope was not run
-       again.
+       16 pass. The two-entry FIFOs keep their read pointer, output valid,
+       input ready and entry load flags in three copies, each reloaded from
+       the vote every clock. The record FIFO's read-side queue pointers,
+       counts, room flag, head valid and in-flight flags are kept in three
+       voted copies, and the queue follows its own voted flag for the word
+       leaving the decoder. The drain grant loss came from an upset in a
+       stage of the trigger entry FIFO's read-side reset synchronizer, which
+       reset that side alone; it and the two record FIFO reset
+       synchronizers are now three chains kept apart and voted. Open: a data
+       upset in the header bit of a queued record FIFO word skews the
+       packet counts until the next reset, the segment's dp_clk reset
+       synchronizer of the sram_clk reset is single, and an upset in the
+       last-word flag of a held drain entry ends a drain early. Not in the
+       routed release RTL.
      - Fit unit bench upset command ``U`` (case with ``edge_now``
-       inverted), datapath scope
+       inverted); common unit bench ``tb_stream_fifo2`` (800 upsets per
+       width masked), Ethernet readout checks 90 to 96 and segment bench
+       plant ``stage``, each failing on the RTL before the fix; datapath
+       scope on the 48 upsets of ``tests/cases/faults/d57_upsets.txt``, all
+       masked
    * - D58
      - The chip-level RAM scope on 0854207 masked all 220 single errors. A
        detected double error in fit trace buffer 0 (20 of 20) or a port B

@@ -1036,11 +1036,23 @@ from a segment unit or the fit engine to the command queue within one
 clock. The FIFO loads the entry under its write pointer in every cycle in
 which that entry is free, so the enables of its data flops come from its
 own flops alone. The record manager's drain or descriptor ready reaches
-only the FIFO's pointer and fill flops, and the command queue grants a
-drain from flops (see Command order), so no path runs from a FIFO's valid
-through the queue's arbitration back into the FIFO. An
-upset in a slice's or FIFO's valid, fill, pointer or last flag can drop or
-add a word, or end a drain early. The words
+only the FIFO's state flops, and the command queue grants a drain from
+flops (see Command order), so no path runs from a FIFO's valid through the
+queue's arbitration back into the FIFO.
+
+The two-entry FIFOs hold items across pulses, and one wrong pointer or
+fill flag would add or lose an item and shift every later record. Each
+FIFO therefore keeps its state in three copies, each reloaded from the vote
+every clock. A copy holds the read pointer, the output valid, the input
+ready and a load flag for each entry, which marks the free entry under the
+write pointer. The write pointer and the fill flags are derived from these.
+The output valid, the input ready and each entry's load enable are the
+vote of three flops, and the output data is selected by the voted read
+pointer. A single upset in a copy is outvoted and rewritten one clock
+later, so the FIFO neither adds nor loses an item.
+
+An upset in a slice's valid or last flag, or in the last flag held in a
+FIFO entry, can still drop or add a word, or end a drain early. The words
 left over from a drain ended early are flushed by the record manager (see
 Records), so such an upset spoils only the record of that drain. The line
 buffer of the segment unit's drain side has the same exposure.
@@ -1543,9 +1555,12 @@ three copies' voters into one.
 Protected state is every flop of the three copies, the Ethernet side's
 three stores of the network settings, the triplicated port B FIFO
 pointers, the triplicated SRAM address and write-control registers, the
-triplicated pointers of the FIFOs that live across pulses, and every RAM
-word. All other logic is datapath, which is meant to clear its state
-between pulses, so that an upset there spoils at most one record.
+triplicated pointers of the FIFOs that live across pulses, the triplicated
+state of the two-entry stream FIFOs and of the record FIFO's prefetch
+queue, the voted reset synchronizers of the trigger entry FIFOs' read sides
+and of the record FIFO, and every RAM word. All other logic is datapath,
+which is meant to clear its state between pulses, so that an upset there
+spoils at most one record.
 
 The trigger entry FIFOs, the fit event queue and the Ethernet record FIFO
 hold entries of several pulses, so one wrong pointer would shift every
@@ -1571,6 +1586,20 @@ The write pointer in the compare is one cycle older than the read pointer,
 which can delay a word by a cycle but never reads an empty FIFO. The room
 in the eight-word prefetch queue is likewise a flag computed a cycle ahead
 from the queue count and the words in flight.
+
+The prefetch queue behind the decoder holds words of one packet at a time,
+but its state lives across records. A single wrong count or pointer would
+refill the head from stale queue slots or leave the queue credit wrong, and
+no later record would leave whole. The read side therefore keeps this
+state in three copies, each reloaded from the vote every clock: the flags
+of the words on their way from the RAM through the decoder, the queue's
+write and read pointers, its word count and stored count, a flag for a
+stored word, the room flag and the head's valid flag. The queue takes a
+word when the voted flag of the decoder's last stage is set. The
+decoder's own valid flag only qualifies its corrected and uncorrectable
+flags, so an upset there can miss one correction count or one
+uncorrectable mark. A word is read when two of the three not-empty flags
+and two of the three room flags are set.
 
 The record FIFO's block RAM is written one clock after the word is taken,
 from a data register and from three copies of the write enable and address
@@ -2318,6 +2347,17 @@ The ADC domain reset clears the segment write side. Asserted without the
 seal request, it would hand back a half that the sram_clk side has not
 sealed, so the copies assert it only while the seal request is raised,
 and at configuration.
+
+The read side of each trigger entry FIFO follows the write side's reset
+through a reset synchronizer in sram_clk, and each side of the record FIFO
+follows the other side's reset in the same way. An upset in one stage of
+such a synchronizer would reset one side of the crossing alone. The
+trigger entry FIFO's read side would then take the stale entries left in
+its memory again and fall out of step with the write side's halves, which
+spoils every later record. Each of these synchronizers is
+therefore built as three chains that are kept apart and voted, so a single
+upset in a stage is outvoted. The vote of three flops does not glitch when
+one of them flips, so it can drive the asynchronous resets.
 
 Protocol model checking
 -----------------------

@@ -48,13 +48,15 @@ module eth_record_fifo
   // disagrees is rewritten from the vote in the next cycle.
   localparam int POINTER_BITS = DEPTH_LOG2 + 1;
 
-  // hold each side in reset while the other side is, so the pointers clear together
+  // Hold each side in reset while the other side is, so the pointers clear
+  // together. The synchronizers are voted, because an upset in one stage
+  // would reset one side alone.
   logic wr_rst, rd_rst;
   logic [DEPTH_LOG2:0] rd_bin, rd_gray;
   logic [DEPTH_LOG2:0] rd_gray_copy [3];
 
-  reset_sync write_reset_sync (.clk(sram_clk), .rst_in(sram_rst | tx_rst), .rst_out(wr_rst));
-  reset_sync read_reset_sync (.clk(tx_clk), .rst_in(tx_rst | sram_rst), .rst_out(rd_rst));
+  reset_sync #(.VOTED(1'b1)) write_reset_sync (.clk(sram_clk), .rst_in(sram_rst | tx_rst), .rst_out(wr_rst));
+  reset_sync #(.VOTED(1'b1)) read_reset_sync (.clk(tx_clk), .rst_in(tx_rst | sram_rst), .rst_out(rd_rst));
 
   // write side
   typedef enum logic [1:0] {W_HEADER, W_DATA, W_PAD, W_COMMIT} write_state_t;
@@ -218,7 +220,7 @@ module eth_record_fifo
   logic [DEPTH_LOG2:0]     rd_gray_ahead;
   logic [DEPTH_LOG2:0]     rd_bin_copy [3], rd_gray_ahead_copy [3], wr_gray_seen_copy [3];
   logic                    not_empty_copy [3];
-  logic                    queue_room;
+  logic                    queue_room, queue_room_next;
   logic [3:0]              held_next;
   logic [PACKETS_LOG2-1:0] rd_packets_copy [3], rd_packets_gray_copy [3], rd_packets_gray_next_copy [3];
   logic [PACKETS_LOG2-1:0] wr_packets_seen_copy [3];
@@ -227,10 +229,12 @@ module eth_record_fifo
   logic [WORD_BITS-1:0]    decoded_word;
   logic                    decoded_corrected, decoded_uncorrectable;
   logic [WORD_BITS:0]      queue [QUEUE];
-  logic [2:0]              queue_write, queue_read;
-  logic [3:0]              queue_count;
-  logic [3:0]              queue_stored;
-  logic [1:0]              pending;
+  logic [2:0]              queue_write, queue_write_next, queue_read, queue_read_next;
+  logic [3:0]              queue_count, queue_count_next;
+  logic [3:0]              queue_stored, queue_stored_next;
+  logic                    queue_held, queue_held_next;
+  logic [2:0]              pending;
+  logic                    head_valid_next;
   logic                    head_take;
   logic                    head_load;
   logic                    head_bypass;
@@ -261,16 +265,7 @@ module eth_record_fifo
 
   // find the queue room of the next cycle, before and after this read
   assign held_next = queue_count + 4'(decoded_valid) - 4'(head_take) + 4'(ram_valid) + 4'(pending[0]) + 4'(pending[1]);
-
-  always_ff @(posedge tx_clk or posedge rd_rst) begin
-    if (rd_rst) queue_room <= 1'b0;
-    else queue_room <= read_en ? held_next < 4'(QUEUE - 1) : held_next < 4'(QUEUE);
-  end
-
-  always_ff @(posedge tx_clk or posedge rd_rst) begin
-    if (rd_rst) ram_valid <= 1'b0;
-    else ram_valid <= read_en;
-  end
+  assign queue_room_next = read_en ? held_next < 4'(QUEUE - 1) : held_next < 4'(QUEUE);
 
   // Each copy also holds the Gray codes of its pointer and its packet count
   // plus one, so that no increment lies in front of the read and packet
@@ -301,22 +296,51 @@ module eth_record_fifo
     end
   end
 
+  // the queue follows pending[2] below, not the decoder's single valid flag
+  /* verilator lint_off PINCONNECTEMPTY */
   eth_secded_pipe #(.DATA_BITS(WORD_BITS)) decoder (
     .clk           (tx_clk),
     .rst           (rd_rst),
     .in_valid      (pending[0]),
     .code          (read_code),
-    .out_valid     (decoded_valid),
+    .out_valid     (),
     .data          (decoded_word),
     .corrected     (decoded_corrected),
     .uncorrectable (decoded_uncorrectable)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  // track the words inside the decoder for the queue credit
-  always_ff @(posedge tx_clk or posedge rd_rst) begin
-    if (rd_rst) pending <= '0;
-    else pending <= {pending[0], ram_valid};
-  end
+  // The read side keeps its words in flight, its queue pointers and counts
+  // and the head's valid flag in three copies, each reloaded from the vote
+  // every clock. This state lives across records, and a single upset in it
+  // would add or lose a word or refill the head from stale queue slots, so
+  // that no later record would leave whole. pending[2] marks the word that
+  // leaves the decoder. Each copy also keeps a flag for a held queue word, so
+  // the head refill decides on one vote.
+  logic       queue_room_copy [3], ram_valid_copy [3], head_valid_copy [3], queue_held_copy [3];
+  logic [2:0] pending_copy [3], queue_write_copy [3], queue_read_copy [3];
+  logic [3:0] queue_count_copy [3], queue_stored_copy [3];
+
+  function automatic logic vote_flag(logic a, logic b, logic c);
+    return (a && b) || (a && c) || (b && c);
+  endfunction
+
+  function automatic logic [3:0] vote_count(logic [3:0] a, logic [3:0] b, logic [3:0] c);
+    return (a & b) | (a & c) | (b & c);
+  endfunction
+
+  assign queue_room = vote_flag(queue_room_copy[0], queue_room_copy[1], queue_room_copy[2]);
+  assign ram_valid = vote_flag(ram_valid_copy[0], ram_valid_copy[1], ram_valid_copy[2]);
+  assign head_valid = vote_flag(head_valid_copy[0], head_valid_copy[1], head_valid_copy[2]);
+  assign queue_held = vote_flag(queue_held_copy[0], queue_held_copy[1], queue_held_copy[2]);
+  assign pending = 3'(vote_count({1'b0, pending_copy[0]}, {1'b0, pending_copy[1]}, {1'b0, pending_copy[2]}));
+  assign queue_write = 3'(vote_count({1'b0, queue_write_copy[0]}, {1'b0, queue_write_copy[1]},
+                                     {1'b0, queue_write_copy[2]}));
+  assign queue_read = 3'(vote_count({1'b0, queue_read_copy[0]}, {1'b0, queue_read_copy[1]},
+                                    {1'b0, queue_read_copy[2]}));
+  assign queue_count = vote_count(queue_count_copy[0], queue_count_copy[1], queue_count_copy[2]);
+  assign queue_stored = vote_count(queue_stored_copy[0], queue_stored_copy[1], queue_stored_copy[2]);
+  assign decoded_valid = pending[2];
 
   // The head word sits in its own register with its uncorrectable flag, so
   // the transmitter decides from flops. It is refilled from the queue, or
@@ -324,20 +348,61 @@ module eth_record_fifo
   // the head word too.
   assign head_take = head_pop && head_valid;
   assign head_load = !head_valid || head_take;
-  assign head_bypass = head_load && queue_stored == '0;
+  assign head_bypass = head_load && !queue_held;
   assign head_packet_pop = head_take && head_header;
 
   // find the packet count a cycle ahead, with and without a header leaving
   assign ready_after_pop = rd_packets_gray_next != wr_packets_seen;
   assign ready_without_pop = rd_packets_gray != wr_packets_seen;
 
+  // find the next queue and head state
+  always_comb begin
+    queue_count_next = queue_count + 4'(decoded_valid) - 4'(head_take);
+    queue_read_next = queue_read;
+    head_valid_next = head_valid;
+    if (head_load) begin
+      if (queue_held) begin
+        head_valid_next = 1'b1;
+        queue_read_next = queue_read + 1'b1;
+      end else begin
+        head_valid_next = decoded_valid;
+      end
+    end
+    queue_write_next = (decoded_valid && !head_bypass) ? queue_write + 1'b1 : queue_write;
+    queue_stored_next = queue_stored + 4'(decoded_valid && !head_bypass) - 4'(head_load && queue_held);
+    queue_held_next = queue_stored_next != '0;
+  end
+
+  // keep the copies apart, which synthesis would otherwise merge
+  for (genvar copy = 0; copy < 3; copy++) begin : g_prefetch_copy
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge rd_rst) begin
+      if (rd_rst) begin
+        queue_room_copy[copy] <= 1'b0;
+        ram_valid_copy[copy] <= 1'b0;
+        pending_copy[copy] <= '0;
+        queue_write_copy[copy] <= '0;
+        queue_read_copy[copy] <= '0;
+        queue_count_copy[copy] <= '0;
+        queue_stored_copy[copy] <= '0;
+        queue_held_copy[copy] <= 1'b0;
+        head_valid_copy[copy] <= 1'b0;
+      end else begin
+        queue_room_copy[copy] <= queue_room_next;
+        ram_valid_copy[copy] <= read_en;
+        pending_copy[copy] <= {pending[1:0], ram_valid};
+        queue_write_copy[copy] <= queue_write_next;
+        queue_read_copy[copy] <= queue_read_next;
+        queue_count_copy[copy] <= queue_count_next;
+        queue_stored_copy[copy] <= queue_stored_next;
+        queue_held_copy[copy] <= queue_held_next;
+        head_valid_copy[copy] <= head_valid_next;
+      end
+    end
+  end
+
   always_ff @(posedge tx_clk or posedge rd_rst) begin
     if (rd_rst) begin
-      queue_write <= '0;
-      queue_read <= '0;
-      queue_count <= '0;
-      queue_stored <= '0;
-      head_valid <= 1'b0;
       head_word <= '0;
       packet_ready <= 1'b0;
       corrected_pulse <= 1'b0;
@@ -346,24 +411,13 @@ module eth_record_fifo
     end else begin
       corrected_pulse <= decoded_valid && decoded_corrected;
       uncorrectable_pulse <= decoded_valid && decoded_uncorrectable;
-      queue_count <= queue_count + 4'(decoded_valid) - 4'(head_take);
 
       // refill the head, from the queue first
       if (head_load) begin
-        if (queue_stored != '0) begin
-          head_valid <= 1'b1;
-          head_word <= queue[queue_read];
-          queue_read <= queue_read + 1'b1;
-        end else begin
-          head_valid <= decoded_valid;
-          head_word <= {decoded_uncorrectable, decoded_word};
-        end
+        if (queue_held) head_word <= queue[queue_read];
+        else head_word <= {decoded_uncorrectable, decoded_word};
       end
-      if (decoded_valid && !head_bypass) begin
-        queue[queue_write] <= {decoded_uncorrectable, decoded_word};
-        queue_write <= queue_write + 1'b1;
-      end
-      queue_stored <= queue_stored + 4'(decoded_valid && !head_bypass) - 4'(head_load && queue_stored != '0);
+      if (decoded_valid && !head_bypass) queue[queue_write] <= {decoded_uncorrectable, decoded_word};
 
       packet_ready <= head_packet_pop ? ready_after_pop : ready_without_pop;
     end

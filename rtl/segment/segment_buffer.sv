@@ -115,10 +115,12 @@ module segment_buffer
   // The read side is held in reset after a loss seal, while the write side is
   // reset. It also follows the write side's reset, because an ADC domain reset
   // without the seal (a reset of the control copies) would otherwise leave it
-  // reading stale entries.
+  // reading stale entries. The synchronizer is voted, because an upset in one
+  // of its stages would reset the read side alone, which then takes the stale
+  // entries again and falls out of step with the write side's halves.
   logic write_rst_sram;
 
-  reset_sync write_reset_sram (.clk(sram_clk), .rst_in(write_rst), .rst_out(write_rst_sram));
+  reset_sync #(.VOTED(1'b1)) write_reset_sram (.clk(sram_clk), .rst_in(write_rst), .rst_out(write_rst_sram));
   assign fifo_rd_rst = sram_rst | fifo_hold | write_rst_sram;
 
   async_fifo #(.WIDTH(COPY_BITS + ENTRY_CODE_BITS), .DEPTH_LOG2(2)) entry_fifo (

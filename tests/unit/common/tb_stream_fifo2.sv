@@ -44,6 +44,8 @@ module stream_fifo2_check #(
   int               loaded_resets = 0;
   int               stalled_resets = 0;
   int               late_releases = 0;
+  int               upsets = 0;
+  int               loaded_upsets = 0;
 
   // outputs sampled before the coming edge
   logic             edge_in_ready;
@@ -202,6 +204,63 @@ module stream_fifo2_check #(
     score_edge();
   endtask
 
+  // Invert one state flop of one copy just after an edge, as a single upset
+  // does. State bits 0 to 4 are the read pointer, output valid, input ready
+  // and the two load flags.
+  task automatic invert_state(input int state_bit, input int copy);
+    int other = (copy + 1) % 3;
+    logic differs;
+
+    case (state_bit)
+      0: dut.read_pointer_copy[copy] = !dut.read_pointer_copy[copy];
+      1: dut.valid_copy[copy] = !dut.valid_copy[copy];
+      2: dut.ready_copy[copy] = !dut.ready_copy[copy];
+      3: dut.load_copy[copy][0] = !dut.load_copy[copy][0];
+      default: dut.load_copy[copy][1] = !dut.load_copy[copy][1];
+    endcase
+
+    // make sure the flop took the upset
+    case (state_bit)
+      0: differs = dut.read_pointer_copy[copy] !== dut.read_pointer_copy[other];
+      1: differs = dut.valid_copy[copy] !== dut.valid_copy[other];
+      2: differs = dut.ready_copy[copy] !== dut.ready_copy[other];
+      3: differs = dut.load_copy[copy][0] !== dut.load_copy[other][0];
+      default: differs = dut.load_copy[copy][1] !== dut.load_copy[other][1];
+    endcase
+    if (!differs) fail($sformatf("upset of state bit %0d in copy %0d did not reach the flop", state_bit, copy));
+  endtask
+
+  // One clock cycle with an upset after the edge. The FIFO must go on as if
+  // nothing happened, so the scoreboard and the stuck-side watch stay on.
+  task automatic upset_step(input logic valid, input logic ready, input int state_bit, input int copy);
+    logic settled_out_valid;
+
+    #1 settled_in_ready = in_ready;
+    settled_out_valid = out_valid;
+    invert_state(state_bit, copy);
+    upsets++;
+    if (expected.size() != 0) loaded_upsets++;
+    #1 check_in_ready($sformatf("after an upset of state bit %0d in copy %0d", state_bit, copy));
+    if (out_valid !== settled_out_valid)
+      fail($sformatf("out_valid %b->%b after an upset of state bit %0d in copy %0d", settled_out_valid, out_valid,
+                     state_bit, copy));
+    #1 in_valid = valid;
+    out_ready = ready;
+    in_data = random_word();
+    #1 check_in_ready("before the rising edge after an upset");
+    #1 sample_edge();
+    score_edge();
+  endtask
+
+  task automatic run_upsets(input int count, input int in_percent, input int out_percent);
+    $display("%s: %0d single upsets of the state copies in random traffic, in_valid %0d %%, out_ready %0d %%", name,
+             count, in_percent, out_percent);
+    for (int i = 0; i < count; i++) begin
+      repeat (random_length(6)) step(chance(in_percent), chance(out_percent));
+      upset_step(chance(in_percent), chance(out_percent), int'(next_random() % 5), int'(next_random() % 3));
+    end
+  endtask
+
   // Assert reset between edges with a word offered, then offer one in the
   // first clock after the release, which must be refused
   task automatic reset_fifo(input int hold_cycles, input logic late_release);
@@ -358,19 +417,26 @@ module stream_fifo2_check #(
     run_bursts(10000, 6);
     run_bursts(20000, 300);
 
+    // upset each copy's state in traffic
+    run_upsets(400, 50, 50);
+    run_upsets(200, 90, 10);
+    run_upsets(200, 10, 90);
+
     // drain and balance the scoreboard
     drain();
     step(1'b0, 1'b1);
     if (accepted != delivered + flushed)
       fail($sformatf("%0d words in, %0d out, %0d cleared by reset", accepted, delivered, flushed));
     if (full_cycles == 0 || passes_while_held == 0 || stalled_gives == 0 || loaded_resets == 0 ||
-        stalled_resets == 0 || late_releases < 2)
-      fail($sformatf("weak stimulus: %0d full cycles, %0d passes with words held, %0d stalled gives, %0d resets with words held, %0d with a stalled word, %0d late releases",
-                     full_cycles, passes_while_held, stalled_gives, loaded_resets, stalled_resets, late_releases));
+        stalled_resets == 0 || late_releases < 2 || loaded_upsets == 0 || loaded_upsets == upsets)
+      fail($sformatf("weak stimulus: %0d full cycles, %0d passes with words held, %0d stalled gives, %0d resets with words held, %0d with a stalled word, %0d late releases, %0d of %0d upsets with words held",
+                     full_cycles, passes_while_held, stalled_gives, loaded_resets, stalled_resets, late_releases,
+                     loaded_upsets, upsets));
     $display("%s: %0d cycles, %0d words in, %0d out, %0d cleared by %0d resets (%0d with words held, %0d released late)",
              name, cycle, accepted, delivered, flushed, resets, loaded_resets, late_releases);
     $display("%s: %0d cycles with two words held, %0d passes with words held, %0d gives after a stall",
              name, full_cycles, passes_while_held, stalled_gives);
+    $display("%s: %0d upsets of a state copy masked, %0d of them with words held", name, upsets, loaded_upsets);
     done = 1'b1;
   end
 

@@ -659,6 +659,35 @@ module tb_eth_readout;
     end
   endtask
 
+  // Invert one copy's bit of the record FIFO's read-side prefetch state.
+  // Kind 0 inverts bit 3 of the queue's stored count while the FIFO is
+  // empty, kind 1 the flag of the word in the decoder's first stage while a
+  // packet is read.
+  logic [3:0] upset_stored_copy, upset_stored_vote;
+
+  task automatic upset_prefetch(int kind, int copy);
+    if (kind == 0) begin
+      wait (dut.record_fifo.rd_gray == dut.record_fifo.wr_gray && dut.record_fifo.queue_count == 0 && !tx_en);
+      @(posedge eth_tx_clk);
+    end else begin
+      @(posedge eth_tx_clk iff dut.record_fifo.pending[0]);
+    end
+    #1;
+    $display("     upset of kind %0d in prefetch copy %0d at %0t", kind, copy, $time);
+    case ({2'(kind), 2'(copy)})
+      4'b0000: dut.record_fifo.queue_stored_copy[0][3] = !dut.record_fifo.queue_stored_copy[0][3];
+      4'b0001: dut.record_fifo.queue_stored_copy[1][3] = !dut.record_fifo.queue_stored_copy[1][3];
+      4'b0010: dut.record_fifo.queue_stored_copy[2][3] = !dut.record_fifo.queue_stored_copy[2][3];
+      4'b0100: dut.record_fifo.pending_copy[0][1] = !dut.record_fifo.pending_copy[0][1];
+      4'b0101: dut.record_fifo.pending_copy[1][1] = !dut.record_fifo.pending_copy[1][1];
+      default: dut.record_fifo.pending_copy[2][1] = !dut.record_fifo.pending_copy[2][1];
+    endcase
+    @(posedge eth_tx_clk);
+    #1;
+    upset_stored_copy = dut.record_fifo.queue_stored_copy[copy];
+    upset_stored_vote = dut.record_fifo.queue_stored;
+  endtask
+
   // FIFO double and single errors in record-formatted packets
   task automatic fifo_error_cases();
     bytes_t payload, expected;
@@ -1002,6 +1031,33 @@ module tb_eth_readout;
     phy_send(ethernet(LOCAL_MAC, PEER_MAC, 16'h0800, ipv4(8'd1, PEER_IP, LOCAL_IP, 16'h123E, 16'h0000, 8'd128, icmp_echo(8'd8, 16'h0101, 16'h0011, payload))), 0, 0);
     expect_frame(88, "next echo reply sent whole", reply_frame(8'd1, icmp_echo(8'd0, 16'h0101, 16'h0011, payload)));
     check_value(89, "no tx_er in the next echo reply", captured_error_first[(taken - 1) % 32], -1);
+
+    // An upset in the prefetch count or in the decoder's valid stage must
+    // leave every later packet whole.
+    $display("eth: upset in one copy of the record FIFO's prefetch count while empty");
+    sent_before = gray_value(sent_gray);
+    upset_prefetch(0, 2);
+    check_value(90, "upset prefetch count copy reloaded from the vote", upset_stored_copy, upset_stored_vote);
+    send_record(pattern(100, 33), 100);
+    send_record(pattern(100, 34), 100);
+    expect_frame(91, "first packet after the prefetch count upset", record_frame(pattern(100, 33)));
+    expect_frame(92, "second packet after the prefetch count upset", record_frame(pattern(100, 34)));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(93, "both packets counted as sent", gray_value(sent_gray) - sent_before, 2);
+
+    $display("eth: upset in one copy of the decoder's valid stage while a packet is read");
+    sent_before = gray_value(sent_gray);
+    fork
+      upset_prefetch(1, 0);
+      begin
+        send_record(pattern(100, 35), 100);
+        send_record(pattern(100, 36), 100);
+      end
+    join
+    expect_frame(94, "packet read during the decoder stage upset", record_frame(pattern(100, 35)));
+    expect_frame(95, "next packet", record_frame(pattern(100, 36)));
+    repeat (20) @(posedge eth_tx_clk);
+    check_value(96, "both packets counted as sent", gray_value(sent_gray) - sent_before, 2);
 
     $display("eth: %0d checks, %0d failed, %0t simulated", checks, failures, $time);
     if (failures != 0) $fatal(1, "eth: FAILED");

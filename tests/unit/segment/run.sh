@@ -20,7 +20,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 grep -q "segment: PASSED" "$out/run_none.log"
 
 # each planted wrong expectation must fail
-for planted in start pre_valid lost short corrected uncorrectable order scrub reset blanked parity entry; do
+for planted in start pre_valid lost short corrected uncorrectable order scrub reset blanked parity entry stage; do
   if "$out/tb_segment/Vtb_segment" +wrong="$planted" > "$out/run_$planted.log" 2>&1; then
     echo "segment: planted '$planted' was not caught"
     exit 1

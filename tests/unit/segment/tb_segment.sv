@@ -260,6 +260,7 @@ module tb_segment;
   initial begin
     int failed;
     int first;
+    int descriptors_before;
     code_t scrubbed_single, scrubbed_double, clean_single;
 
     if (!$value$plusargs("wrong=%s", wrong)) wrong = "none";
@@ -384,6 +385,24 @@ module tb_segment;
     check("descriptor", expected.size() == 0 && word_index < 0,
           $sformatf("%0d descriptors missing", expected.size()));
     $display("segment: %0d descriptors after the sram_clk reset", descriptors_after_reset);
+
+    // An upset in the first stage of the read side's reset synchronizer while
+    // idle, with entries left in the FIFO memory, must not reset the read side
+    // alone. Pulses 14 and 15 come whole and nothing else.
+    first = cycle;
+    descriptors_before = descriptors;
+    @(posedge sram_clk);
+    #1 dut.write_reset_sram.sync_reset[0] = 1'b1;
+    $display("segment: reset synchronizer stage upset at word %0d", cycle);
+    add_trigger(first + 300, 5, 14, 1'b0, 0);
+    add_trigger(first + 900, 2, 15, 1'b0, 0);
+    wait_word(first + 1300);
+    repeat (200) @(posedge sram_clk);
+    check("stage", descriptors - descriptors_before == (wrong == "stage" ? 3 : 2),
+          $sformatf("%0d descriptors after the reset synchronizer upset, expected %0d",
+                    descriptors - descriptors_before, wrong == "stage" ? 3 : 2));
+    check("descriptor", expected.size() == 0 && word_index < 0,
+          $sformatf("%0d descriptors missing after the reset synchronizer upset", expected.size()));
 
     failed = 0;
     foreach (checks[what]) begin
