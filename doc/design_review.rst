@@ -1118,3 +1118,13 @@ Findings during design
        entry, failing before the fix), fit unit bench (the same monitor;
        the bench never gives the fit two events in one clock, so it did
        not fail before the fix). Not in the routed release RTL.
+   * - D63
+     - A double error in the header store's pulse number word (cell 145,
+       word 48, bits 4 and 16, RAM scope aimed at stored bits on 8b7ae57)
+       sent the record of pulse 3 as pulse 65,555 with slot byte 0x13. The
+       record count moved, but the record carries no mark of the header
+       store, so a user sees a record of a pulse that never happened.
+     - medium
+     - open
+     - RAM scope, verdict ``not_flagged`` in its record of 2026-12-24
+       (stored bits)

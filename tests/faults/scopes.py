@@ -1103,6 +1103,21 @@ RAM_MARKS = {
     "Ethernet receive buffer": ("frame error",),
 }
 
+# Block RAM words by memory: the width of the RTL word, and the width of the
+# bit groups that every use of the word keeps inside one SECDED codeword. A
+# packet buffer word holds either one 72-bit header codeword or four 18-bit
+# sample codewords, so its groups are 18 bits wide.
+RAM_CODEWORDS = {
+    "Ethernet receive buffer": (13, 13),
+    "Ethernet record FIFO": (40, 40),
+    "header store": (72, 72),
+    "readout packet buffer": (72, 18),
+    "fit trace buffer 0": (36, 36),
+    "fit trace buffer 1": (36, 36),
+    "segment 0 halves": (18, 18),
+    "segment 1 halves": (18, 18),
+}
+
 
 def payload_word(data, offset):
     return int.from_bytes(data[offset:offset + 2], "big") if offset + 2 <= len(data) else None
@@ -1505,36 +1520,121 @@ class RamChip(Datapath):
             upset.update(address=address, bits=bits, name=f"SRAM word {address} bits {bits}")
             return upset
         memory = self.design.memories[cell]
-        if name == "Ethernet receive buffer":
-            # both bits in one byte's codeword, among the bits that the cell stores
-            half = rng.randrange(2)
-            used = [9 * half + bit for bit in self.stored_bits(memory)]
-            bits = rng.sample(used, 2) if double else [rng.choice(used)]
-        elif memory["type"] == "DP16KD":
-            width = int(str(memory["parameters"].get("DATA_WIDTH_A", "18")), 2)
-            address += rng.randrange(2) if width == 36 else 0
-            bits = rng.sample(range(18), 2) if double else [rng.randrange(18)]
+        if memory["type"] == "DP16KD":
+            groups = self.codeword_groups(name, cell)
+
+            # A 9-bit entry holds two words, and the log does not tell which
+            # one the read takes, so the half is drawn first.
+            if self.port_width(memory) == 9:
+                half = rng.randrange(2)
+                groups = {key: bits for key, bits in groups.items() if key[1] == half}
+            if double:
+                pairs = [key for key in sorted(groups) if len(groups[key]) >= 2]
+                if not pairs:
+                    raise SystemExit(f"{self.name}: {name} cell {'.'.join(memory['path'])} has no two stored bits "
+                                     "in one codeword")
+                key = pairs[0] if len(pairs) == 1 else rng.choices(pairs, [len(groups[k]) for k in pairs])[0]
+                entry, bits = key[0], rng.sample(groups[key], 2)
+            else:
+                entry, bit = rng.choice(sorted((key[0], bit) for key in groups for bit in groups[key]))
+                bits = [bit]
+            address += entry
         else:
             bits = rng.sample(range(4), 2) if double else [rng.randrange(4)]
         upset.update(cell=cell, address=address, bits=bits, name=f"{name} cell {cell} word {address} bits {bits}")
         return upset
 
+    def port_width(self, memory):
+        """Data width of a DP16KD, which must be one of 9, 18 and 36 on both ports."""
+        parameters = memory["parameters"]
+        widths = set()
+        for port in "AB":
+            value = str(parameters.get(f"DATA_WIDTH_{port}", "")).strip()
+            if value:
+                widths.add(int(value, 2) if set(value) <= set("01") else int(value))
+        if len(widths) != 1 or widths - {9, 18, 36}:
+            raise SystemExit(f"{self.name}: {'.'.join(memory['path'])} has data widths {sorted(widths)}, but only "
+                             "one of 9, 18 and 36 on both ports is modelled")
+        return widths.pop()
+
     def stored_bits(self, memory):
-        """Bits of a 9-bit wide DP16KD entry whose data input is driven, from the netlist."""
+        """Storage bits of a DP16KD whose data input is driven, from the netlist, as (entry, bit, slice bit).
+        Entry 1 is the odd storage word of a 36-bit word, bits 9 to 17 of a 9-bit entry are its second word, and
+        the slice bit is the bit of the cell's own share of the RAM word."""
         module = self.design.modules[self.design.top]
         for part in memory["path"][:-1]:
             module = self.design.modules[module["cells"][part]["type"]]
         connections = module["cells"][memory["path"][-1]]["connections"]
-        if str(memory["parameters"].get("DATA_WIDTH_A", "")).lstrip("0") != "1001":
-            raise SystemExit(f"{self.name}: {'.'.join(memory['path'])} is not 9 bits wide")
-        bits = [bit for bit in range(9) if any(isinstance(net, int) for port in (f"DIA{bit}", f"DIB{bit}")
-                                               for net in connections.get(port, []))]
+        width = self.port_width(memory)
+
+        def driven(port, bit):
+            return any(isinstance(net, int) for net in connections.get(f"{port}{bit}", []))
+
+        bits = []
+        if width == 9:
+            for bit in range(9):
+                if driven("DIA", bit) or driven("DIB", bit):
+                    bits += [(0, bit, bit), (0, 9 + bit, bit)]
+        elif width == 18:
+            bits = [(0, bit, bit) for bit in range(18) if driven("DIA", bit) or driven("DIB", bit)]
+        else:
+            # port A writes both halves, DIB carrying the upper one
+            bits = [(0, bit, bit) for bit in range(18) if driven("DIA", bit)]
+            bits += [(1, bit, 18 + bit) for bit in range(18) if driven("DIB", bit)]
         if not bits:
             raise SystemExit(f"{self.name}: {'.'.join(memory['path'])} stores no bit")
-        return bits
+        return sorted(bits)
+
+    def word_offset(self, name, memory):
+        """First bit of the RAM word that a cell holds; yosys names each cell of a split memory
+        <memory>.<row>.<slice>."""
+        found = re.fullmatch(r".*\.(\d+)\.(\d+)", memory["path"][-1])
+        if not found:
+            raise SystemExit(f"{self.name}: cannot tell which bits of the {name} word {'.'.join(memory['path'])} "
+                             "holds, because its name has no slice number")
+        return int(found.group(2)) * self.port_width(memory)
+
+    def codeword_groups(self, name, cell):
+        """Stored bits of a block RAM cell by (entry, half, codeword group), the group counted in the RAM word."""
+        memory = self.design.memories[cell]
+        path = ".".join(memory["path"])
+        if name not in RAM_CODEWORDS:
+            raise SystemExit(f"{self.name}: no codeword layout is listed for the block RAM {name} ({path}), so its "
+                             "double errors cannot be aimed")
+        word_bits, group_bits = RAM_CODEWORDS[name]
+        offset = self.word_offset(name, memory)
+        nine = self.port_width(memory) == 9
+        groups = {}
+        for entry, bit, slice_bit in self.stored_bits(memory):
+            word_bit = offset + slice_bit
+            if word_bit >= word_bits:
+                raise SystemExit(f"{self.name}: {path} stores bit {word_bit} of the {name} word, but the RTL word "
+                                 f"has {word_bits} bits")
+            groups.setdefault((entry, bit // 9 if nine else 0, word_bit // group_bits), []).append(bit)
+        return groups
+
+    def check_codewords(self, groups):
+        """Stop on a block RAM whose codeword layout is not known or whose cells do not store its whole word."""
+        for name in sorted(groups):
+            cells = [cell for cell in groups[name] if self.design.memories[cell]["type"] == "DP16KD"]
+            if not cells:
+                continue
+            stored = set()
+            for cell in cells:
+                memory = self.design.memories[cell]
+                self.codeword_groups(name, cell)
+                offset = self.word_offset(name, memory)
+                stored |= {offset + slice_bit for _, _, slice_bit in self.stored_bits(memory)}
+            word_bits, group_bits = RAM_CODEWORDS[name]
+            if max(stored) + 1 != word_bits:
+                raise SystemExit(f"{self.name}: the cells of the {name} store its word up to bit {max(stored)}, but "
+                                 f"the RTL word has {word_bits} bits")
+            print(f"{self.name}: {name}: {len(cells)} block RAM cells store {len(stored)} of the {word_bits} bits of "
+                  f"a word, in codewords of {group_bits} bits", flush=True)
 
     def interval_jobs(self, targets, rng):
         groups = self.ram_groups()
+        self.check_codewords(groups)
         groups["external SRAM"] = ["sram"]
         self.memory_names = sorted(groups)
         self.unplaced = []

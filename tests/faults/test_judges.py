@@ -257,9 +257,27 @@ def test_control_stimulus_below_a_minimum_fails():
     assert scopes.Control().check_stimulus(short) == ["infos 10 < 11"]
 
 
-class WriteLogDesign:
-    memories = [{"path": ["fit", "g_window[1]", "trace", "ram"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}},
-                {"path": ["sram", "headers", "store"], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": "10010"}}]
+def planted_cells(cells):
+    """A netlist description with one DP16KD for each (name, width, inputs), the inputs given as {port: word bit}
+    and every other data input left open. A driven input is net 1000 plus its word bit."""
+    top = "block"
+    modules = {top: {"cells": {name: {"connections": {port: [1000 + bit] for port, bit in inputs.items()}}
+                               for name, _, inputs in cells}}}
+    memories = [{"path": [name], "type": "DP16KD", "parameters": {"DATA_WIDTH_A": f"{width:b}",
+                                                                  "DATA_WIDTH_B": f"{width:b}"}}
+                for name, width, _ in cells]
+    return type("PlantedDesign", (), {"top": top, "modules": modules, "memories": memories})
+
+
+def full_cell(first_bit, width=18):
+    inputs = {f"DIA{bit}": first_bit + bit for bit in range(min(width, 18))}
+    if width == 36:
+        inputs.update({f"DIB{bit}": first_bit + 18 + bit for bit in range(18)})
+    return inputs
+
+
+WriteLogDesign = planted_cells([("fit.g_window[1].trace.memory.0.0", 36, full_cell(0, 36))]
+                               + [(f"sram.headers.store.0.{k}", 18, full_cell(18 * k)) for k in range(4)])
 
 
 def test_upsets_aim_at_words_read_again(tmp_path):
@@ -357,9 +375,7 @@ def test_sample_packets_after_the_check_are_the_same_record():
     assert record["changes"] == ["pulse 1 header: leading fit changed, status 0x41, marks fit status"]
 
 
-class SegmentHalfDesign:
-    memories = [{"path": ["g_segment[0]", "segment", "g_lane[0]", "memory", "storage"], "type": "DP16KD",
-                 "parameters": {"DATA_WIDTH_A": "10010"}}]
+SegmentHalfDesign = planted_cells([("g_segment[0].segment.g_lane[0].memory.storage.0.0", 18, full_cell(0))])
 
 
 def test_segment_half_upsets_aim_at_drain_reads(tmp_path):
@@ -449,3 +465,103 @@ def test_receive_buffer_upsets_aim_at_echo_reads(tmp_path):
         stored = range(9) if upset["cell"] == 0 else range(4)
         assert len(halves) == 1 and all(bit % 9 in stored for bit in upset["bits"])
         assert len(upset["bits"]) == (2 if upset["kind"] == "double" else 1)
+
+
+# Block RAMs of every width with open inputs: the record FIFO's 40-bit word in
+# two 36-bit cells, the second storing four bits, fit trace buffer 0's 36-bit
+# word in two 18-bit cells with the seven zero data bits open, the packet
+# buffer's 72-bit word of 18-bit codewords, and the receive buffer's 13-bit
+# word in two 9-bit cells.
+AIMED_CELLS = [
+    ("ethernet.record_fifo.record_storage.storage.0.0", 36, {**full_cell(0, 36), "DIA5": None}),
+    ("ethernet.record_fifo.record_storage.storage.0.1", 36, {f"DIA{bit}": 36 + bit for bit in range(4)}),
+    ("fit.g_window[0].trace.memory.0.0", 18, full_cell(0)),
+    ("fit.g_window[0].trace.memory.0.1", 18, {f"DIA{bit}": 18 + bit for bit in (0, 1, 2, 3, 11, 12, 13, 14, 15, 17)}),
+    ("sram.readout.packet_buffer.0.0", 36, full_cell(0, 36)),
+    ("sram.readout.packet_buffer.0.1", 36, {**full_cell(36, 36), "DIB9": None, "DIB10": None}),
+    ("ethernet.buffer_storage.storage.0.0", 9, full_cell(0, 9)),
+    ("ethernet.buffer_storage.storage.0.1", 9, {f"DIA{bit}": 9 + bit for bit in range(4)}),
+]
+CODEWORD_BITS = {"Ethernet record FIFO": 40, "fit trace buffer 0": 36, "readout packet buffer": 18,
+                 "Ethernet receive buffer": 13}
+
+
+def aimed_design(cells):
+    design = planted_cells([(name, width, {port: bit for port, bit in inputs.items() if bit is not None})
+                            for name, width, inputs in cells])
+    for name, _, inputs in cells:
+        for port, bit in inputs.items():
+            if bit is None:
+                design.modules["block"]["cells"][name]["connections"][port] = ["0"]
+    return design
+
+
+def word_bit(design, cell, entry, bit):
+    """Word bit and word of a storage bit, by the DP16KD model's indexing, or None where the cell stores nothing."""
+    memory = design.memories[cell]
+    width = int(memory["parameters"]["DATA_WIDTH_A"], 2)
+    if entry not in ((0, 1) if width == 36 else (0,)):
+        return None
+    if width == 9:
+        ports, word = [f"DIA{bit % 9}", f"DIB{bit % 9}"], bit // 9
+    elif width == 18:
+        ports, word = [f"DIA{bit}", f"DIB{bit}"], 0
+    else:
+        ports, word = [f"{'DIB' if entry else 'DIA'}{bit}"], entry
+    connections = design.modules["block"]["cells"][memory["path"][0]]["connections"]
+    nets = [net for port in ports for net in connections.get(port, []) if isinstance(net, int)]
+    return (nets[0] - 1000, word) if nets else None
+
+
+def test_block_ram_upsets_hit_stored_bits_of_one_codeword(tmp_path):
+    scope = scopes.RamChip()
+    scope.prepare(tmp_path)
+    scope.design = aimed_design(AIMED_CELLS)
+    groups = scope.ram_groups()
+    window = (40, scope.checks[0] + 100.0, scope.checks[0] + 900.0, 1, True)
+    rng = random.Random(3)
+    misses = []
+    for cell, (name, _, _) in enumerate(AIMED_CELLS):
+        group = next(group for group, cells in groups.items() if cell in cells)
+        drawn = set()
+
+        # every bit drawn must be stored, and both bits of a double must lie in one codeword
+        for draw in range(400):
+            double = draw % 2 == 1
+            upset = scope.aimed_upset(group, cell, window, double, rng)
+            entry = upset["address"] - 40
+            places = [word_bit(scope.design, cell, entry, bit) for bit in upset["bits"]]
+            if None in places:
+                misses.append(f"{name} word {upset['address']} bits {upset['bits']}: a bit is not stored")
+                continue
+            if double and len({(word, bit // CODEWORD_BITS[group]) for bit, word in places}) != 1:
+                misses.append(f"{name} word {upset['address']} bits {upset['bits']}: two codewords {places}")
+            drawn |= {(entry, bit) for bit in upset["bits"]}
+        stored = {(entry, bit) for entry in (0, 1) for bit in range(18)
+                  if word_bit(scope.design, cell, entry, bit) is not None}
+        print(f"{name}: {len(drawn)} of {len(stored)} stored bits drawn")
+        if drawn != stored and not misses:
+            misses.append(f"{name}: stored bits {sorted(stored - drawn)} never drawn")
+    print(f"{len(misses)} of {400 * len(AIMED_CELLS)} upsets missed")
+    print("\n".join(misses[:10]))
+    assert not misses
+
+
+def test_block_ram_without_a_codeword_layout_stops_the_scope(tmp_path):
+    scope = scopes.RamChip()
+    scope.prepare(tmp_path)
+    cases = [(AIMED_CELLS + [("ethernet.flash_buffer.storage.0.0", 9, full_cell(0, 9))], "no codeword layout"),
+             (AIMED_CELLS[:1] + [(AIMED_CELLS[1][0], 36, {f"DIA{bit}": 36 + bit for bit in range(5)})],
+              "stores bit 40 of the Ethernet record FIFO word"),
+             (AIMED_CELLS[:1], "store its word up to bit 35"),
+             ([("sram.headers.store", 36, full_cell(0, 36))], "no slice number")]
+    for cells, message in cases:
+        scope.design = aimed_design(cells)
+        try:
+            scope.check_codewords(scope.ram_groups())
+        except SystemExit as error:
+            print(f"stopped: {error}")
+            assert message in str(error)
+        else:
+            raise AssertionError(f"the scope went on with a layout it cannot tell ({message})")
+
