@@ -30,3 +30,15 @@ Ethernet unit's worst path after 7a5b545 runs from the transmitter's
 drainer's `line_raw` (4.26 ns clock to output of the RAM). The control
 copies miss on the trigger state's lead path, and `flow/ooc_ctrl.sh` ran
 again only after 528c859, which lets the floorplan leave out the unit rows.
+
+## SRAM controller after the release
+
+`flow/ooc_sram.sh` with seed 1 on main after release-1.0, on a shared
+machine:
+
+| Sources | sram_clk MHz (aim 133.3) | Worst path |
+|---|---|---|
+| e2589c8 | 125.3 | record manager restart copies through the header store into the command queue, 7.98 ns |
+| e2589c8 with the voted two-entry FIFOs and record FIFO queue (576e67b) | 128.8 | a `fit_slice` read pointer copy through the voted select and the fit result into the record manager's `accept_unit` compare, 7.76 ns |
+
+Both miss the aim on seed 1; other seeds were not run.
