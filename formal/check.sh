@@ -11,6 +11,12 @@ build=${BUILD:-../build/formal}
 limit=${LIMIT:-300}
 threads=${THREADS:-2}
 
+# A planted bug runs on one thread, because with two the first violation
+# found, and so its message, depends on the threads' timing.
+if [ -n "$expect" ]; then
+  threads=1
+fi
+
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 source="$build/$name.m"
