@@ -847,7 +847,8 @@ Findings during design
        through the phantom's number, which the numbering at confirmation
        removes. Top-level case ``d51_idle_numbering`` and the Murphi targets
        ``phantoms``, ``clock-loss`` and ``clock-loss-cut-lead`` for the
-       numbering. The datapath scope has not run on it.
+       numbering. Datapath scope on e2589c8: of 1,212 upsets none renumbered
+       later records and none changed the interlock pin.
    * - D52
      - A single upset in a pointer or pointer synchronizer of an
        asynchronous FIFO that lives across pulses (the segment trigger entry
@@ -978,8 +979,11 @@ Findings during design
        upset in the header bit of a queued record FIFO word skews the
        packet counts until the next reset, the segment's dp_clk reset
        synchronizer of the sram_clk reset is single, and an upset in the
-       last-word flag of a held drain entry ends a drain early. Not in the
-       routed release RTL.
+       last-word flag of a held drain entry ends a drain early. On e2589c8
+       the datapath scope found four more: the fit's dp_clk synchronizer of
+       the sram_clk reset (6 records), the segment writer's ring half (6),
+       the readout's queue read flop (3) and the fit engine's pulse number
+       (2). Not in the routed release RTL.
      - Fit unit bench upset command ``U`` (case with ``edge_now``
        inverted); common unit bench ``tb_stream_fifo2`` (800 upsets per
        width masked), Ethernet readout checks 90 to 96 and segment bench
