@@ -70,7 +70,7 @@ tag runs coverage five cases at a time with a 7,200 s limit (f39ce94,
 | I/O timing budgets | 14 margins from the routed seed 1, all positive: SRAM command setup 4.112 and hold 1.028 ns, write data setup 0.094 ns, read data setup 1.744 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-8bc394c-2026-12-24.md` |
 | Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 2 and 3 of release-1.0 fail it | `tests/unit/test_pnr_flow.py` |
 | Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Line coverage | COVERAGE_LINE | `runs/release-8bc394c-2026-12-24.md` |
+| Line coverage | 4,275 of 4,478 lines of rtl/, 95.5 %, over the 53 smoke, directed, counterexample and reset cases, all passing (release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
 | Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (release-1.0, smoke_clock_loss in a second run, see Release 1.0) | `runs/release-8bc394c-2026-12-24.md` |
 | Four-state run, flash image | 31 of 31 outputs known and the plant caught; golden and update image built by ecpmulti from seed 1 of release-1.0 and decoded back, a non-bitstream rejected | `runs/release-8bc394c-2026-12-24.md` |
 | Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss; 400 of 400 windows again in the release run | `runs/accuracy-2026-12-21.md`, `runs/release-8bc394c-2026-12-24.md` |
@@ -78,8 +78,8 @@ tag runs coverage five cases at a time with a 7,200 s limit (f39ce94,
 | Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on main's copies with phantom-lead numbering 225 upsets of the new state and a random 1,500 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets and 15 planted bugs | `runs/model-checking.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers on main), D62 (on main) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Per-domain resets | 18 of 18 reset cases on 1ec1e26; on release-1.0 in the coverage run (below) | `runs/verification-resets-1ec1e26-2026-12-24.md` |
-| CI time | CI_LINE | this section |
+| Per-domain resets | 18 of 18 reset cases on release-1.0, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-8bc394c-2026-12-24.md` |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: bb3d3d3 passed in 2,241 s on a machine loaded by coverage and fault runs (1,103 s for the landing of 9ae30c8), against the twenty-minute aim | this section |
 
 ### Open
 
@@ -87,8 +87,8 @@ tag runs coverage five cases at a time with a 7,200 s limit (f39ce94,
 |---|---|---|
 | Seeds 2 and 3 of release-1.0 | sram_clk 92.5 and 97.5 MHz: the readout's state flop through the queue's read grant into the first command stage or back, 8.6 to 9.0 ns of route across the die; seed 2 also dp_clk 79.6 MHz (copy 0's lead path reading copy 1's state, 10.55 ns of route). The bar (committed seed and one other) is met; registering the read request is the next step | `runs/release-8bc394c-2026-12-24.md` |
 | Main after the release | phantom-lead numbering (D51), receive buffer error handling, status counters stepping by one (D62) and the voted cross-pulse state (D57) are not placed or routed. Out of context the SRAM controller with the D57 change reaches 128.8 MHz on seed 1 against its 133.3 MHz aim (125.3 before); the Ethernet unit was not timed | `runs/ooc-2026-12-24.md` |
-| Release as one command | `make release` has not run to its end as one command; see Release 1.0 | `runs/release-8bc394c-2026-12-24.md` |
-| Datapath fault campaign | DATAPATH_LINE | DATAPATH_RECORD |
+| Release as one command | `make release` has not run to its end as one command; see Release 1.0. CI on a clean clone of release-1.0 failed once on a planted protocol bug whose first violation depended on thread timing (fixed on main, eb65920) | `runs/release-8bc394c-2026-12-24.md` |
+| Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits | `runs/fault-ram-chip-aim-2026-12-24.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
