@@ -79,7 +79,7 @@ tag runs coverage five cases at a time with a 7,200 s limit (f39ce94,
 | Murphi models | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets and 15 planted bugs | `runs/model-checking.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers on main), D62 (on main) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | 18 of 18 reset cases on release-1.0, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-8bc394c-2026-12-24.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: bb3d3d3 passed in 2,241 s on a machine loaded by coverage and fault runs (1,103 s for the landing of 9ae30c8), against the twenty-minute aim | this section |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: 4f6e090 passed in 1,321 s with little else running, bb3d3d3 in 2,241 s beside coverage and fault runs, against the twenty-minute aim. On the release commit it failed once (Release as one command, below) | this section |
 
 ### Open
 
