@@ -165,7 +165,8 @@ input marked asynchronous is taken by a synchronizer in each control copy.
      - 1
      - ctrl_clk
      - low
-     - high while RF is permitted
+     - high while RF is permitted. The board must pull it low, so that it
+       reads low while the device is unconfigured or configuring.
    * - ``postmortem_in``
      - in
      - 1
@@ -302,9 +303,11 @@ PHY management
 
 The analyzer addresses the PHY at management address 0, which the PHY's
 straps must give. ``eth_phy_reset_n`` is low for 2^20 eth_tx_clk cycles (8.4
-ms) after every eth_tx_clk reset. The analyzer then reads the PHY's basic
-status register (register 1) every 2^17 eth_tx_clk cycles (1.05 ms) in a
-Clause 22 read frame of 32 preamble ones and never writes a PHY register.
+ms) after every eth_tx_clk reset. The analyzer reads the PHY's basic status
+register (register 1) in a Clause 22 read frame of 32 preamble ones and
+never writes a PHY register. Each read starts 2^17 eth_tx_clk cycles after
+the end of the previous one (1.08 ms between reads), from the eth_tx_clk
+reset on, also while ``eth_phy_reset_n`` is low.
 ``eth_mdc`` runs at eth_tx_clk / 64 (1.95 MHz) during a frame and idles low.
 ``eth_mdio`` changes after the falling edge of MDC, and the PHY's bits are
 taken at the rising edge.
@@ -313,7 +316,8 @@ The link counts as up while three things hold: RXC has toggled within the
 last 2 us, the RGMII in-band status that the PHY sends between frames shows
 the link up, and the last read of the status register shows the link up (bit
 2), or the PHY did not answer it. While the link is down, record packets are
-dropped and counted at 13, and answers are discarded.
+dropped and counted at 13. Register requests are still executed, and their
+answers are discarded like every other answer.
 
 Register map
 ------------
@@ -351,8 +355,10 @@ keeps the low bits, except where a limit is given. In the release RTL
      - CONTROL
      - RW
      - 0x00000001
-     - bit 0 run. Writing 1 to bit 1 starts a training, bit 2 releases the
-       freeze, bit 3 resets the interlock latch and bit 4 freezes the ring.
+     - bit 0 run. While it is 0, no pulse takes a number or leaves a
+       record, and the excursion check still runs. Writing 1 to bit 1
+       starts a training, bit 2 releases the freeze, bit 3 resets the
+       interlock latch and bit 4 freezes the ring.
        Bits 1 to 4 read as 0.
    * - 0x0003
      - STATUS
@@ -387,12 +393,14 @@ keeps the low bits, except where a limit is given. In the release RTL
      - RW
      - -524,288
      - lower edge of the excursion frequency window, signed, units of F
-       (1,220.7 Hz), saturated to 20 bits
+       (1,220.7 Hz), saturated to 20 bits. It reads back sign-extended to
+       32 bits.
    * - 0x0009
      - EXC_FREQ_HIGH
      - RW
      - 524,287
-     - upper edge of the same window
+     - upper edge of the same window, saturated and read back as
+       EXC_FREQ_LOW
    * - 0x000A
      - EXC_MAG_LOW
      - RW
@@ -427,12 +435,14 @@ keeps the low bits, except where a limit is given. In the release RTL
      - 16,000
      - clocks from the leading edge to disarming, 16 bits. After a pulse
        that the check confirmed, a leading edge starts a new window only
-       once M has been below MAG_ON for 64 clocks
+       once M has been below MAG_ON for 66 clocks
    * - 0x0010
      - FIT_BAND
      - RW
      - 33
-     - settling band in block-frequency units (305.2 Hz), 16 bits
+     - settling band in block-frequency units (305.2 Hz), 16 bits. A fit
+       takes FIT_BAND and FIT_SMOOTH when the engine starts it, up to about
+       1 ms after its edge.
    * - 0x0011
      - FIT_SMOOTH
      - RW
@@ -497,7 +507,7 @@ keeps the low bits, except where a limit is given. In the release RTL
      - R
      - 0
      - bit 0 trained, bit 1 training in progress, bit 2 last training failed,
-       bits 15:8 trainings completed
+       bits 15:8 trainings ended with a result, failed ones included
    * - 0x0030 to 0x0043
      - COUNTERS
      - R
@@ -579,10 +589,14 @@ SRAM's contents at power-up.
    * - Index
      - Domain
      - Counter
-   * - 0, 1
+   * - 0
      - sram_clk
-     - fit trace words and fit event entries corrected, uncorrectable.
-       A trace word is counted when the sums pass of a fit reads it.
+     - fit trace words corrected and written back by the scrubber, and
+       fit event entries corrected
+   * - 1
+     - sram_clk
+     - fit trace words found uncorrectable as the sums pass of a fit reads
+       them, and uncorrectable fit event entries
    * - 2
      - sram_clk
      - edges not fitted because the trace buffer was busy
@@ -701,7 +715,8 @@ bytes buffered returns status 3.
      - the last program or erase stopped after 2^22 polls with the flash
        still busy
    * - 3
-     - a buffered byte was uncorrectable when it was sent to the flash
+     - a buffered byte was uncorrectable when it was sent to the flash.
+       Bytes of the page buffer beyond the buffered ones are never checked
    * - 15:8
      - flash status byte from the last poll
    * - 24:16
@@ -822,8 +837,8 @@ Header packet, 72 bytes of payload:
    * - 2
      - the interlock tripped during the pulse
    * - 3
-     - the record is without its trailing edge, or was closed before all
-       its parts arrived
+     - the record is without its trailing edge, or was closed without its
+       trailing descriptor or trailing fit
    * - 4
      - dump from the SRAM, requested through DUMP_SLOT
    * - 5
@@ -861,8 +876,8 @@ block whose gate closed it. The bit is also set when the edge's
 fit event entry was found uncorrectable. The entry is then taken from a
 plain copy stored beside its codeword, so the edge keeps its pulse number,
 its trace buffer and its fit, and later edges are not affected. If that
-edge was not fitted, its status is 0x42. Each uncorrectable trace word and
-event entry is also counted in counter 1.
+edge was not fitted, its status is 0x42. Counter 1 counts these words and
+entries as given under Status counters.
 
 The uncorrectable count adds the codewords found uncorrectable while the
 record is read from the SRAM and the uncorrectable header store words.
@@ -936,7 +951,7 @@ Requests that meet
        stored response is sent again and the request is not executed. If
        the stored response is found uncorrectable, the request is executed
        again. An older request that arrives after a newer one is executed
-       again.
+       again. After an eth_tx_clk reset no request counts as a repeat.
    * - A network setting written while a record or an answer is being
        sent
      - The Ethernet side takes LOCAL_MAC to DEST_PORT from the copies one
@@ -961,7 +976,9 @@ Requests that meet
        least 672 ns apart, this happens only after a transfer that the
        analyzer started itself, at a change of state or a clock recovery.
        You repeat the write. An accepted setting applies in the datapath a
-       few cycles after its answer, also in the middle of a pulse.
+       few cycles after its answer, also in the middle of a pulse. While
+       the ADC domains are held, such a write is taken and passes into
+       dp_clk after the hold.
    * - Interlock reset against a trip
      - The latch stays set if the trip level is present in the cycle of the
        reset. A reset during an excursion that has already tripped and still
@@ -1023,8 +1040,8 @@ Requests that meet
        pulse claims is cut as any readout is.
    * - A record against a stalled or absent link
      - Records wait in a queue of four, which at 50 pulses a second never
-       holds more than two. A record that finds the queue full is not sent
-       and not counted. A record packet that the link cannot take is
+       holds more than two. A record that finds the queue full is not sent,
+       and counter 11 counts it. A record packet that the link cannot take is
        dropped and counted, and answers without a link are discarded.
    * - Parts of a record against the order of pulses
      - A descriptor or fit result up to 15 pulse numbers ahead of the

@@ -68,6 +68,20 @@ synchronized write pointer is reported with the training result and never
 used to correct the spacing, because at some port phases the sampled fill
 alternates by one while the true spacing is constant.
 
+When port B's clock stops, the read pointer runs on over entries that are
+no longer written. The valid flag is held low for every word that holds
+such an entry, long before the control copies declare the loss, so no
+stale sample reaches the detector and the pulse in progress is cut by the
+loss. Two checks find a stale entry. Each entry stores three copies of its
+lap bit, the top bit of a 4-bit write pointer, and a read whose voted lap
+bit differs from the read pointer's top bit has passed the writer. This
+covers the first eight entries after the stop. From then on, four equal
+samples of the synchronized write pointer in a row mark every read,
+because the pointer otherwise steps in every clock or two, and one upset in
+the sample history cannot make four samples equal. A word pairs port B
+reads from three clocks, so a stale read holds back each word that can
+contain it.
+
 Lane training
 ~~~~~~~~~~~~~
 
@@ -424,6 +438,9 @@ present and the lanes are trained:
   no-trailing-edge flag if it has taken its number, and otherwise takes
   none, like a phantom edge (below).
 
+While the run setting is off, no pulse takes a number or leaves a record,
+but the excursion check still runs (see Excursion check and interlock).
+
 The three copies' triggers are voted bitwise by each consumer. The voted
 trigger for word ``T`` is visible 33 cycles after word ``T`` leaves the
 capture. Pulse numbers start at 0 after reset and carry on through a clock
@@ -438,8 +455,9 @@ trigger came first. The counter, and the lead and trail counts that the
 ctrl_clk part reads, step in the next clock. A leading edge in that clock
 never reads the old count, because the confirmation has already closed the
 window to leading edges. A leading edge that the confirmed window does not
-take, because M has not yet been below ``mag_on`` for 64 clocks, carries
-the number of the leading trigger before it and takes none.
+take, because M has not yet been below ``mag_on`` for the 64 consecutive
+valid clocks that end three clocks before it, carries the number of the
+leading trigger before it and takes none.
 
 A phantom edge, which one datapath upset gives without RF, is therefore
 never numbered. Its triggers carry the number of the next confirmed pulse,
@@ -449,7 +467,7 @@ as repeats. The phantom spoils that one record, and every later record keeps
 its number. A glitch inside a confirmed pulse gives a trailing trigger and
 a leading trigger with the pulse's own number, so it spoils only that
 pulse's record. A pulse whose M never stays at or above ``mag_on`` for 8
-clocks, and a pulse that starts less than 64 clocks (0.8 us) after M of a
+clocks, and a pulse that starts less than 66 clocks (0.825 us) after M of a
 confirmed pulse fell below ``mag_on``, take no number of their own in the
 same way.
 
@@ -483,8 +501,9 @@ report.
        pulse off
    * - 4
      - ``PULSE_RELOAD``
-     - in the first report, when the pulse's leading trigger came within
-       1,023 dp_clk cycles after a tap reload was issued
+     - in the first report, when the last leading trigger that the
+       sequencer issued before the pulse took its number came within 1,023
+       dp_clk cycles after a tap reload was issued
    * - 5
      - ``PULSE_RESTART``
      - in every report of pulse 0, which is the first pulse after a
@@ -524,11 +543,13 @@ Excursion check and interlock
 
 The excursion check is armed in every clock ``k`` with ``holdoff <= k -
 T_lead < pulse_end`` once the pulse has been confirmed, where ``T_lead`` is
-the word of the leading edge that started the window. A detected trailing
-edge never disarms it, so a loss of RF inside the pulse is a magnitude
-excursion and trips the interlock, and a single upset that fakes a trailing
-edge cannot leave the rest of the pulse unguarded. An excursion that begins
-before the first armed clock is timed from that clock.
+the word of the leading edge that started the window. The window and the
+check work in the run state with the lanes trained, whatever the run
+setting. A detected trailing edge never disarms it, so a loss of RF inside
+the pulse is a magnitude excursion and trips the interlock, and a single
+upset that fakes a trailing edge cannot leave the rest of the pulse
+unguarded. An excursion that begins before the first armed clock is timed
+from that clock.
 
 The datapath is a single copy, so the trigger part does not arm the check
 on a detector edge alone. It compares M with ``mag_on`` in every valid clock
@@ -543,15 +564,15 @@ reaches ``mag_on`` at its leading edge is therefore armed from ``T_lead +
 never stays at or above ``mag_on`` for 8 clocks is not checked.
 
 A leading edge restarts the window, with a new ``T_lead``, while the
-window's pulse is unconfirmed. After the confirmation it restarts the window
-only once M has stayed below ``mag_on`` for 64 consecutive valid clocks. The
-window takes a leading edge in the same way when the trigger sequencer
-ignores it because it is still in-pulse, so a lead without a trail cannot
-hold the window. The sequencer's triggers do not depend on the window, but
-the pulse numbers do (see Trigger sequencer). A pulse that starts less than
-64 clocks (0.8 us) after M of a confirmed pulse fell below ``mag_on`` gets
-no window of its own, and a dropout or a noise edge inside a pulse does not
-move the window.
+window's pulse is unconfirmed. After the confirmation it restarts the
+window only once M has been below ``mag_on`` for the 64 consecutive valid
+clocks that end three clocks before the leading edge. The window takes a
+leading edge in the same way when the trigger sequencer ignores it because
+it is still in-pulse, so a lead without a trail cannot hold the window. The
+sequencer's triggers do not depend on the window, but the pulse numbers do
+(see Trigger sequencer). A pulse that starts less than 66 clocks (0.825 us)
+after M of a confirmed pulse fell below ``mag_on`` gets no window of its
+own, and a dropout or a noise edge inside a pulse does not move the window.
 
 These rules rest on the spread of one upset. One bad sample at the filter
 input changes Q of every sample within 23 of it, and these lie in at most
@@ -613,7 +634,9 @@ The register write already limits ``persist`` to 48, and the trigger part
 applies the limit again so that the bound does not rest on the register
 path. The running average and the persistence count are state of the
 control copies. A trip sets the interlock flag of the record of the pulse
-with the latest leading trigger at or before the trip.
+whose window tripped, when that pulse took a number. A trip in the window
+of a pulse that took none, with the run setting off, drops the permit and
+is counted in TRIPS, but marks no record.
 
 The floor ``L + 12`` is chosen so that no single upset upstream of the
 copies can trip the interlock inside an armed window. One upset changes F
@@ -856,12 +879,12 @@ mean. FIT_CLOCK_LOSS is added when the window was sealed by a clock loss,
 and FIT_UNCORRECTABLE as described above. A chirp has no settling, and its
 leading window is reported through one of the three FIT_NO_SETTLING rows.
 
-A 1,024-block window was measured at 57,049 sram_clk cycles (0.57 ms),
-and the worst case is about 81,000 cycles (0.81 ms). Both edges of one
-pulse can therefore take more than 1 ms together, which is well inside the
-20 ms pulse period. An edge whose trace buffer is still held by
-the previous edge of its type is not fitted. An edge that finds all 16
-event entries taken gets no window and no fit result.
+A 1,024-block window was measured at 57,049 sram_clk cycles (0.57 ms). The
+worst case of about 81,000 cycles (0.81 ms) applies to a window of any
+length. Both edges of one pulse can therefore take more than 1 ms together,
+which is well inside the 20 ms pulse period. An edge whose trace buffer is
+still held by the previous edge of its type is not fitted. An edge that
+finds all 16 event entries taken gets no window and no fit result.
 
 A dp_clk reset alone reports the open window as FIT_NOT_FITTED. An sram_clk
 reset alone drops results that have not yet been handed over. After a clock
@@ -1154,14 +1177,13 @@ closes both open pulses with what they have, as below, opens its pulse and
 forgets the pulse last opened at the other index, so the next report is not
 taken for a second report of an earlier pulse. A restart flag on a report
 that continues the numbering comes from an upset and is ignored. A report
-that arrives while the
-pulse two numbers earlier is still
-open closes that pulse with what it has, sets record flag bit 3 if its
-trailing parts are missing, and leaves the missing parts at their defaults.
-Records complete in pulse order: a complete pulse waits while the pulse just
-before it is open. A claim cuts a readout of its entry in progress and drops
-a record of its entry that is still queued. Status counter 17 counts the
-cut readouts when the claim arrives, and counter 18 the dropped records
+that arrives while the pulse two numbers earlier is still open closes that
+pulse with what it has, sets record flag bit 3 if its trailing descriptor
+or trailing fit is missing, and leaves the missing parts at their defaults.
+Records complete in pulse order: a complete pulse waits while the pulse
+just before it is open. A claim cuts a readout of its entry in progress and
+drops a record of its entry that is still queued. Status counter 17 counts
+the cut readouts when the claim arrives, and counter 18 the dropped records
 when the readout skips them.
 
 The readout first copies the header entry into its packet buffer, then
@@ -1205,8 +1227,9 @@ records:
        record ahead)
      - 4.5 ms
 
-A record that finds the queue full is not sent and not counted, which
-needs the record stream to be held off for at least two pulse periods.
+A record that finds the queue full is not sent, and status counter 11
+counts it. This needs the record stream to be held off for at least two
+pulse periods.
 
 Freeze and dump
 ~~~~~~~~~~~~~~~
@@ -1345,7 +1368,9 @@ The link is up when activity of the receive clock has been seen within the
 last 255 eth_tx_clk cycles, the in-band link status of the PHY is set, and
 MDIO does not report the link down. MDIO can only veto, and only when a PHY
 answers at address 0. The PHY reset is held for 2^20 eth_tx_clk cycles
-(8.4 ms), and the PHY's status register is then polled every 2^17 cycles.
+(8.4 ms). The analyzer reads the PHY's status register 2^17 eth_tx_clk
+cycles after the end of its previous read (1.08 ms between reads), from the
+eth_tx_clk reset on, also during the PHY reset.
 
 A record packet is dropped and counted when the link is down, when its
 length is 0 or above 1,472 bytes, when the FIFO runs empty in the middle
@@ -2798,7 +2823,7 @@ Sizes and margins
      - 0.986 s, 0.53 % of the bus
    * - Interlock latency, L = 16 and N = 48
      - see the latency table
-     - 1,489.4 ns of 2 us, 510.6 ns margin
+     - 1,501.9 ns of 2 us, 498.1 ns margin
    * - Tap reload delay after a trailing trigger
      - 4,096 + 4 x 1,024 clocks at 80 MHz
      - 8,192 clocks, 102.4 us
