@@ -894,12 +894,15 @@ again, which the control copies ensure.
 Accuracy
 ~~~~~~~~
 
-The bit-exact model of the fit was compared with a double-precision
+The bit-exact model of the fit is compared with a double-precision
 nonlinear least-squares fit of the same gated blocks on 200 synthetic
 pulses (steps, ringing, chirps and noise, 400 windows) at 40 dB SNR, for
 four seeds. The targets are 1 kHz on the final frequency and 5 % on the
-settling time. A window is judged as settled, no settling or short by the
-double-precision fit, and no target was eased.
+settling time. The double-precision fit places each window in one of three
+groups (settled, no settling or short), and the status of the bit-exact fit
+must agree with it. The final frequency is judged on every window whose
+record carries one, which is every window of the four runs. The settling
+time is judged on the settled windows.
 
 .. list-table::
    :header-rows: 1
@@ -907,39 +910,93 @@ double-precision fit, and no target was eased.
    * - Seed
      - Settled windows
      - No-settling windows
-     - Worst final frequency
+     - Final frequency judged
+     - Final frequency misses
+     - Worst final frequency, settled windows
+     - Worst final frequency, all windows
      - Worst settling time
-     - Misses
    * - 2024
      - 210
      - 190
+     - 400
+     - 50
      - 124.9 Hz
+     - 1.53 MHz
      - 0.166 %
-     - 0
    * - 7
      - 212
      - 188
+     - 400
+     - 57
      - 193.6 Hz
+     - 39.5 MHz
      - 0.196 %
-     - 0
    * - 99
      - 212
      - 188
+     - 400
+     - 41
      - 151.4 Hz
+     - 7.02 MHz
      - 0.451 %
-     - 0
    * - 31337
      - 219
      - 181
+     - 400
+     - 43
      - 149.7 Hz
+     - 4.86 MHz
      - 0.920 %
-     - 0
 
-The run record (Settling fit accuracy run) gives the pulse set and the
-judging rule. Overshoot has no target and was not judged. The model has no
-ringing term, so a ringing pulse is judged against the best exponential.
-The run injects no SECDED errors and has no window cut short by a clock
-loss. The fit unit testbench covers the clock-loss case.
+The settling time meets its target, and the status agrees with the
+double-precision fit, on every window. The final frequency target is missed
+on 191 of the 1,600 windows. All of them are windows that both fits flag
+FIT_NO_SETTLING, and all but one (a trailing window of a noise pulse) are
+leading windows. In these windows the fitted curve settles far beyond the
+window, and f_final is its asymptote. That value moves by ``|A|`` (0.7 to
+190 MHz here) times any relative error in the decay factor. The engine's
+basis (2^-u from its table, floored in every block), its search step of
+2^-9 octave and its 25-bit key leave such an error. These misses are errors
+of the bit-exact fit. The double-precision fit computes f_final from the
+same gated blocks by the same rows of the status table, at the factor that
+it finds best.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Misses (seeds 2024, 7, 99, 31337)
+     - Error
+   * - Both fits end at u = 12.5, where the engine's basis decays 1 to 2
+       parts in 10^4 faster than q^n.
+     - 30, 26, 22, 20
+     - 1.0 to 10.3 kHz
+   * - The double-precision fit ends at u = 12.5, and with the engine's
+       basis the key peaks 1 to 17 steps of 2^-9 inside the edge. The engine
+       reports the fit at that factor, or the mean when it finds the
+       exponential not significant.
+     - 4, 10, 5, 7
+     - 3.3 kHz to 39.5 MHz
+   * - Neither fit ends at an edge and the settling time is longer than the
+       window. The residual at the engine's u is within 3 parts in 10^5 of
+       the best, and that u lies up to 15 steps of 2^-9 from the other
+       fit's.
+     - 16, 21, 14, 16
+     - 1.4 kHz to 1.65 MHz
+
+``make accuracy`` runs seed 2024. Each expected miss is listed in
+``tests/cases/accuracy/expected_misses.txt`` with its seed, pulse, edge and
+cause. The run prints every miss, marked as listed or not, and the number of
+windows on which the final frequency was judged. It fails on a miss that is
+not listed and on a listed window that no longer misses.
+
+The run record (Settling fit accuracy run) gives the pulse set, and the
+record of the run that judges every window (Settling fit accuracy run,
+final frequency of every window) splits each miss into its causes.
+Overshoot has no target and was not judged. The model has no ringing term,
+so a ringing pulse is judged against the best exponential. The run injects
+no SECDED errors and has no window cut short by a clock loss. The fit unit
+testbench covers the clock-loss case.
 
 Segment buffers
 ---------------

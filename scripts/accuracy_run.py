@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Settling fit accuracy run"""
 import argparse
-import math
 import pathlib
 import sys
 import time
+from dataclasses import dataclass
 
 import numpy as np
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
 
 from algedi_model import dsp, fit, pulses, records, trigger  # noqa: E402
 from algedi_model.reference_fit import reference_fit  # noqa: E402
@@ -23,6 +24,12 @@ MAG_ON_FRACTION = 0.9
 MAG_OFF_FRACTION = 0.8
 GATE_FRACTION = 0.1
 EDGES = ("leading", "trailing")
+STATUS_NAMES = ("FIT_OK", "FIT_NOT_FITTED", "FIT_SHORT_WINDOW", "FIT_NO_SETTLING", "FIT_CLOCK_LOSS", "FIT_SEARCH_EDGE",
+                "FIT_UNCORRECTABLE")
+
+# the list of expected misses holds runs at these settings only
+EXPECTED = ROOT / "tests" / "cases" / "accuracy" / "expected_misses.txt"
+LISTED_SETTINGS = {"pulses": 200, "band": 33, "smooth": 2}
 
 
 def full_magnitude(amplitude):
@@ -75,55 +82,93 @@ def windows_of(stream, triggers):
     return found
 
 
+def status_text(status):
+    return "|".join(name for name in STATUS_NAMES if status >> getattr(fit, name) & 1) or "0"
+
+
+def reports_frequency(result):
+    """Return whether the record carries a final frequency; a window without a gated block reports all zeros."""
+    return not result.status & (1 << fit.FIT_NOT_FITTED) and result.blocks > 0
+
+
+def frequency_cause(result, reference):
+    """Name the class of a window from where each fit ended its search."""
+    fit_edge = bool(result.status & (1 << fit.FIT_SEARCH_EDGE))
+    if reference.short:
+        return "short"
+    if fit_edge and reference.edge:
+        return "edge"
+    if fit_edge or reference.edge:
+        return "near-edge"
+    if not reference.significant:
+        return "flat"
+    if reference.overrun:
+        return "beyond-window"
+    return "settled"
+
+
 def judge(result, reference):
-    """Return (category, misses) for one window."""
+    """Return (category, misses, freq_error, settling_error) for one window, each miss as (cause, text)."""
     misses = []
     no_settling = bool(result.status & (1 << fit.FIT_NO_SETTLING))
-    edge = bool(result.status & (1 << fit.FIT_SEARCH_EDGE))
-    freq_error = result.final_freq * FINAL_HZ - reference.final * BLOCK_HZ
-    if reference.short:
-        category = "short"
-        if not result.status & (1 << fit.FIT_SHORT_WINDOW):
-            misses.append("short window not flagged")
+
+    # final frequency of every window that reports one
+    freq_error = None
+    if reports_frequency(result):
+        fit_hz = result.final_freq * FINAL_HZ
+        reference_hz = reference.final * BLOCK_HZ
+        freq_error = fit_hz - reference_hz
         if abs(freq_error) > FREQ_LIMIT_HZ:
-            misses.append(f"final frequency off by {freq_error:.1f} Hz")
-        return category, misses, freq_error, None
+            flags = [name for name in ("edge", "overrun", "significant") if getattr(reference, name)]
+            misses.append((frequency_cause(result, reference),
+                           f"final frequency {fit_hz:.1f} Hz against {reference_hz:.1f} Hz ({freq_error:+.1f} Hz), "
+                           f"status {status_text(result.status)}, reference {' '.join(flags) or 'flat'}"))
+
+    # status against the reference's group
+    if reference.short:
+        if not result.status & (1 << fit.FIT_SHORT_WINDOW):
+            misses.append(("flag", f"short window not flagged, status {status_text(result.status)}"))
+        return "short", misses, freq_error, None
     if reference.no_settling:
-        category = "no settling"
         if not no_settling:
-            misses.append("no settling not flagged (reference: "
-                          f"edge {reference.edge}, significant {reference.significant}, overrun {reference.overrun})")
-        elif not reference.edge and not reference.overrun and not edge and abs(freq_error) > FREQ_LIMIT_HZ:
-            misses.append(f"final frequency of a flat trace off by {freq_error:.1f} Hz")
-        return category, misses, freq_error if not (reference.edge or reference.overrun or edge) else None, None
-    category = "settled"
+            misses.append(("flag", "no settling not flagged (reference: "
+                           f"edge {reference.edge}, significant {reference.significant}, overrun {reference.overrun})"))
+        return "no settling", misses, freq_error, None
     if no_settling:
-        misses.append(f"flagged no settling, reference settles in {reference.settling:.1f} samples")
-    if abs(freq_error) > FREQ_LIMIT_HZ:
-        misses.append(f"final frequency off by {freq_error:.1f} Hz")
+        misses.append(("flag", f"flagged no settling, reference settles in {reference.settling:.1f} samples"))
+
+    # settling time of a settled window
     settling_error = None
     if reference.settling > 0.0:
         settling_error = (result.settling - reference.settling) / reference.settling
         if abs(settling_error) > SETTLING_LIMIT:
-            misses.append(f"settling {result.settling} against {reference.settling:.1f} samples ({100 * settling_error:+.2f} %)")
+            misses.append(("settling", f"settling {result.settling} against {reference.settling:.1f} samples "
+                                       f"({100 * settling_error:+.2f} %)"))
     elif result.settling != 0:
-        misses.append(f"settling {result.settling} against 0 samples")
-    return category, misses, freq_error, settling_error
+        misses.append(("settling", f"settling {result.settling} against 0 samples"))
+    return "settled", misses, freq_error, settling_error
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pulses", type=int, default=200)
-    parser.add_argument("--seed", type=int, default=2024)
-    parser.add_argument("--band", type=int, default=33)
-    parser.add_argument("--smooth", type=int, default=2)
-    args = parser.parse_args()
-    started = time.time()
+@dataclass
+class Outcome:
+    pulse: int
+    edge: str
+    kind: str
+    blocks: int
+    category: str
+    misses: list
+    freq_error: float
+    settling_error: float
+    overshoot_error: int
+
+
+def fit_windows(count, seed, band, smooth):
+    """Run the pulse set through the datapath model and both fits, return one Outcome a window or None."""
+    specs = pulse_set(count, seed)
+    print(f"accuracy: {len(specs)} pulses at 40 dB SNR, seed {seed}, band {band}, smoothing 2^{smooth}", flush=True)
 
     # samples through the datapath model
-    specs = pulse_set(args.pulses, args.seed)
-    print(f"accuracy: {len(specs)} pulses at 40 dB SNR, band {args.band}, smoothing 2^{args.smooth}", flush=True)
-    samples = pulses.make_samples(specs, GAP_SAMPLES, args.seed)
+    samples = pulses.make_samples(specs, GAP_SAMPLES, seed)
     full = full_magnitude(AMPLITUDE)
     stream = dsp.process(samples, int(MAG_ON_FRACTION * full), int(MAG_OFF_FRACTION * full), int(GATE_FRACTION * full),
                          keep_samples=False)
@@ -132,59 +177,148 @@ def main():
     print(f"accuracy: {stream.words} clocks, {len(triggers)} triggers, {len(found)} windows", flush=True)
     if len(triggers) != 2 * len(specs):
         print(f"accuracy: expected {2 * len(specs)} triggers")
-        return 1
+        return None
 
     # both fits on the same blocks
+    outcomes = []
+    for index, (edge, pulse, window) in enumerate(found):
+        result = fit.fit_edge(window.block_freq, window.block_gate, edge, band, smooth)
+        reference = reference_fit(window.block_freq, window.block_gate, band, smooth)
+        category, misses, freq_error, settling_error = judge(result, reference)
+        overshoot_error = abs(result.overshoot - reference.overshoot) if category == "settled" and not misses else None
+        outcomes.append(Outcome(pulse, EDGES[edge], specs[pulse].kind, window.blocks, category, misses, freq_error,
+                                settling_error, overshoot_error))
+        if (index + 1) % 100 == 0:
+            print(f"accuracy: {index + 1} of {len(found)} windows fitted", flush=True)
+    return outcomes
+
+
+def load_listed(path, seed):
+    """Return the listed misses of one seed as a set of (pulse, edge, cause) and the count of other seeds' lines."""
+    listed = set()
+    others = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit() or fields[2] not in EDGES:
+            raise ValueError(f"{path.name} line {number}: expected seed, pulse, edge and cause, read {line!r}")
+        if int(fields[0]) != seed:
+            others += 1
+            continue
+        key = (int(fields[1]), fields[2], fields[3])
+        if key in listed:
+            raise ValueError(f"{path.name} line {number}: pulse {key[0]} {key[1]} {key[2]} listed twice")
+        listed.add(key)
+    return listed, others
+
+
+def summarize(outcomes, listed, list_name):
+    """Print every miss, the table and the verdict against the listed misses; return the exit code."""
     table = {}
-    misses = 0
     worst = {}
-    for count, (edge, pulse, window) in enumerate(found):
-        kind = specs[pulse].kind
-        result = fit.fit_edge(window.block_freq, window.block_gate, edge, args.band, args.smooth)
-        reference = reference_fit(window.block_freq, window.block_gate, args.band, args.smooth)
-        category, problems, freq_error, settling_error = judge(result, reference)
-        if category == "settled" and not problems:
-            overshoot_error = abs(result.overshoot - reference.overshoot)
-            if overshoot_error >= worst.get("overshoot", (-1,))[0]:
-                worst["overshoot"] = (overshoot_error, pulse, EDGES[edge], kind)
-        key = (kind, EDGES[edge])
-        row = table.setdefault(key, {"windows": 0, "settled": 0, "no settling": 0, "short": 0, "misses": 0,
-                                     "freq": 0.0, "settling": 0.0})
+    found = set()
+    judged = 0
+    beyond = 0
+    unlisted = 0
+    for outcome in outcomes:
+        row = table.setdefault((outcome.kind, outcome.edge),
+                               {"windows": 0, "settled": 0, "no settling": 0, "short": 0, "judged": 0, "misses": 0,
+                                "freq": 0.0, "settling": 0.0})
         row["windows"] += 1
-        row[category] += 1
-        if freq_error is not None:
-            row["freq"] = max(row["freq"], abs(freq_error))
-        if settling_error is not None:
-            row["settling"] = max(row["settling"], abs(settling_error))
-            if abs(settling_error) >= worst.get("settling", (0.0,))[0]:
-                worst["settling"] = (abs(settling_error), pulse, EDGES[edge], kind)
-        if freq_error is not None and abs(freq_error) >= worst.get("freq", (0.0,))[0]:
-            worst["freq"] = (abs(freq_error), pulse, EDGES[edge], kind)
-        for problem in problems:
+        row[outcome.category] += 1
+        where = (outcome.pulse, outcome.edge, outcome.kind)
+
+        # worst values over the judged windows
+        if outcome.freq_error is not None:
+            judged += 1
+            row["judged"] += 1
+            error = abs(outcome.freq_error)
+            beyond += error > FREQ_LIMIT_HZ
+            row["freq"] = max(row["freq"], error)
+            if error >= worst.get("freq", (0.0,))[0]:
+                worst["freq"] = (error, *where)
+            if outcome.category == "settled" and error >= worst.get("freq on settled windows", (0.0,))[0]:
+                worst["freq on settled windows"] = (error, *where)
+        if outcome.settling_error is not None:
+            row["settling"] = max(row["settling"], abs(outcome.settling_error))
+            if abs(outcome.settling_error) >= worst.get("settling", (0.0,))[0]:
+                worst["settling"] = (abs(outcome.settling_error), *where)
+        if outcome.overshoot_error is not None and outcome.overshoot_error >= worst.get("overshoot", (-1,))[0]:
+            worst["overshoot"] = (outcome.overshoot_error, *where)
+
+        # every miss, listed or not
+        for cause, text in outcome.misses:
             row["misses"] += 1
-            misses += 1
-            print(f"MISS pulse {pulse} {kind} {EDGES[edge]} ({window.blocks} blocks): {problem}", flush=True)
-        if (count + 1) % 100 == 0:
-            print(f"accuracy: {count + 1} of {len(found)} windows fitted", flush=True)
+            key = (outcome.pulse, outcome.edge, cause)
+            found.add(key)
+            state = "listed" if key in listed else "NOT LISTED"
+            unlisted += key not in listed
+            print(f"MISS ({state}) pulse {outcome.pulse} {outcome.kind} {outcome.edge} ({outcome.blocks} blocks), "
+                  f"{cause}: {text}", flush=True)
+    stale = sorted(listed - found)
+    for pulse, edge, cause in stale:
+        print(f"LISTED BUT NOT MISSED pulse {pulse} {edge}, {cause}", flush=True)
 
     # summary
     print()
-    print("| Kind | Edge | Windows | Settled | No settling | Short | Worst final freq (Hz) | Worst settling (%) | Misses |")
-    print("|---|---|---|---|---|---|---|---|---|")
+    print("| Kind | Edge | Windows | Settled | No settling | Short | Final freq judged | Worst final freq (Hz) "
+          "| Worst settling (%) | Misses |")
+    print("|---|---|---|---|---|---|---|---|---|---|")
     for kind in pulses.KINDS:
         for edge in EDGES:
             row = table.get((kind, edge))
             if row is None:
                 continue
             print(f"| {kind} | {edge} | {row['windows']} | {row['settled']} | {row['no settling']} | {row['short']} | "
-                  f"{row['freq']:.1f} | {100 * row['settling']:.3f} | {row['misses']} |")
+                  f"{row['judged']} | {row['freq']:.1f} | {100 * row['settling']:.3f} | {row['misses']} |")
     print()
-    units = {"freq": (1.0, "Hz"), "settling": (100.0, "%"), "overshoot": (1.0, "counts of Q1.15, not judged")}
+    units = {"freq": (1.0, "Hz"), "freq on settled windows": (1.0, "Hz"), "settling": (100.0, "%"),
+             "overshoot": (1.0, "counts of Q1.15, not judged")}
     for name, value in sorted(worst.items()):
         scale, unit = units[name]
         print(f"worst {name}: {scale * value[0]:.3f} {unit} on pulse {value[1]} ({value[3]}, {value[2]})")
-    print(f"accuracy: {misses} misses, {time.time() - started:.1f} s")
-    return 1 if misses else 0
+    misses = sum(len(outcome.misses) for outcome in outcomes)
+    print(f"accuracy: final frequency judged on {judged} of {len(outcomes)} windows, {beyond} beyond 1 kHz")
+    print(f"accuracy: {misses} misses, {misses - unlisted} listed in {list_name}, {unlisted} not listed, "
+          f"{len(stale)} listed but not missed")
+    if unlisted or stale:
+        return 1
+    if misses:
+        print(f"accuracy: targets MISSED on {misses} windows, each one listed")
+    return 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--pulses", type=int, default=LISTED_SETTINGS["pulses"])
+    parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--band", type=int, default=LISTED_SETTINGS["band"])
+    parser.add_argument("--smooth", type=int, default=LISTED_SETTINGS["smooth"])
+    parser.add_argument("--expected", type=pathlib.Path, default=EXPECTED, help="list of expected misses")
+    args = parser.parse_args(argv)
+    started = time.time()
+
+    # expected misses of this seed
+    try:
+        listed, others = load_listed(args.expected, args.seed)
+    except (OSError, ValueError) as error:
+        print(f"accuracy: FAILED, cannot read the expected misses: {error}")
+        return 1
+    if any(getattr(args, name) != value for name, value in LISTED_SETTINGS.items()):
+        print(f"accuracy: {args.expected.name} holds runs of 200 pulses, band 33 and smoothing 2^2 only, "
+              "so every miss of this run counts")
+        listed = set()
+    else:
+        print(f"accuracy: {len(listed)} misses listed for seed {args.seed} in {args.expected.name}, "
+              f"{others} lines of other seeds not used", flush=True)
+
+    outcomes = fit_windows(args.pulses, args.seed, args.band, args.smooth)
+    if outcomes is None:
+        return 1
+    code = summarize(outcomes, listed, args.expected.name)
+    print(f"accuracy: {'run matches the list' if code == 0 else 'FAILED'}, {time.time() - started:.1f} s")
+    return code
 
 
 if __name__ == "__main__":
