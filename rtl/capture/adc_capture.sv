@@ -75,6 +75,9 @@ module adc_capture
   logic [4:0]        b_coarse_bad;
   logic [3:0]        b_paired_bad;
   logic              word_bad;
+  logic              b_stale;
+  logic [2:0]        b_stale_history;
+  logic              word_stale;
   logic [2:0]        fifo_uncorrectable_events;
   logic [23:0][1:0]  offsets;
   logic [1:0]        pairing;
@@ -145,7 +148,8 @@ module adc_capture
     .write_seen      (write_seen),
     .fill            (fill),
     .b_raw           (b_raw),
-    .b_uncorrectable (b_bad)
+    .b_uncorrectable (b_bad),
+    .b_stale         (b_stale)
   );
 
   always_ff @(posedge dp_clk) begin
@@ -237,6 +241,12 @@ module adc_capture
   end
 
   assign word_bad = |b_paired_bad;
+
+  // Hold back every word that can carry a stale port B read. A word pairs
+  // reads from up to three clocks, so any stale read among them drops it.
+  always_ff @(posedge dp_clk) b_stale_history <= {b_stale_history[1:0], b_stale};
+
+  assign word_stale = |b_stale_history;
 
   // count uncorrectable codewords read while the capture is aligned
   assign fifo_uncorrectable_events = quiet ? 3'(b_bad[0]) + 3'(b_bad[1]) + 3'(b_bad[2]) + 3'(b_bad[3]) : 3'd0;
@@ -334,7 +344,7 @@ module adc_capture
       else if (holdoff != 4'(VALID_HOLDOFF)) holdoff <= holdoff + 1'b1;
 
       // drop and mark the word that carries a sample of an uncorrectable codeword
-      smp_valid <= quiet && holdoff == 4'(VALID_HOLDOFF) && !word_bad;
+      smp_valid <= quiet && holdoff == 4'(VALID_HOLDOFF) && !word_bad && !word_stale;
       smp_dropped <= quiet && holdoff == 4'(VALID_HOLDOFF) && word_bad;
     end
   end

@@ -17,7 +17,8 @@ module capture_fifo
   output logic [2:0]              write_seen,
   output logic [2:0]              fill,
   output logic [11:0][3:0]        b_raw,
-  output logic [3:0]              b_uncorrectable
+  output logic [3:0]              b_uncorrectable,
+  output logic                    b_stale
 );
 
   localparam int ENTRIES = 8;
@@ -25,15 +26,22 @@ module capture_fifo
   typedef logic [3:0][CODE_BITS-1:0] entry_t;
 
   entry_t           storage [ENTRIES];
+  logic [2:0]       lap_storage [ENTRIES];
   entry_t           write_code;
-  logic [2:0]       write_copy [3];
-  logic [2:0]       write_voted;
-  logic [2:0]       write_gray;
-  logic [2:0]       write_gray_seen;
-  logic [2:0]       read_copy [3];
-  logic [2:0]       read_voted;
-  logic [2:0]       read_next;
+  logic [3:0]       write_copy [3];
+  logic [3:0]       write_voted;
+  logic [3:0]       write_gray;
+  logic [3:0]       write_gray_seen;
+  logic [3:0]       write_binary;
+  logic [2:0][3:0]  write_history;
+  logic             stalled;
+  logic [3:0]       read_copy [3];
+  logic [3:0]       read_voted;
+  logic [3:0]       read_next;
   entry_t           read_entry;
+  logic [2:0]       read_lap;
+  logic             read_lap_expected;
+  logic             read_stalled;
   logic [3:0][11:0] read_column;
   logic [11:0][3:0] read_word;
   logic [3:0]       read_corrected;
@@ -54,8 +62,11 @@ module capture_fifo
   assign write_voted = (write_copy[0] & write_copy[1]) | (write_copy[0] & write_copy[2]) |
                        (write_copy[1] & write_copy[2]);
 
+  // Each entry keeps three copies of its lap bit, the top bit of the write
+  // pointer, so a read that has passed a stopped writer is seen at once.
   always_ff @(posedge adc_b_clk) begin
-    storage[write_voted] <= write_code;
+    storage[write_voted[2:0]] <= write_code;
+    lap_storage[write_voted[2:0]] <= {3{write_voted[3]}};
   end
 
   // Keep the copies apart, because synthesis would otherwise merge the three
@@ -74,11 +85,22 @@ module capture_fifo
   end
 
   // write pointer as seen in dp_clk
-  sync_bits #(.WIDTH(3)) write_pointer_sync (.clk(dp_clk), .rst(dp_rst), .d(write_gray), .q(write_gray_seen));
+  sync_bits #(.WIDTH(4)) write_pointer_sync (.clk(dp_clk), .rst(dp_rst), .d(write_gray), .q(write_gray_seen));
 
-  assign write_seen = {write_gray_seen[2], write_gray_seen[2] ^ write_gray_seen[1],
-                       write_gray_seen[2] ^ write_gray_seen[1] ^ write_gray_seen[0]};
-  assign fill = write_seen - read_voted;
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_binary
+    assign write_binary[bit_index] = ^write_gray_seen[3:bit_index];
+  end
+
+  assign write_seen = write_binary[2:0];
+  assign fill = write_binary[2:0] - read_voted[2:0];
+
+  // Both ports run from one sample clock, so the sampled write pointer steps
+  // in every clock or two. Four equal samples mean port B has stopped, and
+  // one upset in the history cannot make four of them equal.
+  always_ff @(posedge dp_clk) write_history <= {write_history[1:0], write_binary};
+
+  assign stalled = write_binary == write_history[0] && write_history[0] == write_history[1]
+                   && write_history[1] == write_history[2];
 
   // read pointer, three copies voted in dp_clk
   // The spacing is loaded from the sampled write pointer only while training;
@@ -88,8 +110,8 @@ module capture_fifo
                       (read_copy[1] & read_copy[2]);
 
   always_comb begin
-    if (spacing_load) read_next = write_seen - 3'(SPACING);
-    else if (spacing_shift) read_next = read_voted + 1'b1 - 3'(shift_words);
+    if (spacing_load) read_next = write_binary - 4'(SPACING);
+    else if (spacing_shift) read_next = read_voted + 1'b1 - 4'(shift_words);
     else read_next = read_voted + 1'b1;
   end
 
@@ -104,7 +126,12 @@ module capture_fifo
   // Register the entry under the read pointer before decoding. The read
   // pointer copies sit near the training engine, across the die from the
   // storage, and this keeps the decoder out of that path.
-  always_ff @(posedge dp_clk) read_entry <= storage[read_voted];
+  always_ff @(posedge dp_clk) begin
+    read_entry <= storage[read_voted[2:0]];
+    read_lap <= lap_storage[read_voted[2:0]];
+    read_lap_expected <= read_voted[3];
+    read_stalled <= stalled;
+  end
 
   for (genvar q = 0; q < 4; q++) begin : g_decode
     secded_dec #(.DATA_BITS(ADC_BITS)) decoder (
@@ -119,9 +146,11 @@ module capture_fifo
     end
   end
 
+  // mark an entry of an earlier lap, or any entry once port B has stopped
   always_ff @(posedge dp_clk) begin
     b_raw <= read_word;
     b_uncorrectable <= read_uncorrectable;
+    b_stale <= read_stalled || vote_bit(read_lap[0], read_lap[1], read_lap[2]) != read_lap_expected;
   end
 
   // Corrections go uncounted, because every entry is rewritten eight clocks

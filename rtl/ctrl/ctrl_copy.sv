@@ -198,20 +198,20 @@ module ctrl_copy
 
   // synchronize inputs into ctrl_clk
   logic       a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen;
-  logic       seal_ack_seen, trip_seen, trained_seen, train_done_seen, bus_ack_seen, reload_seen;
+  logic       seal_ack_seen, trip_seen, trip_numbered_seen, trained_seen, train_done_seen, bus_ack_seen, reload_seen;
   logic       train_ack_seen, restarted_seen;
   logic [1:0] lead_seen, trail_seen, cut_seen;
   logic       a_toggle_last, b_toggle_last, postmortem_last, trip_last, train_done_last;
   logic [1:0] lead_last, trail_last, cut_last;
 
-  sync_bits #(.WIDTH(19)) ctrl_input_sync (
+  sync_bits #(.WIDTH(20)) ctrl_input_sync (
     .clk (ctrl_clk),
     .rst (ctrl_rst),
     .d   ({a_clock_toggle, b_clock_toggle, pll_locked, postmortem_in, fiducial_in, loss_seal_ack,
-           trig_q.trip, trig_q.align.trained, trig_q.lead_gray, trig_q.trail_gray, trig_q.cut_gray,
+           trig_q.trip, trig_q.window_numbered, trig_q.align.trained, trig_q.lead_gray, trig_q.trail_gray, trig_q.cut_gray,
            trig_q.train_done, trig_q.bus_ack, trig_q.lead_reload, trig_q.train_ack, trig_q.restarted}),
     .q   ({a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen, seal_ack_seen,
-           trip_seen, trained_seen, lead_seen, trail_seen, cut_seen, train_done_seen, bus_ack_seen, reload_seen,
+           trip_seen, trip_numbered_seen, trained_seen, lead_seen, trail_seen, cut_seen, train_done_seen, bus_ack_seen, reload_seen,
            train_ack_seen, restarted_seen})
   );
 
@@ -540,7 +540,10 @@ module ctrl_copy
       ctrl_d.info_gap = '0;
       ctrl_d.pulse_count = ctrl_voted.pulse_count + 32'(lead_steps);
     end else begin
-      if (trip_rise && ctrl_voted.pulse_count != '0 && !ctrl_voted.info.flags[PULSE_INTERLOCK]) begin
+      // A trip in the window of a pulse that took no number, with the run
+      // setting off, belongs to no record. The window's flag is steady for
+      // many clocks around the trip, so the skew between the two bits is harmless.
+      if (trip_rise && trip_numbered_seen && ctrl_voted.pulse_count != '0 && !ctrl_voted.info.flags[PULSE_INTERLOCK]) begin
         ctrl_d.info.flags[PULSE_INTERLOCK] = 1'b1;
         ctrl_d.info_pending = 1'b1;
       end
@@ -563,14 +566,18 @@ module ctrl_copy
     // the first frozen pulse is the next to start, so one that starts in this cycle is not frozen
     if (ctrl_d.frozen && !ctrl_voted.frozen) ctrl_d.freeze_pulse = ctrl_d.pulse_count;
 
-    // send the trigger settings into dp_clk after a change and after every ADC hold
-    enable_now = ctrl_voted.cfg.run && ctrl_voted.mode == MODE_RUN;
+    // Send the trigger settings into dp_clk after a change and after every
+    // ADC hold. The excursion check runs in the run state whatever the run
+    // setting, which gates only the triggers and numbering.
+    enable_now = ctrl_voted.mode == MODE_RUN;
     if (ctrl_voted.bus_phase) begin
       ctrl_d.bus_phase = 1'b0;
       ctrl_d.bus_request = !ctrl_voted.bus_request;
-    end else if (!bus_busy && !ctrl_voted.adc_hold && (ctrl_voted.bus_dirty || enable_now != ctrl_voted.bus_enable)) begin
+    end else if (!bus_busy && !ctrl_voted.adc_hold
+                 && (ctrl_voted.bus_dirty || enable_now != ctrl_voted.bus_enable || ctrl_voted.cfg.run != ctrl_voted.bus_record)) begin
       ctrl_d.bus_phase = 1'b1;
       ctrl_d.bus_enable = enable_now;
+      ctrl_d.bus_record = ctrl_voted.cfg.run;
       ctrl_d.bus_dirty = 1'b0;
     end
     if ((write_ok && trig_setting) || ctrl_voted.mode == MODE_RESTART) ctrl_d.bus_dirty = 1'b1;
@@ -589,7 +596,7 @@ module ctrl_copy
   end
 
   // dp_clk next state
-  logic                              bus_load, enable, lead_now, trail_now, cut_now, armed_now, outside, fire;
+  logic                              bus_load, enable, recording, lead_now, trail_now, cut_now, armed_now, outside, fire;
   logic                              result_new, reload_now, train_started, number_now, ended_numbered;
   logic                              pulse_on, pulse_off, window_lead, held;
   logic [CLK_FREQ_BITS-1:0]          newest;
@@ -620,7 +627,7 @@ module ctrl_copy
     // load this copy's registers when the request changes; they are stable until the acknowledge
     bus_load = bus_request_seen != trig_voted.bus_ack;
     if (bus_load) begin
-      trig_d.settings = trig_settings(ctrl_q.cfg, ctrl_q.bus_enable);
+      trig_d.settings = trig_settings(ctrl_q.cfg, ctrl_q.bus_enable, ctrl_q.bus_record);
       trig_d.bus_ack = bus_request_seen;
       trig_d.loaded = 1'b1;
       if (!trig_voted.loaded) trig_d.pulse_count = ctrl_q.pulse_count;
@@ -649,6 +656,7 @@ module ctrl_copy
 
     // follow the run of valid clocks on one side of mag_on, a clock behind the compare
     enable = trig_voted.enabled;
+    recording = trig_voted.recording;
     trig_d.mag_seen = detect.valid;
     trig_d.mag_above = detect.valid && detect.mag >= trig_voted.settings.mag_on;
     if (trig_voted.mag_seen) begin
@@ -677,8 +685,13 @@ module ctrl_copy
     // the voted run state and the confirm term off their enables. No window
     // lead can read the stale count in that clock, because the confirm clears
     // the restart flag.
-    number_now = held && !trig_voted.confirmed && !window_lead && !trig_voted.numbered;
+    number_now = held && recording && !trig_voted.confirmed && !window_lead && !trig_voted.numbered;
     if (number_now) trig_d.numbered = 1'b1;
+    if (window_lead) trig_d.window_numbered = 1'b0;
+    else if (number_now) trig_d.window_numbered = 1'b1;
+
+    // With the run setting off no lead is issued, so no window may take a number.
+    if (!recording) trig_d.numbered = 1'b1;
     trig_d.number_step = number_now;
     if (trig_voted.number_step) begin
       trig_d.pulse_count = pulse_after;
@@ -692,9 +705,9 @@ module ctrl_copy
     if (detect.valid && detect.lead && trig_voted.lead_takes_count) trig_d.trigger.pulse = trig_voted.pulse_count;
 
     // issue lead and trail triggers
-    lead_now = detect.valid && detect.lead && enable && !trig_voted.in_pulse;
-    trail_now = detect.valid && detect.trail && enable && trig_voted.in_pulse;
-    trig_d.trigger.arm = enable;
+    lead_now = detect.valid && detect.lead && recording && !trig_voted.in_pulse;
+    trail_now = detect.valid && detect.trail && recording && trig_voted.in_pulse;
+    trig_d.trigger.arm = recording;
     cut_now = 1'b0;
     if (lead_now) begin
       trig_d.trigger.lead = 1'b1;
@@ -706,7 +719,7 @@ module ctrl_copy
       trig_d.trigger.trail = 1'b1;
       trig_d.trigger.lane = detect.lane;
       trig_d.in_pulse = 1'b0;
-    end else if (trig_voted.in_pulse && !enable) begin
+    end else if (trig_voted.in_pulse && !recording) begin
       // a pulse cut off by a stop or a training ends without its trailing trigger
       trig_d.in_pulse = 1'b0;
       cut_now = 1'b1;
@@ -837,9 +850,10 @@ module ctrl_copy
     // alignment. Read through one voter, it keeps the settings and the
     // alignment off the lead path, which fans out across the copy's region.
     trig_d.enabled = trig_d.settings.enable && trig_d.loaded && trig_d.align.trained;
+    trig_d.recording = trig_d.enabled && trig_d.settings.record;
 
     // decide ahead whether a lead in the next clock takes the count
-    trig_d.lead_takes_count = trig_d.enabled && !trig_d.in_pulse && trig_d.lead_open;
+    trig_d.lead_takes_count = trig_d.recording && !trig_d.in_pulse && trig_d.lead_open;
   end
 
   always_ff @(posedge dp_clk or posedge dp_rst) begin

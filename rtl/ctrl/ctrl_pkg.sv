@@ -26,6 +26,7 @@ package ctrl_pkg;
   // trigger settings held in dp_clk
   typedef struct packed {
     logic               enable;
+    logic               record;
     logic [15:0]        mag_on;
     logic [15:0]        mag_off;
     logic [15:0]        mag_gate;
@@ -119,6 +120,7 @@ package ctrl_pkg;
     logic          bus_phase;
     logic          bus_request;
     logic          bus_enable;
+    logic          bus_record;
 
     // register request in its answer cycle
     logic          req_pending;
@@ -141,6 +143,7 @@ package ctrl_pkg;
     logic                                  bus_ack;
     logic                                  loaded;
     logic                                  enabled;
+    logic                                  recording;
     logic [TRIG_SLICES-1:0]                scrub;
 
     // lane training
@@ -174,6 +177,7 @@ package ctrl_pkg;
     logic [15:0]                           window_count;
     logic [15:0]                           window_end;
     logic                                  window_active;
+    logic                                  window_numbered;
     logic                                  mag_seen;
     logic                                  mag_above;
     logic                                  run_above;
@@ -293,9 +297,10 @@ package ctrl_pkg;
 
   // trigger settings taken from the configuration
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic trig_settings_t trig_settings(config_t cfg, logic enable);
+  function automatic trig_settings_t trig_settings(config_t cfg, logic enable, logic record);
     trig_settings_t value;
     value.enable = enable;
+    value.record = record;
     value.mag_on = cfg.mag_on;
     value.mag_off = cfg.mag_off;
     value.mag_gate = cfg.mag_gate;
@@ -330,7 +335,7 @@ package ctrl_pkg;
   function automatic trig_reg_t trig_reset();
     trig_reg_t value;
     value = '0;
-    value.settings = trig_settings(config_default(24'd0), 1'b0);
+    value.settings = trig_settings(config_default(24'd0), 1'b0, 1'b0);
     value.scrub = TRIG_SLICES'(1);
     value.restarted = 1'b1;
     value.lead_open = 1'b1;

@@ -198,14 +198,22 @@ module flash_updater
   logic [31:0]  in_shift;
   logic [7:0]   data_index;
   logic         frame_start, frame_done, frame_guarded;
+  logic         next_from_buffer, buffer_loaded;
 
   always_comb begin
+    next_from_buffer = 1'b0;
     next_byte = 8'h00;
     if (frame_with_addr && byte_index == 10'd0) next_byte = flash_addr[23:16];
     else if (frame_with_addr && byte_index == 10'd1) next_byte = flash_addr[15:8];
     else if (frame_with_addr && byte_index == 10'd2) next_byte = flash_addr[7:0];
-    else if (byte_index < {8'd0, frame_with_addr, frame_with_addr} + {1'b0, frame_writes}) next_byte = buffer_byte;
+    else if (byte_index < {8'd0, frame_with_addr, frame_with_addr} + {1'b0, frame_writes}) begin
+      next_from_buffer = 1'b1;
+      next_byte = buffer_byte;
+    end
   end
+
+  // a buffered byte is loaded for sending
+  assign buffer_loaded = frame_state == F_SHIFT && phase == 2'd3 && bit_index == 3'd7 && next_from_buffer;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
     if (ctrl_rst) begin
@@ -311,7 +319,7 @@ module flash_updater
       if (push_active && push_step == 2'd3) buffered <= buffered + 9'd4;
 
       // flag a double error in a byte that leaves for the flash
-      if (op_state == O_MAIN && command == CMD_PROGRAM && buffer_uncorrectable) buffer_error <= 1'b1;
+      if (op_state == O_MAIN && command == CMD_PROGRAM && buffer_loaded && buffer_uncorrectable) buffer_error <= 1'b1;
       case (op_state)
         O_IDLE:
           if (start) begin

@@ -309,12 +309,12 @@ module tb_adc_capture;
   int     fill_seen [8];
   bit     monitor = 1'b0;
 
-  always @(posedge adc_b_clk) if (!adc_b_rst) write_time[dut.port_b_fifo.write_voted] = $time;
+  always @(posedge adc_b_clk) if (!adc_b_rst) write_time[dut.port_b_fifo.write_voted[2:0]] = $time;
 
   always @(posedge dp_clk) begin
     if (monitor) begin
       longint age;
-      age = $time - write_time[dut.port_b_fifo.read_voted];
+      age = $time - write_time[dut.port_b_fifo.read_voted[2:0]];
       if (age < age_min) age_min = age;
       if (age > age_max) age_max = age;
       fill_seen[dut.port_b_fifo.fill]++;

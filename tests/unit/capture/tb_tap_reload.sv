@@ -139,10 +139,12 @@ module tb_tap_reload;
     $display("tap_reload: DELAYF control with MOVE_CYCLES %0d", MOVE_CYCLES);
     repeat (8) @(posedge ctrl_clk);
     ctrl_rst = 1'b0;
+    // start the port B writer three clocks ahead of the reader, the spacing a training would set
     repeat (8) @(posedge dp_clk);
-    dp_rst = 1'b0;
     @(posedge adc_b_clk);
     adc_b_rst = 1'b0;
+    repeat (3) @(posedge dp_clk);
+    dp_rst = 1'b0;
     repeat (40) @(posedge dp_clk);
 
     // reload the trained taps, from zero up to the largest trained count

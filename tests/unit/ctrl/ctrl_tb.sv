@@ -900,11 +900,23 @@ module ctrl_tb;
     longint  cycle;
     realtime start;
     bit      seen;
+    logic [31:0] mag_low;
     write_reg(REG_CONTROL, 32'h0);
     wait_ctrl(60);
     write_reg(REG_CONTROL, 32'h1);
     wait_ctrl(60);
     trips_seen.delete();
+
+    // Close the last window with a quiet run, which the run setting does not
+    // do. The window stays armed up to PULSE_END, so the quiet words must not
+    // fall below EXC_MAG_LOW.
+    read_reg(REG_EXC_MAG_LOW, mag_low);
+    write_reg(REG_EXC_MAG_LOW, 32'd0);
+    wait_ctrl(60);
+    quiet_words(QUIET_WORDS);
+    end_words();
+    write_reg(REG_EXC_MAG_LOW, mag_low);
+    wait_ctrl(60);
     for (int k = 0; k < length + EXCURSION_START + 40; k++) begin
       apply_word(1000, (k >= EXCURSION_START && k < length + EXCURSION_START) ? 5000 : 20000, k == 0,
                  k == length + EXCURSION_START + 30, 0, cycle);
