@@ -4,12 +4,12 @@ BUILD ?= ../build/formal
 LIMIT ?= 300
 CHECK = BUILD=$(BUILD) LIMIT=$(LIMIT) sh check.sh
 
-.PHONY: all ci ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks planted clean
+.PHONY: all ci ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks readout-request planted clean
 
-all: ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks
+all: ownership phantoms clock-loss clock-loss-cut-lead scrub registers pipeline training training-restart training-free-clocks readout-request
 
 # the quicker targets and the planted bugs, about six minutes with two verifier threads
-ci: scrub registers pipeline training planted
+ci: scrub registers pipeline training readout-request planted
 
 # segments, slots and freeze
 ownership:
@@ -50,6 +50,11 @@ training-restart:
 # with the two clocks at any ratio
 training-free-clocks:
 	@$(CHECK) training.m training_free_clocks "" 's/^  CLOCK_RATIO: 1;/  CLOCK_RATIO: 0;/'
+
+# registered SRAM read request of the readout, by k-induction
+readout-request:
+	@mkdir -p $(BUILD)
+	sby -f -d $(BUILD)/readout_request readout_request.sby
 
 # Each planted bug is made in a scratch copy in the build folder, and the
 # check must fail with the expected message.

@@ -100,7 +100,13 @@ module sram_readout (
   logic           segment;
   logic [13:0]    issue_word;
   logic [13:0]    issue_end;
-  logic           issuing;
+  logic           request_at_end;
+  logic           request_step_end;
+  logic           request_hold;
+  logic           request_step;
+  logic           request_hold_q;
+  logic           request_step_q;
+  logic           grant_q;
   logic [3:0]     outstanding;
   logic [13:0]    words_left;
   logic [6:0]     packet;
@@ -227,9 +233,59 @@ module sram_readout (
   assign store_addr = {entry, snap_issue[2:0]};
 
   // SRAM reads of the count pass and of each packet
-  assign issuing = (state == READOUT_COUNT || state == READOUT_FILL) && !aborted && issue_word != issue_end;
-  assign read_req = issuing;
   assign read_addr = {entry[4:0], segment, issue_word[12:0]};
+
+  // The request runs across the die into the queue's grant, so it is
+  // registered a cycle early in two forms, with and without a grant in this
+  // cycle, and the registered grant picks one. The terms below must follow
+  // the record sequence's transitions of state, aborted, issue_word and
+  // issue_end exactly, which the readout-request target of the formal
+  // checks proves.
+  assign request_at_end = issue_word == issue_end;
+  assign request_step_end = issue_word + 1'b1 == issue_end;
+
+  always_comb begin
+    request_hold = 1'b0;
+    request_step = 1'b0;
+    case (state)
+      READOUT_SNAP: begin
+        request_hold = snap_return == 4'd8 && present_now != '0;
+        request_step = request_hold;
+      end
+      READOUT_COUNT, READOUT_FILL: begin
+        if (state == READOUT_COUNT && request_at_end && !segment && present[1]) begin
+          request_hold = length[1] != '0;
+          request_step = request_hold;
+        end else begin
+          request_hold = !request_at_end;
+          request_step = !request_step_end && !(request_at_end && outstanding == '0);
+        end
+      end
+      READOUT_SETUP: begin
+        request_hold = words_left != '0;
+        request_step = request_hold;
+      end
+      default: ;
+    endcase
+    if (aborted || claim_hit) begin
+      request_hold = 1'b0;
+      request_step = 1'b0;
+    end
+  end
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      request_hold_q <= 1'b0;
+      request_step_q <= 1'b0;
+      grant_q <= 1'b0;
+    end else begin
+      request_hold_q <= request_hold;
+      request_step_q <= request_step;
+      grant_q <= read_grant;
+    end
+  end
+
+  assign read_req = grant_q ? request_step_q : request_hold_q;
 
   // packet buffer
   always_comb begin
@@ -552,5 +608,16 @@ module sram_readout (
       endcase
     end
   end
+
+`ifdef FORMAL
+  // check the registered request against the decode of the current state
+  logic formal_reset_seen = 1'b0;
+
+  always_ff @(posedge sram_clk) formal_reset_seen <= formal_reset_seen || sram_rst;
+
+  always_comb
+    if (formal_reset_seen && !sram_rst)
+      assert (read_req == ((state == READOUT_COUNT || state == READOUT_FILL) && !aborted && issue_word != issue_end));
+`endif
 
 endmodule
