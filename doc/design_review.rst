@@ -1132,3 +1132,42 @@ Findings during design
      - open
      - RAM scope, verdict ``not_flagged`` in its record of 2026-12-24
        (stored bits)
+   * - D64
+     - With the run setting off and the permit high, the excursion check
+       never armed: a 34 us pulse whose magnitude halved for 60 clocks
+       inside the window left the permit high and TRIPS at 0. The copies'
+       dp_clk enable of the window, confirmation and arming was loaded from
+       the run setting and the run state together.
+     - high
+     - The trigger settings carry the run state and the run setting apart.
+       The window and check follow the run state with the lanes trained,
+       like the permit, and the triggers and numbering follow the run
+       setting. A trip marks a pulse report only when its window's pulse
+       took a number.
+     - Top-level case ``excursion_run_off``, control unit bench (excursion
+       cases, windows closed by a quiet run), trigger model test
+       ``test_run_off_arms``
+   * - D65
+     - When adc_b_dco stopped 8 us into a pulse, the port B FIFO's read
+       pointer ran on over entries no longer written and the capture kept
+       the valid flag. The detector took a trailing edge in the repeated
+       words before the copies declared the loss, so the record carried
+       flags 0x00, a trailing segment of stale words and a leading fit
+       without FIT_CLOCK_LOSS. Holding stale words back alone is not
+       enough, because the zeros that refused words put into the Hilbert
+       delay line pull the magnitude of the last valid words below mag_off.
+     - high
+     - Each FIFO entry keeps three copies of its lap bit, and four equal
+       samples of the synchronized write pointer mark every later read, so
+       no stale word leaves the capture as valid. The Hilbert filter passes
+       no word whose span holds a stale word, so the pulse stays open and
+       is cut by the loss.
+     - Top-level case ``port_b_stop_in_pulse``, capture unit bench
+   * - D66
+     - FLASH_STATUS bit 3 was set after a good program of one to eight
+       bytes when the page buffer byte just past the buffered ones held an
+       uncorrectable codeword, because the flag was taken from the
+       decoder whatever byte the buffer address pointed at.
+     - low
+     - The flag is taken only when a buffered byte is loaded for sending.
+     - Top-level case ``flash_unused_byte_error``

@@ -14,13 +14,14 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from algedi_model import records, segments, trigger  # noqa: E402
 from algedi_model.pulses import SAMPLE_NS, PulseSpec, make_samples, pulse_samples  # noqa: E402
-from algedi_model.registers import Settings  # noqa: E402
+from algedi_model.registers import REG_CONTROL, Settings  # noqa: E402
 
 LANES = 8
 WORD_NS = LANES * SAMPLE_NS
 CASES = ("smoke", "r1_holdoff", "r9_dropout", "r9_close", "r9_arming", "rf_loss", "ordinary", "late_trip",
          "close3", "frozen_train", "reload_lead")
 CASES += ("full_rate", "full_fits")
+CASES += ("excursion_run_off", "port_b_stop")
 
 # start-to-start spacing of ordinary pulses, above 1 ms so that no fit is locked out
 PERIOD_WORDS = 88_000
@@ -56,6 +57,27 @@ HEADER_TIMESTAMP = (8, 16)
 # excursion window of late_trip: armed from 750 us to 819 us after the leading trigger
 LATE_HOLDOFF = 60_000
 LATE_PULSE_END = 65_535
+
+
+# settings after reset, for the cases that only write a few registers
+RESET_SETTINGS = dict(mag_on=4000, mag_off=3000, mag_gate=2000, freq_low=-524_288, freq_high=524_287,
+                      mag_low=0, mag_high=65_535, average_log2=4, persist=28, holdoff=400, pulse_end=16_000)
+
+# excursion_run_off: the magnitude halves for 60 clocks, 6 us into the body,
+# below EXC_MAG_LOW and inside the armed window, while CONTROL is 0
+DIP_NS = 6_000.0
+DIP_CLOCKS = 60
+RUN_OFF_SETTINGS = dict(RESET_SETTINGS, mag_low=8_000, holdoff=40, pulse_end=2_400)
+
+# port_b_stop: a weak pulse, M about 4,600, just above MAG_ON. Its IF lies
+# 2.5 MHz above fs/4, so that port B samples repeated from eight words
+# earlier are a quarter cycle off and make M beat below MAG_OFF. At fs/4
+# they would repeat the tone exactly.
+WEAK_AMPLITUDE = 350.0
+WEAK_IF_HZ = 162.5e6
+
+CASE_SETTINGS = {"excursion_run_off": RUN_OFF_SETTINGS, "port_b_stop": RESET_SETTINGS}
+RUN_OFF_CASES = ("excursion_run_off",)
 
 
 def full_magnitude(amplitude):
@@ -124,6 +146,15 @@ def plan(case, seg_log2, ordinary, period=PERIOD_WORDS):
         specs = [ordinary_pulse, ordinary_pulse]
         second = first_trail_word(seg_log2, lead_in) + trigger.reload_delay(seg_log2) + RELOAD_LEAD_WORDS
         starts = [lead_in, second]
+    elif case == "excursion_run_off":
+        specs = [PulseSpec(amplitude=1200.0, length_ns=34_000.0, step_hz=0.0,
+                           dips=((DIP_NS, DIP_CLOCKS * WORD_NS, 0.5),))]
+        starts = [lead_in]
+        notes["trip_event_ns"] = (0, DIP_NS)
+    elif case == "port_b_stop":
+        specs = [ordinary_pulse, PulseSpec(amplitude=WEAK_AMPLITUDE, length_ns=24_000.0, tail_ns=1_500.0,
+                                            if_hz=WEAK_IF_HZ)]
+        starts = [lead_in, lead_in + PERIOD_WORDS]
     elif case in ("full_rate", "full_fits"):
         spacing = FULL_RATE_WORDS if case == "full_rate" else FULL_FITS_WORDS
         specs = [ordinary_pulse] * ordinary
@@ -229,6 +260,7 @@ def main():
     settings = default_settings(args.seg_log2)
     if args.case == "late_trip":
         settings = dataclasses.replace(settings, holdoff=LATE_HOLDOFF, pulse_end=LATE_PULSE_END)
+    settings = dataclasses.replace(settings, **CASE_SETTINGS.get(args.case, {}))
     for item in args.set:
         name, _, value = item.partition("=")
         if name not in {entry.name for entry in dataclasses.fields(settings)} or not value:
@@ -237,8 +269,10 @@ def main():
     samples, sample_starts = build_samples(specs, starts, args.seg_log2, seed)
     print(f"{args.case}: {len(specs)} pulses, {len(samples) // LANES} words, seed {seed}")
 
-    # run the model
-    result = records.analyze(samples, settings, args.seg_log2)
+    # run the model, with the run setting off for the whole stream where the case asks
+    run_off = args.case in RUN_OFF_CASES
+    run_word = len(samples) // LANES if run_off else 0
+    result = records.analyze(samples, settings, args.seg_log2, run_word=run_word)
     triggers = result.trigger.triggers
     print(f"{args.case}: {len(triggers)} triggers, {len(result.records)} records, "
           f"{len(result.payloads)} packets, trips at words {result.trigger.trips}")
@@ -265,8 +299,9 @@ def main():
 
     # write the files
     write_hex(args.out / "samples.hex", samples)
+    writes = settings.writes(run=not run_off) + ([(REG_CONTROL, 0)] if run_off else [])
     with open(args.out / "registers.txt", "w") as handle:
-        for addr, data in settings.writes(run=True):
+        for addr, data in writes:
             handle.write(f"{addr:04x} {data:08x}\n")
     with open(args.out / "expected.txt", "w") as handle:
         for payload in result.payloads:
@@ -292,12 +327,12 @@ def main():
         "seg_log2": args.seg_log2,
         "seed": seed,
         "words": len(samples) // LANES,
-        "run_word": 0,
+        "run_word": run_word,
         "arm_word": 0,
         "drain_clocks": segments.drain_estimate(args.seg_log2),
         "header_dont_care_bytes": list(HEADER_TIMESTAMP),
         "settings": dataclasses.asdict(settings),
-        "registers": [[f"{addr:04x}", f"{data:08x}"] for addr, data in settings.writes(run=True)],
+        "registers": [[f"{addr:04x}", f"{data:08x}"] for addr, data in writes],
         "pulses": [dict(dataclasses.asdict(spec), start_sample=start) for spec, start in zip(specs, sample_starts)],
         "triggers": [dataclasses.asdict(item) for item in triggers],
         "trips": trips,

@@ -34,6 +34,7 @@ class PulseSpec:
     cavity_tau_ns: float = 300.0
     jumps: tuple = ()
     dropouts: tuple = ()
+    dips: tuple = ()
     tail_ns: float = None
     snr_db: float = 40.0
     phase: float = 0.0
@@ -123,8 +124,10 @@ def make_pulse(spec, seed):
         f(u) = f_cav + (f1 - f_cav) * exp(-u / cavity_tau_ns) + R(u)
         f_cav = if_hz + cavity_hz + J(t) + K(t)
 
-    where a1 and f1 are the amplitude and frequency just before t_off. The
-    sample is
+    where a1 and f1 are the amplitude and frequency just before t_off. Each
+    (start_ns, duration_ns, factor) in dips then scales a(t) by factor from
+    start_ns for duration_ns, a sudden drop of the drive level that leaves
+    the frequency alone. The sample is
 
         x[n] = round(amplitude * a(t) * cos(phase + 2 pi sum_{m<=n} f[m] / 640e6) + e[n])
 
@@ -181,6 +184,10 @@ def make_pulse(spec, seed):
         else:
             amplitude_now = amplitude_now * math.exp(-last / spec.fall_ns)
         freq_now = float(freq[span][-1])
+
+    # amplitude dips
+    for start_ns, duration_ns, factor in spec.dips:
+        envelope[(time >= start_ns) & (time < start_ns + duration_ns)] *= factor
 
     # carrier, noise and quantization
     phase = spec.phase + 2.0 * np.pi * np.cumsum(freq / SAMPLE_RATE)

@@ -120,7 +120,7 @@ def moving_average(freq, average_log2, freq_before=None):
     return sums >> average_log2
 
 
-def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
+def arming(mag, lead, holdoff, pulse_end, mag_on):
     """Return the armed flag per clock and the words of the leading edges that started a window.
 
     The check is armed in clock k when holdoff <= k - T < pulse_end, where T
@@ -130,7 +130,8 @@ def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
     above mag_on confirms the pulse two clocks after its last word, and
     arming follows a clock later. A leading edge restarts the window while
     the pulse is unconfirmed, or once the run below mag_on is QUIET_CLOCKS
-    long. Every word is valid here.
+    long. Every word is valid here, and the run setting does not gate the
+    window, so pulses that take no number are checked too.
     """
     words = len(mag)
     armed = np.zeros(words, dtype=bool)
@@ -141,11 +142,10 @@ def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
     lead_open = True
     count = 0
     for k in range(words):
-        enable = k >= run_word
         pulse_on = run_above and run_length >= CONFIRM_CLOCKS
         pulse_off = not run_above and run_length == QUIET_CLOCKS
-        window_lead = bool(lead[k]) and enable and lead_open
-        held = enable and (confirmed or (active and pulse_on))
+        window_lead = bool(lead[k]) and lead_open
+        held = confirmed or (active and pulse_on)
         armed[k] = not window_lead and confirmed and active and holdoff <= count < pulse_end
 
         # registers for the next clock
@@ -161,8 +161,6 @@ def arming(mag, lead, run_word, holdoff, pulse_end, mag_on):
             active, count = True, 1
         elif active and count != 0xFFFF:
             count += 1
-        if not enable:
-            active = False
     return armed, window_leads
 
 
@@ -239,6 +237,9 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
 
     Register values are taken as written (freq_low and freq_high as 32-bit
     two's complement clock frequencies). Every index is a word index k.
+    Triggers and numbers start at run_word, where the run setting is
+    switched on, and the excursion check is armed from word 0 whatever
+    the run setting.
     """
     if not 0 <= average_log2 <= 4:
         raise ValueError("average_log2 must lie in 0..4")
@@ -248,7 +249,7 @@ def run_triggers(stream, holdoff, pulse_end, average_log2, persist, freq_low, fr
 
     # excursion clocks while armed
     average = moving_average(stream.freq, average_log2, stream.freq_before)
-    armed, window_leads = arming(stream.mag, stream.lead, run_word, holdoff, pulse_end, mag_on)
+    armed, window_leads = arming(stream.mag, stream.lead, holdoff, pulse_end, mag_on)
     outside = ((average < to_signed32(freq_low)) | (average > to_signed32(freq_high))
                | (stream.mag < mag_low) | (stream.mag > mag_high))
     excursion = armed & outside

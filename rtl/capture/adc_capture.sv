@@ -38,6 +38,7 @@ module adc_capture
   output sample_word_t      smp_word,
   output logic              smp_valid,
   output logic              smp_dropped,
+  output logic              smp_stale,
   output logic [15:0]       fifo_uncorrectable_gray,
 
   output logic              spi_sclk,
@@ -339,6 +340,7 @@ module adc_capture
       holdoff <= '0;
       smp_valid <= 1'b0;
       smp_dropped <= 1'b0;
+      smp_stale <= 1'b0;
     end else begin
       if (!quiet) holdoff <= '0;
       else if (holdoff != 4'(VALID_HOLDOFF)) holdoff <= holdoff + 1'b1;
@@ -346,6 +348,7 @@ module adc_capture
       // drop and mark the word that carries a sample of an uncorrectable codeword
       smp_valid <= quiet && holdoff == 4'(VALID_HOLDOFF) && !word_bad && !word_stale;
       smp_dropped <= quiet && holdoff == 4'(VALID_HOLDOFF) && word_bad;
+      smp_stale <= word_stale;
     end
   end
 

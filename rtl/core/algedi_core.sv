@@ -110,6 +110,7 @@ module algedi_core
   sample_word_t    smp_word;
   logic            smp_valid;
   logic            smp_dropped;
+  logic            smp_stale;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   train_result_t   train_result;
@@ -270,6 +271,7 @@ module algedi_core
     .smp_word          (smp_word),
     .smp_valid         (smp_valid),
     .smp_dropped       (smp_dropped),
+    .smp_stale         (smp_stale),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),
@@ -285,6 +287,7 @@ module algedi_core
     .dp_rst    (dp_rst),
     .smp_word  (smp_word),
     .smp_valid (smp_valid),
+    .smp_stale (smp_stale),
     .i_word    (i_word),
     .q_word    (q_word),
     .iq_valid  (iq_valid)

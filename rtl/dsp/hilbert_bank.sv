@@ -7,6 +7,7 @@ module hilbert_bank
   input  logic                        dp_rst,
   input  sample_word_t                smp_word,
   input  logic                        smp_valid,
+  input  logic                        smp_stale,
   output logic [LANES-1:0][IQ_BITS-1:0] i_word,
   output logic [LANES-1:0][IQ_BITS-1:0] q_word,
   output logic                        iq_valid
@@ -28,6 +29,8 @@ module hilbert_bank
   logic [AHEAD-1:0]              primed;
   logic                          accept;
   logic [HILBERT_LATENCY-1:0]    valid;
+  logic [SPAN-1:0]               stale_line;
+  logic [LANE_STAGES-1:0]        span_stale;
 
   // The delay line has no reset and can hold samples from before it. Words
   // are refused for AHEAD clocks after reset, so neither a valid word nor the
@@ -44,6 +47,20 @@ module hilbert_bank
   end
 
   assign accept = smp_valid && primed[AHEAD-1];
+
+  // Refused words enter the delay line as zeros, which pull the magnitude of
+  // the words around them down. Where the refusal comes from a stopped port
+  // B, that fall would look like the pulse's trailing edge, so no word whose
+  // span holds a stale word leaves as valid.
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) begin
+      stale_line <= '0;
+      span_stale <= '0;
+    end else begin
+      stale_line <= {stale_line[SPAN-2:0], smp_stale};
+      span_stale <= {span_stale[LANE_STAGES-2:0], |stale_line};
+    end
+  end
 
   // shift the delay line, refused words enter as zeros
   always_ff @(posedge dp_clk) begin
@@ -73,6 +90,6 @@ module hilbert_bank
   end
 
   assign i_word = in_phase[LANE_STAGES-1];
-  assign iq_valid = valid[HILBERT_LATENCY-1];
+  assign iq_valid = valid[HILBERT_LATENCY-1] && !span_stale[LANE_STAGES-1];
 
 endmodule

@@ -112,6 +112,7 @@ module fault_datapath_block
 
   // datapath signals
   logic            smp_dropped;
+  logic            smp_stale;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   logic [7:0][IQ_BITS-1:0]    i_word;
@@ -263,6 +264,7 @@ module fault_datapath_block
     .smp_word          (smp_word),
     .smp_valid         (smp_valid),
     .smp_dropped       (smp_dropped),
+    .smp_stale         (smp_stale),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),
@@ -278,6 +280,7 @@ module fault_datapath_block
     .dp_rst    (dp_rst),
     .smp_word  (smp_word),
     .smp_valid (smp_valid),
+    .smp_stale (smp_stale),
     .i_word    (i_word),
     .q_word    (q_word),
     .iq_valid  (iq_valid)

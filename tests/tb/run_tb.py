@@ -321,6 +321,90 @@ def retried_dump(at, seq):
     return repeats + [request("pause", data=100_000, at=at), request("reg", REG_DUMP_SLOT, 0, at=at, seq=seq)]
 
 
+STATUS_PERMIT = 1 << 0
+STATUS_LATCH = 1 << 1
+
+
+def run_off_totals():
+    """CONTROL still 0, one trip with the latch set and the permit low, no pulse numbered."""
+    steps = Steps(AT_END)
+    steps.read(REG_CONTROL, 0)
+    steps.read(REG_TRIPS, 1)
+    steps.read(REG_STATUS, STATUS_LATCH, mask=STATUS_LATCH | STATUS_PERMIT)
+    steps.read(REG_PULSE_COUNT, 0)
+    return steps.items
+
+
+STOPPED_PORT_FLAGS = 0x0A
+FIT_CLOCK_LOSS = 1 << 4
+FIT_NOT_FITTED = 0x02
+SEGMENT_LOST = 1 << 0
+
+
+def port_b_stop_judge(case, expected, actual, scenario, run_dir, report):
+    """Pulse 1 is cut by the loss of port B's clock 8 us into its body. Its
+    header must carry record flags 0x0A, a leading fit with the clock-loss
+    bit, a trailing fit of status 0x02 with every other field 0, and a lost
+    trailing segment, and its leading segment must match the model. No
+    trailing sample packet may follow. The other pulses are compared as
+    usual."""
+    failures = 0
+    cut = 1
+    of_cut = lambda payloads: [payload for payload in payloads
+                               if packet_key(payload)[0] != "unknown" and packet_key(payload)[1] == cut]
+    model, received = of_cut(expected), of_cut(actual)
+
+    # header of the cut pulse
+    headers = [payload for payload in received if packet_key(payload)[0] == "header"]
+    model_header = next(payload for payload in model if packet_key(payload)[0] == "header")
+    samples = [payload for payload in received if packet_key(payload)[0] == "samples"]
+    if len(headers) != 1:
+        report("  pulse %d: %d headers, expected one" % (cut, len(headers)))
+        failures += 1
+    for header in headers[:1]:
+        problems = []
+        if header[3] != STOPPED_PORT_FLAGS:
+            problems.append("record flags 0x%02x, expected 0x%02x" % (header[3], STOPPED_PORT_FLAGS))
+        if not header[30] & FIT_CLOCK_LOSS:
+            problems.append("leading fit status 0x%02x without FIT_CLOCK_LOSS (0x%02x)" % (header[30], FIT_CLOCK_LOSS))
+        trailing_fit = bytes(10) + bytes([FIT_NOT_FITTED]) + bytes(5)
+        if header[36:52] != trailing_fit:
+            problems.append("trailing fit %s, expected status 0x%02x and every other field 0"
+                            % (header[36:52].hex(), FIT_NOT_FITTED))
+        if header[60:66] != bytes(6) or not header[67] & SEGMENT_LOST:
+            problems.append("trailing segment length %d, offset %d, pre-trigger %d, flags 0x%x, expected a lost segment"
+                            % (*struct.unpack(">HHH", header[60:66]), header[67]))
+        if header[52:60] != model_header[52:60]:
+            problems.append("leading segment %s, the model gives %s" % (header[52:60].hex(), model_header[52:60].hex()))
+        if struct.unpack(">H", header[18:20])[0] != len(samples):
+            problems.append("header announces %d sample packets, %d arrived" % (struct.unpack(">H", header[18:20])[0], len(samples)))
+        for text in problems:
+            report("  pulse %d header: %s" % (cut, text))
+        failures += len(problems)
+
+    # sample packets of the cut pulse
+    trailing = [payload for payload in samples if packet_key(payload)[2] == 1]
+    if trailing:
+        report("  pulse %d: %d trailing sample packets, expected none" % (cut, len(trailing)))
+        failures += 1
+    leading_model = [payload for payload in model if packet_key(payload)[:1] == ("samples",) and packet_key(payload)[2] == 0]
+    leading = [payload for payload in samples if packet_key(payload)[2] == 0]
+    failures += compare_records(leading_model, leading, {}, TIMESTAMP, report)
+
+    # Capture words that left with stale port B samples are reported by the
+    # ADC model as errors of their own, so they are only counted here.
+    summary = [match for match in (re.search(r"(\d+) analyzer sample words checked, (\d+) differ", line)
+                                   for line in log_lines(run_dir)) if match]
+    if not summary:
+        report("  the ADC model left no count of checked capture words")
+        failures += 1
+    else:
+        report("  %s of %s capture words checked left with the valid flag and differ from the scenario"
+               % (summary[-1].group(2), summary[-1].group(1)))
+    rest = lambda payloads: [payload for payload in payloads if payload not in received and payload not in model]
+    return rest(expected), rest(actual), {}, failures
+
+
 # ---------------------------------------------------------------- register and flash sequences
 
 class Steps:
@@ -507,6 +591,38 @@ def flash_update(at):
     steps.read(REG_FLASH_STATUS, flash_status())
     for address in (0x400400, 0x40047C, 0x4004FC):
         read_word(address)
+    return steps.items
+
+
+FLASH_BUFFER_ERROR = 1 << 3
+
+# a codeword of the page buffer with two data bits set and even parity
+UNCORRECTABLE_BYTE = 0x0003
+
+
+def flash_unused_byte(at):
+    """Programs of 4 and 8 bytes in the update area, each while the page buffer
+    byte just past the buffered ones holds an uncorrectable codeword."""
+    image = FlashImage()
+    steps = Steps(at)
+    for address, words in ((0x400100, [0x11223344]), (0x400200, [0x55667788, 0x99AABBCC])):
+        steps.write(REG_FLASH_ADDR, address)
+        for word in words:
+            steps.write(REG_FLASH_DATA, word)
+        data = b"".join(struct.pack(">I", word) for word in words)
+        steps.read(REG_FLASH_STATUS, flash_status(buffered=len(data)))
+        steps.write(REG_FLASH_COMMAND, FLASH_PROGRAM)
+        image.program(address, data)
+        steps.pause(60)
+        steps.read(REG_FLASH_STATUS, 0, mask=FLASH_BUFFER_ERROR)
+        steps.read(REG_FLASH_STATUS, flash_status())
+
+        # read the programmed bytes back
+        for offset in range(0, len(data), 4):
+            steps.write(REG_FLASH_ADDR, address + offset)
+            steps.write(REG_FLASH_COMMAND, FLASH_READ_WORD)
+            steps.pause(10)
+            steps.read(REG_FLASH_DATA, image.word(address + offset))
     return steps.items
 
 
@@ -974,6 +1090,21 @@ CASES = [
          judge=claim_cut_judge, checks=["permit_kept"], timeout_us=12000,
          note="DUMP_SLOT 0 sent 6 us before pulse 32, whose report claims entry 0 during the dump; "
               "the dump stops after the packet in progress and the cut is counted"),
+
+    # run setting, port B clock loss, page buffer
+    Case("excursion_run_off", "excursion_run_off", suite=("directed",), skew_seed=45, requests=run_off_totals(),
+         checks=["permit_kept_until_event", "trip_latency"],
+         note="CONTROL 0 with the permit high, the magnitude of a 34 us pulse halves for 60 clocks inside the "
+              "armed window, below EXC_MAG_LOW; the interlock trips within 2 us and the pulse takes no number"),
+    Case("port_b_stop_in_pulse", "port_b_stop", suite=("directed",), skew_seed=46,
+         events=[("stop_b", pulse_start(1, 5_120))], judge=port_b_stop_judge, checks=["permit_drops"],
+         note="port B's DCO stops 8 us into a weak 24 us pulse while port A runs on; no stale port B word "
+              "leaves the capture as valid, and the record is cut by the loss (flags 0x0A, no trailing parts)"),
+    Case("flash_unused_byte_error", "smoke", suite=("directed",), keep_pulses=1, skew_seed=47,
+         events=[("page_buffer", 0, 4, UNCORRECTABLE_BYTE), ("page_buffer", 0, 8, UNCORRECTABLE_BYTE)],
+         requests=flash_unused_byte(8_000), checks=["permit_kept"],
+         note="programs of 4 and 8 bytes while the page buffer byte after the last buffered one is "
+              "uncorrectable; FLASH_STATUS bit 3 stays clear and the bytes read back"),
 
     # domain resets
     *RESET_CASES,

@@ -38,6 +38,7 @@ module tb_adc (
   longint epoch_slot = 0;
   real    epoch_ps = 100_000.0;
   longint stop_slot = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint b_stop_slot = 64'h7FFF_FFFF_FFFF_FFFF;
   int     restarts = 0;
 
   // pattern ring, pair p holds samples 2p (port A) and 2p + 1 (port B)
@@ -151,6 +152,11 @@ module tb_adc (
           schedule_stop(pair + (pair % 2), tb_pkg::event_arg0[index], int'(tb_pkg::event_arg1[index]), int'(tb_pkg::event_arg2[index]));
           break;
         end
+        if (tb_pkg::event_kind[index] == "stop_b" && tb_pkg::event_at[index] <= f && tb_pkg::event_at[index] >= 0) begin
+          tb_pkg::event_at[index] = -1;
+          schedule_b_stop(pair + (pair % 2));
+          break;
+        end
       end
     end
 
@@ -195,6 +201,18 @@ module tb_adc (
     join_none
   endtask
 
+  // Stop port B's DCO and lanes for the rest of the run, while port A and
+  // the pattern go on, as a failing clock buffer of one port would.
+  task automatic schedule_b_stop(longint slot);
+    b_stop_slot = slot;
+    fork
+      begin
+        #(longint'(slot_ps(slot)) - $time);
+        tb_pkg::note("ADC: port B DCO stops, port A runs on");
+      end
+    join_none
+  endtask
+
   // wait for the pin time of one slot, or for the restart
   task automatic wait_slot(longint slot, real offset);
     longint target;
@@ -220,6 +238,7 @@ module tb_adc (
   initial begin
     b_dco_p = 1'b0;
     for (longint slot = 0; ; slot++) begin
+      while (slot >= b_stop_slot) wait (slot < b_stop_slot);
       wait_slot(slot, real'(phase_ps));
       b_dco_p = slot % 2 == 0;
     end
@@ -238,6 +257,7 @@ module tb_adc (
     initial begin
       b_data_p[lane] = 1'b0;
       for (longint slot = 0; ; slot++) begin
+        while (slot >= b_stop_slot) wait (slot < b_stop_slot);
         wait_slot(slot, -bit_ps / 2.0 + phase_ps + skew_ps[12 + lane]);
         b_data_p[lane] = slot >= b_word_phase ? odd_ring[(slot - b_word_phase) % RING][lane] : 1'b0;
       end

@@ -284,17 +284,27 @@ module tb_top #(
     release `TB_CORE.pulse_info_sram;
   endtask
 
+  // Load one flash page buffer entry with a raw codeword, as a double upset
+  // or unknown contents at power-up would leave it.
+  task automatic load_page_buffer(int address, int code);
+    @(negedge `TB_CORE.ctrl_clk);
+    `TB_CORE.flash.page_storage.storage[address[7:0]] = code[12:0];
+    tb_pkg::note($sformatf("flash page buffer byte %0d loaded with codeword 0x%04x", address, code));
+  endtask
+
   initial begin
     wait (tb_pkg::requests_done);
     for (int index = 0; index < tb_pkg::event_kind.size(); index++) begin
       string kind;
       kind = tb_pkg::event_kind[index];
-      if (kind != "upset_drain_busy" && kind != "upset_entry_pulse" && kind != "sram_reset" && kind != "delay_report")
+      if (kind != "upset_drain_busy" && kind != "upset_entry_pulse" && kind != "sram_reset" && kind != "delay_report"
+          && kind != "page_buffer")
         continue;
       wait (tb_pkg::play_index >= tb_pkg::event_at[index]);
       if (kind == "upset_drain_busy") upset_drain_busy(int'(tb_pkg::event_arg0[index]));
       else if (kind == "upset_entry_pulse") upset_entry_pulse(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]));
       else if (kind == "delay_report") delay_report(tb_pkg::event_arg0[index]);
+      else if (kind == "page_buffer") load_page_buffer(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]));
       else sram_reset_alone(tb_pkg::event_arg0[index]);
     end
   end

@@ -135,6 +135,16 @@ def test_dropout_envelope():
     assert abs(np.interp(7000.0, time, magnitude) - 1.0) < 0.01
 
 
+def test_dip_envelope():
+    spec = PulseSpec(snr_db=None, step_hz=0.0, dips=((4000.0, 750.0, 0.5),))
+    magnitude = np.abs(analytic(make_pulse(spec, 1))) / spec.amplitude
+    time = np.arange(len(magnitude)) * SAMPLE_NS
+    for when, level in ((3900.0, 1.0), (4375.0, 0.5), (4850.0, 1.0)):
+        value = np.interp(when, time, magnitude)
+        print(f"dip envelope at {when:.0f} ns: {value:.4f}, expected {level:.4f}")
+        assert abs(value - level) < 0.01
+
+
 def test_noise_level():
     clean_spec = PulseSpec(snr_db=None)
     for snr in (30.0, 40.0):

@@ -69,3 +69,21 @@ def test_trip_case(tmp_path):
     flags = [bytes.fromhex(line)[3] for line in (tmp_path / "expected.txt").read_text().splitlines()
              if bytes.fromhex(line)[2] == 0x01]
     assert flags == [0x00, 0x04]
+
+
+def test_run_off_case(tmp_path):
+    scenario = generate("excursion_run_off", 6, tmp_path)
+    trip = json.loads((tmp_path / "expected_trip.json").read_text())
+    writes = [tuple(int(value, 16) for value in line.split()) for line in
+              (tmp_path / "registers.txt").read_text().splitlines()]
+    assert writes[-1] == (registers.REG_CONTROL, 0)
+    assert (tmp_path / "expected.txt").read_text() == ""
+    latency = trip["trip_word"] - trip["event_word"]
+    print(f"excursion_run_off: trip {latency} clocks after the dip, no record")
+    assert scenario["trips"] == [trip["trip_word"]] and 0 < latency < 2000 / 12.5
+
+    # with the run setting on, the same samples trip at the same word and give a flagged record
+    samples = read_hex(tmp_path / "samples.hex")
+    result = records.analyze(samples, registers.Settings(**scenario["settings"]), 6)
+    assert result.trigger.trips == scenario["trips"]
+    assert [payload[3] for payload in result.payloads if payload[2] == 0x01] == [0x04]

@@ -25,8 +25,9 @@ def reference(stream, holdoff, pulse_end, average_log2, persist, low, high, mag_
     leading edge in clock k starts a window unless the pulse was held in
     clock k - 1 and M was not below mag_on in all of words k - 66 .. k - 3.
     The pulse of the last lead takes the next number in the clock in which
-    its window is first held, and a lead that starts no window carries the
-    number of the lead before it.
+    its window is first held while run is set, and a lead that starts no
+    window carries the number of the lead before it. The window and the
+    check do not depend on the run setting.
     """
     length = 1 << average_log2
     known = [0] * 16 + [int(value) for value in stream.freq_before]
@@ -48,11 +49,11 @@ def reference(stream, holdoff, pulse_end, average_log2, persist, low, high, mag_
     triggers, trips, averages, armed_clocks = [], [], [], []
     for k in range(stream.words):
         # the window's pulse
-        held = k >= run_word and since_lead is not None and (confirmed or all_of(k - 9, k - 2, True))
-        window_lead = k >= run_word and bool(stream.lead[k]) and lead_open
+        held = since_lead is not None and (confirmed or all_of(k - 9, k - 2, True))
+        window_lead = bool(stream.lead[k]) and lead_open
 
         # numbers and edges
-        if held and not confirmed and not window_lead and not numbered:
+        if k >= run_word and held and not confirmed and not window_lead and not numbered:
             pulse += 1
             numbered = True
         if k >= run_word:
@@ -124,6 +125,19 @@ def test_against_clock_model():
         assert list(result.average) == averages
         assert list(result.armed) == armed
         assert trips
+
+
+def test_run_off_arms():
+    # with the run setting off the check trips as with it on, and no edge takes a number
+    stream = synthetic_stream(5)
+    args = (40, 300, 4, 16, 1000 - 25, 1000 + 25, 4500, 5500)
+    running = trigger.run_triggers(stream, *args, mag_on=MAG_ON)
+    stopped = trigger.run_triggers(stream, *args, run_word=WORDS, mag_on=MAG_ON)
+    _, trips, _, armed = reference(stream, *args, WORDS)
+    print(f"run off: trips {stopped.trips}, {len(stopped.triggers)} triggers")
+    assert stopped.trips == running.trips == trips and trips
+    assert list(stopped.armed) == armed
+    assert not stopped.triggers and not stopped.numbers
 
 
 def test_persistence_floor():

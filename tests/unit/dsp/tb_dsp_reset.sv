@@ -24,7 +24,7 @@ module tb_dsp_reset;
   dp_settings_t                      settings;
 
   hilbert_bank hilbert (
-    .dp_clk(dp_clk), .dp_rst(dp_rst), .smp_word(smp_word), .smp_valid(smp_valid),
+    .dp_clk(dp_clk), .dp_rst(dp_rst), .smp_word(smp_word), .smp_valid(smp_valid), .smp_stale(1'b0),
     .i_word(i_word), .q_word(q_word), .iq_valid(iq_valid)
   );
 
