@@ -596,6 +596,7 @@ module ctrl_copy
   end
 
   // dp_clk next state
+  logic                              lead_free, trail_free;
   logic                              bus_load, enable, recording, lead_now, trail_now, cut_now, armed_now, outside, fire;
   logic                              result_new, reload_now, train_started, number_now, ended_numbered;
   logic                              pulse_on, pulse_off, window_lead, held;
@@ -733,11 +734,15 @@ module ctrl_copy
     if (ended_numbered || trig_voted.number_ended) trig_d.trail_gray = gray_increment(trig_voted.trail_gray);
     if (trig_voted.numbered && cut_now) trig_d.cut_gray = gray_increment(trig_voted.cut_gray);
 
-    // reload the taps once the pulse's last window has closed, unless a new pulse starts first
+    // Reload the taps once the pulse's last window has closed, unless a new
+    // pulse starts first. With the run setting off the detector's edges time
+    // the reload, because the excursion check still reads the lanes.
+    lead_free = !recording && enable && detect.valid && detect.lead;
+    trail_free = !recording && enable && detect.valid && detect.trail;
     reload_now = result_new && train_result.ok;
-    if (lead_now) begin
+    if (lead_now || lead_free) begin
       trig_d.reload_pending = 1'b0;
-    end else if (trail_now || cut_now) begin
+    end else if (trail_now || cut_now || trail_free) begin
       trig_d.reload_pending = 1'b1;
       trig_d.reload_count = '0;
     end else if (trig_voted.reload_pending) begin
