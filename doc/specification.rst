@@ -323,7 +323,9 @@ nominal IF is 160 MHz, a quarter of the sample rate.
 A lane's window of 47 samples spans parts of seven clocks, so the delay
 line holds the current word and six before it. A word without the valid
 flag enters the filter as zeros. I and Q of word ``k`` leave the filter 10
-dp_clk cycles after word ``k`` leaves the capture.
+dp_clk cycles after word ``k`` leaves the capture. A word whose seven-word
+span holds a stale port B word (see Port B FIFO) leaves without the valid
+flag, because the zeros would pull its magnitude down like a trailing edge.
 
 CORDIC
 ------

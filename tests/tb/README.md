@@ -40,7 +40,9 @@ A synchronous SRAM gives no way to stall the controller, so the stall cases stal
 
 ## Register bus and flash cases
 
-The directed cases `flash_update` and `register_map` use the register bus as a host would, sending each request after the answer to the previous one, while one pulse of the smoke scenario is analyzed. `flash_update` erases the first sector of the update area, programs 16 bytes, the last 8 bytes of a page and a full page, and reads the words back. It expects refusals of a program or erase aimed at the golden image, of unknown command codes, an empty buffer, a program past the end of its page, a 257th buffered byte, and of every command, address or data write while a program runs. During the full-page program it sends twelve back-to-back requests to the updater, the control copies and the counters. `register_map` reads the identification, the network settings and the counters after reset, writes every read-only and several unmapped addresses, checks field widths and limits, and points DEST_MAC, DEST_IP and DEST_PORT at the host, whose address every record frame must then carry. After the last record it reads PULSE_COUNT, TRIPS, CLOCK_LOSSES, STATUS, TRAIN_STATUS and the counters.
+The directed cases `flash_update` and `register_map` use the register bus as a host would, sending each request after the answer to the previous one, while one pulse of the smoke scenario is analyzed. `flash_update` erases the first sector of the update area, programs 16 bytes, the last 8 bytes of a page and a full page, and reads the words back. It expects refusals of a program or erase aimed at the golden image, of unknown command codes, an empty buffer, a program past the end of its page, a 257th buffered byte, and of every command, address or data write while a program runs. During the full-page program it sends twelve back-to-back requests to the updater, the control copies and the counters. `register_map` reads the identification, the network settings and the counters after reset, writes every read-only and several unmapped addresses, checks field widths and limits, and points DEST_MAC, DEST_IP and DEST_PORT at the host, whose address every record frame must then carry. After the last record it reads PULSE_COUNT, TRIPS, CLOCK_LOSSES, STATUS, TRAIN_STATUS and the counters. `flash_unused_byte_error` loads an uncorrectable codeword into the page buffer bytes just past 4 and 8 buffered bytes through a backdoor, programs them and expects FLASH_STATUS bit 3 clear and the bytes read back.
+
+The directed case `excursion_run_off` writes CONTROL 0 with the permit high and halves a pulse's magnitude for 60 clocks inside the armed window; it expects a trip within 2 us, TRIPS 1, the latch set and no pulse numbered. `port_b_stop_in_pulse` stops port B's DCO 8 us into a weak pulse while port A runs on; the ADC model's capture check must find no stale word with the valid flag, and the pulse's record must carry flags 0x0A, the leading fit's clock-loss bit and no trailing parts.
 
 Expected values follow the register map and the flash commands of the interface specification. The flash model holds an earlier image in every byte that has not been written (the three address bytes XORed with 0xA5), reads 0xFF after a sector erase and ANDs programmed bytes in. It reports a program or erase below 0x400000, any command but a status read while it is busy, an SCK period more than 1 % away from 80 ns, and SCK high at either edge of CS#. Counters 9 and 10 are read but not compared, because the SRAM scrubber also counts words that were never written, so their values depend on the SRAM contents at power-up.
 
