@@ -1037,7 +1037,10 @@ Requests that meet
      - A pending dump and the record queue are served in turn, so after a
        dump the next queued record goes before another dump. A dump request
        replaces one that has not started. A dump of an entry that a new
-       pulse claims is cut as any readout is.
+       pulse claims is cut as any readout is. A dump that has not started
+       when a new pulse claims its entry is neither cancelled nor counted.
+       It reads the entry as the new pulse has left it, so while that pulse
+       is still being recorded the dump sends its header without samples.
    * - A record against a stalled or absent link
      - Records wait in a queue of four, which at 50 pulses a second never
        holds more than two. A record that finds the queue full is not sent,
