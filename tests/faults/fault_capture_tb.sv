@@ -22,7 +22,14 @@ module fault_capture_tb;
   logic hold = 1'b1;
   logic dp_rst = 1'b1, adc_b_rst = 1'b1, ctrl_rst = 1'b1;
 
-  always @(posedge dp_clk or posedge hold) dp_rst <= hold ? 1'b1 : 1'b0;
+  // Release the reader three clocks after the port B writer, the spacing a
+  // training would set, because the bench gives the alignment without one.
+  logic [2:0] writer_running = '0;
+
+  always @(posedge dp_clk or posedge hold) begin
+    writer_running <= hold ? 3'b000 : {writer_running[1:0], !adc_b_rst};
+    dp_rst <= hold ? 1'b1 : !writer_running[2];
+  end
   always @(posedge b_clk or posedge hold) adc_b_rst <= hold ? 1'b1 : 1'b0;
   always @(posedge ctrl_clk) ctrl_rst <= 1'b0;
 
