@@ -983,7 +983,7 @@ Findings during design
        the datapath scope found four more: the fit's dp_clk synchronizer of
        the sram_clk reset (6 records), the segment writer's ring half (6),
        the readout's queue read flop (3) and the fit engine's pulse number
-       (2). Not in the routed release RTL.
+       (2).
      - Fit unit bench upset command ``U`` (case with ``edge_now``
        inverted); common unit bench ``tb_stream_fifo2`` (800 upsets per
        width masked), Ethernet readout checks 90 to 96 and segment bench
@@ -1121,7 +1121,7 @@ Findings during design
      - Capture unit bench (a Gray monitor and two double errors in one
        entry, failing before the fix), fit unit bench (the same monitor;
        the bench never gives the fit two events in one clock, so it did
-       not fail before the fix). Not in the routed release RTL.
+       not fail before the fix).
    * - D63
      - A double error in the header store's pulse number word (cell 145,
        word 48, bits 4 and 16, RAM scope aimed at stored bits on 8b7ae57)

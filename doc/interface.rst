@@ -282,8 +282,7 @@ Of those, the analyzer answers:
 * an ICMP echo request in an IPv4 packet to LOCAL_IP of 28 to 1,500 bytes,
   with an echo reply that carries the request's identifier, sequence
   number and data (a reply whose data meets an uncorrectable byte of the
-  receive buffer ends with TX_ER, see Status counters, whereas the release
-  RTL sends that byte as read),
+  receive buffer ends with TX_ER, see Status counters),
 * a register request (see Register bus packets) in a UDP datagram to port
   41000 with a UDP length of 22 and an IP length of 42.
 
@@ -329,8 +328,7 @@ address (0x0013, 0x001C to 0x001F, 0x0024 to 0x002F, 0x0044 to 0x00FF and
 0x0104 to 0xFFFF) returns status 2. A request whose check fails returns
 status 1 at every address below 0x0200 and status 2 above. Unused bits read
 as zero and are ignored on a write. A write of a value wider than its field
-keeps the low bits, except where a limit is given. In the release RTL
-(release-1.0) the counters end at 0x0042, and 0x0043 returns status 2.
+keeps the low bits, except where a limit is given.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +488,7 @@ keeps the low bits, except where a limit is given. In the release RTL
      - R
      - 0
      - pulses numbered since reset, 32 bits. A pulse takes its number when
-       its excursion window is confirmed, so a phantom edge adds none. The
-       release RTL numbers every leading trigger, phantom edges included
+       its excursion window is confirmed, so a phantom edge adds none
    * - 0x0021
      - TRIPS
      - R
@@ -641,8 +638,7 @@ SRAM's contents at power-up.
        entry, counted when the readout skips them
    * - 19
      - eth_tx_clk
-     - receive buffer bytes found uncorrectable as an echo reply is sent.
-       The release RTL has no counter 19.
+     - receive buffer bytes found uncorrectable as an echo reply is sent
 
 Packets counted at 12 and 13 are record packets only. ARP, ICMP and
 register answers are not counted.
@@ -651,10 +647,8 @@ Every counter steps by at most one a clock, so a read returns a value that
 the counter held within the last few ctrl_clk cycles. Events that arrive
 together (two at counters 0 and 1, up to four at counter 16) are queued and
 counted on the following clocks. The queue holds up to 223 events (three
-at counters 9 and 10, whose two scrubbers seldom report in the same clock), and events that arrive while it is full are not counted. In the release RTL
-counters 0 and 1 step by two in one sram_clk cycle and counter 16 by up to
-four in one dp_clk cycle, so a read that meets such a step can return a
-value that the counter never held.
+at counters 9 and 10, whose two scrubbers seldom report in the same clock),
+and events that arrive while it is full are not counted.
 
 Flash commands
 ~~~~~~~~~~~~~~
@@ -807,8 +801,7 @@ Header packet, 72 bytes of payload:
      - u32 pulse number
    * - 8
      - u64 timestamp, ctrl_clk cycles since reset when the pulse's number
-       reached ctrl_clk, about 11 dp_clk cycles after its leading edge (in
-       the release RTL, when its leading trigger reached ctrl_clk)
+       reached ctrl_clk, about 11 dp_clk cycles after its leading edge
    * - 16
      - u8 slot (the pulse number modulo 32), u8 0, u16 number of sample
        packets that follow
@@ -989,8 +982,7 @@ Requests that meet
        freeze. A pulse numbered before it completes into its slot, even
        when its drain starts after the freeze. The decision is made from the
        voted freeze state. The frozen flag of a pulse report can add a
-       freeze but never remove one. In the release RTL a pulse is numbered
-       at its leading trigger.
+       freeze but never remove one.
    * - Freeze while frozen, post-mortem while frozen
      - No effect. The first frozen pulse stays as it was.
    * - Release against live pulses
@@ -1056,9 +1048,7 @@ Requests that meet
        one datapath upset gives without RF, takes no number of its own. Its
        segments and fits carry the number of the next numbered pulse and
        fill that pulse's record, whose own are then dropped as repeats, and
-       every later record keeps its number. In the release RTL a phantom
-       edge takes a number and a record, and every later pulse number is one
-       higher.
+       every later record keeps its number.
    * - A pulse against a tap reload
      - The analyzer reloads the ADC lane delays 8,192 clocks (102.4 us)
        after each trailing edge, unless a new pulse starts first, and after

@@ -1621,10 +1621,11 @@ nextpnr region. The regions are three bands of eight rows across the full
 width of the die, x 4 to 122 and y 35 to 42, 47 to 54 and 59 to 66, so
 each pair is at least four rows apart. Between x 40 and 100 the third and
 sixth rows of each band are left to other logic, so a region holds 6,640
-LUT sites, and a copy uses about 4,700 of them. It spreads over most
-columns, and the nets between the copies cross each gap along much of its
-length. Other logic may be placed in a band too. The static placer adds no
-filler cells when more than 70 % of the LUTs are used, so without the
+LUT sites, and in the release run of b74ff51 a copy uses 4,856 of them.
+It spreads over most columns, and the nets between the copies cross each
+gap along much of its length. Other logic may be placed in a band too. The
+static placer adds no filler cells when more than 70 % of the LUTs are
+used, so without the
 left-out rows each copy's configuration and trigger logic packed at 95 %
 or more into some twenty columns, which the router could not clear.
 Narrower bands left the copy rows
@@ -1810,41 +1811,31 @@ The flow writes its verdict to ``verdict.txt`` in the run folder. A
 release needs the verdict ``pnr: passed`` on the committed seed 1 and on at
 least one of seeds 2 to 4 (``make release-timing``).
 
-The figures below are those of the release run of 40e785a, the RTL of
-release-1.0, given in its run record (Release run of 40e785a, 2026-12-24)
-and in the reports of its seeds 1 and 4. Seeds 2 and 3 missed sram_clk
-(92.5 and 97.5 MHz) and seed 2 also dp_clk (79.6 MHz), so their placements
-are not given.
+The figures below are those of the committed seed 1 of the release run of
+b74ff51, given in its run record (Release run of b74ff51, 2026-12-25) and
+in the seed's reports. Seed 2 passed as well. Seeds 3 and 4 missed sram_clk
+(87.6 and 91.9 MHz), and seed 4 also the SRAM write data setup budget.
 
 .. list-table:: Placement of the release
    :header-rows: 1
 
    * - Figure
      - Seed 1
-     - Seed 4
-   * - Placement time
-     - 1,467 s
-     - 910 s
    * - Copy cells moved back into their regions before routing
-     - 392
-     - 377
+     - 427
    * - Copy cells outside their regions after routing
-     - 0 of 20,019
-     - 0 of 20,019
+     - 0 of 20,157
    * - Router1 time
-     - 5,531 s
-     - 3,069 s
+     - 2,725 s
+   * - Place and route stage, checks and packing included
+     - 3,743 s
    * - Verdict
-     - passed
-     - passed
+     - passed, bitstream packed
 
-On both seeds the floorplan confined the 64 block RAMs of each segment unit
-to 104 sites, the 96 Hilbert multipliers to 104 sites, the 12 fit
-multipliers to 52, the 156 SRAM pad cells to their boxes and the 63 first
-command stage flops to theirs. Only the copy regions are checked again on
-the routed netlist. Main after release-1.0 adds the phantom-lead numbering
-and the receive buffer's error handling, which have been neither placed nor
-routed.
+The floorplan confined the 64 block RAMs of each segment unit to 104 sites,
+the 96 Hilbert multipliers to 104 sites, the 12 fit multipliers to 52, the
+156 SRAM pad cells to their boxes and the 63 first command stage flops to
+theirs. Only the copy regions are checked again on the routed netlist.
 
 Clocks
 ------
@@ -1969,8 +1960,8 @@ which a clock network has no routing. The port DCOs drive the edge clock
 network of their bank (ECLK0 of banks 6 and 3) through ECLKSYNCB. The pins
 of the clock inputs are listed in the Pin and bank plan document.
 
-On seeds 1 and 4 of the release run of 40e785a, nextpnr gave the primary
-networks in this order, and all nine were routed:
+On seed 1 of the release run of b74ff51, nextpnr gave the primary networks
+in this order, and all nine were routed:
 
 .. list-table:: Primary networks of the release route
    :header-rows: 1
@@ -2040,8 +2031,7 @@ Crossings
        settings acknowledge, the last lead's reload flag, training
        acknowledge, restart flag
      - trip level held 8 dp_clk clocks, 2-bit Gray counts, toggles and
-       levels, own synchronizer per copy. In the release RTL the reload
-       window itself crosses in place of the last lead's reload flag.
+       levels, own synchronizer per copy
    * - ctrl_clk
      - dp_clk
      - trigger settings, run enable, pulse count, training request
@@ -2150,9 +2140,7 @@ Crossings
      - ctrl_clk
      - status counters
      - 16-bit Gray counts moving by at most one a cycle, synchronized in
-       the register router. Events that arrive together are queued. In the
-       release RTL counters 0 and 1 (fit, up to two a sram_clk cycle) and
-       16 (capture, up to four a dp_clk cycle) step by more than one
+       the register router. Events that arrive together are queued.
    * - pins
      - ctrl_clk
      - post-mortem, fiducial, PLL lock
@@ -2169,8 +2157,8 @@ report and the placed netlist. Every path between two clocks must end on
 a synchronizer's first flop, fed by one register of the other clock, or
 on a register that an entry of the check's allow list names with the
 handshake that holds its data. Every routed delay must stay within the
-shorter of the two clock periods. On seeds 1 and 4 of the release run of
-40e785a the check found 17 clock pairs and 3,014 endpoints, none rejected
+shorter of the two clock periods. On seeds 1 and 2 of the release run of
+b74ff51 the check found 17 clock pairs and 3,073 endpoints, none rejected
 or over its bound.
 
 nextpnr times the write of a LUT RAM to its write clock and its read from
@@ -2183,7 +2171,7 @@ routing and logic to each read-side register and its setup time. This read
 delay must stay within the shorter of the two periods, and the arrival at
 the RAM's write inputs within the write clock's period. Dual-clock block
 RAMs are judged the same way from their clock-to-output delay. The same
-seeds have 1,826 RAM read endpoints, all within their bounds.
+seeds have 1,829 RAM read endpoints, all within their bounds.
 
 Resets
 ------
@@ -2196,15 +2184,16 @@ The sram_clk reset leaves its synchronizer through a DCCA onto a primary
 clock network. The eth_tx_clk, dp_clk, ctrl_clk, eth_rx_clk and adc_b_clk
 resets run on fabric routing, because the primary networks that reach LSR
 pins are needed by the clocks (see Clocks). In the synthesized netlist of
-release-1.0 the domain resets drive the LSR pins of 11,374 flops (sram_clk),
-2,937 (eth_tx_clk), 1,613 (ctrl_clk), 1,534 (eth_rx_clk), 586 (dp_clk) and
-11 (adc_b_clk). Flops reset through the control copies' own synchronizers,
-or through a unit's synchronizer of another domain's reset, are not counted.
-Main adds the flops of counter 19 to the eth_tx_clk reset. Every release is
-timed to every flop it reaches. Pure data pipelines (the Hilbert, CORDIC and
-detection data registers) have no reset at all, because their valid flags
-flush them within their latency. The control copies keep their own reset
-synchronizers on fabric, inside their regions.
+the release run of 40e785a (Release run of 40e785a, 2026-12-24), which had
+no status counter 19, the domain resets drive the LSR pins of 11,374 flops
+(sram_clk), 2,937 (eth_tx_clk), 1,613 (ctrl_clk), 1,534 (eth_rx_clk), 586
+(dp_clk) and 11 (adc_b_clk). Flops reset through the control copies' own
+synchronizers, or through a unit's synchronizer of another domain's reset,
+are not counted. Every release is timed to every flop it reaches. Pure
+data pipelines (the Hilbert, CORDIC and detection data registers) have no
+reset at all, because their valid flags flush them within their latency.
+The control copies keep their own reset synchronizers on fabric, inside
+their regions.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -2365,9 +2354,7 @@ and the interlock latch clear. The run setting does not affect it.
 When a port clock stops in any state after the restart, each copy drops the
 permit, reports the pulse in progress again with the clock-loss and
 no-trailing-edge flags if it has taken its number (see Trigger sequencer),
-and stops triggers through the settings transfer. The release RTL numbers a
-pulse at its leading trigger, so there every pulse in progress is reported
-again.
+and stops triggers through the settings transfer.
 On the same edge it raises ``loss_seal_req`` and ``clock_stop``. The
 segment buffers then seal the half at the last word written, and the fit
 finishes with the blocks written so far. Only after ``loss_seal_ack``, or
@@ -2653,9 +2640,10 @@ the DI setup and hold of IDDRX1F and IDDRX2F, and the hold of a slice
 register. The database gives each as a minimum and a maximum for speed
 grade 8, and the budgets take whichever is worse.
 
-The margins below were read from seeds 1 and 4 of the release run of
-40e785a, routed by the committed flow, unless a column names another route.
-The two seeds give the same ADC and RGMII margins.
+The margins below were read from seeds 1 and 2 of the release run of
+b74ff51 (Release run of b74ff51, 2026-12-25), routed by the committed flow,
+unless a column names another route. All four seeds of that run give the
+same ADC and RGMII margins.
 
 ADC LVDS ports
 ~~~~~~~~~~~~~~
@@ -2707,8 +2695,8 @@ register in the controller.
 Times are counted from the sram_clk edge at the PLL. The forwarded clock
 reaches the SRAM through its primary network, the ODDRX1F (0.739 to 0.743
 ns), the output buffer (1.819 to 2.193 ns) and the trace, 3.308 to 3.686 ns
-after its own edge. CLKOS3 puts that edge 1.5 ns ahead, so on both release
-seeds the clock reaches the SRAM 1.808 to 2.186 ns after the sram_clk edge.
+after its own edge. CLKOS3 puts that edge 1.5 ns ahead, so on seeds 1 and 2
+the clock reaches the SRAM 1.808 to 2.186 ns after the sram_clk edge.
 A command or write data bit reaches it through the launching
 register's clock, the routed arrival at the pad (register, voter and
 route), the output buffer and the trace. Read data leave the SRAM at its
@@ -2723,33 +2711,33 @@ edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
    * - Path
      - Seed 2 of b9ffdb4, clock with sram_clk
      - Seed 3 of b9ffdb4, clock with sram_clk
-     - Release seed 1, clock 1.5 ns ahead
-     - Release seed 4, clock 1.5 ns ahead
+     - Seed 1 of b74ff51, clock 1.5 ns ahead
+     - Seed 2 of b74ff51, clock 1.5 ns ahead
    * - Command setup at the SRAM
      - 2.086 ns
      - 2.782 ns
-     - 4.112 ns
-     - 4.122 ns
+     - 3.557 ns
+     - 4.263 ns
    * - Command hold at the SRAM
      - 2.157 ns
      - 2.130 ns
-     - 1.028 ns
-     - 1.307 ns
+     - 1.374 ns
+     - 1.374 ns
    * - Write data setup at the SRAM
      - 3.758 ns
      - 3.110 ns
-     - 0.094 ns
-     - 1.346 ns
+     - 1.682 ns
+     - 1.883 ns
    * - Write data hold at the SRAM
      - -0.769 ns
      - -0.770 ns
-     - 0.730 ns
+     - 0.731 ns
      - 0.731 ns
    * - Read data setup at the fabric register
      - -0.419 ns
      - -0.692 ns
-     - 1.744 ns
-     - 1.696 ns
+     - 1.539 ns
+     - 1.552 ns
    * - Read data hold at the fabric register
      - 5.669 ns
      - 5.666 ns
@@ -2758,8 +2746,8 @@ edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
    * - Bus release, read then write after the idle cycle
      - 8.216 ns
      - 8.381 ns
-     - 10.418 ns
-     - 9.981 ns
+     - 9.631 ns
+     - 9.886 ns
 
 With the forwarded clock in phase with sram_clk, two margins were negative
 on both seeds of b9ffdb4. The write data hold failed because a DQ output
@@ -2777,12 +2765,13 @@ failing margins and to the command hold, and takes 1.5 ns from the setup
 margins at the SRAM and the read data hold. The PLL's fourth output gives
 it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
 which is 1.5 ns before its next edge), on a primary network, and every
-SRAM margin of both release seeds is positive. The read data registers and
-the command voters are held beside their pads (see Floorplan), and their
-margins differ by less than 0.3 ns between the two seeds. The write data
-registers and their output enable are placed freely, and the write data
-setup at the SRAM differs by 1.25 ns between the seeds, down to 0.094 ns on
-seed 1, the smallest SRAM margin of the release.
+SRAM margin of seeds 1 and 2 is positive. The read data registers and the
+command voters are held beside their pads (see Floorplan). Between the two
+seeds the read data margins differ by less than 0.02 ns and the command
+hold not at all, while the command setup differs by 0.706 ns. The write
+data registers and their output enable are placed freely, and their setup
+at the SRAM varies most from seed to seed. It is 1.682 ns on seed 1 and
+1.883 ns on seed 2, but -0.273 ns on seed 4, which fails that budget.
 
 RGMII
 ~~~~~
@@ -2831,7 +2820,7 @@ and 0.866 ns. A 90-degree clock on fabric routing from the PLL in the upper
 left corner to bank 2 on the right edge takes several nanoseconds (6.6 ns in
 a reduced design), so it must stay on a primary network, or the TXC phase
 must be reduced by its route. Both clocks ride primary networks, and on
-seeds 1 and 4 of the release run the insertion difference is zero. The
+seed 1 of the release run of b74ff51 the insertion difference is zero. The
 receive rows hold for any insertion delay from 1.83 to 4.08 ns, which the
 device data sheet must confirm.
 
