@@ -41,62 +41,81 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. Release 1.0 is the tag release-1.0, commit 8bc394c, whose RTL is
-that of 40e785a. Main after the tag carries fixes that are neither placed
-nor routed (listed under Main after the release).
+commit. The current layout is that of the release run of b74ff51
+(`runs/release-b74ff51-2026-12-25.md`), made by `make -j6 release` from a
+clean clone with an empty HOME. Its RTL, constraints and flow are those of
+main; later commits change documents, run records and the capture fault
+bench only.
+
+### Release run of b74ff51
+
+The committed seed is 1. It was fixed in the Makefile before the route
+(the Makefile has held `SEED ?= 1` since 8bc394c) and was not changed
+after it. Seeds 1 and 2 meet every clock of the specification's clock
+table with no hold violation, and pass every region, clock network,
+crossing, RAM crossing and I/O budget check, so the Sign-off bar (the
+committed seed and one of three others) is met: `timing: release met, the
+committed seed and 1 of 3 other seeds passed`. Seeds 3 and 4 miss
+sram_clk. The release ran to its end as one command in 5,374 s (`release: benches exit 0, release-timing exit 0`, then the flash image).
+
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| dp_clk | 80 | 81.8 | 80.5 | 93.7 | 92.4 |
+| adc_b_clk | 80 | 145.9 | 168.8 | 157.9 | 147.5 |
+| sram_clk | 100 | 102.4 | 108.4 | 87.6 | 91.9 |
+| eth_tx_clk | 125 | 136.3 | 129.4 | 163.0 | 140.4 |
+| RGMII receive | 125 | 175.4 | 157.2 | 191.3 | 179.1 |
+| ctrl_clk (osc_50m) | 50 | 58.0 | 58.6 | 57.7 | 56.8 |
+| Verdict | | passed, packed | passed, packed | FAILED | FAILED (also SRAM write data setup -0.273 ns) |
 
 ### Release 1.0
 
-Release 1.0 meets every clock of the specification's clock table with no
-hold violation on the committed seed (1) and on seed 4, with every region,
-clock network, crossing, RAM crossing and I/O budget check passed, and its
-benches pass. `make release` was run from a clean checkout of the tag
-(`runs/release-8bc394c-2026-12-24.md`), but did not end as one command: its
-coverage step, two cases at a time, would have taken about 8 hours and was
-stopped and run on a clean clone of the same commit with more cases at a
-time, and one netlist case hit its 3,600 s wall-clock limit beside the
-routes and passed when run again in the same folder. The Makefile after the
-tag runs coverage five cases at a time with a 7,200 s limit (f39ce94,
-54900ff, ce32bd2); a `make release` on main has not been run.
+Release 1.0 is the tag release-1.0, commit 8bc394c, whose RTL is that of
+40e785a. Its routes met every clock on two of four seeds (1 and 4). The
+seed committed before those routes was 3 (64eab51), and seed 3 missed
+sram_clk at 97.5 MHz; seed 2 missed dp_clk at 79.6 and sram_clk at 92.5
+MHz. 8bc394c committed seed 1 again after the routes had been seen, so
+release 1.0 did not meet the Sign-off bar on a seed fixed before its
+route (`runs/release-8bc394c-2026-12-24.md`).
 
 ### Met
 
 | Item | Figure | Record |
 |---|---|---|
-| Every clock, hold, committed seed and one other | seed 1 of release-1.0: dp_clk 89.0, adc_b_clk 157.9, sram_clk 112.7, eth_tx_clk 137.1, RGMII receive 169.3, ctrl_clk 51.4 MHz against 80, 80, 100, 125, 125 and 50; seed 4: 91.9, 144.4, 104.7, 150.9, 188.6, 60.5 MHz; no hold violation; both bitstreams packed; `timing: release met` | `runs/release-8bc394c-2026-12-24.md` |
-| Copy regions | 0 of 20,019 copy cells outside their regions, bands four rows apart (seeds 1 and 4 of release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Clock networks | 9 primary networks routed (seeds 1 and 4 of release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Clock crossings | 17 clock pairs, 3,014 endpoints, all synchronized or allowed and within their bounds; 1,826 LUT-RAM and dual-clock block RAM read endpoints within their bounds (seeds 1 and 4 of release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| I/O timing budgets | 14 margins from the routed seed 1, all positive: SRAM command setup 4.112 and hold 1.028 ns, write data setup 0.094 ns, read data setup 1.744 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-8bc394c-2026-12-24.md` |
-| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 2 and 3 of release-1.0 fail it | `tests/unit/test_pnr_flow.py` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Line coverage | 4,275 of 4,478 lines of rtl/, 95.5 %, over the 53 smoke, directed, counterexample and reset cases, all passing (release-1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (release-1.0, smoke_clock_loss in a second run, see Release 1.0) | `runs/release-8bc394c-2026-12-24.md` |
-| Four-state run, flash image | 31 of 31 outputs known and the plant caught; golden and update image built by ecpmulti from seed 1 of release-1.0 and decoded back, a non-bitstream rejected | `runs/release-8bc394c-2026-12-24.md` |
-| Bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst final frequency 124.9 Hz (limit 1 kHz), worst settling time 0.17 % (limit 5 %), no miss; 400 of 400 windows again in the release run | `runs/accuracy-2026-12-21.md`, `runs/release-8bc394c-2026-12-24.md` |
-| Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification and the ports, registers and counters in the interface document brought to the release (1b99080) | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on main's copies with phantom-lead numbering 225 upsets of the new state and a random 1,500 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-sram-registers-2026-12-23.md` |
-| Murphi models | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets and 15 planted bugs | `runs/model-checking.md` |
-| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers on main), D62 (on main) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Per-domain resets | 18 of 18 reset cases on release-1.0, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-8bc394c-2026-12-24.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: 4f6e090 passed in 1,321 s with little else running, bb3d3d3 in 2,241 s beside coverage and fault runs, against the twenty-minute aim. On the release commit it failed once (Release as one command, below) | this section |
+| Every clock, hold, committed seed and one other | seed 1 (committed before the route) and seed 2 of b74ff51, figures above; no hold violation; both bitstreams packed | `runs/release-b74ff51-2026-12-25.md` |
+| Copy regions | 0 of 20,157 copy cells outside their regions, bands four rows apart (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| Clock networks | 9 primary networks routed (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| Clock crossings | 17 clock pairs, 3,073 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| I/O timing budgets | 14 margins from the routed seed 1, all positive: SRAM command setup 3.557 and hold 1.374 ns, write data setup 1.682 ns, read data setup 1.539 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-b74ff51-2026-12-25.md` |
+| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 3 and 4 of b74ff51 fail it | `tests/unit/test_pnr_flow.py` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| Line coverage | 4,367 of 4,567 lines of rtl/, 95.6 %, over the 57 smoke, directed, counterexample and reset cases, all passing (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
+| Four-state run, flash image | 31 of 31 outputs known and the plant caught; golden and update image built by ecpmulti from seed 1 of b74ff51 and decoded back, a non-bitstream rejected | `runs/release-b74ff51-2026-12-25.md` |
+| Settling time and status of the bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst settling time 0.166 % (limit 5 %) on seed 2024, 0.920 % over four seeds, status agreeing on every window | `runs/accuracy-2026-12-25.md` |
+| Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
+| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and the port B FIFO pointers, 144 of 144 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
+| Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
+| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
+| Per-domain resets | 18 of 18 reset cases on b74ff51, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-b74ff51-2026-12-25.md` |
+| CI time | `bash .ci/run` on a clean clone of 57a5e5d with an empty HOME passed in 458 s, beside the end of the release run | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Seeds 2 and 3 of release-1.0 | sram_clk 92.5 and 97.5 MHz: the readout's state flop through the queue's read grant into the first command stage or back, 8.6 to 9.0 ns of route across the die; seed 2 also dp_clk 79.6 MHz (copy 0's lead path reading copy 1's state, 10.55 ns of route). The bar (committed seed and one other) is met; registering the read request is the next step | `runs/release-8bc394c-2026-12-24.md` |
-| Main after the release | phantom-lead numbering (D51), receive buffer error handling, status counters stepping by one (D62) and the voted cross-pulse state (D57) are not placed or routed. Out of context the SRAM controller with the D57 change reaches 128.8 MHz on seed 1 against its 133.3 MHz aim (125.3 before); the Ethernet unit was not timed | `runs/ooc-2026-12-24.md` |
-| Release as one command | `make release` has not run to its end as one command; see Release 1.0. CI on a clean clone of release-1.0 failed once on a planted protocol bug whose first violation depended on thread timing (fixed on main, eb65920) | `runs/release-8bc394c-2026-12-24.md` |
-| Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later | `runs/fault-datapath-2026-12-24.md` |
-| RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits | `runs/fault-ram-chip-aim-2026-12-24.md` |
+| Seeds 3 and 4 of b74ff51 | sram_clk 87.6 and 91.9 MHz. Seed 3: the record manager's held fit register, placed at x 6 beside the header store it feeds, through the fit match and the fit slice's read pointer into a manager flop at x 54, 9.40 ns of route. Seed 4: the queue's scrub read flag at x 3 through the read grant, which the placer put beside the readout at x 67, into the first command stage at x 7, 9.40 ns of route. The readout and the queue still share a combinational grant across the die; seed 4 also misses the SRAM write data setup by 0.273 ns. The committed seed and seed 2 meet, with 0.23 ns (sram_clk) and 0.28 ns (dp_clk) to spare on seed 1 | `runs/release-b74ff51-2026-12-25.md` |
+| Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
+| Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so it must also set the port B FIFO spacing before its next run | `runs/fault-datapath-2026-12-24.md` |
+| RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
+| Full control scope on b74ff51 | only the new voted state was upset; every flop of the copies was last upset on the control sources of release-1.0 | `runs/fault-new-state-2026-12-25.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
-| Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing trigger blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
+| Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
+| A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
-| LUT estimate | 62,520 TRELLIS_COMB on seed 1 of release-1.0 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-8bc394c-2026-12-24.md` |
+| LUT estimate | 62,832 TRELLIS_COMB on b74ff51 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-b74ff51-2026-12-25.md` |
 | Fit time | 204.7 to 304.6 us in full_rate and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms (D43) | `doc/specification.rst` |
-| SRAM write data setup | 0.094 ns on seed 1 (1.346 ns on seed 4): the write data registers are placed freely | `doc/specification.rst` (SRAM bus) |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
 | Planted faults in CI | three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
