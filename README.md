@@ -13,15 +13,16 @@ and packets in `doc/interface.rst`, and its review in
 ## Building and testing
 
 You need the tools of the machine image: Yosys with `read_slang`,
-nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, GNU make, g++ and
-Python 3 with NumPy and pytest. `.ci/run` installs the Python packages from
-Debian and fails if one of the other tools is missing.
+nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog, SymbiYosys with
+Yices, GNU make, g++ and Python 3 with NumPy and pytest. `.ci/run` installs
+the Python packages and Rumur from Debian and fails if one of the other
+tools is missing.
 
 The CI test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
+| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, the k-induction proof of the readout's registered read request, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
 | `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, the copy cells moved back into their regions, routing with router1 towards the clock targets without `--timing-allow-fail`, then the timing summary, region check, clock network check, crossing check, RAM crossing delays and placement picture. It fails on a missed clock, a hold violation, a missing report, a region, network or crossing fault, and packs the bitstream only when all pass (`verdict.txt`) |
 | `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |
@@ -30,7 +31,7 @@ The CI test command is `make ci`.
 | `make tb-directed`, `make tb-full`, `make tb-coverage` | Review-finding, counterexample and per-domain reset cases, full-length segments with per-record times, line coverage |
 | `make tb-netlist` | The smoke cases on the synthesized netlist with the ECP5 cell models |
 | `make flash-image` | Golden and update flash image of a routed bitstream with ecpmulti, decoded back and checked |
-| `make accuracy` | Bit-exact fit against the double-precision fit, 200 pulses at 40 dB SNR |
+| `make accuracy` | Bit-exact fit against the double-precision fit, 200 pulses at 40 dB SNR, every miss printed and checked against the list in `tests/cases/accuracy/expected_misses.txt` |
 | `make model` | Every Murphi target of the ownership, SRAM pipeline and training models; `make model-ci` runs the part that CI runs, and the `ownership` and `clock-loss` targets (about 100 and 175 s) stay outside CI |
 | `make faults SCOPE=control` | Netlist fault campaign of one protected block, or with `SCOPE=datapath` of the datapath against a stored clean run; `make faults-plant` shows the datapath judge failing on a planted upset (outside CI) |
 | `make -j6 release PYTHON=/usr/bin/python3` | The release runs from a clean checkout, with a `PYTHON` that has NumPy and pytest (the release stops at once otherwise): synthesis, then the four routes with the benches beside them (`make -j6` gives the benches five job slots next to the routes), then the flash image. The directed and reset cases run once, in the coverage build, five at a time, which judges each against the model |
