@@ -113,6 +113,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |
+| Port B clock stop shorter than the loss detection | a stop of port B's DCO shorter than the copies' loss detection (1.28 us) shifts the FIFO spacing by the length of the stop. Reads behind an overtaken writer are held back as stale, so the capture then gives no valid word, and where the writer ends up ahead again the port B samples are paired with port A samples of another clock. Either lasts until the next training, and nothing reports it (found by reasoning, no bench case) | `doc/specification.rst` (Port B FIFO) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
 | LUT estimate | 62,832 TRELLIS_COMB on b74ff51 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-b74ff51-2026-12-25.md` |
