@@ -99,7 +99,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | 18 of 18 reset cases on b74ff51, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-b74ff51-2026-12-25.md` |
-| CI time | `bash .ci/run` on a clean clone of 57a5e5d with an empty HOME passed in 458 s, beside the end of the release run | this section |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: 57a5e5d passed in 458 s beside the end of the release run, 77d75e0 in 564 s beside a fault campaign build | this section |
 
 ### Open
 
@@ -107,7 +107,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 |---|---|---|
 | Seeds 3 and 4 of b74ff51 | sram_clk 87.6 and 91.9 MHz. Seed 3: the record manager's held fit register, placed at x 6 beside the header store it feeds, through the fit match and the fit slice's read pointer into a manager flop at x 54, 9.40 ns of route. Seed 4: the queue's scrub read flag at x 3 through the read grant, which the placer put beside the readout at x 67, into the first command stage at x 7, 9.40 ns of route. The readout and the queue still share a combinational grant across the die; seed 4 also misses the SRAM write data setup by 0.273 ns. The committed seed and seed 2 meet, with 0.23 ns (sram_clk) and 0.28 ns (dp_clk) to spare on seed 1 | `runs/release-b74ff51-2026-12-25.md` |
 | Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
-| Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so it must also set the port B FIFO spacing before its next run | `runs/fault-datapath-2026-12-24.md` |
+| Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so since b74ff51 its clean run gets no valid capture word and stops; the bench must set the port B FIFO spacing before the next run | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
 | Full control scope on b74ff51 | only the new voted state was upset; every flop of the copies was last upset on the control sources of release-1.0 | `runs/fault-new-state-2026-12-25.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |

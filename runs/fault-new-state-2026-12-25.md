@@ -54,5 +54,16 @@ capture_fifo: repair: 144 runs had every flop equal to the clean netlist again, 
 
 Not run: the RAM scope on the new lap-bit memory of the FIFO, and the
 datapath scope. The datapath scope's bench also gives the copies a training
-answer without a capture training, so it releases the FIFO pointers without
-the trained spacing and needs the same change before its next run.
+answer without a capture training, so the FIFO pointers start without the
+trained spacing. A start of it on 70ebf9c (`--scope datapath --limit 12`)
+stopped on its clean run, as expected:
+
+```
+datapath: 44720 flops, 150 memories in the netlist, 38573 upset targets
+datapath: clean run: valid_words 0 stream_errors 0 stream_offset -1 trainings 1 permit_rises 1
+datapath: the stimulus did not do its job: the capture does not deliver the sample stream; 0 records for 16 pulses
+```
+
+Its bench must set the spacing, for example by starting the port B writer
+ahead of the reader as the capture bench now does, before the scope can run
+again.
