@@ -10,6 +10,14 @@ step was stopped and one netlist case hit the wall-clock limit. Both were
 run again outside the make, as described, and `make flash-image SEED=1`
 was run by hand in the same folder.
 
+Correction of 2026-12-25: the seed committed before these routes was 3
+(64eab51, for the release run of 40e785a, whose placements and routes this
+run repeats), and seed 3 missed sram_clk at 97.5 MHz. 8bc394c committed
+seed 1 after those routes had been seen, so the verdict below, which judges
+seed 1 as the committed seed, rests on a seed chosen after the route. On a
+seed fixed before its route, release 1.0 met every clock on two of four
+seeds (1 and 4), and its committed seed (3) missed sram_clk.
+
 | Part | Result |
 |---|---|
 | `make ci` inside the release | passed: lint clean, LPF and pin plan checks, 11 of 11 unit suites, the Murphi targets registers, SRAM pipeline, training and scrub with 15 of 15 planted bugs caught, the four-state run (31 of 31 outputs known) and its planted unknown caught, 3 of 3 planted faults caught, smoke 2 of 2, ALIGNWD check, packing |
