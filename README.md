@@ -95,7 +95,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Four-state run, flash image | 31 of 31 outputs known and the plant caught; golden and update image built by ecpmulti from seed 1 of b74ff51 and decoded back, a non-bitstream rejected | `runs/release-b74ff51-2026-12-25.md` |
 | Settling time and status of the bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst settling time 0.166 % (limit 5 %) on seed 2024, 0.920 % over four seeds, status agreeing on every window | `runs/accuracy-2026-12-25.md` |
 | Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and the port B FIFO pointers, 144 of 144 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
+| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us, and the port B FIFO pointers, 144 of 144 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | 18 of 18 reset cases on b74ff51, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-b74ff51-2026-12-25.md` |
@@ -109,7 +109,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
 | Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so since b74ff51 its clean run gets no valid capture word and stops; the bench must set the port B FIFO spacing before the next run | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
-| Full control scope on b74ff51 | only the new voted state was upset; every flop of the copies was last upset on the control sources of release-1.0 | `runs/fault-new-state-2026-12-25.md` |
+| Full control scope on b74ff51 | the new voted state and a random 1,000 of 6,603 flops were upset; every flop of the copies was last upset on the control sources of release-1.0 | `runs/fault-new-state-2026-12-25.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |

@@ -25,6 +25,17 @@ control: 12 runs, verdicts {'masked': 12}, 599 s
 control: repair: 12 runs had every flop equal to the clean netlist again, checked every 100 to 200 ns; latency median 100 ns, max 3900 ns
 ```
 
+A random sample of 1,000 of the 6,603 flops of the copies was then upset
+on the same sources (6c14f6d, whose control sources are those of b74ff51),
+one upset a run at a random one of 78 injection times:
+
+```
+python3 tests/faults/campaign.py --scope control --jobs 5 --build-jobs 4 --keep --limit 1000
+control: 1000 runs, verdicts {'masked': 1000}, 1677 s
+control: runs_per_phase: {'registers': 86, 'power_up': 79, 'pulse_normal': 82, 'reset': 71, 'freeze': 69, 'tripped': 65, 'clock_loss': 80, 'glitch': 70, 'pulse_excursion': 82, 'clock_return': 80, 'retrain': 84, 'recovered': 74, 'pulse_spike': 78}
+control: repair: 1000 runs had every flop equal to the clean netlist again, checked every 100 to 200 ns; latency median 100 ns, max 5300 ns
+```
+
 The full control scope (every flop once) was not run on b74ff51. Its last
 full run is on the control sources of release-1.0
 (`runs/fault-control-2026-12-24.md`).
