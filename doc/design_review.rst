@@ -1171,3 +1171,24 @@ Findings during design
      - low
      - The flag is taken only when a buffered byte is loaded for sending.
      - Top-level case ``flash_unused_byte_error``
+   * - D67
+     - A stop of either port clock shorter than the copies' loss detection
+       (1.28 us) moved the port B FIFO spacing by the length of the stop
+       and nothing noticed. With port B stopped for 0.12 or 0.86 us every
+       later read was held back as stale, so the capture gave no valid word
+       while the permit stayed high. With 7 DCO half periods the port B
+       samples were paired with port A samples 7 port B samples away, and
+       a port A stop of 0.48 to 1.0 us left no record or a record that
+       matched the ADC stream nowhere. Each state lasted until the next
+       training.
+     - high
+     - The capture learns the spacing after each training and watches it
+       in dp_clk, and watches the read pointer from adc_b_clk, each in
+       three voted copies. A change of the spacing, a stopped writer or a
+       stopped reader latches a slip that holds the valid flag low, and a
+       copy in run handles it as a clock loss: permit dropped,
+       CLOCK_LOSSES counted, the pulse in progress cut, the lanes trained
+       again.
+     - Top-level cases ``smoke_b_short_stop``, ``b_short_stop_860ns``,
+       ``a_short_stop_480ns``, ``a_short_stop_1us`` and
+       ``b_short_stop_in_pulse``, capture unit cases ``short_stops_*``

@@ -498,7 +498,8 @@ keeps the low bits, except where a limit is given.
      - CLOCK_LOSSES
      - R
      - 0
-     - ADC clock losses and ADC domain resets that the copies did not order, since reset, 16 bits
+     - ADC clock losses, capture slips (a port clock stop shorter than the loss detection) and ADC
+       domain resets that the copies did not order, since reset, 16 bits
    * - 0x0023
      - TRAIN_STATUS
      - R

@@ -82,6 +82,40 @@ the sample history cannot make four samples equal. A word pairs port B
 reads from three clocks, so a stale read holds back each word that can
 contain it.
 
+A stop of either port clock that ends before the control copies declare a
+loss still moves the spacing by the length of the stop. A stopped port B
+writer is overtaken by the reader, and a stopped reader (port A, which
+gives dp_clk) is lapped by the writer. Port B's samples are then paired
+with port A samples of another clock, and only a training can measure the
+new pairing, so the capture latches a slip and the copies handle it as a
+clock loss (see Clock loss and recovery). Two watches latch it, each in
+three voted copies that are rewritten every clock:
+
+* In dp_clk, the spacing seen through the synchronized write pointer is
+  learnt for 512 clocks after each spacing change of the training, as the
+  one value or the two neighbouring values it takes. From then on a value
+  outside them in two of four clocks, four equal write pointer samples, or
+  the rise of the port B watch latches the slip. A first value that is not
+  seen again in the 512 clocks was an upset, and the learning starts over.
+* In adc_b_clk, a Gray copy of the read pointer is synchronized, and four
+  equal samples latch the slip once the pointer has moved 63 times since
+  the adc_b_clk reset. This watch sees a port A stop of any length, also a
+  multiple of the 16 pointer values, which leaves the dp_clk spacing where
+  it was.
+
+The dp_clk latch holds the valid flag low until the ADC domains are
+reset. A slip from a port B stop is latched 5 to 7 clocks after the stop
+begins, and from a port A stop within 4 clocks of dp_clk running again.
+The words already in the pipeline when a port A stop begins leave it
+unchanged, only later.
+
+Two limits remain. A stop shorter than 4 DCO half periods can remove no
+edge of the divided clock, and it then moves the port's samples within a
+word without moving a pointer, which neither watch can see. A drift of the
+port phase across the point where dp_clk samples the write pointer changes
+the seen spacing by one while the true spacing stays, which reads as a slip
+and costs a training, unless the learning saw both values.
+
 Lane training
 ~~~~~~~~~~~~~
 
@@ -2020,6 +2054,21 @@ Crossings
      - dp_clk
      - port B reset
      - level synchronizer (``port_b_reset_sync``), holds the valid flag low
+   * - dp_clk
+     - adc_b_clk
+     - read pointer of the port B FIFO
+     - Gray copy synchronized (``read_pointer_sync``), watched for a
+       stopped reader only
+   * - adc_b_clk
+     - dp_clk
+     - port B slip flag
+     - each of three copies synchronized on its own
+       (``reader_slip_sync``) and voted, its rise taken
+   * - dp_clk, adc_b_clk
+     - ctrl_clk
+     - capture slip flags
+     - levels, latched until the ADC domain reset, own synchronizer per
+       copy
    * - dp_clk, adc_b_clk
      - ctrl_clk
      - clock presence toggles
@@ -2386,6 +2435,17 @@ the request falls when the copies see the acknowledge, and the acknowledge
 falls after it. A dp_clk reset therefore never loses a pending request,
 which the trigger part takes when the reset ends, and never starts a
 training that was not requested.
+
+A port clock stop shorter than the watchdog is seen by the capture's
+slip watches (see Port B FIFO). The dp_clk and adc_b_clk slip flags cross
+into every copy through its own synchronizer, and a copy in run handles
+either as a clock loss: it drops the permit, counts CLOCK_LOSSES, reports
+the pulse in progress again with the clock-loss and no-trailing-edge flags
+if it has taken its number, seals the sram_clk side, holds the ADC domains
+and trains the lanes again after CLOCK_WAIT cycles, as for a stop that the
+watchdog declares. The ADC domain reset clears both flags. A port clock
+that stops and returns within 1.28 us therefore costs the analysis a
+training, and the pulses in that time are not recorded.
 
 A dp_clk reset that the copies did not order, which only an upset in a
 reset synchronizer gives, sets the trigger part's restart flag. The flag is

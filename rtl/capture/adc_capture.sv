@@ -39,6 +39,8 @@ module adc_capture
   output logic              smp_valid,
   output logic              smp_dropped,
   output logic              smp_stale,
+  output logic              slip,
+  output logic              b_slip,
   output logic [15:0]       fifo_uncorrectable_gray,
 
   output logic              spi_sclk,
@@ -150,7 +152,9 @@ module adc_capture
     .fill            (fill),
     .b_raw           (b_raw),
     .b_uncorrectable (b_bad),
-    .b_stale         (b_stale)
+    .b_stale         (b_stale),
+    .slipped         (slip),
+    .b_slipped       (b_slip)
   );
 
   always_ff @(posedge dp_clk) begin
@@ -245,9 +249,10 @@ module adc_capture
 
   // Hold back every word that can carry a stale port B read. A word pairs
   // reads from up to three clocks, so any stale read among them drops it.
+  // After a slip the ports stay mis-paired until the next training.
   always_ff @(posedge dp_clk) b_stale_history <= {b_stale_history[1:0], b_stale};
 
-  assign word_stale = |b_stale_history;
+  assign word_stale = |b_stale_history || slip;
 
   // count uncorrectable codewords read while the capture is aligned
   assign fifo_uncorrectable_events = quiet ? 3'(b_bad[0]) + 3'(b_bad[1]) + 3'(b_bad[2]) + 3'(b_bad[3]) : 3'd0;

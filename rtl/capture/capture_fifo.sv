@@ -18,10 +18,34 @@ module capture_fifo
   output logic [2:0]              fill,
   output logic [11:0][3:0]        b_raw,
   output logic [3:0]              b_uncorrectable,
-  output logic                    b_stale
+  output logic                    b_stale,
+  output logic                    slipped,
+  output logic                    b_slipped
 );
 
   localparam int ENTRIES = 8;
+  localparam int SETTLE_CLOCKS = 8;
+  localparam int LEARN_CLOCKS = 512;
+  localparam int ARM_MOVES = 63;
+
+  // spacing watch in dp_clk
+  typedef struct packed {
+    logic       learning;
+    logic       armed;
+    logic       slipped;
+    logic [9:0] count;
+    logic [3:0] centre;
+    logic       centre_again;
+    logic       below_seen;
+    logic       above_seen;
+  } spacing_watch_t;
+
+  // reader watch in adc_b_clk
+  typedef struct packed {
+    logic       armed;
+    logic       slipped;
+    logic [5:0] moves;
+  } reader_watch_t;
 
   typedef logic [3:0][CODE_BITS-1:0] entry_t;
 
@@ -46,6 +70,30 @@ module capture_fifo
   logic [11:0][3:0] read_word;
   logic [3:0]       read_corrected;
   logic [3:0]       read_uncorrectable;
+
+  spacing_watch_t   watch_copy [3];
+  spacing_watch_t   watch_voted;
+  spacing_watch_t   watch_next;
+  logic [3:0]       spacing_seen;
+  logic             at_centre;
+  logic             below;
+  logic             above;
+  logic             outside;
+  logic [2:0]       outside_history;
+  logic             outside_twice;
+
+  logic [3:0]       read_gray;
+  logic [3:0]       read_gray_seen;
+  logic [3:0]       read_binary;
+  logic [2:0][3:0]  read_history;
+  logic             reader_stalled;
+  reader_watch_t    reader_copy [3];
+  reader_watch_t    reader_voted;
+  reader_watch_t    reader_next;
+  logic [2:0]       reader_slip_seen;
+  logic             reader_slipped;
+  logic             reader_slipped_last;
+  logic             reader_slip_rise;
 
   // encode one codeword per bit time, lane j in data bit j
   for (genvar q = 0; q < 4; q++) begin : g_encode
@@ -152,6 +200,131 @@ module capture_fifo
     b_uncorrectable <= read_uncorrectable;
     b_stale <= read_stalled || vote_bit(read_lap[0], read_lap[1], read_lap[2]) != read_lap_expected;
   end
+
+  // A stop of either port clock shorter than the control copies' watchdog
+  // shifts the spacing by the length of the stop, and only a training can
+  // pair the ports again. The spacing seen through the synchronized write
+  // pointer is learnt after each spacing change, as the one or two values it
+  // takes, and a value outside them in two of four clocks, or a stopped
+  // writer, latches the slip. A first value that is not seen again was an
+  // upset, so the learning starts over.
+  assign spacing_seen = write_binary - read_voted;
+  assign at_centre = spacing_seen == watch_voted.centre;
+  assign below = spacing_seen == watch_voted.centre - 1'b1;
+  assign above = spacing_seen == watch_voted.centre + 1'b1;
+  assign outside = !(at_centre || (below && watch_voted.below_seen) || (above && watch_voted.above_seen));
+
+  always_ff @(posedge dp_clk) outside_history <= {outside_history[1:0], outside};
+
+  assign outside_twice = 3'(outside) + 3'(outside_history[0]) + 3'(outside_history[1])
+                         + 3'(outside_history[2]) >= 3'd2;
+
+  assign watch_voted = (watch_copy[0] & watch_copy[1]) | (watch_copy[0] & watch_copy[2]) |
+                       (watch_copy[1] & watch_copy[2]);
+
+  always_comb begin
+    watch_next = watch_voted;
+    if (spacing_load || spacing_shift) begin
+      watch_next = '0;
+      watch_next.learning = 1'b1;
+    end else if (watch_voted.learning) begin
+      watch_next.count = watch_voted.count + 1'b1;
+      if (watch_voted.count == 10'(SETTLE_CLOCKS)) begin
+        watch_next.centre = spacing_seen;
+      end else if (watch_voted.count > 10'(SETTLE_CLOCKS)) begin
+        if (at_centre) watch_next.centre_again = 1'b1;
+        if (below) watch_next.below_seen = 1'b1;
+        if (above) watch_next.above_seen = 1'b1;
+      end
+      if (watch_voted.count == 10'(LEARN_CLOCKS - 1)) begin
+        if (watch_voted.centre_again) begin
+          watch_next.learning = 1'b0;
+          watch_next.armed = 1'b1;
+        end else begin
+          watch_next = '0;
+          watch_next.learning = 1'b1;
+        end
+      end
+    end else if (watch_voted.armed && (outside_twice || stalled || reader_slip_rise)) begin
+      watch_next.slipped = 1'b1;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_watch_copy
+    (* keep *)
+    always_ff @(posedge dp_clk or posedge dp_rst) begin
+      if (dp_rst) watch_copy[copy] <= '0;
+      else watch_copy[copy] <= watch_next;
+    end
+  end
+
+  assign slipped = watch_voted.slipped;
+
+  // A stopped reader is seen from port B, because dp_clk itself stops. The
+  // watch arms once the read pointer has moved, so a dp_clk domain still in
+  // reset is not taken for a stop.
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) read_gray <= '0;
+    else read_gray <= read_next ^ (read_next >> 1);
+  end
+
+  sync_bits #(.WIDTH(4)) read_pointer_sync (.clk(adc_b_clk), .rst(adc_b_rst), .d(read_gray), .q(read_gray_seen));
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_read_binary
+    assign read_binary[bit_index] = ^read_gray_seen[3:bit_index];
+  end
+
+  always_ff @(posedge adc_b_clk) read_history <= {read_history[1:0], read_binary};
+
+  assign reader_stalled = read_binary == read_history[0] && read_history[0] == read_history[1]
+                          && read_history[1] == read_history[2];
+
+  assign reader_voted = (reader_copy[0] & reader_copy[1]) | (reader_copy[0] & reader_copy[2]) |
+                        (reader_copy[1] & reader_copy[2]);
+
+  always_comb begin
+    reader_next = reader_voted;
+    if (!reader_voted.armed) begin
+      if (reader_stalled) reader_next.moves = '0;
+      else if (read_binary != read_history[0]) reader_next.moves = reader_voted.moves + 1'b1;
+      if (reader_voted.moves == 6'(ARM_MOVES)) reader_next.armed = 1'b1;
+    end else if (reader_stalled) begin
+      reader_next.slipped = 1'b1;
+    end
+  end
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_reader_copy
+    (* keep *)
+    always_ff @(posedge adc_b_clk or posedge adc_b_rst) begin
+      if (adc_b_rst) reader_copy[copy] <= '0;
+      else reader_copy[copy] <= reader_next;
+    end
+  end
+
+  assign b_slipped = reader_voted.slipped;
+
+  // Each copy crosses on its own and is voted after, so one upset in a
+  // synchronizer cannot latch a slip. Only the rise is taken, because a
+  // dp_clk reset alone also stops the reader and is trained again without an
+  // adc_b_clk reset.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_reader_slip
+    /* verilator lint_off UNUSEDSIGNAL */
+    reader_watch_t copy_state;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign copy_state = reader_copy[copy];
+
+    sync_bits reader_slip_sync (.clk(dp_clk), .rst(dp_rst), .d(copy_state.slipped), .q(reader_slip_seen[copy]));
+  end
+
+  assign reader_slipped = vote_bit(reader_slip_seen[0], reader_slip_seen[1], reader_slip_seen[2]);
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) reader_slipped_last <= 1'b0;
+    else reader_slipped_last <= reader_slipped;
+  end
+
+  assign reader_slip_rise = reader_slipped && !reader_slipped_last;
 
   // Corrections go uncounted, because every entry is rewritten eight clocks
   // later.

@@ -111,6 +111,8 @@ module algedi_core
   logic            smp_valid;
   logic            smp_dropped;
   logic            smp_stale;
+  logic            capture_slip;
+  logic            capture_b_slip;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   train_result_t   train_result;
@@ -197,6 +199,7 @@ module algedi_core
       .trig_scrub_last  (trig_scrub[LAST]),
       .a_clock_toggle   (a_clock_toggle),
       .b_clock_toggle   (b_clock_toggle),
+      .capture_slip     ({capture_b_slip, capture_slip}),
       .pll_locked       (pll_locked),
       .postmortem_in    (postmortem_in),
       .fiducial_in      (fiducial_in),
@@ -272,6 +275,8 @@ module algedi_core
     .smp_valid         (smp_valid),
     .smp_dropped       (smp_dropped),
     .smp_stale         (smp_stale),
+    .slip              (capture_slip),
+    .b_slip            (capture_b_slip),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),

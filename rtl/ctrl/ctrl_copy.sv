@@ -33,6 +33,7 @@ module ctrl_copy
   // clocks, pins and datapath
   input  logic                       a_clock_toggle,
   input  logic                       b_clock_toggle,
+  input  logic [1:0]                 capture_slip,
   input  logic                       pll_locked,
   input  logic                       postmortem_in,
   input  logic                       fiducial_in,
@@ -200,17 +201,18 @@ module ctrl_copy
   logic       a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen;
   logic       seal_ack_seen, trip_seen, trip_numbered_seen, trained_seen, train_done_seen, bus_ack_seen, reload_seen;
   logic       train_ack_seen, restarted_seen;
+  logic [1:0] slip_seen;
   logic [1:0] lead_seen, trail_seen, cut_seen;
   logic       a_toggle_last, b_toggle_last, postmortem_last, trip_last, train_done_last;
   logic [1:0] lead_last, trail_last, cut_last;
 
-  sync_bits #(.WIDTH(20)) ctrl_input_sync (
+  sync_bits #(.WIDTH(22)) ctrl_input_sync (
     .clk (ctrl_clk),
     .rst (ctrl_rst),
-    .d   ({a_clock_toggle, b_clock_toggle, pll_locked, postmortem_in, fiducial_in, loss_seal_ack,
+    .d   ({a_clock_toggle, b_clock_toggle, capture_slip, pll_locked, postmortem_in, fiducial_in, loss_seal_ack,
            trig_q.trip, trig_q.window_numbered, trig_q.align.trained, trig_q.lead_gray, trig_q.trail_gray, trig_q.cut_gray,
            trig_q.train_done, trig_q.bus_ack, trig_q.lead_reload, trig_q.train_ack, trig_q.restarted}),
-    .q   ({a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen, seal_ack_seen,
+    .q   ({a_toggle_seen, b_toggle_seen, slip_seen, pll_locked_seen, postmortem_seen, fiducial_seen, seal_ack_seen,
            trip_seen, trip_numbered_seen, trained_seen, lead_seen, trail_seen, cut_seen, train_done_seen, bus_ack_seen, reload_seen,
            train_ack_seen, restarted_seen})
   );
@@ -259,7 +261,7 @@ module ctrl_copy
   end
 
   // ctrl_clk next state
-  logic              present_a, present_b, clocks_lost;
+  logic              present_a, present_b, clocks_lost, slipped;
   logic              write_ok, known, writable, read_only, check_ok, trig_setting, bus_busy, enable_now;
   logic [31:0]       read_value;
   logic [1:0]        status;
@@ -280,6 +282,9 @@ module ctrl_copy
     present_a = ctrl_voted.watch_a != WATCH_LIMIT;
     present_b = ctrl_voted.watch_b != WATCH_LIMIT;
     clocks_lost = !present_a || !present_b;
+
+    // a port clock stop too short for the watchdogs, which shifted the capture
+    slipped = |slip_seen;
     if (a_toggle_seen != a_toggle_last) ctrl_d.watch_a = 7'd0;
     else if (present_a) ctrl_d.watch_a = ctrl_voted.watch_a + 7'd1;
     if (b_toggle_seen != b_toggle_last) ctrl_d.watch_b = 7'd0;
@@ -459,7 +464,7 @@ module ctrl_copy
         else if (train_command || ctrl_voted.step >= ctrl_voted.cfg.clock_wait) train_entry = 1'b1;
       end
       MODE_RUN: begin
-        if (clocks_lost || dp_restart) loss_entry = 1'b1;
+        if (clocks_lost || dp_restart || slipped) loss_entry = 1'b1;
         else if (train_command) train_entry = 1'b1;
       end
       default: begin

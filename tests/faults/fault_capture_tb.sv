@@ -93,6 +93,7 @@ module fault_capture_tb;
     logic [11:0]   a_delay_load_n, a_delay_move, a_delay_direction;
     logic [11:0]   b_delay_load_n, b_delay_move, b_delay_direction;
     logic          a_clock_toggle, b_clock_toggle;
+    logic          slip, b_slip;
     logic          spi_sclk, spi_csn, spi_sdio_out, spi_sdio_oe, adc_reset_n;
   } outputs_t;
 
@@ -106,7 +107,7 @@ module fault_capture_tb;
     .b_delay_move(clean.b_delay_move), .b_delay_direction(clean.b_delay_direction),
     .a_clock_toggle(clean.a_clock_toggle), .b_clock_toggle(clean.b_clock_toggle), .align_a(align),
     .align_b(align), .align_c(align), .train_start(3'b000), .reapply(applied.reapply), .train_result(clean.train_result),
-    .smp_word(clean.smp_word), .smp_valid(clean.smp_valid), .spi_sclk(clean.spi_sclk), .spi_csn(clean.spi_csn),
+    .smp_word(clean.smp_word), .smp_valid(clean.smp_valid), .slip(clean.slip), .b_slip(clean.b_slip), .spi_sclk(clean.spi_sclk), .spi_csn(clean.spi_csn),
     .spi_sdio_out(clean.spi_sdio_out), .spi_sdio_oe(clean.spi_sdio_oe), .spi_sdio_in(1'b0),
     .adc_reset_n(clean.adc_reset_n)
   );
@@ -119,7 +120,7 @@ module fault_capture_tb;
     .b_delay_move(upset.b_delay_move), .b_delay_direction(upset.b_delay_direction),
     .a_clock_toggle(upset.a_clock_toggle), .b_clock_toggle(upset.b_clock_toggle), .align_a(align),
     .align_b(align), .align_c(align), .train_start(3'b000), .reapply(applied.reapply), .train_result(upset.train_result),
-    .smp_word(upset.smp_word), .smp_valid(upset.smp_valid), .spi_sclk(upset.spi_sclk), .spi_csn(upset.spi_csn),
+    .smp_word(upset.smp_word), .smp_valid(upset.smp_valid), .slip(upset.slip), .b_slip(upset.b_slip), .spi_sclk(upset.spi_sclk), .spi_csn(upset.spi_csn),
     .spi_sdio_out(upset.spi_sdio_out), .spi_sdio_oe(upset.spi_sdio_oe), .spi_sdio_in(1'b0),
     .adc_reset_n(upset.adc_reset_n)
   );

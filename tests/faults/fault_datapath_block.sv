@@ -113,6 +113,8 @@ module fault_datapath_block
   // datapath signals
   logic            smp_dropped;
   logic            smp_stale;
+  logic            capture_slip;
+  logic            capture_b_slip;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   logic [7:0][IQ_BITS-1:0]    i_word;
@@ -189,6 +191,7 @@ module fault_datapath_block
       .trig_scrub_last  (trig_scrub[LAST]),
       .a_clock_toggle   (a_clock_toggle),
       .b_clock_toggle   (b_clock_toggle),
+      .capture_slip     ({capture_b_slip, capture_slip}),
       .pll_locked       (pll_locked),
       .postmortem_in    (postmortem_in),
       .fiducial_in      (fiducial_in),
@@ -265,6 +268,8 @@ module fault_datapath_block
     .smp_valid         (smp_valid),
     .smp_dropped       (smp_dropped),
     .smp_stale         (smp_stale),
+    .slip              (capture_slip),
+    .b_slip            (capture_b_slip),
     .fifo_uncorrectable_gray (counters_gray[ctrl_pkg::CNT_CAPTURE_UNCORRECTABLE]),
     .spi_sclk          (adc_spi_sclk),
     .spi_csn           (adc_spi_csn),

@@ -258,6 +258,12 @@ def stopped_after_edge_expect(expected, scenario):
     return expected, {1: 0x00}
 
 
+def cut_once_expect(expected, scenario):
+    """Pulse 1 is cut by a short port stop handled as a clock loss and carries
+    the clock-loss and no-trailing-edge flags, pulses 0 and 2 are recorded as usual."""
+    return expected, {1: 0x0A}
+
+
 def dump_once_expect(expected, scenario):
     """Pulse 0, then exactly one dump of slot 0 however often the request is repeated."""
     first = [payload for payload in expected if packet_key(payload)[1] == 0]
@@ -333,6 +339,32 @@ def run_off_totals():
     steps.read(REG_STATUS, STATUS_LATCH, mask=STATUS_LATCH | STATUS_PERMIT)
     steps.read(REG_PULSE_COUNT, 0)
     return steps.items
+
+
+# short port stops: the port, the level its DCO is held at, and 10 us of samples
+PORT_A = 0
+PORT_B = 1
+HELD_LOW = 0
+HELD_HIGH = 1
+TEN_US = 6_400
+
+
+def short_stop_reads(pulse, offset, trips=None):
+    """CLOCK_LOSSES 10 us before a short port stop, the permit and CLOCK_LOSSES
+    10 us after it, the interlock reset once the lanes are trained again, and
+    the totals after the last record. Exactly one loss must be counted."""
+    after = pulse_start(pulse, offset + TEN_US)
+    items = [
+        request("reg", REG_CLOCK_LOSSES, op=0, at=pulse_start(pulse, offset - TEN_US), expect_data=0),
+        request("reg", REG_STATUS, op=0, at=after, expect_data=0, expect_mask=STATUS_PERMIT),
+        request("reg", REG_CLOCK_LOSSES, op=0, at=after, expect_data=1),
+        request("reg", REG_TRAIN_STATUS, op=0, at=after),
+        request("reg", REG_CONTROL, CONTROL_RUN | CONTROL_INTERLOCK_RESET, at=RETRAIN, seq=400),
+        request("reg", REG_CLOCK_LOSSES, op=0, at=AT_END, expect_data=1),
+    ]
+    if trips is not None:
+        items.append(request("reg", REG_TRIPS, op=0, at=AT_END, expect_data=trips))
+    return items
 
 
 STOPPED_PORT_FLAGS = 0x0A
@@ -958,6 +990,11 @@ CASES = [
          expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops", "trip_latency"], timeout_us=12000,
          note="an ordinary pulse keeps the permit, both DCOs stop for 100 us and return at a new phase, "
               "training, records and the interlock resume, a 100 kHz step drops the permit"),
+    Case("smoke_b_short_stop", "r1_holdoff", scenario_args=("--pulses", "3"), skew_seed=60, phase_ps=2200, ppm=-10.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_B, 7, HELD_LOW)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port B's DCO held low for 7 half periods between pulses while port A runs on, which shifts the FIFO "
+              "spacing; one clock loss, training, then records, capture words and the interlock resume"),
     Case("r1_short", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "1"), skew_seed=5, phase_ps=300, ppm=-15.0,
          checks=["permit_kept_until_event", "trip_latency"], note="ordinary pulse keeps the permit, a 100 kHz step mid flat-top drops it"),
 
@@ -1105,6 +1142,33 @@ CASES = [
          requests=flash_unused_byte(8_000), checks=["permit_kept"],
          note="programs of 4 and 8 bytes while the page buffer byte after the last buffered one is "
               "uncorrectable; FLASH_STATUS bit 3 stays clear and the bytes read back"),
+
+    # short stops of one port, each handled as a clock loss
+    Case("b_short_stop_860ns", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=61,
+         phase_ps=500, ppm=15.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_B, 275, HELD_HIGH)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port B's DCO held high for 275 half periods (0.86 us) between pulses, below the 1.28 us loss "
+              "detection; one clock loss, training, then records, capture words and the interlock resume"),
+    Case("a_short_stop_480ns", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=62,
+         phase_ps=3300, ppm=-25.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_A, 154, HELD_LOW)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port A's DCO, and with it dp_clk, held low for 154 half periods (0.48 us) between pulses while "
+              "port B runs on; one clock loss, training, then records, capture words and the interlock resume"),
+    Case("a_short_stop_1us", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=63,
+         phase_ps=5100, ppm=10.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_A, 320, HELD_HIGH)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port A's DCO held high for 320 half periods (1.0 us) between pulses while port B runs on; "
+              "one clock loss, training, then records, capture words and the interlock resume"),
+    Case("b_short_stop_in_pulse", "ordinary", suite=("directed",), scenario_args=("--pulses", "3") + CUT_SPACING,
+         skew_seed=64, phase_ps=1500, ppm=-5.0,
+         events=[("short_stop", pulse_start(1, 4_480), PORT_B, 40, HELD_HIGH)], requests=short_stop_reads(1, 4_480),
+         expect=cut_once_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "permit_returns"],
+         timeout_us=20000,
+         note="port B's DCO held high for 40 half periods 7 us into pulse 1; the pulse is cut as by a clock loss "
+              "(flags 0x0A), and after the training pulse 2 is recorded whole"),
 
     # domain resets
     *RESET_CASES,
@@ -1661,6 +1725,15 @@ def log_lines(run_dir):
         return handle.read().splitlines()
 
 
+def stop_times(run_dir):
+    """Times of the ADC model's clock stops: both DCOs, or a short stop of one port."""
+    return [int(line.split()[0]) for line in log_lines(run_dir) if "DCOs stop" in line or "DCO held" in line]
+
+
+# the permit must fall this soon after a short port stop, when STATUS is read
+STOP_DROP_LIMIT_PS = 10_000_000
+
+
 def check_interlock(case, run_dir, summary, scenario, report):
     failures = 0
     trace = interlock_trace(run_dir)
@@ -1680,7 +1753,7 @@ def check_interlock(case, run_dir, summary, scenario, report):
                 report("  permit dropped at %.3f us" % (drops[0] / 1e6))
                 failures += 1
         elif check == "permit_kept_until_stop":
-            stops = [int(line.split()[0]) for line in log_lines(run_dir) if "DCOs stop" in line]
+            stops = stop_times(run_dir)
             early = [time_ps for time_ps in drops if not stops or time_ps < stops[0]]
             if not stops:
                 report("  the clocks never stopped")
@@ -1692,6 +1765,17 @@ def check_interlock(case, run_dir, summary, scenario, report):
             if not drops:
                 report("  permit never dropped")
                 failures += 1
+        elif check == "permit_drops_at_stop":
+            stops = stop_times(run_dir)
+            after = [time_ps - stops[0] for time_ps in drops if stops and time_ps >= stops[0]]
+            if not stops:
+                report("  the clocks never stopped")
+                failures += 1
+            elif not after or after[0] > STOP_DROP_LIMIT_PS:
+                report("  permit did not drop within %.0f us of the port stop" % (STOP_DROP_LIMIT_PS / 1e6))
+                failures += 1
+            else:
+                report("  permit dropped %.3f us after the port stop" % (after[0] / 1e6))
         elif check in ("trip_latency", "permit_kept_until_event"):
             marks = [int(match.group(2)) for match in (re.search(r" mark (\d+) at (\d+) ps", line) for line in log_lines(run_dir)) if match]
             limit_ps = int(scenario.get("trip", {}).get("limit_ns", 2000)) * 1000

@@ -41,6 +41,11 @@ module tb_adc (
   longint b_stop_slot = 64'h7FFF_FFFF_FFFF_FFFF;
   int     restarts = 0;
 
+  // short stop of one port's DCO, slots first to end - 1, and the edges each port has missed
+  longint gap_first [2] = '{-1, -1};
+  longint gap_end [2] = '{-1, -1};
+  longint gap_missed [2] = '{0, 0};
+
   // pattern ring, pair p holds samples 2p (port A) and 2p + 1 (port B)
   logic [11:0] even_ring [RING];
   logic [11:0] odd_ring [RING];
@@ -157,6 +162,11 @@ module tb_adc (
           schedule_b_stop(pair + (pair % 2));
           break;
         end
+        if (tb_pkg::event_kind[index] == "short_stop" && tb_pkg::event_at[index] <= f && tb_pkg::event_at[index] >= 0) begin
+          tb_pkg::event_at[index] = -1;
+          schedule_short_stop(pair, int'(tb_pkg::event_arg0[index]), tb_pkg::event_arg1[index], tb_pkg::event_arg2[index] != 0);
+          break;
+        end
       end
     end
 
@@ -213,6 +223,45 @@ module tb_adc (
     join_none
   endtask
 
+  // Hold one port's DCO and lanes for a number of slots while the other port
+  // and the pattern go on. The port then sends the ADC's current samples, so
+  // the samples of the held slots never arrive. The analyzer must handle this
+  // as a clock loss, so the lanes count as untrained from the stop on.
+  task automatic schedule_short_stop(longint pair, int port, longint slots, bit level);
+    longint first = pair;
+    string name = port == 0 ? "A" : "B";
+    string other = port == 0 ? "B" : "A";
+    string held = "low";
+    if (level) held = "high";
+    if (port < 0 || port > 1 || slots < 1) begin
+      tb_pkg::error($sformatf("ADC: short stop of port %0d for %0d slots is not modelled", port, slots));
+      return;
+    end
+
+    // start where the DCO holds the requested level
+    if (((first - gap_missed[port]) % 2 == 1) != level) first++;
+    gap_first[port] = first;
+    gap_end[port] = first + slots;
+    gap_missed[port] += slots;
+    fork
+      begin
+        #(longint'(slot_ps(first) + (port == 1 ? phase_ps : 0)) - $time);
+        tb_pkg::note($sformatf("ADC: port %s DCO held %s for %0d half periods, port %s runs on", name, held, slots, other));
+        trained = 1'b0;
+        aligned = 1'b0;
+        marker_good = 0;
+        stop_watch();
+        #(longint'(slot_ps(first + slots) - slot_ps(first)));
+        restarts++;
+        tb_pkg::note($sformatf("ADC: port %s DCO runs again, %0d port %s samples never sent", name, slots, name));
+      end
+    join_none
+  endtask
+
+  function automatic bit in_gap(bit port, longint slot);
+    return slot >= gap_first[port] && slot < gap_end[port];
+  endfunction
+
   // wait for the pin time of one slot, or for the restart
   task automatic wait_slot(longint slot, real offset);
     longint target;
@@ -228,7 +277,7 @@ module tb_adc (
     for (longint slot = 0; slot < 2; slot++) prepare_pair(slot);
     for (longint slot = 0; ; slot++) begin
       wait_slot(slot, 0.0);
-      a_dco_p = slot % 2 == 0;
+      if (!in_gap(0, slot)) a_dco_p = !a_dco_p;
       if (playing) tb_pkg::play_index = file_index(2 * slot);
       play_control(slot);
       prepare_pair(slot + 2);
@@ -240,7 +289,7 @@ module tb_adc (
     for (longint slot = 0; ; slot++) begin
       while (slot >= b_stop_slot) wait (slot < b_stop_slot);
       wait_slot(slot, real'(phase_ps));
-      b_dco_p = slot % 2 == 0;
+      if (!in_gap(1, slot)) b_dco_p = !b_dco_p;
     end
   end
 
@@ -250,7 +299,7 @@ module tb_adc (
       a_data_p[lane] = 1'b0;
       for (longint slot = 0; ; slot++) begin
         wait_slot(slot, -bit_ps / 2.0 + skew_ps[lane]);
-        a_data_p[lane] = even_ring[slot % RING][lane];
+        if (!in_gap(0, slot)) a_data_p[lane] = even_ring[slot % RING][lane];
       end
     end
 
@@ -259,7 +308,7 @@ module tb_adc (
       for (longint slot = 0; ; slot++) begin
         while (slot >= b_stop_slot) wait (slot < b_stop_slot);
         wait_slot(slot, -bit_ps / 2.0 + phase_ps + skew_ps[12 + lane]);
-        b_data_p[lane] = slot >= b_word_phase ? odd_ring[(slot - b_word_phase) % RING][lane] : 1'b0;
+        if (!in_gap(1, slot)) b_data_p[lane] = slot >= b_word_phase ? odd_ring[(slot - b_word_phase) % RING][lane] : 1'b0;
       end
     end
   end
@@ -333,6 +382,23 @@ module tb_adc (
     return 1'b1;
   endfunction
 
+  function automatic string word_text(longint word, logic [95:0] value);
+    string text = "";
+    for (int lane = 0; lane < 8; lane++) begin
+      automatic longint index = 8 * word + lane;
+      text = {text, $sformatf(" %03x/%03x", index >= 0 && index < sample_count ? samples[index] : 12'h000, value[12 * lane +: 12])};
+    end
+    return text;
+  endfunction
+
+  // tell a skip of the stream from a word that pairs samples wrongly
+  function automatic string nearest_word(longint word, logic [95:0] value);
+    if (value == '0) return "";
+    for (longint other = word - 64; other <= word + 512; other++)
+      if (other >= 0 && word_matches(other, value)) return $sformatf(", scenario word %0d", other);
+    return ", no scenario word nearby";
+  endfunction
+
   // One word leaves the capture every dp_clk, so a clock without valid is a
   // lost word.
   int gap_words = 0;
@@ -341,10 +407,57 @@ module tb_adc (
 
   initial void'($value$plusargs("reload_gap_max=%d", reload_gap_max));
 
+  // After a short port stop the check goes on with the words that still
+  // carry the valid flag, until the training starts again. Only the few
+  // words between the stop and its detection may differ.
+  bit     watching = 1'b0;
+  int     stop_count = 0;
+  int     stop_clocks = -1;
+  int     stop_words = 0;
+  int     stop_word_max = 8;
+  int     stop_word_worst = 0;
+
+  initial void'($value$plusargs("stop_word_max=%d", stop_word_max));
+
+  function automatic void stop_watch();
+    stop_count++;
+    if (monitor_word < 0) begin
+      tb_pkg::error("ADC: capture check not locked when the port stopped, so the words after the stop go unchecked");
+      return;
+    end
+    watching = 1'b1;
+    stop_clocks = 0;
+    stop_words = 0;
+  endfunction
+
+  function automatic void stop_watch_end(string reason);
+    watching = 1'b0;
+    if (stop_words > stop_word_worst) stop_word_worst = stop_words;
+    tb_pkg::note($sformatf("ADC: %0d capture words with the valid flag differ from the scenario between the port stop and %s (at most %0d allowed)",
+                           stop_words, reason, stop_word_max));
+  endfunction
+
   always @(posedge probe_clock) begin
-    if (!playing || !aligned || marker_active()) begin
+    if (watching && (mode != MODE_NORMAL || marker_active())) stop_watch_end("the training");
+    if (!playing || (!aligned && !watching) || marker_active()) begin
       monitor_word = -1;
       gap_words = 0;
+    end else if (watching) begin
+      monitor_word++;
+      if (!probe_valid && stop_clocks >= 0) begin
+        tb_pkg::note($sformatf("ADC: capture valid flag low %0d clocks after the port stop", stop_clocks));
+        stop_clocks = -1;
+      end else if (stop_clocks >= 0) begin
+        stop_clocks++;
+      end
+      if (probe_valid && !word_matches(monitor_word, probe_word)) begin
+        stop_words++;
+        if (stop_words <= 4) tb_pkg::note($sformatf("ADC: word %0d after the port stop differs from the scenario (expected/got):%s%s",
+                                                    monitor_word, word_text(monitor_word, probe_word), nearest_word(monitor_word, probe_word)));
+        if (stop_words == stop_word_max + 1)
+          tb_pkg::error($sformatf("ADC: more than %0d capture words with the valid flag differ from the scenario after the port stop",
+                                  stop_word_max));
+      end
     end else if (monitor_word < 0) begin
       if (probe_valid && probe_word != '0) begin
         automatic longint guess = tb_pkg::play_index / 8;
@@ -386,7 +499,12 @@ module tb_adc (
     end
   end
 
-  final tb_pkg::note($sformatf("ADC: %0d analyzer sample words checked, %0d differ, %0d tap reload gaps", monitor_checked, monitor_errors, reload_gaps));
+  final begin
+    tb_pkg::note($sformatf("ADC: %0d analyzer sample words checked, %0d differ, %0d tap reload gaps", monitor_checked, monitor_errors, reload_gaps));
+    if (watching) stop_watch_end("the end of the run");
+    if (stop_count > 0)
+      tb_pkg::note($sformatf("ADC: %0d short port stops, at most %0d differing words after one", stop_count, stop_word_worst));
+  end
 
   // SPI slave, 24-bit frames, SDIO sampled on SCLK rising
   logic [23:0] spi_shift = '0;

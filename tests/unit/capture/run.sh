@@ -1,7 +1,8 @@
 #!/bin/sh
 # Capture unit test: the pin and pack checkers, lint, the PRBS-7 relations, a
 # four-state reset check, then every word phase of both ports, a clock
-# return, each reset alone, port B FIFO codeword errors, and trainings that must fail.
+# return, each reset alone, port B FIFO codeword errors, short stops of either
+# port clock, and trainings that must fail.
 # Usage: tests/unit/capture/run.sh [build folder]
 set -eu
 
@@ -85,7 +86,7 @@ while read -r name args; do
   echo "capture: running $name"
   # shellcheck disable=SC2086
   if "$build/obj/tb_adc_capture" +name="$name" $args > "$log" 2>&1 && grep -q "^PASS $name" "$log"; then
-    grep -E "trained in|FIFO entry age|consecutive|failure reported|reset alone$|error: entry" "$log" | sed 's/^/    /'
+    grep -E "trained in|FIFO entry age|consecutive|failure reported|reset alone$|error: entry|stopped for|differ from the stream" "$log" | sed 's/^/    /'
     echo "capture: pass $name"
   else
     cat "$log"
@@ -119,6 +120,8 @@ stuck_lane_b0 +phase_a=0 +phase_b=2 +seed=43 +stuck_lane=12 +stuck_value=0
 port_b_dead +phase_a=3 +phase_b=1 +seed=44 +port_b_dead=1
 fifo_errors_a1_b2 +phase_a=1 +phase_b=2 +skew_ab=120 +seed=51 +double_error=1
 fifo_errors_a3_b0 +phase_a=3 +phase_b=0 +skew_ab=-270 +seed=52 +double_error=1
+short_stops_a2_b3 +phase_a=2 +phase_b=3 +skew_ab=170 +seed=61 +short_stops=1
+short_stops_a1_b1 +phase_a=1 +phase_b=1 +skew_ab=0 +jitter=60 +seed=62 +short_stops=1
 EOF
 
 echo "capture: $((total - failed)) of $total cases passed"

@@ -32,6 +32,7 @@ module tb_adc_capture;
   int     expect_failure;
   int     reset_alone;
   int     double_error;
+  int     short_stops;
 
   // clocks, resets and the DUT
   logic dp_clk = 1'b0;
@@ -41,6 +42,7 @@ module tb_adc_capture;
   logic adc_b_rst = 1'b1;
   logic ctrl_rst = 1'b1;
   logic clocks_stopped = 1'b0;
+  int   words_to_skip [2] = '{0, 0};
 
   logic [11:0][3:0] a_bits = '0;
   logic [11:0][3:0] b_bits = '0;
@@ -195,7 +197,9 @@ module tb_adc_capture;
       if (port == 1 && jitter_ps > 0) at = at + random_range(-jitter_ps, jitter_ps);
       if (at > $time) begin
         #(at - $time);
-        if (!clocks_stopped && !(port == 1 && port_b_dead != 0)) begin
+        if (words_to_skip[port] > 0) begin
+          words_to_skip[port]--;
+        end else if (!clocks_stopped && !(port == 1 && port_b_dead != 0)) begin
           if (port == 0) dp_clk = 1'b1;
           else adc_b_clk = 1'b1;
           #100;
@@ -603,6 +607,73 @@ module tb_adc_capture;
     if (errors == 0) check_words("after the reset", CHECK_WORDS);
   endtask
 
+  // Stop one port clock for a few words, shorter than the control copies'
+  // watchdog, and expect the capture to latch a slip and hold its words back
+  // until the copies reset the ADC domains and train again.
+  // port and words of each stop, with multiples of the 16-word pointer range
+  int stop_plan [8][2] = '{'{1, 1}, '{1, 2}, '{1, 5}, '{1, 40}, '{0, 1}, '{0, 3}, '{0, 16}, '{0, 32}};
+
+  // Count valid words that differ from the stream once a stop has begun. A
+  // port A stop freezes the words already in the pipeline, which then leave
+  // that many samples late.
+  bit     stop_watch = 1'b0;
+  int     leaked_words = 0;
+  longint frozen_samples = 0;
+
+  function automatic bit word_at(longint base);
+    for (int i = 0; i < 8; i++) if (sample_value(base + i) != smp_word[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  always @(posedge dp_clk) begin
+    #1;
+    if (stop_watch && smp_valid)
+      if (!word_at(stream_now() - latency) && !word_at(stream_now() - latency - frozen_samples)) leaked_words++;
+  end
+
+  task automatic short_stop(int port, int words);
+    int clocks;
+    repeat (random_range(50, 300)) @(posedge dp_clk);
+    leaked_words = 0;
+    frozen_samples = port == 0 ? 8 * words : 0;
+    stop_watch = 1'b1;
+    words_to_skip[port] = words;
+    clocks = 0;
+    while (!(dut.slip || dut.b_slip) && clocks < 400) begin
+      @(posedge dp_clk);
+      clocks++;
+    end
+    if (!(dut.slip || dut.b_slip)) begin
+      fail($sformatf("port %s stopped for %0d words: no slip latched", port == 0 ? "A" : "B", words));
+      return;
+    end
+    $display("  port %s stopped for %0d words: slip %0b, port B slip %0b, %0d clocks after the stop began",
+             port == 0 ? "A" : "B", words, dut.slip, dut.b_slip, clocks);
+    repeat (8) @(posedge dp_clk);
+    if (smp_valid) fail("smp_valid high after a slip");
+    stop_watch = 1'b0;
+    $display("    %0d valid words differ from the stream", leaked_words);
+    if (leaked_words > 2) fail($sformatf("%0d valid words differ from the stream after the stop", leaked_words));
+
+    // the copies hold the ADC domains and train again
+    dp_rst = 1'b1;
+    adc_b_rst = 1'b1;
+    align_a.trained = 1'b0;
+    align_b.trained = 1'b0;
+    align_c.trained = 1'b0;
+    repeat (50) @(posedge dp_clk);
+    if (dut.slip || dut.b_slip) fail("slip not cleared by the reset");
+    @(negedge dp_clk);
+    dp_rst = 1'b0;
+    @(posedge adc_b_clk);
+    adc_b_rst = 1'b0;
+    repeat (20) @(posedge dp_clk);
+    latency = -1;
+    train($sformatf("retraining after the port %s stop", port == 0 ? "A" : "B"));
+    if (errors == 0) check_words("after the retraining", 1000);
+    if (dut.slip || dut.b_slip) fail("slip latched without a stop");
+  endtask
+
   initial begin
     string name;
     if (!$value$plusargs("phase_a=%d", phase[0])) phase[0] = 0;
@@ -618,6 +689,7 @@ module tb_adc_capture;
     if (!$value$plusargs("port_b_dead=%d", port_b_dead)) port_b_dead = 0;
     if (!$value$plusargs("reset_alone=%d", reset_alone)) reset_alone = 0;
     if (!$value$plusargs("double_error=%d", double_error)) double_error = 0;
+    if (!$value$plusargs("short_stops=%d", short_stops)) short_stops = 0;
     expect_failure = (stuck_lane >= 0 || port_b_dead != 0) ? 1 : 0;
 
     rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
@@ -678,6 +750,11 @@ module tb_adc_capture;
     if (errors == 0 && double_error != 0) fifo_error_checks();
 
     if (errors == 0 && reset_alone != 0) reset_one_domain(reset_alone);
+
+    if (errors == 0 && short_stops != 0) begin
+      if (dut.slip || dut.b_slip) fail("slip latched without a stop");
+      foreach (stop_plan[index]) if (errors == 0) short_stop(stop_plan[index][0], stop_plan[index][1]);
+    end
 
     // clock loss and return at a new port B phase
     if (errors == 0 && retrain != 0) begin

@@ -44,9 +44,11 @@ goes to `build/`.
 Figures below come from the run records named with them, each with its
 commit. The current layout is that of the release run of b74ff51
 (`runs/release-b74ff51-2026-12-25.md`), made by `make -j6 release` from a
-clean clone with an empty HOME. Its RTL, constraints and flow are those of
-main; later commits change documents, run records and the capture fault
-bench only.
+clean clone with an empty HOME. Main's RTL has changed since: the capture
+now latches a slip after a port clock stop shorter than the loss detection,
+which the copies handle as a clock loss (review row D67). That RTL has not
+been laid out yet, so the timing, resource and coverage figures below are
+those of b74ff51.
 
 ### Release run of b74ff51
 
@@ -97,7 +99,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us, and the port B FIFO pointers, 144 of 144 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
-| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
+| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | 18 of 18 reset cases on b74ff51, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-b74ff51-2026-12-25.md` |
 | CI time | `bash .ci/run` on a clean clone with an empty HOME: 57a5e5d passed in 458 s beside the end of the release run, 77d75e0 in 564 s beside a fault campaign build | this section |
 
@@ -113,7 +115,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |
-| Port B clock stop shorter than the loss detection | a stop of port B's DCO shorter than the copies' loss detection (1.28 us) shifts the FIFO spacing by the length of the stop. Reads behind an overtaken writer are held back as stale, so the capture then gives no valid word, and where the writer ends up ahead again the port B samples are paired with port A samples of another clock. Either lasts until the next training, and nothing reports it (found by reasoning, no bench case) | `doc/specification.rst` (Port B FIFO) |
+| Port clock stops the slip watches cannot see | a stop shorter than 4 DCO half periods can remove no edge of the divided clock; it then moves the port's samples within a word without moving a FIFO pointer, and nothing detects it. A drift of the port phase across the point where dp_clk samples the write pointer reads as a slip and costs a training, unless the learning after the training saw both values (both by reasoning, no bench case) | `doc/specification.rst` (Port B FIFO) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
 | LUT estimate | 62,832 TRELLIS_COMB on b74ff51 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-b74ff51-2026-12-25.md` |

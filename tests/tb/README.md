@@ -6,8 +6,8 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 
 | Target | Cases |
 |---|---|
-| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss and drifting clocks |
-| `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, and the resets suite |
+| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss, a short stop of port B and drifting clocks |
+| `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, short port stops, and the resets suite |
 | `make tb-resets` | Each domain's reset forced at its synchronizer: alone, in traffic, and with a transfer waiting at its end |
 | `make tb-plant-resets` | Passes only if the port monitor catches a record FIFO whose write side is left out of reset |
 | `make tb-full` | Release: SEG_LOG2 12, four pulses 400 us (`full_fits`) and 250 us (`full_rate`) apart, with per-record times in `times.txt` |
@@ -23,6 +23,14 @@ You can run single cases with `python3 tests/tb/run_tb.py --case NAME`, list the
 A run fails on any testbench error, a crash, a time-out, a missing, extra, reordered or different record packet, or a wrong register response. Header packets are compared without their timestamp bytes (8 to 15). Where the model cannot predict a record because it depends on the analyzer's timing (the pulse during which the ADC clock stops, the live pulse while frozen), only the header's pulse number and the record flags that must be set are checked. Mismatches are printed by field name.
 
 The ADC model compares the analyzer's capture output (`core.smp_word`) with the scenario word by word and reports a word that differs or a clock without `smp_valid` after the scenario starts. Until the analyzer's word boundary is known, the ADC sends the small marker pattern (n mod 8) + 1 in normal mode instead of zeros, and the scenario starts in the lane that the marker shows as lane 0. The interlock latency is measured from the pin time of the event sample minus the ADC's assumed 100 ns, and must not exceed 2 us.
+
+After a short stop of one port the capture check goes on until the training starts again. Every word that carries the valid flag and differs from the scenario is counted, and more than 8 fail the run, because only the words between the stop and its detection may pass (`+stop_word_max` sets the limit).
+
+## Short port stops
+
+The event `short_stop` holds the DCO of port A or port B at a given level for a number of half periods while the other port runs on. The held port's lanes keep their last bit, and when its DCO toggles again it carries the ADC's current samples, so the samples of the held half periods never arrive. The ADC model counts the lanes as untrained from the stop on, so the scenario waits for the analyzer to train and align again, as after a return of both clocks.
+
+`smoke_b_short_stop` holds port B for 7 half periods 400 us after the first pulse starts. `b_short_stop_860ns`, `a_short_stop_480ns` and `a_short_stop_1us` hold port B for 275 and port A for 154 and 320 half periods at the same point, all shorter than the 1.28 us loss detection. Each case reads CLOCK_LOSSES before the stop and expects, 10 us after it, the permit low and one loss counted, and CLOCK_LOSSES must still read 1 at the end. The first pulse and the step pulse after the training must match the model, and the step must trip the interlock within 2 us. `b_short_stop_in_pulse` holds port B for 40 half periods 7 us into the second of three pulses 3.1 ms apart. That pulse's header must carry flags 0x0A, and the third pulse must match the model.
 
 ## Model figures
 
