@@ -70,10 +70,10 @@ alternates by one while the true spacing is constant.
 
 When port B's clock stops, the read pointer runs on over entries that are
 no longer written. The valid flag is held low for every word that holds
-such an entry, long before the control copies declare the loss, so no
-stale sample reaches the detector and the pulse in progress is cut by the
-loss. Two checks find a stale entry. Each entry stores three copies of its
-lap bit, the top bit of a 4-bit write pointer, and a read whose voted lap
+such an entry, so no stale sample reaches the detector, and the pulse in
+progress is cut by the loss that the slip below declares. Two checks find
+a stale entry. Each entry stores three copies of its lap bit, the top bit
+of a 4-bit write pointer, and a read whose voted lap
 bit differs from the read pointer's top bit has passed the writer. This
 covers the first eight entries after the stop. From then on, four equal
 samples of the synchronized write pointer in a row mark every read,
@@ -104,10 +104,11 @@ three voted copies that are rewritten every clock:
   it was.
 
 The dp_clk latch holds the valid flag low until the ADC domains are
-reset. A slip from a port B stop is latched 5 to 7 clocks after the stop
-begins, and from a port A stop within 4 clocks of dp_clk running again.
-The words already in the pipeline when a port A stop begins leave it
-unchanged, only later.
+reset. The words already in the pipeline when a port A stop begins leave
+it unchanged, only later. In the capture unit bench, stops of either port
+of 1 to 40 words let no word with a wrong pairing or a stale read keep the
+valid flag, and in the top-level short stop cases the permit fell 0.09 to
+0.11 us after the stop began.
 
 Two limits remain. A stop shorter than 4 DCO half periods can remove no
 edge of the divided clock, and it then moves the port's samples within a
@@ -2067,8 +2068,9 @@ Crossings
    * - dp_clk, adc_b_clk
      - ctrl_clk
      - capture slip flags
-     - levels, latched until the ADC domain reset, own synchronizer per
-       copy
+     - levels latched until the ADC domain reset, each of the three latch
+       flops of a flag synchronized on its own in every copy and voted
+       after
    * - dp_clk, adc_b_clk
      - ctrl_clk
      - clock presence toggles
@@ -2437,9 +2439,11 @@ which the trigger part takes when the reset ends, and never starts a
 training that was not requested.
 
 A port clock stop shorter than the watchdog is seen by the capture's
-slip watches (see Port B FIFO). The dp_clk and adc_b_clk slip flags cross
-into every copy through its own synchronizer, and a copy in run handles
-either as a clock loss: it drops the permit, counts CLOCK_LOSSES, reports
+slip watches (see Port B FIFO). Each of the three latch flops of both
+watches crosses into every copy through a synchronizer of its own, because
+a vote ahead of a synchronizer could glitch into it. The copy votes each
+flag after its synchronizers, and a copy in run handles either flag as a
+clock loss: it drops the permit, counts CLOCK_LOSSES, reports
 the pulse in progress again with the clock-loss and no-trailing-edge flags
 if it has taken its number, seals the sram_clk side, holds the ADC domains
 and trains the lanes again after CLOCK_WAIT cycles, as for a stop that the

@@ -39,8 +39,8 @@ module adc_capture
   output logic              smp_valid,
   output logic              smp_dropped,
   output logic              smp_stale,
-  output logic              slip,
-  output logic              b_slip,
+  output logic [2:0]        slip,
+  output logic [2:0]        b_slip,
   output logic [15:0]       fifo_uncorrectable_gray,
 
   output logic              spi_sclk,
@@ -81,6 +81,7 @@ module adc_capture
   logic              b_stale;
   logic [2:0]        b_stale_history;
   logic              word_stale;
+  logic              slipped;
   logic [2:0]        fifo_uncorrectable_events;
   logic [23:0][1:0]  offsets;
   logic [1:0]        pairing;
@@ -153,8 +154,9 @@ module adc_capture
     .b_raw           (b_raw),
     .b_uncorrectable (b_bad),
     .b_stale         (b_stale),
-    .slipped         (slip),
-    .b_slipped       (b_slip)
+    .slipped         (slipped),
+    .slip_copies     (slip),
+    .b_slip_copies   (b_slip)
   );
 
   always_ff @(posedge dp_clk) begin
@@ -252,7 +254,7 @@ module adc_capture
   // After a slip the ports stay mis-paired until the next training.
   always_ff @(posedge dp_clk) b_stale_history <= {b_stale_history[1:0], b_stale};
 
-  assign word_stale = |b_stale_history || slip;
+  assign word_stale = |b_stale_history || slipped;
 
   // count uncorrectable codewords read while the capture is aligned
   assign fifo_uncorrectable_events = quiet ? 3'(b_bad[0]) + 3'(b_bad[1]) + 3'(b_bad[2]) + 3'(b_bad[3]) : 3'd0;

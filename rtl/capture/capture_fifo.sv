@@ -20,7 +20,8 @@ module capture_fifo
   output logic [3:0]              b_uncorrectable,
   output logic                    b_stale,
   output logic                    slipped,
-  output logic                    b_slipped
+  output logic [2:0]              slip_copies,
+  output logic [2:0]              b_slip_copies
 );
 
   localparam int ENTRIES = 8;
@@ -260,6 +261,18 @@ module capture_fifo
 
   assign slipped = watch_voted.slipped;
 
+  // The control copies take each flop of the latch through a synchronizer of
+  // their own and vote after it, because a vote ahead of a synchronizer could
+  // glitch into it.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_watch_slip
+    /* verilator lint_off UNUSEDSIGNAL */
+    spacing_watch_t copy_state;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign copy_state = watch_copy[copy];
+    assign slip_copies[copy] = copy_state.slipped;
+  end
+
   // A stopped reader is seen from port B, because dp_clk itself stops. The
   // watch arms once the read pointer has moved, so a dp_clk domain still in
   // reset is not taken for a stop.
@@ -301,7 +314,6 @@ module capture_fifo
     end
   end
 
-  assign b_slipped = reader_voted.slipped;
 
   // Each copy crosses on its own and is voted after, so one upset in a
   // synchronizer cannot latch a slip. Only the rise is taken, because a
@@ -313,6 +325,7 @@ module capture_fifo
     /* verilator lint_on UNUSEDSIGNAL */
 
     assign copy_state = reader_copy[copy];
+    assign b_slip_copies[copy] = copy_state.slipped;
 
     sync_bits reader_slip_sync (.clk(dp_clk), .rst(dp_rst), .d(copy_state.slipped), .q(reader_slip_seen[copy]));
   end

@@ -111,8 +111,8 @@ module algedi_core
   logic            smp_valid;
   logic            smp_dropped;
   logic            smp_stale;
-  logic            capture_slip;
-  logic            capture_b_slip;
+  logic [2:0]      capture_slip;
+  logic [2:0]      capture_b_slip;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   train_result_t   train_result;

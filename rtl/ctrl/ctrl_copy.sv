@@ -33,7 +33,7 @@ module ctrl_copy
   // clocks, pins and datapath
   input  logic                       a_clock_toggle,
   input  logic                       b_clock_toggle,
-  input  logic [1:0]                 capture_slip,
+  input  logic [5:0]                 capture_slip,
   input  logic                       pll_locked,
   input  logic                       postmortem_in,
   input  logic                       fiducial_in,
@@ -201,12 +201,12 @@ module ctrl_copy
   logic       a_toggle_seen, b_toggle_seen, pll_locked_seen, postmortem_seen, fiducial_seen;
   logic       seal_ack_seen, trip_seen, trip_numbered_seen, trained_seen, train_done_seen, bus_ack_seen, reload_seen;
   logic       train_ack_seen, restarted_seen;
-  logic [1:0] slip_seen;
+  logic [5:0] slip_seen;
   logic [1:0] lead_seen, trail_seen, cut_seen;
   logic       a_toggle_last, b_toggle_last, postmortem_last, trip_last, train_done_last;
   logic [1:0] lead_last, trail_last, cut_last;
 
-  sync_bits #(.WIDTH(22)) ctrl_input_sync (
+  sync_bits #(.WIDTH(26)) ctrl_input_sync (
     .clk (ctrl_clk),
     .rst (ctrl_rst),
     .d   ({a_clock_toggle, b_clock_toggle, capture_slip, pll_locked, postmortem_in, fiducial_in, loss_seal_ack,
@@ -284,7 +284,7 @@ module ctrl_copy
     clocks_lost = !present_a || !present_b;
 
     // a port clock stop too short for the watchdogs, which shifted the capture
-    slipped = |slip_seen;
+    slipped = vote_bit(slip_seen[0], slip_seen[1], slip_seen[2]) || vote_bit(slip_seen[3], slip_seen[4], slip_seen[5]);
     if (a_toggle_seen != a_toggle_last) ctrl_d.watch_a = 7'd0;
     else if (present_a) ctrl_d.watch_a = ctrl_voted.watch_a + 7'd1;
     if (b_toggle_seen != b_toggle_last) ctrl_d.watch_b = 7'd0;

@@ -9,7 +9,7 @@ module ctrl_ooc_top
   input  logic           por,
   input  logic           a_clock_toggle,
   input  logic           b_clock_toggle,
-  input  logic [1:0]      capture_slip,
+  input  logic [5:0]      capture_slip,
   input  logic           pll_locked,
   input  logic           postmortem_in,
   input  logic           fiducial_in,

@@ -99,6 +99,14 @@ module fault_capture_tb;
 
   outputs_t clean, upset;
 
+  // the slip flags as the control copies see them, voted after their synchronizers
+  logic [2:0] clean_slip, clean_b_slip, upset_slip, upset_b_slip;
+
+  assign clean.slip = vote_bit(clean_slip[0], clean_slip[1], clean_slip[2]);
+  assign clean.b_slip = vote_bit(clean_b_slip[0], clean_b_slip[1], clean_b_slip[2]);
+  assign upset.slip = vote_bit(upset_slip[0], upset_slip[1], upset_slip[2]);
+  assign upset.b_slip = vote_bit(upset_b_slip[0], upset_b_slip[1], upset_b_slip[2]);
+
   adc_capture golden (
     .dp_clk, .dp_rst(applied.dp_rst), .adc_b_clk(b_clk), .adc_b_rst(applied.adc_b_rst), .ctrl_clk,
     .ctrl_rst(applied.ctrl_rst), .a_bits(applied.a_bits), .b_bits(applied.b_bits),
@@ -107,7 +115,7 @@ module fault_capture_tb;
     .b_delay_move(clean.b_delay_move), .b_delay_direction(clean.b_delay_direction),
     .a_clock_toggle(clean.a_clock_toggle), .b_clock_toggle(clean.b_clock_toggle), .align_a(align),
     .align_b(align), .align_c(align), .train_start(3'b000), .reapply(applied.reapply), .train_result(clean.train_result),
-    .smp_word(clean.smp_word), .smp_valid(clean.smp_valid), .slip(clean.slip), .b_slip(clean.b_slip), .spi_sclk(clean.spi_sclk), .spi_csn(clean.spi_csn),
+    .smp_word(clean.smp_word), .smp_valid(clean.smp_valid), .slip(clean_slip), .b_slip(clean_b_slip), .spi_sclk(clean.spi_sclk), .spi_csn(clean.spi_csn),
     .spi_sdio_out(clean.spi_sdio_out), .spi_sdio_oe(clean.spi_sdio_oe), .spi_sdio_in(1'b0),
     .adc_reset_n(clean.adc_reset_n)
   );
@@ -120,7 +128,7 @@ module fault_capture_tb;
     .b_delay_move(upset.b_delay_move), .b_delay_direction(upset.b_delay_direction),
     .a_clock_toggle(upset.a_clock_toggle), .b_clock_toggle(upset.b_clock_toggle), .align_a(align),
     .align_b(align), .align_c(align), .train_start(3'b000), .reapply(applied.reapply), .train_result(upset.train_result),
-    .smp_word(upset.smp_word), .smp_valid(upset.smp_valid), .slip(upset.slip), .b_slip(upset.b_slip), .spi_sclk(upset.spi_sclk), .spi_csn(upset.spi_csn),
+    .smp_word(upset.smp_word), .smp_valid(upset.smp_valid), .slip(upset_slip), .b_slip(upset_b_slip), .spi_sclk(upset.spi_sclk), .spi_csn(upset.spi_csn),
     .spi_sdio_out(upset.spi_sdio_out), .spi_sdio_oe(upset.spi_sdio_oe), .spi_sdio_in(1'b0),
     .adc_reset_n(upset.adc_reset_n)
   );

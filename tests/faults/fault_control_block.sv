@@ -13,7 +13,7 @@ module fault_control_block
   input  logic           eth_rx_rst,
   input  logic           a_clock_toggle,
   input  logic           b_clock_toggle,
-  input  logic [1:0]      capture_slip,
+  input  logic [5:0]      capture_slip,
   input  logic           pll_locked,
   input  logic           postmortem_in,
   input  logic           fiducial_in,

@@ -84,7 +84,7 @@ module fault_control_tb;
 
   fault_control_block golden (
     .ctrl_clk, .dp_clk, .eth_tx_clk, .eth_rx_clk, .por, .eth_tx_rst(eth_rst), .eth_rx_rst(eth_rst),
-    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .capture_slip(2'b00), .pll_locked,
+    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .capture_slip(6'b0), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid(clean.rsp_valid), .rsp_data(clean.rsp_data), .rsp_status(clean.rsp_status),
     .trigger(clean.trigger), .dp_settings(clean.dp_settings), .align(clean.align),
@@ -96,7 +96,7 @@ module fault_control_tb;
 
   fault_control_block faulty (
     .ctrl_clk, .dp_clk, .eth_tx_clk, .eth_rx_clk, .por, .eth_tx_rst(eth_rst), .eth_rx_rst(eth_rst),
-    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .capture_slip(2'b00), .pll_locked,
+    .a_clock_toggle(a_divider[3]), .b_clock_toggle(b_divider[3]), .capture_slip(6'b0), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid(upset.rsp_valid), .rsp_data(upset.rsp_data), .rsp_status(upset.rsp_status),
     .trigger(upset.trigger), .dp_settings(upset.dp_settings), .align(upset.align),

@@ -113,8 +113,8 @@ module fault_datapath_block
   // datapath signals
   logic            smp_dropped;
   logic            smp_stale;
-  logic            capture_slip;
-  logic            capture_b_slip;
+  logic [2:0]      capture_slip;
+  logic [2:0]      capture_b_slip;
   logic            a_clock_toggle;
   logic            b_clock_toggle;
   logic [7:0][IQ_BITS-1:0]    i_word;

@@ -266,8 +266,10 @@ class CaptureFifo(Scope):
         return [*PACKAGES, *COMMON, *sorted((RTL / "capture").glob("*.sv"))]
 
     def targets(self, design):
-        # the copies keep no name of their own after synthesis; each feeds its voter
-        pattern = re.compile(r"port_b_fifo\.(write|read)_(copy|voted)")
+        # The copies keep no name of their own after synthesis; each feeds its
+        # voter. The slip watch copies take the names of their next-state nets,
+        # and the port B slip's synchronizers and rise flop are upset too.
+        pattern = re.compile(r"port_b_fifo\.((write|read)_(copy|voted)|(watch|reader)_next_LUT4|g_reader_slip|reader_slipped)")
         return [flop for flop in design.flops if any(pattern.match(name) for name in flop["aliases"])]
 
     def jobs(self, targets, times, rng):

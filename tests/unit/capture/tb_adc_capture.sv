@@ -639,16 +639,16 @@ module tb_adc_capture;
     stop_watch = 1'b1;
     words_to_skip[port] = words;
     clocks = 0;
-    while (!(dut.slip || dut.b_slip) && clocks < 400) begin
+    while (!(|dut.slip || |dut.b_slip) && clocks < 400) begin
       @(posedge dp_clk);
       clocks++;
     end
-    if (!(dut.slip || dut.b_slip)) begin
+    if (!(|dut.slip || |dut.b_slip)) begin
       fail($sformatf("port %s stopped for %0d words: no slip latched", port == 0 ? "A" : "B", words));
       return;
     end
     $display("  port %s stopped for %0d words: slip %0b, port B slip %0b, %0d clocks after the stop began",
-             port == 0 ? "A" : "B", words, dut.slip, dut.b_slip, clocks);
+             port == 0 ? "A" : "B", words, |dut.slip, |dut.b_slip, clocks);
     repeat (8) @(posedge dp_clk);
     if (smp_valid) fail("smp_valid high after a slip");
     stop_watch = 1'b0;
@@ -662,7 +662,7 @@ module tb_adc_capture;
     align_b.trained = 1'b0;
     align_c.trained = 1'b0;
     repeat (50) @(posedge dp_clk);
-    if (dut.slip || dut.b_slip) fail("slip not cleared by the reset");
+    if (|dut.slip || |dut.b_slip) fail("slip not cleared by the reset");
     @(negedge dp_clk);
     dp_rst = 1'b0;
     @(posedge adc_b_clk);
@@ -671,7 +671,7 @@ module tb_adc_capture;
     latency = -1;
     train($sformatf("retraining after the port %s stop", port == 0 ? "A" : "B"));
     if (errors == 0) check_words("after the retraining", 1000);
-    if (dut.slip || dut.b_slip) fail("slip latched without a stop");
+    if (|dut.slip || |dut.b_slip) fail("slip latched without a stop");
   endtask
 
   initial begin
@@ -752,7 +752,7 @@ module tb_adc_capture;
     if (errors == 0 && reset_alone != 0) reset_one_domain(reset_alone);
 
     if (errors == 0 && short_stops != 0) begin
-      if (dut.slip || dut.b_slip) fail("slip latched without a stop");
+      if (|dut.slip || |dut.b_slip) fail("slip latched without a stop");
       foreach (stop_plan[index]) if (errors == 0) short_stop(stop_plan[index][0], stop_plan[index][1]);
     end
 

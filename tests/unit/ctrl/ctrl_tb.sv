@@ -109,7 +109,7 @@ module ctrl_tb;
   assign edge_stop = clock_stop;
 
   ctrl_harness #(.CLOCK_WAIT(CLOCK_WAIT)) golden (
-    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_toggle), .b_clock_toggle(b_toggle), .capture_slip(2'b00), .pll_locked,
+    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_toggle), .b_clock_toggle(b_toggle), .capture_slip(6'b0), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid, .rsp_data, .rsp_status, .flash_req_valid, .flash_req, .flash_rsp_valid,
     .flash_rsp_data, .flash_rsp_status, .counters_gray, .trigger, .dp_settings, .align, .train_start, .reapply,
@@ -118,7 +118,7 @@ module ctrl_tb;
   );
 
   ctrl_harness #(.CLOCK_WAIT(CLOCK_WAIT)) faulty (
-    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_toggle), .b_clock_toggle(b_toggle), .capture_slip(2'b00), .pll_locked,
+    .ctrl_clk, .dp_clk, .por, .a_clock_toggle(a_toggle), .b_clock_toggle(b_toggle), .capture_slip(6'b0), .pll_locked,
     .postmortem_in(postmortem), .fiducial_in(fiducial), .detect, .train_result, .loss_seal_ack(seal_ack),
     .req_valid, .req, .rsp_valid(f_rsp_valid), .rsp_data(f_rsp_data), .rsp_status(f_rsp_status),
     .flash_req_valid(f_flash_req_valid), .flash_req(f_flash_req), .flash_rsp_valid, .flash_rsp_data,

@@ -62,7 +62,7 @@ module ctrl_xcheck_tb;
   end
 
   ctrl_harness #(.CLOCK_WAIT(24'd100)) dut (
-    .ctrl_clk(ctrl_clk), .dp_clk(dp_clk), .por(por), .a_clock_toggle(toggle), .b_clock_toggle(toggle), .capture_slip(2'b00),
+    .ctrl_clk(ctrl_clk), .dp_clk(dp_clk), .por(por), .a_clock_toggle(toggle), .b_clock_toggle(toggle), .capture_slip(6'b0),
     .pll_locked(1'b1), .postmortem_in(1'b0), .fiducial_in(1'b0), .detect(detect), .train_result(train_result),
     .loss_seal_ack(1'b0), .req_valid(1'b0), .req(req), .rsp_valid(rsp_valid), .rsp_data(rsp_data),
     .rsp_status(rsp_status), .flash_req_valid(flash_req_valid), .flash_req(flash_req), .flash_rsp_valid(1'b0),
