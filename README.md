@@ -42,34 +42,44 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. The current layout is that of the release run of b74ff51
-(`runs/release-b74ff51-2026-12-25.md`), made by `make -j6 release` from a
-clean clone with an empty HOME. Main's RTL has changed since: the capture
-now latches a slip after a port clock stop shorter than the loss detection,
-which the copies handle as a clock loss (review row D67). That RTL has not
-been laid out yet, so the timing, resource and coverage figures below are
-those of b74ff51.
+commit. The current layout is that of the release run of c90f462
+(`runs/release-c90f462-2026-12-25.md`), made by `make -j6 release` from a
+clean clone with an empty HOME. Its RTL, constraints and flow are those of
+main; later commits change documents and run records only. That layout
+does not meet the Sign-off bar: the committed seed misses sram_clk. No ECO
+script or patch exists in the tree, and every layout is a full route of
+the committed sources.
 
-### Release run of b74ff51
+### Release run of c90f462
 
 The committed seed is 1. It was fixed in the Makefile before the route
 (the Makefile has held `SEED ?= 1` since 8bc394c) and was not changed
-after it. Seeds 1 and 2 meet every clock of the specification's clock
-table with no hold violation, and pass every region, clock network,
-crossing, RAM crossing and I/O budget check, so the Sign-off bar (the
-committed seed and one of three others) is met: `timing: release met, the
-committed seed and 1 of 3 other seeds passed`. Seeds 3 and 4 miss
-sram_clk. The release ran to its end as one command in 5,374 s (`release: benches exit 0, release-timing exit 0`, then the flash image).
+after it. Seed 1 misses sram_clk at 89.0 MHz and seed 3 at 84.5 MHz,
+through the same cross-die SRAM control paths that failed seeds 3 and 4 of
+b74ff51 (the queue's read grant decided beside the readout, and the record
+manager's held fit logic spread across the die). Seed 4 meets every clock
+but misses the SRAM write data setup by 1.324 ns, because the 72 data
+flops and the enable that drive the pads sit in the fabric where the
+placer puts them. Seed 2's route was stopped unfinished after 5,051 s.
+Routed seeds have no hold violation and pass every region, clock network,
+crossing and RAM crossing check. The benches all passed; the flash image
+was not built, because release-timing failed.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| dp_clk | 80 | 81.8 | 80.5 | 93.7 | 92.4 |
-| adc_b_clk | 80 | 145.9 | 168.8 | 157.9 | 147.5 |
-| sram_clk | 100 | 102.4 | 108.4 | 87.6 | 91.9 |
-| eth_tx_clk | 125 | 136.3 | 129.4 | 163.0 | 140.4 |
-| RGMII receive | 125 | 175.4 | 157.2 | 191.3 | 179.1 |
-| ctrl_clk (osc_50m) | 50 | 58.0 | 58.6 | 57.7 | 56.8 |
-| Verdict | | passed, packed | passed, packed | FAILED | FAILED (also SRAM write data setup -0.273 ns) |
+| dp_clk | 80 | 90.2 | not routed | 83.4 | 87.4 |
+| adc_b_clk | 80 | 138.4 | not routed | 143.0 | 133.9 |
+| sram_clk | 100 | 89.0 | not routed | 84.5 | 101.8 |
+| eth_tx_clk | 125 | 144.1 | not routed | 166.8 | 149.3 |
+| RGMII receive | 125 | 178.1 | not routed | 176.6 | 172.7 |
+| ctrl_clk (osc_50m) | 50 | 57.8 | not routed | 57.5 | 61.4 |
+| Verdict | | FAILED | stopped | FAILED | FAILED (SRAM write data setup -1.324 ns) |
+
+The release run of b74ff51 (`runs/release-b74ff51-2026-12-25.md`) met
+the bar on seeds 1 and 2 (sram_clk 102.4 and 108.4 MHz), with the RTL
+before the capture slip. The first route of the slip, dcccb00, failed the
+crossing check on the slip flags and was stopped
+(`runs/release-dcccb00-2026-12-25.md`).
 
 ### Release 1.0
 
@@ -85,40 +95,39 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 
 | Item | Figure | Record |
 |---|---|---|
-| Every clock, hold, committed seed and one other | seed 1 (committed before the route) and seed 2 of b74ff51, figures above; no hold violation; both bitstreams packed | `runs/release-b74ff51-2026-12-25.md` |
-| Copy regions | 0 of 20,157 copy cells outside their regions, bands four rows apart (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| Clock networks | 9 primary networks routed (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| Clock crossings | 17 clock pairs, 3,073 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seeds 1 and 2 of b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| I/O timing budgets | 14 margins from the routed seed 1, all positive: SRAM command setup 3.557 and hold 1.374 ns, write data setup 1.682 ns, read data setup 1.539 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-b74ff51-2026-12-25.md` |
-| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 3 and 4 of b74ff51 fail it | `tests/unit/test_pnr_flow.py` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| Line coverage | 4,367 of 4,567 lines of rtl/, 95.6 %, over the 57 smoke, directed, counterexample and reset cases, all passing (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (b74ff51) | `runs/release-b74ff51-2026-12-25.md` |
-| Four-state run, flash image | 31 of 31 outputs known and the plant caught; golden and update image built by ecpmulti from seed 1 of b74ff51 and decoded back, a non-bitstream rejected | `runs/release-b74ff51-2026-12-25.md` |
+| Copy regions | 0 of 20,244 copy cells outside their regions, bands four rows apart (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Clock networks | 9 primary networks routed (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Clock crossings | 17 clock pairs, 3,098 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| I/O timing budgets on the committed seed | 14 margins from the routed seed 1 of c90f462, all positive: SRAM command setup 3.176 and hold 1.373 ns, write data setup 1.134 ns, read data setup 1.750 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-c90f462-2026-12-25.md` |
+| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 1, 3 and 4 of c90f462 fail it | `tests/unit/test_pnr_flow.py` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Line coverage | 4,411 of 4,614 lines of rtl/, 95.6 %, over the 62 smoke, directed, counterexample, short stop and reset cases, all passing (c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Four-state run | 31 of 31 outputs known and the plant caught (c90f462) | `runs/release-c90f462-2026-12-25.md` |
 | Settling time and status of the bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst settling time 0.166 % (limit 5 %) on seed 2024, 0.920 % over four seeds, status agreeing on every window | `runs/accuracy-2026-12-25.md` |
 | Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us, and the port B FIFO pointers, 144 of 144 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
+| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us. On the sources of c90f462 the port B FIFO pointers and every flop of the slip watches, 618 of 618 masked, and every flop of the copies' input synchronizers, which carry the slip flags, 608 of 608 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-slip-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Per-domain resets | 18 of 18 reset cases on b74ff51, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-b74ff51-2026-12-25.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: 57a5e5d passed in 458 s beside the end of the release run, 77d75e0 in 564 s beside a fault campaign build | this section |
+| Per-domain resets | 18 of 18 reset cases on c90f462, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-c90f462-2026-12-25.md` |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: dcccb00 passed in 535 s and c6e67a5 in 477 s, each beside a release run | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Seeds 3 and 4 of b74ff51 | sram_clk 87.6 and 91.9 MHz. Seed 3: the record manager's held fit register, placed at x 6 beside the header store it feeds, through the fit match and the fit slice's read pointer into a manager flop at x 54, 9.40 ns of route. Seed 4: the queue's scrub read flag at x 3 through the read grant, which the placer put beside the readout at x 67, into the first command stage at x 7, 9.40 ns of route. The readout and the queue still share a combinational grant across the die; seed 4 also misses the SRAM write data setup by 0.273 ns. The committed seed and seed 2 meet, with 0.23 ns (sram_clk) and 0.28 ns (dp_clk) to spare on seed 1 | `runs/release-b74ff51-2026-12-25.md` |
+| Every clock on the committed seed and one other | not met on c90f462: seed 1 (committed) sram_clk 89.0 MHz and seed 3 84.5 MHz; seed 4 meets every clock but misses the SRAM write data setup by 1.324 ns; seed 2 did not finish routing. The failing sram_clk paths cross the die between SRAM control units: on seed 1 the queue's scrub read flag (x 5) through the manager's write state and the readout's grant (x 61 to 66) into the queue's control copies (x 6), on seed 3 the record manager's held fit logic spread from x 3 to x 56. These are the paths of seeds 3 and 4 of b74ff51, which met on seeds 1 and 2 with the RTL before the slip. Next steps: a registered request and grant stage between readout and queue, a held fit register of the manager's own, and the SRAM data and enable registers in the I/O cells. The flash image is not built from a layout that fails | `runs/release-c90f462-2026-12-25.md` |
 | Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
 | Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so since b74ff51 its clean run gets no valid capture word and stops; the bench must set the port B FIFO spacing before the next run | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
-| Full control scope on b74ff51 | the new voted state and a random 1,000 of 6,603 flops were upset; every flop of the copies was last upset on the control sources of release-1.0 | `runs/fault-new-state-2026-12-25.md` |
+| Full control scope | every flop of the copies was last upset on the control sources of release-1.0; since then the new voted state and a random 1,000 of 6,603 flops (b74ff51) and the input synchronizers (c90f462) were upset. The capture bench never trains, so the slip's spacing watch is upset only while idle, and the control bench never raises a slip | `runs/fault-new-state-2026-12-25.md`, `runs/fault-slip-2026-12-25.md` |
 | Training handshake model | `training-restart` fails (F2, an unordered reset within a ctrl_clk cycle of a start), `training-free-clocks` fails (F1, a request raised again before the acknowledge falls), F3 and F5 open (review row D55) | `formal/training.m` |
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |
 | Port clock stops the slip watches cannot see | a stop shorter than 4 DCO half periods can remove no edge of the divided clock; it then moves the port's samples within a word without moving a FIFO pointer, and nothing detects it. A drift of the port phase across the point where dp_clk samples the write pointer reads as a slip and costs a training, unless the learning after the training saw both values (both by reasoning, no bench case) | `doc/specification.rst` (Port B FIFO) |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
-| LUT estimate | 62,832 TRELLIS_COMB on b74ff51 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-b74ff51-2026-12-25.md` |
+| LUT estimate | 63,080 TRELLIS_COMB on seed 1 of c90f462 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-c90f462-2026-12-25.md` |
 | Fit time | 204.7 to 304.6 us in full_rate and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms (D43) | `doc/specification.rst` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
