@@ -2208,9 +2208,10 @@ report and the placed netlist. Every path between two clocks must end on
 a synchronizer's first flop, fed by one register of the other clock, or
 on a register that an entry of the check's allow list names with the
 handshake that holds its data. Every routed delay must stay within the
-shorter of the two clock periods. On seeds 1 and 2 of the release run of
-b74ff51 the check found 17 clock pairs and 3,073 endpoints, none rejected
-or over its bound.
+shorter of the two clock periods. On seeds 1, 3 and 4 of the release run
+of c90f462 the check found 17 clock pairs and 3,098 endpoints, none
+rejected or over its bound. On the stopped run of dcccb00 it rejected the
+slip flags, which then reached the copies' synchronizers through a vote.
 
 nextpnr times the write of a LUT RAM to its write clock and its read from
 the read address, but it has no arc from the write clock to the RAM
