@@ -91,12 +91,16 @@ new pairing, so the capture latches a slip and the copies handle it as a
 clock loss (see Clock loss and recovery). Two watches latch it, each in
 three voted copies that are rewritten every clock:
 
-* In dp_clk, the spacing seen through the synchronized write pointer is
-  learnt for 512 clocks after each spacing change of the training, as the
-  one value or the two neighbouring values it takes. From then on a value
-  outside them in two of four clocks, four equal write pointer samples, or
-  the rise of the port B watch latches the slip. A first value that is not
-  seen again in the 512 clocks was an upset, and the learning starts over.
+* In dp_clk, two Gray copies of the write pointer are synchronized, the
+  second taken on the falling edge of adc_b_clk, half a clock after the
+  first. The sum of the two spacings they give counts the spacing in half
+  clocks. It is learnt for 512 clocks after each spacing change of the
+  training, as the one value or the two neighbouring values it takes. From
+  then on a value outside them in the current clock and in one of the three
+  before, four equal write pointer samples, or the rise of the port B watch
+  latches the slip. A first value that is not seen again in the 512 clocks,
+  or a third value, means an upset or a stop while learning, and the
+  learning starts over.
 * In adc_b_clk, a Gray copy of the read pointer is synchronized, and four
   equal samples latch the slip once the pointer has moved 63 times since
   the adc_b_clk reset. This watch sees a port A stop of any length, also a
@@ -110,12 +114,17 @@ of 1 to 40 words let no word with a wrong pairing or a stale read keep the
 valid flag, and in the top-level short stop cases the permit fell 0.09 to
 0.11 us after the stop began.
 
-Two limits remain. A stop shorter than 4 DCO half periods can remove no
+A drift of the port phase leaves the pairing as the training set it. When
+it takes port B's edges across the point where dp_clk samples one of the
+two pointers, the sum moves by one, and a neighbour of a single learnt
+value then joins the learnt pair without a slip. A stop of one clock or
+more moves both samples, so the sum moves by two and leaves the pair. A
+drift of more than half a word period (6.25 ns) from the phase of the
+training can cross both sampling points and reads as a slip.
+
+One limit remains. A stop shorter than 4 DCO half periods can remove no
 edge of the divided clock, and it then moves the port's samples within a
-word without moving a pointer, which neither watch can see. A drift of the
-port phase across the point where dp_clk samples the write pointer changes
-the seen spacing by one while the true spacing stays, which reads as a slip
-and costs a training, unless the learning saw both values.
+word without moving a pointer, which neither watch can see.
 
 Lane training
 ~~~~~~~~~~~~~
@@ -2049,7 +2058,9 @@ Crossings
      - dp_clk
      - port B bit times
      - 8-entry LUT RAM FIFO with SECDED entries. Write pointer in three
-       voted copies, its Gray copy synchronized (``write_pointer_sync``).
+       voted copies, its Gray copy synchronized (``write_pointer_sync``),
+       and a second Gray copy half a clock later (``write_late_sync``) for
+       the slip watch.
        The RAM read is bounded by the age of the entry, 22 ns at least.
    * - adc_b_clk
      - dp_clk
@@ -2139,10 +2150,12 @@ Crossings
    * - dp_clk and sram_clk
      - each other
      - fit events, block counts, trace buffer state
-     - FIFO with triplicated Gray pointers, Gray counts and levels. The closed flag rises two
-       dp_clk cycles after the last count change and the last change of
+     - FIFO with triplicated Gray pointers, Gray counts and levels. A
+       trace writer's count steps on the edge that writes the block into
+       the trace buffer, never before. The closed flag rises one dp_clk
+       cycle after the last count change and two after the last change of
        the writer's dropped-word note, so their routed delays may exceed
-       the flag's by less than 25 ns.
+       the flag's by less than 12.5 ns.
    * - ctrl_clk
      - sram_clk
      - SRAM and fit settings, freeze, dump and release

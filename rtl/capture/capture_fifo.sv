@@ -35,7 +35,7 @@ module capture_fifo
     logic       armed;
     logic       slipped;
     logic [9:0] count;
-    logic [3:0] centre;
+    logic [4:0] centre;
     logic       centre_again;
     logic       below_seen;
     logic       above_seen;
@@ -58,6 +58,9 @@ module capture_fifo
   logic [3:0]       write_gray;
   logic [3:0]       write_gray_seen;
   logic [3:0]       write_binary;
+  logic [3:0]       write_late_gray;
+  logic [3:0]       write_late_seen;
+  logic [3:0]       write_late_binary;
   logic [2:0][3:0]  write_history;
   logic             stalled;
   logic [3:0]       read_copy [3];
@@ -75,11 +78,14 @@ module capture_fifo
   spacing_watch_t   watch_copy [3];
   spacing_watch_t   watch_voted;
   spacing_watch_t   watch_next;
-  logic [3:0]       spacing_seen;
+  logic [3:0]       spacing_early;
+  logic [3:0]       spacing_late;
+  logic [4:0]       spacing_seen;
   logic             at_centre;
   logic             below;
   logic             above;
   logic             outside;
+  logic             drifted;
   logic [2:0]       outside_history;
   logic             outside_twice;
 
@@ -138,6 +144,20 @@ module capture_fifo
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_binary
     assign write_binary[bit_index] = ^write_gray_seen[3:bit_index];
+  end
+
+  // The same pointer half a port B clock later, sampled beside it. The two
+  // samples change at port phases half a clock apart, so their sum gives the
+  // spacing in half clocks.
+  always_ff @(negedge adc_b_clk or posedge adc_b_rst) begin
+    if (adc_b_rst) write_late_gray <= '0;
+    else write_late_gray <= write_gray;
+  end
+
+  sync_bits #(.WIDTH(4)) write_late_sync (.clk(dp_clk), .rst(dp_rst), .d(write_late_gray), .q(write_late_seen));
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_late_binary
+    assign write_late_binary[bit_index] = ^write_late_seen[3:bit_index];
   end
 
   assign write_seen = write_binary[2:0];
@@ -204,21 +224,31 @@ module capture_fifo
 
   // A stop of either port clock shorter than the control copies' watchdog
   // shifts the spacing by the length of the stop, and only a training can
-  // pair the ports again. The spacing seen through the synchronized write
-  // pointer is learnt after each spacing change, as the one or two values it
-  // takes, and a value outside them in two of four clocks, or a stopped
-  // writer, latches the slip. A first value that is not seen again was an
-  // upset, so the learning starts over.
-  assign spacing_seen = write_binary - read_voted;
+  // pair the ports again. The spacing seen through the two synchronized
+  // write pointers, in half clocks, is learnt after each spacing change as
+  // the one value or two neighbouring values it takes. A value outside them
+  // in two of four clocks, or a stopped writer, latches the slip. A first
+  // value that is not seen again, or three values, mean an upset or a stop
+  // while learning, so the learning starts over.
+  //
+  // A drift of the port phase across the dp_clk edge that samples one of
+  // the pointers moves the sum by one while the true spacing stays, so a
+  // neighbour of a single learnt value joins the learnt pair. A stop of one
+  // clock or more moves both samples and the sum by two, out of the pair.
+  assign spacing_early = write_binary - read_voted;
+  assign spacing_late = write_late_binary - read_voted;
+  assign spacing_seen = 5'(spacing_early) + 5'(spacing_late);
   assign at_centre = spacing_seen == watch_voted.centre;
   assign below = spacing_seen == watch_voted.centre - 1'b1;
   assign above = spacing_seen == watch_voted.centre + 1'b1;
   assign outside = !(at_centre || (below && watch_voted.below_seen) || (above && watch_voted.above_seen));
+  assign drifted = (below || above) && !watch_voted.below_seen && !watch_voted.above_seen;
 
   always_ff @(posedge dp_clk) outside_history <= {outside_history[1:0], outside};
 
-  assign outside_twice = 3'(outside) + 3'(outside_history[0]) + 3'(outside_history[1])
-                         + 3'(outside_history[2]) >= 3'd2;
+  // The current value counts, so a neighbour just added to the pair cannot
+  // latch the slip from the history it leaves behind.
+  assign outside_twice = outside && outside_history != '0;
 
   assign watch_voted = (watch_copy[0] & watch_copy[1]) | (watch_copy[0] & watch_copy[2]) |
                        (watch_copy[1] & watch_copy[2]);
@@ -238,7 +268,7 @@ module capture_fifo
         if (above) watch_next.above_seen = 1'b1;
       end
       if (watch_voted.count == 10'(LEARN_CLOCKS - 1)) begin
-        if (watch_voted.centre_again) begin
+        if (watch_voted.centre_again && !(watch_voted.below_seen && watch_voted.above_seen)) begin
           watch_next.learning = 1'b0;
           watch_next.armed = 1'b1;
         end else begin
@@ -246,6 +276,9 @@ module capture_fifo
           watch_next.learning = 1'b1;
         end
       end
+    end else if (watch_voted.armed && outside_twice && drifted && !stalled && !reader_slip_rise) begin
+      watch_next.below_seen = below;
+      watch_next.above_seen = above;
     end else if (watch_voted.armed && (outside_twice || stalled || reader_slip_rise)) begin
       watch_next.slipped = 1'b1;
     end

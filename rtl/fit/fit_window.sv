@@ -60,6 +60,12 @@ module fit_window #(
       write_data <= '0;
     end else begin
       write_en <= 1'b0;
+
+      // Publish the count on the edge that writes the block. A count seen in
+      // sram_clk must never cover a write still waiting for a dp_clk edge,
+      // because a port A stop can take that edge away for good.
+      if (write_en) count_gray <= count ^ (count >> 1);
+
       case (state)
         IDLE: begin
           if (start && !hold) begin
@@ -93,7 +99,6 @@ module fit_window #(
                 write_addr <= count[9:0];
                 write_data <= {7'd0, gate_next, sum_next};
                 count <= count + 11'd1;
-                count_gray <= (count + 11'd1) ^ ((count + 11'd1) >> 1);
                 if (count == 11'd1023) state <= CLOSED;
               end
             end

@@ -86,7 +86,7 @@ while read -r name args; do
   echo "capture: running $name"
   # shellcheck disable=SC2086
   if "$build/obj/tb_adc_capture" +name="$name" $args > "$log" 2>&1 && grep -q "^PASS $name" "$log"; then
-    grep -E "trained in|FIFO entry age|consecutive|failure reported|reset alone$|error: entry|stopped for|differ from the stream" "$log" | sed 's/^/    /'
+    grep -E "trained in|FIFO entry age|consecutive|failure reported|reset alone$|error: entry|stopped for|moved|differ from the stream" "$log" | sed 's/^/    /'
     echo "capture: pass $name"
   else
     cat "$log"
@@ -122,6 +122,12 @@ fifo_errors_a1_b2 +phase_a=1 +phase_b=2 +skew_ab=120 +seed=51 +double_error=1
 fifo_errors_a3_b0 +phase_a=3 +phase_b=0 +skew_ab=-270 +seed=52 +double_error=1
 short_stops_a2_b3 +phase_a=2 +phase_b=3 +skew_ab=170 +seed=61 +short_stops=1
 short_stops_a1_b1 +phase_a=1 +phase_b=1 +skew_ab=0 +jitter=60 +seed=62 +short_stops=1
+drift_later_a2_b2 +phase_a=2 +phase_b=2 +skew_ab=-200 +seed=71 +drift_ps=400
+drift_earlier_a2_b2 +phase_a=2 +phase_b=2 +skew_ab=200 +seed=72 +drift_ps=-400
+drift_later_half_a2_b2 +phase_a=2 +phase_b=2 +skew_ab=6050 +seed=73 +drift_ps=400
+drift_earlier_half_a2_b2 +phase_a=2 +phase_b=2 +skew_ab=6450 +seed=74 +drift_ps=-400
+drift_later_a1_b2 +phase_a=1 +phase_b=2 +skew_ab=-110 +seed=75 +drift_ps=6000
+drift_earlier_a3_b0 +phase_a=3 +phase_b=0 +skew_ab=110 +seed=76 +drift_ps=-6000
 EOF
 
 echo "capture: $((total - failed)) of $total cases passed"

@@ -33,6 +33,7 @@ module tb_adc_capture;
   int     reset_alone;
   int     double_error;
   int     short_stops;
+  int     drift_ps;
 
   // clocks, resets and the DUT
   logic dp_clk = 1'b0;
@@ -631,6 +632,27 @@ module tb_adc_capture;
       if (!word_at(stream_now() - latency) && !word_at(stream_now() - latency - frozen_samples)) leaked_words++;
   end
 
+  // Move port B's clock and its data together in 25 ps steps while the
+  // words are checked. A drift of less than half a word period crosses at most one
+  // of the two points where dp_clk samples the write pointers, and must
+  // neither latch a slip nor change a word.
+  task automatic port_drift(int total_ps);
+    int steps;
+    steps = (total_ps < 0 ? -total_ps : total_ps) / 25;
+    fork
+      begin
+        for (int step = 0; step < steps; step++) begin
+          repeat (20) @(posedge dp_clk);
+          clock_offset[1] += total_ps < 0 ? -25 : 25;
+          for (int lane = 0; lane < 12; lane++) skew_ps[1][lane] += total_ps < 0 ? -25 : 25;
+        end
+      end
+      check_words("during the port drift", 20 * steps + 200);
+    join
+    $display("  port B moved %0d ps in %0d steps: slip %0b, port B slip %0b", total_ps, steps, |dut.slip, |dut.b_slip);
+    if (|dut.slip || |dut.b_slip) fail("slip latched by a port drift");
+  endtask
+
   task automatic short_stop(int port, int words);
     int clocks;
     repeat (random_range(50, 300)) @(posedge dp_clk);
@@ -690,6 +712,7 @@ module tb_adc_capture;
     if (!$value$plusargs("reset_alone=%d", reset_alone)) reset_alone = 0;
     if (!$value$plusargs("double_error=%d", double_error)) double_error = 0;
     if (!$value$plusargs("short_stops=%d", short_stops)) short_stops = 0;
+    if (!$value$plusargs("drift_ps=%d", drift_ps)) drift_ps = 0;
     expect_failure = (stuck_lane >= 0 || port_b_dead != 0) ? 1 : 0;
 
     rng_state = 32'h9E37_79B9 ^ 32'(seed * 7919);
@@ -750,6 +773,11 @@ module tb_adc_capture;
     if (errors == 0 && double_error != 0) fifo_error_checks();
 
     if (errors == 0 && reset_alone != 0) reset_one_domain(reset_alone);
+
+    if (errors == 0 && drift_ps != 0) begin
+      port_drift(drift_ps);
+      if (errors == 0) short_stop(1, 1);
+    end
 
     if (errors == 0 && short_stops != 0) begin
       if (|dut.slip || |dut.b_slip) fail("slip latched without a stop");
