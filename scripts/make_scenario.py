@@ -22,6 +22,7 @@ CASES = ("smoke", "r1_holdoff", "r9_dropout", "r9_close", "r9_arming", "rf_loss"
          "close3", "frozen_train", "reload_lead")
 CASES += ("full_rate", "full_fits")
 CASES += ("excursion_run_off", "port_b_stop")
+CASES += ("port_drift", "trace_cut")
 
 # start-to-start spacing of ordinary pulses, above 1 ms so that no fit is locked out
 PERIOD_WORDS = 88_000
@@ -76,7 +77,15 @@ RUN_OFF_SETTINGS = dict(RESET_SETTINGS, mag_low=8_000, holdoff=40, pulse_end=2_4
 WEAK_AMPLITUDE = 350.0
 WEAK_IF_HZ = 162.5e6
 
-CASE_SETTINGS = {"excursion_run_off": RUN_OFF_SETTINGS, "port_b_stop": RESET_SETTINGS}
+# port_drift and trace_cut: 5 us pulses of about 1,200 codes at the reset
+# settings, and in trace_cut a second pulse with a 24 us body, long enough
+# for a loss to cut its leading fit window near block 217
+SHORT_AMPLITUDE = 1200.0
+SHORT_NS = 5_000.0
+LONG_NS = 24_000.0
+
+CASE_SETTINGS = {"excursion_run_off": RUN_OFF_SETTINGS, "port_b_stop": RESET_SETTINGS,
+                 "port_drift": RESET_SETTINGS, "trace_cut": RESET_SETTINGS}
 RUN_OFF_CASES = ("excursion_run_off",)
 
 
@@ -155,6 +164,13 @@ def plan(case, seg_log2, ordinary, period=PERIOD_WORDS):
         specs = [ordinary_pulse, PulseSpec(amplitude=WEAK_AMPLITUDE, length_ns=24_000.0, tail_ns=1_500.0,
                                             if_hz=WEAK_IF_HZ)]
         starts = [lead_in, lead_in + PERIOD_WORDS]
+    elif case == "port_drift":
+        specs = [PulseSpec(amplitude=SHORT_AMPLITUDE, length_ns=SHORT_NS)] * ordinary
+        starts = [lead_in + index * period for index in range(len(specs))]
+    elif case == "trace_cut":
+        specs = [PulseSpec(amplitude=SHORT_AMPLITUDE, length_ns=SHORT_NS),
+                 PulseSpec(amplitude=SHORT_AMPLITUDE, length_ns=LONG_NS)]
+        starts = [lead_in, lead_in + period]
     elif case in ("full_rate", "full_fits"):
         spacing = FULL_RATE_WORDS if case == "full_rate" else FULL_FITS_WORDS
         specs = [ordinary_pulse] * ordinary
@@ -242,10 +258,10 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=None)
     parser.add_argument("--pulses", type=int, default=3,
-                        help="ordinary pulses ahead of the tripping one (r1_holdoff), in all (ordinary), "
-                             "or while frozen (frozen_train)")
+                        help="ordinary pulses ahead of the tripping one (r1_holdoff), in all (ordinary, "
+                             "port_drift), or while frozen (frozen_train)")
     parser.add_argument("--period-words", type=int, default=PERIOD_WORDS,
-                        help="start-to-start spacing of the pulses in clocks (ordinary)")
+                        help="start-to-start spacing of the pulses in clocks (ordinary, port_drift, trace_cut)")
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a setting of the scenario, for example pretrigger=4095")
     args = parser.parse_args()

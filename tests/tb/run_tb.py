@@ -102,6 +102,7 @@ class Case:
     spoil_limit: int = None
     judge: object = None
     rewrite_at: tuple = ()
+    clock_wait: int = None
     note: str = ""
 
 
@@ -435,6 +436,85 @@ def port_b_stop_judge(case, expected, actual, scenario, run_dir, report):
                % (summary[-1].group(2), summary[-1].group(1)))
     rest = lambda payloads: [payload for payload in payloads if payload not in received and payload not in model]
     return rest(expected), rest(actual), {}, failures
+
+
+# A drift of port B's DCO and lanes by 0.2 ns, in eight steps 2 us apart,
+# 400 us after the first pulse starts. Both DCOs run from one clock without
+# lane skew, so only the port phase moves.
+TWO_US = 1_280
+DRIFT_START = 256_000
+DRIFT_STEPS = 8
+DRIFT_STEP_PS = 25
+STATUS_STATE = 0x7 << 12
+STATE_RUN = 6 << 12
+DRIFT_CLOCK_WAIT = 300
+
+
+def drift_events(step_ps):
+    return [("b_phase", pulse_start(0, DRIFT_START + index * TWO_US), step_ps) for index in range(DRIFT_STEPS)]
+
+
+def drift_reads():
+    """CLOCK_LOSSES before the drift, CLOCK_LOSSES and STATUS 10 us after its
+    last step, and CLOCK_LOSSES after the last record: no loss may be counted,
+    and the copies must still be in run with the permit high."""
+    after = pulse_start(0, DRIFT_START + (DRIFT_STEPS - 1) * TWO_US + TEN_US)
+    return [
+        request("reg", REG_CLOCK_LOSSES, op=0, at=pulse_start(0, DRIFT_START - TEN_US), expect_data=0),
+        request("reg", REG_CLOCK_LOSSES, op=0, at=after, expect_data=0),
+        request("reg", REG_STATUS, op=0, at=after, expect_data=STATE_RUN | STATUS_PERMIT,
+                expect_mask=STATUS_STATE | STATUS_PERMIT),
+        request("reg", REG_CLOCK_LOSSES, op=0, at=AT_END, expect_data=0),
+    ]
+
+
+# Port A stops for 40 half periods just after the leading writer has set up
+# its write of block 217 of pulse 1, about 11 us into the 24 us body.
+TRACE_BLOCK = 217
+TRACE_STOP = 7_040
+COUNTER_FIT_UNCORRECTABLE = 1
+FIT_UNCORRECTABLE = 1 << 6
+WINDOW_END = re.compile(r"^(\d+) leading fit window ends, (\d+) blocks written to its trace RAM")
+
+
+def trace_cut_reads():
+    """The short stop's reads, and counter 1 before pulse 1 and after the last record."""
+    counter = REG_COUNTER_BASE + COUNTER_FIT_UNCORRECTABLE
+    return ([request("reg", counter, op=0, at=pulse_start(1, -TEN_US), expect_data=0)]
+            + short_stop_reads(1, TRACE_STOP)
+            + [request("reg", counter, op=0, at=AT_END, expect_data=0)])
+
+
+def trace_cut_judge(case, expected, actual, scenario, run_dir, report):
+    """Pulse 1 is cut by a port A stop while the leading writer's write of
+    block 217 waits for its dp_clk edge. The record is judged as a cut one,
+    and the leading fit may use only the blocks that reached the trace RAM:
+    no uncorrectable bit, and as many blocks used as the bench counted
+    writes in the window that the stop ended."""
+    cut = 1
+    expected, actual, loose, failures = port_b_stop_judge(case, expected, actual, scenario, run_dir, report)
+    headers = [payload for payload in read_payloads(os.path.join(run_dir, "records.txt"))
+               if packet_key(payload)[:2] == ("header", cut)] if os.path.exists(os.path.join(run_dir, "records.txt")) else []
+    stops = stop_times(run_dir)
+    ends = [(int(match.group(1)), int(match.group(2))) for match in map(WINDOW_END.match, log_lines(run_dir)) if match]
+    written = [blocks for time_ps, blocks in ends if stops and time_ps >= stops[0]]
+    if not headers:
+        return expected, actual, loose, failures
+    status = headers[0][30]
+    used = struct.unpack(">H", headers[0][32:34])[0]
+    report("  pulse %d leading fit: status 0x%02x, %d blocks used" % (cut, status, used))
+    if status & FIT_UNCORRECTABLE:
+        report("  pulse %d leading fit read a trace word that was never written (status bit 6)" % cut)
+        failures += 1
+    if not stops or not written:
+        report("  no leading fit window ended after the port stop, so the blocks written are unknown")
+        failures += 1
+    else:
+        report("  pulse %d leading window: %d blocks reached the trace RAM before the stop ended it" % (cut, written[0]))
+        if used != written[0]:
+            report("  pulse %d leading fit used %d blocks, %d were written" % (cut, used, written[0]))
+            failures += 1
+    return expected, actual, loose, failures
 
 
 # ---------------------------------------------------------------- register and flash sequences
@@ -1169,6 +1249,51 @@ CASES = [
          timeout_us=20000,
          note="port B's DCO held high for 40 half periods 7 us into pulse 1; the pulse is cut as by a clock loss "
               "(flags 0x0A), and after the training pulse 2 is recorded whole"),
+
+    # a drift of the port phase is no clock loss
+    Case("drift_b_later", "port_drift", scenario_args=("--pulses", "3"), skew_seed=70, skew_max_ps=0,
+         phase_ps=6250 - 110, clock_wait=DRIFT_CLOCK_WAIT, events=drift_events(DRIFT_STEP_PS), requests=drift_reads(),
+         checks=["permit_kept"], timeout_us=12000,
+         note="port B's DCO and lanes move from 0.11 ns before port A's edges to 0.09 ns after them, 25 ps "
+              "every 2 us between pulses; no loss, the permit stays high and every pulse is recorded"),
+    Case("drift_b_earlier", "port_drift", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=71, skew_max_ps=0,
+         phase_ps=110, clock_wait=DRIFT_CLOCK_WAIT, events=drift_events(-DRIFT_STEP_PS), requests=drift_reads(),
+         checks=["permit_kept"], timeout_us=12000,
+         note="port B's DCO and lanes move from 0.11 ns after port A's edges to 0.09 ns before them, 25 ps "
+              "every 2 us between pulses; no loss, the permit stays high and every pulse is recorded"),
+    Case("drift_b_far", "port_drift", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=72, skew_max_ps=0,
+         phase_ps=1560, clock_wait=DRIFT_CLOCK_WAIT, events=drift_events(DRIFT_STEP_PS), requests=drift_reads(),
+         checks=["permit_kept"], timeout_us=12000,
+         note="the same 0.2 ns drift from 1.56 ns after port A's edges, away from dp_clk's sampling point"),
+
+    # a stop of 4 half periods moves the FIFO spacing by one word
+    Case("b_stop_4_half", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=73,
+         phase_ps=2200, ppm=-10.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_B, 4, HELD_LOW)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port B's DCO held low for 4 half periods between pulses; one clock loss, training, then records, "
+              "capture words and the interlock resume"),
+    Case("a_stop_4_half", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=74,
+         phase_ps=3300, ppm=15.0,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_A, 4, HELD_HIGH)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="port A's DCO, and with it dp_clk, held high for 4 half periods between pulses; one clock loss, "
+              "training, then records, capture words and the interlock resume"),
+    Case("b_stop_4_half_edge", "r1_holdoff", suite=("directed",), scenario_args=("--pulses", "3"), skew_seed=75,
+         phase_ps=6250 - 10,
+         events=[("short_stop", pulse_start(0, 256_000), PORT_B, 4, HELD_LOW)], requests=short_stop_reads(0, 256_000, trips=1),
+         expect=retrain_expect, checks=["permit_kept_until_stop", "permit_drops_at_stop", "trip_latency"], timeout_us=12000,
+         note="the same port B stop with its edges 0.01 ns before port A's, where dp_clk samples the write "
+              "pointer as it changes"),
+
+    # a port A stop while the leading trace write waits for its edge
+    Case("a_stop_pending_trace_write", "trace_cut", suite=("directed",), skew_seed=76, phase_ps=2600,
+         events=[("poison_lead_trace", pulse_start(1, -64_000)),
+                 ("stop_at_trace_write", pulse_start(1), TRACE_BLOCK, PORT_A, 40)],
+         requests=trace_cut_reads(), judge=trace_cut_judge,
+         checks=["permit_kept_until_stop", "permit_drops_at_stop", "permit_returns"], timeout_us=12000,
+         note="port A's DCO held for 40 half periods 9 ns after the leading writer set up block 217 of a 24 us "
+              "body, over a trace RAM filled with uncorrectable words; the cut fit uses only the blocks written"),
 
     # domain resets
     *RESET_CASES,
@@ -1910,14 +2035,15 @@ def run_case(case, args, binary, log):
         report("  planted mismatch in the expected records")
 
     # requests: clock wait, probes and rules, the scenario's registers, then timed requests
-    requests = [request("reg", REG_CLOCK_WAIT, CLOCK_WAIT_CYCLES)] + [dict(item) for item in case.before]
+    clock_wait = CLOCK_WAIT_CYCLES if case.clock_wait is None else case.clock_wait
+    requests = [request("reg", REG_CLOCK_WAIT, clock_wait)] + [dict(item) for item in case.before]
     requests += read_registers(os.path.join(scenario_dir, "registers.txt"))
     for item in case.requests:
         item = dict(item)
         item["at"] = resolve(item["at"], scenario)
         requests.append(item)
     for at in case.rewrite_at:
-        rewrite = [request("reg", REG_CLOCK_WAIT, CLOCK_WAIT_CYCLES)] + read_registers(os.path.join(scenario_dir, "registers.txt"))
+        rewrite = [request("reg", REG_CLOCK_WAIT, clock_wait)] + read_registers(os.path.join(scenario_dir, "registers.txt"))
         at = resolve(at, scenario)
         place = next((index for index, item in enumerate(requests) if item["at"] > at), len(requests))
         requests[place:place] = [dict(item, at=at) for item in rewrite]

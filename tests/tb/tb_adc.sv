@@ -167,6 +167,11 @@ module tb_adc (
           schedule_short_stop(pair, int'(tb_pkg::event_arg0[index]), tb_pkg::event_arg1[index], tb_pkg::event_arg2[index] != 0);
           break;
         end
+        if (tb_pkg::event_kind[index] == "b_phase" && tb_pkg::event_at[index] <= f && tb_pkg::event_at[index] >= 0) begin
+          tb_pkg::event_at[index] = -1;
+          move_b_phase(int'(tb_pkg::event_arg0[index]));
+          break;
+        end
       end
     end
 
@@ -256,6 +261,31 @@ module tb_adc (
         tb_pkg::note($sformatf("ADC: port %s DCO runs again, %0d port %s samples never sent", name, slots, name));
       end
     join_none
+  endtask
+
+  // Hold one port from its first slot at least delay_ps from now, at the
+  // level its DCO then holds. The testbench uses this to place a stop
+  // between two edges of the port's divided clock.
+  task automatic short_stop_after(int port, longint slots, longint delay_ps);
+    real    offset = port == 1 ? real'(phase_ps) : 0.0;
+    longint first = epoch_slot + longint'($ceil((real'($time + delay_ps) - epoch_ps - offset) / bit_ps));
+    if (port < 0 || port > 1) begin
+      tb_pkg::error($sformatf("ADC: short stop of port %0d is not modelled", port));
+      return;
+    end
+    schedule_short_stop(first, port, slots, (first - gap_missed[port]) % 2 == 1);
+  endtask
+
+  // Move port B's DCO and its lanes together, as a drift of the port's clock
+  // path would. Each lane keeps its sample on the same DCO edge, and the edge
+  // being waited for keeps its old time, so no slot is lost or sent twice.
+  task automatic move_b_phase(int step_ps);
+    if (step_ps <= -1000 || step_ps >= 1000) begin
+      tb_pkg::error($sformatf("ADC: port B phase step of %0d ps is beyond the model's range", step_ps));
+      return;
+    end
+    phase_ps += step_ps;
+    tb_pkg::note($sformatf("ADC: port B DCO and lanes move by %0d ps, B phase now %0d ps", step_ps, phase_ps));
   endtask
 
   function automatic bit in_gap(bit port, longint slot);

@@ -292,22 +292,70 @@ module tb_top #(
     tb_pkg::note($sformatf("flash page buffer byte %0d loaded with codeword 0x%04x", address, code));
   endtask
 
+  // Fill the leading trace RAM with a double-error codeword (data bits 0 and
+  // 1 set, check bits clear). The RAM starts as zeros in simulation, which
+  // decode as a clean word, so a fit that reads a word its window never
+  // wrote would otherwise go unseen.
+  `define TB_LEAD_WINDOW `TB_CORE.fit.g_window[0]
+  localparam logic [35:0] TRACE_POISON = 36'h3;
+
+  task automatic poison_lead_trace();
+    @(negedge `TB_CORE.sram_clk);
+    for (int address = 0; address < 1024; address++) `TB_LEAD_WINDOW.trace.memory[address] = TRACE_POISON;
+    tb_pkg::note($sformatf("leading trace RAM filled with the uncorrectable codeword 0x%09x", TRACE_POISON));
+  endtask
+
+  // Stop a port 9 ns after the leading writer has set up its write of one
+  // block, which falls between that dp_clk edge and the next one, where the
+  // block is written.
+  localparam longint TRACE_STOP_DELAY_PS = 9_000;
+
+  task automatic stop_at_trace_write(int block, int port, longint slots);
+    longint edge_ps;
+    do begin
+      @(posedge `TB_CORE.dp_clk);
+      edge_ps = $time;
+      #1;
+    end while (!(`TB_LEAD_WINDOW.writer.write_en && `TB_LEAD_WINDOW.writer.write_addr == 10'(block)));
+    tb_pkg::note($sformatf("leading writer set up its write of block %0d at %0d ps, count Gray 0x%03x", block, edge_ps,
+                           `TB_LEAD_WINDOW.writer.count_gray));
+    adc.short_stop_after(port, slots, edge_ps + TRACE_STOP_DELAY_PS - $time);
+  endtask
+
   initial begin
     wait (tb_pkg::requests_done);
     for (int index = 0; index < tb_pkg::event_kind.size(); index++) begin
       string kind;
       kind = tb_pkg::event_kind[index];
       if (kind != "upset_drain_busy" && kind != "upset_entry_pulse" && kind != "sram_reset" && kind != "delay_report"
-          && kind != "page_buffer")
+          && kind != "page_buffer" && kind != "poison_lead_trace" && kind != "stop_at_trace_write")
         continue;
       wait (tb_pkg::play_index >= tb_pkg::event_at[index]);
       if (kind == "upset_drain_busy") upset_drain_busy(int'(tb_pkg::event_arg0[index]));
       else if (kind == "upset_entry_pulse") upset_entry_pulse(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]));
       else if (kind == "delay_report") delay_report(tb_pkg::event_arg0[index]);
       else if (kind == "page_buffer") load_page_buffer(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]));
+      else if (kind == "poison_lead_trace") poison_lead_trace();
+      else if (kind == "stop_at_trace_write")
+        stop_at_trace_write(int'(tb_pkg::event_arg0[index]), int'(tb_pkg::event_arg1[index]), tb_pkg::event_arg2[index]);
       else sram_reset_alone(tb_pkg::event_arg0[index]);
     end
   end
+
+  // Count the leading window's blocks that reach its trace RAM, sampled at
+  // the RAM's own write edge, and log them when the window ends, by closing
+  // and handing its buffer back or by a reset.
+  int lead_blocks = 0;
+
+  always @(posedge `TB_CORE.dp_clk) begin
+    if (`TB_LEAD_WINDOW.writer.write_en) begin
+      if (`TB_LEAD_WINDOW.writer.write_addr == '0) lead_blocks = 0;
+      lead_blocks++;
+    end
+  end
+
+  always @(negedge `TB_LEAD_WINDOW.writer.busy)
+    tb_pkg::note($sformatf("leading fit window ends, %0d blocks written to its trace RAM", lead_blocks));
 
   // log the record manager's inputs for the protocol checks
   logic [1:0] desc_held = '0;
@@ -324,8 +372,9 @@ module tb_top #(
       desc_held[unit] <= `TB_CORE.sram.manager.desc_valid[unit] && !`TB_CORE.sram.manager.desc_ready[unit];
     end
     if (`TB_CORE.sram.manager.fit_valid && !fit_held)
-      tb_pkg::note($sformatf("record manager: fit of pulse %0d edge %0d", `TB_CORE.sram.manager.fit.pulse,
-                             `TB_CORE.sram.manager.fit.edge_type));
+      tb_pkg::note($sformatf("record manager: fit of pulse %0d edge %0d status 0x%02x blocks %0d", `TB_CORE.sram.manager.fit.pulse,
+                             `TB_CORE.sram.manager.fit.edge_type, `TB_CORE.sram.manager.fit.status,
+                             `TB_CORE.sram.manager.fit.blocks));
     fit_held <= `TB_CORE.sram.manager.fit_valid && !`TB_CORE.sram.manager.fit_ready;
   end
 

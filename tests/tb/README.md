@@ -6,8 +6,8 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 
 | Target | Cases |
 |---|---|
-| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss, a short stop of port B and drifting clocks |
-| `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, short port stops, and the resets suite |
+| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss, a short stop of port B, a drift of port B's phase across port A's edges and drifting clocks |
+| `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, short port stops, port phase drifts, a port A stop with a trace write pending, and the resets suite |
 | `make tb-resets` | Each domain's reset forced at its synchronizer: alone, in traffic, and with a transfer waiting at its end |
 | `make tb-plant-resets` | Passes only if the port monitor catches a record FIFO whose write side is left out of reset |
 | `make tb-full` | Release: SEG_LOG2 12, four pulses 400 us (`full_fits`) and 250 us (`full_rate`) apart, with per-record times in `times.txt` |
@@ -31,6 +31,26 @@ After a short stop of one port the capture check goes on until the training star
 The event `short_stop` holds the DCO of port A or port B at a given level for a number of half periods while the other port runs on. The held port's lanes keep their last bit, and when its DCO toggles again it carries the ADC's current samples, so the samples of the held half periods never arrive. The ADC model counts the lanes as untrained from the stop on, so the scenario waits for the analyzer to train and align again, as after a return of both clocks.
 
 `smoke_b_short_stop` holds port B for 7 half periods 400 us after the first pulse starts. `b_short_stop_860ns`, `a_short_stop_480ns` and `a_short_stop_1us` hold port B for 275 and port A for 154 and 320 half periods at the same point, all shorter than the 1.28 us loss detection. Each case reads CLOCK_LOSSES before the stop and expects, 10 us after it, the permit low and one loss counted, and CLOCK_LOSSES must still read 1 at the end. The first pulse and the step pulse after the training must match the model, and the step must trip the interlock within 2 us. `b_short_stop_in_pulse` holds port B for 40 half periods 7 us into the second of three pulses 3.1 ms apart. That pulse's header must carry flags 0x0A, and the third pulse must match the model.
+
+`b_stop_4_half` and `a_stop_4_half` hold port B low and port A high for 4 half periods, the shortest stop that removes an edge of the divided clock and so moves the FIFO spacing by one word. `b_stop_4_half_edge` holds port B in the same way with its DCO edges 0.01 ns before port A's, where dp_clk samples the write pointer as it changes. The three cases expect what the 7-half-period case expects.
+
+## Port phase drift
+
+The event `b_phase` moves port B's DCO and its lanes together by a number of ps. The edge that the port is waiting for keeps its time, and every later edge and lane change moves, so each lane keeps its sample on the same DCO edge and no slot is lost or sent twice.
+
+The drift cases run three 5 us pulses of about 1,200 codes at the 160 MHz IF, 1.1 ms apart, with the settings after reset, CLOCK_WAIT 300, no lane skew and no frequency offset. 400 us after the first pulse starts, port B moves by 25 ps eight times, 2 us apart. A drift of the port phase is not a clock loss, so each case reads CLOCK_LOSSES before the drift and after the last record, and CLOCK_LOSSES and STATUS 10 us after the last step. CLOCK_LOSSES must read 0 each time, STATUS must show state 6 (run) with the permit set, the permit must stay high for the whole run, and every pulse must match the model.
+
+| Case | Suite | Port B edges against port A's |
+|---|---|---|
+| `drift_b_later` | smoke | 0.11 ns before to 0.09 ns after |
+| `drift_b_earlier` | directed | 0.11 ns after to 0.09 ns before |
+| `drift_b_far` | directed | 1.56 ns after to 1.76 ns after |
+
+## Stop with a trace write pending
+
+`a_stop_pending_trace_write` runs a 5 us pulse and then one with a 24 us body. 100 us before the second pulse the testbench fills the leading trace RAM with a double-error codeword, because the RAM starts as zeros in simulation and a zero word decodes as clean. When the leading window's writer has set up its write of block 217 (`write_en` high, `write_addr` 217, count 218), the testbench holds port A's DCO for 40 half periods from the first DCO edge at least 9 ns later, which comes before the dp_clk edge that would write the block. The stop is handled as a clock loss, with the reads of the other short stop cases and counter 1 read before the pulse and at the end.
+
+The cut record is judged as in `port_b_stop_in_pulse`. Its leading fit must also carry no uncorrectable bit (status bit 6), counter 1 must read 0 at the end, and the fit's blocks used must equal the blocks that reached the trace RAM. The testbench counts the writer's writes at the RAM's own clock edge and logs the count when the window ends.
 
 ## Model figures
 
