@@ -1344,7 +1344,8 @@ def tb_sources():
     files += sorted(os.path.join(models, name) for name in os.listdir(models)
                     if name.endswith(".sv") and name != "ecp5_sim_pkg.sv")
     files += [os.path.join(TB_DIR, name) for name in
-              ("tb_pkg.sv", "tb_adc.sv", "tb_sram.sv", "tb_phy.sv", "tb_flash.sv", "tb_top.sv", "tb_ports.sv", "tb_resets.sv")]
+              ("tb_pkg.sv", "tb_adc.sv", "tb_sram.sv", "tb_phy.sv", "tb_flash.sv", "tb_top.sv", "tb_ports.sv", "tb_resets.sv",
+               "tb_write_order.sv")]
     return files
 
 
@@ -1352,7 +1353,7 @@ TIMES_MONITOR = os.path.join(TB_DIR, "tb_times.sv")
 
 # testbench files left out of a netlist build: I/O buffers that the Yosys
 # cell library models, and checks that are bound into the RTL hierarchy
-RTL_ONLY = ("BB.sv", "tb_ports.sv", "tb_resets.sv")
+RTL_ONLY = ("BB.sv", "tb_ports.sv", "tb_resets.sv", "tb_write_order.sv")
 NETLIST_DIR = os.path.join(TB_DIR, "netlist")
 
 

@@ -8,7 +8,7 @@ TB_BUILD ?= build/tb
 TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD)
 TB_EYE_DIR := build/tb/eye
 
-.PHONY: tb-smoke tb-smoke-cases tb-directed tb-resets tb-plant-resets tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks tb-netlist flash-image
+.PHONY: tb-smoke tb-smoke-cases tb-directed tb-resets tb-plant-resets tb-plant-order tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks tb-netlist flash-image
 
 # CI: short segments, stalls, errors, a clock loss and drifting clocks
 tb-smoke: tb-smoke-cases tb-models
@@ -31,6 +31,17 @@ tb-plant-resets:
 	patch -p1 -d $(TB_PLANT_DIR) < tests/cases/resets/record_fifo_write_side_free.patch
 	! $(TB_RUN) --rtl $(TB_PLANT_DIR)/rtl --case reset_eth_tx_packet --suffix _planted
 	grep -q "record FIFO took a word while its eth_tx_clk side was in reset" $(TB_BUILD)/runs/reset_eth_tx_packet_planted/sim.log
+
+# a segment write count or record FIFO pointer published ahead of its memory write must be reported
+TB_ORDER_DIR := $(TB_BUILD)/plant_order
+tb-plant-order:
+	for plant in segment_count_early record_pointer_early; do \
+	  rm -rf $(TB_ORDER_DIR)/$$plant && mkdir -p $(TB_ORDER_DIR)/$$plant && cp -r rtl $(TB_ORDER_DIR)/$$plant/rtl && \
+	  patch -p1 -d $(TB_ORDER_DIR)/$$plant < tests/cases/order/$$plant.patch && \
+	  ! $(TB_RUN) --rtl $(TB_ORDER_DIR)/$$plant/rtl --case smoke_pulses --suffix _$$plant && \
+	  grep -q "published with" $(TB_BUILD)/runs/smoke_pulses_$$plant/sim.log || exit 1; \
+	  echo "tb-plant-order: $$plant caught"; \
+	done
 
 # release: full-length segments
 tb-full:
@@ -70,7 +81,7 @@ tb-plant-checks:
 tb-lint:
 	verilator --lint-only -Wall -Wno-fatal --timing --timescale 1ps/1ps --top-module tb_top -Irtl/dsp tests/tb/tb_lint.vlt \
 	  tests/tb/ecp5_models/ecp5_sim_pkg.sv $(filter-out %ecp5_sim_pkg.sv,$(wildcard tests/tb/ecp5_models/*.sv)) \
-	  tests/tb/tb_pkg.sv tests/tb/tb_adc.sv tests/tb/tb_sram.sv tests/tb/tb_phy.sv tests/tb/tb_flash.sv tests/tb/tb_top.sv tests/tb/tb_ports.sv tests/tb/tb_resets.sv \
+	  tests/tb/tb_pkg.sv tests/tb/tb_adc.sv tests/tb/tb_sram.sv tests/tb/tb_phy.sv tests/tb/tb_flash.sv tests/tb/tb_top.sv tests/tb/tb_ports.sv tests/tb/tb_resets.sv tests/tb/tb_write_order.sv \
 	  $(shell $(TB_PYTHON) scripts/rtl_files.py rtl) 2>&1 | grep -A3 '%Warning.*tests/tb\|%Error' ; test $$? -eq 1
 
 # golden and update images in one flash file, from a release bitstream

@@ -125,6 +125,8 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Gap-free analysis | A DELAYF tap reload 8,192 clocks after each trailing edge blanks at most 615 clocks (7.7 us, 4,920 samples) for a trained count, once a pulse: 0.038 % of the stream at 50 pulses a second. It bounds an upset in a DELAYF's tap counter, which cannot be read back. One attempt without the reload, a fixed centred delay, leaves -0.308 ns a side for a lane 0.4 bit from the DCO, so the reload stays (D46). A lead inside a reload carries record flag bit 5 (D45). Pulses closer than 8,192 clocks cancel the reload, so a tap upset can then spoil two records (D47) | `doc/specification.rst` (Fixed delays) |
 | A dump against a claim | a dump that has not started when a new pulse claims its entry is neither cancelled nor counted; it later sends the new pulse's header alone while that pulse is being recorded (described in the interface document, no bench case) | `doc/interface.rst` |
 | Port clock stops the slip watches cannot see | a stop shorter than 4 DCO half periods can remove no edge of the divided clock; it then moves the port's samples within a word without moving a FIFO pointer, and nothing detects it (by reasoning, no bench case) | `doc/specification.rst` (Port B FIFO) |
+| Datapath reset the copies did not order | an upset in a reset synchronizer can reset the dp_clk domain without a seal. The segment writer's reset then drops its claim while the drain's grant is high, which the drain takes as a seal, and a later seal finds the count at 0, so the cut half is drained at full length with stale words (a scratch change of the segment unit bench showed it, length 128 for 99); the fit ends such a window correctly (by reasoning and one scratch bench run, not mended) | `rtl/segment/segment_drain.sv` |
+| Restart flag against the trigger counts | a dp_clk reset sets the copies' restart flag and clears the lead, trail and cut Gray counts in one instant, and they cross through separate synchronizer flops; a copy that sees the counts fall a ctrl_clk cycle before the flag reports a phantom lead of up to three steps, which two copies must do alike to pass the vote (by reasoning, not reproduced) | `rtl/ctrl/ctrl_copy.sv` |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
 | LUT estimate | 63,080 TRELLIS_COMB on seed 1 of c90f462 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-c90f462-2026-12-25.md` |

@@ -10,6 +10,7 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 | `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, short port stops, port phase drifts, a port A stop with a trace write pending, and the resets suite |
 | `make tb-resets` | Each domain's reset forced at its synchronizer: alone, in traffic, and with a transfer waiting at its end |
 | `make tb-plant-resets` | Passes only if the port monitor catches a record FIFO whose write side is left out of reset |
+| `make tb-plant-order` | Passes only if the write order checks catch a segment write count and a record FIFO pointer that are published a clock before their memory writes |
 | `make tb-full` | Release: SEG_LOG2 12, four pulses 400 us (`full_fits`) and 250 us (`full_rate`) apart, with per-record times in `times.txt` |
 | `make tb-netlist` | The smoke cases on the synthesized netlist (`tests/tb/netlist/`), and a planted mismatch that must fail |
 | `make tb-coverage` | Smoke and directed cases with line coverage of `rtl/` |
@@ -21,6 +22,8 @@ You can run single cases with `python3 tests/tb/run_tb.py --case NAME`, list the
 ## Checks
 
 A run fails on any testbench error, a crash, a time-out, a missing, extra, reordered or different record packet, or a wrong register response. Header packets are compared without their timestamp bytes (8 to 15). Where the model cannot predict a record because it depends on the analyzer's timing (the pulse during which the ADC clock stops, the live pulse while frozen), only the header's pulse number and the record flags that must be set are checked. Mismatches are printed by field name.
+
+Checks bound into the design (`tb_write_order.sv`) watch every count, pointer and finished flag that another clock reads beside a memory written in the writer's clock: the trigger entry and fit event FIFOs, the port B FIFO, the segment write count and half claims, the fit trace buffers' block counts and closed flags, the record FIFO's word pointers and packet counts, and the receive buffer's frame descriptor. At each edge of the writer's clock, the value that the previous edge left may cover only words that the memory has already taken. A packet count may step, and a finished flag or a descriptor may be raised, only while no write waits, because the writer's clock can stop after any edge. A violation fails the run.
 
 The ADC model compares the analyzer's capture output (`core.smp_word`) with the scenario word by word and reports a word that differs or a clock without `smp_valid` after the scenario starts. Until the analyzer's word boundary is known, the ADC sends the small marker pattern (n mod 8) + 1 in normal mode instead of zeros, and the scenario starts in the lane that the marker shows as lane 0. The interlock latency is measured from the pin time of the event sample minus the ADC's assumed 100 ns, and must not exceed 2 us.
 
