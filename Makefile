@@ -22,14 +22,14 @@ $(BUILD)/rtl_files.f: $(RTL) scripts/rtl_files.py
 # lint of the whole top level
 lint: $(BUILD)/rtl_files.f
 	@echo "lint: verilator -Wall on algedi_top"
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/dsp flow/lint.vlt -v $$(yosys-config --datdir)/ecp5/cells_bb.v \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/dsp flow/lint.vlt -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v flow/ecp5_io_cells.v \
 	  -f $(BUILD)/rtl_files.f --top-module algedi_top
 	@echo "lint: clean"
 
 # synthesis, full size unless SEG_LOG2 is given
 synth: $(BUILD)/rtl_files.f
 	@mkdir -p $(BUILD)/synth
-	$(STAGE) synth-$(SEG_LOG2) --inputs $(RTL) flow/synth.tcl flow/global_loads.py --outputs $(BUILD)/synth/algedi.json -- \
+	$(STAGE) synth-$(SEG_LOG2) --inputs $(RTL) flow/synth.tcl flow/ecp5_io_cells.v flow/global_loads.py --outputs $(BUILD)/synth/algedi.json -- \
 	  env TOP=algedi_top FILELIST=$(BUILD)/rtl_files.f OUT=$(BUILD)/synth SEG_LOG2=$(SEG_LOG2) \
 	  sh -c 'yosys -c flow/synth.tcl > $(BUILD)/synth/yosys.log 2>&1 || { tail -40 $(BUILD)/synth/yosys.log; exit 1; }; \
 	    $(PYTHON) flow/global_loads.py $(BUILD)/synth/algedi.json > $(BUILD)/synth/global_loads.log'
@@ -42,6 +42,8 @@ pack: synth
 	$(STAGE) pack --inputs $(BUILD)/synth/algedi.json $(LPF) --outputs $(BUILD)/pack/pack.log -- \
 	  sh -c 'nextpnr-ecp5 $(DEVICE_FLAGS) --json $(BUILD)/synth/algedi.json --lpf $(LPF) --pack-only > $(BUILD)/pack/pack.log 2>&1 || { tail -40 $(BUILD)/pack/pack.log; exit 1; }'
 	@grep -E "(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_IO|EHXPLLL):" $(BUILD)/pack/pack.log
+	@packed=$$(grep -c "IOLOGIC component shell\.g_sram_dq\[" $(BUILD)/pack/pack.log); \
+	  echo "pack: $$packed of 72 SRAM DQ pins take their registers into the I/O logic"; test "$$packed" -eq 72
 
 # place and route of one seed, failing on a missed clock, hold, region or crossing
 PNR_SCRIPTS := flow/pnr.sh flow/regions.py flow/region_repair.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py \

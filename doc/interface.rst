@@ -257,12 +257,15 @@ the sram_clk edge ``c`` that puts a command on the pins.
 
 A write is never issued in the cycle after a read, and a read is issued
 only when neither of the two commands before it was a write. The analyzer
-drives DQ only in cycles that carry write data. A command reaches the
-pins three sram_clk edges after the queue decides it, through two
-triplicated stages. In an sram_clk reset the command pins show a deselect
-from the third edge, because the two commands decided before the reset are
-already in the stages. Those commands and a write already on the pins
-still get their data. Word ``16,384 s + w`` is word ``w`` of
+drives DQ only in cycles that carry write data. Each DQ pin takes its write
+data and its output enable from its own I/O registers, which are released
+(high impedance) from configuration on. A command reaches the pins four
+sram_clk edges after the queue decides it, through three triplicated
+stages, and the readout has the read data eight edges after the decision.
+In an sram_clk reset the command pins show a deselect from the fourth
+edge, because the three commands decided before the reset are already in
+the stages. Those commands and a write already on the pins still get their
+data. Word ``16,384 s + w`` is word ``w`` of
 slot ``s``, as the Analyzer specification gives under Memory layout.
 
 Ethernet frames

@@ -1153,8 +1153,10 @@ checked at every hop.
 
 The segment units' block RAM rows lie far from the SRAM pins. Each drain
 stream therefore reaches the record manager through a register slice and
-then a two-entry FIFO, and each descriptor stream and the fit result
-through a two-entry FIFO alone. A
+then a two-entry FIFO. Each descriptor stream and the fit result pass two
+two-entry FIFOs, one in the core and one in the record manager. The
+manager's acceptance then reaches only its own FIFO, and the offered pulse
+numbers are compared from that FIFO's flops. A
 slice or FIFO passes one word a clock, keeps the order and drives its
 valid and ready from flops (ready is low in reset and in the first clock
 after it), so a record is the same with or without them, and no path runs
@@ -1254,7 +1256,10 @@ matches an open pulse is written to its entry, and one that matches no open
 pulse belongs to a closed pulse and is dropped with its drain data. An item
 whose pulse number fails its parity is taken at once and matches no pulse,
 so an upset number spoils only its own record and never holds back the
-items behind it.
+items behind it. A taken descriptor or fit result is compared with the open
+pulses in the cycle after it is taken, and the registered result is acted
+on a cycle later, so the table and the header writes never wait for a
+compare of 32-bit pulse numbers in the same clock.
 
 Each unit's drain has a busy flag in a single register. A drain word is
 offered only after its descriptor, so a word offered while the unit has
@@ -1779,9 +1784,11 @@ row.
    * - SRAM address, chip enable and write enable outputs
      - the voter and its three register copies, for each of 21 pads
      - seven by seven tiles around the pad's tile, clamped in the same way
-   * - SRAM command stage
-     - the 63 flops of the first of the two triplicated stages
-     - x 6 to 64, y 2 to 26
+   * - SRAM controller
+     - the logic cells of the queue, record manager, readout and header
+       store, and the 63 flops of the first of the three triplicated
+       command stages, except the cells kept beside a pad
+     - x 20 to 80, y 2 to 24
 
 Each copy band is eight rows high, and four rows without copy cells lie
 between two bands (y 43 to 46 and 55 to 58). Left free, the placer spread
@@ -1808,18 +1815,21 @@ edge (x 4 to 121), the oscillator and the SRAM address, control and clock
 pins on the left edge in rows 11 to 44, ADC port A and its control on the
 left edge and port B on the right edge in rows 47 to 92, RGMII on the right
 edge in rows 14 to 44, and the machine interface and the configuration
-flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F) sit
-in the I/O logic of their pins. The SRAM read data registers are fabric
+flash on the bottom edge. The I/O registers (IDDRX2F, IDDRX1F, ODDRX1F,
+and OFS1P3DX and OFS1P3BX for the SRAM write data and DQ enables) sit in
+the I/O logic of their pins. The SRAM read data registers are fabric
 flops, because the read path takes no I/O register, and each is kept within
 three tiles of its pad, as are the voters of the SRAM command outputs and
 their register copies. Placed freely, the read registers lay up to 3.2 ns
 of wire from their pads and the command voters up to 7.75 ns of clock,
 logic and wire, and the read data and command setup margins went negative
-on seeds 2 and 3 of df45872. The first of the two stages that load the
-command copies is kept in the upper left quarter of the die, where the
-data pads pull the queue's arbitration, because the placer put both stages
-beside the command pins when they were free. The second stage and the rest
-of each interface are placed freely.
+on seeds 2 and 3 of df45872. The SRAM controller's logic and the
+first of the three stages that load the command copies are kept in one box
+along the top edge, between the command pins and the Ethernet pins. Placed
+freely, the queue's arbitration followed the readout towards the right
+while the record manager and the first stage lay on the left, and sram_clk
+paths crossed the die in one clock. The later stages and the rest of each
+interface are placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
@@ -1925,8 +1935,9 @@ Clocks
      - 100 MHz
      - PLL CLKOP
      - primary
-     - SRAM controller, segment read, drain, fit engine, records, record
-       FIFO write side
+     - SRAM controller, the DQ write data and enable registers in the I/O
+       logic, segment read, drain, fit engine, records, record FIFO write
+       side
    * - forwarded SRAM clock
      - 100 MHz, 1.5 ns ahead of sram_clk
      - PLL CLKOS3
@@ -2351,7 +2362,7 @@ to the DCCA's input net, which is the same signal on fabric.
        clear. The SRAM and the header store keep their contents, so a
        frozen ring survives. A command on the pins or in the command
        stages when the reset asserts completes with its write data, and the
-       command pins show a deselect from the third edge. The
+       command pins show a deselect from the fourth edge. The
        segment write sides, the fit window writers and the dp_clk side of
        the trigger entry and fit event FIFOs follow the reset through a
        reset synchronizer in dp_clk.
@@ -2622,20 +2633,23 @@ I/O timing budgets
 Each budget adds three kinds of figure. Routed figures are read from a
 routed seed: the arrival at every output pad from its launching clock and
 at the first register from every input pad, from nextpnr's detailed net
-timing, and the clock networks, the input pad routes and the PLL settings
-from the routed netlist through nextpnr's Python interface. Device figures
-are the buffer and I/O register delays of speed grade 8 from the Trellis
-timing database of the device. Assumed figures are those of the external
-parts, the board and the clock networks, and must be replaced by the data
-sheets of the parts chosen, the board's trace delays and the device data
-sheet.
+timing, and the clock networks with their insertion delay to each I/O
+register, the input pad routes, the drivers of each output pad and the PLL
+settings from the routed netlist through nextpnr's Python interface. Device
+figures are the buffer and I/O register delays of speed grade 8 from the
+Trellis timing database of the device. Assumed figures are those of the
+external parts, the board and the clock networks, and must be replaced by
+the data sheets of the parts chosen, the board's trace delays and the
+device data sheet.
 
 You print the budgets of a routed seed with ``python3 scripts/io_budgets.py
 build/pnr/seed1`` (add ``--terms`` for every term). The script reads the
 assumed figures from the table below, fails when any figure cannot be read
-and fails on any negative margin. It runs nextpnr once on the seed's
-``routed.json`` and keeps the clock networks in ``io_clock_tree.json`` next
-to it.
+and fails on any negative margin. It also fails when any of the 72 DQ pads
+is not driven from its own output and tristate registers in the I/O logic,
+because the write data budget then no longer holds. It runs nextpnr once on
+the seed's ``routed.json`` and keeps the clock networks in
+``io_clock_tree.json`` next to it.
 
 nextpnr gives every programmable connection of a primary clock network a
 nominal 0.05 ns, so all registers of one network see nearly the same
@@ -2713,15 +2727,19 @@ assumed outright.
      - 3.2 ns
 
 The device figures used are those of the LVCMOS33 and LVCMOS25 buffers
-(PADDO to PAD, PADDT to PAD and PAD to PADDI), ODDRX1F clock to output,
-the DI setup and hold of IDDRX1F and IDDRX2F, and the hold of a slice
-register. The database gives each as a minimum and a maximum for speed
-grade 8, and the budgets take whichever is worse.
+(PADDO to PAD, PADDT to PAD and PAD to PADDI), ODDRX1F clock to output, the
+clock to output of the I/O logic's output register (CLK to IOLDO) and
+tristate register (CLK to IOLTO), the DI setup and hold of IDDRX1F and
+IDDRX2F, and the hold of a slice register. The database gives each as a
+minimum and a maximum for speed grade 8, and the budgets take whichever is
+worse.
 
 The margins below were read from seeds 1 and 2 of the release run of
 b74ff51 (Release run of b74ff51, 2026-12-25), routed by the committed flow,
-unless a column names another route. All four seeds of that run give the
-same ADC and RGMII margins.
+unless a column names another route. The SRAM table adds seed 1 of the
+first route with the DQ I/O registers (Place and route with the SRAM I/O
+registers, 2026-12-25). All four seeds of that run give the same ADC and
+RGMII margins.
 
 ADC LVDS ports
 ~~~~~~~~~~~~~~
@@ -2756,69 +2774,89 @@ The bus cycle is given under SRAM bus in the Analyzer interface document.
 The address, ``sram_ce_n`` and ``sram_we_n`` registers are triplicated and
 voted straight onto the pins, because a register after the vote would be
 an unprotected copy of every command. Each copy is loaded through a chain
-of two stage copies of its own, the first of which takes the queue's
+of three stage copies of its own, the first of which takes the queue's
 decision, and no vote lies between them. A single upset in any of these
 registers is therefore outvoted, and the route from the queue to the pad
-copies is split into flop-to-flop steps. A command reaches the pins three
+copies is split into flop-to-flop steps. A command reaches the pins four
 sram_clk edges after the queue decides it, and the read tags and the write
 data pipeline are one stage longer for each command stage. On seed 3 of
 16b6544 the chip and write enable copies took the decision logic and that
 route in one clock (10.87 ns). With one stage, seed 2 of 613ae93 placed
 the stage copies beside the pad copies, so the decision still crossed the
-die in one clock. The write data and its output enable
-leave from fabric registers, the forwarded clocks from ODDRX1F on
-sram_clk, and the DQ inputs go straight from the input buffers to a
-register in the controller.
+die in one clock. With two stages, seed 1 of c90f462 placed the first
+stage beside the command pins (x 6), while the arbitration lay at x 61 to
+66, and the path into it took 11.23 ns. The third stage was added so that
+the first stage can stay beside the arbitration and the last beside the
+pins.
+
+The write data and the DQ output enable leave from the I/O logic of each
+DQ pin, an OFS1P3DX for the data and an OFS1P3BX for the enable, which
+drive the pad's data and tristate inputs directly. The queue hands both a
+clock early, and every pin has its own enable register, so an upset in one
+drives or releases one bit of a word, which SECDED corrects. The forwarded
+clocks leave from ODDRX1F on sram_clk, and the DQ inputs go straight from
+the input buffers to a register in the controller.
 
 Times are counted from the sram_clk edge at the PLL. The forwarded clock
 reaches the SRAM through its primary network, the ODDRX1F (0.739 to 0.743
 ns), the output buffer (1.819 to 2.193 ns) and the trace, 3.308 to 3.686 ns
 after its own edge. CLKOS3 puts that edge 1.5 ns ahead, so on seeds 1 and 2
-the clock reaches the SRAM 1.808 to 2.186 ns after the sram_clk edge.
-A command or write data bit reaches it through the launching
-register's clock, the routed arrival at the pad (register, voter and
-route), the output buffer and the trace. Read data leave the SRAM at its
-clock plus its clock-to-output time and are taken by the next sram_clk
-edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
-``pll_jitter``, the hold rows the first two.
+the clock reaches the SRAM 1.808 to 2.186 ns after the sram_clk edge. A
+command bit reaches it through the launching register's clock, the routed
+arrival at the pad (register, voter and route), the output buffer and the
+trace. A write data bit reaches it through sram_clk's insertion delay to
+its I/O logic, the output register (1.018 ns), the output buffer and the
+trace, and a DQ enable through the tristate register (0.763 ns) and the
+tristate buffer (2.113 to 2.542 ns) instead, so neither depends on the
+placement. Read data leave the SRAM at its clock plus its clock-to-output
+time and are taken by the next sram_clk edge. The setup rows subtract
+``clock_tree_skew``, ``board_skew`` and ``pll_jitter``, the hold rows the
+first two.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 14 14 14 16
 
    * - Path
      - Seed 2 of b9ffdb4, clock with sram_clk
      - Seed 3 of b9ffdb4, clock with sram_clk
      - Seed 1 of b74ff51, clock 1.5 ns ahead
      - Seed 2 of b74ff51, clock 1.5 ns ahead
+     - Seed 1 with the DQ I/O registers, clock 1.5 ns ahead
    * - Command setup at the SRAM
      - 2.086 ns
      - 2.782 ns
      - 3.557 ns
      - 4.263 ns
+     - 4.000 ns
    * - Command hold at the SRAM
      - 2.157 ns
      - 2.130 ns
      - 1.374 ns
      - 1.374 ns
+     - 1.242 ns
    * - Write data setup at the SRAM
      - 3.758 ns
      - 3.110 ns
      - 1.682 ns
      - 1.883 ns
+     - 5.953 ns
    * - Write data hold at the SRAM
      - -0.769 ns
      - -0.770 ns
      - 0.731 ns
      - 0.731 ns
+     - 0.701 ns
    * - Read data setup at the fabric register
      - -0.419 ns
      - -0.692 ns
      - 1.539 ns
      - 1.552 ns
+     - 1.668 ns
    * - Read data hold at the fabric register
      - 5.669 ns
      - 5.666 ns
+     - 4.160 ns
      - 4.160 ns
      - 4.160 ns
    * - Bus release, read then write after the idle cycle
@@ -2826,6 +2864,7 @@ edge. The setup rows subtract ``clock_tree_skew``, ``board_skew`` and
      - 8.381 ns
      - 9.631 ns
      - 9.886 ns
+     - 8.840 ns
 
 With the forwarded clock in phase with sram_clk, two margins were negative
 on both seeds of b9ffdb4. The write data hold failed because a DQ output
@@ -2838,18 +2877,23 @@ input buffer (0.97 ns) and the routed path to the capture register (up to
 stayed positive because the voter and the route from the SRAM controller to
 the left edge took 3.9 to 5.7 ns.
 
-A forwarded clock that leads sram_clk by 1.5 ns adds 1.5 ns to both
-failing margins and to the command hold, and takes 1.5 ns from the setup
-margins at the SRAM and the read data hold. The PLL's fourth output gives
-it (CLKOS3, divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk,
-which is 1.5 ns before its next edge), on a primary network, and every
-SRAM margin of seeds 1 and 2 is positive. The read data registers and the
-command voters are held beside their pads (see Floorplan). Between the two
-seeds the read data margins differ by less than 0.02 ns and the command
-hold not at all, while the command setup differs by 0.706 ns. The write
-data registers and their output enable are placed freely, and their setup
-at the SRAM varies most from seed to seed. It is 1.682 ns on seed 1 and
-1.883 ns on seed 2, but -0.273 ns on seed 4, which fails that budget.
+A forwarded clock that leads sram_clk by 1.5 ns adds 1.5 ns to both failing
+margins and to the command hold, and takes 1.5 ns from the setup margins at
+the SRAM and the read data hold. The PLL's fourth output gives it (CLKOS3,
+divider 5, CPHASE 8, FPHASE 2, that is 8.5 ns after sram_clk, which is 1.5
+ns before its next edge), on a primary network, and every SRAM margin of
+seeds 1 and 2 is positive. The read data registers and the command voters
+are held beside their pads (see Floorplan). Between the two seeds the read
+data margins differ by less than 0.02 ns and the command hold not at all,
+while the command setup differs by 0.706 ns. Up to c90f462 the write data
+registers and their output enable were fabric flops placed freely, and
+their setup at the SRAM varied most from seed to seed, from 1.883 ns on
+seed 2 of b74ff51 to -0.273 ns on its seed 4 and -1.324 ns on seed 4 of
+c90f462. In the I/O logic the write data setup and hold do not depend on
+the placement. Because the data now leave their I/O register as the
+forwarded clock leaves its ODDRX1F, the write data hold rests on the
+clock's 1.5 ns lead, and with the clock in phase with sram_clk it would be
+about -0.8 ns.
 
 RGMII
 ~~~~~

@@ -180,10 +180,18 @@ for unit, (pattern, kind, rows) in UNIT_SITES.items():
 # data setup margin went negative. Each register gets a box of tiles around
 # its own pad's tile, clamped inside the logic tiles. With boxes of five by
 # five tiles the static placer's strict legalisation ran without end on two
-# of four seeds, twice, and with seven by seven it did not.
-PAD_REGISTERS = re.compile(r"sram_dq\[\d+\]\$tr_io")
+# of four seeds, twice, and with seven by seven it did not. Pads are found
+# by their pin's net, because a pad cell of the design's own BB keeps the
+# instance name.
+PAD_REGISTERS = re.compile(r"sram_dq\[\d+\]")
 PAD_REACH = 3
 TILE_LOCATION = re.compile(r"X(\d+)/Y(\d+)/")
+
+
+def pin_of(cell):
+    """Return the name of the pin net on a pad cell's B port, or an empty string."""
+    net = cell.ports["B"].net if "B" in cell.ports else None
+    return net.name if net is not None else ""
 
 
 def logic_span(axis):
@@ -200,7 +208,7 @@ def logic_span(axis):
 x_span, y_span = logic_span("x"), logic_span("y")
 boxes = {}
 for item in list(ctx.cells):
-    if item.second.type != "TRELLIS_IO" or not PAD_REGISTERS.fullmatch(item.first):
+    if item.second.type != "TRELLIS_IO" or not PAD_REGISTERS.fullmatch(pin_of(item.second)):
         continue
     attributes = {entry.first: str(entry.second) for entry in list(item.second.attrs)}
     found = TILE_LOCATION.match(attributes.get("BEL", ""))
@@ -218,10 +226,10 @@ for item in list(ctx.cells):
 # copies beside the pads too. Placed freely, they put up to 7.75 ns of
 # clock, logic and wire in front of a pad on seed 3 of df45872, and the
 # command setup margin went negative.
-COMMAND_PADS = re.compile(r"sram_(addr\[\d+\]|ce_n|we_n)\$tr_io")
+COMMAND_PADS = re.compile(r"sram_(addr\[\d+\]|ce_n|we_n)")
 commands = 0
 for item in list(ctx.cells):
-    if item.second.type != "TRELLIS_IO" or not COMMAND_PADS.fullmatch(item.first):
+    if item.second.type != "TRELLIS_IO" or not COMMAND_PADS.fullmatch(pin_of(item.second)):
         continue
     attributes = {entry.first: str(entry.second) for entry in list(item.second.attrs)}
     found = TILE_LOCATION.match(attributes.get("BEL", ""))
@@ -256,22 +264,28 @@ for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
     ctx.constrainCellToRegion(name, region)
 print(f"floorplan: {len(boxes)} SRAM read registers, command voters and copies within {PAD_REACH} tiles of their pads")
 
-# Keep the first SRAM command stage in the upper left quarter, where the
-# data pads along the top edge pull the queue's arbitration. Placed freely,
-# both stages went beside the command pins on the left edge on seed 4 of
-# 9e67ca3, while the arbitration lay at x 50 to 59 along the top, and the
-# decision still crossed the die to them in one clock (4.0 ns of route). The
-# second stage and the pin copies take the rest of the way to the pins in
-# flop-to-flop steps.
+# Keep the SRAM controller's own logic and the first command stage in one
+# box along the top edge, between the command pins on the left edge and the
+# Ethernet on the right. Placed freely, the queue's arbitration followed the
+# readout to x 77 to 84 on seed 1 of the I/O register route, outside the
+# first stage's box, and the decision crossed the die to that stage in one
+# clock (4.24 ns of route), while the record manager lay at x 4 to 65. The
+# later stages and the pin copies take the rest of the way to the pins in
+# flop-to-flop steps. Only logic cells are boxed, because the box holds no
+# block RAM row of its own, and cells already held beside a pad stay there.
 COMMAND_STAGE = re.compile(r"\.queue\.(address|control)_copies\.g_stage\[\d\]\.g_step\[0\]\.")
-COMMAND_STAGE_BOX = (6, 2, 64, 26)
+CONTROLLER = re.compile(r"^core\.sram\.(queue|manager|readout|headers)\.")
+CONTROLLER_BOX = (20, 2, 80, 24)
 stage_cells = [item.first for item in list(ctx.cells)
                if item.second.type == "TRELLIS_FF" and COMMAND_STAGE.search(item.first)]
+if stage_cells and len(stage_cells) != 3 * 21:
+    raise RuntimeError(f"floorplan: {len(stage_cells)} first command stage flops found, {3 * 21} expected")
+controller_cells = [item.first for item in list(ctx.cells)
+                    if item.second.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+                    and CONTROLLER.search(item.first) and item.first not in boxes]
 if stage_cells:
-    if len(stage_cells) != 3 * 21:
-        raise RuntimeError(f"floorplan: {len(stage_cells)} first command stage flops found, {3 * 21} expected")
-    ctx.createRectangularRegion("sram_command_stage", *COMMAND_STAGE_BOX)
-    for name in stage_cells:
-        ctx.constrainCellToRegion(name, "sram_command_stage")
-print(f"floorplan: {len(stage_cells)} first command stage flops in x {COMMAND_STAGE_BOX[0]}-{COMMAND_STAGE_BOX[2]}, "
-      f"y {COMMAND_STAGE_BOX[1]}-{COMMAND_STAGE_BOX[3]}")
+    ctx.createRectangularRegion("sram_controller", *CONTROLLER_BOX)
+    for name in sorted(set(stage_cells) | set(controller_cells)):
+        ctx.constrainCellToRegion(name, "sram_controller")
+print(f"floorplan: {len(stage_cells)} first command stage flops and {len(controller_cells)} SRAM controller cells "
+      f"in x {CONTROLLER_BOX[0]}-{CONTROLLER_BOX[2]}, y {CONTROLLER_BOX[1]}-{CONTROLLER_BOX[3]}")

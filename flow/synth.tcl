@@ -7,9 +7,10 @@ set filelist $::env(FILELIST)
 set out $::env(OUT)
 set seg_log2 $::env(SEG_LOG2)
 
-# read the design, with the ECP5 primitives as black boxes where yosys keeps them
+# Read the design with the ECP5 primitives as black boxes. The I/O cells
+# that cells_bb.v lacks are declared in the flow, and synth_ecp5 maps them.
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang --best-effort-hierarchy --empty-blackboxes $primitives -f $filelist -I rtl/dsp --top $top -G SEG_LOG2=$seg_log2
+read_slang --best-effort-hierarchy --empty-blackboxes $primitives flow/ecp5_io_cells.v -f $filelist -I rtl/dsp --top $top -G SEG_LOG2=$seg_log2
 
 # map to ECP5 without wide LUT muxes
 synth_ecp5 -nowidelut -top $top -json $out/algedi.json

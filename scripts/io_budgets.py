@@ -90,6 +90,8 @@ def read_device(path):
         "obuf_25": path_delay("PIO:IOTYPE=LVCMOS25", "PADDO", "PAD"),
         "ibuf_25": path_delay("PIO:IOTYPE=LVCMOS25", "PAD", "PADDI"),
         "oddr_out": path_delay("IOLOGIC:MODE=ODDRX1F", "CLK", "IOLDO"),
+        "oreg_out": path_delay("IOLOGIC:MODE=OREG", "CLK", "IOLDO"),
+        "tsreg_out": path_delay("IOLOGIC:MODE=TSREG", "CLK", "IOLTO"),
         "iddr1_setup": check("IOLOGIC:MODE=IDDRX1F", "DI", "setup"),
         "iddr1_hold": check("IOLOGIC:MODE=IDDRX1F", "DI", "hold"),
         "iddr2_setup": check("IOLOGIC:MODE=IDDRX2F", "DI", "setup"),
@@ -115,11 +117,11 @@ def arrivals(report, cell_pattern, port, count, what):
     return min(v[0] for v in found.values()), max(v[1] for v in found.values()), found
 
 
-def pad_loads(tree, pad_pattern, count, what):
-    """Return [min, max] routed delay from every matching input pad to its loads."""
+def pad_loads(tree, pin_pattern, count, what):
+    """Return [min, max] routed delay from the input pad of every matching pin to its loads."""
     found = {}
     for pad, entry in tree["input_pads"].items():
-        if re.fullmatch(pad_pattern, pad):
+        if re.fullmatch(pin_pattern, entry.get("pin", "")):
             if not entry["loads"]:
                 raise MissingFigure(f"{what}: {pad} drives nothing")
             delays = [load["delay_ns"] for load in entry["loads"]]
@@ -127,6 +129,34 @@ def pad_loads(tree, pad_pattern, count, what):
     if len(found) != count:
         raise MissingFigure(f"{what}: {len(found)} of {count} input pads in the clock tree file")
     return min(v[0] for v in found.values()), max(v[1] for v in found.values())
+
+
+def output_registers(tree, pin_pattern, count, what):
+    """Return the I/O logic cell of every matching pin whose pad takes data and tristate from its registers."""
+    if "output_pads" not in tree:
+        raise MissingFigure("the clock tree file has no output pads")
+    cells = {}
+    faults = []
+    for pin, entry in sorted(tree["output_pads"].items()):
+        if not re.fullmatch(pin_pattern, pin):
+            continue
+        drivers = entry["drivers"]
+        data, tristate = drivers.get("IOLDO"), drivers.get("IOLTO")
+        fabric = [f"{port} from {drivers[port]['cell']}" for port in ("I", "T") if port in drivers]
+        if fabric:
+            faults.append(f"{pin} is driven from the fabric ({', '.join(fabric)})")
+        elif data is None or tristate is None or data["cell"] != tristate["cell"]:
+            faults.append(f"{pin} lacks an I/O logic cell with both output registers")
+        elif data["modes"].get("OUTREG.OUTREGMODE") != "FF" or data["modes"].get("TSREG.OUTREGMODE") != "FF":
+            faults.append(f"{pin} I/O logic {data['cell']} is not in register mode ({data['modes']})")
+        else:
+            cells[pin] = data["cell"]
+    if faults:
+        raise MissingFigure(f"{what}: {len(faults)} pads not driven from their I/O registers, "
+                            f"{'; '.join(faults[:3])}{' and more' if len(faults) > 3 else ''}")
+    if len(cells) != count:
+        raise MissingFigure(f"{what}: {len(cells)} of {count} pads driven from their I/O registers")
+    return cells
 
 
 def clock_network(tree, source):
@@ -257,9 +287,9 @@ def budgets(report, tree, device, assumed):
     def adc():
         bit = 1000 / TARGETS_MHZ["dp_clk"] / 4
         for port in "ab":
-            pattern = rf"adc_{port}_data\[\d+\]\$tr_io"
+            pattern = rf"adc_{port}_data\[\d+\]"
             low, high = pad_loads(tree, pattern, 12, f"ADC port {port.upper()} pads")
-            inner_low, inner_high, _ = arrivals(report, pattern + r"\$IOL", "DI", 12,
+            inner_low, inner_high, _ = arrivals(report, pattern + r"\$tr_io\$IOL", "DI", 12,
                                                 f"ADC port {port.upper()} delay lines")
             spread = (high + inner_high) - (low + inner_low)
             result.add(f"ADC port {port.upper()}", "eye left for training, against a 16-tap run", [
@@ -296,10 +326,28 @@ def budgets(report, tree, device, assumed):
             return ff_low + low + buffer[0] + trace, ff_high + high + buffer[1] + trace
 
         command = at_sram(r"sram_(addr\[\d+\]|ce_n|we_n)\$tr_io", "I", 21, "SRAM command pads", device["obuf_33"])
-        write = at_sram(r"sram_dq\[\d+\]\$tr_io", "I", 72, "SRAM write data pads", device["obuf_33"])
-        enable = at_sram(r"sram_dq\[\d+\]\$tr_io", "T", 72, "SRAM DQ output enables", device["tbuf_33"])
-        for name, (low, high) in (("command", command),
-                                  ("write data", (min(write[0], enable[0]), max(write[1], enable[1])))):
+        paths = [("command", command)]
+
+        # write data and enable leave the pins' own I/O registers on sram_clk
+        write = enable = None
+        try:
+            registers = output_registers(tree, r"sram_dq\[\d+\]", 72, "SRAM write data")
+            network_name, network = clock_network(tree, "sram_clk")
+            missing = sorted(pin for pin, cell in registers.items() if cell not in network["io_sinks"])
+            if missing:
+                raise MissingFigure(f"SRAM write data: {len(missing)} DQ I/O registers not clocked by {network_name}, "
+                                    f"{missing[0]} the first")
+            insertion = [network["io_sinks"][cell] for cell in registers.values()]
+            step(f"SRAM DQ I/O registers, sram_clk insertion {min(insertion):.3f} to {max(insertion):.3f} ns")
+            write = (min(insertion) + device["oreg_out"][0] + device["obuf_33"][0] + trace,
+                     max(insertion) + device["oreg_out"][1] + device["obuf_33"][1] + trace)
+            enable = (min(insertion) + device["tsreg_out"][0] + device["tbuf_33"][0] + trace,
+                      max(insertion) + device["tsreg_out"][1] + device["tbuf_33"][1] + trace)
+            paths.append(("write data", (min(write[0], enable[0]), max(write[1], enable[1]))))
+        except MissingFigure as error:
+            result.missing.append(("SRAM write data", str(error)))
+
+        for name, (low, high) in paths:
             result.add("SRAM", f"{name} setup at the SRAM", [
                 ("period", period), ("forwarded clock at the SRAM, earliest", clock_low),
                 (f"{name} at the SRAM, latest", -high), ("SRAM setup (assumed)", -figure("sram_setup")),
@@ -311,7 +359,7 @@ def budgets(report, tree, device, assumed):
                 ("board skew (assumed)", -board_skew)])
 
         # read data leave at the forwarded clock and are taken one period later
-        read_low, read_high = pad_loads(tree, r"sram_dq\[\d+\]\$tr_io", 72, "SRAM read data")
+        read_low, read_high = pad_loads(tree, r"sram_dq\[\d+\]", 72, "SRAM read data")
         register_setup = setup_of(report, "sram_clk")
         result.add("SRAM", "read data setup at the fabric register", [
             ("period", period), ("capture clock, earliest", ff_low),
@@ -326,10 +374,11 @@ def budgets(report, tree, device, assumed):
             ("input buffer (device)", device["ibuf_33"][0]), ("pad to register (routed)", read_low),
             ("capture clock, latest", -ff_high), ("register hold (device)", -device["slice_hold"]),
             ("clock tree skew (assumed)", -skew), ("board skew (assumed)", -board_skew)])
-        result.add("SRAM", "bus release, read then write after the idle cycle", [
-            ("period", period), ("DQ driven at the SRAM, earliest", enable[0]),
-            ("forwarded clock at the SRAM, latest", -clock_high),
-            ("SRAM clock to high impedance (assumed)", -figure("sram_clock_to_high_z"))])
+        if enable is not None:
+            result.add("SRAM", "bus release, read then write after the idle cycle", [
+                ("period", period), ("DQ driven at the SRAM, earliest", enable[0]),
+                ("forwarded clock at the SRAM, latest", -clock_high),
+                ("SRAM clock to high impedance (assumed)", -figure("sram_clock_to_high_z"))])
 
     # RGMII transmit: TXC against the data at the PHY pins
     def rgmii_transmit():
@@ -360,7 +409,7 @@ def budgets(report, tree, device, assumed):
     # RGMII receive: RXC through the primary network against the data into IDDRX1F
     def rgmii_receive():
         board_skew = figure("board_skew")
-        low, high = pad_loads(tree, r"rgmii_(rxd\[\d\]|rx_ctl)\$tr_io", 5, "RGMII receive pads")
+        low, high = pad_loads(tree, r"rgmii_(rxd\[\d\]|rx_ctl)", 5, "RGMII receive pads")
         result.add("RGMII", "receive setup at IDDRX1F", [
             ("data valid before RXC (assumed)", figure("phy_rx_valid_before")),
             ("RXC pin to IDDRX1F, earliest (assumed)", figure("rx_clock_insertion_min")),
@@ -414,7 +463,7 @@ def main():
         step(f"reading {tree_path}")
         with open(tree_path, encoding="utf-8") as handle:
             tree = json.load(handle)
-        for key in ("clocks", "plls", "input_pads"):
+        for key in ("clocks", "plls", "input_pads", "output_pads"):
             if key not in tree:
                 raise MissingFigure(f"{tree_path} has no {key}")
 

@@ -114,6 +114,11 @@ for item in list(ctx.cells):
             outputs[port] = net.name
     plls[item.first] = {"params": params, "attrs": attrs, "outputs": outputs}
 
+def pin_of(cell):
+    net = port_net(cell, "B")
+    return net.name if net is not None else ""
+
+
 # routed delay from each input pad to its loads
 pads = {}
 for item in list(ctx.cells):
@@ -127,8 +132,32 @@ for item in list(ctx.cells):
     for user in net.users:
         loads.append({"cell": user.cell.name, "port": str(user.port), "type": str(user.cell.type),
                       "delay_ns": ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))})
-    pads[item.first] = {"net": net.name, "loads": loads}
+    pads[item.first] = {"pin": pin_of(cell), "net": net.name, "loads": loads}
+
+# what drives each output pad, the fabric on I and T or I/O logic on IOLDO and IOLTO
+outputs = {}
+for item in list(ctx.cells):
+    cell = item.second
+    if str(cell.type) != "TRELLIS_IO":
+        continue
+    drivers = {}
+    for port in ("I", "T", "IOLDO", "IOLTO"):
+        net = port_net(cell, port)
+        if net is None or net.driver.cell is None:
+            continue
+        driver = net.driver.cell
+        entry = {"cell": driver.name, "port": str(net.driver.port), "type": str(driver.type)}
+        if "IOLOGIC" in entry["type"]:
+            params = {str(p.first): str(p.second) for p in list(driver.params)}
+            entry["modes"] = {key: params[key] for key in ("MODE", "OUTREG.OUTREGMODE", "TSREG.OUTREGMODE") if key in params}
+            clock = port_net(driver, "CLK")
+            entry["clock"] = clock.name if clock is not None else None
+        drivers[port] = entry
+    if drivers:
+        outputs[pin_of(cell) or item.first] = {"cell": item.first, "drivers": drivers}
 
 with open(out_path, "w") as handle:
-    json.dump({"clocks": clocks, "plls": plls, "input_pads": pads}, handle, indent=1, sort_keys=True)
-print(f"io_clock_tree: {len(clocks)} clock networks, {len(plls)} PLLs and {len(pads)} input pads written to {out_path}")
+    json.dump({"clocks": clocks, "plls": plls, "input_pads": pads, "output_pads": outputs}, handle, indent=1,
+              sort_keys=True)
+print(f"io_clock_tree: {len(clocks)} clock networks, {len(plls)} PLLs, {len(pads)} input pads and {len(outputs)} "
+      f"output pads written to {out_path}")

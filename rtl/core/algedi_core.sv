@@ -33,7 +33,7 @@ module algedi_core
   input  logic              adc_spi_sdio_in,
   output logic              adc_reset_n,
 
-  // SRAM bus, sram_clk
+  // SRAM bus, sram_clk, write data and enable before their I/O registers
   output logic [18:0]       sram_addr,
   output logic              sram_we_n,
   output logic              sram_ce_n,

@@ -32,7 +32,7 @@ module io_shell (
   input  logic              adc_spi_sdio_oe,
   output logic              adc_spi_sdio_in,
 
-  // SRAM data and clocks
+  // SRAM data and clocks, write data and enable a clock ahead of the pins
   inout  wire  [71:0]       sram_dq,
   input  logic [71:0]       sram_dq_out,
   input  logic              sram_dq_oe,
@@ -73,6 +73,8 @@ module io_shell (
   logic [11:0] adc_b_delayed;
   logic rx_ctl_rise;
   logic rx_ctl_fall;
+  logic [71:0] sram_dq_data;
+  logic [71:0] sram_dq_tristate;
 
   // control clock straight from the oscillator pin
   assign ctrl_clk = osc_50m;
@@ -200,20 +202,32 @@ module io_shell (
     );
   end
 
-  // Bidirectional pins are written as tristate drivers, which synthesis turns
-  // into the pin's own output enable. The BB cell is not used because the
-  // primitive library that the flow reads has no black box for it.
+  // Slow bidirectional pins are written as tristate drivers, which synthesis
+  // turns into the pin's own output enable.
   assign adc_spi_sdio = adc_spi_sdio_oe ? adc_spi_sdio_out : 1'bz;
   assign adc_spi_sdio_in = adc_spi_sdio;
 
   assign eth_mdio = eth_mdio_oe ? eth_mdio_out : 1'bz;
   assign eth_mdio_in = eth_mdio;
 
+  // SRAM data pins, write data and enable registered in each pin's I/O cell.
+  // A register must drive its BB directly, since an inverter keeps it in the
+  // fabric, and both registers of a cell share clock enable and reset, so
+  // the data register loads in every cycle. Each pin has its own enable
+  // register, so an upset drives or releases one bit, which SECDED corrects.
+  // The enable registers come up released from the GSR at configuration and,
+  // like the write pipeline, are never reset.
   for (genvar bit_index = 0; bit_index < 72; bit_index++) begin : g_sram_dq
-    assign sram_dq[bit_index] = sram_dq_oe ? sram_dq_out[bit_index] : 1'bz;
-  end
+    OFS1P3DX #(.GSR("ENABLED")) data_register (
+      .D(sram_dq_out[bit_index]), .SP(1'b1), .SCLK(sram_clk), .CD(1'b0), .Q(sram_dq_data[bit_index])
+    );
 
-  assign sram_dq_in = sram_dq;
+    OFS1P3BX #(.GSR("ENABLED")) tristate_register (
+      .D(!sram_dq_oe), .SP(1'b1), .SCLK(sram_clk), .PD(1'b0), .Q(sram_dq_tristate[bit_index])
+    );
+
+    BB pad (.I(sram_dq_data[bit_index]), .T(sram_dq_tristate[bit_index]), .O(sram_dq_in[bit_index]), .B(sram_dq[bit_index]));
+  end
 
   // forwarded SRAM clocks
   for (genvar index = 0; index < 2; index++) begin : g_sram_clock

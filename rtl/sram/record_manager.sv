@@ -55,6 +55,7 @@ module record_manager
     WRITE_DESC_WAIT,
     WRITE_DESC_MATCH,
     WRITE_DESC,
+    WRITE_FIT_WAIT,
     WRITE_FIT_MATCH,
     WRITE_FIT
   } write_state_t;
@@ -137,7 +138,12 @@ module record_manager
   fit_result_t      held_fit;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [1:0]       offer_valid;
+  logic [1:0]       offer_ready;
   seg_desc_t [1:0]  offered;
+  logic             fit_offer_valid;
+  logic             fit_offer_ready;
+  fit_result_t      fit_offer;
   logic [1:0]       desc_steady;
   logic [1:0]       desc_take;
   logic             fit_steady;
@@ -157,7 +163,7 @@ module record_manager
   logic             fit_index;
   logic             fit_edge;
   logic             held_edge;
-  logic             fit_match;
+  logic             fit_match, fit_match_now;
   logic             complete_any;
   logic             complete_index;
 
@@ -216,9 +222,38 @@ module record_manager
     .voted    (pending_frozen)
   );
 
-  // Read the offered descriptors through a packed copy, because Icarus cannot
-  // select a member of an unpacked array element.
-  assign offered = {desc[1], desc[0]};
+  // Take each descriptor stream and the fit result into a FIFO of its own,
+  // so the acceptance reaches no slice in the core and the offered items are
+  // compared from these FIFOs' flops. The descriptors are read through a
+  // packed copy, because Icarus cannot select a member of an unpacked array
+  // element.
+  for (genvar unit = 0; unit < 2; unit++) begin : g_desc_in
+    seg_desc_t item;
+
+    stream_fifo2 #(.WIDTH($bits(seg_desc_t))) desc_fifo (
+      .clk       (sram_clk),
+      .rst       (sram_rst),
+      .in_valid  (desc_valid[unit]),
+      .in_ready  (desc_ready[unit]),
+      .in_data   (desc[unit]),
+      .out_valid (offer_valid[unit]),
+      .out_ready (offer_ready[unit]),
+      .out_data  (item)
+    );
+
+    assign offered[unit] = item;
+  end
+
+  stream_fifo2 #(.WIDTH($bits(fit_result_t))) fit_fifo (
+    .clk       (sram_clk),
+    .rst       (sram_rst),
+    .in_valid  (fit_valid),
+    .in_ready  (fit_ready),
+    .in_data   (fit),
+    .out_valid (fit_offer_valid),
+    .out_ready (fit_offer_ready),
+    .out_data  (fit_offer)
+  );
 
   assign unit_frozen[0] = frozen_at(frozen, offered[0].pulse, freeze_pulse);
   assign unit_frozen[1] = frozen_at(frozen, offered[1].pulse, freeze_pulse);
@@ -268,7 +303,7 @@ module record_manager
   // no pulse, because an upset number must not wait for a later pulse.
   assign desc_bad[0] = ^{offered[0].pulse, offered[0].pulse_parity};
   assign desc_bad[1] = ^{offered[1].pulse, offered[1].pulse_parity};
-  assign fit_bad = ^{fit.pulse, fit.pulse_parity};
+  assign fit_bad = ^{fit_offer.pulse, fit_offer.pulse_parity};
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin
     if (sram_rst) begin
@@ -279,23 +314,23 @@ module record_manager
       fit_take <= 1'b0;
     end else begin
       for (int unit = 0; unit < 2; unit++) begin
-        desc_steady[unit] <= desc_valid[unit] && table_quiet && !pending_valid && !pulse_valid
+        desc_steady[unit] <= offer_valid[unit] && table_quiet && !pending_valid && !pulse_valid
                           && !accept_desc && !accept_fit;
         desc_take[unit] <= desc_bad[unit] || !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
         frozen_seen[unit] <= unit_frozen[unit];
       end
-      fit_steady <= fit_valid && table_quiet && !pending_valid && !pulse_valid && !accept_desc && !accept_fit;
-      fit_take <= fit_bad || !ahead_of(newest_known, fit.pulse, newest_pulse);
+      fit_steady <= fit_offer_valid && table_quiet && !pending_valid && !pulse_valid && !accept_desc && !accept_fit;
+      fit_take <= fit_bad || !ahead_of(newest_known, fit_offer.pulse, newest_pulse);
     end
   end
 
   // An item is steady if it was offered in an idle cycle that took nothing,
   // had no pulse report waiting or arriving and no pulse to complete. It is
-  // still offered, because a slice on sram_clk and sram_rst keeps its valid
-  // until it is taken, and the table is still idle. The unit, the fit's turn
-  // and the acceptance are picked from these registered terms and the
-  // state alone, which keeps the slices' flops and the table's completion
-  // logic, placed apart, out of the ready and the table enables.
+  // still offered, because its FIFO keeps its valid until it is taken, and
+  // the table is still idle. The unit, the fit's turn and the acceptance are
+  // picked from these registered terms and the state alone, which keeps the
+  // FIFOs' flops and the table's completion logic out of the ready and the
+  // table enables.
   for (genvar unit = 0; unit < 2; unit++) begin : g_candidate
     assign desc_candidate[unit] = desc_steady[unit] && desc_take[unit] && !drain_busy[unit] && !drain_flush[unit];
   end
@@ -308,10 +343,10 @@ module record_manager
       accept_desc = desc_candidate[0] || desc_candidate[1];
   end
 
-  // Match a held descriptor against the open pulses in the cycle after
-  // intake, and act on the registered result a cycle later. Nothing writes
-  // the table or the held descriptor in between.
-  assign accept_item = desc[accept_unit];
+  // Match a held descriptor or fit against the open pulses in the cycle
+  // after intake, and act on the registered result a cycle later. Nothing
+  // writes the table or the held items in between.
+  assign accept_item = offered[accept_unit];
   assign desc_index = held_desc.pulse[0];
   assign desc_match_now = open_valid[desc_index] && open_pulse[desc_index] == held_desc.pulse
                        && !got_desc[desc_index][held_unit] && !(^{held_desc.pulse, held_desc.pulse_parity});
@@ -321,20 +356,22 @@ module record_manager
     if (sram_rst) begin
       desc_match <= 1'b0;
       desc_data <= 1'b0;
+      fit_match <= 1'b0;
     end else begin
       desc_match <= desc_match_now;
       desc_data <= desc_data_now;
+      fit_match <= fit_match_now;
     end
   end
   assign desc_entry = open_entry[desc_index];
-  assign desc_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
+  assign offer_ready = {accept_desc && accept_unit, accept_desc && !accept_unit};
 
   assign accept_fit = running && write_state == WRITE_IDLE && desc_candidate == '0 && fit_steady && fit_take;
-  assign fit_edge = fit.edge_type;
+  assign fit_edge = fit_offer.edge_type;
   assign fit_index = held_fit.pulse[0];
-  assign fit_match = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
-                  && !got_fit[fit_index][held_edge] && !(^{held_fit.pulse, held_fit.pulse_parity});
-  assign fit_ready = accept_fit;
+  assign fit_match_now = open_valid[fit_index] && open_pulse[fit_index] == held_fit.pulse
+                      && !got_fit[fit_index][held_edge] && !(^{held_fit.pulse, held_fit.pulse_parity});
+  assign fit_offer_ready = accept_fit;
 
   // A steady item holds back the report and completion branches, which then
   // need no acceptance term, so the table's wide enables start at flops. A
@@ -410,7 +447,7 @@ module record_manager
           // Hold the offered fit and descriptor in every idle cycle. They are
           // read only in the states that their acceptance leads to, and
           // loading them without it keeps the handshakes off their enables.
-          held_fit <= fit;
+          held_fit <= fit_offer;
           held_edge <= fit_edge;
           held_desc <= accept_item;
           held_unit <= accept_unit;
@@ -419,7 +456,7 @@ module record_manager
           // waits for the next idle cycle. The acceptance needs a steady
           // item, so the branches below never meet an accepted one.
           if (accept_desc) write_state <= WRITE_DESC_WAIT;
-          if (accept_fit) write_state <= WRITE_FIT_MATCH;
+          if (accept_fit) write_state <= WRITE_FIT_WAIT;
           if (pending_ready && !item_steady) begin
             write_index <= pending_index;
             if (pending_repeat && (pending_same || !pending_restart)) begin
@@ -489,6 +526,7 @@ module record_manager
             drain_offset[held_unit] <= '0;
           end
         end
+        WRITE_FIT_WAIT: write_state <= WRITE_FIT_MATCH;
         WRITE_FIT_MATCH: begin
           write_index <= fit_index;
           write_count <= '0;
@@ -583,7 +621,7 @@ module record_manager
   // drain without a write. A drain word follows its descriptor within a few
   // cycles, so clear a busy or flush flag that sees no word for 255 cycles.
   for (genvar unit = 0; unit < 2; unit++) begin : g_repair
-    assign drain_stray[unit] = drain_valid[unit] && !drain_busy[unit] && !drain_flush[unit] && !desc_valid[unit]
+    assign drain_stray[unit] = drain_valid[unit] && !drain_busy[unit] && !drain_flush[unit] && !offer_valid[unit]
                             && !((write_state == WRITE_DESC_WAIT || write_state == WRITE_DESC_MATCH)
                                  && held_unit == 1'(unit));
     assign drain_odd[unit] = (drain_busy[unit] || drain_flush[unit]) && !drain_valid[unit];

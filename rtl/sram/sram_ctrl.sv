@@ -41,7 +41,7 @@ module sram_ctrl
   output logic           rec_last,
   output logic [15:0]    rec_bytes,
 
-  // SRAM bus
+  // SRAM bus, write data and enable a clock ahead of the pins
   output logic [18:0]    sram_addr,
   output logic           sram_we_n,
   output logic           sram_ce_n,

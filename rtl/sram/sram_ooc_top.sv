@@ -34,7 +34,7 @@ module sram_ooc_top
   output logic           rec_last,
   output logic [15:0]    rec_bytes,
 
-  // SRAM bus
+  // SRAM bus, write data and enable a clock ahead of the pins
   output logic [18:0]    sram_addr,
   output logic           sram_we_n,
   output logic           sram_ce_n,

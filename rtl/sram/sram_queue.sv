@@ -26,7 +26,7 @@ module sram_queue #(
   output logic             scrub_corrected,
   output logic             scrub_uncorrectable,
 
-  // SRAM bus
+  // SRAM bus, write data and enable a clock ahead of the pins
   output logic [18:0]      sram_addr,
   output logic             sram_we_n,
   output logic             sram_ce_n,
@@ -34,9 +34,7 @@ module sram_queue #(
   output logic             sram_oe_n,
   output logic             sram_cke_n,
   output logic [71:0]      sram_dq_out,
-  /* verilator lint_off PROCASSINIT */
-  output logic             sram_dq_oe = 1'b0,
-  /* verilator lint_on PROCASSINIT */
+  output logic             sram_dq_oe,
   input  logic [71:0]      sram_dq_in
 );
 
@@ -48,7 +46,7 @@ module sram_queue #(
   } scrub_state_t;
 
   localparam int TICK_BITS = $clog2(SCRUB_INTERVAL + 1);
-  localparam int COMMAND_STAGES = 2;
+  localparam int COMMAND_STAGES = 3;
 
   scrub_state_t     scrub_state;
   logic [18:0]      scrub_address;
@@ -169,8 +167,8 @@ module sram_queue #(
     end
   end
 
-  // address and control registers, voted straight onto the pins through two
-  // triplicated stages, so a command reaches the pins three clocks after its
+  // address and control registers, voted straight onto the pins through three
+  // triplicated stages, so a command reaches the pins four clocks after its
   // decision; the address is loaded in every cycle, because the SRAM ignores
   // it while deselected
   sram_tmr_staged #(.WIDTH(19), .STAGES(COMMAND_STAGES)) address_copies (
@@ -192,20 +190,20 @@ module sram_queue #(
   assign sram_oe_n = 1'b0;
   assign sram_cke_n = 1'b0;
 
-  // write data two cycles after its command on the pins; the write pipeline
-  // is not reset, so a write the SRAM has already taken, or that is in the
-  // command stages, still gets its data
-  always_ff @(posedge sram_clk) begin
-    write_flag <= {write_flag[COMMAND_STAGES:0], issue_write};
-    sram_dq_oe <= write_flag[COMMAND_STAGES+1];
-  end
+  // Write data two cycles after its command on the pins. The last stage of
+  // data and enable is the pins' own I/O registers, so the queue hands them
+  // over a clock early. The write pipeline is not reset, so a write the SRAM
+  // has already taken, or that is in the command stages, still gets its data.
+  always_ff @(posedge sram_clk) write_flag <= {write_flag[COMMAND_STAGES:0], issue_write};
 
   always_ff @(posedge sram_clk) begin
     write_data_q[0] <= issue_data;
     for (int step = 1; step <= COMMAND_STAGES + 1; step++)
       if (write_flag[step-1]) write_data_q[step] <= write_data_q[step-1];
-    if (write_flag[COMMAND_STAGES+1]) sram_dq_out <= write_data_q[COMMAND_STAGES+1];
   end
+
+  assign sram_dq_oe = write_flag[COMMAND_STAGES+1];
+  assign sram_dq_out = write_data_q[COMMAND_STAGES+1];
 
   // tag each read until its data is in the input register
   always_ff @(posedge sram_clk or posedge sram_rst) begin

@@ -148,10 +148,20 @@ module fault_datapath_tb;
     .postmortem_in(1'b0), .fiducial_in(1'b0), .led(seen.led)
   );
 
+  // I/O registers of the shell, which put write data and enable on the pins a
+  // clock after the controller
+  logic [71:0] sram_dq_pins;
+  logic        sram_dq_pins_oe = 1'b0;
+
+  always @(posedge sram_clk) begin
+    sram_dq_pins <= seen.sram_dq_out;
+    sram_dq_pins_oe <= seen.sram_dq_oe;
+  end
+
   sram_model sram (
     .clk(sram_clk), .late_write_check(1'b0), .addr(seen.sram_addr), .we_n(seen.sram_we_n),
     .ce_n(seen.sram_ce_n), .adv_ld(seen.sram_adv_ld), .oe_n(seen.sram_oe_n), .cke_n(seen.sram_cke_n),
-    .dq_from_fpga(seen.sram_dq_out), .dq_oe(seen.sram_dq_oe), .dq_to_fpga(sram_dq), .errors(bus_errors)
+    .dq_from_fpga(sram_dq_pins), .dq_oe(sram_dq_pins_oe), .dq_to_fpga(sram_dq), .errors(bus_errors)
   );
 
   longint dp_cycle = 0;

@@ -108,17 +108,30 @@ module fault_sram_tb;
     .records_gray(upset.records_gray), .cuts_gray(upset.cuts_gray), .drops_gray(upset.drops_gray)
   );
 
+  // I/O registers of the shell, which put write data and enable on the pins a
+  // clock after each controller
+  logic [71:0] clean_dq_pins, upset_dq_pins;
+  logic        clean_dq_pins_oe = 1'b0;
+  logic        upset_dq_pins_oe = 1'b0;
+
+  always @(posedge clk) begin
+    clean_dq_pins <= clean.sram_dq_out;
+    clean_dq_pins_oe <= clean.sram_dq_oe;
+    upset_dq_pins <= upset.sram_dq_out;
+    upset_dq_pins_oe <= upset.sram_dq_oe;
+  end
+
   sram_model clean_memory (
     .clk, .late_write_check(1'b0), .addr(clean.sram_addr), .we_n(clean.sram_we_n), .ce_n(clean.sram_ce_n),
     .adv_ld(clean.sram_adv_ld), .oe_n(clean.sram_oe_n), .cke_n(clean.sram_cke_n),
-    .dq_from_fpga(clean.sram_dq_out), .dq_oe(clean.sram_dq_oe), .dq_to_fpga(clean_dq_in),
+    .dq_from_fpga(clean_dq_pins), .dq_oe(clean_dq_pins_oe), .dq_to_fpga(clean_dq_in),
     .errors(clean_bus_errors)
   );
 
   sram_model upset_memory (
     .clk, .late_write_check(1'b0), .addr(upset.sram_addr), .we_n(upset.sram_we_n), .ce_n(upset.sram_ce_n),
     .adv_ld(upset.sram_adv_ld), .oe_n(upset.sram_oe_n), .cke_n(upset.sram_cke_n),
-    .dq_from_fpga(upset.sram_dq_out), .dq_oe(upset.sram_dq_oe), .dq_to_fpga(upset_dq_in),
+    .dq_from_fpga(upset_dq_pins), .dq_oe(upset_dq_pins_oe), .dq_to_fpga(upset_dq_in),
     .errors(upset_bus_errors)
   );
 

@@ -1351,9 +1351,9 @@ def tb_sources():
 
 TIMES_MONITOR = os.path.join(TB_DIR, "tb_times.sv")
 
-# testbench files left out of a netlist build: I/O buffers that the Yosys
-# cell library models, and checks that are bound into the RTL hierarchy
-RTL_ONLY = ("BB.sv", "tb_ports.sv", "tb_resets.sv", "tb_write_order.sv")
+# testbench files left out of a netlist build: I/O buffers and registers that
+# the Yosys cell library models, and checks that are bound into the RTL hierarchy
+RTL_ONLY = ("BB.sv", "OFS1P3DX.sv", "OFS1P3BX.sv", "tb_ports.sv", "tb_resets.sv", "tb_write_order.sv")
 NETLIST_DIR = os.path.join(TB_DIR, "netlist")
 
 
@@ -1364,7 +1364,8 @@ def netlist_inputs(rtl_dir, seg_log2, phy_reset_log2, log):
     The netlist is simulated with the ECP5 cell models of the Yosys install
     (LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4), the testbench's I/O and clock
     primitive models, and the bench's own DP16KD and MULT18X18D models, which
-    the Yosys cell library lacks.
+    the Yosys cell library lacks, and TRELLIS_IO, whose Yosys model Verilator
+    cannot build.
     """
     tree = os.path.dirname(os.path.abspath(rtl_dir))
     script = os.path.join(NETLIST_DIR, "synth.tcl")
@@ -1373,7 +1374,8 @@ def netlist_inputs(rtl_dir, seg_log2, phy_reset_log2, log):
     yosys_version = subprocess.run(["yosys", "-V"], capture_output=True, text=True, check=True).stdout
     digest = hashlib.sha256()
     digest.update(("%s %d %d\n%s" % (yosys_version, seg_log2, phy_reset_log2, listing)).encode())
-    for path in listing.split() + [script, os.path.join(tree, "flow", "global_loads.py")] + \
+    for path in listing.split() + [script, os.path.join(tree, "flow", "global_loads.py"),
+                                   os.path.join(tree, "flow", "ecp5_io_cells.v")] + \
             [os.path.join(folder, name) for folder in include_dirs(rtl_dir) for name in sorted(os.listdir(folder))]:
         with open(os.path.join(tree, path), "rb") as handle:
             digest.update(handle.read())
@@ -1408,7 +1410,7 @@ def netlist_inputs(rtl_dir, seg_log2, phy_reset_log2, log):
     library = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
     cells = os.path.join(library, "ecp5")
     sources = [path for path in tb_sources() if os.path.basename(path) not in RTL_ONLY]
-    sources += [os.path.join(NETLIST_DIR, name) for name in ("DP16KD.sv", "MULT18X18D.sv", "algedi_top.sv")]
+    sources += [os.path.join(NETLIST_DIR, name) for name in ("DP16KD.sv", "MULT18X18D.sv", "TRELLIS_IO.sv", "algedi_top.sv")]
     sources.append(netlist)
     flags = ["-v", os.path.join(cells, "cells_sim.v"), "-v", os.path.join(library, "simcells.v"), "-I" + cells,
              "+define+TB_CORE=dut", "+define+TB_NO_PROBES",

@@ -269,13 +269,13 @@ module tb_resets;
   end
 
   // check ports against the forced reset
-  bit [2:0] sram_reset_last = 3'b000;
+  bit [3:0] sram_reset_last = 4'b0000;
 
   always @(posedge tb_top.sram_clk_out[0]) begin
-    // a command on the pins or in the two command stages when the reset asserts may complete
-    if (active && domain == "sram" && sram_reset_last == 3'b111 && tb_top.dut.core.sram_rst && !tb_top.sram_ce_n)
+    // a command on the pins or in the three command stages when the reset asserts may complete
+    if (active && domain == "sram" && sram_reset_last == 4'b1111 && tb_top.dut.core.sram_rst && !tb_top.sram_ce_n)
       tb_pkg::error("resets: SRAM command issued while the sram_clk domain is in reset");
-    sram_reset_last = {sram_reset_last[1:0], tb_top.dut.core.sram_rst};
+    sram_reset_last = {sram_reset_last[2:0], tb_top.dut.core.sram_rst};
   end
 
   bit tx_ctl_last = 1'b0;

@@ -381,8 +381,8 @@ module tb_top #(
   // SRAM bus at the FPGA pins: the analyzer never drives DQ while an SRAM's read data is there
   int bus_conflicts = 0;
 
-  always @(dut.sram_dq_oe, g_sram[0].sram.out_enable, g_sram[1].sram.out_enable) begin
-    if (dut.sram_dq_oe && (g_sram[0].sram.out_enable || g_sram[1].sram.out_enable)) begin
+  always @(dut.shell.sram_dq_tristate, g_sram[0].sram.out_enable, g_sram[1].sram.out_enable) begin
+    if (dut.shell.sram_dq_tristate != '1 && (g_sram[0].sram.out_enable || g_sram[1].sram.out_enable)) begin
       bus_conflicts++;
       if (bus_conflicts <= 3) tb_pkg::error("SRAM bus: DQ driven by the analyzer and an SRAM at once");
     end

@@ -22,7 +22,8 @@ def run_budgets(case, spec="spec.rst"):
 def test_good_seed_passes():
     result = run_budgets("good")
     assert result.returncode == 0, result.stdout
-    assert "| SRAM | command hold at the SRAM | 0.317 | met |" in result.stdout
+    assert "| SRAM | command hold at the SRAM | 1.817 | met |" in result.stdout
+    assert "| SRAM | write data hold at the SRAM | 0.701 | met |" in result.stdout
     assert "| RGMII | transmit setup at the PHY | 0.566 | met |" in result.stdout
     assert "io_budgets: PASS, 14 margins" in result.stdout
 
@@ -42,7 +43,7 @@ def test_report_without_detail_fails():
 def test_negative_hold_fails():
     result = run_budgets("negative_hold")
     assert result.returncode == 1
-    assert "| SRAM | command hold at the SRAM | -0.883 | NEGATIVE |" in result.stdout
+    assert "| SRAM | command hold at the SRAM | -0.183 | NEGATIVE |" in result.stdout
     assert "io_budgets: FAIL, 1 of 14 margins negative" in result.stdout
 
 
@@ -84,7 +85,22 @@ def test_unrouted_clock_network_fails():
 
 
 def test_forwarded_clock_phase_is_taken_as_the_nearest_edge():
-    result = run_budgets("forwarded_lead")
-    assert result.returncode == 0, result.stdout
+    result = run_budgets("good")
     assert "SRAM forwarded clock on sram_clk_forward, -1.500 ns from sram_clk" in result.stdout
-    assert "| SRAM | command hold at the SRAM | 1.817 | met |" in result.stdout
+
+
+def test_forwarded_clock_in_phase_fails_write_hold():
+    result = run_budgets("forwarded_in_phase")
+    assert result.returncode == 1
+    assert "| SRAM | command hold at the SRAM | 0.317 | met |" in result.stdout
+    assert "| SRAM | write data hold at the SRAM | -0.799 | NEGATIVE |" in result.stdout
+
+
+def test_dq_pad_from_fabric_fails():
+    result = run_budgets("fabric_dq")
+    assert result.returncode == 1
+    assert ("| SRAM write data | not formed | | FAILED, SRAM write data: 1 pads not driven from their I/O registers, "
+            "sram_dq[17] is driven from the fabric (I from queue.sram_dq_out[17], T from sram_dq[17]$tr_io$invert_T) |"
+            in result.stdout)
+    assert "| SRAM | command setup at the SRAM | 2.631 | met |" in result.stdout
+    assert "write data setup" not in result.stdout

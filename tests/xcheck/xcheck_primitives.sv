@@ -307,6 +307,60 @@ module ODDRX1F #(
 
 endmodule
 
+module OFS1P3DX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic CD,
+  output logic Q
+);
+
+  logic held = 1'b0;
+
+  always @(posedge SCLK or posedge CD) begin
+    if (CD) held <= 1'b0;
+    else if (SP) held <= D;
+  end
+
+  assign Q = held;
+
+endmodule
+
+module OFS1P3BX #(
+  parameter GSR = "ENABLED"
+) (
+  input  logic D,
+  input  logic SP,
+  input  logic SCLK,
+  input  logic PD,
+  output logic Q
+);
+
+  logic held = 1'b1;
+
+  always @(posedge SCLK or posedge PD) begin
+    if (PD) held <= 1'b1;
+    else if (SP) held <= D;
+  end
+
+  assign Q = held;
+
+endmodule
+
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule
+
 module USRMCLK (
   input logic USRMCLKI,
   input logic USRMCLKTS

@@ -264,7 +264,7 @@ module xcheck_tb #(
   xcheck_watch #(.NAME("sram_oe_n"), .DOMAIN("sram")) w20 (.value(sram_oe_n), .domain_rst(sram_rst), .report(report[20]), .failed(failed[20]));
   xcheck_watch #(.NAME("sram_cke_n"), .DOMAIN("sram")) w21 (.value(sram_cke_n), .domain_rst(sram_rst), .report(report[21]), .failed(failed[21]));
   xcheck_watch #(.NAME("sram_clk_out"), .DOMAIN("sram"), .WIDTH(2)) w22 (.value(sram_clk_out), .domain_rst(sram_rst), .report(report[22]), .failed(failed[22]));
-  xcheck_watch #(.NAME("sram_dq_oe"), .DOMAIN("sram")) w23 (.value(dut.sram_dq_oe), .domain_rst(sram_rst), .report(report[23]), .failed(failed[23]));
+  xcheck_watch #(.NAME("sram_dq_tristate"), .DOMAIN("sram"), .WIDTH(72)) w23 (.value(dut.shell.sram_dq_tristate), .domain_rst(sram_rst), .report(report[23]), .failed(failed[23]));
 
   // RGMII transmit clock
   xcheck_watch #(.NAME("eth_tx_en"), .DOMAIN("eth_tx")) w24 (.value(dut.eth_tx_en), .domain_rst(eth_tx_rst), .report(report[24]), .failed(failed[24]));
@@ -278,7 +278,7 @@ module xcheck_tb #(
   // data outputs, reported only
   xcheck_watch #(.NAME("flash_mosi"), .DOMAIN("ctrl"), .CHECKED(1'b0)) w31 (.value(flash_mosi), .domain_rst(ctrl_rst), .report(report[31]), .failed(failed[31]));
   xcheck_watch #(.NAME("adc_spi_sdio_out"), .DOMAIN("ctrl"), .CHECKED(1'b0)) w32 (.value(dut.adc_spi_sdio_out), .domain_rst(ctrl_rst), .report(report[32]), .failed(failed[32]));
-  xcheck_watch #(.NAME("sram_dq_out"), .DOMAIN("sram"), .WIDTH(72), .CHECKED(1'b0)) w33 (.value(dut.sram_dq_out), .domain_rst(sram_rst), .report(report[33]), .failed(failed[33]));
+  xcheck_watch #(.NAME("sram_dq_data"), .DOMAIN("sram"), .WIDTH(72), .CHECKED(1'b0)) w33 (.value(dut.shell.sram_dq_data), .domain_rst(sram_rst), .report(report[33]), .failed(failed[33]));
   xcheck_watch #(.NAME("rgmii_txd"), .DOMAIN("eth_tx"), .WIDTH(4), .CHECKED(1'b0)) w34 (.value(rgmii_txd), .domain_rst(eth_tx_rst), .report(report[34]), .failed(failed[34]));
   xcheck_watch #(.NAME("eth_tx_data"), .DOMAIN("eth_tx"), .WIDTH(8), .CHECKED(1'b0)) w35 (.value(dut.eth_tx_data), .domain_rst(eth_tx_rst), .report(report[35]), .failed(failed[35]));
   xcheck_watch #(.NAME("eth_mdio_out"), .DOMAIN("eth_tx"), .CHECKED(1'b0)) w36 (.value(dut.eth_mdio_out), .domain_rst(eth_tx_rst), .report(report[36]), .failed(failed[36]));

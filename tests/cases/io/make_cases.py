@@ -23,6 +23,17 @@ def endpoint(net, driver, port, cell, cell_port, low, high, event="<async>"):
             "endpoints": [{"cell": cell, "port": cell_port, "event": event, "delay": [low, high]}]}
 
 
+COMMANDS = [f"sram_addr[{bit}]" for bit in range(19)] + ["sram_ce_n", "sram_we_n"]
+
+
+def dq_pad(bit):
+    return f"shell.g_sram_dq[{bit}].pad"
+
+
+def dq_register(bit):
+    return f"shell.g_sram_dq[{bit}].pad$IOL"
+
+
 def good_report():
     nets = []
 
@@ -33,16 +44,15 @@ def good_report():
             nets.append(endpoint(f"adc_{port}_data[{lane}]$TRELLIS_IO_IN", cell, "INDD", cell, "DI", 0.6, 0.6,
                                  event="posedge $glbnet$dp_clk"))
 
-    # SRAM command voters, write data and output enables
-    commands = [f"sram_addr[{bit}]" for bit in range(19)] + ["sram_ce_n", "sram_we_n"]
-    for index, name in enumerate(commands):
+    # SRAM command voters, and the write data and enables into the DQ I/O registers
+    for index, name in enumerate(COMMANDS):
         nets.append(endpoint(f"{name}$voted", f"queue.{name}$vote", "F", f"{name}$tr_io", "I",
                              2.1 + 0.05 * index, 2.4 + 0.1 * index))
     for bit in range(72):
-        nets.append(endpoint(f"sram_dq_out[{bit}]", f"queue.sram_dq_out[{bit}]", "Q", f"sram_dq[{bit}]$tr_io", "I",
-                             1.9 + 0.02 * bit, 2.0 + 0.03 * bit))
-        nets.append(endpoint(f"sram_dq[{bit}]$tr_io$invert_T$conn$Z", f"sram_dq[{bit}]$tr_io$invert_T", "F",
-                             f"sram_dq[{bit}]$tr_io", "T", 2.2 + 0.01 * bit, 3.0 + 0.02 * bit))
+        nets.append(endpoint(f"sram_dq_out[{bit}]", f"queue.write_data_q[4][{bit}]", "Q", dq_register(bit), "TXDATA0",
+                             1.9 + 0.02 * bit, 2.0 + 0.03 * bit, event="posedge $glbnet$sram_clk"))
+        nets.append(endpoint("shell.sram_dq_oe_LUT4_D_Z", "shell.sram_dq_oe_LUT4_D", "F", dq_register(bit), "TSDATA0",
+                             2.2 + 0.01 * bit, 3.0 + 0.02 * bit, event="posedge $glbnet$sram_clk"))
 
     critical = [{"from": "<async>", "to": "posedge $glbnet$sram_clk",
                  "path": [{"type": "source", "delay": 0.0}, {"type": "routing", "delay": 1.9, "net": "sram_dq[5]$TRELLIS_IO_IN"},
@@ -60,7 +70,8 @@ def good_tree():
                 "io_sinks": {cell: 0.25 for cell in io_sinks}}
 
     clocks = {
-        "$glbnet$sram_clk": network("sram_clk", ["shell.pll", "CLKOP"], [f"sram_clk_out[{i}]$tr_io$IOL" for i in range(2)]),
+        "$glbnet$sram_clk": network("sram_clk", ["shell.pll", "CLKOP"], [f"sram_clk_out[{i}]$tr_io$IOL" for i in range(2)]
+                                    + [dq_register(bit) for bit in range(72)]),
         "$glbnet$eth_tx_clk": network("eth_tx_clk", ["shell.pll", "CLKOS"],
                                       [f"rgmii_txd[{i}]$tr_io$IOL" for i in range(4)] + ["rgmii_tx_ctl$tr_io$IOL"]),
         "$glbnet$shell.eth_tx_clk_90": network("shell.eth_tx_clk_90", ["shell.pll", "CLKOS2"], ["rgmii_txc$tr_io$IOL"]),
@@ -77,16 +88,27 @@ def good_tree():
     for port in "ab":
         for lane in range(12):
             pads[f"adc_{port}_data[{lane}]$tr_io"] = {
-                "net": f"shell.adc_{port}_data[{lane}]",
+                "pin": f"adc_{port}_data[{lane}]", "net": f"shell.adc_{port}_data[{lane}]",
                 "loads": [{"cell": f"adc_{port}_data[{lane}]$tr_io$IOL", "port": "PADDI", "type": "IOLOGIC", "delay_ns": 0.05}]}
     for bit in range(72):
-        pads[f"sram_dq[{bit}]$tr_io"] = {
-            "net": f"sram_dq[{bit}]$TRELLIS_IO_IN",
+        pads[dq_pad(bit)] = {
+            "pin": f"sram_dq[{bit}]", "net": f"sram_dq_in[{bit}]",
             "loads": [{"cell": f"queue.dq_in_q[{bit}]", "port": "M", "type": "TRELLIS_FF", "delay_ns": 0.8 + 0.01 * bit}]}
     for name in [f"rgmii_rxd[{i}]" for i in range(4)] + ["rgmii_rx_ctl"]:
-        pads[f"{name}$tr_io"] = {"net": f"{name}$TRELLIS_IO_IN",
+        pads[f"{name}$tr_io"] = {"pin": name, "net": f"{name}$TRELLIS_IO_IN",
                                  "loads": [{"cell": f"{name}$tr_io$IOL", "port": "PADDI", "type": "IOLOGIC", "delay_ns": 0.05}]}
-    return {"generator": GENERATOR, "clocks": clocks, "plls": plls, "input_pads": pads}
+
+    # command pads from their voters, DQ pads from their I/O registers
+    outputs = {}
+    for name in COMMANDS:
+        outputs[name] = {"cell": f"{name}$tr_io",
+                         "drivers": {"I": {"cell": f"queue.{name}$vote", "port": "F", "type": "TRELLIS_COMB"}}}
+    for bit in range(72):
+        register = {"cell": dq_register(bit), "type": "SIOLOGIC", "clock": "$glbnet$sram_clk",
+                    "modes": {"MODE": "IREG_OREG", "OUTREG.OUTREGMODE": "FF", "TSREG.OUTREGMODE": "FF"}}
+        outputs[f"sram_dq[{bit}]"] = {"cell": dq_pad(bit), "drivers": {"IOLDO": dict(register, port="IOLDO"),
+                                                                        "IOLTO": dict(register, port="IOLTO")}}
+    return {"generator": GENERATOR, "clocks": clocks, "plls": plls, "input_pads": pads, "output_pads": outputs}
 
 
 def write_case(name, report, tree):
@@ -97,7 +119,25 @@ def write_case(name, report, tree):
     print(f"make_cases: wrote {name}")
 
 
-report, tree = good_report(), good_tree()
+def with_forwarded_lead(tree):
+    """The forwarded SRAM clocks moved to the PLL's fourth output, 1.5 ns ahead of sram_clk."""
+    lead = copy.deepcopy(tree)
+    binary = "{:032b}".format
+    lead["plls"]["shell.pll"]["params"].update(CLKOS3_DIV=binary(5), CLKOS3_CPHASE=binary(8), CLKOS3_FPHASE=binary(2))
+    lead["plls"]["shell.pll"]["outputs"]["CLKOS3"] = "shell.sram_clk_forward"
+    sram_network = lead["clocks"]["$glbnet$sram_clk"]
+    forwarded = {cell: sram_network["io_sinks"].pop(cell) for cell in list(sram_network["io_sinks"])
+                 if cell.startswith("sram_clk_out")}
+    lead["clocks"]["$glbnet$shell.sram_clk_forward"] = {
+        "driver": "$gbuf$shell.sram_clk_forward", "source_net": "shell.sram_clk_forward",
+        "source_driver": ["shell.pll", "CLKOS3"], "feed_ns": 0.15, "users": 2, "routed_sinks": 2,
+        "by_type": {"IOLOGIC": {"min_ns": 0.25, "max_ns": 0.25, "count": 2}}, "io_sinks": forwarded}
+    return lead
+
+
+# the design's clocking: the forwarded SRAM clocks lead sram_clk by 1.5 ns
+report, in_phase = good_report(), good_tree()
+tree = with_forwarded_lead(in_phase)
 write_case("good", report, tree)
 
 # one SRAM address pad left out of the report
@@ -114,7 +154,7 @@ write_case("no_detail", no_detail, tree)
 fast = copy.deepcopy(report)
 for net in fast["detailed_net_timings"]:
     if net["endpoints"][0]["cell"] == "sram_we_n$tr_io":
-        net["endpoints"][0]["delay"] = [0.9, 1.0]
+        net["endpoints"][0]["delay"] = [0.1, 0.2]
 write_case("negative_hold", fast, tree)
 
 # a clock tree file without its PLL
@@ -129,18 +169,17 @@ network = unrouted["clocks"]["$glbnet$eth_tx_clk"]
 network.update(routed_sinks=0, by_type={}, io_sinks={})
 write_case("unrouted_clock", report, unrouted)
 
-# the forwarded SRAM clocks on the PLL's fourth output, 1.5 ns ahead of sram_clk
-lead = copy.deepcopy(tree)
-binary = "{:032b}".format
-lead["plls"]["shell.pll"]["params"].update(CLKOS3_DIV=binary(5), CLKOS3_CPHASE=binary(8), CLKOS3_FPHASE=binary(2))
-lead["plls"]["shell.pll"]["outputs"]["CLKOS3"] = "shell.sram_clk_forward"
-sram_network = lead["clocks"]["$glbnet$sram_clk"]
-forwarded = {cell: sram_network["io_sinks"].pop(cell) for cell in list(sram_network["io_sinks"])}
-lead["clocks"]["$glbnet$shell.sram_clk_forward"] = {
-    "driver": "$gbuf$shell.sram_clk_forward", "source_net": "shell.sram_clk_forward",
-    "source_driver": ["shell.pll", "CLKOS3"], "feed_ns": 0.15, "users": 2, "routed_sinks": 2,
-    "by_type": {"IOLOGIC": {"min_ns": 0.25, "max_ns": 0.25, "count": 2}}, "io_sinks": forwarded}
-write_case("forwarded_lead", report, lead)
+# the forwarded SRAM clocks on sram_clk itself, so write data launched from
+# the I/O registers change at the SRAM with the clock edge
+write_case("forwarded_in_phase", report, in_phase)
+
+# one DQ pad fed from fabric flops, as without the I/O registers
+fabric = copy.deepcopy(tree)
+fabric["output_pads"]["sram_dq[17]"]["drivers"] = {
+    "I": {"cell": "queue.sram_dq_out[17]", "port": "Q", "type": "TRELLIS_FF"},
+    "T": {"cell": "sram_dq[17]$tr_io$invert_T", "port": "F", "type": "TRELLIS_COMB"}}
+del fabric["clocks"]["$glbnet$sram_clk"]["io_sinks"][dq_register(17)]
+write_case("fabric_dq", report, fabric)
 
 # the read data capture clock missing from the clock networks
 no_fabric = copy.deepcopy(tree)

@@ -10,7 +10,7 @@ set phy_reset_log2 $::env(PHY_RESET_LOG2)
 
 # read the design as the synthesis flow does, at the bench's sizes
 set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
-read_slang --best-effort-hierarchy --empty-blackboxes $primitives -f $filelist -I rtl/dsp --top $top \
+read_slang --best-effort-hierarchy --empty-blackboxes $primitives flow/ecp5_io_cells.v -f $filelist -I rtl/dsp --top $top \
   -G SEG_LOG2=$seg_log2 -G PHY_RESET_LOG2=$phy_reset_log2
 
 # Keep the names of the three nets that the ADC model probes. They keep their

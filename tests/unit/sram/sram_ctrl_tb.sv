@@ -52,6 +52,8 @@ module sram_ctrl_tb;
   logic [71:0]    sram_dq_out;
   logic           sram_dq_oe;
   logic [71:0]    sram_dq_in;
+  logic [71:0]    dq_pins;
+  logic           dq_pins_oe = 1'b0;
   logic [15:0]    corrected_gray, uncorrectable_gray, records_gray;
   logic [15:0]    cuts_gray, drops_gray;
   int             model_errors;
@@ -101,6 +103,13 @@ module sram_ctrl_tb;
     .records_gray       (records_gray)
   );
 
+  // I/O registers of the shell, which put write data and enable on the pins a
+  // clock after the controller
+  always @(posedge clk) begin
+    dq_pins <= sram_dq_out;
+    dq_pins_oe <= sram_dq_oe;
+  end
+
   sram_model memory (
     .clk              (clk),
     .late_write_check (late_write_check),
@@ -110,8 +119,8 @@ module sram_ctrl_tb;
     .adv_ld           (sram_adv_ld),
     .oe_n             (sram_oe_n),
     .cke_n            (sram_cke_n),
-    .dq_from_fpga     (sram_dq_out),
-    .dq_oe            (sram_dq_oe),
+    .dq_from_fpga     (dq_pins),
+    .dq_oe            (dq_pins_oe),
     .dq_to_fpga       (sram_dq_in),
     .errors           (model_errors)
   );
@@ -270,13 +279,13 @@ module sram_ctrl_tb;
   int         turnaround_checks = 0;
 
   always @(posedge clk) begin
-    if (sram_dq_oe && !dq_oe_last) begin
+    if (dq_pins_oe && !dq_oe_last) begin
       turnaround_checks++;
       check(!read_on_bus[0] && !(break_id == 14 && read_on_bus[1]),
             $sformatf("turnaround: dq_oe rose %0d cycle after read data", read_on_bus[0] ? 1 : 2));
     end
     read_on_bus <= {read_on_bus[0], memory.driving};
-    dq_oe_last <= sram_dq_oe;
+    dq_oe_last <= dq_pins_oe;
   end
 
   // drain throughput of segments offered at full rate
@@ -350,10 +359,10 @@ module sram_ctrl_tb;
     if (dut.headers.scrub_uncorrectable) header_events[1]++;
   end
 
-  // Nothing is accepted and no command is issued while in reset. The two
+  // Nothing is accepted and no command is issued while in reset. The three
   // commands in the command stages when the reset asserts stand, and their
   // write data follows. The check reads the pins before the edge, so the
-  // later command shows in reset cycle 3 and its write data in cycle 5.
+  // last command shows in reset cycle 4 and its write data in cycle 6.
   int reset_cycles = 0;
 
   always @(posedge clk) begin
@@ -361,9 +370,9 @@ module sram_ctrl_tb;
     if (rst) begin
       if (break_id == 9) check(desc_ready != '0, "reset: expected ready during reset");
       else check(desc_ready == '0 && drain_ready == '0 && !fit_ready && !rec_valid
-                 && (sram_ce_n || reset_cycles <= 3) && (!sram_dq_oe || reset_cycles <= 5),
+                 && (sram_ce_n || reset_cycles <= 4) && (!dq_pins_oe || reset_cycles <= 6),
                  $sformatf("reset: a port accepted or the bus was active in reset cycle %0d (%b %b %b %b %b %b)",
-                           reset_cycles, desc_ready, drain_ready, fit_ready, rec_valid, sram_ce_n, sram_dq_oe));
+                           reset_cycles, desc_ready, drain_ready, fit_ready, rec_valid, sram_ce_n, dq_pins_oe));
     end
   end
 
@@ -399,6 +408,7 @@ module sram_ctrl_tb;
       @(posedge clk);
       if (desc_jobs[0].size() == 0 && desc_jobs[1].size() == 0 && unit_state[0] == 0 && unit_state[1] == 0
           && fit_jobs.size() == 0 && !fit_valid && !rec_valid && dut.readout.state == 0
+          && dut.manager.offer_valid == '0 && !dut.manager.fit_offer_valid
           && dut.manager.write_state == 0 && dut.readout.queue_count == 0)
         quiet++;
       else

@@ -22,7 +22,7 @@ The CI test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, the k-induction proof of the readout's registered read request, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
+| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, the k-induction proof of the readout's registered read request, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device with every SRAM DQ pin's registers in its I/O logic, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
 | `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, the copy cells moved back into their regions, routing with router1 towards the clock targets without `--timing-allow-fail`, then the timing summary, region check, clock network check, crossing check, RAM crossing delays and placement picture. It fails on a missed clock, a hold violation, a missing report, a region, network or crossing fault, and packs the bitstream only when all pass (`verdict.txt`) |
 | `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |

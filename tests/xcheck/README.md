@@ -19,7 +19,7 @@ The 50 MHz oscillator, both ADC DCOs at 160 MHz with a ramp on the lanes, the RG
 |---|---|
 | ctrl_clk | `interlock_permit`, `adc_clock_stop`, `adc_clock_div_reset`, `adc_spi_sclk`, `adc_spi_csn`, `adc_spi_sdio_oe`, `adc_reset_n`, `flash_csn`, `flash_sck`, `led` |
 | dp_clk | DELAYF `load_n`, `move` and `direction` of both ports |
-| sram_clk | `sram_addr`, `sram_we_n`, `sram_ce_n`, `sram_adv_ld`, `sram_oe_n`, `sram_cke_n`, `sram_clk_out`, `sram_dq_oe` |
+| sram_clk | `sram_addr`, `sram_we_n`, `sram_ce_n`, `sram_adv_ld`, `sram_oe_n`, `sram_cke_n`, `sram_clk_out`, the 72 DQ tristate registers (`sram_dq_tristate`) |
 | eth_tx_clk | `eth_tx_en`, `eth_tx_er`, `rgmii_tx_ctl`, `rgmii_txc`, `eth_phy_reset_n`, `eth_mdc`, `eth_mdio_oe` |
 
 The data outputs (`flash_mosi`, ADC SDIO, SRAM data, RGMII data, MDIO data) are reported with their first known time but not judged, because their value is free while their strobe or enable is inactive.

@@ -9,7 +9,8 @@
 | Cells | Model |
 |---|---|
 | LUT4, TRELLIS_FF, CCU2C, TRELLIS_DPR16X4 | `ecp5/cells_sim.v` of the Yosys install, read as a library where it lies |
-| Tristate drivers of SRAM data, MDIO and ADC SDIO (`$_TBUF_`) | `simcells.v` of the Yosys install |
+| Tristate drivers of MDIO and ADC SDIO (`$_TBUF_`) | `simcells.v` of the Yosys install |
+| TRELLIS_IO, the SRAM data pads | `TRELLIS_IO.sv`, because Verilator cannot build the Yosys model, which tests its tristate input for Z |
 | DP16KD | `DP16KD.sv`, because the Yosys cell is an empty black box |
 | MULT18X18D | `MULT18X18D.sv`, because Yosys has no model of it |
 | IDDRX2F, IDDRX1F, DELAYF, ECLKSYNCB, CLKDIVF, DCCA, EHXPLLL, ODDRX1F, USRMCLK | the testbench's behavioural models in `tests/tb/ecp5_models`, because Yosys has none |
