@@ -332,6 +332,10 @@ module sram_ctrl_tb;
             && !(write_issued[1] && write_issued_addr[1] == dut.queue.issue_addr),
             $sformatf("hazard: read of word %0d granted %0d cycles after a write to it", dut.queue.issue_addr,
                       write_issued[0] && write_issued_addr[0] == dut.queue.issue_addr ? 1 : 2));
+      // the queue holds every read for two cycles after any write, whatever
+      // the address, so the check does not depend on the traffic
+      check(write_issued == '0, $sformatf("hazard: read of word %0d granted %0d cycles after a write",
+                                           dut.queue.issue_addr, write_issued[0] ? 1 : 2));
     end
     write_issued <= {write_issued[0], dut.queue.issue_write};
     write_issued_addr <= {write_issued_addr[0], dut.queue.issue_addr};
