@@ -1156,7 +1156,10 @@ stream therefore reaches the record manager through a register slice and
 then a two-entry FIFO. Each descriptor stream and the fit result pass two
 two-entry FIFOs, one in the core and one in the record manager. The
 manager's acceptance then reaches only its own FIFO, and the offered pulse
-numbers are compared from that FIFO's flops. A
+numbers are compared from that FIFO's flops. The unit to accept is a
+flop, and the fit's pulse number is compared from a copy in flops of its
+own, because the fit FIFO's data flops are placed with the wide held fit
+at the header store. A
 slice or FIFO passes one word a clock, keeps the order and drives its
 valid and ready from flops (ready is low in reset and in the first clock
 after it), so a record is the same with or without them, and no path runs
@@ -1260,6 +1263,13 @@ items behind it. A taken descriptor or fit result is compared with the open
 pulses in the cycle after it is taken, and the registered result is acted
 on a cycle later, so the table and the header writes never wait for a
 compare of 32-bit pulse numbers in the same clock.
+
+The manager takes an item only after it has been offered in an idle cycle
+that took nothing, with no pulse report waiting or arriving and no pulse to
+complete. A descriptor must also find its unit's drain idle in that cycle.
+A fit result must be offered in two such cycles in a row, because its
+pulse number is copied into a register first and classified from there.
+These rules only delay an item by a cycle and never change a record.
 
 Each unit's drain has a busy flag in a single register. A drain word is
 offered only after its descriptor, so a word offered while the unit has
@@ -1785,9 +1795,9 @@ row.
      - the voter and its three register copies, for each of 21 pads
      - seven by seven tiles around the pad's tile, clamped in the same way
    * - SRAM controller
-     - the logic cells of the queue, record manager, readout and header
-       store, and the 63 flops of the first of the three triplicated
-       command stages, except the cells kept beside a pad
+     - the logic cells of the queue, record manager and header store, and
+       the 63 flops of the first of the three triplicated command stages,
+       except the cells kept beside a pad
      - x 20 to 80, y 2 to 24
 
 Each copy band is eight rows high, and four rows without copy cells lie
@@ -1828,8 +1838,9 @@ first of the three stages that load the command copies are kept in one box
 along the top edge, between the command pins and the Ethernet pins. Placed
 freely, the queue's arbitration followed the readout towards the right
 while the record manager and the first stage lay on the left, and sram_clk
-paths crossed the die in one clock. The later stages and the rest of each
-interface are placed freely.
+paths crossed the die in one clock. The readout is placed freely, because
+in the box it drew the Ethernet record FIFO's read side across the die.
+The later stages and the rest of each interface are placed freely.
 
 The placed netlist is routed by router1 in a second nextpnr run, with the
 router named in the netlist (``flow/route_settings.py``). nextpnr does not
@@ -2293,8 +2304,9 @@ their regions.
      - fabric
    * - sram_clk
      - ``por``, PLL unlock
-     - ``sram_reset``
-     - DCCA
+     - ``sram_reset``, and ``read_reset`` in each segment unit for its
+       trigger entry FIFO's read side
+     - DCCA, fabric after ``read_reset``
    * - eth_tx_clk
      - ``por``, PLL unlock
      - ``eth_tx_reset``
@@ -2518,6 +2530,19 @@ spoils every later record. Each of these synchronizers is
 therefore built as three chains that are kept apart and voted, so a single
 upset in a stage is outvoted. The vote of three flops does not glitch when
 one of them flips, so it can drive the asynchronous resets.
+
+The sram_clk reset of each trigger entry FIFO's read side also comes from
+a voted synchronizer in the segment unit (``read_reset``), clocked by
+sram_clk and set by the domain reset on its primary network. Read as
+logic, the domain reset leaves that network at its synchronizer flop beside
+the SRAM pins, and from there it cannot reach the read side's LSR pins by
+the segment RAM rows within one sram_clk period. ``read_reset`` asserts
+with the domain reset and releases on the third sram_clk edge after it.
+The read side's synchronizer of the write side's reset releases later
+still, because the write side releases three dp_clk edges after the domain
+reset and that synchronizer adds three sram_clk edges. The read side
+therefore leaves reset with the write side's reset, as it did when it read
+the domain reset directly.
 
 Protocol model checking
 -----------------------

@@ -264,17 +264,20 @@ for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
     ctx.constrainCellToRegion(name, region)
 print(f"floorplan: {len(boxes)} SRAM read registers, command voters and copies within {PAD_REACH} tiles of their pads")
 
-# Keep the SRAM controller's own logic and the first command stage in one
-# box along the top edge, between the command pins on the left edge and the
-# Ethernet on the right. Placed freely, the queue's arbitration followed the
+# Keep the SRAM queue, record manager and header store and the first
+# command stage in one box along the top edge, between the command pins on
+# the left edge and the Ethernet on the right. Placed freely, the queue's arbitration followed the
 # readout to x 77 to 84 on seed 1 of the I/O register route, outside the
 # first stage's box, and the decision crossed the die to that stage in one
 # clock (4.24 ns of route), while the record manager lay at x 4 to 65. The
 # later stages and the pin copies take the rest of the way to the pins in
-# flop-to-flop steps. Only logic cells are boxed, because the box holds no
-# block RAM row of its own, and cells already held beside a pad stay there.
+# flop-to-flop steps. The readout stays free, because boxed it drew the
+# Ethernet record FIFO's read side across the die on seed 1 of 3850b1f
+# (eth_tx_clk 121.4 MHz). Only logic cells are boxed, because the box holds
+# no block RAM row of its own, and cells already held beside a pad stay
+# there.
 COMMAND_STAGE = re.compile(r"\.queue\.(address|control)_copies\.g_stage\[\d\]\.g_step\[0\]\.")
-CONTROLLER = re.compile(r"^core\.sram\.(queue|manager|readout|headers)\.")
+CONTROLLER = re.compile(r"^core\.sram\.(queue|manager|headers)\.")
 CONTROLLER_BOX = (20, 2, 80, 24)
 stage_cells = [item.first for item in list(ctx.cells)
                if item.second.type == "TRELLIS_FF" and COMMAND_STAGE.search(item.first)]

@@ -121,7 +121,17 @@ module segment_buffer
   logic write_rst_sram;
 
   reset_sync #(.VOTED(1'b1)) write_reset_sram (.clk(sram_clk), .rst_in(write_rst), .rst_out(write_rst_sram));
-  assign fifo_rd_rst = sram_rst | fifo_hold | write_rst_sram;
+
+  // Take the sram_clk reset into the read side through a voted synchronizer
+  // placed with the unit. Read as logic, the domain reset leaves its primary
+  // network at the synchronizer flop beside the SRAM pins and cannot reach
+  // the read side's LSR pins within one clock from there. This copy releases
+  // on the third edge, before write_rst_sram, so the read side still
+  // releases with write_rst_sram.
+  logic sram_rst_read;
+
+  reset_sync #(.VOTED(1'b1)) read_reset (.clk(sram_clk), .rst_in(sram_rst), .rst_out(sram_rst_read));
+  assign fifo_rd_rst = sram_rst_read | fifo_hold | write_rst_sram;
 
   async_fifo #(.WIDTH(COPY_BITS + ENTRY_CODE_BITS), .DEPTH_LOG2(2)) entry_fifo (
     .wr_clk   (dp_clk),

@@ -79,11 +79,13 @@ module record_manager
 
   // An item for a pulse up to 15 numbers past the newest report waits for
   // that report. Any other item is taken, and one whose pulse is not open
-  // belongs to a closed pulse and is dropped.
-  function automatic logic ahead_of(logic known, logic [31:0] number, logic [31:0] newest);
-    logic [31:0] difference;
-    difference = number - newest;
-    return !known || (difference[31:4] == '0 && difference[3:0] != '0);
+  // belongs to a closed pulse and is dropped. Such a number lies in the
+  // newest number's block of 16 above it, or in the next block below it.
+  // The next block's number is kept in a register, so the test needs two
+  // equality compares and no subtraction.
+  function automatic logic ahead_of(logic known, logic [31:0] number, logic [31:0] newest, logic [27:0] next_block);
+    return !known || (number[31:4] == newest[31:4] && number[3:0] > newest[3:0])
+                  || (number[31:4] == next_block && number[3:0] < newest[3:0]);
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -108,8 +110,10 @@ module record_manager
   logic [1:0]       complete;
   logic [1:0]       behind;
   logic [31:0]      newest_pulse;
+  logic [27:0]      newest_next_block;
   logic             newest_known;
   logic             table_quiet;
+  logic             idle_cycle;
 
   logic             pending_valid;
   pulse_info_t      pending;
@@ -145,9 +149,10 @@ module record_manager
   logic             fit_offer_ready;
   fit_result_t      fit_offer;
   logic [1:0]       desc_steady;
-  logic [1:0]       desc_take;
+  logic             fit_early;
   logic             fit_steady;
   logic             fit_take;
+  logic [32:0]      fit_number;
   logic [1:0]       desc_bad;
   logic             fit_bad;
   logic             accept_desc;
@@ -303,26 +308,7 @@ module record_manager
   // no pulse, because an upset number must not wait for a later pulse.
   assign desc_bad[0] = ^{offered[0].pulse, offered[0].pulse_parity};
   assign desc_bad[1] = ^{offered[1].pulse, offered[1].pulse_parity};
-  assign fit_bad = ^{fit_offer.pulse, fit_offer.pulse_parity};
-
-  always_ff @(posedge sram_clk or posedge sram_rst) begin
-    if (sram_rst) begin
-      desc_steady <= '0;
-      desc_take <= '0;
-      frozen_seen <= '0;
-      fit_steady <= 1'b0;
-      fit_take <= 1'b0;
-    end else begin
-      for (int unit = 0; unit < 2; unit++) begin
-        desc_steady[unit] <= offer_valid[unit] && table_quiet && !pending_valid && !pulse_valid
-                          && !accept_desc && !accept_fit;
-        desc_take[unit] <= desc_bad[unit] || !ahead_of(newest_known, offered[unit].pulse, newest_pulse);
-        frozen_seen[unit] <= unit_frozen[unit];
-      end
-      fit_steady <= fit_offer_valid && table_quiet && !pending_valid && !pulse_valid && !accept_desc && !accept_fit;
-      fit_take <= fit_bad || !ahead_of(newest_known, fit_offer.pulse, newest_pulse);
-    end
-  end
+  assign fit_bad = ^fit_number;
 
   // An item is steady if it was offered in an idle cycle that took nothing,
   // had no pulse report waiting or arriving and no pulse to complete. It is
@@ -331,8 +317,38 @@ module record_manager
   // picked from these registered terms and the state alone, which keeps the
   // FIFOs' flops and the table's completion logic out of the ready and the
   // table enables.
-  for (genvar unit = 0; unit < 2; unit++) begin : g_candidate
-    assign desc_candidate[unit] = desc_steady[unit] && desc_take[unit] && !drain_busy[unit] && !drain_flush[unit];
+  assign idle_cycle = table_quiet && !pending_valid && !pulse_valid && !accept_desc && !accept_fit;
+
+  always_ff @(posedge sram_clk or posedge sram_rst) begin
+    if (sram_rst) begin
+      desc_steady <= '0;
+      desc_candidate <= '0;
+      frozen_seen <= '0;
+      fit_number <= '0;
+      fit_early <= 1'b0;
+      fit_steady <= 1'b0;
+      fit_take <= 1'b0;
+    end else begin
+      // Register the drain's busy and flush flags into the candidate too, so
+      // the unit to accept comes from a flop. Neither flag can rise while
+      // the descriptor is steady, so the candidate lags a drain's end by one
+      // cycle at most.
+      for (int unit = 0; unit < 2; unit++) begin
+        desc_steady[unit] <= offer_valid[unit] && idle_cycle;
+        desc_candidate[unit] <= offer_valid[unit] && idle_cycle && !drain_busy[unit] && !drain_flush[unit]
+                             && (desc_bad[unit] || !ahead_of(newest_known, offered[unit].pulse, newest_pulse, newest_next_block));
+        frozen_seen[unit] <= unit_frozen[unit];
+      end
+
+      // Copy the fit's pulse number into flops of its own, which are placed
+      // at the compare and not with the wide fit entries at the header
+      // store. It is classified a cycle later, so the fit must be offered
+      // in two idle cycles in a row to be steady.
+      fit_number <= {fit_offer.pulse, fit_offer.pulse_parity};
+      fit_early <= fit_offer_valid && idle_cycle;
+      fit_steady <= fit_early && fit_offer_valid && idle_cycle;
+      fit_take <= fit_bad || !ahead_of(newest_known, fit_number[32:1], newest_pulse, newest_next_block);
+    end
   end
 
   assign accept_unit = !desc_candidate[0];
@@ -386,6 +402,7 @@ module record_manager
       pending <= '0;
       pending_age <= '0;
       newest_pulse <= '0;
+      newest_next_block <= 28'd1;
       newest_known <= 1'b0;
       behind <= '0;
       open_valid <= '0;
@@ -492,6 +509,7 @@ module record_manager
               open_seen[pending_index] <= 1'b1;
               if (pending_restart) open_seen[!pending_index] <= 1'b0;
               newest_pulse <= pending.pulse;
+              newest_next_block <= pending.pulse[31:4] + 1'b1;
               newest_known <= 1'b1;
               behind[pending_index] <= open_valid[!pending_index] && follows[!pending_index];
               open_flags[pending_index] <= record_flags(pending.flags) | 8'(pending_frozen);

@@ -68,6 +68,12 @@ module sram_readout (
     return 4'((index - 5'd1) >> 1);
   endfunction
 
+  // word picked for each header packet word: first, counts, last, else the
+  // high or low half of the header store word
+  function automatic logic [3:0] head_pick_of(logic [4:0] index);
+    return {index == 5'd0, index == 5'd4, index == 5'd17, index < 5'd4 ? !index[0] : index[0]};
+  endfunction
+
   // record queue
   logic [QUEUE_DEPTH-1:0][5:0] queue_entry;
   logic [QUEUE_DEPTH-1:0]      queue_live;
@@ -117,6 +123,10 @@ module sram_readout (
   logic [9:0]     packet_uncorrectable;
 
   logic [4:0]     out_index;
+  logic           pick_first;
+  logic           pick_counts;
+  logic           pick_last;
+  logic           pick_high;
   logic [3:0]     loaded;
   logic [3:0]     out_source;
   logic           send_last;
@@ -353,13 +363,11 @@ module sram_readout (
     case (state)
       READOUT_HEAD: begin
         out_load = out_free && !fetching && !head_fetch;
-        out_last = out_index == 5'd17;
-        case (out_index)
-          5'd0: out_data = {16'hA1DE, 8'h01, head_data[39:32] | {3'b0, dump, 4'b0}};
-          5'd4: out_data = {3'b0, pulse_number[4:0], 8'h0, 8'h0, packets_total};
-          5'd17: out_data = {record_count, 16'h0};
-          default: out_data = (out_index < 5'd4 ? !out_index[0] : out_index[0]) ? head_data[63:32] : head_data[31:0];
-        endcase
+        out_last = pick_last;
+        if (pick_first) out_data = {16'hA1DE, 8'h01, head_data[39:32] | {3'b0, dump, 4'b0}};
+        else if (pick_counts) out_data = {3'b0, pulse_number[4:0], 8'h0, 8'h0, packets_total};
+        else if (pick_last) out_data = {record_count, 16'h0};
+        else out_data = pick_high ? head_data[63:32] : head_data[31:0];
       end
       READOUT_PACKET_HEAD: begin
         out_load = out_free;
@@ -421,6 +429,7 @@ module sram_readout (
       record_uncorrectable <= '0;
       packet_uncorrectable <= '0;
       out_index <= '0;
+      {pick_first, pick_counts, pick_last, pick_high} <= head_pick_of(5'd0);
       loaded <= 4'd8;
       out_source <= '0;
       send_last <= 1'b0;
@@ -507,6 +516,7 @@ module sram_readout (
               issue_end <= {length[1], 1'b0};
             end else if (outstanding == '0) begin
               out_index <= '0;
+              {pick_first, pick_counts, pick_last, pick_high} <= head_pick_of(5'd0);
               out_source <= head_source(5'd0);
               fetching <= 1'b0;
               state <= READOUT_HEAD;
@@ -528,8 +538,9 @@ module sram_readout (
 
           if (out_load) begin
             out_index <= out_index + 1'b1;
+            {pick_first, pick_counts, pick_last, pick_high} <= head_pick_of(out_index + 5'd1);
             out_source <= head_source(out_index + 5'd1);
-            if (out_index == 5'd17) begin
+            if (pick_last) begin
               segment <= !present[0];
               packet <= '0;
               words_left <= present[0] ? {length[0], 1'b0} : {length[1], 1'b0};

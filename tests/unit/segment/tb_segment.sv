@@ -386,14 +386,17 @@ module tb_segment;
           $sformatf("%0d descriptors missing", expected.size()));
     $display("segment: %0d descriptors after the sram_clk reset", descriptors_after_reset);
 
-    // An upset in the first stage of the read side's reset synchronizer while
-    // idle, with entries left in the FIFO memory, must not reset the read side
-    // alone. Pulses 14 and 15 come whole and nothing else.
+    // An upset in the first stage of either of the read side's reset
+    // synchronizers while idle, with entries left in the FIFO memory, must not
+    // reset the read side alone. Pulses 14 and 15 come whole and nothing else.
     first = cycle;
     descriptors_before = descriptors;
     @(posedge sram_clk);
     #1 dut.write_reset_sram.sync_reset[0] = 1'b1;
     $display("segment: reset synchronizer stage upset at word %0d", cycle);
+    repeat (20) @(posedge sram_clk);
+    #1 dut.read_reset.sync_reset[0] = 1'b1;
+    $display("segment: read reset synchronizer stage upset at word %0d", cycle);
     add_trigger(first + 300, 5, 14, 1'b0, 0);
     add_trigger(first + 900, 2, 15, 1'b0, 0);
     wait_word(first + 1300);
