@@ -1192,3 +1192,33 @@ Findings during design
      - Top-level cases ``smoke_b_short_stop``, ``b_short_stop_860ns``,
        ``a_short_stop_480ns``, ``a_short_stop_1us`` and
        ``b_short_stop_in_pulse``, capture unit cases ``short_stops_*``
+   * - D68
+     - A drift of port B's DCO of 0.2 ns in 25 ps steps, taking its edges
+       across the point where dp_clk sampled the write pointer, moved the
+       spacing seen through that pointer by one while the true spacing
+       stayed. The watch latched a slip, the permit fell, CLOCK_LOSSES
+       counted one and the lanes were trained again, so pulses were lost
+       with no clock stopped.
+     - high
+     - A second Gray copy of the write pointer, half a clock later, is
+       synchronized beside the first, and the watch counts the spacing in
+       half clocks as the sum of both. A drift across one sampling point
+       moves the sum by one and the neighbour joins the learnt pair; a stop
+       of one clock moves it by two and still latches the slip.
+     - Top-level cases ``drift_b_later``, ``drift_b_earlier``,
+       ``drift_b_far``, ``b_stop_4_half``, ``a_stop_4_half`` and
+       ``b_stop_4_half_edge``, capture unit cases ``drift_*``
+   * - D69
+     - The trace writer advanced its block count on the dp_clk edge that
+       set up a block's write, one edge before the trace buffer took it.
+       With port A stopped 9 ns after that edge the write never happened,
+       and the fit of the window cut by the loss read a word never written
+       (FIT_UNCORRECTABLE, counter 1 at 1, or a block of an earlier pulse
+       on the device).
+     - high
+     - The count steps on the edge that writes the block. Every other
+       writer whose count or pointer crosses into another clock already
+       published on the edge of its write, and a testbench check now
+       watches all of them.
+     - Top-level case ``a_stop_pending_trace_write`` and the write-order
+       checks of the top-level testbench (``make tb-plant-order``)
