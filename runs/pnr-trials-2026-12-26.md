@@ -13,7 +13,8 @@ seeds beside other work, and no bitstream was packed from them.
 | 4682be5 with the manager FIFOs and the read reset, fit compare, readout pick and unit flop of 2c5b2b9 | 3 | none | none | stopped by the 3,600 s placement timeout in strict legalisation |
 | 3850b1f (both, with queue, manager, readout and header store boxed) | 1 | 101.4 | dp_clk 78.0, eth_tx_clk 121.4 | failed |
 | 3850b1f | 3 | none | none | strict legalisation did not end in 15 minutes, stopped |
-| 3850b1f without the box | 1, 3 | see below | | |
+| 3850b1f without the box | 1 | 108.5 | dp_clk 74.0 | failed, also the crossing bound on 17 copy endpoints |
+| 3850b1f without the box | 3 | none | none | stopped unfinished after 3,830 s of routing (152,276 overused wires) |
 
 ## Cause and fix
 
@@ -49,6 +50,14 @@ legalisation did not end on seed 3 with or without the box.
 
 The placement of seed 1 of 3850b1f is
 `pnr-trials-2026-12-26/placement-3850b1f-seed1.png`.
+
+Without the box, seed 1 met sram_clk at 108.5 MHz, so the box was not
+what closed sram_clk there. It missed dp_clk at 74.0 MHz in the copies'
+trigger state: copy 0's `trig_state` at (5,40) to copy 2's at (13,63),
+13.52 ns of which 10.63 ns route, and the same paths broke the crossing
+bound from ctrl_clk (17 endpoints of `g_copy[2].control.trig_q`, up to
+13.52 ns against 12.50). Router1 took 4,955 s. The dp_clk paths between the
+copies' bands are the limit common to both floorplans.
 
 ## Not checked
 
