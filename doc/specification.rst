@@ -2243,9 +2243,9 @@ report and the placed netlist. Every path between two clocks must end on
 a synchronizer's first flop, fed by one register of the other clock, or
 on a register that an entry of the check's allow list names with the
 handshake that holds its data. Every routed delay must stay within the
-shorter of the two clock periods. On seeds 1, 3 and 4 of the release run
-of c90f462 the check found 17 clock pairs and 3,098 endpoints, none
-rejected or over its bound. On the stopped run of dcccb00 it rejected the
+shorter of the two clock periods. On seed 1 of the release run of 2c5b2b9
+the check found 17 clock pairs and 3,102 endpoints, none rejected or over
+its bound. On the stopped run of dcccb00 it rejected the
 slip flags, which then reached the copies' synchronizers through a vote.
 
 nextpnr times the write of a LUT RAM to its write clock and its read from
@@ -2847,19 +2847,19 @@ first two.
      - Seed 3 of b9ffdb4, clock with sram_clk
      - Seed 1 of b74ff51, clock 1.5 ns ahead
      - Seed 2 of b74ff51, clock 1.5 ns ahead
-     - Seed 1 with the DQ I/O registers, clock 1.5 ns ahead
+     - Seed 1 of 2c5b2b9, DQ I/O registers, clock 1.5 ns ahead
    * - Command setup at the SRAM
      - 2.086 ns
      - 2.782 ns
      - 3.557 ns
      - 4.263 ns
-     - 4.000 ns
+     - 4.162 ns
    * - Command hold at the SRAM
      - 2.157 ns
      - 2.130 ns
      - 1.374 ns
      - 1.374 ns
-     - 1.242 ns
+     - 1.025 ns
    * - Write data setup at the SRAM
      - 3.758 ns
      - 3.110 ns
@@ -2877,13 +2877,13 @@ first two.
      - -0.692 ns
      - 1.539 ns
      - 1.552 ns
-     - 1.668 ns
+     - 1.615 ns
    * - Read data hold at the fabric register
      - 5.669 ns
      - 5.666 ns
      - 4.160 ns
      - 4.160 ns
-     - 4.160 ns
+     - 4.169 ns
    * - Bus release, read then write after the idle cycle
      - 8.216 ns
      - 8.381 ns

@@ -42,44 +42,46 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. The current layout is that of the release run of c90f462
-(`runs/release-c90f462-2026-12-25.md`), made by `make -j6 release` from a
+commit. The current layout is that of the release run of 2c5b2b9
+(`runs/release-2c5b2b9-2026-12-26.md`), made by `make -j6 release` from a
 clean clone with an empty HOME. Its RTL, constraints and flow are those of
 main; later commits change documents and run records only. That layout
-does not meet the Sign-off bar: the committed seed misses sram_clk. No ECO
-script or patch exists in the tree, and every layout is a full route of
-the committed sources.
+does not meet the Sign-off bar: the committed seed misses sram_clk and
+dp_clk. No ECO script or patch exists in the tree, and every layout is a
+full route of the committed sources.
 
-### Release run of c90f462
+### Release run of 2c5b2b9
 
 The committed seed is 1. It was fixed in the Makefile before the route
 (the Makefile has held `SEED ?= 1` since 8bc394c) and was not changed
-after it. Seed 1 misses sram_clk at 89.0 MHz and seed 3 at 84.5 MHz,
-through the same cross-die SRAM control paths that failed seeds 3 and 4 of
-b74ff51 (the queue's read grant decided beside the readout, and the record
-manager's held fit logic spread across the die). Seed 4 meets every clock
-but misses the SRAM write data setup by 1.324 ns, because the 72 data
-flops and the enable that drive the pads sit in the fabric where the
-placer puts them. Seed 2's route was stopped unfinished after 5,051 s.
-Routed seeds have no hold violation and pass every region, clock network,
-crossing and RAM crossing check. The benches all passed; the flash image
-was not built, because release-timing failed.
+after it. Seed 1 misses sram_clk at 98.2 MHz, on five endpoints of segment
+0's drainer, whose logic the SRAM controller box split between the box and
+the segment's RAM rows, and dp_clk at 77.4 MHz in copy 1's trigger vote
+across its band. Seed 2 misses sram_clk at 91.8 MHz on a fit path from beside the box and eth_tx_clk at 117.8 MHz on the record FIFO's read-side reset taken as logic, and meets dp_clk. Seed 3 was stopped unfinished after 4,448 s
+of routing, and seed 4's placement did not finish its strict legalisation
+within the 3,600 s timeout. Seed 1 has no hold violation and passes every
+region, clock network, crossing, RAM crossing and I/O budget check, with
+the SRAM write data setup at 5.953 ns now that the data and enables leave
+from the I/O cells. The benches all passed; the flash image was not
+built, because release-timing failed.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| dp_clk | 80 | 90.2 | not routed | 83.4 | 87.4 |
-| adc_b_clk | 80 | 138.4 | not routed | 143.0 | 133.9 |
-| sram_clk | 100 | 89.0 | not routed | 84.5 | 101.8 |
-| eth_tx_clk | 125 | 144.1 | not routed | 166.8 | 149.3 |
-| RGMII receive | 125 | 178.1 | not routed | 176.6 | 172.7 |
-| ctrl_clk (osc_50m) | 50 | 57.8 | not routed | 57.5 | 61.4 |
-| Verdict | | FAILED | stopped | FAILED | FAILED (SRAM write data setup -1.324 ns) |
+| dp_clk | 80 | 77.4 | 84.4 | stopped | not placed |
+| adc_b_clk | 80 | 128.3 | 121.7 | stopped | not placed |
+| sram_clk | 100 | 98.2 | 91.8 | stopped | not placed |
+| eth_tx_clk | 125 | 148.1 | 117.8 | stopped | not placed |
+| RGMII receive | 125 | 162.7 | 159.9 | stopped | not placed |
+| ctrl_clk (osc_50m) | 50 | 57.7 | 55.2 | stopped | not placed |
+| Verdict | | FAILED | FAILED, nextpnr timing | stopped | FAILED (placement timeout) |
 
-The release run of b74ff51 (`runs/release-b74ff51-2026-12-25.md`) met
-the bar on seeds 1 and 2 (sram_clk 102.4 and 108.4 MHz), with the RTL
-before the capture slip. The first route of the slip, dcccb00, failed the
-crossing check on the slip flags and was stopped
-(`runs/release-dcccb00-2026-12-25.md`).
+Trial routes before this release (`runs/pnr-trials-2026-12-26.md`) met
+sram_clk at 101.4 MHz with the readout also boxed and at 108.5 MHz with no
+box, each on seed 1, and each missed dp_clk (78.0 and 74.0 MHz) on the
+same copy paths. The release run of c90f462
+(`runs/release-c90f462-2026-12-25.md`) missed sram_clk at 89.0 MHz on
+seed 1, and that of b74ff51 (`runs/release-b74ff51-2026-12-25.md`), with
+the RTL before the capture slip, met the bar on seeds 1 and 2.
 
 ### Release 1.0
 
@@ -95,28 +97,28 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 
 | Item | Figure | Record |
 |---|---|---|
-| Copy regions | 0 of 20,244 copy cells outside their regions, bands four rows apart (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| Clock networks | 9 primary networks routed (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| Clock crossings | 17 clock pairs, 3,098 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seeds 1, 3 and 4 of c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| I/O timing budgets on the committed seed | 14 margins from the routed seed 1 of c90f462, all positive: SRAM command setup 3.176 and hold 1.373 ns, write data setup 1.134 ns, read data setup 1.750 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-c90f462-2026-12-25.md` |
-| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seeds 1, 3 and 4 of c90f462 fail it | `tests/unit/test_pnr_flow.py` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.10 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.444 ms, leaving 18.556 ms of the 20 ms period (c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| Line coverage | 4,411 of 4,614 lines of rtl/, 95.6 %, over the 62 smoke, directed, counterexample, short stop and reset cases, all passing (c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (c90f462) | `runs/release-c90f462-2026-12-25.md` |
-| Four-state run | 31 of 31 outputs known and the plant caught (c90f462) | `runs/release-c90f462-2026-12-25.md` |
+| Copy regions | 0 of 20,244 copy cells outside their regions, bands four rows apart (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Clock networks | 9 primary networks routed (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Clock crossings | 17 clock pairs, 3,102 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| I/O timing budgets on the committed seed | 14 margins from the routed seed 1 of 2c5b2b9, all positive: SRAM command setup 4.162 and hold 1.025 ns, write data setup 5.953 and hold 0.701 ns from the DQ I/O registers, read data setup 1.615 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-2c5b2b9-2026-12-26.md` |
+| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seed 1 of 2c5b2b9 fails it | `tests/unit/test_pnr_flow.py` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.09 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.294 ms, leaving 18.706 ms of the 20 ms period (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Line coverage | 4,423 of 4,626 lines of rtl/, 95.6 %, over the 69 smoke, directed, counterexample, short stop, drift and reset cases, all passing (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Four-state run | 31 of 31 outputs known and the plant caught (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
 | Settling time and status of the bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst settling time 0.166 % (limit 5 %) on seed 2024, 0.920 % over four seeds, status agreeing on every window | `runs/accuracy-2026-12-25.md` |
 | Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
-| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us. On the sources of c90f462 the port B FIFO pointers and every flop of the slip watches, 618 of 618 masked, and every flop of the copies' input synchronizers, which carry the slip flags, 608 of 608 masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-slip-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
+| Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us. On the sources of c90f462 the port B FIFO pointers and every flop of the slip watches, 618 of 618 masked, and every flop of the copies' input synchronizers, which carry the slip flags, 608 of 608 masked; with the two-phase spacing watch of 6f7f4da, 600 of 600 capture upsets masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-slip-2026-12-25.md`, `runs/fault-slip-drift-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
-| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Per-domain resets | 18 of 18 reset cases on c90f462, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-c90f462-2026-12-25.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: dcccb00 passed in 535 s and c6e67a5 in 477 s, each beside a release run | this section |
+| Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection), D68 (port phase drift taken for a slip), D69 (trace count ahead of its write) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
+| Per-domain resets | every reset case of the directed suite on 2c5b2b9, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-2c5b2b9-2026-12-26.md` |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: e9f0aff passed in 501 s beside a release run | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Every clock on the committed seed and one other | not met on c90f462: seed 1 (committed) sram_clk 89.0 MHz and seed 3 84.5 MHz; seed 4 meets every clock but misses the SRAM write data setup by 1.324 ns; seed 2 did not finish routing. The failing sram_clk paths cross the die between SRAM control units: on seed 1 the queue's scrub read flag (x 5) through the manager's write state and the readout's grant (x 61 to 66) into the queue's control copies (x 6), on seed 3 the record manager's held fit logic spread from x 3 to x 56. These are the paths of seeds 3 and 4 of b74ff51, which met on seeds 1 and 2 with the RTL before the slip. Next steps: a registered request and grant stage between readout and queue, a held fit register of the manager's own, and the SRAM data and enable registers in the I/O cells. The flash image is not built from a layout that fails | `runs/release-c90f462-2026-12-25.md` |
+| Every clock on the committed seed and one other | not met on 2c5b2b9: seed 1 (committed) sram_clk 98.2 MHz, five endpoints of segment 0's drainer, whose logic the SRAM controller box split between the box and the segment's RAM rows, and dp_clk 77.4 MHz in copy 1's trigger vote across its band; seed 2 sram_clk 91.8 MHz (a fit path from beside the box) and eth_tx_clk 117.8 MHz (the record FIFO's read-side reset taken as logic); seed 3 stopped unfinished, seed 4 not placed within the timeout. The copies' dp_clk paths across their bands also failed both trial routes (78.0 and 74.0 MHz), and the route without the box met sram_clk at 108.5 MHz. Attempts on sram_clk since c90f462: the DQ I/O registers and a third command stage (90.6 MHz), the manager's input FIFOs (92.2 MHz), the controller box (101.4 and 98.2 MHz). Next steps: box whole units or none, and shorten the copies' trigger vote paths across the bands. The flash image is not built from a layout that fails | `runs/release-2c5b2b9-2026-12-26.md`, `runs/pnr-trials-2026-12-26.md` |
 | Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
 | Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so since b74ff51 its clean run gets no valid capture word and stops; the bench must set the port B FIFO spacing before the next run | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
@@ -129,7 +131,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Restart flag against the trigger counts | a dp_clk reset sets the copies' restart flag and clears the lead, trail and cut Gray counts in one instant, and they cross through separate synchronizer flops; a copy that sees the counts fall a ctrl_clk cycle before the flag reports a phantom lead of up to three steps, which two copies must do alike to pass the vote (by reasoning, not reproduced) | `rtl/ctrl/ctrl_copy.sv` |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
-| LUT estimate | 63,080 TRELLIS_COMB on seed 1 of c90f462 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-c90f462-2026-12-25.md` |
+| LUT estimate | 63,503 TRELLIS_COMB on seed 1 of 2c5b2b9 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-2c5b2b9-2026-12-26.md` |
 | Fit time | 204.7 to 304.6 us in full_rate and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms (D43) | `doc/specification.rst` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
