@@ -57,13 +57,15 @@ The committed seed is 1. It was fixed in the Makefile before the route
 after it. Seed 1 misses sram_clk at 98.2 MHz, on five endpoints of segment
 0's drainer, whose logic the SRAM controller box split between the box and
 the segment's RAM rows, and dp_clk at 77.4 MHz in copy 1's trigger vote
-across its band. Seed 2 misses sram_clk at 91.8 MHz on a fit path from beside the box and eth_tx_clk at 117.8 MHz on the record FIFO's read-side reset taken as logic, and meets dp_clk. Seed 3 was stopped unfinished after 4,448 s
-of routing, and seed 4's placement did not finish its strict legalisation
-within the 3,600 s timeout. Seed 1 has no hold violation and passes every
-region, clock network, crossing, RAM crossing and I/O budget check, with
-the SRAM write data setup at 5.953 ns now that the data and enables leave
-from the I/O cells. The benches all passed; the flash image was not
-built, because release-timing failed.
+across its band. Seed 2 misses sram_clk at 91.8 MHz on a fit path from
+beside the box and eth_tx_clk at 117.8 MHz on the record FIFO's read-side
+reset taken as logic, and meets dp_clk. Seed 3 was stopped unfinished
+after 4,448 s of routing, and seed 4's placement did not finish its strict
+legalisation within the 3,600 s timeout. Seed 1 has no hold violation and
+passes every region, clock network, crossing, RAM crossing and I/O budget
+check, with the SRAM write data setup at 5.953 ns now that the data and
+enables leave from the I/O cells. The benches all passed; the flash image
+was not built, because release-timing failed.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
