@@ -1775,6 +1775,10 @@ row.
      - every cell of the copy
      - x 4 to 122, y 35 to 42, 47 to 54 and 59 to 66, without rows 37, 40,
        49, 52, 61 and 64 between x 40 and 100
+   * - Trigger part of each control copy
+     - the copy's dp_clk flops, the logic that feeds only them and the
+       carry chains of that logic
+     - x 30 to 89 of the copy's band, without the left-out rows
    * - Segment unit 0
      - 64 DP16KD
      - rows 70 and 82
@@ -1794,11 +1798,16 @@ row.
    * - SRAM address, chip enable and write enable outputs
      - the voter and its three register copies, for each of 21 pads
      - seven by seven tiles around the pad's tile, clamped in the same way
-   * - SRAM controller
-     - the logic cells of the queue, record manager and header store, and
-       the 63 flops of the first of the three triplicated command stages,
-       except the cells kept beside a pad
-     - x 20 to 80, y 2 to 24
+
+Each copy's trigger part reads the other two copies' trigger state
+through its voter in every dp_clk cycle. Across the whole band the placer
+spread it over 118 columns, and a vote path ran from one end of a band to
+the other and back within a clock. In the same 60 columns of each band the
+three trigger parts lie one above the other, near the detector in the
+middle of the die, and fill about 70 % of the LUT sites there. The SRAM
+queue, record manager, header store and readout are not boxed: a box that
+holds part of the logic of one sram_clk cycle draws that part away from
+the rest, such as a segment unit's drain logic from its block RAM rows.
 
 Each copy band is eight rows high, and four rows without copy cells lie
 between two bands (y 43 to 46 and 55 to 58). Left free, the placer spread
@@ -2323,15 +2332,20 @@ on the third edge of its clock after the input falls. Some units also take
 another domain's reset: the segment buffers and the fit take the sram_clk
 reset into dp_clk (``sram_reset_dp``), the capture takes the adc_b_clk
 reset into dp_clk as a level (``port_b_reset_sync``), and the record FIFO
-holds each of its sides in reset while the other side is
-(``write_reset_sync``, ``read_reset_sync``).
+holds each of its sides in reset while the other side is: each side ORs
+a voted synchronizer of its own domain reset (``write_reset_sync``,
+``read_reset_sync``) with one of the other domain's reset
+(``write_reset_far``, ``read_reset_far``), so that no LUT stands between
+a reset flop and the synchronizers' LSR pins.
 
 A few LUTs read a domain reset as data, for example to hold a grant low
 during the reset. A LUT input on a primary clock network left other
 inputs of its tile without any route, and nextpnr stopped at its first
 router pass on some placements. After synthesis, ``flow/global_loads.py``
 therefore connects every load of a DCCA other than a clock, LSR or CE pin
-to the DCCA's input net, which is the same signal on fabric.
+to the DCCA's input net, which is the same signal on fabric. A port of a
+kept submodule, such as the voted SRAM registers, stays on the DCCA's
+output when every load inside the submodule is such a pin.
 
 .. list-table::
    :header-rows: 1

@@ -21,6 +21,18 @@ MIN_GAP = 4
 HOLE_COLUMNS = (40, 100)
 HOLE_ROWS = (2, 5)
 
+# Each copy's dp_clk logic (its trigger part) is held in the same columns of
+# its band, near the detector in the middle of the die. Across the whole band
+# the placer spread it over 118 columns, and the trigger vote, which reads
+# the other two copies' flops, ran from one end of a band to the other and
+# back within a clock (12.92 ns, 11.09 ns of it route, on seed 1 of 2c5b2b9).
+# In these columns the three trigger parts lie one above the other, at about
+# 70 % of the LUT sites outside the holes. The ctrl_clk part keeps the whole
+# band.
+DP_COLUMNS = (30, 89)
+# a flop of each copy's dp_clk reset synchronizer names that clock's net
+DP_RESET_FLOP = re.compile(r"\.dp_reset_sync\.")
+
 COPY_NAME = re.compile(r"(?:^|\.)g_copy\[(\d)\]\.control\.")
 
 
@@ -64,6 +76,95 @@ def build_regions():
         elif kind == "TRELLIS_FF":
             flops[copy] += 1
     return luts, flops
+
+
+def in_dp_columns(copy, loc):
+    """True when a tile of a copy's region lies in the columns of its dp_clk part."""
+    return region_of(loc) == copy and DP_COLUMNS[0] <= loc.x <= DP_COLUMNS[1]
+
+
+def port_nets(cell):
+    """Yield (port name, net, the cell drives it) for every connected port of a cell."""
+    for port in list(cell.ports):
+        net = port.second.net
+        if net is None:
+            continue
+        driver = net.driver.cell
+        yield port.first, net, driver is not None and driver.name == cell.name
+
+
+def dp_cells(owner):
+    """Return the cells of each copy whose flops and logic belong to dp_clk alone.
+
+    A flop belongs to the clock on its CLK pin. Logic belongs to a clock when
+    every flop of the copy that it feeds, through other logic of the copy, is
+    on that clock. A carry chain stays whole: it is dp_clk logic when no cell
+    of it feeds a flop on another clock.
+    """
+    def clock_net(cell):
+        net = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" and "CLK" in cell.ports else None
+        return net.name if net is not None else None
+
+    dp_nets = {clock_net(ctx.cells[name]) for name in owner if DP_RESET_FLOP.search(name)} - {None}
+    if len(dp_nets) != 1:
+        raise RuntimeError(f"regions: the copies' dp_clk reset flops are on {len(dp_nets)} clock nets, one expected")
+    clocks = {}
+    for name in owner:
+        net = clock_net(ctx.cells[name])
+        if net is not None:
+            clocks[name] = "dp" if net in dp_nets else "other"
+    reached = collections.defaultdict(set)
+    for clock in ("dp", "other"):
+        stack = [name for name, found in clocks.items() if found == clock]
+        seen = set()
+        while stack:
+            name = stack.pop()
+            for port, net, drives in port_nets(ctx.cells[name]):
+                if drives or port == "CLK":
+                    continue
+                source = net.driver.cell
+                if source is None or source.name in seen or owner.get(source.name) != owner[name] \
+                        or source.type != "TRELLIS_COMB":
+                    continue
+                seen.add(source.name)
+                reached[source.name].add(clock)
+                stack.append(source.name)
+    chosen = {name for name, found in clocks.items() if found == "dp"}
+    chosen |= {name for name, found in reached.items() if found == {"dp"}}
+
+    # carry chains: cells joined through FCO and FCI
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name in owner:
+        cell = ctx.cells[name]
+        if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
+            continue
+        for user in list(cell.ports["FCO"].net.users):
+            if user.cell is not None and user.port == "FCI" and user.cell.name in owner:
+                parent[root(user.cell.name)] = root(name)
+    chains = collections.defaultdict(set)
+    for name in parent:
+        chains[root(name)].add(name)
+    for name in list(parent.values()):
+        chains[root(name)].add(name)
+    split = joined = 0
+    for members in chains.values():
+        if not members & chosen:
+            continue
+        if any(reached.get(name, set()) - {"dp"} for name in members):
+            chosen -= members
+            split += 1
+        else:
+            # the carry cells that feed no flop, such as the chain's ends, follow the chain
+            chosen |= members
+            joined += 1
+    print(f"regions: {joined} carry chains go with the dp_clk part, {split} of mixed clocks stay in the whole band")
+    return {copy: {name for name in chosen if owner[name] == copy} for copy in REGIONS}
 
 
 def neighbours(cell):
@@ -131,6 +232,29 @@ for copy, (x0, y0, x1, y1) in sorted(REGIONS.items()):
           f"{placed[copy]} LUT cells constrained")
 if not owner:
     raise RuntimeError("regions: no cell of a control copy found")
+
+# the dp_clk part of each copy, in its own columns of the band
+dp_sites = collections.Counter()
+for copy in REGIONS:
+    ctx.createRectangularRegion(f"ctrl_copy_{copy}_dp", 1, 0, 0, 0)
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
+        continue
+    loc = ctx.getBelLocation(bel)
+    copy = region_of(loc)
+    if copy is None or not in_dp_columns(copy, loc):
+        continue
+    ctx.addBelToRegion(f"ctrl_copy_{copy}_dp", bel)
+    if ctx.getBelType(bel) == "TRELLIS_COMB":
+        dp_sites[copy] += 1
+for copy, names in sorted(dp_cells(owner).items()):
+    for name in names:
+        ctx.constrainCellToRegion(name, f"ctrl_copy_{copy}_dp")
+    dp_luts = sum(1 for name in names if ctx.cells[name].type == "TRELLIS_COMB")
+    if not dp_luts:
+        raise RuntimeError(f"regions: copy {copy} has no dp_clk logic")
+    print(f"regions: copy {copy} dp_clk part in x {DP_COLUMNS[0]}-{DP_COLUMNS[1]}: {dp_luts} LUT cells and "
+          f"{len(names) - dp_luts} flops on {dp_sites[copy]} LUT sites")
 
 # Keep each segment buffer's 64 block RAMs and the Hilbert bank's 96
 # multipliers in adjacent rows. Left free, the placer spread each over the
@@ -264,31 +388,11 @@ for index, (name, (x0, y0)) in enumerate(sorted(boxes.items())):
     ctx.constrainCellToRegion(name, region)
 print(f"floorplan: {len(boxes)} SRAM read registers, command voters and copies within {PAD_REACH} tiles of their pads")
 
-# Keep the SRAM queue, record manager and header store and the first
-# command stage in one box along the top edge, between the command pins on
-# the left edge and the Ethernet on the right. Placed freely, the queue's arbitration followed the
-# readout to x 77 to 84 on seed 1 of the I/O register route, outside the
-# first stage's box, and the decision crossed the die to that stage in one
-# clock (4.24 ns of route), while the record manager lay at x 4 to 65. The
-# later stages and the pin copies take the rest of the way to the pins in
-# flop-to-flop steps. The readout stays free, because boxed it drew the
-# Ethernet record FIFO's read side across the die on seed 1 of 3850b1f
-# (eth_tx_clk 121.4 MHz). Only logic cells are boxed, because the box holds
-# no block RAM row of its own, and cells already held beside a pad stay
-# there.
-COMMAND_STAGE = re.compile(r"\.queue\.(address|control)_copies\.g_stage\[\d\]\.g_step\[0\]\.")
-CONTROLLER = re.compile(r"^core\.sram\.(queue|manager|headers)\.")
-CONTROLLER_BOX = (20, 2, 80, 24)
-stage_cells = [item.first for item in list(ctx.cells)
-               if item.second.type == "TRELLIS_FF" and COMMAND_STAGE.search(item.first)]
-if stage_cells and len(stage_cells) != 3 * 21:
-    raise RuntimeError(f"floorplan: {len(stage_cells)} first command stage flops found, {3 * 21} expected")
-controller_cells = [item.first for item in list(ctx.cells)
-                    if item.second.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
-                    and CONTROLLER.search(item.first) and item.first not in boxes]
-if stage_cells:
-    ctx.createRectangularRegion("sram_controller", *CONTROLLER_BOX)
-    for name in sorted(set(stage_cells) | set(controller_cells)):
-        ctx.constrainCellToRegion(name, "sram_controller")
-print(f"floorplan: {len(stage_cells)} first command stage flops and {len(controller_cells)} SRAM controller cells "
-      f"in x {CONTROLLER_BOX[0]}-{CONTROLLER_BOX[2]}, y {CONTROLLER_BOX[1]}-{CONTROLLER_BOX[3]}")
+# The SRAM queue, record manager, header store and readout are not boxed.
+# A box of the queue, manager and header store (x 20-80, y 2-24) held only
+# part of segment 0's drain logic, whose scrub issue followed the box while
+# the rest stayed with the segment's block RAM rows, and one sram_clk cycle
+# crossed the die twice (98.2 MHz on seed 1 of 2c5b2b9). Without the box,
+# seed 1 of 3850b1f met sram_clk at 108.5 MHz. The three command stages and
+# the pin copies beside the pads bridge the way from the queue's decision to
+# the pins in flop-to-flop steps.

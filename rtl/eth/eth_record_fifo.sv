@@ -55,8 +55,20 @@ module eth_record_fifo
   logic [DEPTH_LOG2:0] rd_bin, rd_gray;
   logic [DEPTH_LOG2:0] rd_gray_copy [3];
 
-  reset_sync #(.VOTED(1'b1)) write_reset_sync (.clk(sram_clk), .rst_in(sram_rst | tx_rst), .rst_out(wr_rst));
-  reset_sync #(.VOTED(1'b1)) read_reset_sync (.clk(tx_clk), .rst_in(tx_rst | sram_rst), .rst_out(rd_rst));
+  // Each side takes each domain reset through a voted synchronizer of its
+  // own and ORs the two outputs. One synchronizer fed by the OR of both
+  // resets put a LUT ahead of its flops' LSR pins, which the placer left far
+  // from both sources, and the path from the tx_clk reset flop through it
+  // missed eth_tx_clk. A side leaves reset three of its edges after both
+  // domain resets have fallen, as before.
+  logic wr_rst_own, wr_rst_far, rd_rst_own, rd_rst_far;
+
+  reset_sync #(.VOTED(1'b1)) write_reset_sync (.clk(sram_clk), .rst_in(sram_rst), .rst_out(wr_rst_own));
+  reset_sync #(.VOTED(1'b1)) write_reset_far (.clk(sram_clk), .rst_in(tx_rst), .rst_out(wr_rst_far));
+  reset_sync #(.VOTED(1'b1)) read_reset_sync (.clk(tx_clk), .rst_in(tx_rst), .rst_out(rd_rst_own));
+  reset_sync #(.VOTED(1'b1)) read_reset_far (.clk(tx_clk), .rst_in(sram_rst), .rst_out(rd_rst_far));
+  assign wr_rst = wr_rst_own | wr_rst_far;
+  assign rd_rst = rd_rst_own | rd_rst_far;
 
   // write side
   typedef enum logic [1:0] {W_HEADER, W_DATA, W_PAD, W_COMMIT} write_state_t;

@@ -66,6 +66,13 @@ def test_failed_route_is_still_judged(runs):
     _, text, out = runs["misses"]
     # the summary, both crossing checks and the regions table follow the failed route
     assert text.index("pnr: nextpnr exited with 1") < text.index("timing: 0 of 1 runs met every clock")
-    assert "crossings: 5 clock pairs" in (out / "crossings.md").read_text()
+    assert "crossings: 6 clock pairs" in (out / "crossings.md").read_text()
     assert "| core.port_b_fifo.storage | LUT RAM | adc_b_clk | dp_clk |" in (out / "ram_crossings.md").read_text()
-    assert "regions: 60 cells of 3 copies, 0 outside their regions" in (out / "regions.md").read_text()
+    assert "regions: 129 cells of 3 copies, 0 outside their regions" in (out / "regions.md").read_text()
+
+
+def test_trigger_parts_are_held_in_their_columns(runs):
+    _, _, out = runs["meets"]
+    placed = (out / "place.stdout").read_text()
+    for copy in range(3):
+        assert f"regions: copy {copy} dp_clk part in x 30-89:" in placed

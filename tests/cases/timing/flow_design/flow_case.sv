@@ -4,13 +4,25 @@
 module flow_copy (
   input  logic       ctrl_clk,
   input  logic       ctrl_rst,
+  input  logic       dp_clk,
   input  logic [7:0] step,
-  output logic [7:0] count
+  output logic [7:0] count,
+  output logic [7:0] dp_count
 );
+
+  // a dp_clk part with its own reset synchronizer, as each control copy has
+  logic dp_rst;
+
+  reset_sync dp_reset_sync (.clk(dp_clk), .rst_in(ctrl_rst), .rst_out(dp_rst));
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst) begin
     if (ctrl_rst) count <= '0;
     else count <= count + step;
+  end
+
+  always_ff @(posedge dp_clk or posedge dp_rst) begin
+    if (dp_rst) dp_count <= '0;
+    else dp_count <= dp_count + step;
   end
 
 endmodule
@@ -109,17 +121,21 @@ module flow_core #(
 
   // three control copies
   logic [7:0] count [3];
+  logic [7:0] dp_count [3];
 
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
     flow_copy control (
       .ctrl_clk (osc_50m),
       .ctrl_rst (ctrl_rst),
+      .dp_clk   (dp_clk),
       .step     (8'(copy) + 8'd1),
-      .count    (count[copy])
+      .count    (count[copy]),
+      .dp_count (dp_count[copy])
     );
   end
 
-  assign status = (count[0] & count[1]) | (count[0] & count[2]) | (count[1] & count[2]);
+  assign status = ((count[0] & count[1]) | (count[0] & count[2]) | (count[1] & count[2]))
+                ^ ((dp_count[0] & dp_count[1]) | (dp_count[0] & dp_count[2]) | (dp_count[1] & dp_count[2]));
 
   // two segment units, dp_clk into sram_clk through block RAM
   logic [17:0] unit_drained [2];

@@ -44,8 +44,11 @@ goes to `build/`.
 Figures below come from the run records named with them, each with its
 commit. The current layout is that of the release run of 2c5b2b9
 (`runs/release-2c5b2b9-2026-12-26.md`), made by `make -j6 release` from a
-clean clone with an empty HOME. Its RTL, constraints and flow are those of
-main; later commits change documents and run records only. That layout
+clean clone with an empty HOME. Main has since changed the floorplan (each
+copy's trigger part in the same columns of its band, and no SRAM
+controller box), the reset loads of the kept SRAM registers and the
+record FIFO's reset synchronizers, and no layout of those sources is
+recorded yet. That layout
 does not meet the Sign-off bar: the committed seed misses sram_clk and
 dp_clk. No ECO script or patch exists in the tree, and every layout is a
 full route of the committed sources.
