@@ -46,7 +46,7 @@ pack: synth
 	  echo "pack: $$packed of 72 SRAM DQ pins take their registers into the I/O logic"; test "$$packed" -eq 72
 
 # place and route of one seed, failing on a missed clock, hold, region or crossing
-PNR_SCRIPTS := flow/pnr.sh flow/regions.py flow/region_repair.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py \
+PNR_SCRIPTS := flow/pnr.sh flow/regions.py flow/copy_parts.py flow/region_repair.py flow/route_settings.py flow/route_clocks.py scripts/clock_targets.py \
   scripts/timing_summary.py scripts/check_regions.py scripts/check_globals.py scripts/check_crossings.py scripts/check_ram_crossings.py \
   scripts/placement_png.py scripts/io_budgets.py scripts/io_clock_tree.py
 

@@ -1676,13 +1676,15 @@ dp_clk cross from each copy's ctrl_clk part into its trigger part with a
 handshake and are voted state there.
 
 Each copy is a separate module kept by synthesis and placed in its own
-nextpnr region. The regions are three bands of eight rows across the full
-width of the die, x 4 to 122 and y 35 to 42, 47 to 54 and 59 to 66, so
+nextpnr region. The regions are three bands of nine rows across the full
+width of the die, x 4 to 122 and y 35 to 43, 48 to 56 and 61 to 69, so
 each pair is at least four rows apart. Between x 40 and 100 the third and
-sixth rows of each band are left to other logic, so a region holds 6,640
-LUT sites, and in the release run of b74ff51 a copy uses 4,856 of them.
-It spreads over most columns, and the nets between the copies cross each
-gap along much of its length. Other logic may be placed in a band too. The
+sixth rows of each band are left to other logic, so a band holds 7,592
+LUT sites, and a copy has 4,873 LUT cells. Each band is split into two
+parts of its own columns, the copy's ctrl_clk part in x 4 to 62 (3,880
+LUT sites) and its trigger part in x 63 to 122 (3,712), and the nets
+between the copies cross each gap along the length of each part. Other
+logic may be placed in a band too. The
 static placer adds no filler cells when more than 70 % of the LUTs are
 used, so without the
 left-out rows each copy's configuration and trigger logic packed at 95 %
@@ -1773,12 +1775,13 @@ row.
      - Sites
    * - Control copies A, B and C
      - every cell of the copy
-     - x 4 to 122, y 35 to 42, 47 to 54 and 59 to 66, without rows 37, 40,
-       49, 52, 61 and 64 between x 40 and 100
+     - bands x 4 to 122, y 35 to 43, 48 to 56 and 61 to 69, without rows
+       37, 40, 50, 53, 63 and 66 between x 40 and 100; the cells outside
+       the trigger part in x 4 to 62 of the copy's band
    * - Trigger part of each control copy
      - the copy's dp_clk flops, the logic that feeds only them and the
        carry chains of that logic
-     - x 30 to 89 of the copy's band, without the left-out rows
+     - x 63 to 122 of the copy's band, without the left-out rows
    * - Segment unit 0
      - 64 DP16KD
      - rows 70 and 82
@@ -1803,14 +1806,20 @@ Each copy's trigger part reads the other two copies' trigger state
 through its voter in every dp_clk cycle. Across the whole band the placer
 spread it over 118 columns, and a vote path ran from one end of a band to
 the other and back within a clock. In the same 60 columns of each band the
-three trigger parts lie one above the other, near the detector in the
-middle of the die, and fill about 70 % of the LUT sites there. The SRAM
+three trigger parts lie one above the other and fill 58 % of the LUT
+sites there; the ctrl_clk parts fill 70 % of theirs. The parts do not
+overlap: with the trigger part inside a band that the ctrl_clk part also
+held, the static placer's legalisation traded the two parts' cells against
+each other and gave up on two of four seeds. The refinement after
+placement swaps cells without testing the region of the cell it
+displaces, so the region repair before routing moves each copy cell back
+into its own part as well as into its band. The SRAM
 queue, record manager, header store and readout are not boxed: a box that
 holds part of the logic of one sram_clk cycle draws that part away from
 the rest, such as a segment unit's drain logic from its block RAM rows.
 
-Each copy band is eight rows high, and four rows without copy cells lie
-between two bands (y 43 to 46 and 55 to 58). Left free, the placer spread
+Each copy band is nine rows high, and four rows without copy cells lie
+between two bands (y 44 to 47 and 57 to 60). Left free, the placer spread
 each segment unit's block RAMs and the Hilbert multipliers over every row of
 the die, so their address and data nets crossed it. In the floorplan
 attempts of 2026-12-21 the rows above cut the placer's wirelength by 12 % on

@@ -1,15 +1,38 @@
 # Move control copy cells back into their regions before routing
+import ast
 import collections
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
 from check_regions import inside, read_floorplan  # noqa: E402
+from copy_parts import dp_cells  # noqa: E402
 
 # The static placer's last refinement swaps cells without testing the region
 # of the cell it displaces, so a few hundred cells of the copies end outside
-# their regions. Each is moved to the nearest free legal site of its region.
+# their regions, and cells of one part of a copy in the other part's
+# columns. Each is moved to the nearest free legal site of its part. A cell
+# that no site of its part can take stays where it is if it lies in its
+# band, and the run fails if it does not.
 regions, columns, rows, pattern = read_floorplan("flow/regions.py")
+
+
+def read_columns(path):
+    """The columns of each copy part, read from the floorplan script without running it."""
+    with open(path) as handle:
+        tree = ast.parse(handle.read(), path)
+    values = {}
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and len(node.targets) == 1 and isinstance(node.targets[0], ast.Name) \
+                and node.targets[0].id in ("CTRL_COLUMNS", "DP_COLUMNS"):
+            values[node.targets[0].id] = ast.literal_eval(node.value)
+    if set(values) != {"CTRL_COLUMNS", "DP_COLUMNS"}:
+        raise RuntimeError(f"region_repair: {path} lacks CTRL_COLUMNS or DP_COLUMNS")
+    return {"ctrl": values["CTRL_COLUMNS"], "dp": values["DP_COLUMNS"]}
+
+
+part_columns = read_columns("flow/regions.py")
 
 # copy of every named cell, and of packer-made cells by their neighbours
 owner = {}
@@ -45,7 +68,18 @@ for _ in range(64):
     if not changed:
         break
 
-# free sites of each region by type
+parts = dp_cells(ctx, owner, regions, "region_repair")
+part_of = {name: "dp" if name in parts[copy] else "ctrl" for name, copy in owner.items()}
+
+
+def part_at(x):
+    for part, (x0, x1) in part_columns.items():
+        if x0 <= x <= x1:
+            return part
+    return None
+
+
+# free sites of each part by type
 sites = collections.defaultdict(list)
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
@@ -53,18 +87,19 @@ for bel in ctx.getBels():
         continue
     loc = ctx.getBelLocation(bel)
     for copy, box in regions.items():
-        if inside(box, columns, rows, loc.x, loc.y):
-            sites[(copy, kind)].append((loc.x, loc.y, bel))
+        if inside(box, columns, rows, loc.x, loc.y) and part_at(loc.x) is not None:
+            sites[(copy, kind, part_at(loc.x))].append((loc.x, loc.y, bel))
 
-# move each stray to the nearest site where it is legal
-moved = failed = grouped = 0
+# move each stray to the nearest site of its part where it is legal
+moved = failed = grouped = kept = 0
 for name, copy in sorted(owner.items()):
     cell = ctx.cells[name]
     if cell.bel is None or cell.type not in ("TRELLIS_COMB", "TRELLIS_FF"):
         continue
     bel = cell.bel
     loc = ctx.getBelLocation(bel)
-    if inside(regions[copy], columns, rows, loc.x, loc.y):
+    in_band = inside(regions[copy], columns, rows, loc.x, loc.y)
+    if in_band and part_at(loc.x) == part_of[name]:
         continue
     # carry chain and LUT-RAM cells sit in fixed groups and stay where they are
     if any(port.first in ("FCI", "FCO", "WCK", "WRE") and port.second.net is not None for port in list(cell.ports)):
@@ -73,7 +108,8 @@ for name, copy in sorted(owner.items()):
     strength = cell.belStrength
     ctx.unbindBel(bel)
     done = False
-    for x, y, target in sorted(sites[(copy, cell.type)], key=lambda site: abs(site[0] - loc.x) + abs(site[1] - loc.y)):
+    for x, y, target in sorted(sites[(copy, cell.type, part_of[name])],
+                               key=lambda site: abs(site[0] - loc.x) + abs(site[1] - loc.y)):
         if not ctx.checkBelAvail(target):
             continue
         ctx.bindBel(target, cell, strength)
@@ -85,8 +121,11 @@ for name, copy in sorted(owner.items()):
         moved += 1
     else:
         ctx.bindBel(bel, cell, strength)
-        failed += 1
-print(f"region_repair: {moved} cells moved into their regions, {failed} could not be moved, "
-      f"{grouped} carry or LUT-RAM cells outside left in place")
+        if in_band:
+            kept += 1
+        else:
+            failed += 1
+print(f"region_repair: {moved} cells moved into their regions and parts, {failed} could not be moved, "
+      f"{grouped} carry or LUT-RAM cells outside left in place, {kept} left in their band outside their part")
 if failed:
     raise RuntimeError(f"region_repair: {failed} cells of the copies stay outside their regions")

@@ -2,14 +2,18 @@
 import collections
 import os
 import re
+import sys
 
-# x0, y0, x1, y1 in tiles, inclusive. Each band is eight rows of the full
-# width, four rows from the next. Six- and seven-row bands left the router
-# more overused wires on the same netlist and seeds.
+sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
+from copy_parts import dp_cells  # noqa: E402
+
+# x0, y0, x1, y1 in tiles, inclusive. Each band is nine rows of the full
+# width, four rows from the next; the block RAM rows 46 and 70 and the
+# multiplier rows 34 and 58 lie outside the bands.
 REGIONS = {
-    0: (4, 35, 122, 42),
-    1: (4, 47, 122, 54),
-    2: (4, 59, 122, 66),
+    0: (4, 35, 122, 43),
+    1: (4, 48, 122, 56),
+    2: (4, 61, 122, 69),
 }
 MIN_GAP = 4
 
@@ -21,17 +25,16 @@ MIN_GAP = 4
 HOLE_COLUMNS = (40, 100)
 HOLE_ROWS = (2, 5)
 
-# Each copy's dp_clk logic (its trigger part) is held in the same columns of
-# its band, near the detector in the middle of the die. Across the whole band
-# the placer spread it over 118 columns, and the trigger vote, which reads
-# the other two copies' flops, ran from one end of a band to the other and
-# back within a clock (12.92 ns, 11.09 ns of it route, on seed 1 of 2c5b2b9).
-# In these columns the three trigger parts lie one above the other, at about
-# 70 % of the LUT sites outside the holes. The ctrl_clk part keeps the whole
-# band.
-DP_COLUMNS = (30, 89)
-# a flop of each copy's dp_clk reset synchronizer names that clock's net
-DP_RESET_FLOP = re.compile(r"\.dp_reset_sync\.")
+# Each band is split into two parts of its own columns: the copy's dp_clk
+# flops, the logic that feeds only them and their carry chains (the trigger
+# part) on the right, and the rest of the copy (the ctrl_clk part) on the
+# left, beside the register router. The trigger part's vote reads the other
+# two copies' flops in every dp_clk cycle, so the three trigger parts lie
+# one above the other in the same columns. The parts do not overlap, so the
+# placer's legalisation never trades one part's cells against the other's.
+# The ctrl_clk part takes the larger share, because it holds more logic.
+CTRL_COLUMNS = (4, 62)
+DP_COLUMNS = (63, 122)
 
 COPY_NAME = re.compile(r"(?:^|\.)g_copy\[(\d)\]\.control\.")
 
@@ -57,7 +60,7 @@ def region_of(loc):
 
 
 def build_regions():
-    """Create the copy regions from their logic sites and return the LUT and flop sites of each."""
+    """Create the copy regions from the logic sites of their ctrl_clk parts and return the LUT and flop sites of each."""
     luts = collections.Counter()
     flops = collections.Counter()
     for copy in REGIONS:
@@ -68,7 +71,7 @@ def build_regions():
         if kind not in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
             continue
         copy = region_of(ctx.getBelLocation(bel))
-        if copy is None:
+        if copy is None or not CTRL_COLUMNS[0] <= ctx.getBelLocation(bel).x <= CTRL_COLUMNS[1]:
             continue
         ctx.addBelToRegion(f"ctrl_copy_{copy}", bel)
         if kind == "TRELLIS_COMB":
@@ -76,95 +79,6 @@ def build_regions():
         elif kind == "TRELLIS_FF":
             flops[copy] += 1
     return luts, flops
-
-
-def in_dp_columns(copy, loc):
-    """True when a tile of a copy's region lies in the columns of its dp_clk part."""
-    return region_of(loc) == copy and DP_COLUMNS[0] <= loc.x <= DP_COLUMNS[1]
-
-
-def port_nets(cell):
-    """Yield (port name, net, the cell drives it) for every connected port of a cell."""
-    for port in list(cell.ports):
-        net = port.second.net
-        if net is None:
-            continue
-        driver = net.driver.cell
-        yield port.first, net, driver is not None and driver.name == cell.name
-
-
-def dp_cells(owner):
-    """Return the cells of each copy whose flops and logic belong to dp_clk alone.
-
-    A flop belongs to the clock on its CLK pin. Logic belongs to a clock when
-    every flop of the copy that it feeds, through other logic of the copy, is
-    on that clock. A carry chain stays whole: it is dp_clk logic when no cell
-    of it feeds a flop on another clock.
-    """
-    def clock_net(cell):
-        net = cell.ports["CLK"].net if cell.type == "TRELLIS_FF" and "CLK" in cell.ports else None
-        return net.name if net is not None else None
-
-    dp_nets = {clock_net(ctx.cells[name]) for name in owner if DP_RESET_FLOP.search(name)} - {None}
-    if len(dp_nets) != 1:
-        raise RuntimeError(f"regions: the copies' dp_clk reset flops are on {len(dp_nets)} clock nets, one expected")
-    clocks = {}
-    for name in owner:
-        net = clock_net(ctx.cells[name])
-        if net is not None:
-            clocks[name] = "dp" if net in dp_nets else "other"
-    reached = collections.defaultdict(set)
-    for clock in ("dp", "other"):
-        stack = [name for name, found in clocks.items() if found == clock]
-        seen = set()
-        while stack:
-            name = stack.pop()
-            for port, net, drives in port_nets(ctx.cells[name]):
-                if drives or port == "CLK":
-                    continue
-                source = net.driver.cell
-                if source is None or source.name in seen or owner.get(source.name) != owner[name] \
-                        or source.type != "TRELLIS_COMB":
-                    continue
-                seen.add(source.name)
-                reached[source.name].add(clock)
-                stack.append(source.name)
-    chosen = {name for name, found in clocks.items() if found == "dp"}
-    chosen |= {name for name, found in reached.items() if found == {"dp"}}
-
-    # carry chains: cells joined through FCO and FCI
-    parent = {}
-
-    def root(name):
-        while parent.get(name, name) != name:
-            name = parent[name]
-        return name
-
-    for name in owner:
-        cell = ctx.cells[name]
-        if cell.type != "TRELLIS_COMB" or "FCO" not in cell.ports or cell.ports["FCO"].net is None:
-            continue
-        for user in list(cell.ports["FCO"].net.users):
-            if user.cell is not None and user.port == "FCI" and user.cell.name in owner:
-                parent[root(user.cell.name)] = root(name)
-    chains = collections.defaultdict(set)
-    for name in parent:
-        chains[root(name)].add(name)
-    for name in list(parent.values()):
-        chains[root(name)].add(name)
-    split = joined = 0
-    for members in chains.values():
-        if not members & chosen:
-            continue
-        if any(reached.get(name, set()) - {"dp"} for name in members):
-            chosen -= members
-            split += 1
-        else:
-            # the carry cells that feed no flop, such as the chain's ends, follow the chain
-            chosen |= members
-            joined += 1
-    print(f"regions: {joined} carry chains go with the dp_clk part, {split} of mixed clocks stay in the whole band")
-    return {copy: {name for name in chosen if owner[name] == copy} for copy in REGIONS}
 
 
 def neighbours(cell):
@@ -228,12 +142,12 @@ for name, copy in owner.items():
     if ctx.cells[name].type == "TRELLIS_COMB":
         placed[copy] += 1
 for copy, (x0, y0, x1, y1) in sorted(REGIONS.items()):
-    print(f"regions: copy {copy} in x {x0}-{x1}, y {y0}-{y1}: {luts[copy]} LUT and {flops[copy]} flop sites, "
-          f"{placed[copy]} LUT cells constrained")
+    print(f"regions: copy {copy} in x {x0}-{x1}, y {y0}-{y1}, ctrl_clk part in x {CTRL_COLUMNS[0]}-{CTRL_COLUMNS[1]}: "
+          f"{luts[copy]} LUT and {flops[copy]} flop sites, {placed[copy]} LUT cells of the copy")
 if not owner:
     raise RuntimeError("regions: no cell of a control copy found")
 
-# the dp_clk part of each copy, in its own columns of the band
+# the dp_clk part of each copy, in its own columns of the band; each part's region overrides the band's
 dp_sites = collections.Counter()
 for copy in REGIONS:
     ctx.createRectangularRegion(f"ctrl_copy_{copy}_dp", 1, 0, 0, 0)
@@ -242,12 +156,12 @@ for bel in ctx.getBels():
         continue
     loc = ctx.getBelLocation(bel)
     copy = region_of(loc)
-    if copy is None or not in_dp_columns(copy, loc):
+    if copy is None or not DP_COLUMNS[0] <= loc.x <= DP_COLUMNS[1]:
         continue
     ctx.addBelToRegion(f"ctrl_copy_{copy}_dp", bel)
     if ctx.getBelType(bel) == "TRELLIS_COMB":
         dp_sites[copy] += 1
-for copy, names in sorted(dp_cells(owner).items()):
+for copy, names in sorted(dp_cells(ctx, owner, REGIONS, "regions").items()):
     for name in names:
         ctx.constrainCellToRegion(name, f"ctrl_copy_{copy}_dp")
     dp_luts = sum(1 for name in names if ctx.cells[name].type == "TRELLIS_COMB")

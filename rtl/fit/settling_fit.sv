@@ -201,10 +201,10 @@ module settling_fit (
   );
 
   // Gray counts to binary, registered
+  // each binary bit is the XOR of the Gray bits at and above it, a shallow tree per bit
   function automatic logic [10:0] gray_to_binary(logic [10:0] gray);
     logic [10:0] value;
-    value[10] = gray[10];
-    for (int i = 9; i >= 0; i--) value[i] = value[i+1] ^ gray[i];
+    for (int i = 0; i <= 10; i++) value[i] = ^(gray >> i);
     return value;
   endfunction
 

@@ -124,9 +124,12 @@ module segment_drain
   assign loss_seal_ack = loss_state == LOSS_ACK;
   assign fifo_hold = loss_state == LOSS_ACK;
 
+  // Each binary bit is the XOR of the Gray bits at and above it, formed on
+  // its own so that synthesis builds a shallow tree per bit. Written as a
+  // ripple from the top bit it became a chain of 14 LUTs between the
+  // synchronizer and loss_count.
   always_comb begin
-    count_seen[SEG_LOG2+1] = count_gray_seen[SEG_LOG2+1];
-    for (int b = SEG_LOG2; b >= 0; b--) count_seen[b] = count_seen[b+1] ^ count_gray_seen[b];
+    for (int b = 0; b <= SEG_LOG2 + 1; b++) count_seen[b] = ^(count_gray_seen >> b);
   end
 
   always_ff @(posedge sram_clk or posedge sram_rst) begin

@@ -75,4 +75,4 @@ def test_trigger_parts_are_held_in_their_columns(runs):
     _, _, out = runs["meets"]
     placed = (out / "place.stdout").read_text()
     for copy in range(3):
-        assert f"regions: copy {copy} dp_clk part in x 30-89:" in placed
+        assert f"regions: copy {copy} dp_clk part in x 63-122:" in placed
