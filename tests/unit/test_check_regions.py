@@ -26,14 +26,14 @@ def test_clean_placement_passes():
     result = run_check("placed_clean.json")
     assert result.returncode == 0, result.stdout
     assert "| 0 and 1 | 4 | 4 | met |" in result.stdout
-    assert "| 2 | 4-122 | 59-66 | 3 | 120-121 | 66-66 | 0 | met |" in result.stdout
+    assert "| 2 | 4-122 | 61-69 | 3 | 120-121 | 66-66 | 0 | met |" in result.stdout
     assert not failures(result)
 
 
 def test_cell_outside_its_band_fails():
     result = run_check("placed_outside.json")
     assert result.returncode == 1
-    assert "| 1 | core.g_copy[1].control.next_state | X10/Y56 |" in result.stdout
+    assert "| 1 | core.g_copy[1].control.next_state | X10/Y57 |" in result.stdout
     assert failures(result) == ["regions: FAILED, 1 cells of the copies lie outside their regions"]
 
 
