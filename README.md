@@ -42,51 +42,71 @@ goes to `build/`.
 ## Status
 
 Figures below come from the run records named with them, each with its
-commit. The current layout is that of the release run of 2c5b2b9
-(`runs/release-2c5b2b9-2026-12-26.md`), made by `make -j6 release` from a
-clean clone with an empty HOME. Main has since changed the floorplan (each
-copy's trigger part in the same columns of its band, and no SRAM
-controller box), the reset loads of the kept SRAM registers and the
-record FIFO's reset synchronizers, and no layout of those sources is
-recorded yet. That layout
-does not meet the Sign-off bar: the committed seed misses sram_clk and
-dp_clk. No ECO script or patch exists in the tree, and every layout is a
-full route of the committed sources.
+commit. The current layout is that of the release run of 95067ca
+(`runs/release-95067ca-2026-12-26.md`), made by `make -j6 release` from a
+clean clone with an empty HOME. Its RTL, constraints and flow are those of
+main; later commits change tests, documents and run records only (153c943
+moves two hand-written cells of the region check's cases into the
+nine-row bands). That layout does not meet the Sign-off bar:
+the committed seed 1 did not finish routing in the 8,015 s the run gave it
+and was stopped, seed 2 misses dp_clk and sram_clk, seed 3 misses sram_clk
+by 0.22 ns, and seed 4 was stopped unfinished. No ECO script or patch
+exists in the tree, and every layout is
+a full route of the committed sources. The last layout that met the bar is
+that of the release run of b74ff51 (`runs/release-b74ff51-2026-12-25.md`,
+seeds 1 and 2 met every clock and the flash image was built); its RTL is
+older than the capture slip and every mend since.
 
-### Release run of 2c5b2b9
+### Release run of 95067ca
 
 The committed seed is 1. It was fixed in the Makefile before the route
 (the Makefile has held `SEED ?= 1` since 8bc394c) and was not changed
-after it. Seed 1 misses sram_clk at 98.2 MHz, on five endpoints of segment
-0's drainer, whose logic the SRAM controller box split between the box and
-the segment's RAM rows, and dp_clk at 77.4 MHz in copy 1's trigger vote
-across its band. Seed 2 misses sram_clk at 91.8 MHz on a fit path from
-beside the box and eth_tx_clk at 117.8 MHz on the record FIFO's read-side
-reset taken as logic, and meets dp_clk. Seed 3 was stopped unfinished
-after 4,448 s of routing, and seed 4's placement did not finish its strict
-legalisation within the 3,600 s timeout. Seed 1 has no hold violation and
-passes every region, clock network, crossing, RAM crossing and I/O budget
-check, with the SRAM write data setup at 5.953 ns now that the data and
-enables leave from the I/O cells. The benches all passed; the flash image
-was not built, because release-timing failed.
+after it. The floorplan splits each copy band, now nine rows high, into a
+ctrl_clk part (x 4 to 62) and a trigger part (x 63 to 122), and has no
+SRAM controller box. All four seeds ended their legalisation.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| dp_clk | 80 | 77.4 | 84.4 | stopped | not placed |
-| adc_b_clk | 80 | 128.3 | 121.7 | stopped | not placed |
-| sram_clk | 100 | 98.2 | 91.8 | stopped | not placed |
-| eth_tx_clk | 125 | 148.1 | 117.8 | stopped | not placed |
-| RGMII receive | 125 | 162.7 | 159.9 | stopped | not placed |
-| ctrl_clk (osc_50m) | 50 | 57.7 | 55.2 | stopped | not placed |
-| Verdict | | FAILED | FAILED, nextpnr timing | stopped | FAILED (placement timeout) |
+| dp_clk | 80 | stopped | 77.8 | 87.4 | stopped |
+| adc_b_clk | 80 | stopped | 125.6 | 130.8 | stopped |
+| sram_clk | 100 | stopped | 94.6 | 97.9 | stopped |
+| eth_tx_clk | 125 | stopped | 150.9 | 139.1 | stopped |
+| RGMII receive | 125 | stopped | 138.3 | 152.4 | stopped |
+| ctrl_clk (osc_50m) | 50 | stopped | 66.3 | 69.0 | stopped |
+| Verdict | | stopped by hand, routing | FAILED, nextpnr timing | FAILED, nextpnr timing | stopped by hand, routing |
 
-Trial routes before this release (`runs/pnr-trials-2026-12-26.md`) met
-sram_clk at 101.4 MHz with the readout also boxed and at 108.5 MHz with no
-box, each on seed 1, and each missed dp_clk (78.0 and 74.0 MHz) on the
-same copy paths. The release run of c90f462
-(`runs/release-c90f462-2026-12-25.md`) missed sram_clk at 89.0 MHz on
-seed 1, and that of b74ff51 (`runs/release-b74ff51-2026-12-25.md`), with
-the RTL before the capture slip, met the bar on seeds 1 and 2.
+Seed 1, the committed seed, was stopped by hand after 8,015 s of router1
+with 18,105 wires still overused, and seed 4 after 7,899 s with 20,863;
+neither has a timing result. Seed 2 misses dp_clk at 77.8 MHz on a CORDIC
+lane pulled across the die and sram_clk at 94.6 MHz in the fit's
+arithmetic. Seed 3 meets dp_clk at 87.4 MHz and every other clock but
+sram_clk, which it misses by 0.22 ns at 97.9 MHz on the record FIFO's
+input mux and SECDED encoder in one cycle, a path of logic depth within
+ten columns. On seeds 2 and 3 there is no hold violation, and every
+region, clock network, crossing, RAM crossing and I/O budget check passes.
+The copies' trigger vote is no longer a worst path on either. The flash
+image was not built, because release-timing failed.
+
+The benches passed but for two cases of the unit model suite: the region
+check's hand-written placements still used the eight-row bands, and
+153c943 moves them (the CI rehearsal of 153c943 passed in 568 s).
+Coverage 69 of 69 cases, 4,421 of 4,624 lines of rtl/ (95.6 %); tb-full
+3 of 3; the netlist smoke 2 of 2 with the planted mismatch caught; the
+four-state run 31 of 31 with its plant caught; the accuracy run matching
+its list.
+
+### Earlier layouts of this work
+
+| Release run | Seed 1 (committed) | Other seeds | Cause of the misses | Record |
+|---|---|---|---|---|
+| 952fd44 (trigger part in x 30 to 89 of eight-row bands that the ctrl_clk part shared, no SRAM box) | dp_clk 73.4, sram_clk 98.7, RGMII receive 124.6 MHz | 2 and 4 failed legalisation, 3 stopped | trigger cells displaced out of their columns, the Gray count ripple, a receiver LUT in a copy band | `runs/release-952fd44-2026-12-26.md` |
+| 2c5b2b9 (SRAM controller box) | dp_clk 77.4, sram_clk 98.2 MHz | 2: sram_clk 91.8, eth_tx_clk 117.8; 3 stopped; 4 not placed | the box split segment 0's drainer, the trigger vote across the band, the record FIFO's reset as logic | `runs/release-2c5b2b9-2026-12-26.md` |
+| c90f462 | sram_clk 89.0 MHz | 3: sram_clk 84.5; 4: SRAM write data setup -1.324 ns | the SRAM controller's paths and the write data from the fabric | `runs/release-c90f462-2026-12-25.md` |
+| b74ff51 (RTL before the capture slip) | met | 2 met | none | `runs/release-b74ff51-2026-12-25.md` |
+
+Trial placements of the trigger part (`runs/pnr-trials-split-2026-12-26.md`)
+legalised the nine-row split on four of four seeds, and its seed 1 met
+dp_clk at 85.9 MHz on 952fd44's RTL.
 
 ### Release 1.0
 
@@ -102,28 +122,28 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 
 | Item | Figure | Record |
 |---|---|---|
-| Copy regions | 0 of 20,244 copy cells outside their regions, bands four rows apart (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| Clock networks | 9 primary networks routed (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| Clock crossings | 17 clock pairs, 3,102 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seed 1 of 2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| I/O timing budgets on the committed seed | 14 margins from the routed seed 1 of 2c5b2b9, all positive: SRAM command setup 4.162 and hold 1.025 ns, write data setup 5.953 and hold 0.701 ns from the DQ I/O registers, read data setup 1.615 ns, the smallest 0.075 ns (ADC delay line reach). Part and board figures are assumed and marked in the specification | `runs/release-2c5b2b9-2026-12-26.md` |
-| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; seed 1 of 2c5b2b9 fails it | `tests/unit/test_pnr_flow.py` |
-| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.09 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.294 ms, leaving 18.706 ms of the 20 ms period (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| Line coverage | 4,423 of 4,626 lines of rtl/, 95.6 %, over the 69 smoke, directed, counterexample, short stop, drift and reset cases, all passing (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
-| Four-state run | 31 of 31 outputs known and the plant caught (2c5b2b9) | `runs/release-2c5b2b9-2026-12-26.md` |
+| Copy regions | 0 of 20,244 copy cells outside their bands, bands four rows apart, each copy's cells moved into their own part before routing (seed 3 of 95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| Clock networks | 9 primary networks routed (seed 3 of 95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| Clock crossings | 17 clock pairs, 3,102 endpoints, all synchronized or allowed and within their bounds; 1,829 LUT-RAM and dual-clock block RAM read endpoints in 25 rows within their bounds (seed 3 of 95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| I/O timing budgets | 14 margins from the routed seed 3 of 95067ca, all positive: SRAM command setup 4.038 and hold 1.137 ns, write data setup 5.953 and hold 0.701 ns from the DQ I/O registers, read data setup 1.711 ns, the smallest 0.075 ns (ADC delay line reach); the committed seed did not finish routing and has none. Part and board figures are assumed and marked in the specification | `runs/release-95067ca-2026-12-26.md` |
+| Place-and-route verdict | nextpnr without allow-fail; the flow fails on a missed clock, hold, a missing report, a region, network, crossing, RAM crossing or budget fault, shown on a reduced design; every seed of 95067ca fails it | `tests/unit/test_pnr_flow.py` |
+| Full-length rate | full_rate (4 full-size pulses 250 us apart), full_fits and full_r1: 516 of 516 packets each equal to the model, every fit within 0.09 us of the model's schedule, no tap reload gap inside a segment or fit window; per record: segment drain 163.8 us, fit 204.7 to 304.6 us, SRAM writes 163.8 us, Ethernet send at most 1.294 ms in full_rate and 1.444 ms in full_fits, leaving at least 18.556 ms of the 20 ms period (95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| Line coverage | 4,421 of 4,624 lines of rtl/, 95.6 %, over the 69 smoke, directed, counterexample, short stop, drift and reset cases, all passing (95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| Smoke test on the synthesized netlist | 2 of 2 with the ECP5 cell models, the planted mismatch caught (95067ca) | `runs/release-95067ca-2026-12-26.md` |
+| Four-state run | 31 of 31 outputs known and the plant caught (95067ca) | `runs/release-95067ca-2026-12-26.md` |
 | Settling time and status of the bit-exact fit against the double-precision fit, 40 dB SNR, 200 pulses, four kinds, both edges | worst settling time 0.166 % (limit 5 %) on seed 2024, 0.920 % over four seeds, status agreeing on every window | `runs/accuracy-2026-12-25.md` |
 | Pin and bank plan, clock and reset plan, floorplan | `doc/pins.rst` generated and checked against the LPF and the device database; Clocks, Resets, Floorplan and I/O timing budgets in the specification | `scripts/pin_plan.py`, `scripts/check_lpf.py` |
 | Flop upsets in protected state | control block, every flop once on the control sources of release-1.0: 7,061 of 7,061 upsets masked and repaired within 5.4 us; on the control sources of b74ff51 the new voted state of the copies (recording, window_numbered, enabled, bus_record), 12 of 12 masked, and a random 1,000 of the copies' 6,603 flops, 1,000 masked and repaired within 5.3 us. On the sources of c90f462 the port B FIFO pointers and every flop of the slip watches, 618 of 618 masked, and every flop of the copies' input synchronizers, which carry the slip flags, 608 of 608 masked; with the two-phase spacing watch of 6f7f4da, 600 of 600 capture upsets masked. SRAM register scope on b484fe4: 582 upsets all masked and repaired | `runs/fault-control-2026-12-24.md`, `runs/fault-new-state-2026-12-25.md`, `runs/fault-slip-2026-12-25.md`, `runs/fault-slip-drift-2026-12-25.md`, `runs/fault-sram-registers-2026-12-23.md` |
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection), D68 (port phase drift taken for a slip), D69 (trace count ahead of its write) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
-| Per-domain resets | every reset case of the directed suite on 2c5b2b9, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-2c5b2b9-2026-12-26.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: e9f0aff passed in 501 s beside a release run | this section |
+| Per-domain resets | every reset case of the directed suite on 95067ca, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-95067ca-2026-12-26.md` |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: 153c943 passed in 568 s beside a release run | this section |
 
 ### Open
 
 | Item | State and cause | Record |
 |---|---|---|
-| Every clock on the committed seed and one other | not met on 2c5b2b9: seed 1 (committed) sram_clk 98.2 MHz, five endpoints of segment 0's drainer, whose logic the SRAM controller box split between the box and the segment's RAM rows, and dp_clk 77.4 MHz in copy 1's trigger vote across its band; seed 2 sram_clk 91.8 MHz (a fit path from beside the box) and eth_tx_clk 117.8 MHz (the record FIFO's read-side reset taken as logic); seed 3 stopped unfinished, seed 4 not placed within the timeout. The copies' dp_clk paths across their bands also failed both trial routes (78.0 and 74.0 MHz), and the route without the box met sram_clk at 108.5 MHz. Attempts on sram_clk since c90f462: the DQ I/O registers and a third command stage (90.6 MHz), the manager's input FIFOs (92.2 MHz), the controller box (101.4 and 98.2 MHz). Next steps: box whole units or none, and shorten the copies' trigger vote paths across the bands. The flash image is not built from a layout that fails | `runs/release-2c5b2b9-2026-12-26.md`, `runs/pnr-trials-2026-12-26.md` |
+| Every clock on the committed seed and one other | not met on 95067ca: seed 1 (committed) and seed 4 stopped unfinished in routing (router1 past 7,500 s), seed 2 dp_clk 77.8 MHz (a CORDIC lane across the die) and sram_clk 94.6 MHz (the fit's arithmetic), seed 3 sram_clk 97.9 MHz (the record FIFO's input mux and SECDED encoder in one cycle) with every other clock met. The copies' trigger vote, the cause of the dp_clk misses of 2c5b2b9 and 952fd44, is no longer a worst path. Attempts on dp_clk: the trigger part in the middle columns of a shared band (73.4 MHz, 952fd44, two seeds not legalised), then in columns of its own (87.4 MHz on seed 3, 77.8 on seed 2). Attempts on sram_clk since c90f462: the DQ I/O registers and a third command stage (90.6 MHz), the manager's input FIFOs (92.2 MHz), the controller box (101.4 and 98.2 MHz), no box with the shallow Gray conversion (97.9 and 94.6 MHz). Router1 time has grown to 5,000 s and more, and the committed seed did not finish. Next steps: a register between the readout's output and the record FIFO's encoder, the fit's arithmetic path, and the routing load. The flash image is not built from a layout that fails | `runs/release-95067ca-2026-12-26.md`, `runs/release-952fd44-2026-12-26.md`, `runs/pnr-trials-split-2026-12-26.md` |
 | Final frequency of no-settling windows | the 1 kHz target is missed on 50 of 400 windows of seed 2024 (191 of 1,600 over four seeds), all flagged FIT_NO_SETTLING, where the final frequency is the fitted asymptote beyond the window: errors of the bit-exact fit's floored 2^-u basis at the search edge and of search keys a few steps from the best (up to 1.53 MHz on seed 2024). Each miss is listed and the run fails on any change to the list | `runs/accuracy-2026-12-25.md` |
 | Datapath fault campaign | on e2589c8, 1,212 upsets: 1,001 masked, 3 one record, 50 counter only, 7 stale header words, no interlock change, no phantom renumbering (29 on 0854207); 8 spoil 2 to 13 records (4 two-entry FIFO upsets that 576e67b votes, and the fit's reset synchronizer, the writer's ring half, the readout's queue read flop and the fit's pulse number, D57); 143 leave state (D53). Not run on 576e67b or later. Its bench gives the copies a training answer without a capture training, so since b74ff51 its clean run gets no valid capture word and stops; the bench must set the port B FIFO spacing before the next run | `runs/fault-datapath-2026-12-24.md` |
 | RAM fault campaign | aimed at stored bits on 8b7ae57: 193 judged single errors all masked, 229 of 260 double errors flagged, 12 counted with the record unchanged, 18 unobserved; one header store double error sends a record under a wrong pulse number with no mark (D63); 67 single errors not run; the LUT RAMs keep the aim over all four bits; the port B FIFO's lap-bit memory (b74ff51) not aimed at | `runs/fault-ram-chip-aim-2026-12-24.md` |
@@ -136,7 +156,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Restart flag against the trigger counts | a dp_clk reset sets the copies' restart flag and clears the lead, trail and cut Gray counts in one instant, and they cross through separate synchronizer flops; a copy that sees the counts fall a ctrl_clk cycle before the flag reports a phantom lead of up to three steps, which two copies must do alike to pass the vote (by reasoning, not reproduced) | `rtl/ctrl/ctrl_copy.sv` |
 | Review row D9 residual | the run count and index of a held run of lost edges are not protected | `doc/design_review.rst` |
 | Unvoted register | `cut_packet` in the record FIFO: an upset drops one packet of one record | `doc/design_review.rst` |
-| LUT estimate | 63,503 TRELLIS_COMB on seed 1 of 2c5b2b9 against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-2c5b2b9-2026-12-26.md` |
+| LUT estimate | 63,451 TRELLIS_COMB on seed 3 of 95067ca against the table's 45,900 (an estimate, neither padded nor cut) | `runs/release-95067ca-2026-12-26.md` |
 | Fit time | 204.7 to 304.6 us in full_rate and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms (D43) | `doc/specification.rst` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
