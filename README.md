@@ -137,7 +137,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection), D68 (port phase drift taken for a slip), D69 (trace count ahead of its write) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | every reset case of the directed suite on 95067ca, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-95067ca-2026-12-26.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: 153c943 passed in 568 s beside a release run | this section |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: a19c44b passed in 521 s, 153c943 in 568 s beside a release run | this section |
 
 ### Open
 
