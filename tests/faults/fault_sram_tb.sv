@@ -580,6 +580,24 @@ module fault_sram_tb;
           repeat (count) @(posedge clk);
           rst <= 1'b0;
         end
+        "reset_in_read": begin
+          // The unit test's reset with reads in flight, timed from the read
+          // commands on the golden controller's pins, which show a grant
+          // four clocks late and do not tell a readout read from a scrub
+          // read. Either way the reset comes before the record's first packet.
+          void'($sscanf(line, "%s %d %d %d", command, count, number, unit));
+          fields = 0;
+          while (fields < (unit == 0 ? 3 : 1)) begin
+            @(posedge clk);
+            if (!clean.sram_ce_n && clean.sram_we_n) fields++;
+          end
+          repeat (number + 1) @(posedge clk);
+          $display("PHASE reset %0.1f", $realtime);
+          #2 rst = 1'b1;
+          dumps_asked = 0;
+          repeat (count) @(posedge clk);
+          rst <= 1'b0;
+        end
         "pulse": begin
           void'($sscanf(line, "%s %d %h %h", command, number, timestamp, flags));
           pulses++;

@@ -315,15 +315,15 @@ def test_sram_stimulus_that_loses_records_fails(tmp_path):
     problems = scope.check_stimulus(sram_clean_run("packets_ok 38 packets_bad 120 packets_missing 23 bus_errors 0 "
                                                    "probes_skipped 41"))
     print(f"early idle: {problems}")
-    assert len(problems) == 2 and "of the unit test's 177 packets" in problems[0]
+    assert len(problems) == 2 and "of the unit test's 213 packets" in problems[0]
 
 
 def test_sram_stimulus_of_the_unit_test_passes(tmp_path):
     scope = scopes.SramTmr()
     scope.prepare(tmp_path)
-    assert scope.check_stimulus(sram_clean_run("packets_ok 179 packets_bad 7 packets_missing 0 bus_errors 0 "
+    assert scope.check_stimulus(sram_clean_run("packets_ok 215 packets_bad 7 packets_missing 0 bus_errors 0 "
                                                "probes_skipped 41")) == []
-    problems = scope.check_stimulus(sram_clean_run("packets_ok 179 packets_bad 7 packets_missing 0 bus_errors 2 "
+    problems = scope.check_stimulus(sram_clean_run("packets_ok 215 packets_bad 7 packets_missing 0 bus_errors 2 "
                                                    "probes_skipped 41"))
     assert problems == ["2 SRAM bus errors in the clean run"]
 

@@ -14,6 +14,7 @@ RTL_OPERATORS = [
     ("one_to_zero", r"1'b1", "1'b0"),
     ("drop_not", r"!(?!=)", ""),
     ("xor_to_or", r"\^(?!\{)", "|"),
+    ("drop_assignment", r"^(\s*)[A-Za-z_][\w\[\]:.]*\s*<=\s*[^;]+;", r"\1;"),
 ]
 
 LPF_OPERATORS = [

@@ -12,6 +12,7 @@ from operators import LPF_OPERATORS, RTL_OPERATORS, apply  # noqa: E402
 TABLE = os.path.join(os.path.dirname(__file__), "table.csv")
 CHECKS = {
     "unit:common": [sys.executable, "tests/run_unit.py", "--only", "common"],
+    "unit:sram": [sys.executable, "tests/run_unit.py", "--only", "sram"],
     "lpf": [sys.executable, "scripts/check_lpf.py", "constraints/algedi.lpf"],
 }
 

@@ -42,7 +42,7 @@ grep -qx PASS "$out/run.log" || { echo "sram unit: FAIL"; exit 1; }
 
 # every check must fail once when its expectation is wrong
 status=0
-for check in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21; do
+for check in 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23; do
   run +break="$check" > "$out/break_$check.log" 2>&1 || true
   if grep -qx FAIL "$out/break_$check.log"; then
     echo "sram unit: break $check caught: $(grep -m1 'FAIL ' "$out/break_$check.log" | sed 's/^ *[0-9]* //')"

@@ -217,7 +217,7 @@ class Case:
 def build(seed):
     case = Case(seed)
     case.emit("break_tags", "records=1 scrub=2 double=3 frozen=4 dump=5 header=6 counts=7 stale=8 reset=9 bytes=10 bus=11",
-              "kept=12 completed=13 turnaround=14 queue=15 hazard=16 dropped=17 entry=18 flag=19 claims=21")
+              "kept=12 completed=13 turnaround=14 queue=15 hazard=16 dropped=17 entry=18 flag=19 claims=21 returns=22 scrub_returns=23")
 
     # stale scrub copies: single errors ahead of the first drain into slot 0
     for word in range(0, 200):
@@ -335,6 +335,29 @@ def build(seed):
                                trail_fit1)
         case.expect_record(f"pulse{number}", number, 0, timestamp, lead, trail, lead_fit, trail_fit)
     case.emit("idle")
+
+    # Resets while the readout counts a record, with its reads in the command
+    # stages, the SRAM's read pipeline and the queue's return registers, one
+    # for each stage a read passes, then resets with a scrub read in each of
+    # its seven stages. A reset loses the record, and the next record must come out
+    # whole: the queue returns no word of a read granted before the reset.
+    # These resets draw from a stream of their own, so the cases after them
+    # keep their draws.
+    stream = case.random
+    case.random = random.Random(seed + 5000)
+    for delay in range(8):
+        case.pulse(50, 0)
+        case.desc(0, 50, case.segment(60), rate=100)
+        case.emit("idle_drain")
+        case.desc(1, 50, case.segment(60), rate=100)
+        case.fit(50, 0, case.random_fit())
+        case.fit(50, 1, case.random_fit())
+        case.emit("reset_in_read", 8, delay, 0)
+        case.full_pulse(f"read_reset{delay}", 51)
+    for delay in range(7):
+        case.emit("reset_in_read", 8, delay, 1)
+    case.full_pulse("scrub_reset", 52)
+    case.random = stream
 
     # reset in mid-drain, then traffic in the first cycle after it
     case.pulse(40, 0)

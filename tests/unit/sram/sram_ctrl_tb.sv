@@ -363,6 +363,43 @@ module sram_ctrl_tb;
     if (dut.headers.scrub_uncorrectable) header_events[1]++;
   end
 
+  // The queue returns a read word only for a read it granted since the last
+  // reset, so reads in flight when a reset asserts never reach the readout
+  // or the scrubber after it (breaks 22 and 23 expect one return more than
+  // the grants).
+  int reads_granted = 0;
+  int reads_returned = 0;
+  int read_return_checks = 0;
+  int scrubs_granted = 0;
+  int scrubs_returned = 0;
+  int scrub_return_checks = 0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      reads_granted = 0;
+      reads_returned = 0;
+      scrubs_granted = 0;
+      scrubs_returned = 0;
+    end else begin
+      if (dut.queue.read_valid) begin
+        reads_returned++;
+        read_return_checks++;
+        check(reads_returned + (break_id == 22 && reads_returned == reads_granted ? 1 : 0) <= reads_granted,
+              $sformatf("returns: read word %0d returned after the reset, with %0d reads granted since it",
+                        reads_returned, reads_granted));
+      end
+      if (dut.queue.decoded_scrub) begin
+        scrubs_returned++;
+        scrub_return_checks++;
+        check(scrubs_returned + (break_id == 23 && scrubs_returned == scrubs_granted ? 1 : 0) <= scrubs_granted,
+              $sformatf("scrub returns: scrub word %0d returned after the reset, with %0d scrub reads granted since it",
+                        scrubs_returned, scrubs_granted));
+      end
+      if (dut.queue.read_grant) reads_granted++;
+      if (dut.queue.scrub_read_grant) scrubs_granted++;
+    end
+  end
+
   // Nothing is accepted and no command is issued while in reset. The three
   // commands in the command stages when the reset asserts stand, and their
   // write data follows. The check reads the pins before the edge, so the
@@ -473,6 +510,29 @@ module sram_ctrl_tb;
           repeat (count) @(posedge clk);
           rst <= 1'b0;
           $display("%t reset for %0d cycles", $time, count);
+        end
+        "reset_in_read": begin
+          // Reset with reads in flight: count DELAY edges after the third
+          // readout read granted while the readout counts a record (kind 0),
+          // or after a scrub read granted (kind 1), then assert the reset
+          // between edges, so that a read sits in each stage of the command
+          // stages and the read pipeline for some DELAY.
+          void'($sscanf(line, "%s %d %d %d", command, count, probe, unit));
+          value = 0;
+          while (value < (unit == 0 ? 3 : 1)) begin
+            @(posedge clk);
+            if (unit == 0 ? dut.readout.state == 4'd2 && dut.queue.read_grant : dut.queue.scrub_read_grant) value++;
+          end
+          repeat (probe + 1) @(posedge clk);
+          #1 number = unit == 0 ? $countones({dut.queue.tag_read, dut.queue.return_read, dut.queue.decoded_read})
+                                : $countones({dut.queue.tag_scrub, dut.queue.return_scrub, dut.queue.decoded_scrub});
+          #1 rst = 1'b1;
+          tag = unit == 0 ? "readout" : "scrub";
+          check(number > 0, $sformatf("reset_in_read: no %s read was in flight when the reset asserted", tag));
+          repeat (count) @(posedge clk);
+          rst <= 1'b0;
+          $display("%t reset for %0d cycles, %0d edges after a %s read, with %0d in flight", $time, count, probe,
+                   tag, number);
         end
         "pulse": begin
           void'($sscanf(line, "%s %d %h %h", command, number, timestamp, flags));
@@ -678,6 +738,8 @@ module sram_ctrl_tb;
           check(model_errors == 0, $sformatf("SRAM model reported %0d bus errors", model_errors));
           check(turnaround_checks > 0, "turnaround: no write data cycle was seen");
           check(read_hazard_checks > 0, "hazard: no read was granted");
+          check(read_return_checks > 0, "returns: no read word was returned");
+          check(scrub_return_checks > 0, "scrub returns: no scrub word was returned");
           $display("write data bursts checked for turnaround: %0d, record queue peak: %0d", turnaround_checks,
                    queue_peak);
           $display("reads checked against the last two cycles' writes: %0d", read_hazard_checks);
