@@ -107,7 +107,7 @@ mutation:
 # returns to a waiting prerequisite only after starting the rest of the list,
 # which would hold synthesis back behind every short stage.
 ci: override SEG_LOG2 = 12
-ci: $(BUILD)/rtl_files.f .WAIT tb-smoke pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
+ci: $(BUILD)/rtl_files.f .WAIT tb-smoke tb-plant-read-tags pack unit mutation xcheck xcheck-plant accuracy checks lint model-ci
 
 # The routes take longest. make fills its job slots in an order of its own,
 # and twice left the routes waiting behind hours of benches, so they run in

@@ -97,6 +97,9 @@ class Case:
     checks: list = field(default_factory=list)
     expect: object = None
     timeout_us: int = 8000
+    # record packets of the model that the case expects the design to lose,
+    # so the run ends once the rest have arrived; the judge still decides
+    packets_lost: int = 0
     records_to: tuple = None
     plants: list = field(default_factory=list)
     spoil_limit: int = None
@@ -953,11 +956,11 @@ def reset_judge(opened="strict", during="strict", numbering=None, retry=()):
     return judge
 
 
-def reset_case(name, scenario="smoke", pulses=None, **options):
+def reset_case(name, scenario="smoke", pulses=None, suite=("directed", "resets"), **options):
     """One reset case: smoke for domains that keep the lanes trained, and
     ordinary pulses 1.1 ms apart where the lanes train again."""
     arguments = ("--pulses", str(pulses)) if pulses else ()
-    return Case(name, scenario, suite=("directed", "resets"), scenario_args=arguments, keep_pulses=pulses,
+    return Case(name, scenario, suite=suite, scenario_args=arguments, keep_pulses=pulses,
                 timeout_us=12000 if pulses else 8000, **options)
 
 
@@ -1025,6 +1028,11 @@ RESET_CASES = [
                events=[reset_event("sram", pulse_start(1, -1_000), pending=3)],
                judge=reset_judge(during="free"), checks=["permit_kept"],
                note="sram_clk reset across a leading edge, ends with the pulse report waiting at its crossing"),
+    reset_case("reset_sram_read", scenario="r1_holdoff", pulses=2, skew_seed=77, suite=("smoke", "resets"),
+               events=[reset_event("sram", pulse_start(0), traffic=5)], packets_lost=3,
+               judge=reset_judge(opened="lost"), checks=["permit_kept"],
+               note="sram_clk reset while the readout reads a record from the SRAM, that record lost, every later "
+                    "record complete"),
 
     # eth_tx_clk alone
     reset_case("reset_eth_tx_alone", skew_seed=53,
@@ -2082,7 +2090,7 @@ def run_case(case, args, binary, log):
                 "+skew_ps=" + ",".join(str(value) for value in skews(case.skew_seed, case.skew_max_ps if args.skew_max_ps is None else args.skew_max_ps)),
                 "+phase_ps=%d" % case.phase_ps, "+b_word_phase=%d" % case.b_word_phase, "+ppm=%g" % case.ppm,
                 "+osc_ppm=%g" % case.osc_ppm, "+eth_ppm=%g" % case.eth_ppm, "+timeout_us=%d" % case.timeout_us]
-    plusargs.append("+expect_packets=%d" % len(expected))
+    plusargs.append("+expect_packets=%d" % max(0, len(expected) - case.packets_lost))
     if marks:
         plusargs.append("+marks=" + ",".join(str(value) for value in marks))
     if args.coverage:

@@ -8,7 +8,7 @@ TB_BUILD ?= build/tb
 TB_RUN := $(TB_PYTHON) tests/tb/run_tb.py --jobs $(TB_JOBS) --build-jobs $(TB_BUILD_JOBS) --build-dir $(TB_BUILD)
 TB_EYE_DIR := build/tb/eye
 
-.PHONY: tb-smoke tb-smoke-cases tb-directed tb-resets tb-plant-resets tb-plant-order tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks tb-netlist flash-image
+.PHONY: tb-smoke tb-smoke-cases tb-directed tb-resets tb-plant-resets tb-plant-read-tags tb-plant-order tb-full tb-release tb-coverage tb-models tb-plant tb-plant-checks tb-netlist flash-image
 
 # CI: short segments, stalls, errors, a clock loss and drifting clocks
 tb-smoke: tb-smoke-cases tb-models
@@ -26,11 +26,22 @@ tb-resets:
 
 # a record FIFO whose write side ignores an eth_tx_clk reset must be reported
 TB_PLANT_DIR := $(TB_BUILD)/plant_resets
-tb-plant-resets:
+tb-plant-resets: tb-plant-read-tags
 	rm -rf $(TB_PLANT_DIR) && mkdir -p $(TB_PLANT_DIR) && cp -r rtl $(TB_PLANT_DIR)/rtl
 	patch -p1 -d $(TB_PLANT_DIR) < tests/cases/resets/record_fifo_write_side_free.patch
 	! $(TB_RUN) --rtl $(TB_PLANT_DIR)/rtl --case reset_eth_tx_packet --suffix _planted
 	grep -q "record FIFO took a word while its eth_tx_clk side was in reset" $(TB_BUILD)/runs/reset_eth_tx_packet_planted/sim.log
+
+# an SRAM queue whose read tags survive an sram_clk reset must spoil the
+# records after a reset in a readout read (CI)
+TB_TAGS_DIR := $(TB_BUILD)/plant_read_tags
+tb-plant-read-tags:
+	rm -rf $(TB_TAGS_DIR) && mkdir -p $(TB_TAGS_DIR) && cp -r rtl $(TB_TAGS_DIR)/rtl
+	patch -p1 -d $(TB_TAGS_DIR) < tests/cases/resets/queue_read_tags_kept.patch
+	$(TB_RUN) --rtl $(TB_TAGS_DIR)/rtl --case reset_sram_read --suffix _read_tags_kept > $(TB_TAGS_DIR)/judge.txt 2>&1; \
+	  status=$$?; cat $(TB_TAGS_DIR)/judge.txt; test $$status -ne 0
+	grep -q "(samples of pulse [12], segment" $(TB_TAGS_DIR)/judge.txt
+	@echo "tb-plant-read-tags: the spoiled records after the reset were reported"
 
 # a segment write count or record FIFO pointer published ahead of its memory write must be reported
 TB_ORDER_DIR := $(TB_BUILD)/plant_order

@@ -87,7 +87,9 @@ module tb_resets;
   // Wait for traffic before the reset: 1 a record frame on the transmit pins
   // for 2 us, 2 the 32nd word of a drain into the record manager, 3 a
   // register request held by the router, 4 a frame on the receive pins for
-  // 200 ns.
+  // 200 ns, 5 the third SRAM read that the readout is granted while it
+  // counts a record, so that its reads are in the command stages and the
+  // SRAM's read pipeline when the reset asserts.
   task automatic wait_traffic(int kind, output bit seen);
     longint limit = $time + WAIT_LIMIT_PS;
     seen = 1'b1;
@@ -127,6 +129,17 @@ module tb_resets;
           else if ($time - since >= RECEIVE_HELD_PS) return;
         end
         seen = 1'b0;
+      end
+      5: begin
+        int reads = 0;
+        while ($time < limit && reads < 3) begin
+          @(posedge tb_top.dut.core.sram_clk);
+          if (tb_top.dut.core.sram.readout.state == 4'd2 && tb_top.dut.core.sram.queue.read_grant) reads++;
+        end
+        seen = reads == 3;
+        if (seen)
+          tb_pkg::note($sformatf("resets: %0d readout reads in the SRAM queue's tag pipeline",
+                                 $countones(tb_top.dut.core.sram.queue.tag_read)));
       end
       default: begin
         tb_pkg::error($sformatf("resets: unknown traffic kind %0d", kind));

@@ -6,10 +6,11 @@ The testbench drives `algedi_top` at its pins in Verilator with timing. An ADC m
 
 | Target | Cases |
 |---|---|
-| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss, a short stop of port B, a drift of port B's phase across port A's edges and drifting clocks |
+| `make tb-smoke` | CI: short segments (SEG_LOG2 6), register rules and traffic, bad check and bad FCS, a clock loss, a short stop of port B, a drift of port B's phase across port A's edges and drifting clocks, and an sram_clk reset while the readout reads a record from the SRAM (`reset_sram_read`) |
 | `make tb-directed` | Review findings R1, R2, R6, R7, R9, D2, D5, D7 to D10, RF loss, freeze and dump, model counterexamples, short port stops, port phase drifts, a port A stop with a trace write pending, and the resets suite |
 | `make tb-resets` | Each domain's reset forced at its synchronizer: alone, in traffic, and with a transfer waiting at its end |
-| `make tb-plant-resets` | Passes only if the port monitor catches a record FIFO whose write side is left out of reset |
+| `make tb-plant-read-tags` | CI: passes only if `reset_sram_read` reports the records after the reset as spoiled when the SRAM queue's read tags are left out of reset (`tests/cases/resets/queue_read_tags_kept.patch`) |
+| `make tb-plant-resets` | `tb-plant-read-tags`, then passes only if the port monitor catches a record FIFO whose write side is left out of reset |
 | `make tb-plant-order` | Passes only if the write order checks catch a segment write count and a record FIFO pointer that are published a clock before their memory writes |
 | `make tb-full` | Release: SEG_LOG2 12, four pulses 400 us (`full_fits`) and 250 us (`full_rate`) apart, with per-record times in `times.txt` |
 | `make tb-netlist` | The smoke cases on the synthesized netlist (`tests/tb/netlist/`), and a planted mismatch that must fail |
@@ -28,6 +29,12 @@ Checks bound into the design (`tb_write_order.sv`) watch every count, pointer an
 The ADC model compares the analyzer's capture output (`core.smp_word`) with the scenario word by word and reports a word that differs or a clock without `smp_valid` after the scenario starts. Until the analyzer's word boundary is known, the ADC sends the small marker pattern (n mod 8) + 1 in normal mode instead of zeros, and the scenario starts in the lane that the marker shows as lane 0. The interlock latency is measured from the pin time of the event sample minus the ADC's assumed 100 ns, and must not exceed 2 us.
 
 After a short stop of one port the capture check goes on until the training starts again. Every word that carries the valid flag and differs from the scenario is counted, and more than 8 fail the run, because only the words between the stop and its detection may pass (`+stop_word_max` sets the limit).
+
+## sram_clk reset in a readout read
+
+`reset_sram_read` (smoke and resets suites) runs two ordinary pulses 1.1 ms apart. From the start of the first pulse the testbench waits for the third SRAM read that the readout is granted while it counts that pulse's record, and forces the sram_clk reset at the next sram_clk edge, with reads in the SRAM queue's command stages and read pipeline; the log names how many. By the specification's reset table the record of the first pulse is lost and the second must match the model. The judge is that of the other reset cases. The case expects three record packets fewer than the model gives, so the run ends once the second pulse's packets have arrived rather than after the 1.5 ms quiet time.
+
+A queue that kept its read tags through the reset returns the words of the reads in flight after it, and the readout, which was reset with the queue, counts them against its outstanding reads. In the run of such a queue the last four samples of both sample packets of the second pulse read zero. `make tb-plant-read-tags` runs the case on such a queue and passes only if those packets are reported. The SRAM unit bench resets the controller with a readout read and then with a scrub read in each stage of the command stages, the read pipeline and the queue's return registers (`reset_in_read`), and checks that the queue returns no word for a readout or scrub read it did not grant since the last reset.
 
 ## Short port stops
 
