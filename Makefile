@@ -11,7 +11,7 @@ RTL := $(shell find rtl -name '*.sv' -o -name '*.svh' | sort)
 LPF := constraints/algedi.lpf
 STAGE = $(PYTHON) scripts/stage.py
 
-.PHONY: all ci lint unit tb-smoke tb-full synth pack pnr release-timing ooc model model-ci accuracy checks mutation faults faults-plant release clean
+.PHONY: all ci lint unit tb-smoke tb-full synth pack pnr release-timing ooc model model-ci accuracy checks mutation reset-sweep faults faults-plant release clean
 
 all: ci
 
@@ -100,6 +100,12 @@ faults-plant:
 
 mutation:
 	$(PYTHON) tests/mutation/run_mutants.py
+
+# every reset assignment of the SRAM controller dropped in turn, judged by
+# the SRAM unit bench (outside CI)
+RESET_SWEEP_FILES := rtl/sram/sram_queue.sv rtl/sram/sram_readout.sv rtl/sram/record_manager.sv rtl/sram/header_store.sv
+reset-sweep:
+	$(PYTHON) tests/mutation/reset_sweep.py --out $(BUILD)/reset_sweep $(RESET_SWEEP_FILES)
 
 # Stages are independent and write to their own build folders, so make -j
 # runs them side by side, the longest first. Synthesis runs once, and packing
