@@ -22,7 +22,7 @@ The CI test command is `make ci`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, the k-induction proof of the readout's registered read request, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device with every SRAM DQ pin's registers in its I/O logic, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
+| `make ci` | Lint of the whole top, LPF check, unit benches and model tests, accuracy run, top-level smoke bench with an sram_clk reset in a readout read and its planted failure, the quicker Murphi targets (scrub, registers, pipeline, training) and the 15 planted protocol bugs, the k-induction proof of the readout's registered read request, four-state run in Icarus and its planted failure, full-size synthesis with the ALIGNWD check, packing for the device with every SRAM DQ pin's registers in its I/O logic, planted faults. `.ci/run` runs these stages side by side with `make -j4 -k ci` (`CI_JOBS` sets the job count), so every failing stage is shown and fails the run. No case is shortened for CI |
 | `make synth` | Synthesis of the whole image (`SEG_LOG2=12` is full size) |
 | `make pnr SEED=1` | Placement of one seed with `--placer static` and the floorplan of `flow/regions.py`, the copy cells moved back into their regions, routing with router1 towards the clock targets without `--timing-allow-fail`, then the timing summary, region check, clock network check, crossing check, RAM crossing delays and placement picture. It fails on a missed clock, a hold violation, a missing report, a region, network or crossing fault, and packs the bitstream only when all pass (`verdict.txt`) |
 | `make xcheck` | Four-state run of the top level in Icarus: every control output known after its domain reset |
@@ -32,6 +32,7 @@ The CI test command is `make ci`.
 | `make tb-netlist` | The smoke cases on the synthesized netlist with the ECP5 cell models |
 | `make flash-image` | Golden and update flash image of a routed bitstream with ecpmulti, decoded back and checked |
 | `make accuracy` | Bit-exact fit against the double-precision fit, 200 pulses at 40 dB SNR, every miss printed and checked against the list in `tests/cases/accuracy/expected_misses.txt` |
+| `make reset-sweep` | Each assignment in a reset branch of the SRAM queue, readout, record manager and header store dropped in turn, each mutant judged by the SRAM unit bench, with a table of every line and its verdict (outside CI) |
 | `make model` | Every Murphi target of the ownership, SRAM pipeline and training models; `make model-ci` runs the part that CI runs, and the `ownership` and `clock-loss` targets (about 100 and 175 s) stay outside CI |
 | `make faults SCOPE=control` | Netlist fault campaign of one protected block, or with `SCOPE=datapath` of the datapath against a stored clean run; `make faults-plant` shows the datapath judge failing on a planted upset (outside CI) |
 | `make -j6 release PYTHON=/usr/bin/python3` | The release runs from a clean checkout, with a `PYTHON` that has NumPy and pytest (the release stops at once otherwise): synthesis, then the four routes with the benches beside them (`make -j6` gives the benches five job slots next to the routes), then the flash image. The directed and reset cases run once, in the coverage build, five at a time, which judges each against the model |
@@ -45,7 +46,7 @@ Figures below come from the run records named with them, each with its
 commit. The current layout is that of the release run of 95067ca
 (`runs/release-95067ca-2026-12-26.md`), made by `make -j6 release` from a
 clean clone with an empty HOME. Its RTL, constraints and flow are those of
-main; later commits change tests, documents and run records only (153c943
+main; later commits change tests, CI targets, documents and run records only (153c943
 moves two hand-written cells of the region check's cases into the
 nine-row bands). That layout does not meet the Sign-off bar:
 the committed seed 1 did not finish routing in the 8,015 s the run gave it
@@ -137,7 +138,8 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Murphi models and the readout request proof | the ownership model's targets (ownership, phantoms, clock-loss, clock-loss-cut-lead, scrub) and the SRAM pipeline model pass, every planted bug caught, every counterexample replayed by a bench; CI runs the scrub, registers, pipeline and training targets, 15 planted bugs and the k-induction proof of the readout's registered read request | `runs/model-checking.md`, `runs/ooc-readout-request-2026-12-25.md` |
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection), D68 (port phase drift taken for a slip), D69 (trace count ahead of its write) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | every reset case of the directed suite on 95067ca, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-95067ca-2026-12-26.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: a19c44b passed in 521 s, 153c943 in 568 s beside a release run | this section |
+| sram_clk reset with reads in flight | SRAM unit bench: a reset with a readout read, then a scrub read, in each stage of the queue's pipelines, each next record whole and no stray return; top-level case `reset_sram_read` in the smoke suite (pass in 440 s); both fail when the queue's read tags keep their value through the reset, in CI (mutation row M04, `make tb-plant-read-tags`) | `runs/reset-tests-sram-2026-12-27.md` |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: 873c68e, with the fifth smoke case and its plant, passed in 843 s (a19c44b: 521 s) | this section |
 
 ### Open
 
@@ -160,5 +162,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Fit time | 204.7 to 304.6 us in full_rate and about 0.81 ms by the specification's worst case, against the plan's 0.3 ms (D43) | `doc/specification.rst` |
 | Assumed figures | the I/O budgets use assumed part and board figures, marked in the specification; the RGMII receive margins rest on an assumed clock insertion of 2.5 to 3.5 ns and need the PHY's clock delays off. The flash multiboot fallback is an untested assumption about ECP5 multiboot | `doc/specification.rst` |
 | Model checking | the ownership model is checked in parts, never combined; the training model leaves out the separate copies, bit skew in synchronizers, a real clock loss and the timers | `runs/model-checking.md`, `formal/training.m` |
-| Planted faults in CI | three rows, drawn from the common cells and the LPF | `tests/mutation/table.csv` |
+| Planted faults in CI | four rows: three drawn from the common cells and the LPF, and the SRAM queue's read tags left out of reset, which the SRAM unit bench must catch | `tests/mutation/table.csv` |
+| Reset assignments no test shows | `make reset-sweep` on the SRAM controller: of 122 assignments in reset branches, each dropped alone, the SRAM unit bench catches 12 (the queue's readout and scrub read pipelines, its scrub state, the readout's state, queue pointers and outstanding count, the manager's open pulses and drain-busy flags) and 110 pass it. By reasoning many are values loaded before any use, but some would show at the ports if a reset met their window, among them a record or claim strobe of the record manager and the readout's queued record count with a record queued; they are not analysed one by one, and the mutants were not run against the top-level cases | `runs/reset-tests-sram-2026-12-27.md` |
+| SRAM unit bench on other stimulus seeds | of stimulus seeds 1 to 8 of `sram_cases.py`, seeds 3, 5, 6 and 7 fail review case D8 (`busy86`): pulse 86's record has not left when the second planted upset clears the leading drain-busy flag in pulse 87's drain (its header leaves 3.7 to 5.2 us after the upset), and pulse 86's trailing sample packets then differ (421 to 990 bytes). Seeds 1, 2, 4 and 8 send the whole record before the upset and pass. CI runs seed 1. Whether one upset alone can spoil the record being read out was not determined | `runs/reset-tests-sram-2026-12-27.md` |
 | Ringing-frequency term of the fit | not started | |
