@@ -1312,7 +1312,7 @@ codeword is checked on both reads, and one that is uncorrectable on the way
 out is sent as 0x8000. The packet buffer is not scrubbed, because a word
 lives there for a few microseconds and is checked when it leaves. The
 readout hands its words to the record FIFO through a two-entry FIFO, so the
-record FIFO's ready, which comes from its full compare, reaches only that
+record FIFO's ready, which comes from its voted room flags, reaches only that
 FIFO's pointer and fill flops and not the readout's state. A word is
 offered to the record FIFO one clock after the readout loads it.
 
@@ -1722,14 +1722,18 @@ far pointer from its own synchronizer. A flag is therefore a clock late
 to see a freed entry or a new word, and an upset in one copy's chain
 reaches one flag and is outvoted.
 
-The record FIFO's read side votes flags instead of the synchronized write
-pointers. Each read copy keeps a registered not-empty flag, which compares
-the Gray pointer that the copy will hold in the next cycle with the write
-pointer from its own synchronizer, and a word is read when two of the three
-flags are set. An upset in a read copy, a synchronizer stage or a flag
-therefore changes one flag for one cycle, and the other two outvote it.
-The write pointer in the compare is one cycle older than the read pointer,
-which can delay a word by a cycle but never reads an empty FIFO. The room
+The record FIFO votes flags instead of the synchronized pointers. Each
+write copy keeps a registered room flag, which compares the Gray pointer
+that the copy will hold in the next cycle with the full pattern of the read
+pointer from its own synchronizer, and a word is written when two of the
+three flags are set. Each read copy keeps a registered not-empty flag,
+which compares the Gray pointer that the copy will hold in the next cycle
+with the write pointer from its own synchronizer, and a word is read when
+two of the three flags are set. An upset in a copy, a synchronizer stage
+or a flag therefore changes one flag for one cycle, and the other two
+outvote it. The far pointer in each compare is one cycle older than the
+near one, which can delay a word by a cycle but never writes a full or
+reads an empty FIFO. The room
 in the eight-word prefetch queue is likewise a flag computed a cycle ahead
 from the queue count and the words in flight.
 
@@ -1748,8 +1752,13 @@ uncorrectable mark. A word is read when two of the three not-empty flags
 and two of the three room flags are set.
 
 The record FIFO's block RAM is written one clock after the word is taken,
-from a data register and from three copies of the write enable and address
-that are voted at the RAM. Each copy of the write pointer is published to
+from registers and from three copies of the write enable and address that
+are voted at the RAM. The SECDED encoder is split at those registers: the
+cycle of the take registers the data word and the parities of groups of up
+to four of the bits that each check bit and the overall parity cover, and
+the code word is formed from them on the way to the RAM. No group parity
+reaches two bits of the code word, so an upset in any of these registers
+changes one bit of the stored code word, which the decoder corrects. Each copy of the write pointer is published to
 the read side one clock after it counts the word, so the read side never
 sees a word before the RAM holds it.
 

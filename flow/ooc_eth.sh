@@ -12,7 +12,7 @@ $rtl/common/secded_pkg.sv
 $rtl/eth/eth_pkg.sv
 $rtl/common/sync_bits.sv
 $rtl/common/reset_sync.sv
-$rtl/common/secded_enc.sv
+$rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv
 $rtl/common/secded_dec.sv
 $rtl/common/cdc_handshake.sv
 FILES

@@ -8,7 +8,7 @@ mkdir -p "$out"
 # synthesize the core alone
 echo "ooc: synthesizing settling_fit"
 yosys -q -l "$out/yosys.log" -p "read_slang $rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv \
-  $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv $rtl/common/vote3.sv $rtl/common/secded_enc.sv \
+  $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv $rtl/common/vote3.sv $rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv \
   $rtl/common/secded_dec.sv $rtl/common/async_fifo.sv $rtl/common/event_counter.sv $rtl/fit/fit_trace_ram.sv $rtl/fit/fit_window.sv \
   $rtl/fit/fit_pass.sv $rtl/fit/fit_arith.sv $rtl/fit/fit_decay.sv $rtl/fit/fit_engine.sv $rtl/fit/fit_scrub.sv \
   $rtl/fit/settling_fit.sv --top settling_fit; \

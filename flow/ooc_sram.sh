@@ -11,7 +11,7 @@ package=$root/rtl/core/algedi_pkg.sv
 echo "ooc_sram: synthesis"
 yosys -q -l "$out/yosys.log" -p "
   read_slang --best-effort-hierarchy $package $root/rtl/common/secded_pkg.sv \
-    $root/rtl/common/sync_bits.sv $root/rtl/common/secded_enc.sv $root/rtl/common/secded_dec.sv \
+    $root/rtl/common/sync_bits.sv $root/rtl/common/secded_enc.sv $root/rtl/common/secded_enc_staged.sv $root/rtl/common/secded_dec.sv \
     $root/rtl/sram/sram_tmr.sv $root/rtl/sram/sram_queue.sv $root/rtl/sram/header_store.sv \
     $root/rtl/sram/record_manager.sv $root/rtl/sram/sram_readout.sv $root/rtl/sram/sram_event_counter.sv \
     $root/rtl/common/stream_fifo2.sv $root/rtl/common/stream_slice.sv $root/rtl/sram/sram_ctrl.sv \

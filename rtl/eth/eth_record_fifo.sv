@@ -74,9 +74,11 @@ module eth_record_fifo
   typedef enum logic [1:0] {W_HEADER, W_DATA, W_PAD, W_COMMIT} write_state_t;
 
   write_state_t            write_state;
-  logic [DEPTH_LOG2:0]     wr_bin, wr_gray, rd_gray_seen;
+  logic [DEPTH_LOG2:0]     wr_bin, wr_gray;
   logic [PACKETS_LOG2-1:0] wr_packets, wr_packets_gray;
   logic [DEPTH_LOG2:0]     wr_bin_copy [3], wr_gray_copy [3], rd_gray_seen_copy [3];
+  logic [DEPTH_LOG2:0]     wr_gray_ahead, wr_gray_ahead_copy [3];
+  logic                    room_copy [3];
   logic [DEPTH_LOG2:0]     wr_gray_published_copy [3];
   logic [DEPTH_LOG2-1:0]   stored_addr_copy [3], stored_addr;
   logic                    stored_en_copy [3];
@@ -86,10 +88,9 @@ module eth_record_fifo
   logic                    packet_commit;
   logic [9:0]              words_left;
   logic                    dropping;
-  logic                    full;
+  logic                    room;
   logic                    write_en;
   logic [WORD_BITS-1:0]    write_word;
-  logic [CODE_BITS-1:0]    write_code;
   logic                    bytes_ok;
   logic                    cut_packet;
 
@@ -98,13 +99,21 @@ module eth_record_fifo
       .clk(sram_clk), .rst(wr_rst), .d(rd_gray_copy[copy]), .q(rd_gray_seen_copy[copy])
     );
   end
-  assign rd_gray_seen = vote(rd_gray_seen_copy[0], rd_gray_seen_copy[1], rd_gray_seen_copy[2]);
   assign wr_bin = vote(wr_bin_copy[0], wr_bin_copy[1], wr_bin_copy[2]);
   assign wr_gray = vote(wr_gray_copy[0], wr_gray_copy[1], wr_gray_copy[2]);
+  assign wr_gray_ahead = vote(wr_gray_ahead_copy[0], wr_gray_ahead_copy[1], wr_gray_ahead_copy[2]);
   assign wr_packets = vote(wr_packets_copy[0], wr_packets_copy[1], wr_packets_copy[2]);
   assign wr_packets_gray = vote(wr_packets_gray_copy[0], wr_packets_gray_copy[1], wr_packets_gray_copy[2]);
 
-  assign full = wr_gray == {~rd_gray_seen[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen[DEPTH_LOG2-2:0]};
+  // A word is written when two of three registered room flags are set. Each
+  // copy's flag compares the Gray pointer that the copy will hold in the
+  // next cycle with the full pattern of the read pointer from its own
+  // synchronizer, so an upset in a copy, a synchronizer stage or a flag
+  // reaches one flag and is outvoted. The read pointer in the compare is a
+  // cycle older than the write pointer, which can delay a word by a cycle
+  // but never writes a full FIFO. The handshake thus decides from flops, and
+  // no pointer compare lies in front of the pointer increment.
+  assign room = room_copy[0] && room_copy[1] || room_copy[0] && room_copy[2] || room_copy[1] && room_copy[2];
   assign bytes_ok = rec_bytes != 16'd0 && rec_bytes <= 16'(MAX_UDP_PAYLOAD);
 
   // Track packet boundaries of the record stream on the sram_clk reset alone.
@@ -122,15 +131,15 @@ module eth_record_fifo
     case (write_state)
       W_HEADER: begin
         rec_ready = cut_packet;
-        write_en = rec_valid && !cut_packet && !full;
+        write_en = rec_valid && !cut_packet && room;
         write_word = {1'b1, 15'd0, !bytes_ok, rec_bytes};
       end
       W_DATA: begin
-        rec_ready = dropping || words_left == '0 || !full;
-        write_en = rec_valid && !dropping && words_left != '0 && !full;
+        rec_ready = dropping || words_left == '0 || room;
+        write_en = rec_valid && !dropping && words_left != '0 && room;
       end
       W_PAD: begin
-        write_en = !full;
+        write_en = room;
         write_word = '0;
       end
       default: ;
@@ -140,8 +149,6 @@ module eth_record_fifo
       write_en = 1'b0;
     end
   end
-
-  secded_enc #(.DATA_BITS(WORD_BITS)) encoder (.data(write_word), .code(write_code));
 
   // write exactly the words that the header announces, padding or discarding
   always_ff @(posedge sram_clk or posedge wr_rst) begin
@@ -183,6 +190,8 @@ module eth_record_fifo
       if (wr_rst) begin
         wr_bin_copy[copy] <= '0;
         wr_gray_copy[copy] <= '0;
+        wr_gray_ahead_copy[copy] <= POINTER_BITS'(1);
+        room_copy[copy] <= 1'b0;
         wr_gray_published_copy[copy] <= '0;
         stored_addr_copy[copy] <= '0;
         stored_en_copy[copy] <= 1'b0;
@@ -190,7 +199,10 @@ module eth_record_fifo
         wr_packets_gray_copy[copy] <= '0;
       end else begin
         wr_bin_copy[copy] <= write_en ? wr_bin + 1'b1 : wr_bin;
-        wr_gray_copy[copy] <= write_en ? to_gray(wr_bin + 1'b1) : wr_gray;
+        wr_gray_copy[copy] <= write_en ? wr_gray_ahead : wr_gray;
+        wr_gray_ahead_copy[copy] <= write_en ? to_gray(wr_bin + POINTER_BITS'(2)) : wr_gray_ahead;
+        room_copy[copy] <= (write_en ? wr_gray_ahead_copy[copy] : wr_gray_copy[copy])
+                           != {~rd_gray_seen_copy[copy][DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_seen_copy[copy][DEPTH_LOG2-2:0]};
         wr_gray_published_copy[copy] <= wr_gray_copy[copy];
         stored_addr_copy[copy] <= wr_bin[DEPTH_LOG2-1:0];
         stored_en_copy[copy] <= write_en;
@@ -207,7 +219,10 @@ module eth_record_fifo
   // that the placer can put beside it, because the encoder and the input mux
   // left 10.6 ns to a RAM placed across the die. The read side sees each
   // pointer copy a cycle later too, so no word is read before it is written.
-  always_ff @(posedge sram_clk) stored_code <= write_code;
+  // The encoder is split at those registers: the cycle of the take forms
+  // parities of groups of up to four bits behind the input mux, and the
+  // code word is formed from them on the way to the RAM.
+  secded_enc_staged #(.DATA_BITS(WORD_BITS)) encoder (.clk(sram_clk), .data(write_word), .code(stored_code));
 
   assign stored_addr = stored_addr_copy[0] & stored_addr_copy[1] | stored_addr_copy[0] & stored_addr_copy[2]
                        | stored_addr_copy[1] & stored_addr_copy[2];

@@ -14,7 +14,7 @@ RTL = ROOT / "rtl"
 
 PACKAGES = [RTL / "core" / "algedi_pkg.sv", RTL / "common" / "secded_pkg.sv"]
 COMMON = [RTL / "common" / name for name in
-          ("sync_bits.sv", "reset_sync.sv", "vote3.sv", "secded_enc.sv", "secded_dec.sv", "cdc_handshake.sv",
+          ("sync_bits.sv", "reset_sync.sv", "vote3.sv", "secded_enc.sv", "secded_enc_staged.sv", "secded_dec.sv", "cdc_handshake.sv",
            "async_fifo.sv", "stream_fifo2.sv", "stream_slice.sv", "event_counter.sv")]
 
 

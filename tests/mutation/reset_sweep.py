@@ -16,7 +16,7 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-COMMON = ("secded_pkg.sv", "sync_bits.sv", "secded_enc.sv", "secded_dec.sv", "stream_fifo2.sv", "stream_slice.sv")
+COMMON = ("secded_pkg.sv", "sync_bits.sv", "secded_enc.sv", "secded_enc_staged.sv", "secded_dec.sv", "stream_fifo2.sv", "stream_slice.sv")
 
 
 def reset_assignments(path):

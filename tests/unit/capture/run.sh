@@ -17,7 +17,7 @@ sources="
   $rtl/core/algedi_pkg.sv
   $rtl/common/sync_bits.sv
   $rtl/common/cdc_handshake.sv
-  $rtl/common/secded_enc.sv
+  $rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv
   $rtl/common/secded_dec.sv
   $rtl/common/event_counter.sv
   $rtl/capture/capture_fifo.sv

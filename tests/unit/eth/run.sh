@@ -7,7 +7,7 @@ mkdir -p "$out"
 here=$(dirname "$0")
 
 common="$rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv $rtl/eth/eth_pkg.sv $rtl/common/sync_bits.sv
-  $rtl/common/reset_sync.sv $rtl/common/secded_enc.sv $rtl/common/secded_dec.sv $rtl/common/cdc_handshake.sv"
+  $rtl/common/reset_sync.sv $rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv $rtl/common/secded_dec.sv $rtl/common/cdc_handshake.sv"
 
 # Build each testbench with its initial blocks kept whole, because Verilator
 # 5.046 can split a long one between a fork and its join and then fails to compile.

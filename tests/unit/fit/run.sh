@@ -15,7 +15,7 @@ python3 "$here/make_vectors.py" --corrupt "$out/spoiled" > /dev/null
 echo "fit: building tb_settling_fit"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 --top-module tb_settling_fit -Mdir "$out/tb" \
   "$rtl/core/algedi_pkg.sv" "$rtl/common/secded_pkg.sv" "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.sv" \
-  "$rtl/common/vote3.sv" "$rtl/common/secded_enc.sv" "$rtl/common/secded_dec.sv" "$rtl/common/async_fifo.sv" "$rtl/common/event_counter.sv" \
+  "$rtl/common/vote3.sv" "$rtl/common/secded_enc.sv" "$rtl/common/secded_enc_staged.sv" "$rtl/common/secded_dec.sv" "$rtl/common/async_fifo.sv" "$rtl/common/event_counter.sv" \
   "$rtl/fit/fit_trace_ram.sv" "$rtl/fit/fit_window.sv" "$rtl/fit/fit_pass.sv" "$rtl/fit/fit_arith.sv" \
   "$rtl/fit/fit_decay.sv" "$rtl/fit/fit_engine.sv" "$rtl/fit/fit_scrub.sv" "$rtl/fit/settling_fit.sv" \
   "$here/tb_settling_fit.sv" > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
@@ -36,7 +36,7 @@ echo "fit: spoiled expectation caught"
 echo "fit: synthesizing the netlist"
 python3 "$here/make_vectors.py" --no-flips "$out/netlist_vectors" > /dev/null
 yosys -q -l "$out/netlist.log" -p "read_slang $rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv \
-  $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv $rtl/common/vote3.sv $rtl/common/secded_enc.sv \
+  $rtl/common/sync_bits.sv $rtl/common/reset_sync.sv $rtl/common/vote3.sv $rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv \
   $rtl/common/secded_dec.sv $rtl/common/async_fifo.sv $rtl/common/event_counter.sv $rtl/fit/fit_trace_ram.sv $rtl/fit/fit_window.sv \
   $rtl/fit/fit_pass.sv $rtl/fit/fit_arith.sv $rtl/fit/fit_decay.sv $rtl/fit/fit_engine.sv $rtl/fit/fit_scrub.sv \
   $rtl/fit/settling_fit.sv --top settling_fit; hierarchy -top settling_fit; proc; flatten; opt_expr; opt_clean; \

@@ -11,7 +11,7 @@ mkdir -p "$out"
 build() {
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_release_scrub -Mdir "$2" \
     "$1/core/algedi_pkg.sv" "$1/common/secded_pkg.sv" "$1/segment/segment_pkg.sv" \
-    "$1/common/sync_bits.sv" "$1/common/reset_sync.sv" "$1/common/secded_enc.sv" "$1/common/secded_dec.sv" \
+    "$1/common/sync_bits.sv" "$1/common/reset_sync.sv" "$1/common/secded_enc.sv" "$1/common/secded_enc_staged.sv" "$1/common/secded_dec.sv" \
     "$1/common/async_fifo.sv" "$1/common/event_counter.sv" "$1/segment/segment_ram.sv" \
     "$1/segment/segment_write.sv" "$1/segment/segment_drain.sv" "$1/segment/segment_buffer.sv" \
     "$here/tb_release_scrub.sv" > "$2.build.log" 2>&1 || { tail -20 "$2.build.log"; exit 1; }

@@ -10,7 +10,7 @@ mkdir -p "$out"
 echo "segment: building tb_segment"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_segment -Mdir "$out/tb_segment" \
   "$rtl/core/algedi_pkg.sv" "$rtl/common/secded_pkg.sv" "$rtl/segment/segment_pkg.sv" \
-  "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.sv" "$rtl/common/secded_enc.sv" "$rtl/common/secded_dec.sv" "$rtl/common/async_fifo.sv" \
+  "$rtl/common/sync_bits.sv" "$rtl/common/reset_sync.sv" "$rtl/common/secded_enc.sv" "$rtl/common/secded_enc_staged.sv" "$rtl/common/secded_dec.sv" "$rtl/common/async_fifo.sv" \
   "$rtl/common/event_counter.sv" "$rtl/segment/segment_ram.sv" "$rtl/segment/segment_write.sv" \
   "$rtl/segment/segment_drain.sv" "$rtl/segment/segment_buffer.sv" "$here/tb_segment.sv" \
   > "$out/tb_segment.build.log" 2>&1 || { tail -20 "$out/tb_segment.build.log"; exit 1; }

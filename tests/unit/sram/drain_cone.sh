@@ -14,7 +14,7 @@ stop='-$adff:-$dff:-$dffe:-$adffe:-$sdff:-$sdffe:-$sdffce:-$aldff:-$aldffe'
 echo "drain cone: elaborate the controller and its slices from $rtl"
 yosys -q -l "$out/yosys.log" -p "
   read_slang $rtl/core/algedi_pkg.sv $rtl/common/secded_pkg.sv $rtl/common/sync_bits.sv \
-    $rtl/common/secded_enc.sv $rtl/common/secded_dec.sv $rtl/common/stream_fifo2.sv $rtl/common/stream_slice.sv \
+    $rtl/common/secded_enc.sv $rtl/common/secded_enc_staged.sv $rtl/common/secded_dec.sv $rtl/common/stream_fifo2.sv $rtl/common/stream_slice.sv \
     $rtl/sram/sram_tmr.sv $rtl/sram/sram_queue.sv $rtl/sram/header_store.sv $rtl/sram/record_manager.sv \
     $rtl/sram/sram_readout.sv $rtl/sram/sram_event_counter.sv $rtl/sram/sram_ctrl.sv $rtl/sram/sram_ooc_top.sv \
     --top sram_ooc_top

@@ -13,7 +13,7 @@ for top in sram_ctrl sram_ooc_top; do
   echo "sram unit: lint $top"
   verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module "$top" \
     "$package" "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-    "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
+    "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_enc_staged.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
     "$root/rtl/common/stream_slice.sv" "$root"/rtl/sram/*.sv
 done
 
@@ -24,7 +24,7 @@ echo "sram unit: build"
 verilator --binary --timing -Wno-fatal -Wno-TIMESCALEMOD -Wno-INITIALDLY --top-module sram_ctrl_tb \
   -Mdir "$out/obj" -o sram_ctrl_tb \
   "$package" "$root/rtl/common/secded_pkg.sv" "$root/rtl/common/sync_bits.sv" \
-  "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
+  "$root/rtl/common/secded_enc.sv" "$root/rtl/common/secded_enc_staged.sv" "$root/rtl/common/secded_dec.sv" "$root/rtl/common/stream_fifo2.sv" \
   "$root/rtl/common/stream_slice.sv" "$root"/rtl/sram/*.sv "$root/tests/unit/sram/sram_model.sv" "$root/tests/unit/sram/sram_ctrl_tb.sv" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
