@@ -26,15 +26,14 @@ module secded_enc_staged #(
   // data bits of parity row r: a check bit for r < CHECK_BITS, the overall
   // parity for r == CHECK_BITS
   function automatic logic [DATA_BITS-1:0] row_mask(int r);
-    logic [DATA_BITS-1:0] mask;
-    int covered;
+    logic [DATA_BITS-1:0] mask, covered_odd, check;
     if (r < CHECK_BITS) return DATA_BITS'(secded_pkg::check_mask(DATA_BITS, r));
-    mask = '0;
-    for (int i = 0; i < DATA_BITS; i++) begin
-      covered = 0;
-      for (int c = 0; c < CHECK_BITS; c++) covered += int'(secded_pkg::check_mask(DATA_BITS, c)[i]);
-      mask[i] = covered % 2 == 0;
+    covered_odd = '0;
+    for (int c = 0; c < CHECK_BITS; c++) begin
+      check = DATA_BITS'(secded_pkg::check_mask(DATA_BITS, c));
+      covered_odd = covered_odd ^ check;
     end
+    mask = ~covered_odd;
     return mask;
   endfunction
 
