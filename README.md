@@ -144,7 +144,7 @@ route (`runs/release-8bc394c-2026-12-24.md`).
 | Review rows D7 to D10, D12, D39 to D42, D45, D48, D51, D52, D55 (F4), D57 (FIFOs, prefetch queue, reset synchronizers), D62, D64 (excursion check with the run setting off), D65 (port B clock stop inside a pulse), D66 (flash buffer error flag), D67 (port clock stops shorter than the loss detection), D68 (port phase drift taken for a slip), D69 (trace count ahead of its write) | fixed, each with a case that fails before the fix and passes after | `doc/design_review.rst` |
 | Per-domain resets | every reset case of the directed suite on 6c84f3a, in the coverage run: each domain alone, in traffic and with an access right after its reset | `runs/release-6c84f3a-2026-12-27.md` |
 | sram_clk reset with reads in flight | SRAM unit bench: a reset with a readout read, then a scrub read, in each stage of the queue's pipelines, each next record whole and no stray return; top-level case `reset_sram_read` in the smoke suite (pass in 440 s); both fail when the queue's read tags keep their value through the reset, in CI (mutation row M04, `make tb-plant-read-tags`) | `runs/reset-tests-sram-2026-12-27.md` |
-| CI time | `bash .ci/run` on a clean clone with an empty HOME: 6c84f3a passed in 885 s beside the release run (873c68e: 843 s) | this section |
+| CI time | `bash .ci/run` on a clean clone with an empty HOME: cf0a013 passed in 779 s, and 6c84f3a in 885 s beside the release run | this section |
 
 ### Open
 
